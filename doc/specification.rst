@@ -1,0 +1,398 @@
+Sandalwood-ACS specification
+============================
+
+Sandalwood-ACS is the ordered atomic-context scheduler of the DPU event
+engine. It takes atomic events from the queue manager, finds the 64-byte
+context of each event's flow in one of four context banks, and dispatches the
+event together with its locked context to the cluster. Events of one flow leave
+in arrival order, and a context stays locked from dispatch until the cluster
+releases it. The release merges the bytes that the cluster wrote back. Contexts
+live in memory behind an AXI4 master, and each bank caches 256 of them.
+
+The block has three levels. The top (``acs``) holds the ingress register and
+flow hash, the bank event queues, the dispatch crossbar, the release fan-out,
+the AXI4 master and the head of the register ring. The context bank
+(``acs_bank``) is hardened once and placed four times as ``u_bank0`` to
+``u_bank3``. The order partition (``acs_order``) holds the deferred events and
+the dispatch arbiter. The top-level ports and the ring registers are listed in
+:doc:`interface`. This document covers the function, the partition interfaces
+and the timing that the partitions agree on.
+
+Events, flows and handles
+-------------------------
+
+A descriptor is 64 bits. Bits 31:0 carry the flow ID and bit 32 marks an
+ordered-read event. The base revision does not act on bit 32, but it reaches
+every bank's tag loop. Bits 63:33 are payload and pass through unchanged.
+
+The flow hash splits the flow ID into a 23-bit tag (``flow[31:9]``) and a 9-bit
+index::
+
+    fold(tag) = tag[8:0] ^ tag[17:9] ^ {4'b0, tag[22:18]}
+    index     = flow[8:0] ^ fold(tag) ^ seed[8:0]
+    bank      = index[8:7]
+    set       = index[6:0]
+
+Because the fold only depends on the tag, the bank recovers the flow ID of a
+line from its tag and index as ``{tag, index ^ fold(tag) ^ seed}``. The context
+of flow ``F`` lives at ``base + F * 64`` in the 40-bit AXI address space, where
+``base`` is the context base register with its low six bits taken as zero. The
+sum wraps at 40 bits.
+
+Each bank has 128 sets of two ways. A line is named by its handle, ``{bank[1:0],
+way, set[6:0]}``, which the dispatch carries out and the release carries back.
+
+Normal operation
+----------------
+
+An event that hits an unlocked, filled line sets the line's lock and its context
+is read into the bank's context queue. The order partition grants one bank per
+cycle round-robin while dispatch credits are left, the crossbar steers that
+bank's queue head to the dispatch port, and the cluster receives the event with
+its context and handle. The cluster works on the context and then releases the
+handle with one or two 256-bit beats. The bank merges the written bytes into
+the line, marks it dirty if any mask bit was set, and clears the lock.
+
+An event that finds its line locked, or still being filled, is appended to the
+line's deferred list in the order partition. When the lock holder releases, the
+bank keeps the lock set and pops the list's head, which the order partition
+replays to the bank. The replayed event reads the line into the context queue
+and is dispatched like a hit. Events of one flow therefore leave in arrival
+order, and each holds the lock from its dispatch to its release.
+
+A miss claims a way, starts a fill from memory and appends the event to the new
+line's list. The fill's completion pops the head in the same way as a release.
+A dirty victim is written back before the fill is issued.
+
+Bank tag loop
+-------------
+
+Every change of tag state goes through one read, compare and write loop on the
+bank's tag regfile, one operation per cycle. The regfile word of a set holds
+both ways, way 0 in bits 31:0 and way 1 in bits 63:32:
+
+=======  ==========  ===================================================
+Bits     Field       Meaning
+=======  ==========  ===================================================
+31       valid       the way holds a line
+30       lock        an event holds the context, or the line is claimed
+29       waiter      the line owns a list slot with events not yet back
+28       pending     a fill is outstanding
+27       dirty       the line differs from memory
+26:4     tag         ``flow[31:9]``
+3:0      slot        list slot, meaningful while waiter is set
+=======  ==========  ===================================================
+
+In one cycle the loop reads the set, compares both ways with the tag, takes the
+write of the previous cycle instead of the regfile's data when that write went
+to the same set, decides, and writes the new word. The regfile read is
+registered in the macro, so the loop's address is presented one cycle before
+the decision, and a read in the same cycle as a write to the same word returns
+the old word. The bypass covers exactly that case. Two back-to-back events of
+one flow therefore never both see the line free.
+
+A line counts as free when it is valid with lock, waiter and pending all clear.
+The outcomes for an ingress event are:
+
+=====================================================  ==================================================================
+Loop outcome                                           Action
+=====================================================  ==================================================================
+Hit, free                                              set lock, read the line into the context queue
+Hit, lock, waiter or pending set                       set waiter, append the event to the line's list
+Miss, a way invalid                                    claim it (valid, lock, pending, waiter, new slot), start a fill, append the event
+Miss, a free and clean way                             as above
+Miss, the only free way dirty                          as above, and evict the old line first
+Miss, no free way                                      hold the event
+Miss on a line whose eviction has no B response yet    hold the event
+Hit needs a context place and none is left             hold the event
+No fill entry, list slot or list credit when needed    hold the event
+=====================================================  ==================================================================
+
+When both ways qualify for a claim, an invalid way goes before a clean one, a
+clean one before a dirty one, and way 0 before way 1. A held event stays at the
+head of the bank's event buffer while the loop serves other operations, and is
+tried again after any loop operation, fill completion, B response or grant of
+the bank, so it also moves on when a fill entry or slot is freed anywhere in the
+bank (design review R1).
+
+The other loop operations are:
+
+===================  ===================================================================================
+Operation            Action
+===================  ===================================================================================
+Fill completion      line RAMs written with the fetched line; pending cleared; the list's head popped
+Failed fill          way left invalid; every event in the list popped and marked failed
+Release              merge by byte mask, dirty set if any mask bit; pop the head if the list holds
+                     events, else clear lock
+Replay arrival       line read into the context queue (none for a failed slot); when it was the slot's
+                     last event, waiter cleared and the slot freed
+===================  ===================================================================================
+
+The loop takes at most one operation per cycle, with this priority: fill
+completion, release, replay arrival, ingress event. A release with a non-zero
+mask reads the line in the cycle after its loop cycle and writes it in the
+cycle after that, so the loop starts no operation that touches the line RAMs
+in the cycle after a merge. Line RAM accesses therefore never collide, and a
+reader never sees half a merge.
+
+A release names a line that the cluster holds. A release of a line that is not
+locked, or not valid, changes no tag state and is counted as an error in the
+bank's status.
+
+List slots
+----------
+
+Each bank owns 16 list slots, numbered 0 to 15 within the bank. A slot is taken
+when a line first needs a list, either by a miss or by the first event that
+finds the line locked. The bank keeps for each slot the line it belongs to, the
+number of events appended whose replay has not yet arrived (``outstanding``),
+the number still in the list (``queued``) and a failed flag.
+
+The waiter bit stays set, and the slot stays owned, until the last popped event
+has arrived back at the bank and taken its context place. Clearing it at the pop
+instead would let an ordered-read event of ECO 1 pass an event that is on its
+way back from the order partition. The replay arrival clears the waiter bit with
+a loop operation when ``outstanding`` reaches zero.
+
+Fills and evictions
+-------------------
+
+Each bank has ``FILL_ENTRIES`` fill entries (8 in this revision). An entry holds
+a 64-byte line buffer and the line's tag and set. For a dirty victim the entry
+first reads the victim line from the line RAMs into its buffer, issues the write
+address and the two W beats, and only then issues the fill read. A fill is one
+two-beat INCR read burst of 32-byte beats with ID ``{bank, entry}``. The
+returned beats go into the buffer, and the completion writes all four line RAMs
+in one cycle.
+
+A fill that returns SLVERR or DECERR on either beat leaves the way invalid.
+Every event in its list leaves with ``dsp_error`` and ``dsp_unlocked`` set and
+an all-zero context, in arrival order, and the slot is freed when the last of
+them has arrived back. An eviction whose B response is an error is counted,
+and the line of the first such error is kept in a sticky bank register. A miss
+on a line whose eviction has not yet had its B response is held until it has,
+because AXI does not order a read after a write. The entry is free again once
+its fill has completed and its B response, if any, has arrived.
+
+R and B are always ready outside reset.
+
+Releases
+--------
+
+A release is one or two 256-bit beats. Each beat names its half of the line with
+``rel_half`` and carries a 32-bit byte mask. The last beat has ``rel_last`` set.
+The bank collects the beats of one release and then merges them in one loop
+operation. A release whose masks are all zero only unlocks and does not touch
+the line RAMs. A release takes one loop operation however many beats it has, so
+releases of one beat sustain one event per cycle over the four banks. Releases
+of two beats take two cycles at the release port, and bound the sustained rate
+to one event every two cycles.
+
+Order partition
+---------------
+
+The order partition keeps the deferred events of all four banks. Its four
+256x64 RAMs hold 512 entries of two 64-bit words, the descriptor and the link.
+The free entries are chained through the same link words. For each of the 64
+slots (16 per bank) it keeps a head and a tail, and for each bank a ready list.
+
+Each bank sends appends and pops on its own list channel, in the order of its
+loop. A pop moves the head of the slot's list to the end of the bank's ready
+list. A pop-all moves the whole list there in one step. List operations never
+wait for replay or dispatch, so every release completes in bounded time. The
+channel has credits, and the bank's loop holds an operation that needs the
+channel while it has none.
+
+An entry on a ready list is replayed to its bank only after the bank has
+reserved a place in its context queue for it. The order partition raises
+``rpl_want`` while a bank's ready list is not empty, the bank answers with one
+``rpl_grant`` pulse per reserved place, and the order partition sends one replay
+per grant. When hits and replays both wait for a place, the bank alternates
+between them. The replayed entry returns to the free list.
+
+The dispatch arbiter counts each bank's contexts from the ``ctx_ready`` pulses
+and grants one per cycle, round-robin, while a dispatch credit is left. One bank
+can be granted in consecutive cycles. Dispatch credits start at zero after reset,
+are added by the ``CREDIT_ADD`` ring register and return one at a time on
+``dsp_credit``. The order partition holds ingress at the top while its free
+entries are fewer than ``HOLD_MARGIN`` (64), which exceeds the events that can
+still be inside the top and the banks.
+
+Top
+---
+
+The ingress register feeds the flow hash. An event goes straight to its bank's
+event buffer when that bank's top queue is empty and the bank has a credit, and
+otherwise waits in the bank's four-entry queue at the top. Ingress stalls when
+the target queue is full, when the order partition holds ingress, before the
+memories are initialised and before the ring's enable write.
+
+The dispatch crossbar is a registered two-level multiplexer. Level 1 has one
+register set per bank pair (banks 0 and 1, banks 2 and 3) at the pair's common
+channel. Level 2 is the dispatch port register. Both take their select from the
+order partition's grant, registered at the top in the same cycle in which the
+bank registers it, so the crossbar captures the head of the bank's context
+queue in the same edge at which the bank pops it.
+
+The release fan-out registers the beats at the pins and routes them by the
+handle's bank bits. The AXI unit arbitrates AR and AW round-robin over the
+banks, forms the address from the line's tag and set, the bank, the seed and
+the context base, forwards W beats in the order of the write addresses, and
+routes R and B by the top two ID bits.
+
+Partition interfaces
+--------------------
+
+Every partition port is a flop next to its pin, so a path between a partition
+and the top, or between two partitions, starts at one flop and ends at another.
+The top's own logic may lie between its flops and a partition's pin. Flow
+control across a partition boundary uses credits: the sender starts with as
+many credits as the receiver has buffer places, spends one per transfer, and
+the receiver returns one pulse per freed place.
+
+Bank ports (``acs_bank``), seen from the bank:
+
+=====================================  ====  ===========================================================
+Port                                   Dir   Function
+=====================================  ====  ===========================================================
+``clk``, ``rst_n``                     in    core clock and its raw reset
+``ring_clk``, ``ring_rst_n``           in    ring clock and its raw reset
+``scan_en``, ``scan_in[1:0]``          in    scan enable; chain 0 on ``clk``, chain 1 on ``ring_clk``
+``scan_out[1:0]``                      out   scan chain outputs (tied low in RTL)
+``ring_in_valid``, ``ring_in_data``    in    ring byte from the previous node
+``ring_out_valid``, ``ring_out_data``  out   ring byte to the next node
+``init_done``                          out   tag regfile initialised after reset
+``evt_valid``, ``evt_desc[63:0]``,     in    event from the top, with its set from the hash
+``evt_set[6:0]``
+``evt_credit``                         out   one event buffer place freed (4 places)
+``rls_valid``, ``rls_way``,            in    release beat from the fan-out
+``rls_set[6:0]``, ``rls_half``,
+``rls_data[255:0]``,
+``rls_mask[31:0]``, ``rls_last``
+``rls_credit``                         out   one release beat place freed (4 places)
+``ctx_valid``, ``ctx_desc[63:0]``,     out   head of the context queue
+``ctx_data[511:0]``, ``ctx_way``,
+``ctx_set[6:0]``, ``ctx_unlocked``,
+``ctx_error``
+``ctx_pop``                            in    grant from the order partition: pop the head
+``ctx_ready``                          out   one context has entered the queue
+``lst_valid``, ``lst_pop``,            out   list operation: append (``lst_pop`` low), pop, or pop-all
+``lst_all``, ``lst_slot[3:0]``,
+``lst_desc[63:0]``
+``lst_credit``                         in    one list channel place freed
+``rpl_want``                           in    the bank's ready list is not empty
+``rpl_grant``                          out   one context place reserved for a replay
+``rpl_valid``, ``rpl_slot[3:0]``,      in    replayed event
+``rpl_desc[63:0]``
+``ar_valid``, ``ar_entry[3:0]``,       out   fill read request for line ``{tag, set}``
+``ar_line[29:0]``
+``ar_credit``                          in    one read request place freed (2 places)
+``aw_valid``, ``aw_entry[3:0]``,       out   eviction write request
+``aw_line[29:0]``
+``aw_credit``                          in    one write request place freed (2 places)
+``w_valid``, ``w_data[255:0]``,        out   eviction write beat
+``w_last``
+``w_credit``                           in    one write beat place freed (4 places)
+``r_valid``, ``r_entry[3:0]``,         in    fill read beat, never back-pressured
+``r_data[255:0]``, ``r_resp[1:0]``,
+``r_last``
+``b_valid``, ``b_entry[3:0]``,         in    eviction write response, never back-pressured
+``b_resp[1:0]``
+=====================================  ====  ===========================================================
+
+A line in ``ar_line`` and ``aw_line`` is ``{tag[22:0], set[6:0]}``; the top
+adds the bank and forms the address. The bank keeps no seed and no base.
+
+Order partition ports (``acs_order``), seen from the order partition. Buses
+marked "per bank" are four copies concatenated, bank 0 in the low bits:
+
+=======================================  ====  =====================================================
+Port                                     Dir   Function
+=======================================  ====  =====================================================
+``clk``, ``rst_n``, ``ring_clk``,        in    as for the bank
+``ring_rst_n``, ``scan_en``,
+``scan_in[1:0]``
+``scan_out[1:0]``, ``ring_out_*``        out   as for the bank
+``ring_in_*``                            in    as for the bank
+``init_done``                            out   free list built after reset
+``lst_valid[3:0]``, ``lst_pop[3:0]``,    in    list operations, per bank
+``lst_all[3:0]``, ``lst_slot[15:0]``,
+``lst_desc[255:0]``
+``lst_credit[3:0]``                      out   list channel credits, per bank (8 places each)
+``ctx_ready[3:0]``                       in    context entered a bank's queue, per bank
+``ctx_pop[3:0]``                         out   dispatch grant, at most one bit set
+``rpl_want[3:0]``                        out   ready list not empty, per bank
+``rpl_grant[3:0]``                       in    replay place reserved, per bank
+``rpl_valid[3:0]``                       out   replay to one bank, at most one bit set
+``rpl_slot[3:0]``, ``rpl_desc[63:0]``    out   replayed event, shared by the banks
+``dsp_credit``                           in    one dispatch credit returned, from the top's register
+``ing_hold``                             out   hold ingress at the top
+=======================================  ====  =====================================================
+
+The top connects each partition's raw resets and clocks, the ring in the order
+top, bank 0, bank 1, order partition, bank 2, bank 3 and back to the top, and
+the scan chains in the order bank 0, bank 1, order partition, bank 2, bank 3
+and the top's own flops.
+
+Hit latency
+-----------
+
+The uncontended hit passes these edges, counted from the edge at which the
+queue manager's transfer is taken at the ingress port:
+
+====  ===========================================================================
+Edge  Register
+====  ===========================================================================
+0     ingress port register at the top
+1     bank event buffer (the top queue is bypassed when empty)
+2     tag regfile read address (inside the macro)
+3     line RAM read address, tag write, ``ctx_ready`` output register
+4     context queue head; ``ctx_ready`` at the order partition's input
+5     grant register in the order partition
+6     grant at the bank (``ctx_pop``) and at the top's crossbar select
+7     crossbar level 1; the bank pops the head
+8     crossbar level 2, the dispatch port
+====  ===========================================================================
+
+The cluster takes the dispatch at edge 9, so an uncontended hit leaves nine
+cycles after ingress against the limit of ten. No stage may be added on this
+path.
+
+Resets
+------
+
+``rst_n`` resets the whole ``clk`` domain and ``ring_rst_n`` the ring nodes'
+``ring_clk`` side. Both are active low and asynchronous at the pins. Each
+partition synchronises each reset into its own domain with two
+``DFFASRHQNx1`` stages, which assert at once and release on the clock. That
+immediate reset gates every port's valid and ready. The reset used by the
+synchronous logic passes through two further plain flops, so it asserts on the
+clock as well, and no ring or core register sees a reset edge with no timed
+relation to its clock. A port stays gated until the synchronous reset has
+released.
+
+A reset ends at the fourth rising edge of its own clock after the pin rises.
+The minimum reset length is four cycles of its own clock. ``rst_n`` must also
+be applied together with the queue manager's ingress port, the cluster's
+dispatch and release logic and the fabric stop's ``ARESETn``.
+
+``rst_n`` alone clears every core register, including the ring registers kept
+in the ``clk`` domain (enable, seed, context base and credits). The ring side
+keeps running. A ring write that is crossing into the core when ``rst_n``
+asserts is lost. After ``rst_n`` the tag regfiles are cleared and the free list
+is rebuilt, and ``ing_ready`` and ``rel_ready`` stay low until then and until
+the enable write.
+
+``ring_rst_n`` alone clears the ring side of every node and drops packets in
+flight. The core keeps running, with its enable, seed, context base and
+credits unchanged.
+
+Configuration
+-------------
+
+After ``rst_n`` the seed and the context base can be written, then ``CONTROL``
+is written with the enable bit. From the enable write until the next
+``rst_n``, writes to the seed and the base are ignored and answered with the
+error bit, so a flow's bank and address cannot change while lines are cached.
+The seed and base are kept in the ``clk`` domain and ``ring_rst_n`` does not
+touch them.
