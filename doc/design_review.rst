@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked concrete cases through it. A second set of cases, found by reading
+the plan, followed. Each row below gives the failing case as it held for the
+plan, how the specification now excludes it, and the test or run that covers
+it. A test named here lives in the top-level testbench as a ``+test=`` run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Nine misses to distinct sets of one bank with eight fill entries. The
+       ninth event waits for its own set to change, which never happens, so
+       the bank and then ingress stop. Sixteen busy lines with waiters do the
+       same with the list slots.
+     - high
+     - A held event is tried again after any loop operation, fill completion,
+       B response or grant, so it also moves when an entry or slot frees.
+     - ``test=exhaust``: nine misses in one bank, and 17 busy lines with
+       waiters in one bank; both drain.
+   * - R2
+     - Eleven to twelve registers lie between the ingress and dispatch pins,
+       against the limit of ten cycles.
+     - high
+     - The line is read on the hit into the bank's context queue and the
+       grant only steers the crossbar. Nine cycles (specification, "Hit
+       latency").
+     - ``test=workload`` figure ``hit_latency_cycles``; uncontended hit in
+       each bank in ``test=directed``.
+   * - R3
+     - Two release beats per event allow only 500 releases per 1,000 cycles,
+       so sustained dispatch falls to about half.
+     - high
+     - A release is one or two beats, each naming its half. The two-beat
+       bound is stated.
+     - ``test=workload`` (one-beat releases, at least 1,000 per kcycle) and
+       ``test=two_beat``.
+   * - R4
+     - A miss set lock and pending but not waiter, so its fill never
+       replayed the event.
+     - high
+     - A miss sets waiter. The slot is freed only when its last event is back
+       in the bank.
+     - Lone miss in ``test=directed``; message model (no event left behind).
+   * - R5
+     - With no credits and a full context queue, a replay could not enter the
+       bank, list processing stopped, releases stalled and no credit ever
+       returned.
+     - high
+     - Pops are always taken into a ready list. Replays need a reserved
+       context place. List processing never waits for replay or dispatch.
+     - ``test=credits``; message model deadlock check.
+   * - R6
+     - ``rst_n`` alone in mid-traffic let old R beats, W beats and releases
+       act on new state.
+     - high
+     - ``rst_n`` resets the whole cluster-side ``clk`` domain, and the
+       integration notes require it to reach the queue manager, the cluster
+       and the fabric stop. R and B ready are low in reset.
+     - ``test=reset_core`` with the bench's neighbours reset together.
+   * - R7
+     - After ECO 1 an ordered read would share the writer's handle, and its
+       release would clear the writer's lock.
+     - high
+     - ``dsp_unlocked`` exists from the start. An ordered read may pass only
+       while the waiter bit is clear.
+     - Failed fill in ``test=errors`` shows ``dsp_unlocked``. ECO 1 bench:
+       not built yet.
+   * - R8
+     - A failed fill wrote undefined bytes as a valid clean line.
+     - medium
+     - A failed fill leaves the way invalid and dispatches its waiters with
+       ``dsp_error`` and ``dsp_unlocked``. A failed eviction is counted and
+       its line kept in a sticky register.
+     - ``test=errors`` with SLVERR and DECERR on fills and evictions.
+   * - R9
+     - Plain two-flop reset synchronisers left ports handshaking for up to
+       three cycles after the reset pin fell, and the ring lost its first
+       byte after reset.
+     - medium
+     - Reset synchronisers assert at once and gate every port. The end of
+       each reset is defined to the edge.
+     - ``test=reset_core``, ``test=reset_ring`` check every port after the
+       pin falls and an access in the first cycle after each reset.
+   * - R10
+     - With banks 0 and 1 unmirrored, the north strip's busiest cut needs
+       about 1,470 wires for about 1,150 tracks.
+     - medium
+     - Banks 1 and 3 are mirrored so that each pair's context pins meet over
+       their common channel. W is merged per pair.
+     - Global route of the top, congestion map in the run records.
+   * - R11
+     - The cell ceiling with the default size ratio let through three times
+       the estimate.
+     - medium
+     - The limits set a size ratio of 1.0.
+     - The sign-off size check at every level.
+   * - R12
+     - The bank's registers alone take 64% of the area allowed for 22,000
+       cells.
+     - low
+     - The outline is derived from the synthesised area with scan flops.
+     - First synthesis record in the run records.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - After ECO 1, the pop that empties a list cleared the waiter bit while
+       the popped event was still on its way back from the order partition.
+       An ordered read of the same flow then passed the lock and left first.
+     - high
+     - The waiter bit and the slot stay until the last popped event has
+       arrived back and taken its context place, and are cleared by a loop
+       operation then.
+     - Message model with the ordered-read rule switched on. ECO 1 bench:
+       not built yet.
+   * - S2
+     - A ring write of the seed or context base after traffic started moved
+       a flow to another bank and misdirected evictions.
+     - high
+     - ``ing_ready`` stays low until the enable write. Seed and base writes
+       are ignored from then until ``rst_n``, and both stay in the ``clk``
+       domain.
+     - ``test=ring``: seed and base writes after enable answered with the
+       error bit and without effect.
+   * - S3
+     - A hit and a replay could both take the last place of a bank's
+       context queue, so one context was lost or the replay starved.
+     - high
+     - The bank reserves a place before a replay is sent, and alternates
+       between waiting hits and replays.
+     - ``test=contention``; bank loop model.
+   * - S4
+     - With nearly every event deferred, list RAM accesses exceeded the four
+       RAM ports and the input buffers overflowed.
+     - high
+     - The list channels have credits and the bank's loop holds an operation
+       while none is left. List processing never waits for replay or
+       dispatch.
+     - ``test=contention`` with 64 busy flows.
+   * - S5
+     - The asynchronous assertion of ``ring_rst_n`` reached a node's held
+       data and request flops at different times, so the core could take a
+       partly cleared write.
+     - medium
+     - The reset of the synchronous logic passes two further flops, so it
+       asserts on the clock. The immediate reset only gates ports.
+     - ``test=reset_ring`` asserts ``ring_rst_n`` in each cycle of a write
+       crossing; the reset's crossing scheme at sign-off.
