@@ -1,0 +1,84 @@
+# Order partition, functional mode
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The list memories have a typical view only, so they take 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {![info exists ::timing_model_views] || !$::timing_model_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
+}
+set_load 4.0 [all_outputs]
+
+# scan enable
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    # Functional mode holds scan_en low. The flow reads this file with scan_en
+    # free instead, so that the shift paths get their hold repair there.
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    set_input_delay -clock clk -min 0 [get_ports scan_en]
+    set_input_delay -clock clk -max 0 [get_ports scan_en]
+}
+
+# core ports, 250 ps inside the partition
+set core [at_mean_arrival clk]
+set core_inputs [get_ports {
+    lst_valid[*] lst_pop[*] lst_all[*] lst_slot[*] lst_desc[*]
+    ctx_ready[*]
+    rpl_grant[*]
+    dsp_credit
+    scan_in[0]
+}]
+set core_outputs [get_ports {
+    init_done
+    lst_credit[*]
+    ctx_pop[*]
+    rpl_want[*] rpl_valid[*] rpl_slot[*] rpl_desc[*]
+    ing_hold
+    scan_out[0]
+}]
+set_input_delay {*}$core -min 0 $core_inputs
+set_input_delay {*}$core -max 926 $core_inputs
+set_output_delay {*}$core -min 0 $core_outputs
+set_output_delay {*}$core -max 926 $core_outputs
+
+# ring ports, 3000 ps inside the partition
+set ring [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*] scan_in[1]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*] scan_out[1]}]
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_input_delay {*}$ring -max 7000 $ring_inputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+set_output_delay {*}$ring -max 7000 $ring_outputs
+
+# resets
+# Both resets assert asynchronously and release through the partition's own
+# synchronisers, so their pins are bounded by one core period and have no hold check.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# ring to core crossings
+# The ring node passes writes and status between the clocks by request and
+# acknowledge through two-flop synchronisers, with the data held meanwhile.
+# Each path is bounded by one core period, and hold does not apply.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
