@@ -1,0 +1,76 @@
+# Scheduler top, with the banks and the order partition as hardened blocks
+include = "signoff/acs.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/acs/1_2_yosys.v"
+odb = "build/flow/acs/6_final.odb"
+gds = "build/flow/acs/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/acs_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acs_shift.sdc"]
+
+# Scan ports stand at the west edge beside ingress and take its budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Clocks and resets are driven like every other input.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Shift keeps the functional budgets on the 10 ns clocks, the least being ingress.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "acs_bank"
+lef = "build/flow/acs_bank/acs_bank.lef"
+gds = "build/flow/acs_bank/6_final.gds"
+lib = { slow = "build/flow/acs_bank/acs_bank_slow.lib", typical = "build/flow/acs_bank/acs_bank_typical.lib", fast = "build/flow/acs_bank/acs_bank_fast.lib" }
+
+[[macro]]
+name = "acs_order"
+lef = "build/flow/acs_order/acs_order.lef"
+gds = "build/flow/acs_order/6_final.gds"
+lib = { slow = "build/flow/acs_order/acs_order_slow.lib", typical = "build/flow/acs_order/acs_order_typical.lib", fast = "build/flow/acs_order/acs_order_fast.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "raw resets, asserted at once and released through each partition's own synchronisers"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
