@@ -9,7 +9,7 @@ gds = "build/flow/acs_order/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/acs_order_func.sdc"]
+sdc = ["constraints/acs_order.sdc"]
 
 [[mode]]
 name = "shift"
@@ -50,6 +50,16 @@ model = ["sim/macros/fakeram_256x64.sv"]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "raw resets, asserted at once and released through the partition's own synchronisers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*write_request", "*acknowledge", "*mirror_request", "*mirror_seen"]
+reason = "toggled requests and acknowledges of the ring node's write and mirror handshakes, through acs_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*held_valid", "*held_index*", "*held_data*", "*acknowledge_allowed*", "*mirror_valid", "*mirror_index*", "*mirror_value*", "*mirror_allowed*", "*mirror_tag"]
+reason = "held by the sender from its toggle until the synchronised acknowledge returns, and read only when the synchronised toggle arrives"
 
 [[inserted]]
 hold = { scan_en = 0 }
