@@ -4,6 +4,7 @@
 // before the command leaves. A write crosses to clk as a toggled request with held
 // data and comes back as a toggled acknowledge, and the eight registers are
 // mirrored from clk to ring_clk one at a time with the same kind of handshake.
+// The write permissions cross bit by bit through their own synchronisers.
 module acs_ring_node #(
   parameter bit [7:0] WRITABLE = 8'h00
 ) (
@@ -54,22 +55,19 @@ module acs_ring_node #(
   logic [2:0]       held_index;
   logic [31:0]      held_data;
   logic             acknowledge_sync;
-  logic             acknowledge_seen;
-  logic             acknowledge_arrived;
   logic             mirror_request_sync;
   logic             mirror_seen;
   logic             mirror_stall;
   logic             mirror_arrived;
   logic [7:0][31:0] mirror_values;
-  logic [7:0]       allowed;
+  logic [7:0]       allowed_sync;
 
   // clk side
   logic             write_request_sync;
   logic             request_taken;
   logic             request_new;
-  logic             acknowledge_pipe;
+  logic [1:0]       acknowledge_pipe;
   logic             acknowledge;
-  logic [7:0]       acknowledge_allowed;
   logic             mirror_seen_sync;
   logic             mirror_busy;
   logic             mirror_request;
@@ -77,8 +75,6 @@ module acs_ring_node #(
   logic             mirror_valid;
   logic [2:0]       mirror_index;
   logic [31:0]      mirror_value;
-  logic [7:0]       mirror_allowed;
-  logic             mirror_tag;
 
   // input port register
   always_ff @(posedge ring_clk) begin
@@ -104,7 +100,7 @@ module acs_ring_node #(
 
   // decision on the address byte
   assign targeted = ~hold_data[7] & (in_data[7:4] == 4'd0);
-  assign index_writable = ~in_data[3] & WRITABLE[in_data[2:0]] & allowed[in_data[2:0]];
+  assign index_writable = ~in_data[3] & WRITABLE[in_data[2:0]] & allowed_sync[in_data[2:0]];
   assign write_busy = write_request ^ acknowledge_sync;
   assign write_accepted = targeted & hold_data[0] & index_writable & ~write_busy;
   assign write_refused = targeted & hold_data[0] & ~(index_writable & ~write_busy);
@@ -207,12 +203,6 @@ module acs_ring_node #(
     .q   (acknowledge_sync)
   );
 
-  always_ff @(posedge ring_clk) begin
-    acknowledge_seen <= acknowledge_sync;
-  end
-
-  assign acknowledge_arrived = acknowledge_sync ^ acknowledge_seen;
-
   // register mirrors from clk
   acs_sync u_mirror_request_sync (
     .clk (ring_clk),
@@ -229,9 +219,8 @@ module acs_ring_node #(
       mirror_seen <= mirror_request_sync;
   end
 
-  // Mirrors keep updating during a ring reset, and the reset value only fills the
-  // cycles without an update. A mirror taken before the latest write was
-  // acknowledged (tag behind the request) may carry stale write permissions.
+  // Mirrors keep updating during a ring reset, so a read right after it returns
+  // live values wherever a mirror arrived in time.
   always_ff @(posedge ring_clk) begin
     for (int index = 0; index < 8; index++) begin
       if (mirror_arrived & mirror_valid & (mirror_index == 3'(index)))
@@ -241,13 +230,16 @@ module acs_ring_node #(
     end
   end
 
-  always_ff @(posedge ring_clk) begin
-    if (acknowledge_arrived)
-      allowed <= acknowledge_allowed;
-    else if (mirror_arrived & mirror_valid & (mirror_tag == write_request))
-      allowed <= mirror_allowed;
-    else if (ring_reset)
-      allowed <= WRITABLE;
+  // The permissions are quasi-static, and each bit is either old or new for one
+  // cycle. After a write they change two cycles ahead of the acknowledge, more
+  // than the skew between the crossings, so a write that follows its
+  // acknowledge always sees them.
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_allowed
+    acs_sync u_allowed_sync (
+      .clk (ring_clk),
+      .d   (write_allowed[bit_index]),
+      .q   (allowed_sync[bit_index])
+    );
   end
 
   // write on clk
@@ -268,13 +260,10 @@ module acs_ring_node #(
     end
   end
 
-  // The acknowledge leaves two cycles after the write pulse, so it carries the
-  // write permissions that the write itself has changed.
+  // acknowledge, three cycles after the write pulse
   always_ff @(posedge clk) begin
-    acknowledge_pipe <= request_taken;
-    acknowledge <= acknowledge_pipe;
-    if (acknowledge_pipe ^ acknowledge)
-      acknowledge_allowed <= write_allowed;
+    acknowledge_pipe <= {acknowledge_pipe[0], request_taken};
+    acknowledge <= acknowledge_pipe[1];
   end
 
   // mirror requests on clk
@@ -301,8 +290,6 @@ module acs_ring_node #(
       mirror_valid <= 1'b1;
       mirror_index <= mirror_next;
       mirror_value <= read_values[{mirror_next, 5'b00000} +: 32];
-      mirror_allowed <= write_allowed;
-      mirror_tag <= acknowledge;
     end
   end
 
