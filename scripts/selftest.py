@@ -1,0 +1,42 @@
+#!/usr/bin/env python3
+"""Runs each project check on its bad input from tests/cases, which it must reject."""
+import os
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join("tests", "cases")
+
+# command, and the failures that it must report
+SELFTESTS = [
+    (["scripts/check_floorplan.py", "--level", "acs_bank",
+      "--database", f"{CASES}/floorplan_bank_bad.def", "--settings", f"{CASES}/floorplan_bank_bad_settings.tcl"],
+     ["settings utilisation", "settings top routing layer", "settings pin sides", "utilisation", "pin sides",
+      "macro orientation", "scan flops", "scan chain scan_in[0]"]),
+    (["scripts/check_floorplan.py", "--level", "acs",
+      "--database", f"{CASES}/floorplan_top_bad.def", "--settings", f"{CASES}/floorplan_top_bad_settings.tcl"],
+     ["settings top routing layer", "pin sides", "keep-out cells", "keep-out placement blockage", "keep-out routing"]),
+]
+
+
+def main():
+    passed = 0
+    failed = 0
+    for command, expected in SELFTESTS:
+        result = subprocess.run([sys.executable] + command, cwd=ROOT, capture_output=True, text=True)
+        reported = {line.split(":", 1)[0][6:] for line in result.stdout.splitlines() if line.startswith("FAIL  ")}
+        missed = [name for name in expected if name not in reported]
+        label = " ".join(command[:3])
+        if result.returncode == 0 or missed:
+            failed += 1
+            print(f"FAIL  {label}: exit {result.returncode}, did not report " + ", ".join(missed or ["a failure"]))
+            print(result.stdout[-3000:] + result.stderr[-2000:])
+        else:
+            passed += 1
+            print(f"PASS  {label}: rejected its bad input ({len(expected)} expected failures seen)")
+    print(f"selftest: {passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,58 @@
+# Checks of every landing, and the sign-off runs
+
+SIGNOFF_WORK := build/signoff_work
+SIGNOFF_JOBS ?= 4
+SIGNOFF_LEVELS := acs_bank acs_order acs
+CI_CHECKS ?= lock,design,bench
+PYTHON ?= python3
+
+# What each level's early run reads: the bank's placed database from flow-ci,
+# the other levels' synthesised netlists
+EARLY_acs_bank ?= build/flow/acs_bank/8_global_place.odb
+EARLY_acs_order ?= build/flow/acs_order/1_synth.v
+EARLY_acs ?= build/flow/acs/1_synth.v
+
+# CI steps, in order; every step runs, and the summary line counts them
+CI_STEPS := ci-function flow-ci ci-synth early check-floorplan check-selftest
+
+.PHONY: ci ci-function ci-synth early check-floorplan check-selftest signoff-levels
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "ci: failed:$$failures"; fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# lock, design and bench at every level
+ci-function: $(SIGNOFF_LEVELS:%=function-%)
+
+function-%:
+	signoff run signoff/$*.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_WORK)/function/$*
+
+# synthesised netlists of the levels that CI doesn't place
+ci-synth:
+	$(call synth_stage,acs_order)
+	$(call synth_stage,acs)
+
+# constraints and taps before routing
+early: $(SIGNOFF_LEVELS:%=early-%)
+
+early-%:
+	@test -f "$(EARLY_$*)" || { echo "early-$*: $(EARLY_$*) is missing, so the early run of $* can't run"; exit 1; }
+	signoff run signoff/$*.toml --early $(EARLY_$*) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_WORK)/early/$*
+
+# floorplan and scan targets on the placed bank and on every level's flow settings
+# CI places the bank only up to global placement, ahead of chain stitching.
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --level acs_bank --database $(EARLY_acs_bank) --unstitched
+	$(PYTHON) scripts/check_floorplan.py --level acs_order
+	$(PYTHON) scripts/check_floorplan.py --level acs
+
+# each project check must fail on its bad input
+check-selftest:
+	$(PYTHON) scripts/selftest.py
