@@ -3,7 +3,7 @@ include = "signoff/acs.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/acs/1_2_yosys.v"
+synth = "build/flow/acs/1_synth.v"
 odb = "build/flow/acs/6_final.odb"
 gds = "build/flow/acs/6_final.gds"
 

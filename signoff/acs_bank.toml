@@ -3,7 +3,7 @@ include = "signoff/acs_bank.limits.toml"
 design = "designs/acs_bank.json"
 
 [files]
-synth = "build/flow/acs_bank/1_2_yosys.v"
+synth = "build/flow/acs_bank/1_synth.v"
 odb = "build/flow/acs_bank/6_final.odb"
 gds = "build/flow/acs_bank/6_final.gds"
 

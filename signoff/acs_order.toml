@@ -3,7 +3,7 @@ include = "signoff/acs_order.limits.toml"
 design = "designs/acs_order.json"
 
 [files]
-synth = "build/flow/acs_order/1_2_yosys.v"
+synth = "build/flow/acs_order/1_synth.v"
 odb = "build/flow/acs_order/6_final.odb"
 gds = "build/flow/acs_order/6_final.gds"
 
