@@ -62,7 +62,7 @@ reason = "toggled requests and acknowledges of the ring node's write and mirror 
 
 [[crossing]]
 scheme = "qualified"
-from = ["*held_valid", "*held_index*", "*held_data*", "*acknowledge_allowed*", "*mirror_valid", "*mirror_index*", "*mirror_value*", "*mirror_allowed*", "*mirror_tag"]
+from = ["*held_valid", "*held_index*", "*held_data*", "*mirror_valid", "*mirror_index*", "*mirror_value*"]
 reason = "held by the sender from its toggle until the synchronised acknowledge returns, and read only when the synchronised toggle arrives"
 
 [[inserted]]
