@@ -1,0 +1,70 @@
+// Dispatch grants and dispatch credits
+module acs_order_arbiter
+  import acs_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic [BANKS-1:0]       context_ready,
+  input  logic                   credit_return,
+  input  logic                   credit_add_valid,
+  input  logic [CREDIT_BITS-1:0] credit_add,
+  output logic [BANKS-1:0]       pop_q,
+  output logic [CREDIT_BITS-1:0] credits
+);
+
+  localparam int BANK_BITS = $clog2(BANKS);
+  localparam int COUNT_BITS = $clog2(CONTEXT_DEPTH + 1);
+
+  // contexts waiting in each bank
+  logic [COUNT_BITS-1:0] contexts [BANKS];
+  logic [BANKS-1:0]      request;
+
+  // A context announced at the pin flop this cycle can be granted at once, which keeps the grant
+  // register at edge 5 of an uncontended hit.
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      request[bank] = credits != '0 && (contexts[bank] != '0 || context_ready[bank]);
+    end
+  end
+
+  // round-robin grant
+  logic [BANKS-1:0]     grant;
+  logic [BANK_BITS-1:0] grant_index;
+  logic [BANK_BITS-1:0] previous;
+
+  acs_order_round_robin u_choice (
+    .request     (request),
+    .previous    (previous),
+    .grant       (grant),
+    .grant_index (grant_index)
+  );
+
+  // credits saturate at 255
+  logic [CREDIT_BITS:0] credit_sum;
+
+  assign credit_sum = (CREDIT_BITS + 1)'(credits)
+                    + (CREDIT_BITS + 1)'(credit_add_valid ? credit_add : '0)
+                    + (CREDIT_BITS + 1)'(credit_return)
+                    - (CREDIT_BITS + 1)'(grant != '0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        contexts[bank] <= '0;
+      end
+      previous <= '0;
+      pop_q <= '0;
+      credits <= '0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        contexts[bank] <= contexts[bank] + COUNT_BITS'(context_ready[bank]) - COUNT_BITS'(grant[bank]);
+      end
+      if (grant != '0) begin
+        previous <= grant_index;
+      end
+      pop_q <= grant;
+      credits <= credit_sum[CREDIT_BITS] ? '1 : credit_sum[CREDIT_BITS-1:0];
+    end
+  end
+
+endmodule
