@@ -12,16 +12,28 @@ EARLY_acs_bank ?= build/flow/acs_bank/8_global_place.odb
 EARLY_acs_order ?= build/flow/acs_order/1_synth.v
 EARLY_acs ?= build/flow/acs/1_synth.v
 
-# CI steps, in order; every step runs, and the summary line counts them
-CI_STEPS := ci-function flow-ci ci-synth early check-floorplan check-selftest
+# CI steps. The first three are independent and run side by side, each into
+# its own log, and the later ones read what they built.
+CI_PARALLEL := ci-function flow-ci ci-synth
+CI_SERIAL := early check-floorplan check-selftest
+CI_LOGS := $(SIGNOFF_WORK)/ci
 
-.PHONY: ci ci-function ci-synth early check-floorplan check-selftest signoff-levels
+.PHONY: ci ci-function ci-synth early check-floorplan check-selftest
 
 ci:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
+	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*.log $(CI_LOGS)/*.status; \
+	for step in $(CI_PARALLEL); do \
+	  ( $(MAKE) -k --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; echo $$? > $(CI_LOGS)/$$step.status ) & \
+	done; wait; \
+	passed=0; failed=0; failures=""; \
+	for step in $(CI_PARALLEL); do \
+	  echo "=== $$step (log $(CI_LOGS)/$$step.log, last lines)"; tail -n 40 $(CI_LOGS)/$$step.log; \
+	  if [ "$$(cat $(CI_LOGS)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	for step in $(CI_SERIAL); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  if $(MAKE) -k --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "ci: failed:$$failures"; fi; \
