@@ -119,24 +119,28 @@ Runs
 Runs on the project machine with four threads. Run time includes the liveness
 pass.
 
-=================================  ======  ==========  ======  ==========================================
+=================================  ======  ==========  ======  ==============================================
 Run                                Events  States      Time    Verdict
-=================================  ======  ==========  ======  ==========================================
+=================================  ======  ==========  ======  ==============================================
 messages_base                      4       254,851     4 s     pass
-messages_eco1                      4
-messages_waiter_at_pop             3                           order error, as expected
-messages_replay_no_reservation     3                           context queue overflow, as expected
-messages_list_no_credits           3                           list channel overflow, as expected
-messages_read_before_b             3                           context differs, as expected
-messages_want_level                3                           deadlock, as expected
-messages_failed_way_claimed        3                           waiter of another slot, as expected
-bank_loop                          4                           pass
-bank_loop_list_place               3                           pass
-bank_loop_no_bypass                3                           stale tag word, as expected
-bank_loop_one_merge_bubble         3                           context differs, as expected
-bank_loop_no_cancel                3                           order error, as expected
-bank_loop_credit_no_retry          3                           deadlock, as expected
-=================================  ======  ==========  ======  ==========================================
+messages_eco1                      4       4,739,153   68 s    pass
+messages_waiter_at_pop             3       906         0 s     order error, as expected
+messages_replay_no_reservation     3       2,243       0 s     context queue overflow, as expected
+messages_list_no_credits           3       204         0 s     list channel overflow, as expected
+messages_read_before_b             3       4,773       0 s     context differs from memory, as expected
+messages_want_level                3       11,313      0 s     places left reserved, or deadlock, as expected
+messages_failed_way_claimed        3       537         0 s     waiter of another slot cleared, as expected
+bank_loop                          4       33,239      6 s     pass
+bank_loop_list_place               3       5,155       1 s     pass
+bank_loop_no_bypass                3       19          0 s     stale tag word, as expected
+bank_loop_one_merge_bubble         3       1,874       0 s     context differs from the line, as expected
+bank_loop_no_cancel                3       2,059       0 s     order error, as expected
+bank_loop_credit_no_retry          3       1,563       0 s     deadlock, as expected
+=================================  ======  ==========  ======  ==============================================
+
+The state counts of the runs that stop at an error vary from run to run,
+because the four threads reach the error in a different order. Generating and
+compiling the verifiers takes about two minutes more for the whole target.
 
 Findings
 --------
