@@ -1,0 +1,32 @@
+# Top floorplan
+
+set max_routing_layer M7
+set hardened_blocks {acs_bank acs_order}
+set macro_views {}
+
+# Die and strips. The row of partitions sets the width, the 4:3 outline the
+# height, and the strips take what is left, shared as below.
+set aspect 0.75
+set west_strip 24.0
+set north_share 0.55
+set north_strip_min 45.0
+set south_strip_min 35.0
+set strip_utilisation_max 0.50
+
+# Keep-out for the chip's process and voltage monitor, at the north-east corner
+set keep_out 45.0
+set keep_out_layers {M1 M2 M3 M4}
+
+# Banks 1 and 3 are mirrored, so each pair's context pins meet over the
+# channel between the two.
+set row_order {u_bank0 u_bank1 u_order u_bank2 u_bank3}
+set mirrored {u_bank1 u_bank3}
+
+# Pins: dispatch and release centred over the order partition, AXI centred on
+# the south edge, everything else on the west edge
+set pin_plan [list \
+  north 0.40 0.60 {dsp_* rel_*} \
+  south 0.25 0.75 {axi_*} \
+  west 0.30 0.45 {ing_*} \
+  west 0.46 0.54 {clk rst_n ring_clk ring_rst_n scan_*} \
+  west 0.55 0.62 {ring_*}]

@@ -1,0 +1,28 @@
+# Context bank floorplan
+
+set utilisation 0.46
+set max_routing_layer M6
+set hardened_blocks {}
+set macro_views [list \
+  [list $platform/lef/fakeram_256x128.lef $platform/lib/NLDM/fakeram_256x128.lib] \
+  [list $platform/lef/fakeregfile_128x64.lef $platform/lib/NLDM/fakeregfile_128x64.lib]]
+
+# Line RAMs in two columns with their pins facing the logic between them
+set column_master fakeram_256x128
+set column_stack 2
+set macro_halo 2.16
+
+# The tag regfile sits at the north end of the channel, next to the context pins.
+set north_end_master fakeregfile_128x64
+
+# Pins: side, span along the edge as fractions (west to east, south to north), ports
+set ctx_ports {ctx_valid ctx_desc* ctx_data* ctx_way ctx_set* ctx_unlocked ctx_error}
+set pin_plan [list \
+  north 0.005 0.165 {lst_* rpl_* ctx_ready ctx_pop} \
+  north 0.170 0.495 {rls_*} \
+  north 0.505 0.995 $ctx_ports \
+  south 0.02 0.12 {evt_*} \
+  south 0.13 0.42 {r_* b_*} \
+  south 0.43 0.57 {clk rst_n ring_clk ring_rst_n ring_in* ring_out* scan_* init_done} \
+  south 0.58 0.66 {ar_* aw_*} \
+  south 0.67 0.99 {w_*}]

@@ -1,0 +1,81 @@
+# Physical flow: ORFS synthesis, then the team's own OpenROAD stages.
+# Every stage runs again only when the hash of its inputs changes.
+
+FLOW_BUILD := $(CURDIR)/build/flow
+FLOW_THREADS ?= 8
+FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
+STAGE = $(FLOW_PYTHON) $(CURDIR)/flow/scripts/stage.py
+
+ACS_RTL ?= $(CURDIR)/rtl/acs_pkg.sv $(filter-out %/acs_pkg.sv,$(sort $(wildcard $(CURDIR)/rtl/*.sv)))
+flow_sdc = $(firstword $(wildcard $(CURDIR)/constraints/$(1).sdc) $(FLOW_BUILD)/sdc/$(1).sdc)
+
+# DFFHQx4 has no scan twin, and the platform overwrites this list unless it
+# comes from the command line.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+export ACS_ROOT := $(CURDIR)
+export FLOW_DIR := $(CURDIR)/flow
+export FLOW_BUILD FLOW_THREADS SYNTH_DONT_USE
+
+OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+SCRIPTS = $(CURDIR)/flow/scripts
+COMMON = $(SCRIPTS)/open.tcl $(CURDIR)/flow/settings.tcl
+
+# Synthesis of one level
+define synth_stage
+	mkdir -p $(FLOW_BUILD)/$(1)
+	$(STAGE) --dir $(FLOW_BUILD)/$(1) --stage 1_synth \
+	  --inputs $(ACS_RTL) $(call flow_sdc,$(1)) $(CURDIR)/flow/$(1)/config.mk $(CURDIR)/flow/synth.mk $(SCRIPTS)/synth.sh \
+	  --outputs $(FLOW_BUILD)/$(1)/1_synth.v \
+	  --env ACS_RTL="$(ACS_RTL)" ACS_SDC=$(call flow_sdc,$(1)) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  -- $(SCRIPTS)/synth.sh $(1)
+endef
+
+# One OpenROAD stage: level, previous stage, this stage, script, more inputs
+define openroad_stage
+	$(STAGE) --dir $(FLOW_BUILD)/$(1) --stage $(3) --after $(2) \
+	  --inputs $(4) $(COMMON) $(CURDIR)/flow/$(1)/settings.tcl $(call flow_sdc,$(1)) $(5) \
+	  --outputs $(FLOW_BUILD)/$(1)/$(3).odb \
+	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) ODB_IN=$(FLOW_BUILD)/$(1)/$(2).odb ODB_OUT=$(FLOW_BUILD)/$(1)/$(3).odb \
+	  -- $(OPENROAD_RUN) $(4)
+endef
+
+# Partition stages up to global placement, then the rest of placement
+define partition_global_place
+	$(call synth_stage,$(1))
+	$(STAGE) --dir $(FLOW_BUILD)/$(1) --stage 2_floorplan --after 1_synth \
+	  --inputs $(SCRIPTS)/floorplan.tcl $(COMMON) $(CURDIR)/flow/$(1)/settings.tcl $(call flow_sdc,$(1)) \
+	  --outputs $(FLOW_BUILD)/$(1)/2_floorplan.odb \
+	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) NETLIST=$(FLOW_BUILD)/$(1)/1_synth.v ODB_OUT=$(FLOW_BUILD)/$(1)/2_floorplan.odb \
+	  -- $(OPENROAD_RUN) $(SCRIPTS)/floorplan.tcl
+	$(call openroad_stage,$(1),2_floorplan,3_macros,$(SCRIPTS)/macros.tcl)
+	$(call openroad_stage,$(1),3_macros,4_pins,$(SCRIPTS)/pins.tcl)
+	$(call openroad_stage,$(1),4_pins,5_taps,$(SCRIPTS)/taps.tcl)
+	$(call openroad_stage,$(1),5_taps,6_pdn,$(SCRIPTS)/pdn.tcl)
+	$(call openroad_stage,$(1),6_pdn,7_scan,$(SCRIPTS)/scan.tcl)
+	$(call openroad_stage,$(1),7_scan,8_global_place,$(SCRIPTS)/place.tcl)
+endef
+
+define partition_detail_place
+	$(call openroad_stage,$(1),8_global_place,9_chains,$(SCRIPTS)/chains.tcl)
+	$(call openroad_stage,$(1),9_chains,10_spares,$(SCRIPTS)/spares.tcl)
+	$(call openroad_stage,$(1),10_spares,11_repair,$(SCRIPTS)/repair.tcl)
+	$(call openroad_stage,$(1),11_repair,12_detail_place,$(SCRIPTS)/detail.tcl)
+endef
+
+.PHONY: flow-bank flow-order flow-top flow-place flow-ci
+
+flow-bank:
+	$(call partition_global_place,acs_bank)
+	$(call partition_detail_place,acs_bank)
+
+flow-order:
+	$(call partition_global_place,acs_order)
+	$(call partition_detail_place,acs_order)
+
+flow-place: flow-bank flow-order flow-top
+
+# CI: the bank through global placement, then the checks that must hold there
+flow-ci:
+	$(call partition_global_place,acs_bank)
+	$(call openroad_stage,acs_bank,8_global_place,ci_checks,$(SCRIPTS)/checks.tcl)

@@ -1,0 +1,17 @@
+# Detailed placement and the placed timing at the slow corner
+source $::env(FLOW_DIR)/scripts/open.tcl
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+set report_dir $::env(FLOW_BUILD)/$level/reports
+file mkdir $report_dir
+report_checks -corner slow -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report_dir/placed_setup.rpt
+report_checks -corner slow -path_delay max -group_path_count 1
+report_worst_slack -max -corner slow
+report_tns -corner slow
+report_design_area
+write_db $::env(ODB_OUT)

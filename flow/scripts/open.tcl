@@ -1,0 +1,58 @@
+# Libraries, design and constraints read by every stage
+
+set level $::env(LEVEL)
+set flow_dir $::env(FLOW_DIR)
+source $flow_dir/settings.tcl
+source $flow_dir/$level/settings.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+# Liberty at the slow and fast corners
+source $platform/liberty_suppressions.tcl
+define_corners slow fast
+set lib_dir $platform/lib/NLDM
+foreach vt $vt_tags {
+  foreach corner {slow fast} kit_corner {SS FF} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}VT_${kit_corner}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${kit_corner}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}VT_${kit_corner}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${kit_corner}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${kit_corner}_nldm_220123.lib
+  }
+}
+
+# The kit's SRAMs have a typical view only, read at both corners.
+foreach view $macro_views {
+  read_liberty -corner slow [lindex $view 1]
+  read_liberty -corner fast [lindex $view 1]
+}
+
+# Hardened partitions, with the views written from their own databases
+foreach block $hardened_blocks {
+  set block_dir $::env(FLOW_BUILD)/$block
+  read_liberty -corner slow $block_dir/${block}_slow.lib
+  read_liberty -corner fast $block_dir/${block}_fast.lib
+}
+
+# Design
+if {[info exists ::env(NETLIST)]} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_tags {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach view $macro_views {
+    read_lef [lindex $view 0]
+  }
+  foreach block $hardened_blocks {
+    read_lef $::env(FLOW_BUILD)/$block/$block.lef
+  }
+  read_verilog $::env(NETLIST)
+  link_design $level
+} else {
+  read_db $::env(ODB_IN)
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
