@@ -111,9 +111,12 @@ No fill entry, list slot or list credit when needed    hold the event
 When both ways qualify for a claim, an invalid way goes before a clean one, a
 clean one before a dirty one, and way 0 before way 1. A held event stays at the
 head of the bank's event buffer while the loop serves other operations, and is
-tried again after any loop operation, fill completion, B response or grant of
-the bank, so it also moves on when a fill entry or slot is freed anywhere in the
-bank (design review R1).
+tried again after any loop operation, fill completion, B response, grant of the
+bank or returned list credit, so it also moves on when a fill entry, slot or
+credit is freed anywhere in the bank (design review R1). Because the regfile
+takes the address a cycle ahead, the next event may already be presented when
+the one before it is held. That event is cancelled and presented again after
+the held one, so events of a bank enter the loop in arrival order.
 
 The other loop operations are:
 
@@ -124,16 +127,20 @@ Fill completion      line RAMs written with the fetched line; pending cleared; t
 Failed fill          way left invalid; every event in the list popped and marked failed
 Release              merge by byte mask, dirty set if any mask bit; pop the head if the list holds
                      events, else clear lock
-Replay arrival       line read into the context queue (none for a failed slot); when it was the slot's
-                     last event, waiter cleared and the slot freed
+Replay arrival       line read into the context queue; when it was the slot's last event, waiter
+                     cleared and the slot freed. An arrival of a failed slot changes no tag state,
+                     because its way may already have been claimed again by a later miss
 ===================  ===================================================================================
 
 The loop takes at most one operation per cycle, with this priority: fill
-completion, release, replay arrival, ingress event. A release with a non-zero
-mask reads the line in the cycle after its loop cycle and writes it in the
-cycle after that, so the loop starts no operation that touches the line RAMs
-in the cycle after a merge. Line RAM accesses therefore never collide, and a
-reader never sees half a merge.
+completion, release, replay arrival, ingress event. An operation decided in
+cycle N puts its line RAM address at edge N+1. A release with a non-zero mask
+reads the line at edge N+1 and writes the merged line at edge N+1+M, where M is
+the number of register stages between the read data and the write data (one or
+two). The loop starts no operation that touches the line RAMs in the cycles
+whose address edge falls from N+2 to N+1+M, and none that reads the same line
+before its write. Line RAM accesses therefore never collide, and a reader
+never sees half a merge.
 
 A release names a line that the cluster holds. A release of a line that is not
 locked, or not valid, changes no tag state and is counted as an error in the
@@ -204,11 +211,16 @@ channel has credits, and the bank's loop holds an operation that needs the
 channel while it has none.
 
 An entry on a ready list is replayed to its bank only after the bank has
-reserved a place in its context queue for it. The order partition raises
-``rpl_want`` while a bank's ready list is not empty, the bank answers with one
-``rpl_grant`` pulse per reserved place, and the order partition sends one replay
-per grant. When hits and replays both wait for a place, the bank alternates
-between them. The replayed entry returns to the free list.
+reserved a place in its context queue for it. The order partition sends one
+``rpl_want`` pulse for each entry that it puts on a bank's ready list (a
+pop-all of N entries gives N pulses, one per cycle). The bank counts the
+pulses, answers with one ``rpl_grant`` pulse per reserved place and never
+reserves more places than it has counted pulses. The order partition sends one
+replay per grant. A level would not do, because the bank sees it two cycles
+late and would reserve places for entries already replayed, which can leave
+every place reserved with an empty ready list. When hits and replays both wait
+for a place, the bank alternates between them. The replayed entry returns to
+the free list.
 
 The dispatch arbiter counts each bank's contexts from the ``ctx_ready`` pulses
 and grants one per cycle, round-robin, while a dispatch credit is left. One bank
@@ -280,7 +292,7 @@ Port                                   Dir   Function
 ``lst_all``, ``lst_slot[3:0]``,
 ``lst_desc[63:0]``
 ``lst_credit``                         in    one list channel place freed
-``rpl_want``                           in    the bank's ready list is not empty
+``rpl_want``                           in    one entry put on the bank's ready list
 ``rpl_grant``                          out   one context place reserved for a replay
 ``rpl_valid``, ``rpl_slot[3:0]``,      in    replayed event
 ``rpl_desc[63:0]``
@@ -321,7 +333,7 @@ Port                                     Dir   Function
 ``lst_credit[3:0]``                      out   list channel credits, per bank (8 places each)
 ``ctx_ready[3:0]``                       in    context entered a bank's queue, per bank
 ``ctx_pop[3:0]``                         out   dispatch grant, at most one bit set
-``rpl_want[3:0]``                        out   ready list not empty, per bank
+``rpl_want[3:0]``                        out   one entry put on a ready list, per bank
 ``rpl_grant[3:0]``                       in    replay place reserved, per bank
 ``rpl_valid[3:0]``                       out   replay to one bank, at most one bit set
 ``rpl_slot[3:0]``, ``rpl_desc[63:0]``    out   replayed event, shared by the banks
