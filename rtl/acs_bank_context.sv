@@ -1,0 +1,191 @@
+// Context queue of a bank, whose head drives the ctx pins.
+// A place is taken when the loop decides a hit, or when a replay is granted,
+// and freed by the pop one cycle after ctx_pop arrives. The line read at the
+// decision lands one cycle later, together with the fields kept in the stage
+// register. When a waiting hit and a replay compete for the last place, the
+// place goes to each in turn.
+module acs_bank_context
+  import acs_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    port_reset,
+  input  logic                    scan_en,
+
+  input  logic                    enter,
+  input  logic [DESC_BITS-1:0]    enter_desc,
+  input  logic                    enter_way,
+  input  logic [SET_BITS-1:0]     enter_set,
+  input  logic                    enter_failed,
+  input  logic                    event_decided,
+  input  logic                    hit_take,
+  input  logic                    hit_blocked,
+  input  logic                    replay_taken,
+  output logic                    hit_place_ok,
+  input  logic [CONTEXT_BITS-1:0] line_data,
+
+  output logic                    ctx_valid,
+  output logic [DESC_BITS-1:0]    ctx_desc,
+  output logic [CONTEXT_BITS-1:0] ctx_data,
+  output logic                    ctx_way,
+  output logic [SET_BITS-1:0]     ctx_set,
+  output logic                    ctx_unlocked,
+  output logic                    ctx_error,
+  input  logic                    ctx_pop,
+  output logic                    ctx_ready,
+  input  logic                    rpl_want,
+  output logic                    rpl_grant
+);
+
+  localparam int ENTRY_WIDTH = 1 + 1 + SET_BITS + DESC_BITS + CONTEXT_BITS;
+  localparam int PLACE_BITS = $clog2(CONTEXT_DEPTH + 1);
+
+  // port registers
+  logic                   pop_pin;
+  logic                   want_pin;
+  logic                   ready_pin;
+  logic                   grant_pin;
+  logic                   pop;
+  logic                   want;
+
+  // stage of the context being read
+  logic                   stage_valid;
+  logic [DESC_BITS-1:0]   stage_desc;
+  logic                   stage_way;
+  logic [SET_BITS-1:0]    stage_set;
+  logic                   stage_failed;
+  logic [ENTRY_WIDTH-1:0] arriving;
+
+  // queue
+  logic [ENTRY_WIDTH-1:0]   entry [CONTEXT_DEPTH];
+  logic [CONTEXT_DEPTH:0]   entry_valid;
+  logic [PLACE_BITS-1:0]    filled;
+  logic [PLACE_BITS-1:0]    position;
+
+  // places
+  logic [PLACE_BITS-1:0]    places_used;
+  logic [PLACE_BITS-1:0]    places_free;
+  logic                     grant;
+  logic                     hit_waiting;
+  logic                     replay_turn;
+  logic                     grant_open;
+
+  always_ff @(posedge clk) begin
+    pop_pin <= ctx_pop;
+    want_pin <= rpl_want;
+  end
+
+  assign pop = pop_pin & ~port_reset;
+  assign want = want_pin & ~port_reset;
+
+  // stage
+  always_ff @(posedge clk) begin
+    if (reset)
+      stage_valid <= 1'b0;
+    else
+      stage_valid <= enter;
+  end
+
+  always_ff @(posedge clk) begin
+    stage_desc <= enter_desc;
+    stage_way <= enter_way;
+    stage_set <= enter_set;
+    stage_failed <= enter_failed;
+  end
+
+  // A failed slot's replay carries an all-zero context.
+  assign arriving = {stage_failed, stage_way, stage_set, stage_desc, line_data & {CONTEXT_BITS{~stage_failed}}};
+
+  // queue shifts towards the head
+  assign position = filled - PLACE_BITS'(pop);
+  assign entry_valid[CONTEXT_DEPTH] = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      filled <= '0;
+    else
+      filled <= position + PLACE_BITS'(stage_valid);
+  end
+
+  for (genvar index = 0; index < CONTEXT_DEPTH; index++) begin : g_entry
+    logic gated_clk;
+    logic load_new;
+    logic load_next;
+
+    assign load_new = stage_valid & (position == PLACE_BITS'(index));
+    assign load_next = pop & entry_valid[index+1];
+
+    acs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load_new | load_next),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    if (index == CONTEXT_DEPTH - 1) begin : g_last
+      logic [ENTRY_WIDTH-1:0] data;
+
+      always_ff @(posedge gated_clk) begin
+        data <= arriving;
+      end
+
+      assign entry[index] = data;
+    end else begin : g_inner
+      logic [ENTRY_WIDTH-1:0] data;
+
+      always_ff @(posedge gated_clk) begin
+        data <= load_new ? arriving : entry[index+1];
+      end
+
+      assign entry[index] = data;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        entry_valid[index] <= 1'b0;
+      else
+        entry_valid[index] <= (position + PLACE_BITS'(stage_valid)) > PLACE_BITS'(index);
+    end
+  end
+
+  // head to the pins
+  assign ctx_valid = entry_valid[0] & ~port_reset;
+  assign {ctx_error, ctx_way, ctx_set, ctx_desc, ctx_data} = entry[0];
+  assign ctx_unlocked = ctx_error;
+
+  // Places and replay grants. The bank sees rpl_want through port flops, so it
+  // keeps one grant open at a time and grants again only after that replay has
+  // been taken, when rpl_want shows whether entries are left.
+  assign places_free = PLACE_BITS'(CONTEXT_DEPTH) - places_used + PLACE_BITS'(pop);
+  assign grant = want & ~grant_open & (places_free != '0) & ~(hit_waiting & ~replay_turn & (places_free == PLACE_BITS'(1)));
+  assign hit_place_ok = places_free > PLACE_BITS'(grant);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      places_used <= '0;
+      hit_waiting <= 1'b0;
+      replay_turn <= 1'b0;
+      grant_open <= 1'b0;
+      ready_pin <= 1'b0;
+      grant_pin <= 1'b0;
+    end else begin
+      places_used <= places_used + PLACE_BITS'(hit_take) + PLACE_BITS'(grant) - PLACE_BITS'(pop);
+      if (event_decided)
+        hit_waiting <= hit_blocked;
+      if (hit_take)
+        replay_turn <= 1'b1;
+      else if (grant)
+        replay_turn <= 1'b0;
+      if (grant)
+        grant_open <= 1'b1;
+      else if (replay_taken)
+        grant_open <= 1'b0;
+      ready_pin <= enter;
+      grant_pin <= grant;
+    end
+  end
+
+  assign ctx_ready = ready_pin & ~port_reset;
+  assign rpl_grant = grant_pin & ~port_reset;
+
+endmodule

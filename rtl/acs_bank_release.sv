@@ -1,0 +1,163 @@
+// Release beat buffer and byte merge of a bank.
+// Beats wait in a four-place buffer until the last beat of their release has
+// arrived, and the loop then takes the release as one operation. The beats stay
+// in the buffer until the loop frees them, which for a merging release is the
+// edge at which the merged line is written, one cycle after the line was read.
+module acs_bank_release
+  import acs_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    port_reset,
+  input  logic                    scan_en,
+
+  input  logic                    rls_valid,
+  input  logic                    rls_way,
+  input  logic [SET_BITS-1:0]     rls_set,
+  input  logic                    rls_half,
+  input  logic [BEAT_BITS-1:0]    rls_data,
+  input  logic [MASK_BITS-1:0]    rls_mask,
+  input  logic                    rls_last,
+  output logic                    rls_credit,
+
+  output logic                    candidate_valid,
+  output logic                    candidate_way,
+  output logic [SET_BITS-1:0]     candidate_set,
+  output logic                    candidate_merge,
+  input  logic                    issue,
+  input  logic                    done,
+
+  input  logic                    merging,
+  input  logic [CONTEXT_BITS-1:0] line_data,
+  output logic [CONTEXT_BITS-1:0] merged
+);
+
+  localparam int BEAT_WIDTH = BEAT_BITS + MASK_BITS + 2 + SET_BITS + 1;
+  localparam int PLACE_INDEX_BITS = $clog2(RELEASE_PLACES);
+  localparam int COUNT_BITS = $clog2(RELEASE_PLACES + 1);
+  localparam int BYTES = MASK_BITS;
+
+  logic [RELEASE_PLACES*BEAT_WIDTH-1:0] entries;
+  logic [PLACE_INDEX_BITS-1:0]                oldest;
+  logic [COUNT_BITS-1:0]                count;
+  logic [1:0]                           free_count;
+
+  logic [BEAT_BITS-1:0]                 beat_data [RELEASE_PLACES];
+  logic [MASK_BITS-1:0]                 beat_mask [RELEASE_PLACES];
+  logic [RELEASE_PLACES-1:0]            beat_last;
+  logic [RELEASE_PLACES-1:0]            beat_half;
+  logic [RELEASE_PLACES-1:0]            beat_written;
+  logic [SET_BITS-1:0]                  beat_set [RELEASE_PLACES];
+  logic [RELEASE_PLACES-1:0]            beat_way;
+
+  logic [1:0]                           issued;
+  logic [COUNT_BITS-1:0]                waiting;
+  logic [PLACE_INDEX_BITS-1:0]                first;
+  logic [PLACE_INDEX_BITS-1:0]                second;
+  logic [PLACE_INDEX_BITS-1:0]                oldest_second;
+  logic                                 oldest_pair;
+  logic [1:0]                           candidate_beats;
+
+  logic [2:0]                           credits_owed;
+  logic [2:0]                           credits_total;
+  logic                                 credit_pulse;
+  logic                                 rls_credit_pin;
+
+  acs_bank_buffer #(
+    .WIDTH (BEAT_WIDTH),
+    .DEPTH (RELEASE_PLACES)
+  ) u_beats (
+    .clk        (clk),
+    .reset      (reset),
+    .port_reset (port_reset),
+    .scan_en    (scan_en),
+    .in_valid   (rls_valid),
+    .in_data    ({rls_way, rls_set, rls_half, rls_last, rls_mask, rls_data}),
+    .free_count (free_count),
+    .entries    (entries),
+    .oldest     (oldest),
+    .count      (count)
+  );
+
+  // beat fields
+  always_comb begin
+    for (int index = 0; index < RELEASE_PLACES; index++) begin
+      {beat_way[index], beat_set[index], beat_half[index], beat_last[index], beat_mask[index], beat_data[index]} = entries[index*BEAT_WIDTH +: BEAT_WIDTH];
+      beat_written[index] = |beat_mask[index];
+    end
+  end
+
+  // next release for the loop
+  assign waiting = count - COUNT_BITS'(issued);
+  assign first = oldest + PLACE_INDEX_BITS'(issued);
+  assign second = first + PLACE_INDEX_BITS'(1);
+  assign candidate_valid = ((waiting != '0) & beat_last[first]) | ((waiting > COUNT_BITS'(1)) & beat_last[second]);
+  assign candidate_beats = beat_last[first] ? 2'd1 : 2'd2;
+  assign candidate_way = beat_way[first];
+  assign candidate_set = beat_set[first];
+  assign candidate_merge = beat_written[first] | (~beat_last[first] & beat_written[second]);
+
+  // Only one release is ever issued and not yet freed, and a new one is issued
+  // at the earliest at the edge that frees the previous one.
+  always_ff @(posedge clk) begin
+    if (reset)
+      issued <= 2'd0;
+    else
+      issued <= (done ? 2'd0 : issued) + (issue ? candidate_beats : 2'd0);
+  end
+
+  assign oldest_pair = ~beat_last[oldest];
+  assign oldest_second = oldest + PLACE_INDEX_BITS'(1);
+  assign free_count = done ? (oldest_pair ? 2'd2 : 2'd1) : 2'd0;
+
+  // Merge of the oldest release, zero outside a merge. When both beats name
+  // the same half, the second one replaces the first.
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    logic                      take_second;
+    logic                      take_first;
+    logic [RELEASE_PLACES-1:0] chosen;
+
+    assign take_second = oldest_pair & (beat_half[oldest_second] == 1'(half));
+    assign take_first = (beat_half[oldest] == 1'(half)) & ~take_second;
+
+    for (genvar index = 0; index < RELEASE_PLACES; index++) begin : g_chosen
+      assign chosen[index] = merging & ((take_first & (oldest == PLACE_INDEX_BITS'(index))) | (take_second & (oldest_second == PLACE_INDEX_BITS'(index))));
+    end
+
+    for (genvar byte_index = 0; byte_index < BYTES; byte_index++) begin : g_byte
+      logic [RELEASE_PLACES-1:0] take;
+      logic                      keep;
+
+      always_comb begin
+        for (int index = 0; index < RELEASE_PLACES; index++)
+          take[index] = chosen[index] & beat_mask[index][byte_index];
+      end
+
+      assign keep = merging & ~|take;
+
+      always_comb begin
+        merged[half*BEAT_BITS + byte_index*8 +: 8] = line_data[half*BEAT_BITS + byte_index*8 +: 8] & {8{keep}};
+        for (int index = 0; index < RELEASE_PLACES; index++)
+          merged[half*BEAT_BITS + byte_index*8 +: 8] = merged[half*BEAT_BITS + byte_index*8 +: 8] | (beat_data[index][byte_index*8 +: 8] & {8{take[index]}});
+      end
+    end
+  end
+
+  // One credit pulse per freed place. A two-beat release frees two places at
+  // once, so the second pulse waits a cycle.
+  assign credits_total = credits_owed + 3'(free_count);
+  assign credit_pulse = credits_total != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credits_owed <= 3'd0;
+      rls_credit_pin <= 1'b0;
+    end else begin
+      credits_owed <= credits_total - 3'(credit_pulse);
+      rls_credit_pin <= credit_pulse;
+    end
+  end
+
+  assign rls_credit = rls_credit_pin & ~port_reset;
+
+endmodule
