@@ -1,0 +1,1248 @@
+// Top-level testbench of acs. The test named by +test configures the block over the ring, drives
+// the queue manager, cluster and memory models and checks the scoreboard and the ring registers at
+// the end. Each run ends with BENCH PASS, or stops at the first BENCH FAIL.
+module acs_tb;
+  import acs_tb_pkg::*;
+
+  // clocks and resets
+  real period_ns = 1.176;
+  localparam real RING_PERIOD_NS = 10.0;
+  logic clk = 0;
+  logic ring_clk = 0;
+  logic rst_n = 1;
+  logic ring_rst_n = 1;
+  longint cycle = 0;
+  longint watchdog_cycles = 120000;
+  longint ring_rise_cycle = 0;
+
+  // ports of dut
+  logic         scan_en = 0;
+  logic [1:0]   scan_in = 0;
+  logic [1:0]   scan_out;
+  logic         ing_valid;
+  logic         ing_ready;
+  logic [63:0]  ing_desc;
+  logic         dsp_valid;
+  logic [63:0]  dsp_desc;
+  logic [511:0] dsp_ctx;
+  logic [9:0]   dsp_handle;
+  logic         dsp_unlocked;
+  logic         dsp_error;
+  logic         dsp_credit;
+  logic         rel_valid;
+  logic         rel_ready;
+  logic [9:0]   rel_handle;
+  logic         rel_half;
+  logic [255:0] rel_data;
+  logic [31:0]  rel_mask;
+  logic         rel_last;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [5:0]   axi_arid;
+  logic [39:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [5:0]   axi_rid;
+  logic [255:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [5:0]   axi_awid;
+  logic [39:0]  axi_awaddr;
+  logic [7:0]   axi_awlen;
+  logic [2:0]   axi_awsize;
+  logic [1:0]   axi_awburst;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [255:0] axi_wdata;
+  logic [31:0]  axi_wstrb;
+  logic         axi_wlast;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [5:0]   axi_bid;
+  logic [1:0]   axi_bresp;
+  logic         ring_in_valid;
+  logic [7:0]   ring_in_data;
+  logic         ring_out_valid;
+  logic [7:0]   ring_out_data;
+
+  acs dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .ing_valid(ing_valid),
+    .ing_ready(ing_ready),
+    .ing_desc(ing_desc),
+    .dsp_valid(dsp_valid),
+    .dsp_desc(dsp_desc),
+    .dsp_ctx(dsp_ctx),
+    .dsp_handle(dsp_handle),
+    .dsp_unlocked(dsp_unlocked),
+    .dsp_error(dsp_error),
+    .dsp_credit(dsp_credit),
+    .rel_valid(rel_valid),
+    .rel_ready(rel_ready),
+    .rel_handle(rel_handle),
+    .rel_half(rel_half),
+    .rel_data(rel_data),
+    .rel_mask(rel_mask),
+    .rel_last(rel_last),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_arid(axi_arid),
+    .axi_araddr(axi_araddr),
+    .axi_arlen(axi_arlen),
+    .axi_arsize(axi_arsize),
+    .axi_arburst(axi_arburst),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rid(axi_rid),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awid(axi_awid),
+    .axi_awaddr(axi_awaddr),
+    .axi_awlen(axi_awlen),
+    .axi_awsize(axi_awsize),
+    .axi_awburst(axi_awburst),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wlast(axi_wlast),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bid(axi_bid),
+    .axi_bresp(axi_bresp),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  // neighbours
+  acs_tb_queue_manager u_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ing_valid(ing_valid),
+    .ing_ready(ing_ready),
+    .ing_desc(ing_desc)
+  );
+
+  acs_tb_cluster u_cluster (
+    .clk(clk),
+    .rst_n(rst_n),
+    .dsp_valid(dsp_valid),
+    .dsp_desc(dsp_desc),
+    .dsp_handle(dsp_handle),
+    .dsp_unlocked(dsp_unlocked),
+    .dsp_credit(dsp_credit),
+    .rel_valid(rel_valid),
+    .rel_ready(rel_ready),
+    .rel_handle(rel_handle),
+    .rel_half(rel_half),
+    .rel_data(rel_data),
+    .rel_mask(rel_mask),
+    .rel_last(rel_last)
+  );
+
+  acs_tb_memory u_memory (
+    .clk(clk),
+    .rst_n(rst_n),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_arid(axi_arid),
+    .axi_araddr(axi_araddr),
+    .axi_arlen(axi_arlen),
+    .axi_arsize(axi_arsize),
+    .axi_arburst(axi_arburst),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rid(axi_rid),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awid(axi_awid),
+    .axi_awaddr(axi_awaddr),
+    .axi_awlen(axi_awlen),
+    .axi_awsize(axi_awsize),
+    .axi_awburst(axi_awburst),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wlast(axi_wlast),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bid(axi_bid),
+    .axi_bresp(axi_bresp)
+  );
+
+  acs_tb_ring_master u_ring (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  acs_tb_scoreboard u_scoreboard (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ing_valid(ing_valid),
+    .ing_ready(ing_ready),
+    .ing_desc(ing_desc),
+    .dsp_valid(dsp_valid),
+    .dsp_desc(dsp_desc),
+    .dsp_ctx(dsp_ctx),
+    .dsp_handle(dsp_handle),
+    .dsp_unlocked(dsp_unlocked),
+    .dsp_error(dsp_error),
+    .dsp_credit(dsp_credit),
+    .rel_valid(rel_valid),
+    .rel_ready(rel_ready),
+    .rel_handle(rel_handle),
+    .rel_half(rel_half),
+    .rel_data(rel_data),
+    .rel_mask(rel_mask),
+    .rel_last(rel_last),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_arid(axi_arid),
+    .axi_araddr(axi_araddr),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rid(axi_rid),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awid(axi_awid),
+    .axi_awaddr(axi_awaddr),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bid(axi_bid),
+    .axi_bresp(axi_bresp),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  // run state
+  string test = "workload";
+  int run_seed = 1;
+  logic [63:0] random_state;
+  logic [8:0] current_seed;
+  logic [39:0] current_base;
+  logic [23:0] sequence_number = 0;
+  int ordered_percent = 0;
+  int failures = 0;
+
+  // ring batch
+  logic [7:0] batch_address [64];
+  logic [31:0] batch_value [64];
+  bit batch_error [64];
+  int batch_size;
+
+  function automatic void fail(input string message);
+    failures++;
+    $display("BENCH FAIL %s: %s at cycle %0d", test, message, cycle);
+    $error("%s", message);
+  endfunction
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #3.3;
+    forever begin
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle == watchdog_cycles) begin
+      $display("BENCH FAIL %s: watchdog after %0d cycles, %s", test, cycle, u_scoreboard.state_text());
+      $fatal(1, "watchdog");
+    end
+  end
+
+  // waits
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ring_cycles(input int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  task automatic wait_dispatched(input longint count, input int limit, input string what);
+    int waited = 0;
+    while (u_scoreboard.dispatched < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_scoreboard.dispatched < count)
+      fail($sformatf("%s: %0d of %0d dispatches after %0d cycles, %s", what, u_scoreboard.dispatched, count, limit,
+                     u_scoreboard.state_text()));
+  endtask
+
+  function automatic bit all_quiet();
+    return u_queue.waiting() == 0 && !ing_valid && u_scoreboard.quiet() && u_cluster.outstanding() == 0
+           && u_cluster.credits_owed() == 0;
+  endfunction
+
+  // every event dispatched and released, and the AXI port idle
+  task automatic drain(input int limit, input string what);
+    int waited = 0;
+    while (!all_quiet() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!all_quiet())
+      fail($sformatf("%s did not drain within %0d cycles: %0d queued at ingress, %s", what, limit, u_queue.waiting(),
+                     u_scoreboard.state_text()));
+    wait_cycles(16);
+  endtask
+
+  // events
+  function automatic logic [31:0] pick_flow(input int bank, input int set);
+    return flow_at(2'(bank), 7'(set), 23'(random_next(random_state)), current_seed);
+  endfunction
+
+  function automatic void send(input logic [31:0] flow);
+    logic [6:0] payload = 7'(random_next(random_state));
+    logic ordered = random_percent(random_state, ordered_percent);
+    sequence_number++;
+    u_queue.push({sequence_number, payload, ordered, flow});
+  endfunction
+
+  // ring access
+  function automatic void check_answer(input logic [7:0] command, input logic [7:0] address, input logic [7:0] sent,
+                                       input bit write);
+    if (!command[COMMAND_DONE])
+      fail($sformatf("ring packet to address %h came back unanswered", sent));
+    if (address != {4'h0, sent[3:0]} || command[COMMAND_WRITE] != write)
+      fail($sformatf("ring answer %h %h to a %s of address %h", command, address, write ? "write" : "read", sent));
+  endfunction
+
+  task automatic ring_access(input logic [3:0] node, input logic [3:0] register, input bit write,
+                             input logic [31:0] data, output logic [31:0] value, output bit error);
+    logic [7:0] command;
+    logic [7:0] address;
+    bit timed_out;
+    u_ring.post({7'b0, write}, {node, register}, data);
+    u_ring.collect(command, address, value, 400, timed_out);
+    if (timed_out)
+      fail($sformatf("no ring answer from node %0d register %0d", node, register));
+    else
+      check_answer(command, address, {node, register}, write);
+    error = command[COMMAND_ERROR];
+  endtask
+
+  task automatic ring_write(input logic [3:0] node, input logic [3:0] register, input logic [31:0] data,
+                            input bit expect_error = 0);
+    logic [31:0] value;
+    bit error;
+    ring_access(node, register, 1, data, value, error);
+    if (error != expect_error)
+      fail($sformatf("ring write of %h to node %0d register %0d answered with error bit %0d", data, node, register,
+                     error));
+  endtask
+
+  task automatic ring_read(input logic [3:0] node, input logic [3:0] register, output logic [31:0] value);
+    bit error;
+    ring_access(node, register, 0, 0, value, error);
+    if (error)
+      fail($sformatf("ring read of node %0d register %0d answered with the error bit", node, register));
+  endtask
+
+  // reads back to back, answered in order
+  task automatic read_batch();
+    logic [7:0] command;
+    logic [7:0] address;
+    bit timed_out;
+    for (int index = 0; index < batch_size; index++)
+      u_ring.post(8'h00, batch_address[index], 0);
+    for (int index = 0; index < batch_size; index++) begin
+      u_ring.collect(command, address, batch_value[index], 400, timed_out);
+      if (timed_out) begin
+        fail($sformatf("no ring answer to a read of address %h", batch_address[index]));
+        return;
+      end
+      check_answer(command, address, batch_address[index], 0);
+      batch_error[index] = command[COMMAND_ERROR];
+    end
+  endtask
+
+  // status read until it shows the value under the mask, since the ring copy may lag the core
+  task automatic poll(input logic [3:0] node, input logic [3:0] register, input logic [31:0] mask,
+                      input logic [31:0] expected, input int ring_cycles, input string what);
+    logic [31:0] value;
+    longint deadline = u_ring.ring_cycle + ring_cycles;
+    do begin
+      ring_read(node, register, value);
+    end while ((value & mask) != expected && u_ring.ring_cycle < deadline);
+    if ((value & mask) != expected)
+      fail($sformatf("%s: node %0d register %0d reads %h, expected %h under mask %h", what, node, register, value,
+                     expected, mask));
+  endtask
+
+  // configuration
+  task automatic add_credits(input int count);
+    u_scoreboard.credits_given += count;
+    ring_write(NODE_ORDER, CREDIT_ADD, 32'(count));
+  endtask
+
+  task automatic configure(input logic [8:0] seed, input logic [39:0] base, input int credits);
+    poll(NODE_TOP, TOP_STATUS, 32'h3, 32'h2, 1000, "initialisation after reset");
+    current_seed = seed;
+    current_base = base;
+    u_scoreboard.seed = seed;
+    u_scoreboard.base = base;
+    ring_write(NODE_TOP, HASH_SEED, {23'(random_next(random_state)), seed});
+    ring_write(NODE_TOP, CONTEXT_BASE_LOW, {base[31:6], 6'(random_next(random_state))});
+    ring_write(NODE_TOP, CONTEXT_BASE_HIGH, {24'h0, base[39:32]});
+    add_credits(credits);
+    u_scoreboard.enable_sent = 1;
+    ring_write(NODE_TOP, CONTROL, 32'h1);
+    poll(NODE_TOP, TOP_STATUS, 32'h3, 32'h3, 300, "enable");
+  endtask
+
+  function automatic logic [39:0] random_base();
+    return {8'(random_next(random_state)), random_next(random_state)};
+  endfunction
+
+  // registers over the ring against the scoreboard, read again while the ring copies lag
+  function automatic string register_problems();
+    string problems = "";
+    longint hits_total = 0;
+    logic [31:0] value;
+    logic [31:0] appends;
+    logic [31:0] replays;
+    for (int index = 0; index < batch_size; index++)
+      if (batch_error[index])
+        problems = {problems, $sformatf(" read of %h answered with error;", batch_address[index])};
+
+    // top
+    if (batch_value[0][0] != 1)
+      problems = {problems, $sformatf(" CONTROL %h;", batch_value[0])};
+    if (batch_value[1][8:0] != current_seed)
+      problems = {problems, $sformatf(" HASH_SEED %h, expected %h;", batch_value[1], current_seed)};
+    if (batch_value[2][31:6] != current_base[31:6])
+      problems = {problems, $sformatf(" CONTEXT_BASE_LOW %h, expected %h;", batch_value[2], current_base[31:0])};
+    if (batch_value[3][7:0] != current_base[39:32])
+      problems = {problems, $sformatf(" CONTEXT_BASE_HIGH %h, expected %h;", batch_value[3], current_base[39:32])};
+    if (batch_value[4][1:0] != 2'b11)
+      problems = {problems, $sformatf(" STATUS %h;", batch_value[4])};
+    if (batch_value[5] != 32'(u_scoreboard.accepted))
+      problems = {problems, $sformatf(" EVENTS_IN %0d, expected %0d;", batch_value[5], u_scoreboard.accepted)};
+    if (batch_value[6] != 32'(u_scoreboard.dispatched))
+      problems = {problems, $sformatf(" EVENTS_OUT %0d, expected %0d;", batch_value[6], u_scoreboard.dispatched)};
+    if (batch_value[7] != 32'(u_scoreboard.releases))
+      problems = {problems, $sformatf(" RELEASES %0d, expected %0d;", batch_value[7], u_scoreboard.releases)};
+
+    // banks
+    for (int bank = 0; bank < 4; bank++) begin
+      int first = 8 + 7 * bank;
+      value = batch_value[first];
+      if (value[3:0] != 0 || value[8:4] != 0 || !value[9])
+        problems = {problems, $sformatf(" bank %0d STATUS %h;", bank, value)};
+      if (batch_value[first + 1] + batch_value[first + 2] > 32'(u_scoreboard.bank_events[bank]))
+        problems = {problems, $sformatf(" bank %0d HITS %0d and MISSES %0d exceed its %0d events;", bank,
+                                        batch_value[first + 1], batch_value[first + 2],
+                                        u_scoreboard.bank_events[bank])};
+      if (batch_value[first + 2] != 32'(u_scoreboard.ar_count[bank]))
+        problems = {problems, $sformatf(" bank %0d MISSES %0d, expected %0d fills;", bank, batch_value[first + 2],
+                                        u_scoreboard.ar_count[bank])};
+      if (batch_value[first + 3] != 32'(u_scoreboard.fill_errors[bank]))
+        problems = {problems, $sformatf(" bank %0d FILL_ERRORS %0d, expected %0d;", bank, batch_value[first + 3],
+                                        u_scoreboard.fill_errors[bank])};
+      if (batch_value[first + 4] != 32'(u_scoreboard.evict_errors[bank]))
+        problems = {problems, $sformatf(" bank %0d EVICT_ERRORS %0d, expected %0d;", bank, batch_value[first + 4],
+                                        u_scoreboard.evict_errors[bank])};
+      value = batch_value[first + 5];
+      if ({value[31], value[29:0]} != {u_scoreboard.evict_error_line[bank][31], u_scoreboard.evict_error_line[bank][29:0]})
+        problems = {problems, $sformatf(" bank %0d EVICT_ERROR_LINE %h, expected %h;", bank, value,
+                                        u_scoreboard.evict_error_line[bank])};
+      if (batch_value[first + 6] != 32'(u_scoreboard.release_errors[bank]))
+        problems = {problems, $sformatf(" bank %0d RELEASE_ERRORS %0d, expected %0d;", bank, batch_value[first + 6],
+                                        u_scoreboard.release_errors[bank])};
+      hits_total += longint'(batch_value[first + 1]);
+    end
+
+    // order partition
+    if (batch_value[36] != 32'(u_scoreboard.credits_given + u_scoreboard.credits_returned - u_scoreboard.dispatched))
+      problems = {problems, $sformatf(" CREDIT_ADD reads %0d credits, expected %0d;", batch_value[36],
+                                      u_scoreboard.credits_given + u_scoreboard.credits_returned
+                                      - u_scoreboard.dispatched)};
+    if (batch_value[37] != LIST_ENTRIES)
+      problems = {problems, $sformatf(" FREE_ENTRIES %0d;", batch_value[37])};
+    appends = batch_value[38];
+    replays = batch_value[39];
+    if (appends != replays)
+      problems = {problems, $sformatf(" APPENDS %0d but REPLAYS %0d;", appends, replays)};
+    if (32'(hits_total) + appends != 32'(u_scoreboard.accepted))
+      problems = {problems, $sformatf(" HITS %0d and APPENDS %0d do not add up to the %0d events taken;", hits_total,
+                                      appends, u_scoreboard.accepted)};
+    return problems;
+  endfunction
+
+  task automatic check_registers(input string what);
+    string problems;
+    longint deadline = u_ring.ring_cycle + 250;
+    batch_size = 0;
+    for (int register = 0; register < 8; register++)
+      batch_address[batch_size++] = {NODE_TOP, 4'(register)};
+    for (int bank = 0; bank < 4; bank++)
+      for (int register = 0; register < 7; register++)
+        batch_address[batch_size++] = {bank_node(bank), 4'(register)};
+    for (int register = 0; register < 4; register++)
+      batch_address[batch_size++] = {NODE_ORDER, 4'(register)};
+    forever begin
+      read_batch();
+      problems = register_problems();
+      if (problems == "" || u_ring.ring_cycle > deadline)
+        break;
+    end
+    if (problems != "")
+      fail($sformatf("registers %s:%s", what, problems));
+    else
+      $display("registers %s: %0d events in, %0d out, %0d releases, %0d appends, fills %0d %0d %0d %0d", what,
+               batch_value[5], batch_value[6], batch_value[7], batch_value[38], batch_value[10], batch_value[17],
+               batch_value[24], batch_value[31]);
+  endtask
+
+  // resets at the minimum length of four cycles, the pin falling between edges
+  task automatic core_reset();
+    u_queue.probe = 1;
+    u_cluster.probe = 1;
+    u_memory.probe = 1;
+    @(posedge clk);
+    #(period_ns * (0.1 + 0.8 * real'(random_range(random_state, 0, 100)) / 100.0));
+    rst_n = 0;
+    #(4.0 * period_ns);
+    rst_n = 1;
+    wait_cycles(6);
+    u_queue.probe = 0;
+    u_cluster.probe = 0;
+    u_memory.probe = 0;
+  endtask
+
+  task automatic ring_reset();
+    u_ring.probe = 1;
+    @(posedge ring_clk);
+    #(RING_PERIOD_NS * (0.1 + 0.8 * real'(random_range(random_state, 0, 100)) / 100.0));
+    ring_rst_n = 0;
+    #(4.0 * RING_PERIOD_NS);
+    ring_rst_n = 1;
+    ring_rise_cycle = u_ring.ring_cycle;
+    u_ring.probe = 0;
+  endtask
+
+  // both pins fall together, or rst_n the given time after ring_rst_n, and each rises after its own minimum
+  task automatic both_reset(input real core_delay_ns);
+    u_queue.probe = 1;
+    u_cluster.probe = 1;
+    u_memory.probe = 1;
+    u_ring.probe = 1;
+    @(posedge ring_clk);
+    #(RING_PERIOD_NS * (0.1 + 0.8 * real'(random_range(random_state, 0, 100)) / 100.0));
+    fork
+      begin
+        ring_rst_n = 0;
+        #(4.0 * RING_PERIOD_NS);
+        ring_rst_n = 1;
+        ring_rise_cycle = u_ring.ring_cycle;
+      end
+      begin
+        #(core_delay_ns);
+        rst_n = 0;
+        #(4.0 * period_ns);
+        rst_n = 1;
+      end
+    join
+    u_ring.probe = 0;
+    wait_cycles(6);
+    u_queue.probe = 0;
+    u_cluster.probe = 0;
+    u_memory.probe = 0;
+  endtask
+
+  // ring access in the first ring cycle after the ring reset ends
+  task automatic first_ring_access(input logic [3:0] node, input logic [3:0] register, output logic [31:0] value);
+    logic [7:0] command;
+    logic [7:0] address;
+    bit timed_out;
+    u_ring.post(8'h00, {node, register}, 0);
+    u_ring.collect(command, address, value, 400, timed_out);
+    if (u_ring.first_byte_cycle != ring_rise_cycle + 4)
+      fail($sformatf("the bench sent its first byte %0d ring cycles after the reset pin rose, not four",
+                     u_ring.first_byte_cycle - ring_rise_cycle));
+    if (timed_out)
+      fail($sformatf("no answer to a ring read sent in the first cycle after ring_rst_n (R9)"));
+    else
+      check_answer(command, address, {node, register}, 0);
+  endtask
+
+  // sustained workload over 128 flows in distinct sets, four banks in turn
+  task automatic test_workload(input bit two_beat);
+    logic [31:0] flows [128];
+    int window = two_beat ? 2000 : 1200;
+    int lead = 400;
+    longint start_count;
+    longint window_count;
+    realtime window_start;
+    int rate;
+    int latency;
+    int worst = 0;
+    configure(9'(random_next(random_state)), random_base(), two_beat ? 16 : 64);
+    u_memory.latency_min = 10;
+    u_memory.latency_max = 40;
+    u_cluster.delay_min = 1;
+    u_cluster.delay_max = 2;
+    u_cluster.two_beat_percent = two_beat ? 100 : 0;
+    for (int index = 0; index < 128; index++)
+      flows[index] = pick_flow(index % 4, 4 * (index / 4) + 1);
+
+    // warm-up
+    for (int round = 0; round < 2; round++)
+      for (int index = 0; index < 128; index++)
+        send(flows[index]);
+    drain(8000, "warm-up");
+
+    // steady window
+    start_count = u_scoreboard.dispatched;
+    for (int index = 0; index < lead + window + 400; index++)
+      send(flows[index % 128]);
+    wait_dispatched(start_count + lead, 4 * lead, "lead-in of the workload");
+    start_count = u_scoreboard.dispatched;
+    window_start = $realtime;
+    wait_cycles(window);
+    window_count = u_scoreboard.dispatched - start_count;
+    if (u_queue.waiting() == 0)
+      fail("the queue manager ran dry inside the measuring window");
+    rate = int'(window_count * 1000 / window);
+    if (two_beat) begin
+      $display("FIGURE two_beat_dispatch_per_kcycle %0d", rate);
+      if (rate < 500 - 1000 * 17 / window || rate > 500 + 1000 * 17 / window)
+        fail($sformatf("two-beat releases gave %0d dispatches per kcycle against the bound of 500", rate));
+    end else begin
+      $display("FIGURE dispatch_per_kcycle %0d", rate);
+      $display("FIGURE steady_start_ns %0.1f", window_start);
+      $display("FIGURE steady_end_ns %0.1f", $realtime);
+      if (rate < 1000)
+        fail($sformatf("one-beat releases gave %0d dispatches per kcycle, not one per cycle", rate));
+    end
+    drain(8000, "workload");
+
+    // uncontended hits, twice on each bank
+    for (int index = 0; index < 8; index++) begin
+      measure_hit(flows[index], latency);
+      if (latency > worst)
+        worst = latency;
+    end
+    if (!two_beat)
+      $display("FIGURE hit_latency_cycles %0d", worst);
+    check_registers("after the workload");
+  endtask
+
+  task automatic measure_hit(input logic [31:0] flow, output int latency);
+    longint previous;
+    drain(4000, "before an uncontended hit");
+    previous = u_scoreboard.dispatched;
+    send(flow);
+    wait_dispatched(previous + 1, 100, "uncontended hit");
+    latency = int'(u_scoreboard.last_latency);
+    $display("uncontended hit of flow %h on bank %0d: %0d cycles", flow, u_scoreboard.last_bank, latency);
+    if (latency != 9)
+      fail($sformatf("uncontended hit on bank %0d took %0d cycles from ingress to dispatch, not nine", u_scoreboard.last_bank,
+                     latency));
+    drain(4000, "after an uncontended hit");
+  endtask
+
+  // lone miss, hit latency per bank, fill entries and list slots of one bank exhausted
+  task automatic test_directed();
+    logic [31:0] lone;
+    logic [31:0] flows [17];
+    logic [31:0] value;
+    logic [7:0] command;
+    logic [7:0] address;
+    bit timed_out;
+    longint previous;
+    int latency;
+    configure(9'(random_next(random_state)), random_base(), 32);
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 40;
+
+    // R4: one miss and nothing after it
+    lone = pick_flow(0, 5);
+    send(lone);
+    drain(3000, "a lone miss (R4)");
+    if (u_scoreboard.dispatched != 1 || u_scoreboard.ar_count[0] != 1)
+      fail($sformatf("a lone miss gave %0d dispatches and %0d fills", u_scoreboard.dispatched,
+                     u_scoreboard.ar_count[0]));
+
+    // R2: uncontended hit on each bank
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [31:0] flow = bank == 0 ? lone : pick_flow(bank, 9 + bank);
+      if (bank != 0) begin
+        send(flow);
+        drain(3000, "a miss");
+      end
+      measure_hit(flow, latency);
+      if (u_scoreboard.last_bank != bank)
+        fail($sformatf("flow %h left bank %0d", flow, u_scoreboard.last_bank));
+    end
+
+    // R1: FILL_ENTRIES + 1 misses in distinct sets of bank 1, then 17 in all
+    u_memory.latency_min = 150;
+    u_memory.latency_max = 200;
+    for (int index = 0; index < 17; index++)
+      flows[index] = pick_flow(1, 20 + index);
+    for (int index = 0; index < FILL_ENTRIES + 1; index++)
+      send(flows[index]);
+    drain(5000, "FILL_ENTRIES + 1 misses in one bank (R1)");
+    for (int index = FILL_ENTRIES + 1; index < 17; index++)
+      send(flows[index]);
+    drain(5000, "17 misses in one bank (R1)");
+
+    // R1: 17 busy lines with waiters in bank 1
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 40;
+    u_cluster.hold = 1;
+    previous = u_scoreboard.dispatched;
+    for (int index = 0; index < 17; index++)
+      send(flows[index]);
+    wait_dispatched(previous + 17, 500, "17 hits in one bank");
+    for (int index = 0; index < 17; index++)
+      send(flows[index]);
+    for (int index = 0; index < 4; index++)
+      send(flows[index]);
+    wait_cycles(200);
+    if (u_scoreboard.dispatched != previous + 17)
+      fail("an event left while its flow was locked");
+    poll(bank_node(1), BANK_STATUS, 32'h1F0, 32'(SLOTS) << 4, 250, "bank 1 with 17 busy lines");
+    u_cluster.hold = 0;
+    drain(5000, "17 busy lines with waiters in one bank (R1)");
+
+    // release of a line that is not locked
+    u_scoreboard.bogus_expected++;
+    u_cluster.bogus_release(u_scoreboard.last_handle[lone]);
+    wait_cycles(60);
+    if (u_scoreboard.bogus_expected != 0)
+      fail("the release of an unlocked line was not taken");
+    previous = u_scoreboard.dispatched;
+    measure_hit(lone, latency);
+
+    // ring packets that name no node, and writes to read-only registers
+    u_ring.post(8'h00, {4'd9, TOP_STATUS}, 0);
+    u_ring.collect(command, address, value, 400, timed_out);
+    if (timed_out || command[COMMAND_DONE] || address != {4'd3, TOP_STATUS})
+      fail($sformatf("a packet past the last node came back as %h %h", command, address));
+    ring_write(NODE_TOP, TOP_STATUS, 32'hFFFF_FFFF, 1);
+    ring_write(NODE_TOP, EVENTS_IN, 32'h0, 1);
+    ring_write(bank_node(2), HITS, 32'h0, 1);
+    ring_write(NODE_ORDER, FREE_ENTRIES, 32'h0, 1);
+    check_registers("after the directed tests");
+  endtask
+
+  // credits at zero with releases that pass locks on, and a hit and a replay for the last context place
+  task automatic test_contention();
+    logic [31:0] a, b, c, d, e;
+    logic [31:0] others [6];
+    logic [31:0] p, q, r, s;
+    logic [31:0] fillers [7];
+    longint previous;
+    longint releases;
+    int waited;
+    configure(9'(random_next(random_state)), random_base(), 8);
+    u_cluster.delay_min = 1;
+    u_cluster.delay_max = 4;
+    a = pick_flow(0, 40);
+    b = pick_flow(0, 41);
+    c = pick_flow(0, 42);
+    d = pick_flow(0, 43);
+    e = pick_flow(0, 44);
+    foreach (others[index])
+      others[index] = pick_flow(1, 40 + index);
+    p = pick_flow(2, 50);
+    q = pick_flow(2, 51);
+    r = pick_flow(2, 52);
+    s = pick_flow(2, 53);
+    foreach (fillers[index])
+      fillers[index] = pick_flow(3, 50 + index);
+    foreach (others[index])
+      send(others[index]);
+    foreach (fillers[index])
+      send(fillers[index]);
+    send(a);
+    send(b);
+    send(c);
+    send(d);
+    send(e);
+    send(p);
+    send(q);
+    send(r);
+    send(s);
+    drain(4000, "warm-up");
+
+    // R5: spend every credit on held events
+    u_cluster.hold = 1;
+    u_cluster.hold_credits = 1;
+    previous = u_scoreboard.dispatched;
+    send(a);
+    send(d);
+    foreach (others[index])
+      send(others[index]);
+    wait_dispatched(previous + 8, 300, "eight hits");
+    send(a);
+    send(d);
+    send(b);
+    send(c);
+    send(e);
+    wait_cycles(100);
+    releases = u_scoreboard.releases;
+    u_cluster.force_release(a);
+    u_cluster.force_release(d);
+    foreach (others[index])
+      u_cluster.force_release(others[index]);
+    waited = 0;
+    while (u_scoreboard.releases < releases + 8 && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_scoreboard.releases < releases + 8)
+      fail($sformatf("with no credit left only %0d of 8 releases were taken (R5)", u_scoreboard.releases - releases));
+    wait_cycles(50);
+    u_cluster.hold = 0;
+    u_cluster.hold_credits = 0;
+    drain(4000, "credits returning after a stall at zero (R5)");
+
+    // last context place of bank 2: two hits fill the queue, then a replay and a hit wait for one credit
+    u_cluster.hold = 1;
+    u_cluster.hold_credits = 1;
+    previous = u_scoreboard.dispatched;
+    send(p);
+    foreach (fillers[index])
+      send(fillers[index]);
+    wait_dispatched(previous + 8, 300, "eight hits");
+    send(p);
+    send(q);
+    send(s);
+    wait_cycles(60);
+    u_cluster.force_release(p);
+    send(r);
+    wait_cycles(60);
+    previous = u_scoreboard.dispatched;
+    u_cluster.credit_allowance = 1;
+    wait_dispatched(previous + 1, 60, "one returned credit");
+    wait_cycles(60);
+    u_cluster.hold = 0;
+    u_cluster.hold_credits = 0;
+    drain(4000, "a hit and a replay for the last context place");
+
+    // seed and base are fixed once enabled
+    ring_write(NODE_TOP, HASH_SEED, 32'(current_seed ^ 9'h155), 1);
+    ring_write(NODE_TOP, CONTEXT_BASE_LOW, current_base[31:0] ^ 32'h00F0_0040, 1);
+    ring_write(NODE_TOP, CONTEXT_BASE_HIGH, 32'(current_base[39:32] ^ 8'h01), 1);
+    foreach (others[index])
+      send(others[index]);
+    send(a);
+    send(p);
+    drain(4000, "traffic after refused seed and base writes");
+    check_registers("after the contention tests");
+  endtask
+
+  // 64 flows with long deferred lists, one single-beat release per cycle
+  task automatic test_busy();
+    logic [31:0] flows [64];
+    configure(9'(random_next(random_state)), random_base(), 64);
+    for (int index = 0; index < 64; index++)
+      flows[index] = pick_flow(index % 4, 2 * (index / 4) + 3);
+    foreach (flows[index])
+      send(flows[index]);
+    drain(4000, "warm-up");
+    u_cluster.hold = 1;
+    u_cluster.delay_min = 0;
+    u_cluster.delay_max = 1;
+    u_cluster.zero_mask_percent = 10;
+    for (int index = 0; index < 2500; index++)
+      send(flows[random_range(random_state, 0, 63)]);
+    wait_cycles(400);
+    u_cluster.hold = 0;
+    drain(20000, "64 busy flows");
+    check_registers("after 64 busy flows");
+  endtask
+
+  // random traffic over a few sets, so that ways are contended and victims evicted
+  function automatic void random_flows(ref logic [31:0] flows [$], input int sets, input int per_set);
+    flows.delete();
+    for (int group = 0; group < sets; group++) begin
+      int bank = random_range(random_state, 0, 3);
+      int set = random_range(random_state, 0, 127);
+      for (int index = 0; index < per_set; index++)
+        flows.push_back(pick_flow(bank, set));
+    end
+  endfunction
+
+  task automatic random_settings();
+    u_memory.latency_min = random_range(random_state, 1, 10);
+    u_memory.latency_max = random_range(random_state, 10, 80);
+    u_memory.ready_percent = random_range(random_state, 40, 100);
+    u_memory.interleave_percent = random_range(random_state, 0, 50);
+    u_cluster.delay_min = 0;
+    u_cluster.delay_max = random_range(random_state, 0, 40);
+    u_cluster.two_beat_percent = random_range(random_state, 0, 100);
+    u_cluster.zero_mask_percent = random_range(random_state, 0, 30);
+    u_cluster.idle_percent = random_range(random_state, 0, 30);
+    u_cluster.credit_delay = random_range(random_state, 0, 6);
+    u_queue.idle_percent = random_range(random_state, 0, 50);
+    u_ring.gap_percent = random_range(random_state, 0, 30);
+    ordered_percent = 50;
+  endtask
+
+  task automatic inject_errors(ref logic [31:0] flows [$], input int count);
+    for (int index = 0; index < count; index++) begin
+      logic [31:0] flow = flows[random_range(random_state, 0, flows.size() - 1)];
+      u_memory.inject_read_error(flow_line(current_base, flow), random_percent(random_state, 50) ? SLVERR : DECERR,
+                                 2'(random_range(random_state, 1, 3)), 1);
+      flow = flows[random_range(random_state, 0, flows.size() - 1)];
+      u_memory.inject_write_error(flow_line(current_base, flow), random_percent(random_state, 50) ? SLVERR : DECERR,
+                                  1);
+    end
+  endtask
+
+  task automatic random_traffic(ref logic [31:0] flows [$], input int count);
+    for (int index = 0; index < count; index++)
+      send(flows[random_range(random_state, 0, flows.size() - 1)]);
+  endtask
+
+  task automatic test_random();
+    logic [31:0] flows [$];
+    logic [39:0] base = random_base();
+    if (random_percent(random_state, 50))
+      base[39:34] = '1;
+    configure(9'(random_next(random_state)), base, random_range(random_state, 2, 12));
+    random_settings();
+    random_flows(flows, random_range(random_state, 3, 6), 3);
+    inject_errors(flows, 3);
+    random_traffic(flows, 1200);
+    wait_cycles(random_range(random_state, 500, 1500));
+    add_credits(random_range(random_state, 1, 8));
+    drain(30000, "random traffic");
+    check_registers("after random traffic");
+  endtask
+
+  // fills and evictions answered with SLVERR and DECERR
+  task automatic test_errors();
+    logic [31:0] a, b, c, x, y, z;
+    logic [31:0] value;
+    logic [31:0] flows [$];
+    configure(9'(random_next(random_state)), random_base(), 32);
+    u_cluster.delay_min = 2;
+    u_cluster.delay_max = 6;
+
+    // R7, R8: failed fills, each with three events in the list
+    a = pick_flow(0, 60);
+    b = pick_flow(1, 61);
+    c = pick_flow(2, 62);
+    u_memory.inject_read_error(flow_line(current_base, a), SLVERR, 2'b01, 1);
+    u_memory.inject_read_error(flow_line(current_base, b), DECERR, 2'b10, 1);
+    u_memory.inject_read_error(flow_line(current_base, c), SLVERR, 2'b11, 1);
+    u_memory.latency_min = 40;
+    u_memory.latency_max = 60;
+    repeat (3) begin
+      send(a);
+      send(b);
+      send(c);
+    end
+    drain(3000, "failed fills");
+    if (u_scoreboard.error_dispatches_of[a] != 3 || u_scoreboard.error_dispatches_of[b] != 3
+        || u_scoreboard.error_dispatches_of[c] != 3)
+      fail($sformatf("failed fills gave %0d, %0d and %0d error dispatches, expected three each",
+                     u_scoreboard.error_dispatches_of[a], u_scoreboard.error_dispatches_of[b],
+                     u_scoreboard.error_dispatches_of[c]));
+    send(a);
+    send(b);
+    send(c);
+    drain(3000, "fills after failed ones");
+    if (u_scoreboard.fill_errors[0] != 1 || u_scoreboard.fill_errors[1] != 1 || u_scoreboard.fill_errors[2] != 1)
+      fail("the failed fills were not seen once each");
+
+    // R8: failed evictions in one set of bank 3
+    u_memory.latency_min = 5;
+    u_memory.latency_max = 20;
+    x = pick_flow(3, 70);
+    y = pick_flow(3, 70);
+    z = pick_flow(3, 70);
+    send(x);
+    drain(2000, "fill of the first way");
+    send(y);
+    drain(2000, "fill of the second way");
+    if (u_scoreboard.last_handle[x][7] != 0 || u_scoreboard.last_handle[y][7] != 1)
+      fail($sformatf("an empty set filled ways %0d and %0d, not way 0 first", u_scoreboard.last_handle[x][7],
+                     u_scoreboard.last_handle[y][7]));
+    u_memory.inject_write_error(flow_line(current_base, x), SLVERR, 1);
+    send(z);
+    drain(2000, "eviction answered with SLVERR");
+    if (u_scoreboard.evictions != 1 || u_scoreboard.last_evicted != x)
+      fail($sformatf("a miss on a set of two dirty lines evicted %0d lines, the last of flow %h, not way 0 (flow %h)",
+                     u_scoreboard.evictions, u_scoreboard.last_evicted, x));
+    u_memory.inject_write_error(flow_line(current_base, z), DECERR, 1);
+    u_memory.inject_write_error(flow_line(current_base, y), DECERR, 1);
+    send(x);
+    drain(2000, "eviction answered with DECERR");
+    if (u_scoreboard.evict_errors[3] != 2)
+      fail($sformatf("%0d failed evictions seen, expected two", u_scoreboard.evict_errors[3]));
+    poll(bank_node(3), EVICT_ERRORS, '1, 2, 250, "failed evictions");
+    poll(bank_node(3), EVICT_ERROR_LINE, 32'hBFFF_FFFF, u_scoreboard.evict_error_line[3], 250,
+         "line of the first failed eviction");
+
+    // any write clears the sticky line, and the next failure sets it again
+    ring_write(bank_node(3), EVICT_ERROR_LINE, 32'h1234_5678);
+    u_scoreboard.evict_error_line[3] = 0;
+    poll(bank_node(3), EVICT_ERROR_LINE, 32'h8000_0000, 0, 250, "the cleared eviction line");
+    u_memory.inject_write_error(flow_line(current_base, y), SLVERR, 1);
+    u_memory.inject_write_error(flow_line(current_base, x), SLVERR, 1);
+    send(z);
+    send(y);
+    drain(2000, "a third failed eviction");
+    check_registers("after directed errors");
+
+    // random traffic with errors
+    random_settings();
+    random_flows(flows, 4, 3);
+    inject_errors(flows, 6);
+    random_traffic(flows, 800);
+    drain(30000, "random traffic with errors");
+    check_registers("after random traffic with errors");
+  endtask
+
+  // rst_n alone in mid-traffic, with every neighbour reset with it
+  task automatic test_reset_core();
+    logic [31:0] flows [$];
+    configure(9'(random_next(random_state)), random_base(), 12);
+    random_settings();
+    u_memory.latency_min = 20;
+    random_flows(flows, 4, 3);
+    inject_errors(flows, 2);
+    random_traffic(flows, 2000);
+    wait_cycles(random_range(random_state, 300, 900));
+    core_reset();
+    poll(NODE_TOP, TOP_STATUS, 32'h1, 32'h0, 250, "enable after rst_n");
+
+    // reset during initialisation, right after the enable write
+    configure(9'(random_next(random_state)), random_base(), 12);
+    random_flows(flows, 4, 3);
+    random_traffic(flows, 400);
+    wait_cycles(random_range(random_state, 5, 200));
+    core_reset();
+
+    // reset with fills, evictions and two-beat releases in flight
+    configure(9'(random_next(random_state)), random_base(), 12);
+    u_memory.latency_min = 40;
+    u_memory.latency_max = 80;
+    u_cluster.two_beat_percent = 100;
+    random_flows(flows, 5, 3);
+    random_traffic(flows, 2000);
+    wait_cycles(random_range(random_state, 600, 1200));
+    core_reset();
+
+    configure(9'(random_next(random_state)), random_base(), 12);
+    random_settings();
+    random_flows(flows, 4, 3);
+    random_traffic(flows, 600);
+    drain(20000, "traffic after rst_n");
+    check_registers("after rst_n in mid-traffic");
+  endtask
+
+  // ring_rst_n alone: the core keeps running, and a write crossing into the core lands whole or not at all
+  task automatic test_reset_ring();
+    logic [31:0] flows [$];
+    logic [31:0] value;
+    logic [31:0] old_seed;
+    logic [31:0] new_seed;
+    logic [31:0] credits;
+    longint sent;
+    int limit;
+
+    // ring reset in every cycle of a HASH_SEED write before enable
+    poll(NODE_TOP, TOP_STATUS, 32'h3, 32'h2, 1000, "initialisation after reset");
+    ring_write(NODE_TOP, HASH_SEED, 32'h0AB);
+    old_seed = 32'h0AB;
+    poll(NODE_TOP, HASH_SEED, 32'h1FF, old_seed, 250, "the first seed");
+    for (int offset = 0; offset < 12; offset++) begin
+      new_seed = 32'(offset * 37 + 5) & 32'h1FF;
+      if (new_seed == old_seed)
+        new_seed = new_seed ^ 32'h100;
+      u_ring.post(8'h01, {NODE_TOP, HASH_SEED}, new_seed);
+      sent = u_ring.ring_cycle;
+      while (u_ring.last_byte_cycle < sent)
+        @(posedge ring_clk);
+      wait_ring_cycles(offset);
+      ring_reset();
+      wait_ring_cycles(4);
+      limit = 0;
+      do begin
+        ring_read(NODE_TOP, HASH_SEED, value);
+        value = value & 32'h1FF;
+        limit++;
+      end while (value != old_seed && value != new_seed && limit < 12);
+      if (value != old_seed && value != new_seed)
+        fail($sformatf("ring reset %0d cycles after a seed write left seed %h, neither the old %h nor the new %h",
+                       offset, value, old_seed, new_seed));
+      old_seed = value;
+    end
+
+    // settle, then read the seed that the core holds
+    wait_ring_cycles(220);
+    ring_read(NODE_TOP, HASH_SEED, value);
+    current_seed = value[8:0];
+    current_base = random_base();
+    u_scoreboard.seed = current_seed;
+    u_scoreboard.base = current_base;
+    ring_write(NODE_TOP, CONTEXT_BASE_LOW, current_base[31:0]);
+    ring_write(NODE_TOP, CONTEXT_BASE_HIGH, 32'(current_base[39:32]));
+    add_credits(12);
+    u_scoreboard.enable_sent = 1;
+    ring_write(NODE_TOP, CONTROL, 32'h1);
+    poll(NODE_TOP, TOP_STATUS, 32'h3, 32'h3, 300, "enable");
+
+    // ring reset in mid-traffic with reads in flight
+    random_settings();
+    u_ring.gap_percent = 0;
+    random_flows(flows, 5, 3);
+    random_traffic(flows, 1500);
+    wait_cycles(random_range(random_state, 200, 600));
+    for (int index = 0; index < 4; index++)
+      u_ring.post(8'h00, {bank_node(index), HITS}, 0);
+    wait_ring_cycles(random_range(random_state, 2, 20));
+    ring_reset();
+    first_ring_access(NODE_TOP, TOP_STATUS, value);
+    poll(NODE_TOP, TOP_STATUS, 32'h3, 32'h3, 250, "STATUS after ring_rst_n alone");
+    drain(20000, "traffic across ring_rst_n");
+
+    // ring reset in every cycle of a CREDIT_ADD write, on a quiet core
+    ring_read(NODE_ORDER, CREDIT_ADD, credits);
+    for (int offset = 0; offset < 12; offset++) begin
+      u_ring.post(8'h01, {NODE_ORDER, CREDIT_ADD}, 32'd3);
+      sent = u_ring.ring_cycle;
+      while (u_ring.last_byte_cycle < sent)
+        @(posedge ring_clk);
+      wait_ring_cycles(offset);
+      ring_reset();
+      wait_ring_cycles(4);
+      limit = 0;
+      do begin
+        ring_read(NODE_ORDER, CREDIT_ADD, value);
+        limit++;
+      end while (value != credits && value != credits + 3 && limit < 12);
+      if (value != credits && value != credits + 3)
+        fail($sformatf("ring reset %0d cycles after a CREDIT_ADD write left %0d credits, neither %0d nor %0d",
+                       offset, value, credits, credits + 3));
+      credits = value;
+    end
+    wait_ring_cycles(220);
+    ring_read(NODE_ORDER, CREDIT_ADD, credits);
+    u_scoreboard.credits_given = longint'(credits) + u_scoreboard.dispatched - u_scoreboard.credits_returned;
+    random_traffic(flows, 300);
+    drain(20000, "traffic after the ring resets");
+    check_registers("after ring_rst_n");
+  endtask
+
+  // both resets together, then the ring reset first and rst_n inside it
+  task automatic test_reset_both();
+    logic [31:0] flows [$];
+    logic [31:0] value;
+    configure(9'(random_next(random_state)), random_base(), 12);
+    random_settings();
+    u_ring.gap_percent = 0;
+    random_flows(flows, 4, 3);
+    random_traffic(flows, 2000);
+    wait_cycles(random_range(random_state, 300, 900));
+    both_reset(0.0);
+    first_ring_access(NODE_TOP, TOP_STATUS, value);
+
+    configure(9'(random_next(random_state)), random_base(), 12);
+    random_flows(flows, 4, 3);
+    random_traffic(flows, 2000);
+    wait_cycles(random_range(random_state, 300, 900));
+    both_reset(1.5 * RING_PERIOD_NS);
+    first_ring_access(NODE_TOP, TOP_STATUS, value);
+
+    configure(9'(random_next(random_state)), random_base(), 12);
+    random_flows(flows, 4, 3);
+    random_traffic(flows, 800);
+    drain(20000, "traffic after both resets");
+    check_registers("after both resets");
+  endtask
+
+  // power-on reset, then the test
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", run_seed));
+    random_state = mix(64'(run_seed) ^ 64'h5A17_0000);
+    u_memory.random_state = mix(random_state ^ 1);
+    u_queue.random_state = mix(random_state ^ 2);
+    u_cluster.random_state = mix(random_state ^ 3);
+    u_ring.random_state = mix(random_state ^ 4);
+    u_memory.salt = random_next(random_state);
+    u_scoreboard.salt = u_memory.salt;
+
+    #0.2;
+    rst_n = 0;
+    ring_rst_n = 0;
+    #(10.0 * RING_PERIOD_NS);
+    rst_n = 1;
+    ring_rst_n = 1;
+    wait_ring_cycles(6);
+
+    case (test)
+      "workload": test_workload(0);
+      "two_beat": test_workload(1);
+      "directed": test_directed();
+      "contention": test_contention();
+      "busy": test_busy();
+      "errors": test_errors();
+      "random": test_random();
+      "reset_core": test_reset_core();
+      "reset_ring": test_reset_ring();
+      "reset_both": test_reset_both();
+      default: fail($sformatf("no test named %s", test));
+    endcase
+
+    $display("FIGURE cycles %0d", cycle);
+    if (failures == 0 && u_scoreboard.errors == 0 && u_memory.protocol_errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d failures", test, failures + u_scoreboard.errors + u_memory.protocol_errors);
+    $finish;
+  end
+
+endmodule
