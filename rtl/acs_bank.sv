@@ -419,7 +419,6 @@ module acs_bank
     .event_decided (event_decided),
     .hit_take      (hit_take),
     .hit_blocked   (hit_blocked),
-    .replay_taken  (arrive),
     .hit_place_ok  (hit_place_ok),
     .line_data     (line_data),
     .ctx_valid     (ctx_valid),

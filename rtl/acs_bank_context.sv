@@ -20,7 +20,6 @@ module acs_bank_context
   input  logic                    event_decided,
   input  logic                    hit_take,
   input  logic                    hit_blocked,
-  input  logic                    replay_taken,
   output logic                    hit_place_ok,
   input  logic [CONTEXT_BITS-1:0] line_data,
 
@@ -39,6 +38,7 @@ module acs_bank_context
 
   localparam int ENTRY_WIDTH = 1 + 1 + SET_BITS + DESC_BITS + CONTEXT_BITS;
   localparam int PLACE_BITS = $clog2(CONTEXT_DEPTH + 1);
+  localparam int WANT_BITS = LIST_INDEX_BITS + 1;
 
   // port registers
   logic                   pop_pin;
@@ -68,7 +68,7 @@ module acs_bank_context
   logic                     grant;
   logic                     hit_waiting;
   logic                     replay_turn;
-  logic                     grant_open;
+  logic [WANT_BITS-1:0]     wanted;
 
   always_ff @(posedge clk) begin
     pop_pin <= ctx_pop;
@@ -153,11 +153,9 @@ module acs_bank_context
   assign {ctx_error, ctx_way, ctx_set, ctx_desc, ctx_data} = entry[0];
   assign ctx_unlocked = ctx_error;
 
-  // Places and replay grants. The bank sees rpl_want through port flops, so it
-  // keeps one grant open at a time and grants again only after that replay has
-  // been taken, when rpl_want shows whether entries are left.
+  // places and replay grants, one grant per counted rpl_want pulse
   assign places_free = PLACE_BITS'(CONTEXT_DEPTH) - places_used + PLACE_BITS'(pop);
-  assign grant = want & ~grant_open & (places_free != '0) & ~(hit_waiting & ~replay_turn & (places_free == PLACE_BITS'(1)));
+  assign grant = ((wanted != '0) | want) & (places_free != '0) & ~(hit_waiting & ~replay_turn & (places_free == PLACE_BITS'(1)));
   assign hit_place_ok = places_free > PLACE_BITS'(grant);
 
   always_ff @(posedge clk) begin
@@ -165,7 +163,7 @@ module acs_bank_context
       places_used <= '0;
       hit_waiting <= 1'b0;
       replay_turn <= 1'b0;
-      grant_open <= 1'b0;
+      wanted <= '0;
       ready_pin <= 1'b0;
       grant_pin <= 1'b0;
     end else begin
@@ -176,10 +174,7 @@ module acs_bank_context
         replay_turn <= 1'b1;
       else if (grant)
         replay_turn <= 1'b0;
-      if (grant)
-        grant_open <= 1'b1;
-      else if (replay_taken)
-        grant_open <= 1'b0;
+      wanted <= wanted + WANT_BITS'(want) - WANT_BITS'(grant);
       ready_pin <= enter;
       grant_pin <= grant;
     end
