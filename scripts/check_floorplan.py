@@ -77,7 +77,7 @@ def layer_index(name):
 def read_settings(files):
     """Sources the flow's Tcl settings and returns the variables that the targets cover."""
     script = "".join(f"source {{{path}}}\n" for path in files) + r"""
-foreach name {utilisation max_routing_layer min_routing_layer} {
+foreach name {utilisation max_routing_layer min_routing_layer keep_out keep_out_layers row_order mirrored} {
     if {[info exists $name]} { puts "value\t$name\t[set $name]" }
 }
 if {[info exists pin_plan]} {
@@ -127,6 +127,18 @@ def check_settings(report, level, target, values, plan):
                 lowest is not None and layer_index(lowest) is not None
                 and 1 <= layer_index(lowest) <= layer_index(target["max_layer"]),
                 f"{lowest}, within M1 to {target['max_layer']}")
+    if target.get("keepout"):
+        size = values.get("keep_out")
+        layers = values.get("keep_out_layers", "").split()
+        report.item("settings keep-out", size is not None and float(size) >= KEEPOUT_UM
+                    and all(f"M{index}" in layers for index in range(1, 5)),
+                    f"{size} um on {' '.join(layers) or 'no layer'}, wants {KEEPOUT_UM:.0f} um on M1 to M4")
+    if "blocks" in target:
+        order = values.get("row_order", "").split()
+        mirrored = sorted(values.get("mirrored", "").split())
+        report.item("settings partition order", order == target["blocks"], "west to east: " + (" ".join(order) or "none"))
+        report.item("settings mirrored partitions", mirrored == sorted(target["mirrored"]),
+                    "mirrored: " + (" ".join(mirrored) or "none"))
     if not target["pin_sides"]:
         report.skipped("settings pin sides", f"the architecture fixes no pin side for {level}")
         return

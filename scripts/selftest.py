@@ -15,7 +15,7 @@ SELFTESTS = [
       "macro orientation", "scan flops", "scan chain scan_in[0]"]),
     (["scripts/check_floorplan.py", "--level", "acs",
       "--database", f"{CASES}/floorplan_top_bad.def", "--settings", f"{CASES}/floorplan_top_bad_settings.tcl"],
-     ["settings top routing layer", "pin sides", "keep-out cells", "keep-out placement blockage", "keep-out routing"]),
+     ["settings top routing layer", "settings keep-out", "settings partition order", "settings mirrored partitions", "pin sides", "keep-out cells", "keep-out placement blockage", "keep-out routing"]),
 ]
 
 
