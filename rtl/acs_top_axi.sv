@@ -1,0 +1,265 @@
+// AXI4 master. AR and AW each have their own request channel over the four
+// banks. W beats wait in per-bank queues and leave in the order in which the
+// AW channel granted their banks, kept in a small order queue. R and B are
+// captured at the pins and routed to the banks by the top two ID bits.
+module acs_top_axi
+  import acs_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          reset,
+  input  logic                          port_reset,
+  input  logic                          scan_en,
+
+  input  logic [INDEX_BITS-1:0]         seed,
+  input  logic [AXI_ADDR_BITS-1:6]      base,
+
+  // banks
+  input  logic [BANKS-1:0]              ar_valid,
+  input  logic [BANKS*ENTRY_BITS-1:0]   ar_entry,
+  input  logic [BANKS*LINE_BITS-1:0]    ar_line,
+  output logic [BANKS-1:0]              ar_credit,
+  input  logic [BANKS-1:0]              aw_valid,
+  input  logic [BANKS*ENTRY_BITS-1:0]   aw_entry,
+  input  logic [BANKS*LINE_BITS-1:0]    aw_line,
+  output logic [BANKS-1:0]              aw_credit,
+  input  logic [BANKS-1:0]              w_valid,
+  input  logic [BANKS*BEAT_BITS-1:0]    w_data,
+  input  logic [BANKS-1:0]              w_last,
+  output logic [BANKS-1:0]              w_credit,
+  output logic [BANKS-1:0]              r_valid,
+  output logic [ENTRY_BITS-1:0]         r_entry,
+  output logic [BEAT_BITS-1:0]          r_data,
+  output logic [1:0]                    r_resp,
+  output logic                          r_last,
+  output logic [BANKS-1:0]              b_valid,
+  output logic [ENTRY_BITS-1:0]         b_entry,
+  output logic [1:0]                    b_resp,
+
+  // AXI4
+  output logic                          axi_arvalid,
+  input  logic                          axi_arready,
+  output logic [AXI_ID_BITS-1:0]        axi_arid,
+  output logic [AXI_ADDR_BITS-1:0]      axi_araddr,
+  output logic [7:0]                    axi_arlen,
+  output logic [2:0]                    axi_arsize,
+  output logic [1:0]                    axi_arburst,
+  input  logic                          axi_rvalid,
+  output logic                          axi_rready,
+  input  logic [AXI_ID_BITS-1:0]        axi_rid,
+  input  logic [BEAT_BITS-1:0]          axi_rdata,
+  input  logic [1:0]                    axi_rresp,
+  input  logic                          axi_rlast,
+  output logic                          axi_awvalid,
+  input  logic                          axi_awready,
+  output logic [AXI_ID_BITS-1:0]        axi_awid,
+  output logic [AXI_ADDR_BITS-1:0]      axi_awaddr,
+  output logic [7:0]                    axi_awlen,
+  output logic [2:0]                    axi_awsize,
+  output logic [1:0]                    axi_awburst,
+  output logic                          axi_wvalid,
+  input  logic                          axi_wready,
+  output logic [BEAT_BITS-1:0]          axi_wdata,
+  output logic [MASK_BITS-1:0]          axi_wstrb,
+  output logic                          axi_wlast,
+  input  logic                          axi_bvalid,
+  output logic                          axi_bready,
+  input  logic [AXI_ID_BITS-1:0]        axi_bid,
+  input  logic [1:0]                    axi_bresp
+);
+
+  localparam int ORDER_DEPTH = 8;
+  localparam int ORDER_POINTER_BITS = $clog2(ORDER_DEPTH);
+  localparam int BEAT_POINTER_BITS = $clog2(BEAT_PLACES);
+  localparam int BEAT_COUNT_BITS = $clog2(BEAT_PLACES + 1);
+
+  logic                                            response_ready;
+  logic                                            aw_granted;
+  logic [1:0]                                      aw_granted_bank;
+  logic [ORDER_DEPTH-1:0][1:0]                     order;
+  logic [ORDER_POINTER_BITS-1:0]                   order_write;
+  logic [ORDER_POINTER_BITS-1:0]                   order_read;
+  logic [ORDER_POINTER_BITS:0]                     order_count;
+  logic                                            order_room;
+  logic [1:0]                                      order_bank;
+  logic [BANKS-1:0][BEAT_PLACES-1:0][BEAT_BITS:0]  beats;
+  logic [BANKS-1:0][BEAT_POINTER_BITS-1:0]         beat_write;
+  logic [BANKS-1:0][BEAT_POINTER_BITS-1:0]         beat_read;
+  logic [BANKS-1:0][BEAT_COUNT_BITS-1:0]           beat_count;
+  logic [BANKS-1:0]                                beat_pop;
+  logic [BEAT_BITS:0]                              beat_head;
+  logic                                            beat_send;
+  logic                                            w_out_valid;
+  logic                                            w_load;
+  logic                                            w_clk;
+  logic                                            r_port_valid;
+  logic [AXI_ID_BITS-1:0]                          r_port_id;
+  logic                                            b_port_valid;
+  logic [AXI_ID_BITS-1:0]                          b_port_id;
+
+  // address channels
+  acs_top_request #(
+    .PLACES (READ_PLACES)
+  ) u_read (
+    .clk           (clk),
+    .reset         (reset),
+    .port_reset    (port_reset),
+    .bank_valid    (ar_valid),
+    .bank_entry    (ar_entry),
+    .bank_line     (ar_line),
+    .bank_credit   (ar_credit),
+    .seed          (seed),
+    .base          (base),
+    .grant_allowed (1'b1),
+    .granted       (),
+    .granted_bank  (),
+    .axi_valid     (axi_arvalid),
+    .axi_ready     (axi_arready),
+    .axi_id        (axi_arid),
+    .axi_addr      (axi_araddr)
+  );
+
+  acs_top_request #(
+    .PLACES (WRITE_PLACES)
+  ) u_write (
+    .clk           (clk),
+    .reset         (reset),
+    .port_reset    (port_reset),
+    .bank_valid    (aw_valid),
+    .bank_entry    (aw_entry),
+    .bank_line     (aw_line),
+    .bank_credit   (aw_credit),
+    .seed          (seed),
+    .base          (base),
+    .grant_allowed (order_room),
+    .granted       (aw_granted),
+    .granted_bank  (aw_granted_bank),
+    .axi_valid     (axi_awvalid),
+    .axi_ready     (axi_awready),
+    .axi_id        (axi_awid),
+    .axi_addr      (axi_awaddr)
+  );
+
+  // Fills and evictions are two-beat INCR bursts of 32-byte beats.
+  assign axi_arlen = 8'd1;
+  assign axi_arsize = 3'd5;
+  assign axi_arburst = 2'b01;
+  assign axi_awlen = 8'd1;
+  assign axi_awsize = 3'd5;
+  assign axi_awburst = 2'b01;
+  assign axi_wstrb = {MASK_BITS{1'b1}};
+
+  // W order, one entry per granted AW
+  assign order_room = (order_count != (ORDER_POINTER_BITS+1)'(ORDER_DEPTH));
+  assign order_bank = order[order_read];
+
+  always_ff @(posedge clk) begin
+    if (aw_granted)
+      order[order_write] <= aw_granted_bank;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      order_write <= '0;
+      order_read <= '0;
+      order_count <= '0;
+    end else begin
+      order_write <= order_write + ORDER_POINTER_BITS'(aw_granted);
+      order_read <= order_read + ORDER_POINTER_BITS'(beat_send & beat_head[BEAT_BITS]);
+      order_count <= order_count + (ORDER_POINTER_BITS+1)'(aw_granted) - (ORDER_POINTER_BITS+1)'(beat_send & beat_head[BEAT_BITS]);
+    end
+  end
+
+  // W beat queues, each entry behind its own clock gate
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_beats
+    for (genvar place = 0; place < BEAT_PLACES; place++) begin : g_place
+      logic               place_clk;
+      logic [BEAT_BITS:0] place_beat;
+
+      acs_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (w_valid[bank] & (beat_write[bank] == BEAT_POINTER_BITS'(place))),
+        .test_enable (scan_en),
+        .gated_clk   (place_clk)
+      );
+
+      always_ff @(posedge place_clk) begin
+        place_beat <= {w_last[bank], w_data[bank*BEAT_BITS +: BEAT_BITS]};
+      end
+
+      assign beats[bank][place] = place_beat;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        beat_write[bank] <= '0;
+        beat_read[bank] <= '0;
+        beat_count[bank] <= '0;
+        w_credit[bank] <= 1'b0;
+      end else begin
+        beat_write[bank] <= beat_write[bank] + BEAT_POINTER_BITS'(w_valid[bank]);
+        beat_read[bank] <= beat_read[bank] + BEAT_POINTER_BITS'(beat_pop[bank]);
+        beat_count[bank] <= beat_count[bank] + BEAT_COUNT_BITS'(w_valid[bank]) - BEAT_COUNT_BITS'(beat_pop[bank]);
+        w_credit[bank] <= beat_pop[bank];
+      end
+    end
+
+    assign beat_pop[bank] = beat_send & (order_bank == 2'(bank));
+  end
+
+  // W output register; wready reaches only its enable and the queue pointers
+  assign beat_head = beats[order_bank][beat_read[order_bank]];
+  assign w_load = ~w_out_valid | axi_wready;
+  assign beat_send = w_load & (order_count != '0) & (beat_count[order_bank] != '0);
+
+  acs_clock_gate u_w_gate (
+    .clk         (clk),
+    .enable      (beat_send),
+    .test_enable (scan_en),
+    .gated_clk   (w_clk)
+  );
+
+  always_ff @(posedge w_clk) begin
+    axi_wlast <= beat_head[BEAT_BITS];
+    axi_wdata <= beat_head[BEAT_BITS-1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      w_out_valid <= 1'b0;
+    else if (w_load)
+      w_out_valid <= beat_send;
+  end
+
+  assign axi_wvalid = w_out_valid & ~port_reset;
+
+  // R and B, never held back outside reset
+  always_ff @(posedge clk) begin
+    if (reset)
+      response_ready <= 1'b0;
+    else
+      response_ready <= 1'b1;
+  end
+
+  assign axi_rready = response_ready & ~port_reset;
+  assign axi_bready = response_ready & ~port_reset;
+
+  always_ff @(posedge clk) begin
+    r_port_valid <= axi_rvalid & axi_rready;
+    r_port_id <= axi_rid;
+    r_data <= axi_rdata;
+    r_resp <= axi_rresp;
+    r_last <= axi_rlast;
+    b_port_valid <= axi_bvalid & axi_bready;
+    b_port_id <= axi_bid;
+    b_resp <= axi_bresp;
+  end
+
+  assign r_entry = r_port_id[ENTRY_BITS-1:0];
+  assign b_entry = b_port_id[ENTRY_BITS-1:0];
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_route
+    assign r_valid[bank] = r_port_valid & (r_port_id[AXI_ID_BITS-1 -: 2] == 2'(bank));
+    assign b_valid[bank] = b_port_valid & (b_port_id[AXI_ID_BITS-1 -: 2] == 2'(bank));
+  end
+
+endmodule

@@ -1,0 +1,112 @@
+// Dispatch crossbar. The grant from the order partition is registered here at
+// the same edge at which each bank registers it, so level 1 captures the head
+// of the granted bank's context queue at the edge at which the bank pops it.
+// Level 1 has one register set per bank pair and level 2 is the dispatch port.
+module acs_top_crossbar
+  import acs_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          reset,
+  input  logic                          port_reset,
+  input  logic                          scan_en,
+
+  input  logic [BANKS-1:0]              ctx_pop,
+  input  logic [BANKS*DESC_BITS-1:0]    ctx_desc,
+  input  logic [BANKS*CONTEXT_BITS-1:0] ctx_data,
+  input  logic [BANKS-1:0]              ctx_way,
+  input  logic [BANKS*SET_BITS-1:0]     ctx_set,
+  input  logic [BANKS-1:0]              ctx_unlocked,
+  input  logic [BANKS-1:0]              ctx_error,
+
+  output logic                          dsp_valid,
+  output logic [DESC_BITS-1:0]          dsp_desc,
+  output logic [CONTEXT_BITS-1:0]       dsp_ctx,
+  output logic [HANDLE_BITS-1:0]        dsp_handle,
+  output logic                          dsp_unlocked,
+  output logic                          dsp_error
+);
+
+  // desc, data, way, set, unlocked, error
+  localparam int PAYLOAD_BITS = DESC_BITS + CONTEXT_BITS + 1 + SET_BITS + 2;
+
+  logic [BANKS-1:0]                     pop_select;
+  logic [BANKS-1:0][PAYLOAD_BITS-1:0]   bank_payload;
+  logic [1:0]                           pair_valid;
+  logic [1:0]                           pair_member;
+  logic [1:0][PAYLOAD_BITS-1:0]         pair_payload;
+  logic                                 port_valid;
+  logic                                 port_clk;
+  logic [1:0]                           port_bank;
+  logic [PAYLOAD_BITS-1:0]              port_payload;
+
+  // grant at edge 6
+  always_ff @(posedge clk) begin
+    if (reset)
+      pop_select <= '0;
+    else
+      pop_select <= ctx_pop;
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    assign bank_payload[bank] = {
+      ctx_desc[bank*DESC_BITS +: DESC_BITS],
+      ctx_data[bank*CONTEXT_BITS +: CONTEXT_BITS],
+      ctx_way[bank],
+      ctx_set[bank*SET_BITS +: SET_BITS],
+      ctx_unlocked[bank],
+      ctx_error[bank]
+    };
+  end
+
+  // level 1 at edge 7, one register set per pair
+  for (genvar pair = 0; pair < 2; pair++) begin : g_pair
+    logic pair_clk;
+
+    acs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pop_select[2*pair] | pop_select[2*pair+1]),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      pair_member[pair] <= pop_select[2*pair+1];
+      pair_payload[pair] <= pop_select[2*pair+1] ? bank_payload[2*pair+1] : bank_payload[2*pair];
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        pair_valid[pair] <= 1'b0;
+      else
+        pair_valid[pair] <= pop_select[2*pair] | pop_select[2*pair+1];
+    end
+  end
+
+  // level 2 at edge 8, the dispatch port
+  acs_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (pair_valid[0] | pair_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_bank <= pair_valid[1] ? {1'b1, pair_member[1]} : {1'b0, pair_member[0]};
+    port_payload <= pair_valid[1] ? pair_payload[1] : pair_payload[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      port_valid <= 1'b0;
+    else
+      port_valid <= pair_valid[0] | pair_valid[1];
+  end
+
+  assign dsp_valid = port_valid & ~port_reset;
+  assign dsp_desc = port_payload[PAYLOAD_BITS-1 -: DESC_BITS];
+  assign dsp_ctx = port_payload[PAYLOAD_BITS-DESC_BITS-1 -: CONTEXT_BITS];
+  assign dsp_handle = {port_bank, port_payload[SET_BITS+2], port_payload[SET_BITS+1:2]};
+  assign dsp_unlocked = port_payload[1];
+  assign dsp_error = port_payload[0];
+
+endmodule

@@ -1,0 +1,141 @@
+// One AXI4 address channel (AR or AW). Each bank writes its requests into its
+// own two-place queue, and a round-robin arbiter moves one head at a time into
+// a stage register with the flow ID rebuilt from tag, bank, set and seed. The
+// context base is added on the way to the channel's output register, which
+// loads whenever it is empty or the slave takes its request.
+module acs_top_request
+  import acs_pkg::*;
+#(
+  parameter int PLACES = 2
+) (
+  input  logic                          clk,
+  input  logic                          reset,
+  input  logic                          port_reset,
+
+  input  logic [BANKS-1:0]              bank_valid,
+  input  logic [BANKS*ENTRY_BITS-1:0]   bank_entry,
+  input  logic [BANKS*LINE_BITS-1:0]    bank_line,
+  output logic [BANKS-1:0]              bank_credit,
+
+  input  logic [INDEX_BITS-1:0]         seed,
+  input  logic [AXI_ADDR_BITS-1:6]      base,
+  input  logic                          grant_allowed,
+  output logic                          granted,
+  output logic [1:0]                    granted_bank,
+
+  output logic                          axi_valid,
+  input  logic                          axi_ready,
+  output logic [AXI_ID_BITS-1:0]        axi_id,
+  output logic [AXI_ADDR_BITS-1:0]      axi_addr
+);
+
+  localparam int REQUEST_BITS = ENTRY_BITS + LINE_BITS;
+  localparam int POINTER_BITS = $clog2(PLACES);
+  localparam int COUNT_BITS = $clog2(PLACES + 1);
+
+  logic [BANKS-1:0][PLACES-1:0][REQUEST_BITS-1:0] queue;
+  logic [BANKS-1:0][POINTER_BITS-1:0]    write_pointer;
+  logic [BANKS-1:0][POINTER_BITS-1:0]    read_pointer;
+  logic [BANKS-1:0][COUNT_BITS-1:0]      count;
+  logic [BANKS-1:0]                      waiting;
+  logic [BANKS-1:0]                      pop;
+  logic [1:0]                            last_bank;
+  logic [1:0]                            pick;
+  logic                                  pick_valid;
+  logic [REQUEST_BITS-1:0]               head;
+  logic [TAG_BITS-1:0]                   tag;
+  logic [SET_BITS-1:0]                   set;
+  logic [INDEX_BITS-1:0]                 fold;
+  logic                                  stage_valid;
+  logic [AXI_ID_BITS-1:0]                stage_id;
+  logic [FLOW_BITS-1:0]                  stage_flow;
+  logic                                  out_valid;
+  logic                                  out_load;
+
+  // bank queues; the bank's credits keep them from overflowing
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    always_ff @(posedge clk) begin
+      if (bank_valid[bank])
+        queue[bank][write_pointer[bank]] <= {bank_entry[bank*ENTRY_BITS +: ENTRY_BITS], bank_line[bank*LINE_BITS +: LINE_BITS]};
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        write_pointer[bank] <= '0;
+        read_pointer[bank] <= '0;
+        count[bank] <= '0;
+        bank_credit[bank] <= 1'b0;
+      end else begin
+        write_pointer[bank] <= write_pointer[bank] + POINTER_BITS'(bank_valid[bank]);
+        read_pointer[bank] <= read_pointer[bank] + POINTER_BITS'(pop[bank]);
+        count[bank] <= count[bank] + COUNT_BITS'(bank_valid[bank]) - COUNT_BITS'(pop[bank]);
+        bank_credit[bank] <= pop[bank];
+      end
+    end
+
+    assign waiting[bank] = (count[bank] != '0);
+    assign pop[bank] = granted & (pick == 2'(bank));
+  end
+
+  // round robin from the bank after the last one granted
+  always_comb begin
+    pick = last_bank;
+    pick_valid = 1'b0;
+    for (int step = BANKS; step >= 1; step--) begin
+      if (waiting[2'(last_bank + 2'(step))]) begin
+        pick = 2'(last_bank + 2'(step));
+        pick_valid = 1'b1;
+      end
+    end
+  end
+
+  // The stage takes a new request only while empty, one every two cycles at
+  // most. Each request carries a two-beat burst, so the data channels bound the
+  // rate to that anyway, and the slave's ready then only reaches the output and
+  // stage registers.
+  assign granted = pick_valid & ~stage_valid & grant_allowed;
+  assign granted_bank = pick;
+
+  assign head = queue[pick][read_pointer[pick]];
+  assign tag = head[LINE_BITS-1 -: TAG_BITS];
+  assign set = head[SET_BITS-1:0];
+  assign fold = tag[8:0] ^ tag[17:9] ^ {4'b0000, tag[22:18]};
+
+  always_ff @(posedge clk) begin
+    if (granted) begin
+      stage_id <= {pick, head[REQUEST_BITS-1 -: ENTRY_BITS]};
+      stage_flow <= {tag, {pick, set} ^ fold ^ seed};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      last_bank <= 2'd3;
+    else if (granted)
+      last_bank <= pick;
+  end
+
+  // output register
+  assign out_load = ~out_valid | axi_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      stage_valid <= stage_valid ? ~out_load : granted;
+      out_valid <= out_load ? stage_valid : out_valid;
+    end
+  end
+
+  // The sum wraps at 40 bits. The base's low six bits are zero.
+  always_ff @(posedge clk) begin
+    if (out_load & stage_valid) begin
+      axi_id <= stage_id;
+      axi_addr <= {base + (AXI_ADDR_BITS-6)'(stage_flow), 6'b000000};
+    end
+  end
+
+  assign axi_valid = out_valid & ~port_reset;
+
+endmodule
