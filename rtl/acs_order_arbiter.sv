@@ -40,12 +40,15 @@ module acs_order_arbiter
   );
 
   // credits saturate at 255
-  logic [CREDIT_BITS:0] credit_sum;
+  logic                 granting;
+  logic [CREDIT_BITS:0] credit_gain;
+  logic [CREDIT_BITS:0] credit_left;
 
-  assign credit_sum = (CREDIT_BITS + 1)'(credits)
-                    + (CREDIT_BITS + 1)'(credit_add_valid ? credit_add : '0)
-                    + (CREDIT_BITS + 1)'(credit_return)
-                    - (CREDIT_BITS + 1)'(grant != '0);
+  assign granting = request != '0;
+  assign credit_gain = (CREDIT_BITS + 1)'(credits)
+                     + (CREDIT_BITS + 1)'(credit_add_valid ? credit_add : '0)
+                     + (CREDIT_BITS + 1)'(credit_return);
+  assign credit_left = granting ? credit_gain - 1'b1 : credit_gain;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -59,11 +62,11 @@ module acs_order_arbiter
       for (int bank = 0; bank < BANKS; bank++) begin
         contexts[bank] <= contexts[bank] + COUNT_BITS'(context_ready[bank]) - COUNT_BITS'(grant[bank]);
       end
-      if (grant != '0) begin
+      if (granting) begin
         previous <= grant_index;
       end
       pop_q <= grant;
-      credits <= credit_sum[CREDIT_BITS] ? '1 : credit_sum[CREDIT_BITS-1:0];
+      credits <= credit_left[CREDIT_BITS] ? '1 : credit_left[CREDIT_BITS-1:0];
     end
   end
 

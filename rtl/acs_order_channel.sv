@@ -21,17 +21,45 @@ module acs_order_channel
 );
 
   localparam int POINTER_BITS = $clog2(LIST_PLACES);
-  localparam int OPERATION_BITS = 2 + SLOT_BITS + DESC_BITS;
+  localparam int CONTROL_BITS = 2 + SLOT_BITS;
 
-  logic [POINTER_BITS-1:0]   write_pointer;
-  logic [POINTER_BITS-1:0]   read_pointer;
-  logic [POINTER_BITS:0]     count;
-  logic [OPERATION_BITS-1:0] places [LIST_PLACES];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0]   count;
+  logic [POINTER_BITS:0]   fill;
+  logic [DESC_BITS-1:0]    places [LIST_PLACES];
+  logic [LIST_PLACES-1:0]  held;
+  logic [CONTROL_BITS-1:0] control [LIST_PLACES];
 
-  // places
+  // The control fields shift towards place 0, so the list engine decodes the head straight from
+  // flops. Descriptors stay in their places and are read through the pointer.
+  assign fill = count - (POINTER_BITS + 1)'(take);
+
+  always_ff @(posedge clk) begin
+    for (int place = 0; place < LIST_PLACES; place++) begin
+      if (in_valid && fill == (POINTER_BITS + 1)'(place)) begin
+        control[place] <= {in_pop, in_all, in_slot};
+      end else if (take && place < LIST_PLACES - 1) begin
+        control[place] <= control[place + 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held <= '0;
+    end else begin
+      for (int place = 0; place < LIST_PLACES; place++) begin
+        held[place] <= (in_valid && fill == (POINTER_BITS + 1)'(place))
+                    || (take ? place < LIST_PLACES - 1 && held[place + 1] : held[place]);
+      end
+    end
+  end
+
+  // descriptor places
   for (genvar place = 0; place < LIST_PLACES; place++) begin : g_place
-    logic                      place_clk;
-    logic [OPERATION_BITS-1:0] operation;
+    logic                 place_clk;
+    logic [DESC_BITS-1:0] desc;
 
     acs_clock_gate u_gate (
       .clk         (clk),
@@ -41,10 +69,10 @@ module acs_order_channel
     );
 
     always_ff @(posedge place_clk) begin
-      operation <= {in_pop, in_all, in_slot, in_desc};
+      desc <= in_desc;
     end
 
-    assign places[place] = operation;
+    assign places[place] = desc;
   end
 
   // pointers
@@ -60,11 +88,12 @@ module acs_order_channel
       if (take) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      count <= count + (POINTER_BITS + 1)'(in_valid) - (POINTER_BITS + 1)'(take);
+      count <= fill + (POINTER_BITS + 1)'(in_valid);
     end
   end
 
-  assign head_valid = count != '0;
-  assign {head_pop, head_all, head_slot, head_desc} = places[read_pointer];
+  assign head_valid = held[0];
+  assign {head_pop, head_all, head_slot} = control[0];
+  assign head_desc = places[read_pointer];
 
 endmodule

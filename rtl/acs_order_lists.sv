@@ -1,8 +1,9 @@
 // Deferred-event lists of the four banks, kept in the four list RAMs.
 // Entry e has its descriptor word in RAM e[8] and its link word in RAM 2 + e[8], both at address
-// e[7:0], and a link word holds the next entry and the entry's own slot. We serve one list
-// operation per cycle ahead of every other RAM user, replays take the cycles that it leaves, and
-// free entries form a stack through the link words with a few of them held in flops for appends.
+// e[7:0], and a link word holds the next entry and the entry's own slot. A decode stage takes one
+// channel operation per cycle and looks up its slot list, and the execute stage drives the RAMs
+// ahead of every other user. Replays take the RAM cycles that it leaves, and free entries form a
+// stack through the link words with a few of them held in flops for the next appends.
 module acs_order_lists
   import acs_pkg::*;
 (
@@ -74,6 +75,7 @@ module acs_order_lists
   logic [LIST_INDEX_BITS-1:0] head [LISTS];
   logic [LIST_INDEX_BITS-1:0] tail [LISTS];
   logic [LISTS-1:0]           filled;
+  logic [LISTS-1:0]           single;
   logic [LIST_INDEX_BITS-1:0] ready_head [BANKS];
   logic [LIST_INDEX_BITS-1:0] ready_tail [BANKS];
   logic [SLOT_BITS-1:0]       ready_slot [BANKS];
@@ -94,42 +96,60 @@ module acs_order_lists
   logic                       head_load;
   logic [LIST_BITS-1:0]       head_load_list;
   logic                       head_load_side;
+  logic [LIST_INDEX_BITS-1:0] head_load_tail;
   logic                       ready_load;
   logic [BANK_BITS-1:0]       ready_load_bank;
   logic                       replay_side;
   logic                       replay_last;
   logic [SLOT_BITS-1:0]       replay_last_slot;
 
-  // list operation control
-  logic                       split_pending;
-  logic [BANK_BITS-1:0]       split_bank;
+  // execute stage
+  logic                       exec_valid;
+  logic                       exec_second;
+  logic [BANK_BITS-1:0]       exec_bank;
+  logic [LIST_BITS-1:0]       exec_list;
+  logic                       exec_append;
+  logic                       exec_all;
+  logic [LIST_INDEX_BITS-1:0] exec_head;
+  logic [LIST_INDEX_BITS-1:0] exec_tail;
+  logic                       exec_filled;
+  logic                       exec_single;
+  logic [LIST_INDEX_BITS-1:0] exec_entry;
+  logic [DESC_BITS-1:0]       exec_desc;
+
   logic [BANK_BITS-1:0]       list_previous;
   logic [ADDRESS_BITS-1:0]    init_address;
 
-  // channel heads looked up per bank
+  // decode: channel heads looked up per bank
+  logic [LIST_BITS-1:0]       bank_list [BANKS];
   logic [LIST_INDEX_BITS-1:0] bank_head [BANKS];
   logic [LIST_INDEX_BITS-1:0] bank_tail [BANKS];
   logic [BANKS-1:0]           bank_filled;
+  logic [BANKS-1:0]           bank_single;
   logic [BANKS-1:0]           eligible;
 
+  // An operation waits while its own list is in the execute stage or its head is still on the way
+  // from the RAM.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      bank_head[bank] = head[{BANK_BITS'(bank), op_slot[bank*SLOT_BITS +: SLOT_BITS]}];
-      bank_tail[bank] = tail[{BANK_BITS'(bank), op_slot[bank*SLOT_BITS +: SLOT_BITS]}];
-      bank_filled[bank] = filled[{BANK_BITS'(bank), op_slot[bank*SLOT_BITS +: SLOT_BITS]}];
+      bank_list[bank] = {BANK_BITS'(bank), op_slot[bank*SLOT_BITS +: SLOT_BITS]};
+      bank_head[bank] = head[bank_list[bank]];
+      bank_tail[bank] = tail[bank_list[bank]];
+      bank_filled[bank] = filled[bank_list[bank]];
+      bank_single[bank] = single[bank_list[bank]];
       eligible[bank] = init_done
                      && op_valid[bank]
-                     && !(head_load && head_load_list[LIST_BITS-1 -: BANK_BITS] == BANK_BITS'(bank))
+                     && !(exec_valid && exec_list == bank_list[bank])
+                     && !(head_load && head_load_list == bank_list[bank])
                      && (op_pop[bank] || queue_count != '0);
     end
   end
 
-  // choice of list operation
   logic [BANKS-1:0]     list_grant;
   logic [BANK_BITS-1:0] list_grant_index;
-  logic [BANKS-1:0]     selected;
-  logic [BANK_BITS-1:0] selected_bank;
-  logic                 selected_valid;
+  logic                 split;
+  logic                 decode;
+  logic                 decode_append;
 
   acs_order_round_robin u_list_choice (
     .request     (eligible),
@@ -138,68 +158,42 @@ module acs_order_lists
     .grant_index (list_grant_index)
   );
 
-  // The second half of a split pop goes ahead of every other channel.
-  assign selected = split_pending ? BANKS'(1) << split_bank : list_grant;
-  assign selected_bank = split_pending ? split_bank : list_grant_index;
-  assign selected_valid = split_pending || list_grant != '0;
+  assign decode = list_grant != '0 && !split;
+  assign decode_append = decode && !op_pop[list_grant_index];
+  assign op_take = decode ? list_grant : '0;
 
-  // selected operation
-  logic                       op_is_pop;
-  logic                       op_is_all;
-  logic [SLOT_BITS-1:0]       op_list_slot;
-  logic [DESC_BITS-1:0]       op_list_desc;
-  logic [LIST_BITS-1:0]       op_list;
-  logic [LIST_INDEX_BITS-1:0] op_head;
-  logic [LIST_INDEX_BITS-1:0] op_tail;
-  logic                       op_filled;
-  logic [LIST_INDEX_BITS-1:0] op_ready_tail;
-  logic [SLOT_BITS-1:0]       op_ready_slot;
-  logic                       op_ready_filled;
-  logic [LIST_INDEX_BITS-1:0] new_entry;
+  // execute: ready list of the operation's bank
+  logic                       exec_ready_filled;
+  logic [LIST_INDEX_BITS-1:0] exec_ready_tail;
+  logic [SLOT_BITS-1:0]       exec_ready_slot;
 
-  assign op_is_pop = op_pop[selected_bank];
-  assign op_is_all = op_all[selected_bank];
-  assign op_list_slot = op_slot[selected_bank*SLOT_BITS +: SLOT_BITS];
-  assign op_list_desc = op_desc[selected_bank*DESC_BITS +: DESC_BITS];
-  assign op_list = {selected_bank, op_list_slot};
-  assign op_head = bank_head[selected_bank];
-  assign op_tail = bank_tail[selected_bank];
-  assign op_filled = bank_filled[selected_bank];
-  assign op_ready_tail = ready_tail[selected_bank];
-  assign op_ready_slot = ready_slot[selected_bank];
-  assign op_ready_filled = ready_filled[selected_bank];
-  assign new_entry = queue[queue_read];
+  assign exec_ready_filled = ready_filled[exec_bank];
+  assign exec_ready_tail = ready_tail[exec_bank];
+  assign exec_ready_slot = ready_slot[exec_bank];
 
-  // steps of the selected operation
+  // execute: steps
   logic do_append;
   logic do_pop;
   logic do_pop_all;
-  logic pop_last;
-  logic link_tail;
-  logic link_ready;
-  logic read_next;
-  logic split;
   logic move_to_ready;
+  logic link_ready;
+  logic link_tail;
+  logic read_next;
   logic read_now;
-  logic finish;
 
-  assign do_append = selected_valid && !op_is_pop;
-  assign do_pop = selected_valid && op_is_pop && !op_is_all && op_filled;
-  assign do_pop_all = selected_valid && op_is_pop && op_is_all && op_filled;
-  assign pop_last = op_head == op_tail;
-  assign link_tail = do_append && op_filled;
-  assign move_to_ready = (do_pop || do_pop_all) && !split_pending;
-  assign link_ready = move_to_ready && op_ready_filled;
-  assign read_next = do_pop && !pop_last;
-
-  // A pop whose two link words share a RAM links the ready list first and reads the next head in
-  // the following cycle.
-  assign split = link_ready && read_next && op_ready_tail[SIDE] == op_head[SIDE];
-  assign read_now = read_next && !split;
-  assign finish = selected_valid && !split;
-
-  assign op_take = finish ? selected : '0;
+  assign do_append = exec_valid && exec_append;
+  assign do_pop = exec_valid && !exec_append && !exec_all && exec_filled;
+  assign do_pop_all = exec_valid && !exec_append && exec_all && exec_filled;
+  assign move_to_ready = (do_pop || do_pop_all) && !exec_second;
+  assign link_ready = move_to_ready && exec_ready_filled;
+  assign link_tail = do_append && exec_filled;
   assign appended = do_append;
+  assign read_next = do_pop && !exec_single;
+
+  // A pop whose two link words share a RAM links the ready list first and reads the next head
+  // in the following cycle, while decode waits.
+  assign split = link_ready && read_next && exec_ready_tail[SIDE] == exec_head[SIDE];
+  assign read_now = read_next && !split;
 
   // RAM use by the list operation
   logic [1:0] list_desc_use;
@@ -207,10 +201,10 @@ module acs_order_lists
 
   always_comb begin
     for (int side = 0; side < 2; side++) begin
-      list_desc_use[side] = do_append && new_entry[SIDE] == side[0];
-      list_link_use[side] = (link_ready && op_ready_tail[SIDE] == side[0])
-                         || (link_tail && op_tail[SIDE] == side[0])
-                         || (read_now && op_head[SIDE] == side[0]);
+      list_desc_use[side] = do_append && exec_entry[SIDE] == side[0];
+      list_link_use[side] = (link_ready && exec_ready_tail[SIDE] == side[0])
+                         || (link_tail && exec_tail[SIDE] == side[0])
+                         || (read_now && exec_head[SIDE] == side[0]);
     end
   end
 
@@ -232,8 +226,8 @@ module acs_order_lists
     for (int bank = 0; bank < BANKS; bank++) begin
       replay_needs_link[bank] = ready_head[bank] != ready_tail[bank];
       replay_open[bank] = ready_filled[bank]
-                       && !selected[bank]
                        && !(ready_load && ready_load_bank == BANK_BITS'(bank))
+                       && !(exec_valid && !exec_append && !exec_second && exec_bank == BANK_BITS'(bank))
                        && !list_desc_use[ready_head[bank][SIDE]]
                        && !(replay_needs_link[bank] && list_link_use[ready_head[bank][SIDE]])
                        && (!returned_valid || returned_to_queue);
@@ -270,17 +264,11 @@ module acs_order_lists
   // RAM ports
   always_comb begin
     for (int side = 0; side < 2; side++) begin
-      desc_enable[side] = 1'b0;
-      desc_write[side] = 1'b0;
-      desc_address[side] = replay_head[ADDRESS_BITS-1:0];
-      desc_write_data[side] = op_list_desc;
-      if (list_desc_use[side]) begin
-        desc_enable[side] = 1'b1;
-        desc_write[side] = 1'b1;
-        desc_address[side] = new_entry[ADDRESS_BITS-1:0];
-      end else if (replay_any && replay_head[SIDE] == side[0]) begin
-        desc_enable[side] = 1'b1;
-      end
+      desc_enable[side] = list_desc_use[side] || (replay_any && replay_head[SIDE] == side[0]);
+      desc_write[side] = list_desc_use[side];
+      desc_address[side] = list_desc_use[side] ? exec_entry[ADDRESS_BITS-1:0]
+                                               : replay_head[ADDRESS_BITS-1:0];
+      desc_write_data[side] = exec_desc;
 
       link_enable[side] = 1'b1;
       link_write[side] = 1'b1;
@@ -289,18 +277,18 @@ module acs_order_lists
       if (init_done) begin
         link_enable[side] = 1'b0;
         link_write[side] = 1'b0;
-        link_address[side] = op_head[ADDRESS_BITS-1:0];
-        link_write_data[side] = WORD_BITS'({op_ready_slot, op_head});
-        if (link_ready && op_ready_tail[SIDE] == side[0]) begin
+        link_address[side] = exec_head[ADDRESS_BITS-1:0];
+        link_write_data[side] = WORD_BITS'({exec_ready_slot, exec_head});
+        if (link_ready && exec_ready_tail[SIDE] == side[0]) begin
           link_enable[side] = 1'b1;
           link_write[side] = 1'b1;
-          link_address[side] = op_ready_tail[ADDRESS_BITS-1:0];
-        end else if (link_tail && op_tail[SIDE] == side[0]) begin
+          link_address[side] = exec_ready_tail[ADDRESS_BITS-1:0];
+        end else if (link_tail && exec_tail[SIDE] == side[0]) begin
           link_enable[side] = 1'b1;
           link_write[side] = 1'b1;
-          link_address[side] = op_tail[ADDRESS_BITS-1:0];
-          link_write_data[side] = WORD_BITS'({op_list_slot, new_entry});
-        end else if (read_now && op_head[SIDE] == side[0]) begin
+          link_address[side] = exec_tail[ADDRESS_BITS-1:0];
+          link_write_data[side] = WORD_BITS'({exec_list[SLOT_BITS-1:0], exec_entry});
+        end else if (read_now && exec_head[SIDE] == side[0]) begin
           link_enable[side] = 1'b1;
         end else if (replay_link && replay_head[SIDE] == side[0]) begin
           link_enable[side] = 1'b1;
@@ -323,15 +311,37 @@ module acs_order_lists
   assign replay_slot = replay_last ? replay_last_slot
                                    : link_read_data[replay_side][LIST_INDEX_BITS +: SLOT_BITS];
 
+  // decoded operation
+  always_ff @(posedge clk) begin
+    if (decode) begin
+      exec_bank <= list_grant_index;
+      exec_list <= bank_list[list_grant_index];
+      exec_append <= !op_pop[list_grant_index];
+      exec_all <= op_all[list_grant_index];
+      exec_head <= bank_head[list_grant_index];
+      exec_tail <= bank_tail[list_grant_index];
+      exec_filled <= bank_filled[list_grant_index];
+      exec_single <= bank_single[list_grant_index];
+      exec_entry <= queue[queue_read];
+      exec_desc <= op_desc[list_grant_index*DESC_BITS +: DESC_BITS];
+    end
+  end
+
   // list heads and tails
+  logic [LIST_INDEX_BITS-1:0] loaded_head;
+
+  assign loaded_head = link_read_data[head_load_side][LIST_INDEX_BITS-1:0];
+
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head[head_load_list] <= link_read_data[head_load_side][LIST_INDEX_BITS-1:0];
+      head[head_load_list] <= loaded_head;
+      single[head_load_list] <= loaded_head == head_load_tail;
     end
     if (do_append) begin
-      tail[op_list] <= new_entry;
-      if (!op_filled) begin
-        head[op_list] <= new_entry;
+      tail[exec_list] <= exec_entry;
+      single[exec_list] <= !exec_filled;
+      if (!exec_filled) begin
+        head[exec_list] <= exec_entry;
       end
     end
   end
@@ -342,15 +352,15 @@ module acs_order_lists
       ready_head[ready_load_bank] <= link_read_data[replay_side][LIST_INDEX_BITS-1:0];
     end
     if (move_to_ready) begin
-      ready_tail[selected_bank] <= do_pop_all ? op_tail : op_head;
-      ready_slot[selected_bank] <= op_list_slot;
-      if (!op_ready_filled) begin
-        ready_head[selected_bank] <= op_head;
+      ready_tail[exec_bank] <= do_pop_all ? exec_tail : exec_head;
+      ready_slot[exec_bank] <= exec_list[SLOT_BITS-1:0];
+      if (!exec_ready_filled) begin
+        ready_head[exec_bank] <= exec_head;
       end
     end
   end
 
-  // free queue entries
+  // free entries and RAM data steering
   always_ff @(posedge clk) begin
     if (returned_to_queue) begin
       queue[queue_write] <= returned;
@@ -366,13 +376,13 @@ module acs_order_lists
       returned <= replay_head;
     end
     refill_side <= stack_top[SIDE];
-    head_load_list <= op_list;
-    head_load_side <= op_head[SIDE];
+    head_load_list <= exec_list;
+    head_load_side <= exec_head[SIDE];
+    head_load_tail <= exec_tail;
     ready_load_bank <= replay_bank;
     replay_side <= replay_head[SIDE];
     replay_last <= !replay_link;
     replay_last_slot <= ready_slot[replay_bank];
-    split_bank <= selected_bank;
   end
 
   // control state
@@ -382,6 +392,8 @@ module acs_order_lists
       init_address <= '0;
       filled <= '0;
       ready_filled <= '0;
+      exec_valid <= 1'b0;
+      exec_second <= 1'b0;
       stack_count <= (LIST_INDEX_BITS + 1)'(LIST_ENTRIES);
       free_count <= (LIST_INDEX_BITS + 1)'(LIST_ENTRIES);
       queue_read <= '0;
@@ -391,7 +403,6 @@ module acs_order_lists
       refill_pending <= 1'b0;
       head_load <= 1'b0;
       ready_load <= 1'b0;
-      split_pending <= 1'b0;
       list_previous <= '0;
     end else begin
       // free list build
@@ -402,22 +413,25 @@ module acs_order_lists
         end
       end
 
+      // decode and execute
+      exec_valid <= decode || split;
+      exec_second <= split;
+      if (decode) begin
+        list_previous <= list_grant_index;
+      end
+
       // slot lists
       if (do_append) begin
-        filled[op_list] <= 1'b1;
+        filled[exec_list] <= 1'b1;
       end
-      if (do_pop_all || (do_pop && pop_last)) begin
-        filled[op_list] <= 1'b0;
+      if (do_pop_all || (do_pop && exec_single)) begin
+        filled[exec_list] <= 1'b0;
       end
       head_load <= read_now;
-      split_pending <= split;
-      if (finish) begin
-        list_previous <= selected_bank;
-      end
 
       // ready lists
       if (move_to_ready) begin
-        ready_filled[selected_bank] <= 1'b1;
+        ready_filled[exec_bank] <= 1'b1;
       end
       if (replay_any && !replay_link) begin
         ready_filled[replay_bank] <= 1'b0;
@@ -428,12 +442,12 @@ module acs_order_lists
       if (returned_to_queue || refill) begin
         queue_write <= queue_write + 1'b1;
       end
-      if (do_append) begin
+      if (decode_append) begin
         queue_read <= queue_read + 1'b1;
       end
       queue_count <= queue_count
                    + (QUEUE_BITS + 1)'(returned_to_queue || refill)
-                   - (QUEUE_BITS + 1)'(do_append);
+                   - (QUEUE_BITS + 1)'(decode_append);
       returned_valid <= replay_any || (returned_valid && !returned_to_queue && !returned_to_stack);
       stack_count <= stack_count
                    + (LIST_INDEX_BITS + 1)'(returned_to_stack)
