@@ -335,11 +335,14 @@ module acs_tb;
     return flow_at(2'(bank), 7'(set), 23'(random_next(random_state)), current_seed);
   endfunction
 
-  function automatic void send(input logic [31:0] flow);
+  function automatic void send_flagged(input logic [31:0] flow, input logic ordered);
     logic [6:0] payload = 7'(random_next(random_state));
-    logic ordered = random_percent(random_state, ordered_percent);
     sequence_number++;
     u_queue.push({sequence_number, payload, ordered, flow});
+  endfunction
+
+  function automatic void send(input logic [31:0] flow);
+    send_flagged(flow, random_percent(random_state, ordered_percent));
   endfunction
 
   // ring access
@@ -686,14 +689,26 @@ module acs_tb;
     drain(4000, "after an uncontended hit");
   endtask
 
-  // lone miss, hit latency per bank, fill entries and list slots of one bank exhausted
+  // hits of cached flows, one per flow, until no dispatch credit is left
+  task automatic spend_credits(ref logic [31:0] pool [$]);
+    longint target = u_scoreboard.credits_given + u_scoreboard.credits_returned;
+    int index = 0;
+    while (u_scoreboard.dispatched + longint'(u_scoreboard.pending_events() + u_queue.waiting()) < target
+           && index < pool.size())
+      send(pool[index++]);
+    wait_dispatched(target, 400, "hits spending the last credits");
+  endtask
+
+  function automatic longint credits_left();
+    return u_scoreboard.credits_given + u_scoreboard.credits_returned - u_scoreboard.dispatched;
+  endfunction
+
+  // lone miss, hit latency per bank and the directed cases of the protocol models
   task automatic test_directed();
     logic [31:0] lone;
-    logic [31:0] flows [17];
-    logic [31:0] value;
-    logic [7:0] command;
-    logic [7:0] address;
-    bit timed_out;
+    logic [31:0] a, b, c, d;
+    logic [31:0] flows [$];
+    logic [31:0] held [$];
     longint previous;
     int latency;
     configure(9'(random_next(random_state)), random_base(), 32);
@@ -719,6 +734,128 @@ module acs_tb;
       if (u_scoreboard.last_bank != bank)
         fail($sformatf("flow %h left bank %0d", flow, u_scoreboard.last_bank));
     end
+
+    // back-to-back events of one flow: the second sees the first's lock
+    u_cluster.delay_min = 60;
+    u_cluster.delay_max = 60;
+    send(lone);
+    send(lone);
+    drain(3000, "back-to-back events of one flow");
+    u_cluster.delay_min = 1;
+    u_cluster.delay_max = 4;
+
+    // hit one to eight cycles after a merge of the same line
+    u_cluster.hold = 1;
+    previous = u_scoreboard.dispatched;
+    send(lone);
+    wait_dispatched(previous + 1, 100, "hit before the merge sweep");
+    for (int distance = 0; distance < 12; distance++) begin
+      previous = u_scoreboard.dispatched;
+      if (distance < 6) begin
+        send(lone);
+        wait_cycles(6 - distance);
+        u_cluster.force_release(lone);
+      end else begin
+        u_cluster.force_release(lone);
+        wait_cycles(distance - 6);
+        send(lone);
+      end
+      wait_dispatched(previous + 1, 200, "hit close to a merge");
+    end
+    u_cluster.hold = 0;
+    drain(2000, "the merge sweep");
+
+    // stale replay requests must leave no place reserved
+    a = pick_flow(1, 30);
+    b = pick_flow(1, 31);
+    send(b);
+    drain(2000, "a miss");
+    send(a);
+    send(a);
+    drain(2000, "a miss with a follower");
+    send(b);
+    send(b);
+    drain(2000, "two hits after replays");
+
+    // list operations from every bank at once behind a miss with nine followers
+    for (int bank = 1; bank < 4; bank++)
+      for (int index = 0; index < 3; index++)
+        held.push_back(pick_flow(bank, 40 + index));
+    foreach (held[index])
+      send(held[index]);
+    drain(3000, "misses of the releasing flows");
+    u_cluster.hold = 1;
+    previous = u_scoreboard.dispatched;
+    foreach (held[index]) begin
+      send(held[index]);
+      send(held[index]);
+    end
+    wait_dispatched(previous + longint'(held.size()), 300, "hits of the releasing flows");
+    a = pick_flow(0, 40);
+    for (int index = 0; index < 10; index++)
+      send(a);
+    wait_cycles(3);
+    foreach (held[index])
+      u_cluster.force_release(held[index]);
+    u_cluster.hold = 0;
+    drain(4000, "a miss with nine followers beside releases in every bank");
+
+    // read of a line whose eviction has no B response yet
+    a = pick_flow(2, 50);
+    b = pick_flow(2, 50);
+    c = pick_flow(2, 50);
+    send(a);
+    drain(2000, "fill of the first way");
+    send(b);
+    drain(2000, "fill of the second way");
+    u_memory.held_line = flow_line(current_base, a);
+    u_memory.hold_line = 1;
+    send(c);
+    wait_cycles(150);
+    send(a);
+    wait_cycles(300);
+    if (u_scoreboard.last_evicted != a)
+      fail($sformatf("a miss on a set of two dirty lines evicted flow %h, not flow %h of way 0",
+                     u_scoreboard.last_evicted, a));
+    u_memory.hold_line = 0;
+    drain(3000, "a read after an eviction that waited for its B response");
+
+    // held for a full set, and tried again once the line is released with an empty mask
+    a = pick_flow(3, 60);
+    b = pick_flow(3, 60);
+    c = pick_flow(3, 60);
+    send(c);
+    drain(2000, "a miss");
+    u_cluster.hold = 1;
+    previous = u_scoreboard.dispatched;
+    send(c);
+    wait_dispatched(previous + 1, 100, "a hit");
+    send(a);
+    wait_cycles(2);
+    send(b);
+    wait_dispatched(previous + 2, 300, "a miss beside a locked way");
+    u_cluster.zero_mask_percent = 100;
+    u_cluster.force_release(a);
+    wait_dispatched(previous + 3, 400, "an event held for a full set (protocol case)");
+    u_cluster.zero_mask_percent = 0;
+    u_cluster.hold = 0;
+    drain(3000, "a full set");
+
+    // release of a line that is not locked
+    u_scoreboard.bogus_expected++;
+    u_cluster.bogus_release(u_scoreboard.last_handle[lone]);
+    wait_cycles(60);
+    if (u_scoreboard.bogus_expected != 0)
+      fail("the release of an unlocked line was not taken");
+    measure_hit(lone, latency);
+    check_registers("after the directed tests");
+  endtask
+
+  // fill entries and list slots of one bank exhausted
+  task automatic test_exhaust();
+    logic [31:0] flows [17];
+    longint previous;
+    configure(9'(random_next(random_state)), random_base(), 32);
 
     // R1: FILL_ENTRIES + 1 misses in distinct sets of bank 1, then 17 in all
     u_memory.latency_min = 150;
@@ -751,35 +888,21 @@ module acs_tb;
     u_cluster.hold = 0;
     drain(5000, "17 busy lines with waiters in one bank (R1)");
 
-    // release of a line that is not locked
-    u_scoreboard.bogus_expected++;
-    u_cluster.bogus_release(u_scoreboard.last_handle[lone]);
-    wait_cycles(60);
-    if (u_scoreboard.bogus_expected != 0)
-      fail("the release of an unlocked line was not taken");
-    previous = u_scoreboard.dispatched;
-    measure_hit(lone, latency);
-
-    // ring packets that name no node, and writes to read-only registers
-    u_ring.post(8'h00, {4'd9, TOP_STATUS}, 0);
-    u_ring.collect(command, address, value, 400, timed_out);
-    if (timed_out || command[COMMAND_DONE] || address != {4'd3, TOP_STATUS})
-      fail($sformatf("a packet past the last node came back as %h %h", command, address));
-    ring_write(NODE_TOP, TOP_STATUS, 32'hFFFF_FFFF, 1);
-    ring_write(NODE_TOP, EVENTS_IN, 32'h0, 1);
-    ring_write(bank_node(2), HITS, 32'h0, 1);
-    ring_write(NODE_ORDER, FREE_ENTRIES, 32'h0, 1);
-    check_registers("after the directed tests");
+    // fill entries of every bank at once
+    u_memory.latency_min = 100;
+    u_memory.latency_max = 160;
+    for (int index = 0; index < 48; index++)
+      send(pick_flow(index % 4, 60 + index / 4));
+    drain(6000, "twelve misses in each bank");
+    check_registers("after exhausting fill entries and slots");
   endtask
 
-  // credits at zero with releases that pass locks on, and a hit and a replay for the last context place
-  task automatic test_contention();
-    logic [31:0] a, b, c, d, e;
-    logic [31:0] others [6];
-    logic [31:0] p, q, r, s;
-    logic [31:0] fillers [7];
-    longint previous;
+  // R5: credits at zero with releases that pass locks on
+  task automatic test_credits();
+    logic [31:0] a, b, c, d, e, f, g;
+    logic [31:0] pool [$];
     longint releases;
+    longint previous;
     int waited;
     configure(9'(random_next(random_state)), random_base(), 8);
     u_cluster.delay_min = 1;
@@ -789,38 +912,23 @@ module acs_tb;
     c = pick_flow(0, 42);
     d = pick_flow(0, 43);
     e = pick_flow(0, 44);
-    foreach (others[index])
-      others[index] = pick_flow(1, 40 + index);
-    p = pick_flow(2, 50);
-    q = pick_flow(2, 51);
-    r = pick_flow(2, 52);
-    s = pick_flow(2, 53);
-    foreach (fillers[index])
-      fillers[index] = pick_flow(3, 50 + index);
-    foreach (others[index])
-      send(others[index]);
-    foreach (fillers[index])
-      send(fillers[index]);
+    for (int index = 0; index < 24; index++)
+      pool.push_back(pick_flow(1, 40 + index));
+    foreach (pool[index])
+      send(pool[index]);
     send(a);
     send(b);
     send(c);
     send(d);
     send(e);
-    send(p);
-    send(q);
-    send(r);
-    send(s);
     drain(4000, "warm-up");
 
-    // R5: spend every credit on held events
+    // spend every credit on held events, then defer behind two of them and fill the context queue
     u_cluster.hold = 1;
     u_cluster.hold_credits = 1;
-    previous = u_scoreboard.dispatched;
     send(a);
     send(d);
-    foreach (others[index])
-      send(others[index]);
-    wait_dispatched(previous + 8, 300, "eight hits");
+    spend_credits(pool);
     send(a);
     send(d);
     send(b);
@@ -828,61 +936,122 @@ module acs_tb;
     send(e);
     wait_cycles(100);
     releases = u_scoreboard.releases;
-    u_cluster.force_release(a);
-    u_cluster.force_release(d);
-    foreach (others[index])
-      u_cluster.force_release(others[index]);
+    u_cluster.hold = 0;
     waited = 0;
-    while (u_scoreboard.releases < releases + 8 && waited < 300) begin
+    while (u_cluster.outstanding() > 0 && waited < 300) begin
       @(posedge clk);
       waited++;
     end
-    if (u_scoreboard.releases < releases + 8)
-      fail($sformatf("with no credit left only %0d of 8 releases were taken (R5)", u_scoreboard.releases - releases));
+    if (u_cluster.outstanding() > 0)
+      fail($sformatf("with no credit left only %0d releases were taken and %0d wait (R5)",
+                     u_scoreboard.releases - releases, u_cluster.outstanding()));
     wait_cycles(50);
-    u_cluster.hold = 0;
     u_cluster.hold_credits = 0;
     drain(4000, "credits returning after a stall at zero (R5)");
 
-    // last context place of bank 2: two hits fill the queue, then a replay and a hit wait for one credit
+    // ordered read deferred behind an event that waits on the ready list
+    f = pick_flow(2, 70);
+    g = pick_flow(2, 71);
+    send(f);
+    send(g);
+    drain(2000, "warm-up");
+    a = pick_flow(2, 72);
     u_cluster.hold = 1;
     u_cluster.hold_credits = 1;
+    spend_credits(pool);
+    send(f);
+    send(g);
+    send(a);
+    wait_cycles(120);
+    send_flagged(a, 1);
+    wait_cycles(40);
     previous = u_scoreboard.dispatched;
-    send(p);
-    foreach (fillers[index])
-      send(fillers[index]);
-    wait_dispatched(previous + 8, 300, "eight hits");
-    send(p);
-    send(q);
-    send(s);
-    wait_cycles(60);
-    u_cluster.force_release(p);
-    send(r);
-    wait_cycles(60);
-    previous = u_scoreboard.dispatched;
-    u_cluster.credit_allowance = 1;
-    wait_dispatched(previous + 1, 60, "one returned credit");
-    wait_cycles(60);
+    add_credits(8);
+    wait_dispatched(previous + 3, 400, "a miss after credits return");
     u_cluster.hold = 0;
     u_cluster.hold_credits = 0;
-    drain(4000, "a hit and a replay for the last context place");
+    drain(3000, "an ordered read behind a replay");
 
-    // seed and base are fixed once enabled
-    ring_write(NODE_TOP, HASH_SEED, 32'(current_seed ^ 9'h155), 1);
-    ring_write(NODE_TOP, CONTEXT_BASE_LOW, current_base[31:0] ^ 32'h00F0_0040, 1);
-    ring_write(NODE_TOP, CONTEXT_BASE_HIGH, 32'(current_base[39:32] ^ 8'h01), 1);
-    foreach (others[index])
-      send(others[index]);
-    send(a);
-    send(p);
-    drain(4000, "traffic after refused seed and base writes");
-    check_registers("after the contention tests");
+    // failed fill, then a new miss that claims the same way while the failed event waits
+    b = pick_flow(2, 73);
+    c = pick_flow(2, 73);
+    send(c);
+    drain(2000, "fill of one way");
+    u_cluster.hold = 1;
+    u_cluster.hold_credits = 1;
+    send(c);
+    spend_credits(pool);
+    send(f);
+    send(g);
+    u_memory.inject_read_error(flow_line(current_base, b), DECERR, 2'b11, 1);
+    send(b);
+    wait_cycles(150);
+    send(b);
+    wait_cycles(150);
+    add_credits(8);
+    u_cluster.hold = 0;
+    u_cluster.hold_credits = 0;
+    drain(3000, "a failed fill and a new miss on its way");
+    if (u_scoreboard.error_dispatches_of[b] != 1)
+      fail($sformatf("the failed fill gave %0d error dispatches, expected one", u_scoreboard.error_dispatches_of[b]));
+    check_registers("after the credit tests");
   endtask
 
-  // 64 flows with long deferred lists, one single-beat release per cycle
-  task automatic test_busy();
+  // a hit and a replay for the last context place, then 64 busy flows
+  task automatic test_contention();
+    logic [31:0] p, q, r, s;
+    logic [31:0] pool [$];
     logic [31:0] flows [64];
-    configure(9'(random_next(random_state)), random_base(), 64);
+    longint previous;
+    configure(9'(random_next(random_state)), random_base(), 8);
+    u_cluster.delay_min = 1;
+    u_cluster.delay_max = 4;
+    p = pick_flow(2, 50);
+    q = pick_flow(2, 51);
+    r = pick_flow(2, 52);
+    s = pick_flow(2, 53);
+    for (int index = 0; index < 24; index++)
+      pool.push_back(pick_flow(3, 50 + index));
+    foreach (pool[index])
+      send(pool[index]);
+    send(p);
+    send(q);
+    send(r);
+    send(s);
+    drain(4000, "warm-up");
+
+    // two hits fill bank 2's context queue, then a replay and a hit wait for the place that one credit frees
+    for (int round = 0; round < 2; round++) begin
+      u_cluster.hold = 1;
+      u_cluster.hold_credits = 1;
+      previous = u_scoreboard.dispatched;
+      send(p);
+      wait_dispatched(previous + 1, 100, "a hit");
+      spend_credits(pool);
+      send(p);
+      send(q);
+      send(s);
+      wait_cycles(60);
+      u_cluster.force_release(p);
+      send(r);
+      wait_cycles(60);
+      previous = u_scoreboard.dispatched;
+      u_cluster.credit_allowance = 1;
+      wait_dispatched(previous + 1, 60, "one returned credit");
+      wait_cycles(60);
+
+      // then credits one at a time, so that grants and reservations meet
+      for (int index = 0; index < 4; index++) begin
+        add_credits(1);
+        wait_cycles(random_range(random_state, 1, 5));
+      end
+      u_cluster.hold = 0;
+      u_cluster.hold_credits = 0;
+      drain(4000, "a hit and a replay for the last context place");
+    end
+
+    // 64 flows with long deferred lists, one single-beat release per cycle
+    add_credits(56);
     for (int index = 0; index < 64; index++)
       flows[index] = pick_flow(index % 4, 2 * (index / 4) + 3);
     foreach (flows[index])
@@ -897,7 +1066,66 @@ module acs_tb;
     wait_cycles(400);
     u_cluster.hold = 0;
     drain(20000, "64 busy flows");
-    check_registers("after 64 busy flows");
+    check_registers("after the contention tests");
+  endtask
+
+  // ring packets, write gaps and the seed and base fixed once enabled
+  task automatic test_ring();
+    logic [31:0] flows [$];
+    logic [31:0] value;
+    logic [7:0] command;
+    logic [7:0] address;
+    bit timed_out;
+    bit refused;
+    configure(9'(random_next(random_state)), random_base(), 16);
+    random_flows(flows, 6, 3);
+    random_traffic(flows, 300);
+
+    // packets past the last node, and writes to read-only registers
+    u_ring.post(8'h00, {4'd9, TOP_STATUS}, 0);
+    u_ring.collect(command, address, value, 400, timed_out);
+    if (timed_out || command[COMMAND_DONE] || address != {4'd3, TOP_STATUS})
+      fail($sformatf("a packet past the last node came back as %h %h", command, address));
+    ring_write(NODE_TOP, TOP_STATUS, 32'hFFFF_FFFF, 1);
+    ring_write(NODE_TOP, EVENTS_IN, 32'h0, 1);
+    ring_write(bank_node(2), HITS, 32'h0, 1);
+    ring_write(bank_node(0), BANK_STATUS, 32'h0, 1);
+    ring_write(NODE_ORDER, FREE_ENTRIES, 32'h0, 1);
+
+    // seed and base writes after enable are refused
+    ring_write(NODE_TOP, HASH_SEED, 32'(current_seed ^ 9'h155), 1);
+    ring_write(NODE_TOP, CONTEXT_BASE_LOW, current_base[31:0] ^ 32'h00F0_0040, 1);
+    ring_write(NODE_TOP, CONTEXT_BASE_HIGH, 32'(current_base[39:32] ^ 8'h01), 1);
+    ring_access(NODE_TOP, CONTROL, 1, 32'h0, value, refused);
+
+    // two writes to one node without the gap: a refused one must have no effect
+    u_ring.write_gap = 0;
+    for (int index = 0; index < 4; index++) begin
+      logic [7:0] first_command;
+      u_ring.post(8'h01, {NODE_ORDER, CREDIT_ADD}, 32'd2);
+      u_ring.post(8'h01, {NODE_ORDER, CREDIT_ADD}, 32'd3);
+      u_ring.collect(first_command, address, value, 400, timed_out);
+      if (timed_out || first_command[COMMAND_ERROR])
+        fail("the first of two close writes was refused");
+      u_scoreboard.credits_given += 2;
+      u_ring.collect(command, address, value, 400, timed_out);
+      if (timed_out)
+        fail("no answer to the second of two close writes");
+      if (!command[COMMAND_ERROR])
+        u_scoreboard.credits_given += 3;
+      wait_ring_cycles(10);
+    end
+    u_ring.write_gap = 9;
+
+    // byte gaps inside packets
+    u_ring.gap_percent = 40;
+    random_traffic(flows, 300);
+    for (int index = 0; index < 6; index++)
+      ring_read(NODE_TOP, HASH_SEED, value);
+    ring_write(NODE_ORDER, CREDIT_ADD, 32'h0);
+    drain(20000, "traffic beside ring accesses");
+    u_ring.gap_percent = 0;
+    check_registers("after ring accesses");
   endtask
 
   // random traffic over a few sets, so that ways are contended and victims evicted
@@ -1047,6 +1275,7 @@ module acs_tb;
   // rst_n alone in mid-traffic, with every neighbour reset with it
   task automatic test_reset_core();
     logic [31:0] flows [$];
+    logic [31:0] value;
     configure(9'(random_next(random_state)), random_base(), 12);
     random_settings();
     u_memory.latency_min = 20;
@@ -1074,12 +1303,29 @@ module acs_tb;
     wait_cycles(random_range(random_state, 600, 1200));
     core_reset();
 
+    // both pins together, then rst_n inside the ring reset
     configure(9'(random_next(random_state)), random_base(), 12);
     random_settings();
+    u_ring.gap_percent = 0;
+    random_flows(flows, 4, 3);
+    random_traffic(flows, 2000);
+    wait_cycles(random_range(random_state, 300, 900));
+    both_reset(0.0);
+    first_ring_access(NODE_TOP, TOP_STATUS, value);
+    configure(9'(random_next(random_state)), random_base(), 12);
+    random_flows(flows, 4, 3);
+    random_traffic(flows, 2000);
+    wait_cycles(random_range(random_state, 300, 900));
+    both_reset(1.5 * RING_PERIOD_NS);
+    first_ring_access(NODE_TOP, TOP_STATUS, value);
+
+    configure(9'(random_next(random_state)), random_base(), 12);
+    random_settings();
+    u_ring.gap_percent = 0;
     random_flows(flows, 4, 3);
     random_traffic(flows, 600);
     drain(20000, "traffic after rst_n");
-    check_registers("after rst_n in mid-traffic");
+    check_registers("after the resets");
   endtask
 
   // ring_rst_n alone: the core keeps running, and a write crossing into the core lands whole or not at all
@@ -1176,33 +1422,6 @@ module acs_tb;
     check_registers("after ring_rst_n");
   endtask
 
-  // both resets together, then the ring reset first and rst_n inside it
-  task automatic test_reset_both();
-    logic [31:0] flows [$];
-    logic [31:0] value;
-    configure(9'(random_next(random_state)), random_base(), 12);
-    random_settings();
-    u_ring.gap_percent = 0;
-    random_flows(flows, 4, 3);
-    random_traffic(flows, 2000);
-    wait_cycles(random_range(random_state, 300, 900));
-    both_reset(0.0);
-    first_ring_access(NODE_TOP, TOP_STATUS, value);
-
-    configure(9'(random_next(random_state)), random_base(), 12);
-    random_flows(flows, 4, 3);
-    random_traffic(flows, 2000);
-    wait_cycles(random_range(random_state, 300, 900));
-    both_reset(1.5 * RING_PERIOD_NS);
-    first_ring_access(NODE_TOP, TOP_STATUS, value);
-
-    configure(9'(random_next(random_state)), random_base(), 12);
-    random_flows(flows, 4, 3);
-    random_traffic(flows, 800);
-    drain(20000, "traffic after both resets");
-    check_registers("after both resets");
-  endtask
-
   // power-on reset, then the test
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -1227,13 +1446,14 @@ module acs_tb;
       "workload": test_workload(0);
       "two_beat": test_workload(1);
       "directed": test_directed();
+      "exhaust": test_exhaust();
+      "credits": test_credits();
       "contention": test_contention();
-      "busy": test_busy();
+      "ring": test_ring();
       "errors": test_errors();
       "random": test_random();
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
-      "reset_both": test_reset_both();
       default: fail($sformatf("no test named %s", test));
     endcase
 

@@ -46,6 +46,8 @@ module acs_tb_memory
   int ready_percent = 100;
   int interleave_percent = 0;
   bit probe = 0;
+  bit hold_line = 0;
+  logic [33:0] held_line = 0;
   logic [31:0] salt = 0;
   logic [63:0] random_state = 64'h1;
 
@@ -232,7 +234,7 @@ module acs_tb_memory
       for (int earlier = 0; earlier < index; earlier++)
         if (responses[earlier].id == responses[index].id)
           older_same_id = 1;
-      if (responses[index].due <= cycle && !older_same_id) begin
+      if (responses[index].due <= cycle && !older_same_id && !(hold_line && responses[index].line == held_line)) begin
         count++;
         if (random_next(random_state) % 32'(count) == 0)
           choice = index;
