@@ -131,6 +131,7 @@ module acs_bank
   logic [TAG_BITS-1:0]                   check_tag;
   logic [SET_BITS-1:0]                   check_set;
   logic                                  evict_hazard;
+  logic                                  victim_busy;
   logic                                  evict_error;
   logic [LINE_BITS-1:0]                  evict_error_line;
 
@@ -292,6 +293,7 @@ module acs_bank
     .check_tag           (check_tag),
     .check_set           (check_set),
     .evict_hazard        (evict_hazard),
+    .victim_busy         (victim_busy),
     .slot_free_any       (slot_free_any),
     .slot_free           (slot_free),
     .lookup_slot         (lookup_slot),
@@ -372,6 +374,7 @@ module acs_bank
     .check_tag        (check_tag),
     .check_set        (check_set),
     .evict_hazard     (evict_hazard),
+    .victim_busy      (victim_busy),
     .complete_any     (complete_any),
     .complete_entry   (complete_entry),
     .complete_way     (complete_way),

@@ -1,9 +1,10 @@
 // Fill entries of a bank and their AXI requests.
-// A miss claims an entry, which first writes back a dirty victim (the line is
-// read into the entry's buffer at the claim, then AW and two W beats), then
-// issues its two-beat read. R beats shift into the buffer, and the loop writes
-// the buffer to the line RAMs at the fill completion. One evicting entry owns
-// the write channel at a time, so W beats always follow their AW in order.
+// A miss claims an entry, which first writes back a dirty victim, then issues
+// its two-beat read. Every buffer is a two-beat shift register fed from one
+// beat bus, which carries R beats and, when no R beat arrives, the two halves of
+// a victim line held in the staging register since its read at the claim. The
+// loop writes the buffer to the line RAMs at the fill completion. One evicting
+// entry owns the write channel at a time, so W beats follow their AW in order.
 module acs_bank_fill
   import acs_pkg::*;
 (
@@ -26,6 +27,7 @@ module acs_bank_fill
   input  logic [TAG_BITS-1:0]      check_tag,
   input  logic [SET_BITS-1:0]      check_set,
   output logic                     evict_hazard,
+  output logic                     victim_busy,
 
   output logic                     complete_any,
   output logic [ENTRY_BITS-1:0]    complete_entry,
@@ -102,6 +104,15 @@ module acs_bank_fill
   logic [ENTRY_INDEX_BITS-1:0]   claim_index;
   logic                    victim_load;
   logic [ENTRY_INDEX_BITS-1:0]   victim_index;
+  logic [CONTEXT_BITS-1:0] victim_stage;
+  logic                    stage_gated_clk;
+  logic                    stage_full;
+  logic                    stage_half;
+  logic                    stage_push;
+  logic [FILL_ENTRIES-1:0] copied;
+  logic [BEAT_BITS-1:0]    beat_bus;
+  logic [ENTRY_INDEX_BITS-1:0]   beat_index;
+  logic                    beat_write;
 
   // write channel owner
   logic                    owner_valid;
@@ -202,9 +213,25 @@ module acs_bank_fill
       complete <= '0;
       completion_taken <= '0;
       failed <= '0;
+      copied <= '0;
       victim_load <= 1'b0;
+      victim_busy <= 1'b0;
+      stage_full <= 1'b0;
+      stage_half <= 1'b0;
     end else begin
       victim_load <= claim & claim_victim;
+      if (claim & claim_victim)
+        victim_busy <= 1'b1;
+      else if (stage_push & stage_half)
+        victim_busy <= 1'b0;
+      if (victim_load)
+        stage_full <= 1'b1;
+      else if (stage_push & stage_half)
+        stage_full <= 1'b0;
+      if (stage_push)
+        stage_half <= ~stage_half;
+      if (stage_push & stage_half)
+        copied[victim_index] <= 1'b1;
       if (claim) begin
         filling[claim_index] <= 1'b1;
         response_pending[claim_index] <= claim_victim;
@@ -213,6 +240,7 @@ module acs_bank_fill
         complete[claim_index] <= 1'b0;
         completion_taken[claim_index] <= 1'b0;
         failed[claim_index] <= 1'b0;
+        copied[claim_index] <= 1'b0;
       end
       if (w_send & (owner_step == 2'd2))
         evict_pending[owner] <= 1'b0;
@@ -237,30 +265,46 @@ module acs_bank_fill
       set[claim_index] <= claim_set;
       tag[claim_index] <= claim_tag;
       victim_tag[claim_index] <= claim_victim_tag;
-      victim_index <= claim_index;
     end
+    if (claim & claim_victim)
+      victim_index <= claim_index;
   end
 
-  // line buffers
+  // Victim staging. The claim's line read lands here, and its halves go to the
+  // entry's buffer over the beat bus in cycles without an R beat. The loop holds
+  // a dirty miss while the stage is busy.
+  acs_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (victim_load),
+    .test_enable (scan_en),
+    .gated_clk   (stage_gated_clk)
+  );
+
+  always_ff @(posedge stage_gated_clk) begin
+    victim_stage <= line_data;
+  end
+
+  assign stage_push = stage_full & ~r_arrived;
+
+  // beat bus
+  assign beat_write = r_arrived | stage_push;
+  assign beat_index = r_arrived ? r_index : victim_index;
+  assign beat_bus = r_arrived ? r_data_pin : (stage_half ? victim_stage[CONTEXT_BITS-1:BEAT_BITS] : victim_stage[BEAT_BITS-1:0]);
+
+  // line buffers, the first beat moving to the low half when the second arrives
   for (genvar index = 0; index < FILL_ENTRIES; index++) begin : g_buffer
     logic                    gated_clk;
-    logic                    load_victim;
-    logic                    load_beat;
     logic [CONTEXT_BITS-1:0] line;
-
-    assign load_victim = victim_load & (victim_index == ENTRY_INDEX_BITS'(index));
-    assign load_beat = r_arrived & (r_index == ENTRY_INDEX_BITS'(index));
 
     acs_clock_gate u_gate (
       .clk         (clk),
-      .enable      (load_victim | load_beat),
+      .enable      (beat_write & (beat_index == ENTRY_INDEX_BITS'(index))),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
-    // The first R beat moves to the low half when the second one arrives.
     always_ff @(posedge gated_clk) begin
-      line <= load_victim ? line_data : {r_data_pin, line[CONTEXT_BITS-1:BEAT_BITS]};
+      line <= {beat_bus, line[CONTEXT_BITS-1:BEAT_BITS]};
     end
 
     assign buffer[index] = line;
@@ -281,7 +325,7 @@ module acs_bank_fill
     evict_any = 1'b0;
     evict_index = '0;
     for (int index = FILL_ENTRIES - 1; index >= 0; index--) begin
-      if (evict_pending[index]) begin
+      if (evict_pending[index] & copied[index]) begin
         evict_any = 1'b1;
         evict_index = ENTRY_INDEX_BITS'(index);
       end

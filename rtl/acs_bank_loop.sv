@@ -59,6 +59,7 @@ module acs_bank_loop
   output logic [TAG_BITS-1:0]                   check_tag,
   output logic [SET_BITS-1:0]                   check_set,
   input  logic                                  evict_hazard,
+  input  logic                                  victim_busy,
 
   input  logic                                  slot_free_any,
   input  logic [SLOT_BITS-1:0]                  slot_free,
@@ -349,7 +350,7 @@ module acs_bank_loop
 
   assign go_hit = hit_free & hit_place_ok & ~merge_active;
   assign go_append = event_append & list_ok & (hit_waiter | slot_free_any);
-  assign go_miss = event_miss & victim_any & entry_free_any & slot_free_any & list_ok & ~evict_hazard & ~(victim_dirty & merge_active);
+  assign go_miss = event_miss & victim_any & entry_free_any & slot_free_any & list_ok & ~evict_hazard & ~(victim_dirty & (merge_active | victim_busy));
   assign event_go = event_valid & (go_hit | go_append | go_miss);
   assign event_held = event_valid & ~(go_hit | go_append | go_miss);
 
