@@ -259,8 +259,10 @@ module acs_bank_fill
     end
   end
 
+  // The first free entry takes the line fields in every cycle, so the late
+  // claim decision only reaches the state flags.
   always_ff @(posedge clk) begin
-    if (claim) begin
+    if (free_any) begin
       way[claim_index] <= claim_way;
       set[claim_index] <= claim_set;
       tag[claim_index] <= claim_tag;

@@ -166,6 +166,8 @@ module acs_bank_loop
   logic [WAYS-1:0]                 dirty;
   logic [TAG_BITS-1:0]             tag [WAYS];
   logic [SLOT_BITS-1:0]            slot [WAYS];
+  logic [WAYS-1:0]                 match_read;
+  logic [WAYS-1:0]                 match_last;
   logic [WAYS-1:0]                 match;
   logic [WAYS-1:0]                 free;
   logic [TAG_BITS-1:0]             op_tag;
@@ -304,8 +306,14 @@ module acs_bank_loop
     .write_data    (new_word & {2*WAY_BITS{~init_active}})
   );
 
-  // set word, with the write of the previous cycle when it went to this set
+  // Set word, with the write of the previous cycle when it went to this set.
+  // Both words are compared with the tag, and the bypass only picks a result.
   assign word = bypass ? last_write : read_word;
+
+  for (genvar index = 0; index < WAYS; index++) begin : g_compare
+    assign match_read[index] = read_word[index*WAY_BITS + WAY_VALID] & (read_word[index*WAY_BITS + WAY_TAG_LSB +: TAG_BITS] == op_tag);
+    assign match_last[index] = last_write[index*WAY_BITS + WAY_VALID] & (last_write[index*WAY_BITS + WAY_TAG_LSB +: TAG_BITS] == op_tag);
+  end
 
   for (genvar index = 0; index < WAYS; index++) begin : g_way
     assign way_word[index] = word[index*WAY_BITS +: WAY_BITS];
@@ -316,7 +324,7 @@ module acs_bank_loop
     assign dirty[index] = way_word[index][WAY_DIRTY];
     assign tag[index] = way_word[index][WAY_TAG_LSB +: TAG_BITS];
     assign slot[index] = way_word[index][WAY_SLOT_LSB +: SLOT_BITS];
-    assign match[index] = valid[index] & (tag[index] == op_tag);
+    assign match[index] = bypass ? match_last[index] : match_read[index];
     assign free[index] = valid[index] & ~lock[index] & ~waiter[index] & ~pending[index];
   end
 

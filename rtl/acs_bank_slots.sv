@@ -36,9 +36,6 @@ module acs_bank_slots
   logic [SET_BITS-1:0]   set [SLOTS];
   logic [COUNT_BITS-1:0] outstanding [SLOTS];
 
-  logic [SLOT_BITS-1:0]  update_slot;
-  logic [COUNT_BITS-1:0] current;
-  logic [COUNT_BITS-1:0] updated;
 
   // first free slot
   always_comb begin
@@ -69,16 +66,22 @@ module acs_bank_slots
   assign check_last = last[check_slot];
   assign check_failed = failed[check_slot];
 
-  // One counter update per cycle, shared by all slots. A new slot starts with
-  // the event that took it.
-  assign update_slot = allocate ? free_slot : append ? append_slot : check_slot;
-  assign current = outstanding[update_slot];
-  assign updated = allocate ? COUNT_BITS'(1) : append ? current + COUNT_BITS'(1) : current - COUNT_BITS'(1);
+  // Each slot has its own counter, so the slot number taken from the tag word
+  // late in the loop cycle only selects, and never feeds an adder.
+  for (genvar index = 0; index < SLOTS; index++) begin : g_count
+    always_ff @(posedge clk) begin
+      if (allocate & (free_slot == SLOT_BITS'(index)))
+        outstanding[index] <= COUNT_BITS'(1);
+      else if (append & (append_slot == SLOT_BITS'(index)))
+        outstanding[index] <= outstanding[index] + COUNT_BITS'(1);
+      else if (arrive & (check_slot == SLOT_BITS'(index)))
+        outstanding[index] <= outstanding[index] - COUNT_BITS'(1);
+    end
+  end
 
+  // the first free slot takes its line in every cycle
   always_ff @(posedge clk) begin
-    if (allocate | append | arrive)
-      outstanding[update_slot] <= updated;
-    if (allocate) begin
+    if (free_any) begin
       way[free_slot] <= allocate_way;
       set[free_slot] <= allocate_set;
     end
