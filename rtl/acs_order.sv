@@ -1,7 +1,7 @@
 // Order partition: deferred-event lists, replay and dispatch arbiter.
-// Every port is a flop at the pin. Each bank's list operations wait in its own channel buffer and
-// are served in order by the list engine, which also replays popped entries to the bank against
-// its grants. The dispatch arbiter grants the banks' ready contexts while credits last.
+// Each bank's list operations wait in its own channel buffer and the list engine serves them in
+// order, then replays popped entries to the bank against its grants. The dispatch arbiter grants
+// the banks' ready contexts while credits last.
 module acs_order
   import acs_pkg::*;
 (
@@ -95,12 +95,12 @@ module acs_order
   assign credit_return = !reset_port && dsp_credit_q;
 
   // list channels
-  logic [BANKS-1:0]           op_valid;
-  logic [BANKS-1:0]           op_pop;
-  logic [BANKS-1:0]           op_all;
-  logic [BANKS*SLOT_BITS-1:0] op_slot;
-  logic [BANKS*DESC_BITS-1:0] op_desc;
-  logic [BANKS-1:0]           op_take;
+  logic [BANKS-1:0]           channel_valid;
+  logic [BANKS-1:0]           channel_pop;
+  logic [BANKS-1:0]           channel_all;
+  logic [BANKS*SLOT_BITS-1:0] channel_slot;
+  logic [BANKS*DESC_BITS-1:0] channel_desc;
+  logic [BANKS-1:0]           channel_take;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_channel
     acs_order_channel u_channel (
@@ -112,12 +112,12 @@ module acs_order
       .in_all     (lst_all_q[bank]),
       .in_slot    (lst_slot_q[bank*SLOT_BITS +: SLOT_BITS]),
       .in_desc    (lst_desc_q[bank*DESC_BITS +: DESC_BITS]),
-      .head_valid (op_valid[bank]),
-      .head_pop   (op_pop[bank]),
-      .head_all   (op_all[bank]),
-      .head_slot  (op_slot[bank*SLOT_BITS +: SLOT_BITS]),
-      .head_desc  (op_desc[bank*DESC_BITS +: DESC_BITS]),
-      .take       (op_take[bank])
+      .head_valid (channel_valid[bank]),
+      .head_pop   (channel_pop[bank]),
+      .head_all   (channel_all[bank]),
+      .head_slot  (channel_slot[bank*SLOT_BITS +: SLOT_BITS]),
+      .head_desc  (channel_desc[bank*DESC_BITS +: DESC_BITS]),
+      .take       (channel_take[bank])
     );
   end
 
@@ -135,12 +135,12 @@ module acs_order
     .clk           (clk),
     .reset         (reset),
     .init_done     (lists_ready),
-    .op_valid      (op_valid),
-    .op_pop        (op_pop),
-    .op_all        (op_all),
-    .op_slot       (op_slot),
-    .op_desc       (op_desc),
-    .op_take       (op_take),
+    .channel_valid      (channel_valid),
+    .channel_pop        (channel_pop),
+    .channel_all        (channel_all),
+    .channel_slot       (channel_slot),
+    .channel_desc       (channel_desc),
+    .channel_take       (channel_take),
     .appended      (appended),
     .ready_filled  (ready_filled),
     .replay_open   (replay_open),
@@ -217,7 +217,7 @@ module acs_order
       init_done_q <= 1'b0;
       ing_hold_q <= 1'b1;
     end else begin
-      lst_credit_q <= op_take;
+      lst_credit_q <= channel_take;
       init_done_q <= lists_ready;
       ing_hold_q <= !lists_ready || free_count < (LIST_INDEX_BITS + 1)'(HOLD_MARGIN);
     end

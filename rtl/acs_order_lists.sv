@@ -1,9 +1,9 @@
 // Deferred-event lists of the four banks, kept in the four list RAMs.
 // Entry e has its descriptor word in RAM e[8] and its link word in RAM 2 + e[8], both at address
-// e[7:0], and a link word holds the next entry and the entry's own slot. A decode stage takes one
-// channel operation per cycle and looks up its slot list, and the execute stage drives the RAMs
-// ahead of every other user. Replays take the RAM cycles that it leaves, and free entries form a
-// stack through the link words with a few of them held in flops for the next appends.
+// e[7:0], and a link word holds the next entry and the entry's own slot. We decode one channel
+// operation per cycle and look up its slot list, and the execute stage drives the RAMs ahead of
+// every other user. Replays take the RAM cycles that it leaves, and free entries form a stack
+// through the link words with a few of them held in flops for the next appends.
 module acs_order_lists
   import acs_pkg::*;
 (
@@ -12,12 +12,12 @@ module acs_order_lists
   output logic                       init_done,
 
   // channel heads
-  input  logic [BANKS-1:0]           op_valid,
-  input  logic [BANKS-1:0]           op_pop,
-  input  logic [BANKS-1:0]           op_all,
-  input  logic [BANKS*SLOT_BITS-1:0] op_slot,
-  input  logic [BANKS*DESC_BITS-1:0] op_desc,
-  output logic [BANKS-1:0]           op_take,
+  input  logic [BANKS-1:0]           channel_valid,
+  input  logic [BANKS-1:0]           channel_pop,
+  input  logic [BANKS-1:0]           channel_all,
+  input  logic [BANKS*SLOT_BITS-1:0] channel_slot,
+  input  logic [BANKS*DESC_BITS-1:0] channel_desc,
+  output logic [BANKS-1:0]           channel_take,
   output logic                       appended,
 
   // replay
@@ -104,18 +104,18 @@ module acs_order_lists
   logic [SLOT_BITS-1:0]       replay_last_slot;
 
   // execute stage
-  logic                       exec_valid;
-  logic                       exec_second;
-  logic [BANK_BITS-1:0]       exec_bank;
-  logic [LIST_BITS-1:0]       exec_list;
-  logic                       exec_append;
-  logic                       exec_all;
-  logic [LIST_INDEX_BITS-1:0] exec_head;
-  logic [LIST_INDEX_BITS-1:0] exec_tail;
-  logic                       exec_filled;
-  logic                       exec_single;
-  logic [LIST_INDEX_BITS-1:0] exec_entry;
-  logic [DESC_BITS-1:0]       exec_desc;
+  logic                       execute_valid;
+  logic                       execute_second;
+  logic [BANK_BITS-1:0]       execute_bank;
+  logic [LIST_BITS-1:0]       execute_list;
+  logic                       execute_append;
+  logic                       execute_all;
+  logic [LIST_INDEX_BITS-1:0] execute_head;
+  logic [LIST_INDEX_BITS-1:0] execute_tail;
+  logic                       execute_filled;
+  logic                       execute_single;
+  logic [LIST_INDEX_BITS-1:0] execute_entry;
+  logic [DESC_BITS-1:0]       execute_desc;
 
   logic [BANK_BITS-1:0]       list_previous;
   logic [ADDRESS_BITS-1:0]    init_address;
@@ -132,16 +132,16 @@ module acs_order_lists
   // from the RAM.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      bank_list[bank] = {BANK_BITS'(bank), op_slot[bank*SLOT_BITS +: SLOT_BITS]};
+      bank_list[bank] = {BANK_BITS'(bank), channel_slot[bank*SLOT_BITS +: SLOT_BITS]};
       bank_head[bank] = head[bank_list[bank]];
       bank_tail[bank] = tail[bank_list[bank]];
       bank_filled[bank] = filled[bank_list[bank]];
       bank_single[bank] = single[bank_list[bank]];
       eligible[bank] = init_done
-                     && op_valid[bank]
-                     && !(exec_valid && exec_list == bank_list[bank])
+                     && channel_valid[bank]
+                     && !(execute_valid && execute_list == bank_list[bank])
                      && !(head_load && head_load_list == bank_list[bank])
-                     && (op_pop[bank] || queue_count != '0);
+                     && (channel_pop[bank] || queue_count != '0);
     end
   end
 
@@ -159,17 +159,17 @@ module acs_order_lists
   );
 
   assign decode = list_grant != '0 && !split;
-  assign decode_append = decode && !op_pop[list_grant_index];
-  assign op_take = decode ? list_grant : '0;
+  assign decode_append = decode && !channel_pop[list_grant_index];
+  assign channel_take = decode ? list_grant : '0;
 
   // execute: ready list of the operation's bank
-  logic                       exec_ready_filled;
-  logic [LIST_INDEX_BITS-1:0] exec_ready_tail;
-  logic [SLOT_BITS-1:0]       exec_ready_slot;
+  logic                       execute_ready_filled;
+  logic [LIST_INDEX_BITS-1:0] execute_ready_tail;
+  logic [SLOT_BITS-1:0]       execute_ready_slot;
 
-  assign exec_ready_filled = ready_filled[exec_bank];
-  assign exec_ready_tail = ready_tail[exec_bank];
-  assign exec_ready_slot = ready_slot[exec_bank];
+  assign execute_ready_filled = ready_filled[execute_bank];
+  assign execute_ready_tail = ready_tail[execute_bank];
+  assign execute_ready_slot = ready_slot[execute_bank];
 
   // execute: steps
   logic do_append;
@@ -181,18 +181,18 @@ module acs_order_lists
   logic read_next;
   logic read_now;
 
-  assign do_append = exec_valid && exec_append;
-  assign do_pop = exec_valid && !exec_append && !exec_all && exec_filled;
-  assign do_pop_all = exec_valid && !exec_append && exec_all && exec_filled;
-  assign move_to_ready = (do_pop || do_pop_all) && !exec_second;
-  assign link_ready = move_to_ready && exec_ready_filled;
-  assign link_tail = do_append && exec_filled;
+  assign do_append = execute_valid && execute_append;
+  assign do_pop = execute_valid && !execute_append && !execute_all && execute_filled;
+  assign do_pop_all = execute_valid && !execute_append && execute_all && execute_filled;
+  assign move_to_ready = (do_pop || do_pop_all) && !execute_second;
+  assign link_ready = move_to_ready && execute_ready_filled;
+  assign link_tail = do_append && execute_filled;
   assign appended = do_append;
-  assign read_next = do_pop && !exec_single;
+  assign read_next = do_pop && !execute_single;
 
   // A pop whose two link words share a RAM links the ready list first and reads the next head
   // in the following cycle, while decode waits.
-  assign split = link_ready && read_next && exec_ready_tail[SIDE] == exec_head[SIDE];
+  assign split = link_ready && read_next && execute_ready_tail[SIDE] == execute_head[SIDE];
   assign read_now = read_next && !split;
 
   // RAM use by the list operation
@@ -201,10 +201,10 @@ module acs_order_lists
 
   always_comb begin
     for (int side = 0; side < 2; side++) begin
-      list_desc_use[side] = do_append && exec_entry[SIDE] == side[0];
-      list_link_use[side] = (link_ready && exec_ready_tail[SIDE] == side[0])
-                         || (link_tail && exec_tail[SIDE] == side[0])
-                         || (read_now && exec_head[SIDE] == side[0]);
+      list_desc_use[side] = do_append && execute_entry[SIDE] == side[0];
+      list_link_use[side] = (link_ready && execute_ready_tail[SIDE] == side[0])
+                         || (link_tail && execute_tail[SIDE] == side[0])
+                         || (read_now && execute_head[SIDE] == side[0]);
     end
   end
 
@@ -227,7 +227,7 @@ module acs_order_lists
       replay_needs_link[bank] = ready_head[bank] != ready_tail[bank];
       replay_open[bank] = ready_filled[bank]
                        && !(ready_load && ready_load_bank == BANK_BITS'(bank))
-                       && !(exec_valid && !exec_append && !exec_second && exec_bank == BANK_BITS'(bank))
+                       && !(execute_valid && !execute_append && !execute_second && execute_bank == BANK_BITS'(bank))
                        && !list_desc_use[ready_head[bank][SIDE]]
                        && !(replay_needs_link[bank] && list_link_use[ready_head[bank][SIDE]])
                        && (!returned_valid || returned_to_queue);
@@ -266,9 +266,9 @@ module acs_order_lists
     for (int side = 0; side < 2; side++) begin
       desc_enable[side] = list_desc_use[side] || (replay_any && replay_head[SIDE] == side[0]);
       desc_write[side] = list_desc_use[side];
-      desc_address[side] = list_desc_use[side] ? exec_entry[ADDRESS_BITS-1:0]
+      desc_address[side] = list_desc_use[side] ? execute_entry[ADDRESS_BITS-1:0]
                                                : replay_head[ADDRESS_BITS-1:0];
-      desc_write_data[side] = exec_desc;
+      desc_write_data[side] = execute_desc;
 
       link_enable[side] = 1'b1;
       link_write[side] = 1'b1;
@@ -277,18 +277,18 @@ module acs_order_lists
       if (init_done) begin
         link_enable[side] = 1'b0;
         link_write[side] = 1'b0;
-        link_address[side] = exec_head[ADDRESS_BITS-1:0];
-        link_write_data[side] = WORD_BITS'({exec_ready_slot, exec_head});
-        if (link_ready && exec_ready_tail[SIDE] == side[0]) begin
+        link_address[side] = execute_head[ADDRESS_BITS-1:0];
+        link_write_data[side] = WORD_BITS'({execute_ready_slot, execute_head});
+        if (link_ready && execute_ready_tail[SIDE] == side[0]) begin
           link_enable[side] = 1'b1;
           link_write[side] = 1'b1;
-          link_address[side] = exec_ready_tail[ADDRESS_BITS-1:0];
-        end else if (link_tail && exec_tail[SIDE] == side[0]) begin
+          link_address[side] = execute_ready_tail[ADDRESS_BITS-1:0];
+        end else if (link_tail && execute_tail[SIDE] == side[0]) begin
           link_enable[side] = 1'b1;
           link_write[side] = 1'b1;
-          link_address[side] = exec_tail[ADDRESS_BITS-1:0];
-          link_write_data[side] = WORD_BITS'({exec_list[SLOT_BITS-1:0], exec_entry});
-        end else if (read_now && exec_head[SIDE] == side[0]) begin
+          link_address[side] = execute_tail[ADDRESS_BITS-1:0];
+          link_write_data[side] = WORD_BITS'({execute_list[SLOT_BITS-1:0], execute_entry});
+        end else if (read_now && execute_head[SIDE] == side[0]) begin
           link_enable[side] = 1'b1;
         end else if (replay_link && replay_head[SIDE] == side[0]) begin
           link_enable[side] = 1'b1;
@@ -314,16 +314,16 @@ module acs_order_lists
   // decoded operation
   always_ff @(posedge clk) begin
     if (decode) begin
-      exec_bank <= list_grant_index;
-      exec_list <= bank_list[list_grant_index];
-      exec_append <= !op_pop[list_grant_index];
-      exec_all <= op_all[list_grant_index];
-      exec_head <= bank_head[list_grant_index];
-      exec_tail <= bank_tail[list_grant_index];
-      exec_filled <= bank_filled[list_grant_index];
-      exec_single <= bank_single[list_grant_index];
-      exec_entry <= queue[queue_read];
-      exec_desc <= op_desc[list_grant_index*DESC_BITS +: DESC_BITS];
+      execute_bank <= list_grant_index;
+      execute_list <= bank_list[list_grant_index];
+      execute_append <= !channel_pop[list_grant_index];
+      execute_all <= channel_all[list_grant_index];
+      execute_head <= bank_head[list_grant_index];
+      execute_tail <= bank_tail[list_grant_index];
+      execute_filled <= bank_filled[list_grant_index];
+      execute_single <= bank_single[list_grant_index];
+      execute_entry <= queue[queue_read];
+      execute_desc <= channel_desc[list_grant_index*DESC_BITS +: DESC_BITS];
     end
   end
 
@@ -338,10 +338,10 @@ module acs_order_lists
       single[head_load_list] <= loaded_head == head_load_tail;
     end
     if (do_append) begin
-      tail[exec_list] <= exec_entry;
-      single[exec_list] <= !exec_filled;
-      if (!exec_filled) begin
-        head[exec_list] <= exec_entry;
+      tail[execute_list] <= execute_entry;
+      single[execute_list] <= !execute_filled;
+      if (!execute_filled) begin
+        head[execute_list] <= execute_entry;
       end
     end
   end
@@ -352,10 +352,10 @@ module acs_order_lists
       ready_head[ready_load_bank] <= link_read_data[replay_side][LIST_INDEX_BITS-1:0];
     end
     if (move_to_ready) begin
-      ready_tail[exec_bank] <= do_pop_all ? exec_tail : exec_head;
-      ready_slot[exec_bank] <= exec_list[SLOT_BITS-1:0];
-      if (!exec_ready_filled) begin
-        ready_head[exec_bank] <= exec_head;
+      ready_tail[execute_bank] <= do_pop_all ? execute_tail : execute_head;
+      ready_slot[execute_bank] <= execute_list[SLOT_BITS-1:0];
+      if (!execute_ready_filled) begin
+        ready_head[execute_bank] <= execute_head;
       end
     end
   end
@@ -376,9 +376,9 @@ module acs_order_lists
       returned <= replay_head;
     end
     refill_side <= stack_top[SIDE];
-    head_load_list <= exec_list;
-    head_load_side <= exec_head[SIDE];
-    head_load_tail <= exec_tail;
+    head_load_list <= execute_list;
+    head_load_side <= execute_head[SIDE];
+    head_load_tail <= execute_tail;
     ready_load_bank <= replay_bank;
     replay_side <= replay_head[SIDE];
     replay_last <= !replay_link;
@@ -392,8 +392,8 @@ module acs_order_lists
       init_address <= '0;
       filled <= '0;
       ready_filled <= '0;
-      exec_valid <= 1'b0;
-      exec_second <= 1'b0;
+      execute_valid <= 1'b0;
+      execute_second <= 1'b0;
       stack_count <= (LIST_INDEX_BITS + 1)'(LIST_ENTRIES);
       free_count <= (LIST_INDEX_BITS + 1)'(LIST_ENTRIES);
       queue_read <= '0;
@@ -414,24 +414,24 @@ module acs_order_lists
       end
 
       // decode and execute
-      exec_valid <= decode || split;
-      exec_second <= split;
+      execute_valid <= decode || split;
+      execute_second <= split;
       if (decode) begin
         list_previous <= list_grant_index;
       end
 
       // slot lists
       if (do_append) begin
-        filled[exec_list] <= 1'b1;
+        filled[execute_list] <= 1'b1;
       end
-      if (do_pop_all || (do_pop && exec_single)) begin
-        filled[exec_list] <= 1'b0;
+      if (do_pop_all || (do_pop && execute_single)) begin
+        filled[execute_list] <= 1'b0;
       end
       head_load <= read_now;
 
       // ready lists
       if (move_to_ready) begin
-        ready_filled[exec_bank] <= 1'b1;
+        ready_filled[execute_bank] <= 1'b1;
       end
       if (replay_any && !replay_link) begin
         ready_filled[replay_bank] <= 1'b0;
