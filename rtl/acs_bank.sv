@@ -2,78 +2,78 @@
 module acs_bank
   import acs_pkg::*;
 (
-  input  logic                     clk,
-  input  logic                     rst_n,
-  input  logic                     ring_clk,
-  input  logic                     ring_rst_n,
-  input  logic                     scan_en,
-  input  logic [1:0]               scan_in,
-  output logic [1:0]               scan_out,
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    ring_clk,
+  input  logic                    ring_rst_n,
+  input  logic                    scan_en,
+  input  logic [1:0]              scan_in,
+  output logic [1:0]              scan_out,
 
-  input  logic                     ring_in_valid,
-  input  logic [RING_BITS-1:0]     ring_in_data,
-  output logic                     ring_out_valid,
-  output logic [RING_BITS-1:0]     ring_out_data,
+  input  logic                    ring_in_valid,
+  input  logic [RING_BITS-1:0]    ring_in_data,
+  output logic                    ring_out_valid,
+  output logic [RING_BITS-1:0]    ring_out_data,
 
-  output logic                     init_done,
+  output logic                    init_done,
 
-  input  logic                     evt_valid,
-  input  logic [DESC_BITS-1:0]     evt_desc,
-  input  logic [SET_BITS-1:0]      evt_set,
-  output logic                     evt_credit,
+  input  logic                    evt_valid,
+  input  logic [DESC_BITS-1:0]    evt_desc,
+  input  logic [SET_BITS-1:0]     evt_set,
+  output logic                    evt_credit,
 
-  input  logic                     rls_valid,
-  input  logic                     rls_way,
-  input  logic [SET_BITS-1:0]      rls_set,
-  input  logic                     rls_half,
-  input  logic [BEAT_BITS-1:0]     rls_data,
-  input  logic [MASK_BITS-1:0]     rls_mask,
-  input  logic                     rls_last,
-  output logic                     rls_credit,
+  input  logic                    rls_valid,
+  input  logic                    rls_way,
+  input  logic [SET_BITS-1:0]     rls_set,
+  input  logic                    rls_half,
+  input  logic [BEAT_BITS-1:0]    rls_data,
+  input  logic [MASK_BITS-1:0]    rls_mask,
+  input  logic                    rls_last,
+  output logic                    rls_credit,
 
-  output logic                     ctx_valid,
-  output logic [DESC_BITS-1:0]     ctx_desc,
-  output logic [CONTEXT_BITS-1:0]  ctx_data,
-  output logic                     ctx_way,
-  output logic [SET_BITS-1:0]      ctx_set,
-  output logic                     ctx_unlocked,
-  output logic                     ctx_error,
-  input  logic                     ctx_pop,
-  output logic                     ctx_ready,
+  output logic                    ctx_valid,
+  output logic [DESC_BITS-1:0]    ctx_desc,
+  output logic [CONTEXT_BITS-1:0] ctx_data,
+  output logic                    ctx_way,
+  output logic [SET_BITS-1:0]     ctx_set,
+  output logic                    ctx_unlocked,
+  output logic                    ctx_error,
+  input  logic                    ctx_pop,
+  output logic                    ctx_ready,
 
-  output logic                     lst_valid,
-  output logic                     lst_pop,
-  output logic                     lst_all,
-  output logic [SLOT_BITS-1:0]     lst_slot,
-  output logic [DESC_BITS-1:0]     lst_desc,
-  input  logic                     lst_credit,
+  output logic                    lst_valid,
+  output logic                    lst_pop,
+  output logic                    lst_all,
+  output logic [SLOT_BITS-1:0]    lst_slot,
+  output logic [DESC_BITS-1:0]    lst_desc,
+  input  logic                    lst_credit,
 
-  input  logic                     rpl_want,
-  output logic                     rpl_grant,
-  input  logic                     rpl_valid,
-  input  logic [SLOT_BITS-1:0]     rpl_slot,
-  input  logic [DESC_BITS-1:0]     rpl_desc,
+  input  logic                    rpl_want,
+  output logic                    rpl_grant,
+  input  logic                    rpl_valid,
+  input  logic [SLOT_BITS-1:0]    rpl_slot,
+  input  logic [DESC_BITS-1:0]    rpl_desc,
 
-  output logic                     ar_valid,
-  output logic [ENTRY_BITS-1:0]    ar_entry,
-  output logic [LINE_BITS-1:0]     ar_line,
-  input  logic                     ar_credit,
-  output logic                     aw_valid,
-  output logic [ENTRY_BITS-1:0]    aw_entry,
-  output logic [LINE_BITS-1:0]     aw_line,
-  input  logic                     aw_credit,
-  output logic                     w_valid,
-  output logic [BEAT_BITS-1:0]     w_data,
-  output logic                     w_last,
-  input  logic                     w_credit,
-  input  logic                     r_valid,
-  input  logic [ENTRY_BITS-1:0]    r_entry,
-  input  logic [BEAT_BITS-1:0]     r_data,
-  input  logic [1:0]               r_resp,
-  input  logic                     r_last,
-  input  logic                     b_valid,
-  input  logic [ENTRY_BITS-1:0]    b_entry,
-  input  logic [1:0]               b_resp
+  output logic                    ar_valid,
+  output logic [ENTRY_BITS-1:0]   ar_entry,
+  output logic [LINE_BITS-1:0]    ar_line,
+  input  logic                    ar_credit,
+  output logic                    aw_valid,
+  output logic [ENTRY_BITS-1:0]   aw_entry,
+  output logic [LINE_BITS-1:0]    aw_line,
+  input  logic                    aw_credit,
+  output logic                    w_valid,
+  output logic [BEAT_BITS-1:0]    w_data,
+  output logic                    w_last,
+  input  logic                    w_credit,
+  input  logic                    r_valid,
+  input  logic [ENTRY_BITS-1:0]   r_entry,
+  input  logic [BEAT_BITS-1:0]    r_data,
+  input  logic [1:0]              r_resp,
+  input  logic                    r_last,
+  input  logic                    b_valid,
+  input  logic [ENTRY_BITS-1:0]   b_entry,
+  input  logic [1:0]              b_resp
 );
 
   localparam int EVENT_WIDTH = SET_BITS + DESC_BITS;
@@ -85,10 +85,10 @@ module acs_bank
   localparam int LINE_RAMS = CONTEXT_BITS / 128;
 
   // resets
-  logic                                  reset_port;
-  logic                                  reset;
-  logic                                  ring_port_reset;
-  logic                                  ring_reset;
+  logic  reset_port;
+  logic  reset;
+  logic  ring_port_reset;
+  logic  ring_reset;
 
   // input buffers
   logic [EVENT_PLACES*EVENT_WIDTH-1:0]   event_entries;
@@ -101,82 +101,82 @@ module acs_bank
   logic [1:0]                            replay_free;
 
   // releases
-  logic                                  release_valid;
-  logic                                  release_way;
-  logic [SET_BITS-1:0]                   release_set;
-  logic                                  release_merge;
-  logic                                  release_issue;
-  logic                                  release_done;
-  logic                                  merging;
-  logic [CONTEXT_BITS-1:0]               merged_line;
+  logic                    release_valid;
+  logic                    release_way;
+  logic [SET_BITS-1:0]     release_set;
+  logic                    release_merge;
+  logic                    release_issue;
+  logic                    release_done;
+  logic                    merging;
+  logic [CONTEXT_BITS-1:0] merged_line;
 
   // fills
-  logic                                  complete_any;
-  logic [ENTRY_BITS-1:0]                 complete_entry;
-  logic                                  complete_way;
-  logic [SET_BITS-1:0]                   complete_set;
-  logic                                  complete_error;
-  logic                                  completion_issue;
-  logic                                  completion_done;
-  logic [ENTRY_BITS-1:0]                 completion_entry;
-  logic [CONTEXT_BITS-1:0]               fill_line;
-  logic                                  entry_free_any;
-  logic [3:0]                            entries_in_use;
-  logic                                  claim;
-  logic                                  claim_way;
-  logic [SET_BITS-1:0]                   claim_set;
-  logic [TAG_BITS-1:0]                   claim_tag;
-  logic                                  claim_victim;
-  logic [TAG_BITS-1:0]                   claim_victim_tag;
-  logic [TAG_BITS-1:0]                   check_tag;
-  logic [SET_BITS-1:0]                   check_set;
-  logic                                  evict_hazard;
-  logic                                  victim_busy;
-  logic                                  evict_error;
-  logic [LINE_BITS-1:0]                  evict_error_line;
+  logic                    complete_any;
+  logic [ENTRY_BITS-1:0]   complete_entry;
+  logic                    complete_way;
+  logic [SET_BITS-1:0]     complete_set;
+  logic                    complete_error;
+  logic                    completion_issue;
+  logic                    completion_done;
+  logic [ENTRY_BITS-1:0]   completion_entry;
+  logic [CONTEXT_BITS-1:0] fill_line;
+  logic                    entry_free_any;
+  logic [3:0]              entries_in_use;
+  logic                    claim;
+  logic                    claim_way;
+  logic [SET_BITS-1:0]     claim_set;
+  logic [TAG_BITS-1:0]     claim_tag;
+  logic                    claim_victim;
+  logic [TAG_BITS-1:0]     claim_victim_tag;
+  logic [TAG_BITS-1:0]     check_tag;
+  logic [SET_BITS-1:0]     check_set;
+  logic                    evict_hazard;
+  logic                    victim_busy;
+  logic                    evict_error;
+  logic [LINE_BITS-1:0]    evict_error_line;
 
   // slots
-  logic                                  slot_free_any;
-  logic [SLOT_BITS-1:0]                  slot_free;
-  logic [4:0]                            slots_in_use;
-  logic [SLOT_BITS-1:0]                  lookup_slot;
-  logic                                  lookup_way;
-  logic [SET_BITS-1:0]                   lookup_set;
-  logic [SLOT_BITS-1:0]                  check_slot;
-  logic                                  check_last;
-  logic                                  check_failed;
-  logic                                  allocate;
-  logic                                  allocate_way;
-  logic [SET_BITS-1:0]                   allocate_set;
-  logic                                  append;
-  logic [SLOT_BITS-1:0]                  append_slot;
-  logic                                  arrive;
-  logic                                  fail;
-  logic [SLOT_BITS-1:0]                  fail_slot;
+  logic                 slot_free_any;
+  logic [SLOT_BITS-1:0] slot_free;
+  logic [4:0]           slots_in_use;
+  logic [SLOT_BITS-1:0] lookup_slot;
+  logic                 lookup_way;
+  logic [SET_BITS-1:0]  lookup_set;
+  logic [SLOT_BITS-1:0] check_slot;
+  logic                 check_last;
+  logic                 check_failed;
+  logic                 allocate;
+  logic                 allocate_way;
+  logic [SET_BITS-1:0]  allocate_set;
+  logic                 append;
+  logic [SLOT_BITS-1:0] append_slot;
+  logic                 arrive;
+  logic                 fail;
+  logic [SLOT_BITS-1:0] fail_slot;
 
   // context queue
-  logic                                  enter;
-  logic [DESC_BITS-1:0]                  enter_desc;
-  logic                                  enter_way;
-  logic [SET_BITS-1:0]                   enter_set;
-  logic                                  enter_failed;
-  logic                                  event_decided;
-  logic                                  hit_take;
-  logic                                  hit_blocked;
-  logic                                  hit_place_ok;
+  logic                 enter;
+  logic [DESC_BITS-1:0] enter_desc;
+  logic                 enter_way;
+  logic [SET_BITS-1:0]  enter_set;
+  logic                 enter_failed;
+  logic                 event_decided;
+  logic                 hit_take;
+  logic                 hit_blocked;
+  logic                 hit_place_ok;
 
   // line RAMs
-  logic                                  line_enable;
-  logic                                  line_write;
-  logic [7:0]                            line_address;
-  logic [CONTEXT_BITS-1:0]               line_write_data;
-  logic [CONTEXT_BITS-1:0]               line_data;
+  logic                    line_enable;
+  logic                    line_write;
+  logic [7:0]              line_address;
+  logic [CONTEXT_BITS-1:0] line_write_data;
+  logic [CONTEXT_BITS-1:0] line_data;
 
   // status
-  logic                                  count_hit;
-  logic                                  count_miss;
-  logic                                  count_fill_error;
-  logic                                  count_release_error;
+  logic  count_hit;
+  logic  count_miss;
+  logic  count_fill_error;
+  logic  count_release_error;
 
   // Scan chains are stitched after synthesis.
   assign scan_out = 2'b00;

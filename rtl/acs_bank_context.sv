@@ -36,17 +36,17 @@ module acs_bank_context
   output logic                    rpl_grant
 );
 
-  localparam int ENTRY_WIDTH = 1 + 1 + SET_BITS + DESC_BITS + CONTEXT_BITS;
+  localparam int ENTRY_WIDTH = 1 + SET_BITS + DESC_BITS + CONTEXT_BITS;
   localparam int PLACE_BITS = $clog2(CONTEXT_DEPTH + 1);
   localparam int WANT_BITS = LIST_INDEX_BITS + 1;
 
   // port registers
-  logic                   pop_pin;
-  logic                   want_pin;
-  logic                   ready_pin;
-  logic                   grant_pin;
-  logic                   pop;
-  logic                   want;
+  logic  pop_pin;
+  logic  want_pin;
+  logic  ready_pin;
+  logic  grant_pin;
+  logic  pop;
+  logic  want;
 
   // stage of the context being read
   logic                   stage_valid;
@@ -58,17 +58,20 @@ module acs_bank_context
 
   // queue
   logic [ENTRY_WIDTH-1:0]   entry [CONTEXT_DEPTH];
-  logic [CONTEXT_DEPTH:0]   entry_valid;
+  logic [CONTEXT_DEPTH-1:0] entry_valid;
+  logic [CONTEXT_DEPTH-1:0] entry_failed;
+  logic [CONTEXT_DEPTH-1:0] valid_behind;
+  logic [CONTEXT_DEPTH-1:0] failed_behind;
   logic [PLACE_BITS-1:0]    filled;
   logic [PLACE_BITS-1:0]    position;
 
   // places
-  logic [PLACE_BITS-1:0]    places_used;
-  logic [PLACE_BITS-1:0]    places_free;
-  logic                     grant;
-  logic                     hit_waiting;
-  logic                     replay_turn;
-  logic [WANT_BITS-1:0]     wanted;
+  logic [PLACE_BITS-1:0] places_used;
+  logic [PLACE_BITS-1:0] places_free;
+  logic                  grant;
+  logic                  hit_waiting;
+  logic                  replay_turn;
+  logic [WANT_BITS-1:0]  wanted;
 
   always_ff @(posedge clk) begin
     pop_pin <= ctx_pop;
@@ -94,11 +97,12 @@ module acs_bank_context
   end
 
   // A failed slot's replay carries an all-zero context.
-  assign arriving = {stage_failed, stage_way, stage_set, stage_desc, line_data & {CONTEXT_BITS{~stage_failed}}};
+  assign arriving = {stage_way, stage_set, stage_desc, line_data & {CONTEXT_BITS{~stage_failed}}};
 
   // queue shifts towards the head
   assign position = filled - PLACE_BITS'(pop);
-  assign entry_valid[CONTEXT_DEPTH] = 1'b0;
+  assign valid_behind = entry_valid >> 1;
+  assign failed_behind = entry_failed >> 1;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -108,12 +112,12 @@ module acs_bank_context
   end
 
   for (genvar index = 0; index < CONTEXT_DEPTH; index++) begin : g_entry
-    logic gated_clk;
-    logic load_new;
-    logic load_next;
+    logic  gated_clk;
+    logic  load_new;
+    logic  load_next;
 
     assign load_new = stage_valid & (position == PLACE_BITS'(index));
-    assign load_next = pop & entry_valid[index+1];
+    assign load_next = pop & valid_behind[index];
 
     acs_clock_gate u_gate (
       .clk         (clk),
@@ -140,18 +144,26 @@ module acs_bank_context
       assign entry[index] = data;
     end
 
+    // The flag bits are reset, so ctx_error and ctx_unlocked are known from reset on.
     always_ff @(posedge clk) begin
-      if (reset)
+      if (reset) begin
         entry_valid[index] <= 1'b0;
-      else
+        entry_failed[index] <= 1'b0;
+      end else begin
         entry_valid[index] <= (position + PLACE_BITS'(stage_valid)) > PLACE_BITS'(index);
+        if (load_new)
+          entry_failed[index] <= stage_failed;
+        else if (load_next)
+          entry_failed[index] <= failed_behind[index];
+      end
     end
   end
 
   // head to the pins
   assign ctx_valid = entry_valid[0] & ~port_reset;
-  assign {ctx_error, ctx_way, ctx_set, ctx_desc, ctx_data} = entry[0];
-  assign ctx_unlocked = ctx_error;
+  assign {ctx_way, ctx_set, ctx_desc, ctx_data} = entry[0];
+  assign ctx_error = entry_failed[0];
+  assign ctx_unlocked = entry_failed[0];
 
   // places and replay grants, one grant per counted rpl_want pulse
   assign places_free = PLACE_BITS'(CONTEXT_DEPTH) - places_used + PLACE_BITS'(pop);

@@ -8,139 +8,139 @@
 module acs_bank_fill
   import acs_pkg::*;
 (
-  input  logic                     clk,
-  input  logic                     reset,
-  input  logic                     port_reset,
-  input  logic                     scan_en,
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    port_reset,
+  input  logic                    scan_en,
 
-  output logic                     free_any,
-  output logic [3:0]               in_use,
+  output logic                    free_any,
+  output logic [3:0]              in_use,
 
-  input  logic                     claim,
-  input  logic                     claim_way,
-  input  logic [SET_BITS-1:0]      claim_set,
-  input  logic [TAG_BITS-1:0]      claim_tag,
-  input  logic                     claim_victim,
-  input  logic [TAG_BITS-1:0]      claim_victim_tag,
-  input  logic [CONTEXT_BITS-1:0]  line_data,
+  input  logic                    claim,
+  input  logic                    claim_way,
+  input  logic [SET_BITS-1:0]     claim_set,
+  input  logic [TAG_BITS-1:0]     claim_tag,
+  input  logic                    claim_victim,
+  input  logic [TAG_BITS-1:0]     claim_victim_tag,
+  input  logic [CONTEXT_BITS-1:0] line_data,
 
-  input  logic [TAG_BITS-1:0]      check_tag,
-  input  logic [SET_BITS-1:0]      check_set,
-  output logic                     evict_hazard,
-  output logic                     victim_busy,
+  input  logic [TAG_BITS-1:0]     check_tag,
+  input  logic [SET_BITS-1:0]     check_set,
+  output logic                    evict_hazard,
+  output logic                    victim_busy,
 
-  output logic                     complete_any,
-  output logic [ENTRY_BITS-1:0]    complete_entry,
-  output logic                     complete_way,
-  output logic [SET_BITS-1:0]      complete_set,
-  output logic                     complete_error,
-  input  logic                     completion_issue,
-  input  logic                     completion_done,
-  input  logic [ENTRY_BITS-1:0]    completion_entry,
-  input  logic                     merging,
-  output logic [CONTEXT_BITS-1:0]  fill_line,
+  output logic                    complete_any,
+  output logic [ENTRY_BITS-1:0]   complete_entry,
+  output logic                    complete_way,
+  output logic [SET_BITS-1:0]     complete_set,
+  output logic                    complete_error,
+  input  logic                    completion_issue,
+  input  logic                    completion_done,
+  input  logic [ENTRY_BITS-1:0]   completion_entry,
+  input  logic                    merging,
+  output logic [CONTEXT_BITS-1:0] fill_line,
 
-  output logic                     evict_error,
-  output logic [LINE_BITS-1:0]     evict_error_line,
+  output logic                    evict_error,
+  output logic [LINE_BITS-1:0]    evict_error_line,
 
-  output logic                     ar_valid,
-  output logic [ENTRY_BITS-1:0]    ar_entry,
-  output logic [LINE_BITS-1:0]     ar_line,
-  input  logic                     ar_credit,
-  output logic                     aw_valid,
-  output logic [ENTRY_BITS-1:0]    aw_entry,
-  output logic [LINE_BITS-1:0]     aw_line,
-  input  logic                     aw_credit,
-  output logic                     w_valid,
-  output logic [BEAT_BITS-1:0]     w_data,
-  output logic                     w_last,
-  input  logic                     w_credit,
-  input  logic                     r_valid,
-  input  logic [ENTRY_BITS-1:0]    r_entry,
-  input  logic [BEAT_BITS-1:0]     r_data,
-  input  logic [1:0]               r_resp,
-  input  logic                     r_last,
-  input  logic                     b_valid,
-  input  logic [ENTRY_BITS-1:0]    b_entry,
-  input  logic [1:0]               b_resp
+  output logic                    ar_valid,
+  output logic [ENTRY_BITS-1:0]   ar_entry,
+  output logic [LINE_BITS-1:0]    ar_line,
+  input  logic                    ar_credit,
+  output logic                    aw_valid,
+  output logic [ENTRY_BITS-1:0]   aw_entry,
+  output logic [LINE_BITS-1:0]    aw_line,
+  input  logic                    aw_credit,
+  output logic                    w_valid,
+  output logic [BEAT_BITS-1:0]    w_data,
+  output logic                    w_last,
+  input  logic                    w_credit,
+  input  logic                    r_valid,
+  input  logic [ENTRY_BITS-1:0]   r_entry,
+  input  logic [BEAT_BITS-1:0]    r_data,
+  input  logic [1:0]              r_resp,
+  input  logic                    r_last,
+  input  logic                    b_valid,
+  input  logic [ENTRY_BITS-1:0]   b_entry,
+  input  logic [1:0]              b_resp
 );
 
   localparam int ENTRY_INDEX_BITS = $clog2(FILL_ENTRIES);
 
   // port registers
-  logic                    r_valid_pin;
-  logic [ENTRY_BITS-1:0]   r_entry_pin;
-  logic [BEAT_BITS-1:0]    r_data_pin;
-  logic [1:0]              r_resp_pin;
-  logic                    r_last_pin;
-  logic                    b_valid_pin;
-  logic [ENTRY_BITS-1:0]   b_entry_pin;
-  logic [1:0]              b_resp_pin;
-  logic                    ar_credit_pin;
-  logic                    aw_credit_pin;
-  logic                    w_credit_pin;
-  logic                    ar_valid_pin;
-  logic                    aw_valid_pin;
-  logic                    w_valid_pin;
-  logic                    r_arrived;
-  logic                    b_arrived;
-  logic [ENTRY_INDEX_BITS-1:0]   r_index;
-  logic [ENTRY_INDEX_BITS-1:0]   b_index;
+  logic                        r_valid_pin;
+  logic [ENTRY_BITS-1:0]       r_entry_pin;
+  logic [BEAT_BITS-1:0]        r_data_pin;
+  logic [1:0]                  r_resp_pin;
+  logic                        r_last_pin;
+  logic                        b_valid_pin;
+  logic [ENTRY_BITS-1:0]       b_entry_pin;
+  logic [1:0]                  b_resp_pin;
+  logic                        ar_credit_pin;
+  logic                        aw_credit_pin;
+  logic                        w_credit_pin;
+  logic                        ar_valid_pin;
+  logic                        aw_valid_pin;
+  logic                        w_valid_pin;
+  logic                        r_arrived;
+  logic                        b_arrived;
+  logic [ENTRY_INDEX_BITS-1:0] r_index;
+  logic [ENTRY_INDEX_BITS-1:0] b_index;
 
   // entry state
-  logic [FILL_ENTRIES-1:0] filling;
-  logic [FILL_ENTRIES-1:0] response_pending;
-  logic [FILL_ENTRIES-1:0] evict_pending;
-  logic [FILL_ENTRIES-1:0] read_pending;
-  logic [FILL_ENTRIES-1:0] complete;
-  logic [FILL_ENTRIES-1:0] completion_taken;
-  logic [FILL_ENTRIES-1:0] failed;
-  logic [FILL_ENTRIES-1:0] way;
-  logic [SET_BITS-1:0]     set [FILL_ENTRIES];
-  logic [TAG_BITS-1:0]     tag [FILL_ENTRIES];
-  logic [TAG_BITS-1:0]     victim_tag [FILL_ENTRIES];
-  logic [FILL_ENTRIES-1:0] busy;
-  logic [CONTEXT_BITS-1:0] buffer [FILL_ENTRIES];
-  logic [ENTRY_INDEX_BITS-1:0]   claim_index;
-  logic                    victim_load;
-  logic [ENTRY_INDEX_BITS-1:0]   victim_index;
-  logic [CONTEXT_BITS-1:0] victim_stage;
-  logic                    stage_gated_clk;
-  logic                    stage_full;
-  logic                    stage_half;
-  logic                    stage_push;
-  logic [FILL_ENTRIES-1:0] copied;
-  logic [BEAT_BITS-1:0]    beat_bus;
-  logic [ENTRY_INDEX_BITS-1:0]   beat_index;
-  logic                    beat_write;
+  logic [FILL_ENTRIES-1:0]     filling;
+  logic [FILL_ENTRIES-1:0]     response_pending;
+  logic [FILL_ENTRIES-1:0]     evict_pending;
+  logic [FILL_ENTRIES-1:0]     read_pending;
+  logic [FILL_ENTRIES-1:0]     complete;
+  logic [FILL_ENTRIES-1:0]     completion_taken;
+  logic [FILL_ENTRIES-1:0]     failed;
+  logic [FILL_ENTRIES-1:0]     way;
+  logic [SET_BITS-1:0]         set [FILL_ENTRIES];
+  logic [TAG_BITS-1:0]         tag [FILL_ENTRIES];
+  logic [TAG_BITS-1:0]         victim_tag [FILL_ENTRIES];
+  logic [FILL_ENTRIES-1:0]     busy;
+  logic [CONTEXT_BITS-1:0]     buffer [FILL_ENTRIES];
+  logic [ENTRY_INDEX_BITS-1:0] claim_index;
+  logic                        victim_load;
+  logic [ENTRY_INDEX_BITS-1:0] victim_index;
+  logic [CONTEXT_BITS-1:0]     victim_stage;
+  logic                        stage_gated_clk;
+  logic                        stage_full;
+  logic                        stage_half;
+  logic                        stage_push;
+  logic [FILL_ENTRIES-1:0]     copied;
+  logic [BEAT_BITS-1:0]        beat_bus;
+  logic [ENTRY_INDEX_BITS-1:0] beat_index;
+  logic                        beat_write;
 
   // write channel owner
-  logic                    owner_valid;
-  logic [ENTRY_INDEX_BITS-1:0]   owner;
-  logic [1:0]              owner_step;
-  logic                    owner_next_valid;
-  logic [ENTRY_INDEX_BITS-1:0]   owner_next;
-  logic [1:0]              owner_next_step;
-  logic                    evict_any;
-  logic [ENTRY_INDEX_BITS-1:0]   evict_index;
-  logic [FILL_ENTRIES-1:0] read_select;
-  logic [FILL_ENTRIES-1:0] read_select_next;
-  logic [FILL_ENTRIES-1:0] reading;
-  logic                    aw_send;
-  logic                    w_send;
+  logic                        owner_valid;
+  logic [ENTRY_INDEX_BITS-1:0] owner;
+  logic [1:0]                  owner_step;
+  logic                        owner_next_valid;
+  logic [ENTRY_INDEX_BITS-1:0] owner_next;
+  logic [1:0]                  owner_next_step;
+  logic                        evict_any;
+  logic [ENTRY_INDEX_BITS-1:0] evict_index;
+  logic [FILL_ENTRIES-1:0]     read_select;
+  logic [FILL_ENTRIES-1:0]     read_select_next;
+  logic [FILL_ENTRIES-1:0]     reading;
+  logic                        aw_send;
+  logic                        w_send;
 
   // read requests
-  logic                    read_any;
-  logic [ENTRY_INDEX_BITS-1:0]   read_index;
-  logic                    ar_send;
+  logic                        read_any;
+  logic [ENTRY_INDEX_BITS-1:0] read_index;
+  logic                        ar_send;
 
   // credits
-  logic [1:0]              ar_credits;
-  logic [1:0]              aw_credits;
-  logic [2:0]              w_credits;
-  logic                    ar_returned;
-  logic                    aw_returned;
-  logic                    w_returned;
+  logic [1:0] ar_credits;
+  logic [1:0] aw_credits;
+  logic [2:0] w_credits;
+  logic       ar_returned;
+  logic       aw_returned;
+  logic       w_returned;
 
   // input ports
   always_ff @(posedge clk) begin

@@ -26,26 +26,26 @@ module acs_bank_registers
   localparam logic [RING_REGS-1:0] WRITABLE = 8'h20;
   localparam int CLEAR_INDEX = 5;
 
-  logic                  hit_seen;
-  logic                  miss_seen;
-  logic                  fill_error_seen;
-  logic                  evict_error_seen;
-  logic [LINE_BITS-1:0]  evict_line_seen;
-  logic                  release_error_seen;
+  logic                 hit_seen;
+  logic                 miss_seen;
+  logic                 fill_error_seen;
+  logic                 evict_error_seen;
+  logic [LINE_BITS-1:0] evict_line_seen;
+  logic                 release_error_seen;
 
-  logic [31:0]           status;
-  logic [31:0]           hits;
-  logic [31:0]           misses;
-  logic [31:0]           fill_errors;
-  logic [31:0]           evict_errors;
-  logic                  evict_line_valid;
-  logic [LINE_BITS-1:0]  evict_line;
-  logic [31:0]           release_errors;
+  logic [31:0]          status;
+  logic [31:0]          hits;
+  logic [31:0]          misses;
+  logic [31:0]          fill_errors;
+  logic [31:0]          evict_errors;
+  logic                 evict_line_valid;
+  logic [LINE_BITS-1:0] evict_line;
+  logic [31:0]          release_errors;
 
-  logic                  write_valid;
-  logic [2:0]            write_index;
-  logic [31:0]           write_data;
-  logic                  clear;
+  logic        write_valid;
+  logic [2:0]  write_index;
+  logic [31:0] write_data;
+  logic        clear;
 
   // event pulses, registered off the loop
   always_ff @(posedge clk) begin

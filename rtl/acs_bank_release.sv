@@ -38,30 +38,30 @@ module acs_bank_release
   localparam int BYTES = MASK_BITS;
 
   logic [RELEASE_PLACES*BEAT_WIDTH-1:0] entries;
-  logic [PLACE_INDEX_BITS-1:0]                oldest;
+  logic [PLACE_INDEX_BITS-1:0]          oldest;
   logic [COUNT_BITS-1:0]                count;
   logic [1:0]                           free_count;
 
-  logic [BEAT_BITS-1:0]                 beat_data [RELEASE_PLACES];
-  logic [MASK_BITS-1:0]                 beat_mask [RELEASE_PLACES];
-  logic [RELEASE_PLACES-1:0]            beat_last;
-  logic [RELEASE_PLACES-1:0]            beat_half;
-  logic [RELEASE_PLACES-1:0]            beat_written;
-  logic [SET_BITS-1:0]                  beat_set [RELEASE_PLACES];
-  logic [RELEASE_PLACES-1:0]            beat_way;
+  logic [BEAT_BITS-1:0]      beat_data [RELEASE_PLACES];
+  logic [MASK_BITS-1:0]      beat_mask [RELEASE_PLACES];
+  logic [RELEASE_PLACES-1:0] beat_last;
+  logic [RELEASE_PLACES-1:0] beat_half;
+  logic [RELEASE_PLACES-1:0] beat_written;
+  logic [SET_BITS-1:0]       beat_set [RELEASE_PLACES];
+  logic [RELEASE_PLACES-1:0] beat_way;
 
-  logic [1:0]                           issued;
-  logic [COUNT_BITS-1:0]                waiting;
-  logic [PLACE_INDEX_BITS-1:0]                first;
-  logic [PLACE_INDEX_BITS-1:0]                second;
-  logic [PLACE_INDEX_BITS-1:0]                oldest_second;
-  logic                                 oldest_pair;
-  logic [1:0]                           candidate_beats;
+  logic [1:0]                  issued;
+  logic [COUNT_BITS-1:0]       waiting;
+  logic [PLACE_INDEX_BITS-1:0] first;
+  logic [PLACE_INDEX_BITS-1:0] second;
+  logic [PLACE_INDEX_BITS-1:0] oldest_second;
+  logic                        oldest_pair;
+  logic [1:0]                  candidate_beats;
 
-  logic [2:0]                           credits_owed;
-  logic [2:0]                           credits_total;
-  logic                                 credit_pulse;
-  logic                                 rls_credit_pin;
+  logic [2:0] credits_owed;
+  logic [2:0] credits_total;
+  logic       credit_pulse;
+  logic       rls_credit_pin;
 
   acs_bank_buffer #(
     .WIDTH (BEAT_WIDTH),
@@ -126,20 +126,15 @@ module acs_bank_release
 
     for (genvar byte_index = 0; byte_index < BYTES; byte_index++) begin : g_byte
       logic [RELEASE_PLACES-1:0] take;
-      logic                      keep;
+      logic [7:0]                terms [RELEASE_PLACES+1];
 
-      always_comb begin
-        for (int index = 0; index < RELEASE_PLACES; index++)
-          take[index] = chosen[index] & beat_mask[index][byte_index];
+      for (genvar index = 0; index < RELEASE_PLACES; index++) begin : g_take
+        assign take[index] = chosen[index] & beat_mask[index][byte_index];
+        assign terms[index+1] = terms[index] | (beat_data[index][byte_index*8 +: 8] & {8{take[index]}});
       end
 
-      assign keep = merging & ~|take;
-
-      always_comb begin
-        merged[half*BEAT_BITS + byte_index*8 +: 8] = line_data[half*BEAT_BITS + byte_index*8 +: 8] & {8{keep}};
-        for (int index = 0; index < RELEASE_PLACES; index++)
-          merged[half*BEAT_BITS + byte_index*8 +: 8] = merged[half*BEAT_BITS + byte_index*8 +: 8] | (beat_data[index][byte_index*8 +: 8] & {8{take[index]}});
-      end
+      assign terms[0] = line_data[half*BEAT_BITS + byte_index*8 +: 8] & {8{merging & ~|take}};
+      assign merged[half*BEAT_BITS + byte_index*8 +: 8] = terms[RELEASE_PLACES];
     end
   end
 

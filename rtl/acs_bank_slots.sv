@@ -2,29 +2,29 @@
 module acs_bank_slots
   import acs_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  reset,
+  input  logic                 clk,
+  input  logic                 reset,
 
-  output logic                  free_any,
-  output logic [SLOT_BITS-1:0]  free_slot,
-  output logic [4:0]            in_use,
+  output logic                 free_any,
+  output logic [SLOT_BITS-1:0] free_slot,
+  output logic [4:0]           in_use,
 
-  input  logic [SLOT_BITS-1:0]  lookup_slot,
-  output logic                  lookup_way,
-  output logic [SET_BITS-1:0]   lookup_set,
+  input  logic [SLOT_BITS-1:0] lookup_slot,
+  output logic                 lookup_way,
+  output logic [SET_BITS-1:0]  lookup_set,
 
-  input  logic [SLOT_BITS-1:0]  check_slot,
-  output logic                  check_last,
-  output logic                  check_failed,
+  input  logic [SLOT_BITS-1:0] check_slot,
+  output logic                 check_last,
+  output logic                 check_failed,
 
-  input  logic                  allocate,
-  input  logic                  allocate_way,
-  input  logic [SET_BITS-1:0]   allocate_set,
-  input  logic                  append,
-  input  logic [SLOT_BITS-1:0]  append_slot,
-  input  logic                  arrive,
-  input  logic                  fail,
-  input  logic [SLOT_BITS-1:0]  fail_slot
+  input  logic                 allocate,
+  input  logic                 allocate_way,
+  input  logic [SET_BITS-1:0]  allocate_set,
+  input  logic                 append,
+  input  logic [SLOT_BITS-1:0] append_slot,
+  input  logic                 arrive,
+  input  logic                 fail,
+  input  logic [SLOT_BITS-1:0] fail_slot
 );
 
   localparam int COUNT_BITS = LIST_INDEX_BITS + 1;
