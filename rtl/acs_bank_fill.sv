@@ -102,6 +102,7 @@ module acs_bank_fill
   logic [FILL_ENTRIES-1:0]     busy;
   logic [CONTEXT_BITS-1:0]     buffer [FILL_ENTRIES];
   logic [ENTRY_INDEX_BITS-1:0] claim_index;
+  logic [FILL_ENTRIES-1:0]     claim_select;
   logic                        victim_load;
   logic [ENTRY_INDEX_BITS-1:0] victim_index;
   logic [CONTEXT_BITS-1:0]     victim_stage;
@@ -162,18 +163,20 @@ module acs_bank_fill
   assign r_index = r_entry_pin[ENTRY_INDEX_BITS-1:0];
   assign b_index = b_entry_pin[ENTRY_INDEX_BITS-1:0];
 
-  // free entry and use count
+  // busy entries
   assign busy = filling | response_pending;
 
+  // first free entry, as an index and as a one-hot select
   always_comb begin
     free_any = 1'b0;
     claim_index = '0;
+    claim_select = '0;
     in_use = '0;
-    for (int index = FILL_ENTRIES - 1; index >= 0; index--) begin
-      if (~busy[index]) begin
-        free_any = 1'b1;
+    for (int index = 0; index < FILL_ENTRIES; index++) begin
+      claim_select[index] = ~busy[index] & ~free_any;
+      if (claim_select[index])
         claim_index = ENTRY_INDEX_BITS'(index);
-      end
+      free_any = free_any | ~busy[index];
       in_use = in_use + 4'(busy[index]);
     end
   end
@@ -232,15 +235,17 @@ module acs_bank_fill
         stage_half <= ~stage_half;
       if (stage_push & stage_half)
         copied[victim_index] <= 1'b1;
-      if (claim) begin
-        filling[claim_index] <= 1'b1;
-        response_pending[claim_index] <= claim_victim;
-        evict_pending[claim_index] <= claim_victim;
-        read_pending[claim_index] <= 1'b1;
-        complete[claim_index] <= 1'b0;
-        completion_taken[claim_index] <= 1'b0;
-        failed[claim_index] <= 1'b0;
-        copied[claim_index] <= 1'b0;
+      for (int index = 0; index < FILL_ENTRIES; index++) begin
+        if (claim & claim_select[index]) begin
+          filling[index] <= 1'b1;
+          response_pending[index] <= claim_victim;
+          evict_pending[index] <= claim_victim;
+          read_pending[index] <= 1'b1;
+          complete[index] <= 1'b0;
+          completion_taken[index] <= 1'b0;
+          failed[index] <= 1'b0;
+          copied[index] <= 1'b0;
+        end
       end
       if (w_send & (owner_step == 2'd2))
         evict_pending[owner] <= 1'b0;
@@ -262,11 +267,13 @@ module acs_bank_fill
   // The first free entry takes the line fields in every cycle, so the late
   // claim decision only reaches the state flags.
   always_ff @(posedge clk) begin
-    if (free_any) begin
-      way[claim_index] <= claim_way;
-      set[claim_index] <= claim_set;
-      tag[claim_index] <= claim_tag;
-      victim_tag[claim_index] <= claim_victim_tag;
+    for (int index = 0; index < FILL_ENTRIES; index++) begin
+      if (claim_select[index]) begin
+        way[index] <= claim_way;
+        set[index] <= claim_set;
+        tag[index] <= claim_tag;
+        victim_tag[index] <= claim_victim_tag;
+      end
     end
     if (claim & claim_victim)
       victim_index <= claim_index;

@@ -30,22 +30,23 @@ module acs_bank_slots
   localparam int COUNT_BITS = LIST_INDEX_BITS + 1;
 
   logic [SLOTS-1:0]      busy;
+  logic [SLOTS-1:0]      free_select;
   logic [SLOTS-1:0]      failed;
   logic [SLOTS-1:0]      last;
   logic [SLOTS-1:0]      way;
   logic [SET_BITS-1:0]   set [SLOTS];
   logic [COUNT_BITS-1:0] outstanding [SLOTS];
 
-
-  // first free slot
+  // first free slot, as a number and as a one-hot select
   always_comb begin
     free_any = 1'b0;
     free_slot = '0;
-    for (int index = SLOTS - 1; index >= 0; index--) begin
-      if (~busy[index]) begin
-        free_any = 1'b1;
+    free_select = '0;
+    for (int index = 0; index < SLOTS; index++) begin
+      free_select[index] = ~busy[index] & ~free_any;
+      if (free_select[index])
         free_slot = SLOT_BITS'(index);
-      end
+      free_any = free_any | ~busy[index];
     end
   end
 
@@ -70,7 +71,7 @@ module acs_bank_slots
   // late in the loop cycle only selects, and never feeds an adder.
   for (genvar index = 0; index < SLOTS; index++) begin : g_count
     always_ff @(posedge clk) begin
-      if (allocate & (free_slot == SLOT_BITS'(index)))
+      if (allocate & free_select[index])
         outstanding[index] <= COUNT_BITS'(1);
       else if (append & (append_slot == SLOT_BITS'(index)))
         outstanding[index] <= outstanding[index] + COUNT_BITS'(1);
@@ -81,9 +82,11 @@ module acs_bank_slots
 
   // the first free slot takes its line in every cycle
   always_ff @(posedge clk) begin
-    if (free_any) begin
-      way[free_slot] <= allocate_way;
-      set[free_slot] <= allocate_set;
+    for (int index = 0; index < SLOTS; index++) begin
+      if (free_select[index]) begin
+        way[index] <= allocate_way;
+        set[index] <= allocate_set;
+      end
     end
   end
 
@@ -92,9 +95,11 @@ module acs_bank_slots
       busy <= '0;
       failed <= '0;
     end else begin
-      if (allocate) begin
-        busy[free_slot] <= 1'b1;
-        failed[free_slot] <= 1'b0;
+      for (int index = 0; index < SLOTS; index++) begin
+        if (allocate & free_select[index]) begin
+          busy[index] <= 1'b1;
+          failed[index] <= 1'b0;
+        end
       end
       if (arrive & check_last)
         busy[check_slot] <= 1'b0;
