@@ -3,8 +3,9 @@
 // completion, release, replay, then ingress event) and present its set to the
 // regfile. In the operation's own cycle we take the write of the previous cycle
 // instead of the regfile data when it went to the same set, compare both ways,
-// decide, and write the set back. The next ingress event is picked while the
-// current one is being decided, and it is dropped if the current one is held.
+// decide, and write the set back. The next ingress event is presented while the
+// current one is decided, and it is cancelled and presented again when the
+// current one is held.
 module acs_bank_loop
   import acs_pkg::*;
 #(
@@ -233,8 +234,9 @@ module acs_bank_loop
   assign replay_head = replay_entries[replay_oldest*REPLAY_WIDTH +: REPLAY_WIDTH];
   assign lookup_slot = replay_head[DESC_BITS +: SLOT_BITS];
 
-  // The merge of a release in the decision cycle writes the line RAMs in the
-  // next cycle, so no operation that always uses them may follow it.
+  // A release that may merge writes the line RAMs in the cycle after its
+  // decision, so the next operation is none that always uses them. An ingress
+  // event is still taken, and held there if it needs the line.
   assign merge_next = op_valid & op_release & op_merge;
   assign list_reserved = op_valid & (op_event | op_fill | op_release);
   assign list_spare = list_credits > CREDIT_COUNT_BITS'(list_reserved);
@@ -339,7 +341,7 @@ module acs_bank_loop
   assign hit_waiter = |(match & waiter);
   assign hit_slot = match[1] ? slot[1] : slot[0];
 
-  // victim order: invalid, then free and clean, then free and dirty; way 0 first
+  // victim order is invalid, clean, dirty, with way 0 first
   always_comb begin
     victim_way = 1'b1;
     if (~valid[0])
@@ -404,7 +406,7 @@ module acs_bank_loop
   assign line_address = merge_active ? {merge_way, merge_set} : {op_event ? event_way : op_way, op_set};
   assign merging = merge_active;
 
-  // Only the source that writes drives its part of the bus, the other one is zero.
+  // The fill buffer read and the merge are zero unless they write, so an OR joins them.
   assign line_write_data = merged_line | fill_line;
   assign release_done = (op_valid & op_release & ~(release_ok & op_merge)) | merge_active;
 
