@@ -110,26 +110,25 @@ module acs_bank_release
   assign oldest_second = oldest + PLACE_INDEX_BITS'(1);
   assign free_count = done ? (oldest_pair ? 2'd2 : 2'd1) : 2'd0;
 
-  // Merge of the oldest release, zero outside a merge. When both beats name
-  // the same half, the second one replaces the first.
+  // Merge of the oldest release, zero outside a merge. Beats apply in order,
+  // so where both beats name the same half and byte, the second one wins.
   for (genvar half = 0; half < 2; half++) begin : g_half
-    logic                      take_second;
-    logic                      take_first;
-    logic [RELEASE_PLACES-1:0] chosen;
+    logic [RELEASE_PLACES-1:0] first_beat;
+    logic [RELEASE_PLACES-1:0] second_beat;
 
-    assign take_second = oldest_pair & (beat_half[oldest_second] == 1'(half));
-    assign take_first = (beat_half[oldest] == 1'(half)) & ~take_second;
-
-    for (genvar index = 0; index < RELEASE_PLACES; index++) begin : g_chosen
-      assign chosen[index] = merging & ((take_first & (oldest == PLACE_INDEX_BITS'(index))) | (take_second & (oldest_second == PLACE_INDEX_BITS'(index))));
+    for (genvar index = 0; index < RELEASE_PLACES; index++) begin : g_beat
+      assign first_beat[index] = merging & (oldest == PLACE_INDEX_BITS'(index)) & (beat_half[index] == 1'(half));
+      assign second_beat[index] = merging & oldest_pair & (oldest_second == PLACE_INDEX_BITS'(index)) & (beat_half[index] == 1'(half));
     end
 
     for (genvar byte_index = 0; byte_index < BYTES; byte_index++) begin : g_byte
+      logic [RELEASE_PLACES-1:0] written_second;
       logic [RELEASE_PLACES-1:0] take;
       logic [7:0]                terms [RELEASE_PLACES+1];
 
       for (genvar index = 0; index < RELEASE_PLACES; index++) begin : g_take
-        assign take[index] = chosen[index] & beat_mask[index][byte_index];
+        assign written_second[index] = second_beat[index] & beat_mask[index][byte_index];
+        assign take[index] = beat_mask[index][byte_index] & (second_beat[index] | (first_beat[index] & ~|written_second));
         assign terms[index+1] = terms[index] | (beat_data[index][byte_index*8 +: 8] & {8{take[index]}});
       end
 
