@@ -211,16 +211,18 @@ channel has credits, and the bank's loop holds an operation that needs the
 channel while it has none.
 
 An entry on a ready list is replayed to its bank only after the bank has
-reserved a place in its context queue for it. The order partition sends one
-``rpl_want`` pulse for each entry that it puts on a bank's ready list (a
-pop-all of N entries gives N pulses, one per cycle). The bank counts the
-pulses, answers with one ``rpl_grant`` pulse per reserved place and never
-reserves more places than it has counted pulses. The order partition sends one
-replay per grant. A level would not do, because the bank sees it two cycles
-late and would reserve places for entries already replayed, which can leave
-every place reserved with an empty ready list. When hits and replays both wait
-for a place, the bank alternates between them. The replayed entry returns to
-the free list.
+reserved a place in its context queue for it. The bank knows how many entries
+it has sent to its ready list, because it issues every pop and knows how many
+events a pop-all moves. It keeps the number of those entries that have no
+place reserved yet, reserves places only against that number, and sends one
+``rpl_grant`` pulse per place. The order partition holds up to
+``CONTEXT_DEPTH`` grants per bank and sends one replay per grant once the entry
+is on the ready list, so a grant may arrive before its entry does. A bank that
+reserved against the ``rpl_want`` level instead would see it two cycles late
+and reserve places for entries already replayed, which can leave every place
+reserved with an empty ready list. ``rpl_want`` is therefore only a status
+level (ready list not empty). When hits and replays both wait for a place, the
+bank alternates between them. The replayed entry returns to the free list.
 
 The dispatch arbiter counts each bank's contexts from the ``ctx_ready`` pulses
 and grants one per cycle, round-robin, while a dispatch credit is left. One bank
@@ -292,7 +294,7 @@ Port                                   Dir   Function
 ``lst_all``, ``lst_slot[3:0]``,
 ``lst_desc[63:0]``
 ``lst_credit``                         in    one list channel place freed
-``rpl_want``                           in    one entry put on the bank's ready list
+``rpl_want``                           in    the bank's ready list is not empty (status only)
 ``rpl_grant``                          out   one context place reserved for a replay
 ``rpl_valid``, ``rpl_slot[3:0]``,      in    replayed event
 ``rpl_desc[63:0]``
@@ -333,7 +335,7 @@ Port                                     Dir   Function
 ``lst_credit[3:0]``                      out   list channel credits, per bank (8 places each)
 ``ctx_ready[3:0]``                       in    context entered a bank's queue, per bank
 ``ctx_pop[3:0]``                         out   dispatch grant, at most one bit set
-``rpl_want[3:0]``                        out   one entry put on a ready list, per bank
+``rpl_want[3:0]``                        out   ready list not empty, per bank
 ``rpl_grant[3:0]``                       in    replay place reserved, per bank
 ``rpl_valid[3:0]``                       out   replay to one bank, at most one bit set
 ``rpl_slot[3:0]``, ``rpl_desc[63:0]``    out   replayed event, shared by the banks
