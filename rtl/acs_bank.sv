@@ -85,10 +85,10 @@ module acs_bank
   localparam int LINE_RAMS = CONTEXT_BITS / 128;
 
   // resets
-  logic  reset_port;
-  logic  reset;
-  logic  ring_port_reset;
-  logic  ring_reset;
+  logic reset_port;
+  logic reset;
+  logic ring_port_reset;
+  logic ring_reset;
 
   // input buffers
   logic [EVENT_PLACES*EVENT_WIDTH-1:0]   event_entries;
@@ -136,23 +136,26 @@ module acs_bank
   logic [LINE_BITS-1:0]    evict_error_line;
 
   // slots
-  logic                 slot_free_any;
-  logic [SLOT_BITS-1:0] slot_free;
-  logic [4:0]           slots_in_use;
-  logic [SLOT_BITS-1:0] lookup_slot;
-  logic                 lookup_way;
-  logic [SET_BITS-1:0]  lookup_set;
-  logic [SLOT_BITS-1:0] check_slot;
-  logic                 check_last;
-  logic                 check_failed;
-  logic                 allocate;
-  logic                 allocate_way;
-  logic [SET_BITS-1:0]  allocate_set;
-  logic                 append;
-  logic [SLOT_BITS-1:0] append_slot;
-  logic                 arrive;
-  logic                 fail;
-  logic [SLOT_BITS-1:0] fail_slot;
+  logic                     slot_free_any;
+  logic [SLOT_BITS-1:0]     slot_free;
+  logic [4:0]               slots_in_use;
+  logic [SLOT_BITS-1:0]     lookup_slot;
+  logic                     lookup_way;
+  logic [SET_BITS-1:0]      lookup_set;
+  logic [SLOT_BITS-1:0]     check_slot;
+  logic                     check_last;
+  logic                     check_failed;
+  logic                     allocate;
+  logic                     allocate_way;
+  logic [SET_BITS-1:0]      allocate_set;
+  logic                     append;
+  logic [SLOT_BITS-1:0]     append_slot;
+  logic                     arrive;
+  logic                     fail;
+  logic [SLOT_BITS-1:0]     fail_slot;
+  logic [SLOT_BITS-1:0]     count_slot;
+  logic [LIST_INDEX_BITS:0] slot_count;
+  logic [LIST_INDEX_BITS:0] ready_added;
 
   // context queue
   logic                 enter;
@@ -173,10 +176,10 @@ module acs_bank
   logic [CONTEXT_BITS-1:0] line_data;
 
   // status
-  logic  count_hit;
-  logic  count_miss;
-  logic  count_fill_error;
-  logic  count_release_error;
+  logic count_hit;
+  logic count_miss;
+  logic count_fill_error;
+  logic count_release_error;
 
   // Scan chains are stitched after synthesis.
   assign scan_out = 2'b00;
@@ -310,6 +313,9 @@ module acs_bank
     .arrive              (arrive),
     .fail                (fail),
     .fail_slot           (fail_slot),
+    .count_slot          (count_slot),
+    .count               (slot_count),
+    .ready_added         (ready_added),
     .enter               (enter),
     .enter_desc          (enter_desc),
     .enter_way           (enter_way),
@@ -344,6 +350,8 @@ module acs_bank
     .lookup_slot  (lookup_slot),
     .lookup_way   (lookup_way),
     .lookup_set   (lookup_set),
+    .count_slot   (count_slot),
+    .count        (slot_count),
     .check_slot   (check_slot),
     .check_last   (check_last),
     .check_failed (check_failed),
@@ -423,6 +431,7 @@ module acs_bank
     .hit_take      (hit_take),
     .hit_blocked   (hit_blocked),
     .hit_place_ok  (hit_place_ok),
+    .ready_added   (ready_added),
     .line_data     (line_data),
     .ctx_valid     (ctx_valid),
     .ctx_desc      (ctx_desc),

@@ -7,33 +7,34 @@
 module acs_bank_context
   import acs_pkg::*;
 (
-  input  logic                    clk,
-  input  logic                    reset,
-  input  logic                    port_reset,
-  input  logic                    scan_en,
+  input  logic                     clk,
+  input  logic                     reset,
+  input  logic                     port_reset,
+  input  logic                     scan_en,
 
-  input  logic                    enter,
-  input  logic [DESC_BITS-1:0]    enter_desc,
-  input  logic                    enter_way,
-  input  logic [SET_BITS-1:0]     enter_set,
-  input  logic                    enter_failed,
-  input  logic                    event_decided,
-  input  logic                    hit_take,
-  input  logic                    hit_blocked,
-  output logic                    hit_place_ok,
-  input  logic [CONTEXT_BITS-1:0] line_data,
+  input  logic                     enter,
+  input  logic [DESC_BITS-1:0]     enter_desc,
+  input  logic                     enter_way,
+  input  logic [SET_BITS-1:0]      enter_set,
+  input  logic                     enter_failed,
+  input  logic                     event_decided,
+  input  logic                     hit_take,
+  input  logic                     hit_blocked,
+  output logic                     hit_place_ok,
+  input  logic [LIST_INDEX_BITS:0] ready_added,
+  input  logic [CONTEXT_BITS-1:0]  line_data,
 
-  output logic                    ctx_valid,
-  output logic [DESC_BITS-1:0]    ctx_desc,
-  output logic [CONTEXT_BITS-1:0] ctx_data,
-  output logic                    ctx_way,
-  output logic [SET_BITS-1:0]     ctx_set,
-  output logic                    ctx_unlocked,
-  output logic                    ctx_error,
-  input  logic                    ctx_pop,
-  output logic                    ctx_ready,
-  input  logic                    rpl_want,
-  output logic                    rpl_grant
+  output logic                     ctx_valid,
+  output logic [DESC_BITS-1:0]     ctx_desc,
+  output logic [CONTEXT_BITS-1:0]  ctx_data,
+  output logic                     ctx_way,
+  output logic [SET_BITS-1:0]      ctx_set,
+  output logic                     ctx_unlocked,
+  output logic                     ctx_error,
+  input  logic                     ctx_pop,
+  output logic                     ctx_ready,
+  input  logic                     rpl_want,
+  output logic                     rpl_grant
 );
 
   localparam int ENTRY_WIDTH = 1 + SET_BITS + DESC_BITS + CONTEXT_BITS;
@@ -41,12 +42,10 @@ module acs_bank_context
   localparam int WANT_BITS = LIST_INDEX_BITS + 1;
 
   // port registers
-  logic  pop_pin;
-  logic  want_pin;
-  logic  ready_pin;
-  logic  grant_pin;
-  logic  pop;
-  logic  want;
+  logic pop_pin;
+  logic ready_pin;
+  logic grant_pin;
+  logic pop;
 
   // stage of the context being read
   logic                   stage_valid;
@@ -72,14 +71,13 @@ module acs_bank_context
   logic                  hit_waiting;
   logic                  replay_turn;
   logic [WANT_BITS-1:0]  wanted;
+  logic [WANT_BITS-1:0]  unreserved;
 
   always_ff @(posedge clk) begin
     pop_pin <= ctx_pop;
-    want_pin <= rpl_want;
   end
 
   assign pop = pop_pin & ~port_reset;
-  assign want = want_pin & ~port_reset;
 
   // stage
   always_ff @(posedge clk) begin
@@ -112,9 +110,9 @@ module acs_bank_context
   end
 
   for (genvar index = 0; index < CONTEXT_DEPTH; index++) begin : g_entry
-    logic  gated_clk;
-    logic  load_new;
-    logic  load_next;
+    logic gated_clk;
+    logic load_new;
+    logic load_next;
 
     assign load_new = stage_valid & (position == PLACE_BITS'(index));
     assign load_next = pop & valid_behind[index];
@@ -165,9 +163,12 @@ module acs_bank_context
   assign ctx_error = entry_failed[0];
   assign ctx_unlocked = entry_failed[0];
 
-  // places and replay grants, one grant per counted rpl_want pulse
+  // Places and replay grants. The loop counts the entries that its pops send to
+  // the ready list, and a place is reserved only against that count. rpl_want
+  // is a status level that would be seen two cycles late, so it is not used.
+  assign unreserved = wanted + ready_added;
   assign places_free = PLACE_BITS'(CONTEXT_DEPTH) - places_used + PLACE_BITS'(pop);
-  assign grant = ((wanted != '0) | want) & (places_free != '0) & ~(hit_waiting & ~replay_turn & (places_free == PLACE_BITS'(1)));
+  assign grant = (unreserved != '0) & (places_free != '0) & ~(hit_waiting & ~replay_turn & (places_free == PLACE_BITS'(1)));
   assign hit_place_ok = places_free > PLACE_BITS'(grant);
 
   always_ff @(posedge clk) begin
@@ -186,7 +187,7 @@ module acs_bank_context
         replay_turn <= 1'b1;
       else if (grant)
         replay_turn <= 1'b0;
-      wanted <= wanted + WANT_BITS'(want) - WANT_BITS'(grant);
+      wanted <= unreserved - WANT_BITS'(grant);
       ready_pin <= enter;
       grant_pin <= grant;
     end

@@ -78,6 +78,9 @@ module acs_bank_loop
   output logic                                  arrive,
   output logic                                  fail,
   output logic [SLOT_BITS-1:0]                  fail_slot,
+  output logic [SLOT_BITS-1:0]                  count_slot,
+  input  logic [LIST_INDEX_BITS:0]              count,
+  output logic [LIST_INDEX_BITS:0]              ready_added,
 
   output logic                                  enter,
   output logic [DESC_BITS-1:0]                  enter_desc,
@@ -202,10 +205,10 @@ module acs_bank_loop
   logic [CREDIT_COUNT_BITS-1:0] list_credits;
 
   // port registers
-  logic  evt_credit_pin;
-  logic  lst_valid_pin;
-  logic  lst_credit_pin;
-  logic  list_returned;
+  logic evt_credit_pin;
+  logic lst_valid_pin;
+  logic lst_credit_pin;
+  logic list_returned;
 
   // regfile initialisation
   always_ff @(posedge clk) begin
@@ -471,6 +474,11 @@ module acs_bank_loop
   end
 
   assign lst_valid = lst_valid_pin & ~port_reset;
+
+  // Entries sent to the ready list by the pop of the last cycle. A pop-all of a
+  // failed fill moves every event of the slot, since none was popped before.
+  assign count_slot = lst_slot;
+  assign ready_added = ~lst_valid_pin | ~lst_pop ? '0 : lst_all ? count : (LIST_INDEX_BITS+1)'(1);
   assign evt_credit = evt_credit_pin & ~port_reset;
 
   // status

@@ -2,29 +2,32 @@
 module acs_bank_slots
   import acs_pkg::*;
 (
-  input  logic                 clk,
-  input  logic                 reset,
+  input  logic                     clk,
+  input  logic                     reset,
 
-  output logic                 free_any,
-  output logic [SLOT_BITS-1:0] free_slot,
-  output logic [4:0]           in_use,
+  output logic                     free_any,
+  output logic [SLOT_BITS-1:0]     free_slot,
+  output logic [4:0]               in_use,
 
-  input  logic [SLOT_BITS-1:0] lookup_slot,
-  output logic                 lookup_way,
-  output logic [SET_BITS-1:0]  lookup_set,
+  input  logic [SLOT_BITS-1:0]     lookup_slot,
+  output logic                     lookup_way,
+  output logic [SET_BITS-1:0]      lookup_set,
 
-  input  logic [SLOT_BITS-1:0] check_slot,
-  output logic                 check_last,
-  output logic                 check_failed,
+  input  logic [SLOT_BITS-1:0]     count_slot,
+  output logic [LIST_INDEX_BITS:0] count,
 
-  input  logic                 allocate,
-  input  logic                 allocate_way,
-  input  logic [SET_BITS-1:0]  allocate_set,
-  input  logic                 append,
-  input  logic [SLOT_BITS-1:0] append_slot,
-  input  logic                 arrive,
-  input  logic                 fail,
-  input  logic [SLOT_BITS-1:0] fail_slot
+  input  logic [SLOT_BITS-1:0]     check_slot,
+  output logic                     check_last,
+  output logic                     check_failed,
+
+  input  logic                     allocate,
+  input  logic                     allocate_way,
+  input  logic [SET_BITS-1:0]      allocate_set,
+  input  logic                     append,
+  input  logic [SLOT_BITS-1:0]     append_slot,
+  input  logic                     arrive,
+  input  logic                     fail,
+  input  logic [SLOT_BITS-1:0]     fail_slot
 );
 
   localparam int COUNT_BITS = LIST_INDEX_BITS + 1;
@@ -64,6 +67,7 @@ module acs_bank_slots
     assign last[index] = outstanding[index] == COUNT_BITS'(1);
   end
 
+  assign count = outstanding[count_slot];
   assign check_last = last[check_slot];
   assign check_failed = failed[check_slot];
 
