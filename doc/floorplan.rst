@@ -1,6 +1,214 @@
 Sandalwood-ACS floorplan
 ========================
 
+The block is a row of five hardened partitions between two strips of top-level
+logic. From west to east the row holds bank 0, bank 1, the order partition,
+bank 2 and bank 3, behind a narrow west strip with the ingress register, the
+flow hash and the ring head. The north strip carries the dispatch crossbar and
+the release fan-out to the dispatch and release pins, and the south strip the
+AXI4 master, the bank event queues and the ring return. Data runs south to
+north through every bank: fills arrive from the AXI pins at the south edge and
+contexts leave for the dispatch pins at the north edge. Banks 1 and 3 are
+mirrored copies of the same abstract, so each pair's context pins meet over
+the channel between the two banks, where crossbar level 1 merges them.
+
+::
+
+    north pins: dispatch and release, centred over the order partition   [keep-out]
+    +-------------------------------------------------------------+-----------+
+    | north strip: crossbar level 1 over each pair, level 2, release fan-out  |
+    +-----+--------+--------+-------+--------+--------+-----------------------+
+    | W   | bank 0 | bank 1 | order | bank 2 | bank 3 |                       |
+    |strip|   R0   |   MY   |  R0   |   R0   |   MY   |                       |
+    +-----+--------+--------+-------+--------+--------+-----------------------+
+    | south strip: AXI master, event queues, ring return                      |
+    +-------------------------------------------------------------------------+
+    south pins: AXI4, centred                west pins: ingress, ring, clocks, scan
+
+Outlines
+--------
+
+The outlines come from the synthesised cell area, counted with every flop at
+the size of its scan twin (``SDFHx1`` is 0.36 um2 against 0.29 um2 for
+``DFFHQNx1``), and from the specification's starting utilisation of the area
+outside the macros: 46% in the banks and 50% in the order partition. All
+partitions share one height, so the row is straight and the strips are
+rectangles. A partition's width then follows from its area:
+
+.. math::
+
+   W = \frac{A_{macros} + A_{cells} / u}{H - 2m} + 2m
+
+where ``m`` is the 1.08 um margin between die and core edge. The top's width
+is the row: a 24 um west strip, four banks, the order partition and five
+channels of 10 um. The 4:3 outline fixes the die height from that width, and
+the strips take what is left after the row and its two channels. A taller row
+makes the partitions narrower and the die smaller, so we take the tallest row
+that still leaves at least 45 um for the north strip (the keep-out's height)
+and 35 um for the south strip. The north strip gets 55% of the remainder,
+because the 512-bit context path is the widest bus in the block.
+
+With the first synthesis of the partitions that height is 228.96 um (840
+rows). The figures below are from that synthesis and will be fixed at RTL
+freeze, when the flow recomputes them from the final netlists.
+
+===================  ==========  ============  ===========  ===============  ==============
+Level                Cells       Cell area     Macro area   Outline (um)     Utilisation
+                                 with scan
+===================  ==========  ============  ===========  ===============  ==============
+``acs_bank``         33,624      5,730 um2     5,899 um2    83.38 x 228.96   46%
+``acs_order``        22,187      3,301 um2     2,809 um2    44.06 x 228.96   50%
+``acs``              see below                              455.76 x 343.44  strips
+===================  ==========  ============  ===========  ===============  ==============
+
+At that height the die is 455.76 x 343.44 um, the north strip 49.68 um and
+the south strip 42.64 um high. Channels between partitions are 10.0 to 10.4 um
+wide, because every partition's origin is put on a 0.432 um grid that holds the
+placement sites and the pin tracks of M3 and M5.
+
+Context bank
+------------
+
+The four line RAMs stand in two columns of two at the west and east edges of
+the bank. The kit's RAMs have every pin on the west edge, so the west column
+is mirrored (``MY``) and the east column is upright (``R0``), and both pin
+edges face the channel between the columns, which is about 44 um wide and
+holds the bank's logic. The columns are centred vertically, which leaves bands
+of about 29 um across the full width at the north and south edges for the
+port flops: the south band takes the fill data from the AXI pins and the north
+band the context queue ahead of the context pins.
+
+The tag regfile stands at the north end of the channel, against the east
+column, upright so that its pins face west into the channel. That puts the
+tag loop (regfile read, compare, bypass and write) next to the context
+output at the north-east corner, where the hit leaves for the crossbar.
+
+Every macro and macro column is placed on a 2.16 um grid, which lines up the
+rows (0.27 um), the sites (0.054 um) and the M4 tracks (0.048 um) that reach
+the macro pins. Rows are cut 1.08 um around each macro.
+
+Order partition
+---------------
+
+The order partition is only about 44 um wide at the shared height, so two
+facing columns of list RAMs would leave a channel of about 5 um for some 550
+RAM pins. The columns are therefore staggered: the west column (``MY``, the
+descriptor and link RAMs of the first half of the entries) stands in the
+lower half and the east column (``R0``, the second half) in the upper half.
+Each column's pin edge then faces the full 23 um of logic beside it. The
+macro script chooses this arrangement whenever the channel between facing
+columns would be narrower than 20 um, and the bank keeps facing columns.
+
+Top
+---
+
+The partitions are placed as macros with LEF abstracts written from their own
+placed databases. Bank 0, the order partition and bank 2 are upright, banks 1
+and 3 are mirrored about their vertical axis. Bank 3 ends below the 45 x 45 um
+keep-out at the north-east corner. The keep-out is a hard placement blockage
+with obstructions on M1 to M4, and the rows under it are cut, so no cell, rail
+or low-metal wire enters it. Wires from bank 3 leave it on its west side.
+
+Pins
+----
+
+Pins stand on the die edge, 0.27 um long, in groups that keep bit order from
+west to east. Neighbouring pins alternate between two layers (M3 and M5 on
+the north and south edges, M4 on the west edge of the top), so pins on one
+layer are at least three tracks apart. Each group covers the span of the edge
+given below, as fractions of the edge from its west or south end.
+
+Bank pins:
+
+=====  ===========  ======================================================  ======
+Edge   Span         Ports                                                   Pins
+=====  ===========  ======================================================  ======
+north  0.005-0.165  ``lst_*``, ``rpl_*``, ``ctx_ready``, ``ctx_pop``        145
+north  0.170-0.495  ``rls_*``                                               300
+north  0.505-0.995  ``ctx_*`` context outputs                               587
+south  0.02-0.12    ``evt_*``                                               73
+south  0.13-0.42    ``r_*``, ``b_*``                                        271
+south  0.43-0.57    clocks, resets, ring, scan, ``init_done``               28
+south  0.58-0.66    ``ar_*``, ``aw_*``                                      72
+south  0.67-0.99    ``w_*``                                                 259
+=====  ===========  ======================================================  ======
+
+The context pins take the east half of the north edge, so in the mirrored
+banks they stand at the west corner and each pair's contexts meet over its
+common channel. The list channel to the order partition takes the west
+corner, next to the order partition for banks 1 and 2. The W data takes the
+east part of the south edge for the same reason as the contexts: W is merged
+per pair in the south strip. The clock pins sit in the middle of the south
+edge, so a mirrored copy has its clock pin at the same place.
+
+Order partition pins: the list channels, context counts, grants and replay
+strobes of banks 0 and 1 take the west part of the north edge (0.02-0.40),
+those of banks 2 and 3 the east part (0.60-0.98), and the shared replay
+descriptor and the dispatch credit the middle. Clocks, resets, ring, scan,
+``init_done`` and ``ing_hold`` are in the middle of the south edge.
+
+Top pins: dispatch and release on the north edge over the order partition
+(0.40-0.60), AXI4 in the middle half of the south edge, and ingress, clocks,
+resets, scan and the ring on the west edge.
+
+Power grid
+----------
+
+Each partition has rails on M1 and M2 along the rows, straps on M5 (0.12 um,
+pitch 5.4 um) and on M6 (0.288 um, pitch 5.4 um), and its supply pins are the
+M6 straps. The straps run over the memories, whose supply pins are M4 strips
+across their full width, and each memory's M4 strips are joined to the M5
+straps above it. The top has the same rails and straps in its strips and
+channels, and M7 straps (0.544 um, pitch 10.8 um) over the whole die that
+join the partitions' M6 pins.
+
+The static drop limit of 3% per rail (18.9 mV at 0.63 V) is shared as 2%
+inside each partition and 1% at the top, since the drops add along the path
+from the top's straps to a partition's cells. Inside a partition the drop is
+set by the narrow M2 rails and the vias, not by the straps. A bank draws about
+18 mW in its memories (four line RAMs at 4 mW, the regfile at 2 mW) and, as a
+first guess, about as much again in its logic, about 60 mA over 19,000 um2.
+Each M5 strap then feeds a 5.4 um x 5.4 um tile of about 0.1 mA, and a rail
+segment between two straps about 5 uA, which gives well under 1 mV in the
+straps and rails against the 12.6 mV share. The pitch is therefore set by
+routing, and 5.4 um costs about 6% of the M5 and M6 tracks. The figures are
+estimates until the power run of the sign-off flow gives each level's power.
+
+Clocks
+------
+
+Both clocks enter at the west edge of the top. A top-level trunk carries
+``clk`` along the south strip to each partition's clock pin, which sits in the
+middle of the partition's south edge, with equal delay to every pin. Each
+partition builds its own tree from that pin. Because the partitions' trees
+differ in depth, the top's own register branches are built to the partitions'
+insertion delay, and flat timing across the hierarchy is the judge of the
+remaining skew. ``ring_clk`` follows the same route with no balancing beyond
+that of its own tree, since the ring runs at 10 ns and every ring crossing is
+synchronised. The memories' clock pins are taken off the tree builder's macro
+branch and joined to the register tree after it is built, because the builder
+otherwise clocks the memories well before the flops around them.
+
+Routing layers
+--------------
+
+Signals route on M2 to M6 in the partitions and on M2 to M7 at the top, with
+the clock on M4 and above. Over a partition the top has only M7, so every wire
+between the strips crosses a partition in the channels or on M7.
+
+Scan chains
+-----------
+
+Each level has two chains, chain 0 on ``clk`` and chain 1 on ``ring_clk``. The
+chains are stitched after global placement by location: the flop nearest
+``scan_in`` comes first, the rest follow in vertical bands of 12 um walked up
+and down in turn, and the flop nearest ``scan_out`` comes last. No chain ends
+on a flop that takes its data from another clock's flop, so a synchroniser's
+first stage never drives ``scan_out``. The reset synchronisers'
+``DFFASRHQNx1`` stages have no scan twin and stay off the chains. The scan
+enable reaches the flops through a tree of buffers built by location at the
+same time (one buffer for each 6 um bin of flops, then 24 um and 96 um bins).
+
 Port budgets
 ------------
 
@@ -20,6 +228,15 @@ output buffer, or for the input buffer and setup. The delay outside is
 top drives a partition from its own flop, as with the flow hash ahead of
 ``evt_*``, the top has 926 ps less its own uncertainty, and its logic counts
 against that.
+
+The floorplan bounds the wire in the top's share. The longest path between
+partitions is the list channel of bank 0 to the order partition, which runs
+from the west corner of bank 0's north edge over bank 1 to the middle of the
+order partition's north edge, about 200 um. With repeaters every 50 um that is
+about 150 ps at the slow corner, well inside the 676 ps. The context path is
+registered twice in the north strip: a bank's context pins are within about
+20 um of their pair's level 1 register, and level 1 is about 120 um from
+level 2 over the order partition.
 
 On ``ring_clk`` a partition keeps 3 ns of the 10 ns cycle, so ring ports carry
 7 ns outside and the top keeps 4 ns for the hop between neighbouring nodes.

@@ -40,42 +40,76 @@ define openroad_stage
 	  -- $(OPENROAD_RUN) $(4)
 endef
 
-# Partition stages up to global placement, then the rest of placement
-define partition_global_place
+# A stage that writes views or reports instead of a database
+define view_stage
+	$(STAGE) --dir $(FLOW_BUILD)/$(1) --stage $(3) --after $(2) \
+	  --inputs $(4) $(COMMON) $(CURDIR)/flow/$(1)/settings.tcl $(call flow_sdc,$(1)) \
+	  --outputs $(5) \
+	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) ODB_IN=$(FLOW_BUILD)/$(1)/$(2).odb $(6) \
+	  -- $(OPENROAD_RUN) $(4)
+endef
+
+# Synthesis to global placement. The top reads its partitions' views, and its
+# own floorplan and macro scripts.
+define global_place
 	$(call synth_stage,$(1))
 	$(STAGE) --dir $(FLOW_BUILD)/$(1) --stage 2_floorplan --after 1_synth \
-	  --inputs $(SCRIPTS)/floorplan.tcl $(COMMON) $(CURDIR)/flow/$(1)/settings.tcl $(call flow_sdc,$(1)) \
+	  --inputs $(call level_script,$(1),floorplan) $(COMMON) $(CURDIR)/flow/$(1)/settings.tcl $(call flow_sdc,$(1)) $(2) \
 	  --outputs $(FLOW_BUILD)/$(1)/2_floorplan.odb \
 	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) NETLIST=$(FLOW_BUILD)/$(1)/1_synth.v ODB_OUT=$(FLOW_BUILD)/$(1)/2_floorplan.odb \
-	  -- $(OPENROAD_RUN) $(SCRIPTS)/floorplan.tcl
-	$(call openroad_stage,$(1),2_floorplan,3_macros,$(SCRIPTS)/macros.tcl)
+	  -- $(OPENROAD_RUN) $(call level_script,$(1),floorplan)
+	$(call openroad_stage,$(1),2_floorplan,3_macros,$(call level_script,$(1),macros))
 	$(call openroad_stage,$(1),3_macros,4_pins,$(SCRIPTS)/pins.tcl)
 	$(call openroad_stage,$(1),4_pins,5_taps,$(SCRIPTS)/taps.tcl)
-	$(call openroad_stage,$(1),5_taps,6_pdn,$(SCRIPTS)/pdn.tcl)
+	$(call openroad_stage,$(1),5_taps,6_pdn,$(call level_script,$(1),pdn))
 	$(call openroad_stage,$(1),6_pdn,7_scan,$(SCRIPTS)/scan.tcl)
 	$(call openroad_stage,$(1),7_scan,8_global_place,$(SCRIPTS)/place.tcl)
 endef
 
-define partition_detail_place
+# A level's own script where it has one, else the shared one
+level_script = $(firstword $(wildcard $(CURDIR)/flow/$(1)/$(2).tcl) $(SCRIPTS)/$(2).tcl)
+
+define detail_place
 	$(call openroad_stage,$(1),8_global_place,9_chains,$(SCRIPTS)/chains.tcl)
 	$(call openroad_stage,$(1),9_chains,10_spares,$(SCRIPTS)/spares.tcl)
 	$(call openroad_stage,$(1),10_spares,11_repair,$(SCRIPTS)/repair.tcl)
 	$(call openroad_stage,$(1),11_repair,12_detail_place,$(SCRIPTS)/detail.tcl)
 endef
 
-.PHONY: flow-bank flow-order flow-top flow-place flow-ci
+# Abstract and timing views of a placed partition, one corner a session
+define partition_views
+	$(call view_stage,$(1),12_detail_place,13_lef,$(SCRIPTS)/abstract.tcl,$(FLOW_BUILD)/$(1)/$(1).lef,VIEW=lef CORNERS=slow)
+	$(call view_stage,$(1),12_detail_place,13_slow,$(SCRIPTS)/abstract.tcl,$(FLOW_BUILD)/$(1)/$(1)_slow.lib,VIEW=slow CORNERS=slow)
+	$(call view_stage,$(1),12_detail_place,13_fast,$(SCRIPTS)/abstract.tcl,$(FLOW_BUILD)/$(1)/$(1)_fast.lib,VIEW=fast CORNERS=fast)
+endef
+
+PARTITION_VIEWS = $(foreach level,acs_bank acs_order,$(FLOW_BUILD)/$(level)/$(level).lef \
+  $(FLOW_BUILD)/$(level)/$(level)_slow.lib $(FLOW_BUILD)/$(level)/$(level)_fast.lib)
+
+.PHONY: flow-bank flow-order flow-top flow-place flow-ci flow-synth
+
+flow-synth: flow-synth-acs_bank flow-synth-acs_order flow-synth-acs
+
+flow-synth-%:
+	$(call synth_stage,$*)
 
 flow-bank:
-	$(call partition_global_place,acs_bank)
-	$(call partition_detail_place,acs_bank)
+	$(call global_place,acs_bank)
+	$(call detail_place,acs_bank)
+	$(call partition_views,acs_bank)
 
 flow-order:
-	$(call partition_global_place,acs_order)
-	$(call partition_detail_place,acs_order)
+	$(call global_place,acs_order)
+	$(call detail_place,acs_order)
+	$(call partition_views,acs_order)
 
-flow-place: flow-bank flow-order flow-top
+flow-top: flow-bank flow-order
+	$(call global_place,acs,$(PARTITION_VIEWS))
+	$(call detail_place,acs)
+
+flow-place: flow-top
 
 # CI: the bank through global placement, then the checks that must hold there
 flow-ci:
-	$(call partition_global_place,acs_bank)
-	$(call openroad_stage,acs_bank,8_global_place,ci_checks,$(SCRIPTS)/checks.tcl)
+	$(call global_place,acs_bank)
+	$(call view_stage,acs_bank,8_global_place,ci_checks,$(SCRIPTS)/checks.tcl,,)

@@ -30,3 +30,6 @@ set pin_plan [list \
   west 0.30 0.45 {ing_*} \
   west 0.46 0.54 {clk rst_n ring_clk ring_rst_n scan_*} \
   west 0.55 0.62 {ring_*}]
+
+# Power straps. M7 runs over the partitions as well.
+set strap_pitch_m7 10.8

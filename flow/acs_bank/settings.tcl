@@ -11,6 +11,7 @@ set macro_views [list \
 set column_master fakeram_256x128
 set column_stack 2
 set macro_halo 2.16
+set min_channel 20.0
 
 # The tag regfile sits at the north end of the channel, next to the context pins.
 set north_end_master fakeregfile_128x64

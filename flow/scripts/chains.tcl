@@ -9,6 +9,9 @@ foreach clock $chain_clocks {
   set flops($clock) {}
   foreach cell [all_registers -clock $clock -cells] {
     set inst [sta::sta_to_db_inst $cell]
+    if {[info exists domain([$inst getName])]} {
+      error "chains: [$inst getName] is clocked by $domain([$inst getName]) and $clock"
+    }
     set domain([$inst getName]) $clock
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       lappend flops($clock) $inst
@@ -16,54 +19,58 @@ foreach clock $chain_clocks {
   }
 }
 
-foreach clock $chain_clocks chain {0 1} {
-  # Vertical bands, walked up and down in turn
-  set keyed {}
-  foreach inst $flops($clock) {
-    lassign [$inst getLocation] x y
-    set band [expr {int($x / ($band_width * $dbu))}]
-    set key [expr {$band % 2 ? -$y : $y}]
-    lappend keyed [list $band $key $inst]
-  }
-  set order {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend order [lindex $item 2]
-  }
-  if {![llength $order]} {
-    error "chains: no scan flops on $clock"
-  }
-
-  # A chain must not end on a synchroniser's first stage, whose output would
-  # reach scan_out before it settles. Such a stage takes D from another clock.
-  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-    set inst [lindex $order $index]
-    set foreign 0
-    foreach start [all_fanin -to [get_pins [$inst getName]/D] -startpoints_only -flat] {
-      set cell [get_cells -quiet -of_objects $start]
-      if {$cell ne "" && [info exists domain([get_full_name $cell])]
-          && $domain([get_full_name $cell]) ne $clock} {
-        set foreign 1
+# A chain must not end on a synchroniser's first stage, whose output would
+# reach scan_out before it settles. We take as such any flop with a flop of
+# another clock in its input cone, a few gates deep.
+proc first_stage {inst clock} {
+  global domain
+  set nets [list [[$inst findITerm D] getNet]]
+  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set driver [$iterm getInst]
+        if {[info exists domain([$driver getName])]} {
+          if {$domain([$driver getName]) ne $clock} {
+            return 1
+          }
+        } elseif {![[$driver getMaster] isBlock]} {
+          foreach input [$driver getITerms] {
+            if {[$input isInputSignal]} {
+              lappend next [$input getNet]
+            }
+          }
+        }
       }
     }
-    if {!$foreign} {
-      break
-    }
+    set nets $next
   }
-  if {$index < 0} {
-    error "chains: every flop on $clock is a synchroniser stage"
+  return 0
+}
+
+foreach clock $chain_clocks chain {0 1} {
+  if {![llength $flops($clock)]} {
+    error "chains: no scan flops on $clock"
   }
-  set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 
   # The chain starts at scan_in, or behind the last hardened block's scan_out
   # when this level has one, and ends at scan_out.
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   set in_port [$block findBTerm "scan_in\[$chain\]"]
   set head_net [$in_port getNet]
+  set head_box [$in_port getBBox]
   set old_net [$out_port getNet]
   if {$old_net ne "NULL"} {
     foreach iterm [$old_net getITerms] {
       if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
         set head_net $old_net
+        set head_box [$iterm getBBox]
       }
     }
     $out_port disconnect
@@ -80,6 +87,54 @@ foreach clock $chain_clocks chain {0 1} {
     }
   }
 
+  # The flops nearest the two ends come first and last, so that the scan
+  # ports' paths stay inside their budget. The last must not be a first stage.
+  set out_box [$out_port getBBox]
+  set to_out {}
+  set to_in {}
+  foreach inst $flops($clock) {
+    lassign [$inst getLocation] x y
+    lappend to_out [list [expr {abs($x - [$out_box xMin]) + abs($y - [$out_box yMin])}] $inst]
+    lappend to_in [list [expr {abs($x - [$head_box xMin]) + abs($y - [$head_box yMin])}] $inst]
+  }
+  set last ""
+  foreach item [lsort -integer -index 0 $to_out] {
+    if {![first_stage [lindex $item 1] $clock]} {
+      set last [lindex $item 1]
+      break
+    }
+  }
+  if {$last eq ""} {
+    error "chains: every flop on $clock is a synchroniser stage"
+  }
+  set first ""
+  foreach item [lsort -integer -index 0 $to_in] {
+    if {[lindex $item 1] ne $last} {
+      set first [lindex $item 1]
+      break
+    }
+  }
+
+  # The rest in vertical bands, walked up and down in turn
+  set keyed {}
+  foreach inst $flops($clock) {
+    if {$inst eq $first || $inst eq $last} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set band [expr {int($x / ($band_width * $dbu))}]
+    set key [expr {$band % 2 ? -$y : $y}]
+    lappend keyed [list $band $key $inst]
+  }
+  set order {}
+  if {$first ne ""} {
+    lappend order $first
+  }
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order [lindex $item 2]
+  }
+  lappend order $last
+
   set previous $head_net
   foreach inst $order {
     [$inst findITerm SI] connect $previous
@@ -93,4 +148,63 @@ foreach clock $chain_clocks chain {0 1} {
   puts "chains: chain $chain on $clock, [llength $order] flops, ends at [[lindex $order end] getName]"
 }
 
+# Scan enable tree: SE pins binned by location, a buffer per bin, and the
+# buffers binned again until a few are left for the port to drive.
+proc buffer_level {loads bin_um master prefix} {
+  global block dbu
+  set bins [dict create]
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend bins "[expr {int($x / ($bin_um * $dbu))}],[expr {int($y / ($bin_um * $dbu))}]" $iterm
+  }
+  set drivers {}
+  set index 0
+  dict for {key members} $bins {
+    set net [odb::dbNet_create $block ${prefix}_$index]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_buffer_$index]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    lappend drivers [$buffer findITerm A]
+    incr index
+  }
+  return $drivers
+}
+
+set enable_port [$block findBTerm scan_en]
+set enable_net [$enable_port getNet]
+if {$enable_net eq "NULL"} {
+  set enable_net [odb::dbNet_create $block scan_en]
+  $enable_port connect $enable_net
+}
+set loads {}
+foreach iterm [$enable_net getITerms] {
+  lappend loads $iterm
+}
+foreach clock $chain_clocks {
+  foreach inst $flops($clock) {
+    lappend loads [$inst findITerm SE]
+  }
+}
+set tree_level 0
+foreach bin_um {6 24 96} master {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} {
+  set count [llength $loads]
+  set loads [buffer_level $loads $bin_um $master scan_enable_$tree_level]
+  puts "chains: scan_en tree level $tree_level, $count loads under [llength $loads] buffers"
+  incr tree_level
+}
+foreach iterm $loads {
+  $iterm connect $enable_net
+}
+
+global_connect
 write_db $::env(ODB_OUT)

@@ -11,7 +11,8 @@ file mkdir $report_dir
 report_checks -corner slow -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $report_dir/placed_setup.rpt
 report_checks -corner slow -path_delay max -group_path_count 1
-report_worst_slack -max -corner slow
-report_tns -corner slow
+report_worst_slack -max
+report_tns
 report_design_area
+global_connect
 write_db $::env(ODB_OUT)

@@ -30,20 +30,30 @@ if {[llength $columns] != 2 * $column_stack} {
 set column_master_db [[ord::get_db] findMaster $column_master]
 set macro_width [expr {[$column_master_db getWidth] / double($dbu)}]
 set macro_height [expr {[$column_master_db getHeight] / double($dbu)}]
-set stack_height [expr {$column_stack * $macro_height + ($column_stack - 1) * $macro_halo}]
-set stack_bottom [expr {floor(($core_bottom + $core_top - $stack_height) / 2 / $grid) * $grid}]
+set row_pitch [expr {ceil(($macro_height + $macro_halo) / $grid) * $grid}]
+set stack_height [expr {($column_stack - 1) * $row_pitch + $macro_height}]
 set west_x [expr {ceil($core_left / $grid) * $grid}]
 set east_x [expr {floor(($core_right - $macro_width) / $grid) * $grid}]
+
+# Facing columns share the channel between them. Where that channel would be
+# too narrow for the macros' pins, the east column stands above the west one,
+# so each faces the full width of the partition.
+set channel [expr {$east_x - $west_x - $macro_width}]
+set staggered [expr {$channel < $min_channel}]
+set columns_height [expr {$staggered ? 2 * $stack_height + $row_pitch - $macro_height : $stack_height}]
+set west_bottom [expr {floor(($core_bottom + $core_top - $columns_height) / 2 / $grid) * $grid}]
+set east_bottom [expr {$staggered ? $west_bottom + $column_stack * $row_pitch : $west_bottom}]
+puts [format "macros: channel %.2f um between the columns%s" $channel [expr {$staggered ? ", columns staggered" : ""}]]
 
 # The kit's macros have their pins on the west edge, so the west column is mirrored.
 set index 0
 foreach name $columns {
   set column [expr {$index / $column_stack}]
   set row [expr {$index % $column_stack}]
-  set y [expr {$stack_bottom + $row * ceil(($macro_height + $macro_halo) / $grid) * $grid}]
   if {$column == 0} {
-    place_macro -macro_name $name -location [list $west_x $y] -orientation MY
+    place_macro -macro_name $name -location [list $west_x [expr {$west_bottom + $row * $row_pitch}]] -orientation MY
   } else {
+    set y [expr {$east_bottom + $row * $row_pitch}]
     place_macro -macro_name $name -location [list $east_x $y] -orientation R0
   }
   incr index

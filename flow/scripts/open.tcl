@@ -6,12 +6,14 @@ source $flow_dir/settings.tcl
 source $flow_dir/$level/settings.tcl
 set_thread_count $::env(FLOW_THREADS)
 
-# Liberty at the slow and fast corners
+# Liberty at the slow and fast corners, or at one of them where a stage names it
 source $platform/liberty_suppressions.tcl
-define_corners slow fast
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
+define_corners {*}$corners
 set lib_dir $platform/lib/NLDM
 foreach vt $vt_tags {
-  foreach corner {slow fast} kit_corner {SS FF} {
+  foreach corner $corners {
+    set kit_corner [dict get {slow SS fast FF} $corner]
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}VT_${kit_corner}_nldm_211120.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${kit_corner}_nldm_220122.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}VT_${kit_corner}_nldm_211120.lib.gz
@@ -22,15 +24,16 @@ foreach vt $vt_tags {
 
 # The kit's SRAMs have a typical view only, read at both corners.
 foreach view $macro_views {
-  read_liberty -corner slow [lindex $view 1]
-  read_liberty -corner fast [lindex $view 1]
+  foreach corner $corners {
+    read_liberty -corner $corner [lindex $view 1]
+  }
 }
 
 # Hardened partitions, with the views written from their own databases
 foreach block $hardened_blocks {
-  set block_dir $::env(FLOW_BUILD)/$block
-  read_liberty -corner slow $block_dir/${block}_slow.lib
-  read_liberty -corner fast $block_dir/${block}_fast.lib
+  foreach corner $corners {
+    read_liberty -corner $corner $::env(FLOW_BUILD)/$block/${block}_$corner.lib
+  }
 }
 
 # Design
@@ -53,6 +56,9 @@ if {[info exists ::env(NETLIST)]} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Keep what reading the SDC says, so that a stage can fail on a constraint that matches nothing.
+utl::teeStringBegin
 read_sdc $::env(SDC)
+set sdc_messages [utl::teeStringEnd]
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells

@@ -1,16 +1,9 @@
-# Scan flops: every DFFHQN becomes the SDFH of the same size, with SE on scan_en.
+# Scan flops: every DFFHQN becomes the SDFH of the same size.
 # The reset synchronisers' DFFASRHQNx1 stages have no scan twin and stay as they are.
+# SE and SI are joined after global placement, where the chains and the scan_en
+# tree are built by location. Joined now, the scan_en net of several thousand
+# loads was buffered into one long chain by the placer's repair.
 source $::env(FLOW_DIR)/scripts/open.tcl
-
-set enable_port [$block findBTerm scan_en]
-if {$enable_port eq "NULL"} {
-  error "scan: no scan_en port"
-}
-set enable_net [$enable_port getNet]
-if {$enable_net eq "NULL"} {
-  set enable_net [odb::dbNet_create $block scan_en]
-  $enable_port connect $enable_net
-}
 
 set swapped 0
 foreach inst [$block getInsts] {
@@ -34,7 +27,6 @@ foreach inst [$block getInsts] {
       [$scan_inst findITerm $pin] connect $net
     }
   }
-  [$scan_inst findITerm SE] connect $enable_net
   incr swapped
 }
 
@@ -48,4 +40,5 @@ puts "scan: $swapped flops swapped to SDFH, $left plain DFFHQN left"
 if {$left} {
   error "scan: plain flops left"
 }
+global_connect
 write_db $::env(ODB_OUT)

@@ -29,21 +29,24 @@ foreach inst [$block getInsts] {
 foreach blockage [$block getBlockages] {
   lappend keep_clear [$blockage getBBox]
 }
+set step [expr {int(sqrt(double([$core dx]) * [$core dy] / $groups))}]
 set spots {}
-set step [expr {int(sqrt(double([$core dx]) * [$core dy] / ($groups * 1.6)))}]
-for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
-  for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
-    set clear 1
-    foreach box $keep_clear {
-      if {$x > [$box xMin] - $step / 4 && $x < [$box xMax] + $step / 4
-          && $y > [$box yMin] - $step / 4 && $y < [$box yMax] + $step / 4} {
-        set clear 0
+while {[llength $spots] < $groups && $step > 2000} {
+  set spots {}
+  for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
+    for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax] - 6000} {incr x $step} {
+      set clear 1
+      foreach box $keep_clear {
+        if {$x > [$box xMin] - 6000 && $x < [$box xMax] + 1000 && $y > [$box yMin] - 1000 && $y < [$box yMax] + 1000} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        lappend spots [list $x $y]
       }
     }
-    if {$clear} {
-      lappend spots [list $x $y]
-    }
   }
+  set step [expr {$step * 9 / 10}]
 }
 if {[llength $spots] < $groups} {
   error "spares: [llength $spots] spots for $groups groups"
@@ -80,4 +83,5 @@ for {set group 0} {$group < $groups} {incr group} {
   }
 }
 puts "spares: $cells spare cells in $groups groups for $logic_cells cells"
+global_connect
 write_db $::env(ODB_OUT)

@@ -3,6 +3,7 @@
 set -euo pipefail
 level=$1
 work=$FLOW_BUILD/$level/orfs
+results=$work/results/asap7/$level/base
 
 rm -rf "$work"
 make --no-print-directory -f "$FLOW_HOME/Makefile" \
@@ -10,7 +11,12 @@ make --no-print-directory -f "$FLOW_HOME/Makefile" \
   WORK_HOME="$work" \
   NUM_CORES="$FLOW_THREADS" \
   DONT_USE_CELLS="$SYNTH_DONT_USE" \
-  synth
+  do-yosys-canonicalize do-yosys
 
-cp "$work/results/asap7/$level/base/1_2_yosys.v" "$FLOW_BUILD/$level/1_synth.v"
+# Slang hands the black-boxed partitions their localparams as parameters,
+# which OpenROAD's netlist reader rejects, so the top's instances lose them.
+perl -ne '
+  if (/^(\s*)(acs_bank|acs_order) #\($/) { ($indent, $name, $skip) = ($1, $2, 1); next }
+  if ($skip) { if (/^\s*\) (\S+) \($/) { print "$indent$name $1 (\n"; $skip = 0 } next }
+  print' "$results/1_2_yosys.v" > "$FLOW_BUILD/$level/1_synth.v"
 cp "$work/reports/asap7/$level/base/synth_stat.txt" "$FLOW_BUILD/$level/1_synth_stat.txt"

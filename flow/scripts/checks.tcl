@@ -1,0 +1,79 @@
+# Checks that stop the flow: unconstrained endpoints, constraints that match
+# nothing, illegal macros and unconnected supplies
+source $::env(FLOW_DIR)/scripts/open.tcl
+
+set report_dir $::env(FLOW_BUILD)/$level/reports
+file mkdir $report_dir
+set failures {}
+
+# Constraints
+foreach line [split $sdc_messages "\n"] {
+  if {[regexp {STA-03(49|51|61|63|66)} $line]} {
+    lappend failures "SDC: [string trim $line]"
+  }
+}
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks \
+  > $report_dir/check_setup.rpt
+set handle [open $report_dir/check_setup.rpt]
+set setup_report [string trim [read $handle]]
+close $handle
+if {$setup_report ne ""} {
+  lappend failures "check_setup: [lindex [split $setup_report "\n"] 0]"
+}
+
+# Macros: placed and fixed, inside the core, on the grid, apart from each other
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend macros $inst
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend failures "macro $name is [$inst getPlacementStatus]"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend failures "macro $name lies outside the core"
+  }
+  lassign [$inst getOrigin] x y
+  if {$x % 1 || $y % 1} {
+    lappend failures "macro $name is off the manufacturing grid"
+  }
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND} && [[$inst findITerm [$mterm getName]] getNet] eq "NULL"} {
+      lappend failures "macro $name has [$mterm getName] unconnected"
+    }
+  }
+}
+foreach first $macros {
+  foreach second $macros {
+    if {[string compare [$first getName] [$second getName]] < 0 && [[$first getBBox] overlaps [$second getBBox]]} {
+      lappend failures "macros [$first getName] and [$second getName] overlap"
+    }
+  }
+}
+
+# Supplies: every cell on both nets, and each grid connected
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend failures "[$inst getName] has [[$iterm getMTerm] getName] unconnected"
+      break
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    lappend failures "power grid $net: $message"
+  }
+}
+
+foreach failure [lrange $failures 0 49] {
+  puts "checks: FAIL $failure"
+}
+if {[llength $failures]} {
+  error "checks: [llength $failures] failures"
+}
+puts "checks: constraints, macros and supplies clean"
