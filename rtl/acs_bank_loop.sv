@@ -238,8 +238,8 @@ module acs_bank_loop
   assign lookup_slot = replay_head[DESC_BITS +: SLOT_BITS];
 
   // A release that may merge writes the line RAMs in the cycle after its
-  // decision, so the next operation is none that always uses them. An ingress
-  // event is still taken, and held there if it needs the line.
+  // decision, so that cycle starts no operation. An ingress event would mostly
+  // need the line too, and holding it there would also cancel the next one.
   assign merge_next = op_valid & op_release & op_merge;
   assign list_reserved = op_valid & (op_event | op_fill | op_release);
   assign list_spare = list_credits > CREDIT_COUNT_BITS'(list_reserved);
@@ -248,7 +248,7 @@ module acs_bank_loop
   assign select_fill = init_done_pin & complete_any & ~merge_next & list_spare;
   assign select_release = init_done_pin & ~select_fill & release_valid & ~merge_next & list_spare;
   assign select_replay = init_done_pin & ~select_fill & ~select_release & (replay_count != '0) & ~merge_next;
-  assign select_event = init_done_pin & ~select_fill & ~select_release & ~select_replay & event_available;
+  assign select_event = init_done_pin & ~select_fill & ~select_release & ~select_replay & event_available & ~merge_next;
   assign select_any = select_fill | select_release | select_replay | select_event;
 
   always_comb begin
@@ -361,9 +361,9 @@ module acs_bank_loop
   assign new_slot = event_miss | ~hit_waiter;
   assign list_ok = list_credits != '0;
 
-  assign go_hit = hit_free & hit_place_ok & ~merge_active;
+  assign go_hit = hit_free & hit_place_ok;
   assign go_append = event_append & list_ok & (hit_waiter | slot_free_any);
-  assign go_miss = event_miss & victim_any & entry_free_any & slot_free_any & list_ok & ~evict_hazard & ~(victim_dirty & (merge_active | victim_busy));
+  assign go_miss = event_miss & victim_any & entry_free_any & slot_free_any & list_ok & ~evict_hazard & ~(victim_dirty & victim_busy);
   assign event_go = event_valid & (go_hit | go_append | go_miss);
   assign event_held = event_valid & ~(go_hit | go_append | go_miss);
 
