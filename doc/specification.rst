@@ -164,7 +164,7 @@ a loop operation when ``outstanding`` reaches zero.
 Fills and evictions
 -------------------
 
-Each bank has ``FILL_ENTRIES`` fill entries (8 in this revision). An entry holds
+Each bank has ``FILL_ENTRIES`` fill entries (4 in this revision, chosen from the first synthesis, see :doc:`floorplan`). An entry holds
 a 64-byte line buffer and the line's tag and set. For a dirty victim the entry
 first reads the victim line from the line RAMs into its buffer, issues the write
 address and the two W beats, and only then issues the fill read. A fill is one

@@ -30,7 +30,7 @@ package acs_pkg;
   localparam int WAY_SLOT_LSB = 0;
 
   // bank resources
-  localparam int FILL_ENTRIES = 8;
+  localparam int FILL_ENTRIES = 4;
   localparam int ENTRY_BITS = 4;
   localparam int SLOTS = 16;
   localparam int SLOT_BITS = 4;
