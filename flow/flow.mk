@@ -2,11 +2,18 @@
 # Every stage runs again only when the hash of its inputs changes.
 
 FLOW_BUILD := $(CURDIR)/build/flow
-FLOW_THREADS ?= 8
+# Threads are pinned per level, because placement differs with their number:
+# the partitions run side by side with 4 each, the top alone with 8.
+THREADS_acs_bank = 4
+THREADS_acs_order = 4
+THREADS_acs = 8
 FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
 STAGE = $(FLOW_PYTHON) $(CURDIR)/flow/scripts/stage.py
 
-ACS_RTL ?= $(CURDIR)/rtl/acs_pkg.sv $(filter-out %/acs_pkg.sv,$(sort $(wildcard $(CURDIR)/rtl/*.sv)))
+# Each level reads only the files that its top module reaches, so that an edit
+# elsewhere leaves its synthesis alone.
+ACS_RTL_ALL ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+level_rtl = $(shell $(FLOW_PYTHON) $(CURDIR)/flow/scripts/sources.py $(1) $(ACS_RTL_ALL))
 flow_sdc = $(firstword $(wildcard $(CURDIR)/constraints/$(1).sdc) $(FLOW_BUILD)/sdc/$(1).sdc)
 
 # DFFHQx4 has no scan twin, and the platform overwrites this list unless it
@@ -15,9 +22,9 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 export ACS_ROOT := $(CURDIR)
 export FLOW_DIR := $(CURDIR)/flow
-export FLOW_BUILD FLOW_THREADS SYNTH_DONT_USE
+export FLOW_BUILD SYNTH_DONT_USE FLOW_PYTHON
 
-OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(THREADS_$(1))
 SCRIPTS = $(CURDIR)/flow/scripts
 COMMON = $(SCRIPTS)/open.tcl $(CURDIR)/flow/settings.tcl
 
@@ -25,9 +32,9 @@ COMMON = $(SCRIPTS)/open.tcl $(CURDIR)/flow/settings.tcl
 define synth_stage
 	mkdir -p $(FLOW_BUILD)/$(1)
 	$(STAGE) --dir $(FLOW_BUILD)/$(1) --stage 1_synth \
-	  --inputs $(ACS_RTL) $(call flow_sdc,$(1)) $(CURDIR)/flow/$(1)/config.mk $(CURDIR)/flow/synth.mk $(SCRIPTS)/synth.sh \
+	  --inputs $(call level_rtl,$(1)) $(call flow_sdc,$(1)) $(CURDIR)/flow/$(1)/config.mk $(CURDIR)/flow/synth.mk $(SCRIPTS)/synth.sh \
 	  --outputs $(FLOW_BUILD)/$(1)/1_synth.v \
-	  --env ACS_RTL="$(ACS_RTL)" ACS_SDC=$(call flow_sdc,$(1)) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  --env ACS_RTL="$(call level_rtl,$(1))" ACS_SDC=$(call flow_sdc,$(1)) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" FLOW_THREADS=$(THREADS_$(1)) \
 	  -- $(SCRIPTS)/synth.sh $(1)
 endef
 
@@ -86,7 +93,16 @@ endef
 PARTITION_VIEWS = $(foreach level,acs_bank acs_order,$(FLOW_BUILD)/$(level)/$(level).lef \
   $(FLOW_BUILD)/$(level)/$(level)_slow.lib $(FLOW_BUILD)/$(level)/$(level)_fast.lib)
 
-.PHONY: flow-bank flow-order flow-top flow-place flow-ci flow-synth
+# Placed layout picture of a level, for the run records
+define picture
+	$(STAGE) --dir $(FLOW_BUILD)/$(1) --stage 12_picture --after 12_detail_place \
+	  --inputs $(SCRIPTS)/picture.tcl $(SCRIPTS)/picture.py \
+	  --outputs $(FLOW_BUILD)/$(1)/placed.png \
+	  --env LEVEL=$(1) ODB_IN=$(FLOW_BUILD)/$(1)/12_detail_place.odb PICTURE_WIDTH=$(2) \
+	  -- $(OPENROAD_RUN) $(SCRIPTS)/picture.tcl
+endef
+
+.PHONY: flow-bank flow-order flow-top flow-place flow-ci flow-synth flow-pictures
 
 flow-synth: flow-synth-acs_bank flow-synth-acs_order flow-synth-acs
 
@@ -108,6 +124,11 @@ flow-top: flow-bank flow-order
 	$(call detail_place,acs)
 
 flow-place: flow-top
+
+flow-pictures: flow-place
+	$(call picture,acs_bank,160)
+	$(call picture,acs_order,90)
+	$(call picture,acs,480)
 
 # CI: the bank through global placement, then the checks that must hold there
 flow-ci:

@@ -4,7 +4,6 @@ set level $::env(LEVEL)
 set flow_dir $::env(FLOW_DIR)
 source $flow_dir/settings.tcl
 source $flow_dir/$level/settings.tcl
-set_thread_count $::env(FLOW_THREADS)
 
 # Liberty at the slow and fast corners, or at one of them where a stage names it
 source $platform/liberty_suppressions.tcl
