@@ -9,6 +9,8 @@ module acs_tb;
   localparam real RING_PERIOD_NS = 10.0;
   logic clk = 0;
   logic ring_clk = 0;
+  logic sample_clk = 0;
+  logic ring_sample_clk = 0;
   logic rst_n = 1;
   logic ring_rst_n = 1;
   longint cycle = 0;
@@ -132,7 +134,7 @@ module acs_tb;
 
   // neighbours
   acs_tb_queue_manager u_queue (
-    .clk(clk),
+    .clk(sample_clk),
     .rst_n(rst_n),
     .ing_valid(ing_valid),
     .ing_ready(ing_ready),
@@ -140,7 +142,7 @@ module acs_tb;
   );
 
   acs_tb_cluster u_cluster (
-    .clk(clk),
+    .clk(sample_clk),
     .rst_n(rst_n),
     .dsp_valid(dsp_valid),
     .dsp_desc(dsp_desc),
@@ -157,7 +159,7 @@ module acs_tb;
   );
 
   acs_tb_memory u_memory (
-    .clk(clk),
+    .clk(sample_clk),
     .rst_n(rst_n),
     .axi_arvalid(axi_arvalid),
     .axi_arready(axi_arready),
@@ -191,7 +193,7 @@ module acs_tb;
   );
 
   acs_tb_ring_master u_ring (
-    .ring_clk(ring_clk),
+    .ring_clk(ring_sample_clk),
     .ring_rst_n(ring_rst_n),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
@@ -200,9 +202,9 @@ module acs_tb;
   );
 
   acs_tb_scoreboard u_scoreboard (
-    .clk(clk),
+    .clk(sample_clk),
     .rst_n(rst_n),
-    .ring_clk(ring_clk),
+    .ring_clk(ring_sample_clk),
     .ring_rst_n(ring_rst_n),
     .ing_valid(ing_valid),
     .ing_ready(ing_ready),
@@ -255,6 +257,9 @@ module acs_tb;
   int ordered_percent = 0;
   int failures = 0;
 
+  // figure misses are reported at the end, so that the run still prints every figure
+  string missed = "";
+
   // ring batch
   logic [7:0] batch_address [64];
   logic [31:0] batch_value [64];
@@ -267,11 +272,13 @@ module acs_tb;
     $error("%s", message);
   endfunction
 
-  // clocks
+  // clocks, each with a sampling copy that leads it
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
-      #(period_ns / 2.0);
+      #(period_ns / 2.0 - SAMPLE_LEAD);
+      sample_clk = ~sample_clk;
+      #(SAMPLE_LEAD);
       clk = ~clk;
     end
   end
@@ -279,7 +286,9 @@ module acs_tb;
   initial begin
     #3.3;
     forever begin
-      #(RING_PERIOD_NS / 2.0);
+      #(RING_PERIOD_NS / 2.0 - SAMPLE_LEAD);
+      ring_sample_clk = ~ring_sample_clk;
+      #(SAMPLE_LEAD);
       ring_clk = ~ring_clk;
     end
   end
@@ -325,8 +334,8 @@ module acs_tb;
       waited++;
     end
     if (!all_quiet())
-      fail($sformatf("%s did not drain within %0d cycles: %0d queued at ingress, %s", what, limit, u_queue.waiting(),
-                     u_scoreboard.state_text()));
+      fail($sformatf("%s did not drain within %0d cycles: %0d queued at ingress, %s;%s", what, limit, u_queue.waiting(),
+                     u_scoreboard.state_text(), u_scoreboard.waiting_text()));
     wait_cycles(16);
   endtask
 
@@ -654,13 +663,13 @@ module acs_tb;
     if (two_beat) begin
       $display("FIGURE two_beat_dispatch_per_kcycle %0d", rate);
       if (rate < 500 - 1000 * 17 / window || rate > 500 + 1000 * 17 / window)
-        fail($sformatf("two-beat releases gave %0d dispatches per kcycle against the bound of 500", rate));
+        missed = {missed, $sformatf(" two-beat releases gave %0d dispatches per kcycle against the bound of 500;", rate)};
     end else begin
       $display("FIGURE dispatch_per_kcycle %0d", rate);
       $display("FIGURE steady_start_ns %0.1f", window_start);
       $display("FIGURE steady_end_ns %0.1f", $realtime);
       if (rate < 1000)
-        fail($sformatf("one-beat releases gave %0d dispatches per kcycle, not one per cycle", rate));
+        missed = {missed, $sformatf(" one-beat releases gave %0d dispatches per kcycle, not one per cycle;", rate)};
     end
     drain(8000, "workload");
 
@@ -1458,6 +1467,8 @@ module acs_tb;
     endcase
 
     $display("FIGURE cycles %0d", cycle);
+    if (missed != "")
+      fail({"figures:", missed});
     if (failures == 0 && u_scoreboard.errors == 0 && u_memory.protocol_errors == 0)
       $display("BENCH PASS");
     else

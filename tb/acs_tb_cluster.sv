@@ -51,6 +51,14 @@ module acs_tb_cluster
   logic [63:0] cycle;
   int edges_after_reset;
 
+  // release beat for the next cycle
+  logic next_valid;
+  logic [9:0] next_handle;
+  logic next_half;
+  logic [255:0] next_data;
+  logic [31:0] next_mask;
+  logic next_last;
+
   function automatic void force_release(input logic [31:0] flow);
     foreach (jobs[index])
       if (jobs[index].flow == flow && !jobs[index].bogus)
@@ -96,12 +104,12 @@ module acs_tb_cluster
       mask = 0;
     else if (random_percent(random_state, 20))
       mask = '1;
-    rel_valid <= 1;
-    rel_handle <= current.handle;
-    rel_half <= half;
-    rel_data <= random_beat(random_state);
-    rel_mask <= mask;
-    rel_last <= !current.two_beat || beat == 1;
+    next_valid = 1;
+    next_handle = current.handle;
+    next_half = half;
+    next_data = random_beat(random_state);
+    next_mask = mask;
+    next_last = !current.two_beat || beat == 1;
   endfunction
 
   always @(posedge clk) begin
@@ -115,13 +123,13 @@ module acs_tb_cluster
       jobs.delete();
       credits_due.delete();
       busy = 0;
-      dsp_credit <= probe && edges_after_reset < 4;
-      rel_valid <= probe && edges_after_reset < 4;
-      rel_handle <= 10'(random_next(random_state));
-      rel_half <= 0;
-      rel_data <= random_beat(random_state);
-      rel_mask <= random_next(random_state);
-      rel_last <= 1;
+      dsp_credit <= #DRIVE_DELAY probe && edges_after_reset < 4;
+      rel_valid <= #DRIVE_DELAY probe && edges_after_reset < 4;
+      rel_handle <= #DRIVE_DELAY 10'(random_next(random_state));
+      rel_half <= #DRIVE_DELAY 0;
+      rel_data <= #DRIVE_DELAY random_beat(random_state);
+      rel_mask <= #DRIVE_DELAY random_next(random_state);
+      rel_last <= #DRIVE_DELAY 1;
     end else begin
 
       // dispatch taken
@@ -152,12 +160,14 @@ module acs_tb_cluster
       end
 
       // next release beat
+      next_valid = 0;
       if (rel_valid && !rel_ready) begin
-        rel_valid <= 1;
+        next_valid = 1;
       end else if (busy && !random_percent(random_state, idle_percent)) begin
         drive_beat();
       end else if (!busy && !random_percent(random_state, idle_percent)) begin
-        int choice = pick_job();
+        int choice;
+        choice = pick_job();
         if (choice >= 0) begin
           current = jobs[choice];
           jobs.delete(choice);
@@ -165,11 +175,15 @@ module acs_tb_cluster
           beat = 0;
           first_half = random_percent(random_state, 50);
           drive_beat();
-        end else begin
-          rel_valid <= 0;
         end
-      end else begin
-        rel_valid <= 0;
+      end
+      rel_valid <= #DRIVE_DELAY next_valid;
+      if (next_valid && !(rel_valid && !rel_ready)) begin
+        rel_handle <= #DRIVE_DELAY next_handle;
+        rel_half <= #DRIVE_DELAY next_half;
+        rel_data <= #DRIVE_DELAY next_data;
+        rel_mask <= #DRIVE_DELAY next_mask;
+        rel_last <= #DRIVE_DELAY next_last;
       end
 
       // one credit a cycle
@@ -177,9 +191,9 @@ module acs_tb_cluster
         void'(credits_due.pop_front());
         if (hold_credits)
           credit_allowance--;
-        dsp_credit <= 1;
+        dsp_credit <= #DRIVE_DELAY 1;
       end else begin
-        dsp_credit <= 0;
+        dsp_credit <= #DRIVE_DELAY 0;
       end
     end
   end

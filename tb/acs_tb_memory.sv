@@ -95,9 +95,9 @@ module acs_tb_memory
 
   // held request of the last cycle, to check that valid stays and payload holds
   logic ar_held;
-  logic [55:0] ar_last;
+  logic [58:0] ar_last;
   logic aw_held;
-  logic [55:0] aw_last;
+  logic [58:0] aw_last;
   logic w_held;
   logic [288:0] w_last;
 
@@ -253,26 +253,28 @@ module acs_tb_memory
     // reset, with junk responses offered while the ports must be gated
     if (!rst_n || edges_after_reset < 5) begin
       reset_state();
-      axi_arready <= 0;
-      axi_awready <= 0;
-      axi_wready <= 0;
-      axi_rvalid <= probe && edges_after_reset < 4;
-      axi_rid <= 6'(random_next(random_state));
-      axi_rdata <= random_beat(random_state);
-      axi_rresp <= OKAY;
-      axi_rlast <= 1;
-      axi_bvalid <= probe && edges_after_reset < 4;
-      axi_bid <= 6'(random_next(random_state));
-      axi_bresp <= OKAY;
+      axi_arready <= #DRIVE_DELAY 0;
+      axi_awready <= #DRIVE_DELAY 0;
+      axi_wready <= #DRIVE_DELAY 0;
+      axi_rvalid <= #DRIVE_DELAY probe && edges_after_reset < 4;
+      axi_rid <= #DRIVE_DELAY 6'(random_next(random_state));
+      axi_rdata <= #DRIVE_DELAY random_beat(random_state);
+      axi_rresp <= #DRIVE_DELAY OKAY;
+      axi_rlast <= #DRIVE_DELAY 1;
+      axi_bvalid <= #DRIVE_DELAY probe && edges_after_reset < 4;
+      axi_bid <= #DRIVE_DELAY 6'(random_next(random_state));
+      axi_bresp <= #DRIVE_DELAY OKAY;
     end else begin
 
       // stable requests
       if (ar_held && (!axi_arvalid || {axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst} != ar_last))
-        fail("read address changed or withdrawn before arready");
+        fail($sformatf("read address %h of ID %h changed to %h of ID %h (arvalid %b) before arready", ar_last[52:13],
+                       ar_last[58:53], axi_araddr, axi_arid, axi_arvalid));
       if (aw_held && (!axi_awvalid || {axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst} != aw_last))
-        fail("write address changed or withdrawn before awready");
+        fail($sformatf("write address %h of ID %h changed to %h of ID %h (awvalid %b) before awready", aw_last[52:13],
+                       aw_last[58:53], axi_awaddr, axi_awid, axi_awvalid));
       if (w_held && (!axi_wvalid || {axi_wdata, axi_wstrb, axi_wlast} != w_last))
-        fail("write data changed or withdrawn before wready");
+        fail($sformatf("write data changed or withdrawn (wvalid %b) before wready", axi_wvalid));
       ar_held = axi_arvalid && !axi_arready;
       ar_last = {axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst};
       aw_held = axi_awvalid && !axi_awready;
@@ -311,29 +313,29 @@ module acs_tb_memory
       if (!axi_rvalid || axi_rready)
         read_current = pick_read();
       if (read_current >= 0) begin
-        axi_rvalid <= 1;
-        axi_rid <= reads[read_current].id;
-        axi_rdata <= reads[read_current].data[256*reads[read_current].beat +: 256];
-        axi_rresp <= reads[read_current].beat ? reads[read_current].resp1 : reads[read_current].resp0;
-        axi_rlast <= reads[read_current].beat;
+        axi_rvalid <= #DRIVE_DELAY 1;
+        axi_rid <= #DRIVE_DELAY reads[read_current].id;
+        axi_rdata <= #DRIVE_DELAY reads[read_current].data[256*reads[read_current].beat +: 256];
+        axi_rresp <= #DRIVE_DELAY reads[read_current].beat ? reads[read_current].resp1 : reads[read_current].resp0;
+        axi_rlast <= #DRIVE_DELAY reads[read_current].beat;
       end else begin
-        axi_rvalid <= 0;
+        axi_rvalid <= #DRIVE_DELAY 0;
       end
 
       // next write response
       if (!axi_bvalid || axi_bready)
         response_current = pick_response();
       if (response_current >= 0) begin
-        axi_bvalid <= 1;
-        axi_bid <= responses[response_current].id;
-        axi_bresp <= responses[response_current].resp;
+        axi_bvalid <= #DRIVE_DELAY 1;
+        axi_bid <= #DRIVE_DELAY responses[response_current].id;
+        axi_bresp <= #DRIVE_DELAY responses[response_current].resp;
       end else begin
-        axi_bvalid <= 0;
+        axi_bvalid <= #DRIVE_DELAY 0;
       end
 
-      axi_arready <= random_percent(random_state, ready_percent);
-      axi_awready <= random_percent(random_state, ready_percent);
-      axi_wready <= random_percent(random_state, ready_percent);
+      axi_arready <= #DRIVE_DELAY random_percent(random_state, ready_percent);
+      axi_awready <= #DRIVE_DELAY random_percent(random_state, ready_percent);
+      axi_wready <= #DRIVE_DELAY random_percent(random_state, ready_percent);
     end
   end
 

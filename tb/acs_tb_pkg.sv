@@ -24,6 +24,11 @@ package acs_tb_pkg;
   localparam logic [3:0] APPENDS = 4'd2;
   localparam logic [3:0] REPLAYS = 4'd3;
 
+  // Models sample the ports just before a clock edge and drive them just after it, so no
+  // simulator orders a bench process against the design's own logic at the edge.
+  localparam real SAMPLE_LEAD = 0.01;
+  localparam real DRIVE_DELAY = 0.02;
+
   localparam int LIST_ENTRIES = 512;
   localparam int FILL_ENTRIES = 8;
   localparam int SLOTS = 16;

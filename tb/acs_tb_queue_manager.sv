@@ -37,8 +37,8 @@ module acs_tb_queue_manager
 
     if (!rst_n || edges_after_reset < 5) begin
       queue.delete();
-      ing_valid <= probe && edges_after_reset < 4;
-      ing_desc <= PROBE_DESC;
+      ing_valid <= #DRIVE_DELAY probe && edges_after_reset < 4;
+      ing_desc <= #DRIVE_DELAY PROBE_DESC;
     end else begin
       if (ing_valid && ing_ready) begin
         void'(queue.pop_front());
@@ -47,10 +47,10 @@ module acs_tb_queue_manager
 
       // a descriptor once offered stays offered until taken
       if (queue.size() > 0 && ((ing_valid && !ing_ready) || !random_percent(random_state, idle_percent))) begin
-        ing_valid <= 1;
-        ing_desc <= queue[0];
+        ing_valid <= #DRIVE_DELAY 1;
+        ing_desc <= #DRIVE_DELAY queue[0];
       end else begin
-        ing_valid <= 0;
+        ing_valid <= #DRIVE_DELAY 0;
       end
     end
   end

@@ -87,18 +87,18 @@ module acs_tb_ring_master
       byte_index = 0;
       idle = 0;
       arrived = 0;
-      ring_in_valid <= probe && edges_after_reset < 4;
-      ring_in_data <= 8'(random_next(random_state));
+      ring_in_valid <= #DRIVE_DELAY probe && edges_after_reset < 4;
+      ring_in_data <= #DRIVE_DELAY 8'(random_next(random_state));
     end else begin
 
       // sender
       if (byte_index == 0 && idle > 0) begin
         idle--;
-        ring_in_valid <= 0;
+        ring_in_valid <= #DRIVE_DELAY 0;
       end else if (byte_index == 0 && outgoing.size() == 0) begin
-        ring_in_valid <= 0;
+        ring_in_valid <= #DRIVE_DELAY 0;
       end else if (byte_index > 0 && random_percent(random_state, gap_percent)) begin
-        ring_in_valid <= 0;
+        ring_in_valid <= #DRIVE_DELAY 0;
       end else begin
         logic [47:0] bytes;
         if (byte_index == 0) begin
@@ -106,8 +106,8 @@ module acs_tb_ring_master
           first_byte_cycle = ring_cycle;
         end
         bytes = {sending.data, sending.address, sending.command};
-        ring_in_valid <= 1;
-        ring_in_data <= bytes[8*byte_index +: 8];
+        ring_in_valid <= #DRIVE_DELAY 1;
+        ring_in_data <= #DRIVE_DELAY bytes[8*byte_index +: 8];
         if (byte_index == 5) begin
           byte_index = 0;
           last_byte_cycle = ring_cycle;

@@ -219,6 +219,23 @@ module acs_tb_scoreboard
                      credits_given + credits_returned - dispatched);
   endfunction
 
+  // the oldest waiting events, for a report
+  function automatic string waiting_text();
+    string text = "";
+    int shown = 0;
+    foreach (waiting[flow])
+      if (waiting[flow].size() > 0 && shown < 6) begin
+        text = {text, $sformatf(" flow %h (bank %0d set %0d) %0d waiting, oldest %h taken at cycle %0d", flow,
+                                flow_bank(flow, seed), flow_set(flow, seed), waiting[flow].size(),
+                                waiting[flow][0].desc, waiting[flow][0].cycle)};
+        if (held.exists(flow))
+          text = {text, " behind its locked dispatch"};
+        text = {text, ";"};
+        shown++;
+      end
+    return text;
+  endfunction
+
   function automatic string first_difference(input logic [511:0] seen, input logic [511:0] expected);
     for (int lane = 0; lane < 64; lane++)
       if (seen[8*lane +: 8] != expected[8*lane +: 8])
