@@ -8,7 +8,6 @@ module acs_top_axi
   input  logic                          clk,
   input  logic                          reset,
   input  logic                          port_reset,
-  input  logic                          scan_en,
 
   input  logic [INDEX_BITS-1:0]         seed,
   input  logic [AXI_ADDR_BITS-1:6]      base,
@@ -72,7 +71,6 @@ module acs_top_axi
   localparam int BEAT_POINTER_BITS = $clog2(BEAT_PLACES);
   localparam int BEAT_COUNT_BITS = $clog2(BEAT_PLACES + 1);
 
-  logic                                            response_ready;
   logic                                            aw_granted;
   logic [1:0]                                      aw_granted_bank;
   logic [ORDER_DEPTH-1:0][1:0]                     order;
@@ -90,7 +88,6 @@ module acs_top_axi
   logic                                            beat_send;
   logic                                            w_out_valid;
   logic                                            w_load;
-  logic                                            w_clk;
   logic                                            r_port_valid;
   logic [AXI_ID_BITS-1:0]                          r_port_id;
   logic                                            b_port_valid;
@@ -169,24 +166,11 @@ module acs_top_axi
     end
   end
 
-  // W beat queues, each entry behind its own clock gate
+  // W beat queues
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_beats
-    for (genvar place = 0; place < BEAT_PLACES; place++) begin : g_place
-      logic               place_clk;
-      logic [BEAT_BITS:0] place_beat;
-
-      acs_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (w_valid[bank] & (beat_write[bank] == BEAT_POINTER_BITS'(place))),
-        .test_enable (scan_en),
-        .gated_clk   (place_clk)
-      );
-
-      always_ff @(posedge place_clk) begin
-        place_beat <= {w_last[bank], w_data[bank*BEAT_BITS +: BEAT_BITS]};
-      end
-
-      assign beats[bank][place] = place_beat;
+    always_ff @(posedge clk) begin
+      if (w_valid[bank])
+        beats[bank][beat_write[bank]] <= {w_last[bank], w_data[bank*BEAT_BITS +: BEAT_BITS]};
     end
 
     always_ff @(posedge clk) begin
@@ -211,16 +195,11 @@ module acs_top_axi
   assign w_load = ~w_out_valid | axi_wready;
   assign beat_send = w_load & (order_count != '0) & (beat_count[order_bank] != '0);
 
-  acs_clock_gate u_w_gate (
-    .clk         (clk),
-    .enable      (beat_send),
-    .test_enable (scan_en),
-    .gated_clk   (w_clk)
-  );
-
-  always_ff @(posedge w_clk) begin
-    axi_wlast <= beat_head[BEAT_BITS];
-    axi_wdata <= beat_head[BEAT_BITS-1:0];
+  always_ff @(posedge clk) begin
+    if (beat_send) begin
+      axi_wlast <= beat_head[BEAT_BITS];
+      axi_wdata <= beat_head[BEAT_BITS-1:0];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -232,16 +211,10 @@ module acs_top_axi
 
   assign axi_wvalid = w_out_valid & ~port_reset;
 
-  // R and B, never held back outside reset
-  always_ff @(posedge clk) begin
-    if (reset)
-      response_ready <= 1'b0;
-    else
-      response_ready <= 1'b1;
-  end
-
-  assign axi_rready = response_ready & ~port_reset;
-  assign axi_bready = response_ready & ~port_reset;
+  // R and B are never held back outside reset. The reset flops drive the
+  // readies, so they rise in the first cycle after the reset ends.
+  assign axi_rready = ~port_reset;
+  assign axi_bready = ~port_reset;
 
   always_ff @(posedge clk) begin
     r_port_valid <= axi_rvalid & axi_rready;

@@ -8,7 +8,6 @@ module acs_top_crossbar
   input  logic                          clk,
   input  logic                          reset,
   input  logic                          port_reset,
-  input  logic                          scan_en,
 
   input  logic [BANKS-1:0]              ctx_pop,
   input  logic [BANKS*DESC_BITS-1:0]    ctx_desc,
@@ -35,7 +34,6 @@ module acs_top_crossbar
   logic [1:0]                           pair_member;
   logic [1:0][PAYLOAD_BITS-1:0]         pair_payload;
   logic                                 port_valid;
-  logic                                 port_clk;
   logic [1:0]                           port_bank;
   logic [PAYLOAD_BITS-1:0]              port_payload;
 
@@ -60,18 +58,11 @@ module acs_top_crossbar
 
   // level 1 at edge 7, one register set per pair
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair
-    logic pair_clk;
-
-    acs_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (pop_select[2*pair] | pop_select[2*pair+1]),
-      .test_enable (scan_en),
-      .gated_clk   (pair_clk)
-    );
-
-    always_ff @(posedge pair_clk) begin
-      pair_member[pair] <= pop_select[2*pair+1];
-      pair_payload[pair] <= pop_select[2*pair+1] ? bank_payload[2*pair+1] : bank_payload[2*pair];
+    always_ff @(posedge clk) begin
+      if (pop_select[2*pair] | pop_select[2*pair+1]) begin
+        pair_member[pair] <= pop_select[2*pair+1];
+        pair_payload[pair] <= pop_select[2*pair+1] ? bank_payload[2*pair+1] : bank_payload[2*pair];
+      end
     end
 
     always_ff @(posedge clk) begin
@@ -83,16 +74,11 @@ module acs_top_crossbar
   end
 
   // level 2 at edge 8, the dispatch port
-  acs_clock_gate u_port_gate (
-    .clk         (clk),
-    .enable      (pair_valid[0] | pair_valid[1]),
-    .test_enable (scan_en),
-    .gated_clk   (port_clk)
-  );
-
-  always_ff @(posedge port_clk) begin
-    port_bank <= pair_valid[1] ? {1'b1, pair_member[1]} : {1'b0, pair_member[0]};
-    port_payload <= pair_valid[1] ? pair_payload[1] : pair_payload[0];
+  always_ff @(posedge clk) begin
+    if (pair_valid[0] | pair_valid[1]) begin
+      port_bank <= pair_valid[1] ? {1'b1, pair_member[1]} : {1'b0, pair_member[0]};
+      port_payload <= pair_valid[1] ? pair_payload[1] : pair_payload[0];
+    end
   end
 
   always_ff @(posedge clk) begin

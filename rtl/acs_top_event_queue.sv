@@ -4,7 +4,6 @@ module acs_top_event_queue
 (
   input  logic                  clk,
   input  logic                  reset,
-  input  logic                  scan_en,
 
   input  logic                  arrive_valid,
   input  logic [DESC_BITS-1:0]  arrive_desc,
@@ -50,23 +49,10 @@ module acs_top_event_queue
   assign evt_desc = empty ? arrive_desc : head[ENTRY_WIDTH-1:SET_BITS];
   assign evt_set = empty ? arrive_set : head[SET_BITS-1:0];
 
-  // entries, each behind its own clock gate
-  for (genvar index = 0; index < TOP_QUEUE_DEPTH; index++) begin : g_entry
-    logic                   entry_clk;
-    logic [ENTRY_WIDTH-1:0] entry;
-
-    acs_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (push & (write_pointer == POINTER_BITS'(index))),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry <= {arrive_desc, arrive_set};
-    end
-
-    assign entries[index] = entry;
+  // entries
+  always_ff @(posedge clk) begin
+    if (push)
+      entries[write_pointer] <= {arrive_desc, arrive_set};
   end
 
   // pointers and count

@@ -7,7 +7,6 @@ module acs_top_release
   input  logic                  clk,
   input  logic                  reset,
   input  logic                  port_reset,
-  input  logic                  scan_en,
   input  logic                  init_all,
 
   input  logic                  rel_valid,
@@ -33,7 +32,6 @@ module acs_top_release
 
   logic                                      ready;
   logic                                      port_valid;
-  logic                                      port_clk;
   logic [1:0]                                port_bank;
   logic [BANKS-1:0][CREDIT_COUNT_BITS-1:0]   credits;
   logic [BANKS-1:0][CREDIT_COUNT_BITS-1:0]   credits_next;
@@ -42,21 +40,16 @@ module acs_top_release
   // port registers
   assign rel_ready = ready & ~port_reset;
 
-  acs_clock_gate u_port_gate (
-    .clk         (clk),
-    .enable      (rel_ready),
-    .test_enable (scan_en),
-    .gated_clk   (port_clk)
-  );
-
-  always_ff @(posedge port_clk) begin
-    port_bank <= rel_handle[HANDLE_BITS-1 -: 2];
-    rls_way <= rel_handle[SET_BITS];
-    rls_set <= rel_handle[SET_BITS-1:0];
-    rls_half <= rel_half;
-    rls_data <= rel_data;
-    rls_mask <= rel_mask;
-    rls_last <= rel_last;
+  always_ff @(posedge clk) begin
+    if (rel_ready) begin
+      port_bank <= rel_handle[HANDLE_BITS-1 -: 2];
+      rls_way <= rel_handle[SET_BITS];
+      rls_set <= rel_handle[SET_BITS-1:0];
+      rls_half <= rel_half;
+      rls_data <= rel_data;
+      rls_mask <= rel_mask;
+      rls_last <= rel_last;
+    end
   end
 
   always_ff @(posedge clk) begin
