@@ -29,9 +29,9 @@ package acs_tb_pkg;
   localparam real SAMPLE_LEAD = 0.01;
   localparam real DRIVE_DELAY = 0.02;
 
-  localparam int LIST_ENTRIES = 512;
-  localparam int FILL_ENTRIES = 8;
-  localparam int SLOTS = 16;
+  localparam int LIST_ENTRIES = acs_pkg::LIST_ENTRIES;
+  localparam int FILL_ENTRIES = acs_pkg::FILL_ENTRIES;
+  localparam int SLOTS = acs_pkg::SLOTS;
 
   // command byte
   localparam int COMMAND_WRITE = 0;
