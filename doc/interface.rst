@@ -126,7 +126,9 @@ the register. A node answers a packet whose done bit is clear and whose count
 is zero, and decrements the count of other packets that are not done. The nodes
 are, in ring order: 0 the top, 1 bank 0, 2 bank 1, 3 the order partition, 4
 bank 2 and 5 bank 3. A packet that reaches ``ring_out`` with the done bit clear
-named no node. Each node delays the bytes by one ring cycle.
+named no node. Each node delays a byte by three ring cycles when the bytes of
+a packet come back to back, because it holds the command byte until the
+address byte has arrived.
 
 A read returns the register in the data bytes. Counters and status are copied
 from the core to the ring side continuously, so a read returns a value at most

@@ -386,7 +386,12 @@ relation to its clock. A port stays gated until the synchronous reset has
 released.
 
 A reset ends at the fourth rising edge of its own clock after the pin rises.
-The minimum reset length is four cycles of its own clock. ``rst_n`` must also
+That edge is the first at which a port can take a transfer, so a credit pulse
+or ring byte sampled there counts, and one sampled at the third edge does not.
+Counting from the pin, the two synchronising stages release at the second edge
+and the two plain flops at the fourth. The minimum reset length is four cycles
+of its own clock, which lets the immediate reset reach every port and the
+synchronous reset reach every register before the pin rises again. ``rst_n`` must also
 be applied together with the queue manager's ingress port, the cluster's
 dispatch and release logic and the fabric stop's ``ARESETn``.
 
