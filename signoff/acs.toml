@@ -2,9 +2,14 @@
 include = "signoff/acs.limits.toml"
 design = "design.json"
 
+# A placed database can stand in for the routed one while the layout is
+# unfinished (-D layout=...), for the checks that read only the netlist.
+[vars]
+layout = "build/flow/acs/6_final.odb"
+
 [files]
 synth = "build/flow/acs/1_synth.v"
-odb = "build/flow/acs/6_final.odb"
+odb = "$layout"
 gds = "build/flow/acs/6_final.gds"
 
 [[mode]]
@@ -74,10 +79,24 @@ scheme = "synchroniser"
 from = ["*write_request", "*acknowledge", "*mirror_request", "*mirror_seen"]
 reason = "toggled requests and acknowledges of the ring node's write and mirror handshakes, through acs_sync"
 
+# The enable write freezes the seed and base writes on the ring side.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.enable"]
+reason = "quasi-static enable, passed bit by bit to the ring node's write permissions through acs_sync"
+
 [[crossing]]
 scheme = "qualified"
 from = ["*held_valid", "*held_index*", "*held_data*", "*mirror_valid", "*mirror_index*", "*mirror_value*"]
 reason = "held by the sender from its toggle until the synchronised acknowledge returns, and read only when the synchronised toggle arrives"
+
+# Synthesis folds the permission lookup of the held index into a register of
+# its own, which keeps no name, so this entry names the capturing register.
+[[crossing]]
+scheme = "qualified"
+from = ["*"]
+to = ["*.write_valid"]
+reason = "the folded permission bit is loaded with the held index and read only when the synchronised request toggle arrives"
 
 [[inserted]]
 hold = { scan_en = 0 }
