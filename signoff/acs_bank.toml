@@ -55,6 +55,11 @@ model = ["sim/macros/fakeregfile_128x64.sv"]
 name = "fakeram_256x128"
 model = ["sim/macros/fakeram_256x128.sv"]
 
+# The bench runs the whole scheduler, so it needs the other partition's memories too.
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
 # Ports wider than this revision uses
 [[allow]]
 what = "constant_output"

@@ -51,6 +51,15 @@ load_ff = 4.0
 name = "fakeram_256x64"
 model = ["sim/macros/fakeram_256x64.sv"]
 
+# The bench runs the whole scheduler, so it needs the other partition's memories too.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.sv"]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
