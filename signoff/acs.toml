@@ -3,9 +3,11 @@ include = "signoff/acs.limits.toml"
 design = "design.json"
 
 # A placed database can stand in for the routed one while the layout is
-# unfinished (-D layout=...), for the checks that read only the netlist.
+# unfinished (-D layout=...), for the checks that read only the netlist, and
+# the partitions' views can come from another folder (-D views=...).
 [vars]
 layout = "build/flow/acs/6_final.odb"
+views = "build/flow"
 
 [files]
 synth = "build/flow/acs/1_synth.v"
@@ -47,15 +49,15 @@ load_ff = 4.0
 
 [[macro]]
 name = "acs_bank"
-lef = "build/flow/acs_bank/acs_bank.lef"
-gds = "build/flow/acs_bank/6_final.gds"
-lib = { slow = "build/flow/acs_bank/acs_bank_slow.lib", typical = "build/flow/acs_bank/acs_bank_typical.lib", fast = "build/flow/acs_bank/acs_bank_fast.lib" }
+lef = "$views/acs_bank/acs_bank.lef"
+gds = "$views/acs_bank/6_final.gds"
+lib = { slow = "$views/acs_bank/acs_bank_slow.lib", typical = "$views/acs_bank/acs_bank_typical.lib", fast = "$views/acs_bank/acs_bank_fast.lib" }
 
 [[macro]]
 name = "acs_order"
-lef = "build/flow/acs_order/acs_order.lef"
-gds = "build/flow/acs_order/6_final.gds"
-lib = { slow = "build/flow/acs_order/acs_order_slow.lib", typical = "build/flow/acs_order/acs_order_typical.lib", fast = "build/flow/acs_order/acs_order_fast.lib" }
+lef = "$views/acs_order/acs_order.lef"
+gds = "$views/acs_order/6_final.gds"
+lib = { slow = "$views/acs_order/acs_order_slow.lib", typical = "$views/acs_order/acs_order_typical.lib", fast = "$views/acs_order/acs_order_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -68,6 +70,13 @@ model = ["sim/macros/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/macros/fakeram_256x64.sv"]
+
+# The partitions are macros here, and each is checked with its own synchronisers.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_bank*.rst_n", "u_bank*.ring_rst_n", "u_order.rst_n", "u_order.ring_rst_n"]
+reason = "raw resets into the partitions' pins, where each partition synchronises them with its own acs_reset_sync"
 
 [[crossing]]
 scheme = "reset"
@@ -90,13 +99,28 @@ scheme = "qualified"
 from = ["*held_valid", "*held_index*", "*held_data*", "*mirror_valid", "*mirror_index*", "*mirror_value*"]
 reason = "held by the sender from its toggle until the synchronised acknowledge returns, and read only when the synchronised toggle arrives"
 
-# Synthesis folds the permission lookup of the held index into a register of
-# its own, which keeps no name, so this entry names the capturing register.
+# The bank ties the upper entry bits low, and its timing view gives them no clock.
 [[crossing]]
-scheme = "qualified"
-from = ["*"]
-to = ["*.write_valid"]
-reason = "the folded permission bit is loaded with the held index and read only when the synchronised request toggle arrives"
+scheme = "static"
+from = ["u_bank*.ar_entry[2]", "u_bank*.ar_entry[3]", "u_bank*.aw_entry[2]", "u_bank*.aw_entry[3]"]
+reason = "constant zero with four fill entries per bank"
+
+# Fixed fields of the AXI4 master
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
+         "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]"]
+reason = "contexts are 64-byte lines, so every address is line aligned"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_awlen", "axi_awsize", "axi_awburst"]
+reason = "every fill and eviction is one INCR burst of two 32-byte beats"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_wstrb"]
+reason = "an eviction writes the whole line, with every strobe set"
 
 [[inserted]]
 hold = { scan_en = 0 }
