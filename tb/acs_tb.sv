@@ -525,9 +525,10 @@ module acs_tb;
     return problems;
   endfunction
 
+  // A batch takes longer than the ring copies may lag, so a second batch is always fresh.
   task automatic check_registers(input string what);
     string problems;
-    longint deadline = u_ring.ring_cycle + 250;
+    longint deadline = u_ring.ring_cycle + 1000;
     batch_size = 0;
     for (int register = 0; register < 8; register++)
       batch_address[batch_size++] = {NODE_TOP, 4'(register)};
@@ -551,9 +552,11 @@ module acs_tb;
   endtask
 
   // resets at the minimum length of four cycles, the pin falling between edges
-  task automatic core_reset();
+  task automatic core_reset(input bit credit_at_fourth);
     u_queue.probe = 1;
     u_cluster.probe = 1;
+    u_cluster.credit_at_third = !credit_at_fourth;
+    u_cluster.credit_at_fourth = credit_at_fourth;
     u_memory.probe = 1;
     @(posedge clk);
     #(period_ns * (0.1 + 0.8 * real'(random_range(random_state, 0, 100)) / 100.0));
@@ -578,9 +581,11 @@ module acs_tb;
   endtask
 
   // both pins fall together, or rst_n the given time after ring_rst_n, and each rises after its own minimum
-  task automatic both_reset(input real core_delay_ns);
+  task automatic both_reset(input real core_delay_ns, input bit credit_at_fourth);
     u_queue.probe = 1;
     u_cluster.probe = 1;
+    u_cluster.credit_at_third = !credit_at_fourth;
+    u_cluster.credit_at_fourth = credit_at_fourth;
     u_memory.probe = 1;
     u_ring.probe = 1;
     @(posedge ring_clk);
@@ -606,30 +611,49 @@ module acs_tb;
     u_memory.probe = 0;
   endtask
 
-  // ring access in the first ring cycle after the ring reset ends
+  // Ring read whose first byte is sampled at the fourth edge after ring_rst_n rises, right behind a junk
+  // byte at the third. Either byte taken wrongly shifts the packet, and the answer comes back wrong or never.
   task automatic first_ring_access(input logic [3:0] node, input logic [3:0] register, output logic [31:0] value);
     logic [7:0] command;
     logic [7:0] address;
     bit timed_out;
     u_ring.post(8'h00, {node, register}, 0);
     u_ring.collect(command, address, value, 400, timed_out);
-    if (u_ring.first_byte_cycle != ring_rise_cycle + 4)
-      fail($sformatf("the bench sent its first byte %0d ring cycles after the reset pin rose, not four",
-                     u_ring.first_byte_cycle - ring_rise_cycle));
+    if (u_ring.first_byte_cycle + 1 != ring_rise_cycle + 4)
+      fail($sformatf("the bench's first byte was sampled at ring edge %0d after the reset pin rose, not the fourth",
+                     u_ring.first_byte_cycle + 1 - ring_rise_cycle));
     if (timed_out)
-      fail($sformatf("no answer to a ring read sent in the first cycle after ring_rst_n (R9)"));
+      fail($sformatf("no answer to a ring read whose first byte came at the fourth edge after ring_rst_n (R9)"));
     else
       check_answer(command, address, {node, register}, 0);
+  endtask
+
+  // Credits start at zero after rst_n, so once the ring copy has caught up CREDIT_ADD holds exactly the
+  // probe's pulse at the fourth edge, or nothing when the last pulse came at the third.
+  task automatic check_reset_credits(input bit credit_at_fourth, input string what);
+    logic [31:0] value;
+    wait_ring_cycles(250);
+    ring_read(NODE_ORDER, CREDIT_ADD, value);
+    if (value != 32'(credit_at_fourth))
+      fail($sformatf("%s: CREDIT_ADD reads %0d with the last credit pulse at the %s edge after rst_n rose, expected %0d",
+                     what, value, credit_at_fourth ? "fourth" : "third", credit_at_fourth));
   endtask
 
   // sustained workload over 128 flows in distinct sets, four banks in turn
   task automatic test_workload(input bit two_beat);
     logic [31:0] flows [128];
     int window = two_beat ? 2000 : 1200;
-    int lead = 400;
+    int lead = two_beat ? 400 : 2000;
+    int tail = two_beat ? 400 : 800;
     longint start_count;
     longint window_count;
+    longint taken_start;
+    longint window_taken;
+    longint previous;
     realtime window_start;
+    realtime window_end;
+    int stretch;
+    int bubbles;
     int rate;
     int latency;
     int worst = 0;
@@ -648,28 +672,65 @@ module acs_tb;
         send(flows[index]);
     drain(8000, "warm-up");
 
-    // steady window
+    // Steady stream. Whenever a bank's context comes a cycle late while no other context waits for
+    // dispatch, one slot is lost and the backlog grows by one, and later delays are then absorbed.
+    // That happens about four times before the stream settles, the last of them as late as 1,823
+    // cycles in over the first thirty seeds, so the one-beat lead-in is 2,000 dispatches.
     start_count = u_scoreboard.dispatched;
-    for (int index = 0; index < lead + window + 400; index++)
+    for (int index = 0; index < lead + window + tail; index++)
       send(flows[index % 128]);
     wait_dispatched(start_count + lead, 4 * lead, "lead-in of the workload");
-    start_count = u_scoreboard.dispatched;
-    window_start = $realtime;
-    wait_cycles(window);
-    window_count = u_scoreboard.dispatched - start_count;
-    if (u_queue.waiting() == 0)
-      fail("the queue manager ran dry inside the measuring window");
-    rate = int'(window_count * 1000 / window);
+
     if (two_beat) begin
+      start_count = u_scoreboard.dispatched;
+      window_start = $realtime;
+      wait_cycles(window);
+      window_count = u_scoreboard.dispatched - start_count;
+      if (u_queue.waiting() == 0)
+        fail("the queue manager ran dry inside the measuring window");
+      rate = int'(window_count * 1000 / window);
       $display("FIGURE two_beat_dispatch_per_kcycle %0d", rate);
       if (rate < 500 - 1000 * 17 / window || rate > 500 + 1000 * 17 / window)
         missed = {missed, $sformatf(" two-beat releases gave %0d dispatches per kcycle against the bound of 500;", rate)};
     end else begin
+
+      // window, then the rest of the stretch while the queue manager still offers events
+      start_count = u_scoreboard.dispatched;
+      taken_start = u_scoreboard.accepted;
+      window_start = $realtime;
+      window_count = 0;
+      window_taken = 0;
+      stretch = 0;
+      bubbles = 0;
+      while (u_queue.waiting() > 0 && stretch < 2 * (window + tail)) begin
+        previous = u_scoreboard.dispatched;
+        @(posedge clk);
+        stretch++;
+        if (u_scoreboard.dispatched == previous) begin
+          bubbles++;
+          if (bubbles <= 4)
+            $display("dispatch bubble at %0.1f ns, %0d cycles after the lead-in", $realtime, stretch);
+        end
+        if (stretch == window) begin
+          window_count = u_scoreboard.dispatched - start_count;
+          window_taken = u_scoreboard.accepted - taken_start;
+          window_end = $realtime;
+        end
+      end
+      if (stretch < window)
+        fail("the queue manager ran dry inside the measuring window");
+      rate = int'(window_count * 1000 / window);
       $display("FIGURE dispatch_per_kcycle %0d", rate);
+      $display("FIGURE workload_bubbles %0d", bubbles);
       $display("FIGURE steady_start_ns %0.1f", window_start);
-      $display("FIGURE steady_end_ns %0.1f", $realtime);
+      $display("FIGURE steady_end_ns %0.1f", window_end);
       if (rate < 1000)
         missed = {missed, $sformatf(" one-beat releases gave %0d dispatches per kcycle, not one per cycle;", rate)};
+      if (bubbles != 0)
+        missed = {missed, $sformatf(" %0d cycles without a dispatch in the %0d cycles after the lead-in;", bubbles,
+                                    stretch)};
+      if (window_taken != window)
+        missed = {missed, $sformatf(" ingress took %0d events in the %0d cycles of the window;", window_taken, window)};
     end
     drain(8000, "workload");
 
@@ -1292,7 +1353,8 @@ module acs_tb;
     inject_errors(flows, 2);
     random_traffic(flows, 2000);
     wait_cycles(random_range(random_state, 300, 900));
-    core_reset();
+    core_reset(1);
+    check_reset_credits(1, "rst_n in mid-traffic");
     poll(NODE_TOP, TOP_STATUS, 32'h1, 32'h0, 250, "enable after rst_n");
 
     // reset during initialisation, right after the enable write
@@ -1300,7 +1362,8 @@ module acs_tb;
     random_flows(flows, 4, 3);
     random_traffic(flows, 400);
     wait_cycles(random_range(random_state, 5, 200));
-    core_reset();
+    core_reset(0);
+    check_reset_credits(0, "rst_n during initialisation");
 
     // reset with fills, evictions and two-beat releases in flight
     configure(9'(random_next(random_state)), random_base(), 12);
@@ -1310,7 +1373,8 @@ module acs_tb;
     random_flows(flows, 5, 3);
     random_traffic(flows, 2000);
     wait_cycles(random_range(random_state, 600, 1200));
-    core_reset();
+    core_reset(1);
+    check_reset_credits(1, "rst_n with AXI in flight");
 
     // both pins together, then rst_n inside the ring reset
     configure(9'(random_next(random_state)), random_base(), 12);
@@ -1319,14 +1383,16 @@ module acs_tb;
     random_flows(flows, 4, 3);
     random_traffic(flows, 2000);
     wait_cycles(random_range(random_state, 300, 900));
-    both_reset(0.0);
+    both_reset(0.0, 0);
     first_ring_access(NODE_TOP, TOP_STATUS, value);
+    check_reset_credits(0, "both resets together");
     configure(9'(random_next(random_state)), random_base(), 12);
     random_flows(flows, 4, 3);
     random_traffic(flows, 2000);
     wait_cycles(random_range(random_state, 300, 900));
-    both_reset(1.5 * RING_PERIOD_NS);
+    both_reset(1.5 * RING_PERIOD_NS, 1);
     first_ring_access(NODE_TOP, TOP_STATUS, value);
+    check_reset_credits(1, "rst_n inside a ring reset");
 
     configure(9'(random_next(random_state)), random_base(), 12);
     random_settings();

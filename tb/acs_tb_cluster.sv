@@ -31,6 +31,8 @@ module acs_tb_cluster
   bit hold_credits = 0;
   int credit_allowance = 0;
   bit probe = 0;
+  bit credit_at_third = 0;
+  bit credit_at_fourth = 0;
   logic [63:0] random_state = 64'h3;
 
   typedef struct packed {
@@ -119,12 +121,15 @@ module acs_tb_cluster
     else if (edges_after_reset < 8)
       edges_after_reset++;
 
-    if (!rst_n || edges_after_reset < 5) begin
+    // In reset up to the third edge after the pin rises. The probe drives credit pulses and release beats
+    // that must be ignored, and a credit at the fourth edge only on request, because that one counts.
+    if (!rst_n || edges_after_reset < 4) begin
       jobs.delete();
       credits_due.delete();
       busy = 0;
-      dsp_credit <= #DRIVE_DELAY probe && edges_after_reset < 4;
-      rel_valid <= #DRIVE_DELAY probe && edges_after_reset < 4;
+      dsp_credit <= #DRIVE_DELAY probe && (edges_after_reset < 2 || (edges_after_reset == 2 && credit_at_third)
+                                           || (edges_after_reset == 3 && credit_at_fourth));
+      rel_valid <= #DRIVE_DELAY probe && edges_after_reset < 3;
       rel_handle <= #DRIVE_DELAY 10'(random_next(random_state));
       rel_half <= #DRIVE_DELAY 0;
       rel_data <= #DRIVE_DELAY random_beat(random_state);

@@ -250,18 +250,18 @@ module acs_tb_memory
     else if (edges_after_reset < 8)
       edges_after_reset++;
 
-    // reset, with junk responses offered while the ports must be gated
-    if (!rst_n || edges_after_reset < 5) begin
+    // reset up to the third edge after the pin rises, with junk responses offered while the ports are gated
+    if (!rst_n || edges_after_reset < 4) begin
       reset_state();
       axi_arready <= #DRIVE_DELAY 0;
       axi_awready <= #DRIVE_DELAY 0;
       axi_wready <= #DRIVE_DELAY 0;
-      axi_rvalid <= #DRIVE_DELAY probe && edges_after_reset < 4;
+      axi_rvalid <= #DRIVE_DELAY probe && edges_after_reset < 3;
       axi_rid <= #DRIVE_DELAY 6'(random_next(random_state));
       axi_rdata <= #DRIVE_DELAY random_beat(random_state);
       axi_rresp <= #DRIVE_DELAY OKAY;
       axi_rlast <= #DRIVE_DELAY 1;
-      axi_bvalid <= #DRIVE_DELAY probe && edges_after_reset < 4;
+      axi_bvalid <= #DRIVE_DELAY probe && edges_after_reset < 3;
       axi_bid <= #DRIVE_DELAY 6'(random_next(random_state));
       axi_bresp <= #DRIVE_DELAY OKAY;
     end else begin

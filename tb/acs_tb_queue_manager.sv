@@ -35,9 +35,10 @@ module acs_tb_queue_manager
     else if (edges_after_reset < 8)
       edges_after_reset++;
 
-    if (!rst_n || edges_after_reset < 5) begin
+    // in reset up to the third edge after the pin rises
+    if (!rst_n || edges_after_reset < 4) begin
       queue.delete();
-      ing_valid <= #DRIVE_DELAY probe && edges_after_reset < 4;
+      ing_valid <= #DRIVE_DELAY probe;
       ing_desc <= #DRIVE_DELAY PROBE_DESC;
     end else begin
       if (ing_valid && ing_ready) begin

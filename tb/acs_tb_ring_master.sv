@@ -82,12 +82,13 @@ module acs_tb_ring_master
     else if (edges_after_reset < 8)
       edges_after_reset++;
 
-    // reset drops every packet in flight, and junk bytes are offered while the port must be gated
-    if (!ring_rst_n || edges_after_reset < 4) begin
+    // Reset drops every packet in flight. Junk bytes are offered up to the third edge after the pin
+    // rises and must be ignored, and the first byte of a posted packet is sampled at the fourth.
+    if (!ring_rst_n || edges_after_reset < 3) begin
       byte_index = 0;
       idle = 0;
       arrived = 0;
-      ring_in_valid <= #DRIVE_DELAY probe && edges_after_reset < 4;
+      ring_in_valid <= #DRIVE_DELAY probe && edges_after_reset < 3;
       ring_in_data <= #DRIVE_DELAY 8'(random_next(random_state));
     end else begin
 

@@ -492,11 +492,14 @@ module acs_tb_scoreboard
       edges_after_reset++;
     end
 
-    // gating in reset and up to the fourth edge after the pin rises
+    // Outputs sampled up to the fourth edge after the pin rises still come from the reset, so they must be
+    // gated. The fourth edge is the first that takes a transfer, and a credit pulse sampled there counts.
     if (started && (!rst_n || edges_after_reset <= 4)) begin
       if (ing_ready || rel_ready || dsp_valid || axi_arvalid || axi_awvalid || axi_wvalid || axi_rready || axi_bready)
         fail($sformatf("port active in reset: ing_ready %b rel_ready %b dsp_valid %b arvalid %b awvalid %b wvalid %b rready %b bready %b",
                        ing_ready, rel_ready, dsp_valid, axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready));
+      if (rst_n && edges_after_reset == 4 && dsp_credit)
+        credits_returned++;
     end else if (started) begin
       check_known();
       if (!axi_rready || !axi_bready)
