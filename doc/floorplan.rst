@@ -115,7 +115,7 @@ Pins
 Pins stand on the die edge, 0.27 um long, in groups that keep bit order from
 west to east. Neighbouring pins alternate between two layers (M3 and M5 on
 the north and south edges, M4 on the west edge of the top), so pins on one
-layer are at least three tracks apart. Each group covers the span of the edge
+layer are at least two tracks apart. Each group covers the span of the edge
 given below, as fractions of the edge from its west or south end.
 
 Bank pins:

@@ -1,6 +1,12 @@
-# Detailed placement and the placed timing at the slow corner
+# Detailed placement, setup repair of what legalisation moved, and the placed timing at the slow corner
 source $::env(FLOW_DIR)/scripts/open.tcl
 
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+repair_timing -setup -skip_last_gasp
 detailed_placement
 optimize_mirroring
 check_placement -verbose

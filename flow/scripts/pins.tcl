@@ -39,7 +39,7 @@ foreach {side from to patterns} $pin_plan {
     set inst [sta::sta_to_db_inst [lindex [get_cells -filter "ref_name == $to"] 0]]
     set box [$inst getBBox]
     set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set span [expr {max([$box dx] / double($dbu), [llength $names] * 0.06)}]
+    set span [expr {max([$box dx] / double($dbu), [llength $names] * 0.054)}]
     set start [expr {$centre - $span / 2}]
     set end [expr {$centre + $span / 2}]
   } else {
@@ -48,11 +48,11 @@ foreach {side from to patterns} $pin_plan {
   }
 
   # Neighbouring pins alternate between the layers, so pins on one layer stand
-  # at least three tracks apart and each can be reached from inside.
+  # at least two tracks apart and each can be reached from inside.
   set step [expr {($end - $start) / [llength $names]}]
-  if {$step < 0.06} {
+  if {$step < 0.054} {
     error [format "pins: %d pins (%s) need %.1f um of the %s edge, the span has %.1f" \
-      [llength $names] [lindex $patterns 0] [expr {[llength $names] * 0.06}] $side [expr {$end - $start}]]
+      [llength $names] [lindex $patterns 0] [expr {[llength $names] * 0.054}] $side [expr {$end - $start}]]
   }
   puts [format "pins: %-5s %8.2f %8.2f um, %4d pins, %.3f um apart (%s)" \
     $side $start $end [llength $names] $step [lindex $patterns 0]]

@@ -6,7 +6,8 @@ work=$FLOW_BUILD/$level/orfs
 results=$work/results/asap7/$level/base
 
 rm -rf "$work"
-make --no-print-directory -f "$FLOW_HOME/Makefile" \
+# The two synthesis steps must run in turn, even under a parallel make.
+make -j1 --no-print-directory -f "$FLOW_HOME/Makefile" \
   DESIGN_CONFIG="$ACS_ROOT/flow/$level/config.mk" \
   WORK_HOME="$work" \
   NUM_CORES="$FLOW_THREADS" \

@@ -1,0 +1,24 @@
+Runs
+====
+
+Placed figures are at the slow corner (SS, 0.63 V, 100 C) with the
+specification's 1,176 ps clock, 35 ps uncertainty and 5% derates, clocks
+ideal and parasitics estimated from placement. Cell area counts standard
+cells, taps and spares, not macros. Hold, overflow and DRC wait for the clock
+tree and routing, so those columns are empty.
+
+=====  ===========  =======  ================  =========  ==========  ====  ========  ===  =========  ======================
+Run    Level        Cells    Stage reached     WNS (ps)   TNS (ns)    Hold  Overflow  DRC  Cell area  Record
+=====  ===========  =======  ================  =========  ==========  ====  ========  ===  =========  ======================
+0      trial bank   45,128   pins              failed                                                 00_pin_groups
+1      acs_order    21,370   global placement  -2,835     -5,922                                      01_scan_enable_chain
+2      acs_bank     39,051   global placement  -2,564     -9,286                                      01_scan_enable_chain
+3      acs_order    21,370   detailed          -268       -4.31                       not kept   02_reset_gating
+4      acs_bank     39,051   detailed          -286       -7.02                       not kept   02_reset_gating
+5      acs_order    22,187   detailed          -140       -2.18                       3,390 um2  03_port_paths
+6      acs_bank     27,851   detailed          -125       -7.31                       5,024 um2  03_port_paths
+7      acs_order    22,187   detailed          -140       -2.30                       3,411 um2  03_port_paths
+8      acs_bank     27,851   detailed          -134       -10.7                       not kept   03_port_paths
+9      acs_order    22,187   detailed          -137       -2.08                       3,390 um2  03_port_paths
+10     acs_bank     27,851   detailed          -124       -4.56                       5,078 um2  03_port_paths
+=====  ======================
