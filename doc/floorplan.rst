@@ -48,21 +48,24 @@ that still leaves at least 45 um for the north strip (the keep-out's height)
 and 35 um for the south strip. The north strip gets 55% of the remainder,
 because the 512-bit context path is the widest bus in the block.
 
-With the first synthesis of the partitions that height is 228.96 um (840
-rows). The figures below are from that synthesis and will be fixed at RTL
-freeze, when the flow recomputes them from the final netlists.
+With the current synthesis of the partitions that height is 211.68 um (776
+rows of core); at 216.00 um the strips would just meet their minima, and the
+two rows of margin allow for the RTL still moving. The figures below are from
+that synthesis and will be fixed at RTL freeze, when the flow recomputes them
+from the final netlists.
 
 ===================  ==========  ============  ===========  ===============  ==============
 Level                Cells       Cell area     Macro area   Outline (um)     Utilisation
                                  with scan
 ===================  ==========  ============  ===========  ===============  ==============
-``acs_bank``         33,624      5,730 um2     5,899 um2    83.38 x 228.96   46%
-``acs_order``        22,187      3,301 um2     2,809 um2    44.06 x 228.96   50%
-``acs``              see below                              455.76 x 343.44  strips
+``acs_bank``         27,851      4,516 um2     5,899 um2    77.33 x 211.68   46%
+``acs_order``        22,187      3,301 um2     2,809 um2    47.09 x 211.68   50%
+``acs``              24,289      5,000 um2     partitions   434.16 x 326.16  strips
 ===================  ==========  ============  ===========  ===============  ==============
 
-At that height the die is 455.76 x 343.44 um, the north strip 49.68 um and
-the south strip 42.64 um high. Channels between partitions are 10.0 to 10.4 um
+At that height the die is 434.16 x 326.16 um, the north strip 49.68 um and
+the south strip 42.64 um high. The top's own cells fill about a sixth of the
+strips, which are sized by the wires that cross them, not by cells. Channels between partitions are 10.0 to 10.4 um
 wide, because every partition's origin is put on a 0.432 um grid that holds the
 placement sites and the pin tracks of M3 and M5.
 
@@ -72,9 +75,9 @@ Context bank
 The four line RAMs stand in two columns of two at the west and east edges of
 the bank. The kit's RAMs have every pin on the west edge, so the west column
 is mirrored (``MY``) and the east column is upright (``R0``), and both pin
-edges face the channel between the columns, which is about 44 um wide and
+edges face the channel between the columns, which is about 40 um wide and
 holds the bank's logic. The columns are centred vertically, which leaves bands
-of about 29 um across the full width at the north and south edges for the
+of about 20 um across the full width at the north and south edges for the
 port flops: the south band takes the fill data from the AXI pins and the north
 band the context queue ahead of the context pins.
 
@@ -90,12 +93,12 @@ the macro pins. Rows are cut 1.08 um around each macro.
 Order partition
 ---------------
 
-The order partition is only about 44 um wide at the shared height, so two
-facing columns of list RAMs would leave a channel of about 5 um for some 550
+The order partition is only about 47 um wide at the shared height, so two
+facing columns of list RAMs would leave a channel of about 10 um for some 550
 RAM pins. The columns are therefore staggered: the west column (``MY``, the
 descriptor and link RAMs of the first half of the entries) stands in the
 lower half and the east column (``R0``, the second half) in the upper half.
-Each column's pin edge then faces the full 23 um of logic beside it. The
+Each column's pin edge then faces the full 26 um of logic beside it. The
 macro script chooses this arrangement whenever the channel between facing
 columns would be narrower than 20 um, and the bank keeps facing columns.
 

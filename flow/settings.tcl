@@ -5,7 +5,7 @@ set site asap7sc7p5t
 set vt_tags {L R}
 
 # Partitions stand in one row at the top, so they share one height.
-set partition_height 228.96
+set partition_height 211.68
 set channel_width 10.0
 
 # Die edge to core, wider than a pin so that pins never touch a strap

@@ -21,4 +21,5 @@ Run    Level        Cells    Stage reached     WNS (ps)   TNS (ns)    Hold  Over
 8      acs_bank     27,851   detailed          -134       -10.7                       not kept   03_port_paths
 9      acs_order    22,187   detailed          -137       -2.08                       3,390 um2  03_port_paths
 10     acs_bank     27,851   detailed          -124       -4.56                       5,078 um2  03_port_paths
+11     acs_bank     27,851   detailed          -124       -1.98                       5,103 um2  03_port_paths
 =====  ===========  =======  ================  =========  ==========  ====  ========  ===  =========  ======================
