@@ -8,6 +8,7 @@ module acs_top_axi
   input  logic                          clk,
   input  logic                          reset,
   input  logic                          port_reset,
+  input  logic                          scan_en,
 
   input  logic [INDEX_BITS-1:0]         seed,
   input  logic [AXI_ADDR_BITS-1:6]      base,
@@ -81,13 +82,14 @@ module acs_top_axi
   logic [1:0]                                      order_bank;
   logic [BANKS-1:0][BEAT_PLACES-1:0][BEAT_BITS:0]  beats;
   logic [BANKS-1:0][BEAT_POINTER_BITS-1:0]         beat_write;
-  logic [BANKS-1:0][BEAT_POINTER_BITS-1:0]         beat_read;
+  logic [BANKS-1:0][BEAT_PLACES-1:0]               beat_select;
   logic [BANKS-1:0][BEAT_COUNT_BITS-1:0]           beat_count;
   logic [BANKS-1:0]                                beat_pop;
   logic [BEAT_BITS:0]                              beat_head;
   logic                                            beat_send;
   logic                                            w_out_valid;
   logic                                            w_load;
+  logic                                            w_clk;
   logic                                            r_port_valid;
   logic [AXI_ID_BITS-1:0]                          r_port_id;
   logic                                            b_port_valid;
@@ -100,6 +102,7 @@ module acs_top_axi
     .clk           (clk),
     .reset         (reset),
     .port_reset    (port_reset),
+    .scan_en       (scan_en),
     .bank_valid    (ar_valid),
     .bank_entry    (ar_entry),
     .bank_line     (ar_line),
@@ -121,6 +124,7 @@ module acs_top_axi
     .clk           (clk),
     .reset         (reset),
     .port_reset    (port_reset),
+    .scan_en       (scan_en),
     .bank_valid    (aw_valid),
     .bank_entry    (aw_entry),
     .bank_line     (aw_line),
@@ -166,22 +170,35 @@ module acs_top_axi
     end
   end
 
-  // W beat queues
+  // W beat queues, each place behind its own clock gate
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_beats
-    always_ff @(posedge clk) begin
-      if (w_valid[bank])
-        beats[bank][beat_write[bank]] <= {w_last[bank], w_data[bank*BEAT_BITS +: BEAT_BITS]};
+    for (genvar place = 0; place < BEAT_PLACES; place++) begin : g_place
+      logic               place_clk;
+      logic [BEAT_BITS:0] place_beat;
+
+      acs_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (w_valid[bank] & (beat_write[bank] == BEAT_POINTER_BITS'(place))),
+        .test_enable (scan_en),
+        .gated_clk   (place_clk)
+      );
+
+      always_ff @(posedge place_clk) begin
+        place_beat <= {w_last[bank], w_data[bank*BEAT_BITS +: BEAT_BITS]};
+      end
+
+      assign beats[bank][place] = place_beat;
     end
 
     always_ff @(posedge clk) begin
       if (reset) begin
         beat_write[bank] <= '0;
-        beat_read[bank] <= '0;
+        beat_select[bank] <= BEAT_PLACES'(1);
         beat_count[bank] <= '0;
         w_credit[bank] <= 1'b0;
       end else begin
         beat_write[bank] <= beat_write[bank] + BEAT_POINTER_BITS'(w_valid[bank]);
-        beat_read[bank] <= beat_read[bank] + BEAT_POINTER_BITS'(beat_pop[bank]);
+        beat_select[bank] <= beat_pop[bank] ? {beat_select[bank][BEAT_PLACES-2:0], beat_select[bank][BEAT_PLACES-1]} : beat_select[bank];
         beat_count[bank] <= beat_count[bank] + BEAT_COUNT_BITS'(w_valid[bank]) - BEAT_COUNT_BITS'(beat_pop[bank]);
         w_credit[bank] <= beat_pop[bank];
       end
@@ -190,16 +207,28 @@ module acs_top_axi
     assign beat_pop[bank] = beat_send & (order_bank == 2'(bank));
   end
 
-  // W output register; wready reaches only its enable and the queue pointers
-  assign beat_head = beats[order_bank][beat_read[order_bank]];
+  // W output register; wready reaches only its enable and the queue pointers.
+  // The bank and place selects are one-hot, so the head is one wide AND-OR.
+  always_comb begin
+    beat_head = '0;
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int place = 0; place < BEAT_PLACES; place++)
+        beat_head = beat_head | ({(BEAT_BITS+1){(order_bank == 2'(bank)) & beat_select[bank][place]}} & beats[bank][place]);
+  end
+
   assign w_load = ~w_out_valid | axi_wready;
   assign beat_send = w_load & (order_count != '0) & (beat_count[order_bank] != '0);
 
-  always_ff @(posedge clk) begin
-    if (beat_send) begin
-      axi_wlast <= beat_head[BEAT_BITS];
-      axi_wdata <= beat_head[BEAT_BITS-1:0];
-    end
+  acs_clock_gate u_w_gate (
+    .clk         (clk),
+    .enable      (beat_send),
+    .test_enable (scan_en),
+    .gated_clk   (w_clk)
+  );
+
+  always_ff @(posedge w_clk) begin
+    axi_wlast <= beat_head[BEAT_BITS];
+    axi_wdata <= beat_head[BEAT_BITS-1:0];
   end
 
   always_ff @(posedge clk) begin

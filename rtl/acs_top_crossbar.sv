@@ -8,6 +8,7 @@ module acs_top_crossbar
   input  logic                          clk,
   input  logic                          reset,
   input  logic                          port_reset,
+  input  logic                          scan_en,
 
   input  logic [BANKS-1:0]              ctx_pop,
   input  logic [BANKS*DESC_BITS-1:0]    ctx_desc,
@@ -34,6 +35,7 @@ module acs_top_crossbar
   logic [1:0]                           pair_member;
   logic [1:0][PAYLOAD_BITS-1:0]         pair_payload;
   logic                                 port_valid;
+  logic                                 port_clk;
   logic [1:0]                           port_bank;
   logic [PAYLOAD_BITS-1:0]              port_payload;
 
@@ -56,13 +58,21 @@ module acs_top_crossbar
     };
   end
 
-  // level 1 at edge 7, one register set per pair
+  // level 1 at edge 7, one register set per pair. The selects are one-hot, so
+  // each bit is a plain AND-OR with no inverted select.
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair
-    always_ff @(posedge clk) begin
-      if (pop_select[2*pair] | pop_select[2*pair+1]) begin
-        pair_member[pair] <= pop_select[2*pair+1];
-        pair_payload[pair] <= pop_select[2*pair+1] ? bank_payload[2*pair+1] : bank_payload[2*pair];
-      end
+    logic pair_clk;
+
+    acs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pop_select[2*pair] | pop_select[2*pair+1]),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      pair_member[pair] <= pop_select[2*pair+1];
+      pair_payload[pair] <= ({PAYLOAD_BITS{pop_select[2*pair]}} & bank_payload[2*pair]) | ({PAYLOAD_BITS{pop_select[2*pair+1]}} & bank_payload[2*pair+1]);
     end
 
     always_ff @(posedge clk) begin
@@ -74,11 +84,16 @@ module acs_top_crossbar
   end
 
   // level 2 at edge 8, the dispatch port
-  always_ff @(posedge clk) begin
-    if (pair_valid[0] | pair_valid[1]) begin
-      port_bank <= pair_valid[1] ? {1'b1, pair_member[1]} : {1'b0, pair_member[0]};
-      port_payload <= pair_valid[1] ? pair_payload[1] : pair_payload[0];
-    end
+  acs_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (pair_valid[0] | pair_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_bank <= pair_valid[1] ? {1'b1, pair_member[1]} : {1'b0, pair_member[0]};
+    port_payload <= ({PAYLOAD_BITS{pair_valid[0]}} & pair_payload[0]) | ({PAYLOAD_BITS{pair_valid[1]}} & pair_payload[1]);
   end
 
   always_ff @(posedge clk) begin

@@ -9,6 +9,7 @@ module acs_top_ingress
   input  logic                          clk,
   input  logic                          reset,
   input  logic                          port_reset,
+  input  logic                          scan_en,
 
   input  logic                          ing_valid,
   output logic                          ing_ready,
@@ -29,8 +30,10 @@ module acs_top_ingress
   logic                   ready;
   logic                   port_valid;
   logic [DESC_BITS-1:0]   port_desc;
+  logic                   port_clk;
   logic                   skid_valid;
   logic [DESC_BITS-1:0]   skid_desc;
+  logic                   skid_clk;
   logic [DESC_BITS-1:0]   oldest_desc;
   logic                   oldest_valid;
   logic [TAG_BITS-1:0]    tag;
@@ -48,15 +51,24 @@ module acs_top_ingress
   // port register
   assign ing_ready = ready & ~port_reset;
 
+  acs_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (ing_ready),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_desc <= ing_desc;
+  end
+
   always_ff @(posedge clk) begin
-    if (ing_ready)
-      port_desc <= ing_desc;
     event_taken <= ing_valid & ing_ready;
   end
 
   // flow hash of the older event
   assign oldest_valid = skid_valid | port_valid;
-  assign oldest_desc = skid_valid ? skid_desc : port_desc;
+  assign oldest_desc = ({DESC_BITS{skid_valid}} & skid_desc) | ({DESC_BITS{~skid_valid}} & port_desc);
   assign tag = oldest_desc[FLOW_BITS-1:INDEX_BITS];
   assign fold = tag[8:0] ^ tag[17:9] ^ {4'b0000, tag[22:18]};
   assign index = oldest_desc[INDEX_BITS-1:0] ^ fold ^ seed;
@@ -85,9 +97,15 @@ module acs_top_ingress
   end
 
   // skid register
-  always_ff @(posedge clk) begin
-    if (port_to_skid)
-      skid_desc <= port_desc;
+  acs_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (port_to_skid),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_desc <= port_desc;
   end
 
   // bank queues
@@ -95,6 +113,7 @@ module acs_top_ingress
     acs_top_event_queue u_queue (
       .clk          (clk),
       .reset        (reset),
+      .scan_en      (scan_en),
       .arrive_valid (consume & (bank == 2'(bank_index))),
       .arrive_desc  (oldest_desc),
       .arrive_set   (index[SET_BITS-1:0]),

@@ -11,6 +11,7 @@ module acs_top_request
   input  logic                          clk,
   input  logic                          reset,
   input  logic                          port_reset,
+  input  logic                          scan_en,
 
   input  logic [BANKS-1:0]              bank_valid,
   input  logic [BANKS*ENTRY_BITS-1:0]   bank_entry,
@@ -49,14 +50,29 @@ module acs_top_request
   logic                                  stage_valid;
   logic [AXI_ID_BITS-1:0]                stage_id;
   logic [FLOW_BITS-1:0]                  stage_flow;
+  logic                                  stage_clk;
   logic                                  out_valid;
   logic                                  out_load;
+  logic                                  out_clk;
 
   // bank queues; the bank's credits keep them from overflowing
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    always_ff @(posedge clk) begin
-      if (bank_valid[bank])
-        queue[bank][write_pointer[bank]] <= {bank_entry[bank*ENTRY_BITS +: ENTRY_BITS], bank_line[bank*LINE_BITS +: LINE_BITS]};
+    for (genvar place = 0; place < PLACES; place++) begin : g_place
+      logic                    place_clk;
+      logic [REQUEST_BITS-1:0] place_request;
+
+      acs_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (bank_valid[bank] & (write_pointer[bank] == POINTER_BITS'(place))),
+        .test_enable (scan_en),
+        .gated_clk   (place_clk)
+      );
+
+      always_ff @(posedge place_clk) begin
+        place_request <= {bank_entry[bank*ENTRY_BITS +: ENTRY_BITS], bank_line[bank*LINE_BITS +: LINE_BITS]};
+      end
+
+      assign queue[bank][place] = place_request;
     end
 
     always_ff @(posedge clk) begin
@@ -101,11 +117,16 @@ module acs_top_request
   assign set = head[SET_BITS-1:0];
   assign fold = tag[8:0] ^ tag[17:9] ^ {4'b0000, tag[22:18]};
 
-  always_ff @(posedge clk) begin
-    if (granted) begin
-      stage_id <= {pick, head[REQUEST_BITS-1 -: ENTRY_BITS]};
-      stage_flow <= {tag, {pick, set} ^ fold ^ seed};
-    end
+  acs_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (granted),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_id <= {pick, head[REQUEST_BITS-1 -: ENTRY_BITS]};
+    stage_flow <= {tag, {pick, set} ^ fold ^ seed};
   end
 
   always_ff @(posedge clk) begin
@@ -129,11 +150,16 @@ module acs_top_request
   end
 
   // The sum wraps at 40 bits. The base's low six bits are zero.
-  always_ff @(posedge clk) begin
-    if (out_load & stage_valid) begin
-      axi_id <= stage_id;
-      axi_addr <= {base + (AXI_ADDR_BITS-6)'(stage_flow), 6'b000000};
-    end
+  acs_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load & stage_valid),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    axi_id <= stage_id;
+    axi_addr <= {base + (AXI_ADDR_BITS-6)'(stage_flow), 6'b000000};
   end
 
   assign axi_valid = out_valid & ~port_reset;
