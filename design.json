@@ -7,6 +7,7 @@
     "rtl/acs_list_ram.sv",
     "rtl/acs_clock_gate.sv",
     "rtl/acs_reset_sync.sv",
+    "rtl/acs_port_gate.sv",
     "rtl/acs_sync.sv",
     "rtl/acs_ring_node.sv",
     "rtl/acs_bank.sv",

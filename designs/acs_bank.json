@@ -4,9 +4,9 @@
     "rtl/acs_pkg.sv",
     "rtl/acs_tag_ram.sv",
     "rtl/acs_line_ram.sv",
-    "rtl/acs_list_ram.sv",
     "rtl/acs_clock_gate.sv",
     "rtl/acs_reset_sync.sv",
+    "rtl/acs_port_gate.sv",
     "rtl/acs_sync.sv",
     "rtl/acs_ring_node.sv",
     "rtl/acs_bank.sv",
@@ -46,6 +46,7 @@
   "bench": {
     "top": "acs_tb",
     "files": [
+      "rtl/acs_list_ram.sv",
       "rtl/acs_order.sv",
       "rtl/acs_order_arbiter.sv",
       "rtl/acs_order_channel.sv",

@@ -2,11 +2,10 @@
   "top": "acs_order",
   "files": [
     "rtl/acs_pkg.sv",
-    "rtl/acs_tag_ram.sv",
-    "rtl/acs_line_ram.sv",
     "rtl/acs_list_ram.sv",
     "rtl/acs_clock_gate.sv",
     "rtl/acs_reset_sync.sv",
+    "rtl/acs_port_gate.sv",
     "rtl/acs_sync.sv",
     "rtl/acs_ring_node.sv",
     "rtl/acs_order.sv",
@@ -45,6 +44,8 @@
   "bench": {
     "top": "acs_tb",
     "files": [
+      "rtl/acs_line_ram.sv",
+      "rtl/acs_tag_ram.sv",
       "rtl/acs_bank.sv",
       "rtl/acs_bank_buffer.sv",
       "rtl/acs_bank_context.sv",

@@ -379,7 +379,11 @@ Resets
 ``ring_clk`` side. Both are active low and asynchronous at the pins. Each
 partition synchronises each reset into its own domain with two
 ``DFFASRHQNx1`` stages, which assert at once and release on the clock. That
-immediate reset gates every port's valid and ready. The reset used by the
+immediate reset gates every port's valid and ready. Each output valid, ready
+or credit has a gate flop of its own beside its pin, a ``DFFASRHQNx1`` that the
+reset pin sets at once and that opens at the same edge as the synchronous
+reset releases. A single gate signal would have to cross the whole partition,
+which does not fit in the port budget. The reset used by the
 synchronous logic passes through two further plain flops, so it asserts on the
 clock as well, and no ring or core register sees a reset edge with no timed
 relation to its clock. A port stays gated until the synchronous reset has

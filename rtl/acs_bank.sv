@@ -86,6 +86,7 @@ module acs_bank
 
   // resets
   logic reset_port;
+  logic port_release;
   logic reset;
   logic ring_port_reset;
   logic ring_reset;
@@ -186,16 +187,18 @@ module acs_bank
 
   acs_reset_sync u_reset_sync (
     .clk         (clk),
-    .rst_n       (rst_n),
-    .reset_port  (reset_port),
-    .reset_logic (reset)
+    .rst_n        (rst_n),
+    .reset_port   (reset_port),
+    .port_release (port_release),
+    .reset_logic  (reset)
   );
 
   acs_reset_sync u_ring_reset_sync (
     .clk         (ring_clk),
-    .rst_n       (ring_rst_n),
-    .reset_port  (ring_port_reset),
-    .reset_logic (ring_reset)
+    .rst_n        (ring_rst_n),
+    .reset_port   (ring_port_reset),
+    .port_release (),
+    .reset_logic  (ring_reset)
   );
 
   acs_bank_buffer #(
@@ -235,6 +238,8 @@ module acs_bank
     .clk             (clk),
     .reset           (reset),
     .port_reset      (reset_port),
+    .rst_n           (rst_n),
+    .port_release    (port_release),
     .scan_en         (scan_en),
     .rls_valid       (rls_valid),
     .rls_way         (rls_way),
@@ -259,6 +264,8 @@ module acs_bank
     .clk                 (clk),
     .reset               (reset),
     .port_reset          (reset_port),
+    .rst_n               (rst_n),
+    .port_release        (port_release),
     .init_done           (init_done),
     .event_entries       (event_entries),
     .event_oldest        (event_oldest),
@@ -369,6 +376,8 @@ module acs_bank
     .clk              (clk),
     .reset            (reset),
     .port_reset       (reset_port),
+    .rst_n            (rst_n),
+    .port_release     (port_release),
     .scan_en          (scan_en),
     .free_any         (entry_free_any),
     .in_use           (entries_in_use),
@@ -421,6 +430,8 @@ module acs_bank
     .clk           (clk),
     .reset         (reset),
     .port_reset    (reset_port),
+    .rst_n         (rst_n),
+    .port_release  (port_release),
     .scan_en       (scan_en),
     .enter         (enter),
     .enter_desc    (enter_desc),

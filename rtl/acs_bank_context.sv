@@ -10,6 +10,8 @@ module acs_bank_context
   input  logic                     clk,
   input  logic                     reset,
   input  logic                     port_reset,
+  input  logic                     rst_n,
+  input  logic                     port_release,
   input  logic                     scan_en,
 
   input  logic                     enter,
@@ -158,7 +160,13 @@ module acs_bank_context
   end
 
   // head to the pins
-  assign ctx_valid = entry_valid[0] & ~port_reset;
+  acs_port_gate u_ctx_valid_gate (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .port_release (port_release),
+    .value        (entry_valid[0]),
+    .gated        (ctx_valid)
+  );
   assign {ctx_way, ctx_set, ctx_desc, ctx_data} = entry[0];
   assign ctx_error = entry_failed[0];
   assign ctx_unlocked = entry_failed[0];
@@ -193,7 +201,19 @@ module acs_bank_context
     end
   end
 
-  assign ctx_ready = ready_pin & ~port_reset;
-  assign rpl_grant = grant_pin & ~port_reset;
+  acs_port_gate u_ctx_ready_gate (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .port_release (port_release),
+    .value        (ready_pin),
+    .gated        (ctx_ready)
+  );
+  acs_port_gate u_rpl_grant_gate (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .port_release (port_release),
+    .value        (grant_pin),
+    .gated        (rpl_grant)
+  );
 
 endmodule

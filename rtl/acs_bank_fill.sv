@@ -11,6 +11,8 @@ module acs_bank_fill
   input  logic                    clk,
   input  logic                    reset,
   input  logic                    port_reset,
+  input  logic                    rst_n,
+  input  logic                    port_release,
   input  logic                    scan_en,
 
   output logic                    free_any,
@@ -418,9 +420,27 @@ module acs_bank_fill
     w_last <= owner_step == 2'd2;
   end
 
-  assign ar_valid = ar_valid_pin & ~port_reset;
-  assign aw_valid = aw_valid_pin & ~port_reset;
-  assign w_valid = w_valid_pin & ~port_reset;
+  acs_port_gate u_ar_valid_gate (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .port_release (port_release),
+    .value        (ar_valid_pin),
+    .gated        (ar_valid)
+  );
+  acs_port_gate u_aw_valid_gate (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .port_release (port_release),
+    .value        (aw_valid_pin),
+    .gated        (aw_valid)
+  );
+  acs_port_gate u_w_valid_gate (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .port_release (port_release),
+    .value        (w_valid_pin),
+    .gated        (w_valid)
+  );
 
   // credits
   assign ar_returned = ar_credit_pin & ~port_reset;

@@ -19,6 +19,8 @@ module acs_bank_loop
   input  logic                                  clk,
   input  logic                                  reset,
   input  logic                                  port_reset,
+  input  logic                                  rst_n,
+  input  logic                                  port_release,
   output logic                                  init_done,
 
   input  logic [EVENT_PLACES*EVENT_WIDTH-1:0]   event_entries,
@@ -225,7 +227,13 @@ module acs_bank_loop
     end
   end
 
-  assign init_done = init_done_pin & ~port_reset;
+  acs_port_gate u_init_done_gate (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .port_release (port_release),
+    .value        (init_done_pin),
+    .gated        (init_done)
+  );
 
   // candidates
   assign event_head = event_entries[event_oldest*EVENT_WIDTH +: EVENT_WIDTH];
@@ -473,13 +481,25 @@ module acs_bank_loop
     end
   end
 
-  assign lst_valid = lst_valid_pin & ~port_reset;
+  acs_port_gate u_lst_valid_gate (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .port_release (port_release),
+    .value        (lst_valid_pin),
+    .gated        (lst_valid)
+  );
 
   // Entries sent to the ready list by the pop of the last cycle. A pop-all of a
   // failed fill moves every event of the slot, since none was popped before.
   assign count_slot = lst_slot;
   assign ready_added = ~lst_valid_pin | ~lst_pop ? '0 : lst_all ? count : (LIST_INDEX_BITS+1)'(1);
-  assign evt_credit = evt_credit_pin & ~port_reset;
+  acs_port_gate u_evt_credit_gate (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .port_release (port_release),
+    .value        (evt_credit_pin),
+    .gated        (evt_credit)
+  );
 
   // status
   assign count_hit = hit_take;

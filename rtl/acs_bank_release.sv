@@ -9,6 +9,8 @@ module acs_bank_release
   input  logic                    clk,
   input  logic                    reset,
   input  logic                    port_reset,
+  input  logic                    rst_n,
+  input  logic                    port_release,
   input  logic                    scan_en,
 
   input  logic                    rls_valid,
@@ -152,6 +154,12 @@ module acs_bank_release
     end
   end
 
-  assign rls_credit = rls_credit_pin & ~port_reset;
+  acs_port_gate u_rls_credit_gate (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .port_release (port_release),
+    .value        (rls_credit_pin),
+    .gated        (rls_credit)
+  );
 
 endmodule

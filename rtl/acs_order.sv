@@ -42,22 +42,25 @@ module acs_order
 
   // resets
   logic reset_port;
+  logic port_release;
   logic reset;
   logic ring_reset_port;
   logic ring_reset;
 
   acs_reset_sync u_reset (
     .clk         (clk),
-    .rst_n       (rst_n),
-    .reset_port  (reset_port),
-    .reset_logic (reset)
+    .rst_n        (rst_n),
+    .reset_port   (reset_port),
+    .port_release (port_release),
+    .reset_logic  (reset)
   );
 
   acs_reset_sync u_ring_reset (
     .clk         (ring_clk),
-    .rst_n       (ring_rst_n),
-    .reset_port  (ring_reset_port),
-    .reset_logic (ring_reset)
+    .rst_n        (ring_rst_n),
+    .reset_port   (ring_reset_port),
+    .port_release (),
+    .reset_logic  (ring_reset)
   );
 
   assign scan_out = 2'b00;
@@ -223,12 +226,57 @@ module acs_order
     end
   end
 
-  // A port is quiet from the moment its reset pin asserts.
-  assign lst_credit = reset_port ? '0 : lst_credit_q;
-  assign ctx_pop = reset_port ? '0 : ctx_pop_q;
-  assign rpl_want = reset_port ? '0 : rpl_want_q;
-  assign rpl_valid = reset_port ? '0 : rpl_valid_q;
-  assign init_done = !reset_port && init_done_q;
-  assign ing_hold = reset_port || ing_hold_q;
+  // Output gates, one per pin, quiet from the moment the reset pin asserts.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_gate
+    acs_port_gate u_lst_credit_gate (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .port_release (port_release),
+      .value        (lst_credit_q[bank]),
+      .gated        (lst_credit[bank])
+    );
+
+    acs_port_gate u_ctx_pop_gate (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .port_release (port_release),
+      .value        (ctx_pop_q[bank]),
+      .gated        (ctx_pop[bank])
+    );
+
+    acs_port_gate u_rpl_want_gate (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .port_release (port_release),
+      .value        (rpl_want_q[bank]),
+      .gated        (rpl_want[bank])
+    );
+
+    acs_port_gate u_rpl_valid_gate (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .port_release (port_release),
+      .value        (rpl_valid_q[bank]),
+      .gated        (rpl_valid[bank])
+    );
+  end
+
+  acs_port_gate u_init_done_gate (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .port_release (port_release),
+    .value        (init_done_q),
+    .gated        (init_done)
+  );
+
+  acs_port_gate #(
+    .IDLE (1'b1)
+  ) u_ing_hold_gate (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .port_release (port_release),
+    .value        (ing_hold_q),
+    .gated        (ing_hold)
+  );
 
 endmodule

@@ -3,6 +3,7 @@ module acs_reset_sync (
   input  logic clk,
   input  logic rst_n,
   output logic reset_port,
+  output logic port_release,
   output logic reset_logic
 );
 
@@ -36,5 +37,8 @@ module acs_reset_sync (
   end
 
   assign reset_port = stage2_qn | reset_logic;
+
+  // high until the edge before reset_logic falls, for the output port gates
+  assign port_release = stage2_qn | reset_delay;
 
 endmodule
