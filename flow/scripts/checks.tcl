@@ -49,7 +49,10 @@ foreach inst [$block getInsts] {
 }
 foreach first $macros {
   foreach second $macros {
-    if {[string compare [$first getName] [$second getName]] < 0 && [[$first getBBox] overlaps [$second getBBox]]} {
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[string compare [$first getName] [$second getName]] < 0 && [$a xMin] < [$b xMax] && [$b xMin] < [$a xMax]
+        && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
       lappend failures "macros [$first getName] and [$second getName] overlap"
     }
   }
@@ -64,8 +67,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Cells are not yet on their rows after global placement, so the grid's own
+# shapes are checked here and every cell's supply pins above.
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
     lappend failures "power grid $net: $message"
   }
 }

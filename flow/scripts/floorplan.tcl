@@ -26,7 +26,9 @@ set site_width 0.054
 set die_height $partition_height
 set core_height [expr {$die_height - 2 * $core_margin}]
 set core_width [expr {($macro_area + $cell_area / $utilisation) / $core_height}]
-set core_width [expr {ceil($core_width / (8 * $site_width)) * 8 * $site_width}]
+# The die width is an odd multiple of half the M5 pitch (0.024 um), so that a
+# mirrored copy's M5 pins fall on the top's M5 tracks as an upright copy's do.
+set core_width [expr {ceil(($core_width - 4 * $site_width) / (8 * $site_width)) * 8 * $site_width + 4 * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 
 puts [format "floorplan: %d instances, %d flops with scan" [llength [$block getInsts]] $scan_flops]
