@@ -193,7 +193,9 @@ operation. A release whose masks are all zero only unlocks and does not touch
 the line RAMs. A release takes one loop operation however many beats it has, so
 releases of one beat sustain one event per cycle over the four banks. Releases
 of two beats take two cycles at the release port, and bound the sustained rate
-to one event every two cycles.
+to one event every two cycles. Each bank has eight release beat places, because a
+place is free again about five cycles after its beat was forwarded, and with four
+places two-beat releases reached only 480 events per 1,000 cycles.
 
 Order partition
 ---------------
@@ -283,7 +285,7 @@ Port                                   Dir   Function
 ``rls_set[6:0]``, ``rls_half``,
 ``rls_data[255:0]``,
 ``rls_mask[31:0]``, ``rls_last``
-``rls_credit``                         out   one release beat place freed (4 places)
+``rls_credit``                         out   one release beat place freed (8 places)
 ``ctx_valid``, ``ctx_desc[63:0]``,     out   head of the context queue
 ``ctx_data[511:0]``, ``ctx_way``,
 ``ctx_set[6:0]``, ``ctx_unlocked``,

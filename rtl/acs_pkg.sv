@@ -44,7 +44,7 @@ package acs_pkg;
 
   // credits across partition boundaries: the receiver's places
   localparam int EVENT_PLACES = 4;
-  localparam int RELEASE_PLACES = 4;
+  localparam int RELEASE_PLACES = 8;
   localparam int LIST_PLACES = 8;
   localparam int READ_PLACES = 2;
   localparam int WRITE_PLACES = 2;
