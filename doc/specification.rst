@@ -253,8 +253,26 @@ queue in the same edge at which the bank pops it.
 The release fan-out registers the beats at the pins and routes them by the
 handle's bank bits. The AXI unit arbitrates AR and AW round-robin over the
 banks, forms the address from the line's tag and set, the bank, the seed and
-the context base, forwards W beats in the order of the write addresses, and
-routes R and B by the top two ID bits.
+the context base, and routes R and B by the top two ID bits.
+
+W beats are pulled from the banks into one shared queue of ``BEAT_PLACES``
+(four) beat places, which hold two bursts. The AXI unit notes the bank of each
+write address as it is granted, and sends ``w_credit`` pulses, one per beat,
+only to the bank of the oldest write address whose beats have not all been
+credited, and only while the queue has a place that no outstanding credit has
+claimed. Each credit claims the next place, and the first beat of a burst
+claims both places of its burst slot, because a slot takes its input from one
+bank at a time. A beat lands in the place that its credit claimed. The beats
+therefore leave in the order of the write addresses even when two banks answer
+their credits out of order, for example when one bank's beat waits behind a
+fill completion on its buffer read port. A bank sends its next write address
+only after both beats of the last one, so at most one write address per bank
+waits for credits, and the eviction's fill read still follows its own beats.
+
+The second place of a slot always holds the burst's last beat, so the top
+leaves the bank's ``w_last`` unread. A slot can be claimed again seven cycles
+after its first credit when the bank answers at once and ``axi_wready`` stays
+high, so the two slots carry four beats in seven cycles.
 
 Partition interfaces
 --------------------
@@ -264,7 +282,8 @@ and the top, or between two partitions, starts at one flop and ends at another.
 The top's own logic may lie between its flops and a partition's pin. Flow
 control across a partition boundary uses credits: the sender starts with as
 many credits as the receiver has buffer places, spends one per transfer, and
-the receiver returns one pulse per freed place.
+the receiver returns one pulse per freed place. W beats are the exception. The
+bank starts with no W credit, and the top requests each beat with one pulse.
 
 Bank ports (``acs_bank``), seen from the bank:
 
@@ -308,7 +327,7 @@ Port                                   Dir   Function
 ``aw_credit``                          in    one write request place freed (2 places)
 ``w_valid``, ``w_data[255:0]``,        out   eviction write beat
 ``w_last``
-``w_credit``                           in    one write beat place freed (4 places)
+``w_credit``                           in    one write beat requested (none after reset)
 ``r_valid``, ``r_entry[3:0]``,         in    fill read beat, never back-pressured
 ``r_data[255:0]``, ``r_resp[1:0]``,
 ``r_last``

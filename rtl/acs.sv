@@ -133,7 +133,6 @@ module acs
   logic [BANKS-1:0]                 aw_credit;
   logic [BANKS-1:0]                 w_valid;
   logic [BANKS*BEAT_BITS-1:0]       w_data;
-  logic [BANKS-1:0]                 w_last;
   logic [BANKS-1:0]                 w_credit;
   logic [BANKS-1:0]                 r_valid;
   logic [ENTRY_BITS-1:0]            r_entry;
@@ -273,7 +272,6 @@ module acs
     .aw_credit   (aw_credit),
     .w_valid     (w_valid),
     .w_data      (w_data),
-    .w_last      (w_last),
     .w_credit    (w_credit),
     .r_valid     (r_valid),
     .r_entry     (r_entry),
@@ -371,7 +369,7 @@ module acs
     .aw_credit      (aw_credit[0]),
     .w_valid        (w_valid[0]),
     .w_data         (w_data[0*BEAT_BITS +: BEAT_BITS]),
-    .w_last         (w_last[0]),
+    .w_last         (),
     .w_credit       (w_credit[0]),
     .r_valid        (r_valid[0]),
     .r_entry        (r_entry),
@@ -439,7 +437,7 @@ module acs
     .aw_credit      (aw_credit[1]),
     .w_valid        (w_valid[1]),
     .w_data         (w_data[1*BEAT_BITS +: BEAT_BITS]),
-    .w_last         (w_last[1]),
+    .w_last         (),
     .w_credit       (w_credit[1]),
     .r_valid        (r_valid[1]),
     .r_entry        (r_entry),
@@ -538,7 +536,7 @@ module acs
     .aw_credit      (aw_credit[2]),
     .w_valid        (w_valid[2]),
     .w_data         (w_data[2*BEAT_BITS +: BEAT_BITS]),
-    .w_last         (w_last[2]),
+    .w_last         (),
     .w_credit       (w_credit[2]),
     .r_valid        (r_valid[2]),
     .r_entry        (r_entry),
@@ -606,7 +604,7 @@ module acs
     .aw_credit      (aw_credit[3]),
     .w_valid        (w_valid[3]),
     .w_data         (w_data[3*BEAT_BITS +: BEAT_BITS]),
-    .w_last         (w_last[3]),
+    .w_last         (),
     .w_credit       (w_credit[3]),
     .r_valid        (r_valid[3]),
     .r_entry        (r_entry),

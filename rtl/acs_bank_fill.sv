@@ -451,7 +451,7 @@ module acs_bank_fill
     if (reset) begin
       ar_credits <= 2'(READ_PLACES);
       aw_credits <= 2'(WRITE_PLACES);
-      w_credits <= 3'(BEAT_PLACES);
+      w_credits <= 3'd0;
     end else begin
       ar_credits <= ar_credits - 2'(ar_send) + 2'(ar_returned);
       aw_credits <= aw_credits - 2'(aw_send) + 2'(aw_returned);

@@ -1,7 +1,8 @@
 // AXI4 master. AR and AW each have their own request channel over the four
-// banks. W beats wait in per-bank queues and leave in the order in which the
-// AW channel granted their banks, kept in a small order queue. R and B are
-// captured at the pins and routed to the banks by the top two ID bits.
+// banks. W beats are pulled from the banks into one shared queue: the bank
+// whose write address is oldest gets one w_credit pulse per beat, each pulse
+// claiming the next queue place, so the beats leave in the order of the write
+// addresses. R and B are captured at the pins and routed by the top two ID bits.
 module acs_top_axi
   import acs_pkg::*;
 (
@@ -24,7 +25,6 @@ module acs_top_axi
   output logic [BANKS-1:0]              aw_credit,
   input  logic [BANKS-1:0]              w_valid,
   input  logic [BANKS*BEAT_BITS-1:0]    w_data,
-  input  logic [BANKS-1:0]              w_last,
   output logic [BANKS-1:0]              w_credit,
   output logic [BANKS-1:0]              r_valid,
   output logic [ENTRY_BITS-1:0]         r_entry,
@@ -67,77 +67,81 @@ module acs_top_axi
   input  logic [1:0]                    axi_bresp
 );
 
-  localparam int ORDER_DEPTH = 8;
-  localparam int ORDER_POINTER_BITS = $clog2(ORDER_DEPTH);
-  localparam int BEAT_POINTER_BITS = $clog2(BEAT_PLACES);
-  localparam int BEAT_COUNT_BITS = $clog2(BEAT_PLACES + 1);
+  localparam int BURST_BEATS = 2;
+  localparam int BURSTS = BEAT_PLACES / BURST_BEATS;
+  localparam int BURST_POINTER_BITS = $clog2(BURSTS);
+  localparam int PLACE_BITS = $clog2(BEAT_PLACES);
+  localparam int ORDER_POINTER_BITS = $clog2(BANKS);
 
-  logic                                            aw_granted;
-  logic [1:0]                                      aw_granted_bank;
-  logic [ORDER_DEPTH-1:0][1:0]                     order;
-  logic [ORDER_POINTER_BITS-1:0]                   order_write;
-  logic [ORDER_POINTER_BITS-1:0]                   order_read;
-  logic [ORDER_POINTER_BITS:0]                     order_count;
-  logic                                            order_room;
-  logic [1:0]                                      order_bank;
-  logic [BANKS-1:0][BEAT_PLACES-1:0][BEAT_BITS:0]  beats;
-  logic [BANKS-1:0][BEAT_POINTER_BITS-1:0]         beat_write;
-  logic [BANKS-1:0][BEAT_PLACES-1:0]               beat_select;
-  logic [BANKS-1:0][BEAT_COUNT_BITS-1:0]           beat_count;
-  logic [BANKS-1:0]                                beat_pop;
-  logic [BEAT_BITS:0]                              beat_head;
-  logic                                            beat_send;
-  logic                                            w_out_valid;
-  logic                                            w_load;
-  logic                                            w_clk;
-  logic                                            r_port_valid;
-  logic [AXI_ID_BITS-1:0]                          r_port_id;
-  logic                                            b_port_valid;
-  logic [AXI_ID_BITS-1:0]                          b_port_id;
+  logic                                     aw_granted;
+  logic [1:0]                               aw_granted_bank;
+  logic [BANKS-1:0][1:0]                    order;
+  logic [ORDER_POINTER_BITS-1:0]            order_write;
+  logic [ORDER_POINTER_BITS-1:0]            order_read;
+  logic [ORDER_POINTER_BITS:0]              order_count;
+  logic [1:0]                               order_bank;
+  logic                                     credit_send;
+  logic                                     credit_second;
+  logic [BURST_POINTER_BITS-1:0]            claim_burst;
+  logic [BEAT_PLACES-1:0]                   claimed;
+  logic [BEAT_PLACES-1:0]                   arrived;
+  logic [BEAT_PLACES-1:0]                   arrive_place;
+  logic [BEAT_PLACES-1:0]                   send_select;
+  logic [BURSTS-1:0][BANKS-1:0]             burst_bank;
+  logic [BURSTS-1:0][BEAT_BITS-1:0]         burst_bus;
+  logic [BEAT_PLACES-1:0][BEAT_BITS-1:0]    beats;
+  logic [BEAT_BITS-1:0]                     beat_head;
+  logic                                     beat_last;
+  logic                                     beat_send;
+  logic                                     w_out_valid;
+  logic                                     w_load;
+  logic                                     w_clk;
+  logic                                     r_port_valid;
+  logic [AXI_ID_BITS-1:0]                   r_port_id;
+  logic                                     b_port_valid;
+  logic [AXI_ID_BITS-1:0]                   b_port_id;
 
   // address channels
   acs_top_request #(
     .PLACES (READ_PLACES)
   ) u_read (
-    .clk           (clk),
-    .reset         (reset),
-    .port_reset    (port_reset),
-    .scan_en       (scan_en),
-    .bank_valid    (ar_valid),
-    .bank_entry    (ar_entry),
-    .bank_line     (ar_line),
-    .bank_credit   (ar_credit),
-    .seed          (seed),
-    .base          (base),
-    .grant_allowed (1'b1),
-    .granted       (),
-    .granted_bank  (),
-    .axi_valid     (axi_arvalid),
-    .axi_ready     (axi_arready),
-    .axi_id        (axi_arid),
-    .axi_addr      (axi_araddr)
+    .clk          (clk),
+    .reset        (reset),
+    .port_reset   (port_reset),
+    .scan_en      (scan_en),
+    .bank_valid   (ar_valid),
+    .bank_entry   (ar_entry),
+    .bank_line    (ar_line),
+    .bank_credit  (ar_credit),
+    .seed         (seed),
+    .base         (base),
+    .granted      (),
+    .granted_bank (),
+    .axi_valid    (axi_arvalid),
+    .axi_ready    (axi_arready),
+    .axi_id       (axi_arid),
+    .axi_addr     (axi_araddr)
   );
 
   acs_top_request #(
     .PLACES (WRITE_PLACES)
   ) u_write (
-    .clk           (clk),
-    .reset         (reset),
-    .port_reset    (port_reset),
-    .scan_en       (scan_en),
-    .bank_valid    (aw_valid),
-    .bank_entry    (aw_entry),
-    .bank_line     (aw_line),
-    .bank_credit   (aw_credit),
-    .seed          (seed),
-    .base          (base),
-    .grant_allowed (order_room),
-    .granted       (aw_granted),
-    .granted_bank  (aw_granted_bank),
-    .axi_valid     (axi_awvalid),
-    .axi_ready     (axi_awready),
-    .axi_id        (axi_awid),
-    .axi_addr      (axi_awaddr)
+    .clk          (clk),
+    .reset        (reset),
+    .port_reset   (port_reset),
+    .scan_en      (scan_en),
+    .bank_valid   (aw_valid),
+    .bank_entry   (aw_entry),
+    .bank_line    (aw_line),
+    .bank_credit  (aw_credit),
+    .seed         (seed),
+    .base         (base),
+    .granted      (aw_granted),
+    .granted_bank (aw_granted_bank),
+    .axi_valid    (axi_awvalid),
+    .axi_ready    (axi_awready),
+    .axi_id       (axi_awid),
+    .axi_addr     (axi_awaddr)
   );
 
   // Fills and evictions are two-beat INCR bursts of 32-byte beats.
@@ -149,8 +153,9 @@ module acs_top_axi
   assign axi_awburst = 2'b01;
   assign axi_wstrb = {MASK_BITS{1'b1}};
 
-  // W order, one entry per granted AW
-  assign order_room = (order_count != (ORDER_POINTER_BITS+1)'(ORDER_DEPTH));
+  // Write order, one entry per granted AW until both its beats are credited.
+  // A bank sends its next AW only after the beats of the last one, so each
+  // bank has at most one entry here and BANKS entries never overflow.
   assign order_bank = order[order_read];
 
   always_ff @(posedge clk) begin
@@ -165,59 +170,104 @@ module acs_top_axi
       order_count <= '0;
     end else begin
       order_write <= order_write + ORDER_POINTER_BITS'(aw_granted);
-      order_read <= order_read + ORDER_POINTER_BITS'(beat_send & beat_head[BEAT_BITS]);
-      order_count <= order_count + (ORDER_POINTER_BITS+1)'(aw_granted) - (ORDER_POINTER_BITS+1)'(beat_send & beat_head[BEAT_BITS]);
+      order_read <= order_read + ORDER_POINTER_BITS'(credit_send & credit_second);
+      order_count <= order_count + (ORDER_POINTER_BITS+1)'(aw_granted) - (ORDER_POINTER_BITS+1)'(credit_send & credit_second);
     end
   end
 
-  // W beat queues, each place behind its own clock gate
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_beats
-    for (genvar place = 0; place < BEAT_PLACES; place++) begin : g_place
-      logic               place_clk;
-      logic [BEAT_BITS:0] place_beat;
+  // W credits. The first beat of a burst claims a whole burst slot of two
+  // places, because the slot's input follows one bank at a time.
+  assign credit_send = (order_count != '0) & (credit_second | ~(|claimed[claim_burst*BURST_BEATS +: BURST_BEATS]));
 
-      acs_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (w_valid[bank] & (beat_write[bank] == BEAT_POINTER_BITS'(place))),
-        .test_enable (scan_en),
-        .gated_clk   (place_clk)
-      );
-
-      always_ff @(posedge place_clk) begin
-        place_beat <= {w_last[bank], w_data[bank*BEAT_BITS +: BEAT_BITS]};
-      end
-
-      assign beats[bank][place] = place_beat;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit_second <= 1'b0;
+      claim_burst <= '0;
+      w_credit <= '0;
+    end else begin
+      if (credit_send)
+        credit_second <= ~credit_second;
+      if (credit_send & credit_second)
+        claim_burst <= claim_burst + BURST_POINTER_BITS'(1);
+      for (int bank = 0; bank < BANKS; bank++)
+        w_credit[bank] <= credit_send & (order_bank == 2'(bank));
     end
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        beat_write[bank] <= '0;
-        beat_select[bank] <= BEAT_PLACES'(1);
-        beat_count[bank] <= '0;
-        w_credit[bank] <= 1'b0;
-      end else begin
-        beat_write[bank] <= beat_write[bank] + BEAT_POINTER_BITS'(w_valid[bank]);
-        beat_select[bank] <= beat_pop[bank] ? {beat_select[bank][BEAT_PLACES-2:0], beat_select[bank][BEAT_PLACES-1]} : beat_select[bank];
-        beat_count[bank] <= beat_count[bank] + BEAT_COUNT_BITS'(w_valid[bank]) - BEAT_COUNT_BITS'(beat_pop[bank]);
-        w_credit[bank] <= beat_pop[bank];
-      end
-    end
-
-    assign beat_pop[bank] = beat_send & (order_bank == 2'(bank));
   end
 
-  // W output register; wready reaches only its enable and the queue pointers.
-  // The bank and place selects are one-hot, so the head is one wide AND-OR.
+  always_ff @(posedge clk) begin
+    if (credit_send & ~credit_second)
+      burst_bank[claim_burst] <= BANKS'(1) << order_bank;
+  end
+
+  // Beats arrive in the order of each bank's credits, and a bank has credited
+  // places in one slot at a time, so a beat goes to the first place of its
+  // bank's slot that is claimed and still empty.
+  for (genvar burst = 0; burst < BURSTS; burst++) begin : g_burst
+    logic [BURST_BEATS-1:0] waiting;
+    logic                   arrive;
+
+    assign waiting = claimed[burst*BURST_BEATS +: BURST_BEATS] & ~arrived[burst*BURST_BEATS +: BURST_BEATS];
+    assign arrive = |(burst_bank[burst] & w_valid);
+    assign arrive_place[burst*BURST_BEATS] = arrive & waiting[0];
+    assign arrive_place[burst*BURST_BEATS+1] = arrive & ~waiting[0] & waiting[1];
+
+    always_comb begin
+      burst_bus[burst] = '0;
+      for (int bank = 0; bank < BANKS; bank++)
+        burst_bus[burst] = burst_bus[burst] | ({BEAT_BITS{burst_bank[burst][bank]}} & w_data[bank*BEAT_BITS +: BEAT_BITS]);
+    end
+  end
+
+  // shared beat queue, each place behind its own clock gate
+  for (genvar place = 0; place < BEAT_PLACES; place++) begin : g_place
+    logic                 place_clk;
+    logic [BEAT_BITS-1:0] place_beat;
+
+    acs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (arrive_place[place]),
+      .test_enable (scan_en),
+      .gated_clk   (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      place_beat <= burst_bus[place / BURST_BEATS];
+    end
+
+    assign beats[place] = place_beat;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      claimed <= '0;
+      arrived <= '0;
+      send_select <= BEAT_PLACES'(1);
+    end else begin
+      for (int place = 0; place < BEAT_PLACES; place++) begin
+        if (credit_send & (PLACE_BITS'(place) == {claim_burst, credit_second}))
+          claimed[place] <= 1'b1;
+        else if (beat_send & send_select[place])
+          claimed[place] <= 1'b0;
+        if (arrive_place[place])
+          arrived[place] <= 1'b1;
+        else if (beat_send & send_select[place])
+          arrived[place] <= 1'b0;
+      end
+      if (beat_send)
+        send_select <= {send_select[BEAT_PLACES-2:0], send_select[BEAT_PLACES-1]};
+    end
+  end
+
+  // W output register; wready reaches only its enable and the queue state.
+  // The place select is one-hot, so the head is one wide AND-OR.
   always_comb begin
     beat_head = '0;
-    for (int bank = 0; bank < BANKS; bank++)
-      for (int place = 0; place < BEAT_PLACES; place++)
-        beat_head = beat_head | ({(BEAT_BITS+1){(order_bank == 2'(bank)) & beat_select[bank][place]}} & beats[bank][place]);
+    for (int place = 0; place < BEAT_PLACES; place++)
+      beat_head = beat_head | ({BEAT_BITS{send_select[place]}} & beats[place]);
   end
 
   assign w_load = ~w_out_valid | axi_wready;
-  assign beat_send = w_load & (order_count != '0) & (beat_count[order_bank] != '0);
+  assign beat_send = w_load & (|(send_select & arrived));
 
   acs_clock_gate u_w_gate (
     .clk         (clk),
@@ -226,9 +276,16 @@ module acs_top_axi
     .gated_clk   (w_clk)
   );
 
+  // The second place of every burst slot holds a last beat.
+  always_comb begin
+    beat_last = 1'b0;
+    for (int place = BURST_BEATS - 1; place < BEAT_PLACES; place += BURST_BEATS)
+      beat_last = beat_last | send_select[place];
+  end
+
   always_ff @(posedge w_clk) begin
-    axi_wlast <= beat_head[BEAT_BITS];
-    axi_wdata <= beat_head[BEAT_BITS-1:0];
+    axi_wlast <= beat_last;
+    axi_wdata <= beat_head;
   end
 
   always_ff @(posedge clk) begin

@@ -20,7 +20,6 @@ module acs_top_request
 
   input  logic [INDEX_BITS-1:0]         seed,
   input  logic [AXI_ADDR_BITS-1:6]      base,
-  input  logic                          grant_allowed,
   output logic                          granted,
   output logic [1:0]                    granted_bank,
 
@@ -109,7 +108,7 @@ module acs_top_request
   // most. Each request carries a two-beat burst, so the data channels bound the
   // rate to that anyway, and the slave's ready then only reaches the output and
   // stage registers.
-  assign granted = pick_valid & ~stage_valid & grant_allowed;
+  assign granted = pick_valid & ~stage_valid;
   assign granted_bank = pick;
 
   assign head = queue[pick][read_pointer[pick]];
