@@ -67,7 +67,12 @@ At that height the die is 434.16 x 326.16 um, the north strip 49.68 um and
 the south strip 42.64 um high. The top's own cells fill about a sixth of the
 strips, which are sized by the wires that cross them, not by cells. Channels between partitions are 10.0 to 10.4 um
 wide, because every partition's origin is put on a 0.432 um grid that holds the
-placement sites and the pin tracks of M3 and M5.
+placement sites and the M5 tracks. A partition's die width is an odd multiple
+of 0.024 um (half the M5 pitch), so that the M5 pins of a mirrored copy also
+land on the top's tracks, which the macro placer requires. The M3 pins of a
+mirrored copy then stand half a track off the top's M3 grid, because no width
+centres both grids at once. The router must reach them off grid, and that is
+checked only at routing.
 
 Context bank
 ------------
@@ -135,6 +140,12 @@ south  0.43-0.57    clocks, resets, ring, scan, ``init_done``               28
 south  0.58-0.66    ``ar_*``, ``aw_*``                                      72
 south  0.67-0.99    ``w_*``                                                 259
 =====  ===========  ======================================================  ======
+
+Each port's flop, with the inverters and buffers between it and its pin, is
+moved after global placement into the rows along the pin's edge, in pin order,
+at the free place nearest its pin. Left to itself the placer pulls such a flop
+toward the memories that feed it, up to 200 um from its pin, and the 215 ps
+that the port budget leaves inside the partition is gone.
 
 The context pins take the east half of the north edge, so in the mirrored
 banks they stand at the west corner and each pair's contexts meet over its

@@ -1,13 +1,15 @@
 # Detailed placement, setup repair of what legalisation moved, and the placed timing at the slow corner
 source $::env(FLOW_DIR)/scripts/open.tcl
 
-detailed_placement
+# The port cells fill the rows along the edges, so legalisation may have to
+# move a cell further than its default window allows.
+detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
 repair_timing -setup -skip_last_gasp
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 

@@ -70,8 +70,8 @@ foreach bterm [$block getBTerms] {
   lappend chains($edge) [list [expr {$edge in {north south} ? [$box xMin] : [$box yMin]}] $cells]
 }
 
-# Each edge's cells are packed into the rows nearest it in pin order, each
-# chain of cells at the free place in some row closest to its pin. Rows deeper
+# Each edge's cells go into the rows nearest it in pin order, each chain of
+# cells at the free place in some row closest to its pin. Rows deeper
 # in cost two rows' height of distance each, so the band stays shallow.
 set site [expr {round(0.054 * $dbu)}]
 foreach edge [array names chains] {
