@@ -250,10 +250,16 @@ order partition's grant, registered at the top in the same cycle in which the
 bank registers it, so the crossbar captures the head of the bank's context
 queue in the same edge at which the bank pops it.
 
-The release fan-out registers the beats at the pins and routes them by the
-handle's bank bits. The AXI unit arbitrates AR and AW round-robin over the
-banks, forms the address from the line's tag and set, the bank, the seed and
-the context base, and routes R and B by the top two ID bits.
+The release fan-out registers the beats at the pins and passes each one on to
+the bank named by the handle's bank bits in the next cycle, so no beat waits at
+the top. The top counts each bank's free release beat places. ``rel_ready`` is
+a register and is decided before the banks of the beats that it admits are
+known, so it is high only while every bank keeps at least two free places after
+the beat passed on in the current cycle.
+
+The AXI unit arbitrates AR and AW round-robin over the banks, forms the address
+from the line's tag and set, the bank, the seed and the context base, and
+routes R and B by the top two ID bits.
 
 W beats are pulled from the banks into one shared queue of ``BEAT_PLACES``
 (four) beat places, which hold two bursts. The AXI unit notes the bank of each

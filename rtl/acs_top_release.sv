@@ -1,7 +1,7 @@
 // Release port and fan-out to the banks. The port register takes a beat
-// whenever rel_ready is high, and a skid register behind it catches the one
-// beat that can arrive while the registered ready falls. The older of the two
-// goes to the bank named by its handle once that bank has a release credit.
+// whenever rel_ready is high and passes it to the bank named by its handle in
+// the next cycle. The registered ready only rises while every bank has a
+// release place left for that beat and for the one that may be in the port.
 module acs_top_release
   import acs_pkg::*;
 (
@@ -38,16 +38,8 @@ module acs_top_release
   logic                                      port_valid;
   logic [BEAT_WIDTH-1:0]                     port_beat;
   logic                                      port_clk;
-  logic                                      skid_valid;
-  logic [BEAT_WIDTH-1:0]                     skid_beat;
-  logic                                      skid_clk;
-  logic [BEAT_WIDTH-1:0]                     oldest;
   logic [1:0]                                bank;
-  logic                                      forward;
-  logic                                      port_forwarded;
-  logic                                      keep_skid;
-  logic                                      port_to_skid;
-  logic                                      skid_valid_next;
+  logic [BANKS-1:0]                          room;
   logic [BANKS-1:0][CREDIT_COUNT_BITS-1:0]   credits;
 
   // port register
@@ -64,45 +56,29 @@ module acs_top_release
     port_beat <= {rel_handle, rel_half, rel_data, rel_mask, rel_last};
   end
 
-  // older beat to its bank
-  assign oldest = ({BEAT_WIDTH{skid_valid}} & skid_beat) | ({BEAT_WIDTH{~skid_valid}} & port_beat);
-  assign bank = oldest[BEAT_WIDTH-1 -: 2];
-  assign forward = (skid_valid | port_valid) & (credits[bank] != '0);
-  assign {rls_way, rls_set, rls_half, rls_data, rls_mask, rls_last} = oldest[BEAT_WIDTH-3:0];
-  assign release_taken = forward & rls_last;
+  // beat to its bank
+  assign bank = port_beat[BEAT_WIDTH-1 -: 2];
+  assign {rls_way, rls_set, rls_half, rls_data, rls_mask, rls_last} = port_beat[BEAT_WIDTH-3:0];
+  assign release_taken = port_valid & rls_last;
 
   for (genvar index = 0; index < BANKS; index++) begin : g_bank
-    assign rls_valid[index] = forward & (bank == 2'(index));
+    assign rls_valid[index] = port_valid & (bank == 2'(index));
   end
 
-  // skid
-  assign port_forwarded = forward & ~skid_valid;
-  assign keep_skid = skid_valid & ~forward;
-  assign port_to_skid = port_valid & ~port_forwarded & ~keep_skid;
-  assign skid_valid_next = keep_skid | port_to_skid;
-
-  acs_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (port_to_skid),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_beat <= port_beat;
+  // The ready is decided before the bank of either beat is known, so every
+  // bank must keep two places after this cycle's beat: one for the beat that
+  // may be taken at the next edge, one for the beat taken at the edge after.
+  for (genvar index = 0; index < BANKS; index++) begin : g_room
+    assign room[index] = credits[index] > (CREDIT_COUNT_BITS'(1) + CREDIT_COUNT_BITS'(rls_valid[index]));
   end
 
-  // A high ready means the skid is empty, so the port's own beat has left or
-  // moves into the skid at the edge that loads a new one.
   always_ff @(posedge clk) begin
     if (reset) begin
       port_valid <= 1'b0;
-      skid_valid <= 1'b0;
       ready <= 1'b0;
     end else begin
-      port_valid <= rel_ready ? rel_valid : (port_valid & ~port_forwarded & ~port_to_skid);
-      skid_valid <= skid_valid_next;
-      ready <= init_all & ~skid_valid_next;
+      port_valid <= rel_ready & rel_valid;
+      ready <= init_all & (&room);
     end
   end
 
