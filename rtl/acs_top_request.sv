@@ -34,6 +34,7 @@ module acs_top_request
   localparam int COUNT_BITS = $clog2(PLACES + 1);
 
   logic [BANKS-1:0][PLACES-1:0][REQUEST_BITS-1:0] queue;
+  logic [BANKS-1:0][REQUEST_BITS-1:0]    bank_head;
   logic [BANKS-1:0][POINTER_BITS-1:0]    write_pointer;
   logic [BANKS-1:0][POINTER_BITS-1:0]    read_pointer;
   logic [BANKS-1:0][COUNT_BITS-1:0]      count;
@@ -89,6 +90,7 @@ module acs_top_request
     end
 
     assign waiting[bank] = (count[bank] != '0);
+    assign bank_head[bank] = queue[bank][read_pointer[bank]];
     assign pop[bank] = granted & (pick == 2'(bank));
   end
 
@@ -111,7 +113,7 @@ module acs_top_request
   assign granted = pick_valid & ~stage_valid;
   assign granted_bank = pick;
 
-  assign head = queue[pick][read_pointer[pick]];
+  assign head = bank_head[pick];
   assign tag = head[LINE_BITS-1 -: TAG_BITS];
   assign set = head[SET_BITS-1:0];
   assign fold = tag[8:0] ^ tag[17:9] ^ {4'b0000, tag[22:18]};
