@@ -422,7 +422,11 @@ or ring byte sampled there counts, and one sampled at the third edge does not.
 Counting from the pin, the two synchronising stages release at the second edge
 and the two plain flops at the fourth. The minimum reset length is four cycles
 of its own clock, which lets the immediate reset reach every port and the
-synchronous reset reach every register before the pin rises again. ``rst_n`` must also
+synchronous reset reach every register before the pin rises again. When both
+resets are low together, as at power-up, ``rst_n`` must stay low until the
+fourth ``ring_clk`` edge after ``ring_rst_n`` fell. Otherwise the core can leave
+reset while the ring side's request toggle and held write still hold their
+power-up values, and take them as a write. ``rst_n`` must also
 be applied together with the queue manager's ingress port, the cluster's
 dispatch and release logic and the fabric stop's ``ARESETn``.
 

@@ -107,7 +107,8 @@ module acs_top_crossbar
   assign dsp_desc = port_payload[PAYLOAD_BITS-1 -: DESC_BITS];
   assign dsp_ctx = port_payload[PAYLOAD_BITS-DESC_BITS-1 -: CONTEXT_BITS];
   assign dsp_handle = {port_bank, port_payload[SET_BITS+2], port_payload[SET_BITS+1:2]};
-  assign dsp_unlocked = port_payload[1];
-  assign dsp_error = port_payload[0];
+  // The flags leave low outside a dispatch, so they are never unknown after reset.
+  assign dsp_unlocked = port_payload[1] & dsp_valid;
+  assign dsp_error = port_payload[0] & dsp_valid;
 
 endmodule
