@@ -10,5 +10,6 @@ help:
 -include model/Makefile.inc
 -include flow/flow.mk
 -include signoff/ci.mk
+-include scripts/checks.mk
 
 .PHONY: help

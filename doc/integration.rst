@@ -18,7 +18,9 @@ recovered once this block forgets it, so resetting one side alone leaves
 stale R beats, W beats, credits or releases acting on new state. Hold
 ``rst_n`` low for at least four ``clk`` cycles. ``ring_rst_n`` may be applied
 alone at any time and leaves the core running. Hold it low for at least four
-``ring_clk`` cycles.
+``ring_clk`` cycles. At power-up, when both are low together, keep ``rst_n``
+low until the fourth ``ring_clk`` edge after ``ring_rst_n`` fell, so that the
+ring side has cleared its write request before the core looks at it.
 
 Bring-up
 --------
