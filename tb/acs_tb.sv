@@ -551,6 +551,56 @@ module acs_tb;
                batch_value[24], batch_value[31]);
   endtask
 
+  // Counters read over the ring while they count. Bytes of one mirrored value and of the next must never mix,
+  // so every answer lies between the last one and the scoreboard's count when it arrives.
+  bit watching = 0;
+  bit watcher_busy = 0;
+  int watched_reads = 0;
+
+  function automatic longint counter_bound(input int index);
+    return index == 0 ? u_scoreboard.accepted : u_scoreboard.bank_events[index - 1];
+  endfunction
+
+  task automatic watch_counters();
+    logic [7:0] addresses [5];
+    logic [31:0] last [5];
+    logic [7:0] command;
+    logic [7:0] address;
+    logic [31:0] value;
+    bit timed_out;
+    watcher_busy = 1;
+    addresses[0] = {NODE_TOP, EVENTS_IN};
+    for (int bank = 0; bank < 4; bank++)
+      addresses[bank + 1] = {bank_node(bank), HITS};
+    for (int index = 0; index < 5; index++)
+      last[index] = 0;
+    while (watching) begin
+      for (int index = 0; index < 5; index++)
+        u_ring.post(8'h00, addresses[index], 0);
+      for (int index = 0; index < 5; index++) begin
+        u_ring.collect(command, address, value, 400, timed_out);
+        if (timed_out) begin
+          fail($sformatf("no ring answer to a read of address %h", addresses[index]));
+          watching = 0;
+          break;
+        end
+        check_answer(command, address, addresses[index], 0);
+        watched_reads++;
+        if (value < last[index] || longint'(value) > counter_bound(index))
+          fail($sformatf("read of address %h while counting gave %0d, after %0d and with %0d counted", addresses[index],
+                         value, last[index], counter_bound(index)));
+        last[index] = value;
+      end
+    end
+    watcher_busy = 0;
+  endtask
+
+  task automatic stop_watching();
+    watching = 0;
+    while (watcher_busy)
+      @(posedge clk);
+  endtask
+
   // resets at the minimum length of four cycles, the pin falling between edges
   task automatic core_reset(input bit credit_at_fourth);
     u_queue.probe = 1;
@@ -679,6 +729,10 @@ module acs_tb;
     start_count = u_scoreboard.dispatched;
     for (int index = 0; index < lead + window + tail; index++)
       send(flows[index % 128]);
+    watching = 1;
+    fork
+      watch_counters();
+    join_none
     wait_dispatched(start_count + lead, 4 * lead, "lead-in of the workload");
 
     if (two_beat) begin
@@ -732,6 +786,8 @@ module acs_tb;
       if (window_taken != window)
         missed = {missed, $sformatf(" ingress took %0d events in the %0d cycles of the window;", window_taken, window)};
     end
+    stop_watching();
+    $display("%0d counter reads while counting", watched_reads);
     drain(8000, "workload");
 
     // uncontended hits, twice on each bank
@@ -971,6 +1027,7 @@ module acs_tb;
   task automatic test_credits();
     logic [31:0] a, b, c, d, e, f, g;
     logic [31:0] pool [$];
+    logic [31:0] held [$];
     longint releases;
     longint previous;
     int waited;
@@ -1064,6 +1121,37 @@ module acs_tb;
     drain(3000, "a failed fill and a new miss on its way");
     if (u_scoreboard.error_dispatches_of[b] != 1)
       fail($sformatf("the failed fill gave %0d error dispatches, expected one", u_scoreboard.error_dispatches_of[b]));
+    // two contexts waiting in every bank when one credit batch arrives: grants rotate over the banks
+    held.delete();
+    for (int index = 0; index < 8; index++)
+      held.push_back(pick_flow(index % 4, 90 + index / 4));
+    foreach (held[index])
+      send(held[index]);
+    drain(3000, "misses of the rotation flows");
+    u_cluster.hold = 1;
+    u_cluster.hold_credits = 1;
+    spend_credits(pool);
+    previous = u_scoreboard.dispatched;
+    foreach (held[index])
+      send(held[index]);
+    wait_cycles(100);
+    u_scoreboard.dispatch_banks.delete();
+    u_scoreboard.dispatch_cycles.delete();
+    u_scoreboard.log_dispatches = 1;
+    add_credits(8);
+    wait_dispatched(previous + 8, 400, "eight contexts waiting in four banks");
+    u_scoreboard.log_dispatches = 0;
+    for (int index = 1; index < u_scoreboard.dispatch_banks.size(); index++) begin
+      if (u_scoreboard.dispatch_banks[index] != (u_scoreboard.dispatch_banks[index - 1] + 1) % 4)
+        fail($sformatf("dispatch %0d of eight waiting contexts left bank %0d after bank %0d, not in round-robin order",
+                       index, u_scoreboard.dispatch_banks[index], u_scoreboard.dispatch_banks[index - 1]));
+      if (u_scoreboard.dispatch_cycles[index] != u_scoreboard.dispatch_cycles[index - 1] + 1)
+        fail($sformatf("dispatch %0d of eight waiting contexts came %0d cycles after the one before", index,
+                       u_scoreboard.dispatch_cycles[index] - u_scoreboard.dispatch_cycles[index - 1]));
+    end
+    u_cluster.hold = 0;
+    u_cluster.hold_credits = 0;
+    drain(3000, "contexts granted in turn");
     check_registers("after the credit tests");
   endtask
 
@@ -1147,6 +1235,7 @@ module acs_tb;
     logic [7:0] address;
     bit timed_out;
     bit refused;
+    longint credits;
     configure(9'(random_next(random_state)), random_base(), 16);
     random_flows(flows, 6, 3);
     random_traffic(flows, 300);
@@ -1196,6 +1285,26 @@ module acs_tb;
     drain(20000, "traffic beside ring accesses");
     u_ring.gap_percent = 0;
     check_registers("after ring accesses");
+
+    // unused registers of every node
+    for (int node = 0; node < 6; node++) begin
+      logic [3:0] unused = 4'(8 + random_range(random_state, 0, 7));
+      bit error;
+      ring_write(4'(node), unused, random_next(random_state), 1);
+      ring_access(4'(node), unused, 0, 0, value, error);
+    end
+
+    // CREDIT_ADD takes bits 7:0 only, and the credits saturate at 255
+    credits = credits_left();
+    ring_write(NODE_ORDER, CREDIT_ADD, 32'hFFFF_FF01);
+    poll(NODE_ORDER, CREDIT_ADD, '1, 32'(credits + 1), 250, "a CREDIT_ADD write with bits above 7:0");
+    ring_write(NODE_ORDER, CREDIT_ADD, 32'h0000_00F0);
+    ring_write(NODE_ORDER, CREDIT_ADD, 32'h0000_00F0);
+    poll(NODE_ORDER, CREDIT_ADD, '1, 32'd255, 250, "credits added beyond 255");
+    u_scoreboard.credits_given = 255 + u_scoreboard.dispatched - u_scoreboard.credits_returned;
+    random_traffic(flows, 200);
+    drain(20000, "traffic on saturated credits");
+    check_registers("after saturated credits");
   endtask
 
   // random traffic over a few sets, so that ways are contended and victims evicted
@@ -1261,6 +1370,7 @@ module acs_tb;
   task automatic test_errors();
     logic [31:0] a, b, c, x, y, z;
     logic [31:0] value;
+    longint previous;
     logic [31:0] flows [$];
     configure(9'(random_next(random_state)), random_base(), 32);
     u_cluster.delay_min = 2;
@@ -1332,6 +1442,28 @@ module acs_tb;
     send(y);
     drain(2000, "a third failed eviction");
     check_registers("after directed errors");
+
+    // A failed fill leaves its way invalid while the other way is locked, and a miss must claim it at once.
+    x = pick_flow(1, 80);
+    y = pick_flow(1, 80);
+    z = pick_flow(1, 80);
+    u_memory.inject_read_error(flow_line(current_base, x), SLVERR, 2'b10, 1);
+    u_memory.latency_min = 40;
+    u_memory.latency_max = 60;
+    u_cluster.hold = 1;
+    previous = u_scoreboard.dispatched;
+    send(x);
+    send(y);
+    wait_dispatched(previous + 2, 400, "a failed fill beside a fill of the other way");
+    send(z);
+    wait_dispatched(previous + 3, 400, "a miss on a way left invalid beside a locked way");
+    if (u_scoreboard.last_handle[y][7] != 1 || u_scoreboard.last_handle[z][7] != 0)
+      fail($sformatf("flows filled way %0d, then way %0d after way 0 failed, not ways 1 and 0",
+                     u_scoreboard.last_handle[y][7], u_scoreboard.last_handle[z][7]));
+    u_cluster.hold = 0;
+    drain(3000, "a miss beside a failed fill and a locked way");
+    u_memory.latency_min = 5;
+    u_memory.latency_max = 20;
 
     // random traffic with errors
     random_settings();

@@ -127,6 +127,11 @@ module acs_tb_scoreboard
   int last_bank;
   int max_latency;
 
+  // bank and cycle of each dispatch, kept while a test asks for them
+  bit log_dispatches = 0;
+  int dispatch_banks [$];
+  longint dispatch_cycles [$];
+
   int errors = 0;
   int edges_after_reset = 0;
   bit started = 0;
@@ -314,6 +319,10 @@ module acs_tb_scoreboard
     end
     last_latency = cycle - longint'(entry.cycle);
     last_bank = int'(flow_bank(flow, seed));
+    if (log_dispatches) begin
+      dispatch_banks.push_back(last_bank);
+      dispatch_cycles.push_back(cycle);
+    end
     bank_dispatches[last_bank]++;
     if (dsp_handle[9:8] != flow_bank(flow, seed) || dsp_handle[6:0] != flow_set(flow, seed))
       fail($sformatf("flow %h dispatched with handle %h, but hashes to bank %0d set %0d", flow, dsp_handle,
