@@ -11,14 +11,40 @@ foreach name $row_order {
   if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
     error "macros: no hardened block $name"
   }
+  # place_macro refuses the mirrored banks (MPL-0005) although their M5 pins
+  # land on the top's tracks, so every partition is placed through odb and the
+  # pins are checked below.
   set orient [expr {$name in $mirrored ? "MY" : "R0"}]
-  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   puts [format "macros: %-8s %-3s %8.3f %8.3f %8.3f %8.3f" $name $orient \
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
   set x [expr {ceil(([$box xMax] / double($dbu) + $channel_width) / $grid) * $grid}]
+}
+
+# Every M5 pin of every partition on an M5 track
+set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set origin [lindex $tracks 0]
+set pitch [expr {[lindex $tracks 1] - $origin}]
+set off_track 0
+foreach name $row_order {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set mpin [lindex [[$iterm getMTerm] getMPins] 0]
+    if {$mpin eq "" || [[[lindex [$mpin getGeometry] 0] getTechLayer] getName] ne "M5"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {(([$box xMin] + [$box xMax]) / 2 - $origin) % $pitch} {
+      incr off_track
+    }
+  }
+}
+puts "macros: $off_track partition M5 pins off the M5 tracks"
+if {$off_track} {
+  error "macros: partition pins off track"
 }
 
 if {$x - $channel_width > [$core xMax] / double($dbu)} {
