@@ -33,8 +33,8 @@ module acs_top_request
   localparam int POINTER_BITS = $clog2(PLACES);
   localparam int COUNT_BITS = $clog2(PLACES + 1);
 
-  logic [BANKS-1:0][PLACES-1:0][REQUEST_BITS-1:0] queue;
-  logic [BANKS-1:0][REQUEST_BITS-1:0]    bank_head;
+  logic [BANKS*PLACES-1:0][REQUEST_BITS-1:0] queue;
+  logic [BANKS*PLACES-1:0]               head_select;
   logic [BANKS-1:0][POINTER_BITS-1:0]    write_pointer;
   logic [BANKS-1:0][POINTER_BITS-1:0]    read_pointer;
   logic [BANKS-1:0][COUNT_BITS-1:0]      count;
@@ -72,7 +72,8 @@ module acs_top_request
         place_request <= {bank_entry[bank*ENTRY_BITS +: ENTRY_BITS], bank_line[bank*LINE_BITS +: LINE_BITS]};
       end
 
-      assign queue[bank][place] = place_request;
+      assign queue[bank*PLACES + place] = place_request;
+      assign head_select[bank*PLACES + place] = (pick == 2'(bank)) & (read_pointer[bank] == POINTER_BITS'(place));
     end
 
     always_ff @(posedge clk) begin
@@ -90,7 +91,6 @@ module acs_top_request
     end
 
     assign waiting[bank] = (count[bank] != '0);
-    assign bank_head[bank] = queue[bank][read_pointer[bank]];
     assign pop[bank] = granted & (pick == 2'(bank));
   end
 
@@ -113,7 +113,12 @@ module acs_top_request
   assign granted = pick_valid & ~stage_valid;
   assign granted_bank = pick;
 
-  assign head = bank_head[pick];
+  // one-hot head select, one AND-OR per bit
+  always_comb begin
+    head = '0;
+    for (int index = 0; index < BANKS * PLACES; index++)
+      head = head | ({REQUEST_BITS{head_select[index]}} & queue[index]);
+  end
   assign tag = head[LINE_BITS-1 -: TAG_BITS];
   assign set = head[SET_BITS-1:0];
   assign fold = tag[8:0] ^ tag[17:9] ^ {4'b0000, tag[22:18]};
