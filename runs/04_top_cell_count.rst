@@ -19,26 +19,28 @@ bank keeps two free release places, so a beat never has to wait at the top.
 
 The rest of the top holds registers that the function needs (the ingress
 queues, both crossbar levels, the R capture at the pins and the request
-channels), so it was left alone.
+channels), so it was left alone. Only the head of each request channel's queues
+was rewritten as a one-hot AND-OR, which Icarus can elaborate and which maps to
+slightly fewer cells.
 
 Flow synthesis, counted from ``1_synth_stat.txt``:
 
 ::
 
     before   24,208 cells   1,716 BUFx2   2 ties   9,744 DFFHQNx1   2,801 INVx1
-    after    18,635 cells   1,509 BUFx2   2 ties   6,334 DFFHQNx1   2,568 INVx1
+    after    18,812 cells   2,062 BUFx2   2 ties   6,334 DFFHQNx1   2,497 INVx1
 
-=====================  ========  ============  =========
-Count                  Before    W queue       Release
-=====================  ========  ============  =========
-Yosys cells            19,236    15,813        14,597
-Yosys flops            9,744     6,631         6,330
-Flow cells (logic)     22,490    17,989        17,124
-Flow flops             9,744     6,635         6,334
-=====================  ========  ============  =========
+=====================  ========  ========  ============  ============
+Count                  Before    W queue   Release skid  Request head
+=====================  ========  ========  ============  ============
+Yosys cells            19,236    15,813    14,597        14,584
+Yosys flops            9,744     6,631     6,330         6,330
+Flow cells (logic)     22,490    17,989    17,124        16,748
+Flow flops             9,744     6,635     6,334         6,334
+=====================  ========  ========  ============  ============
 
-The flow counts about 1.17 times Yosys's figure. Most of the difference is the
-inverters on flop outputs (2,248 of the 2,568), because the flow maps only
+The flow counts about 1.15 times Yosys's figure. Most of the difference is the
+inverters on flop outputs (2,178 of the 2,497), because the flow maps only
 ``DFFHQNx1`` and most of the top's flops drive a partition pin or a top port.
 
 The twelve bench runs pass after each change with unchanged figures
