@@ -367,7 +367,11 @@ module acs_order_lists
     end else if (refill) begin
       queue[queue_write] <= stack_top;
     end
-    if (returned_to_stack) begin
+    // The build links every entry to the next, 511 back to 0, so the stack
+    // starts at entry 0.
+    if (reset) begin
+      stack_top <= '0;
+    end else if (returned_to_stack) begin
       stack_top <= returned;
     end else if (refill_pending) begin
       stack_top <= link_read_data[refill_side][LIST_INDEX_BITS-1:0];

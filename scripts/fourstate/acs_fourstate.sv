@@ -119,13 +119,13 @@ module acs_fourstate;
       if ($isunknown(axi_wvalid)) report("axi_wvalid", phase, core_cycle);
       if ($isunknown(axi_rready)) report("axi_rready", phase, core_cycle);
       if ($isunknown(axi_bready)) report("axi_bready", phase, core_cycle);
-      if (dsp_valid === 1'b1 && $isunknown({dsp_desc, dsp_ctx, dsp_handle}))
+      if (dsp_valid === 1'b1 && ($isunknown(dsp_desc) || $isunknown(dsp_ctx) || $isunknown(dsp_handle)))
         report("dsp_desc, dsp_ctx or dsp_handle", phase, core_cycle);
-      if (axi_arvalid === 1'b1 && $isunknown({axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst}))
+      if (axi_arvalid === 1'b1 && ($isunknown(axi_arid) || $isunknown(axi_araddr) || $isunknown(axi_arlen) || $isunknown(axi_arsize) || $isunknown(axi_arburst)))
         report("axi_ar fields", phase, core_cycle);
-      if (axi_awvalid === 1'b1 && $isunknown({axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst}))
+      if (axi_awvalid === 1'b1 && ($isunknown(axi_awid) || $isunknown(axi_awaddr) || $isunknown(axi_awlen) || $isunknown(axi_awsize) || $isunknown(axi_awburst)))
         report("axi_aw fields", phase, core_cycle);
-      if (axi_wvalid === 1'b1 && $isunknown({axi_wdata, axi_wstrb, axi_wlast}))
+      if (axi_wvalid === 1'b1 && ($isunknown(axi_wdata) || $isunknown(axi_wstrb) || $isunknown(axi_wlast)))
         report("axi_w fields", phase, core_cycle);
     end
   end
@@ -238,10 +238,15 @@ module acs_fourstate;
 
     // both resets together
     phase = "both resets";
-    fork
-      core_reset();
-      ring_reset();
-    join
+    // Together, rst_n stays low until the fourth ring edge, as at power-up.
+    @(posedge ring_clk) #0.1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_checking = 1'b1;
+    ring_checking = 1'b1;
+    repeat (RESET_CYCLES) @(posedge ring_clk);
+    #0.1 ring_rst_n = 1'b1;
+    rst_n = 1'b1;
     repeat (RESET_CYCLES) @(posedge ring_clk);
 
     // enable, credits, then one event
