@@ -22,4 +22,6 @@ Run    Level        Cells    Stage reached     WNS (ps)   TNS (ns)    Hold  Over
 9      acs_order    22,187   detailed          -137       -2.08                       3,390 um2  03_port_paths
 10     acs_bank     27,851   detailed          -124       -4.56                       5,078 um2  03_port_paths
 11     acs_bank     27,851   detailed          -124       -1.98                       5,103 um2  03_port_paths
+12     acs_order    22,282   detailed          +1.9       0                           3,428 um2  04_context_band
+13     acs_bank     31,124   detailed          -157       -6.13                       5,798 um2  04_context_band
 =====  ===========  =======  ================  =========  ==========  ====  ========  ===  =========  ======================
