@@ -81,10 +81,13 @@ The four line RAMs stand in two columns of two at the west and east edges of
 the bank. The kit's RAMs have every pin on the west edge, so the west column
 is mirrored (``MY``) and the east column is upright (``R0``), and both pin
 edges face the channel between the columns, which is about 40 um wide and
-holds the bank's logic. The columns are centred vertically, which leaves bands
-of about 20 um across the full width at the north and south edges for the
-port flops: the south band takes the fill data from the AXI pins and the north
-band the context queue ahead of the context pins.
+holds the bank's logic. The columns leave bands across the full width at the north and south edges
+for the port flops. The north band takes the context queue ahead of its 587
+context pins as well as the release and list ports, and the south band the
+fill and W data of the AXI ports and the events. The context chains alone
+overfilled a north band of 20 um, so the columns sit low: the north band takes
+65% of the height that the columns leave, about 26 um, and the south band
+about 14 um.
 
 The tag regfile stands at the north end of the channel, against the east
 column, upright so that its pins face west into the channel. That puts the

@@ -13,6 +13,11 @@ set column_stack 2
 set macro_halo 2.16
 set min_channel 20.0
 
+# The north band above the columns holds the context queue and its 587 port
+# chains, the south band only the narrower AXI and event ports, so the
+# columns sit low.
+set south_band_share 0.35
+
 # The tag regfile sits at the north end of the channel, next to the context pins.
 set north_end_master fakeregfile_128x64
 

@@ -11,6 +11,7 @@ set column_master fakeram_256x64
 set column_stack 2
 set macro_halo 2.16
 set min_channel 20.0
+set south_band_share 0.5
 set north_end_master {}
 
 # Banks 0 and 1 stand to the west, banks 2 and 3 to the east, so each bank's

@@ -41,7 +41,7 @@ set east_x [expr {floor(($core_right - $macro_width) / $grid) * $grid}]
 set channel [expr {$east_x - $west_x - $macro_width}]
 set staggered [expr {$channel < $min_channel}]
 set columns_height [expr {$staggered ? 2 * $stack_height + $row_pitch - $macro_height : $stack_height}]
-set west_bottom [expr {floor(($core_bottom + $core_top - $columns_height) / 2 / $grid) * $grid}]
+set west_bottom [expr {floor(($core_bottom + ($core_top - $core_bottom - $columns_height) * $south_band_share) / $grid) * $grid}]
 set east_bottom [expr {$staggered ? $west_bottom + $column_stack * $row_pitch : $west_bottom}]
 puts [format "macros: channel %.2f um between the columns%s" $channel [expr {$staggered ? ", columns staggered" : ""}]]
 
