@@ -552,47 +552,54 @@ module acs_tb;
   endtask
 
   // Counters read over the ring while they count. Bytes of one mirrored value and of the next must never mix,
-  // so every answer lies between the last one and the scoreboard's count when it arrives.
+  // so every answer lies between the last one of its register and the scoreboard's count when it arrives.
   bit watching = 0;
   bit watcher_busy = 0;
   int watched_reads = 0;
+  logic [7:0] watched [$];
 
-  function automatic longint counter_bound(input int index);
-    return index == 0 ? u_scoreboard.accepted : u_scoreboard.bank_events[index - 1];
+  function automatic longint counter_bound(input logic [7:0] address);
+    for (int bank = 0; bank < 4; bank++)
+      if (address == {bank_node(bank), HITS})
+        return u_scoreboard.bank_events[bank];
+    return u_scoreboard.accepted;
   endfunction
 
   task automatic watch_counters();
-    logic [7:0] addresses [5];
-    logic [31:0] last [5];
+    logic [31:0] last [logic [7:0]];
     logic [7:0] command;
     logic [7:0] address;
     logic [31:0] value;
     bit timed_out;
     watcher_busy = 1;
-    addresses[0] = {NODE_TOP, EVENTS_IN};
-    for (int bank = 0; bank < 4; bank++)
-      addresses[bank + 1] = {bank_node(bank), HITS};
-    for (int index = 0; index < 5; index++)
-      last[index] = 0;
+    foreach (watched[index])
+      last[watched[index]] = 0;
     while (watching) begin
-      for (int index = 0; index < 5; index++)
-        u_ring.post(8'h00, addresses[index], 0);
-      for (int index = 0; index < 5; index++) begin
+      foreach (watched[index])
+        u_ring.post(8'h00, watched[index], 0);
+      foreach (watched[index]) begin
         u_ring.collect(command, address, value, 400, timed_out);
         if (timed_out) begin
-          fail($sformatf("no ring answer to a read of address %h", addresses[index]));
+          fail($sformatf("no ring answer to a read of address %h", watched[index]));
           watching = 0;
           break;
         end
-        check_answer(command, address, addresses[index], 0);
+        check_answer(command, address, watched[index], 0);
         watched_reads++;
-        if (value < last[index] || longint'(value) > counter_bound(index))
-          fail($sformatf("read of address %h while counting gave %0d, after %0d and with %0d counted", addresses[index],
-                         value, last[index], counter_bound(index)));
-        last[index] = value;
+        if (value < last[watched[index]] || longint'(value) > counter_bound(watched[index]))
+          fail($sformatf("read of address %h while counting gave %0d, after %0d and with %0d counted", watched[index],
+                         value, last[watched[index]], counter_bound(watched[index])));
+        last[watched[index]] = value;
       end
     end
     watcher_busy = 0;
+  endtask
+
+  task automatic start_watching();
+    watching = 1;
+    fork
+      watch_counters();
+    join_none
   endtask
 
   task automatic stop_watching();
@@ -729,10 +736,9 @@ module acs_tb;
     start_count = u_scoreboard.dispatched;
     for (int index = 0; index < lead + window + tail; index++)
       send(flows[index % 128]);
-    watching = 1;
-    fork
-      watch_counters();
-    join_none
+    watched = '{{NODE_TOP, EVENTS_IN}, {bank_node(0), HITS}, {bank_node(1), HITS}, {bank_node(2), HITS},
+                {bank_node(3), HITS}};
+    start_watching();
     wait_dispatched(start_count + lead, 4 * lead, "lead-in of the workload");
 
     if (two_beat) begin
@@ -798,6 +804,17 @@ module acs_tb;
     end
     if (!two_beat)
       $display("FIGURE hit_latency_cycles %0d", worst);
+
+    // one event per cycle into bank 0 alone, so that its HITS changes at every copy to the ring side
+    if (!two_beat) begin
+      watched = '{{bank_node(0), HITS}, {bank_node(0), HITS}, {bank_node(0), HITS}, {NODE_TOP, EVENTS_IN}};
+      start_watching();
+      for (int index = 0; index < 1200; index++)
+        send(flows[4 * (index % 32)]);
+      drain(12000, "a stream into one bank");
+      stop_watching();
+      $display("%0d counter reads while counting", watched_reads);
+    end
     check_registers("after the workload");
   endtask
 
@@ -890,6 +907,35 @@ module acs_tb;
     end
     u_cluster.hold = 0;
     drain(2000, "the merge sweep");
+
+    // a new event of a flow zero to nine cycles around the release that pops its list, in every bank
+    for (int bank = 0; bank < 4; bank++) begin
+      d = pick_flow(bank, 20);
+      send(d);
+      drain(2000, "a miss before the pop sweep");
+      for (int waiters = 1; waiters <= 2; waiters++)
+        for (int distance = 0; distance < 10; distance++) begin
+          u_cluster.hold = 1;
+          previous = u_scoreboard.dispatched;
+          send(d);
+          wait_dispatched(previous + 1, 100, "a hit before the pop sweep");
+          repeat (waiters)
+            send(d);
+          wait_cycles(20);
+          if (distance < 5) begin
+            send(d);
+            wait_cycles(5 - distance);
+            u_cluster.force_release(d);
+          end else begin
+            u_cluster.force_release(d);
+            wait_cycles(distance - 5);
+            send(d);
+          end
+          wait_dispatched(previous + 2, 200, "a replay beside a new event of its flow");
+          u_cluster.hold = 0;
+          drain(2000, "a new event beside the pop of its list");
+        end
+    end
 
     // stale replay requests must leave no place reserved
     a = pick_flow(1, 30);
@@ -1039,7 +1085,7 @@ module acs_tb;
     c = pick_flow(0, 42);
     d = pick_flow(0, 43);
     e = pick_flow(0, 44);
-    for (int index = 0; index < 24; index++)
+    for (int index = 0; index < 40; index++)
       pool.push_back(pick_flow(1, 40 + index));
     foreach (pool[index])
       send(pool[index]);
@@ -1123,7 +1169,7 @@ module acs_tb;
       fail($sformatf("the failed fill gave %0d error dispatches, expected one", u_scoreboard.error_dispatches_of[b]));
     // two contexts waiting in every bank when one credit batch arrives: grants rotate over the banks
     held.delete();
-    for (int index = 0; index < 8; index++)
+    for (int index = 0; index < 12; index++)
       held.push_back(pick_flow(index % 4, 90 + index / 4));
     foreach (held[index])
       send(held[index]);
@@ -1132,7 +1178,7 @@ module acs_tb;
     u_cluster.hold_credits = 1;
     spend_credits(pool);
     previous = u_scoreboard.dispatched;
-    foreach (held[index])
+    for (int index = 0; index < 8; index++)
       send(held[index]);
     wait_cycles(100);
     u_scoreboard.dispatch_banks.delete();
@@ -1141,6 +1187,7 @@ module acs_tb;
     add_credits(8);
     wait_dispatched(previous + 8, 400, "eight contexts waiting in four banks");
     u_scoreboard.log_dispatches = 0;
+    $display("banks of eight waiting contexts in dispatch order: %p", u_scoreboard.dispatch_banks);
     for (int index = 1; index < u_scoreboard.dispatch_banks.size(); index++) begin
       if (u_scoreboard.dispatch_banks[index] != (u_scoreboard.dispatch_banks[index - 1] + 1) % 4)
         fail($sformatf("dispatch %0d of eight waiting contexts left bank %0d after bank %0d, not in round-robin order",
@@ -1152,6 +1199,32 @@ module acs_tb;
     u_cluster.hold = 0;
     u_cluster.hold_credits = 0;
     drain(3000, "contexts granted in turn");
+
+    // bank 1 granted twice as the only requester, then bank 2 must come before bank 1's third context
+    u_cluster.hold = 1;
+    u_cluster.hold_credits = 1;
+    spend_credits(pool);
+    previous = u_scoreboard.dispatched;
+    send(held[1]);
+    send(held[5]);
+    send(held[9]);
+    wait_cycles(100);
+    add_credits(1);
+    wait_dispatched(previous + 1, 300, "the first of three contexts in bank 1");
+    wait_cycles(100);
+    add_credits(1);
+    wait_dispatched(previous + 2, 300, "the second of three contexts in bank 1");
+    send(held[2]);
+    wait_cycles(100);
+    add_credits(1);
+    wait_dispatched(previous + 3, 300, "contexts waiting in banks 1 and 2");
+    if (u_scoreboard.last_bank != 2)
+      fail($sformatf("bank %0d was granted after bank 1, with contexts waiting in banks 1 and 2", u_scoreboard.last_bank));
+    add_credits(1);
+    wait_dispatched(previous + 4, 300, "the last context in bank 1");
+    u_cluster.hold = 0;
+    u_cluster.hold_credits = 0;
+    drain(3000, "grants after a lone requester");
     check_registers("after the credit tests");
   endtask
 
@@ -1462,6 +1535,23 @@ module acs_tb;
                      u_scoreboard.last_handle[y][7], u_scoreboard.last_handle[z][7]));
     u_cluster.hold = 0;
     drain(3000, "a miss beside a failed fill and a locked way");
+
+    // every fill entry of bank 2 fails once, then serves a good fill
+    flows.delete();
+    for (int index = 0; index < 2 * FILL_ENTRIES; index++)
+      flows.push_back(pick_flow(2, 100 + index));
+    for (int index = 0; index < FILL_ENTRIES; index++) begin
+      u_memory.inject_read_error(flow_line(current_base, flows[index]), DECERR, 2'b01, 1);
+      send(flows[index]);
+    end
+    drain(3000, "a failed fill on every entry");
+    for (int index = FILL_ENTRIES; index < 2 * FILL_ENTRIES; index++)
+      send(flows[index]);
+    drain(3000, "good fills on entries that failed before");
+    for (int index = 0; index < FILL_ENTRIES; index++)
+      if (u_scoreboard.error_dispatches_of[flows[index]] != 1)
+        fail($sformatf("a failed fill on a busy bank gave %0d error dispatches, expected one",
+                       u_scoreboard.error_dispatches_of[flows[index]]));
     u_memory.latency_min = 5;
     u_memory.latency_max = 20;
 
