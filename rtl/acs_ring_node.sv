@@ -178,8 +178,12 @@ module acs_ring_node #(
   assign write_launch = advance & packet_end & packet_accepted;
 
   always_ff @(posedge ring_clk) begin
-    if (advance & hold_valid & packet_accepted & (hold_position >= 3'd2))
-      held_data[{byte_select, 3'b000} +: 8] <= hold_data;
+    // Constant lane selects: Yosys turns a variable one into a negative base,
+    // which Verilator then reads as zero.
+    for (int lane = 0; lane < 4; lane++) begin
+      if (advance & hold_valid & packet_accepted & (hold_position >= 3'd2) & (byte_select == 2'(lane)))
+        held_data[8*lane +: 8] <= hold_data;
+    end
     if (write_launch)
       held_index <= packet_index[2:0];
   end

@@ -127,3 +127,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[coverage.exclude]]
+module = "acs_top_registers"
+text = ["default: ;"]
+reason = "the top's ring node passes writes only for registers 0 to 3 (WRITABLE 8'h0F), so the write case never sees another index"
