@@ -26,6 +26,7 @@ set pin_layers_vertical {M3 M5}
 
 # Placement
 set place_density 0.62
+set place_routability 1
 set spare_fraction 0.01
 
 # Power straps in the partitions

@@ -13,6 +13,11 @@ set north_strip_min 45.0
 set south_strip_min 35.0
 set strip_utilisation_max 0.50
 
+# The placer's congestion estimate counts every net that crosses a partition
+# as if it had M1 to M6 there, inflated the top's cells by 137% and diverged
+# (GPL-0305). The top's congestion is judged at global routing instead.
+set place_routability 0
+
 # Keep-out for the chip's process and voltage monitor, at the north-east corner
 set keep_out 45.0
 set keep_out_layers {M1 M2 M3 M4}

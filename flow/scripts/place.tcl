@@ -1,7 +1,11 @@
 # Timing-driven global placement, then the port flops moved next to their pins
 source $::env(FLOW_DIR)/scripts/open.tcl
 
-global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+set place_modes [list -timing_driven]
+if {$place_routability} {
+  lappend place_modes -routability_driven
+}
+global_placement {*}$place_modes -density $place_density -pad_left 1 -pad_right 1
 
 # Every partition port is a flop next to its pin, and its share of the cycle
 # holds only clock-to-output and a buffer. The placer pulls such flops toward
