@@ -168,3 +168,98 @@ Second review
        asserts on the clock. The immediate reset only gates ports.
      - ``test=reset_ring`` asserts ``ring_rst_n`` in each cycle of a write
        crossing; the reset's crossing scheme at sign-off.
+
+Protocol models and review of the changed plan
+----------------------------------------------
+
+The Murphi models found the first five cases below in the plan as first
+specified. After the plan was changed for them and for the trial synthesis, the
+changed sections were reviewed again by a reviewer who had no part in them and
+read only the requirements, the specification and the interface. That review
+gave the last six cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - With ``rpl_want`` counted as pulses of a level, the bank reserved two
+       context places for one replay, and the next hit was held for good.
+     - high
+     - The bank reserves against its own count of popped entries;
+       ``rpl_want`` is status only.
+     - Bank loop model; ``test=directed`` and ``test=contention``.
+   * - M2
+     - The last arrival of a failed slot cleared the waiter bit of a way that
+       a later miss had already claimed with a new slot.
+     - high
+     - Arrivals of a failed slot change no tag state.
+     - Message model with fill errors; ``test=errors``.
+   * - M3
+     - A hit decided right after a merge read the line before the merged line
+       was written.
+     - high
+     - No operation starts in the cycle after a merge.
+     - Bank loop model; hit 0 to 9 cycles after a merge in
+       ``test=directed``.
+   * - M4
+     - An event presented behind a held one entered the loop first when the
+       held one's list credit came back in that cycle.
+     - high
+     - The event behind a held one is cancelled and presented again.
+     - Bank loop model; ``test=contention``.
+   * - M5
+     - A held event whose only wake-up was a returned list credit was never
+       tried again.
+     - high
+     - A held event is presented again in every idle loop cycle.
+     - Bank loop model with one list place.
+   * - T1
+     - Either reset alone could replay a ring write that had already taken
+       effect, or make one from reset values.
+     - high
+     - Already excluded by the ring node: its core side follows the request
+       toggle in reset, and a ring reset clears the held valid bit with the
+       toggle. The specification now says so.
+     - ``test=reset_core``, ``test=reset_ring`` (registers read after each
+       reset).
+   * - T2
+     - A held event whose B response arrived in its own decision cycle had no
+       later wake-up, and the block deadlocked.
+     - high
+     - Already excluded: held events are presented again in every idle loop
+       cycle. The specification now says so.
+     - Dirty eviction followed by a miss of the evicted flow in
+       ``test=directed``.
+   * - T3
+     - With two stages in the merge, each event would cost four loop cycles
+       and one event per cycle over four banks would have no slack.
+     - medium
+     - The merge has one stage, and the specification states it.
+     - ``test=workload`` (1,000 per kcycle).
+   * - T4
+     - The error bit of a seed or base write could disagree with what the core
+       did in the first ring cycles after a reset.
+     - medium
+     - The core drops writes that its state does not allow, and the ring
+       master waits eight ring cycles after a reset before configuring.
+     - ``test=ring``; not tested inside the eight cycles.
+   * - T5
+     - ``HOLD_MARGIN`` of 64 did not cover the list channel places, so 65
+       appends could arrive with 64 free entries.
+     - medium
+     - ``HOLD_MARGIN`` is 80, derived in the specification.
+     - Not reached by a test: it needs about 440 deferred events at once.
+   * - T6
+     - A reset pin that rises inside the first stage's setup window ends the
+       reset one edge later, and a byte sent at the fourth edge is lost.
+     - low
+     - The fourth edge holds for a pin timed on its own clock; other masters
+       start at the fifth.
+     - ``test=reset_core``, ``test=reset_ring`` with pins timed on their
+       clocks.

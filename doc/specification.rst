@@ -111,9 +111,10 @@ No fill entry, list slot or list credit when needed    hold the event
 When both ways qualify for a claim, an invalid way goes before a clean one, a
 clean one before a dirty one, and way 0 before way 1. A held event stays at the
 head of the bank's event buffer while the loop serves other operations, and is
-tried again after any loop operation, fill completion, B response, grant of the
-bank or returned list credit, so it also moves on when a fill entry, slot or
-credit is freed anywhere in the bank (design review R1). Because the regfile
+presented again in every cycle in which the loop has no operation of higher
+priority. It therefore moves on as soon as a fill entry, slot, credit, context
+place or B response frees its way, even when that happens in the cycle of its
+own decision (design review R1). Because the regfile
 takes the address a cycle ahead, the next event may already be presented when
 the one before it is held. That event is cancelled and presented again after
 the held one, so events of a bank enter the loop in arrival order.
@@ -135,12 +136,13 @@ Replay arrival       line read into the context queue; when it was the slot's la
 The loop takes at most one operation per cycle, with this priority: fill
 completion, release, replay arrival, ingress event. An operation decided in
 cycle N puts its line RAM address at edge N+1. A release with a non-zero mask
-reads the line at edge N+1 and writes the merged line at edge N+1+M, where M is
-the number of register stages between the read data and the write data (one or
-two). The loop starts no operation that touches the line RAMs in the cycles
-whose address edge falls from N+2 to N+1+M, and none that reads the same line
-before its write. Line RAM accesses therefore never collide, and a reader
-never sees half a merge.
+reads the line at edge N+1 and writes the merged line at edge N+2, with one
+register stage between the read data and the write data. The loop starts no
+operation at all in cycle N+1, events included, because it cannot tell before
+the tag read whether an event will read the line. Line RAM accesses therefore
+never collide, and a reader never sees half a merge. In a bank each event then
+costs at most three loop cycles (its own, its release and the gap), which
+leaves room for one event per cycle over four banks.
 
 A release names a line that the cluster holds. A release of a line that is not
 locked, or not valid, changes no tag state and is counted as an error in the
@@ -231,8 +233,11 @@ and grants one per cycle, round-robin, while a dispatch credit is left. One bank
 can be granted in consecutive cycles. Dispatch credits start at zero after reset,
 are added by the ``CREDIT_ADD`` ring register and return one at a time on
 ``dsp_credit``. The order partition holds ingress at the top while its free
-entries are fewer than ``HOLD_MARGIN`` (64), which exceeds the events that can
-still be inside the top and the banks.
+entries are fewer than ``HOLD_MARGIN`` (80). That exceeds the appends that can
+still arrive once the hold is raised: the ingress register and its skid place
+(2), the top queues (16), the bank event buffers (16), one event in each
+bank's loop (4), the list channel places (32) and the events taken during the
+hold's own latency of about four cycles (4), 74 in all.
 
 Top
 ---
@@ -416,7 +421,11 @@ clock as well, and no ring or core register sees a reset edge with no timed
 relation to its clock. A port stays gated until the synchronous reset has
 released.
 
-A reset ends at the fourth rising edge of its own clock after the pin rises.
+A reset ends at the fourth rising edge of its own clock after the pin rises,
+when the pin rises with the setup time of its clock before the next edge, as a
+reset made on that clock does. A pin that rises without that relation can end
+the reset one edge later, so a master that is not on the reset's clock sends
+its first transfer at the fifth edge.
 That edge is the first at which a port can take a transfer, so a credit pulse
 or ring byte sampled there counts, and one sampled at the third edge does not.
 Counting from the pin, the two synchronising stages release at the second edge
@@ -440,6 +449,18 @@ the enable write.
 ``ring_rst_n`` alone clears the ring side of every node and drops packets in
 flight. The core keeps running, with its enable, seed, context base and
 credits unchanged.
+
+Neither reset alone can make a ring write that nobody sent. The core side of
+each node follows the ring side's synchronised request toggle while the core is
+in reset, so it never sees an old toggle as new after ``rst_n``. When
+``ring_rst_n`` clears the toggle, it clears the held request's valid bit at the
+same edge, so the core only acknowledges. A write whose request the core has
+already taken when ``ring_rst_n`` asserts completes in the core. The ring side
+learns the write permissions through synchronisers of its own, two ring cycles
+behind the core, and the core drops any write that its state does not allow when
+the write arrives. A ring master therefore waits eight ring cycles after either
+reset ends before it writes configuration, so that the answer's error bit
+agrees with what the core does.
 
 Configuration
 -------------

@@ -39,7 +39,7 @@ package acs_pkg;
   // order partition
   localparam int LIST_ENTRIES = 512;
   localparam int LIST_INDEX_BITS = 9;
-  localparam int HOLD_MARGIN = 64;
+  localparam int HOLD_MARGIN = 80;
   localparam int CREDIT_BITS = 8;
 
   // credits across partition boundaries: the receiver's places
