@@ -9,6 +9,9 @@ foreach clock $chain_clocks {
   set flops($clock) {}
   foreach cell [all_registers -clock $clock -cells] {
     set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
     if {[info exists domain([$inst getName])]} {
       error "chains: [$inst getName] is clocked by $domain([$inst getName]) and $clock"
     }
