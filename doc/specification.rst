@@ -221,7 +221,9 @@ events a pop-all moves. It keeps the number of those entries that have no
 place reserved yet, reserves places only against that number, and sends one
 ``rpl_grant`` pulse per place. The order partition holds up to
 ``CONTEXT_DEPTH`` grants per bank and sends one replay per grant once the entry
-is on the ready list, so a grant may arrive before its entry does. A bank that
+is on the ready list, so a grant may arrive before its entry does. It sends at
+most one replay per cycle, round-robin over the banks that hold both a grant
+and a ready entry, starting after the bank served last. A bank that
 reserved against the ``rpl_want`` level instead would see it two cycles late
 and reserve places for entries already replayed, which can leave every place
 reserved with an empty ready list. ``rpl_want`` is therefore only a status
