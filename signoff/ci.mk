@@ -3,7 +3,7 @@
 SIGNOFF_WORK := build/signoff_work
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LEVELS := acs_bank acs_order acs
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 PYTHON ?= python3
 
 # What each level's early run reads: the bank's placed database from flow-ci,
@@ -15,15 +15,15 @@ EARLY_acs ?= build/flow/acs/1_synth.v
 # CI steps. The first three are independent and run side by side, each into
 # its own log, and the later ones read what they built.
 CI_PARALLEL := ci-function flow-ci ci-synth
-CI_SERIAL := early check-floorplan check-selftest
+CI_SERIAL := early check-floorplan check-selftest model-test check-fourstate check-fourstate-selftest
 CI_LOGS := $(SIGNOFF_WORK)/ci
 
-.PHONY: ci ci-function ci-synth early check-floorplan check-selftest
+.PHONY: ci ci-function ci-synth early check-floorplan check-selftest model-test
 
 ci:
 	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*.log $(CI_LOGS)/*.status; \
 	for step in $(CI_PARALLEL); do \
-	  ( $(MAKE) -k --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; echo $$? > $(CI_LOGS)/$$step.status ) & \
+	  ( $(MAKE) -k -j 3 --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; echo $$? > $(CI_LOGS)/$$step.status ) & \
 	done; wait; \
 	passed=0; failed=0; failures=""; \
 	for step in $(CI_PARALLEL); do \
@@ -68,3 +68,7 @@ check-floorplan:
 # each project check must fail on its bad input
 check-selftest:
 	$(PYTHON) scripts/selftest.py
+
+# event-level reference model
+model-test:
+	$(PYTHON) -m pytest -q model/test_acs_model.py
