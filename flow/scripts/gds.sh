@@ -1,0 +1,32 @@
+#!/bin/bash
+# GDS of a level's final DEF, streamed with the platform's KLayout technology and layer map
+set -euo pipefail
+
+platform=$FLOW_HOME/platforms/asap7
+level_dir=$(dirname "$DEF_IN")
+
+# LEFs of the cells and of every kit macro that the DEF places
+lefs="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef"
+for macro in $(grep -o ' fake[a-z0-9_]* ' "$DEF_IN" | sort -u); do
+  lefs="$lefs $platform/lef/$macro.lef"
+done
+
+# The technology's LEF paths count from the DEF's folder. Written from
+# elsewhere, the GDS would lose its vias with only a warning.
+$FLOW_PYTHON $FLOW_HOME/util/generate_klayout_tech.py \
+  --template $platform/KLayout/asap7.lyt \
+  --output $level_dir/klayout.lyt \
+  --lef-files $lefs \
+  --reference-dir $level_dir
+
+# The kit's memories have no layout, so their cells stay empty.
+export GDS_ALLOW_EMPTY='fake.*'
+klayout -zz \
+  -rd design_name=$LEVEL \
+  -rd in_def=$DEF_IN \
+  -rd in_files="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_R_220121a.gds" \
+  -rd seal_file= \
+  -rd out_file=$GDS_OUT \
+  -rd tech_file=$level_dir/klayout.lyt \
+  -rd layer_map= \
+  -r $FLOW_HOME/util/def2stream.py

@@ -1,0 +1,49 @@
+# Global route, with setup and hold repaired on its parasitics
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/scripts/open.tcl
+
+# scan_en from the mean clock arrival, as in the clock tree stage
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
+
+set report_dir $::env(FLOW_BUILD)/$level/reports
+file mkdir $report_dir
+
+# Layers
+# The clock stays on M4 and above, where the tree was estimated.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# Route
+pin_access
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair and reroute what moved
+repair_design
+repair_timing -setup -setup_margin 10 -skip_last_gasp
+repair_timing -hold -hold_margin 4
+repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal
+global_route -start_incremental
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt -verbose
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_clock_skew -setup > $report_dir/groute_skew.rpt
+report_clock_skew -hold >> $report_dir/groute_skew.rpt
+report_checks -corner slow -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report_dir/groute_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report_dir/groute_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/groute_electrical.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+write_db $::env(ODB_OUT)
