@@ -9,6 +9,7 @@ help:
 
 -include model/Makefile.inc
 -include flow/flow.mk
+-include flow/route.mk
 -include signoff/ci.mk
 -include scripts/checks.mk
 
