@@ -48,31 +48,36 @@ that still leaves at least 45 um for the north strip (the keep-out's height)
 and 35 um for the south strip. The north strip gets 55% of the remainder,
 because the 512-bit context path is the widest bus in the block.
 
-With the current synthesis of the partitions that height is 211.68 um (776
-rows of core); at 216.00 um the strips would just meet their minima, and the
-two rows of margin allow for the RTL still moving. The figures below are from
-that synthesis and will be fixed at RTL freeze, when the flow recomputes them
-from the final netlists.
+The row is 211.68 um high (776 rows of core). It was derived from a bank of
+27,851 cells, where 216.00 um just met the strips' minima and two rows were
+kept in hand. The bank has since grown to 31,182 cells, for which the tallest
+row would be 224.64 um and the die about 5% smaller. Because the bank's area
+has moved by up to 20% between netlists, we keep 211.68 um until RTL freeze
+and derive the height once more from the frozen netlists. The figures below
+are from the current synthesis.
 
 ===================  ==========  ============  ===========  ===============  ==============
 Level                Cells       Cell area     Macro area   Outline (um)     Utilisation
                                  with scan
 ===================  ==========  ============  ===========  ===============  ==============
-``acs_bank``         27,851      4,516 um2     5,899 um2    77.33 x 211.68   46%
-``acs_order``        22,187      3,301 um2     2,809 um2    47.09 x 211.68   50%
-``acs``              24,289      5,000 um2     partitions   434.16 x 326.16  strips
+``acs_bank``         31,182      5,239 um2     5,899 um2    84.89 x 211.68   46%
+``acs_order``        22,227      3,313 um2     2,809 um2    47.30 x 211.68   50%
+``acs``              18,810      3,550 um2     partitions   464.40 x 349.92  strips
 ===================  ==========  ============  ===========  ===============  ==============
 
-At that height the die is 434.16 x 326.16 um, the north strip 49.68 um and
-the south strip 42.64 um high. The top's own cells fill about a sixth of the
-strips, which are sized by the wires that cross them, not by cells. Channels between partitions are 10.0 to 10.4 um
-wide, because every partition's origin is put on a 0.432 um grid that holds the
-placement sites and the M5 tracks. A partition's die width is an odd multiple
-of 0.024 um (half the M5 pitch), so that the M5 pins of a mirrored copy also
-land on the top's tracks, which the macro placer requires. The M3 pins of a
-mirrored copy then stand half a track off the top's M3 grid, because no width
-centres both grids at once. The router must reach them off grid, and that is
-checked only at routing.
+At that height the die is 464.40 x 349.92 um, the north strip 62.64 um and
+the south strip 53.44 um high. The top's own cells fill about 6% of the
+strips, which are sized by the wires that cross them, not by cells.
+
+Channels between partitions are 10.0 to 10.4 um wide, because every
+partition's origin is put on a 0.432 um grid that holds the placement sites
+and the M5 tracks. A partition's die width is an odd multiple of 0.024 um
+(half the M5 pitch), so that the M5 pins of a mirrored copy also land on the
+top's tracks. M5 allows wires on its tracks only, and the macro stage fails
+when a partition's M5 pin is off them. The M3 pins of a mirrored copy then
+stand half a track off the top's M3 grid, because no width centres both grids
+at once. The router must reach them off grid, and that is checked only at
+routing.
 
 Context bank
 ------------
@@ -80,7 +85,7 @@ Context bank
 The four line RAMs stand in two columns of two at the west and east edges of
 the bank. The kit's RAMs have every pin on the west edge, so the west column
 is mirrored (``MY``) and the east column is upright (``R0``), and both pin
-edges face the channel between the columns, which is about 40 um wide and
+edges face the channel between the columns, which is about 48 um wide and
 holds the bank's logic. The columns leave bands across the full width at the north and south edges
 for the port flops. The north band takes the context queue ahead of its 587
 context pins as well as the release and list ports, and the south band the

@@ -25,9 +25,10 @@ All but a few of the 273 failing endpoints are context outputs. Their 587
 chains of flop, inverter, port buffer and repair buffer stand in the rows
 along the east half of the north edge, about 40 um wide and 20 um deep above
 the east RAM column and the tag regfile, together with the logic that the
-placer had put there. That band is overfull, and legalisation, allowed to
-move cells up to 2,000 sites and 400 rows for the same reason, pushed
-context cells down the channel and away from their pins.
+placer had put there. That band is overfull, and legalisation, whose window
+we had opened (``-max_displacement {2000 400}``, in microns) after a run in
+which one cell found no site, pushed context cells down the channel and away
+from their pins.
 
 The cause is room at the north-east corner, not the logic. The next run
 moves the RAM columns south so that the north band is deeper than the south

@@ -2,7 +2,8 @@
 source $::env(FLOW_DIR)/scripts/open.tcl
 
 # The port cells fill the rows along the edges, so legalisation may have to
-# move a cell further than its default window allows.
+# move a cell further than its default window of 27 um allows. The window is
+# in microns, so this lifts the limit.
 detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 report_worst_slack -max
