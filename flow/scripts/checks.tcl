@@ -15,10 +15,34 @@ foreach line [split $sdc_messages "\n"] {
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks \
   > $report_dir/check_setup.rpt
 set handle [open $report_dir/check_setup.rpt]
-set setup_report [string trim [read $handle]]
+set setup_report [split [string trim [read $handle]] "\n"]
 close $handle
-if {$setup_report ne ""} {
-  lappend failures "check_setup: [lindex [split $setup_report "\n"] 0]"
+
+# Before the chains are stitched, after global placement, the scan flops' SE
+# and SI pins are open and so unconstrained. Those are counted apart and
+# printed as not checked; any other line of the report fails.
+set unstitched 0
+foreach line $setup_report {
+  set pin [string trim $line]
+  if {[regexp {^Warning: There are [0-9]+ unconstrained endpoints\.$} $pin] || $pin eq ""} {
+    continue
+  }
+  if {[regexp {^(.*)/(SE|SI)$} $pin -> inst_name pin_name]} {
+    # The database keeps the netlist's escaped brackets in instance names.
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]
+        && [[$inst findITerm $pin_name] getNet] eq "NULL"} {
+      incr unstitched
+      continue
+    }
+  }
+  lappend failures "check_setup: $pin"
+}
+if {$unstitched} {
+  puts "checks: NOT CHECKED $unstitched open SE and SI pins of scan flops, joined after global placement"
 }
 
 # Macros: placed and fixed, inside the core, on the grid, apart from each other

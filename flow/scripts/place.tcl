@@ -115,4 +115,5 @@ puts "place: $moved port cells moved next to their pins"
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+global_connect
 write_db $::env(ODB_OUT)
