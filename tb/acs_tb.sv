@@ -1225,7 +1225,78 @@ module acs_tb;
     u_cluster.hold = 0;
     u_cluster.hold_credits = 0;
     drain(3000, "grants after a lone requester");
+    replay_rotation();
     check_registers("after the credit tests");
+  endtask
+
+  // Replays leave round-robin over the banks that hold a grant and a ready entry, starting after the
+  // bank served last. Bank 3 and then bank 0 replay alone, then the locks of banks 0, 2 and 3 pass on
+  // a few cycles apart. Bank 2's lock passes before bank 3's, so its follower must leave first.
+  task automatic replay_rotation();
+    logic [31:0] first;
+    logic [31:0] lead;
+    logic [31:0] holders [3];
+    int banks [3] = '{0, 2, 3};
+    int order [$];
+    longint previous;
+    add_credits(16);
+    u_cluster.zero_mask_percent = 100;
+    first = pick_flow(3, 120);
+    lead = pick_flow(0, 120);
+    foreach (holders[index])
+      holders[index] = pick_flow(banks[index], 121);
+    send(first);
+    send(lead);
+    foreach (holders[index])
+      send(holders[index]);
+    drain(3000, "misses of the replay rotation flows");
+
+    for (int gap = 1; gap <= 3; gap++)
+      for (int spacing = 1; spacing <= 2; spacing++) begin
+        u_cluster.hold = 1;
+        previous = u_scoreboard.dispatched;
+        send(first);
+        send(lead);
+        foreach (holders[index])
+          send(holders[index]);
+        wait_dispatched(previous + 5, 300, "holders of the replay rotation");
+        send(first);
+        send(lead);
+        foreach (holders[index])
+          send(holders[index]);
+        wait_cycles(60);
+
+        // bank 3 replays alone, then bank 0
+        u_cluster.force_release(first);
+        wait_dispatched(previous + 6, 300, "a replay in bank 3 alone");
+        u_cluster.force_release(lead);
+        wait_dispatched(previous + 7, 300, "a replay in bank 0 alone");
+        wait_cycles(20);
+
+        // locks of banks 0, 2 and 3 passed on in quick succession
+        u_scoreboard.dispatch_banks.delete();
+        u_scoreboard.dispatch_cycles.delete();
+        u_scoreboard.log_dispatches = 1;
+        u_cluster.force_release(holders[0]);
+        wait_cycles(gap);
+        u_cluster.force_release(holders[1]);
+        wait_cycles(spacing);
+        u_cluster.force_release(holders[2]);
+        wait_dispatched(previous + 10, 300, "followers in banks 0, 2 and 3");
+        u_scoreboard.log_dispatches = 0;
+        order = u_scoreboard.dispatch_banks;
+        $display("replays after banks 3 and 0 alone, %0d and %0d cycles apart: banks %p", gap, spacing, order);
+        foreach (order[index]) begin
+          if (order[index] == 2)
+            break;
+          if (order[index] == 3)
+            fail($sformatf("bank 3 replayed ahead of bank 2 after bank 0 was served last, releases %0d and %0d cycles apart",
+                           gap, spacing));
+        end
+        u_cluster.hold = 0;
+        drain(3000, "the replay rotation");
+      end
+    u_cluster.zero_mask_percent = 0;
   endtask
 
   // a hit and a replay for the last context place, then 64 busy flows
