@@ -31,6 +31,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 } else {
     set_input_delay -clock clk -min 0 [get_ports scan_en]
     set_input_delay -clock clk -max 0 [get_ports scan_en]
+    # scan_en changes only under test, where every clock runs at the 10 ns
+    # shift period, and functional sign-off holds it at 0. A change therefore
+    # has a whole shift cycle to reach the partitions across the die, and
+    # 8 core cycles (9,408 ps) stay inside it. Hold keeps its own edge.
+    set_multicycle_path -setup 8 -from [get_ports scan_en]
+    set_multicycle_path -hold 7 -from [get_ports scan_en]
 }
 
 set core [at_mean_arrival clk]

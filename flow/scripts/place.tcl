@@ -7,16 +7,35 @@ if {$place_routability} {
 }
 global_placement {*}$place_modes -density $place_density -pad_left 1 -pad_right 1
 
+# Cell that drives a net, through at most two inverters or buffers
+proc source_cell {net} {
+  for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 # Every partition port is a flop next to its pin, and its share of the cycle
 # holds only clock-to-output and a buffer. The placer pulls such flops toward
-# the memories and logic that feed them, so each port's flop, with an inverter
-# or buffer between it and the pin, goes to the pin's edge of the core, and
-# detailed placement finds it a legal site nearby.
+# the memories and logic that feed them, so each port's flop, with the
+# inverters, buffers and port gate between it and the pin, goes to the pin's
+# edge of the core, and detailed placement finds it a legal site nearby.
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set row [expr {round(0.27 * $dbu)}]
 set moved 0
 array unset chains
+array unset gate_placed
+
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || ![llength [$net getITerms]]} {
@@ -24,15 +43,24 @@ foreach bterm [$block getBTerms] {
   }
   set cells {}
   if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm [$net getITerms] {
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set buffer [[lindex $loads 0] getInst]
+      lappend cells $buffer
+      set loads [[[$buffer findITerm Y] getNet] getITerms]
+    }
+    set flops {}
+    foreach iterm $loads {
       if {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
-        lappend cells [$iterm getInst]
+        lappend flops [$iterm getInst]
       }
     }
-    if {[llength $cells] > 8} {
+    if {![llength $flops] || [llength $flops] > 8} {
       continue
     }
+    lappend cells {*}$flops
   } else {
+    set gate_flops {}
     for {set depth 0} {$depth < 8} {incr depth} {
       set driver ""
       foreach iterm [$net getITerms] {
@@ -48,16 +76,45 @@ foreach bterm [$block getBTerms] {
         lappend cells $driver
         break
       }
-      if {![regexp {^(INV|BUF)} $master]} {
+      lappend cells $driver
+      if {[regexp {^(INV|BUF)} $master]} {
+        set net [[$driver findITerm A] getNet]
+        continue
+      }
+
+      # A port gate (acs_port_gate) is a two-input gate between the port flop
+      # and its buffers, with its gate flop on the other input. The trace goes
+      # on through the data input, and the gate flop joins the chain.
+      set gate_flop ""
+      set data_net ""
+      set inputs {}
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs $iterm
+        }
+      }
+      foreach iterm $inputs {
+        set source [source_cell [$iterm getNet]]
+        if {$source ne "" && [string match DFFASRHQN* [[$source getMaster] getName]] && [string match *u_gate [$source getName]]} {
+          set gate_flop $source
+        } else {
+          set data_net [$iterm getNet]
+        }
+      }
+      if {[llength $inputs] != 2 || $gate_flop eq "" || $data_net eq ""} {
         set cells {}
         break
       }
-      lappend cells $driver
-      set net [[$driver findITerm A] getNet]
+      if {![info exists gate_placed([$gate_flop getName])]} {
+        set gate_placed([$gate_flop getName]) 1
+        lappend gate_flops $gate_flop
+      }
+      set net $data_net
     }
     if {![llength $cells] || ![string match SDFH* [[[lindex $cells end] getMaster] getName]]} {
       continue
     }
+    lappend cells {*}$gate_flops
   }
 
   # The pin's own edge decides where the cells go.

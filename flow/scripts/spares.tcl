@@ -52,36 +52,93 @@ if {[llength $spots] < $groups} {
   error "spares: [llength $spots] spots for $groups groups"
 }
 
+# Spare flops are clocked by clk and join chain 0 behind its nearest flop, so
+# an ECO that takes one rewires only its D and the frozen clock tree and chains
+# stay as they are.
+set clock_net [[$block findBTerm clk] getNet]
+set chain_flops {}
+foreach cell [all_registers -clock clk -cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {![string match SDFH* [[$inst getMaster] getName]] || [[$inst findITerm SI] getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend chain_flops $inst
+      break
+    }
+  }
+}
+
+# Splice a spare flop into chain 0 behind the nearest flop that is not the
+# chain's last, taking that flop's scan enable leaf.
+proc join_chain {spare} {
+  global block chain_flops
+  lassign [$spare getLocation] x y
+  set best ""
+  foreach inst $chain_flops {
+    lassign [$inst getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $inst]
+    }
+  }
+  set previous [lindex $best 1]
+  set link [[$previous findITerm QN] getNet]
+  set next [odb::dbNet_create $block "scan_0_[$spare getName]"]
+  foreach iterm [$link getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      $iterm disconnect
+      $iterm connect $next
+    }
+  }
+  [$spare findITerm SI] connect $link
+  [$spare findITerm QN] connect $next
+  [$spare findITerm SE] connect [[$previous findITerm SE] getNet]
+}
+
 # Spread the groups evenly over the spots
 set cells 0
+set spare_gates {}
 for {set group 0} {$group < $groups} {incr group} {
   lassign [lindex $spots [expr {$group * [llength $spots] / $groups}]] x y
   set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_master] spare_${group}_tie]
+  lappend spare_gates spare_${group}_tie
   set tie_net [odb::dbNet_create $block spare_${group}_low]
   [$tie findITerm L] connect $tie_net
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
-  set_dont_touch [get_cells spare_${group}_tie]
 
   set index 0
   foreach master_name $group_masters {
     set name spare_${group}_$index
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    if {![string match SDFH* $master_name]} {
+      lappend spare_gates $name
+    }
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "CLK"} {
+        $iterm connect $clock_net
+      } elseif {[$iterm isInputSignal] && $pin ni {SE SI}} {
         $iterm connect $tie_net
       }
     }
     $inst setLocation [expr {$x + ($index % 5) * 1200}] [expr {$y + ($index / 5) * 270}]
     $inst setPlacementStatus PLACED
-    # Spare flops stay free: the clock tree builder stops on a dont_touch flop.
-    if {![string match SDFH* $master_name]} {
-      set_dont_touch [get_cells $name]
+    if {[string match SDFH* $master_name]} {
+      join_chain $inst
     }
     incr index
     incr cells
   }
 }
 puts "spares: $cells spare cells in $groups groups for $logic_cells cells"
+
+# Supplies first, because global_connect skips a dont_touch cell. Spare flops
+# stay free, since the clock tree builder stops on a dont_touch flop.
 global_connect
+foreach name $spare_gates {
+  set_dont_touch [get_cells $name]
+}
 write_db $::env(ODB_OUT)
