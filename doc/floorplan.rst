@@ -69,6 +69,15 @@ At that height the die is 464.40 x 349.92 um, the north strip 62.64 um and
 the south strip 53.44 um high. The top's own cells fill about 6% of the
 strips, which are sized by the wires that cross them, not by cells.
 
+.. figure:: ../runs/acs_placed.png
+
+   The placed top. Each partition's cells are drawn from its own placed
+   database (banks light blue, order partition light green) with its
+   memories in dark blue. The top's cells are coloured by module: the AXI
+   master blue, the crossbar orange along the north strip, ingress green,
+   the ring registers purple and the release fan-out teal. Pins are red, spare
+   cells black, and the keep-out at the north-east corner is hatched.
+
 Channels between partitions are 10.0 to 10.4 um wide, because every
 partition's origin is put on a 0.432 um grid that holds the placement sites
 and the M5 tracks. A partition's die width is an odd multiple of 0.024 um
@@ -99,6 +108,13 @@ column, upright so that its pins face west into the channel. That puts the
 tag loop (regfile read, compare, bypass and write) next to the context
 output at the north-east corner, where the hit leaves for the crossbar.
 
+.. figure:: ../runs/acs_bank_placed.png
+
+   The placed bank, cells coloured by module: the context queue blue at the
+   north-east corner, the event buffer orange, the fill entries green, the tag
+   loop purple, the ring registers teal and the release merge yellow. The
+   memories are dark blue, the pins red.
+
 Every macro and macro column is placed on a 2.16 um grid, which lines up the
 rows (0.27 um), the sites (0.054 um) and the M4 tracks (0.048 um) that reach
 the macro pins. Rows are cut 1.08 um around each macro.
@@ -114,6 +130,12 @@ lower half and the east column (``R0``, the second half) in the upper half.
 Each column's pin edge then faces the full 26 um of logic beside it. The
 macro script chooses this arrangement whenever the channel between facing
 columns would be narrower than 20 um, and the bank keeps facing columns.
+
+.. figure:: ../runs/acs_order_placed.png
+
+   The placed order partition, with the list logic purple beside the staggered
+   list RAMs, the arbiter blue and the replay yellow in the north half, and
+   the ring registers teal at the south edge.
 
 Top
 ---
@@ -153,7 +175,13 @@ Each port's flop, with the inverters and buffers between it and its pin, is
 moved after global placement into the rows along the pin's edge, in pin order,
 at the free place nearest its pin. Left to itself the placer pulls such a flop
 toward the memories that feed it, up to 200 um from its pin, and the 215 ps
-that the port budget leaves inside the partition is gone.
+that the port budget leaves inside the partition is gone. A gated output
+(a valid, ready or credit) has its port gate between the flop and the pin, an
+AND gate with the gate flop (``DFFASRHQNx1``) on its other input. The move
+follows the data input through the gate and takes the gate and its gate flop
+along, so that the gate opens beside its pin. For example, ``evt_credit`` leaves
+the tag loop at the north end of the bank for a pin on the south edge, and its
+flop, inverter, gate, gate flop and buffers stand within 3 um of that pin.
 
 The context pins take the east half of the north edge, so in the mirrored
 banks they stand at the west corner and each pair's contexts meet over its
@@ -231,6 +259,15 @@ first stage never drives ``scan_out``. The reset synchronisers'
 enable reaches the flops through a tree of buffers built by location at the
 same time (one buffer for each 6 um bin of flops, then 24 um and 96 um bins).
 
+Every spare group, placed after the chains for later ECOs, holds one scan flop
+with its D tied low. It is clocked by ``clk`` and spliced into chain 0 behind
+the nearest flop of the chain, from whose scan enable buffer it takes its SE.
+The ECOs add flops only on ``clk``, and each new flop must join an existing
+clock leaf and chain. An ECO that takes a spare flop therefore rewires only its
+D and its output, and the frozen clock tree and chains stay as they are. The
+spare gates keep their inputs tied and are marked ``dont_touch``, the flops are
+not, because the clock tree builder stops on a ``dont_touch`` flop.
+
 Port budgets
 ------------
 
@@ -277,6 +314,14 @@ every port, shift mode            its own       3,000 ps    7,000 ps
 The scan ports follow their chain's clock, so ``scan_in[0]`` and
 ``scan_out[0]`` count as core ports and ``scan_in[1]`` and ``scan_out[1]`` as
 ring ports.
+
+The scan enable has no budget of its own. Functional sign-off holds
+``scan_en`` at 0, and the shift mode runs every clock at 10 ns. The flow reads
+the functional constraints with ``scan_en`` free, so that the shift paths get
+their hold repair, and at the top gives it 8 core cycles (9,408 ps) from the
+port. A change of ``scan_en`` happens only under test, where it has a whole
+10 ns shift cycle to reach the partitions, which are up to 400 um from the west
+edge.
 
 The minimum delays are 0 on both sides, so each partition meets hold against
 its own mean clock edge. The skew between partitions is left to the top's run

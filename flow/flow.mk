@@ -93,10 +93,11 @@ endef
 PARTITION_VIEWS = $(foreach level,acs_bank acs_order,$(FLOW_BUILD)/$(level)/$(level).lef \
   $(FLOW_BUILD)/$(level)/$(level)_slow.lib $(FLOW_BUILD)/$(level)/$(level)_fast.lib)
 
-# Placed layout picture of a level, for the run records
+# Placed layout picture of a level, for the run records. The top draws its
+# partitions' cells from their own databases.
 define picture
 	$(STAGE) --dir $(FLOW_BUILD)/$(1) --stage 12_picture --after 12_detail_place \
-	  --inputs $(SCRIPTS)/picture.tcl $(SCRIPTS)/picture.py \
+	  --inputs $(SCRIPTS)/picture.tcl $(SCRIPTS)/picture.py $(3) \
 	  --outputs $(FLOW_BUILD)/$(1)/placed.png \
 	  --env LEVEL=$(1) ODB_IN=$(FLOW_BUILD)/$(1)/12_detail_place.odb PICTURE_WIDTH=$(2) \
 	  -- $(OPENROAD_RUN) $(SCRIPTS)/picture.tcl
@@ -126,9 +127,9 @@ flow-top: flow-bank flow-order
 flow-place: flow-top
 
 flow-pictures: flow-place
-	$(call picture,acs_bank,160)
-	$(call picture,acs_order,90)
-	$(call picture,acs,480)
+	$(call picture,acs_bank,240)
+	$(call picture,acs_order,140)
+	$(call picture,acs,800,$(FLOW_BUILD)/acs_bank/12_detail_place.odb $(FLOW_BUILD)/acs_order/12_detail_place.odb)
 
 # CI: the bank through global placement, then the checks that must hold there
 flow-ci:
