@@ -35,7 +35,7 @@ which now crosses the bank from the tag loop. Repair met that path with
 
 We also tried inserting the port buffers before the move instead of at the
 repair stage, so that each buffer would be packed with its chain (runs 17 and
-18). The order partition gained from it (+17.4 ps against +3.0 ps without),
+18). The order partition gained from it (+17.4 ps against +3.6 ps without),
 but in the bank the 996 output buffers crowded the north band further. Its
 worst context bit went from -18 to -29 ps, and the utilisation that CI checks
 after global placement rose to 48.6%, outside the 46% target and its 2 points.
@@ -74,6 +74,24 @@ marked them ``dont_touch`` before ``global_connect``:
 
 The supplies are now joined first.
 
+Scan outputs
+------------
+
+The scan shift check on the new order partition read ``scan_out`` as unknown
+wherever the chain carried a 1 (fields: cycle, ``scan_in``, ``scan_out``):
+
+::
+
+    S 4723 1 0 x 0
+    S 4724 0 1 x x
+
+Stitching disconnected each ``scan_out`` port from the synthesised tie and
+buffer that held it low, but left both cells in place. The written netlist
+then kept that buffer on a net of the port's name beside the chain's own
+output buffer, so the port had two drivers. The chain stage now removes the
+tie, the buffer and their nets. The placed figures below are from the runs
+with this change, which did not move the bank's slack.
+
 Results
 -------
 
@@ -81,7 +99,7 @@ Results
 Placed (slow)               Runs 14 to 16       Runs 19 to 21       Scan flops on chains
 ==========================  ==================  ==================  ====================
 ``acs_bank``                -49 ps, -0.14 ns    -12.6 ps, -0.10 ns  8,649 of 8,649
-``acs_order``               +0.3 ps, 0 ns       +3.0 ps, 0 ns       4,788 of 4,788
+``acs_order``               +0.3 ps, 0 ns       +3.6 ps, 0 ns       4,788 of 4,788
 ``acs``                     -70 ps, -0.10 ns    -0.6 ps, -0.001 ns  6,352 of 6,352
 ==========================  ==================  ==================  ====================
 

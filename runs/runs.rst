@@ -30,6 +30,6 @@ Run    Level        Cells    Stage reached     WNS (ps)   TNS (ns)    Hold  Over
 17     acs_bank     31,182   detailed          -29        -0.15                       5,816 um2  07_port_gates_and_scan_enable
 18     acs_order    22,227   detailed          +17.4      0                           3,425 um2  07_port_gates_and_scan_enable
 19     acs_bank     31,182   detailed          -12.6      -0.10                       5,814 um2  07_port_gates_and_scan_enable
-20     acs_order    22,227   detailed          +3.0       0                           3,425 um2  07_port_gates_and_scan_enable
+20     acs_order    22,227   detailed          +3.6       0                           3,425 um2  07_port_gates_and_scan_enable
 21     acs          18,810   detailed          -0.6       -0.001                      4,457 um2  07_port_gates_and_scan_enable
 =====  ===========  =======  ================  =========  ==========  ====  ========  ===  =========  ==============================

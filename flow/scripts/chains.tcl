@@ -77,16 +77,21 @@ foreach clock $chain_clocks chain {0 1} {
       }
     }
     $out_port disconnect
-    if {$old_net ne $head_net} {
-      foreach iterm [$old_net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match TIE* [[$inst getMaster] getName]] && [llength [$old_net getITerms]] == 1} {
-          odb::dbInst_destroy $inst
-        }
+
+    # Synthesis holds scan_out low through a tie and a buffer. Both go with
+    # their nets, or the written netlist keeps a second driver on a net of the
+    # port's name, and the shift simulation reads X where the chain drives 1.
+    set net [expr {$old_net ne $head_net ? $old_net : "NULL"}]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      set driver [[lindex [$net getITerms] 0] getInst]
+      set master [[$driver getMaster] getName]
+      if {![regexp {^(TIE|BUF|INV)} $master]} {
+        break
       }
-      if {![llength [$old_net getITerms]]} {
-        odb::dbNet_destroy $old_net
-      }
+      set input [expr {[string match TIE* $master] ? "NULL" : [[$driver findITerm A] getNet]}]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $input
     }
   }
 
