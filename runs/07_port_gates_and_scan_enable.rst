@@ -90,7 +90,12 @@ buffer that held it low, but left both cells in place. The written netlist
 then kept that buffer on a net of the port's name beside the chain's own
 output buffer, so the port had two drivers. The chain stage now removes the
 tie, the buffer and their nets. The placed figures below are from the runs
-with this change, which did not move the bank's slack.
+with this change, which did not move the bank's slack. The shift simulation
+of the order partition then passed with its spare flops on chain 0:
+
+::
+
+    SCANSHIFT PASS: acs_order, chain 0 4469 flops, chain 1 319 flops, every scan flop shifted
 
 Results
 -------
