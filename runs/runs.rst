@@ -32,4 +32,5 @@ Run    Level        Cells    Stage reached     WNS (ps)   TNS (ns)    Hold  Over
 19     acs_bank     31,182   detailed          -12.6      -0.10                       5,814 um2  07_port_gates_and_scan_enable
 20     acs_order    22,227   detailed          +3.6       0                           3,425 um2  07_port_gates_and_scan_enable
 21     acs          18,810   detailed          -0.6       -0.001                      4,457 um2  07_port_gates_and_scan_enable
+22     acs_order    25,255   routed, GDS       -35.6      -0.12       -15   0         0    3,685 um2  06_order_route
 =====  ===========  =======  ================  =========  ==========  ====  ========  ===  =========  ==============================

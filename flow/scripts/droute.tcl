@@ -5,9 +5,8 @@ source $::env(FLOW_DIR)/scripts/open.tcl
 set report_dir $::env(FLOW_BUILD)/$level/reports
 file mkdir $report_dir
 
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 detailed_route \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer \
   -output_drc $report_dir/droute_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1

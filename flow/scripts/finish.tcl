@@ -11,8 +11,9 @@ file mkdir $report_dir
 
 # Fill
 # Only plain fillers go in, because decap cells placed after routing can
-# break spacing to the wires above them.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# break spacing to the wires above them. Each gap takes the threshold
+# flavour of its neighbours, so both flavours are offered.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement -verbose
 
 # Supplies, spares included
