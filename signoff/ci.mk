@@ -72,3 +72,25 @@ check-selftest:
 # event-level reference model
 model-test:
 	$(PYTHON) -m pytest -q model/test_acs_model.py
+
+# Whole rebuild and sign-off. Every level is rebuilt through the stages that
+# exist (placement at every level, clock tree to GDS of the order partition),
+# then the sign-off command and our own checks run on each level, all of them
+# even when one fails.
+SIGNOFF_OWN := check-fourstate check-fourstate-selftest check-floorplan check-selftest model-test
+.PHONY: signoff signoff-build signoff-levels
+signoff: signoff-build
+	@failed=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_WORK)/signoff/$$level || failed="$$failed $$level"; \
+	done; \
+	for level in acs_bank acs_order acs; do \
+	  $(MAKE) --no-print-directory check-scanshift LEVEL=$$level || failed="$$failed scanshift-$$level"; \
+	done; \
+	for check in $(SIGNOFF_OWN); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and check passed"
+
+signoff-build: flow-place flow-pictures route-order
