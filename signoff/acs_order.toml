@@ -5,12 +5,12 @@ design = "designs/acs_order.json"
 # A placed database can stand in for the routed one while the layout is
 # unfinished (-D layout=...), for the checks that read only the netlist.
 [vars]
-layout = "build/flow/acs_order/6_final.odb"
+layout = "build/flow/acs_order/17_final.odb"
 
 [files]
 synth = "build/flow/acs_order/1_synth.v"
 odb = "$layout"
-gds = "build/flow/acs_order/6_final.gds"
+gds = "build/flow/acs_order/acs_order.gds"
 
 [[mode]]
 name = "func"
