@@ -34,7 +34,8 @@ routed.
 | Die | 4:3, long side east-west | 464.40 x 349.92 um (1.327:1, on the placement grid) | run 21 |
 | SLVT share | <= 35% of cells | 0% (LVT and RVT only) | flow synthesis |
 | Keep-out, north-east | 45 x 45 um, no cells, no M1-M4 | placement and routing blockages | run 21, floorplan check |
-| Hold at SS and FF, IR drop, DRC, LVS | per the limits | not measured: no level is routed and signed off | |
+| Order partition routed, setup at SS / hold at FF | >= 0 / >= 0 | -35.6 ps / -14.6 ps, 0 router violations, clock skew 44 ps (from the placement of run 15) | run 22 |
+| IR drop, DRC, LVS, power | per the limits | not run at any level | |
 
 ## What is closed and what is open
 
@@ -91,7 +92,7 @@ built-in slang front end, OpenSTA, Verilator, Icarus Verilog and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks of every landing (the test command, run by `.ci/run`) |
+| `make ci` | the checks of every landing (the test command, run by `.ci/run`; about 14 minutes on 15 cores) |
 | `make model` | the Murphi protocol models, outside CI |
 | `make signoff` | rebuilds every level from a clean checkout and runs the sign-off |
 
