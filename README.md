@@ -22,7 +22,7 @@ routed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.176 ns, WNS >= 0 | bank -12.6 ps, order partition +3.0 ps, top -0.6 ps (placed) | runs 19, 20, 21 |
+| Core clock, setup at SS | 1.176 ns, WNS >= 0 | bank -12.6 ps, order partition +3.6 ps, top -0.6 ps (placed) | runs 19, 20, 21 |
 | Sustained dispatch, one-beat releases | >= 1,000 per 1,000 cycles | 1,000, no bubble after the lead-in | bench `test=workload` |
 | Uncontended hit, ingress to dispatch | <= 10 cycles | 9 on every bank | bench `test=workload`, `test=directed` |
 | Two-beat releases | bound of 500 per 1,000 cycles | 500 | bench `test=two_beat` |
