@@ -66,6 +66,24 @@ Open:
   top, and it is not yet in CI.
 - RTL freeze is not declared.
 
+Known weaknesses:
+
+- The sustained rate of 1,000 per 1,000 cycles holds for the bench's
+  configured seed after a lead-in of 2,000 dispatches. Over seeds 1 to 30 of
+  the same workload, seeds 7, 8, 9, 18 and 28 lose dispatch slots between
+  cycles 2,400 and 4,900, so the rate is not one per cycle for every spread
+  of flows over the banks.
+- The W path that the top pulls from the banks carries about four beats in
+  seven cycles, and no run measures eviction bandwidth.
+- The bank's release buffer works only for a power-of-two number of places.
+- The top's `dsp_valid` still takes its reset gate from the top's shared
+  reset, not from a gate flop beside its pin as in the partitions.
+- The flow's reading of the functional constraints gives `scan_en` a
+  multicycle of 8 from its port. Sign-off holds `scan_en` at 0 there, and the
+  exception rests on the test procedure, not on a proof or an assertion.
+- The paths from the reset pins through the gate flops' asynchronous set to
+  the outputs are not timed by sign-off (own row `reset_assertion_ports`).
+
 ## Layout of the repository
 
 | Folder | Contents |
