@@ -88,6 +88,7 @@ define partition_views
 	$(call view_stage,$(1),12_detail_place,13_lef,$(SCRIPTS)/abstract.tcl,$(FLOW_BUILD)/$(1)/$(1).lef,VIEW=lef CORNERS=slow)
 	$(call view_stage,$(1),12_detail_place,13_slow,$(SCRIPTS)/abstract.tcl,$(FLOW_BUILD)/$(1)/$(1)_slow.lib,VIEW=slow CORNERS=slow)
 	$(call view_stage,$(1),12_detail_place,13_fast,$(SCRIPTS)/abstract.tcl,$(FLOW_BUILD)/$(1)/$(1)_fast.lib,VIEW=fast CORNERS=fast)
+	$(call view_stage,$(1),12_detail_place,13_typical,$(SCRIPTS)/abstract.tcl,$(FLOW_BUILD)/$(1)/$(1)_typical.lib,VIEW=typical CORNERS=typical)
 endef
 
 PARTITION_VIEWS = $(foreach level,acs_bank acs_order,$(FLOW_BUILD)/$(level)/$(level).lef \

@@ -5,14 +5,14 @@ set flow_dir $::env(FLOW_DIR)
 source $flow_dir/settings.tcl
 source $flow_dir/$level/settings.tcl
 
-# Liberty at the slow and fast corners, or at one of them where a stage names it
+# Liberty at the slow and fast corners, or at the one corner a stage names
 source $platform/liberty_suppressions.tcl
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
 define_corners {*}$corners
 set lib_dir $platform/lib/NLDM
 foreach vt $vt_tags {
   foreach corner $corners {
-    set kit_corner [dict get {slow SS fast FF} $corner]
+    set kit_corner [dict get {slow SS fast FF typical TT} $corner]
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}VT_${kit_corner}_nldm_211120.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${kit_corner}_nldm_220122.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}VT_${kit_corner}_nldm_211120.lib.gz
