@@ -13,9 +13,10 @@ hardened context banks and one hardened order partition, with 24 SRAMs.
 
 The figures below come from commit `ab4a34d` (placement runs 19 to 21 in
 [runs/runs.rst](runs/runs.rst), record
-[runs/07_port_gates_and_scan_enable.rst](runs/07_port_gates_and_scan_enable.rst)) and from the bench and mutant runs of
-`signoff run ... --only lock,design,bench,coverage,mutants` on the RTL of the
-landing commit. Timing is at the slow corner (SS, 0.63 V, 100 C) with 35 ps
+[runs/07_port_gates_and_scan_enable.rst](runs/07_port_gates_and_scan_enable.rst)) and from the bench, coverage and mutant runs of
+`signoff run ... --only lock,design,bench,coverage,mutants` that `make ci` made
+at commit `7a0f20f` (all twelve runs pass at every level; mutants caught: bank
+28 of 30, order partition 27 of 30, top 26 of 30). Timing is at the slow corner (SS, 0.63 V, 100 C) with 35 ps
 of uncertainty and 5% derates, after detailed placement with ideal clocks and
 parasitics estimated from placement, so it is an estimate until the levels are
 routed.
