@@ -1,15 +1,16 @@
-# Clock tree, routing and GDS of a hardened level, after its detailed placement
+# Clock tree, routing, GDS and hand-off views of a level, after its detailed placement
 
-# Clock tree and global route, where overflow and setup are judged
+# Clock tree and global route, where overflow and setup are judged.
+# Argument 2 lists the partitions' views that a top's timing reads.
 define clock_and_global_route
-	$(call openroad_stage,$(1),12_detail_place,14_cts,$(SCRIPTS)/cts.tcl)
-	$(call openroad_stage,$(1),14_cts,15_global_route,$(SCRIPTS)/groute.tcl)
+	$(call openroad_stage,$(1),12_detail_place,14_cts,$(SCRIPTS)/cts.tcl,$(2))
+	$(call openroad_stage,$(1),14_cts,15_global_route,$(SCRIPTS)/groute.tcl,$(2))
 endef
 
-# Detailed route, fill and the final database with its DEF, then the GDS
+# Detailed route, fill and the final database with its DEF and SPEF, then the GDS
 define detail_route_and_finish
 	$(call openroad_stage,$(1),15_global_route,16_detail_route,$(SCRIPTS)/droute.tcl)
-	$(call openroad_stage,$(1),16_detail_route,17_final,$(SCRIPTS)/finish.tcl)
+	$(call openroad_stage,$(1),16_detail_route,17_final,$(SCRIPTS)/finish.tcl,$(2))
 	$(STAGE) --dir $(FLOW_BUILD)/$(1) --stage 18_gds --after 17_final \
 	  --inputs $(SCRIPTS)/gds.sh $(CURDIR)/flow/$(1)/settings.tcl \
 	  --outputs $(FLOW_BUILD)/$(1)/$(1).gds \
@@ -17,15 +18,56 @@ define detail_route_and_finish
 	  -- bash $(SCRIPTS)/gds.sh
 endef
 
-.PHONY: route-order-global route-order flow-order-gds
+# Hand-off views of a routed partition, in handoff/ of its build folder: the
+# LEF abstract, Liberty at each corner from a session of its own, the netlist,
+# the SPEF and the SDC. The timing views are written from a copy of the SDC
+# without set_driving_cell, since the timing model counts a port's driving
+# cell into every arc and the top brings its own drivers. The LEF and Liberty
+# are then copied to where the top's stages read them.
+HANDOFF_VIEWS = lef slow fast typical
+define handoff_views
+	mkdir -p $(FLOW_BUILD)/$(1)/handoff
+	sed '/set_driving_cell/d' $(call flow_sdc,$(1)) > $(FLOW_BUILD)/$(1)/handoff/$(1)_views.sdc
+	$(foreach view,$(HANDOFF_VIEWS),$(STAGE) --dir $(FLOW_BUILD)/$(1) --stage 19_$(view) --after 17_final \
+	  --inputs $(SCRIPTS)/handoff.tcl $(COMMON) $(CURDIR)/flow/$(1)/settings.tcl $(FLOW_BUILD)/$(1)/handoff/$(1)_views.sdc \
+	  --outputs $(FLOW_BUILD)/$(1)/handoff/$(1)$(if $(filter lef,$(view)),.lef,_$(view).lib) \
+	  --env LEVEL=$(1) SDC=$(FLOW_BUILD)/$(1)/handoff/$(1)_views.sdc ODB_IN=$(FLOW_BUILD)/$(1)/17_final.odb \
+	    SPEF_IN=$(FLOW_BUILD)/$(1)/17_final.spef VIEW=$(view) CORNERS=$(if $(filter lef,$(view)),slow,$(view)) \
+	  -- $(OPENROAD_RUN) $(SCRIPTS)/handoff.tcl$(newline))
+	cp $(FLOW_BUILD)/$(1)/17_final.spef $(FLOW_BUILD)/$(1)/handoff/$(1).spef
+	cp $(call flow_sdc,$(1)) $(FLOW_BUILD)/$(1)/handoff/$(1).sdc
+	$(foreach view,lef slow fast typical,cmp -s $(FLOW_BUILD)/$(1)/handoff/$(1)$(if $(filter lef,$(view)),.lef,_$(view).lib) $(FLOW_BUILD)/$(1)/$(1)$(if $(filter lef,$(view)),.lef,_$(view).lib) || \
+	  cp $(FLOW_BUILD)/$(1)/handoff/$(1)$(if $(filter lef,$(view)),.lef,_$(view).lib) $(FLOW_BUILD)/$(1)/$(1)$(if $(filter lef,$(view)),.lef,_$(view).lib)$(newline))
+endef
 
-# These start from the placed database as it stands, so that the placement
-# stages are not run again underneath.
-route-order-global:
+define newline
+
+
+endef
+
+.PHONY: route-bank route-order route-top route-all handoff-bank handoff-order
+
+# The partitions start from their placed databases as they stand, so that
+# the placement stages are not run again underneath.
+route-bank:
+	$(call clock_and_global_route,acs_bank)
+	$(call detail_route_and_finish,acs_bank)
+
+route-order:
 	$(call clock_and_global_route,acs_order)
-
-route-order: route-order-global
 	$(call detail_route_and_finish,acs_order)
 
-flow-order-gds: flow-order
-	$(MAKE) --no-print-directory route-order
+handoff-bank: route-bank
+	$(call handoff_views,acs_bank)
+
+handoff-order: route-order
+	$(call handoff_views,acs_order)
+
+# The top is placed and routed on the routed partitions' views.
+route-top:
+	$(call clock_and_global_route,acs,$(PARTITION_VIEWS))
+	$(call detail_route_and_finish,acs,$(PARTITION_VIEWS))
+
+route-all: handoff-bank handoff-order
+	$(MAKE) --no-print-directory flow-top
+	$(MAKE) --no-print-directory route-top

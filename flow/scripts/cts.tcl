@@ -19,9 +19,15 @@ set_wire_rc -clock -layer M5
 # The tree builder would give the memories a macro branch of their own, which
 # clocks them well ahead of the flops around them. They are cut off here and
 # joined to the register tree once it is built.
+# Hardened partitions stay on the tree, where the builder allows for the
+# insertion delay that their timing views give.
+set memory_masters {}
+foreach view $macro_views {
+  lappend memory_masters [file rootname [file tail [lindex $view 0]]]
+}
 set memory_clocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] in $memory_masters} {
     set pin [$inst findITerm clk]
     lappend memory_clocks [list $pin [$pin getNet]]
     $pin disconnect
@@ -116,16 +122,19 @@ report_tns
 # Repair at both corners
 # Input port flops miss hold at FF by about 27 ps against the mean clock
 # edge, and a buffer that adds 12 ps there costs 35 ps at SS, inside the
-# port's 250 ps. The hold margin therefore stays at 4 ps, and setup is
-# repaired again once the hold buffers are legalised.
-repair_design
-repair_timing -setup -setup_margin 15 -skip_last_gasp
-repair_timing -hold -hold_margin 4
+# port's 250 ps. With a hold margin of 4 ps the order partition's first
+# route (run 22) still missed hold by 14.6 ps at FF on its list inputs, and
+# flat timing reads a block's hold 4 to 6 ps worse than the block alone, so
+# the margin is 12 ps. Setup is repaired again once the hold buffers are
+# legalised.
+repair_design -slew_margin 15 -cap_margin 10
+repair_timing -setup -setup_margin 25 -skip_last_gasp
+repair_timing -hold -hold_margin 12
 
 # Legalisation, and setup again
 detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 15 -skip_last_gasp -skip_buffer_removal
+repair_timing -setup -setup_margin 25 -skip_last_gasp -skip_buffer_removal
 detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose

@@ -24,10 +24,12 @@ report_worst_slack -min
 report_tns
 
 # Repair and reroute what moved
-repair_design
-repair_timing -setup -setup_margin 10 -skip_last_gasp
-repair_timing -hold -hold_margin 4
-repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal
+# Run 22 lost 30 ps of setup from global to detailed route and left 10 pins
+# 13% over the slew limit, so both are repaired here with margins.
+repair_design -slew_margin 15 -cap_margin 10
+repair_timing -setup -setup_margin 25 -skip_last_gasp
+repair_timing -hold -hold_margin 12
+repair_timing -setup -setup_margin 25 -skip_last_gasp -skip_buffer_removal
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt -verbose
