@@ -7,12 +7,13 @@ define clock_and_global_route
 	$(call openroad_stage,$(1),14_cts,15_global_route,$(SCRIPTS)/groute.tcl,$(2))
 endef
 
-# Detailed route, fill and the final database with its DEF and SPEF, then the GDS
+# Detailed route, fill and the final database with its DEF and SPEF, then the
+# GDS, which at a top merges the partitions' GDS (argument 3)
 define detail_route_and_finish
 	$(call openroad_stage,$(1),15_global_route,16_detail_route,$(SCRIPTS)/droute.tcl)
 	$(call openroad_stage,$(1),16_detail_route,17_final,$(SCRIPTS)/finish.tcl,$(2))
 	$(STAGE) --dir $(FLOW_BUILD)/$(1) --stage 18_gds --after 17_final \
-	  --inputs $(SCRIPTS)/gds.sh $(CURDIR)/flow/$(1)/settings.tcl \
+	  --inputs $(SCRIPTS)/gds.sh $(CURDIR)/flow/$(1)/settings.tcl $(3) \
 	  --outputs $(FLOW_BUILD)/$(1)/$(1).gds \
 	  --env LEVEL=$(1) DEF_IN=$(FLOW_BUILD)/$(1)/17_final.def GDS_OUT=$(FLOW_BUILD)/$(1)/$(1).gds \
 	  -- bash $(SCRIPTS)/gds.sh
@@ -64,9 +65,10 @@ handoff-order: route-order
 	$(call handoff_views,acs_order)
 
 # The top is placed and routed on the routed partitions' views.
+PARTITION_GDS = $(FLOW_BUILD)/acs_bank/acs_bank.gds $(FLOW_BUILD)/acs_order/acs_order.gds
 route-top:
 	$(call clock_and_global_route,acs,$(PARTITION_VIEWS))
-	$(call detail_route_and_finish,acs,$(PARTITION_VIEWS))
+	$(call detail_route_and_finish,acs,$(PARTITION_VIEWS),$(PARTITION_GDS))
 
 route-all: handoff-bank handoff-order
 	$(MAKE) --no-print-directory flow-top

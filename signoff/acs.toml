@@ -6,13 +6,13 @@ design = "design.json"
 # unfinished (-D layout=...), for the checks that read only the netlist, and
 # the partitions' views can come from another folder (-D views=...).
 [vars]
-layout = "build/flow/acs/6_final.odb"
+layout = "build/flow/acs/17_final.odb"
 views = "build/flow"
 
 [files]
 synth = "build/flow/acs/1_synth.v"
 odb = "$layout"
-gds = "build/flow/acs/6_final.gds"
+gds = "build/flow/acs/acs.gds"
 
 [[mode]]
 name = "func"
@@ -49,15 +49,15 @@ load_ff = 4.0
 
 [[macro]]
 name = "acs_bank"
-lef = "$views/acs_bank/acs_bank.lef"
-gds = "$views/acs_bank/6_final.gds"
-lib = { slow = "$views/acs_bank/acs_bank_slow.lib", typical = "$views/acs_bank/acs_bank_typical.lib", fast = "$views/acs_bank/acs_bank_fast.lib" }
+lef = "$views/acs_bank/handoff/acs_bank.lef"
+gds = "$views/acs_bank/acs_bank.gds"
+lib = { slow = "$views/acs_bank/handoff/acs_bank_slow.lib", typical = "$views/acs_bank/handoff/acs_bank_typical.lib", fast = "$views/acs_bank/handoff/acs_bank_fast.lib" }
 
 [[macro]]
 name = "acs_order"
-lef = "$views/acs_order/acs_order.lef"
-gds = "$views/acs_order/6_final.gds"
-lib = { slow = "$views/acs_order/acs_order_slow.lib", typical = "$views/acs_order/acs_order_typical.lib", fast = "$views/acs_order/acs_order_fast.lib" }
+lef = "$views/acs_order/handoff/acs_order.lef"
+gds = "$views/acs_order/acs_order.gds"
+lib = { slow = "$views/acs_order/handoff/acs_order_slow.lib", typical = "$views/acs_order/handoff/acs_order_typical.lib", fast = "$views/acs_order/handoff/acs_order_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -5,12 +5,12 @@ design = "designs/acs_bank.json"
 # A placed database can stand in for the routed one while the layout is
 # unfinished (-D layout=...), for the checks that read only the netlist.
 [vars]
-layout = "build/flow/acs_bank/6_final.odb"
+layout = "build/flow/acs_bank/17_final.odb"
 
 [files]
 synth = "build/flow/acs_bank/1_synth.v"
 odb = "$layout"
-gds = "build/flow/acs_bank/6_final.gds"
+gds = "build/flow/acs_bank/acs_bank.gds"
 
 [[mode]]
 name = "func"

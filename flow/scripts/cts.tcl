@@ -9,7 +9,11 @@ file mkdir $report_dir
 set spares [get_cells -quiet spare_*]
 unset_dont_touch $spares
 global_connect
-set_dont_touch $spares
+foreach spare $spares {
+  if {![string match SDFH* [get_property $spare ref_name]]} {
+    set_dont_touch $spare
+  }
+}
 
 # The platform estimates clock wires at 51 ohm/um, but the tree routes on M4
 # and above, so we estimate it as M5.
@@ -27,10 +31,14 @@ foreach view $macro_views {
 }
 set memory_clocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $memory_masters} {
-    set pin [$inst findITerm clk]
-    lappend memory_clocks [list $pin [$pin getNet]]
-    $pin disconnect
+  if {[[$inst getMaster] getName] ni $memory_masters} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    if {[string match *clk [[$pin getMTerm] getName]] && [$pin getNet] ne "NULL"} {
+      lappend memory_clocks [list $pin [$pin getNet]]
+      $pin disconnect
+    }
   }
 }
 

@@ -20,7 +20,11 @@ check_placement -verbose
 set spares [get_cells -quiet spare_*]
 unset_dont_touch $spares
 global_connect
-set_dont_touch $spares
+foreach spare $spares {
+  if {![string match SDFH* [get_property $spare ref_name]]} {
+    set_dont_touch $spare
+  }
+}
 
 # Final views
 # Extraction drops the router's patches, so the database and DEF are written first.

@@ -11,6 +11,13 @@ for macro in $(grep -o ' fake[a-z0-9_]* ' "$DEF_IN" | sort -u); do
   lefs="$lefs $platform/lef/$macro.lef"
 done
 
+# A top's partitions come from their own routed builds.
+gds_files="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_R_220121a.gds"
+for partition in $(grep -o ' acs_[a-z]* ' "$DEF_IN" | sort -u); do
+  lefs="$lefs $FLOW_BUILD/$partition/handoff/$partition.lef"
+  gds_files="$gds_files $FLOW_BUILD/$partition/$partition.gds"
+done
+
 # The technology's LEF paths count from the DEF's folder. Written from
 # elsewhere, the GDS would lose its vias with only a warning.
 $FLOW_PYTHON $FLOW_HOME/util/generate_klayout_tech.py \
@@ -24,7 +31,7 @@ export GDS_ALLOW_EMPTY='fake.*'
 klayout -zz \
   -rd design_name=$LEVEL \
   -rd in_def=$DEF_IN \
-  -rd in_files="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_R_220121a.gds" \
+  -rd in_files="$gds_files" \
   -rd seal_file= \
   -rd out_file=$GDS_OUT \
   -rd tech_file=$level_dir/klayout.lyt \
