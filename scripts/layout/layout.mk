@@ -27,6 +27,13 @@ check-layout:
 	fi; \
 	exit $$status
 
+# Good inputs that the self-test breaks: the placed top and order partition,
+# which exist before anything is routed
+LAYOUT_SELFTEST_TOP ?= build/flow/acs/12_detail_place.odb
+LAYOUT_SELFTEST_PARTITION ?= build/flow/acs_order/12_detail_place.odb
+
 check-layout-selftest:
 	@rm -rf $(LAYOUT_BUILD)/selftest
-	$(LAYOUT_PYTHON) scripts/layout/selftest.py --build $(LAYOUT_BUILD)/selftest
+	$(LAYOUT_PYTHON) scripts/layout/selftest.py --build $(LAYOUT_BUILD)/selftest \
+	  --top $(LAYOUT_SELFTEST_TOP) --partition $(LAYOUT_SELFTEST_PARTITION) \
+	  --floorplan build/flow/acs_order/2_floorplan.odb --reports tests/cases/layout_ir_over

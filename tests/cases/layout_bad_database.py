@@ -47,6 +47,7 @@ def make_utilisation(db, block, dbu):
 def make_channel(db, block, dbu):
     inst = block.findInst("u_bank0")
     x, y = inst.getLocation()
+    inst.setPlacementStatus("PLACED")
     inst.setLocation(x - round(4.32 * dbu), y)
     print("layout case: u_bank0 moved 4.32 um west")
 
@@ -57,8 +58,8 @@ def make_keepout(db, block, dbu):
     tech = db.getTech()
 
     cell = logic_cells(block)[0]
-    cell.setLocation(x, y)
     cell.setPlacementStatus("PLACED")
+    cell.setLocation(x, y)
 
     net = odb.dbNet_create(block, "layout_case_signal")
     wire = odb.dbWire_create(net)
