@@ -103,13 +103,14 @@ def check_start_utilisation(report, level, path):
     return found
 
 
-def report_final_utilisation(report, block, start):
+def report_final_utilisation(report, block, start, path):
     dbu = block.getDbUnitsPerMicron()
     cells = sum(area(inst.getMaster(), dbu) for inst in block.getInsts() if is_logic(inst.getMaster()))
     found = cells / free_core_area(block, dbu)
     growth = "" if start is None else f", {100 * (found - start):+.1f} points from the start"
     report.item("final utilisation", True,
-                f"{100 * found:.1f}% of the core outside macros{growth} (fill, decap and taps excluded; figure only)")
+                f"{100 * found:.1f}% of the core outside macros in {os.path.basename(path)}{growth}"
+                " (fill, decap and taps excluded; figure only)")
 
 
 def check_channels(report, block):
@@ -236,19 +237,27 @@ def main():
         if not args.floorplan or not os.path.exists(args.floorplan):
             report.item("start utilisation", False, f"floorplan database {args.floorplan} is missing")
         else:
-            start = check_start_utilisation(report, args.level, args.floorplan)
+            try:
+                start = check_start_utilisation(report, args.level, args.floorplan)
+            except RuntimeError as error:
+                report.item("start utilisation", False, f"cannot be read: {error}")
 
     if not os.path.exists(args.database):
         report.item("database", False, f"{args.database} is missing, so no layout target can be measured")
     else:
-        db, block = open_block(args.database)
-        check_slvt(report, block)
-        if partition:
-            report_final_utilisation(report, block, start)
-        else:
-            check_channels(report, block)
-            check_keepout(report, block)
-            check_pin_sides(report, block)
+        try:
+            db, block = open_block(args.database)
+        except RuntimeError as error:
+            block = None
+            report.item("database", False, f"cannot be read: {error}")
+        if block is not None:
+            check_slvt(report, block)
+            if partition:
+                report_final_utilisation(report, block, start, args.database)
+            else:
+                check_channels(report, block)
+                check_keepout(report, block)
+                check_pin_sides(report, block)
 
     verdict = "PASS" if not report.failed and report.passed else "FAIL"
     print(f"LAYOUT {verdict} {args.level}: {len(report.passed)} passed, {len(report.failed)} failed"

@@ -21,7 +21,9 @@ check-layout:
 	@mkdir -p $(LAYOUT_BUILD)
 	@status=0; \
 	$(LAYOUT_OPENROAD) scripts/layout/check_layout.py --level $(LEVEL) \
-	  --database $(LAYOUT_DATABASE) --floorplan $(LAYOUT_FLOORPLAN) || status=1; \
+	  --database $(LAYOUT_DATABASE) --floorplan $(LAYOUT_FLOORPLAN); result=$$?; \
+	if [ $$result -gt 1 ]; then echo "LAYOUT FAIL $(LEVEL): the check stopped with exit $$result"; fi; \
+	[ $$result -eq 0 ] || status=1; \
 	if [ "$(LEVEL)" = acs ]; then \
 	  $(LAYOUT_PYTHON) scripts/layout/ir_share.py --reports $(LAYOUT_REPORTS) || status=1; \
 	fi; \
