@@ -83,7 +83,7 @@ def check_slvt(report, block):
 
 
 def check_start_utilisation(report, level, path):
-    """Cells over the core outside the macros, with each plain flop at the size of its scan twin, as the floorplan sizes the core."""
+    """Cells over the core outside macros, each plain flop at its scan twin's size, as the floorplan counts them."""
     target = floorplan.TARGETS[level]["utilisation"]
     db, block = open_block(path)
     dbu = block.getDbUnitsPerMicron()
@@ -131,12 +131,11 @@ def check_channels(report, block):
 
 
 def via_boxes(via, origin):
-    origin = (origin.x(), origin.y()) if hasattr(origin, "x") else origin
+    x, y = origin
     for box in via.getBoxes():
         layer = box.getTechLayer()
         if layer is not None:
-            yield layer.getName(), [origin[0] + box.xMin(), origin[1] + box.yMin(),
-                                    origin[0] + box.xMax(), origin[1] + box.yMax()]
+            yield layer.getName(), [x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()]
 
 
 def net_shapes(net):

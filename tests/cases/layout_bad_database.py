@@ -52,7 +52,8 @@ def make_channel(db, block, dbu):
     print("layout case: u_bank0 moved 4.32 um west")
 
 
-# One cell moved into the keep-out, a signal wire on M3 and a supply stripe on M2 drawn across it.
+# One cell moved into the keep-out, a signal wire on M3 ending in a via to M4,
+# and a supply stripe on M2 drawn across it.
 def make_keepout(db, block, dbu):
     x, y = keepout_corner(block, dbu)
     tech = db.getTech()
@@ -68,12 +69,13 @@ def make_keepout(db, block, dbu):
     encoder.newPath(tech.findLayer("M3"), "ROUTED")
     encoder.addPoint(x + dbu, y - 20 * dbu)
     encoder.addPoint(x + dbu, y + 20 * dbu)
+    encoder.addTechVia(tech.findVia("VIA34"))
     encoder.end()
 
     supply = next(net for net in block.getNets() if net.getSigType() == "POWER")
     stripe = odb.dbSWire_create(supply, "ROUTED")
     odb.dbSBox_create(stripe, tech.findLayer("M2"), x - 20 * dbu, y + 2 * dbu, x + 10 * dbu, y + 2 * dbu + 72, "STRIPE")
-    print(f"layout case: {cell.getName()} moved into the keep-out, M3 wire and M2 stripe of {supply.getName()} drawn in it")
+    print(f"layout case: {cell.getName()} moved into the keep-out, M3 wire with a via to M4 and M2 stripe of {supply.getName()} drawn in it")
 
 
 # The dispatch valid's pin moved from the north edge to the south edge.
