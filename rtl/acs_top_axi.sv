@@ -8,7 +8,8 @@ module acs_top_axi
 (
   input  logic                          clk,
   input  logic                          reset,
-  input  logic                          port_reset,
+  input  logic                          rst_n,
+  input  logic                          port_release,
   input  logic                          scan_en,
 
   input  logic [INDEX_BITS-1:0]         seed,
@@ -107,7 +108,8 @@ module acs_top_axi
   ) u_read (
     .clk          (clk),
     .reset        (reset),
-    .port_reset   (port_reset),
+    .rst_n        (rst_n),
+    .port_release (port_release),
     .scan_en      (scan_en),
     .bank_valid   (ar_valid),
     .bank_entry   (ar_entry),
@@ -128,7 +130,8 @@ module acs_top_axi
   ) u_write (
     .clk          (clk),
     .reset        (reset),
-    .port_reset   (port_reset),
+    .rst_n        (rst_n),
+    .port_release (port_release),
     .scan_en      (scan_en),
     .bank_valid   (aw_valid),
     .bank_entry   (aw_entry),
@@ -295,12 +298,31 @@ module acs_top_axi
       w_out_valid <= beat_send;
   end
 
-  assign axi_wvalid = w_out_valid & ~port_reset;
+  acs_port_gate u_axi_wvalid_gate (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .port_release (port_release),
+    .value        (w_out_valid),
+    .gated        (axi_wvalid)
+  );
 
-  // R and B are never held back outside reset. The reset flops drive the
-  // readies, so they rise in the first cycle after the reset ends.
-  assign axi_rready = ~port_reset;
-  assign axi_bready = ~port_reset;
+  // R and B are never held back outside reset, so each ready is its gate
+  // flop's output alone and rises in the first cycle after the reset ends.
+  acs_port_gate u_axi_rready_gate (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .port_release (port_release),
+    .value        (1'b1),
+    .gated        (axi_rready)
+  );
+
+  acs_port_gate u_axi_bready_gate (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .port_release (port_release),
+    .value        (1'b1),
+    .gated        (axi_bready)
+  );
 
   always_ff @(posedge clk) begin
     r_port_valid <= axi_rvalid & axi_rready;

@@ -7,7 +7,8 @@ module acs_top_crossbar
 (
   input  logic                          clk,
   input  logic                          reset,
-  input  logic                          port_reset,
+  input  logic                          rst_n,
+  input  logic                          port_release,
   input  logic                          scan_en,
 
   input  logic [BANKS-1:0]              ctx_pop,
@@ -103,7 +104,14 @@ module acs_top_crossbar
       port_valid <= pair_valid[0] | pair_valid[1];
   end
 
-  assign dsp_valid = port_valid & ~port_reset;
+  acs_port_gate u_dsp_valid_gate (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .port_release (port_release),
+    .value        (port_valid),
+    .gated        (dsp_valid)
+  );
+
   assign dsp_desc = port_payload[PAYLOAD_BITS-1 -: DESC_BITS];
   assign dsp_ctx = port_payload[PAYLOAD_BITS-DESC_BITS-1 -: CONTEXT_BITS];
   assign dsp_handle = {port_bank, port_payload[SET_BITS+2], port_payload[SET_BITS+1:2]};

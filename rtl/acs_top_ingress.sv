@@ -8,7 +8,8 @@ module acs_top_ingress
 (
   input  logic                          clk,
   input  logic                          reset,
-  input  logic                          port_reset,
+  input  logic                          rst_n,
+  input  logic                          port_release,
   input  logic                          scan_en,
 
   input  logic                          ing_valid,
@@ -49,7 +50,13 @@ module acs_top_ingress
   logic                   skid_valid_next;
 
   // port register
-  assign ing_ready = ready & ~port_reset;
+  acs_port_gate u_ing_ready_gate (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .port_release (port_release),
+    .value        (ready),
+    .gated        (ing_ready)
+  );
 
   acs_clock_gate u_port_gate (
     .clk         (clk),

@@ -5,8 +5,10 @@ module acs_top_registers
   input  logic                      clk,
   input  logic                      reset,
   input  logic                      ring_clk,
+  input  logic                      ring_rst_n,
   input  logic                      ring_reset,
   input  logic                      ring_port_reset,
+  input  logic                      ring_port_release,
 
   input  logic                      ring_in_valid,
   input  logic [RING_BITS-1:0]      ring_in_data,
@@ -117,6 +119,12 @@ module acs_top_registers
     end
   end
 
-  assign ring_out_valid = return_port_valid & ~ring_port_reset;
+  acs_port_gate u_ring_out_valid_gate (
+    .clk          (ring_clk),
+    .rst_n        (ring_rst_n),
+    .port_release (ring_port_release),
+    .value        (return_port_valid),
+    .gated        (ring_out_valid)
+  );
 
 endmodule

@@ -7,7 +7,8 @@ module acs_top_release
 (
   input  logic                   clk,
   input  logic                   reset,
-  input  logic                   port_reset,
+  input  logic                   rst_n,
+  input  logic                   port_release,
   input  logic                   scan_en,
   input  logic                   init_all,
 
@@ -43,7 +44,13 @@ module acs_top_release
   logic [BANKS-1:0][CREDIT_COUNT_BITS-1:0]   credits;
 
   // port register
-  assign rel_ready = ready & ~port_reset;
+  acs_port_gate u_rel_ready_gate (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .port_release (port_release),
+    .value        (ready),
+    .gated        (rel_ready)
+  );
 
   acs_clock_gate u_port_gate (
     .clk         (clk),

@@ -10,7 +10,8 @@ module acs_top_request
 ) (
   input  logic                          clk,
   input  logic                          reset,
-  input  logic                          port_reset,
+  input  logic                          rst_n,
+  input  logic                          port_release,
   input  logic                          scan_en,
 
   input  logic [BANKS-1:0]              bank_valid,
@@ -168,6 +169,12 @@ module acs_top_request
     axi_addr <= {base + (AXI_ADDR_BITS-6)'(stage_flow), 6'b000000};
   end
 
-  assign axi_valid = out_valid & ~port_reset;
+  acs_port_gate u_valid_gate (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .port_release (port_release),
+    .value        (out_valid),
+    .gated        (axi_valid)
+  );
 
 endmodule
