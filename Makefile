@@ -12,5 +12,6 @@ help:
 -include flow/route.mk
 -include signoff/ci.mk
 -include scripts/checks.mk
+-include scripts/layout/layout.mk
 
 .PHONY: help
