@@ -2,6 +2,8 @@
 CHECKS_BUILD := $(CURDIR)/build/checks
 CHECKS_PYTHON ?= python3
 LEVEL ?= acs_bank
+# Database stage that the scan shift reads, at the level and at its partitions
+STAGE ?= 17_final
 
 .PHONY: check-fourstate check-fourstate-selftest check-scanshift check-scanshift-selftest
 
@@ -25,16 +27,16 @@ check-fourstate-selftest:
 	fi
 
 check-scanshift:
-	$(CHECKS_PYTHON) scripts/scanshift/scanshift.py --level $(LEVEL) --build $(CHECKS_BUILD)/scanshift/$(LEVEL)
+	$(CHECKS_PYTHON) scripts/scanshift/scanshift.py --level $(LEVEL) --stage $(STAGE) --build $(CHECKS_BUILD)/scanshift/$(LEVEL)
 
-# The check must fail on the level's netlist with two scan links swapped.
+# The check must fail on the level's netlist with two of its own scan links swapped.
 check-scanshift-selftest:
 	mkdir -p $(CHECKS_BUILD)/scanshift_selftest
-	@$(CHECKS_PYTHON) scripts/scanshift/scanshift.py --level $(LEVEL) --build $(CHECKS_BUILD)/scanshift_selftest/$(LEVEL) \
+	@$(CHECKS_PYTHON) scripts/scanshift/scanshift.py --level $(LEVEL) --stage $(STAGE) --build $(CHECKS_BUILD)/scanshift_selftest/$(LEVEL) \
 	  --mutate tests/cases/scanshift_swap_links.json > $(CHECKS_BUILD)/scanshift_selftest/$(LEVEL).log 2>&1; \
 	status=$$?; cat $(CHECKS_BUILD)/scanshift_selftest/$(LEVEL).log; \
 	if [ $$status -eq 1 ] && grep -q '^SCANSHIFT FAIL: chain' $(CHECKS_BUILD)/scanshift_selftest/$(LEVEL).log; then \
 	  echo "SCANSHIFT SELFTEST PASS: the check failed on $(LEVEL) with two scan links swapped"; \
 	else \
-	  echo "SCANSHIFT SELFTEST FAIL: exit $$status, no failed chain reported"; exit 1; \
+	  echo "SCANSHIFT SELFTEST FAIL: exit $$status, the check did not fail on the swapped links alone"; exit 1; \
 	fi

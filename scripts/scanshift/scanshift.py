@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation through every chain of a level's stitched netlist."""
+"""Scan shift simulation through every chain of a level, partitions included."""
 
 import argparse
 import glob
@@ -9,11 +9,17 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-STAGES = ["9_chains", "10_spares", "11_repair", "12_detail_place"]
 CHAIN_CLOCKS = ["clk", "ring_clk"]
+PATTERN_CYCLES = 64
 MARGIN_CYCLES = 256
+KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+
+# Partition instances along every chain of a level, from scan_in onwards.
+# The level's own flops follow the last of them.
+CHAIN_ORDER = {"acs": ["u_bank0", "u_bank1", "u_order", "u_bank2", "u_bank3"]}
 
 
 def fail(message):
@@ -21,34 +27,27 @@ def fail(message):
     sys.exit(1)
 
 
-# Database and netlist
-
-def latest_database(level):
-    """The last stage from 9_chains on, skipping databases older than the chains."""
-    folder = os.path.join(ROOT, "build/flow", level)
-    chains = os.path.join(folder, "9_chains.odb")
-    if not os.path.isfile(chains):
-        fail(f"no stitched database {chains}")
-    chosen = chains
-    for stage in STAGES[1:]:
-        path = os.path.join(folder, f"{stage}.odb")
-        if os.path.isfile(path) and os.path.getmtime(path) >= os.path.getmtime(chosen):
-            chosen = path
-    return chosen
+def database(level, stage):
+    path = os.path.join(ROOT, "build/flow", level, f"{stage}.odb")
+    if not os.path.isfile(path):
+        fail(f"{level} has no database {path}, so its chains can't be simulated at stage {stage}")
+    return path
 
 
 def write_netlist(odb, netlist, build):
     if shutil.which("openroad") is None:
         fail("openroad is not installed")
-    log = os.path.join(build, "write_netlist.log")
+    log = os.path.splitext(netlist)[0] + ".log"
     environment = dict(os.environ, SCAN_ODB=odb, SCAN_NETLIST=netlist)
     script = os.path.join(ROOT, "scripts/scanshift/write_netlist.tcl")
     with open(log, "w") as handle:
         result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "2", script],
-                                stdout=handle, stderr=subprocess.STDOUT, env=environment, timeout=600)
+                                stdout=handle, stderr=subprocess.STDOUT, env=environment, timeout=900)
     if result.returncode != 0 or not os.path.isfile(netlist):
         fail(f"openroad could not write the netlist of {odb} ({log})")
 
+
+# Netlist reading
 
 def net_name(text):
     text = text.strip()
@@ -57,29 +56,62 @@ def net_name(text):
     return text.strip()
 
 
-def read_netlist(path, level):
-    text = open(path).read()
-    match = re.search(rf"^module {re.escape(level)}\b.*?^endmodule", text, re.M | re.S)
-    if match is None:
-        fail(f"{path} has no module {level}")
-    body = match.group(0)
-    header_end = body.index(";")
-    ports = {}
-    for direction, width, names in re.findall(r"^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?([^;]+);", body, re.M):
-        for name in names.split(","):
-            ports[name.strip()] = direction
-    instances = []
-    statement = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\);", re.M | re.S)
-    for cell, name, pins in statement.findall(body[header_end + 1:]):
-        if cell in ("input", "output", "inout", "wire", "assign"):
-            continue
-        connections = {}
-        for pin, net in re.findall(r"\.(\w+)\((.*?)\)(?=\s*[,)]|\s*$)", pins, re.S):
-            connections[pin] = net_name(net)
-        instances.append((cell, net_name(name), connections))
-    assigns = [(net_name(left), net_name(right))
-               for left, right in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", body, re.M)]
-    return ports, instances, assigns
+class Module:
+    def __init__(self, path, name):
+        text = open(path).read()
+        match = re.search(rf"^module {re.escape(name)}\b.*?^endmodule", text, re.M | re.S)
+        if match is None:
+            fail(f"{path} has no module {name}")
+        body = match.group(0)
+        header_end = body.index(";")
+        self.name = name
+        self.path = path
+        self.ports = {}
+        declaration = r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([^;]+);"
+        for direction, msb, lsb, names in re.findall(declaration, body, re.M):
+            for port in names.split(","):
+                bits = None
+                if msb:
+                    step = -1 if int(msb) >= int(lsb) else 1
+                    bits = list(range(int(msb), int(lsb) + step, step))
+                self.ports[port.strip()] = (direction, bits)
+
+        # Connections stay as written until the cells' port widths are known
+        self.instances = []
+        statement = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\);", re.M | re.S)
+        for cell, instance, pins in statement.findall(body[header_end + 1:]):
+            if cell in ("input", "output", "inout", "wire", "assign"):
+                continue
+            connections = {}
+            for pin, value in re.findall(r"\.(\w+)\((.*?)\)(?=\s*[,)]|\s*$)", pins, re.S):
+                value = value.strip()
+                if value.startswith("{"):
+                    connections[pin] = [net_name(item) for item in value.strip("{}").split(",")]
+                elif value:
+                    connections[pin] = [net_name(value)]
+            self.instances.append((cell, net_name(instance), connections))
+        self.assigns = dict((net_name(left), net_name(right)) for left, right in
+                            re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", body, re.M))
+
+    def expand(self, partitions):
+        """Bus pins of partition instances split into one entry a bit (scan_in[0])."""
+        expanded = []
+        for cell, instance, connections in self.instances:
+            pins = {}
+            ports = partitions[cell].ports if cell in partitions else {}
+            for pin, items in connections.items():
+                bits = ports.get(pin, (None, None))[1]
+                if bits is None:
+                    pins[pin] = items[0]
+                    continue
+                if len(items) == 1 and len(bits) > 1:
+                    items = [f"{items[0]}[{bit}]" for bit in bits]
+                if len(items) != len(bits):
+                    fail(f"{instance}: pin {pin} has {len(items)} nets for {len(bits)} bits")
+                for bit, item in zip(bits, items):
+                    pins[f"{pin}[{bit}]"] = item
+            expanded.append((cell, instance, pins))
+        self.instances = expanded
 
 
 # Cell models
@@ -114,6 +146,19 @@ def kit_modules():
     return modules, primitives, outputs
 
 
+# The kit's scan flop model runs two UDPs and a dozen timing gates at every
+# clock transition, which made the top's shift of about 45,000 cycles take an
+# hour in Icarus. We give the scan flops the same function at the rising edge.
+SCAN_FLOP = """module {cell} (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+
+  always @(posedge CLK)
+    QN <= ~(SE ? SI : D);
+endmodule
+"""
+
+
 def write_models(cells, modules, primitives, path):
     """The kit's RVT model of each cell used, renamed for its flavour."""
     lines = ["`timescale 1ns/1ps", ""]
@@ -123,57 +168,66 @@ def write_models(cells, modules, primitives, path):
             continue
         if match.group(1) not in modules:
             fail(f"the kit has no model of {cell}")
-        lines.append(modules[match.group(1)].replace(f"{match.group(1)}_ASAP7_75t_R", cell, 1))
+        model = modules[match.group(1)]
+        if kind(cell) == "scan":
+            if not re.match(r"module \w+ \(QN, D, SE, SI, CLK\);", model):
+                fail(f"the kit's model of {cell} has other pins than QN, D, SE, SI and CLK")
+            lines.append(SCAN_FLOP.format(cell=cell))
+            continue
+        lines.append(model.replace(f"{match.group(1)}_ASAP7_75t_R", cell, 1))
         lines.append("")
     lines.extend(primitives.values())
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
 
-# Chains in the netlist
+# Chains in a netlist
 
 def kind(cell):
-    base = re.sub(r"_ASAP7_75t_(R|L|SL)$", "", cell)
+    base = KIT_CELL.sub("", cell)
     if base.startswith("SDFH"):
         return "scan"
     if base.startswith(("BUF", "HB")):
         return "buffer"
-    if base.startswith("INV"):
+    if base.startswith(("INV", "CKINV")):
         return "inverter"
     if base.startswith("ICG"):
         return "gate"
     return "other"
 
 
-def driver_map(instances, outputs):
+def driver_map(module, outputs, partitions):
     drivers = {}
-    for index, (cell, name, connections) in enumerate(instances):
-        base = re.sub(r"_ASAP7_75t_(R|L|SL)$", "", cell)
+    for index, (cell, _, connections) in enumerate(module.instances):
+        if cell in partitions:
+            pins = {pin for pin in connections
+                    if partitions[cell].ports.get(pin.split("[")[0], ("",))[0] == "output"}
+        else:
+            pins = outputs.get(KIT_CELL.sub("", cell), ())
         for pin, net in connections.items():
-            if pin in outputs.get(base, ()):
+            if pin in pins:
                 drivers[net] = (index, pin)
     return drivers
 
 
-def trace_chain(chain, instances, drivers, assigns):
-    """Scan flops and inversions from scan_out back to scan_in."""
-    aliases = dict(assigns)
+def trace_chain(chain, module, drivers, partitions):
+    """Links from scan_in to scan_out: own scan flops, and partitions entered by their scan ports."""
     start = f"scan_in[{chain}]"
-    net = aliases.get(f"scan_out[{chain}]", f"scan_out[{chain}]")
-    flops = []
+    net = module.assigns.get(f"scan_out[{chain}]", f"scan_out[{chain}]")
+    links = []
     inversions = 0
     seen = set()
     while net != start:
         if net in seen:
-            fail(f"chain {chain} runs in a loop at net {net}")
+            fail(f"{module.name} chain {chain} runs in a loop at net {net}")
         seen.add(net)
         if net not in drivers:
-            fail(f"chain {chain}: net {net} has no driver on the way back to {start}")
+            fail(f"{module.name} chain {chain}: net {net} has no driver on the way back to {start}")
         index, pin = drivers[net]
-        cell, name, connections = instances[index]
+        cell, name, connections = module.instances[index]
         role = kind(cell)
         if role == "scan" and pin == "QN":
-            flops.append(name)
+            links.append(("flop", name))
             inversions += 1
             net = connections["SI"]
         elif role == "buffer":
@@ -181,26 +235,32 @@ def trace_chain(chain, instances, drivers, assigns):
         elif role == "inverter":
             inversions += 1
             net = connections["A"]
+        elif cell in partitions and re.match(r"scan_out\[\d+\]$", pin):
+            entry = int(pin[9:-1])
+            links.append(("partition", name, cell, entry))
+            net = connections.get(f"scan_in[{entry}]")
+            if net is None:
+                fail(f"{module.name} chain {chain}: scan_in[{entry}] of {name} is not connected")
         else:
-            fail(f"chain {chain} passes through {cell} {name}")
-        net = aliases.get(net, net)
-    flops.reverse()
-    return flops, inversions
+            fail(f"{module.name} chain {chain} passes through {cell} {name}")
+        net = module.assigns.get(net, net)
+    links.reverse()
+    return links, inversions
 
 
-def clock_domains(instances, drivers):
-    """Scan flops per clock port, traced back through buffers and clock gates."""
+def clock_domains(module, drivers, partitions):
+    """Own scan flops per clock port, traced back through buffers and clock gates."""
     counts = {clock: 0 for clock in CHAIN_CLOCKS}
     counts["tied"] = 0
-    for cell, name, connections in instances:
+    for cell, name, connections in module.instances:
         if kind(cell) != "scan":
             continue
         net = connections.get("CLK")
         for _ in range(64):
             if net in counts or net not in drivers:
                 break
-            index, pin = drivers[net]
-            driver_cell, _, driver_pins = instances[index]
+            index, _ = drivers[net]
+            driver_cell, _, driver_pins = module.instances[index]
             role = kind(driver_cell)
             if driver_cell.startswith("TIELO"):
                 net = "tied"
@@ -211,19 +271,89 @@ def clock_domains(instances, drivers):
             else:
                 break
         if net not in counts:
-            fail(f"scan flop {name} is clocked from {net}, which is neither {' nor '.join(CHAIN_CLOCKS)}")
+            fail(f"{module.name}: scan flop {name} is clocked from {net}, "
+                 f"which is neither {' nor '.join(CHAIN_CLOCKS)}")
         counts[net] += 1
     return counts
 
 
+class Level:
+    """Chains of one netlist, with the partitions that it instantiates already analysed."""
+
+    def __init__(self, module, outputs, partitions):
+        self.module = module
+        drivers = driver_map(module, outputs, partitions)
+        self.domains = clock_domains(module, drivers, partitions)
+        self.chains = {}
+        for chain in range(len(CHAIN_CLOCKS)):
+            self.chains[chain] = trace_chain(chain, module, drivers, partitions)
+
+    def open_outputs(self, chain, partitions):
+        """Partition instances whose scan output of this chain has no load."""
+        used = set(self.module.assigns.values()) | set(self.module.assigns)
+        for cell, _, connections in self.module.instances:
+            for pin, net in connections.items():
+                if cell in partitions and pin.startswith("scan_out["):
+                    continue
+                used.add(net)
+        found = []
+        for cell, name, connections in self.module.instances:
+            net = connections.get(f"scan_out[{chain}]")
+            if cell in partitions and net is not None and net not in used and net != f"scan_out[{chain}]":
+                found.append((name, net))
+        return found
+
+    def own_flops(self, chain):
+        return [link[1] for link in self.chains[chain][0] if link[0] == "flop"]
+
+    def length(self, chain, levels):
+        """Flops from scan_in to scan_out and whether the chain inverts, partitions included."""
+        links, inversions = self.chains[chain]
+        total = 0
+        for link in links:
+            if link[0] == "flop":
+                total += 1
+            else:
+                length, inverted = levels[link[2]].length(link[3], levels)
+                total += length
+                inversions += inverted
+        return total, inversions % 2 == 1
+
+    def shifted(self, chain, levels):
+        """Scan flops on the chain's clock, partitions included."""
+        total = self.domains[CHAIN_CLOCKS[chain]]
+        for cell, _, _ in self.module.instances:
+            if cell in levels:
+                total += levels[cell].shifted(chain, levels)
+        return total
+
+    def segments(self, chain, levels):
+        """Flops per partition instance, and the level's own, in shift order."""
+        parts = []
+        own = 0
+        for link in self.chains[chain][0]:
+            if link[0] == "flop":
+                own += 1
+                continue
+            if own:
+                parts.append((f"{self.module.name} own", own))
+                own = 0
+            parts.append((f"{link[1]} ({link[2]} chain {link[3]})", levels[link[2]].length(link[3], levels)[0]))
+        if own:
+            parts.append((f"{self.module.name} own", own))
+        return parts
+
+
 # Selftest input
 
-def mutate(netlist, rule_path, instances, drivers, assigns):
-    """Swap the SI links of two neighbouring flops in one chain, as the rule file says."""
+def mutate(netlist, rule_path, level):
+    """Swap the SI links of two neighbouring own flops in one chain, as the rule file says."""
     rule = json.load(open(rule_path))
-    flops, _ = trace_chain(rule["chain"], instances, drivers, assigns)
+    flops = level.own_flops(rule["chain"])
+    if rule["position"] + 1 >= len(flops):
+        fail(f"selftest: chain {rule['chain']} has only {len(flops)} own flops")
     first, second = flops[rule["position"]], flops[rule["position"] + 1]
-    by_name = {name: connections for _, name, connections in instances}
+    by_name = {name: connections for _, name, connections in level.module.instances}
     first_si, second_si = by_name[first]["SI"], by_name[second]["SI"]
     text = open(netlist).read()
     for flop, old, new in ((first, first_si, second_si), (second, second_si, first_si)):
@@ -239,7 +369,7 @@ def mutate(netlist, rule_path, instances, drivers, assigns):
     text = text.replace(".SI(<", ".SI(").replace(">)", ")")
     with open(netlist, "w") as handle:
         handle.write(text)
-    print(f"selftest: chain {rule['chain']}, SI of {first} and {second} swapped")
+    print(f"selftest: {level.module.name} chain {rule['chain']}, SI of {first} and {second} swapped")
 
 
 # Simulation
@@ -265,10 +395,13 @@ module scan_shift_bench;
   always #5 clk = ~clk;
   always #5 ring_clk = ~ring_clk;
 
+  // Random bits go in only for the first {PATTERN_CYCLES} cycles and zeros after them. The
+  // zeros keep most flops still, which makes a long chain several times faster to
+  // simulate, and {PATTERN_CYCLES} random bits still fix the delay and the inversion.
   initial begin
     for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin
       @(posedge clk);
-      #2 scan_in = $random(seed);
+      #2 scan_in = cycle < {PATTERN_CYCLES} ? $random(seed) : 2'b00;
       #7 $display("S %0d %b %b %b %b", cycle, scan_in[0], scan_in[1], scan_out[0], scan_out[1]);
     end
     $display("SHIFT DONE %0d", cycle);
@@ -331,79 +464,149 @@ def measured_delay(samples, chain):
     return None, None
 
 
+def expectations(name, level, levels, partitions, quiet=False):
+    """Traced length, inversion and scan flop count of every chain, and what is wrong with them."""
+    report = (lambda text: None) if quiet else print
+    failures = []
+    expected = {}
+    for chain, clock in enumerate(CHAIN_CLOCKS):
+        for cell in sorted(partitions):
+            part = levels[cell]
+            length, inverted = part.length(chain, levels)
+            report(f"partition {cell} chain {chain} on {clock}: {length} flops, "
+                   f"{'inverted' if inverted else 'not inverted'}, {part.domains[clock]} scan flops on {clock}")
+            if length != part.domains[clock]:
+                failures.append(f"{cell} chain {chain} on {clock}: {length} flops on the chain, "
+                                f"{part.domains[clock]} scan flops on {clock}")
+        length, inverted = level.length(chain, levels)
+        shifted = level.shifted(chain, levels)
+        expected[chain] = (length, inverted, shifted)
+        segments = ", ".join(f"{part} {count}" for part, count in level.segments(chain, levels))
+        report(f"chain {chain} on {clock}: {length} flops traced from scan_in to scan_out "
+               f"({segments}), {'inverted' if inverted else 'not inverted'}, {shifted} scan flops on {clock}")
+
+        # Partitions in their order, each entered at its own chain of the same clock
+        entered = [(link[1], link[3]) for link in level.chains[chain][0] if link[0] == "partition"]
+        order = CHAIN_ORDER.get(name, [])
+        if [instance for instance, _ in entered] != order:
+            failures.append(f"chain {chain} on {clock} passes the partitions "
+                            f"{', '.join(instance for instance, _ in entered) or 'none'}, "
+                            f"expected {', '.join(order) or 'none'}")
+        for instance, entry in entered:
+            if entry != chain:
+                failures.append(f"chain {chain} on {clock} enters {instance} at its chain {entry}")
+        for instance, net in level.open_outputs(chain, partitions):
+            failures.append(f"chain {chain} on {clock}: scan_out[{chain}] of {instance} (net {net}) drives nothing")
+
+    for cell in sorted(partitions):
+        if levels[cell].domains["tied"]:
+            report(f"{cell}: {levels[cell].domains['tied']} spare scan flops with a tied clock are left out")
+    if level.domains["tied"]:
+        report(f"{name}: {level.domains['tied']} spare scan flops with a tied clock are left out")
+    return expected, failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
+    parser.add_argument("--stage", required=True, help="database stage of the level and its partitions")
     parser.add_argument("--build", required=True)
-    parser.add_argument("--odb", help="database to read instead of the level's latest stitched one")
     parser.add_argument("--mutate", help="selftest rule: swap two scan links before simulating")
-    parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
 
+    started = time.time()
     build = os.path.abspath(args.build)
     os.makedirs(build, exist_ok=True)
-    odb = os.path.abspath(args.odb) if args.odb else latest_database(args.level)
+    odb = database(args.level, args.stage)
     print(f"database {odb}")
 
-    # Netlist
+    # Netlists of the level and of the partitions that it instantiates
     netlist = os.path.join(build, f"{args.level}.v")
     write_netlist(odb, netlist, build)
     modules, primitives, outputs = kit_modules()
-    ports, instances, assigns = read_netlist(netlist, args.level)
-    drivers = driver_map(instances, outputs)
-    if args.mutate:
-        mutate(netlist, os.path.join(ROOT, args.mutate), instances, drivers, assigns)
-        ports, instances, assigns = read_netlist(netlist, args.level)
-        drivers = driver_map(instances, outputs)
-    for cell, name, _ in instances:
-        if not re.search(r"_ASAP7_75t_(R|L|SL)$", cell) and not glob.glob(os.path.join(ROOT, f"sim/macros/{cell}.sv")):
-            fail(f"no simulation model of {cell} ({name})")
+    top = Module(netlist, args.level)
+    partitions = {}
+    for cell in sorted({cell for cell, _, _ in top.instances}):
+        if KIT_CELL.search(cell) or not os.path.isdir(os.path.join(ROOT, "build/flow", cell)):
+            continue
+        part_odb = database(cell, args.stage)
+        print(f"partition {cell}: database {part_odb}")
+        if os.path.getmtime(part_odb) > os.path.getmtime(odb):
+            print(f"note: {part_odb} is newer than {odb}, so {args.level} was not built on it")
+        part_netlist = os.path.join(build, f"{cell}.v")
+        write_netlist(part_odb, part_netlist, build)
+        partitions[cell] = Module(part_netlist, cell)
+        partitions[cell].expand({})
+    top.expand(partitions)
+
+    levels = {}
+    for cell, module in partitions.items():
+        levels[cell] = Level(module, outputs, {})
+    level = Level(top, outputs, partitions)
+    levels[args.level] = level
+
+    sources = set()
+    for module in [top] + list(partitions.values()):
+        for cell, name, _ in module.instances:
+            if KIT_CELL.search(cell) or cell in partitions:
+                continue
+            model = os.path.join(ROOT, f"sim/macros/{cell}.sv")
+            if not os.path.isfile(model):
+                fail(f"no simulation model of {cell} ({name})")
+            sources.add(model)
+    print(f"netlists read in {time.time() - started:.0f} s")
 
     # Expected chains
-    domains = clock_domains(instances, drivers)
-    expected = {}
-    for chain, clock in enumerate(CHAIN_CLOCKS):
-        flops, inversions = trace_chain(chain, instances, drivers, assigns)
-        expected[chain] = (len(flops), inversions % 2 == 1)
-        print(f"chain {chain} on {clock}: {len(flops)} flops traced from scan_in to scan_out, "
-              f"{inversions} inversions, {domains[clock]} scan flops on {clock}")
-    if domains["tied"]:
-        print(f"{domains['tied']} spare scan flops with a tied clock are left out")
+    if args.mutate:
+        _, failures = expectations(args.level, level, levels, partitions, quiet=True)
+        if failures:
+            for failure in failures:
+                print(f"SCANSHIFT FAIL: selftest: before the swap, {failure}")
+            sys.exit(2)
+        mutate(netlist, os.path.join(ROOT, args.mutate), level)
+        top = Module(netlist, args.level)
+        top.expand(partitions)
+        level = Level(top, outputs, partitions)
+        levels[args.level] = level
+    expected, failures = expectations(args.level, level, levels, partitions)
 
     # Simulation
+    simulated = time.time()
     models = os.path.join(build, "cells.v")
-    write_models({cell for cell, _, _ in instances}, modules, primitives, models)
+    cells = {cell for module in [top] + list(partitions.values()) for cell, _, _ in module.instances}
+    write_models(cells, modules, primitives, models)
     bench = os.path.join(build, "scan_shift_bench.v")
-    cycles = max(domains[clock] for clock in CHAIN_CLOCKS) + MARGIN_CYCLES
-    write_bench(bench, args.level, cycles, ports)
-    macro_models = sorted({os.path.join(ROOT, f"sim/macros/{cell}.sv") for cell, _, _ in instances
-                           if not re.search(r"_ASAP7_75t_(R|L|SL)$", cell)})
-    samples = simulate(build, [models] + macro_models + [netlist, bench], args.timeout)
+    cycles = max(shifted for _, _, shifted in expected.values()) + MARGIN_CYCLES
+    write_bench(bench, args.level, cycles, top.ports)
+    netlists = [netlist] + [module.path for module in partitions.values()]
+    samples = simulate(build, [models] + sorted(sources) + netlists + [bench], args.timeout)
+    print(f"{cycles} shift cycles simulated in {time.time() - simulated:.0f} s")
 
     # Verdict
-    failures = []
     for chain, clock in enumerate(CHAIN_CLOCKS):
         delay, inverted = measured_delay(samples, chain)
-        length, parity = expected[chain]
+        length, parity, shifted = expected[chain]
         if delay is None:
             failures.append(f"chain {chain} on {clock}: scan_out[{chain}] never repeats scan_in[{chain}] "
                             f"in {cycles} cycles")
             continue
         print(f"chain {chain} on {clock}: scan_out[{chain}] repeats scan_in[{chain}] after {delay} cycles, "
               f"{'inverted' if inverted else 'not inverted'}")
-        if delay != domains[clock]:
+        if delay != shifted:
             failures.append(f"chain {chain} on {clock}: shifts through {delay} flops, "
-                            f"{domains[clock]} scan flops on {clock}")
+                            f"{shifted} scan flops on {clock}")
         if delay != length or inverted != parity:
             failures.append(f"chain {chain} on {clock}: simulated {delay} cycles "
                             f"{'inverted' if inverted else 'true'}, netlist {length} flops "
                             f"{'inverted' if parity else 'true'}")
+    print(f"run time {time.time() - started:.0f} s")
     for failure in failures:
         print(f"SCANSHIFT FAIL: {failure}")
     if failures:
         sys.exit(1)
     lengths = ", ".join(f"chain {chain} {expected[chain][0]} flops" for chain in expected)
-    print(f"SCANSHIFT PASS: {args.level}, {lengths}, every scan flop shifted")
+    print(f"SCANSHIFT PASS: {args.level} at {args.stage}, {lengths}, every scan flop shifted")
 
 
 if __name__ == "__main__":
