@@ -473,3 +473,33 @@ is written with the enable bit. From the enable write until the next
 error bit, so a flow's bank and address cannot change while lines are cached.
 The seed and base are kept in the ``clk`` domain and ``ring_rst_n`` does not
 touch them.
+
+Die outline
+-----------
+
+The outline is fixed at RTL freeze at 464.40 x 349.92 um, long side east to
+west. The partitions stand in one row of 211.68 um, and their widths follow
+from the frozen netlists at the starting utilisation (46% in a bank, 50% in
+the order partition, cells outside the macros, every flop counted at its scan
+twin's size). The row is a 24 um west strip for the west pins' logic, four
+banks, the order partition and five channels of 10 um, one of them at the
+east edge. With the 1.08 um margin between die and core on both sides, that
+is 463.02 um, and both die sides are rounded up to the 2.16 um grid of the
+top's straps.
+
+=======================  ==================  ===============================
+Item                     Size (um)           From
+=======================  ==================  ===============================
+Bank                     84.888 x 211.68     5,239 um2 of cells, 5,899 um2 of RAMs
+Order partition          47.304 x 211.68     3,313 um2 of cells, 2,809 um2 of RAMs
+Row with strips          463.02              24 + 4 x 84.888 + 47.304 + 5 x 10 + 2 x 1.08
+Die width                464.40              rounded up to 2.16 um
+Die height               349.92              0.75 x 464.40, rounded up to 2.16 um
+South strip              64.52               at least 35 um for the AXI4 fan-out
+North strip              73.72               at least 45 um for the keep-out
+=======================  ==================  ===============================
+
+The partitions' origins are then put on a 0.432 um grid, which leaves the
+channels 10.152 um wide. With the frozen bank of 31,182 cells a row of 224.64
+um would also fit and give a die about 5% smaller, but every partition is
+placed and routed at 211.68 um, so the row and the outline stay as they are.

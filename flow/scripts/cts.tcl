@@ -50,6 +50,32 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
+# Root buffers beside the clock pins
+# The builder puts each root buffer at the middle of its sinks, so the
+# port's own driver sees the whole wire from the pin. In the bank that put
+# 100 ps on the port net alone, outside any reconvergence credit of the
+# port paths. Moved beside the pin, the root buffer drives that wire.
+foreach port {clk ring_clk} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set core [$block getCoreArea]
+  set pin_x [expr {min(max($pin_x, [$core xMin] + 2000), [$core xMax] - 4000)}]
+  set pin_y [expr {min(max($pin_y, [$core yMin] + 2000), [$core yMax] - 2000)}]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setLocation $pin_x $pin_y
+      puts "cts: [$inst getName] moved beside $port"
+    }
+  }
+}
+detailed_placement
+
 # A net's way back to its clock port, or empty when a clock gate or any
 # cell other than a buffer or inverter stands between them
 proc ungated_port {net} {
@@ -130,14 +156,13 @@ report_tns
 # Repair at both corners
 # Input port flops miss hold at FF by about 27 ps against the mean clock
 # edge, and a buffer that adds 12 ps there costs 35 ps at SS, inside the
-# port's 250 ps. With a hold margin of 4 ps the order partition's first
-# route (run 22) still missed hold by 14.6 ps at FF on its list inputs, and
-# flat timing reads a block's hold 4 to 6 ps worse than the block alone, so
-# the margin is 12 ps. Setup is repaired again once the hold buffers are
-# legalised.
+# port's 250 ps. A hold margin of 12 ps doubled the order partition's hold
+# buffers (3,922) and left setup at -36 ps, so the margin stays small and
+# the last hold misses are mended on the routed database. Setup is repaired
+# again once the hold buffers are legalised.
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 25 -skip_last_gasp
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin 5
 
 # Legalisation, and setup again
 detailed_placement -max_displacement {2000 400}

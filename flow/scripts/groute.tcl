@@ -10,9 +10,11 @@ set report_dir $::env(FLOW_BUILD)/$level/reports
 file mkdir $report_dir
 
 # Layers
-# The clock stays on M4 and above, where the tree was estimated.
+# The clock stays on M4 and above, where the tree was estimated. With 25%
+# of each layer held back, the order partition's hold buffers beside its
+# north pins left 398 overflows after 50 extra passes, so 15% is held back.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.15
 
 # Route
 pin_access
@@ -28,7 +30,7 @@ report_tns
 # 13% over the slew limit, so both are repaired here with margins.
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 25 -skip_last_gasp
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin 5
 repair_timing -setup -setup_margin 25 -skip_last_gasp -skip_buffer_removal
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
