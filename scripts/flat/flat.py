@@ -12,7 +12,7 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 FLOW_BUILD = os.path.join(ROOT, "build/flow")
 MODES = {"func": "constraints/acs.sdc", "shift": "constraints/acs_shift.sdc"}
-CORNERS = {"slow": "SS", "fast": "FF"}
+CORNERS = ("slow", "fast")
 THREADS = 2
 SESSION_SECONDS = 3600
 
@@ -46,7 +46,7 @@ def final_inputs(level, partition):
 
 
 def dev_inputs(level):
-    """Placed databases of the bank and the top, and the earlier routed order partition."""
+    """While the levels are being routed: the placed bank and top, and the earlier routed order partition in build/dev."""
     if level == "acs_order":
         folder = os.path.join(ROOT, "build/dev")
         return {"odb": os.path.join(folder, "17_final.odb"), "netlist": None,
