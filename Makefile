@@ -13,5 +13,6 @@ help:
 -include signoff/ci.mk
 -include scripts/checks.mk
 -include scripts/layout/layout.mk
+-include scripts/flat/flat.mk
 
 .PHONY: help

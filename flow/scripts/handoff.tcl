@@ -10,7 +10,17 @@ set view_dir $::env(FLOW_BUILD)/$level/handoff
 file mkdir $view_dir
 if {$::env(VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
-  write_verilog $view_dir/$level.v
+
+  # Fillers and taps have no Liberty view, so the netlist leaves them out.
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[regexp {^(CORE_SPACER|CORE_WELLTAP|ENDCAP)} [$master getType]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $view_dir/$level.v
 } else {
   read_spef $::env(SPEF_IN)
   write_timing_model -library_name ${level}_$::env(VIEW) -cell_name $level $view_dir/${level}_$::env(VIEW).lib
