@@ -80,8 +80,9 @@ for name in layer_names:
 
 
 # Obstacles on the routing layers: supply wires and their vias, the
-# obstructions and pins of macros and partitions, and routing blockages.
-# Standard cells are left out, because their pins and obstructions are on M1.
+# obstructions of macros and partitions, and routing blockages. Pins are left
+# out, because a guide that ends on a pin would otherwise meet a track with no
+# room. Standard cells are left out too, since their pins are on M1.
 obstacles = {name: [] for name in layer_names}
 
 
@@ -117,12 +118,6 @@ for inst in block.getInsts():
         layer = shape.getTechLayer()
         if layer is not None and layer.getName() in obstacles:
             obstacles[layer.getName()].append(apply(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
-    for mterm in master.getMTerms():
-        for mpin in mterm.getMPins():
-            for shape in mpin.getGeometry():
-                layer = shape.getTechLayer()
-                if layer is not None and layer.getName() in obstacles:
-                    obstacles[layer.getName()].append(apply(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
 
 for net in block.getNets():
     if not net.isSpecial():
@@ -294,18 +289,25 @@ for block_text in re.findall(r"Final congestion report:\n(.*?)\nTotal", text, re
 if not reports:
     sys.exit(f"congestion {args.level}: {router_log} has no final congestion report")
 router = reports[-1]
+original = {}
+for block_text in re.findall(r"Routing resources analysis:\n(.*?)\n-+\n\n", text, re.S)[-1:]:
+    for line in block_text.splitlines():
+        fields = line.split()
+        if len(fields) >= 5 and fields[0] in horizontal:
+            original[fields[0]] = int(fields[2])
 
 lines = [f"{args.level}: {len(net_names)} nets with guides, gcells {columns} x {rows} of "
          f"{(grid_x[1] - grid_x[0]) / dbu:.3f} x {(grid_y[1] - grid_y[0]) / dbu:.3f} um, "
          f"{args.adjustment:.0%} held back, router reports in the log: {len(reports)}",
          f"{'layer':6} {'dir':3} {'tracks':>9} {'resource':>9} {'demand':>9} {'usage':>7} "
-         f"{'>=90%':>7} {'over':>6} {'overflow':>8} | {'router res':>10} {'demand':>8} {'usage':>7} {'diff':>7}"]
+         f"{'>=90%':>7} {'over':>6} {'overflow':>8} | {'router tracks':>13} {'resource':>9} {'demand':>8} {'usage':>7} {'diff':>7}"]
 for row in summary:
     mine = f"{row['layer']:6} {row['direction']:3} {row['tracks']:9d} {row['resource']:9d} {row['demand']:9d} " \
            f"{row['usage']:6.2f}% {row['edges_90']:7d} {row['over_edges']:6d} {row['overflow']:8d}"
     if row["layer"] in router:
         resource, router_demand, router_usage = router[row["layer"]]
-        mine += f" | {resource:10d} {router_demand:8d} {router_usage:6.2f}% {row['usage'] - router_usage:+6.2f}"
+        mine += f" | {original.get(row['layer'], 0):13d} {resource:9d} {router_demand:8d} {router_usage:6.2f}% " \
+                f"{row['usage'] - router_usage:+6.2f}"
     else:
         mine += " | not in the router's report"
     lines.append(mine)
@@ -315,7 +317,7 @@ router_resource = sum(value[0] for value in router.values())
 router_demand = sum(value[1] for value in router.values())
 lines.append(f"{'total':10} {sum(row['tracks'] for row in summary):9d} {total_resource:9d} {total_demand:9d} "
              f"{100.0 * total_demand / max(1, total_resource):6.2f}% {'':7} {'':6} "
-             f"{sum(row['overflow'] for row in summary):8d} | {router_resource:10d} {router_demand:8d} "
+             f"{sum(row['overflow'] for row in summary):8d} | {sum(original.values()):13d} {router_resource:9d} {router_demand:8d} "
              f"{100.0 * router_demand / max(1, router_resource):6.2f}%")
 with open(os.path.join(args.out, "congestion.txt"), "w") as handle:
     handle.write("\n".join(lines) + "\n")
