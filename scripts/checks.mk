@@ -2,8 +2,9 @@
 CHECKS_BUILD := $(CURDIR)/build/checks
 CHECKS_PYTHON ?= python3
 LEVEL ?= acs_bank
-# Database stage that the scan shift reads, at the level and at its partitions
-STAGE ?= 17_final
+# Database stage that the scan shift reads, at the level and at its partitions.
+# STAGE itself is the flow's stage runner.
+SCAN_STAGE ?= 17_final
 
 .PHONY: check-fourstate check-fourstate-selftest check-scanshift check-scanshift-selftest
 
@@ -27,12 +28,12 @@ check-fourstate-selftest:
 	fi
 
 check-scanshift:
-	$(CHECKS_PYTHON) scripts/scanshift/scanshift.py --level $(LEVEL) --stage $(STAGE) --build $(CHECKS_BUILD)/scanshift/$(LEVEL)
+	$(CHECKS_PYTHON) scripts/scanshift/scanshift.py --level $(LEVEL) --stage $(SCAN_STAGE) --build $(CHECKS_BUILD)/scanshift/$(LEVEL)
 
 # The check must fail on the level's netlist with two of its own scan links swapped.
 check-scanshift-selftest:
 	mkdir -p $(CHECKS_BUILD)/scanshift_selftest
-	@$(CHECKS_PYTHON) scripts/scanshift/scanshift.py --level $(LEVEL) --stage $(STAGE) --build $(CHECKS_BUILD)/scanshift_selftest/$(LEVEL) \
+	@$(CHECKS_PYTHON) scripts/scanshift/scanshift.py --level $(LEVEL) --stage $(SCAN_STAGE) --build $(CHECKS_BUILD)/scanshift_selftest/$(LEVEL) \
 	  --mutate tests/cases/scanshift_swap_links.json > $(CHECKS_BUILD)/scanshift_selftest/$(LEVEL).log 2>&1; \
 	status=$$?; cat $(CHECKS_BUILD)/scanshift_selftest/$(LEVEL).log; \
 	if [ $$status -eq 1 ] && grep -q '^SCANSHIFT FAIL: chain' $(CHECKS_BUILD)/scanshift_selftest/$(LEVEL).log; then \

@@ -31,6 +31,9 @@ def database(level, stage):
     path = os.path.join(ROOT, "build/flow", level, f"{stage}.odb")
     if not os.path.isfile(path):
         fail(f"{level} has no database {path}, so its chains can't be simulated at stage {stage}")
+    chains = os.path.join(ROOT, "build/flow", level, "9_chains.odb")
+    if os.path.isfile(chains) and os.path.getmtime(chains) > os.path.getmtime(path):
+        print(f"note: {path} is older than {chains}, so it was not built from the current chains")
     return path
 
 
@@ -197,7 +200,9 @@ def kind(cell):
 
 
 def driver_map(module, outputs, partitions):
+    """Driver of each net, and the nets with more than one, an assign counting as a driver."""
     drivers = {}
+    shared = set()
     for index, (cell, _, connections) in enumerate(module.instances):
         if cell in partitions:
             pins = {pin for pin in connections
@@ -206,20 +211,27 @@ def driver_map(module, outputs, partitions):
             pins = outputs.get(KIT_CELL.sub("", cell), ())
         for pin, net in connections.items():
             if pin in pins:
+                if net in drivers or net in module.assigns:
+                    shared.add(net)
                 drivers[net] = (index, pin)
-    return drivers
+    return drivers, shared
 
 
-def trace_chain(chain, module, drivers, partitions):
+def trace_chain(chain, module, drivers, shared, partitions):
     """Links from scan_in to scan_out: own scan flops, and partitions entered by their scan ports."""
     start = f"scan_in[{chain}]"
-    net = module.assigns.get(f"scan_out[{chain}]", f"scan_out[{chain}]")
+    net = f"scan_out[{chain}]"
+    if net in shared:
+        fail(f"{module.name} chain {chain}: net {net} has more than one driver")
+    net = module.assigns.get(net, net)
     links = []
     inversions = 0
     seen = set()
     while net != start:
         if net in seen:
             fail(f"{module.name} chain {chain} runs in a loop at net {net}")
+        if net in shared:
+            fail(f"{module.name} chain {chain}: net {net} has more than one driver")
         seen.add(net)
         if net not in drivers:
             fail(f"{module.name} chain {chain}: net {net} has no driver on the way back to {start}")
@@ -282,11 +294,11 @@ class Level:
 
     def __init__(self, module, outputs, partitions):
         self.module = module
-        drivers = driver_map(module, outputs, partitions)
+        drivers, shared = driver_map(module, outputs, partitions)
         self.domains = clock_domains(module, drivers, partitions)
         self.chains = {}
         for chain in range(len(CHAIN_CLOCKS)):
-            self.chains[chain] = trace_chain(chain, module, drivers, partitions)
+            self.chains[chain] = trace_chain(chain, module, drivers, shared, partitions)
 
     def open_outputs(self, chain, partitions):
         """Partition instances whose scan output of this chain has no load."""
