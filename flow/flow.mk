@@ -77,7 +77,8 @@ endef
 level_script = $(firstword $(wildcard $(CURDIR)/flow/$(1)/$(2).tcl) $(SCRIPTS)/$(2).tcl)
 
 define detail_place
-	$(call openroad_stage,$(1),8_global_place,9_chains,$(SCRIPTS)/chains.tcl)
+	$(if $(filter acs,$(1)),$(call openroad_stage,$(1),8_global_place,8_scan_ports,$(CURDIR)/flow/acs/scan_ports.tcl))
+	$(call openroad_stage,$(1),$(if $(filter acs,$(1)),8_scan_ports,8_global_place),9_chains,$(SCRIPTS)/chains.tcl)
 	$(call openroad_stage,$(1),9_chains,10_spares,$(SCRIPTS)/spares.tcl)
 	$(call openroad_stage,$(1),10_spares,11_repair,$(SCRIPTS)/repair.tcl)
 	$(call openroad_stage,$(1),11_repair,12_detail_place,$(SCRIPTS)/detail.tcl)

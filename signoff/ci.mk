@@ -73,19 +73,21 @@ check-selftest:
 model-test:
 	$(PYTHON) -m pytest -q model/test_acs_model.py
 
-# Whole rebuild and sign-off. Every level is rebuilt through the stages that
-# exist (placement at every level, clock tree to GDS of the order partition),
-# then the sign-off command and our own checks run on each level, all of them
-# even when one fails.
-SIGNOFF_OWN := check-fourstate check-fourstate-selftest check-floorplan check-selftest model-test
+# Whole rebuild and sign-off. Every level is rebuilt to its GDS, the
+# partitions first with their hand-off views, then the top on those views.
+# The sign-off command and our own checks then run on each level, all of
+# them even when one fails.
+SIGNOFF_OWN := check-fourstate check-fourstate-selftest check-floorplan check-selftest model-test \
+  check-flat check-flat-selftest check-layout-selftest
 .PHONY: signoff signoff-build signoff-levels
 signoff: signoff-build
 	@failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_WORK)/signoff/$$level || failed="$$failed $$level"; \
 	done; \
-	for level in acs_bank acs_order acs; do \
+	for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory check-scanshift LEVEL=$$level || failed="$$failed scanshift-$$level"; \
+	  $(MAKE) --no-print-directory check-layout LEVEL=$$level LAYOUT_REPORTS=$(SIGNOFF_WORK)/signoff || failed="$$failed layout-$$level"; \
 	done; \
 	for check in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -93,4 +95,4 @@ signoff: signoff-build
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
 
-signoff-build: flow-place flow-pictures route-order
+signoff-build: route-all flow-pictures route-pictures
