@@ -87,6 +87,10 @@ layout.read(gds)
 top = layout.cell(args.level)
 if top is None:
     sys.exit(f"route picture {args.level}: {gds} has no cell {args.level}")
+# The kit's memories have no layout, and KLayout would print their names
+# across the picture.
+for cell in [cell for cell in layout.each_cell() if cell.is_ghost_cell() or cell.is_empty()]:
+    layout.delete_cell(cell.cell_index())
 overlay = {name: layout.layer(number, 0) for name, number in (("macro", 1001), ("partition", 1002), ("keepout", 1003), ("die", 1004))}
 for box in macro_boxes:
     top.shapes(overlay["macro"]).insert(box)
