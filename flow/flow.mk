@@ -38,12 +38,13 @@ define synth_stage
 	  -- $(SCRIPTS)/synth.sh $(1)
 endef
 
-# One OpenROAD stage: level, previous stage, this stage, script, more inputs
+# One OpenROAD stage: level, previous stage, this stage, script, more inputs,
+# more settings
 define openroad_stage
 	$(STAGE) --dir $(FLOW_BUILD)/$(1) --stage $(3) --after $(2) \
 	  --inputs $(4) $(COMMON) $(CURDIR)/flow/$(1)/settings.tcl $(call flow_sdc,$(1)) $(5) \
 	  --outputs $(FLOW_BUILD)/$(1)/$(3).odb \
-	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) ODB_IN=$(FLOW_BUILD)/$(1)/$(2).odb ODB_OUT=$(FLOW_BUILD)/$(1)/$(3).odb \
+	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) ODB_IN=$(FLOW_BUILD)/$(1)/$(2).odb ODB_OUT=$(FLOW_BUILD)/$(1)/$(3).odb $(6) \
 	  -- $(OPENROAD_RUN) $(4)
 endef
 

@@ -3,15 +3,16 @@
 # Clock tree and global route, where overflow and setup are judged.
 # Argument 2 lists the partitions' views that a top's timing reads.
 define clock_and_global_route
-	$(call openroad_stage,$(1),12_detail_place,14_cts,$(SCRIPTS)/cts.tcl,$(2))
-	$(call openroad_stage,$(1),14_cts,15_global_route,$(SCRIPTS)/groute.tcl,$(2))
+	$(call openroad_stage,$(1),12_detail_place,14_cts,$(SCRIPTS)/cts.tcl,$(2),$(3))
+	$(call openroad_stage,$(1),14_cts,15_global_route,$(SCRIPTS)/groute.tcl,$(2),$(3))
 endef
 
 # Detailed route, fill and the final database with its DEF and SPEF, then the
-# GDS, which at a top merges the partitions' GDS (argument 3)
+# GDS, which at a top merges the partitions' GDS (argument 3). Argument 4
+# holds settings for the final stage's timing.
 define detail_route_and_finish
 	$(call openroad_stage,$(1),15_global_route,16_detail_route,$(SCRIPTS)/droute.tcl)
-	$(call openroad_stage,$(1),16_detail_route,17_final,$(SCRIPTS)/finish.tcl,$(2))
+	$(call openroad_stage,$(1),16_detail_route,17_final,$(SCRIPTS)/finish.tcl,$(2),$(4))
 	$(STAGE) --dir $(FLOW_BUILD)/$(1) --stage 18_gds --after 17_final \
 	  --inputs $(SCRIPTS)/gds.sh $(CURDIR)/flow/$(1)/settings.tcl $(3) \
 	  --outputs $(FLOW_BUILD)/$(1)/$(1).gds \
@@ -23,8 +24,7 @@ endef
 # LEF abstract, Liberty at each corner from a session of its own, the netlist,
 # the SPEF and the SDC. The timing views are written from a copy of the SDC
 # without set_driving_cell, since the timing model counts a port's driving
-# cell into every arc and the top brings its own drivers. The LEF and Liberty
-# are then copied to where the top's stages read them.
+# cell into every arc and the top brings its own drivers.
 HANDOFF_VIEWS = lef slow fast typical
 define handoff_views
 	mkdir -p $(FLOW_BUILD)/$(1)/handoff
@@ -37,8 +37,6 @@ define handoff_views
 	  -- $(OPENROAD_RUN) $(SCRIPTS)/handoff.tcl$(newline))
 	cp $(FLOW_BUILD)/$(1)/17_final.spef $(FLOW_BUILD)/$(1)/handoff/$(1).spef
 	cp $(call flow_sdc,$(1)) $(FLOW_BUILD)/$(1)/handoff/$(1).sdc
-	$(foreach view,lef slow fast typical,cmp -s $(FLOW_BUILD)/$(1)/handoff/$(1)$(if $(filter lef,$(view)),.lef,_$(view).lib) $(FLOW_BUILD)/$(1)/$(1)$(if $(filter lef,$(view)),.lef,_$(view).lib) || \
-	  cp $(FLOW_BUILD)/$(1)/handoff/$(1)$(if $(filter lef,$(view)),.lef,_$(view).lib) $(FLOW_BUILD)/$(1)/$(1)$(if $(filter lef,$(view)),.lef,_$(view).lib)$(newline))
 endef
 
 define newline
@@ -64,11 +62,21 @@ handoff-bank: route-bank
 handoff-order: route-order
 	$(call handoff_views,acs_order)
 
-# The top is placed and routed on the routed partitions' views.
+# The top is placed on the placed partitions' views, whose arcs start at an
+# ideal clock like the top's own. From the clock tree on it reads the routed
+# partitions' hand-off views, whose arcs carry each partition's tree: those
+# stages see a build folder in which each partition's folder is its handoff/.
 PARTITION_GDS = $(FLOW_BUILD)/acs_bank/acs_bank.gds $(FLOW_BUILD)/acs_order/acs_order.gds
+ROUTED_VIEWS = $(FLOW_BUILD)/routed_views
+ROUTED_VIEW_FILES = $(foreach level,acs_bank acs_order,$(foreach corner,slow fast,$(FLOW_BUILD)/$(level)/handoff/$(level)_$(corner).lib))
+
 route-top:
-	$(call clock_and_global_route,acs,$(PARTITION_VIEWS))
-	$(call detail_route_and_finish,acs,$(PARTITION_VIEWS),$(PARTITION_GDS))
+	mkdir -p $(ROUTED_VIEWS)
+	ln -sfn ../acs_bank/handoff $(ROUTED_VIEWS)/acs_bank
+	ln -sfn ../acs_order/handoff $(ROUTED_VIEWS)/acs_order
+	ln -sfn ../acs $(ROUTED_VIEWS)/acs
+	$(call clock_and_global_route,acs,$(ROUTED_VIEW_FILES),FLOW_BUILD=$(ROUTED_VIEWS))
+	$(call detail_route_and_finish,acs,$(ROUTED_VIEW_FILES),$(PARTITION_GDS),FLOW_BUILD=$(ROUTED_VIEWS))
 
 route-all: handoff-bank handoff-order
 	$(MAKE) --no-print-directory flow-top
