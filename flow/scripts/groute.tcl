@@ -27,14 +27,18 @@ report_tns
 
 # Repair and reroute what moved
 # Run 22 lost 30 ps of setup from global to detailed route and left 10 pins
-# 13% over the slew limit, so both are repaired here with margins.
+# 13% over the slew limit, so slew is repaired here with a margin. A full
+# setup repair on these parasitics took 50 minutes in the order partition,
+# and the cells that it grew then overflowed the incremental route at the
+# north pins (GRT-0232), so setup is repaired only on the worst fifth of the
+# failing endpoints, and the incremental route may end congested for the
+# detailed router to clear.
 repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -setup_margin 25 -skip_last_gasp
 repair_timing -hold -hold_margin 5
-repair_timing -setup -setup_margin 25 -skip_last_gasp -skip_buffer_removal
+repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal -repair_tns 20
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair.rpt -verbose
 check_placement -verbose
 global_connect
 
