@@ -15,8 +15,10 @@ CONGESTION_WIDTH_acs_order = 300
 ROUTE_ADJUSTMENT = 0.15
 
 PICTURE_PYTHON = OMP_NUM_THREADS=2 OPENBLAS_NUM_THREADS=2 openroad -no_init -no_splash -exit -threads 2 -python
-PICTURE_INPUTS = 15_global_route.odb logs/15_global_route.log 17_final.odb
-CONGESTION_INPUTS = 15_global_route.odb logs/15_global_route.log
+# A stage's stamp is removed when it starts and written when it ends, so it
+# tells a finished database and log from those of a run in progress.
+CONGESTION_INPUTS = 15_global_route.odb 15_global_route.stamp logs/15_global_route.log
+PICTURE_INPUTS = $(CONGESTION_INPUTS) 17_final.odb 17_final.stamp 18_gds.stamp
 
 # Fail on the first input of a level that is not there
 define require_inputs
@@ -41,6 +43,8 @@ route-pictures: $(addprefix route-pictures-,$(PICTURE_LEVELS))
 
 route-pictures-%:
 	$(call require_inputs,$*,$(PICTURE_INPUTS) $*.gds)
+	@[ $(PICTURE_FLOW)/$*/17_final.stamp -nt $(PICTURE_FLOW)/$*/15_global_route.stamp ] || \
+	  { echo "$*: 17_final is older than 15_global_route, so it was routed from another global route"; exit 1; }
 	$(call congestion_map,$*,--final $(PICTURE_FLOW)/$*/17_final.odb)
 	set -o pipefail; $(PICTURE_PYTHON) $(PICTURE_SCRIPTS)/route_picture.py --level $* --flow-build $(PICTURE_FLOW) \
 	  --width $(PICTURE_WIDTH_$*) --output $(PICTURE_FLOW)/$*/routed.png 2>&1 | tee $(PICTURE_BUILD)/$*/route_picture.log

@@ -20,14 +20,15 @@ parser.add_argument("--cuts", action="store_true", help="count wires across the 
 parser.add_argument("--cut-step", type=float, default=10.0)
 parser.add_argument("--keep-out", type=float, default=45.0, help="um west of the keep-out to list")
 parser.add_argument("--final", help="routed database whose wires are counted across the strips too")
+parser.add_argument("--router-log", help="log of the global route stage; 'none' leaves the comparison out")
 args = parser.parse_args()
 
 level_dir = os.path.join(args.flow_build, args.level)
 global_route = os.path.join(level_dir, "15_global_route.odb")
-router_log = os.path.join(level_dir, "logs", "15_global_route.log")
+router_log = args.router_log or os.path.join(level_dir, "logs", "15_global_route.log")
 os.makedirs(args.out, exist_ok=True)
 for path in (global_route, router_log):
-    if not os.path.isfile(path):
+    if path != "none" and not os.path.isfile(path):
         sys.exit(f"congestion {args.level}: {path} is missing")
 
 
@@ -277,8 +278,10 @@ for name in layer_names:
 
 # The router's own report: the last one in the log, after the incremental reroute
 reports = []
-with open(router_log) as handle:
-    text = handle.read()
+text = ""
+if router_log != "none":
+    with open(router_log) as handle:
+        text = handle.read()
 for block_text in re.findall(r"Final congestion report:\n(.*?)\nTotal", text, re.S):
     report = {}
     for line in block_text.splitlines():
@@ -286,9 +289,9 @@ for block_text in re.findall(r"Final congestion report:\n(.*?)\nTotal", text, re
         if len(fields) >= 4 and fields[0] in horizontal and fields[3].endswith("%"):
             report[fields[0]] = (int(fields[1]), int(fields[2]), float(fields[3].rstrip("%")))
     reports.append(report)
-if not reports:
+if router_log != "none" and not reports:
     sys.exit(f"congestion {args.level}: {router_log} has no final congestion report")
-router = reports[-1]
+router = reports[-1] if reports else {}
 original = {}
 for block_text in re.findall(r"Routing resources analysis:\n(.*?)\n-+\n\n", text, re.S)[-1:]:
     for line in block_text.splitlines():
@@ -309,16 +312,19 @@ for row in summary:
         mine += f" | {original.get(row['layer'], 0):13d} {resource:9d} {router_demand:8d} {router_usage:6.2f}% " \
                 f"{row['usage'] - router_usage:+6.2f}"
     else:
-        mine += " | not in the router's report"
+        mine += " | not in the router's report" if reports else " | no router log given"
     lines.append(mine)
 total_resource = sum(row["resource"] for row in summary)
 total_demand = sum(row["demand"] for row in summary)
 router_resource = sum(value[0] for value in router.values())
 router_demand = sum(value[1] for value in router.values())
-lines.append(f"{'total':10} {sum(row['tracks'] for row in summary):9d} {total_resource:9d} {total_demand:9d} "
-             f"{100.0 * total_demand / max(1, total_resource):6.2f}% {'':7} {'':6} "
-             f"{sum(row['overflow'] for row in summary):8d} | {sum(original.values()):13d} {router_resource:9d} {router_demand:8d} "
-             f"{100.0 * router_demand / max(1, router_resource):6.2f}%")
+total_line = (f"{'total':10} {sum(row['tracks'] for row in summary):9d} {total_resource:9d} {total_demand:9d} "
+              f"{100.0 * total_demand / max(1, total_resource):6.2f}% {'':7} {'':6} "
+              f"{sum(row['overflow'] for row in summary):8d}")
+if reports:
+    total_line += (f" | {sum(original.values()):13d} {router_resource:9d} {router_demand:8d} "
+                   f"{100.0 * router_demand / max(1, router_resource):6.2f}%")
+lines.append(total_line)
 with open(os.path.join(args.out, "congestion.txt"), "w") as handle:
     handle.write("\n".join(lines) + "\n")
 print("\n".join(lines))
