@@ -16,87 +16,83 @@ and capacity summed over the layers of one direction. At the top the same
 script counts the wires across vertical cuts every 10 um in the north and
 south strips, from the guides and, once it exists, from the routed wires.
 
-The map leaves out the routers' own rules for pin access, wire widths of
+The map leaves out the router's own rules for pin access, wire widths of
 non-default rules beyond a whole number of tracks, and cell pins, which are
 all on M1.
 
 What was measured
 -----------------
 
-Both partitions' global route stages were started again at 07:35 and had not
-finished when this was written. The bank has no routed database yet, and the
-top stopped in its clock tree stage, so it has neither a global route nor a
-routed database. Only the order partition was measured. We used its global
-route of 04:02, from which the current ``17_final.odb`` and GDS were routed
-(run 22, the order partition's first route). That global route held back 25%
-of each layer, so the map was made with ``--adjustment 0.25``. The stage has
-overwritten its log since then, so the router's figures below are the ones
-recorded for run 22. The make target refuses a level whose stage stamp is
-missing, so these files were made by calling the two scripts directly.
+The order partition's global route was run again at 07:35 and finished at
+07:44, and ``make congestion-acs_order`` mapped it. Its routed database and
+GDS are older (run 22, routed from a global route that held back 25%), so
+``make route-pictures`` refuses the level. The routed picture below was made
+by calling ``route_picture.py`` directly on that database. The bank's global
+route had not finished when this was written, and the top stopped in its
+clock tree stage, so neither was measured.
 
 Order partition
 ---------------
 
 .. figure:: acs_order_routed.png
 
-   The routed order partition (M1 grey, M2 blue, M3 green, M4 orange, M5 red,
-   M6 purple), with the four list RAMs outlined in dark blue.
+   The routed order partition of run 22 (M1 grey, M2 blue, M3 green, M4
+   orange, M5 red, M6 purple), with the four list RAMs outlined in dark blue.
 
 .. figure:: acs_order_congestion.png
 
-   Global route congestion of the order partition. The left panel sums M2,
-   M4 and M6, the right panel M3 and M5. Grey gcells have no free track in
-   that direction, purple ones more demand than tracks.
+   Congestion of the order partition's global route of 07:44. The left panel
+   sums M2, M4 and M6, the right panel M3 and M5. Grey gcells have no free
+   track in that direction, purple ones more demand than tracks.
 
 The vertical layers are busiest in the north band above y = 200 um, where
 the list channels and the replay and dispatch strobes leave. There the median
-gcell uses 73% of the derated tracks and a tenth of them 95% or more. Next
+gcell uses 82% of the derated tracks and a tenth of them 100% or more. Next
 comes the strip from x = 19 to 28 um between the pin edges of the two RAM
-columns, with a median of 67%. Elsewhere the vertical median is 14%. Outside
-the north band, 99% of the gcells use less than 56% of the horizontal tracks.
+columns, with a median of 65%. Elsewhere the vertical median is 13%. Outside
+the north band, 99% of the gcells use less than 57% of the horizontal tracks.
 
-=====  ===  ========  =========  ========  ==========  ============
-Layer  Dir  Tracks    Resource   Demand    Our usage   Router usage
-                      at 25%                           (run 22)
-=====  ===  ========  =========  ========  ==========  ============
-M2     H    270,823   192,795    75,660    39.2%       44.9%
-M3     V    330,062   245,968    120,791   49.1%       48.8%
-M4     H    239,986   178,189    33,447    18.8%       17.1%
-M5     V    340,920   253,211    58,131    23.0%       27.4%
-M6     H    230,508   155,189    4,515     2.9%        2.9%
-=====  ===  ========  =========  ========  ==========  ============
-
-Our usage is within 1.7 points of the router's on M3, M4 and M6, and 5.7 and
-4.4 points lower on M2 and M5. The difference is in the capacity, not in the
-demand. The global route that was stopped at 07:35 ran on a later placement
-with the same floorplan, macros and grid, and printed the router's track
-counts before its adjustment:
+The last congestion report in the stage's log comes from the incremental
+reroute after repair, which wrote the guides that we read:
 
 ::
 
-    Layer     Direction    Resources     Resources    Reduction (%)
-    M2         Horizontal     230168        187086          18.72%
-    M3         Vertical       333930        271353          18.74%
-    M4         Horizontal     247909        205775          17.00%
-    M5         Vertical       292019        241314          17.36%
-    M6         Horizontal     235068        181606          22.74%
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              187086         75263           40.23%             0 /  0 /  0
+    M3              271353        129671           47.79%             0 /  0 /  0
+    M4              205775         37000           17.98%             0 /  0 /  0
+    M5              241314         57352           23.77%             0 /  2 / 23
+    M6              181606          6414            3.53%             0 /  0 /  0
 
-Against those, we count 18% more M2 and 17% more M5 tracks, and 1 to 3%
+=====  ===  ========  =========  ========  ==========  ============  ============
+Layer  Dir  Tracks    Resource   Demand    Our usage   Router's      Router's
+                      at 15%                           tracks        usage
+=====  ===  ========  =========  ========  ==========  ============  ============
+M2     H    270,823   226,812    75,263    33.2%       230,168       40.2%
+M3     V    330,062   267,403    129,668   48.5%       333,930       47.8%
+M4     H    239,986   197,686    37,000    18.7%       247,909       18.0%
+M5     V    340,920   281,340    57,352    20.4%       292,019       23.8%
+M6     H    230,508   177,526    6,414     3.6%        235,068       3.5%
+=====  ===  ========  =========  ========  ==========  ============  ============
+
+Our demand equals the router's on every layer but M3, where it is 3 lower.
+The usage differs only through the capacity: it is within 0.8 points on M3,
+M4 and M6, and 7.1 and 3.4 points lower on M2 and M5. We count 18% more M2
+and 17% more M5 tracks than the router before its adjustment, and 1 to 3%
 fewer on the other layers. On M2 we lose one of the seven tracks of a row to
-the 18 nm rails, and the router's total fits about two. Its demand on that
-placement was within 4% of ours on the older one for M2, M3 and M5, 14% below
-ours on M4 and 10% above on M6.
+the 18 nm rails, and the router's total fits about two. The older global
+route of run 22, mapped with 25% held back, gave 39.2, 49.1, 18.8, 23.0 and
+2.9% against the 44.9, 48.8, 17.1, 27.4 and 2.9% recorded for that run.
 
-We count 565 units of overflow on 428 edges, where the router reported none.
-137 edges have no capacity at all in our count, 116 of them the M4 edges into
-the east RAM column at x = 27.93 um, whose obstruction covers the RAMs' pins
-where the guides end. The others are one to five tracks over: 143 in the
-north pin band, 22 at the west core edge, and about 100 on M3 in the gcell
-columns of the M5 straps (x = 8.3, 13.4, 19.1, 24.2, 29.9, 35.1 and 40.2 um),
-where the straps' via stacks down to the rails take M3 tracks. Two thirds of
-those are at x = 19.1 and 24.2 um, between the pin edges of the RAM columns.
-The purple marks therefore show where our capacity is lower than the
-router's, not router overflow.
+We count 971 units of overflow on 634 edges, where the router reports 23 on
+M5. 155 edges have no capacity at all in our count, 114 of them the M4 edges
+into the east RAM column at x = 27.93 um, whose obstruction covers the RAMs'
+pins where the guides end. The others are one to four tracks over: 252 in
+the north pin band, 42 at the west core edge, and about 150 on M3 in the
+gcell columns of the M5 straps (most at x = 13.4, 19.1, 24.2 and 35.1 um),
+where the straps' via stacks down to the rails take M3 tracks. The purple
+marks therefore show mostly where our capacity is lower than the router's,
+not router overflow.
 
 Top strips
 ----------
@@ -127,8 +123,9 @@ which take every horizontal layer over the whole strip height.
 Not checked
 -----------
 
-The bank, the top and the order partition's current global route were not
-measured, because their databases did not exist yet. The routed wire counts
+The bank and the top were not measured, because their global routes did not
+exist yet, and the order partition's routed picture is of run 22, not of its
+current global route. The routed wire counts
 across the strips need the top's ``17_final.odb``. Our capacity model was
 compared with the router's only through its per-layer totals, and the rule
 by which it takes two M2 tracks per row was not traced.
