@@ -14,5 +14,6 @@ help:
 -include scripts/checks.mk
 -include scripts/layout/layout.mk
 -include scripts/flat/flat.mk
+-include flow/pictures.mk
 
 .PHONY: help

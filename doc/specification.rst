@@ -495,11 +495,12 @@ Order partition          47.304 x 211.68     3,313 um2 of cells, 2,809 um2 of RA
 Row with strips          463.02              24 + 4 x 84.888 + 47.304 + 5 x 10 + 2 x 1.08
 Die width                464.40              rounded up to 2.16 um
 Die height               349.92              0.75 x 464.40, rounded up to 2.16 um
-South strip              64.52               at least 35 um for the AXI4 fan-out
-North strip              73.72               at least 45 um for the keep-out
+South strip              53.44               at least 35 um for the AXI4 fan-out
+North strip              62.64               at least 45 um for the keep-out
 =======================  ==================  ===============================
 
-The partitions' origins are then put on a 0.432 um grid, which leaves the
-channels 10.152 um wide. With the frozen bank of 31,182 cells a row of 224.64
+The strips share what the row, a 10 um channel on each side of it and the
+margins leave, 55% to the north. The partitions' origins are then put on a
+0.432 um grid, which leaves the channels 10.152 um wide. With the frozen bank of 31,182 cells a row of 224.64
 um would also fit and give a die about 5% smaller, but every partition is
 placed and routed at 211.68 um, so the row and the outline stay as they are.
