@@ -3,7 +3,7 @@
 # Clock tree and global route, where overflow and setup are judged.
 # Argument 2 lists the partitions' views that a top's timing reads.
 define clock_and_global_route
-	$(call openroad_stage,$(1),12_detail_place,14_cts,$(SCRIPTS)/cts.tcl,$(2),$(3))
+	$(call openroad_stage,$(1),12_detail_place,14_cts,$(call level_script,$(1),cts),$(2),$(3))
 	$(call openroad_stage,$(1),14_cts,15_global_route,$(SCRIPTS)/groute.tcl,$(2),$(3))
 endef
 
