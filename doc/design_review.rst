@@ -97,8 +97,10 @@ First review
      - With banks 0 and 1 unmirrored, the north strip's busiest cut needs
        about 1,470 wires for about 1,150 tracks.
      - medium
-     - Banks 1 and 3 are mirrored so that each pair's context pins meet over
-       their common channel. W is merged per pair.
+     - Banks 1 and 3 were to be mirrored so that each pair's context pins
+       meet over their common channel, but the top's router could not reach
+       a mirrored bank's off-grid M3 pins, so every bank stands upright. W is
+       merged per pair.
      - Global route of the top, congestion map in the run records.
    * - R11
      - The cell ceiling with the default size ratio let through three times

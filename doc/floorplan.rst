@@ -8,9 +8,10 @@ flow hash and the ring head. The north strip carries the dispatch crossbar and
 the release fan-out to the dispatch and release pins, and the south strip the
 AXI4 master, the bank event queues and the ring return. Data runs south to
 north through every bank: fills arrive from the AXI pins at the south edge and
-contexts leave for the dispatch pins at the north edge. Banks 1 and 3 are
-mirrored copies of the same abstract, so each pair's context pins meet over
-the channel between the two banks, where crossbar level 1 merges them.
+contexts leave for the dispatch pins at the north edge. Every bank is an
+upright copy of the same abstract. The plan mirrored banks 1 and 3, so that
+each pair's context pins would meet over the channel between the two banks,
+but the router could not reach a mirrored bank's M3 pins (see Top).
 
 ::
 
@@ -19,7 +20,7 @@ the channel between the two banks, where crossbar level 1 merges them.
     | north strip: crossbar level 1 over each pair, level 2, release fan-out  |
     +-----+--------+--------+-------+--------+--------+-----------------------+
     | W   | bank 0 | bank 1 | order | bank 2 | bank 3 |                       |
-    |strip|   R0   |   MY   |  R0   |   R0   |   MY   |                       |
+    |strip|   R0   |   R0   |  R0   |   R0   |   R0   |                       |
     +-----+--------+--------+-------+--------+--------+-----------------------+
     | south strip: AXI master, event queues, ring return                      |
     +-------------------------------------------------------------------------+
@@ -141,8 +142,10 @@ Top
 ---
 
 The partitions are placed as macros with LEF abstracts written from their own
-placed databases. Bank 0, the order partition and bank 2 are upright, banks 1
-and 3 are mirrored about their vertical axis. Bank 3 ends below the 45 x 45 um
+placed databases, all upright. Banks 1 and 3 were first mirrored about their
+vertical axis, and the top's pin access then stopped on a mirrored bank's M3
+pin (``DRT-0073`` on ``u_bank1/ar_credit``), which stands half a track off the
+top's M3 grid as described above. Bank 3 ends below the 45 x 45 um
 keep-out at the north-east corner. The keep-out is a hard placement blockage
 with obstructions on M1 to M4, and the rows under it are cut, so no cell, rail
 or low-metal wire enters it. Wires from bank 3 leave it on its west side.
@@ -183,9 +186,7 @@ along, so that the gate opens beside its pin. For example, ``evt_credit`` leaves
 the tag loop at the north end of the bank for a pin on the south edge, and its
 flop, inverter, gate, gate flop and buffers stand within 3 um of that pin.
 
-The context pins take the east half of the north edge, so in the mirrored
-banks they stand at the west corner and each pair's contexts meet over its
-common channel. The list channel to the order partition takes the west
+The context pins take the east half of the north edge. The list channel to the order partition takes the west
 corner, next to the order partition for banks 1 and 2. The W data takes the
 east part of the south edge for the same reason as the contexts: W is merged
 per pair in the south strip. The clock pins sit in the middle of the south

@@ -25,7 +25,7 @@ TARGETS = {
                       ("west", ["ing_*", "ring_*", "clk", "rst_n", "scan_*"])],
         "keepout": True,
         "blocks": ["u_bank0", "u_bank1", "u_order", "u_bank2", "u_bank3"],
-        "mirrored": ["u_bank1", "u_bank3"],
+        "mirrored": [],
     },
     "acs_bank": {
         "utilisation": 0.46,
@@ -244,7 +244,7 @@ def check_database(report, level, target, facts, unstitched):
             wrong = [f"{name} {placed[name]['orient']}" for name in target["blocks"]
                      if placed[name]["orient"] != ("MY" if name in target["mirrored"] else "R0")]
             report.item("partition order", columns == target["blocks"], "west to east: " + ", ".join(columns))
-            report.item("partition orientation", not wrong, "banks 1 and 3 mirrored, the rest upright"
+            report.item("partition orientation", not wrong, "orientations as the settings give them"
                         if not wrong else "; ".join(wrong))
 
     # keep-out at the north-east corner

@@ -22,10 +22,12 @@ set place_routability 0
 set keep_out 45.0
 set keep_out_layers {M1 M2 M3 M4}
 
-# Banks 1 and 3 are mirrored, so each pair's context pins meet over the
-# channel between the two.
+# Every bank stands upright. Mirrored, banks 1 and 3 would bring each pair's
+# context pins together over their channel, but their M3 pins then stand
+# half a track off the top's M3 grid, and pin access stopped on them
+# (DRT-0073 on u_bank1/ar_credit).
 set row_order {u_bank0 u_bank1 u_order u_bank2 u_bank3}
-set mirrored {u_bank1 u_bank3}
+set mirrored {}
 
 # Pins: dispatch and release centred over the order partition, AXI centred on
 # the south edge, everything else on the west edge
