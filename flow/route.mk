@@ -4,14 +4,14 @@
 # Argument 2 lists the partitions' views that a top's timing reads.
 define clock_and_global_route
 	$(call openroad_stage,$(1),12_detail_place,14_cts,$(call level_script,$(1),cts),$(2),$(3))
-	$(call openroad_stage,$(1),14_cts,15_global_route,$(SCRIPTS)/groute.tcl,$(2),$(3))
+	$(call openroad_stage,$(1),14_cts,15_global_route,$(call level_script,$(1),groute),$(2),$(3))
 endef
 
 # Detailed route, fill and the final database with its DEF and SPEF, then the
 # GDS, which at a top merges the partitions' GDS (argument 3). Argument 4
 # holds settings for the final stage's timing.
 define detail_route_and_finish
-	$(call openroad_stage,$(1),15_global_route,16_detail_route,$(SCRIPTS)/droute.tcl)
+	$(call openroad_stage,$(1),15_global_route,16_detail_route,$(call level_script,$(1),droute))
 	$(call openroad_stage,$(1),16_detail_route,17_final,$(SCRIPTS)/finish.tcl,$(2),$(4))
 	$(STAGE) --dir $(FLOW_BUILD)/$(1) --stage 18_gds --after 17_final \
 	  --inputs $(SCRIPTS)/gds.sh $(CURDIR)/flow/$(1)/settings.tcl $(3) \
