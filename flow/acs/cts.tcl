@@ -164,9 +164,14 @@ report_checks -corner fast -path_delay min -group_path_count 5 -format full_cloc
   -fields {slew cap fanout} -digits 1 > $report_dir/cts_unrepaired_hold.rpt
 
 # Repair at both corners
+# The top's ungated registers spread over the whole die, so their tree is
+# about 200 ps deeper at FF than the gated branches of the crossbar, and the
+# scan links between the two miss hold by up to 200 ps. Hold repair ran out
+# of buffers at the default fifth of the cells (RSZ-0060, 7,875 buffers), so
+# it may add up to half.
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 25 -skip_last_gasp
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -max_buffer_percent 50
 
 # Legalisation, and setup again
 detailed_placement -max_displacement {2000 400}
