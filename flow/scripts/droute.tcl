@@ -6,7 +6,12 @@ set report_dir $::env(FLOW_BUILD)/$level/reports
 file mkdir $report_dir
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+# The order partition's router still held 2,127 violations after seven
+# passes, where the first route had cleared them in five, and the next passes
+# took half an hour each. For this first full pass every level stops after
+# ten passes and keeps what is left.
 detailed_route \
+  -droute_end_iter 10 \
   -output_drc $report_dir/droute_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1
