@@ -5,7 +5,10 @@ Placed figures are at the slow corner (SS, 0.63 V, 100 C) with the
 specification's 1,176 ps clock, 35 ps uncertainty and 5% derates, clocks
 ideal and parasitics estimated from placement. Cell area counts standard
 cells, taps and spares, not macros. Hold, overflow and DRC wait for the clock
-tree and routing, so those columns are empty.
+tree and routing, so those columns are empty in placed rows. From run 23 on,
+cells are the placer's instance count and timing has propagated clocks; the
+top's worst setup after its tree (run 27) is on the free ``scan_en`` of the
+flow's reading, which sign-off holds constant.
 
 =====  ===========  =======  ================  =========  ==========  ====  ========  ===  =========  ==============================
 Run    Level        Cells    Stage reached     WNS (ps)   TNS (ns)    Hold  Overflow  DRC  Cell area  Record
@@ -33,4 +36,9 @@ Run    Level        Cells    Stage reached     WNS (ps)   TNS (ns)    Hold  Over
 20     acs_order    22,227   detailed          +3.6       0                           3,425 um2  07_port_gates_and_scan_enable
 21     acs          18,810   detailed          -0.6       -0.001                      4,457 um2  07_port_gates_and_scan_enable
 22     acs_order    25,255   routed, GDS       -35.6      -0.12       -15   0         0    3,685 um2  06_order_route
-=====  ===========  =======  ================  =========  ==========  ====  ========  ===  =========  ==============================
+23     acs_order    25,750   clock tree        -6.6       -0.01       +3.4                  3,789 um2  09_clock_trees
+24     acs_bank     43,227   clock tree        -47.6      -5.90       -24.5                 6,673 um2  09_clock_trees
+25     acs_order    25,897   global route      -81.2      -0.60       +0.8  23                3,803 um2  09_clock_trees
+26     acs          23,089   detailed          -5.0       -0.008                            4,400 um2  09_clock_trees
+27     acs          33,699   clock tree        -325       -1.09       +3.2                  5,321 um2  09_clock_trees
+=====

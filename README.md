@@ -11,61 +11,68 @@ hardened context banks and one hardened order partition, with 24 SRAMs.
 
 ![Placed top level](runs/acs_placed.png)
 
-The figures below come from commit `ab4a34d` (placement runs 19 to 21 in
-[runs/runs.rst](runs/runs.rst), record
-[runs/07_port_gates_and_scan_enable.rst](runs/07_port_gates_and_scan_enable.rst)) and from the bench, coverage and mutant runs of
-`signoff run ... --only lock,design,bench,coverage,mutants` that `make ci` made
-at commit `7a0f20f` (all twelve runs pass at every level; mutants caught: bank
-28 of 30, order partition 27 of 30, top 26 of 30). Timing is at the slow corner (SS, 0.63 V, 100 C) with 35 ps
-of uncertainty and 5% derates, after detailed placement with ideal clocks and
-parasitics estimated from placement, so it is an estimate until the levels are
-routed.
+The RTL is frozen at commit `f9a0f85`. From there on an RTL change needs a
+reason from a report, a review or a failing test. The die outline is fixed at
+464.40 x 349.92 um (specification, "Die outline").
+
+The figures below come from the commits named in each row of
+[runs/runs.rst](runs/runs.rst), and the bench, coverage and mutant figures from
+`signoff run ... --only lock,design,bench,coverage,mutants` on the frozen RTL
+(run record [runs/08_top_port_gates.rst](runs/08_top_port_gates.rst)). Timing
+is at the slow corner (SS, 0.63 V, 100 C) with 35 ps of uncertainty and 5%
+derates. Placed figures have ideal clocks, clock-tree figures propagated
+clocks, both with parasitics estimated from placement.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.176 ns, WNS >= 0 | bank -12.6 ps, order partition +3.6 ps, top -0.6 ps (placed) | runs 19, 20, 21 |
+| Core clock, setup at SS, placed | 1.176 ns, WNS >= 0 | bank -12.6 ps, order partition +3.6 ps, top -5.0 ps | runs 19, 20, 26 |
+| Core clock, setup at SS after the clock tree | WNS >= 0 | bank -47.6 ps, order partition -6.6 ps | runs 24, 23 |
+| Hold at FF after the clock tree | >= 0 | bank -24.5 ps, order partition +3.4 ps, top +3.2 ps | runs 24, 23, 27 |
 | Sustained dispatch, one-beat releases | >= 1,000 per 1,000 cycles | 1,000, no bubble after the lead-in | bench `test=workload` |
 | Uncontended hit, ingress to dispatch | <= 10 cycles | 9 on every bank | bench `test=workload`, `test=directed` |
 | Two-beat releases | bound of 500 per 1,000 cycles | 500 | bench `test=two_beat` |
 | Cells, bank | <= 44,000 (22,000 planned) | 31,182 | flow synthesis, run 19 |
 | Cells, order partition | <= 40,000 (20,000 planned) | 22,227 | flow synthesis, run 20 |
-| Cells, top's own logic | <= 20,000 (10,000 planned) | 18,810 | flow synthesis, run 21 |
-| Utilisation at start | bank 46%, order partition 50% | 46%, 50% | runs 19, 20 |
-| Channels between partitions | <= 12 um | 10.0 to 10.4 um | floorplan of run 21 |
-| Die | 4:3, long side east-west | 464.40 x 349.92 um (1.327:1, on the placement grid) | run 21 |
-| SLVT share | <= 35% of cells | 0% (LVT and RVT only) | flow synthesis |
-| Keep-out, north-east | 45 x 45 um, no cells, no M1-M4 | placement and routing blockages | run 21, floorplan check |
-| Order partition routed, setup at SS / hold at FF | >= 0 / >= 0 | -35.6 ps / -14.6 ps, 0 router violations, clock skew 44 ps (from the placement of run 15) | run 22 |
-| IR drop, DRC, LVS, power | per the limits | not run at any level | |
+| Cells, top's own logic | <= 20,000 (10,000 planned) | 18,913 synthesised, 23,089 placed instances | flow synthesis, run 26 |
+| Utilisation at start | bank 46%, order partition 50% | 45.8%, 49.8% | runs 19, 20, layout check |
+| Channels between partitions | <= 12 um | 10.152 um, all four | run 27, layout check |
+| Die | 4:3, long side east-west | 464.40 x 349.92 um | run 26 |
+| SLVT share | <= 35% of cells | 0% (LVT and RVT only) at every level | layout check |
+| Keep-out, north-east | 45 x 45 um, no cells, no M1-M4 | no cell and no M1-M4 shape after the top's clock tree | run 27, layout check |
+| Scan chains | every flop on a chain, shift through every chain | top chains 43,812 and 1,916 flops through all five partitions, shifted in simulation | placed databases of runs 19, 20, 26 |
+| Routing, DRC, LVS, IR drop, power | per the limits | not yet measured on a routed database of this netlist | |
 
 ## What is closed and what is open
 
-The design is **not signed off**. Every level is synthesised at full size and
-placed on its designed floorplan, the testbench passes all twelve runs at every
-level with full line and branch coverage in the partitions, and the protocol
-models pass. `signoff run` gives SIGNOFF OPEN or FAIL at every level, with each
-miss listed in [signoff/pending](signoff/pending).
+The design is **not signed off**. No level has yet given a full `signoff run`
+on a routed database of the frozen netlist, and every miss that is known is
+listed in [signoff/pending](signoff/pending).
 
 Closed: the specification and interface, three rounds of design review with
 their tests ([doc/design_review.rst](doc/design_review.rst)), the two Murphi
-models, the Python reference model, the RTL of all three levels, the bench
-and its figures, coverage, the mutant bars at every level (bank 28 of 30,
-order partition 27 of 30, top 26 of 30), constraints for the functional and shift modes, and placement of
-every level within a few picoseconds of the clock.
+models, the Python reference model, the RTL of all three levels (frozen), the
+bench and its figures, coverage, the mutant bars at every level (bank 28 of
+30, order partition 27 of 30, top 26 of 30), constraints for the functional
+and shift modes, placement of every level, the die outline, and the scan
+chains through the whole hierarchy.
 
 Open:
 
-- Clock trees, routing, GDS and the whole sign-off at every level. The
-  order partition has been taken through its clock tree and global route and
-  into detailed routing once ([runs/06_order_route.rst](runs/06_order_route.rst));
-  the bank and the top have not.
-- Hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) of routed
-  partitions, flat timing across the hierarchy, the IR-drop share per level
-  and the two ECOs.
-- Our own scan shift simulation passes through both chains of the order
-  partition (4,469 and 319 flops); it has not been run on the bank and the
-  top, and it is not yet in CI.
-- RTL freeze is not declared.
+- Routing, GDS and the whole sign-off at every level. Clock trees are built
+  at every level ([runs/09_clock_trees.rst](runs/09_clock_trees.rst)). The
+  bank's global route overflows, so its first route is taken however dirty,
+  and detailed route stops after ten passes at every level in this first pass.
+- Setup after the bank's clock tree: the bank's `rls_data` and `evt_desc`
+  inputs each fan out to eight (four) gated entries instead of one flop
+  beside the pin, and miss by up to 48 ps once the 5% derates act on about
+  400 ps of clock latency. Closing them needs a port register, which is an
+  RTL change after freeze.
+- The top's ungated registers spread over the whole die, so their tree is
+  about 200 ps deeper than the crossbar's gated branches, and the top needed
+  9,173 hold buffers, mostly on scan links.
+- Hand-off views of the routed partitions, flat timing across the hierarchy
+  on the final netlists and SPEF, the IR-drop share per level and the two
+  ECOs.
 
 Known weaknesses:
 
@@ -77,10 +84,16 @@ Known weaknesses:
 - The W path that the top pulls from the banks carries about four beats in
   seven cycles, and no run measures eviction bandwidth.
 - The bank's release buffer works only for a power-of-two number of places.
-- The top's `dsp_valid` still takes its reset gate from the top's shared
-  reset, not from a gate flop beside its pin as in the partitions.
-- The flow's reading of the functional constraints gives `scan_en` a
-  multicycle of 8 from its port. Sign-off holds `scan_en` at 0 there, and the
+- Banks 1 and 3 were planned mirrored so that each pair's context pins meet
+  over their channel. A mirrored bank's M3 pins stand half a track off the
+  top's grid and the router could not reach them, so every bank is upright
+  and the context paths of banks 0 and 1 (2 and 3) meet in the north strip
+  instead.
+- The specification gives every output valid its own gate flop, but the
+  partitions' `ring_out_valid` is still gated by the ring node's shared port
+  reset.
+- The top's functional constraints give `scan_en` a multicycle of 8 from its
+  port in the flow's reading. Sign-off holds `scan_en` at 0 there, and the
   exception rests on the test procedure, not on a proof or an assertion.
 - The paths from the reset pins through the gate flops' asynchronous set to
   the outputs are not timed by sign-off (own row `reset_assertion_ports`).
@@ -94,9 +107,9 @@ Known weaknesses:
 | `tb/` | the self-checking top-level testbench |
 | `model/` | Python reference model and the two Murphi protocol models |
 | `constraints/` | SDC of every level, functional and shift modes |
-| `flow/` | synthesis settings and the floorplan, macro, pin, grid, scan and placement stages |
+| `flow/` | synthesis settings and every stage from floorplan to GDS, with the partitions' hand-off views and the layout pictures |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `scripts/` | the project's own checks (floorplan and scan targets, four-state reset, scan shift) |
+| `scripts/` | the project's own checks: floorplan and scan targets, four-state reset, scan shift, layout targets (SLVT, utilisation, channels, keep-out, pin sides, IR share) and flat timing |
 | `doc/` | specification, interface, floorplan, integration notes, design review, protocol models |
 | `runs/` | the table of runs and a record of each run that decided something |
 
