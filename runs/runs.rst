@@ -12,6 +12,7 @@ flow's reading, which sign-off holds constant.
 
 =====  ===========  =======  ================  =========  ==========  ====  ========  ===  =========  ==============================
 Run    Level        Cells    Stage reached     WNS (ps)   TNS (ns)    Hold  Overflow  DRC  Cell area  Record
+28     acs_order    25,897   routed, GDS       -91.5      -1.00       +0.1  23        1,506  3,803 um2  09_clock_trees
 =====  ===========  =======  ================  =========  ==========  ====  ========  ===  =========  ==============================
 0      trial bank   45,128   pins              failed                                                 00_pin_groups
 1      acs_order    21,370   global placement  -2,835     -5,922                                      01_scan_enable_chain

@@ -40,7 +40,8 @@ clocks, both with parasitics estimated from placement.
 | SLVT share | <= 35% of cells | 0% (LVT and RVT only) at every level | layout check |
 | Keep-out, north-east | 45 x 45 um, no cells, no M1-M4 | no cell and no M1-M4 shape after the top's clock tree | run 27, layout check |
 | Scan chains | every flop on a chain, shift through every chain | top chains 43,812 and 1,916 flops through all five partitions, shifted in simulation | placed databases of runs 19, 20, 26 |
-| Routing, DRC, LVS, IR drop, power | per the limits | not yet measured on a routed database of this netlist | |
+| Order partition routed (ten passes), setup at SS / hold at FF | >= 0 / >= 0 | -91.5 ps / +0.1 ps, 1,506 router violations left, GDS and hand-off views written; not yet read by sign-off | run 28 |
+| Routing, DRC, LVS, IR drop, power | per the limits | not yet measured by sign-off on a routed database of this netlist | |
 
 ## What is closed and what is open
 
