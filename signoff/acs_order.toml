@@ -72,8 +72,17 @@ reason = "toggled requests and acknowledges of the ring node's write and mirror 
 
 [[crossing]]
 scheme = "qualified"
-from = ["*held_valid", "*held_index*", "*held_data*", "*mirror_valid", "*mirror_index*", "*mirror_value*"]
+from = ["*held_valid", "*held_index*", "*held_data*", "*mirror_valid", "*mirror_index*"]
 reason = "held by the sender from its toggle until the synchronised acknowledge returns, and read only when the synchronised toggle arrives"
+
+# In this partition's netlist of the frozen RTL, synthesis keeps no name for
+# the 32 mirror_value registers (ring node, clk side), so this entry names the
+# ring_clk registers that capture them.
+[[crossing]]
+scheme = "qualified"
+from = ["*"]
+to = ["*.mirror_values*"]
+reason = "the mirror value is held by clk from its toggle until the synchronised acknowledge returns, and captured only when the synchronised toggle arrives"
 
 # Synthesis folds the permission lookup of the held index into a register of
 # its own, which keeps no name, so this entry names the capturing register.

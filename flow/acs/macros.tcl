@@ -50,4 +50,36 @@ if {$off_track} {
 if {$x - $channel_width > [$core xMax] / double($dbu)} {
   error "macros: the row runs past the core"
 }
+
+# No top cell in the channels or east of the row, beside the partitions.
+# The partitions take M1 to M6, and M7 runs north to south only, so a net
+# between two channels there has no way across but through a strip. In
+# run 33 the clock tree's buffers stood in the channels, and the global
+# route's detours through the strips took 170 to 240 ps a net. Rows beside
+# the partitions are therefore kept only in the west strip, which holds the
+# flops beside the west pins. (Placement blockages there left the end caps
+# that tapcell puts in the channels out of any row, DPL-0004.)
+set first [[$block findInst [lindex $row_order 0]] getBBox]
+set band_bottom [expr {[$first yMin] - round($macro_row_halo * $dbu)}]
+set band_top [expr {[$first yMax] + round($macro_row_halo * $dbu)}]
+set west_end [expr {[$first xMin] - round($macro_row_halo * $dbu)}]
+set trimmed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $band_bottom || [$box yMin] >= $band_top} {
+    continue
+  }
+  set site [$row getSite]
+  set name [$row getName]
+  set origin [$row getOrigin]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  set sites [expr {($west_end - [lindex $origin 0]) / $spacing}]
+  odb::dbRow_destroy $row
+  incr trimmed
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $spacing
+  }
+}
+puts "macros: $trimmed rows beside the partitions kept west of [expr {$west_end / double($dbu)}] um only"
 write_db $::env(ODB_OUT)

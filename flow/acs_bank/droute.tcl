@@ -1,4 +1,4 @@
-# Bank detailed route, stopped after twelve passes
+# Bank detailed route, stopped after its first pass
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scripts/open.tcl
 
@@ -6,10 +6,12 @@ set report_dir $::env(FLOW_BUILD)/$level/reports
 file mkdir $report_dir
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-# The bank's global route ends congested, so the router stops after twelve
-# passes and the database keeps whatever violations are left.
+# The bank's global route ends with 208,924 overflows (run 24's database).
+# Run 29's first pass took 74 minutes on four threads and left 459,072
+# violations, so for this first full pass the router stops after that pass
+# and the database keeps whatever violations are left.
 detailed_route \
-  -droute_end_iter 12 \
+  -droute_end_iter 1 \
   -output_drc $report_dir/droute_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1

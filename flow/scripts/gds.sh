@@ -11,9 +11,12 @@ for macro in $(grep -o ' fake[a-z0-9_]* ' "$DEF_IN" | sort -u); do
   lefs="$lefs $platform/lef/$macro.lef"
 done
 
-# A top's partitions come from their own routed builds.
+# A top's partitions come from their own routed builds. They are the masters
+# of its components; the level's own name (DESIGN) is not one, or the
+# level's previous GDS would be merged into the new one.
 gds_files="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_R_220121a.gds"
-for partition in $(grep -o ' acs_[a-z]* ' "$DEF_IN" | sort -u); do
+partitions=$(awk '/^COMPONENTS/ {inside = 1; next} /^END COMPONENTS/ {inside = 0} inside && $1 == "-" && $3 ~ /^acs_[a-z]+$/ {print $3}' "$DEF_IN" | sort -u)
+for partition in $partitions; do
   lefs="$lefs $FLOW_BUILD/$partition/handoff/$partition.lef"
   gds_files="$gds_files $FLOW_BUILD/$partition/$partition.gds"
 done

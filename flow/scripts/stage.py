@@ -3,9 +3,11 @@
 import argparse
 import hashlib
 import os
+import pty
 import subprocess
 import sys
 import time
+import tty
 
 
 def digest_file(path, sha):
@@ -58,11 +60,23 @@ def main():
     environment.update(setting.split("=", 1) for setting in args.env)
     print(f"{args.stage}: running, log in {log}", flush=True)
     start = time.time()
-    with open(log, "w") as handle:
-        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                                   env=environment, text=True)
-        for line in process.stdout:
-            handle.write(line)
+    # The tool writes to a pseudo-terminal, so that its output is line
+    # buffered and the log shows a long stage's progress as it runs.
+    master, slave = pty.openpty()
+    tty.setraw(slave)
+    with open(log, "wb", buffering=0) as handle:
+        process = subprocess.Popen(command, stdin=subprocess.DEVNULL, stdout=slave, stderr=slave,
+                                   env=environment)
+        os.close(slave)
+        while True:
+            try:
+                block = os.read(master, 65536)
+            except OSError:
+                break
+            if not block:
+                break
+            handle.write(block.replace(b"\r", b""))
+        os.close(master)
         result = process.wait()
     minutes = (time.time() - start) / 60
     if result != 0:

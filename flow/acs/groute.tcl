@@ -1,0 +1,54 @@
+# Top global route, without timing repair in this first full pass
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/scripts/open.tcl
+
+# scan_en from the mean clock arrival, as in the clock tree stage
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
+
+set report_dir $::env(FLOW_BUILD)/$level/reports
+file mkdir $report_dir
+
+# Layers as in the partitions' global route
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.15
+
+# Route
+pin_access
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -corner slow -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report_dir/groute_unrepaired_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report_dir/groute_unrepaired_hold.rpt
+
+# Repair
+# On this route's parasitics the top's tree of run 34 missed hold at FF by
+# 131 ps (TNS -107.7 ns), where the tree stage had estimated -4.6 ps, and
+# hold repair had not finished its first pass after 20 minutes. For this
+# first full pass only slew and capacitance are repaired here; the hold and
+# setup misses stay for closure and are measured at sign-off.
+repair_design -slew_margin 15 -cap_margin 10
+global_route -start_incremental
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair.rpt -verbose
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_clock_skew -setup > $report_dir/groute_skew.rpt
+report_clock_skew -hold >> $report_dir/groute_skew.rpt
+report_checks -corner slow -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report_dir/groute_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report_dir/groute_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/groute_electrical.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+write_db $::env(ODB_OUT)
