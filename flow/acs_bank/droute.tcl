@@ -1,4 +1,4 @@
-# Bank detailed route, stopped after its first pass
+# Bank detailed route, stopped after two passes
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scripts/open.tcl
 
@@ -6,10 +6,11 @@ set report_dir $::env(FLOW_BUILD)/$level/reports
 file mkdir $report_dir
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-# The bank's global route ends with 208,924 overflows (run 24's database).
-# Run 29's first pass took 74 minutes on four threads and left 459,072
-# violations, so for this first full pass the router stops after that pass
-# and the database keeps whatever violations are left.
+# The bank's global route ends with 208,924 overflows (run 29). Its first
+# pass took 96 minutes on four threads and left 459,072 violations, and the
+# second (-droute_end_iter 1 stops after passes 0 and 1) another 121 minutes
+# and 559,723 (run 32). For this first full pass the database keeps whatever
+# violations are left.
 detailed_route \
   -droute_end_iter 1 \
   -output_drc $report_dir/droute_drc.rpt \
