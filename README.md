@@ -15,65 +15,79 @@ The RTL is frozen at commit `f9a0f85`. From there on an RTL change needs a
 reason from a report, a review or a failing test. The die outline is fixed at
 464.40 x 349.92 um (specification, "Die outline").
 
-The figures below come from the commits named in each row of
-[runs/runs.rst](runs/runs.rst), and the bench, coverage and mutant figures from
-`signoff run ... --only lock,design,bench,coverage,mutants` on the frozen RTL
-(run record [runs/08_top_port_gates.rst](runs/08_top_port_gates.rst)). Timing
-is at the slow corner (SS, 0.63 V, 100 C) with 35 ps of uncertainty and 5%
-derates. Placed figures have ideal clocks, clock-tree figures propagated
-clocks, both with parasitics estimated from placement.
+The figures below come from the runs named in each row of
+[runs/runs.rst](runs/runs.rst), made at commit `6caead5` and its
+predecessors, and the bench, coverage and mutant figures from `signoff run`
+on the routed partitions (runs 31 and 36). Routed figures are from
+`signoff run` in both modes with extracted parasitics; timing is at the slow
+corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with
+35 ps of uncertainty and 5% derates. Placed figures have ideal clocks,
+clock-tree figures propagated clocks, both with parasitics estimated from
+placement. The first full pass is recorded in
+[runs/11_first_full_pass.rst](runs/11_first_full_pass.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, placed | 1.176 ns, WNS >= 0 | bank -12.6 ps, order partition +3.6 ps, top -5.0 ps | runs 19, 20, 26 |
-| Core clock, setup at SS after the clock tree | WNS >= 0 | bank -47.6 ps, order partition -6.6 ps | runs 24, 23 |
-| Hold at FF after the clock tree | >= 0 | bank -24.5 ps, order partition +3.4 ps, top +3.2 ps | runs 24, 23, 27 |
-| Sustained dispatch, one-beat releases | >= 1,000 per 1,000 cycles | 1,000, no bubble after the lead-in | bench `test=workload` |
-| Uncontended hit, ingress to dispatch | <= 10 cycles | 9 on every bank | bench `test=workload`, `test=directed` |
-| Two-beat releases | bound of 500 per 1,000 cycles | 500 | bench `test=two_beat` |
-| Cells, bank | <= 44,000 (22,000 planned) | 31,182 | flow synthesis, run 19 |
-| Cells, order partition | <= 40,000 (20,000 planned) | 22,227 | flow synthesis, run 20 |
-| Cells, top's own logic | <= 20,000 (10,000 planned) | 18,913 synthesised, 23,089 placed instances | flow synthesis, run 26 |
-| Utilisation at start | bank 46%, order partition 50% | 45.8%, 49.8% | runs 19, 20, layout check |
+| Sign-off | SIGNOFF PASS at every level | order partition OPEN (21 checks pass), bank FAIL (open items below), top not yet run | runs 31, 36 |
+| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | order partition -92.8 ps, bank -406.7 ps | runs 31, 36 |
+| Hold at FF, routed | >= 0 | order partition +1.0 ps, bank -34.7 ps | runs 31, 36 |
+| Core clock, setup at SS, placed | WNS >= 0 | bank -12.6 ps, order partition +3.6 ps, top +10.3 ps | runs 19, 20, 34 |
+| Top after global route | hold >= 0 | hold at FF -85.4 ps after slew repair, no timing repair; setup only on the flow's free `scan_en` | run 35 |
+| Routing and GDS | no router violation, DRC and LVS clean | order partition 1,497 router violations, 126 DRC markers, 61 shorts; bank 68,476, 17,551 and 348 | runs 31, 36 |
+| Slew | 320 ps data, 60 ps clock pins at TT | order partition one pin at 325.4 ps, four spare-flop clock pins at 78.3 ps; bank 588 pins up to 566.9 ps, 13 clock pins up to 83.8 ps | runs 31, 36 |
+| Static IR drop | per the limits | order partition 0.46%, bank 0.73% | runs 31, 36 |
+| Power at the bench's workload | per the limits | order partition 23.3 mW, bank 43.1 mW | runs 31, 36 |
+| Sustained dispatch, one-beat releases | >= 1,000 per 1,000 cycles | 1,000, no bubble after the lead-in | bench `test=workload`, runs 31, 36 |
+| Uncontended hit, ingress to dispatch | <= 10 cycles | 9 on every bank | bench, runs 31, 36 |
+| Two-beat releases | bound of 500 per 1,000 cycles | 500 | bench, runs 31, 36 |
+| Cells, bank | <= 44,000 (22,000 planned) | 31,177 synthesised, 47,809 routed | run 36 |
+| Cells, order partition | <= 40,000 (20,000 planned) | 22,223 synthesised, 25,897 routed | run 31 |
+| Cells, top's own logic | <= 20,000 (10,000 planned) | 18,913 synthesised | flow synthesis |
+| Utilisation at start | bank 46%, order partition 50% | 45.8%, 49.8% | layout check, runs 32, 28 |
 | Channels between partitions | <= 12 um | 10.152 um, all four | run 27, layout check |
 | Die | 4:3, long side east-west | 464.40 x 349.92 um | run 26 |
-| SLVT share | <= 35% of cells | 0% (LVT and RVT only) at every level | layout check |
+| SLVT share | <= 35% of cells | 0% at every level | layout check |
 | Keep-out, north-east | 45 x 45 um, no cells, no M1-M4 | no cell and no M1-M4 shape after the top's clock tree | run 27, layout check |
-| Scan chains | every flop on a chain, shift through every chain | top chains 43,812 and 1,916 flops through all five partitions, shifted in simulation | placed databases of runs 19, 20, 26 |
-| Order partition routed (ten passes), setup at SS / hold at FF | >= 0 / >= 0 | -91.5 ps / +0.1 ps, 1,506 router violations left, GDS and hand-off views written; not yet read by sign-off | run 28 |
-| Routing, DRC, LVS, IR drop, power | per the limits | not yet measured by sign-off on a routed database of this netlist | |
+| Scan chains | every flop on a chain, shift through every chain | bank 8,336 and 311 flops, order partition 4,469 and 319, shifted on the routed databases; top 43,812 and 1,916 on its placed database | runs 32, 28, 26 |
 
 ## What is closed and what is open
 
-The design is **not signed off**. No level has yet given a full `signoff run`
-on a routed database of the frozen netlist, and every miss that is known is
-listed in [signoff/pending](signoff/pending).
+The design is **not signed off**. Every miss that is known is listed in
+[signoff/pending](signoff/pending).
 
 Closed: the specification and interface, three rounds of design review with
 their tests ([doc/design_review.rst](doc/design_review.rst)), the two Murphi
 models, the Python reference model, the RTL of all three levels (frozen), the
-bench and its figures, coverage, the mutant bars at every level (bank 28 of
-30, order partition 27 of 30, top 26 of 30), constraints for the functional
-and shift modes, placement of every level, the die outline, and the scan
-chains through the whole hierarchy.
+bench and its figures, coverage, the mutant bars at every level, constraints
+for the functional and shift modes, the die outline, the scan chains through
+the whole hierarchy, and both partitions routed to GDS with their hand-off
+views. On the routed partitions the bench, gate-level simulation,
+equivalence, RTL checks, structure, crossings, macros, grid, power, IR drop,
+corners, parasitics and the SDC checks pass in `signoff run`.
 
 Open:
 
-- Routing, GDS and the whole sign-off at every level. Clock trees are built
-  at every level ([runs/09_clock_trees.rst](runs/09_clock_trees.rst)). The
-  bank's global route overflows, so its first route is taken however dirty,
-  and detailed route stops after ten passes at every level in this first pass.
+- The bank's routing. Its global route holds 208,924 overflows, so its
+  detailed route stopped after two passes with 68,476 violations in the
+  database, 78% of them in the north band. The vertical layers overflow from
+  the north pins to mid-channel: hold buffers on port inputs and scan links,
+  the release beats' fan-out from `rls_data` and the context queue all run
+  between the north pins and logic spread down the 45 um channel
+  ([runs/11_first_full_pass.rst](runs/11_first_full_pass.rst)). Its setup,
+  hold, slew and clock-slew misses follow from the same route.
+- The order partition: 1,497 router violations, 126 DRC markers and 61 shorts
+  at its north pins; setup -92.8 ps on `lst_desc` inputs through three hold
+  buffers each, and -87.0 ps at the `ctx_pop` outputs.
+- The top: placed and routed globally, its detailed route and sign-off run
+  still to come. On the global route's parasitics its own tree is slower
+  than the tree stage estimated, and hold misses by 85 ps after slew repair
+  on paths from the partitions and from `axi_wready` into the top's flops.
+- Flat timing across the hierarchy on the final netlists and SPEF, the
+  IR-drop share per level and the two ECOs.
 - Setup after the bank's clock tree: the bank's `rls_data` and `evt_desc`
   inputs each fan out to eight (four) gated entries instead of one flop
-  beside the pin, and miss by up to 48 ps once the 5% derates act on about
-  400 ps of clock latency. Closing them needs a port register, which is an
-  RTL change after freeze.
-- The top's ungated registers spread over the whole die, so their tree is
-  about 200 ps deeper than the crossbar's gated branches, and the top needed
-  9,173 hold buffers, mostly on scan links.
-- Hand-off views of the routed partitions, flat timing across the hierarchy
-  on the final netlists and SPEF, the IR-drop share per level and the two
-  ECOs.
+  beside the pin; closing them needs a port register, which is an RTL change
+  after freeze.
 
 Known weaknesses:
 
@@ -90,6 +104,12 @@ Known weaknesses:
   top's grid and the router could not reach them, so every bank is upright
   and the context paths of banks 0 and 1 (2 and 3) meet in the north strip
   instead.
+- The top has no cell beside the partitions outside the west strip: with the
+  partitions on M1 to M6 and M7 running north to south only, a net between
+  two channels can only go round through a strip.
+- The top's route is built on views of the partitions' clock-tree databases,
+  whose latency can differ from the routed partitions' hand-off views that
+  sign-off reads.
 - The specification gives every output valid its own gate flop, but the
   partitions' `ring_out_valid` is still gated by the ring node's shared port
   reset.
