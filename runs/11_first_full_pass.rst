@@ -197,3 +197,24 @@ Power at the bench's workload was 43.1 mW and the static drop 0.73%.
 Own checks: ``make check-scanshift LEVEL=acs_bank`` passes at ``17_final``
 (chains of 8,336 and 311 flops), and ``make check-layout LEVEL=acs_bank``
 passes (start utilisation 45.8%, SLVT 0%, final utilisation 61.7%).
+
+Top, routed (runs 35 and 37)
+----------------------------
+
+The top's detailed route stopped after its ten passes with 1,059 violations
+(36,000 after the first pass, 115 minutes on eight threads). Fill,
+extraction and the GDS, which merges the routed partitions' GDS, followed.
+On the stage's own extraction, hold at FF is -133.3 ps on internal paths
+(``u_ingress.port_desc`` and ``u_release.port_beat`` into the top's flops)
+and -153.9 ps on the free ``scan_en``; setup misses only on ``scan_en``
+(-357 ps), which sign-off holds constant in the functional mode.
+
+Run 37, ``signoff run`` on it, started at 20:35. Its gate-level build stopped
+at once: the netlist has a cell and a net both named
+``ring_clk_top_delay_0``, which Verilog does not allow, so the checks that
+read the final netlist (rtl, structure, crossings, equiv, gatesim) could not
+run. The top's tree stage gave the delay buffers ahead of the tree and their
+output nets one name; ``flow/acs/cts.tcl`` now names the nets
+``<clock>_top_delay_net_<n>``, which takes effect when the top's tree is
+built again. Run 37 reads the database of run 35, built before that change.
+The rest of run 37 had not finished when this record was written.

@@ -55,5 +55,6 @@ Run  Level       Cells   Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Ove
 32   acs_bank    47,809  routed, GDS          -408.6    -216.9    -33.8      208,924   559,723  7,117 um2  11_first_full_pass
 33   acs         33,699  global route         -1,240    -277      -475       0                  5,321 um2  11_first_full_pass
 34   acs         37,570  global route         -527      -37.3     -131       0                  5,379 um2  11_first_full_pass
+35   acs         38,064  routed, GDS          -357      -5.18     -153.9     0         1,059    5,492 um2  11_first_full_pass
 36   acs_bank    47,809  sign-off             -406.7    -157.5    -34.7                17,551   7,056 um2  11_first_full_pass
 ===  ==========  ======  ===================  ========  ========  =========  ========  =======  =========  =============================

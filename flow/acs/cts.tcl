@@ -138,7 +138,10 @@ foreach port {clk ring_clk} {
     set delay [odb::dbInst_create $block $delay_master ${port}_top_delay_$count]
     $delay setLocation {*}$location($port)
     $delay setPlacementStatus PLACED
-    set delay_net [odb::dbNet_create $block ${port}_top_delay_$count]
+    # The net takes a name of its own: a cell and a net of one name cannot
+    # both stand in the Verilog netlist (run 37's gate-level build stopped on
+    # ring_clk_top_delay_0).
+    set delay_net [odb::dbNet_create $block ${port}_top_delay_net_$count]
     $delay_net setSigType CLOCK
     foreach iterm [[$bterm getNet] getITerms] {
       if {[[$iterm getInst] getName] ne "${port}_partition_buffer"} {

@@ -28,11 +28,11 @@ placement. The first full pass is recorded in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | order partition OPEN (21 checks pass), bank FAIL (open items below), top not yet run | runs 31, 36 |
+| Sign-off | SIGNOFF PASS at every level | order partition OPEN (21 checks pass), bank FAIL (open items below), top: run 37 unfinished at this commit, its gate-level build stopped on a cell and a net of one name | runs 31, 36, 37 |
 | Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | order partition -92.8 ps, bank -406.7 ps | runs 31, 36 |
 | Hold at FF, routed | >= 0 | order partition +1.0 ps, bank -34.7 ps | runs 31, 36 |
 | Core clock, setup at SS, placed | WNS >= 0 | bank -12.6 ps, order partition +3.6 ps, top +10.3 ps | runs 19, 20, 34 |
-| Top after global route | hold >= 0 | hold at FF -85.4 ps after slew repair, no timing repair; setup only on the flow's free `scan_en` | run 35 |
+| Top routed, flow's extraction | hold >= 0 | hold at FF -133.3 ps on internal paths (global route repaired for slew only); setup misses only on the flow's free `scan_en`; 1,059 router violations | run 35 |
 | Routing and GDS | no router violation, DRC and LVS clean | order partition 1,497 router violations, 126 DRC markers, 61 shorts; bank 68,476, 17,551 and 348 | runs 31, 36 |
 | Slew | 320 ps data, 60 ps clock pins at TT | order partition one pin at 325.4 ps, four spare-flop clock pins at 78.3 ps; bank 588 pins up to 566.9 ps, 13 clock pins up to 83.8 ps | runs 31, 36 |
 | Static IR drop | per the limits | order partition 0.46%, bank 0.73% | runs 31, 36 |
@@ -78,10 +78,14 @@ Open:
 - The order partition: 1,497 router violations, 126 DRC markers and 61 shorts
   at its north pins; setup -92.8 ps on `lst_desc` inputs through three hold
   buffers each, and -87.0 ps at the `ctx_pop` outputs.
-- The top: placed and routed globally, its detailed route and sign-off run
-  still to come. On the global route's parasitics its own tree is slower
-  than the tree stage estimated, and hold misses by 85 ps after slew repair
-  on paths from the partitions and from `axi_wready` into the top's flops.
+- The top: routed to GDS (run 35) with 1,059 router violations left. On the
+  global route's parasitics its own tree is slower than the tree stage
+  estimated, and hold misses by 133 ps on the final database, on paths from
+  port flops and the partitions into the top's flops; timing was not
+  repaired at global route in this pass. Its first sign-off run could not
+  build the gate-level netlist, in which a delay buffer ahead of the tree
+  and its net share the name `ring_clk_top_delay_0`; the tree stage now
+  names them apart, for the next build of the top's tree.
 - Flat timing across the hierarchy on the final netlists and SPEF, the
   IR-drop share per level and the two ECOs.
 - Setup after the bank's clock tree: the bank's `rls_data` and `evt_desc`
