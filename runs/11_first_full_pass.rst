@@ -218,3 +218,30 @@ output nets one name; ``flow/acs/cts.tcl`` now names the nets
 ``<clock>_top_delay_net_<n>``, which takes effect when the top's tree is
 built again. Run 37 reads the database of run 35, built before that change.
 The rest of run 37 had not finished when this record was written.
+
+Flat timing (run 38)
+--------------------
+
+``make check-flat FLAT_INPUTS=final`` read the final netlists and SPEF of
+all three levels (each partition's SPEF by instance path) in OpenSTA, one
+session a mode and corner, about four minutes each. It fails:
+
+==========  ==========  ===========  ==========  =============  ============  ========
+Mode        Setup (ps)  Hold (ps)    Failing     Across edges   Across edges  clk
+and corner                           endpoints   setup (ps)     hold (ps)     spread
+==========  ==========  ===========  ==========  =============  ============  ========
+func SS     -385.7      -48.0        2,311       -176.6         -48.0         327.0 ps
+func FF     +142.2      -131.7       1,729       +277.6         -84.8         267.4 ps
+shift SS    +111.5      -48.0        97          +111.5         -48.0         327.0 ps
+shift FF    +530.1      -131.7       1,729       +530.1         -84.8         267.4 ps
+==========  ==========  ===========  ==========  =============  ============  ========
+
+The clk spread is that of the mean clock latency over the levels. Two sets
+of SPEF warnings fail it too: 43 lines where the top's SPEF names pins of
+``ring_clk_top_delay_<n>``, which is both a cell and a net (see run 37), and
+16 lines where the bank's SPEF has its ``ctx_valid`` port not connected to
+the net ``u_bankN/ctx_valid``. The second was not traced further.
+
+.. figure:: acs_routed.png
+
+   The routed top of run 35, with the routed partitions' outlines.

@@ -9,7 +9,7 @@ bank caches 256 of them. The design is in ASAP7 at 850 MHz: a top level with
 the ingress hash, dispatch crossbar, release fan-out and AXI4 master, four
 hardened context banks and one hardened order partition, with 24 SRAMs.
 
-![Placed top level](runs/acs_placed.png)
+![Routed top level, run 35](runs/acs_routed.png)
 
 The RTL is frozen at commit `f9a0f85`. From there on an RTL change needs a
 reason from a report, a review or a failing test. The die outline is fixed at
@@ -48,6 +48,7 @@ placement. The first full pass is recorded in
 | Die | 4:3, long side east-west | 464.40 x 349.92 um | run 26 |
 | SLVT share | <= 35% of cells | 0% at every level | layout check |
 | Keep-out, north-east | 45 x 45 um, no cells, no M1-M4 | no cell and no M1-M4 shape after the top's clock tree | run 27, layout check |
+| Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner | func SS setup -385.7 ps, hold -48.0 ps; func FF hold -131.7 ps (1,729 endpoints); paths across partition edges setup -176.6 ps, hold -84.8 ps; clk latency spread over the levels 327 ps at SS | `make check-flat`, run 38 |
 | Scan chains | every flop on a chain, shift through every chain | bank 8,336 and 311 flops, order partition 4,469 and 319, shifted on the routed databases; top 43,812 and 1,916 on its placed database | runs 32, 28, 26 |
 
 ## What is closed and what is open
@@ -86,8 +87,10 @@ Open:
   build the gate-level netlist, in which a delay buffer ahead of the tree
   and its net share the name `ring_clk_top_delay_0`; the tree stage now
   names them apart, for the next build of the top's tree.
-- Flat timing across the hierarchy on the final netlists and SPEF, the
-  IR-drop share per level and the two ECOs.
+- Flat timing across the hierarchy fails (run 38), and reads two sets of
+  SPEF warnings: the top's cell and net of one name, and 16 lines in which
+  the bank's `ctx_valid` port net does not join the top's. The IR-drop share
+  per level and the two ECOs are open.
 - Setup after the bank's clock tree: the bank's `rls_data` and `evt_desc`
   inputs each fan out to eight (four) gated entries instead of one flop
   beside the pin; closing them needs a port register, which is an RTL change
