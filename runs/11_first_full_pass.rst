@@ -217,7 +217,13 @@ run. The top's tree stage gave the delay buffers ahead of the tree and their
 output nets one name; ``flow/acs/cts.tcl`` now names the nets
 ``<clock>_top_delay_net_<n>``, which takes effect when the top's tree is
 built again. Run 37 reads the database of run 35, built before that change.
-The rest of run 37 had not finished when this record was written.
+Run 37 then ended without a verdict: the kernel stopped it for memory
+after 741 s (46.8 GB resident), while the flat timing sessions of run 38 and
+the routed picture ran beside it on the same 47 GB machine. Before that,
+lock, size, design, bench, coverage and mutants passed and antenna had
+nothing to report; power and IR drop stopped on the same netlist. Timing,
+DRC, LVS and the layout checks of the top were not reached, so the top has
+no full sign-off run yet. The next one should run alone on the machine.
 
 Flat timing (run 38)
 --------------------

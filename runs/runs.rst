@@ -17,44 +17,46 @@ setup item, its GDS markers in the DRC column, and its cell area, which
 leaves out taps. The top's setup at global route (runs 33 to 35) is on the
 flow's free ``scan_en`` except in run 33.
 
-===  ==========  ======  ===================  ========  ========  =========  ========  =======  =========  =============================
-Run  Level       Cells   Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Cell area  Record
-===  ==========  ======  ===================  ========  ========  =========  ========  =======  =========  =============================
-0    trial bank  45,128  pins                 failed                                                       00_pin_groups
-1    acs_order   21,370  global placement     -2,835    -5,922                                             01_scan_enable_chain
-2    acs_bank    39,051  global placement     -2,564    -9,286                                             01_scan_enable_chain
-3    acs_order   21,370  detailed             -268      -4.31                                   not kept   02_reset_gating
-4    acs_bank    39,051  detailed             -286      -7.02                                   not kept   02_reset_gating
-5    acs_order   22,187  detailed             -140      -2.18                                   3,390 um2  03_port_paths
-6    acs_bank    27,851  detailed             -125      -7.31                                   5,024 um2  03_port_paths
-7    acs_order   22,187  detailed             -140      -2.30                                   3,411 um2  03_port_paths
-8    acs_bank    27,851  detailed             -134      -10.7                                   not kept   03_port_paths
-9    acs_order   22,187  detailed             -137      -2.08                                   3,390 um2  03_port_paths
-10   acs_bank    27,851  detailed             -124      -4.56                                   5,078 um2  03_port_paths
-11   acs_bank    27,851  detailed             -124      -1.98                                   5,103 um2  03_port_paths
-12   acs_order   22,282  detailed             +1.9      0                                       3,428 um2  04_context_band
-13   acs_bank    31,124  detailed             -157      -6.13                                   5,798 um2  04_context_band
-14   acs_bank    31,182  detailed             -49       -0.14                                   5,766 um2  05_first_full_placement
-15   acs_order   22,227  detailed             +0.3      0                                       3,425 um2  05_first_full_placement
-16   acs         18,810  detailed             -70       -0.10                                   4,447 um2  05_first_full_placement
-17   acs_bank    31,182  detailed             -29       -0.15                                   5,816 um2  07_port_gates_and_scan_enable
-18   acs_order   22,227  detailed             +17.4     0                                       3,425 um2  07_port_gates_and_scan_enable
-19   acs_bank    31,182  detailed             -12.6     -0.10                                   5,814 um2  07_port_gates_and_scan_enable
-20   acs_order   22,227  detailed             +3.6      0                                       3,425 um2  07_port_gates_and_scan_enable
-21   acs         18,810  detailed             -0.6      -0.001                                  4,457 um2  07_port_gates_and_scan_enable
-22   acs_order   25,255  routed, GDS          -35.6     -0.12     -15        0         0        3,685 um2  06_order_route
-23   acs_order   25,750  clock tree           -6.6      -0.01     +3.4                          3,789 um2  09_clock_trees
-24   acs_bank    43,227  clock tree           -47.6     -5.90     -24.5                         6,673 um2  09_clock_trees
-25   acs_order   25,897  global route         -81.2     -0.60     +0.8       23                 3,803 um2  09_clock_trees
-26   acs         23,089  detailed             -5.0      -0.008                                  4,400 um2  09_clock_trees
-27   acs         33,699  clock tree           -325      -1.09     +3.2                          5,321 um2  09_clock_trees
-28   acs_order   25,897  routed, GDS          -91.5     -1.00     +0.1       23        1,506    3,803 um2  09_clock_trees
-29   acs_bank    47,809  global route         -311.7    -106.7    -46.8      208,924            7,117 um2  11_first_full_pass
-30   acs_order   25,897  sign-off, stale GDS  -92.8     -0.83     +1.0                 28,597   3,727 um2  11_first_full_pass
-31   acs_order   25,897  sign-off             -92.8     -0.83     +1.0                 126      3,727 um2  11_first_full_pass
-32   acs_bank    47,809  routed, GDS          -408.6    -216.9    -33.8      208,924   559,723  7,117 um2  11_first_full_pass
-33   acs         33,699  global route         -1,240    -277      -475       0                  5,321 um2  11_first_full_pass
-34   acs         37,570  global route         -527      -37.3     -131       0                  5,379 um2  11_first_full_pass
-35   acs         38,064  routed, GDS          -357      -5.18     -153.9     0         1,059    5,492 um2  11_first_full_pass
-36   acs_bank    47,809  sign-off             -406.7    -157.5    -34.7                17,551   7,056 um2  11_first_full_pass
-===  ==========  ======  ===================  ========  ========  =========  ========  =======  =========  =============================
+===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================
+Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Cell area  Record
+===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================
+0    trial bank  45,128      pins                 failed                                                       00_pin_groups
+1    acs_order   21,370      global placement     -2,835    -5,922                                             01_scan_enable_chain
+2    acs_bank    39,051      global placement     -2,564    -9,286                                             01_scan_enable_chain
+3    acs_order   21,370      detailed             -268      -4.31                                   not kept   02_reset_gating
+4    acs_bank    39,051      detailed             -286      -7.02                                   not kept   02_reset_gating
+5    acs_order   22,187      detailed             -140      -2.18                                   3,390 um2  03_port_paths
+6    acs_bank    27,851      detailed             -125      -7.31                                   5,024 um2  03_port_paths
+7    acs_order   22,187      detailed             -140      -2.30                                   3,411 um2  03_port_paths
+8    acs_bank    27,851      detailed             -134      -10.7                                   not kept   03_port_paths
+9    acs_order   22,187      detailed             -137      -2.08                                   3,390 um2  03_port_paths
+10   acs_bank    27,851      detailed             -124      -4.56                                   5,078 um2  03_port_paths
+11   acs_bank    27,851      detailed             -124      -1.98                                   5,103 um2  03_port_paths
+12   acs_order   22,282      detailed             +1.9      0                                       3,428 um2  04_context_band
+13   acs_bank    31,124      detailed             -157      -6.13                                   5,798 um2  04_context_band
+14   acs_bank    31,182      detailed             -49       -0.14                                   5,766 um2  05_first_full_placement
+15   acs_order   22,227      detailed             +0.3      0                                       3,425 um2  05_first_full_placement
+16   acs         18,810      detailed             -70       -0.10                                   4,447 um2  05_first_full_placement
+17   acs_bank    31,182      detailed             -29       -0.15                                   5,816 um2  07_port_gates_and_scan_enable
+18   acs_order   22,227      detailed             +17.4     0                                       3,425 um2  07_port_gates_and_scan_enable
+19   acs_bank    31,182      detailed             -12.6     -0.10                                   5,814 um2  07_port_gates_and_scan_enable
+20   acs_order   22,227      detailed             +3.6      0                                       3,425 um2  07_port_gates_and_scan_enable
+21   acs         18,810      detailed             -0.6      -0.001                                  4,457 um2  07_port_gates_and_scan_enable
+22   acs_order   25,255      routed, GDS          -35.6     -0.12     -15        0         0        3,685 um2  06_order_route
+23   acs_order   25,750      clock tree           -6.6      -0.01     +3.4                          3,789 um2  09_clock_trees
+24   acs_bank    43,227      clock tree           -47.6     -5.90     -24.5                         6,673 um2  09_clock_trees
+25   acs_order   25,897      global route         -81.2     -0.60     +0.8       23                 3,803 um2  09_clock_trees
+26   acs         23,089      detailed             -5.0      -0.008                                  4,400 um2  09_clock_trees
+27   acs         33,699      clock tree           -325      -1.09     +3.2                          5,321 um2  09_clock_trees
+28   acs_order   25,897      routed, GDS          -91.5     -1.00     +0.1       23        1,506    3,803 um2  09_clock_trees
+29   acs_bank    47,809      global route         -311.7    -106.7    -46.8      208,924            7,117 um2  11_first_full_pass
+30   acs_order   25,897      sign-off, stale GDS  -92.8     -0.83     +1.0                 28,597   3,727 um2  11_first_full_pass
+31   acs_order   25,897      sign-off             -92.8     -0.83     +1.0                 126      3,727 um2  11_first_full_pass
+32   acs_bank    47,809      routed, GDS          -408.6    -216.9    -33.8      208,924   559,723  7,117 um2  11_first_full_pass
+33   acs         33,699      global route         -1,240    -277      -475       0                  5,321 um2  11_first_full_pass
+34   acs         37,570      global route         -527      -37.3     -131       0                  5,379 um2  11_first_full_pass
+35   acs         38,064      routed, GDS          -357      -5.18     -153.9     0         1,059    5,492 um2  11_first_full_pass
+36   acs_bank    47,809      sign-off             -406.7    -157.5    -34.7                17,551   7,056 um2  11_first_full_pass
+37   acs         38,064      sign-off, stopped                                                                 11_first_full_pass
+38   flat        all levels  flat timing          -385.7    -90.0     -131.7                                   11_first_full_pass
+===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================

@@ -28,7 +28,7 @@ placement. The first full pass is recorded in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | order partition OPEN (21 checks pass), bank FAIL (open items below), top: run 37 unfinished at this commit, its gate-level build stopped on a cell and a net of one name | runs 31, 36, 37 |
+| Sign-off | SIGNOFF PASS at every level | order partition OPEN (21 checks pass), bank FAIL (open items below), top: run 37 without a verdict, its netlist did not build (a cell and a net of one name) and the kernel stopped it for memory before timing, DRC and LVS | runs 31, 36, 37 |
 | Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | order partition -92.8 ps, bank -406.7 ps | runs 31, 36 |
 | Hold at FF, routed | >= 0 | order partition +1.0 ps, bank -34.7 ps | runs 31, 36 |
 | Core clock, setup at SS, placed | WNS >= 0 | bank -12.6 ps, order partition +3.6 ps, top +10.3 ps | runs 19, 20, 34 |
@@ -86,7 +86,9 @@ Open:
   repaired at global route in this pass. Its first sign-off run could not
   build the gate-level netlist, in which a delay buffer ahead of the tree
   and its net share the name `ring_clk_top_delay_0`; the tree stage now
-  names them apart, for the next build of the top's tree.
+  names them apart, for the next build of the top's tree. That run was then
+  stopped by the kernel for memory (46.8 GB) beside other jobs, so the top
+  has no full sign-off run yet.
 - Flat timing across the hierarchy fails (run 38), and reads two sets of
   SPEF warnings: the top's cell and net of one name, and 16 lines in which
   the bank's `ctx_valid` port net does not join the top's. The IR-drop share
