@@ -63,35 +63,21 @@ handoff-order: route-order
 	$(call handoff_views,acs_order)
 
 # The top is placed on the placed partitions' views, whose arcs start at an
-# ideal clock like the top's own. From the clock tree on it reads views of
-# the partitions' clock tree databases, whose arcs carry each partition's
-# tree, so that the top can be built while the partitions route. Sign-off
-# reads the routed hand-off views. The top's stages see a build folder in
-# which each partition's folder is its cts_views/.
+# ideal clock like the top's own. From the clock tree on it reads the routed
+# partitions' hand-off views, the ones that sign-off reads: views of their
+# clock-tree databases differ from the routed ones (the bank's clock-to-output
+# at FF: shortest 120.2 ps against 108.9, longest 392.3 against 502.3), and a
+# top balanced to such views misses hold on the final ones. The top's stages
+# see a build folder in which each partition's folder is its handoff/.
 PARTITION_GDS = $(FLOW_BUILD)/acs_bank/acs_bank.gds $(FLOW_BUILD)/acs_order/acs_order.gds
 ROUTED_VIEWS = $(FLOW_BUILD)/top_views
-ROUTED_VIEW_FILES = $(foreach level,acs_bank acs_order,$(foreach corner,slow fast,$(FLOW_BUILD)/$(level)/cts_views/$(level)_$(corner).lib))
+ROUTED_VIEW_FILES = $(foreach level,acs_bank acs_order,$(foreach corner,slow fast,$(FLOW_BUILD)/$(level)/handoff/$(level)_$(corner).lib))
 
-define cts_views
-	mkdir -p $(FLOW_BUILD)/$(1)/cts_views
-	sed '/set_driving_cell/d' $(call flow_sdc,$(1)) > $(FLOW_BUILD)/$(1)/cts_views/$(1)_views.sdc
-	$(foreach corner,slow fast,$(STAGE) --dir $(FLOW_BUILD)/$(1) --stage 14_views_$(corner) --after 14_cts \
-	  --inputs $(SCRIPTS)/cts_views.tcl $(COMMON) $(CURDIR)/flow/$(1)/settings.tcl $(FLOW_BUILD)/$(1)/cts_views/$(1)_views.sdc \
-	  --outputs $(FLOW_BUILD)/$(1)/cts_views/$(1)_$(corner).lib \
-	  --env LEVEL=$(1) SDC=$(FLOW_BUILD)/$(1)/cts_views/$(1)_views.sdc ODB_IN=$(FLOW_BUILD)/$(1)/14_cts.odb \
-	    VIEW=$(corner) CORNERS=$(corner) \
-	  -- $(OPENROAD_RUN) $(SCRIPTS)/cts_views.tcl$(newline))
-endef
-
-.PHONY: cts-views
-cts-views:
-	$(call cts_views,acs_bank)
-	$(call cts_views,acs_order)
-
-route-top: cts-views
+# route-all makes the hand-off views first; route-top alone takes them as they stand.
+route-top:
 	mkdir -p $(ROUTED_VIEWS)
-	ln -sfn ../acs_bank/cts_views $(ROUTED_VIEWS)/acs_bank
-	ln -sfn ../acs_order/cts_views $(ROUTED_VIEWS)/acs_order
+	ln -sfn ../acs_bank/handoff $(ROUTED_VIEWS)/acs_bank
+	ln -sfn ../acs_order/handoff $(ROUTED_VIEWS)/acs_order
 	ln -sfn ../acs $(ROUTED_VIEWS)/acs
 	$(call clock_and_global_route,acs,$(ROUTED_VIEW_FILES),FLOW_BUILD=$(ROUTED_VIEWS))
 	$(call detail_route_and_finish,acs,$(ROUTED_VIEW_FILES),$(PARTITION_GDS),FLOW_BUILD=$(ROUTED_VIEWS))

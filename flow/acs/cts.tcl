@@ -41,10 +41,55 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
-# Root buffers and the partitions' branch beside the clock pins
+# Root buffers beside the clock pins, and the partitions' branch
+# In run 35 one buffer at the west pin drove all five partition clock pins
+# along the row's south edge. Repair buffered that net as a chain, and at FF
+# the pins' arrivals spread from 103 ps (u_bank0) to 381 ps (u_bank3) on the
+# routed parasitics, which made most of the top's hold misses between the
+# partitions and the top. The branch is now a tree in the south strip, where
+# each net runs straight: a buffer below the pin at the strip's west end, a
+# root under the middle of the row, and one buffer under each group of
+# partitions. The groups are then matched by delay buffers ahead of their
+# own buffer.
+set partition_groups {{u_bank0 u_bank1} {u_order} {u_bank2 u_bank3}}
 set core [$block getCoreArea]
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+proc new_buffer {name master x y} {
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# A delay buffer at the location given, between a buffer's input and its net
+proc delay_ahead {inst name x y} {
+  set input [$inst findITerm A]
+  set old_net [$input getNet]
+  set delay [new_buffer $name $::delay_master $x $y]
+  set net [new_clock_net ${name}_net]
+  $input disconnect
+  $input connect $net
+  [$delay findITerm A] connect $old_net
+  [$delay findITerm Y] connect $net
+  return $delay
+}
+
+set row_bottom 1000000000
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $hardened_blocks} {
+    set row_bottom [expr {min($row_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+set strip_y [expr {$row_bottom - 3 * $dbu}]
+
 foreach port {clk ring_clk} {
   set bterm [$block findBTerm $port]
   set box [$bterm getBBox]
@@ -54,15 +99,53 @@ foreach port {clk ring_clk} {
   foreach iterm [[$bterm getNet] getITerms] {
     [$iterm getInst] setLocation $pin_x $pin_y
   }
-  set branch [odb::dbInst_create $block $buffer_master ${port}_partition_buffer]
-  $branch setLocation $pin_x $pin_y
-  $branch setPlacementStatus PLACED
-  set branch_net [odb::dbNet_create $block ${port}_partitions]
-  $branch_net setSigType CLOCK
+  set branch [new_buffer ${port}_partition_buffer $buffer_master $pin_x $pin_y]
+  set branch_net [new_clock_net ${port}_partitions]
   [$branch findITerm A] connect [$bterm getNet]
   [$branch findITerm Y] connect $branch_net
+
+  set corner [new_buffer ${port}_partition_corner $buffer_master $pin_x $strip_y]
+  [$corner findITerm A] connect $branch_net
+  set corner_net [new_clock_net ${port}_partition_corner_net]
+  [$corner findITerm Y] connect $corner_net
+
+  set all_x {}
   foreach pin [dict get $partition_pins $port] {
-    $pin connect $branch_net
+    set pin_box [$pin getBBox]
+    lappend all_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  }
+  set root_x [expr {round([tcl::mathop::+ {*}$all_x] / double([llength $all_x]))}]
+  set root [new_buffer ${port}_partition_root $buffer_master $root_x $strip_y]
+  set partition_root($port) $root
+  [$root findITerm A] connect $corner_net
+  set root_net [new_clock_net ${port}_partition_root_net]
+  [$root findITerm Y] connect $root_net
+
+  set index 0
+  foreach group $partition_groups {
+    set group_pins {}
+    set group_x {}
+    foreach pin [dict get $partition_pins $port] {
+      if {[[$pin getInst] getName] in $group} {
+        lappend group_pins $pin
+        set pin_box [$pin getBBox]
+        lappend group_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      }
+    }
+    if {[llength $group_pins] != [llength $group]} {
+      error "cts: $port reaches [llength $group_pins] pins of the group $group"
+    }
+    set x [expr {round([tcl::mathop::+ {*}$group_x] / double([llength $group_x]))}]
+    set buffer [new_buffer ${port}_partition_group_$index $buffer_master $x $strip_y]
+    [$buffer findITerm A] connect $root_net
+    set group_net [new_clock_net ${port}_partition_group_net_$index]
+    [$buffer findITerm Y] connect $group_net
+    foreach pin $group_pins {
+      $pin connect $group_net
+    }
+    dict set group_buffer $port $index $buffer
+    dict set group_location $port $index [list $x $strip_y]
+    incr index
   }
 }
 global_connect
@@ -108,41 +191,70 @@ proc mean_arrival {pins} {
   return [expr {$total / $count}]
 }
 
+# Mean arrival plus insertion delay of a list of partition instances
+proc partition_arrival {instances port} {
+  set total 0.0
+  foreach name $instances {
+    set inst [$::block findInst $name]
+    set pin [get_pins $name/$port]
+    set total [expr {$total + [mean_arrival $pin] + [insertion_delay [[$inst getMaster] getName] $port]}]
+  }
+  return [expr {$total / [llength $instances]}]
+}
+
 # Matching
-# The top's own tree takes buffers ahead of its root until its registers'
-# mean arrival meets the partitions' registers, as far as one buffer allows.
+# First the partition groups: the earliest group takes a delay buffer ahead
+# of its own buffer until it is within 12 ps of the latest. Then the top's
+# registers and the partitions: whichever side is earlier takes buffers
+# ahead of its root until the two means meet, as far as one buffer allows.
 foreach port {clk ring_clk} {
-  set blocks {}
-  set pins {}
+  for {set count 0} {$count < 40} {incr count} {
+    set arrivals {}
+    set index 0
+    foreach group $partition_groups {
+      lappend arrivals [list $index [partition_arrival $group $port]]
+      incr index
+    }
+    set arrivals [lsort -real -index 1 $arrivals]
+    lassign [lindex $arrivals 0] early early_arrival
+    set late_arrival [lindex $arrivals end 1]
+    puts [format "cts: %s partition groups %s" $port [join [lmap entry [lsort -integer -index 0 $arrivals] {format "%.1f" [lindex $entry 1]}] " "]]
+    if {$early_arrival >= $late_arrival - 12.0} {
+      break
+    }
+    delay_ahead [dict get $group_buffer $port $early] ${port}_partition_delay_${early}_$count \
+      {*}[dict get $group_location $port $early]
+    estimate_parasitics -placement
+  }
+
+  set instances {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $hardened_blocks} {
-      lappend blocks [[$inst getMaster] getName]
-      lappend pins [get_pins [$inst getName]/$port]
+      lappend instances [$inst getName]
     }
   }
-  set inside 0.0
-  foreach name $blocks {
-    set inside [expr {$inside + [insertion_delay $name $port]}]
-  }
-  set partitions [expr {[mean_arrival $pins] + $inside / [llength $blocks]}]
   set registers [all_registers -clock $port -clock_pins]
-  puts "cts: $port reaches [llength $pins] partition pins and [llength $registers] register clock pins"
+  puts "cts: $port reaches [llength $instances] partition pins and [llength $registers] register clock pins"
 
   set bterm [$block findBTerm $port]
   for {set count 0} {$count < 40} {incr count} {
     set own [mean_arrival $registers]
+    set partitions [partition_arrival $instances $port]
     puts [format "cts: %s top registers %.1f ps, partitions %.1f ps, %d delay buffers" $port $own $partitions $count]
-    if {$own >= $partitions - 12.0} {
+    if {abs($own - $partitions) <= 12.0} {
       break
     }
-    set delay [odb::dbInst_create $block $delay_master ${port}_top_delay_$count]
-    $delay setLocation {*}$location($port)
-    $delay setPlacementStatus PLACED
+    if {$own > $partitions} {
+      delay_ahead $partition_root($port) ${port}_partition_delay_root_$count \
+        {*}[lrange [$partition_root($port) getLocation] 0 1]
+      estimate_parasitics -placement
+      continue
+    }
+    set delay [new_buffer ${port}_top_delay_$count $delay_master {*}$location($port)]
     # The net takes a name of its own: a cell and a net of one name cannot
     # both stand in the Verilog netlist (run 37's gate-level build stopped on
     # ring_clk_top_delay_0).
-    set delay_net [odb::dbNet_create $block ${port}_top_delay_net_$count]
-    $delay_net setSigType CLOCK
+    set delay_net [new_clock_net ${port}_top_delay_net_$count]
     foreach iterm [[$bterm getNet] getITerms] {
       if {[[$iterm getInst] getName] ne "${port}_partition_buffer"} {
         $iterm disconnect
