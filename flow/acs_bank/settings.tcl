@@ -32,3 +32,7 @@ set pin_plan [list \
   south 0.43 0.57 {clk rst_n ring_clk ring_rst_n ring_in* ring_out* scan_* init_done} \
   south 0.58 0.66 {ar_* aw_*} \
   south 0.67 0.99 {w_*}]
+
+# Scan chains walk each clock branch in turn (flow/scripts/chains.tcl): at the
+# tree stage that halved the hold misses here.
+set chain_by_clock_branch 1

@@ -36,3 +36,7 @@ set pin_plan [list \
   north 0.41 0.59 {rpl_slot* rpl_desc* dsp_credit} \
   north 0.60 0.98 $ports(east) \
   south 0.40 0.60 {clk rst_n ring_clk ring_rst_n ring_in* ring_out* scan_* init_done ing_hold}]
+
+# Scan chains walk each clock branch in turn (flow/scripts/chains.tcl): at the
+# tree stage that halved the hold misses here.
+set chain_by_clock_branch 1
