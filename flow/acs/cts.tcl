@@ -33,6 +33,61 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Strips
+# The top's registers stand in the north and south strips. One tree over
+# both ran its trunk from the west pin into the north strip, east along it,
+# over the row on M7 and back west along the south strip: in run 39 a south
+# register took 701 ps at FF through ten buffers, and the trunk's nets
+# carried 30% more wire at global route than the tree stage had estimated.
+# Each strip now gets a tree of its own under a buffer at the middle of its
+# sinks, and the west strip's few sinks join the nearer strip. The builder
+# balances the two like branches behind clock gates. In trial run 44, hold at
+# FF before repair at global route was -79.5 ps against -173.8 ps, and setup
+# on paths other than scan_en -264.1 ps against -343.8 ps.
+set row_low 1000000000
+set row_high -1000000000
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $hardened_blocks} {
+    set row_low [expr {min($row_low, [[$inst getBBox] yMin])}]
+    set row_high [expr {max($row_high, [[$inst getBBox] yMax])}]
+  }
+}
+set strip_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+foreach port {clk ring_clk} {
+  set port_net [[$block findBTerm $port] getNet]
+  set members [dict create north {} south {}]
+  foreach iterm [$port_net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set strip [expr {$y >= ($row_low + $row_high) / 2 ? "north" : "south"}]
+    dict lappend members $strip $iterm
+  }
+  foreach strip {north south} {
+    set loads [dict get $members $strip]
+    puts "cts: $port has [llength $loads] sinks in the $strip strip"
+    if {![llength $loads]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set tap [odb::dbInst_create $block $strip_master ${port}_strip_${strip}]
+    $tap setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    $tap setPlacementStatus PLACED
+    set tap_net [odb::dbNet_create $block ${port}_strip_${strip}_net]
+    $tap_net setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+    [$tap findITerm A] connect $port_net
+    [$tap findITerm Y] connect $tap_net
+  }
+}
+
 # Tree
 repair_clock_inverters
 clock_tree_synthesis \

@@ -1,4 +1,4 @@
-# Top global route, without timing repair in this first full pass
+# Top global route, with repair of slew, capacitance and hold
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scripts/open.tcl
 
@@ -27,12 +27,13 @@ report_checks -corner fast -path_delay min -group_path_count 20 -format full_clo
   -fields {slew cap fanout} -digits 1 > $report_dir/groute_unrepaired_hold.rpt
 
 # Repair
-# On this route's parasitics the top's tree of run 34 missed hold at FF by
-# 131 ps (TNS -107.7 ns), where the tree stage had estimated -4.6 ps, and
-# hold repair had not finished its first pass after 20 minutes. For this
-# first full pass only slew and capacitance are repaired here; the hold and
-# setup misses stay for closure and are measured at sign-off.
+# Slew and capacitance first, then hold on the route's parasitics. With one
+# tree over both strips (run 34) hold repair here had not finished its first
+# pass after 20 minutes at -131 ps; with a tree for each strip (trial run
+# 44) it met 1,469 endpoints, took 18 minutes on four threads with 2,437
+# buffers, and left -24.5 ps on clk. Setup stays for closure.
 repair_design -slew_margin 15 -cap_margin 10
+repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair.rpt -verbose
