@@ -142,7 +142,9 @@ setup at SS -481.8 ps, only on ``scan_en``, on the route's parasitics.
 
 .. figure:: acs_congestion.png
 
-   Congestion of the top's global route (run 35). Left: M2, M4 and M6;
+   Congestion of the top's global route. The file now holds run 39's map
+   (``12_clock_branches.rst``); run 35's is the one committed at ``5a43e80``.
+   Left: M2, M4 and M6;
    right: M3, M5 and M7. The partitions are grey on the left, where no
    horizontal track crosses them. The hatched square is the keep-out.
 
@@ -250,4 +252,5 @@ the net ``u_bankN/ctx_valid``. The second was not traced further.
 
 .. figure:: acs_routed.png
 
-   The routed top of run 35, with the routed partitions' outlines.
+   The routed top, with the routed partitions' outlines. The file now holds
+   run 39's picture; run 35's is the one committed at ``5a43e80``.

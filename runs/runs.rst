@@ -15,7 +15,14 @@ detailed router's violations. Rows of a ``signoff run`` ("sign-off") give
 its worst setup at SS and hold at FF over both modes, the TNS of its worst
 setup item, its GDS markers in the DRC column, and its cell area, which
 leaves out taps. The top's setup at global route (runs 33 to 35) is on the
-flow's free ``scan_en`` except in run 33.
+flow's free ``scan_en`` except in run 33. From run 39 on, the top's cells are
+counted from its final DEF without taps and fillers, and its flow figures
+leave out ``scan_en``; trial rows (41 to 44) ran outside the make targets,
+and their DRC column is the router's last count before they were stopped.
+Runs 45 to 48 are ``signoff run --only`` on run 39's GDS after the whole
+run (40) was stopped for memory: run 46's DRC column is the routing check's
+router violations, run 47's the DRC markers in the 40 of 329 windows checked
+before it was stopped, and run 48 (LVS) was stopped by the kernel.
 
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================
 Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Cell area  Record
@@ -59,4 +66,15 @@ Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps) 
 36   acs_bank    47,809      sign-off             -406.7    -157.5    -34.7                17,551   7,056 um2  11_first_full_pass
 37   acs         38,064      sign-off, stopped                                                                 11_first_full_pass
 38   flat        all levels  flat timing          -385.7    -90.0     -131.7                                   11_first_full_pass
+39   acs         34,621      routed, GDS          -254.9              -124.5     78        886                 12_clock_branches
+40   acs         34,621      sign-off, stopped                                                                 12_clock_branches
+41   acs_order   trial       global route         -58.2               -4.8       0         972                 12_clock_branches
+42   acs_bank    trial       clock tree           -33.0     -5.08     -24.1                                    12_clock_branches
+43   acs         trial       routed, ECO trial                        -21.9                                    12_clock_branches
+44   acs         trial       global route         -234.5              -24.5      0                             12_clock_branches
+45   acs         34,621      sign-off, timing     -254.9    -6.78     -119.4                                   12_clock_branches
+46   acs         34,621      sign-off, layout                                              855                 12_clock_branches
+47   acs         34,621      sign-off, DRC part                                            60,089              12_clock_branches
+48   acs         34,621      sign-off, LVS                                                                     12_clock_branches
+49   flat        all levels  flat timing          -385.7    -107.1    -141.2                                   12_clock_branches
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================

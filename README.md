@@ -9,16 +9,17 @@ bank caches 256 of them. The design is in ASAP7 at 850 MHz: a top level with
 the ingress hash, dispatch crossbar, release fan-out and AXI4 master, four
 hardened context banks and one hardened order partition, with 24 SRAMs.
 
-![Routed top level, run 35](runs/acs_routed.png)
+![Routed top level, run 39](runs/acs_routed.png)
 
 The RTL is frozen at commit `f9a0f85`. From there on an RTL change needs a
 reason from a report, a review or a failing test. The die outline is fixed at
 464.40 x 349.92 um (specification, "Die outline").
 
 The figures below come from the runs named in each row of
-[runs/runs.rst](runs/runs.rst), made at commit `6caead5` and its
-predecessors, and the bench, coverage and mutant figures from `signoff run`
-on the routed partitions (runs 31 and 36). Routed figures are from
+[runs/runs.rst](runs/runs.rst): the top's (runs 39 and 45 to 49) at commit
+`ff59a9e`, the partitions' at commit `6caead5` and its predecessors, and
+the bench, coverage and mutant figures from `signoff run` on the routed
+partitions (runs 31 and 36). Routed figures are from
 `signoff run` in both modes with extracted parasitics; timing is at the slow
 corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with
 35 ps of uncertainty and 5% derates. Placed figures have ideal clocks,
@@ -28,15 +29,14 @@ placement. The first full pass is recorded in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | order partition OPEN (21 checks pass), bank FAIL (open items below), top: run 37 without a verdict, its netlist did not build (a cell and a net of one name) and the kernel stopped it for memory before timing, DRC and LVS | runs 31, 36, 37 |
-| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | order partition -92.8 ps, bank -406.7 ps | runs 31, 36 |
-| Hold at FF, routed | >= 0 | order partition +1.0 ps, bank -34.7 ps | runs 31, 36 |
+| Sign-off | SIGNOFF PASS at every level | order partition OPEN (21 checks pass), bank FAIL (open items below), top: no verdict, its whole run was stopped by the kernel for memory (46.5 GB in the command's own process); every check then ran in groups, and the top fails slack, electrical, clocks, constrained, macros, routing and DRC; its LVS does not fit the machine's memory (a 'tool:' row) | runs 31, 36, 40, 45 to 48 |
+| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | order partition -92.8 ps, bank -406.7 ps, top -254.9 ps (108 endpoints, nets across the partition row) | runs 31, 36, 45 |
+| Hold at FF, routed | >= 0 | order partition +1.0 ps, bank -34.7 ps, top -119.4 ps (541 endpoints; -163.1 ps at SS) | runs 31, 36, 45 |
 | Core clock, setup at SS, placed | WNS >= 0 | bank -12.6 ps, order partition +3.6 ps, top +10.3 ps | runs 19, 20, 34 |
-| Top routed, flow's extraction | hold >= 0 | hold at FF -133.3 ps on internal paths (global route repaired for slew only); setup misses only on the flow's free `scan_en`; 1,059 router violations | run 35 |
-| Routing and GDS | no router violation, DRC and LVS clean | order partition 1,497 router violations, 126 DRC markers, 61 shorts; bank 68,476, 17,551 and 348 | runs 31, 36 |
-| Slew | 320 ps data, 60 ps clock pins at TT | order partition one pin at 325.4 ps, four spare-flop clock pins at 78.3 ps; bank 588 pins up to 566.9 ps, 13 clock pins up to 83.8 ps | runs 31, 36 |
-| Static IR drop | per the limits | order partition 0.46%, bank 0.73% | runs 31, 36 |
-| Power at the bench's workload | per the limits | order partition 23.3 mW, bank 43.1 mW | runs 31, 36 |
+| Routing and GDS | no router violation, DRC and LVS clean | order partition 1,497 router violations, 126 DRC markers, 61 shorts; bank 68,476, 17,551 and 348; top 855 router violations, 60,089 DRC markers in the 40 of 329 windows checked, LVS not run (memory) | runs 31, 36, 46, 47, 48 |
+| Slew | 320 ps data, 60 ps clock pins at TT | order partition one pin at 325.4 ps, four spare-flop clock pins at 78.3 ps; bank 588 pins up to 566.9 ps, 13 clock pins up to 83.8 ps; top 345 pins up to 531.4 ps (SS), 12 clock pins up to 255.4 ps | runs 31, 36, 45 |
+| Static IR drop | per the limits | order partition 0.46%, bank 0.73%, top 0.70% | runs 31, 36, 46 |
+| Power at the bench's workload | per the limits | order partition 23.3 mW, bank 43.1 mW, top's own cells 10.0 mW | runs 31, 36, 46 |
 | Sustained dispatch, one-beat releases | >= 1,000 per 1,000 cycles | 1,000, no bubble after the lead-in | bench `test=workload`, runs 31, 36 |
 | Uncontended hit, ingress to dispatch | <= 10 cycles | 9 on every bank | bench, runs 31, 36 |
 | Two-beat releases | bound of 500 per 1,000 cycles | 500 | bench, runs 31, 36 |
@@ -48,7 +48,7 @@ placement. The first full pass is recorded in
 | Die | 4:3, long side east-west | 464.40 x 349.92 um | run 26 |
 | SLVT share | <= 35% of cells | 0% at every level | layout check |
 | Keep-out, north-east | 45 x 45 um, no cells, no M1-M4 | no cell and no M1-M4 shape after the top's clock tree | run 27, layout check |
-| Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner | func SS setup -385.7 ps, hold -48.0 ps; func FF hold -131.7 ps (1,729 endpoints); paths across partition edges setup -176.6 ps, hold -84.8 ps; clk latency spread over the levels 327 ps at SS | `make check-flat`, run 38 |
+| Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner | func SS setup -385.7 ps, hold -196.5 ps (3,076 endpoints fail at SS); func FF hold -141.2 ps (2,311 endpoints); paths across partition edges setup -165.3 ps, hold -196.5 ps; clk latency spread over the levels 212.5 ps at SS | `make check-flat`, run 49 |
 | Scan chains | every flop on a chain, shift through every chain | bank 8,336 and 311 flops, order partition 4,469 and 319, shifted on the routed databases; top 43,812 and 1,916 on its placed database | runs 32, 28, 26 |
 
 ## What is closed and what is open
@@ -61,10 +61,12 @@ their tests ([doc/design_review.rst](doc/design_review.rst)), the two Murphi
 models, the Python reference model, the RTL of all three levels (frozen), the
 bench and its figures, coverage, the mutant bars at every level, constraints
 for the functional and shift modes, the die outline, the scan chains through
-the whole hierarchy, and both partitions routed to GDS with their hand-off
-views. On the routed partitions the bench, gate-level simulation,
-equivalence, RTL checks, structure, crossings, macros, grid, power, IR drop,
-corners, parasitics and the SDC checks pass in `signoff run`.
+the whole hierarchy, both partitions routed to GDS with their hand-off
+views, and the top routed to GDS on those views. On the routed partitions
+the bench, gate-level simulation, equivalence, RTL checks, structure,
+crossings, macros, grid, power, IR drop, corners, parasitics and the SDC
+checks pass in `signoff run`; on the routed top, the same checks but macros
+pass (runs 40, 45 and 46).
 
 Open:
 
@@ -79,20 +81,30 @@ Open:
 - The order partition: 1,497 router violations, 126 DRC markers and 61 shorts
   at its north pins; setup -92.8 ps on `lst_desc` inputs through three hold
   buffers each, and -87.0 ps at the `ctx_pop` outputs.
-- The top: routed to GDS (run 35) with 1,059 router violations left. On the
-  global route's parasitics its own tree is slower than the tree stage
-  estimated, and hold misses by 133 ps on the final database, on paths from
-  port flops and the partitions into the top's flops; timing was not
-  repaired at global route in this pass. Its first sign-off run could not
-  build the gate-level netlist, in which a delay buffer ahead of the tree
-  and its net share the name `ring_clk_top_delay_0`; the tree stage now
-  names them apart, for the next build of the top's tree. That run was then
-  stopped by the kernel for memory (46.8 GB) beside other jobs, so the top
-  has no full sign-off run yet.
-- Flat timing across the hierarchy fails (run 38), and reads two sets of
-  SPEF warnings: the top's cell and net of one name, and 16 lines in which
-  the bank's `ctx_valid` port net does not join the top's. The IR-drop share
-  per level and the two ECOs are open.
+- The top: rebuilt from its clock tree with the partitions fed by a tree
+  of their own in the south strip and timed on the routed hand-off views
+  (run 39), routed to GDS with 886 router violations left. Its whole
+  sign-off run was stopped by the kernel for memory (run 40: the command's
+  own process held 46.5 GB of 47 while it cut the GDS for DRC), so every
+  check then ran in groups (runs 45 to 48), which give no verdict. Open
+  there: setup -254.9 ps and slew up to 531.4 ps on nets that cross the
+  partition row, where no row takes a repeater; hold -119.4 ps at FF (the
+  partitions, matched to the top's registers at SS, take their clock later
+  at FF, and hold was not repaired at global route in this build); 32
+  endpoints that the banks' tied `ar_entry` bits leave untimed (an RTL
+  change after freeze); the partitions' abstracts that the top was placed
+  with differ from the routed ones; 855 router violations at the north
+  pins; clock skew and slew at `u_axi`; DRC (60,089 markers in the 40 of 329
+  windows checked before it was stopped for time). Sign-off's LVS of the top
+  needs more than the machine's 47 GB (its process reached 49.0 GB alone),
+  so it stays open as a 'tool:' row. A tree for each strip and hold repair
+  at global route are in the top's flow for its next build (trial run 44:
+  hold -24.5 ps and setup -234.5 ps after global route, against -83.3 and
+  -378.5 ps in run 39); see
+  [runs/12_clock_branches.rst](runs/12_clock_branches.rst).
+- Flat timing across the hierarchy fails (run 49), and reads 16 lines of
+  SPEF warnings in which the bank's `ctx_valid` port net does not join the
+  top's. The IR-drop share per level and the two ECOs are open.
 - Setup after the bank's clock tree: the bank's `rls_data` and `evt_desc`
   inputs each fan out to eight (four) gated entries instead of one flop
   beside the pin; closing them needs a port register, which is an RTL change
@@ -116,9 +128,12 @@ Known weaknesses:
 - The top has no cell beside the partitions outside the west strip: with the
   partitions on M1 to M6 and M7 running north to south only, a net between
   two channels can only go round through a strip.
-- The top's route is built on views of the partitions' clock-tree databases,
-  whose latency can differ from the routed partitions' hand-off views that
-  sign-off reads.
+- The top is placed on the partitions' placed abstracts and views, and
+  routed on the routed hand-off views; sign-off's `macros` check finds the
+  two abstracts differ (obstructions).
+- A hold repair on the routed database (`flow/scripts/eco_hold.tcl`) mends
+  hold in its trial but its detailed route then takes up the whole top
+  again, so no level uses it yet.
 - The specification gives every output valid its own gate flop, but the
   partitions' `ring_out_valid` is still gated by the ring node's shared port
   reset.
