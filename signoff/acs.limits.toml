@@ -99,3 +99,18 @@ min = 1000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 10
+
+# Die outline fixed at RTL freeze: 4:3, long side east-west
+[[goal]]
+figure = "die_width_um"
+min = 464.39
+max = 464.41
+
+[[goal]]
+figure = "die_height_um"
+min = 349.91
+max = 349.93
+
+[[goal]]
+figure = "die_area_um2"
+max = 162503
