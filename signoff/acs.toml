@@ -1,18 +1,23 @@
 # Scheduler top, with the banks and the order partition as hardened blocks
 include = "signoff/acs.limits.toml"
 design = "design.json"
+# The top's DRC takes hours at six to eight cores: every tool's time-out is
+# multiplied by this.
+patience = 6
 
 # A placed database can stand in for the routed one while the layout is
-# unfinished (-D layout=...), for the checks that read only the netlist, and
-# the partitions' views can come from another folder (-D views=...).
+# unfinished (-D layout=...), for the checks that read only the netlist, the
+# partitions' views can come from another folder (-D views=...), and a kept
+# copy of a top build can be judged while the next one is built (-D top=...).
 [vars]
-layout = "build/flow/acs/17_final.odb"
+top = "build/flow/acs"
+layout = "$top/17_final.odb"
 views = "build/flow"
 
 [files]
-synth = "build/flow/acs/1_synth.v"
+synth = "$top/1_synth.v"
 odb = "$layout"
-gds = "build/flow/acs/acs.gds"
+gds = "$top/acs.gds"
 
 [[mode]]
 name = "func"
