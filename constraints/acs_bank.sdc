@@ -62,18 +62,21 @@ set core_outputs [get_ports {
     w_valid w_data[*] w_last
     scan_out[0]
 }]
-set_input_delay {*}$core -min 0 $core_inputs
+# The minimum delays are the sending flop's earliest output at FF less the
+# 25 ps of clock skew that the top allows between levels (Sandalwood-ACS
+# floorplan, "Port budgets").
+set_input_delay {*}$core -min 19 $core_inputs
 set_input_delay {*}$core -max 926 $core_inputs
-set_output_delay {*}$core -min 0 $core_outputs
+set_output_delay {*}$core -min -10 $core_outputs
 set_output_delay {*}$core -max 926 $core_outputs
 
 # ring ports, 3000 ps inside the bank
 set ring [at_mean_arrival ring_clk]
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*] scan_in[1]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*] scan_out[1]}]
-set_input_delay {*}$ring -min 0 $ring_inputs
+set_input_delay {*}$ring -min 19 $ring_inputs
 set_input_delay {*}$ring -max 7000 $ring_inputs
-set_output_delay {*}$ring -min 0 $ring_outputs
+set_output_delay {*}$ring -min -10 $ring_outputs
 set_output_delay {*}$ring -max 7000 $ring_outputs
 
 # resets

@@ -324,9 +324,31 @@ port. A change of ``scan_en`` happens only under test, where it has a whole
 10 ns shift cycle to reach the partitions, which are up to 400 um from the west
 edge.
 
-The minimum delays are 0 on both sides, so each partition meets hold against
-its own mean clock edge. The skew between partitions is left to the top's run
-and to flat timing, where the top balances the partitions' clock pins.
+Every partition input is launched by a port flop at the top or in another
+partition, so its earliest change at the pin is that flop's clock-to-output and
+output buffer at FF, less the clock skew that the top allows between levels.
+The receiving side is the mirror image. We take the port flop (``SDFHx1``) and
+output buffer (``BUFx2``) of the RVT library at FF, with the 5% early derate,
+and give the top 25 ps of skew between the clock pins of any two levels, at SS
+and at FF alike:
+
+==========================  ===========  ============================================
+Term                        FF, early    Source
+==========================  ===========  ============================================
+clock to ``QN``             28.9 ps      ``SDFHx1``, 20 ps clock slew, 0.95 x 30.4
+output buffer               15.5 ps      ``BUFx2`` into about 2 fF, 0.95 x 16.3
+input buffer                16.0 ps      ``BUFx2`` ahead of the port flop, 0.95 x 16.8
+flop hold time              -0.5 ps      ``SDFHx1``
+skew between levels         25 ps        the top's clock tree
+==========================  ===========  ============================================
+
+An input's minimum delay is 28.9 + 15.5 - 25 = 19.4 ps, rounded down to 19 ps. An
+output's minimum delay is the receiver's input buffer less its hold time and
+the skew, 16.0 + 0.5 - 25 = -8.5 ps, rounded down to -10 ps, so an output must
+change at least 10 ps after the clock edge. Both apply to core, ring and shift
+ports alike, since the ring and scan flops are the same cells. The top's tree
+must hold the skew between levels to 25 ps at both corners, and flat timing
+judges every path across an edge with the real clocks.
 
 The raw resets have no clock. Each is bounded by a maximum delay of one core
 period from the pin and has no hold check. A reset that reaches a gated port
