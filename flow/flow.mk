@@ -65,6 +65,7 @@ define global_place
 	  --inputs $(call level_script,$(1),floorplan) $(COMMON) $(CURDIR)/flow/$(1)/settings.tcl $(call flow_sdc,$(1)) $(2) \
 	  --outputs $(FLOW_BUILD)/$(1)/2_floorplan.odb \
 	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) NETLIST=$(FLOW_BUILD)/$(1)/1_synth.v ODB_OUT=$(FLOW_BUILD)/$(1)/2_floorplan.odb \
+	    $(if $(filter acs,$(1)),BLOCK_LEF_FOLDER=handoff) \
 	  -- $(OPENROAD_RUN) $(call level_script,$(1),floorplan)
 	$(call openroad_stage,$(1),2_floorplan,3_macros,$(call level_script,$(1),macros))
 	$(call openroad_stage,$(1),3_macros,4_pins,$(SCRIPTS)/pins.tcl)
@@ -93,7 +94,7 @@ define partition_views
 	$(call view_stage,$(1),12_detail_place,13_typical,$(SCRIPTS)/abstract.tcl,$(FLOW_BUILD)/$(1)/$(1)_typical.lib,VIEW=typical CORNERS=typical)
 endef
 
-PARTITION_VIEWS = $(foreach level,acs_bank acs_order,$(FLOW_BUILD)/$(level)/$(level).lef \
+PARTITION_VIEWS = $(foreach level,acs_bank acs_order,$(FLOW_BUILD)/$(level)/handoff/$(level).lef \
   $(FLOW_BUILD)/$(level)/$(level)_slow.lib $(FLOW_BUILD)/$(level)/$(level)_fast.lib)
 
 # Placed layout picture of a level, for the run records. The top draws its
@@ -123,7 +124,8 @@ flow-order:
 	$(call detail_place,acs_order)
 	$(call partition_views,acs_order)
 
-flow-top: flow-bank flow-order
+# The top is placed on the routed partitions' abstracts.
+flow-top: handoff-bank handoff-order
 	$(call global_place,acs,$(PARTITION_VIEWS))
 	$(call detail_place,acs)
 

@@ -50,15 +50,21 @@ endef
 
 .PHONY: route-bank route-order route-top route-all handoff-bank handoff-order
 
-# The partitions start from their placed databases as they stand, so that
-# the placement stages are not run again underneath.
-route-bank:
+route-bank: flow-bank
 	$(call clock_and_global_route,acs_bank)
 	$(call detail_route_and_finish,acs_bank)
 
-route-order:
+route-order: flow-order
 	$(call clock_and_global_route,acs_order)
 	$(call detail_route_and_finish,acs_order)
+
+# Up to the global route only, where a change is judged before detailed routing
+.PHONY: groute-bank groute-order
+groute-bank: flow-bank
+	$(call clock_and_global_route,acs_bank)
+
+groute-order: flow-order
+	$(call clock_and_global_route,acs_order)
 
 handoff-bank: route-bank
 	$(call handoff_views,acs_bank)
@@ -86,6 +92,5 @@ route-top:
 	$(call clock_and_global_route,acs,$(ROUTED_VIEW_FILES),FLOW_BUILD=$(ROUTED_VIEWS))
 	$(call detail_route_and_finish,acs,$(ROUTED_VIEW_FILES),$(PARTITION_GDS),FLOW_BUILD=$(ROUTED_VIEWS))
 
-route-all: handoff-bank handoff-order
-	$(MAKE) --no-print-directory flow-top
+route-all: flow-top
 	$(MAKE) --no-print-directory route-top

@@ -27,6 +27,8 @@ set pin_layers_vertical {M3 M5}
 # Placement
 set place_density 0.62
 set place_routability 1
+set port_band_fill 1.0
+set port_isolation_buffer BUFx2_ASAP7_75t_R
 set spare_fraction 0.01
 
 # Power straps in the partitions

@@ -29,10 +29,13 @@ set keep_out_layers {M1 M2 M3 M4}
 set row_order {u_bank0 u_bank1 u_order u_bank2 u_bank3}
 set mirrored {}
 
-# Pins: dispatch and release centred over the order partition, AXI centred on
-# the south edge, everything else on the west edge
+# Pins: dispatch and release over the north edge west of the keep-out, AXI
+# centred on the south edge, everything else on the west edge. The 892
+# dispatch and release pins on 93 um of edge (0.104 um apart) left 855 router
+# violations among them (run 46). Over 0.03 to 0.88 of the edge they stand
+# 0.44 um apart, about nine M5 tracks, in the crossbar's bit order.
 set pin_plan [list \
-  north 0.40 0.60 {dsp_* rel_*} \
+  north 0.03 0.88 {dsp_* rel_*} \
   south 0.25 0.75 {axi_*} \
   west 0.30 0.45 {ing_*} \
   west 0.46 0.54 {clk rst_n ring_clk ring_rst_n scan_*} \

@@ -40,3 +40,7 @@ set pin_plan [list \
 # Scan chains walk each clock branch in turn (flow/scripts/chains.tcl): at the
 # tree stage that halved the hold misses here.
 set chain_by_clock_branch 1
+
+# The port cells under the north edge packed their band full, and the router
+# left 1,497 violations there on M2 (run 28), so the band is filled to half.
+set port_band_fill 0.5

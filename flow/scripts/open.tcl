@@ -44,8 +44,11 @@ if {[info exists ::env(NETLIST)]} {
   foreach view $macro_views {
     read_lef [lindex $view 0]
   }
+  # The top is placed on the routed abstracts, whose obstructions are the
+  # final ones, and times with the placed views' ideal clocks until its tree.
+  set lef_folder [expr {[info exists ::env(BLOCK_LEF_FOLDER)] ? "/$::env(BLOCK_LEF_FOLDER)" : ""}]
   foreach block $hardened_blocks {
-    read_lef $::env(FLOW_BUILD)/$block/$block.lef
+    read_lef $::env(FLOW_BUILD)/$block$lef_folder/$block.lef
   }
   read_verilog $::env(NETLIST)
   link_design $level

@@ -33,6 +33,7 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set row [expr {round(0.27 * $dbu)}]
 set moved 0
+set output_flops {}
 array unset chains
 array unset gate_placed
 
@@ -74,6 +75,7 @@ foreach bterm [$block getBTerms] {
       set master [[$driver getMaster] getName]
       if {[string match SDFH* $master]} {
         lappend cells $driver
+        lappend output_flops [list $driver $cells]
         break
       }
       lappend cells $driver
@@ -134,6 +136,8 @@ foreach bterm [$block getBTerms] {
 # Each edge's cells go into the rows nearest it in pin order, each chain of
 # cells at the free place in some row closest to its pin. Rows deeper
 # in cost two rows' height of distance each, so the band stays shallow.
+# Each chain leaves a gap behind it, so that the band fills to port_band_fill
+# and its cells keep room for their M2 pin access.
 set site [expr {round(0.054 * $dbu)}]
 foreach edge [array names chains] {
   if {$edge ni {north south}} {
@@ -164,10 +168,44 @@ foreach edge [array names chains] {
       incr x [[$inst getMaster] getWidth]
       incr moved
     }
-    set cursor($depth) $x
+    set cursor($depth) [expr {$x + round($width * (1.0 / $port_band_fill - 1.0))}]
   }
 }
 puts "place: $moved port cells moved next to their pins"
+
+# An output's flop, or a cell between it and the pin, that also feeds the
+# partition's own logic would drag a long wire from the pin's edge. A buffer
+# beside that cell takes the other loads.
+proc sta_pin {iterm} {
+  return [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+
+set isolated 0
+foreach entry $output_flops {
+  lassign $entry flop cells
+  foreach inst $cells {
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set other_pins {}
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal] && [lsearch -exact $cells [$iterm getInst]] < 0} {
+          lappend other_pins [sta_pin $iterm]
+        }
+      }
+      if {![llength $other_pins]} {
+        continue
+      }
+      set location [$inst getLocation]
+      insert_buffer -buffer_cell $port_isolation_buffer -net [get_nets -of_objects [sta_pin $output]] \
+        -load_pins $other_pins -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+        -buffer_name port_isolation_$isolated -net_name port_isolation_net_$isolated
+      incr isolated
+    }
+  }
+}
+puts "place: $isolated cells of output chains with a buffer for their other loads"
 
 estimate_parasitics -placement
 report_worst_slack -max
