@@ -7,7 +7,8 @@ define clock_and_global_route
 	$(call openroad_stage,$(1),14_cts,15_global_route,$(call level_script,$(1),groute),$(2),$(3))
 endef
 
-# Detailed route, fill and the final database with its DEF and SPEF, then the
+# Detailed route, the threshold swap by slack, fill and the final database
+# with its DEF and SPEF, then the
 # GDS, which at a top merges the partitions' GDS (argument 3). Argument 4
 # holds settings for the final stage's timing. With argument 5 set, hold is
 # repaired on the routed database by an ECO before the final stage; no level
@@ -16,7 +17,8 @@ endef
 define detail_route_and_finish
 	$(call openroad_stage,$(1),15_global_route,16_detail_route,$(call level_script,$(1),droute))
 	$(if $(5),$(call openroad_stage,$(1),16_detail_route,16_eco,$(SCRIPTS)/eco_hold.tcl,$(2),$(4)))
-	$(call openroad_stage,$(1),$(if $(5),16_eco,16_detail_route),17_final,$(SCRIPTS)/finish.tcl,$(2),$(4))
+	$(call openroad_stage,$(1),$(if $(5),16_eco,16_detail_route),16_vt,$(SCRIPTS)/vt_swap.tcl,$(2),$(4))
+	$(call openroad_stage,$(1),16_vt,17_final,$(SCRIPTS)/finish.tcl,$(2),$(4))
 	$(STAGE) --dir $(FLOW_BUILD)/$(1) --stage 18_gds --after 17_final \
 	  --inputs $(SCRIPTS)/gds.sh $(CURDIR)/flow/$(1)/settings.tcl $(3) \
 	  --outputs $(FLOW_BUILD)/$(1)/$(1).gds \

@@ -4,6 +4,10 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set site asap7sc7p5t
 set vt_tags {L R}
 
+# SLVT is read everywhere but used only by the threshold swap on the routed
+# database (flow/scripts/vt_swap.tcl), which keeps it under its share.
+set swap_vt_tags {SL}
+
 # Partitions stand in one row at the top, so they share one height.
 set partition_height 211.68
 set channel_width 10.0

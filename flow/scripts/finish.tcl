@@ -12,8 +12,9 @@ file mkdir $report_dir
 # Fill
 # Only plain fillers go in, because decap cells placed after routing can
 # break spacing to the wires above them. Each gap takes the threshold
-# flavour of its neighbours, so both flavours are offered.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# flavour of its neighbours, so every flavour is offered.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 
 # Supplies, spares included

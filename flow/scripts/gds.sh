@@ -6,7 +6,10 @@ platform=$FLOW_HOME/platforms/asap7
 level_dir=$(dirname "$DEF_IN")
 
 # LEFs of the cells and of every kit macro that the DEF places
-lefs="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef"
+lefs="$platform/lef/asap7_tech_1x_201209.lef"
+for vt in L R SL; do
+  lefs="$lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef"
+done
 for macro in $(grep -o ' fake[a-z0-9_]* ' "$DEF_IN" | sort -u); do
   lefs="$lefs $platform/lef/$macro.lef"
 done
@@ -14,7 +17,7 @@ done
 # A top's partitions come from their own routed builds. They are the masters
 # of its components; the level's own name (DESIGN) is not one, or the
 # level's previous GDS would be merged into the new one.
-gds_files="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_R_220121a.gds"
+gds_files="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_R_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds"
 partitions=$(awk '/^COMPONENTS/ {inside = 1; next} /^END COMPONENTS/ {inside = 0} inside && $1 == "-" && $3 ~ /^acs_[a-z]+$/ {print $3}' "$DEF_IN" | sort -u)
 for partition in $partitions; do
   lefs="$lefs $FLOW_BUILD/$partition/handoff/$partition.lef"

@@ -10,7 +10,7 @@ source $platform/liberty_suppressions.tcl
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
 define_corners {*}$corners
 set lib_dir $platform/lib/NLDM
-foreach vt $vt_tags {
+foreach vt [concat $vt_tags $swap_vt_tags] {
   foreach corner $corners {
     set kit_corner [dict get {slow SS fast FF typical TT} $corner]
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}VT_${kit_corner}_nldm_211120.lib.gz
@@ -38,7 +38,7 @@ foreach block $hardened_blocks {
 # Design
 if {[info exists ::env(NETLIST)]} {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach vt $vt_tags {
+  foreach vt [concat $vt_tags $swap_vt_tags] {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
   foreach view $macro_views {
@@ -64,3 +64,6 @@ read_sdc $::env(SDC)
 set sdc_messages [utl::teeStringEnd]
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
+foreach vt $swap_vt_tags {
+  set_dont_use [get_lib_cells -quiet */*_ASAP7_75t_$vt]
+}

@@ -16,7 +16,7 @@ set kit_corner [dict get {slow SS fast FF} $corner]
 set lib_dir $platform/lib/NLDM
 set liberty_copies $::env(FLAT_BUILD)/liberty
 file mkdir $liberty_copies
-foreach vt $vt_tags {
+foreach vt [concat $vt_tags $swap_vt_tags] {
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_${kit_corner}_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${kit_corner}_nldm_220122.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_OA_${vt}VT_${kit_corner}_nldm_211120.lib.gz

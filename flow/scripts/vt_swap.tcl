@@ -1,0 +1,116 @@
+# Threshold swap by slack on the routed database
+# A cell of another threshold flavour has the same footprint and pins, so a
+# swap changes no wire and needs no new route. Cells on the setup paths that
+# fail at SS move one flavour faster (RVT to LVT, LVT to SLVT), as long as the
+# hold slack at their output keeps a margin and SLVT stays under its share.
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/scripts/open.tcl
+
+# scan_en from the mean clock arrival, as in the clock tree stage
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
+
+set report_dir $::env(FLOW_BUILD)/$level/reports
+file mkdir $report_dir
+
+# Routed parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+puts "vt_swap: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Standard cells, and the SLVT count the specification allows among them
+set standard_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  incr standard_cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+
+# At most 30% SLVT, under the specification's 35%, and 20 ps of hold kept at
+# every swapped output
+set vt_swap_slvt_share 0.30
+set vt_swap_hold_margin 20
+set vt_swap_passes 6
+set vt_swap_paths 3000
+unset_dont_use [get_lib_cells -quiet */*_ASAP7_75t_SL]
+set slvt_limit [expr {int($vt_swap_slvt_share * $standard_cells)}]
+puts "vt_swap: $standard_cells standard cells, $slvt_cells SLVT, at most $slvt_limit"
+
+set db [ord::get_db]
+set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+set swaps 0
+for {set pass 1} {$pass <= $vt_swap_passes} {incr pass} {
+  set path_ends [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+    -group_path_count $vt_swap_paths -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $path_ends]} {
+    break
+  }
+  # Names first: a swap retimes the design and frees the paths found.
+  set candidates {}
+  array unset seen
+  foreach path_end $path_ends {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        continue
+      }
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {![info exists seen($name)]} {
+        set seen($name) 1
+        lappend candidates [list $name [get_full_name $pin]]
+      }
+    }
+  }
+  unset path_ends
+
+  set pass_swaps 0
+  foreach candidate $candidates {
+    lassign $candidate name pin_name
+    set cell [get_cells [string map {[ \\[ ] \\]} $name]]
+    set master_name [get_property $cell ref_name]
+    set new_name [string map $faster $master_name]
+    if {$new_name eq $master_name} {
+      continue
+    }
+    set is_slvt [string match *_ASAP7_75t_SL $new_name]
+    if {$is_slvt && $slvt_cells >= $slvt_limit} {
+      continue
+    }
+    set hold_slack [get_property [get_pins [string map {[ \\[ ] \\]} $pin_name]] slack_min]
+    if {$hold_slack < $vt_swap_hold_margin} {
+      continue
+    }
+    set new_master [$db findMaster $new_name]
+    if {$new_master eq "NULL"} {
+      continue
+    }
+    [sta::sta_to_db_inst $cell] swapMaster $new_master
+    incr pass_swaps
+    if {$is_slvt} {
+      incr slvt_cells
+    }
+  }
+  incr swaps $pass_swaps
+  puts [format "vt_swap: pass %d, %d cells on failing paths, %d swapped, %d SLVT" \
+    $pass [llength $candidates] $pass_swaps $slvt_cells]
+  report_worst_slack -max
+  if {!$pass_swaps} {
+    break
+  }
+}
+
+puts "vt_swap: after, $swaps cells swapped, $slvt_cells SLVT of $standard_cells"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators > $report_dir/vt_swap_electrical.rpt
+write_db $::env(ODB_OUT)
