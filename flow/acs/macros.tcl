@@ -51,18 +51,27 @@ if {$x - $channel_width > [$core xMax] / double($dbu)} {
   error "macros: the row runs past the core"
 }
 
-# No top cell in the channels or east of the row, beside the partitions.
-# The partitions take M1 to M6, and M7 runs north to south only, so a net
-# between two channels there has no way across but through a strip. In
-# run 33 the clock tree's buffers stood in the channels, and the global
-# route's detours through the strips took 170 to 240 ps a net. Rows beside
-# the partitions are therefore kept only in the west strip, which holds the
-# flops beside the west pins. (Placement blockages there left the end caps
-# that tapcell puts in the channels out of any row, DPL-0004.)
+# No top cell east of the row, beside the partitions, and none in the
+# channels until the global route. The partitions take M1 to M6, and M7 runs
+# north to south only, so a net between two channels there has no way across
+# but through a strip. In run 33 the clock tree's buffers stood in the
+# channels, and the global route's detours through the strips took 170 to
+# 240 ps a net. Without rows in the channels, though, the nets that cross the
+# row from strip to strip had no place for a repeater (run 45: 345 pins over
+# the slew limit, up to 531 ps). So the channels keep their rows, and an
+# exclusive region with no members keeps the placer, the spares and the clock
+# tree out of them. The global route stage removes it before its repair, so
+# that only repeaters go there.
 set first [[$block findInst [lindex $row_order 0]] getBBox]
-set band_bottom [expr {[$first yMin] - round($macro_row_halo * $dbu)}]
-set band_top [expr {[$first yMax] + round($macro_row_halo * $dbu)}]
-set west_end [expr {[$first xMin] - round($macro_row_halo * $dbu)}]
+set halo [expr {round($macro_row_halo * $dbu)}]
+set band_bottom [expr {[$first yMin] - $halo}]
+set band_top [expr {[$first yMax] + $halo}]
+set spans [list [list [$core xMin] [expr {[$first xMin] - $halo}]]]
+for {set index 1} {$index < [llength $row_order]} {incr index} {
+  set west [[$block findInst [lindex $row_order [expr {$index - 1}]]] getBBox]
+  set east [[$block findInst [lindex $row_order $index]] getBBox]
+  lappend spans [list [expr {[$west xMax] + $halo}] [expr {[$east xMin] - $halo}]]
+}
 set trimmed 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -74,12 +83,27 @@ foreach row [$block getRows] {
   set origin [$row getOrigin]
   set orient [$row getOrient]
   set spacing [$row getSpacing]
-  set sites [expr {($west_end - [lindex $origin 0]) / $spacing}]
   odb::dbRow_destroy $row
   incr trimmed
-  if {$sites > 0} {
-    odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $spacing
+  set part 0
+  foreach span $spans {
+    lassign $span from to
+    set first_site [expr {($from - [lindex $origin 0] + $spacing - 1) / $spacing}]
+    set sites [expr {($to - [lindex $origin 0]) / $spacing - $first_site}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_$part $site [expr {[lindex $origin 0] + $first_site * $spacing}] \
+        [lindex $origin 1] $orient HORIZONTAL $sites $spacing
+    }
+    incr part
   }
 }
-puts "macros: $trimmed rows beside the partitions kept west of [expr {$west_end / double($dbu)}] um only"
+puts "macros: $trimmed rows beside the partitions kept in the west strip and the channels only"
+
+set region [odb::dbRegion_create $block channel_repeaters]
+$region setRegionType EXCLUSIVE
+foreach span [lrange $spans 1 end] {
+  lassign $span from to
+  odb::dbBox_create $region $from $band_bottom $to $band_top
+}
+odb::dbGroup_create $region channel_repeaters
 write_db $::env(ODB_OUT)
