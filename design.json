@@ -12,6 +12,7 @@
     "rtl/acs_ring_node.sv",
     "rtl/acs_bank.sv",
     "rtl/acs_bank_buffer.sv",
+    "rtl/acs_bank_port_buffer.sv",
     "rtl/acs_bank_context.sv",
     "rtl/acs_bank_fill.sv",
     "rtl/acs_bank_loop.sv",

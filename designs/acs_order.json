@@ -48,6 +48,7 @@
       "rtl/acs_tag_ram.sv",
       "rtl/acs_bank.sv",
       "rtl/acs_bank_buffer.sv",
+      "rtl/acs_bank_port_buffer.sv",
       "rtl/acs_bank_context.sv",
       "rtl/acs_bank_fill.sv",
       "rtl/acs_bank_loop.sv",

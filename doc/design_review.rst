@@ -265,3 +265,58 @@ gave the last six cases.
        start at the fifth.
      - ``test=reset_core``, ``test=reset_ring`` with pins timed on their
        clocks.
+
+Changes after netlist freeze
+----------------------------
+
+The cases below belong to the changes after netlist freeze that alter the
+architecture. They were worked through by reading the changed specification
+and RTL, and no review by someone outside the change has been held for them
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - With a port register at each ``evt_*`` pin and the buffer place written
+       from it, the event reaches its place at edge 2 and the loop could
+       present it only then. An uncontended hit takes ten cycles, the whole
+       limit.
+     - medium
+     - The event counts as held from its port register, and the loop reads it
+       from there in that cycle. The hit stays at nine cycles.
+     - Uncontended hit per bank in ``test=directed`` and ``test=workload``
+       (``hit_latency_cycles``).
+   * - F2
+     - An event arrives in the port register while the loop holds the event
+       before it. The event behind is cancelled and presented again, and in
+       that cycle it is still in the port register, not in its place.
+     - high
+     - The loop takes the event at the head or the one behind it from the
+       port register whenever that position is the place the port register
+       will write.
+     - Back-to-back events and events around a release in
+       ``test=directed``; ``test=contention``; ``test=random``.
+   * - F3
+     - A two-beat release whose last beat is in the port register: the loop
+       would not see the release as complete, or would merge without the
+       last beat's mask.
+     - high
+     - The release's way, set, last flag and mask test are read from the port
+       register for a beat still there. The merge reads the places, which are
+       written one cycle before the earliest merge.
+     - ``test=two_beat``; hits around a merge in ``test=directed``.
+   * - F4
+     - Four events in flight to one bank with a port register in front of
+       four places: a fifth place would be needed if the port register
+       held a transfer that its credit had not paid for.
+     - medium
+     - The port register is not a place. The top sends only against a free
+       place, and the transfer takes that place over at the next edge.
+     - ``test=exhaust`` (a full event buffer in one bank); ``test=credits``.

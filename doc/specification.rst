@@ -195,9 +195,30 @@ operation. A release whose masks are all zero only unlocks and does not touch
 the line RAMs. A release takes one loop operation however many beats it has, so
 releases of one beat sustain one event per cycle over the four banks. Releases
 of two beats take two cycles at the release port, and bound the sustained rate
-to one event every two cycles. Each bank has eight release beat places, because a
-place is free again about five cycles after its beat was forwarded, and with four
-places two-beat releases reached only 480 events per 1,000 cycles.
+to one event every two cycles.
+
+Each bank has ``RELEASE_PLACES`` (eight) release beat places. The number comes
+from the places in use that the top counts for a bank, which are the beats
+passed on whose ``rls_credit`` has not come back. The testbench's two workloads
+were run on a copy of the RTL with 16 places, so that the count never held
+``rel_ready`` low, and the most places in use in any bank were:
+
+==================================  ======  ==============  ===================
+Workload                            In use  With the beat   Places for a steady
+                                            passed on in    ``rel_ready``
+                                            that cycle
+==================================  ======  ==============  ===================
+one-beat releases, seeds 1 and 2    3       4               6
+two-beat releases, seeds 1 to 3     5       6               8
+==================================  ======  ==============  ===================
+
+``rel_ready`` is high only while every bank keeps two free places after the beat
+passed on in the current cycle (see "Top"), so the places needed are two more
+than the third column, and the two-beat workload sets eight. With seven places,
+on the same copy, the two-beat workload gave 490 and 491 events per 1,000
+cycles instead of 500, while the one-beat workload kept 1,000. The directed and
+contention tests fill more places in one bank (up to 13 of 16 in
+``test=contention``), where ``rel_ready`` falls and the cluster waits.
 
 Order partition
 ---------------
@@ -298,6 +319,17 @@ many credits as the receiver has buffer places, spends one per transfer, and
 the receiver returns one pulse per freed place. W beats are the exception. The
 bank starts with no W credit, and the top requests each beat with one pulse.
 
+The bank's event inputs (``evt_*``) and release inputs (``rls_*``) have one
+port register per pin bit, which takes the pins in every cycle, so each pin
+drives one flop and the fan-out to the buffer places starts behind it. A valid
+event or beat counts as held from the cycle in which it is in the port register,
+and moves into the next free place of its buffer at the following edge. In that
+first cycle the loop reads it from the port register, so the register adds no
+cycle to a hit or to a release. The port register is not a place of its own:
+the top sends only against a free place, and the transfer takes that place over
+at the next edge. The credits therefore count the same places as before, and
+``evt_credit`` and ``rls_credit`` leave at the same edges.
+
 Bank ports (``acs_bank``), seen from the bank:
 
 =====================================  ====  ===========================================================
@@ -392,8 +424,8 @@ queue manager's transfer is taken at the ingress port:
 Edge  Register
 ====  ===========================================================================
 0     ingress port register at the top
-1     bank event buffer (the top queue is bypassed when empty)
-2     tag regfile read address (inside the macro)
+1     bank event port register (the top queue is bypassed when empty)
+2     tag regfile read address (inside the macro); the event's buffer place
 3     line RAM read address, tag write, ``ctx_ready`` output register
 4     context queue head; ``ctx_ready`` at the order partition's input
 5     grant register in the order partition
@@ -403,8 +435,10 @@ Edge  Register
 ====  ===========================================================================
 
 The cluster takes the dispatch at edge 9, so an uncontended hit leaves nine
-cycles after ingress against the limit of ten. No stage may be added on this
-path.
+cycles after ingress against the limit of ten. The loop reads the event from
+the bank's port register at edge 1 and not from its buffer place, which is
+written at edge 2 (see "Partition interfaces"). One more stage on this path
+would use the last cycle of the limit.
 
 Resets
 ------

@@ -95,6 +95,9 @@ module acs_bank
   logic [EVENT_PLACES*EVENT_WIDTH-1:0]   event_entries;
   logic [EVENT_INDEX_BITS-1:0]           event_oldest;
   logic [EVENT_COUNT_BITS-1:0]           event_count;
+  logic                                  event_arrived;
+  logic [EVENT_WIDTH-1:0]                event_port;
+  logic [EVENT_INDEX_BITS-1:0]           event_written;
   logic [1:0]                            event_free;
   logic [CONTEXT_DEPTH*REPLAY_WIDTH-1:0] replay_entries;
   logic [REPLAY_INDEX_BITS-1:0]          replay_oldest;
@@ -201,7 +204,7 @@ module acs_bank
     .reset_logic  (ring_reset)
   );
 
-  acs_bank_buffer #(
+  acs_bank_port_buffer #(
     .WIDTH (EVENT_WIDTH),
     .DEPTH (EVENT_PLACES)
   ) u_events (
@@ -214,7 +217,10 @@ module acs_bank
     .free_count (event_free),
     .entries    (event_entries),
     .oldest     (event_oldest),
-    .count      (event_count)
+    .count      (event_count),
+    .arrived    (event_arrived),
+    .port_data  (event_port),
+    .written    (event_written)
   );
 
   // At most one replay per reserved context place is ever waiting.
@@ -270,6 +276,9 @@ module acs_bank
     .event_entries       (event_entries),
     .event_oldest        (event_oldest),
     .event_count         (event_count),
+    .event_arrived       (event_arrived),
+    .event_port          (event_port),
+    .event_written       (event_written),
     .event_free          (event_free),
     .evt_credit          (evt_credit),
     .replay_entries      (replay_entries),

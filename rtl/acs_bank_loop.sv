@@ -26,6 +26,9 @@ module acs_bank_loop
   input  logic [EVENT_PLACES*EVENT_WIDTH-1:0]   event_entries,
   input  logic [EVENT_INDEX_BITS-1:0]           event_oldest,
   input  logic [EVENT_COUNT_BITS-1:0]           event_count,
+  input  logic                                  event_arrived,
+  input  logic [EVENT_WIDTH-1:0]                event_port,
+  input  logic [EVENT_INDEX_BITS-1:0]           event_written,
   output logic [1:0]                            event_free,
   output logic                                  evt_credit,
 
@@ -124,9 +127,7 @@ module acs_bank_loop
   logic                init_done_pin;
 
   // selection
-  logic [EVENT_WIDTH-1:0]      event_head;
-  logic [EVENT_INDEX_BITS-1:0] event_second;
-  logic [EVENT_WIDTH-1:0]      event_next;
+  logic [EVENT_INDEX_BITS-1:0] event_position;
   logic [EVENT_WIDTH-1:0]      event_pick;
   logic                        event_available;
   logic [REPLAY_WIDTH-1:0]     replay_head;
@@ -236,11 +237,11 @@ module acs_bank_loop
   );
 
   // candidates
-  assign event_head = event_entries[event_oldest*EVENT_WIDTH +: EVENT_WIDTH];
-  assign event_second = event_oldest + EVENT_INDEX_BITS'(1);
-  assign event_next = event_entries[event_second*EVENT_WIDTH +: EVENT_WIDTH];
   assign event_valid = op_valid & op_event;
-  assign event_pick = event_valid ? event_next : event_head;
+  assign event_position = event_oldest + EVENT_INDEX_BITS'(event_valid);
+
+  // An event that is still in the bank's port register is taken from there.
+  assign event_pick = (event_arrived & (event_position == event_written)) ? event_port : event_entries[event_position*EVENT_WIDTH +: EVENT_WIDTH];
   assign event_available = event_valid ? (event_count > EVENT_COUNT_BITS'(1)) : (event_count != '0);
   assign replay_head = replay_entries[replay_oldest*REPLAY_WIDTH +: REPLAY_WIDTH];
   assign lookup_slot = replay_head[DESC_BITS +: SLOT_BITS];

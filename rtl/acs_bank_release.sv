@@ -1,8 +1,10 @@
 // Release beat buffer and byte merge of a bank.
-// Beats wait in a four-place buffer until the last beat of their release has
-// arrived, and the loop then takes the release as one operation. The beats stay
-// in the buffer until the loop frees them, which for a merging release is the
-// edge at which the merged line is written, one cycle after the line was read.
+// Beats wait in the buffer until the last beat of their release has arrived,
+// and the loop then takes the release as one operation. A beat still in the
+// port register already counts, and the release's fields are read from there.
+// The beats stay in the buffer until the loop frees them, which for a merging
+// release is the edge at which the merged line is written, one cycle after the
+// line was read.
 module acs_bank_release
   import acs_pkg::*;
 (
@@ -43,6 +45,9 @@ module acs_bank_release
   logic [PLACE_INDEX_BITS-1:0]          oldest;
   logic [COUNT_BITS-1:0]                count;
   logic [1:0]                           free_count;
+  logic                                 arrived;
+  logic [BEAT_WIDTH-1:0]                port_data;
+  logic [PLACE_INDEX_BITS-1:0]          written;
 
   logic [BEAT_BITS-1:0]      beat_data [RELEASE_PLACES];
   logic [MASK_BITS-1:0]      beat_mask [RELEASE_PLACES];
@@ -59,13 +64,32 @@ module acs_bank_release
   logic [PLACE_INDEX_BITS-1:0] oldest_second;
   logic                        oldest_pair;
   logic [1:0]                  candidate_beats;
+  logic                        port_way;
+  logic [SET_BITS-1:0]         port_set;
+  logic                        port_last;
+  logic [MASK_BITS-1:0]        port_mask;
+  logic                        first_in_port;
+  logic                        second_in_port;
+  logic                        first_way;
+  logic [SET_BITS-1:0]         first_set;
+  logic                        first_last;
+  logic                        first_written;
+  logic                        second_last;
+  logic                        second_written;
 
   logic [2:0] credits_owed;
   logic [2:0] credits_total;
   logic       credit_pulse;
   logic       rls_credit_pin;
 
-  acs_bank_buffer #(
+  // places wrap at RELEASE_PLACES, which need not be a power of two
+  function automatic logic [PLACE_INDEX_BITS-1:0] place_after(input logic [PLACE_INDEX_BITS-1:0] place, input logic [1:0] step);
+    logic [PLACE_INDEX_BITS:0] sum;
+    sum = (PLACE_INDEX_BITS+1)'(place) + (PLACE_INDEX_BITS+1)'(step);
+    return (sum >= (PLACE_INDEX_BITS+1)'(RELEASE_PLACES)) ? PLACE_INDEX_BITS'(sum - (PLACE_INDEX_BITS+1)'(RELEASE_PLACES)) : PLACE_INDEX_BITS'(sum);
+  endfunction
+
+  acs_bank_port_buffer #(
     .WIDTH (BEAT_WIDTH),
     .DEPTH (RELEASE_PLACES)
   ) u_beats (
@@ -78,7 +102,10 @@ module acs_bank_release
     .free_count (free_count),
     .entries    (entries),
     .oldest     (oldest),
-    .count      (count)
+    .count      (count),
+    .arrived    (arrived),
+    .port_data  (port_data),
+    .written    (written)
   );
 
   // beat fields
@@ -89,15 +116,30 @@ module acs_bank_release
     end
   end
 
-  // next release for the loop
+  // beat in the port register
+  assign port_way = port_data[BEAT_WIDTH-1];
+  assign port_set = port_data[BEAT_BITS + MASK_BITS + 2 +: SET_BITS];
+  assign port_last = port_data[BEAT_BITS + MASK_BITS];
+  assign port_mask = port_data[BEAT_BITS +: MASK_BITS];
+
+  // next release for the loop, its newest beat possibly still in the port register
   assign waiting = count - COUNT_BITS'(issued);
-  assign first = oldest + PLACE_INDEX_BITS'(issued);
-  assign second = first + PLACE_INDEX_BITS'(1);
-  assign candidate_valid = ((waiting != '0) & beat_last[first]) | ((waiting > COUNT_BITS'(1)) & beat_last[second]);
-  assign candidate_beats = beat_last[first] ? 2'd1 : 2'd2;
-  assign candidate_way = beat_way[first];
-  assign candidate_set = beat_set[first];
-  assign candidate_merge = beat_written[first] | (~beat_last[first] & beat_written[second]);
+  assign first = place_after(oldest, issued);
+  assign second = place_after(first, 2'd1);
+  assign first_in_port = arrived & (first == written);
+  assign second_in_port = arrived & (second == written);
+  assign first_way = first_in_port ? port_way : beat_way[first];
+  assign first_set = first_in_port ? port_set : beat_set[first];
+  assign first_last = first_in_port ? port_last : beat_last[first];
+  assign first_written = first_in_port ? |port_mask : beat_written[first];
+  assign second_last = second_in_port ? port_last : beat_last[second];
+  assign second_written = second_in_port ? |port_mask : beat_written[second];
+
+  assign candidate_valid = ((waiting != '0) & first_last) | ((waiting > COUNT_BITS'(1)) & second_last);
+  assign candidate_beats = first_last ? 2'd1 : 2'd2;
+  assign candidate_way = first_way;
+  assign candidate_set = first_set;
+  assign candidate_merge = first_written | (~first_last & second_written);
 
   // Only one release is ever issued and not yet freed, and a new one is issued
   // at the earliest at the edge that frees the previous one.
@@ -109,7 +151,7 @@ module acs_bank_release
   end
 
   assign oldest_pair = ~beat_last[oldest];
-  assign oldest_second = oldest + PLACE_INDEX_BITS'(1);
+  assign oldest_second = place_after(oldest, 2'd1);
   assign free_count = done ? (oldest_pair ? 2'd2 : 2'd1) : 2'd0;
 
   // Merge of the oldest release, zero outside a merge. Beats apply in order,

@@ -106,9 +106,10 @@ Open:
   SPEF warnings in which the bank's `ctx_valid` port net does not join the
   top's. The IR-drop share per level and the two ECOs are open.
 - Setup after the bank's clock tree: the bank's `rls_data` and `evt_desc`
-  inputs each fan out to eight (four) gated entries instead of one flop
-  beside the pin; closing them needs a port register, which is an RTL change
-  after freeze.
+  inputs each fanned out to eight (four) gated entries instead of one flop
+  beside the pin. The RTL now has a port register on every `evt_*` and
+  `rls_*` pin bit (a change after freeze, specification, "Partition
+  interfaces"); no bank has been built from it yet.
 
 Known weaknesses:
 
@@ -119,7 +120,6 @@ Known weaknesses:
   of flows over the banks.
 - The W path that the top pulls from the banks carries about four beats in
   seven cycles, and no run measures eviction bandwidth.
-- The bank's release buffer works only for a power-of-two number of places.
 - Banks 1 and 3 were planned mirrored so that each pair's context pins meet
   over their channel. A mirrored bank's M3 pins stand half a track off the
   top's grid and the router could not reach them, so every bank is upright
