@@ -278,6 +278,12 @@ order partition's grant, registered at the top in the same cycle in which the
 bank registers it, so the crossbar captures the head of the bank's context
 queue in the same edge at which the bank pops it.
 
+The crossbar also counts the dispatches for the ring's ``EVENTS_OUT``
+register, beside the dispatch port, and the top's ring node copies the count
+from there like its other registers. Counted at the ring node, the path from
+the dispatch valid to the count crossed the partition row twice within one
+cycle, on nets that no row can buffer.
+
 The release fan-out registers the beats at the pins and passes each one on to
 the bank named by the handle's bank bits in the next cycle, so no beat waits at
 the top. The top counts each bank's free release beat places. ``rel_ready`` is

@@ -82,6 +82,7 @@ module acs
   logic [AXI_ADDR_BITS-1:6]         base;
   logic                             event_taken;
   logic                             release_taken;
+  logic [31:0]                      events_out;
   logic                             credit_port;
 
   // ring, from node 0 to node 5 and back
@@ -181,7 +182,7 @@ module acs
     .ring_out_data     (ring_out_data),
     .init_done         (init_done),
     .event_taken       (event_taken),
-    .event_dispatched  (dsp_valid),
+    .events_out        (events_out),
     .release_taken     (release_taken),
     .enable            (enable),
     .init_all          (init_all),
@@ -229,7 +230,8 @@ module acs
     .dsp_ctx      (dsp_ctx),
     .dsp_handle   (dsp_handle),
     .dsp_unlocked (dsp_unlocked),
-    .dsp_error    (dsp_error)
+    .dsp_error    (dsp_error),
+    .events_out   (events_out)
   );
 
   // dispatch credits, captured at the pin

@@ -24,7 +24,8 @@ module acs_top_crossbar
   output logic [CONTEXT_BITS-1:0]       dsp_ctx,
   output logic [HANDLE_BITS-1:0]        dsp_handle,
   output logic                          dsp_unlocked,
-  output logic                          dsp_error
+  output logic                          dsp_error,
+  output logic [31:0]                   events_out
 );
 
   // desc, data, way, set, unlocked, error
@@ -118,5 +119,15 @@ module acs_top_crossbar
   // The flags leave low outside a dispatch, so they are never unknown after reset.
   assign dsp_unlocked = port_payload[1] & dsp_valid;
   assign dsp_error = port_payload[0] & dsp_valid;
+
+  // Dispatches are counted here for the ring's EVENTS_OUT. Counted at the ring
+  // node, the valid crossed the partition row twice in one cycle, and now only
+  // the node's copy of the count goes that way.
+  always_ff @(posedge clk) begin
+    if (reset)
+      events_out <= '0;
+    else
+      events_out <= events_out + 32'(dsp_valid);
+  end
 
 endmodule

@@ -21,7 +21,7 @@ module acs_top_registers
 
   input  logic [4:0]                init_done,
   input  logic                      event_taken,
-  input  logic                      event_dispatched,
+  input  logic [31:0]               events_out,
   input  logic                      release_taken,
   output logic                      enable,
   output logic                      init_all,
@@ -40,7 +40,6 @@ module acs_top_registers
   logic [RING_REGS-1:0]               write_allowed;
   logic [RING_REGS-1:0][31:0]         read_values;
   logic [31:0]                        events_in;
-  logic [31:0]                        events_out;
   logic [31:0]                        releases;
   logic                               return_port_valid;
 
@@ -89,12 +88,10 @@ module acs_top_registers
     if (reset) begin
       init_all <= 1'b0;
       events_in <= '0;
-      events_out <= '0;
       releases <= '0;
     end else begin
       init_all <= &init_done;
       events_in <= events_in + 32'(event_taken);
-      events_out <= events_out + 32'(event_dispatched);
       releases <= releases + 32'(release_taken);
     end
   end

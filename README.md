@@ -88,7 +88,9 @@ Open:
   own process held 46.5 GB of 47 while it cut the GDS for DRC), so every
   check then ran in groups (runs 45 to 48), which give no verdict. Open
   there: setup -254.9 ps and slew up to 531.4 ps on nets that cross the
-  partition row, where no row takes a repeater; hold -119.4 ps at FF (the
+  partition row, where no row takes a repeater (the worst path, the dispatch
+  valid into the ring's dispatch count, is gone from the RTL after freeze,
+  which now counts beside the dispatch port; no top has been built from it); hold -119.4 ps at FF (the
   partitions, matched to the top's registers at SS, take their clock later
   at FF, and hold was not repaired at global route in this build); 32
   endpoints that the banks' tied `ar_entry` bits leave untimed (an RTL
