@@ -102,6 +102,9 @@ A fill is a read burst of two 32-byte beats (``arlen`` 1, ``arsize`` 5,
 ``arburst`` INCR) at the flow's context address. An eviction is a write burst
 of the same shape with all strobes set. IDs are ``{bank[1:0], entry[3:0]}``;
 reads and writes may be outstanding on up to ``FILL_ENTRIES`` IDs per bank.
+With four fill entries the entry is below 4, so bits 3:2 of ``axi_arid`` and
+``axi_awid`` are always zero, and bits 3:2 of ``axi_rid`` and ``axi_bid`` are
+not read.
 ``axi_rready`` and ``axi_bready`` are high outside reset. W beats follow the
 order of the write addresses. A read of an address is never issued while an
 eviction of that address waits for its B response.

@@ -370,24 +370,26 @@ Port                                   Dir   Function
 ``rpl_grant``                          out   one context place reserved for a replay
 ``rpl_valid``, ``rpl_slot[3:0]``,      in    replayed event
 ``rpl_desc[63:0]``
-``ar_valid``, ``ar_entry[3:0]``,       out   fill read request for line ``{tag, set}``
+``ar_valid``, ``ar_entry[1:0]``,       out   fill read request for line ``{tag, set}``
 ``ar_line[29:0]``
 ``ar_credit``                          in    one read request place freed (2 places)
-``aw_valid``, ``aw_entry[3:0]``,       out   eviction write request
+``aw_valid``, ``aw_entry[1:0]``,       out   eviction write request
 ``aw_line[29:0]``
 ``aw_credit``                          in    one write request place freed (2 places)
 ``w_valid``, ``w_data[255:0]``,        out   eviction write beat
 ``w_last``
 ``w_credit``                           in    one write beat requested (none after reset)
-``r_valid``, ``r_entry[3:0]``,         in    fill read beat, never back-pressured
+``r_valid``, ``r_entry[1:0]``,         in    fill read beat, never back-pressured
 ``r_data[255:0]``, ``r_resp[1:0]``,
 ``r_last``
-``b_valid``, ``b_entry[3:0]``,         in    eviction write response, never back-pressured
+``b_valid``, ``b_entry[1:0]``,         in    eviction write response, never back-pressured
 ``b_resp[1:0]``
 =====================================  ====  ===========================================================
 
 A line in ``ar_line`` and ``aw_line`` is ``{tag[22:0], set[6:0]}``; the top
-adds the bank and forms the address. The bank keeps no seed and no base.
+adds the bank and forms the address. The bank keeps no seed and no base. The
+entry fields are ``ENTRY_BITS`` wide, the bits needed to number
+``FILL_ENTRIES`` entries (two for four), so no entry bit of a port is constant.
 
 Order partition ports (``acs_order``), seen from the order partition. Buses
 marked "per bank" are four copies concatenated, bank 0 in the low bits:

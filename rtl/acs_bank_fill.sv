@@ -67,16 +67,12 @@ module acs_bank_fill
   input  logic [1:0]              b_resp
 );
 
-  localparam int ENTRY_INDEX_BITS = $clog2(FILL_ENTRIES);
-
   // port registers
   logic                        r_valid_pin;
-  logic [ENTRY_BITS-1:0]       r_entry_pin;
   logic [BEAT_BITS-1:0]        r_data_pin;
   logic [1:0]                  r_resp_pin;
   logic                        r_last_pin;
   logic                        b_valid_pin;
-  logic [ENTRY_BITS-1:0]       b_entry_pin;
   logic [1:0]                  b_resp_pin;
   logic                        ar_credit_pin;
   logic                        aw_credit_pin;
@@ -86,8 +82,8 @@ module acs_bank_fill
   logic                        w_valid_pin;
   logic                        r_arrived;
   logic                        b_arrived;
-  logic [ENTRY_INDEX_BITS-1:0] r_index;
-  logic [ENTRY_INDEX_BITS-1:0] b_index;
+  logic [ENTRY_BITS-1:0]       r_index;
+  logic [ENTRY_BITS-1:0]       b_index;
 
   // entry state
   logic [FILL_ENTRIES-1:0]     filling;
@@ -103,10 +99,10 @@ module acs_bank_fill
   logic [TAG_BITS-1:0]         victim_tag [FILL_ENTRIES];
   logic [FILL_ENTRIES-1:0]     busy;
   logic [CONTEXT_BITS-1:0]     buffer [FILL_ENTRIES];
-  logic [ENTRY_INDEX_BITS-1:0] claim_index;
+  logic [ENTRY_BITS-1:0]       claim_index;
   logic [FILL_ENTRIES-1:0]     claim_select;
   logic                        victim_load;
-  logic [ENTRY_INDEX_BITS-1:0] victim_index;
+  logic [ENTRY_BITS-1:0]       victim_index;
   logic [CONTEXT_BITS-1:0]     victim_stage;
   logic                        stage_gated_clk;
   logic                        stage_full;
@@ -114,18 +110,18 @@ module acs_bank_fill
   logic                        stage_push;
   logic [FILL_ENTRIES-1:0]     copied;
   logic [BEAT_BITS-1:0]        beat_bus;
-  logic [ENTRY_INDEX_BITS-1:0] beat_index;
+  logic [ENTRY_BITS-1:0]       beat_index;
   logic                        beat_write;
 
   // write channel owner
   logic                        owner_valid;
-  logic [ENTRY_INDEX_BITS-1:0] owner;
+  logic [ENTRY_BITS-1:0]       owner;
   logic [1:0]                  owner_step;
   logic                        owner_next_valid;
-  logic [ENTRY_INDEX_BITS-1:0] owner_next;
+  logic [ENTRY_BITS-1:0]       owner_next;
   logic [1:0]                  owner_next_step;
   logic                        evict_any;
-  logic [ENTRY_INDEX_BITS-1:0] evict_index;
+  logic [ENTRY_BITS-1:0]       evict_index;
   logic [FILL_ENTRIES-1:0]     read_select;
   logic [FILL_ENTRIES-1:0]     read_select_next;
   logic [FILL_ENTRIES-1:0]     reading;
@@ -134,7 +130,7 @@ module acs_bank_fill
 
   // read requests
   logic                        read_any;
-  logic [ENTRY_INDEX_BITS-1:0] read_index;
+  logic [ENTRY_BITS-1:0]       read_index;
   logic                        ar_send;
 
   // credits
@@ -148,12 +144,12 @@ module acs_bank_fill
   // input ports
   always_ff @(posedge clk) begin
     r_valid_pin <= r_valid;
-    r_entry_pin <= r_entry;
+    r_index <= r_entry;
     r_data_pin <= r_data;
     r_resp_pin <= r_resp;
     r_last_pin <= r_last;
     b_valid_pin <= b_valid;
-    b_entry_pin <= b_entry;
+    b_index <= b_entry;
     b_resp_pin <= b_resp;
     ar_credit_pin <= ar_credit;
     aw_credit_pin <= aw_credit;
@@ -162,8 +158,6 @@ module acs_bank_fill
 
   assign r_arrived = r_valid_pin & ~port_reset;
   assign b_arrived = b_valid_pin & ~port_reset;
-  assign r_index = r_entry_pin[ENTRY_INDEX_BITS-1:0];
-  assign b_index = b_entry_pin[ENTRY_INDEX_BITS-1:0];
 
   // busy entries
   assign busy = filling | response_pending;
@@ -177,7 +171,7 @@ module acs_bank_fill
     for (int index = 0; index < FILL_ENTRIES; index++) begin
       claim_select[index] = ~busy[index] & ~free_any;
       if (claim_select[index])
-        claim_index = ENTRY_INDEX_BITS'(index);
+        claim_index = ENTRY_BITS'(index);
       free_any = free_any | ~busy[index];
       in_use = in_use + 4'(busy[index]);
     end
@@ -204,9 +198,9 @@ module acs_bank_fill
     end
   end
 
-  assign complete_way = way[complete_entry[ENTRY_INDEX_BITS-1:0]];
-  assign complete_set = set[complete_entry[ENTRY_INDEX_BITS-1:0]];
-  assign complete_error = failed[complete_entry[ENTRY_INDEX_BITS-1:0]];
+  assign complete_way = way[complete_entry];
+  assign complete_set = set[complete_entry];
+  assign complete_error = failed[complete_entry];
 
   // entry state
   always_ff @(posedge clk) begin
@@ -260,9 +254,9 @@ module acs_bank_fill
       if (b_arrived)
         response_pending[b_index] <= 1'b0;
       if (completion_issue)
-        completion_taken[complete_entry[ENTRY_INDEX_BITS-1:0]] <= 1'b1;
+        completion_taken[complete_entry] <= 1'b1;
       if (completion_done)
-        filling[completion_entry[ENTRY_INDEX_BITS-1:0]] <= 1'b0;
+        filling[completion_entry] <= 1'b0;
     end
   end
 
@@ -309,7 +303,7 @@ module acs_bank_fill
 
     acs_clock_gate u_gate (
       .clk         (clk),
-      .enable      (beat_write & (beat_index == ENTRY_INDEX_BITS'(index))),
+      .enable      (beat_write & (beat_index == ENTRY_BITS'(index))),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
@@ -338,7 +332,7 @@ module acs_bank_fill
     for (int index = FILL_ENTRIES - 1; index >= 0; index--) begin
       if (evict_pending[index] & copied[index]) begin
         evict_any = 1'b1;
-        evict_index = ENTRY_INDEX_BITS'(index);
+        evict_index = ENTRY_BITS'(index);
       end
     end
   end
@@ -363,7 +357,7 @@ module acs_bank_fill
   always_comb begin
     read_select_next = '0;
     if (completion_issue)
-      read_select_next[complete_entry[ENTRY_INDEX_BITS-1:0]] = 1'b1;
+      read_select_next[complete_entry] = 1'b1;
     else if (owner_next_valid)
       read_select_next[owner_next] = 1'b1;
   end
@@ -391,7 +385,7 @@ module acs_bank_fill
     for (int index = FILL_ENTRIES - 1; index >= 0; index--) begin
       if (read_pending[index] & ~evict_pending[index]) begin
         read_any = 1'b1;
-        read_index = ENTRY_INDEX_BITS'(index);
+        read_index = ENTRY_BITS'(index);
       end
     end
   end
@@ -412,9 +406,9 @@ module acs_bank_fill
   end
 
   always_ff @(posedge clk) begin
-    ar_entry <= ENTRY_BITS'(read_index);
+    ar_entry <= read_index;
     ar_line <= {tag[read_index], set[read_index]};
-    aw_entry <= ENTRY_BITS'(owner);
+    aw_entry <= owner;
     aw_line <= {victim_tag[owner], set[owner]};
     w_data <= (owner_step == 2'd2) ? fill_line[CONTEXT_BITS-1:BEAT_BITS] : fill_line[BEAT_BITS-1:0];
     w_last <= owner_step == 2'd2;

@@ -31,7 +31,7 @@ package acs_pkg;
 
   // bank resources
   localparam int FILL_ENTRIES = 4;
-  localparam int ENTRY_BITS = 4;
+  localparam int ENTRY_BITS = $clog2(FILL_ENTRIES);
   localparam int SLOTS = 16;
   localparam int SLOT_BITS = 4;
   localparam int CONTEXT_DEPTH = 2;
@@ -51,7 +51,7 @@ package acs_pkg;
   localparam int BEAT_PLACES = 4;
   localparam int TOP_QUEUE_DEPTH = 4;
 
-  // AXI4
+  // AXI4; the ID is {bank, entry}, its entry field four bits wide for up to 16 entries
   localparam int AXI_ADDR_BITS = 40;
   localparam int AXI_ID_BITS = 6;
 

@@ -98,9 +98,9 @@ module acs_top_axi
   logic                                     w_load;
   logic                                     w_clk;
   logic                                     r_port_valid;
-  logic [AXI_ID_BITS-1:0]                   r_port_id;
+  logic [1:0]                               r_port_bank;
   logic                                     b_port_valid;
-  logic [AXI_ID_BITS-1:0]                   b_port_id;
+  logic [1:0]                               b_port_bank;
 
   // address channels
   acs_top_request #(
@@ -326,21 +326,20 @@ module acs_top_axi
 
   always_ff @(posedge clk) begin
     r_port_valid <= axi_rvalid & axi_rready;
-    r_port_id <= axi_rid;
+    r_port_bank <= axi_rid[AXI_ID_BITS-1 -: 2];
+    r_entry <= axi_rid[ENTRY_BITS-1:0];
     r_data <= axi_rdata;
     r_resp <= axi_rresp;
     r_last <= axi_rlast;
     b_port_valid <= axi_bvalid & axi_bready;
-    b_port_id <= axi_bid;
+    b_port_bank <= axi_bid[AXI_ID_BITS-1 -: 2];
+    b_entry <= axi_bid[ENTRY_BITS-1:0];
     b_resp <= axi_bresp;
   end
 
-  assign r_entry = r_port_id[ENTRY_BITS-1:0];
-  assign b_entry = b_port_id[ENTRY_BITS-1:0];
-
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_route
-    assign r_valid[bank] = r_port_valid & (r_port_id[AXI_ID_BITS-1 -: 2] == 2'(bank));
-    assign b_valid[bank] = b_port_valid & (b_port_id[AXI_ID_BITS-1 -: 2] == 2'(bank));
+    assign r_valid[bank] = r_port_valid & (r_port_bank == 2'(bank));
+    assign b_valid[bank] = b_port_valid & (b_port_bank == 2'(bank));
   end
 
 endmodule

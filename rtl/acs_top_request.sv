@@ -49,12 +49,15 @@ module acs_top_request
   logic [SET_BITS-1:0]                   set;
   logic [INDEX_BITS-1:0]                 fold;
   logic                                  stage_valid;
-  logic [AXI_ID_BITS-1:0]                stage_id;
+  logic [1:0]                            stage_bank;
+  logic [ENTRY_BITS-1:0]                 stage_entry;
   logic [FLOW_BITS-1:0]                  stage_flow;
   logic                                  stage_clk;
   logic                                  out_valid;
   logic                                  out_load;
   logic                                  out_clk;
+  logic [1:0]                            out_bank;
+  logic [ENTRY_BITS-1:0]                 out_entry;
 
   // bank queues; the bank's credits keep them from overflowing
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
@@ -132,7 +135,8 @@ module acs_top_request
   );
 
   always_ff @(posedge stage_clk) begin
-    stage_id <= {pick, head[REQUEST_BITS-1 -: ENTRY_BITS]};
+    stage_bank <= pick;
+    stage_entry <= head[REQUEST_BITS-1 -: ENTRY_BITS];
     stage_flow <= {tag, {pick, set} ^ fold ^ seed};
   end
 
@@ -165,9 +169,14 @@ module acs_top_request
   );
 
   always_ff @(posedge out_clk) begin
-    axi_id <= stage_id;
+    out_bank <= stage_bank;
+    out_entry <= stage_entry;
     axi_addr <= {base + (AXI_ADDR_BITS-6)'(stage_flow), 6'b000000};
   end
+
+  // The ID's entry field is zero above ENTRY_BITS, and those bits are tied
+  // rather than registered.
+  assign axi_id = (AXI_ID_BITS'(out_bank) << (AXI_ID_BITS - 2)) | AXI_ID_BITS'(out_entry);
 
   acs_port_gate u_valid_gate (
     .clk          (clk),

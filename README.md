@@ -93,9 +93,10 @@ Open:
   which now counts beside the dispatch port; no top has been built from it); hold -119.4 ps at FF (the
   partitions, matched to the top's registers at SS, take their clock later
   at FF, and hold was not repaired at global route in this build); 32
-  endpoints that the banks' tied `ar_entry` bits leave untimed (an RTL
-  change after freeze); the partitions' abstracts that the top was placed
-  with differ from the routed ones; 855 router violations at the north
+  endpoints that the banks' tied `ar_entry` bits leave untimed (the RTL
+  after freeze sizes the entry field to `FILL_ENTRIES`, so those bits are
+  gone; no top has been built from it); the partitions' abstracts that the
+  top was placed with differ from the routed ones; 855 router violations at the north
   pins; clock skew and slew at `u_axi`; DRC (60,089 markers in the 40 of 329
   windows checked before it was stopped for time). Sign-off's LVS of the top
   needs more than the machine's 47 GB (its process reached 49.0 GB alone),
