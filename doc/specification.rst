@@ -459,9 +459,11 @@ immediate reset gates every port's valid and ready. Each output valid, ready
 or credit has a gate flop of its own beside its pin, a ``DFFASRHQNx1`` that the
 reset pin sets at once and that opens at the same edge as the synchronous
 reset releases. A single gate signal would have to cross the whole partition,
-which does not fit in the port budget. The reset used by the
-synchronous logic passes through two further plain flops, so it asserts on the
-clock as well, and no ring or core register sees a reset edge with no timed
+which does not fit in the port budget. Every ring node's ``ring_out_valid``
+has one too, on ``ring_clk`` and set by ``ring_rst_n``, so the byte valid that
+a partition passes to the next node is gated like its other outputs. The
+reset used by the synchronous logic passes through two further plain flops, so
+it asserts on the clock as well, and no ring or core register sees a reset edge with no timed
 relation to its clock. A port stays gated until the synchronous reset has
 released.
 

@@ -89,6 +89,7 @@ module acs_bank
   logic port_release;
   logic reset;
   logic ring_port_reset;
+  logic ring_port_release;
   logic ring_reset;
 
   // input buffers
@@ -200,7 +201,7 @@ module acs_bank
     .clk         (ring_clk),
     .rst_n        (ring_rst_n),
     .reset_port   (ring_port_reset),
-    .port_release (),
+    .port_release (ring_port_release),
     .reset_logic  (ring_reset)
   );
 
@@ -479,24 +480,26 @@ module acs_bank
   end
 
   acs_bank_registers u_registers (
-    .clk              (clk),
-    .reset            (reset),
-    .ring_clk         (ring_clk),
-    .ring_reset       (ring_reset),
-    .ring_port_reset  (ring_port_reset),
-    .ring_in_valid    (ring_in_valid),
-    .ring_in_data     (ring_in_data),
-    .ring_out_valid   (ring_out_valid),
-    .ring_out_data    (ring_out_data),
-    .entries_in_use   (entries_in_use),
-    .slots_in_use     (slots_in_use),
-    .initialised      (init_done),
-    .hit              (count_hit),
-    .miss             (count_miss),
-    .fill_error       (count_fill_error),
-    .evict_error      (evict_error),
-    .evict_error_line (evict_error_line),
-    .release_error    (count_release_error)
+    .clk               (clk),
+    .reset             (reset),
+    .ring_clk          (ring_clk),
+    .ring_rst_n        (ring_rst_n),
+    .ring_reset        (ring_reset),
+    .ring_port_reset   (ring_port_reset),
+    .ring_port_release (ring_port_release),
+    .ring_in_valid     (ring_in_valid),
+    .ring_in_data      (ring_in_data),
+    .ring_out_valid    (ring_out_valid),
+    .ring_out_data     (ring_out_data),
+    .entries_in_use    (entries_in_use),
+    .slots_in_use      (slots_in_use),
+    .initialised       (init_done),
+    .hit               (count_hit),
+    .miss              (count_miss),
+    .fill_error        (count_fill_error),
+    .evict_error       (evict_error),
+    .evict_error_line  (evict_error_line),
+    .release_error     (count_release_error)
   );
 
 endmodule

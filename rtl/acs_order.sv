@@ -45,6 +45,7 @@ module acs_order
   logic port_release;
   logic reset;
   logic ring_reset_port;
+  logic ring_port_release;
   logic ring_reset;
 
   acs_reset_sync u_reset (
@@ -59,7 +60,7 @@ module acs_order
     .clk         (ring_clk),
     .rst_n        (ring_rst_n),
     .reset_port   (ring_reset_port),
-    .port_release (),
+    .port_release (ring_port_release),
     .reset_logic  (ring_reset)
   );
 
@@ -192,21 +193,23 @@ module acs_order
 
   // registers
   acs_order_registers u_registers (
-    .ring_clk         (ring_clk),
-    .ring_reset       (ring_reset),
-    .ring_port_reset  (ring_reset_port),
-    .ring_in_valid    (ring_in_valid),
-    .ring_in_data     (ring_in_data),
-    .ring_out_valid   (ring_out_valid),
-    .ring_out_data    (ring_out_data),
-    .clk              (clk),
-    .reset            (reset),
-    .appended         (appended),
-    .replayed         (replay_select != '0),
-    .credits          (credits),
-    .free_count       (free_count),
-    .credit_add_valid (credit_add_valid),
-    .credit_add       (credit_add)
+    .ring_clk          (ring_clk),
+    .ring_rst_n        (ring_rst_n),
+    .ring_reset        (ring_reset),
+    .ring_port_reset   (ring_reset_port),
+    .ring_port_release (ring_port_release),
+    .ring_in_valid     (ring_in_valid),
+    .ring_in_data      (ring_in_data),
+    .ring_out_valid    (ring_out_valid),
+    .ring_out_data     (ring_out_data),
+    .clk               (clk),
+    .reset             (reset),
+    .appended          (appended),
+    .replayed          (replay_select != '0),
+    .credits           (credits),
+    .free_count        (free_count),
+    .credit_add_valid  (credit_add_valid),
+    .credit_add        (credit_add)
   );
 
   // output port flops

@@ -3,8 +3,10 @@ module acs_order_registers
   import acs_pkg::*;
 (
   input  logic                       ring_clk,
+  input  logic                       ring_rst_n,
   input  logic                       ring_reset,
   input  logic                       ring_port_reset,
+  input  logic                       ring_port_release,
   input  logic                       ring_in_valid,
   input  logic [RING_BITS-1:0]       ring_in_data,
   output logic                       ring_out_valid,
@@ -60,20 +62,22 @@ module acs_order_registers
   acs_ring_node #(
     .WRITABLE (8'h01)
   ) u_node (
-    .ring_clk        (ring_clk),
-    .ring_reset      (ring_reset),
-    .ring_port_reset (ring_port_reset),
-    .ring_in_valid   (ring_in_valid),
-    .ring_in_data    (ring_in_data),
-    .ring_out_valid  (ring_out_valid),
-    .ring_out_data   (ring_out_data),
-    .clk             (clk),
-    .reset           (reset),
-    .write_valid     (write_valid),
-    .write_index     (write_index),
-    .write_data      (write_data),
-    .write_allowed   (8'h01),
-    .read_values     (read_values)
+    .ring_clk          (ring_clk),
+    .ring_rst_n        (ring_rst_n),
+    .ring_reset        (ring_reset),
+    .ring_port_reset   (ring_port_reset),
+    .ring_port_release (ring_port_release),
+    .ring_in_valid     (ring_in_valid),
+    .ring_in_data      (ring_in_data),
+    .ring_out_valid    (ring_out_valid),
+    .ring_out_data     (ring_out_data),
+    .clk               (clk),
+    .reset             (reset),
+    .write_valid       (write_valid),
+    .write_index       (write_index),
+    .write_data        (write_data),
+    .write_allowed     (8'h01),
+    .read_values       (read_values)
   );
 
   assign credit_add_valid = write_valid && write_index == SELECT_BITS'(CREDIT_ADD);

@@ -9,8 +9,10 @@ module acs_ring_node #(
   parameter bit [7:0] WRITABLE = 8'h00
 ) (
   input  logic         ring_clk,
+  input  logic         ring_rst_n,
   input  logic         ring_reset,
   input  logic         ring_port_reset,
+  input  logic         ring_port_release,
   input  logic         ring_in_valid,
   input  logic [7:0]   ring_in_data,
   output logic         ring_out_valid,
@@ -172,7 +174,13 @@ module acs_ring_node #(
     end
   end
 
-  assign ring_out_valid = out_valid & ~ring_port_reset;
+  acs_port_gate u_ring_out_valid_gate (
+    .clk          (ring_clk),
+    .rst_n        (ring_rst_n),
+    .port_release (ring_port_release),
+    .value        (out_valid),
+    .gated        (ring_out_valid)
+  );
 
   // write request to clk
   assign write_launch = advance & packet_end & packet_accepted;

@@ -46,20 +46,22 @@ module acs_top_registers
   acs_ring_node #(
     .WRITABLE (8'h0F)
   ) u_node (
-    .ring_clk        (ring_clk),
-    .ring_reset      (ring_reset),
-    .ring_port_reset (ring_port_reset),
-    .ring_in_valid   (ring_in_valid),
-    .ring_in_data    (ring_in_data),
-    .ring_out_valid  (node_out_valid),
-    .ring_out_data   (node_out_data),
-    .clk             (clk),
-    .reset           (reset),
-    .write_valid     (write_valid),
-    .write_index     (write_index),
-    .write_data      (write_data),
-    .write_allowed   (write_allowed),
-    .read_values     (read_values)
+    .ring_clk          (ring_clk),
+    .ring_rst_n        (ring_rst_n),
+    .ring_reset        (ring_reset),
+    .ring_port_reset   (ring_port_reset),
+    .ring_port_release (ring_port_release),
+    .ring_in_valid     (ring_in_valid),
+    .ring_in_data      (ring_in_data),
+    .ring_out_valid    (node_out_valid),
+    .ring_out_data     (node_out_data),
+    .clk               (clk),
+    .reset             (reset),
+    .write_valid       (write_valid),
+    .write_index       (write_index),
+    .write_data        (write_data),
+    .write_allowed     (write_allowed),
+    .read_values       (read_values)
   );
 
   // Seed and base are frozen from the enable write on, so a flow's bank and

@@ -137,9 +137,6 @@ Known weaknesses:
 - A hold repair on the routed database (`flow/scripts/eco_hold.tcl`) mends
   hold in its trial but its detailed route then takes up the whole top
   again, so no level uses it yet.
-- The specification gives every output valid its own gate flop, but the
-  partitions' `ring_out_valid` is still gated by the ring node's shared port
-  reset.
 - The top's functional constraints give `scan_en` a multicycle of 8 from its
   port in the flow's reading. Sign-off holds `scan_en` at 0 there, and the
   exception rests on the test procedure, not on a proof or an assertion.
