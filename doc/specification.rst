@@ -216,9 +216,10 @@ two-beat releases, seeds 1 to 3     5       6               8
 passed on in the current cycle (see "Top"), so the places needed are two more
 than the third column, and the two-beat workload sets eight. With seven places,
 on the same copy, the two-beat workload gave 490 and 491 events per 1,000
-cycles instead of 500, while the one-beat workload kept 1,000. The directed and
-contention tests fill more places in one bank (up to 13 of 16 in
-``test=contention``), where ``rel_ready`` falls and the cluster waits.
+cycles instead of 500, while the one-beat workload kept 1,000. The tests that
+stall one bank on purpose fill more of its places (up to 13 of 16 in
+``test=contention`` and 15 in ``test=credits``). There ``rel_ready`` falls and
+the cluster waits, as the release handshake allows.
 
 Order partition
 ---------------
@@ -463,9 +464,9 @@ which does not fit in the port budget. Every ring node's ``ring_out_valid``
 has one too, on ``ring_clk`` and set by ``ring_rst_n``, so the byte valid that
 a partition passes to the next node is gated like its other outputs. The
 reset used by the synchronous logic passes through two further plain flops, so
-it asserts on the clock as well, and no ring or core register sees a reset edge with no timed
-relation to its clock. A port stays gated until the synchronous reset has
-released.
+it asserts on the clock as well, and no ring or core register sees a reset
+edge with no timed relation to its clock. A port stays gated until the
+synchronous reset has released.
 
 A reset ends at the fourth rising edge of its own clock after the pin rises,
 when the pin rises with the setup time of its clock before the next edge, as a
