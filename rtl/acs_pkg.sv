@@ -51,7 +51,7 @@ package acs_pkg;
   localparam int BEAT_PLACES = 4;
   localparam int TOP_QUEUE_DEPTH = 4;
 
-  // AXI4; the ID is {bank, entry}, its entry field four bits wide for up to 16 entries
+  // AXI4, ID {bank, entry} with a four-bit entry field
   localparam int AXI_ADDR_BITS = 40;
   localparam int AXI_ID_BITS = 6;
 

@@ -15,6 +15,15 @@ The RTL is frozen at commit `f9a0f85`. From there on an RTL change needs a
 reason from a report, a review or a failing test. The die outline is fixed at
 464.40 x 349.92 um (specification, "Die outline").
 
+Four RTL changes have followed the freeze, each for a finding of a run or a
+review: a port register on every bank `evt_*` and `rls_*` pin bit, the
+dispatch count kept beside the dispatch port, entry fields sized to
+`FILL_ENTRIES`, and a gate flop of its own on every ring node's
+`ring_out_valid`. The bench passes on them at every level and each level
+synthesises (bank 31,558 cells, order partition 22,160, top 18,756), but no
+level has been placed or routed from them, so the layout figures below are
+still those of the frozen netlist.
+
 The figures below come from the runs named in each row of
 [runs/runs.rst](runs/runs.rst): the top's (runs 39 and 45 to 49) at commit
 `ff59a9e`, the partitions' at commit `6caead5` and its predecessors, and
