@@ -204,3 +204,97 @@ Ring write and core traffic                   the write takes effect at one core
                                               events in flight is free
 Seed or base write after enable               ignored, error bit set
 ============================================  ===================================================================
+
+ECO revision
+------------
+
+This section applies to the ECO revision, which carries ECO 1 and ECO 2, and
+each of its two parts applies to a revision that carries that change alone.
+Everything above holds in the ECO revision except where this section says
+otherwise. The ports are the same in every revision.
+
+Ordered reads (ECO 1)
+~~~~~~~~~~~~~~~~~~~~~
+
+An event whose ``ing_desc[32]`` is set is an ordered read. Ordered reads keep
+their place in the order of their flow like any other event: every event of a
+flow is dispatched in the order in which it was taken at ingress.
+
+An ordered read is dispatched in one of two ways, and ``dsp_unlocked`` tells
+which:
+
+- It passes, with ``dsp_unlocked`` high and ``dsp_error`` low, when its
+  context is cached and no earlier event of its flow is deferred (waiting for
+  the fetch or for the lock), whether or not an earlier event of the flow
+  holds the context. The cluster must not release it. Its context is the
+  context that the current holder was dispatched with, or, when no event of
+  the flow holds the context, the context after the last release of the flow.
+- Otherwise it waits like any other event, takes the context when its turn
+  comes and is dispatched with ``dsp_unlocked`` low. The cluster must then
+  release it exactly once, with an all-zero mask when it wrote nothing.
+
+An uncontended ordered read of a cached line leaves nine cycles after its
+ingress edge, like an uncontended hit.
+
+With ordered reads, ``dsp_unlocked`` high without ``dsp_error`` marks a pass.
+``dsp_unlocked`` together with ``dsp_error`` still marks an event whose fill
+failed, and that includes ordered reads. The rule that at most one event of a
+flow is dispatched with ``dsp_unlocked`` low and not yet released still holds.
+A passing read counts in its bank's ``HITS``.
+
+===========================================  ===================================================================
+Case                                         Outcome
+===========================================  ===================================================================
+Ordered read right after an event of its     the read passes when that event took the lock at once or passed
+flow                                         itself, and leaves after it with the same context; it waits when
+                                             that event waits
+Release of the holder and a passing read     the order is free while the release's last beat is taken between
+of its flow                                  the holder's dispatch and the read's dispatch; the read carries
+                                             the holder's context or the context after the release
+Ordered read behind a waiting event          waits, and is dispatched with ``dsp_unlocked`` low after that
+                                             event
+Ordered read of a line not cached or still   waits for the fill, and is dispatched with ``dsp_unlocked`` low
+being fetched
+===========================================  ===================================================================
+
+Deferred-event threshold (ECO 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The order partition gains one register at node 3:
+
+=====  ======================  ====  =====  ======  ==================================================
+Index  Register                Type  Bits   Reset   Function
+=====  ======================  ====  =====  ======  ==================================================
+4      ``REPLAY_THRESHOLD``    RW    9:0    1023    ``ing_ready`` is held low while more events than
+                                                    this are deferred
+=====  ======================  ====  =====  ======  ==================================================
+
+Bits 31:10 are ignored on a write and read as zero. The register can be
+written at any time, and the write is answered without the error bit unless
+the previous write to the node is still crossing. It is reset by ``rst_n``
+only, and keeps its value through ``ring_rst_n``.
+
+The deferred events are the events taken at ingress that wait in the order
+partition's lists, 512 minus ``FREE_ENTRIES``. ``ing_ready`` is also low while
+their number exceeds ``REPLAY_THRESHOLD``, and high again once it is back at
+the threshold or below, unless another condition of "Ingress" holds it. Every
+value from 512 to 1023 leaves ingress as in the base revision.
+
+In an otherwise idle block, when one event is deferred and lifts the number
+above the threshold, ``ing_ready`` is low from the tenth edge after that
+event's ingress edge, so events offered at the nine edges in between are still
+taken. Appends to the list of one line follow each other at most every second
+cycle, so after a burst of deferred events of one flow the hold comes later by
+that much. When a release passes the lock to a deferred event and its replay
+brings the number back to the threshold, ``ing_ready`` is high from the
+eleventh edge after the release's last beat, seven edges before the replayed
+event is dispatched.
+
+===========================================  ===================================================================
+Case                                         Outcome
+===========================================  ===================================================================
+Threshold write below the present number     ``ing_ready`` falls before the write's answer comes back on
+                                             ``ring_out_data``; events already taken are dispatched as usual
+``ring_rst_n`` alone while ingress is held   the threshold and the hold stay
+``rst_n`` alone                              the threshold reads 1023 again
+===========================================  ===================================================================

@@ -504,3 +504,192 @@ margins leave, 55% to the north. The partitions' origins are then put on a
 0.432 um grid, which leaves the channels 10.152 um wide. With the frozen bank of 31,182 cells a row of 224.64
 um would also fit and give a die about 5% smaller, but every partition is
 placed and routed at 211.68 um, so the row and the outline stay as they are.
+
+ECO revision
+------------
+
+Two functional changes come after the netlist freeze. The frozen RTL stays as
+it is, and each change is a patch that the build applies to a copy of the
+sources. Three revisions are built from such copies: ``eco1`` with ECO 1 alone,
+``eco2`` with ECO 2 alone, and ``eco`` with both. The last is the ECO revision
+that is handed over beside the base. ECO 1 changes only the bank and ECO 2
+only the order partition. Neither adds a port to a partition or to the top,
+and the top's RTL is the same in every revision.
+
+Ordered reads (ECO 1)
+~~~~~~~~~~~~~~~~~~~~~
+
+An event with descriptor bit 32 set is an ordered read. The cluster only reads
+its context, so it must leave in arrival order but does not need the lock. An
+ordered read that hits a way with valid set and pending and waiter clear is
+taken like a hit whether the lock is set or not. Its line is read into the
+context queue, the tag word is written back unchanged, and the event is
+dispatched with ``dsp_unlocked`` high and ``dsp_error`` low. The cluster must
+not release it.
+
+The ordered read carries the line as the loop read it. While a lock is held
+nothing can be merged into the line, so an ordered read that passes a held lock
+carries exactly the context that the lock holder was dispatched with, without
+the bytes that the holder will write back. For example, events W1, R2 and W3 of
+one flow arrive on consecutive cycles at a free, filled line, and R2 is an
+ordered read. W1 sets the lock. R2 sees the lock through the bypass but no
+waiter, so it passes with W1's context. W3 finds the lock set and is deferred.
+The events leave in the order W1, R2, W3, and the cluster releases W1 and W3.
+
+Every other ordered read is handled like any other event. On a miss it claims a
+way, and on a line with pending or waiter set it is appended to the line's
+list. When its turn comes the lock passes to it as to any deferred event, so a
+replayed ordered read is dispatched with ``dsp_unlocked`` low and the cluster
+releases it, with an all-zero mask when it wrote nothing. The waiter bit stays
+set until the last popped event of the line is back in the bank (see "List
+slots"), so an ordered read never passes an event that is deferred or that is
+on its way back from the order partition (design review S1).
+
+================================================  =============================================================
+Loop outcome for an ordered read                  Action
+================================================  =============================================================
+Hit, pending and waiter clear, lock set or clear  read the line into the context queue, tag word unchanged,
+                                                  dispatch with ``dsp_unlocked``
+Hit, pending or waiter set                        set waiter, append the event to the line's list
+Miss                                              as for any event
+Replay arrival                                    as for any event; the lock passed to it stays set
+================================================  =============================================================
+
+A pass needs a free context place like any hit and counts in the bank's
+``HITS``. The mark that the event holds no lock travels with it through the
+context queue's stage register and both of its places, so ``ctx_unlocked`` is
+still driven by a flop at the bank's pin. That takes three flops. The hit test
+in the tag loop gains one AND and one OR after the compare, and the write-back
+of a pass leaves the lock bit alone.
+
+Where an ordered read meets other requests:
+
+========================================================  ====================================================================
+Case                                                      Outcome
+========================================================  ====================================================================
+Ordered read in the cycle after an event of its flow      the bypass shows it the lock and no waiter, so it passes and
+that sets the lock                                        leaves after that event with the same context
+Event in the cycle after an ordered read that passed      the event finds the lock as the ordered read left it
+Ordered read and the release of its line in one cycle     the release goes first in the loop. When it passes the lock on,
+                                                          the waiter bit is set and the read is appended, else the read
+                                                          passes with the merged line
+Ordered read decided two cycles after a merging release   the loop starts nothing in the cycle between, so the read gets the
+                                                          merged line
+Ordered read while the line's popped event is on its way  appended, and leaves after that event
+Ordered read on a free line, then a miss in its set       the read's line RAM access comes at the edge after its decision,
+                                                          before any eviction, and the way may then be taken by the miss
+========================================================  ====================================================================
+
+Seen from the ports, the order between a passing ordered read and a release of
+its flow is free while the release's last beat is taken between the lock
+holder's dispatch and the read's dispatch. The read then carries either the
+holder's context or the context after the release. An event of the flow that
+was taken at ingress before the read is always dispatched before it, and one
+taken after it always after it.
+
+The tests of ECO 1 are:
+
+=================================  ==========================================================================
+Test                               What it shows
+=================================  ==========================================================================
+Pass over a held lock              with the holder's release withheld, an ordered read of the flow is
+                                   dispatched with ``dsp_unlocked`` high, ``dsp_error`` low and the holder's
+                                   context, and is not released; the holder's later release merges as in
+                                   the base, and the bank's ``RELEASE_ERRORS`` stays zero
+Deferred writer waiting            behind a held lock with one event deferred, an ordered read is appended,
+                                   leaves after that event with ``dsp_unlocked`` low, and is released
+Fill pending and miss              an ordered read that misses, and one that arrives while its line is
+                                   filling, leave after the fill with ``dsp_unlocked`` low, in arrival order
+Back to back in one flow           every sequence of two and three events of one flow on consecutive cycles,
+                                   ordered reads and other events mixed, leaves in arrival order with the
+                                   context and ``dsp_unlocked`` given above
+Read behind a replay on its way    a release passes the lock to the line's only deferred event, and an
+                                   ordered read of the flow arrives 0 to 9 cycles later, while that event
+                                   is on its way back; the read is appended and leaves after it
+Sustained workload                 the workload with one event in four an ordered read keeps
+                                   ``dispatch_per_kcycle`` at least 1,000 and ``hit_latency_cycles`` at
+                                   most 10
+=================================  ==========================================================================
+
+Replay threshold (ECO 2)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The deferred occupancy is the number of list entries that hold an event, 512
+minus ``FREE_ENTRIES``. An entry is counted from its append until its replay
+leaves the list RAM. ECO 2 adds a ring register, ``REPLAY_THRESHOLD``, to the
+order partition. While the occupancy exceeds it, the order partition raises
+``ing_hold``, the same output that guards the free entries, and the top keeps
+``ing_ready`` low. New events then stay with the queue manager, and the
+replays no longer share the banks' loops and context queues with them, so the
+lists drain. Once the occupancy is back at the threshold or below, the hold
+falls, unless the free-entry hold still stands. For example, with the
+threshold at 100 and 101 events deferred behind held locks, ``ing_ready`` is
+low. The release that replays one of them brings the occupancy to 100 and
+opens ingress again.
+
+Inside the order partition list operations keep their priority over replays
+on the list RAMs, because a list operation must never wait for replay or
+dispatch (see "Order partition"). The threshold acts on ingress alone.
+
+=====  ======================  ====  =====  ===========  ==============================================
+Index  Register                Type  Bits   Reset        Function
+=====  ======================  ====  =====  ===========  ==============================================
+4      ``REPLAY_THRESHOLD``    RW    9:0    1023         ingress is held while the deferred occupancy
+                                                         exceeds this value
+=====  ======================  ====  =====  ===========  ==============================================
+
+The register is at index 4 of node 3, ring address byte ``0x34``. Bits 31:10 of
+a write are ignored and read as zero. It can be written at any time, before or
+after ``CONTROL.enable``. The occupancy never exceeds 512, so every value from
+512 to 1023 leaves the block as in the base revision, and so does the reset
+value. A threshold of 0 holds ingress whenever any event is deferred. The
+register is kept in the ``clk`` domain, so ``rst_n`` sets it to 1023 and
+``ring_rst_n`` leaves it as it is.
+
+The order partition compares the occupancy with the threshold in every cycle
+and registers the result with the free-entry test in its ``ing_hold`` flop.
+The top's ready register follows at the next edge, so ``ing_ready`` changes
+two edges after the count. A threshold write acts from the core edge at which
+it arrives. The delays seen at the ports are given in :doc:`interface`.
+
+========================================================  ====================================================================
+Case                                                      Outcome
+========================================================  ====================================================================
+Threshold write while the occupancy is above the new      ingress is held from two edges after the write reaches the core,
+value                                                     and events already past the ingress port still enter the lists
+Append and replay in the same cycle as a threshold write  the compare takes both counts and the new value from the next edge
+Threshold hold and free-entry hold together               either one holds ingress
+``ring_rst_n`` alone while the threshold holds ingress    the threshold and the hold stay; a read after the ring reset
+                                                          returns the threshold
+``rst_n`` alone                                           the threshold returns to 1023, and ingress reopens after the free
+                                                          list is built and the enable write, as in the base
+========================================================  ====================================================================
+
+The tests of ECO 2 are:
+
+=================================  ==========================================================================
+Test                               What it shows
+=================================  ==========================================================================
+Write and read back                ``REPLAY_THRESHOLD`` reads 1023 after reset, a write over the ring is
+                                   answered without the error bit and reads back, bits 31:10 read zero, and
+                                   writes after ``CONTROL.enable`` are taken
+Below, at and above                with the threshold at N and events of one flow deferred behind a held
+                                   lock, ``ing_ready`` stays high with N - 1 and N events deferred and falls
+                                   with N + 1; releasing one event reopens ingress
+Thresholds 0 and 1023              at 0 the first deferral holds ingress until its replay; at 1023 the
+                                   ``exhaust`` and ``contention`` runs behave as in the base
+Ring reset in mid-traffic          ``ring_rst_n`` alone while the threshold holds ingress leaves the hold
+                                   and the threshold, and the lists drain when the locks are released
+Core reset                         ``rst_n`` alone returns the threshold to 1023 and leaves no hold after
+                                   the enable write
+Queue manager back-pressure        with ``ing_valid`` kept high while ``ing_ready`` is low, no descriptor
+                                   is lost or duplicated, and the events leave in order per flow
+Sustained workload                 with the threshold written to 64, the workload keeps
+                                   ``dispatch_per_kcycle`` at least 1,000 and ``hit_latency_cycles`` at most
+                                   10, and the two-beat run its bound of 500
+=================================  ==========================================================================
+
+The change adds the 10 flops of the register, a 10-bit adder and compare on
+``FREE_ENTRIES`` and the threshold, a term in the hold flop's input and the
+register's read path in the ring node. The ring node already mirrors all eight
+indices, so the read-back adds no ring flop.
