@@ -15,5 +15,6 @@ help:
 -include scripts/layout/layout.mk
 -include scripts/flat/flat.mk
 -include flow/pictures.mk
+-include eco/eco.mk
 
 .PHONY: help
