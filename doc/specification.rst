@@ -558,7 +558,9 @@ Replay arrival                                    as for any event; the lock pas
 A pass needs a free context place like any hit and counts in the bank's
 ``HITS``. The mark that the event holds no lock travels with it through the
 context queue's stage register and both of its places, so ``ctx_unlocked`` is
-still driven by a flop at the bank's pin. That takes three flops. The hit test
+still driven by a flop at the bank's pin. That takes three flops, where the
+estimate had one, because the mark must stay with its context in every place
+of the queue. The hit test
 in the tag loop gains one AND and one OR after the compare, and the write-back
 of a pass leaves the lock bit alone.
 
@@ -692,4 +694,7 @@ Sustained workload                 with the threshold written to 64, the workloa
 The change adds the 10 flops of the register, a 10-bit adder and compare on
 ``FREE_ENTRIES`` and the threshold, a term in the hold flop's input and the
 register's read path in the ring node. The ring node already mirrors all eight
-indices, so the read-back adds no ring flop.
+indices, so the read-back adds no ring flop. The write path does gain four
+flops, because no register of the base used write data bits 9:8 and synthesis
+dropped them on both sides of the crossing (``held_data`` and
+``write_data``). That makes 14 flops against the 11 of the estimate.

@@ -41,3 +41,26 @@ $(ECO_BUILD)/%/src.done: $(ECO_BUILD)/%/inputs.sha256
 	  done; \
 	done
 	touch $@
+
+# Generic synthesis of the changed partitions in the base and every revision,
+# one yosys at a time, and a table of cells and flops
+ECO_LEVELS := acs_bank acs_order
+
+.PHONY: eco-synth
+
+eco-synth: eco-sources
+	@mkdir -p $(ECO_BUILD)/base
+	@for revision in base $(ECO_REVISIONS); do \
+	  root=$(ECO_BUILD)/$$revision/src; if [ $$revision = base ]; then root=$(CURDIR); fi; \
+	  mkdir -p $(ECO_BUILD)/$$revision/synth; \
+	  for level in $(ECO_LEVELS); do \
+	    echo "yosys: $$revision $$level"; \
+	    TMPDIR=/tmp LEVEL=$$level SOURCE_ROOT=$$root STAT_FILE=$(ECO_BUILD)/$$revision/synth/$$level.stat \
+	      yosys -q -c eco/synth.tcl -l $(ECO_BUILD)/$$revision/synth/$$level.log > /dev/null || exit 1; \
+	  done; \
+	done
+	@printf '%-10s %-10s %8s %8s\n' revision level cells flops
+	@for revision in base $(ECO_REVISIONS); do for level in $(ECO_LEVELS); do \
+	  awk -v r=$$revision -v l=$$level '/^ +[0-9]+ +cells$$/ { cells = $$1 } /^ +[0-9]+ +\$$_[A-Z]*DFF/ { flops += $$1 } \
+	    END { printf "%-10s %-10s %8d %8d\n", r, l, cells, flops }' $(ECO_BUILD)/$$revision/synth/$$level.stat; \
+	done; done
