@@ -1,6 +1,6 @@
 --- a/rtl/acs_order.sv
 +++ b/rtl/acs_order.sv
-@@ -178,6 +178,7 @@
+@@ -179,6 +179,7 @@
    logic [CREDIT_BITS-1:0] credits;
    logic                   credit_add_valid;
    logic [CREDIT_BITS-1:0] credit_add;
@@ -8,13 +8,13 @@
  
    acs_order_arbiter u_arbiter (
      .clk              (clk),
-@@ -206,9 +207,18 @@
-     .credits          (credits),
-     .free_count       (free_count),
-     .credit_add_valid (credit_add_valid),
--    .credit_add       (credit_add)
-+    .credit_add       (credit_add),
-+    .threshold        (threshold)
+@@ -209,9 +210,18 @@
+     .credits           (credits),
+     .free_count        (free_count),
+     .credit_add_valid  (credit_add_valid),
+-    .credit_add        (credit_add)
++    .credit_add        (credit_add),
++    .threshold         (threshold)
    );
  
 +  // The occupancy exceeds the replay threshold exactly when the free entries
@@ -28,7 +28,7 @@
    // output port flops
    logic [BANKS-1:0] lst_credit_q;
    logic             init_done_q;
-@@ -222,7 +232,7 @@
+@@ -225,7 +235,7 @@
      end else begin
        lst_credit_q <= channel_take;
        init_done_q <= lists_ready;
@@ -39,7 +39,7 @@
  
 --- a/rtl/acs_order_registers.sv
 +++ b/rtl/acs_order_registers.sv
-@@ -17,7 +17,8 @@
+@@ -19,7 +19,8 @@
    input  logic [CREDIT_BITS-1:0]     credits,
    input  logic [LIST_INDEX_BITS:0]   free_count,
    output logic                       credit_add_valid,
@@ -49,7 +49,7 @@
  );
  
    localparam int REGISTER_BITS = 32;
-@@ -26,6 +27,7 @@
+@@ -28,6 +29,7 @@
    localparam int FREE_ENTRIES = 1;
    localparam int APPENDS = 2;
    localparam int REPLAYS = 3;
@@ -57,7 +57,7 @@
  
    // event counters
    logic [REGISTER_BITS-1:0] appends;
-@@ -50,6 +52,7 @@
+@@ -52,6 +54,7 @@
      read_values[FREE_ENTRIES*REGISTER_BITS +: REGISTER_BITS] = REGISTER_BITS'(free_count);
      read_values[APPENDS*REGISTER_BITS +: REGISTER_BITS] = appends;
      read_values[REPLAYS*REGISTER_BITS +: REGISTER_BITS] = replays;
@@ -65,22 +65,22 @@
    end
  
    // ring node
-@@ -58,7 +61,7 @@
+@@ -60,7 +63,7 @@
    logic [REGISTER_BITS-1:0] write_data;
  
    acs_ring_node #(
 -    .WRITABLE (8'h01)
 +    .WRITABLE (8'h11)
    ) u_node (
-     .ring_clk        (ring_clk),
-     .ring_reset      (ring_reset),
-@@ -72,11 +75,19 @@
-     .write_valid     (write_valid),
-     .write_index     (write_index),
-     .write_data      (write_data),
--    .write_allowed   (8'h01),
-+    .write_allowed   (8'h11),
-     .read_values     (read_values)
+     .ring_clk          (ring_clk),
+     .ring_rst_n        (ring_rst_n),
+@@ -76,11 +79,19 @@
+     .write_valid       (write_valid),
+     .write_index       (write_index),
+     .write_data        (write_data),
+-    .write_allowed     (8'h01),
++    .write_allowed     (8'h11),
+     .read_values       (read_values)
    );
  
    assign credit_add_valid = write_valid && write_index == SELECT_BITS'(CREDIT_ADD);
