@@ -256,6 +256,10 @@ of its flow                                  the holder's dispatch and the read'
                                              the holder's context or the context after the release
 Ordered read behind a waiting event          waits, and is dispatched with ``dsp_unlocked`` low after that
                                              event
+Ordered read after a release that passes     in an otherwise idle block, a read taken up to eight edges after
+the lock to the flow's only waiting event    the release's last beat waits and leaves after that event with
+                                             ``dsp_unlocked`` low; from the ninth edge on, that event is back
+                                             in its bank and the read passes, still leaving after it
 Ordered read of a line not cached or still   waits for the fill, and is dispatched with ``dsp_unlocked`` low
 being fetched
 ===========================================  ===================================================================

@@ -651,8 +651,9 @@ Back to back in one flow           every sequence of two and three events of one
                                    ordered reads and other events mixed, leaves in arrival order with the
                                    context and ``dsp_unlocked`` given above
 Read behind a replay on its way    a release passes the lock to the line's only deferred event, and an
-                                   ordered read of the flow arrives 0 to 9 cycles later, while that event
-                                   is on its way back; the read is appended and leaves after it
+                                   ordered read of the flow is taken 0 to 9 edges after the release's last
+                                   beat; the read leaves after that event, appended while the event is on
+                                   its way back and passing once it has arrived (see :doc:`interface`)
 Sustained workload                 the workload with one event in four an ordered read keeps
                                    ``dispatch_per_kcycle`` at least 1,000 and ``hit_latency_cycles`` at
                                    most 10
