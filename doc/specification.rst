@@ -605,9 +605,12 @@ A pass needs a free context place like any hit and counts in the bank's
 context queue's stage register and both of its places, so ``ctx_unlocked`` is
 still driven by a flop at the bank's pin. That takes three flops, where the
 estimate had one, because the mark must stay with its context in every place
-of the queue. The hit test
-in the tag loop gains one AND and one OR after the compare, and the write-back
-of a pass leaves the lock bit alone.
+of the queue. The hit test in the tag loop gains one AND and one OR after the
+compare, and the write-back of a pass leaves the lock bit alone. In the bank's
+synthesised netlist, timed at SS before placement, the loop's path from the
+regfile back to the regfile keeps 304.6 ps of slack, against 293.3 ps in the
+base, so the difference is within the variation of synthesis. The placed and
+routed loop is timed by the ECO's own layout run.
 
 Where an ordered read meets other requests:
 
