@@ -36,7 +36,3 @@ set pin_plan [list \
 # Scan chains walk each clock branch in turn (flow/scripts/chains.tcl): at the
 # tree stage that halved the hold misses here.
 set chain_by_clock_branch 1
-
-# Port cells fill their band to half, as in the order partition, to keep M2
-# free for pin access under the north edge.
-set port_band_fill 0.5
