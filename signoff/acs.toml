@@ -104,13 +104,17 @@ scheme = "qualified"
 from = ["*held_valid", "*held_index*", "*held_data*", "*mirror_valid", "*mirror_index*", "*mirror_value*"]
 reason = "held by the sender from its toggle until the synchronised acknowledge returns, and read only when the synchronised toggle arrives"
 
-# The bank ties the upper entry bits low, and its timing view gives them no clock.
-[[crossing]]
-scheme = "static"
-from = ["u_bank*.ar_entry[2]", "u_bank*.ar_entry[3]", "u_bank*.aw_entry[2]", "u_bank*.aw_entry[3]"]
-reason = "constant zero with four fill entries per bank"
-
 # Fixed fields of the AXI4 master
+[[allow]]
+what = "constant_output"
+names = ["axi_arid[2]", "axi_arid[3]", "axi_awid[2]", "axi_awid[3]"]
+reason = "the ID carries the bank and a two-bit fill entry, and bits 3:2 are kept at zero for a bank with more entries"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rid[2]", "axi_rid[3]", "axi_bid[2]", "axi_bid[3]"]
+reason = "responses carry back the request's ID, whose bits 3:2 are always zero"
+
 [[allow]]
 what = "constant_output"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
