@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Runs each project check on its bad input from tests/cases, which it must reject."""
+import argparse
 import os
+import re
 import subprocess
 import sys
 
@@ -18,8 +20,59 @@ SELFTESTS = [
      ["settings top routing layer", "settings keep-out", "settings partition order", "settings mirrored partitions", "pin sides", "keep-out cells", "keep-out placement blockage", "keep-out routing"]),
 ]
 
+# Flat timing on the routed databases, one session each: case, the failures
+# that it must report, and failures that would show it failed for another reason
+FLAT_SELFTESTS = [
+    ("flat_order_spef_without_path",
+     [r"^FLAT FAIL: func_slow: u_order has [1-9]\d* unannotated"],
+     [r"pins left open"]),
+    ("flat_bank_ctx_valid_open",
+     [r"^FLAT FAIL: u_bank0 pins left open at the top: ctx_valid$",
+      r"^FLAT FAIL: func_slow: 4 partition port nets not joined .*u_bank3/ctx_valid",
+      r"^FLAT FAIL: func_slow: Warning 1655 in 8 lines"],
+     [r"w_last", r"unannotated and", r"lines not understood"]),
+]
+
+
+def flat_selftests(flow, build, names):
+    passed = 0
+    failed = 0
+    for name, expected, unexpected in FLAT_SELFTESTS:
+        if names and name not in names:
+            continue
+        folder = os.path.join(build, name)
+        os.makedirs(folder, exist_ok=True)
+        command = [sys.executable, "scripts/flat/flat.py", "--inputs", "final", "--flow", flow, "--build", folder,
+                   "--only", "func:slow", "--case", f"{CASES}/{name}.json"]
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+        with open(os.path.join(folder, "check.log"), "w") as handle:
+            handle.write(result.stdout + result.stderr)
+        lines = result.stdout.splitlines()
+        missed = [pattern for pattern in expected if not any(re.search(pattern, line) for line in lines)]
+        extra = [line for line in lines if line.startswith("FLAT FAIL:")
+                 and any(re.search(pattern, line) for pattern in unexpected)]
+        if result.returncode != 1 or missed or extra:
+            failed += 1
+            print(f"FAIL  flat {name}: exit {result.returncode}, did not report {missed}, also reported {extra[:3]}")
+            print(result.stdout[-3000:] + result.stderr[-2000:])
+        else:
+            passed += 1
+            print(f"PASS  flat {name}: rejected its bad input ({len(expected)} expected failures seen)")
+    return passed, failed
+
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--flat", action="store_true", help="the flat timing cases, which need routed databases")
+    parser.add_argument("--flat-flow", default=os.path.join(ROOT, "build/flow"))
+    parser.add_argument("--flat-build", default=os.path.join(ROOT, "build/flat/selftest"))
+    parser.add_argument("--case", nargs="*", default=[], help="only these flat cases")
+    args = parser.parse_args()
+    if args.flat:
+        passed, failed = flat_selftests(os.path.abspath(args.flat_flow), os.path.abspath(args.flat_build), args.case)
+        print(f"selftest: {passed} passed, {failed} failed")
+        return 0 if failed == 0 and passed > 0 else 1
+
     passed = 0
     failed = 0
     for command, expected in SELFTESTS:
