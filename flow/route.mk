@@ -24,23 +24,29 @@ define detail_route_and_finish
 	  -- bash $(SCRIPTS)/gds.sh
 endef
 
-# Hand-off views of a routed partition, in handoff/ of its build folder: the
-# LEF abstract, Liberty at each corner from a session of its own, the netlist,
-# the SPEF and the SDC. The timing views are written from a copy of the SDC
-# without set_driving_cell, since the timing model counts a port's driving
-# cell into every arc and the top brings its own drivers.
-HANDOFF_VIEWS = lef slow fast typical
+# Hand-off views of a routed level: the LEF abstract and netlist, then SPEF
+# and Liberty at each corner, each corner in an openroad session of its own,
+# and the SDC of both modes. Arguments: level, folder of its routed database,
+# folder of the views, folder of the stamps and logs, and for a top the folder
+# that holds its partitions' views. The Liberty is written from a copy of the
+# functional SDC without set_driving_cell, since the timing model counts a
+# port's driving cell into every arc and the top brings its own drivers.
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_THREADS ?= 4
+HANDOFF_RUN = openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
+handoff_block_views = $(if $(1),$(foreach block,acs_bank acs_order,$(1)/$(block)/$(block)_$(2).lib))
+
 define handoff_views
-	mkdir -p $(FLOW_BUILD)/$(1)/handoff
-	sed '/set_driving_cell/d' $(call flow_sdc,$(1)) > $(FLOW_BUILD)/$(1)/handoff/$(1)_views.sdc
-	$(foreach view,$(HANDOFF_VIEWS),$(STAGE) --dir $(FLOW_BUILD)/$(1) --stage 19_$(view) --after 17_final \
-	  --inputs $(SCRIPTS)/handoff.tcl $(COMMON) $(CURDIR)/flow/$(1)/settings.tcl $(FLOW_BUILD)/$(1)/handoff/$(1)_views.sdc \
-	  --outputs $(FLOW_BUILD)/$(1)/handoff/$(1)$(if $(filter lef,$(view)),.lef,_$(view).lib) \
-	  --env LEVEL=$(1) SDC=$(FLOW_BUILD)/$(1)/handoff/$(1)_views.sdc ODB_IN=$(FLOW_BUILD)/$(1)/17_final.odb \
-	    SPEF_IN=$(FLOW_BUILD)/$(1)/17_final.spef VIEW=$(view) CORNERS=$(if $(filter lef,$(view)),slow,$(view)) \
-	  -- $(OPENROAD_RUN) $(SCRIPTS)/handoff.tcl$(newline))
-	cp $(FLOW_BUILD)/$(1)/17_final.spef $(FLOW_BUILD)/$(1)/handoff/$(1).spef
-	cp $(call flow_sdc,$(1)) $(FLOW_BUILD)/$(1)/handoff/$(1).sdc
+	mkdir -p $(3) $(4)
+	sed '/set_driving_cell/d' $(CURDIR)/constraints/$(1).sdc > $(4)/$(1)_views.sdc
+	$(foreach view,lef $(HANDOFF_CORNERS),$(STAGE) --dir $(4) --stage 19_$(view) \
+	  --inputs $(SCRIPTS)/handoff.tcl $(COMMON) $(CURDIR)/flow/$(1)/settings.tcl $(4)/$(1)_views.sdc $(2)/17_final.odb \
+	    $(call handoff_block_views,$(5),$(if $(filter lef,$(view)),slow,$(view))) \
+	  --outputs $(if $(filter lef,$(view)),$(3)/$(1).lef $(3)/$(1).v,$(3)/$(1)_$(view).lib $(3)/$(1)_$(view).spef) \
+	  --env LEVEL=$(1) SDC=$(4)/$(1)_views.sdc ODB_IN=$(2)/17_final.odb VIEW=$(view) VIEW_DIR=$(3) REPORT_DIR=$(4) \
+	    CORNERS=$(if $(filter lef,$(view)),slow,$(view)) $(if $(5),FLOW_BUILD=$(5)) \
+	  -- $(HANDOFF_RUN) $(SCRIPTS)/handoff.tcl$(newline))
+	cp $(CURDIR)/constraints/$(1).sdc $(CURDIR)/constraints/$(1)_shift.sdc $(3)/
 endef
 
 define newline
@@ -61,10 +67,10 @@ route-order:
 	$(call detail_route_and_finish,acs_order)
 
 handoff-bank: route-bank
-	$(call handoff_views,acs_bank)
+	$(call handoff_views,acs_bank,$(FLOW_BUILD)/acs_bank,$(FLOW_BUILD)/acs_bank/handoff,$(FLOW_BUILD)/acs_bank)
 
 handoff-order: route-order
-	$(call handoff_views,acs_order)
+	$(call handoff_views,acs_order,$(FLOW_BUILD)/acs_order,$(FLOW_BUILD)/acs_order/handoff,$(FLOW_BUILD)/acs_order)
 
 # The top is placed on the placed partitions' views, whose arcs start at an
 # ideal clock like the top's own. From the clock tree on it reads the routed
@@ -89,3 +95,42 @@ route-top:
 route-all: handoff-bank handoff-order
 	$(MAKE) --no-print-directory flow-top
 	$(MAKE) --no-print-directory route-top
+
+# Hand-off of a revision, in build/handoff/REVISION/LEVEL: the views above
+# and the GDS of every level. An ECO flow writes its routed partitions to
+# build/eco/flow. The top has no ECO of its own, so its ECO revision is the
+# base top timed on the ECO partitions' views, with their GDS merged into its
+# own. Either folder can name a copy (HANDOFF_FLOW_base=..., HANDOFF_LEVELS=...).
+REVISION ?= base
+HANDOFF_BUILD := $(CURDIR)/build/handoff
+HANDOFF_FLOW_base ?= $(FLOW_BUILD)
+HANDOFF_FLOW_eco ?= $(CURDIR)/build/eco/flow
+HANDOFF_LEVELS ?= acs_bank acs_order acs
+HANDOFF_OUT = $(HANDOFF_BUILD)/$(REVISION)
+HANDOFF_ECO_GDS = $(foreach block,acs_bank acs_order,$(HANDOFF_OUT)/$(block)/$(block).gds)
+
+define handoff_partition
+	$(call handoff_views,$(1),$(HANDOFF_FLOW_$(REVISION))/$(1),$(HANDOFF_OUT)/$(1),$(HANDOFF_OUT)/stages/$(1))
+	$(STAGE) --dir $(HANDOFF_OUT)/stages/$(1) --stage 19_gds \
+	  --inputs $(HANDOFF_FLOW_$(REVISION))/$(1)/$(1).gds --outputs $(HANDOFF_OUT)/$(1)/$(1).gds \
+	  -- cp $(HANDOFF_FLOW_$(REVISION))/$(1)/$(1).gds $(HANDOFF_OUT)/$(1)/$(1).gds
+endef
+
+define handoff_top
+	$(call handoff_views,acs,$(HANDOFF_FLOW_base)/acs,$(HANDOFF_OUT)/acs,$(HANDOFF_OUT)/stages/acs,$(HANDOFF_OUT))
+	$(STAGE) --dir $(HANDOFF_OUT)/stages/acs --stage 19_gds \
+	  --inputs $(HANDOFF_FLOW_base)/acs/acs.gds $(if $(filter eco,$(REVISION)),$(SCRIPTS)/merge_gds.py $(HANDOFF_ECO_GDS)) \
+	  --outputs $(HANDOFF_OUT)/acs/acs.gds \
+	  -- $(if $(filter eco,$(REVISION)),$(FLOW_PYTHON) $(SCRIPTS)/merge_gds.py --top $(HANDOFF_FLOW_base)/acs/acs.gds \
+	    --partitions $(HANDOFF_ECO_GDS) --out,cp $(HANDOFF_FLOW_base)/acs/acs.gds) $(HANDOFF_OUT)/acs/acs.gds
+endef
+
+.PHONY: handoff handoff-base handoff-eco
+
+handoff:
+	@case "$(REVISION)" in base|eco) ;; *) echo "handoff: REVISION is base or eco, not '$(REVISION)'"; exit 1;; esac
+	$(foreach level,$(filter acs_bank acs_order,$(HANDOFF_LEVELS)),$(call handoff_partition,$(level))$(newline))
+	$(if $(filter acs,$(HANDOFF_LEVELS)),$(call handoff_top))
+
+handoff-base handoff-eco:
+	$(MAKE) --no-print-directory handoff REVISION=$(@:handoff-%=%)
