@@ -99,15 +99,15 @@ route-all: handoff-bank handoff-order
 # Hand-off of a revision, in build/handoff/REVISION/LEVEL: the views above
 # and the GDS of every level. An ECO flow writes its routed partitions to
 # build/eco/flow. The top has no ECO of its own, so its ECO revision is the
-# base top timed on the ECO partitions' views, with their GDS merged into its
-# own. Either folder can name a copy (HANDOFF_FLOW_base=..., HANDOFF_LEVELS=...).
+# base top timed on the ECO partitions' views, with their GDS in place of the
+# base partitions'. Either folder can name a copy (HANDOFF_FLOW_base=..., HANDOFF_LEVELS=...).
 REVISION ?= base
 HANDOFF_BUILD := $(CURDIR)/build/handoff
 HANDOFF_FLOW_base ?= $(FLOW_BUILD)
 HANDOFF_FLOW_eco ?= $(CURDIR)/build/eco/flow
 HANDOFF_LEVELS ?= acs_bank acs_order acs
 HANDOFF_OUT = $(HANDOFF_BUILD)/$(REVISION)
-HANDOFF_ECO_GDS = $(foreach block,acs_bank acs_order,$(HANDOFF_OUT)/$(block)/$(block).gds)
+HANDOFF_PARTITION_GDS = $(foreach block,acs_bank acs_order,$(HANDOFF_OUT)/$(block)/$(block).gds)
 
 define handoff_partition
 	$(call handoff_views,$(1),$(HANDOFF_FLOW_$(REVISION))/$(1),$(HANDOFF_OUT)/$(1),$(HANDOFF_OUT)/stages/$(1))
@@ -116,13 +116,16 @@ define handoff_partition
 	  -- cp $(HANDOFF_FLOW_$(REVISION))/$(1)/$(1).gds $(HANDOFF_OUT)/$(1)/$(1).gds
 endef
 
+# The top's own GDS holds each leaf cell once for every GDS that its stream
+# merged (kit cells, bank, order partition), so taking the partitions' cells
+# whole from their hand-off GDS also leaves one copy of each.
 define handoff_top
 	$(call handoff_views,acs,$(HANDOFF_FLOW_base)/acs,$(HANDOFF_OUT)/acs,$(HANDOFF_OUT)/stages/acs,$(HANDOFF_OUT))
 	$(STAGE) --dir $(HANDOFF_OUT)/stages/acs --stage 19_gds \
-	  --inputs $(HANDOFF_FLOW_base)/acs/acs.gds $(if $(filter eco,$(REVISION)),$(SCRIPTS)/merge_gds.py $(HANDOFF_ECO_GDS)) \
+	  --inputs $(HANDOFF_FLOW_base)/acs/acs.gds $(SCRIPTS)/merge_gds.py $(HANDOFF_PARTITION_GDS) \
 	  --outputs $(HANDOFF_OUT)/acs/acs.gds \
-	  -- $(if $(filter eco,$(REVISION)),$(FLOW_PYTHON) $(SCRIPTS)/merge_gds.py --top $(HANDOFF_FLOW_base)/acs/acs.gds \
-	    --partitions $(HANDOFF_ECO_GDS) --out,cp $(HANDOFF_FLOW_base)/acs/acs.gds) $(HANDOFF_OUT)/acs/acs.gds
+	  -- $(FLOW_PYTHON) $(SCRIPTS)/merge_gds.py --top $(HANDOFF_FLOW_base)/acs/acs.gds \
+	    --partitions $(HANDOFF_PARTITION_GDS) --out $(HANDOFF_OUT)/acs/acs.gds
 endef
 
 .PHONY: handoff handoff-base handoff-eco
