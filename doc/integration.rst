@@ -1,53 +1,249 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``acs`` next to the queue
-manager, the cluster and the fabric stop. The ports are listed in
-:doc:`interface`, and the floorplan, pins and budgets in :doc:`floorplan`.
+``acs`` is a hard block of 464.40 x 349.92 um in ASAP7, routed on M1 to M7,
+that sits between the queue manager, the cluster and the fabric stop. It
+holds four context banks (``acs_bank``) and the order partition
+(``acs_order``), each hardened on M1 to M6 and placed as a macro. The ports
+are listed in :doc:`interface`, and the floorplan and pin sides in
+:doc:`floorplan`. The block is delivered in two revisions, the base and the
+ECO revision, with the same outline and pins. It is not signed off, and the
+current views come from routed databases that still miss timing and routing
+targets.
 
-Clocks and resets
------------------
+Hand-off views
+--------------
 
-``clk`` runs at 850 MHz and ``ring_clk`` at 100 MHz, and the two are
-asynchronous. In scan shift both run at 100 MHz with ``scan_en`` high.
+``make handoff REVISION=base`` (or ``eco``) writes the views of every level
+to ``build/handoff/<revision>/<level>/``. The chip needs only those of
+``acs``. The partitions' views are there for flat timing across the
+hierarchy and for checking an ECO. The ECO revision's partitions come from
+the ECO flow's routed databases. The top has no ECO of its own, so its ECO
+views are the base top timed on the ECO partitions' models, and its GDS takes
+the ECO partitions' layout in place of the base partitions'.
 
-``rst_n`` must be the same reset as the one of the queue manager's ingress
-port, the cluster's dispatch and release logic and the fabric stop's
-``ARESETn``. A transfer in flight on any of these interfaces cannot be
-recovered once this block forgets it, so resetting one side alone leaves
-stale R beats, W beats, credits or releases acting on new state. Hold
-``rst_n`` low for at least four ``clk`` cycles. ``ring_rst_n`` may be applied
-alone at any time and leaves the core running. Hold it low for at least four
-``ring_clk`` cycles. At power-up, when both are low together, keep ``rst_n``
-low until the fourth ``ring_clk`` edge after ``ring_rst_n`` fell, so that the
-ring side has cleared its write request before the core looks at it.
+=========================  =====================================================================
+File                       Use
+=========================  =====================================================================
+``acs.gds``                layout for the chip's GDS, with the partitions' layout merged in
+``acs.lef``                abstract with pins and obstructions on M1 to M7, for placement and routing
+``acs_slow.lib``           timing model at SS, 0.63 V, 100 C, for setup
+``acs_typical.lib``        timing model at TT, 0.70 V, 25 C
+``acs_fast.lib``           timing model at FF, 0.77 V, 0 C, for hold
+``acs.v``                  netlist, with the partitions as instances of ``acs_bank`` and ``acs_order``
+``acs_<corner>.spef``      parasitics of the top's own nets at that corner
+``acs.sdc``                constraints of the functional mode
+``acs_shift.sdc``          constraints of the scan shift mode
+=========================  =====================================================================
+
+Each timing model is written in an OpenROAD session that loads only its own
+corner, because with several corners loaded the fast model took the slow
+clock-to-output and hid hold misses at the level above. The models come from
+the functional constraints with every ``set_driving_cell`` removed, so the
+chip's own drivers and loads apply. The top's models are built on the
+partitions' models of the same corner. The platform has one set of
+extraction rules, so the three SPEF files of a level hold the same RC, and
+only the cell libraries differ between corners.
+
+The kit's memories have no layout. Their cells in the GDS are empty, and the
+memories have a typical Liberty view only, so they are derated by 10% instead
+of 5% at every corner.
+
+The SDC files source ``/opt/signoff/sdc.tcl`` of the sign-off installation,
+which provides ``at_mean_arrival``. Set the Tcl variable ``clock_tree_built`` to 1 before
+reading them to get propagated clocks. The functional file holds ``scan_en``
+at 0 when the environment variable ``SIGNOFF_MODE`` is set, and otherwise
+gives it a multicycle path of 8, as the flow reads it.
+
+For flat timing, read ``acs.v`` with the partitions' netlists and each
+partition's SPEF with ``read_spef -path`` and the instance name
+(``u_bank0`` to ``u_bank3``, ``u_order``). The top leaves each bank's
+``ctx_valid`` and ``w_last`` unconnected, because it does not use them. A
+timer that is given no net on those pins drops the bank SPEF's port node of
+the two nets with warning 1655, so join each such pin to a net of its own
+first, as the project's flat timing does.
+
+Clocks
+------
+
+==============  ============  ==========  =====================================================
+Clock           Port          Period      Relation
+==============  ============  ==========  =====================================================
+core            ``clk``       1,176 ps    850 MHz
+ring            ``ring_clk``  10 ns       100 MHz, asynchronous to ``clk``
+scan shift      both          10 ns       both clocks at 100 MHz with ``scan_en`` high
+==============  ============  ==========  =====================================================
+
+Every crossing between ``clk`` and ``ring_clk`` passes through two-flop
+synchronisers and is bounded by one core period, without a hold check.
+
+The figures below were measured in the hand-off sessions of ``make
+handoff`` on the routed databases of runs 32 (bank), 28 (order partition) and
+39 (top), with extracted parasitics. Each is the clock's arrival at the
+registers' clock pins, midway between the early and the late arrival, counted
+from the level's own clock pin, as the mean with the least and the most in
+parentheses. The memories' clock pins hang on the register trees and are
+timed with their typical view at every corner, so the partitions' figures at
+SS and FF are estimates.
+
+=============  ============  =====================  =====================  =====================
+Level          Clock         SS (ps)                TT (ps)                FF (ps)
+=============  ============  =====================  =====================  =====================
+``acs_bank``   ``clk``       347.5 (281.5-412.0)    266.1 (214.5-324.2)    219.2 (177.0-273.5)
+``acs_bank``   ``ring_clk``  96.6 (93.0-100.8)      72.9 (69.4-76.4)       59.3 (55.6-62.7)
+``acs_order``  ``clk``       236.5 (208.1-270.5)    183.6 (160.2-210.9)    152.8 (131.7-176.4)
+``acs_order``  ``ring_clk``  86.3 (83.2-89.1)       64.7 (62.0-67.3)       52.3 (49.9-54.8)
+``acs``        ``clk``       599.5 (461.3-759.6)    477.5 (369.1-626.5)    406.4 (316.0-547.8)
+``acs``        ``ring_clk``  388.8 (361.8-473.8)    292.6 (273.7-369.9)    236.3 (222.5-308.4)
+=============  ============  =====================  =====================  =====================
+
+The top's tree delivers the clocks to the partitions' clock pins as follows.
+These arrivals rest on the partitions' timing models and are estimates. The
+order partition's ``clk`` pin takes its clock later than the banks', through
+delay buffers, because its own tree is about 110 ps shorter at SS.
+
+=============  ==============  ==============  ==============  ===================
+Pin            ``clk`` SS      ``clk`` TT      ``clk`` FF      ``ring_clk`` SS/FF
+=============  ==============  ==============  ==============  ===================
+``u_bank0``    429.9 ps        350.6 ps        301.6 ps        394.6 / 279.6 ps
+``u_bank1``    428.6 ps        349.3 ps        300.3 ps        394.3 / 279.2 ps
+``u_order``    489.0 ps        377.4 ps        309.6 ps        355.1 / 228.8 ps
+``u_bank2``    443.5 ps        365.1 ps        316.9 ps        391.7 / 276.7 ps
+``u_bank3``    434.8 ps        356.2 ps        307.9 ps        394.2 / 279.1 ps
+=============  ==============  ==============  ==============  ===================
+
+Flat timing of every level's netlist and SPEF together (run 49) gives the
+mean ``clk`` arrival from the pin of ``acs`` at SS and FF: 614.7 and 413.6 ps
+at the top's own registers, 807.0 to 827.2 and 534.8 to 555.0 ps at the
+banks' and 744.0 and 471.0 ps at the order partition's, the partitions'
+figures being estimates for the reason above. The timing models
+carry these insertion delays in their arcs. The port budgets below count from
+the mean arrival at the registers, which is about 600 ps after the ``clk``
+pin at SS, so a chip that times ``acs`` without its models must add that
+delay to the clock of the logic on the other side.
+
+Port budgets
+------------
+
+Every port of ``acs`` is registered next to its pin. The delays below are the
+time outside the block, counted from the mean clock arrival at the block's
+registers. The minimum delay is 0 at every port.
+
+==============================================  ============  ===========  ============
+Ports                                           Clock         Input delay  Output delay
+==============================================  ============  ===========  ============
+``ing_valid``, ``ing_desc``, ``ing_ready``      ``clk``       470 ps       470 ps
+``rel_*``, ``rel_ready``, ``dsp_credit``        ``clk``       590 ps       640 ps
+``dsp_*`` outputs                               ``clk``                    640 ps
+``axi_*``                                       ``clk``       530 ps       530 ps
+``scan_in[0]``, ``scan_out[0]``                 ``clk``       470 ps       470 ps
+``ring_*``, ``scan_in[1]``, ``scan_out[1]``     ``ring_clk``  4,000 ps     4,000 ps
+==============================================  ============  ===========  ============
+
+In the shift mode both clocks run at 10 ns and the scan ports take 4,000 ps
+on either chain. The raw resets have no clock. Each is bounded by a maximum
+delay of one core period from its pin and has no hold check. Inputs are
+timed with a ``BUFx2_ASAP7_75t_R`` driver and outputs with a 4 fF load in
+the block's own sign-off.
+
+Resets
+------
+
+Both resets are active low. They assert asynchronously and release through
+two-flop synchronisers in every partition, then through two further flops,
+so a reset ends at the fourth rising edge of its own clock after the pin
+rises.
+
+==============  ============  =====================  ====================================================
+Reset           Clock         Minimum length         Also
+==============  ============  =====================  ====================================================
+``rst_n``       ``clk``       4 ``clk`` cycles       applied together with the queue manager's ingress
+                                                     port, the cluster's dispatch and release logic and
+                                                     the fabric stop's ``ARESETn``
+``ring_rst_n``  ``ring_clk``  4 ``ring_clk`` cycles  may be applied alone at any time, and the core keeps
+                                                     running
+==============  ============  =====================  ====================================================
+
+When both resets are low together, as at power-up, ``rst_n`` must stay low
+until the fourth ``ring_clk`` edge after ``ring_rst_n`` fell. Otherwise the
+core can take the ring side's power-up state as a write. A master on another
+clock than the reset's sends its first transfer at the fifth edge of that
+clock after the pin rose, because a pin without a timed relation to the clock
+can end the reset one edge later. No port accepts a transfer while the logic
+behind it is in reset.
+
+``rst_n`` alone clears every core register, including the configuration kept
+on ``clk``, and a ring write that is crossing into the core at that moment is
+lost. ``ring_rst_n`` alone clears the ring side of every node and drops the
+packets in flight, and the configuration stays. After either reset the ring
+master waits eight ring cycles before it writes configuration.
 
 Bring-up
 --------
 
-After ``rst_n`` we expect the ring master to do the following, in this order:
+After ``rst_n`` the ring master does the following, in this order:
 
 1. Write ``HASH_SEED``, ``CONTEXT_BASE_LOW`` and ``CONTEXT_BASE_HIGH`` at the
    top (node 0).
 2. Write ``CREDIT_ADD`` at the order partition (node 3) with the number of
-   dispatch slots the cluster offers, at most 255.
+   dispatch slots that the cluster offers, at most 255.
 3. Write ``CONTROL`` with bit 0 set.
 
 ``ing_ready`` rises once the memories are initialised and the enable is set.
 The seed and base cannot change after that until the next ``rst_n``.
 
-Dispatch credits
-----------------
-
 The cluster returns one ``dsp_credit`` pulse for each dispatch slot that it
-frees. A credit must never wait for a release: releases depend on dispatches
-already made, and the block only dispatches with a credit in hand.
+frees. A credit must never wait for a release, because releases depend on
+dispatches already made and the block only dispatches with a credit in hand.
 
-Memory
-------
+Each flow's context occupies 64 bytes at ``base + flow * 64``. The block reads
+and writes whole contexts with two-beat bursts and never reads a context while
+its write-back waits for the B response. The fabric must keep R and B ordered
+per ID, as AXI4 requires, and return every burst in full.
 
-Each flow's context occupies 64 bytes at ``base + flow * 64``. The block
-reads and writes whole contexts with two-beat bursts and never issues a read
-of a context while its write-back waits for the B response. The fabric must
-keep R and B ordered per ID, as AXI4 requires, and return every burst in
-full.
+Register map
+------------
+
+The ring reaches node 0 (the top), then node 1 (bank 0), 2 (bank 1), 3 (the
+order partition), 4 (bank 2) and 5 (bank 3). The base revision has these
+registers, described in full in :doc:`interface`:
+
+==========  =====================================  ===========================================================
+Node        Index and register                     Use
+==========  =====================================  ===========================================================
+0           0 ``CONTROL``, RW                      bit 0 enables ingress, and stays set until ``rst_n``
+0           1 ``HASH_SEED``, RW                    hash seed, bits 8:0, fixed once enabled
+0           2 and 3 ``CONTEXT_BASE_LOW``/``HIGH``  context base, bits 39:6, fixed once enabled
+0           4 ``STATUS``, RO                       bit 0 enabled, bit 1 memories initialised
+0           5 to 7, RO                             ``EVENTS_IN``, ``EVENTS_OUT``, ``RELEASES``
+1, 2, 4, 5  0 ``STATUS``, RO                       fill entries and slots in use, initialised
+1, 2, 4, 5  1 to 4 and 6, RO                       ``HITS``, ``MISSES``, ``FILL_ERRORS``, ``EVICT_ERRORS``,
+                                                   ``RELEASE_ERRORS``
+1, 2, 4, 5  5 ``EVICT_ERROR_LINE``, RW             first failed eviction, cleared by any write
+3           0 ``CREDIT_ADD``, RW                   a write adds dispatch credits, a read returns those left
+3           1 to 3, RO                             ``FREE_ENTRIES``, ``APPENDS``, ``REPLAYS``
+==========  =====================================  ===========================================================
+
+The ECO revision adds one register, and every other register keeps its
+address and meaning. An ordered read that passes a held lock counts in its
+bank's ``HITS``.
+
+=====  ===============================  ======  ======  =======================================================
+Node   Index and register               Bits    Reset   Use
+=====  ===============================  ======  ======  =======================================================
+3      4 ``REPLAY_THRESHOLD``, RW       9:0     1023    ingress is held while more events than this are
+                                                        deferred, and only ``rst_n`` resets it
+=====  ===============================  ======  ======  =======================================================
+
+A threshold from 512 to 1023, the reset value included, leaves ingress as in
+the base revision, since no more than 512 events can be deferred. The ring
+address byte of the new register is ``0x34``.
+
+Memory for sign-off
+-------------------
+
+The top's sign-off needs more memory than the 47 GB machine it was run on. In
+run 40 the command's own process held 46.5 GB of the machine's 47 GB while it
+cut the GDS into DRC windows, and the kernel stopped the run. Run alone in
+run 48, the top's LVS reached 49.0 GB before it was stopped. The partitions'
+sign-off runs fit on that machine.
