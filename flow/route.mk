@@ -31,7 +31,7 @@ endef
 # that holds its partitions' views. The Liberty is written from a copy of the
 # functional SDC without set_driving_cell, since the timing model counts a
 # port's driving cell into every arc and the top brings its own drivers.
-HANDOFF_CORNERS = slow typical fast
+HANDOFF_VIEWS = lef slow typical fast
 HANDOFF_THREADS ?= 4
 HANDOFF_RUN = openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
 handoff_block_views = $(if $(1),$(foreach block,acs_bank acs_order,$(1)/$(block)/$(block)_$(2).lib))
@@ -39,7 +39,7 @@ handoff_block_views = $(if $(1),$(foreach block,acs_bank acs_order,$(1)/$(block)
 define handoff_views
 	mkdir -p $(3) $(4)
 	sed '/set_driving_cell/d' $(CURDIR)/constraints/$(1).sdc > $(4)/$(1)_views.sdc
-	$(foreach view,lef $(HANDOFF_CORNERS),$(STAGE) --dir $(4) --stage 19_$(view) \
+	$(foreach view,$(HANDOFF_VIEWS),$(STAGE) --dir $(4) --stage 19_$(view) \
 	  --inputs $(SCRIPTS)/handoff.tcl $(COMMON) $(CURDIR)/flow/$(1)/settings.tcl $(4)/$(1)_views.sdc $(2)/17_final.odb \
 	    $(call handoff_block_views,$(5),$(if $(filter lef,$(view)),slow,$(view))) \
 	  --outputs $(if $(filter lef,$(view)),$(3)/$(1).lef $(3)/$(1).v,$(3)/$(1)_$(view).lib $(3)/$(1)_$(view).spef) \
@@ -98,15 +98,16 @@ route-all: handoff-bank handoff-order
 
 # Hand-off of a revision, in build/handoff/REVISION/LEVEL: the views above
 # and the GDS of every level. An ECO flow writes its routed partitions to
-# build/eco/flow. The top has no ECO of its own, so its ECO revision is the
-# base top timed on the ECO partitions' views, with their GDS in place of the
-# base partitions'. Either folder can name a copy (HANDOFF_FLOW_base=..., HANDOFF_LEVELS=...).
+# build/eco/flow. Where the top has no ECO database of its own there, its ECO
+# revision is the base top timed on the ECO partitions' views, with their GDS
+# in place of the base partitions'. Either folder can name a copy (HANDOFF_FLOW_base=..., HANDOFF_LEVELS=...).
 REVISION ?= base
 HANDOFF_BUILD := $(CURDIR)/build/handoff
 HANDOFF_FLOW_base ?= $(FLOW_BUILD)
 HANDOFF_FLOW_eco ?= $(CURDIR)/build/eco/flow
 HANDOFF_LEVELS ?= acs_bank acs_order acs
 HANDOFF_OUT = $(HANDOFF_BUILD)/$(REVISION)
+HANDOFF_TOP = $(firstword $(if $(filter eco,$(REVISION)),$(patsubst %/17_final.odb,%,$(wildcard $(HANDOFF_FLOW_eco)/acs/17_final.odb))) $(HANDOFF_FLOW_base)/acs)
 HANDOFF_PARTITION_GDS = $(foreach block,acs_bank acs_order,$(HANDOFF_OUT)/$(block)/$(block).gds)
 
 define handoff_partition
@@ -120,11 +121,11 @@ endef
 # merged (kit cells, bank, order partition), so taking the partitions' cells
 # whole from their hand-off GDS also leaves one copy of each.
 define handoff_top
-	$(call handoff_views,acs,$(HANDOFF_FLOW_base)/acs,$(HANDOFF_OUT)/acs,$(HANDOFF_OUT)/stages/acs,$(HANDOFF_OUT))
+	$(call handoff_views,acs,$(HANDOFF_TOP),$(HANDOFF_OUT)/acs,$(HANDOFF_OUT)/stages/acs,$(HANDOFF_OUT))
 	$(STAGE) --dir $(HANDOFF_OUT)/stages/acs --stage 19_gds \
-	  --inputs $(HANDOFF_FLOW_base)/acs/acs.gds $(SCRIPTS)/merge_gds.py $(HANDOFF_PARTITION_GDS) \
+	  --inputs $(HANDOFF_TOP)/acs.gds $(SCRIPTS)/merge_gds.py $(HANDOFF_PARTITION_GDS) \
 	  --outputs $(HANDOFF_OUT)/acs/acs.gds \
-	  -- $(FLOW_PYTHON) $(SCRIPTS)/merge_gds.py --top $(HANDOFF_FLOW_base)/acs/acs.gds \
+	  -- $(FLOW_PYTHON) $(SCRIPTS)/merge_gds.py --top $(HANDOFF_TOP)/acs.gds \
 	    --partitions $(HANDOFF_PARTITION_GDS) --out $(HANDOFF_OUT)/acs/acs.gds
 endef
 

@@ -5,8 +5,9 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scripts/open.tcl
 
 set view $::env(VIEW)
-set view_dir $::env(VIEW_DIR)
-file mkdir $view_dir
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$::env(FLOW_BUILD)/$level/handoff"}]
+set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : $view_dir}]
+file mkdir $view_dir $report_dir
 
 # Abstract and netlist
 if {$view eq "lef"} {
@@ -34,7 +35,7 @@ write_spef $view_dir/${level}_$view.spef
 read_spef $view_dir/${level}_$view.spef
 
 # Clock arrival at the registers and at the partitions' clock pins
-set report [open $::env(REPORT_DIR)/clocks_$view.txt w]
+set report [open $report_dir/clocks_$view.txt w]
 dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
   set values {}
   dict for {pin corners} $pins {
