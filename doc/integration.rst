@@ -18,9 +18,10 @@ Hand-off views
 to ``build/handoff/<revision>/<level>/``. The chip needs only those of
 ``acs``. The partitions' views are there for flat timing across the
 hierarchy and for checking an ECO. The ECO revision's partitions come from
-the ECO flow's routed databases. The top has no ECO of its own, so its ECO
-views are the base top timed on the ECO partitions' models, and its GDS takes
-the ECO partitions' layout in place of the base partitions'.
+the ECO flow's routed databases. Where that flow writes no top database of
+its own, the top's ECO views are the base top timed on the ECO partitions'
+models, and its GDS takes the ECO partitions' layout in place of the base
+partitions'.
 
 =========================  =====================================================================
 File                       Use
