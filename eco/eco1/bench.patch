@@ -92,42 +92,62 @@ index af3266a..359c021 100644
      acs = model(credits=0)
      flows = [acs.flow_in(bank, 4, 1) for bank in range(4)]
 diff --git a/tb/acs_tb.sv b/tb/acs_tb.sv
-index f85fcec..54f987c 100644
+index f85fcec..996d83a 100644
 --- a/tb/acs_tb.sv
 +++ b/tb/acs_tb.sv
-@@ -255,6 +255,7 @@ module acs_tb;
-   logic [39:0] current_base;
-   logic [23:0] sequence_number = 0;
-   int ordered_percent = 0;
-+  string figure_prefix = "";
-   int failures = 0;
- 
-   // figure misses are reported at the end, so that the run still prints every figure
-@@ -354,6 +355,14 @@ module acs_tb;
+@@ -354,6 +354,30 @@ module acs_tb;
      send_flagged(flow, random_percent(random_state, ordered_percent));
    endfunction
  
 +  // an event whose dsp_unlocked the scoreboard checks
-+  function automatic void send_expecting(input logic [31:0] flow, input logic ordered, input bit unlocked);
++  function automatic logic [63:0] send_expecting(input logic [31:0] flow, input logic ordered, input bit unlocked);
 +    logic [6:0] payload = 7'(random_next(random_state));
++    logic [63:0] desc;
 +    sequence_number++;
-+    u_scoreboard.expect_unlocked[{sequence_number, payload, ordered, flow}] = unlocked;
-+    u_queue.push({sequence_number, payload, ordered, flow});
++    desc = {sequence_number, payload, ordered, flow};
++    u_scoreboard.expect_unlocked[desc] = unlocked;
++    u_queue.push(desc);
++    return desc;
 +  endfunction
++
++  // edges of the last release's last beat and of each event taken at ingress
++  longint sample_edge = 0;
++  longint release_edge = 0;
++  longint ingress_edge [logic [63:0]];
++
++  always @(posedge sample_clk) begin
++    sample_edge++;
++    if (rst_n && rel_valid && rel_ready && rel_last)
++      release_edge = sample_edge;
++    if (rst_n && ing_valid && ing_ready)
++      ingress_edge[ing_desc] = sample_edge;
++  end
 +
    // ring access
    function automatic void check_answer(input logic [7:0] command, input logic [7:0] address, input logic [7:0] sent,
                                         input bit write);
-@@ -696,6 +705,197 @@ module acs_tb;
+@@ -696,6 +720,284 @@ module acs_tb;
                       what, value, credit_at_fourth ? "fourth" : "third", credit_at_fourth));
    endtask
  
++  task automatic wait_ingress(input logic [63:0] desc, input int limit);
++    int waited = 0;
++    while (!ingress_edge.exists(desc) && waited < limit) begin
++      @(posedge clk);
++      waited++;
++    end
++    if (!ingress_edge.exists(desc))
++      fail($sformatf("descriptor %h not taken at ingress within %0d cycles", desc, limit));
++  endtask
++
 +  // ordered reads of ECO 1
 +  task automatic test_ordered();
 +    logic [31:0] a, b, c, f, g, h;
 +    logic [31:0] pool [$];
 +    logic [31:0] spare [$];
 +    logic [9:0] holder;
++    int lengths [3] = '{2, 3, 6};
++    logic [9:0] covered;
 +    longint previous;
 +    int latency;
 +    configure(9'(random_next(random_state)), random_base(), 8);
@@ -150,10 +170,10 @@ index f85fcec..54f987c 100644
 +      a = pool[index];
 +      u_cluster.hold = 1;
 +      previous = u_scoreboard.dispatched;
-+      send_expecting(a, 0, 0);
++      void'(send_expecting(a, 0, 0));
 +      wait_dispatched(previous + 1, 100, "the lock holder");
 +      holder = u_scoreboard.last_handle[a];
-+      send_expecting(a, 1, 1);
++      void'(send_expecting(a, 1, 1));
 +      wait_dispatched(previous + 2, 100, "an ordered read past a held lock");
 +      latency = int'(u_scoreboard.last_latency);
 +      $display("ordered read past a held lock on bank %0d: %0d cycles", index, latency);
@@ -161,7 +181,7 @@ index f85fcec..54f987c 100644
 +        fail($sformatf("an ordered read past a held lock on bank %0d took %0d cycles, not nine", index, latency));
 +      if (u_scoreboard.last_handle[a] != holder)
 +        fail($sformatf("an ordered read left with handle %h, not its holder's %h", u_scoreboard.last_handle[a], holder));
-+      send_expecting(a, 0, 0);
++      void'(send_expecting(a, 0, 0));
 +      wait_cycles(80);
 +      if (u_scoreboard.dispatched != previous + 2)
 +        fail("a writer left while the line's lock was held, after an ordered read had passed it");
@@ -175,9 +195,9 @@ index f85fcec..54f987c 100644
 +    a = pool[1];
 +    u_cluster.hold = 1;
 +    previous = u_scoreboard.dispatched;
-+    send_expecting(a, 1, 1);
++    void'(send_expecting(a, 1, 1));
 +    wait_dispatched(previous + 1, 100, "an ordered read on a free line");
-+    send_expecting(a, 0, 0);
++    void'(send_expecting(a, 0, 0));
 +    wait_dispatched(previous + 2, 100, "a writer behind an ordered read that took no lock");
 +    u_cluster.hold = 0;
 +    drain(2000, "a writer behind an ordered read on a free line");
@@ -186,11 +206,11 @@ index f85fcec..54f987c 100644
 +    a = pool[2];
 +    u_cluster.hold = 1;
 +    previous = u_scoreboard.dispatched;
-+    send_expecting(a, 0, 0);
++    void'(send_expecting(a, 0, 0));
 +    wait_dispatched(previous + 1, 100, "the lock holder");
-+    send_expecting(a, 0, 0);
++    void'(send_expecting(a, 0, 0));
 +    wait_cycles(20);
-+    send_expecting(a, 1, 0);
++    void'(send_expecting(a, 1, 0));
 +    wait_cycles(80);
 +    if (u_scoreboard.dispatched != previous + 1)
 +      fail("an ordered read passed a held lock while a deferred writer waited");
@@ -209,72 +229,63 @@ index f85fcec..54f987c 100644
 +    u_memory.latency_max = 140;
 +    b = pick_flow(3, 30);
 +    c = pick_flow(0, 31);
-+    send_expecting(b, 1, 0);
++    void'(send_expecting(b, 1, 0));
 +    wait_cycles(20);
-+    send_expecting(c, 0, 0);
++    void'(send_expecting(c, 0, 0));
 +    wait_cycles(10);
-+    send_expecting(c, 1, 0);
-+    send_expecting(b, 1, 0);
++    void'(send_expecting(c, 1, 0));
++    void'(send_expecting(b, 1, 0));
 +    drain(3000, "ordered reads on lines being filled");
 +    u_memory.latency_min = 20;
 +    u_memory.latency_max = 40;
 +
-+    // six events of one flow back to back, every mix
++    // Two, three and six events of one flow back to back, every mix. The cluster keeps each lock for 40
++    // cycles, so every event is decided before the first release.
 +    u_cluster.delay_min = 40;
 +    u_cluster.delay_max = 40;
-+    for (int pattern = 0; pattern < 64; pattern++) begin
-+      bit taken = 0;
-+      bit deferred = 0;
-+      a = pool[pattern % 4];
-+      for (int index = 0; index < 6; index++) begin
-+        bit ordered = pattern[index];
-+        if (ordered && !deferred) begin
-+          send_expecting(a, 1, 1);
-+        end else if (!taken && !deferred) begin
-+          send_expecting(a, 0, 0);
-+          taken = 1;
-+        end else begin
-+          send_expecting(a, ordered, 0);
-+          deferred = 1;
++    foreach (lengths[length_index])
++      for (int pattern = 0; pattern < (1 << lengths[length_index]); pattern++) begin
++        bit taken = 0;
++        bit deferred = 0;
++        a = pool[pattern % 4];
++        for (int index = 0; index < lengths[length_index]; index++) begin
++          bit ordered = pattern[index];
++          if (ordered && !deferred) begin
++            void'(send_expecting(a, 1, 1));
++          end else if (!taken && !deferred) begin
++            void'(send_expecting(a, 0, 0));
++            taken = 1;
++          end else begin
++            void'(send_expecting(a, ordered, 0));
++            deferred = 1;
++          end
 +        end
++        if (pattern % 4 == 3)
++          drain(3000, "back-to-back ordered reads and writes of one flow");
 +      end
-+      if (pattern % 4 == 3)
-+        drain(3000, "back-to-back ordered reads and writes of one flow");
-+    end
 +    u_cluster.delay_min = 1;
 +    u_cluster.delay_max = 4;
 +    drain(3000, "back-to-back ordered reads and writes of one flow");
 +
-+    // read around the pop of a writer
-+    for (int bank = 0; bank < 4; bank++) begin
-+      a = pool[bank];
-+      for (int distance = 0; distance < 10; distance++) begin
-+        u_cluster.hold = 1;
-+        previous = u_scoreboard.dispatched;
-+        send_expecting(a, 0, 0);
-+        wait_dispatched(previous + 1, 100, "the lock holder");
-+        send_expecting(a, 0, 0);
-+        wait_cycles(20);
-+        if (distance < 5) begin
-+          send_expecting(a, 1, 0);
-+          wait_cycles(5 - distance);
-+          u_cluster.force_release(a);
-+          wait_dispatched(previous + 2, 200, "the popped writer");
-+          wait_cycles(40);
-+          if (u_scoreboard.dispatched != previous + 2)
-+            fail($sformatf("an ordered read %0d cycles before the pop of a writer passed the writer's lock",
-+                           5 - distance));
-+        end else begin
-+
-+          // Once the writer is back, the read may pass its lock, but never leave ahead of it.
-+          u_cluster.force_release(a);
-+          wait_cycles(distance - 5);
-+          send_flagged(a, 1);
-+          wait_dispatched(previous + 2, 200, "the popped writer");
-+        end
-+        u_cluster.hold = 0;
-+        drain(2000, "an ordered read beside the pop of a writer");
++    // A read near the holder's release passes with either context, since no event waits.
++    for (int distance = 0; distance < 12; distance++) begin
++      a = pool[distance % 4];
++      u_cluster.hold = 1;
++      previous = u_scoreboard.dispatched;
++      void'(send_expecting(a, 0, 0));
++      wait_dispatched(previous + 1, 100, "the lock holder");
++      if (distance < 6) begin
++        void'(send_expecting(a, 1, 1));
++        wait_cycles(6 - distance);
++        u_cluster.force_release(a);
++      end else begin
++        u_cluster.force_release(a);
++        wait_cycles(distance - 6);
++        void'(send_expecting(a, 1, 1));
 +      end
++      wait_dispatched(previous + 2, 200, "an ordered read near the holder's release");
++      u_cluster.hold = 0;
++      drain(2000, "an ordered read near the holder's release");
 +    end
 +
 +    // popped writer held on the ready list
@@ -288,17 +299,17 @@ index f85fcec..54f987c 100644
 +    u_cluster.hold = 1;
 +    u_cluster.hold_credits = 1;
 +    previous = u_scoreboard.dispatched;
-+    send_expecting(h, 0, 0);
++    void'(send_expecting(h, 0, 0));
 +    wait_dispatched(previous + 1, 100, "the lock holder");
 +    spend_credits(spare);
-+    send_expecting(h, 0, 0);
++    void'(send_expecting(h, 0, 0));
 +    send_flagged(f, 0);
 +    send_flagged(g, 0);
 +    wait_cycles(60);
 +    previous = u_scoreboard.dispatched;
 +    u_cluster.force_release(h);
 +    wait_cycles(60);
-+    send_expecting(h, 1, 0);
++    void'(send_expecting(h, 1, 0));
 +    wait_cycles(60);
 +    if (u_scoreboard.dispatched != previous)
 +      fail("a dispatch without a credit");
@@ -311,12 +322,96 @@ index f85fcec..54f987c 100644
 +    u_cluster.hold_credits = 0;
 +    drain(3000, "an ordered read behind a writer on the ready list");
 +    check_registers("after the ordered reads");
++
++    // A read taken 0 to 9 edges after the release that pops the only waiting writer finds it on its
++    // way back, so it is appended. The read is pushed at a range of delays, and each one's edge is measured.
++    covered = 0;
++    for (int delay = 0; delay < 16; delay++) begin
++      logic [63:0] desc;
++      longint offset;
++      a = pool[delay % 4];
++      u_cluster.hold = 1;
++      previous = u_scoreboard.dispatched;
++      void'(send_expecting(a, 0, 0));
++      wait_dispatched(previous + 1, 100, "the lock holder");
++      void'(send_expecting(a, 0, 0));
++      wait_cycles(20);
++      release_edge = 0;
++      u_cluster.force_release(a);
++      wait_cycles(delay);
++      desc = send_expecting(a, 1, 0);
++      wait_ingress(desc, 100);
++      while (release_edge == 0)
++        @(posedge clk);
++      offset = ingress_edge[desc] - release_edge;
++      $display("ordered read taken %0d edges after the release that popped a writer, pushed %0d cycles after it was asked for",
++               offset, delay);
++      if (offset > 9)
++        u_scoreboard.expect_unlocked.delete(desc);
++      else if (offset >= 0)
++        covered[offset] = 1;
++      wait_dispatched(previous + 2, 200, "the popped writer");
++      wait_cycles(40);
++      if (offset <= 9 && u_scoreboard.dispatched != previous + 2)
++        fail($sformatf("an ordered read taken %0d edges after the release that popped a writer left before the writer's release",
++                       offset));
++      u_cluster.hold = 0;
++      drain(2000, "an ordered read beside the pop of a writer");
++    end
++    if (covered != '1)
++      fail($sformatf("ordered reads were taken only at the edges %b after a release that popped a writer", covered));
++  endtask
++
++  // Hot flows whose locks are held for a while, first with writers alone and then with reads among
++  // them, which pass the locks while no writer waits.
++  task automatic test_ordered_hot();
++    logic [31:0] flows [64];
++    int shares [2] = '{0, 75};
++    int window = 3000;
++    longint start_count;
++    longint passes;
++    int rate;
++    configure(9'(random_next(random_state)), random_base(), 64);
++    u_memory.latency_min = 10;
++    u_memory.latency_max = 40;
++    u_cluster.delay_min = 8;
++    u_cluster.delay_max = 16;
++    for (int index = 0; index < 64; index++)
++      flows[index] = pick_flow(index % 4, 60 + index / 4);
++    foreach (flows[index])
++      send_flagged(flows[index], 0);
++    drain(4000, "fills of the hot flows");
++
++    foreach (shares[phase]) begin
++      ordered_percent = shares[phase];
++      for (int index = 0; index < 3 * window; index++)
++        send(flows[random_range(random_state, 0, 63)]);
++      wait_cycles(500);
++      start_count = u_scoreboard.dispatched;
++      passes = u_scoreboard.ordered_past_lock;
++      wait_cycles(window);
++      if (u_queue.waiting() == 0)
++        fail("the queue manager ran dry inside the measuring window");
++      rate = int'((u_scoreboard.dispatched - start_count) * 1000 / window);
++      if (shares[phase] == 0) begin
++        $display("FIGURE ordered_hot_writers_dispatch_per_kcycle %0d", rate);
++      end else begin
++        $display("FIGURE ordered_hot_dispatch_per_kcycle %0d", rate);
++        $display("FIGURE ordered_hot_passes %0d", u_scoreboard.ordered_past_lock - passes);
++        if (u_scoreboard.ordered_past_lock == passes)
++          fail("no ordered read of the hot flows passed a held lock");
++      end
++      while (u_queue.queue.size() > 1)
++        void'(u_queue.queue.pop_back());
++      drain(20000, "hot flows");
++    end
++    check_registers("after the hot flows");
 +  endtask
 +
    // sustained workload over 128 flows in distinct sets, four banks in turn
    task automatic test_workload(input bit two_beat);
      logic [31:0] flows [128];
-@@ -707,6 +907,7 @@ module acs_tb;
+@@ -707,6 +1009,7 @@ module acs_tb;
      longint taken_start;
      longint window_taken;
      longint previous;
@@ -324,7 +419,7 @@ index f85fcec..54f987c 100644
      realtime window_start;
      realtime window_end;
      int stretch;
-@@ -734,6 +935,7 @@ module acs_tb;
+@@ -734,6 +1037,7 @@ module acs_tb;
      // That happens about four times before the stream settles, the last of them as late as 1,823
      // cycles in over the first thirty seeds, so the one-beat lead-in is 2,000 dispatches.
      start_count = u_scoreboard.dispatched;
@@ -332,31 +427,7 @@ index f85fcec..54f987c 100644
      for (int index = 0; index < lead + window + tail; index++)
        send(flows[index % 128]);
      watched = '{{NODE_TOP, EVENTS_IN}, {bank_node(0), HITS}, {bank_node(1), HITS}, {bank_node(2), HITS},
-@@ -749,7 +951,7 @@ module acs_tb;
-       if (u_queue.waiting() == 0)
-         fail("the queue manager ran dry inside the measuring window");
-       rate = int'(window_count * 1000 / window);
--      $display("FIGURE two_beat_dispatch_per_kcycle %0d", rate);
-+      $display("FIGURE %stwo_beat_dispatch_per_kcycle %0d", figure_prefix, rate);
-       if (rate < 500 - 1000 * 17 / window || rate > 500 + 1000 * 17 / window)
-         missed = {missed, $sformatf(" two-beat releases gave %0d dispatches per kcycle against the bound of 500;", rate)};
-     end else begin
-@@ -780,10 +982,10 @@ module acs_tb;
-       if (stretch < window)
-         fail("the queue manager ran dry inside the measuring window");
-       rate = int'(window_count * 1000 / window);
--      $display("FIGURE dispatch_per_kcycle %0d", rate);
--      $display("FIGURE workload_bubbles %0d", bubbles);
--      $display("FIGURE steady_start_ns %0.1f", window_start);
--      $display("FIGURE steady_end_ns %0.1f", window_end);
-+      $display("FIGURE %sdispatch_per_kcycle %0d", figure_prefix, rate);
-+      $display("FIGURE %sworkload_bubbles %0d", figure_prefix, bubbles);
-+      $display("FIGURE %ssteady_start_ns %0.1f", figure_prefix, window_start);
-+      $display("FIGURE %ssteady_end_ns %0.1f", figure_prefix, window_end);
-       if (rate < 1000)
-         missed = {missed, $sformatf(" one-beat releases gave %0d dispatches per kcycle, not one per cycle;", rate)};
-       if (bubbles != 0)
-@@ -796,6 +998,14 @@ module acs_tb;
+@@ -796,6 +1100,14 @@ module acs_tb;
      $display("%0d counter reads while counting", watched_reads);
      drain(8000, "workload");
  
@@ -371,54 +442,45 @@ index f85fcec..54f987c 100644
      // uncontended hits, twice on each bank
      for (int index = 0; index < 8; index++) begin
        measure_hit(flows[index], latency);
-@@ -803,7 +1013,7 @@ module acs_tb;
-         worst = latency;
-     end
-     if (!two_beat)
--      $display("FIGURE hit_latency_cycles %0d", worst);
-+      $display("FIGURE %shit_latency_cycles %0d", figure_prefix, worst);
- 
-     // one event per cycle into bank 0 alone, so that its HITS changes at every copy to the ring side
-     if (!two_beat) begin
-@@ -1819,6 +2029,12 @@ module acs_tb;
+@@ -1794,6 +2106,7 @@ module acs_tb;
+   initial begin
+     void'($value$plusargs("test=%s", test));
+     void'($value$plusargs("seed=%d", run_seed));
++    void'($value$plusargs("ordered_percent=%d", ordered_percent));
+     random_state = mix(64'(run_seed) ^ 64'h5A17_0000);
+     u_memory.random_state = mix(random_state ^ 1);
+     u_queue.random_state = mix(random_state ^ 2);
+@@ -1819,6 +2132,8 @@ module acs_tb;
        "contention": test_contention();
        "ring": test_ring();
        "errors": test_errors();
 +      "ordered": test_ordered();
-+      "ordered_workload": begin
-+        ordered_percent = 50;
-+        figure_prefix = "ordered_";
-+        test_workload(0);
-+      end
++      "ordered_hot": test_ordered_hot();
        "random": test_random();
        "reset_core": test_reset_core();
        "reset_ring": test_reset_ring();
 diff --git a/tb/acs_tb_scoreboard.sv b/tb/acs_tb_scoreboard.sv
-index 1864598..c88c2f1 100644
+index 1864598..262b7be 100644
 --- a/tb/acs_tb_scoreboard.sv
 +++ b/tb/acs_tb_scoreboard.sv
-@@ -64,6 +64,11 @@ module acs_tb_scoreboard
+@@ -64,6 +64,10 @@ module acs_tb_scoreboard
    // events from a failed fill may still join its list this many cycles after the error beat
    localparam int FAILURE_SLACK = 32;
  
-+  // An ordered read that passes a lock reads the line in the bank's loop, a few cycles after ingress,
-+  // while a release taken at the port merges there a few cycles later. Either context is right when
-+  // the two meet, so a value replaced this many cycles before the read came in still counts.
++  // A release reaches the bank's loop a few cycles after its last beat is taken, so an ordered read
++  // taken at ingress up to this many cycles after that beat may still carry the holder's context.
 +  localparam int ORDERED_SLACK = 16;
 +
    typedef struct packed {
      logic [63:0] desc;
      logic [63:0] cycle;
-@@ -90,6 +95,16 @@ module acs_tb_scoreboard
+@@ -90,6 +94,13 @@ module acs_tb_scoreboard
    int reading [logic [33:0]];
    int write_pending [logic [33:0]];
  
-+  // contexts that releases replaced, with the cycle of each release
-+  typedef struct packed {
-+    logic [511:0] value;
-+    logic [63:0] replaced;
-+  } past_t;
-+  past_t history [logic [31:0]][$];
++  // context of each flow's last locked dispatch, and the cycle of its release
++  logic [511:0] holder_context [logic [31:0]];
++  logic [63:0] holder_released [logic [31:0]];
 +
 +  // dsp_unlocked that a test expects for a descriptor
 +  bit expect_unlocked [logic [63:0]];
@@ -426,65 +488,61 @@ index 1864598..c88c2f1 100644
    bit read_open [64];
    logic [31:0] read_flow [64];
    bit read_failed [64];
-@@ -117,6 +132,8 @@ module acs_tb_scoreboard
+@@ -117,6 +128,9 @@ module acs_tb_scoreboard
    longint evict_errors [4];
    logic [31:0] evict_error_line [4];
    longint release_errors [4];
 +  longint ordered_passes;
++  longint ordered_past_lock;
 +  longint ordered_locked;
    int bogus_expected;
    longint evictions;
    logic [31:0] last_evicted;
-@@ -157,6 +174,8 @@ module acs_tb_scoreboard
+@@ -157,6 +171,9 @@ module acs_tb_scoreboard
      error_dispatches_of.delete();
      reading.delete();
      write_pending.delete();
-+    history.delete();
++    holder_context.delete();
++    holder_released.delete();
 +    expect_unlocked.delete();
      for (int id = 0; id < 64; id++) begin
        read_open[id] = 0;
        read_flow[id] = 0;
-@@ -180,6 +199,8 @@ module acs_tb_scoreboard
+@@ -180,6 +197,9 @@ module acs_tb_scoreboard
        evict_error_line[bank] = 0;
        release_errors[bank] = 0;
      end
 +    ordered_passes = 0;
++    ordered_past_lock = 0;
 +    ordered_locked = 0;
      bogus_expected = 0;
      evictions = 0;
      last_evicted = 0;
-@@ -248,6 +269,17 @@ module acs_tb_scoreboard
+@@ -248,6 +268,15 @@ module acs_tb_scoreboard
      return "no difference";
    endfunction
  
-+  // context current from shortly before ingress until now
-+  function automatic bit recent_context(input logic [31:0] flow, input logic [511:0] seen, input logic [63:0] taken);
++  // the holder's context, or the context after its release
++  function automatic bit passing_context(input logic [31:0] flow, input logic [511:0] seen, input logic [63:0] taken);
 +    if (seen == model_of(flow))
 +      return 1;
-+    if (history.exists(flow))
-+      foreach (history[flow][index])
-+        if (history[flow][index].replaced + 64'(ORDERED_SLACK) >= taken && history[flow][index].value == seen)
-+          return 1;
-+    return 0;
++    if (!holder_context.exists(flow) || seen != holder_context[flow])
++      return 0;
++    return held.exists(flow) || holder_released[flow] + 64'(ORDERED_SLACK) >= taken;
 +  endfunction
 +
    // flow of a context address, or a failure
    function automatic bit address_flow(input logic [39:0] address, output logic [31:0] flow);
      logic [33:0] offset = address[39:6] - base[39:6];
-@@ -283,6 +315,12 @@ module acs_tb_scoreboard
+@@ -283,6 +312,7 @@ module acs_tb_scoreboard
      if (handle_owner.exists(release_handle)) begin
        logic [31:0] flow = handle_owner[release_handle];
        logic [511:0] value = model_of(flow);
-+      past_t past;
-+      past.value = value;
-+      past.replaced = 64'(cycle);
-+      history[flow].push_back(past);
-+      while (history[flow].size() > 0 && history[flow][0].replaced + 64'(4 * ORDERED_SLACK) < 64'(cycle))
-+        void'(history[flow].pop_front());
++      holder_released[flow] = 64'(cycle);
        for (int beat = 0; beat < release_beats; beat++) begin
          value = merge(value, release_half[beat], release_data[beat], release_mask[beat]);
          if (release_mask[beat] != 0)
-@@ -339,22 +377,39 @@ module acs_tb_scoreboard
+@@ -339,22 +369,42 @@ module acs_tb_scoreboard
        error_dispatches_of[flow]++;
        return;
      end
@@ -505,10 +563,12 @@ index 1864598..c88c2f1 100644
 +    if (dsp_unlocked) begin
 +      if (!dsp_desc[32])
 +        fail($sformatf("flow %h dispatched unlocked without dsp_error or the ordered-read flag", flow));
-+      else if (!recent_context(flow, dsp_ctx, entry.cycle))
++      else if (!passing_context(flow, dsp_ctx, entry.cycle))
 +        fail($sformatf("ordered read of flow %h dispatched a stale or wrong context: %s", flow,
 +                       first_difference(dsp_ctx, model_of(flow))));
 +      ordered_passes++;
++      if (held.exists(flow))
++        ordered_past_lock++;
 +      return;
 +    end
 +    if (dsp_desc[32])
@@ -527,6 +587,7 @@ index 1864598..c88c2f1 100644
      handle_owner[dsp_handle] = flow;
 -    last_handle[flow] = dsp_handle;
 -    refilled[flow] = 0;
++    holder_context[flow] = dsp_ctx;
    endfunction
  
    // fills

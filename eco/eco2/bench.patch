@@ -147,10 +147,10 @@ index af3266a..5ffcd7b 100644
 +    assert acs.dispatched[-1].desc == probe
 +
 diff --git a/tb/acs_tb.sv b/tb/acs_tb.sv
-index f85fcec..feb66a6 100644
+index f85fcec..9ea5c83 100644
 --- a/tb/acs_tb.sv
 +++ b/tb/acs_tb.sv
-@@ -260,6 +260,16 @@ module acs_tb;
+@@ -260,6 +260,17 @@ module acs_tb;
    // figure misses are reported at the end, so that the run still prints every figure
    string missed = "";
  
@@ -160,6 +160,7 @@ index f85fcec..feb66a6 100644
 +  longint ingress_offered = 0;
 +  longint ingress_refused = 0;
 +  int threshold_latency = 0;
++  longint threshold_edge = 0;
 +
 +  // appends that can still reach the lists once the hold is raised, as for the free-list margin
 +  localparam int THRESHOLD_SLACK = 74;
@@ -167,7 +168,24 @@ index f85fcec..feb66a6 100644
    // ring batch
    logic [7:0] batch_address [64];
    logic [31:0] batch_value [64];
-@@ -519,6 +529,8 @@ module acs_tb;
+@@ -432,6 +443,7 @@ module acs_tb;
+   endtask
+ 
+   task automatic configure(input logic [8:0] seed, input logic [39:0] base, input int credits);
++    int threshold;
+     poll(NODE_TOP, TOP_STATUS, 32'h3, 32'h2, 1000, "initialisation after reset");
+     current_seed = seed;
+     current_base = base;
+@@ -444,6 +456,8 @@ module acs_tb;
+     u_scoreboard.enable_sent = 1;
+     ring_write(NODE_TOP, CONTROL, 32'h1);
+     poll(NODE_TOP, TOP_STATUS, 32'h3, 32'h3, 300, "enable");
++    if ($value$plusargs("threshold=%d", threshold))
++      set_threshold(threshold);
+   endtask
+ 
+   function automatic logic [39:0] random_base();
+@@ -519,6 +533,8 @@ module acs_tb;
      replays = batch_value[39];
      if (appends != replays)
        problems = {problems, $sformatf(" APPENDS %0d but REPLAYS %0d;", appends, replays)};
@@ -176,7 +194,7 @@ index f85fcec..feb66a6 100644
      if (32'(hits_total) + appends != 32'(u_scoreboard.accepted))
        problems = {problems, $sformatf(" HITS %0d and APPENDS %0d do not add up to the %0d events taken;", hits_total,
                                        appends, u_scoreboard.accepted)};
-@@ -535,7 +547,7 @@ module acs_tb;
+@@ -535,7 +551,7 @@ module acs_tb;
      for (int bank = 0; bank < 4; bank++)
        for (int register = 0; register < 7; register++)
          batch_address[batch_size++] = {bank_node(bank), 4'(register)};
@@ -185,12 +203,13 @@ index f85fcec..feb66a6 100644
        batch_address[batch_size++] = {NODE_ORDER, 4'(register)};
      forever begin
        read_batch();
-@@ -1451,6 +1463,325 @@ module acs_tb;
+@@ -1451,6 +1467,405 @@ module acs_tb;
      check_registers("after saturated credits");
    endtask
  
 +  // ingress as the queue manager sees it
 +  always @(posedge sample_clk) begin
++    threshold_edge++;
 +    if (rst_n && ing_valid) begin
 +      ingress_offered++;
 +      if (!ing_ready)
@@ -204,7 +223,7 @@ index f85fcec..feb66a6 100644
 +    poll(NODE_ORDER, REPLAY_THRESHOLD, '1, 32'(current_threshold), 250, "threshold read back after its write");
 +  endtask
 +
-+  task automatic wait_taken(input int limit, input string what);
++  task automatic wait_queue_empty(input int limit, input string what);
 +    int waited = 0;
 +    while ((u_queue.waiting() > 0 || ing_valid) && waited < limit) begin
 +      @(posedge clk);
@@ -214,82 +233,138 @@ index f85fcec..feb66a6 100644
 +      fail($sformatf("%s: %0d events still offered at ingress after %0d cycles", what, u_queue.waiting(), limit));
 +  endtask
 +
-+  // Cycles from the edge that takes the event until ing_ready is low, the event being the one whose
-+  // append puts the occupancy over the threshold.
-+  task automatic send_over(input logic [31:0] flow, output int latency);
-+    send_flagged(flow, 0);
-+    while (!(ing_valid && ing_ready))
++  // Edges from one that takes the given descriptor, or takes a release's last beat, until ing_ready
++  // reads the given level.
++  task automatic edges_to_ready(input bit after_release, input logic [63:0] desc, input logic level,
++                                output int edges);
++    do
 +      @(posedge sample_clk);
-+    latency = 0;
++    while (after_release ? !(rel_valid && rel_ready && rel_last) : !(ing_valid && ing_ready && ing_desc == desc));
++    edges = 0;
 +    do begin
 +      @(posedge sample_clk);
-+      latency++;
-+    end while (ing_ready && latency < 100);
++      edges++;
++    end while (ing_ready != level && edges < 200);
 +  endtask
 +
-+  // An event offered with the occupancy over the threshold must wait at ingress with ready low in
-+  // every cycle, and is taken once a replay brings the occupancy back down.
-+  task automatic expect_refused(input logic [31:0] flow, input int cycles, input string what);
-+    longint offered;
-+    longint refused;
-+    send_flagged(flow, 0);
-+    wait_cycles(2);
-+    offered = ingress_offered;
-+    refused = ingress_refused;
++  // Every offered cycle refused, and nothing taken, over the given cycles.
++  task automatic expect_refused(input int cycles, input string what);
++    longint offered = ingress_offered;
++    longint refused = ingress_refused;
++    longint accepted = u_scoreboard.accepted;
 +    wait_cycles(cycles);
-+    if (u_queue.waiting() != 1 || ingress_offered - offered != ingress_refused - refused)
-+      fail($sformatf("%s: ingress took an event, ready in %0d of %0d offered cycles", what,
-+                     (ingress_offered - offered) - (ingress_refused - refused), ingress_offered - offered));
++    if (u_scoreboard.accepted != accepted || ingress_offered - offered != ingress_refused - refused)
++      fail($sformatf("%s: ingress took %0d events, ready in %0d of %0d offered cycles", what,
++                     u_scoreboard.accepted - accepted, (ingress_offered - offered) - (ingress_refused - refused),
++                     ingress_offered - offered));
++    if (ingress_offered == offered)
++      fail($sformatf("%s: the queue manager offered nothing", what));
 +  endtask
 +
-+  // events deferred behind held locks until the occupancy is one over the threshold, with a new event
-+  // offered at one below, at and one over it
-+  task automatic threshold_sweep(input int threshold, ref logic [31:0] holders [$], ref logic [31:0] probes [$]);
++  // Events of the holders' flows are deferred until the occupancy is one over the threshold, or over
++  // the free-list margin for thresholds above it. A new event is offered at one below and at the
++  // threshold, and a burst of new events right behind the one that goes over it. The exact edges
++  // hold in an otherwise idle block, with the last deferral made alone.
++  task automatic threshold_sweep(input int threshold, ref logic [31:0] holders [$], ref logic [31:0] probes [$],
++                                 input bit ring_reset_held);
++    localparam int BURST = 12;
++    logic [63:0] over;
++    logic [31:0] value;
 +    longint previous;
-+    int latency;
-+    int probe = 0;
++    longint accepted;
 +    int stop = threshold + 1;
++    int probe = 0;
++    int hold_edges;
++    int open_edges;
++    int dispatch_edges;
++    int refused_events;
++    bit exact = 1;
 +    string what;
 +
-+    // past the base revision's margin the order partition holds ingress anyway
-+    if (stop > LIST_ENTRIES - acs_pkg::HOLD_MARGIN + 1)
++    // past the base revision's margin the free list holds ingress anyway
++    if (stop > LIST_ENTRIES - acs_pkg::HOLD_MARGIN + 1) begin
 +      stop = LIST_ENTRIES - acs_pkg::HOLD_MARGIN + 1;
++      exact = 0;
++    end
 +    u_cluster.hold = 1;
 +    previous = u_scoreboard.dispatched;
 +    foreach (holders[index])
 +      send_flagged(holders[index], 0);
 +    wait_dispatched(previous + longint'(holders.size()), 200, "the lock holders");
 +
-+    for (int count = 0; count <= stop; count++) begin
-+      what = $sformatf("deferred occupancy %0d against a threshold of %0d", count, threshold);
-+      if (count > 0 && count < stop)
++    // one below and at the threshold
++    for (int count = 0; count < stop; count++) begin
++      if (count > 0)
 +        send_flagged(holders[count % holders.size()], 0);
-+      if (count < threshold - 1 && count < stop - 2)
++      if (count < stop - 2)
 +        continue;
-+      if (count == stop) begin
-+        send_over(holders[count % holders.size()], latency);
-+        $display("ingress held %0d cycles after the event that put the occupancy at %0d, threshold %0d", latency, count,
-+                 threshold);
-+        threshold_latency = latency > threshold_latency ? latency : threshold_latency;
-+      end
-+      wait_taken(400 + 8 * count, what);
++      what = $sformatf("deferred occupancy %0d against a threshold of %0d", count, threshold);
++      wait_queue_empty(400 + 8 * count, what);
 +      wait_cycles(40);
 +      poll(NODE_ORDER, FREE_ENTRIES, '1, 32'(LIST_ENTRIES - count), 250, what);
-+      if (count == stop) begin
-+        expect_refused(probes[probe], 200, what);
-+      end else begin
-+        previous = u_scoreboard.dispatched;
-+        send_flagged(probes[probe], 0);
-+        wait_dispatched(previous + 1, 100, {"a new event at ", what});
-+        u_cluster.force_release(probes[probe]);
-+        probe = (probe + 1) % probes.size();
-+      end
++      previous = u_scoreboard.dispatched;
++      send_flagged(probes[probe], 0);
++      wait_dispatched(previous + 1, 100, {"a new event at ", what});
++      u_cluster.force_release(probes[probe]);
++      probe++;
++    end
++    wait_cycles(40);
++
++    // one over, with a burst behind it
++    what = $sformatf("deferred occupancy %0d against a threshold of %0d", stop, threshold);
++    accepted = u_scoreboard.accepted;
++    send_flagged(holders[0], 0);
++    over = u_queue.queue[$];
++    for (int index = 0; index < BURST; index++)
++      send_flagged(probes[probe + index], 0);
++    edges_to_ready(0, over, 0, hold_edges);
++    wait_cycles(40);
++    $display("threshold %0d: ingress held from edge %0d after the event that put the occupancy at %0d, %0d of %0d events behind it taken",
++             threshold, hold_edges, stop, u_scoreboard.accepted - accepted - 1, BURST);
++    if (exact && hold_edges != 10)
++      fail($sformatf("%s: ing_ready low from edge %0d after the ingress of the event over it, not the tenth", what,
++                     hold_edges));
++    if (exact && u_scoreboard.accepted - accepted != 10)
++      fail($sformatf("%s: %0d of the %0d events offered behind the one over it were taken, not nine", what,
++                     u_scoreboard.accepted - accepted - 1, BURST));
++    threshold_latency = hold_edges > threshold_latency ? hold_edges : threshold_latency;
++    expect_refused(200, what);
++    poll(NODE_ORDER, FREE_ENTRIES, '1, 32'(LIST_ENTRIES - stop), 250, what);
++
++    // ring_rst_n alone leaves the threshold and the hold
++    if (ring_reset_held) begin
++      ring_reset();
++      first_ring_access(NODE_ORDER, REPLAY_THRESHOLD, value);
++      if (value != 32'(threshold) && value != 0)
++        fail($sformatf("REPLAY_THRESHOLD reads %0d as the first access after ring_rst_n, expected %0d", value,
++                       threshold));
++      poll(NODE_ORDER, REPLAY_THRESHOLD, '1, 32'(threshold), 250, "threshold after ring_rst_n alone");
++      expect_refused(300, {what, " after ring_rst_n alone"});
 +    end
 +
-+    // one replay brings the occupancy back to the threshold, and the refused event then goes in
++    // one replay brings the occupancy back, and the refused events go in behind it
 +    previous = u_scoreboard.dispatched;
-+    u_cluster.force_release(holders[stop % holders.size()]);
-+    wait_dispatched(previous + 2, 200, $sformatf("the replay and the refused event, threshold %0d", threshold));
++    refused_events = u_queue.waiting();
++    u_cluster.force_release(holders[0]);
++    fork
++      edges_to_ready(1, 0, 1, open_edges);
++      begin
++        while (!(rel_valid && rel_ready && rel_last))
++          @(posedge sample_clk);
++        dispatch_edges = 0;
++        do begin
++          @(posedge sample_clk);
++          dispatch_edges++;
++        end while (!dsp_valid && dispatch_edges < 200);
++      end
++    join
++    $display("threshold %0d: ingress open from edge %0d after the release, the replay dispatched at edge %0d", threshold,
++             open_edges, dispatch_edges);
++    if (exact && (open_edges != 11 || dispatch_edges != 18))
++      fail($sformatf("%s: after the release that replays one event, ing_ready high from edge %0d and the replay dispatched at edge %0d, not 11 and 18",
++                     what, open_edges, dispatch_edges));
++    wait_queue_empty(200, {"events refused at ", what});
++    wait_dispatched(previous + 1 + longint'(refused_events), 200, {"the replay and the events refused at ", what});
 +    u_cluster.hold = 0;
 +    drain(20000, $sformatf("deferred events around a threshold of %0d", threshold));
 +  endtask
@@ -311,14 +386,14 @@ index f85fcec..feb66a6 100644
 +    ordered_percent = 0;
 +  endtask
 +
-+  // holders of one lock in each bank and three flows to offer beside them, all filled
++  // holders of one lock in each bank and new events for banks 1 to 3, all filled
 +  task automatic threshold_flows(ref logic [31:0] holders [$], ref logic [31:0] probes [$]);
 +    holders.delete();
 +    probes.delete();
 +    for (int bank = 0; bank < 4; bank++)
 +      holders.push_back(pick_flow(bank, 20 + bank));
-+    for (int index = 0; index < 3; index++)
-+      probes.push_back(pick_flow(index + 1, 40 + index));
++    for (int index = 0; index < 15; index++)
++      probes.push_back(pick_flow(1 + index % 3, 40 + index));
 +    foreach (holders[index])
 +      send_flagged(holders[index], 0);
 +    foreach (probes[index])
@@ -332,6 +407,10 @@ index f85fcec..feb66a6 100644
 +    logic [31:0] holders [$];
 +    logic [31:0] single [$];
 +    logic [31:0] probes [$];
++    logic [7:0] command;
++    logic [7:0] address;
++    longint previous;
++    bit timed_out;
 +    int thresholds [4] = '{5, 37, 1, 0};
 +    poll(NODE_TOP, TOP_STATUS, 32'h3, 32'h2, 1000, "initialisation after reset");
 +    ring_read(NODE_ORDER, REPLAY_THRESHOLD, value);
@@ -350,13 +429,37 @@ index f85fcec..feb66a6 100644
 +    // just below, at and just over each threshold, behind one lock
 +    foreach (thresholds[index]) begin
 +      set_threshold(32'(thresholds[index]));
-+      threshold_sweep(thresholds[index], single, probes);
++      threshold_sweep(thresholds[index], single, probes, 0);
 +    end
 +
 +    // The highest threshold is never exceeded, and only the margin of the free list holds ingress.
 +    set_threshold(32'd1023);
-+    threshold_sweep(1023, holders, probes);
++    threshold_sweep(1023, holders, probes, 0);
 +    $display("FIGURE threshold_hold_latency_cycles %0d", threshold_latency);
++
++    // a write below the occupancy holds ingress before its answer is back
++    u_cluster.hold = 1;
++    previous = u_scoreboard.dispatched;
++    send_flagged(holders[2], 0);
++    wait_dispatched(previous + 1, 100, "the lock holder");
++    repeat (6)
++      send_flagged(holders[2], 0);
++    wait_queue_empty(200, "six deferred events");
++    wait_cycles(40);
++    poll(NODE_ORDER, FREE_ENTRIES, '1, 32'(LIST_ENTRIES - 6), 250, "six deferred events");
++    u_ring.post(8'h01, {NODE_ORDER, REPLAY_THRESHOLD}, 32'd3);
++    u_ring.collect(command, address, value, 400, timed_out);
++    if (timed_out || command[COMMAND_ERROR])
++      fail("a threshold write below the occupancy was refused or not answered");
++    else if (ing_ready)
++      fail("ing_ready still high when the answer to a threshold write below the occupancy came back");
++    current_threshold = 3;
++    send_flagged(probes[0], 0);
++    expect_refused(200, "a threshold written below the occupancy");
++    set_threshold(32'd1023);
++    wait_queue_empty(100, "an event offered after the threshold was raised again");
++    u_cluster.hold = 0;
++    drain(3000, "a threshold written below the occupancy");
 +    check_registers("after the threshold sweeps");
 +  endtask
 +
@@ -371,13 +474,13 @@ index f85fcec..feb66a6 100644
 +    logic [31:0] new_threshold;
 +    longint sent;
 +    int limit;
-+    configure(9'(random_next(random_state)), random_base(), 12);
++    configure(9'(random_next(random_state)), random_base(), 32);
 +    quiet_settings();
 +    threshold_flows(holders, probes);
-+    single.push_back(holders[1]);
++    single.push_back(holders[0]);
 +    set_threshold(32'd8);
 +
-+    // ring reset in mid-traffic, and the threshold is the first register read after it
++    // ring reset in mid-traffic
 +    random_settings();
 +    ordered_percent = 0;
 +    u_ring.gap_percent = 0;
@@ -385,14 +488,13 @@ index f85fcec..feb66a6 100644
 +    random_traffic(flows, 1500);
 +    wait_cycles(random_range(random_state, 200, 600));
 +    ring_reset();
-+    // the ring side's copy of the register is empty until the core's value has crossed again
 +    first_ring_access(NODE_ORDER, REPLAY_THRESHOLD, value);
-+    if (value != 32'd8 && value != 32'd0)
-+      fail($sformatf("REPLAY_THRESHOLD reads %0d as the first access after ring_rst_n alone, expected 8", value));
-+    poll(NODE_ORDER, REPLAY_THRESHOLD, '1, 32'd8, 250, "threshold after ring_rst_n alone");
++    poll(NODE_ORDER, REPLAY_THRESHOLD, '1, 32'd8, 250, "threshold after ring_rst_n alone in mid-traffic");
 +    drain(20000, "traffic across ring_rst_n with the threshold in force");
++
++    // ring reset while the threshold holds ingress
 +    quiet_settings();
-+    threshold_sweep(8, single, probes);
++    threshold_sweep(8, single, probes, 1);
 +
 +    // ring reset in every cycle of a threshold write: the old value or the new one, never another
 +    old_threshold = 8;
@@ -416,10 +518,8 @@ index f85fcec..feb66a6 100644
 +      old_threshold = value;
 +    end
 +    wait_ring_cycles(220);
-+    ring_read(NODE_ORDER, REPLAY_THRESHOLD, value);
-+    current_threshold = value[9:0];
 +    set_threshold(32'd3);
-+    threshold_sweep(3, single, probes);
++    threshold_sweep(3, single, probes, 0);
 +
 +    // rst_n alone in mid-traffic puts the threshold back to its reset value
 +    random_settings();
@@ -431,18 +531,16 @@ index f85fcec..feb66a6 100644
 +    check_reset_credits(1, "rst_n in mid-traffic with the threshold in force");
 +    current_threshold = THRESHOLD_AT_RESET;
 +    poll(NODE_ORDER, REPLAY_THRESHOLD, '1, 32'(THRESHOLD_AT_RESET), 250, "threshold after rst_n alone");
-+    configure(9'(random_next(random_state)), random_base(), 12);
++    configure(9'(random_next(random_state)), random_base(), 32);
 +    quiet_settings();
 +    threshold_flows(holders, probes);
-+    single.delete();
-+    single.push_back(holders[2]);
-+    threshold_sweep(int'(THRESHOLD_AT_RESET), holders, probes);
++    threshold_sweep(int'(THRESHOLD_AT_RESET), holders, probes, 0);
 +    check_registers("after the resets with a threshold");
 +  endtask
 +
 +  // Hot flows defer often. The stream runs with the threshold off and then in force, and the
 +  // occupancy read over the ring must stay within the threshold and the events still in flight.
-+  task automatic test_threshold_workload();
++  task automatic test_threshold_hot();
 +    logic [31:0] flows [32];
 +    int thresholds [2] = '{1023, 24};
 +    int window = 3000;
@@ -494,30 +592,30 @@ index f85fcec..feb66a6 100644
 +      $display("threshold %0d: %0d dispatches per kcycle, ready low in %0d of %0d offered cycles, peak occupancy %0d in %0d reads",
 +               thresholds[phase], rate, ingress_refused - refused, ingress_offered - offered, peak, reads);
 +      if (thresholds[phase] == 1023) begin
-+        $display("FIGURE threshold_off_dispatch_per_kcycle %0d", rate);
-+        $display("FIGURE threshold_off_peak_occupancy %0d", peak);
++        $display("FIGURE threshold_hot_off_dispatch_per_kcycle %0d", rate);
++        $display("FIGURE threshold_hot_off_peak_occupancy %0d", peak);
 +      end else begin
-+        $display("FIGURE threshold_dispatch_per_kcycle %0d", rate);
-+        $display("FIGURE threshold_refused_per_kcycle %0d", int'((ingress_refused - refused) * 1000 / window));
-+        $display("FIGURE threshold_peak_occupancy %0d", peak);
++        $display("FIGURE threshold_hot_dispatch_per_kcycle %0d", rate);
++        $display("FIGURE threshold_hot_refused_per_kcycle %0d", int'((ingress_refused - refused) * 1000 / window));
++        $display("FIGURE threshold_hot_peak_occupancy %0d", peak);
 +      end
 +      while (u_queue.queue.size() > 1)
 +        void'(u_queue.queue.pop_back());
 +      drain(30000, $sformatf("hot flows with a threshold of %0d", thresholds[phase]));
 +    end
-+    check_registers("after the threshold workload");
++    check_registers("after the hot flows");
 +  endtask
 +
    // random traffic over a few sets, so that ways are contended and victims evicted
    function automatic void random_flows(ref logic [31:0] flows [$], input int sets, input int per_set);
      flows.delete();
-@@ -1822,6 +2153,9 @@ module acs_tb;
+@@ -1822,6 +2237,9 @@ module acs_tb;
        "random": test_random();
        "reset_core": test_reset_core();
        "reset_ring": test_reset_ring();
 +      "threshold": test_threshold();
 +      "threshold_reset": test_threshold_reset();
-+      "threshold_workload": test_threshold_workload();
++      "threshold_hot": test_threshold_hot();
        default: fail($sformatf("no test named %s", test));
      endcase
  
