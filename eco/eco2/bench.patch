@@ -147,7 +147,7 @@ index af3266a..5ffcd7b 100644
 +    assert acs.dispatched[-1].desc == probe
 +
 diff --git a/tb/acs_tb.sv b/tb/acs_tb.sv
-index f85fcec..9ea5c83 100644
+index f85fcec..d537da5 100644
 --- a/tb/acs_tb.sv
 +++ b/tb/acs_tb.sv
 @@ -260,6 +260,17 @@ module acs_tb;
@@ -203,7 +203,7 @@ index f85fcec..9ea5c83 100644
        batch_address[batch_size++] = {NODE_ORDER, 4'(register)};
      forever begin
        read_batch();
-@@ -1451,6 +1467,405 @@ module acs_tb;
+@@ -1451,6 +1467,430 @@ module acs_tb;
      check_registers("after saturated credits");
    endtask
  
@@ -432,10 +432,35 @@ index f85fcec..9ea5c83 100644
 +      threshold_sweep(thresholds[index], single, probes, 0);
 +    end
 +
-+    // The highest threshold is never exceeded, and only the margin of the free list holds ingress.
++    // Thresholds from 512 up are never exceeded, and only the margin of the free list holds ingress.
++    set_threshold(32'd512);
++    threshold_sweep(512, holders, probes, 0);
 +    set_threshold(32'd1023);
 +    threshold_sweep(1023, holders, probes, 0);
 +    $display("FIGURE threshold_hold_latency_cycles %0d", threshold_latency);
++
++    // Both holds at once: the first replay lifts the margin's hold but not the threshold's.
++    set_threshold(32'(LIST_ENTRIES - acs_pkg::HOLD_MARGIN - 1));
++    u_cluster.hold = 1;
++    previous = u_scoreboard.dispatched;
++    foreach (holders[index])
++      send_flagged(holders[index], 0);
++    wait_dispatched(previous + 4, 200, "the lock holders");
++    for (int count = 1; count <= LIST_ENTRIES - acs_pkg::HOLD_MARGIN + 1; count++)
++      send_flagged(holders[count % 4], 0);
++    wait_queue_empty(4000, "deferred events over the free-list margin");
++    wait_cycles(40);
++    poll(NODE_ORDER, FREE_ENTRIES, '1, 32'(acs_pkg::HOLD_MARGIN - 1), 250, "deferred events over the free-list margin");
++    send_flagged(probes[0], 0);
++    expect_refused(200, "occupancy over the free-list margin and the threshold");
++    previous = u_scoreboard.dispatched;
++    u_cluster.force_release(holders[1]);
++    wait_dispatched(previous + 1, 200, "a replay at the free-list margin");
++    expect_refused(200, "occupancy at the free-list margin and over the threshold");
++    u_cluster.force_release(holders[2]);
++    wait_queue_empty(200, "an event offered once the occupancy is back at the threshold");
++    u_cluster.hold = 0;
++    drain(20000, "deferred events over the free-list margin");
 +
 +    // a write below the occupancy holds ingress before its answer is back
 +    u_cluster.hold = 1;
@@ -609,7 +634,7 @@ index f85fcec..9ea5c83 100644
    // random traffic over a few sets, so that ways are contended and victims evicted
    function automatic void random_flows(ref logic [31:0] flows [$], input int sets, input int per_set);
      flows.delete();
-@@ -1822,6 +2237,9 @@ module acs_tb;
+@@ -1822,6 +2262,9 @@ module acs_tb;
        "random": test_random();
        "reset_core": test_reset_core();
        "reset_ring": test_reset_ring();
