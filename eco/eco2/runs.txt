@@ -1,5 +1,5 @@
-Bench runs that the ECO 2 bench patch adds, one plusargs entry each; the base runs of tb/runs.txt stay as they are,
-and every one of them reads REPLAY_THRESHOLD back in its register check.
+Bench runs that the ECO 2 bench patch adds, one plusargs entry each, beside the base runs, every one of which
+now also reads REPLAY_THRESHOLD back in its register check.
 
 +test=workload +threshold=64
 +test=two_beat +threshold=64
