@@ -1,4 +1,4 @@
-Bench runs that the ECO 1 bench patch adds, one plusargs entry each, beside the unchanged base runs.
+Bench runs that the ECO 1 bench patch adds, one plusargs entry each, beside the base runs.
 
 +test=workload +ordered_percent=25
                           the base workload with one event in four an ordered read; FIGURE dispatch_per_kcycle,

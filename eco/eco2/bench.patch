@@ -147,10 +147,10 @@ index af3266a..5ffcd7b 100644
 +    assert acs.dispatched[-1].desc == probe
 +
 diff --git a/tb/acs_tb.sv b/tb/acs_tb.sv
-index f85fcec..d537da5 100644
+index f85fcec..2adaf43 100644
 --- a/tb/acs_tb.sv
 +++ b/tb/acs_tb.sv
-@@ -260,6 +260,17 @@ module acs_tb;
+@@ -260,6 +260,16 @@ module acs_tb;
    // figure misses are reported at the end, so that the run still prints every figure
    string missed = "";
  
@@ -160,7 +160,6 @@ index f85fcec..d537da5 100644
 +  longint ingress_offered = 0;
 +  longint ingress_refused = 0;
 +  int threshold_latency = 0;
-+  longint threshold_edge = 0;
 +
 +  // appends that can still reach the lists once the hold is raised, as for the free-list margin
 +  localparam int THRESHOLD_SLACK = 74;
@@ -168,7 +167,7 @@ index f85fcec..d537da5 100644
    // ring batch
    logic [7:0] batch_address [64];
    logic [31:0] batch_value [64];
-@@ -432,6 +443,7 @@ module acs_tb;
+@@ -432,6 +442,7 @@ module acs_tb;
    endtask
  
    task automatic configure(input logic [8:0] seed, input logic [39:0] base, input int credits);
@@ -176,7 +175,7 @@ index f85fcec..d537da5 100644
      poll(NODE_TOP, TOP_STATUS, 32'h3, 32'h2, 1000, "initialisation after reset");
      current_seed = seed;
      current_base = base;
-@@ -444,6 +456,8 @@ module acs_tb;
+@@ -444,6 +455,8 @@ module acs_tb;
      u_scoreboard.enable_sent = 1;
      ring_write(NODE_TOP, CONTROL, 32'h1);
      poll(NODE_TOP, TOP_STATUS, 32'h3, 32'h3, 300, "enable");
@@ -185,7 +184,7 @@ index f85fcec..d537da5 100644
    endtask
  
    function automatic logic [39:0] random_base();
-@@ -519,6 +533,8 @@ module acs_tb;
+@@ -519,6 +532,8 @@ module acs_tb;
      replays = batch_value[39];
      if (appends != replays)
        problems = {problems, $sformatf(" APPENDS %0d but REPLAYS %0d;", appends, replays)};
@@ -194,7 +193,7 @@ index f85fcec..d537da5 100644
      if (32'(hits_total) + appends != 32'(u_scoreboard.accepted))
        problems = {problems, $sformatf(" HITS %0d and APPENDS %0d do not add up to the %0d events taken;", hits_total,
                                        appends, u_scoreboard.accepted)};
-@@ -535,7 +551,7 @@ module acs_tb;
+@@ -535,7 +550,7 @@ module acs_tb;
      for (int bank = 0; bank < 4; bank++)
        for (int register = 0; register < 7; register++)
          batch_address[batch_size++] = {bank_node(bank), 4'(register)};
@@ -203,13 +202,12 @@ index f85fcec..d537da5 100644
        batch_address[batch_size++] = {NODE_ORDER, 4'(register)};
      forever begin
        read_batch();
-@@ -1451,6 +1467,430 @@ module acs_tb;
+@@ -1451,6 +1466,429 @@ module acs_tb;
      check_registers("after saturated credits");
    endtask
  
 +  // ingress as the queue manager sees it
 +  always @(posedge sample_clk) begin
-+    threshold_edge++;
 +    if (rst_n && ing_valid) begin
 +      ingress_offered++;
 +      if (!ing_ready)
@@ -634,7 +632,7 @@ index f85fcec..d537da5 100644
    // random traffic over a few sets, so that ways are contended and victims evicted
    function automatic void random_flows(ref logic [31:0] flows [$], input int sets, input int per_set);
      flows.delete();
-@@ -1822,6 +2262,9 @@ module acs_tb;
+@@ -1822,6 +2260,9 @@ module acs_tb;
        "random": test_random();
        "reset_core": test_reset_core();
        "reset_ring": test_reset_ring();
