@@ -195,9 +195,31 @@ operation. A release whose masks are all zero only unlocks and does not touch
 the line RAMs. A release takes one loop operation however many beats it has, so
 releases of one beat sustain one event per cycle over the four banks. Releases
 of two beats take two cycles at the release port, and bound the sustained rate
-to one event every two cycles. Each bank has eight release beat places, because a
-place is free again about five cycles after its beat was forwarded, and with four
-places two-beat releases reached only 480 events per 1,000 cycles.
+to one event every two cycles.
+
+Each bank has ``RELEASE_PLACES`` (eight) release beat places. The number comes
+from the places in use that the top counts for a bank, which are the beats
+passed on whose ``rls_credit`` has not come back. The testbench's two workloads
+were run on a copy of the RTL with 16 places, so that the count never held
+``rel_ready`` low, and the most places in use in any bank were:
+
+==================================  ======  ==============  ===================
+Workload                            In use  With the beat   Places for a steady
+                                            passed on in    ``rel_ready``
+                                            that cycle
+==================================  ======  ==============  ===================
+one-beat releases, seeds 1 and 2    3       4               6
+two-beat releases, seeds 1 to 3     5       6               8
+==================================  ======  ==============  ===================
+
+``rel_ready`` is high only while every bank keeps two free places after the beat
+passed on in the current cycle (see "Top"), so the places needed are two more
+than the third column, and the two-beat workload sets eight. With seven places,
+on the same copy, the two-beat workload gave 490 and 491 events per 1,000
+cycles instead of 500, while the one-beat workload kept 1,000. The tests that
+stall one bank on purpose fill more of its places (up to 13 of 16 in
+``test=contention`` and 15 in ``test=credits``). There ``rel_ready`` falls and
+the cluster waits, as the release handshake allows.
 
 Order partition
 ---------------
@@ -257,6 +279,12 @@ order partition's grant, registered at the top in the same cycle in which the
 bank registers it, so the crossbar captures the head of the bank's context
 queue in the same edge at which the bank pops it.
 
+The crossbar also counts the dispatches for the ring's ``EVENTS_OUT``
+register, beside the dispatch port, and the top's ring node copies the count
+from there like its other registers. Counted at the ring node, the path from
+the dispatch valid to the count crossed the partition row twice within one
+cycle, on nets that no row can buffer.
+
 The release fan-out registers the beats at the pins and passes each one on to
 the bank named by the handle's bank bits in the next cycle, so no beat waits at
 the top. The top counts each bank's free release beat places. ``rel_ready`` is
@@ -298,6 +326,17 @@ many credits as the receiver has buffer places, spends one per transfer, and
 the receiver returns one pulse per freed place. W beats are the exception. The
 bank starts with no W credit, and the top requests each beat with one pulse.
 
+The bank's event inputs (``evt_*``) and release inputs (``rls_*``) have one
+port register per pin bit, which takes the pins in every cycle, so each pin
+drives one flop and the fan-out to the buffer places starts behind it. A valid
+event or beat counts as held from the cycle in which it is in the port register,
+and moves into the next free place of its buffer at the following edge. In that
+first cycle the loop reads it from the port register, so the register adds no
+cycle to a hit or to a release. The port register is not a place of its own:
+the top sends only against a free place, and the transfer takes that place over
+at the next edge. The credits therefore count the same places as before, and
+``evt_credit`` and ``rls_credit`` leave at the same edges.
+
 Bank ports (``acs_bank``), seen from the bank:
 
 =====================================  ====  ===========================================================
@@ -332,24 +371,26 @@ Port                                   Dir   Function
 ``rpl_grant``                          out   one context place reserved for a replay
 ``rpl_valid``, ``rpl_slot[3:0]``,      in    replayed event
 ``rpl_desc[63:0]``
-``ar_valid``, ``ar_entry[3:0]``,       out   fill read request for line ``{tag, set}``
+``ar_valid``, ``ar_entry[1:0]``,       out   fill read request for line ``{tag, set}``
 ``ar_line[29:0]``
 ``ar_credit``                          in    one read request place freed (2 places)
-``aw_valid``, ``aw_entry[3:0]``,       out   eviction write request
+``aw_valid``, ``aw_entry[1:0]``,       out   eviction write request
 ``aw_line[29:0]``
 ``aw_credit``                          in    one write request place freed (2 places)
 ``w_valid``, ``w_data[255:0]``,        out   eviction write beat
 ``w_last``
 ``w_credit``                           in    one write beat requested (none after reset)
-``r_valid``, ``r_entry[3:0]``,         in    fill read beat, never back-pressured
+``r_valid``, ``r_entry[1:0]``,         in    fill read beat, never back-pressured
 ``r_data[255:0]``, ``r_resp[1:0]``,
 ``r_last``
-``b_valid``, ``b_entry[3:0]``,         in    eviction write response, never back-pressured
+``b_valid``, ``b_entry[1:0]``,         in    eviction write response, never back-pressured
 ``b_resp[1:0]``
 =====================================  ====  ===========================================================
 
 A line in ``ar_line`` and ``aw_line`` is ``{tag[22:0], set[6:0]}``; the top
-adds the bank and forms the address. The bank keeps no seed and no base.
+adds the bank and forms the address. The bank keeps no seed and no base. The
+entry fields are ``ENTRY_BITS`` wide, the bits needed to number
+``FILL_ENTRIES`` entries (two for four), so no entry bit of a port is constant.
 
 Order partition ports (``acs_order``), seen from the order partition. Buses
 marked "per bank" are four copies concatenated, bank 0 in the low bits:
@@ -392,8 +433,8 @@ queue manager's transfer is taken at the ingress port:
 Edge  Register
 ====  ===========================================================================
 0     ingress port register at the top
-1     bank event buffer (the top queue is bypassed when empty)
-2     tag regfile read address (inside the macro)
+1     bank event port register (the top queue is bypassed when empty)
+2     tag regfile read address (inside the macro); the event's buffer place
 3     line RAM read address, tag write, ``ctx_ready`` output register
 4     context queue head; ``ctx_ready`` at the order partition's input
 5     grant register in the order partition
@@ -403,8 +444,10 @@ Edge  Register
 ====  ===========================================================================
 
 The cluster takes the dispatch at edge 9, so an uncontended hit leaves nine
-cycles after ingress against the limit of ten. No stage may be added on this
-path.
+cycles after ingress against the limit of ten. The loop reads the event from
+the bank's port register at edge 1 and not from its buffer place, which is
+written at edge 2 (see "Partition interfaces"). One more stage on this path
+would use the last cycle of the limit.
 
 Resets
 ------
@@ -417,11 +460,13 @@ immediate reset gates every port's valid and ready. Each output valid, ready
 or credit has a gate flop of its own beside its pin, a ``DFFASRHQNx1`` that the
 reset pin sets at once and that opens at the same edge as the synchronous
 reset releases. A single gate signal would have to cross the whole partition,
-which does not fit in the port budget. The reset used by the
-synchronous logic passes through two further plain flops, so it asserts on the
-clock as well, and no ring or core register sees a reset edge with no timed
-relation to its clock. A port stays gated until the synchronous reset has
-released.
+which does not fit in the port budget. Every ring node's ``ring_out_valid``
+has one too, on ``ring_clk`` and set by ``ring_rst_n``, so the byte valid that
+a partition passes to the next node is gated like its other outputs. The
+reset used by the synchronous logic passes through two further plain flops, so
+it asserts on the clock as well, and no ring or core register sees a reset
+edge with no timed relation to its clock. A port stays gated until the
+synchronous reset has released.
 
 A reset ends at the fourth rising edge of its own clock after the pin rises,
 when the pin rises with the setup time of its clock before the next edge, as a
@@ -504,3 +549,197 @@ margins leave, 55% to the north. The partitions' origins are then put on a
 0.432 um grid, which leaves the channels 10.152 um wide. With the frozen bank of 31,182 cells a row of 224.64
 um would also fit and give a die about 5% smaller, but every partition is
 placed and routed at 211.68 um, so the row and the outline stay as they are.
+
+ECO revision
+------------
+
+Two functional changes come after the netlist freeze. The frozen RTL stays as
+it is, and each change is a patch that the build applies to a copy of the
+sources. Three revisions are built from such copies: ``eco1`` with ECO 1 alone,
+``eco2`` with ECO 2 alone, and ``eco`` with both. The last is the ECO revision
+that is handed over beside the base. ECO 1 changes only the bank and ECO 2
+only the order partition. Neither adds a port to a partition or to the top,
+and the top's RTL is the same in every revision.
+
+Ordered reads (ECO 1)
+~~~~~~~~~~~~~~~~~~~~~
+
+An event with descriptor bit 32 set is an ordered read. The cluster only reads
+its context, so it must leave in arrival order but does not need the lock. An
+ordered read that hits a way with valid set and pending and waiter clear is
+taken like a hit whether the lock is set or not. Its line is read into the
+context queue, the tag word is written back unchanged, and the event is
+dispatched with ``dsp_unlocked`` high and ``dsp_error`` low. The cluster must
+not release it.
+
+The ordered read carries the line as the loop read it. While a lock is held
+nothing can be merged into the line, so an ordered read that passes a held lock
+carries exactly the context that the lock holder was dispatched with, without
+the bytes that the holder will write back. For example, events W1, R2 and W3 of
+one flow arrive on consecutive cycles at a free, filled line, and R2 is an
+ordered read. W1 sets the lock. R2 sees the lock through the bypass but no
+waiter, so it passes with W1's context. W3 finds the lock set and is deferred.
+The events leave in the order W1, R2, W3, and the cluster releases W1 and W3.
+
+Every other ordered read is handled like any other event. On a miss it claims a
+way, and on a line with pending or waiter set it is appended to the line's
+list. When its turn comes the lock passes to it as to any deferred event, so a
+replayed ordered read is dispatched with ``dsp_unlocked`` low and the cluster
+releases it, with an all-zero mask when it wrote nothing. The waiter bit stays
+set until the last popped event of the line is back in the bank (see "List
+slots"), so an ordered read never passes an event that is deferred or that is
+on its way back from the order partition (design review S1).
+
+================================================  =============================================================
+Loop outcome for an ordered read                  Action
+================================================  =============================================================
+Hit, pending and waiter clear, lock set or clear  read the line into the context queue, tag word unchanged,
+                                                  dispatch with ``dsp_unlocked``
+Hit, pending or waiter set                        set waiter, append the event to the line's list
+Miss                                              as for any event
+Replay arrival                                    as for any event; the lock passed to it stays set
+================================================  =============================================================
+
+A pass needs a free context place like any hit and counts in the bank's
+``HITS``. The mark that the event holds no lock travels with it through the
+context queue's stage register and both of its places, so ``ctx_unlocked`` is
+still driven by a flop at the bank's pin. That takes three flops, where the
+estimate had one, because the mark must stay with its context in every place
+of the queue. The hit test
+in the tag loop gains one AND and one OR after the compare, and the write-back
+of a pass leaves the lock bit alone.
+
+Where an ordered read meets other requests:
+
+========================================================  ====================================================================
+Case                                                      Outcome
+========================================================  ====================================================================
+Ordered read in the cycle after an event of its flow      the bypass shows it the lock and no waiter, so it passes and
+that sets the lock                                        leaves after that event with the same context
+Event in the cycle after an ordered read that passed      the event finds the lock as the ordered read left it
+Ordered read and the release of its line in one cycle     the release goes first in the loop. When it passes the lock on,
+                                                          the waiter bit is set and the read is appended, else the read
+                                                          passes with the merged line
+Ordered read decided two cycles after a merging release   the loop starts nothing in the cycle between, so the read gets the
+                                                          merged line
+Ordered read while the line's popped event is on its way  appended, and leaves after that event
+Ordered read on a free line, then a miss in its set       the read's line RAM access comes at the edge after its decision,
+                                                          before any eviction, and the way may then be taken by the miss
+========================================================  ====================================================================
+
+Seen from the ports, the order between a passing ordered read and a release of
+its flow is free while the release's last beat is taken between the lock
+holder's dispatch and the read's dispatch. The read then carries either the
+holder's context or the context after the release. An event of the flow that
+was taken at ingress before the read is always dispatched before it, and one
+taken after it always after it.
+
+The tests of ECO 1 are:
+
+=================================  ==========================================================================
+Test                               What it shows
+=================================  ==========================================================================
+Pass over a held lock              with the holder's release withheld, an ordered read of the flow is
+                                   dispatched with ``dsp_unlocked`` high, ``dsp_error`` low and the holder's
+                                   context, and is not released; the holder's later release merges as in
+                                   the base, and the bank's ``RELEASE_ERRORS`` stays zero
+Deferred writer waiting            behind a held lock with one event deferred, an ordered read is appended,
+                                   leaves after that event with ``dsp_unlocked`` low, and is released
+Fill pending and miss              an ordered read that misses, and one that arrives while its line is
+                                   filling, leave after the fill with ``dsp_unlocked`` low, in arrival order
+Back to back in one flow           every sequence of two and three events of one flow on consecutive cycles,
+                                   ordered reads and other events mixed, leaves in arrival order with the
+                                   context and ``dsp_unlocked`` given above
+Read behind a replay on its way    a release passes the lock to the line's only deferred event, and an
+                                   ordered read of the flow arrives 0 to 9 cycles later, while that event
+                                   is on its way back; the read is appended and leaves after it
+Sustained workload                 the workload with one event in four an ordered read keeps
+                                   ``dispatch_per_kcycle`` at least 1,000 and ``hit_latency_cycles`` at
+                                   most 10
+=================================  ==========================================================================
+
+Replay threshold (ECO 2)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The deferred occupancy is the number of list entries that hold an event, 512
+minus ``FREE_ENTRIES``. An entry is counted from its append until its replay
+leaves the list RAM. ECO 2 adds a ring register, ``REPLAY_THRESHOLD``, to the
+order partition. While the occupancy exceeds it, the order partition raises
+``ing_hold``, the same output that guards the free entries, and the top keeps
+``ing_ready`` low. New events then stay with the queue manager, and the
+replays no longer share the banks' loops and context queues with them, so the
+lists drain. Once the occupancy is back at the threshold or below, the hold
+falls, unless the free-entry hold still stands. For example, with the
+threshold at 100 and 101 events deferred behind held locks, ``ing_ready`` is
+low. The release that replays one of them brings the occupancy to 100 and
+opens ingress again.
+
+Inside the order partition list operations keep their priority over replays
+on the list RAMs, because a list operation must never wait for replay or
+dispatch (see "Order partition"). The threshold acts on ingress alone.
+
+=====  ======================  ====  =====  ===========  ==============================================
+Index  Register                Type  Bits   Reset        Function
+=====  ======================  ====  =====  ===========  ==============================================
+4      ``REPLAY_THRESHOLD``    RW    9:0    1023         ingress is held while the deferred occupancy
+                                                         exceeds this value
+=====  ======================  ====  =====  ===========  ==============================================
+
+The register is at index 4 of node 3, ring address byte ``0x34``. Bits 31:10 of
+a write are ignored and read as zero. It can be written at any time, before or
+after ``CONTROL.enable``. The occupancy never exceeds 512, so every value from
+512 to 1023 leaves the block as in the base revision, and so does the reset
+value. A threshold of 0 holds ingress whenever any event is deferred. The
+register is kept in the ``clk`` domain, so ``rst_n`` sets it to 1023 and
+``ring_rst_n`` leaves it as it is.
+
+The order partition compares the occupancy with the threshold in every cycle
+and registers the result with the free-entry test in its ``ing_hold`` flop.
+The top's ready register follows at the next edge, so ``ing_ready`` changes
+two edges after the count. A threshold write acts from the core edge at which
+it arrives. The delays seen at the ports are given in :doc:`interface`.
+
+========================================================  ====================================================================
+Case                                                      Outcome
+========================================================  ====================================================================
+Threshold write while the occupancy is above the new      ingress is held from two edges after the write reaches the core,
+value                                                     and events already past the ingress port still enter the lists
+Append and replay in the same cycle as a threshold write  the compare takes both counts and the new value from the next edge
+Threshold hold and free-entry hold together               either one holds ingress
+``ring_rst_n`` alone while the threshold holds ingress    the threshold and the hold stay; a read after the ring reset
+                                                          returns the threshold
+``rst_n`` alone                                           the threshold returns to 1023, and ingress reopens after the free
+                                                          list is built and the enable write, as in the base
+========================================================  ====================================================================
+
+The tests of ECO 2 are:
+
+=================================  ==========================================================================
+Test                               What it shows
+=================================  ==========================================================================
+Write and read back                ``REPLAY_THRESHOLD`` reads 1023 after reset, a write over the ring is
+                                   answered without the error bit and reads back, bits 31:10 read zero, and
+                                   writes after ``CONTROL.enable`` are taken
+Below, at and above                with the threshold at N and events of one flow deferred behind a held
+                                   lock, ``ing_ready`` stays high with N - 1 and N events deferred and falls
+                                   with N + 1; releasing one event reopens ingress
+Thresholds 0 and 1023              at 0 the first deferral holds ingress until its replay; at 1023 the
+                                   ``exhaust`` and ``contention`` runs behave as in the base
+Ring reset in mid-traffic          ``ring_rst_n`` alone while the threshold holds ingress leaves the hold
+                                   and the threshold, and the lists drain when the locks are released
+Core reset                         ``rst_n`` alone returns the threshold to 1023 and leaves no hold after
+                                   the enable write
+Queue manager back-pressure        with ``ing_valid`` kept high while ``ing_ready`` is low, no descriptor
+                                   is lost or duplicated, and the events leave in order per flow
+Sustained workload                 with the threshold written to 64, the workload keeps
+                                   ``dispatch_per_kcycle`` at least 1,000 and ``hit_latency_cycles`` at most
+                                   10, and the two-beat run its bound of 500
+=================================  ==========================================================================
+
+The change adds the 10 flops of the register, a 10-bit adder and compare on
+``FREE_ENTRIES`` and the threshold, a term in the hold flop's input and the
+register's read path in the ring node. The ring node already mirrors all eight
+indices, so the read-back adds no ring flop. The write path does gain four
+flops, because no register of the base used write data bits 9:8 and synthesis
+dropped them on both sides of the crossing (``held_data`` and
+``write_data``). That makes 14 flops against the 11 of the estimate.

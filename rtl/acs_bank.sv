@@ -89,12 +89,16 @@ module acs_bank
   logic port_release;
   logic reset;
   logic ring_port_reset;
+  logic ring_port_release;
   logic ring_reset;
 
   // input buffers
   logic [EVENT_PLACES*EVENT_WIDTH-1:0]   event_entries;
   logic [EVENT_INDEX_BITS-1:0]           event_oldest;
   logic [EVENT_COUNT_BITS-1:0]           event_count;
+  logic                                  event_arrived;
+  logic [EVENT_WIDTH-1:0]                event_port;
+  logic [EVENT_INDEX_BITS-1:0]           event_written;
   logic [1:0]                            event_free;
   logic [CONTEXT_DEPTH*REPLAY_WIDTH-1:0] replay_entries;
   logic [REPLAY_INDEX_BITS-1:0]          replay_oldest;
@@ -197,11 +201,11 @@ module acs_bank
     .clk         (ring_clk),
     .rst_n        (ring_rst_n),
     .reset_port   (ring_port_reset),
-    .port_release (),
+    .port_release (ring_port_release),
     .reset_logic  (ring_reset)
   );
 
-  acs_bank_buffer #(
+  acs_bank_port_buffer #(
     .WIDTH (EVENT_WIDTH),
     .DEPTH (EVENT_PLACES)
   ) u_events (
@@ -214,7 +218,10 @@ module acs_bank
     .free_count (event_free),
     .entries    (event_entries),
     .oldest     (event_oldest),
-    .count      (event_count)
+    .count      (event_count),
+    .arrived    (event_arrived),
+    .port_data  (event_port),
+    .written    (event_written)
   );
 
   // At most one replay per reserved context place is ever waiting.
@@ -270,6 +277,9 @@ module acs_bank
     .event_entries       (event_entries),
     .event_oldest        (event_oldest),
     .event_count         (event_count),
+    .event_arrived       (event_arrived),
+    .event_port          (event_port),
+    .event_written       (event_written),
     .event_free          (event_free),
     .evt_credit          (evt_credit),
     .replay_entries      (replay_entries),
@@ -470,24 +480,26 @@ module acs_bank
   end
 
   acs_bank_registers u_registers (
-    .clk              (clk),
-    .reset            (reset),
-    .ring_clk         (ring_clk),
-    .ring_reset       (ring_reset),
-    .ring_port_reset  (ring_port_reset),
-    .ring_in_valid    (ring_in_valid),
-    .ring_in_data     (ring_in_data),
-    .ring_out_valid   (ring_out_valid),
-    .ring_out_data    (ring_out_data),
-    .entries_in_use   (entries_in_use),
-    .slots_in_use     (slots_in_use),
-    .initialised      (init_done),
-    .hit              (count_hit),
-    .miss             (count_miss),
-    .fill_error       (count_fill_error),
-    .evict_error      (evict_error),
-    .evict_error_line (evict_error_line),
-    .release_error    (count_release_error)
+    .clk               (clk),
+    .reset             (reset),
+    .ring_clk          (ring_clk),
+    .ring_rst_n        (ring_rst_n),
+    .ring_reset        (ring_reset),
+    .ring_port_reset   (ring_port_reset),
+    .ring_port_release (ring_port_release),
+    .ring_in_valid     (ring_in_valid),
+    .ring_in_data      (ring_in_data),
+    .ring_out_valid    (ring_out_valid),
+    .ring_out_data     (ring_out_data),
+    .entries_in_use    (entries_in_use),
+    .slots_in_use      (slots_in_use),
+    .initialised       (init_done),
+    .hit               (count_hit),
+    .miss              (count_miss),
+    .fill_error        (count_fill_error),
+    .evict_error       (evict_error),
+    .evict_error_line  (evict_error_line),
+    .release_error     (count_release_error)
   );
 
 endmodule
