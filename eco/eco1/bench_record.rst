@@ -1,0 +1,64 @@
+ECO 1 bench on the patched RTL
+==============================
+
+The bench patch was run on the ``eco1`` and ``eco`` revisions that
+``make eco-sources`` builds from the base with the four RTL changes after
+freeze. Each source copy was given the base's sign-off configuration and run
+with ``signoff run signoff/acs.toml --only bench -j 2``, which builds the bench
+with Verilator and runs the twelve base runs. The new runs were then started
+from the same build with ``+test=...`` and ``+period_ns=1.176``. The same
+bench was also run on the base RTL, where every new run must fail.
+
+=====================================  ===================  ===================  ==============================
+Run                                    ``eco1``             ``eco``              base RTL
+=====================================  ===================  ===================  ==============================
+twelve base runs                       pass                 pass                 pass
+``test=workload +ordered_percent=25``  pass, 1,000/kcycle,  pass, 1,000/kcycle,  fails, 982 reads dispatched
+                                       hit 9 cycles, 1,013  hit 9 cycles         locked
+                                       reads passed
+``test=ordered_hot``                   pass, 713 writers    pass, same figures   fails, no read passes a lock
+                                       only, 971 with three                      (726 with reads)
+                                       reads in four
+``test=ordered``                       fails (below)        fails (below)        fails at the first read past a
+                                                                                 held lock
+=====================================  ===================  ===================  ==============================
+
+The base bench without this patch fails five of its runs on ``eco1`` with
+"dispatched unlocked without dsp_error", because its random traffic sends
+ordered reads, which now pass. That rule of the base scoreboard is one that
+the specification changes.
+
+Open failure
+------------
+
+``test=ordered`` passes every case up to its last one, a read pushed 0 to 15
+cycles after the release that pops the line's only waiting writer. The
+specification ("Ordered reads (ECO 1)", its table of tests) says a read that
+arrives 0 to 9 cycles after that release is appended and leaves after the
+writer with ``dsp_unlocked`` low. On ``eco1`` the reads taken 0 to 8 edges
+after the release's last beat are appended, but the one taken 9 edges after it
+passes::
+
+    holder 000224080ca62e11 dispatched      cycle 14508
+    writer 000225c20ca62e11 taken, deferred cycle 14510
+    holder released, last beat              cycle 14530
+    read   000226170ca62e11 taken           cycle 14539
+    writer dispatched, locked               cycle 14548
+    read   dispatched with dsp_unlocked     cycle 14549
+    BENCH FAIL scoreboard: flow 0ca62e11 dispatched descriptor 000226170ca62e11
+    with dsp_unlocked 1, expected 0 at cycle 14549
+
+The writer's replay is dispatched 18 edges after the release, which puts its
+arrival in the loop in the same cycle as the read's decision. The arrival goes
+first and clears the waiter bit, so the read passes the writer's lock one
+cycle after the writer leaves. The order of the flow is kept and no check of
+order or context fails, so the RTL is safe here, and either the
+specification's window should end at 8 cycles or the loop must keep the
+waiter for one more cycle. The check stays as the specification words it.
+
+Not run
+-------
+
+Coverage, mutants and gate-level simulation of the ECO revisions, and the
+bench at the partition levels. The base design lists twelve runs, the most
+that sign-off allows, so the new runs need an ECO configuration of their own.
