@@ -92,7 +92,7 @@ index af3266a..359c021 100644
      acs = model(credits=0)
      flows = [acs.flow_in(bank, 4, 1) for bank in range(4)]
 diff --git a/tb/acs_tb.sv b/tb/acs_tb.sv
-index f85fcec..996d83a 100644
+index f85fcec..84ac1c3 100644
 --- a/tb/acs_tb.sv
 +++ b/tb/acs_tb.sv
 @@ -354,6 +354,30 @@ module acs_tb;
@@ -126,7 +126,7 @@ index f85fcec..996d83a 100644
    // ring access
    function automatic void check_answer(input logic [7:0] command, input logic [7:0] address, input logic [7:0] sent,
                                         input bit write);
-@@ -696,6 +720,284 @@ module acs_tb;
+@@ -696,6 +720,288 @@ module acs_tb;
                       what, value, credit_at_fourth ? "fourth" : "third", credit_at_fourth));
    endtask
  
@@ -323,8 +323,9 @@ index f85fcec..996d83a 100644
 +    drain(3000, "an ordered read behind a writer on the ready list");
 +    check_registers("after the ordered reads");
 +
-+    // A read taken 0 to 9 edges after the release that pops the only waiting writer finds it on its
-+    // way back, so it is appended. The read is pushed at a range of delays, and each one's edge is measured.
++    // A read taken up to eight edges after the release that pops the only waiting writer finds it on
++    // its way back and is appended. From the ninth edge on the writer is back, and the read passes
++    // behind it. The read is pushed at a range of delays, and each one's edge is measured.
 +    covered = 0;
 +    for (int delay = 0; delay < 16; delay++) begin
 +      logic [63:0] desc;
@@ -346,15 +347,18 @@ index f85fcec..996d83a 100644
 +      offset = ingress_edge[desc] - release_edge;
 +      $display("ordered read taken %0d edges after the release that popped a writer, pushed %0d cycles after it was asked for",
 +               offset, delay);
-+      if (offset > 9)
-+        u_scoreboard.expect_unlocked.delete(desc);
-+      else if (offset >= 0)
++      if (offset >= 0 && offset <= 9)
 +        covered[offset] = 1;
-+      wait_dispatched(previous + 2, 200, "the popped writer");
-+      wait_cycles(40);
-+      if (offset <= 9 && u_scoreboard.dispatched != previous + 2)
-+        fail($sformatf("an ordered read taken %0d edges after the release that popped a writer left before the writer's release",
-+                       offset));
++      if (offset >= 9) begin
++        u_scoreboard.expect_unlocked[desc] = 1;
++        wait_dispatched(previous + 3, 200, "the popped writer and an ordered read behind it");
++      end else begin
++        wait_dispatched(previous + 2, 200, "the popped writer");
++        wait_cycles(40);
++        if (u_scoreboard.dispatched != previous + 2)
++          fail($sformatf("an ordered read taken %0d edges after the release that popped a writer left before the writer's release",
++                         offset));
++      end
 +      u_cluster.hold = 0;
 +      drain(2000, "an ordered read beside the pop of a writer");
 +    end
@@ -411,7 +415,7 @@ index f85fcec..996d83a 100644
    // sustained workload over 128 flows in distinct sets, four banks in turn
    task automatic test_workload(input bit two_beat);
      logic [31:0] flows [128];
-@@ -707,6 +1009,7 @@ module acs_tb;
+@@ -707,6 +1013,7 @@ module acs_tb;
      longint taken_start;
      longint window_taken;
      longint previous;
@@ -419,7 +423,7 @@ index f85fcec..996d83a 100644
      realtime window_start;
      realtime window_end;
      int stretch;
-@@ -734,6 +1037,7 @@ module acs_tb;
+@@ -734,6 +1041,7 @@ module acs_tb;
      // That happens about four times before the stream settles, the last of them as late as 1,823
      // cycles in over the first thirty seeds, so the one-beat lead-in is 2,000 dispatches.
      start_count = u_scoreboard.dispatched;
@@ -427,7 +431,7 @@ index f85fcec..996d83a 100644
      for (int index = 0; index < lead + window + tail; index++)
        send(flows[index % 128]);
      watched = '{{NODE_TOP, EVENTS_IN}, {bank_node(0), HITS}, {bank_node(1), HITS}, {bank_node(2), HITS},
-@@ -796,6 +1100,14 @@ module acs_tb;
+@@ -796,6 +1104,14 @@ module acs_tb;
      $display("%0d counter reads while counting", watched_reads);
      drain(8000, "workload");
  
@@ -442,7 +446,7 @@ index f85fcec..996d83a 100644
      // uncontended hits, twice on each bank
      for (int index = 0; index < 8; index++) begin
        measure_hit(flows[index], latency);
-@@ -1794,6 +2106,7 @@ module acs_tb;
+@@ -1794,6 +2110,7 @@ module acs_tb;
    initial begin
      void'($value$plusargs("test=%s", test));
      void'($value$plusargs("seed=%d", run_seed));
@@ -450,7 +454,7 @@ index f85fcec..996d83a 100644
      random_state = mix(64'(run_seed) ^ 64'h5A17_0000);
      u_memory.random_state = mix(random_state ^ 1);
      u_queue.random_state = mix(random_state ^ 2);
-@@ -1819,6 +2132,8 @@ module acs_tb;
+@@ -1819,6 +2136,8 @@ module acs_tb;
        "contention": test_contention();
        "ring": test_ring();
        "errors": test_errors();

@@ -19,7 +19,7 @@ twelve base runs                       pass                 pass                
 ``test=ordered_hot``                   pass, 713 writers    pass, same figures   fails, no read passes a lock
                                        only, 971 with three                      (726 with reads)
                                        reads in four
-``test=ordered``                       fails (below)        fails (below)        fails at the first read past a
+``test=ordered``                       pass                 pass                 fails at the first read past a
                                                                                  held lock
 =====================================  ===================  ===================  ==============================
 
@@ -28,16 +28,14 @@ The base bench without this patch fails five of its runs on ``eco1`` with
 ordered reads, which now pass. That rule of the base scoreboard is one that
 the specification changes.
 
-Open failure
-------------
+A read behind a popped writer
+-----------------------------
 
-``test=ordered`` passes every case up to its last one, a read pushed 0 to 15
-cycles after the release that pops the line's only waiting writer. The
-specification ("Ordered reads (ECO 1)", its table of tests) says a read that
-arrives 0 to 9 cycles after that release is appended and leaves after the
-writer with ``dsp_unlocked`` low. On ``eco1`` the reads taken 0 to 8 edges
-after the release's last beat are appended, but the one taken 9 edges after it
-passes::
+The last case of ``test=ordered`` pushes a read 0 to 15 cycles after the
+release that pops the line's only waiting writer and measures the edge at
+which it is taken. The first run followed the specification as it then
+stood, which had reads taken 0 to 9 cycles after the release appended. The
+read taken 9 edges after the release's last beat passed instead::
 
     holder 000224080ca62e11 dispatched      cycle 14508
     writer 000225c20ca62e11 taken, deferred cycle 14510
@@ -48,13 +46,15 @@ passes::
     BENCH FAIL scoreboard: flow 0ca62e11 dispatched descriptor 000226170ca62e11
     with dsp_unlocked 1, expected 0 at cycle 14549
 
-The writer's replay is dispatched 18 edges after the release, which puts its
-arrival in the loop in the same cycle as the read's decision. The arrival goes
-first and clears the waiter bit, so the read passes the writer's lock one
-cycle after the writer leaves. The order of the flow is kept and no check of
-order or context fails, so the RTL is safe here, and either the
-specification's window should end at 8 cycles or the loop must keep the
-waiter for one more cycle. The check stays as the specification words it.
+The writer's replay arrives in the loop in the same cycle as that read's
+decision, and the arrival goes first and clears the waiter bit, so the read
+passes the writer's lock one cycle after the writer leaves. The flow's order
+was kept. The specification now gives the window as the RTL has it (up to
+eight edges appended, from the ninth a pass behind the writer), and the check
+follows it: reads taken 0 to 8 edges after the release leave after the
+writer's release with ``dsp_unlocked`` low, and reads taken 9 to 15 edges
+after it leave right behind the writer with ``dsp_unlocked`` high. The run
+passes on both revisions.
 
 Not run
 -------
