@@ -58,10 +58,11 @@ if {$x - $channel_width > [$core xMax] / double($dbu)} {
 # channels, and the global route's detours through the strips took 170 to
 # 240 ps a net. Without rows in the channels, though, the nets that cross the
 # row from strip to strip had no place for a repeater (run 45: 345 pins over
-# the slew limit, up to 531 ps). So the channels keep their rows, and an
-# exclusive region with no members keeps the placer, the spares and the clock
-# tree out of them. The global route stage removes it before its repair, so
-# that only repeaters go there.
+# the slew limit, up to 531 ps). So the channels keep their rows, and a
+# placement blockage keeps the placer, the spares and the clock tree out of
+# them. (An exclusive region with no members stops the placer, GPL-0304.)
+# The global route stage removes the blockages before its repair, so that
+# only repeaters go there.
 set first [[$block findInst [lindex $row_order 0]] getBBox]
 set halo [expr {round($macro_row_halo * $dbu)}]
 set band_bottom [expr {[$first yMin] - $halo}]
@@ -99,11 +100,8 @@ foreach row [$block getRows] {
 }
 puts "macros: $trimmed rows beside the partitions kept in the west strip and the channels only"
 
-set region [odb::dbRegion_create $block channel_repeaters]
-$region setRegionType EXCLUSIVE
 foreach span [lrange $spans 1 end] {
   lassign $span from to
-  odb::dbBox_create $region $from $band_bottom $to $band_top
+  odb::dbBlockage_create $block $from $band_bottom $to $band_top
 }
-odb::dbGroup_create $region channel_repeaters
 write_db $::env(ODB_OUT)
