@@ -20,7 +20,7 @@ define detail_route_and_finish
 	$(call openroad_stage,$(1),$(if $(5),16_eco,16_detail_route),16_vt,$(SCRIPTS)/vt_swap.tcl,$(2),$(4))
 	$(call openroad_stage,$(1),16_vt,17_final,$(SCRIPTS)/finish.tcl,$(2),$(4))
 	$(STAGE) --dir $(FLOW_BUILD)/$(1) --stage 18_gds --after 17_final \
-	  --inputs $(SCRIPTS)/gds.sh $(CURDIR)/flow/$(1)/settings.tcl $(3) \
+	  --inputs $(SCRIPTS)/gds.sh $(SCRIPTS)/merge_gds.py $(CURDIR)/flow/$(1)/settings.tcl $(3) \
 	  --outputs $(FLOW_BUILD)/$(1)/$(1).gds \
 	  --env LEVEL=$(1) DEF_IN=$(FLOW_BUILD)/$(1)/17_final.def GDS_OUT=$(FLOW_BUILD)/$(1)/$(1).gds \
 	  -- bash $(SCRIPTS)/gds.sh

@@ -100,8 +100,11 @@ foreach row [$block getRows] {
 }
 puts "macros: $trimmed rows beside the partitions kept in the west strip and the channels only"
 
+# The blockages leave out the end caps that tapcell puts at each end of the
+# channels' rows, which would otherwise fail the placement check (DPL-0004).
+set end_cap [[[ord::get_db] findMaster $tap_master] getWidth]
 foreach span [lrange $spans 1 end] {
   lassign $span from to
-  odb::dbBlockage_create $block $from $band_bottom $to $band_top
+  odb::dbBlockage_create $block [expr {$from + 2 * $end_cap}] $band_bottom [expr {$to - 2 * $end_cap}] $band_top
 }
 write_db $::env(ODB_OUT)
