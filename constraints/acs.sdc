@@ -35,6 +35,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     # shift period, and functional sign-off holds it at 0. A change therefore
     # has a whole shift cycle to reach the partitions across the die, and
     # 8 core cycles (9,408 ps) stay inside it. Hold keeps its own edge.
+    # The scan shift simulation asserts this in scan_enable_check, which
+    # fails when a clock rises within 9,408 ps after a change of scan_en.
     set_multicycle_path -setup 8 -from [get_ports scan_en]
     set_multicycle_path -hold 7 -from [get_ports scan_en]
 }

@@ -9,7 +9,11 @@ Clocks and resets
 -----------------
 
 ``clk`` runs at 850 MHz and ``ring_clk`` at 100 MHz, and the two are
-asynchronous. In scan shift both run at 100 MHz with ``scan_en`` high.
+asynchronous. In scan shift both run at 100 MHz with ``scan_en`` high. The
+layout gives a change of ``scan_en`` eight core cycles (9,408 ps) to reach
+every flop, so the tester must change it only where no clock rises in the
+following 9,408 ps. At the 10 ns shift period, with both clocks in phase,
+that is within 592 ps after a rising edge.
 
 ``rst_n`` must be the same reset as the one of the queue manager's ingress
 port, the cluster's dispatch and release logic and the fabric stop's

@@ -17,6 +17,13 @@ PATTERN_CYCLES = 64
 MARGIN_CYCLES = 256
 KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
+# Test procedure around the shift that the verdict reads: scan_en low for a
+# capture, high for the shift, low for a second capture and high to unload.
+# Every change of scan_en comes scan_en_delay_ps after a rising edge of both
+# clocks. A selftest case may override any of these.
+PROCEDURE = {"capture_cycles": 1, "unload_cycles": 2, "scan_en_delay_ps": 300}
+PROCEDURE_ONLY_CYCLES = 16
+
 # Partition instances along every chain of a level, from scan_in onwards.
 # The level's own flops follow the last of them.
 CHAIN_ORDER = {"acs": ["u_bank0", "u_bank1", "u_order", "u_bank2", "u_bank3"]}
@@ -384,24 +391,79 @@ def mutate(netlist, rule_path, level):
     print(f"selftest: {level.module.name} chain {rule['chain']}, SI of {first} and {second} swapped")
 
 
+# Scan enable window
+
+def scan_enable_window():
+    """Time that the top's functional constraints give a change of scan_en, in ps.
+
+    The tester drives scan_en at the top's port, so the top's multicycle sets
+    the window at every level. A partition's own reading is a single cycle,
+    which the window covers.
+    """
+    path = os.path.join(ROOT, "constraints/acs.sdc")
+    if not os.path.isfile(path):
+        fail(f"{path} is missing, so the scan_en window is unknown")
+    text = open(path).read()
+    period = re.search(r"create_clock\s+-name\s+clk\s+-period\s+([\d.]+)", text)
+    multicycle = re.search(r"set_multicycle_path\s+-setup\s+(\d+)\s+-from\s+\[get_ports\s+scan_en\]", text)
+    if period is None or multicycle is None:
+        fail(f"{path} has no clk period or no setup multicycle from scan_en, so the scan_en window is unknown")
+    return round(float(period.group(1)) * int(multicycle.group(1)))
+
+
+def read_procedure(path):
+    procedure = dict(PROCEDURE)
+    if path:
+        overrides = json.load(open(os.path.join(ROOT, path)))
+        unknown = set(overrides) - set(PROCEDURE)
+        if unknown:
+            fail(f"{path}: unknown procedure keys {', '.join(sorted(unknown))}")
+        procedure.update(overrides)
+    return procedure
+
+
+def scan_enable_changes(procedure):
+    return 3 if procedure["capture_cycles"] > 0 else 0
+
+
 # Simulation
 
-def write_bench(path, level, cycles, ports):
-    connections = [".clk(clk)", ".ring_clk(ring_clk)", ".scan_en(1'b1)", ".scan_in(scan_in)",
-                   ".scan_out(scan_out)"]
-    for reset in ("rst_n", "ring_rst_n"):
-        if reset in ports:
-            connections.append(f".{reset}(1'b1)")
+def write_bench(path, level, cycles, ports, procedure, window):
+    capture = procedure["capture_cycles"]
+    delay = procedure["scan_en_delay_ps"] / 1000
+    if level:
+        connections = [".clk(clk)", ".ring_clk(ring_clk)", ".scan_en(scan_en)", ".scan_in(scan_in)",
+                       ".scan_out(scan_out)"]
+        for reset in ("rst_n", "ring_rst_n"):
+            if reset in ports:
+                connections.append(f".{reset}(1'b1)")
+        design = f"{level} dut ({', '.join(connections)});"
+    else:
+        design = "assign scan_out = 2'b00;"
+    if capture:
+        load = f"""repeat ({capture}) @(posedge clk);
+    #{delay:.3f} scan_en = 1'b1;"""
+        unload = f"""@(posedge clk);
+    #{delay:.3f} scan_en = 1'b0;
+    repeat ({capture}) @(posedge clk);
+    #{delay:.3f} scan_en = 1'b1;
+    repeat ({procedure["unload_cycles"]}) @(posedge clk);"""
+    else:
+        load = "// no capture"
+        unload = f"""repeat ({procedure["unload_cycles"]}) @(posedge clk);"""
     text = f"""`timescale 1ns/1ps
 module scan_shift_bench;
   reg clk = 1'b0;
   reg ring_clk = 1'b0;
+  reg scan_en = 1'b{0 if capture else 1};
   reg [1:0] scan_in = 2'b00;
   wire [1:0] scan_out;
   integer cycle;
   integer seed = 7;
 
-  {level} dut ({", ".join(connections)});
+  {design}
+
+  scan_enable_check #(.WINDOW_PS({window})) check (.clk(clk), .ring_clk(ring_clk), .scan_en(scan_en));
 
   // both chains shift at 10 ns, inputs 2 ns after the edge, outputs read 1 ns before the next
   always #5 clk = ~clk;
@@ -411,11 +473,16 @@ module scan_shift_bench;
   // zeros keep most flops still, which makes a long chain several times faster to
   // simulate, and {PATTERN_CYCLES} random bits still fix the delay and the inversion.
   initial begin
+    {load}
     for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin
       @(posedge clk);
       #2 scan_in = cycle < {PATTERN_CYCLES} ? $random(seed) : 2'b00;
       #7 $display("S %0d %b %b %b %b", cycle, scan_in[0], scan_in[1], scan_out[0], scan_out[1]);
     end
+
+    // second capture and unload
+    {unload}
+    check.summary();
     $display("SHIFT DONE %0d", cycle);
     $finish;
   end
@@ -447,6 +514,7 @@ def simulate(build, sources, timeout):
         fail(f"vvp exited with {result.returncode} ({log})")
     samples = []
     done = False
+    scan_enable = {"failures": [], "counts": None}
     for line in open(log):
         fields = line.split()
         if not fields or "$finish called" in line:
@@ -455,11 +523,33 @@ def simulate(build, sources, timeout):
             samples.append(fields[2:])
         elif fields[0] == "SHIFT" and fields[1] == "DONE":
             done = True
+        elif line.startswith("SCANEN FAIL "):
+            scan_enable["failures"].append(line[len("SCANEN FAIL "):].rstrip())
+        elif fields[:2] == ["SCANEN", "DONE"] and len(fields) == 5:
+            scan_enable["counts"] = [int(field) for field in fields[2:]]
         else:
             fail(f"unparsed simulation line: {line.rstrip()}")
     if not done:
         fail(f"the shift simulation printed no end line ({log})")
-    return samples
+    return samples, scan_enable
+
+
+def scan_enable_verdict(scan_enable, procedure, window):
+    """Failures of the scan_en assertion, and of a run in which it judged nothing."""
+    failures = [f"scan_en {failure}" for failure in scan_enable["failures"]]
+    expected = scan_enable_changes(procedure)
+    if scan_enable["counts"] is None:
+        return failures + ["scan_en check: the assertion printed no summary, so it did not run"]
+    changes, judged, _ = scan_enable["counts"]
+    if changes == 0:
+        failures.append("scan_en unchanged: the procedure never changed scan_en, "
+                        "so its window was not checked")
+    elif changes != expected or judged != changes:
+        failures.append(f"scan_en check: the procedure makes {expected} changes, the assertion saw "
+                        f"{changes} and judged {judged} against a clock edge")
+    if not failures:
+        print(f"scan_en: {changes} changes, no clock rose within {window} ps after any of them")
+    return failures
 
 
 def measured_delay(samples, chain):
@@ -518,18 +608,42 @@ def expectations(name, level, levels, partitions, quiet=False):
     return expected, failures
 
 
+def procedure_only(build, procedure, window, timeout):
+    """The shift procedure with no design, so that CI checks its scan_en timing without a database."""
+    bench = os.path.join(build, "scan_shift_bench.v")
+    write_bench(bench, None, PROCEDURE_ONLY_CYCLES, {}, procedure, window)
+    check = os.path.join(ROOT, "scripts/scanshift/scan_enable_check.sv")
+    _, scan_enable = simulate(build, [check, bench], timeout)
+    failures = scan_enable_verdict(scan_enable, procedure, window)
+    for failure in failures:
+        print(f"SCANSHIFT FAIL: {failure}")
+    if failures:
+        sys.exit(1)
+    print("SCANSHIFT PASS: the shift procedure alone, no design simulated")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--level", required=True)
-    parser.add_argument("--stage", required=True, help="database stage of the level and its partitions")
+    parser.add_argument("--level")
+    parser.add_argument("--stage", help="database stage of the level and its partitions")
     parser.add_argument("--build", required=True)
     parser.add_argument("--mutate", help="selftest rule: swap two scan links before simulating")
+    parser.add_argument("--procedure", help="selftest case: changes to the shift procedure")
+    parser.add_argument("--procedure-only", action="store_true",
+                        help="simulate the procedure without a design")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
 
     started = time.time()
     build = os.path.abspath(args.build)
     os.makedirs(build, exist_ok=True)
+    procedure = read_procedure(args.procedure)
+    window = scan_enable_window()
+    if args.procedure_only:
+        procedure_only(build, procedure, window, args.timeout)
+        return
+    if not args.level or not args.stage:
+        fail("--level and --stage are needed to simulate a design")
     odb = database(args.level, args.stage)
     print(f"database {odb}")
 
@@ -590,10 +704,12 @@ def main():
     write_models(cells, modules, primitives, models)
     bench = os.path.join(build, "scan_shift_bench.v")
     cycles = max(shifted for _, _, shifted in expected.values()) + MARGIN_CYCLES
-    write_bench(bench, args.level, cycles, top.ports)
+    write_bench(bench, args.level, cycles, top.ports, procedure, window)
     netlists = [netlist] + [module.path for module in partitions.values()]
-    samples = simulate(build, [models] + sorted(sources) + netlists + [bench], args.timeout)
+    check = os.path.join(ROOT, "scripts/scanshift/scan_enable_check.sv")
+    samples, scan_enable = simulate(build, [models] + sorted(sources) + netlists + [check, bench], args.timeout)
     print(f"{cycles} shift cycles simulated in {time.time() - simulated:.0f} s")
+    failures += scan_enable_verdict(scan_enable, procedure, window)
 
     # Verdict
     for chain, clock in enumerate(CHAIN_CLOCKS):

@@ -138,8 +138,11 @@ Known weaknesses:
   partitions' `ring_out_valid` is still gated by the ring node's shared port
   reset.
 - The top's functional constraints give `scan_en` a multicycle of 8 from its
-  port in the flow's reading. Sign-off holds `scan_en` at 0 there, and the
-  exception rests on the test procedure, not on a proof or an assertion.
+  port in the flow's reading. The scan shift simulation asserts that its own
+  test procedure lets no clock rise within 9,408 ps after a change of
+  `scan_en` (`scan_enable_check`), and CI runs that procedure without a
+  design. A tester's program is not checked, and sign-off holds `scan_en`
+  constant in both modes, so no sign-off run times the `scan_en` tree.
 - The paths from the reset pins through the gate flops' asynchronous set to
   the outputs are not timed by sign-off (own row `reset_assertion_ports`).
 
