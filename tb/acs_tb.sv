@@ -1510,6 +1510,57 @@ module acs_tb;
     check_registers("after random traffic");
   endtask
 
+  // A ring read takes its data bytes from the node's copy of the register one by one, so a copy that
+  // arrived between two bytes would mix the old and the new value. Every answer must be the cleared
+  // line or the failed one.
+  task automatic watch_eviction_line(input int bank, input int set);
+    logic [31:0] x = pick_flow(2'(bank), 7'(set));
+    logic [31:0] y = pick_flow(2'(bank), 7'(set));
+    logic [31:0] z = pick_flow(2'(bank), 7'(set));
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [7:0] command;
+    logic [7:0] address;
+    bit timed_out;
+    int after = 0;
+    int reads = 0;
+    send(x);
+    drain(2000, "a fill ahead of a failed eviction");
+    send(y);
+    drain(2000, "a fill ahead of a failed eviction");
+
+    // EVICT_ERROR_LINE is writable in every bank, and a write clears it
+    ring_write(bank_node(bank), EVICT_ERROR_LINE, random_next(random_state));
+    u_scoreboard.evict_error_line[bank] = 0;
+    poll(bank_node(bank), EVICT_ERROR_LINE, '1, 0, 250, "an eviction line cleared by a write");
+
+    u_memory.inject_write_error(flow_line(current_base, x), SLVERR, 1);
+    send(z);
+    while (after < 3 && reads < 200) begin
+      for (int index = 0; index < 4; index++)
+        u_ring.post(8'h00, {bank_node(bank), EVICT_ERROR_LINE}, 0);
+      for (int index = 0; index < 4; index++) begin
+        u_ring.collect(command, address, value, 400, timed_out);
+        if (timed_out) begin
+          fail($sformatf("no answer to a read of bank %0d EVICT_ERROR_LINE", bank));
+          return;
+        end
+        check_answer(command, address, {bank_node(bank), EVICT_ERROR_LINE}, 0);
+        reads++;
+        expected = u_scoreboard.evict_error_line[bank];
+        if (value != 0 && ({value[31], value[29:0]} != {expected[31], expected[29:0]} || !expected[31]))
+          fail($sformatf("bank %0d EVICT_ERROR_LINE read %h while it was set to %h", bank, value, expected));
+        if (value == 0 && after > 0)
+          fail($sformatf("bank %0d EVICT_ERROR_LINE read 0 after it had read %h", bank, expected));
+        if (value != 0)
+          after++;
+      end
+    end
+    if (after == 0)
+      fail($sformatf("bank %0d EVICT_ERROR_LINE still read 0 after %0d reads behind a failed eviction", bank, reads));
+    drain(2000, "a failed eviction read over the ring");
+  endtask
+
   // fills and evictions answered with SLVERR and DECERR
   task automatic test_errors();
     logic [31:0] a, b, c, x, y, z;
@@ -1625,6 +1676,12 @@ module acs_tb;
                        u_scoreboard.error_dispatches_of[flows[index]]));
     u_memory.latency_min = 5;
     u_memory.latency_max = 20;
+
+    // EVICT_ERROR_LINE read back to back while a failed eviction sets it, four times in every bank
+    for (int bank = 0; bank < 4; bank++)
+      for (int round = 0; round < 4; round++)
+        watch_eviction_line(bank, 20 + round);
+    check_registers("after eviction lines read while set");
 
     // random traffic with errors
     random_settings();
