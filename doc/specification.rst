@@ -195,9 +195,31 @@ operation. A release whose masks are all zero only unlocks and does not touch
 the line RAMs. A release takes one loop operation however many beats it has, so
 releases of one beat sustain one event per cycle over the four banks. Releases
 of two beats take two cycles at the release port, and bound the sustained rate
-to one event every two cycles. Each bank has eight release beat places, because a
-place is free again about five cycles after its beat was forwarded, and with four
-places two-beat releases reached only 480 events per 1,000 cycles.
+to one event every two cycles.
+
+Each bank has ``RELEASE_PLACES`` (eight) release beat places. The number comes
+from the places in use that the top counts for a bank, which are the beats
+passed on whose ``rls_credit`` has not come back. The testbench's two workloads
+were run on a copy of the RTL with 16 places, so that the count never held
+``rel_ready`` low, and the most places in use in any bank were:
+
+==================================  ======  ==============  ===================
+Workload                            In use  With the beat   Places for a steady
+                                            passed on in    ``rel_ready``
+                                            that cycle
+==================================  ======  ==============  ===================
+one-beat releases, seeds 1 and 2    3       4               6
+two-beat releases, seeds 1 to 3     5       6               8
+==================================  ======  ==============  ===================
+
+``rel_ready`` is high only while every bank keeps two free places after the beat
+passed on in the current cycle (see "Top"), so the places needed are two more
+than the third column, and the two-beat workload sets eight. With seven places,
+on the same copy, the two-beat workload gave 490 and 491 events per 1,000
+cycles instead of 500, while the one-beat workload kept 1,000. The tests that
+stall one bank on purpose fill more of its places (up to 13 of 16 in
+``test=contention`` and 15 in ``test=credits``). There ``rel_ready`` falls and
+the cluster waits, as the release handshake allows.
 
 Order partition
 ---------------
@@ -257,6 +279,12 @@ order partition's grant, registered at the top in the same cycle in which the
 bank registers it, so the crossbar captures the head of the bank's context
 queue in the same edge at which the bank pops it.
 
+The crossbar also counts the dispatches for the ring's ``EVENTS_OUT``
+register, beside the dispatch port, and the top's ring node copies the count
+from there like its other registers. Counted at the ring node, the path from
+the dispatch valid to the count crossed the partition row twice within one
+cycle, on nets that no row can buffer.
+
 The release fan-out registers the beats at the pins and passes each one on to
 the bank named by the handle's bank bits in the next cycle, so no beat waits at
 the top. The top counts each bank's free release beat places. ``rel_ready`` is
@@ -298,6 +326,17 @@ many credits as the receiver has buffer places, spends one per transfer, and
 the receiver returns one pulse per freed place. W beats are the exception. The
 bank starts with no W credit, and the top requests each beat with one pulse.
 
+The bank's event inputs (``evt_*``) and release inputs (``rls_*``) have one
+port register per pin bit, which takes the pins in every cycle, so each pin
+drives one flop and the fan-out to the buffer places starts behind it. A valid
+event or beat counts as held from the cycle in which it is in the port register,
+and moves into the next free place of its buffer at the following edge. In that
+first cycle the loop reads it from the port register, so the register adds no
+cycle to a hit or to a release. The port register is not a place of its own:
+the top sends only against a free place, and the transfer takes that place over
+at the next edge. The credits therefore count the same places as before, and
+``evt_credit`` and ``rls_credit`` leave at the same edges.
+
 Bank ports (``acs_bank``), seen from the bank:
 
 =====================================  ====  ===========================================================
@@ -332,24 +371,26 @@ Port                                   Dir   Function
 ``rpl_grant``                          out   one context place reserved for a replay
 ``rpl_valid``, ``rpl_slot[3:0]``,      in    replayed event
 ``rpl_desc[63:0]``
-``ar_valid``, ``ar_entry[3:0]``,       out   fill read request for line ``{tag, set}``
+``ar_valid``, ``ar_entry[1:0]``,       out   fill read request for line ``{tag, set}``
 ``ar_line[29:0]``
 ``ar_credit``                          in    one read request place freed (2 places)
-``aw_valid``, ``aw_entry[3:0]``,       out   eviction write request
+``aw_valid``, ``aw_entry[1:0]``,       out   eviction write request
 ``aw_line[29:0]``
 ``aw_credit``                          in    one write request place freed (2 places)
 ``w_valid``, ``w_data[255:0]``,        out   eviction write beat
 ``w_last``
 ``w_credit``                           in    one write beat requested (none after reset)
-``r_valid``, ``r_entry[3:0]``,         in    fill read beat, never back-pressured
+``r_valid``, ``r_entry[1:0]``,         in    fill read beat, never back-pressured
 ``r_data[255:0]``, ``r_resp[1:0]``,
 ``r_last``
-``b_valid``, ``b_entry[3:0]``,         in    eviction write response, never back-pressured
+``b_valid``, ``b_entry[1:0]``,         in    eviction write response, never back-pressured
 ``b_resp[1:0]``
 =====================================  ====  ===========================================================
 
 A line in ``ar_line`` and ``aw_line`` is ``{tag[22:0], set[6:0]}``; the top
-adds the bank and forms the address. The bank keeps no seed and no base.
+adds the bank and forms the address. The bank keeps no seed and no base. The
+entry fields are ``ENTRY_BITS`` wide, the bits needed to number
+``FILL_ENTRIES`` entries (two for four), so no entry bit of a port is constant.
 
 Order partition ports (``acs_order``), seen from the order partition. Buses
 marked "per bank" are four copies concatenated, bank 0 in the low bits:
@@ -392,8 +433,8 @@ queue manager's transfer is taken at the ingress port:
 Edge  Register
 ====  ===========================================================================
 0     ingress port register at the top
-1     bank event buffer (the top queue is bypassed when empty)
-2     tag regfile read address (inside the macro)
+1     bank event port register (the top queue is bypassed when empty)
+2     tag regfile read address (inside the macro); the event's buffer place
 3     line RAM read address, tag write, ``ctx_ready`` output register
 4     context queue head; ``ctx_ready`` at the order partition's input
 5     grant register in the order partition
@@ -403,8 +444,10 @@ Edge  Register
 ====  ===========================================================================
 
 The cluster takes the dispatch at edge 9, so an uncontended hit leaves nine
-cycles after ingress against the limit of ten. No stage may be added on this
-path.
+cycles after ingress against the limit of ten. The loop reads the event from
+the bank's port register at edge 1 and not from its buffer place, which is
+written at edge 2 (see "Partition interfaces"). One more stage on this path
+would use the last cycle of the limit.
 
 Resets
 ------
@@ -417,11 +460,13 @@ immediate reset gates every port's valid and ready. Each output valid, ready
 or credit has a gate flop of its own beside its pin, a ``DFFASRHQNx1`` that the
 reset pin sets at once and that opens at the same edge as the synchronous
 reset releases. A single gate signal would have to cross the whole partition,
-which does not fit in the port budget. The reset used by the
-synchronous logic passes through two further plain flops, so it asserts on the
-clock as well, and no ring or core register sees a reset edge with no timed
-relation to its clock. A port stays gated until the synchronous reset has
-released.
+which does not fit in the port budget. Every ring node's ``ring_out_valid``
+has one too, on ``ring_clk`` and set by ``ring_rst_n``, so the byte valid that
+a partition passes to the next node is gated like its other outputs. The
+reset used by the synchronous logic passes through two further plain flops, so
+it asserts on the clock as well, and no ring or core register sees a reset
+edge with no timed relation to its clock. A port stays gated until the
+synchronous reset has released.
 
 A reset ends at the fourth rising edge of its own clock after the pin rises,
 when the pin rises with the setup time of its clock before the next edge, as a
