@@ -562,6 +562,8 @@ module acs_tb;
     for (int bank = 0; bank < 4; bank++)
       if (address == {bank_node(bank), HITS})
         return u_scoreboard.bank_events[bank];
+    if (address == {NODE_TOP, EVENTS_OUT})
+      return u_scoreboard.dispatched;
     return u_scoreboard.accepted;
   endfunction
 
@@ -736,8 +738,8 @@ module acs_tb;
     start_count = u_scoreboard.dispatched;
     for (int index = 0; index < lead + window + tail; index++)
       send(flows[index % 128]);
-    watched = '{{NODE_TOP, EVENTS_IN}, {bank_node(0), HITS}, {bank_node(1), HITS}, {bank_node(2), HITS},
-                {bank_node(3), HITS}};
+    watched = '{{NODE_TOP, EVENTS_IN}, {NODE_TOP, EVENTS_OUT}, {bank_node(0), HITS}, {bank_node(1), HITS},
+                {bank_node(2), HITS}, {bank_node(3), HITS}};
     start_watching();
     wait_dispatched(start_count + lead, 4 * lead, "lead-in of the workload");
 
@@ -1467,6 +1469,7 @@ module acs_tb;
     u_memory.latency_max = random_range(random_state, 10, 80);
     u_memory.ready_percent = random_range(random_state, 40, 100);
     u_memory.interleave_percent = random_range(random_state, 0, 50);
+    u_memory.unread_id_junk = 1;
     u_cluster.delay_min = 0;
     u_cluster.delay_max = random_range(random_state, 0, 40);
     u_cluster.two_beat_percent = random_range(random_state, 0, 100);

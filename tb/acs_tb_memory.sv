@@ -45,6 +45,7 @@ module acs_tb_memory
   int latency_max = 24;
   int ready_percent = 100;
   int interleave_percent = 0;
+  bit unread_id_junk = 0;
   bit probe = 0;
   bit hold_line = 0;
   logic [33:0] held_line = 0;
@@ -243,6 +244,12 @@ module acs_tb_memory
     return choice;
   endfunction
 
+  // Junk in the ID bits that the block does not read. It comes from the cycle count, so that it
+  // leaves the latency and error draws as they were.
+  function automatic logic [5:0] junk_id_bits();
+    return unread_id_junk ? 6'(mix(cycle)) & UNREAD_ID_BITS : 6'b0;
+  endfunction
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (!rst_n)
@@ -314,7 +321,7 @@ module acs_tb_memory
         read_current = pick_read();
       if (read_current >= 0) begin
         axi_rvalid <= #DRIVE_DELAY 1;
-        axi_rid <= #DRIVE_DELAY reads[read_current].id;
+        axi_rid <= #DRIVE_DELAY reads[read_current].id | junk_id_bits();
         axi_rdata <= #DRIVE_DELAY reads[read_current].data[256*reads[read_current].beat +: 256];
         axi_rresp <= #DRIVE_DELAY reads[read_current].beat ? reads[read_current].resp1 : reads[read_current].resp0;
         axi_rlast <= #DRIVE_DELAY reads[read_current].beat;
@@ -327,7 +334,7 @@ module acs_tb_memory
         response_current = pick_response();
       if (response_current >= 0) begin
         axi_bvalid <= #DRIVE_DELAY 1;
-        axi_bid <= #DRIVE_DELAY responses[response_current].id;
+        axi_bid <= #DRIVE_DELAY responses[response_current].id | junk_id_bits();
         axi_bresp <= #DRIVE_DELAY responses[response_current].resp;
       end else begin
         axi_bvalid <= #DRIVE_DELAY 0;

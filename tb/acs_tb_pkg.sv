@@ -31,6 +31,9 @@ package acs_tb_pkg;
 
   localparam int LIST_ENTRIES = acs_pkg::LIST_ENTRIES;
   localparam int FILL_ENTRIES = acs_pkg::FILL_ENTRIES;
+
+  // ID bits 3:ENTRY_BITS, which the block drives low on AR and AW and never reads on R and B
+  localparam logic [5:0] UNREAD_ID_BITS = 6'(16 - (1 << acs_pkg::ENTRY_BITS));
   localparam int SLOTS = acs_pkg::SLOTS;
 
   // command byte

@@ -388,21 +388,22 @@ module acs_tb_scoreboard
   endfunction
 
   function automatic void take_read_beat();
-    logic [31:0] flow = read_flow[axi_rid];
-    if (!read_open[axi_rid])
+    logic [5:0] id = axi_rid & ~UNREAD_ID_BITS;
+    logic [31:0] flow = read_flow[id];
+    if (!read_open[id])
       return;
     if (axi_rresp != OKAY)
-      read_failed[axi_rid] = 1;
+      read_failed[id] = 1;
     if (!axi_rlast)
       return;
-    read_open[axi_rid] = 0;
+    read_open[id] = 0;
     reading[flow_line(base, flow)] = 0;
-    if (read_failed[axi_rid]) begin
+    if (read_failed[id]) begin
       if (!failed_fills_of.exists(flow))
         failed_fills_of[flow] = 0;
       failed_fills_of[flow]++;
       failure_cycle[flow] = 64'(cycle);
-      fill_errors[axi_rid[5:4]]++;
+      fill_errors[id[5:4]]++;
     end
   endfunction
 
@@ -454,7 +455,7 @@ module acs_tb_scoreboard
     int bank;
     int found = -1;
     foreach (response_wait[index])
-      if (found < 0 && response_wait[index].id == axi_bid)
+      if (found < 0 && response_wait[index].id == (axi_bid & ~UNREAD_ID_BITS))
         found = index;
     if (found < 0) begin
       fail($sformatf("B response for ID %h with no complete write", axi_bid));
