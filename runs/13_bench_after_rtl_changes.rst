@@ -86,14 +86,21 @@ default (300 ps) and 592 ps pass.
 
 The routed databases are not under this worktree's build folder, so
 ``make check-scanshift`` was not run on them (it fails there for the missing
-database, as it should). The bank's netlist from an earlier shift run of its
-routed database was simulated once with the new procedure, read only:
+database, as it should). Instead the netlists that earlier shift runs left in
+the main build folder were simulated with the new procedure, read only, by the
+same script with its database step skipped: the bank's (written from its
+routed database), the order partition's and the top's with its partitions
+(both written for the top's shift run). All three pass:
 
 ::
 
     scan_en: 3 changes, no clock rose within 9408 ps after any of them
     SCANSHIFT PASS: acs_bank at 17_final, chain 0 8336 flops, chain 1 311 flops, every scan flop shifted
+    SCANSHIFT PASS: acs_order at 17_final, chain 0 4469 flops, chain 1 319 flops, every scan flop shifted
+    SCANSHIFT PASS: acs at 17_final, chain 0 43812 flops, chain 1 1916 flops, every scan flop shifted
 
-and with the 600 ps case the same netlist shifts correctly but fails on the
-window at each of the three changes. Not run: the shift at the order
-partition and the top, and any level laid out from the changed RTL.
+The stage in these lines is the script's label, not the database read. With
+the 600 ps case the bank's netlist still shifts correctly, because the
+simulation has no delays, and fails on the window at each of the three
+changes. The top took 1,884 s. Not run: any level laid out from the changed
+RTL, and the shift through a database rather than an old netlist.
