@@ -1,0 +1,122 @@
+Closure runs: port minimum delays, the bank's port registers, the top's repeaters and memory
+============================================================================================
+
+These runs follow the clock-branch runs (``12_clock_branches.rst``) and take
+the first full pass's misses at their causes. Stage logs are in
+``build/flow/<level>/logs``. Trial runs (52, 54) ran in folders of their own
+under the build cache or were stopped, and are not part of any make target.
+
+Port minimum delays (runs 51 to 53)
+-----------------------------------
+
+Every partition port had a minimum delay of 0 against the mean clock
+arrival, so each partition padded its inputs until they held against its
+latest register. In run 29 the bank's 8,451 hold buffers were the largest
+share of its north cut. The floorplan document ("Port budgets") now derives
+the minimum delays from the sending port flop at FF: ``SDFHx1`` clock to
+``QN`` (28.9 ps with the early derate) and its output buffer (15.5 ps), less
+25 ps of skew that the top's tree must hold between levels. Inputs get 19 ps
+and outputs -10 ps, in the partitions' SDCs and sign-off configurations.
+With the scan chains that walk each clock branch in turn (runs 41 and 42):
+
+===================================  ==============  ==============  ==============  ==============
+At the clock tree stage               bands (42)      by branch (42)  + min delays     + port registers
+                                                                      (52)            (53)
+===================================  ==============  ==============  ==============  ==============
+bank: hold endpoints repaired         4,566           2,101           900             1,042
+bank: hold buffers inserted           not recorded    not recorded    937             1,008
+order: hold endpoints repaired        1,735           897             538 (51)        490 (56)
+order: hold buffers inserted          2,314           1,377           459 (51)        416 (56)
+===================================  ==============  ==============  ==============  ==============
+
+Run 52 first tried the order partition's half-filled port band in the bank
+too. The tree stage's legalisation then failed on 27 cells beside the north
+band (DPL-0036), so the bank packs its band full again. Run 52's global
+route was stopped after 70 minutes of the router's extra iterations, once
+the RTL changes had landed.
+
+The bank with its port registers (run 53)
+-----------------------------------------
+
+The RTL change after freeze puts one flop behind every ``evt_*`` and
+``rls_*`` pin bit (specification, "Partition interfaces"), so each pin
+drives one flop and the fan-out to the release and event entries starts
+behind it. Run 53 took the bank to global route:
+
+================================  ======================  ======================
+Figure                            run 29 (first pass)     run 53
+================================  ======================  ======================
+cells after global route          47,809 routed (run 32)  39,045
+global route overflow             208,924                 14,119 (10,749 before repair)
+worst H / V overflow in a tile    not recorded            27 / 21
+setup after global route (SS)     not recorded            -198.4 ps (TNS -5.98 ns)
+hold after global route (FF)      not recorded            +1.3 ps
+================================  ======================  ======================
+
+The overflow is now in the two bands beside the columns' east ends, not down
+the channel: 9,705 tiles' worth south of y = 40 um between x = 50 and 85 um,
+where the AXI write data (``w_*``), ``ar_*`` and ``aw_*`` pins and their 256
+port flops meet the east column's foot, and 4,400 north of y = 180 um between
+x = 50 and 85 um, under the context pins. The bank was not routed: its
+global route still overflows, and the bank's floorplan is the next change
+(two rows of two wider banks, or pins and bands rearranged toward the east
+ends).
+
+The top's repeater sites and pins (trial run 54)
+------------------------------------------------
+
+Run 45's worst paths and 345 slew misses were nets that cross the partition
+row with no row for a repeater. ``flow/acs/macros.tcl`` now keeps the
+channels' rows and holds them free with placement blockages (an exclusive
+region without members stopped the placer, GPL-0304, and blockages over the
+rows' end caps failed the placement check, DPL-0004, so they leave the end
+caps out). The global route stage removes them before its repair. The
+dispatch and release pins now spread over 0.03 to 0.88 of the north edge
+(0.445 um apart) instead of 0.40 to 0.60 (0.104 um), and the top is placed on
+the routed partitions' abstracts.
+
+Run 54 placed the top on the placed views of runs 53 and 56 (the RTL after
+freeze) in a folder of its own and ran a global route with repair on ideal
+clocks, without a tree:
+
+====================================  =================  =================
+Figure                                before repair      after repair
+====================================  =================  =================
+global route overflow                 0                  0
+slew and capacitance misses           951 (629.7 ps)     71 (489.8 ps)
+cells in the channels                 none               38
+worst setup (ideal clocks)            -370.3 ps          -300.8 ps
+====================================  =================  =================
+
+The worst paths are now the dispatch outputs ``dsp_unlocked``, ``dsp_error``
+and ``dsp_valid`` (-343.2 ps), from ``u_crossbar.u_dsp_valid_gate`` through
+four wire buffers (400 ps of wire), and the crossbar's new ``events_out``
+count (-148.4 ps). With the pins spread, the gate flop's net spans the
+dispatch pins' whole width. The next build should keep the dispatch and
+release control pins together beside the gate flop and spread only the data
+pins. The old worst path (the dispatch valid into the ring's count, -254.9
+ps) is gone with the RTL change.
+
+The top's memory (runs 50 and 55)
+---------------------------------
+
+A 64 GB swap file was added in the build cache. Run 50 was the top's whole
+``signoff run`` (-j 8, patience 6) on run 39's databases, kept as a copy
+while the partitions were rebuilt. Every check that reads only the netlist
+passed (lock, size, structure, design, equiv, bench, coverage, gatesim,
+rtl, crossings, mutants, placement, grid), and DRC had cut 329 windows. At
+04:27 the kernel stopped it: the command's process held 38.5 GB in memory
+and 107.7 GB of address space, with 47.5 GB of memory and 59 of 64 GB of
+swap in use by everything on the machine. Run 55 ran ``--only lvs`` (-j 4)
+beside two flow runs of about 15 GB: the command's process grew to 45.7 GB
+in memory and 113.4 GB of address space in 24 minutes and was stopped by
+the kernel too. LVS of the top therefore needs more than the machine's 47 GB
+of memory and 64 GB of swap together, less what the two flow runs held.
+The whole run alone was not tried: it takes the machine for about four
+hours.
+
+The top's GDS of run 39 also held every cell that it shares with a
+partition two or three times (372.6 MB, 370.8 MB without the copies), since
+``def2stream`` read the partitions' GDS beside the cells' own. The GDS stage
+now streams the partitions empty and puts them in whole
+(``flow/scripts/merge_gds.py``).
