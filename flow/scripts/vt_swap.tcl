@@ -13,9 +13,14 @@ set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
 set report_dir $::env(FLOW_BUILD)/$level/reports
 file mkdir $report_dir
 
-# Routed parasitics
+# Routed parasitics, read back from SPEF as in the final stage, so that both
+# corners carry them (the extraction alone left the slow corner without
+# wires, 26.6 ps of setup where the final stage read -31.6 ps)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef [file rootname $::env(ODB_OUT)].spef
+write_spef $spef
+read_spef $spef
 puts "vt_swap: before"
 report_worst_slack -max
 report_worst_slack -min
@@ -100,6 +105,10 @@ for {set pass 1} {$pass <= $vt_swap_passes} {incr pass} {
     }
   }
   incr swaps $pass_swaps
+  # A swap under SPEF parasitics leaves the timer's figures off (-905 ps
+  # after 48 swaps where a fresh session read +0.5), so each pass reads the
+  # parasitics again.
+  read_spef $spef
   puts [format "vt_swap: pass %d, %d cells on failing paths, %d swapped, %d SLVT" \
     $pass [llength $candidates] $pass_swaps $slvt_cells]
   report_worst_slack -max
