@@ -10,6 +10,7 @@ help:
 -include model/Makefile.inc
 -include flow/flow.mk
 -include flow/route.mk
+-include flow/eco_route.mk
 -include signoff/ci.mk
 -include scripts/checks.mk
 -include scripts/layout/layout.mk

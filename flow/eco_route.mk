@@ -1,0 +1,150 @@
+# ECO layouts: each partition's change applied to a copy of its frozen routed
+# database, into build/eco/flow/<level>/ with the base's file names
+
+ECO_BUILD := $(CURDIR)/build/eco/flow
+# The frozen databases; a snapshot can stand in while the main build is redone.
+ECO_BASE ?= $(FLOW_BUILD)
+ECO_REV_acs_bank ?= eco1
+ECO_REV_acs_order ?= eco2
+ECO_REV_acs ?= eco
+ECO_PREFIX_acs_bank = eco1
+ECO_PREFIX_acs_order = eco2
+ECO_PREFIX_acs = eco
+
+eco_src = $(CURDIR)/build/eco/$(ECO_REV_$(1))/src
+eco_rtl = $(shell $(FLOW_PYTHON) $(SCRIPTS)/sources.py $(1) $(sort $(wildcard $(call eco_src,$(1))/rtl/*.sv)))
+eco_liberty = $(foreach vt,L R,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/fake*.lib)
+
+# Synthesis of the changed RTL, with the base's script and settings
+define eco_synth
+	mkdir -p $(ECO_BUILD)/$(1)
+	$(STAGE) --dir $(ECO_BUILD)/$(1) --stage 1_synth \
+	  --inputs $(call eco_rtl,$(1)) $(call flow_sdc,$(1)) $(CURDIR)/flow/$(1)/config.mk $(CURDIR)/flow/synth.mk $(SCRIPTS)/synth.sh \
+	  --outputs $(ECO_BUILD)/$(1)/1_synth.v \
+	  --env FLOW_BUILD=$(ECO_BUILD) ACS_RTL="$(call eco_rtl,$(1))" ACS_SDC=$(call flow_sdc,$(1)) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" FLOW_THREADS=$(THREADS_$(1)) \
+	  -- $(SCRIPTS)/synth.sh $(1)
+endef
+
+# The base's netlist, and the cones that differ from the new one. Argument 2
+# lists the hardened blocks' Liberty of a top, argument 3 the folder where
+# the base's stages find those blocks.
+define eco_patch
+	$(STAGE) --dir $(ECO_BUILD)/$(1) --stage 16_base_netlist --after 1_synth \
+	  --inputs $(ECO_BASE)/$(1)/17_final.odb $(CURDIR)/flow/eco/netlist.tcl $(COMMON) $(CURDIR)/flow/$(1)/settings.tcl \
+	  --outputs $(ECO_BUILD)/$(1)/base.v \
+	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) ODB_IN=$(ECO_BASE)/$(1)/17_final.odb NETLIST_OUT=$(ECO_BUILD)/$(1)/base.v \
+	    FLOW_BUILD=$(or $(3),$(ECO_BASE)) \
+	  -- $(OPENROAD_RUN) $(CURDIR)/flow/eco/netlist.tcl
+	$(STAGE) --dir $(ECO_BUILD)/$(1) --stage 16_cones --after 16_base_netlist \
+	  --inputs $(ECO_BUILD)/$(1)/1_synth.v $(ECO_BUILD)/$(1)/base.v $(CURDIR)/flow/eco/cones.py $(2) \
+	  --outputs $(ECO_BUILD)/$(1)/patch.tcl \
+	  -- $(FLOW_PYTHON) $(CURDIR)/flow/eco/cones.py --base $(ECO_BUILD)/$(1)/base.v --eco $(ECO_BUILD)/$(1)/1_synth.v \
+	    --liberty $(call eco_liberty) $(2) --prefix $(ECO_PREFIX_$(1)) \
+	    --out $(ECO_BUILD)/$(1)/patch.tcl --report $(ECO_BUILD)/$(1)/cones.txt
+endef
+
+# The change on a copy of the routed database, then the final stage of the
+# base flow (fill, DEF, parasitics, timing) and the GDS. Argument 2 lists more
+# inputs, argument 3 the folder where a top finds its blocks' views, and
+# argument 4 the blocks' GDS that a top's merges.
+define eco_layout
+	$(STAGE) --dir $(ECO_BUILD)/$(1) --stage 16_eco --after 16_cones \
+	  --inputs $(ECO_BASE)/$(1)/17_final.odb $(CURDIR)/flow/eco/eco.tcl $(ECO_BUILD)/$(1)/patch.tcl $(COMMON) \
+	    $(CURDIR)/flow/$(1)/settings.tcl $(call flow_sdc,$(1)) $(2) \
+	  --outputs $(ECO_BUILD)/$(1)/16_eco.odb \
+	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) ODB_IN=$(ECO_BASE)/$(1)/17_final.odb ODB_OUT=$(ECO_BUILD)/$(1)/16_eco.odb \
+	    PATCH=$(ECO_BUILD)/$(1)/patch.tcl ECO_PREFIX=$(ECO_PREFIX_$(1)) FLOW_BUILD=$(or $(3),$(ECO_BUILD)) \
+	  -- $(OPENROAD_RUN) $(CURDIR)/flow/eco/eco.tcl
+	$(STAGE) --dir $(ECO_BUILD)/$(1) --stage 17_final --after 16_eco \
+	  --inputs $(SCRIPTS)/finish.tcl $(COMMON) $(CURDIR)/flow/$(1)/settings.tcl $(call flow_sdc,$(1)) $(2) \
+	  --outputs $(ECO_BUILD)/$(1)/17_final.odb \
+	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) ODB_IN=$(ECO_BUILD)/$(1)/16_eco.odb ODB_OUT=$(ECO_BUILD)/$(1)/17_final.odb \
+	    FLOW_BUILD=$(or $(3),$(ECO_BUILD)) \
+	  -- $(OPENROAD_RUN) $(SCRIPTS)/finish.tcl
+	$(call eco_gds,$(1),$(4))
+endef
+
+define eco_gds
+	$(STAGE) --dir $(ECO_BUILD)/$(1) --stage 18_gds --after 17_final \
+	  --inputs $(SCRIPTS)/gds.sh $(CURDIR)/flow/$(1)/settings.tcl $(2) \
+	  --outputs $(ECO_BUILD)/$(1)/$(1).gds \
+	  --env LEVEL=$(1) DEF_IN=$(ECO_BUILD)/$(1)/17_final.def GDS_OUT=$(ECO_BUILD)/$(1)/$(1).gds FLOW_BUILD=$(ECO_BUILD) \
+	  -- bash $(SCRIPTS)/gds.sh
+endef
+
+# Hand-off views as in the base flow (route.mk), one corner a session
+define eco_handoff
+	mkdir -p $(ECO_BUILD)/$(1)/handoff
+	sed '/set_driving_cell/d' $(call flow_sdc,$(1)) > $(ECO_BUILD)/$(1)/handoff/$(1)_views.sdc
+	$(foreach view,$(HANDOFF_VIEWS),$(STAGE) --dir $(ECO_BUILD)/$(1) --stage 19_$(view) --after 17_final \
+	  --inputs $(SCRIPTS)/handoff.tcl $(COMMON) $(CURDIR)/flow/$(1)/settings.tcl $(ECO_BUILD)/$(1)/handoff/$(1)_views.sdc \
+	  --outputs $(ECO_BUILD)/$(1)/handoff/$(1)$(if $(filter lef,$(view)),.lef,_$(view).lib) \
+	  --env LEVEL=$(1) SDC=$(ECO_BUILD)/$(1)/handoff/$(1)_views.sdc ODB_IN=$(ECO_BUILD)/$(1)/17_final.odb \
+	    SPEF_IN=$(ECO_BUILD)/$(1)/17_final.spef VIEW=$(view) CORNERS=$(if $(filter lef,$(view)),slow,$(view)) FLOW_BUILD=$(ECO_BUILD) \
+	  -- $(OPENROAD_RUN) $(SCRIPTS)/handoff.tcl$(newline))
+	cp $(ECO_BUILD)/$(1)/17_final.spef $(ECO_BUILD)/$(1)/handoff/$(1).spef
+	cp $(call flow_sdc,$(1)) $(ECO_BUILD)/$(1)/handoff/$(1).sdc
+endef
+
+.PHONY: eco-order eco-bank eco-top eco-top-layout eco-top-copy eco-all
+
+eco-order:
+	$(call eco_synth,acs_order)
+	$(call eco_patch,acs_order)
+	$(call eco_layout,acs_order)
+	$(call eco_handoff,acs_order)
+
+# Not run yet: the bank's base holds 68,476 router violations, and the
+# detailed route's passes over them take hours.
+eco-bank:
+	$(call eco_synth,acs_bank)
+	$(call eco_patch,acs_bank)
+	$(call eco_layout,acs_bank)
+	$(call eco_handoff,acs_bank)
+
+# The top reads its blocks' views as the base flow does (route.mk): the base's
+# to find what changed, the ECO partitions' from there on. When its own
+# logic is unchanged, the ECO top is the base's routed database with a GDS
+# that merges the ECO partitions.
+ECO_TOP_VIEWS = $(ECO_BUILD)/top_views
+ECO_BASE_VIEWS = $(ECO_BUILD)/base_views
+ECO_BASE_LIBS = $(foreach level,acs_bank acs_order,$(ECO_BASE)/$(level)/handoff/$(level)_slow.lib)
+ECO_PARTITION_LIBS = $(foreach level,acs_bank acs_order,$(foreach corner,slow fast,$(ECO_BUILD)/$(level)/handoff/$(level)_$(corner).lib))
+ECO_PARTITION_GDS = $(foreach level,acs_bank acs_order,$(ECO_BUILD)/$(level)/$(level).gds)
+
+eco-top:
+	mkdir -p $(ECO_TOP_VIEWS) $(ECO_BASE_VIEWS)
+	ln -sfn ../acs_bank/handoff $(ECO_TOP_VIEWS)/acs_bank
+	ln -sfn ../acs_order/handoff $(ECO_TOP_VIEWS)/acs_order
+	ln -sfn ../acs $(ECO_TOP_VIEWS)/acs
+	ln -sfn $(ECO_BASE)/acs_bank/handoff $(ECO_BASE_VIEWS)/acs_bank
+	ln -sfn $(ECO_BASE)/acs_order/handoff $(ECO_BASE_VIEWS)/acs_order
+	$(call eco_synth,acs)
+	$(call eco_patch,acs,$(ECO_BASE_LIBS),$(ECO_BASE_VIEWS))
+	if grep -q '^  {' $(ECO_BUILD)/acs/patch.tcl; then \
+	  $(MAKE) --no-print-directory eco-top-layout; else $(MAKE) --no-print-directory eco-top-copy; fi
+
+eco-top-layout:
+	$(call eco_layout,acs,$(ECO_PARTITION_LIBS),$(ECO_TOP_VIEWS),$(ECO_PARTITION_GDS))
+
+eco-top-copy:
+	$(STAGE) --dir $(ECO_BUILD)/acs --stage 17_final --after 16_cones \
+	  --inputs $(foreach file,odb def spef,$(ECO_BASE)/acs/17_final.$(file)) \
+	  --outputs $(ECO_BUILD)/acs/17_final.odb \
+	  -- cp $(foreach file,odb def spef,$(ECO_BASE)/acs/17_final.$(file)) $(ECO_BUILD)/acs/
+	$(call eco_gds,acs,$(ECO_PARTITION_GDS))
+
+# Both partitions first, then the top on their views
+eco-all: eco-bank eco-order
+	$(MAKE) --no-print-directory eco-top
+
+# Design descriptions of the ECO revisions for sign-off, on the patched
+# sources and bench
+ECO_DESIGN_acs_bank = designs/acs_bank.json
+ECO_DESIGN_acs_order = designs/acs_order.json
+ECO_DESIGN_acs = design.json
+
+eco-design-%:
+	$(FLOW_PYTHON) flow/eco/design.py $(ECO_DESIGN_$*) build/eco/$(ECO_REV_$*)/src build/eco/$(ECO_REV_$*)/$*.json
