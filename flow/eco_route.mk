@@ -1,7 +1,7 @@
 # ECO layouts: each partition's change applied to a copy of its frozen routed
 # database, into build/eco/flow/<level>/ with the base's file names
 
-ECO_BUILD := $(CURDIR)/build/eco/flow
+ECO_FLOW := $(CURDIR)/build/eco/flow
 # The frozen databases; a snapshot can stand in while the main build is redone.
 ECO_BASE ?= $(FLOW_BUILD)
 ECO_REV_acs_bank ?= eco1
@@ -19,11 +19,11 @@ eco_liberty = $(foreach vt,L R,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz 
 
 # Synthesis of the changed RTL, with the base's script and settings
 define eco_synth
-	mkdir -p $(ECO_BUILD)/$(1)
-	$(STAGE) --dir $(ECO_BUILD)/$(1) --stage 1_synth \
+	mkdir -p $(ECO_FLOW)/$(1)
+	$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 1_synth \
 	  --inputs $(call eco_rtl,$(1)) $(call flow_sdc,$(1)) $(CURDIR)/flow/$(1)/config.mk $(CURDIR)/flow/synth.mk $(SCRIPTS)/synth.sh \
-	  --outputs $(ECO_BUILD)/$(1)/1_synth.v \
-	  --env FLOW_BUILD=$(ECO_BUILD) ACS_RTL="$(call eco_rtl,$(1))" ACS_SDC=$(call flow_sdc,$(1)) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" FLOW_THREADS=$(THREADS_$(1)) \
+	  --outputs $(ECO_FLOW)/$(1)/1_synth.v \
+	  --env FLOW_BUILD=$(ECO_FLOW) ACS_RTL="$(call eco_rtl,$(1))" ACS_SDC=$(call flow_sdc,$(1)) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" FLOW_THREADS=$(THREADS_$(1)) \
 	  -- $(SCRIPTS)/synth.sh $(1)
 endef
 
@@ -31,18 +31,18 @@ endef
 # lists the hardened blocks' Liberty of a top, argument 3 the folder where
 # the base's stages find those blocks.
 define eco_patch
-	$(STAGE) --dir $(ECO_BUILD)/$(1) --stage 16_base_netlist --after 1_synth \
+	$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 16_base_netlist --after 1_synth \
 	  --inputs $(ECO_BASE)/$(1)/17_final.odb $(CURDIR)/flow/eco/netlist.tcl $(COMMON) $(CURDIR)/flow/$(1)/settings.tcl \
-	  --outputs $(ECO_BUILD)/$(1)/base.v \
-	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) ODB_IN=$(ECO_BASE)/$(1)/17_final.odb NETLIST_OUT=$(ECO_BUILD)/$(1)/base.v \
+	  --outputs $(ECO_FLOW)/$(1)/base.v \
+	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) ODB_IN=$(ECO_BASE)/$(1)/17_final.odb NETLIST_OUT=$(ECO_FLOW)/$(1)/base.v \
 	    FLOW_BUILD=$(or $(3),$(ECO_BASE)) \
 	  -- $(OPENROAD_RUN) $(CURDIR)/flow/eco/netlist.tcl
-	$(STAGE) --dir $(ECO_BUILD)/$(1) --stage 16_cones --after 16_base_netlist \
-	  --inputs $(ECO_BUILD)/$(1)/1_synth.v $(ECO_BUILD)/$(1)/base.v $(CURDIR)/flow/eco/cones.py $(2) \
-	  --outputs $(ECO_BUILD)/$(1)/patch.tcl \
-	  -- $(FLOW_PYTHON) $(CURDIR)/flow/eco/cones.py --base $(ECO_BUILD)/$(1)/base.v --eco $(ECO_BUILD)/$(1)/1_synth.v \
+	$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 16_cones --after 16_base_netlist \
+	  --inputs $(ECO_FLOW)/$(1)/1_synth.v $(ECO_FLOW)/$(1)/base.v $(CURDIR)/flow/eco/cones.py $(2) \
+	  --outputs $(ECO_FLOW)/$(1)/patch.tcl \
+	  -- $(FLOW_PYTHON) $(CURDIR)/flow/eco/cones.py --base $(ECO_FLOW)/$(1)/base.v --eco $(ECO_FLOW)/$(1)/1_synth.v \
 	    --liberty $(call eco_liberty) $(2) --prefix $(ECO_PREFIX_$(1)) \
-	    --out $(ECO_BUILD)/$(1)/patch.tcl --report $(ECO_BUILD)/$(1)/cones.txt
+	    --out $(ECO_FLOW)/$(1)/patch.tcl --report $(ECO_FLOW)/$(1)/cones.txt
 endef
 
 # The change on a copy of the routed database, then the final stage of the
@@ -50,42 +50,42 @@ endef
 # inputs, argument 3 the folder where a top finds its blocks' views, and
 # argument 4 the blocks' GDS that a top's merges.
 define eco_layout
-	$(STAGE) --dir $(ECO_BUILD)/$(1) --stage 16_eco --after 16_cones \
-	  --inputs $(ECO_BASE)/$(1)/17_final.odb $(CURDIR)/flow/eco/eco.tcl $(ECO_BUILD)/$(1)/patch.tcl $(COMMON) \
+	$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 16_eco --after 16_cones \
+	  --inputs $(ECO_BASE)/$(1)/17_final.odb $(CURDIR)/flow/eco/eco.tcl $(ECO_FLOW)/$(1)/patch.tcl $(COMMON) \
 	    $(CURDIR)/flow/$(1)/settings.tcl $(call flow_sdc,$(1)) $(2) \
-	  --outputs $(ECO_BUILD)/$(1)/16_eco.odb \
-	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) ODB_IN=$(ECO_BASE)/$(1)/17_final.odb ODB_OUT=$(ECO_BUILD)/$(1)/16_eco.odb \
-	    PATCH=$(ECO_BUILD)/$(1)/patch.tcl ECO_PREFIX=$(ECO_PREFIX_$(1)) FLOW_BUILD=$(or $(3),$(ECO_BUILD)) \
+	  --outputs $(ECO_FLOW)/$(1)/16_eco.odb \
+	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) ODB_IN=$(ECO_BASE)/$(1)/17_final.odb ODB_OUT=$(ECO_FLOW)/$(1)/16_eco.odb \
+	    PATCH=$(ECO_FLOW)/$(1)/patch.tcl ECO_PREFIX=$(ECO_PREFIX_$(1)) FLOW_BUILD=$(or $(3),$(ECO_FLOW)) \
 	  -- $(OPENROAD_RUN) $(CURDIR)/flow/eco/eco.tcl
-	$(STAGE) --dir $(ECO_BUILD)/$(1) --stage 17_final --after 16_eco \
+	$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 17_final --after 16_eco \
 	  --inputs $(SCRIPTS)/finish.tcl $(COMMON) $(CURDIR)/flow/$(1)/settings.tcl $(call flow_sdc,$(1)) $(2) \
-	  --outputs $(ECO_BUILD)/$(1)/17_final.odb \
-	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) ODB_IN=$(ECO_BUILD)/$(1)/16_eco.odb ODB_OUT=$(ECO_BUILD)/$(1)/17_final.odb \
-	    FLOW_BUILD=$(or $(3),$(ECO_BUILD)) \
+	  --outputs $(ECO_FLOW)/$(1)/17_final.odb \
+	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) ODB_IN=$(ECO_FLOW)/$(1)/16_eco.odb ODB_OUT=$(ECO_FLOW)/$(1)/17_final.odb \
+	    FLOW_BUILD=$(or $(3),$(ECO_FLOW)) \
 	  -- $(OPENROAD_RUN) $(SCRIPTS)/finish.tcl
 	$(call eco_gds,$(1),$(4))
 endef
 
 define eco_gds
-	$(STAGE) --dir $(ECO_BUILD)/$(1) --stage 18_gds --after 17_final \
+	$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 18_gds --after 17_final \
 	  --inputs $(SCRIPTS)/gds.sh $(CURDIR)/flow/$(1)/settings.tcl $(2) \
-	  --outputs $(ECO_BUILD)/$(1)/$(1).gds \
-	  --env LEVEL=$(1) DEF_IN=$(ECO_BUILD)/$(1)/17_final.def GDS_OUT=$(ECO_BUILD)/$(1)/$(1).gds FLOW_BUILD=$(ECO_BUILD) \
+	  --outputs $(ECO_FLOW)/$(1)/$(1).gds \
+	  --env LEVEL=$(1) DEF_IN=$(ECO_FLOW)/$(1)/17_final.def GDS_OUT=$(ECO_FLOW)/$(1)/$(1).gds FLOW_BUILD=$(ECO_FLOW) \
 	  -- bash $(SCRIPTS)/gds.sh
 endef
 
 # Hand-off views as in the base flow (route.mk), one corner a session
 define eco_handoff
-	mkdir -p $(ECO_BUILD)/$(1)/handoff
-	sed '/set_driving_cell/d' $(call flow_sdc,$(1)) > $(ECO_BUILD)/$(1)/handoff/$(1)_views.sdc
-	$(foreach view,$(HANDOFF_VIEWS),$(STAGE) --dir $(ECO_BUILD)/$(1) --stage 19_$(view) --after 17_final \
-	  --inputs $(SCRIPTS)/handoff.tcl $(COMMON) $(CURDIR)/flow/$(1)/settings.tcl $(ECO_BUILD)/$(1)/handoff/$(1)_views.sdc \
-	  --outputs $(ECO_BUILD)/$(1)/handoff/$(1)$(if $(filter lef,$(view)),.lef,_$(view).lib) \
-	  --env LEVEL=$(1) SDC=$(ECO_BUILD)/$(1)/handoff/$(1)_views.sdc ODB_IN=$(ECO_BUILD)/$(1)/17_final.odb \
-	    SPEF_IN=$(ECO_BUILD)/$(1)/17_final.spef VIEW=$(view) CORNERS=$(if $(filter lef,$(view)),slow,$(view)) FLOW_BUILD=$(ECO_BUILD) \
+	mkdir -p $(ECO_FLOW)/$(1)/handoff
+	sed '/set_driving_cell/d' $(call flow_sdc,$(1)) > $(ECO_FLOW)/$(1)/handoff/$(1)_views.sdc
+	$(foreach view,$(HANDOFF_VIEWS),$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 19_$(view) --after 17_final \
+	  --inputs $(SCRIPTS)/handoff.tcl $(COMMON) $(CURDIR)/flow/$(1)/settings.tcl $(ECO_FLOW)/$(1)/handoff/$(1)_views.sdc \
+	  --outputs $(ECO_FLOW)/$(1)/handoff/$(1)$(if $(filter lef,$(view)),.lef,_$(view).lib) \
+	  --env LEVEL=$(1) SDC=$(ECO_FLOW)/$(1)/handoff/$(1)_views.sdc ODB_IN=$(ECO_FLOW)/$(1)/17_final.odb \
+	    SPEF_IN=$(ECO_FLOW)/$(1)/17_final.spef VIEW=$(view) CORNERS=$(if $(filter lef,$(view)),slow,$(view)) FLOW_BUILD=$(ECO_FLOW) \
 	  -- $(OPENROAD_RUN) $(SCRIPTS)/handoff.tcl$(newline))
-	cp $(ECO_BUILD)/$(1)/17_final.spef $(ECO_BUILD)/$(1)/handoff/$(1).spef
-	cp $(call flow_sdc,$(1)) $(ECO_BUILD)/$(1)/handoff/$(1).sdc
+	cp $(ECO_FLOW)/$(1)/17_final.spef $(ECO_FLOW)/$(1)/handoff/$(1).spef
+	cp $(call flow_sdc,$(1)) $(ECO_FLOW)/$(1)/handoff/$(1).sdc
 endef
 
 .PHONY: eco-order eco-bank eco-top eco-top-layout eco-top-copy eco-all
@@ -108,11 +108,11 @@ eco-bank:
 # to find what changed, the ECO partitions' from there on. When its own
 # logic is unchanged, the ECO top is the base's routed database with a GDS
 # that merges the ECO partitions.
-ECO_TOP_VIEWS = $(ECO_BUILD)/top_views
-ECO_BASE_VIEWS = $(ECO_BUILD)/base_views
+ECO_TOP_VIEWS = $(ECO_FLOW)/top_views
+ECO_BASE_VIEWS = $(ECO_FLOW)/base_views
 ECO_BASE_LIBS = $(foreach level,acs_bank acs_order,$(ECO_BASE)/$(level)/handoff/$(level)_slow.lib)
-ECO_PARTITION_LIBS = $(foreach level,acs_bank acs_order,$(foreach corner,slow fast,$(ECO_BUILD)/$(level)/handoff/$(level)_$(corner).lib))
-ECO_PARTITION_GDS = $(foreach level,acs_bank acs_order,$(ECO_BUILD)/$(level)/$(level).gds)
+ECO_PARTITION_LIBS = $(foreach level,acs_bank acs_order,$(foreach corner,slow fast,$(ECO_FLOW)/$(level)/handoff/$(level)_$(corner).lib))
+ECO_PARTITION_GDS = $(foreach level,acs_bank acs_order,$(ECO_FLOW)/$(level)/$(level).gds)
 
 eco-top:
 	mkdir -p $(ECO_TOP_VIEWS) $(ECO_BASE_VIEWS)
@@ -123,21 +123,22 @@ eco-top:
 	ln -sfn $(ECO_BASE)/acs_order/handoff $(ECO_BASE_VIEWS)/acs_order
 	$(call eco_synth,acs)
 	$(call eco_patch,acs,$(ECO_BASE_LIBS),$(ECO_BASE_VIEWS))
-	if grep -q '^  {' $(ECO_BUILD)/acs/patch.tcl; then \
+	if grep -q '^  {' $(ECO_FLOW)/acs/patch.tcl; then \
 	  $(MAKE) --no-print-directory eco-top-layout; else $(MAKE) --no-print-directory eco-top-copy; fi
 
 eco-top-layout:
 	$(call eco_layout,acs,$(ECO_PARTITION_LIBS),$(ECO_TOP_VIEWS),$(ECO_PARTITION_GDS))
 
 eco-top-copy:
-	$(STAGE) --dir $(ECO_BUILD)/acs --stage 17_final --after 16_cones \
+	$(STAGE) --dir $(ECO_FLOW)/acs --stage 17_final --after 16_cones \
 	  --inputs $(foreach file,odb def spef,$(ECO_BASE)/acs/17_final.$(file)) \
-	  --outputs $(ECO_BUILD)/acs/17_final.odb \
-	  -- cp $(foreach file,odb def spef,$(ECO_BASE)/acs/17_final.$(file)) $(ECO_BUILD)/acs/
+	  --outputs $(ECO_FLOW)/acs/17_final.odb \
+	  -- cp $(foreach file,odb def spef,$(ECO_BASE)/acs/17_final.$(file)) $(ECO_FLOW)/acs/
 	$(call eco_gds,acs,$(ECO_PARTITION_GDS))
 
 # Both partitions first, then the top on their views
-eco-all: eco-bank eco-order
+eco-all: eco-sources
+	$(MAKE) --no-print-directory eco-bank eco-order
 	$(MAKE) --no-print-directory eco-top
 
 # Design descriptions of the ECO revisions for sign-off, on the patched
