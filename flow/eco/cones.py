@@ -3,8 +3,11 @@
 import argparse
 import gzip
 import hashlib
+import os
 import re
+import subprocess
 import sys
+import tempfile
 from collections import defaultdict
 
 # Random patterns per source, simulated at once as one integer
@@ -378,6 +381,56 @@ class Design:
         return values
 
 
+def truth_table(function, count):
+    """Rows of a gate's function, as BLIF input cubes that give 1."""
+    values = [sum(1 << row for row in range(1 << count) if (row >> index) & 1) for index in range(count)]
+    table = function(values, (1 << (1 << count)) - 1)
+    return ["".join(str((row >> index) & 1) for index in range(count)) for row in range(1 << count) if (table >> row) & 1]
+
+
+def unproven(base, eco, base_name, eco_name, pairs):
+    """Sink pairs that ABC cannot prove equal: a miter of both netlists over shared sources."""
+    names = {}
+
+    def signal(side, net):
+        if net in ("#0", "#1"):
+            return f"const{net[1]}"
+        design, namer = (base, base_name) if side == "base" else (eco, eco_name)
+        source = design.sources.get(net)
+        key = ("in", namer(source)) if source is not None else (side, net)
+        if key not in names:
+            names[key] = f"s{len(names)}"
+        return names[key]
+
+    lines = []
+    for side, design in (("base", base), ("eco", eco)):
+        for name, master, pin, function, inputs, input_nets, output in design.gates:
+            signals = [signal(side, net) for net in input_nets]
+            lines.append(f".names {' '.join(signals)} {signal(side, output)}")
+            lines.extend(f"{cube} 1" for cube in truth_table(function, len(inputs)))
+    outputs = []
+    for index, (base_net, eco_net) in enumerate(pairs):
+        outputs.append(f"d{index}")
+        lines.append(f".names {signal('base', base_net)} {signal('eco', eco_net)} d{index}\n10 1\n01 1")
+    inputs = sorted(value for key, value in names.items() if key[0] == "in")
+    with tempfile.TemporaryDirectory() as folder:
+        miter = os.path.join(folder, "miter.blif")
+        proved = os.path.join(folder, "proved.blif")
+        with open(miter, "w") as handle:
+            handle.write(".model miter\n")
+            handle.write(".inputs " + " ".join(inputs) + "\n")
+            handle.write(".outputs " + " ".join(outputs) + "\n")
+            handle.write(".names const0\n.names const1\n1\n")
+            handle.write("\n".join(lines) + "\n.end\n")
+        subprocess.run(["yosys-abc", "-c", f"read_blif {miter}; strash; fraig; write_blif {proved}"],
+                       check=True, stdout=subprocess.DEVNULL)
+        with open(proved) as handle:
+            text = handle.read()
+    zero = set(re.findall(r"^\.names (d\d+)\n 0$", text, re.M))
+    zero |= set(re.findall(r"^\.names (d\d+)\n(?=\.)", text, re.M))
+    return [index for index in range(len(pairs)) if f"d{index}" not in zero]
+
+
 def register_key(name):
     return re.sub(r"\$_[A-Z_]+_$", "", name)
 
@@ -485,6 +538,29 @@ def main():
             continue
         if base_values.get(base.sinks[base_sink], 0) != eco_values.get(net, 0):
             changed.append((key, base_sink, net))
+
+    # Sinks that simulation finds equal are proved so, since a wide compare
+    # (a tag against a memory word, say) is seldom met by random values.
+    def final_base_name(source):
+        return "|".join(source)
+
+    def final_eco_name(source):
+        if source[0] == "pin" and source[1] in eco.registers:
+            return "|".join(("pin", match[source[1]], source[2])) if source[1] in match else "new|" + "|".join(source)
+        return "|".join(source)
+
+    changed_keys = {key for key, base_sink, net in changed}
+    pairs = []
+    for key, net in sorted(eco.sinks.items()):
+        if key in changed_keys or (key[0] == "pin" and key[1] in eco.registers and key[1] not in match):
+            continue
+        base_sink = ("pin", match[key[1]], key[2]) if key[0] == "pin" and key[1] in eco.registers else key
+        if base_sink in base.sinks:
+            pairs.append((key, base_sink, base.sinks[base_sink], net))
+    for index in unproven(base, eco, final_base_name, final_eco_name, [(pair[2], pair[3]) for pair in pairs]):
+        key, base_sink, base_net, net = pairs[index]
+        changed.append((key, base_sink, net))
+    print(f"cones: {len(pairs)} sinks compared by proof, {len(changed) - len(changed_keys)} more changed")
 
     # Existing nets that can feed a copied cone, by value. Constants, spare
     # cells and scan links are left out.

@@ -12,10 +12,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 source $::env(PATCH)
 set prefix $::env(ECO_PREFIX)
 
-# How far a spare may stand from where a new cell would go, and the router's
-# passes over what the change disturbs
+# How far a spare may stand from where a new cell would go
 set spare_reach_um 20.0
-set eco_droute_passes 10
 set eco_hold_margin 5
 
 # Database names escape the brackets that the netlist writes bare.
@@ -86,7 +84,6 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $report_dir/eco_base.spef
 read_spef $report_dir/eco_base.spef
-global_route -start_incremental -allow_congestion
 
 # Nets of the patch: a new net, a pin or port of the database, a new flop's
 # output or a constant
@@ -649,13 +646,13 @@ puts $summary "nets routed again [llength $touched]"
 close $summary
 puts "eco: [llength $added] cells added, [llength $moved] moved, [llength $resized] resized, [llength $swept] removed, [llength $touched] nets to route again"
 
-global_route -end_incremental -allow_congestion
-detailed_route \
-  -droute_end_iter $eco_droute_passes \
-  -output_drc $report_dir/eco_drc.rpt \
-  -verbose 1
-if {![design_is_routed]} {
-  error "eco: unrouted nets remain"
+# The router takes up every net that has a guide, so the changed nets are
+# routed in a session of their own (route.tcl), with every other net held as
+# special wiring.
+set routed_again [open $::env(NETS_OUT) w]
+foreach net $touched {
+  puts $routed_again [$net getName]
 }
-report_design_area
+close $routed_again
 write_db $::env(ODB_OUT)
+write_def [file rootname $::env(ODB_OUT)].def
