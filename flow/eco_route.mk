@@ -51,11 +51,12 @@ endef
 # argument 4 the blocks' GDS that a top's merges.
 define eco_layout
 	$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 16_eco --after 16_cones \
-	  --inputs $(ECO_BASE)/$(1)/17_final.odb $(CURDIR)/flow/eco/eco.tcl $(ECO_FLOW)/$(1)/patch.tcl $(COMMON) \
+	  --inputs $(ECO_BASE)/$(1)/17_final.odb $(ECO_BASE)/$(1)/17_final.spef $(CURDIR)/flow/eco/eco.tcl $(ECO_FLOW)/$(1)/patch.tcl $(COMMON) \
 	    $(CURDIR)/flow/$(1)/settings.tcl $(call flow_sdc,$(1)) $(2) \
 	  --outputs $(ECO_FLOW)/$(1)/16_eco_placed.odb $(ECO_FLOW)/$(1)/16_eco_placed.def $(ECO_FLOW)/$(1)/eco_nets.txt \
 	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) ODB_IN=$(ECO_BASE)/$(1)/17_final.odb ODB_OUT=$(ECO_FLOW)/$(1)/16_eco_placed.odb \
-	    PATCH=$(ECO_FLOW)/$(1)/patch.tcl ECO_PREFIX=$(ECO_PREFIX_$(1)) NETS_OUT=$(ECO_FLOW)/$(1)/eco_nets.txt \
+	    SPEF_IN=$(ECO_BASE)/$(1)/17_final.spef PATCH=$(ECO_FLOW)/$(1)/patch.tcl ECO_PREFIX=$(ECO_PREFIX_$(1)) \
+	    NETS_OUT=$(ECO_FLOW)/$(1)/eco_nets.txt \
 	    FLOW_BUILD=$(or $(3),$(ECO_FLOW)) \
 	  -- $(OPENROAD_RUN) $(CURDIR)/flow/eco/eco.tcl
 	$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 16_hold --after 16_eco \

@@ -19,7 +19,10 @@ gds = "$eco/acs_order/acs_order.gds"
 [frozen]
 start = "$base/acs_order/17_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "after netlist freeze only the ECO's cells and nets change; floorplan, pins and clock tree stay as routed"
+except = ["u_registers.threshold[*", "u_registers.u_node.held_data[8]*", "u_registers.u_node.held_data[9]*",
+          "u_registers.u_node.mirror_value[*", "u_registers.u_node.write_data[8]*", "u_registers.u_node.write_data[9]*",
+          "_389*", "_390*"]
+reason = "new clock sinks: the replay threshold and the ring node's two wider data bits where no spare flop stands within 20 um, each on the leaf of its nearest flop; the registers that synthesis numbers itself take the new netlist's numbers"
 
 # At most 2% of the base database's 25,897 standard cells (fill, taps and
 # memories aside) are added or moved: 517.

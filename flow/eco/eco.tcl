@@ -78,12 +78,11 @@ proc changed_nets {} {
   return $changed
 }
 
-# Routed parasitics of the base. The new nets have none until the final
-# stage, which is optimistic for their setup and pessimistic for their hold.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $report_dir/eco_base.spef
-read_spef $report_dir/eco_base.spef
+# Routed parasitics from the base's SPEF. Extraction here would drop the
+# router's patches from every net of the database (43,770 in the order
+# partition). The new nets have none until the final stage, which is
+# optimistic for their setup and pessimistic for their hold.
+read_spef $::env(SPEF_IN)
 
 # Nets of the patch: a new net, a pin or port of the database, a new flop's
 # output or a constant
@@ -645,6 +644,21 @@ puts $summary "new clock sinks [llength $new_sinks]: [join $new_sinks { }]"
 puts $summary "nets routed again [llength $touched]"
 close $summary
 puts "eco: [llength $added] cells added, [llength $moved] moved, [llength $resized] resized, [llength $swept] removed, [llength $touched] nets to route again"
+
+# Registers that synthesis named itself take their names from the new
+# netlist, in two steps since the old and new numbers overlap. Equivalence
+# pairs registers by name first, and a stale number sends it to the wrong partner.
+set index 0
+foreach pair $eco_renames {
+  [db_inst [lindex $pair 0]] rename "${prefix}_register_$index"
+  incr index
+}
+set index 0
+foreach pair $eco_renames {
+  [$block findInst "${prefix}_register_$index"] rename [string map {[ \\[ ] \\]} [lindex $pair 1]]
+  incr index
+}
+puts "eco: [llength $eco_renames] registers renamed after the new netlist"
 
 # The router takes up every net that has a guide, so the changed nets are
 # routed in a session of their own (route.tcl), with every other net held as

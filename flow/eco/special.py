@@ -120,7 +120,7 @@ def to_special(entry, widths, rule_widths, vias):
             elif token == "RECT":
                 close = element.index(")", index)
                 x1, y1, x2, y2 = (int(value) for value in element[index + 2:close])
-                parts.append(rectangle(layer, last[0] + x1, last[1] + y1, last[0] + x2, last[1] + y2))
+                parts.append(patch(layer, widths[layer], last[0] + x1, last[1] + y1, last[0] + x2, last[1] + y2))
                 index = close + 1
             elif token in ("TAPER", "TAPERRULE"):
                 taper = True
@@ -154,13 +154,22 @@ def segment(layer, width, start_point, end_point):
     return rectangle(layer, x1 - half, low, x1 + half, high)
 
 
+def patch(layer, width, x1, y1, x2, y2):
+    """A router's patch, widened to the layer's width where it is narrower. The
+    router crashed on special wires narrower than that (3 to 17 nm), and a
+    wider obstacle only keeps the new wires further off."""
+    grow_x = max(0, width - (x2 - x1))
+    grow_y = max(0, width - (y2 - y1))
+    return rectangle(layer, x1 - grow_x // 2, y1 - grow_y // 2, x2 + grow_x - grow_x // 2, y2 + grow_y - grow_y // 2)
+
+
 def rectangle(layer, x1, y1, x2, y2):
     """A rectangle as a special wire with flush ends along its longer side."""
     if x2 - x1 >= y2 - y1:
-        middle = (y1 + y2) // 2
-        return f"NEW {layer} {y2 - y1} ( {x1} {middle} 0 ) ( {x2} {middle} 0 )"
-    middle = (x1 + x2) // 2
-    return f"NEW {layer} {x2 - x1} ( {middle} {y1} 0 ) ( {middle} {y2} 0 )"
+        y2 += (y2 - y1) % 2
+        return f"NEW {layer} {y2 - y1} ( {x1} {(y1 + y2) // 2} 0 ) ( {x2} {(y1 + y2) // 2} 0 )"
+    x2 += (x2 - x1) % 2
+    return f"NEW {layer} {x2 - x1} ( {(x1 + x2) // 2} {y1} 0 ) ( {(x1 + x2) // 2} {y2} 0 )"
 
 
 def hold(args):
