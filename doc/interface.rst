@@ -102,6 +102,9 @@ A fill is a read burst of two 32-byte beats (``arlen`` 1, ``arsize`` 5,
 ``arburst`` INCR) at the flow's context address. An eviction is a write burst
 of the same shape with all strobes set. IDs are ``{bank[1:0], entry[3:0]}``;
 reads and writes may be outstanding on up to ``FILL_ENTRIES`` IDs per bank.
+With four fill entries the entry is below 4, so bits 3:2 of ``axi_arid`` and
+``axi_awid`` are always zero, and bits 3:2 of ``axi_rid`` and ``axi_bid`` are
+not read.
 ``axi_rready`` and ``axi_bready`` are high outside reset. W beats follow the
 order of the write addresses. A read of an address is never issued while an
 eviction of that address waits for its B response.
@@ -253,6 +256,10 @@ of its flow                                  the holder's dispatch and the read'
                                              the holder's context or the context after the release
 Ordered read behind a waiting event          waits, and is dispatched with ``dsp_unlocked`` low after that
                                              event
+Ordered read after a release that passes     in an otherwise idle block, a read taken up to eight edges after
+the lock to the flow's only waiting event    the release's last beat waits and leaves after that event with
+                                             ``dsp_unlocked`` low; from the ninth edge on, that event is back
+                                             in its bank and the read passes, still leaving after it
 Ordered read of a line not cached or still   waits for the fill, and is dispatched with ``dsp_unlocked`` low
 being fetched
 ===========================================  ===================================================================

@@ -15,6 +15,15 @@ The RTL is frozen at commit `f9a0f85`. From there on an RTL change needs a
 reason from a report, a review or a failing test. The die outline is fixed at
 464.40 x 349.92 um (specification, "Die outline").
 
+Four RTL changes have followed the freeze, each for a finding of a run or a
+review: a port register on every bank `evt_*` and `rls_*` pin bit, the
+dispatch count kept beside the dispatch port, entry fields sized to
+`FILL_ENTRIES`, and a gate flop of its own on every ring node's
+`ring_out_valid`. The bench passes on them at every level and each level
+synthesises (bank 31,558 cells, order partition 22,160, top 18,756), but no
+level has been placed or routed from them, so the layout figures below are
+still those of the frozen netlist.
+
 The figures below come from the runs named in each row of
 [runs/runs.rst](runs/runs.rst): the top's (runs 39 and 45 to 49) at commit
 `ff59a9e`, the partitions' at commit `6caead5` and its predecessors, and
@@ -88,12 +97,15 @@ Open:
   own process held 46.5 GB of 47 while it cut the GDS for DRC), so every
   check then ran in groups (runs 45 to 48), which give no verdict. Open
   there: setup -254.9 ps and slew up to 531.4 ps on nets that cross the
-  partition row, where no row takes a repeater; hold -119.4 ps at FF (the
+  partition row, where no row takes a repeater (the worst path, the dispatch
+  valid into the ring's dispatch count, is gone from the RTL after freeze,
+  which now counts beside the dispatch port; no top has been built from it); hold -119.4 ps at FF (the
   partitions, matched to the top's registers at SS, take their clock later
   at FF, and hold was not repaired at global route in this build); 32
-  endpoints that the banks' tied `ar_entry` bits leave untimed (an RTL
-  change after freeze); the partitions' abstracts that the top was placed
-  with differ from the routed ones; 855 router violations at the north
+  endpoints that the banks' tied `ar_entry` bits leave untimed (the RTL
+  after freeze sizes the entry field to `FILL_ENTRIES`, so those bits are
+  gone; no top has been built from it); the partitions' abstracts that the
+  top was placed with differ from the routed ones; 855 router violations at the north
   pins; clock skew and slew at `u_axi`; DRC (60,089 markers in the 40 of 329
   windows checked before it was stopped for time). Sign-off's LVS of the top
   needs more than the machine's 47 GB (its process reached 49.0 GB alone),
@@ -106,9 +118,10 @@ Open:
   SPEF warnings in which the bank's `ctx_valid` port net does not join the
   top's. The IR-drop share per level and the two ECOs are open.
 - Setup after the bank's clock tree: the bank's `rls_data` and `evt_desc`
-  inputs each fan out to eight (four) gated entries instead of one flop
-  beside the pin; closing them needs a port register, which is an RTL change
-  after freeze.
+  inputs each fanned out to eight (four) gated entries instead of one flop
+  beside the pin. The RTL now has a port register on every `evt_*` and
+  `rls_*` pin bit (a change after freeze, specification, "Partition
+  interfaces"); no bank has been built from it yet.
 
 Known weaknesses:
 
@@ -119,7 +132,6 @@ Known weaknesses:
   of flows over the banks.
 - The W path that the top pulls from the banks carries about four beats in
   seven cycles, and no run measures eviction bandwidth.
-- The bank's release buffer works only for a power-of-two number of places.
 - Banks 1 and 3 were planned mirrored so that each pair's context pins meet
   over their channel. A mirrored bank's M3 pins stand half a track off the
   top's grid and the router could not reach them, so every bank is upright
@@ -134,9 +146,6 @@ Known weaknesses:
 - A hold repair on the routed database (`flow/scripts/eco_hold.tcl`) mends
   hold in its trial but its detailed route then takes up the whole top
   again, so no level uses it yet.
-- The specification gives every output valid its own gate flop, but the
-  partitions' `ring_out_valid` is still gated by the ring node's shared port
-  reset.
 - The top's functional constraints give `scan_en` a multicycle of 8 from its
   port in the flow's reading. Sign-off holds `scan_en` at 0 there, and the
   exception rests on the test procedure, not on a proof or an assertion.
