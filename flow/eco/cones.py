@@ -580,86 +580,102 @@ def main():
         # plain gates ahead of buffers, which may be hold delays
         rank = (base.instances.get(name, "").startswith(("BUF", "HB")), reference)
         if value not in reusable or rank < reusable[value][0]:
-            reusable[value] = (rank, reference)
+            reusable[value] = (rank, reference, net)
 
-    # Copy the cones
-    cells = []
-    nets = {}
-    copied = {}
-    counter = [0]
+    # Copy the cones. A net is taken from the database where simulation finds
+    # it there, and each such net must then be proved equal, or the next round
+    # copies its cone instead.
+    def copy_cones(banned):
+        cells = []
+        nets = {}
+        reused = {}
+        copied = {}
+        counter = [0]
 
-    def new_net():
-        counter[0] += 1
-        return ("new", f"{args.prefix}_n{counter[0]}")
+        def new_net():
+            counter[0] += 1
+            return ("new", f"{args.prefix}_n{counter[0]}")
 
-    def resolve(net):
-        if net in nets:
-            return nets[net]
-        if net in ("#0", "#1"):
-            reference = ("const", net[1])
-        else:
-            driver = eco.driver.get(net)
-            value = eco_values.get(net, 0)
-            if driver is None:
-                reference = ("const", "0")
-            elif driver[0] == "port":
-                reference = driver
-            elif driver[0] == "pin" and driver[1] in eco.registers:
-                if driver[1] in match:
-                    reference = ("pin", match[driver[1]], driver[2])
-                else:
-                    reference = ("flop", driver[1], driver[2])
-            elif driver[0] == "pin":
-                reference = driver
-            elif value in reusable:
-                reference = reusable[value][1]
+        def resolve(net):
+            if net in nets:
+                return nets[net]
+            if net in ("#0", "#1"):
+                reference = ("const", net[1])
             else:
-                gate = eco.gates[driver[1]]
-                name, master, pin, function, inputs, input_nets, output = gate
-                nets[net] = reference = new_net()
-                key = name
-                if key not in copied:
-                    copied[key] = {"name": f"{args.prefix}_g{len(copied) + 1}", "master": master, "pins": {}}
-                    cells.append(copied[key])
-                copied[key]["pins"][pin] = reference
-                for input_pin, input_net in zip(inputs, input_nets):
-                    copied[key]["pins"][input_pin] = resolve(input_net)
-                return reference
-        nets[net] = reference
-        return reference
+                driver = eco.driver.get(net)
+                value = eco_values.get(net, 0)
+                if driver is None:
+                    reference = ("const", "0")
+                elif driver[0] == "port":
+                    reference = driver
+                elif driver[0] == "pin" and driver[1] in eco.registers:
+                    if driver[1] in match:
+                        reference = ("pin", match[driver[1]], driver[2])
+                    else:
+                        reference = ("flop", driver[1], driver[2])
+                elif driver[0] == "pin":
+                    reference = driver
+                elif value in reusable and net not in banned:
+                    reference = reusable[value][1]
+                    reused[net] = reusable[value][2]
+                else:
+                    gate = eco.gates[driver[1]]
+                    name, master, pin, function, inputs, input_nets, output = gate
+                    nets[net] = reference = new_net()
+                    key = name
+                    if key not in copied:
+                        copied[key] = {"name": f"{args.prefix}_g{len(copied) + 1}", "master": master, "pins": {}}
+                        cells.append(copied[key])
+                    copied[key]["pins"][pin] = reference
+                    for input_pin, input_net in zip(inputs, input_nets):
+                        copied[key]["pins"][input_pin] = resolve(input_net)
+                    return reference
+            nets[net] = reference
+            return reference
 
-    reconnect = []
-    for key, base_sink, net in changed:
-        reference = resolve(net)
-        if key[0] == "pin" and key[1] in eco.registers and key[1] not in match:
-            continue
-        reconnect.append((base_sink, reference))
-
-    flops = []
-    for name in new_registers:
-        master = eco.registers[name]
-        pins = {}
-        clock = None
-        for cell_master, cell_name, cell_pins in eco.netlist.cells:
-            if cell_name != name:
+        reconnect = []
+        for key, base_sink, net in changed:
+            reference = resolve(net)
+            if key[0] == "pin" and key[1] in eco.registers and key[1] not in match:
                 continue
-            for pin, bits in cell_pins.items():
-                if not bits:
+            reconnect.append((base_sink, reference))
+
+        flops = []
+        for name in new_registers:
+            master = eco.registers[name]
+            pins = {}
+            clock = None
+            for cell_master, cell_name, cell_pins in eco.netlist.cells:
+                if cell_name != name:
                     continue
-                net = eco.find(bits[0])
-                info = library[master]["pins"].get(pin, {})
-                if info.get("clock"):
-                    driver = eco.driver.get(net)
-                    if driver is None:
-                        raise SystemExit(f"cones: no clock source for {name}")
-                    clock = driver
-                elif info.get("direction") == "output":
-                    if net not in nets:
-                        nets[net] = new_net()
-                    pins[pin] = nets[net]
-                elif pin not in SCAN_PINS:
-                    pins[pin] = resolve(net)
-        flops.append({"name": name, "master": master, "clock": clock, "pins": pins})
+                for pin, bits in cell_pins.items():
+                    if not bits:
+                        continue
+                    net = eco.find(bits[0])
+                    info = library[master]["pins"].get(pin, {})
+                    if info.get("clock"):
+                        driver = eco.driver.get(net)
+                        if driver is None:
+                            raise SystemExit(f"cones: no clock source for {name}")
+                        clock = driver
+                    elif info.get("direction") == "output":
+                        if net not in nets:
+                            nets[net] = new_net()
+                        pins[pin] = nets[net]
+                    elif pin not in SCAN_PINS:
+                        pins[pin] = resolve(net)
+            flops.append({"name": name, "master": master, "clock": clock, "pins": pins})
+        return cells, nets, reconnect, flops, reused
+
+    banned = set()
+    for round_number in range(10):
+        cells, nets, reconnect, flops, reused = copy_cones(banned)
+        reuse = sorted(reused.items())
+        refused = unproven(base, eco, final_base_name, final_eco_name, [(base_net, net) for net, base_net in reuse])
+        print(f"cones: {len(reuse)} existing nets taken, {len(refused)} of them not proved equal")
+        if not refused:
+            break
+        banned |= {reuse[index][0] for index in refused}
 
     # Patch
     def tcl(reference):
