@@ -22,7 +22,7 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_registers.threshold[*", "u_registers.u_node.held_data[8]*", "u_registers.u_node.held_data[9]*",
           "u_registers.u_node.mirror_value[*", "u_registers.u_node.write_data[8]*", "u_registers.u_node.write_data[9]*",
           "_389*", "_390*"]
-reason = "new clock sinks: the replay threshold and the ring node's two wider data bits where no spare flop stands within 20 um, each on the leaf of its nearest flop; the registers that synthesis numbers itself take the new netlist's numbers"
+reason = "new flops where no spare flop stands within 20 um (the replay threshold and the ring node's wider write, held and mirror bits), each on the clock leaf of its nearest flop, and the registers that synthesis numbers itself, which take the new netlist's numbers"
 
 # At most 2% of the base database's 25,897 standard cells (fill, taps and
 # memories aside) are added or moved: 517.
