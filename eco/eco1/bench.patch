@@ -1,5 +1,5 @@
 diff --git a/model/acs_model.py b/model/acs_model.py
-index 63f648c..28eaf33 100644
+index d945231..fcbcd9b 100644
 --- a/model/acs_model.py
 +++ b/model/acs_model.py
 @@ -111,7 +111,7 @@ class AcsModel:
@@ -92,7 +92,7 @@ index af3266a..359c021 100644
      acs = model(credits=0)
      flows = [acs.flow_in(bank, 4, 1) for bank in range(4)]
 diff --git a/tb/acs_tb.sv b/tb/acs_tb.sv
-index f85fcec..84ac1c3 100644
+index 626b4b5..07af9b1 100644
 --- a/tb/acs_tb.sv
 +++ b/tb/acs_tb.sv
 @@ -354,6 +354,30 @@ module acs_tb;
@@ -126,7 +126,7 @@ index f85fcec..84ac1c3 100644
    // ring access
    function automatic void check_answer(input logic [7:0] command, input logic [7:0] address, input logic [7:0] sent,
                                         input bit write);
-@@ -696,6 +720,288 @@ module acs_tb;
+@@ -698,6 +722,288 @@ module acs_tb;
                       what, value, credit_at_fourth ? "fourth" : "third", credit_at_fourth));
    endtask
  
@@ -415,7 +415,7 @@ index f85fcec..84ac1c3 100644
    // sustained workload over 128 flows in distinct sets, four banks in turn
    task automatic test_workload(input bit two_beat);
      logic [31:0] flows [128];
-@@ -707,6 +1013,7 @@ module acs_tb;
+@@ -709,6 +1015,7 @@ module acs_tb;
      longint taken_start;
      longint window_taken;
      longint previous;
@@ -423,15 +423,15 @@ index f85fcec..84ac1c3 100644
      realtime window_start;
      realtime window_end;
      int stretch;
-@@ -734,6 +1041,7 @@ module acs_tb;
+@@ -736,6 +1043,7 @@ module acs_tb;
      // That happens about four times before the stream settles, the last of them as late as 1,823
      // cycles in over the first thirty seeds, so the one-beat lead-in is 2,000 dispatches.
      start_count = u_scoreboard.dispatched;
 +    locked_reads = u_scoreboard.ordered_locked;
      for (int index = 0; index < lead + window + tail; index++)
        send(flows[index % 128]);
-     watched = '{{NODE_TOP, EVENTS_IN}, {bank_node(0), HITS}, {bank_node(1), HITS}, {bank_node(2), HITS},
-@@ -796,6 +1104,14 @@ module acs_tb;
+     watched = '{{NODE_TOP, EVENTS_IN}, {NODE_TOP, EVENTS_OUT}, {bank_node(0), HITS}, {bank_node(1), HITS},
+@@ -798,6 +1106,14 @@ module acs_tb;
      $display("%0d counter reads while counting", watched_reads);
      drain(8000, "workload");
  
@@ -446,7 +446,7 @@ index f85fcec..84ac1c3 100644
      // uncontended hits, twice on each bank
      for (int index = 0; index < 8; index++) begin
        measure_hit(flows[index], latency);
-@@ -1794,6 +2110,7 @@ module acs_tb;
+@@ -1854,6 +2170,7 @@ module acs_tb;
    initial begin
      void'($value$plusargs("test=%s", test));
      void'($value$plusargs("seed=%d", run_seed));
@@ -454,7 +454,7 @@ index f85fcec..84ac1c3 100644
      random_state = mix(64'(run_seed) ^ 64'h5A17_0000);
      u_memory.random_state = mix(random_state ^ 1);
      u_queue.random_state = mix(random_state ^ 2);
-@@ -1819,6 +2136,8 @@ module acs_tb;
+@@ -1879,6 +2196,8 @@ module acs_tb;
        "contention": test_contention();
        "ring": test_ring();
        "errors": test_errors();
@@ -464,7 +464,7 @@ index f85fcec..84ac1c3 100644
        "reset_core": test_reset_core();
        "reset_ring": test_reset_ring();
 diff --git a/tb/acs_tb_scoreboard.sv b/tb/acs_tb_scoreboard.sv
-index 1864598..262b7be 100644
+index 892b1b4..75028cd 100644
 --- a/tb/acs_tb_scoreboard.sv
 +++ b/tb/acs_tb_scoreboard.sv
 @@ -64,6 +64,10 @@ module acs_tb_scoreboard

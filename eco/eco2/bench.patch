@@ -1,9 +1,9 @@
 diff --git a/model/acs_model.py b/model/acs_model.py
-index 63f648c..5d61caf 100644
+index d945231..3f7b706 100644
 --- a/model/acs_model.py
 +++ b/model/acs_model.py
 @@ -10,6 +10,9 @@ SLOTS = 16
- FILL_ENTRIES = 8
+ FILL_ENTRIES = 4
  CONTEXT_DEPTH = 2
  LIST_ENTRIES = 512
 +HOLD_MARGIN = 80
@@ -147,7 +147,7 @@ index af3266a..5ffcd7b 100644
 +    assert acs.dispatched[-1].desc == probe
 +
 diff --git a/tb/acs_tb.sv b/tb/acs_tb.sv
-index f85fcec..2adaf43 100644
+index 626b4b5..b6c69ff 100644
 --- a/tb/acs_tb.sv
 +++ b/tb/acs_tb.sv
 @@ -260,6 +260,16 @@ module acs_tb;
@@ -202,7 +202,7 @@ index f85fcec..2adaf43 100644
        batch_address[batch_size++] = {NODE_ORDER, 4'(register)};
      forever begin
        read_batch();
-@@ -1451,6 +1466,429 @@ module acs_tb;
+@@ -1453,6 +1468,429 @@ module acs_tb;
      check_registers("after saturated credits");
    endtask
  
@@ -632,7 +632,7 @@ index f85fcec..2adaf43 100644
    // random traffic over a few sets, so that ways are contended and victims evicted
    function automatic void random_flows(ref logic [31:0] flows [$], input int sets, input int per_set);
      flows.delete();
-@@ -1822,6 +2260,9 @@ module acs_tb;
+@@ -1882,6 +2320,9 @@ module acs_tb;
        "random": test_random();
        "reset_core": test_reset_core();
        "reset_ring": test_reset_ring();
@@ -643,7 +643,7 @@ index f85fcec..2adaf43 100644
      endcase
  
 diff --git a/tb/acs_tb_pkg.sv b/tb/acs_tb_pkg.sv
-index 8c12167..d30d290 100644
+index 6eb5f4c..afc2df8 100644
 --- a/tb/acs_tb_pkg.sv
 +++ b/tb/acs_tb_pkg.sv
 @@ -23,6 +23,7 @@ package acs_tb_pkg;
