@@ -13,7 +13,7 @@ ECO_PREFIX_acs = eco
 
 eco_src = $(CURDIR)/build/eco/$(ECO_REV_$(1))/src
 eco_rtl = $(shell $(FLOW_PYTHON) $(SCRIPTS)/sources.py $(1) $(sort $(wildcard $(call eco_src,$(1))/rtl/*.sv)))
-eco_liberty = $(foreach vt,L R,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+eco_liberty = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
   OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/fake*.lib)
 

@@ -53,6 +53,7 @@ puts "vt_swap: $standard_cells standard cells, $slvt_cells SLVT, at most $slvt_l
 set db [ord::get_db]
 set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
 set swaps 0
+set swapped {}
 for {set pass 1} {$pass <= $vt_swap_passes} {incr pass} {
   set path_ends [find_timing_paths -path_delay max -corner slow -slack_max 0 \
     -group_path_count $vt_swap_paths -endpoint_path_count 1 -sort_by_slack]
@@ -98,7 +99,9 @@ for {set pass 1} {$pass <= $vt_swap_passes} {incr pass} {
     if {$new_master eq "NULL"} {
       continue
     }
-    [sta::sta_to_db_inst $cell] swapMaster $new_master
+    set db_inst [sta::sta_to_db_inst $cell]
+    $db_inst swapMaster $new_master
+    lappend swapped [list [$db_inst getName] $new_name]
     incr pass_swaps
     if {$is_slvt} {
       incr slvt_cells
@@ -122,4 +125,15 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators > $report_dir/vt_swap_electrical.rpt
-write_db $::env(ODB_OUT)
+# Extraction drops the router's patches from the database in memory, so the
+# swaps go into a fresh copy of the routed database instead (without this,
+# sign-off's routing check found 5,818 minimum-area faults on M2 in the order
+# partition).
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $::env(ODB_IN)
+set routed_block [[$routed getChip] getBlock]
+foreach entry $swapped {
+  lassign $entry name new_name
+  [$routed_block findInst $name] swapMaster [$routed findMaster $new_name]
+}
+odb::write_db $routed $::env(ODB_OUT)
