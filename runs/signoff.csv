@@ -19,23 +19,23 @@ acs_bank,setup_slack_ns,-0.406655
 acs_bank,synth_cells,31177
 acs_bank,timed_endpoints,37876
 acs_bank,wire_length_um,795420
-acs_order,bench_cycles,14012
+acs_order,bench_cycles,14046
 acs_order,bench_dispatch_per_kcycle,1000
 acs_order,bench_hit_latency_cycles,9
 acs_order,bench_steady_end_ns,6940.2
 acs_order,bench_steady_start_ns,5529
 acs_order,bench_two_beat_dispatch_per_kcycle,500
 acs_order,bench_workload_bubbles,0
-acs_order,cell_area_um2,3727.26
+acs_order,cell_area_um2,3585.97
 acs_order,core_area_um2,9458.57
 acs_order,die_area_um2,10013.3
-acs_order,excepted_endpoints,1180
+acs_order,excepted_endpoints,1184
 acs_order,exceptions,14
-acs_order,hold_slack_ns,0.000974
+acs_order,hold_slack_ns,0.002486
 acs_order,max_delays_ns,1.176
 acs_order,period_ns,1.176
-acs_order,power_mw,23.251
-acs_order,setup_slack_ns,-0.092775
-acs_order,synth_cells,22223
-acs_order,timed_endpoints,19840
-acs_order,wire_length_um,176990
+acs_order,power_mw,23.0929
+acs_order,setup_slack_ns,0.008909
+acs_order,synth_cells,22156
+acs_order,timed_endpoints,19844
+acs_order,wire_length_um,170111
