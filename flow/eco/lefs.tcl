@@ -2,7 +2,7 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt $vt_tags {
+foreach vt [concat $vt_tags $swap_vt_tags] {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach view $macro_views {
