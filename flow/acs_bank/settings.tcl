@@ -13,10 +13,12 @@ set column_stack 2
 set macro_halo 2.16
 set min_channel 20.0
 
-# The north band above the columns holds the context queue and its 587 port
-# chains, the south band only the narrower AXI and event ports, so the
-# columns sit low.
-set south_band_share 0.35
+# The north band above the columns holds the context queue and its port
+# chains, the south band the AXI and event ports. With a port flop on every
+# pin bit the south band overflowed more than the north (9,705 against 4,400
+# in run 53), and a larger south share took the global route's overflow from
+# 14,119 to 5,662 (trial run 57).
+set south_band_share 0.45
 
 # The tag regfile sits at the north end of the channel, next to the context pins.
 set north_end_master fakeregfile_128x64
