@@ -19,15 +19,16 @@ the minimum delays from the sending port flop at FF: ``SDFHx1`` clock to
 and outputs -10 ps, in the partitions' SDCs and sign-off configurations.
 With the scan chains that walk each clock branch in turn (runs 41 and 42):
 
-===================================  ==============  ==============  ==============  ==============
-At the clock tree stage               bands (42)      by branch (42)  + min delays     + port registers
-                                                                      (52)            (53)
-===================================  ==============  ==============  ==============  ==============
-bank: hold endpoints repaired         4,566           2,101           900             1,042
-bank: hold buffers inserted           not recorded    not recorded    937             1,008
-order: hold endpoints repaired        1,735           897             538 (51)        490 (56)
-order: hold buffers inserted          2,314           1,377           459 (51)        416 (56)
-===================================  ==============  ==============  ==============  ==============
+=================================  ============  ============  ============  ================
+At the clock tree stage            bands         by branch     min delays    port registers
+=================================  ============  ============  ============  ================
+bank: run                          42            42            52            53
+bank: hold endpoints repaired      4,566         2,101         900           1,042
+bank: hold buffers inserted        not recorded  not recorded  937           1,008
+order: run                         41            41            51            56
+order: hold endpoints repaired     1,735         897           538           490
+order: hold buffers inserted       2,314         1,377         459           416
+=================================  ============  ============  ============  ================
 
 Run 52 first tried the order partition's half-filled port band in the bank
 too. The tree stage's legalisation then failed on 27 cells beside the north
@@ -58,9 +59,16 @@ the channel: 9,705 tiles' worth south of y = 40 um between x = 50 and 85 um,
 where the AXI write data (``w_*``), ``ar_*`` and ``aw_*`` pins and their 256
 port flops meet the east column's foot, and 4,400 north of y = 180 um between
 x = 50 and 85 um, under the context pins. The bank was not routed: its
-global route still overflows, and the bank's floorplan is the next change
-(two rows of two wider banks, or pins and bands rearranged toward the east
-ends).
+global route still overflows.
+
+Trial run 57 then gave the south band 45% of the height beside the columns
+(35% before), since it held twice the north band's overflow. The global
+route's overflow fell from 14,119 to 5,662 (4,134 before repair, worst tile
+9 horizontal and 19 vertical), and setup from -198.4 to -160.0 ps; hold
+repair at global route met 111 of 767 endpoints and left -80.8 ps. The
+setting is now the bank's. The bank still needs a floorplan that routes:
+two rows of two wider banks, or its pins and bands rearranged toward the
+columns' east ends, each with a review of its own first.
 
 The top's repeater sites and pins (trial run 54)
 ------------------------------------------------
@@ -90,12 +98,17 @@ worst setup (ideal clocks)            -370.3 ps          -300.8 ps
 
 The worst paths are now the dispatch outputs ``dsp_unlocked``, ``dsp_error``
 and ``dsp_valid`` (-343.2 ps), from ``u_crossbar.u_dsp_valid_gate`` through
-four wire buffers (400 ps of wire), and the crossbar's new ``events_out``
-count (-148.4 ps). With the pins spread, the gate flop's net spans the
-dispatch pins' whole width. The next build should keep the dispatch and
-release control pins together beside the gate flop and spread only the data
-pins. The old worst path (the dispatch valid into the ring's count, -254.9
-ps) is gone with the RTL change.
+four wire buffers and an ``INVx13`` (about 400 ps of wire), and the
+crossbar's new ``events_out`` count (-148.4 ps). Trial run 58 kept the
+dispatch and release valids, flags, credits and handles together over the
+order partition (0.44 to 0.48 of the edge) and spread only the context,
+descriptor and release data. The same path still missed, by 293.2 ps, and
+``rel_ready`` by 114.5 ps; 39 slew misses were left after repair and 44 cells
+stood in the channels. Each of those outputs has its own gate flop in the
+netlist, so the long wire is not a shared gate, and its cause was not found
+in the time. The pins are back over 0.40 to 0.60 of the edge until it is.
+The old worst path (the dispatch valid into the ring's count, -254.9 ps) is
+gone with the RTL change.
 
 The top's memory (runs 50 and 55)
 ---------------------------------
@@ -120,3 +133,63 @@ partition two or three times (372.6 MB, 370.8 MB without the copies), since
 ``def2stream`` read the partitions' GDS beside the cells' own. The GDS stage
 now streams the partitions empty and puts them in whole
 (``flow/scripts/merge_gds.py``).
+
+The order partition signed off (runs 56 and 59)
+-----------------------------------------------
+
+Run 56 rebuilt the order partition from the RTL after freeze with the
+minimum delays, the chains by clock branch and two placement changes. The
+port cells under the north edge fill their band to half (run 28's router
+left 1,497 violations there, most of them shorts on M2 between packed port
+cells), and a buffer beside an output's flop or gate takes the flop's other
+loads, so that ``ctx_pop`` no longer drags a wire into the arbiter (run 28:
+-87.0 ps, its flop's ``QN`` at 14.9 fF). Eight such buffers went in.
+
+==========================================  ==================  ==================
+Figure                                      first pass          run 56
+==========================================  ==================  ==================
+hold buffers at the tree (trial 41, bands)  2,314               416
+global route overflow (trial 41, bands)     23                  0
+setup after global route (trial 41, bands)  -81.2 ps            -20.5 ps
+router violations left (run 28)             1,497 after 10      0 after 10 passes
+setup at SS, routed (run 31, sign-off)      -92.8 ps            -31.6 ps (flow)
+==========================================  ==================  ==================
+
+The remaining setup misses went to the threshold swap by slack, a new stage
+between detailed route and the final database
+(``flow/scripts/vt_swap.tcl``). It swapped 48 cells on the failing paths,
+38 of them to SLVT (0.2% of the cells), and took setup at SS from -31.6 to
++0.5 ps without touching a wire. Two faults of the stage were found and
+fixed on the way: extraction alone left one corner without wires, so the
+stage reads the routed SPEF back, and extraction drops the router's patches
+from the database in memory, which gave sign-off's routing check 5,818
+minimum-area faults on M2 in the first sign-off run (57). The swaps now go
+into a fresh copy of the routed database.
+
+Run 59 is the order partition's whole ``signoff run`` (-j 8, recorded):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS acs_order: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup at SS is +8.9 ps, hold at FF +2.5 ps, port skew 30.0 ps, clock-pin
+slew 56.6 ps, 0 router violations, 0 DRC markers, IR drop 0.95% (6.6 mV),
+23.1 mW at the bench's workload, 24,088 placed cells at 68.4% of the core
+(53.9% outside the memories). The project's own checks on it pass: the scan
+shift through both chains (4,469 and 319 flops) and the layout targets (SLVT
+38 of 24,088 cells).
+
+Not run or not measured
+-----------------------
+
+The bank's detailed route (its global route overflows), a top build from
+the RTL after freeze (it needs a routed bank), the top's whole sign-off run
+alone (about four hours of the machine), and flat timing of the new order
+partition with the other levels. The reset assertion share (own row
+``reset_assertion_ports``) was not worked on.

@@ -22,7 +22,11 @@ and their DRC column is the router's last count before they were stopped.
 Runs 45 to 48 are ``signoff run --only`` on run 39's GDS after the whole
 run (40) was stopped for memory: run 46's DRC column is the routing check's
 router violations, run 47's the DRC markers in the 40 of 329 windows checked
-before it was stopped, and run 48 (LVS) was stopped by the kernel.
+before it was stopped, and run 48 (LVS) was stopped by the kernel. Runs 50
+and 55 were stopped by the kernel too, with 64 GB of swap. Run 51's DRC
+column is the router's count after its second pass, when it was stopped for
+the RTL after freeze. Runs 54 and 58 are global routes on ideal clocks, with
+no tree.
 
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================
 Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Cell area  Record
@@ -77,4 +81,14 @@ Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps) 
 47   acs         34,621      sign-off, DRC part                                            60,089              12_clock_branches
 48   acs         34,621      sign-off, LVS                                                                     12_clock_branches
 49   flat        all levels  flat timing          -385.7    -107.1    -141.2                                   12_clock_branches
+50   acs         34,621      sign-off, stopped                                                                 14_closure
+51   acs_order   23,951      routing, stopped     -28.0     -0.23     -5.1       0         1,915               14_closure
+52   acs_bank    trial       clock tree           -32.9     -4.86     -6.9                                     14_closure
+53   acs_bank    39,045      global route         -198.4    -5.98     +1.3       14,119                        14_closure
+54   acs         trial       global route, ideal  -300.8    -3.13                0                             14_closure
+55   acs         34,621      sign-off, LVS                                                                     14_closure
+56   acs_order   24,088      routed, GDS          +0.5      0.00      -1.4       0         0                   14_closure
+57   acs_bank    trial       global route         -160.0    -7.62     -80.8      5,662                         14_closure
+58   acs         trial       global route, ideal  -325.4    -2.92                0                             14_closure
+59   acs_order   24,088      sign-off PASS        +8.9      0.00      +2.5                 0        3,586 um2  14_closure
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================
