@@ -283,7 +283,9 @@ The crossbar also counts the dispatches for the ring's ``EVENTS_OUT``
 register, beside the dispatch port, and the top's ring node copies the count
 from there like its other registers. Counted at the ring node, the path from
 the dispatch valid to the count crossed the partition row twice within one
-cycle, on nets that no row can buffer.
+cycle, on nets that no row can buffer. The count adds a registered copy of
+``dsp_valid``, one edge after the dispatch, so that the adder's placement
+stays off the dispatch outputs' paths.
 
 The release fan-out registers the beats at the pins and passes each one on to
 the bank named by the handle's bank bits in the next cycle, so no beat waits at

@@ -40,6 +40,7 @@ module acs_top_crossbar
   logic                                 port_clk;
   logic [1:0]                           port_bank;
   logic [PAYLOAD_BITS-1:0]              port_payload;
+  logic                                 dispatched;
 
   // grant at edge 6
   always_ff @(posedge clk) begin
@@ -122,12 +123,22 @@ module acs_top_crossbar
 
   // Dispatches are counted here for the ring's EVENTS_OUT. Counted at the ring
   // node, the valid crossed the partition row twice in one cycle, and now only
-  // the node's copy of the count goes that way.
+  // the node's copy of the count goes that way. The count takes a registered
+  // copy of the valid: the placer put the adder beside the ring node, and the
+  // gate's inverter that it shared with dsp_unlocked then crossed the row and
+  // back (293 ps over, trial run 58).
+  always_ff @(posedge clk) begin
+    if (reset)
+      dispatched <= 1'b0;
+    else
+      dispatched <= dsp_valid;
+  end
+
   always_ff @(posedge clk) begin
     if (reset)
       events_out <= '0;
     else
-      events_out <= events_out + 32'(dsp_valid);
+      events_out <= events_out + 32'(dispatched);
   end
 
 endmodule
