@@ -107,16 +107,6 @@ reason = "held by the sender from its toggle until the synchronised acknowledge 
 # Fixed fields of the AXI4 master
 [[allow]]
 what = "constant_output"
-names = ["axi_arid[2]", "axi_arid[3]", "axi_awid[2]", "axi_awid[3]"]
-reason = "the ID carries the bank and a two-bit fill entry, and bits 3:2 are kept at zero for a bank with more entries"
-
-[[allow]]
-what = "unread_input"
-names = ["axi_rid[2]", "axi_rid[3]", "axi_bid[2]", "axi_bid[3]"]
-reason = "responses carry back the request's ID, whose bits 3:2 are always zero"
-
-[[allow]]
-what = "constant_output"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
          "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]"]
 reason = "contexts are 64-byte lines, so every address is line aligned"
