@@ -250,8 +250,21 @@ address byte of the new register is ``0x34``.
 Memory for sign-off
 -------------------
 
-The top's sign-off needs more memory than the 47 GB machine it was run on. In
-run 40 the command's own process held 46.5 GB of the machine's 47 GB while it
-cut the GDS into DRC windows, and the kernel stopped the run. Run alone in
-run 48, the top's LVS reached 49.0 GB before it was stopped. The partitions'
-sign-off runs fit on that machine.
+The top's sign-off needs more memory than the 47 GB machine it was run on,
+even with 64 GB of swap. The figures below are the command's own process
+when the kernel stopped it.
+
+======  =================================  ==============  ===================
+Run     What ran                           In memory       Address space
+======  =================================  ==============  ===================
+40      whole run, -j 8, no swap           46.5 GB         not recorded
+48      LVS alone, no swap                 49.0 GB         not recorded
+50      whole run, -j 8, 64 GB of swap     38.5 GB         107.7 GB
+55      LVS, -j 4, 64 GB of swap           45.7 GB         113.4 GB
+======  =================================  ==============  ===================
+
+In runs 50 and 55 other jobs ran beside it (about 15 GB in run 55). The top's LVS
+therefore needs well over 100 GB, and a machine for the top's whole run
+should have at least 128 GB of memory. DRC of the top takes about 3.5 hours
+at six cores. The partitions' sign-off runs fit in 47 GB (the order
+partition's whole run took about eight minutes at eight cores, run 59).

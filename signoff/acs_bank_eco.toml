@@ -50,24 +50,24 @@ sdc = ["constraints/acs_bank_shift.sdc"]
 [[timing.port]]
 name = "ring_*"
 modes = ["func"]
-input_ns = [0.0, 7.0]
-output_ns = [0.0, 7.0]
+input_ns = [0.019, 7.0]
+output_ns = [-0.01, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.926]
-output_ns = [0.0, 0.926]
+input_ns = [0.019, 0.926]
+output_ns = [-0.01, 0.926]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 7.0]
-output_ns = [0.0, 7.0]
+input_ns = [0.019, 7.0]
+output_ns = [-0.01, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -24,20 +24,20 @@ except = ["u_registers.threshold[*", "u_registers.u_node.held_data[8]*", "u_regi
           "_389*", "_390*"]
 reason = "new flops where no spare flop stands within 20 um (the replay threshold and the ring node's wider write, held and mirror bits), each on the clock leaf of its nearest flop, and the registers that synthesis numbers itself, which take the new netlist's numbers"
 
-# At most 2% of the base database's 25,897 standard cells (fill, taps and
-# memories aside) are added or moved: 517.
+# At most 2% of the base database's 24,088 placed cells (run 59; fill, taps
+# and memories aside) are added or moved: 481.
 [[goal]]
 figure = "cells_added"
-max = 517
+max = 481
 
 [[goal]]
 figure = "cells_moved"
-max = 517
+max = 481
 
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_moved"
-max = 517
+max = 481
 
 [[mode]]
 name = "func"
@@ -53,24 +53,24 @@ sdc = ["constraints/acs_order_shift.sdc"]
 [[timing.port]]
 name = "ring_*"
 modes = ["func"]
-input_ns = [0.0, 7.0]
-output_ns = [0.0, 7.0]
+input_ns = [0.019, 7.0]
+output_ns = [-0.01, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.926]
-output_ns = [0.0, 0.926]
+input_ns = [0.019, 0.926]
+output_ns = [-0.01, 0.926]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 7.0]
-output_ns = [0.0, 7.0]
+input_ns = [0.019, 7.0]
+output_ns = [-0.01, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

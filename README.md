@@ -11,117 +11,93 @@ hardened context banks and one hardened order partition, with 24 SRAMs.
 
 ![Routed top level, run 39](runs/acs_routed.png)
 
-The RTL is frozen at commit `f9a0f85`. From there on an RTL change needs a
-reason from a report, a review or a failing test. The die outline is fixed at
-464.40 x 349.92 um (specification, "Die outline").
-
-Four RTL changes have followed the freeze, each for a finding of a run or a
-review: a port register on every bank `evt_*` and `rls_*` pin bit, the
-dispatch count kept beside the dispatch port, entry fields sized to
-`FILL_ENTRIES`, and a gate flop of its own on every ring node's
-`ring_out_valid`. The bench passes on them at every level and each level
-synthesises (bank 31,558 cells, order partition 22,160, top 18,756), but no
-level has been placed or routed from them, so the layout figures below are
-still those of the frozen netlist.
+The RTL was frozen at commit `f9a0f85`. From there on an RTL change needs a
+reason from a report, a review or a failing test. Five have followed, each
+for a finding of a run or a review: a port register on every bank `evt_*` and
+`rls_*` pin bit, the dispatch count kept beside the dispatch port and fed by
+a registered copy of the valid, entry fields sized to `FILL_ENTRIES`, and a
+gate flop of its own on every ring node's `ring_out_valid`. The die outline
+is fixed at 464.40 x 349.92 um (specification, "Die outline"). The two ECOs
+are patches in `eco/` with a layout flow of their own (`flow/eco/`).
 
 The figures below come from the runs named in each row of
-[runs/runs.rst](runs/runs.rst): the top's (runs 39 and 45 to 49) at commit
-`ff59a9e`, the partitions' at commit `6caead5` and its predecessors, and
-the bench, coverage and mutant figures from `signoff run` on the routed
-partitions (runs 31 and 36). Routed figures are from
-`signoff run` in both modes with extracted parasitics; timing is at the slow
-corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with
-35 ps of uncertainty and 5% derates. Placed figures have ideal clocks,
-clock-tree figures propagated clocks, both with parasitics estimated from
-placement. The first full pass is recorded in
-[runs/11_first_full_pass.rst](runs/11_first_full_pass.rst).
+[runs/runs.rst](runs/runs.rst). The order partition's are from `signoff run`
+at commit `01050a9` (run 59, whole run, and run 60 with `--release`); the
+bank's routed figures are from its first full pass (runs 32 and 36, frozen
+RTL) and its global-route figures from run 53 (RTL after freeze); the top's
+are from run 39's layout of the frozen RTL (runs 45 to 49). Routed figures
+are from `signoff run` in both modes with extracted parasitics, setup at SS
+(0.63 V, 100 C) and hold at FF, with 35 ps of setup uncertainty and 5%
+derates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | order partition OPEN (21 checks pass), bank FAIL (open items below), top: no verdict, its whole run was stopped by the kernel for memory (46.5 GB in the command's own process); every check then ran in groups, and the top fails slack, electrical, clocks, constrained, macros, routing and DRC; its LVS does not fit the machine's memory (a 'tool:' row) | runs 31, 36, 40, 45 to 48 |
-| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | order partition -92.8 ps, bank -406.7 ps, top -254.9 ps (108 endpoints, nets across the partition row) | runs 31, 36, 45 |
-| Hold at FF, routed | >= 0 | order partition +1.0 ps, bank -34.7 ps, top -119.4 ps (541 endpoints; -163.1 ps at SS) | runs 31, 36, 45 |
-| Core clock, setup at SS, placed | WNS >= 0 | bank -12.6 ps, order partition +3.6 ps, top +10.3 ps | runs 19, 20, 34 |
-| Routing and GDS | no router violation, DRC and LVS clean | order partition 1,497 router violations, 126 DRC markers, 61 shorts; bank 68,476, 17,551 and 348; top 855 router violations, 60,089 DRC markers in the 40 of 329 windows checked, LVS not run (memory) | runs 31, 36, 46, 47, 48 |
-| Slew | 320 ps data, 60 ps clock pins at TT | order partition one pin at 325.4 ps, four spare-flop clock pins at 78.3 ps; bank 588 pins up to 566.9 ps, 13 clock pins up to 83.8 ps; top 345 pins up to 531.4 ps (SS), 12 clock pins up to 255.4 ps | runs 31, 36, 45 |
-| Static IR drop | per the limits | order partition 0.46%, bank 0.73%, top 0.70% | runs 31, 36, 46 |
-| Power at the bench's workload | per the limits | order partition 23.3 mW, bank 43.1 mW, top's own cells 10.0 mW | runs 31, 36, 46 |
-| Sustained dispatch, one-beat releases | >= 1,000 per 1,000 cycles | 1,000, no bubble after the lead-in | bench `test=workload`, runs 31, 36 |
-| Uncontended hit, ingress to dispatch | <= 10 cycles | 9 on every bank | bench, runs 31, 36 |
-| Two-beat releases | bound of 500 per 1,000 cycles | 500 | bench, runs 31, 36 |
-| Cells, bank | <= 44,000 (22,000 planned) | 31,177 synthesised, 47,809 routed | run 36 |
-| Cells, order partition | <= 40,000 (20,000 planned) | 22,223 synthesised, 25,897 routed | run 31 |
-| Cells, top's own logic | <= 20,000 (10,000 planned) | 18,913 synthesised | flow synthesis |
-| Utilisation at start | bank 46%, order partition 50% | 45.8%, 49.8% | layout check, runs 32, 28 |
+| Sign-off | SIGNOFF PASS at every level | order partition **SIGNOFF PASS** (27 checks, and with `--release`); bank FAIL (not routed since its first pass; its global route still overflows); top: no verdict, its whole run and its LVS were stopped by the kernel for memory even with 64 GB of swap | 59, 60, 36, 50, 55 |
+| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | order partition +8.9 ps; bank -406.7 ps; top -254.9 ps | 59, 36, 45 |
+| Hold at FF, routed | >= 0 | order partition +2.5 ps; bank -34.7 ps; top -119.4 ps | 59, 36, 45 |
+| Global route | no overflow, setup near met | order partition 0, -20.5 ps; bank 5,662 overflows, -160.0 ps (45% south band) | 56, 57 |
+| Routing, DRC, LVS | clean | order partition 0 router violations, 0 DRC markers, LVS clean; bank 68,476, 17,551 and 348 shorts; top 855 router violations, 60,089 DRC markers in the 40 of 329 windows checked, LVS not finished (memory) | 59, 36, 46, 47, 55 |
+| Slew | 320 ps data, 60 ps clock pins at TT | order partition met (clock pins 56.6 ps); bank 588 pins up to 566.9 ps; top 345 pins up to 531.4 ps, 12 clock pins up to 255.4 ps | 59, 36, 45 |
+| Port-register skew | per the limits | order partition 30.0 ps; bank 65.9 ps; top 94.0 ps | 59, 36, 45 |
+| Static IR drop | 3% per rail, shared between levels | order partition 0.95%; bank 0.73%; top 0.70% | 59, 36, 46 |
+| Power at the bench's workload | per the limits | order partition 23.1 mW; bank 43.1 mW; top's own cells 10.0 mW | 59, 36, 46 |
+| Sustained dispatch, one-beat releases | >= 1,000 per 1,000 cycles | 1,000, no bubble after the lead-in | bench `test=workload`, 59 |
+| Uncontended hit, ingress to dispatch | <= 10 cycles | 9 on every bank | bench, 59 |
+| Two-beat releases | bound of 500 per 1,000 cycles | 500 | bench, 59 |
+| Cells, order partition | <= 40,000 (20,000 planned) | 22,156 synthesised, 24,088 placed | 59 |
+| Cells, bank | <= 44,000 (22,000 planned) | 31,558 synthesised, 39,045 after global route (47,809 routed in run 36) | 53 |
+| Cells, top's own logic | <= 20,000 (10,000 planned) | 18,756 synthesised | flow synthesis |
+| Utilisation at start | bank 46%, order partition 50% | 45.8%, 49.7% | layout check, 32, 59 |
 | Channels between partitions | <= 12 um | 10.152 um, all four | run 27, layout check |
 | Die | 4:3, long side east-west | 464.40 x 349.92 um | run 26 |
-| SLVT share | <= 35% of cells | 0% at every level | layout check |
+| SLVT share | <= 35% of cells | order partition 0.2% (38 of 24,088, threshold swap); bank and top 0% | layout check, 59 |
 | Keep-out, north-east | 45 x 45 um, no cells, no M1-M4 | no cell and no M1-M4 shape after the top's clock tree | run 27, layout check |
-| Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner | func SS setup -385.7 ps, hold -196.5 ps (3,076 endpoints fail at SS); func FF hold -141.2 ps (2,311 endpoints); paths across partition edges setup -165.3 ps, hold -196.5 ps; clk latency spread over the levels 212.5 ps at SS | `make check-flat`, run 49 |
-| Scan chains | every flop on a chain, shift through every chain | bank 8,336 and 311 flops, order partition 4,469 and 319, shifted on the routed databases; top 43,812 and 1,916 on its placed database | runs 32, 28, 26 |
+| Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner | func SS setup -385.7 ps, hold -196.5 ps; func FF hold -141.2 ps; every port net now joined | `make check-flat`, run 49 |
+| Scan chains | every flop on a chain, shift through every chain | order partition 4,469 and 319 flops shifted on its routed database (run 59); bank 8,336 and 311 (run 32); top 43,812 and 1,916 placed (run 26) | `make check-scanshift` |
+| ECO 2, order partition | equivalent to its patched RTL, at most 2% of cells added or moved, sign-off | see the ECO section below | |
 
 ## What is closed and what is open
 
-The design is **not signed off**. Every miss that is known is listed in
+The design is **not signed off**: the order partition is, the bank and the
+top are not. Every miss that is known is listed in
 [signoff/pending](signoff/pending).
 
-Closed: the specification and interface, three rounds of design review with
-their tests ([doc/design_review.rst](doc/design_review.rst)), the two Murphi
-models, the Python reference model, the RTL of all three levels (frozen), the
-bench and its figures, coverage, the mutant bars at every level, constraints
-for the functional and shift modes, the die outline, the scan chains through
-the whole hierarchy, both partitions routed to GDS with their hand-off
-views, and the top routed to GDS on those views. On the routed partitions
-the bench, gate-level simulation, equivalence, RTL checks, structure,
-crossings, macros, grid, power, IR drop, corners, parasitics and the SDC
-checks pass in `signoff run`; on the routed top, the same checks but macros
-pass (runs 40, 45 and 46).
+Closed: the specification and interface, the design review with its tests
+([doc/design_review.rst](doc/design_review.rst)), the two Murphi models, the
+Python reference model, the RTL of all three levels with its changes after
+freeze, the bench and its figures, coverage and the mutant bars at every
+level, constraints for the functional and shift modes with derived port
+minimum delays, the die outline, the scan chains through the whole
+hierarchy, the ECO patches and their tests, and the order partition, which
+`signoff run` passes whole and with `--release` (runs 59 and 60) and whose
+own checks (scan shift, layout targets) pass.
 
 Open:
 
-- The bank's routing. Its global route holds 208,924 overflows, so its
-  detailed route stopped after two passes with 68,476 violations in the
-  database, 78% of them in the north band. The vertical layers overflow from
-  the north pins to mid-channel: hold buffers on port inputs and scan links,
-  the release beats' fan-out from `rls_data` and the context queue all run
-  between the north pins and logic spread down the 45 um channel
-  ([runs/11_first_full_pass.rst](runs/11_first_full_pass.rst)). Its setup,
-  hold, slew and clock-slew misses follow from the same route.
-- The order partition: 1,497 router violations, 126 DRC markers and 61 shorts
-  at its north pins; setup -92.8 ps on `lst_desc` inputs through three hold
-  buffers each, and -87.0 ps at the `ctx_pop` outputs.
-- The top: rebuilt from its clock tree with the partitions fed by a tree
-  of their own in the south strip and timed on the routed hand-off views
-  (run 39), routed to GDS with 886 router violations left. Its whole
-  sign-off run was stopped by the kernel for memory (run 40: the command's
-  own process held 46.5 GB of 47 while it cut the GDS for DRC), so every
-  check then ran in groups (runs 45 to 48), which give no verdict. Open
-  there: setup -254.9 ps and slew up to 531.4 ps on nets that cross the
-  partition row, where no row takes a repeater (the worst path, the dispatch
-  valid into the ring's dispatch count, is gone from the RTL after freeze,
-  which now counts beside the dispatch port; no top has been built from it); hold -119.4 ps at FF (the
-  partitions, matched to the top's registers at SS, take their clock later
-  at FF, and hold was not repaired at global route in this build); 32
-  endpoints that the banks' tied `ar_entry` bits leave untimed (the RTL
-  after freeze sizes the entry field to `FILL_ENTRIES`, so those bits are
-  gone; no top has been built from it); the partitions' abstracts that the
-  top was placed with differ from the routed ones; 855 router violations at the north
-  pins; clock skew and slew at `u_axi`; DRC (60,089 markers in the 40 of 329
-  windows checked before it was stopped for time). Sign-off's LVS of the top
-  needs more than the machine's 47 GB (its process reached 49.0 GB alone),
-  so it stays open as a 'tool:' row. A tree for each strip and hold repair
-  at global route are in the top's flow for its next build (trial run 44:
-  hold -24.5 ps and setup -234.5 ps after global route, against -83.3 and
-  -378.5 ps in run 39); see
-  [runs/12_clock_branches.rst](runs/12_clock_branches.rst).
-- Flat timing across the hierarchy fails (run 49), and reads 16 lines of
-  SPEF warnings in which the bank's `ctx_valid` port net does not join the
-  top's. The IR-drop share per level and the two ECOs are open.
-- Setup after the bank's clock tree: the bank's `rls_data` and `evt_desc`
-  inputs each fanned out to eight (four) gated entries instead of one flop
-  beside the pin. The RTL now has a port register on every `evt_*` and
-  `rls_*` pin bit (a change after freeze, specification, "Partition
-  interfaces"); no bank has been built from it yet.
+- The bank's routing. Port registers on its `evt_*` and `rls_*` pins and the
+  derived port minimum delays cut its hold buffers at the tree from 4,566
+  endpoints to about 1,000 and its global-route overflow from 208,924 to
+  14,119 (run 53), and a larger south band to 5,662 (run 57). The overflow is
+  now in the bands at the columns' east ends, where the AXI write data and
+  the context pins meet the line RAMs. The bank needs a floorplan that
+  routes before it is routed again
+  ([runs/14_closure.rst](runs/14_closure.rst)).
+- The top: not rebuilt since run 39, because it is placed on the routed
+  partitions' abstracts and the bank is not routed. Its flow now has
+  repeater rows in the channels (trial run 54: slew misses 951 to 71 after
+  repair, no overflow), a tree for each strip and hold repair at global
+  route. Spreading the north pins routed without overflow but put the
+  dispatch outputs 293 to 343 ps over (trial runs 54 and 58), through an
+  adder placed beside the ring node; the count now takes a registered copy
+  of the valid, and the pins stay together until a top is built from it.
+- The top's sign-off: even with 64 GB of swap the kernel stopped its whole
+  run (run 50) and its LVS alone (run 55, 113.4 GB of address space). LVS
+  stays open as a 'tool:' row; DRC of the top takes about 3.5 hours.
+- Flat timing across the hierarchy fails (run 49, every port net joined
+  since); the IR-drop share per level is measured but not split; the
+  reset-assertion share (own row `reset_assertion_ports`).
+- ECO 1 on the bank (its base is not routed) and the ECO revision of the
+  top; the hand-off views of the ECO revision beyond the order partition.
 
 Known weaknesses:
 
@@ -132,28 +108,16 @@ Known weaknesses:
   of flows over the banks.
 - The W path that the top pulls from the banks carries about four beats in
   seven cycles, and no run measures eviction bandwidth.
-- Banks 1 and 3 were planned mirrored so that each pair's context pins meet
-  over their channel. A mirrored bank's M3 pins stand half a track off the
-  top's grid and the router could not reach them, so every bank is upright
-  and the context paths of banks 0 and 1 (2 and 3) meet in the north strip
-  instead.
-- The top has no cell beside the partitions outside the west strip: with the
-  partitions on M1 to M6 and M7 running north to south only, a net between
-  two channels can only go round through a strip.
-- The top is placed on the partitions' placed abstracts and views, and
-  routed on the routed hand-off views; sign-off's `macros` check finds the
-  two abstracts differ (obstructions).
-- A hold repair on the routed database (`flow/scripts/eco_hold.tcl`) mends
-  hold in its trial but its detailed route then takes up the whole top
-  again, so no level uses it yet.
-- The top's functional constraints give `scan_en` a multicycle of 8 from its
-  port in the flow's reading. The scan shift simulation asserts that its own
-  test procedure lets no clock rise within 9,408 ps after a change of
-  `scan_en` (`scan_enable_check`), and CI runs that procedure without a
-  design. A tester's program is not checked, and sign-off holds `scan_en`
-  constant in both modes, so no sign-off run times the `scan_en` tree.
-- The paths from the reset pins through the gate flops' asynchronous set to
-  the outputs are not timed by sign-off (own row `reset_assertion_ports`).
+- Every bank stands upright: a mirrored bank's M3 pins stand half a track
+  off the top's grid and the router could not reach them, so the context
+  paths of banks 0 and 1 (2 and 3) meet in the north strip.
+- The scan_en multicycle of the top's flow rests on an assertion in the scan
+  shift simulation (`scan_enable_check`), which checks the project's own
+  shift procedure, not a tester's program.
+- The threshold swap reports its own timing off after swaps under SPEF
+  parasitics, so it reads the parasitics back after each pass.
+- The ECO's layout flow routes its nets alone with every other net held, and
+  leaves a few router violations of its own for the final route to clear.
 
 ## Layout of the repository
 
