@@ -185,10 +185,47 @@ slew 56.6 ps, 0 router violations, 0 DRC markers, IR drop 0.95% (6.6 mV),
 shift through both chains (4,469 and 319 flops) and the layout targets (SLVT
 38 of 24,088 cells).
 
+Run 60 is the same configuration with ``--release``, which also passes
+(28 checks, the record among them). Run 63 repeated run 59 unchanged, after
+a dry run of ``make signoff`` (``make -n``) had started the sign-off
+commands themselves, since their recipe calls ``$(MAKE)``, and emptied run
+59's folder before it was stopped.
+
+ECO 2 on the signed-off order partition (run 62)
+------------------------------------------------
+
+``make eco-order`` applied the replay threshold (``eco/eco2/rtl.patch``) to a
+copy of run 56's routed database: synthesis of the patched RTL, the changed
+registers' fan-in cones copied in, spares taken, new cells placed with the
+standing cells locked, the ECO's nets routed alone with every other net held
+as special wiring, then the final stage, GDS and hand-off views. Two fixes
+were needed on the way: the ECO's sessions read the SLVT cells' LEF, and the
+database rebuilt from DEF gets its supply rules again (the first sign-off
+run found 174,756 fill pins on no supply net).
+
+``signoff run signoff/acs_order_eco.toml`` (run 62):
+
+.. code-block:: text
+
+   PASS  goals        3 of 3 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  equiv        6 of 6 items passed
+   FAIL  routing      4 of 12 items passed   83 shorts on M2, 51 in the routing check
+   FAIL  slack        41 of 42 items passed  -14.6 ps, 4 of 9,848 endpoints
+   FAIL  frozen       4 of 6 items passed    50 clock-tree cells removed
+
+The ECO is equivalent to its patched RTL, keeps the bench, and adds or moves
+294 cells of the 481 allowed. Its route is not clean: the old M2 wires that
+run over the newly placed cells were held, so they short to the new cells'
+pins. The fix is to route again every net whose M1 or M2 shapes cross a new
+cell. The sweep of dead cells also removed 50 cells that the frozen clock
+tree holds, which the ECO must keep.
+
 Not run or not measured
 -----------------------
 
-The bank's detailed route (its global route overflows), a top build from
+ECO 1 (the bank is not routed), the top's ECO revision, the bank's detailed
+route (its global route overflows), a top build from
 the RTL after freeze (it needs a routed bank), the top's whole sign-off run
 alone (about four hours of the machine), and flat timing of the new order
 partition with the other levels. The reset assertion share (own row

@@ -91,4 +91,7 @@ Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps) 
 57   acs_bank    trial       global route         -160.0    -7.62     -80.8      5,662                         14_closure
 58   acs         trial       global route, ideal  -325.4    -2.92                0                             14_closure
 59   acs_order   24,088      sign-off PASS        +8.9      0.00      +2.5                 0        3,586 um2  14_closure
+60   acs_order   24,088      sign-off --release   +8.9      0.00      +2.5                 0        3,586 um2  14_closure
+62   acs_order   ECO 2       sign-off             -14.6               +2.5                 51                  14_closure
+63   acs_order   24,088      sign-off PASS        +8.9      0.00      +2.5                 0        3,586 um2  14_closure
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================

@@ -82,7 +82,7 @@ SIGNOFF_OWN := check-fourstate check-fourstate-selftest check-floorplan check-se
 .PHONY: signoff signoff-build signoff-levels
 signoff: signoff-build
 	@failed=""; \
-	for level in $(SIGNOFF_LEVELS); do \
+	for level in $(SIGNOFF_LEVELS) $(SIGNOFF_ECO_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_WORK)/signoff/$$level || failed="$$failed $$level"; \
 	done; \
 	for level in $(SIGNOFF_LEVELS); do \
@@ -95,4 +95,10 @@ signoff: signoff-build
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
 
+# The ECO revision: each partition's change on a copy of its routed
+# database, then the top on their views
+SIGNOFF_ECO_LEVELS := acs_bank_eco acs_order_eco acs_eco
+
 signoff-build: route-all flow-pictures route-pictures
+	$(MAKE) --no-print-directory eco-all
+	$(MAKE) --no-print-directory $(addprefix eco-design-,acs_bank acs_order acs)

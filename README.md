@@ -54,7 +54,8 @@ derates.
 | Keep-out, north-east | 45 x 45 um, no cells, no M1-M4 | no cell and no M1-M4 shape after the top's clock tree | run 27, layout check |
 | Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner | func SS setup -385.7 ps, hold -196.5 ps; func FF hold -141.2 ps; every port net now joined | `make check-flat`, run 49 |
 | Scan chains | every flop on a chain, shift through every chain | order partition 4,469 and 319 flops shifted on its routed database (run 59); bank 8,336 and 311 (run 32); top 43,812 and 1,916 placed (run 26) | `make check-scanshift` |
-| ECO 2, order partition | equivalent to its patched RTL, at most 2% of cells added or moved, sign-off | see the ECO section below | |
+| ECO 2, order partition | equivalent to its patched RTL, at most 2% of cells added or moved, SIGNOFF PASS | equivalence and bench pass, 294 cells added or moved (at most 481); FAIL on routing (83 shorts on M2 beside new cells), setup -14.6 ps, slew 388 ps at 20 copied gates, 50 clock-tree cells swept | 62 |
+| ECO 1, bank | as ECO 2 | not laid out: the bank's base is not routed | |
 
 ## What is closed and what is open
 
@@ -148,6 +149,10 @@ built-in slang front end, OpenSTA, Verilator, Icarus Verilog and Python 3.
 | `make ci` | the checks of every landing (the test command, run by `.ci/run`; about 14 minutes on 15 cores) |
 | `make model` | the Murphi protocol models, outside CI |
 | `make signoff` | rebuilds every level from a clean checkout and runs the sign-off |
+| `make route-all` | every level to its GDS, the partitions first with their hand-off views |
+| `make handoff REVISION=base` (or `eco`) | the hand-off views of every level (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode) in `build/handoff/` |
+| `make eco-sources`, `make eco-order`, `make eco-bank` | the patched sources of each ECO revision, and each ECO applied to a copy of its partition's routed database |
+| `make check-flat`, `make check-scanshift LEVEL=...`, `make check-layout LEVEL=...` | the project's own checks: flat timing, the scan shift through every chain, the layout targets |
 
 `build/` is the build folder. On a development machine it is a link into
 `/var/cache`, and CI creates it empty.
