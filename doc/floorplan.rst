@@ -96,23 +96,43 @@ The four line RAMs stand in two columns of two at the west and east edges of
 the bank. The kit's RAMs have every pin on the west edge, so the west column
 is mirrored (``MY``) and the east column is upright (``R0``), and both pin
 edges face the channel between the columns, which is about 48 um wide and
-holds the bank's logic. The columns leave bands across the full width at the north and south edges
-for the port flops. The north band takes the context queue ahead of its 587
-context pins as well as the release and list ports, and the south band the
-fill and W data of the AXI ports and the events. The context chains alone
-overfilled a north band of 20 um, so the columns sit low: the north band takes
-65% of the height that the columns leave, about 26 um, and the south band
-about 14 um.
+holds the bank's logic. The columns leave bands across the full width at the
+north and south edges for the port flops. The north band takes the context
+queue ahead of its 587 context pins as well as the release and list ports,
+and the south band the fill and W data of the AXI ports and the events. The
+south band holds the port flops of 259 W pins and 267 R and B pins, so it
+takes 45% of the height that the columns leave (about 17 um) and the north
+band 55% (about 23 um).
+
+Each datapath bit lives beside one column. Line RAM i holds bytes 16i to
+16i+15 of a line, a 256-bit beat on R, W or the release port is bytes 0 to
+31 or 32 to 63, and the fill and release buffers shift or merge a line one
+beat at a time. Bit k of a beat therefore meets line bits k and k+256, which
+lie in RAMs 0 and 2 for k below 128 and in RAMs 1 and 3 above. RAMs 0 and 2
+form the west column and RAMs 1 and 3 the east column. The low half of every
+beat and context bits 0 to 127 and 256 to 383 have their pins on the west
+half of the bank's edges, the rest on the east half, so no data bit crosses
+the channel and the context queue and W and R port flops spread over the
+whole width of their bands.
+
+This arrangement replaced one with RAMs 0 and 1 in the west column and every
+context pin on the east half of the north edge. There, each beat bit met
+both columns, the context queue's 1,168 flops stood in the band's north-east
+quarter, and the W port flops in the south band's east third. Global route
+overflowed by 14,119 (run 53) and then 5,662 (run 57) in those two corners,
+above and below the east column, where wires between the channel and the
+port flops must run over the RAM on M5 and M6 only.
 
 The tag regfile stands at the north end of the channel, against the east
 column, upright so that its pins face west into the channel. That puts the
-tag loop (regfile read, compare, bypass and write) next to the context
-output at the north-east corner, where the hit leaves for the crossbar.
+tag loop (regfile read, compare, bypass and write) beside the context
+queue's control and its ``ctx_valid`` and ``ctx_desc`` pins in the middle of
+the north edge, where the hit enters the queue.
 
 .. figure:: ../runs/acs_bank_placed.png
 
-   The placed bank, cells coloured by module: the context queue blue at the
-   north-east corner, the event buffer orange, the fill entries green, the tag
+   The placed bank, cells coloured by module: the context queue blue along
+   the north band, the event buffer orange, the fill entries green, the tag
    loop purple, the ring registers teal and the release merge yellow. The
    memories are dark blue, the pins red.
 
@@ -159,19 +179,26 @@ the north and south edges, M4 on the west edge of the top), so pins on one
 layer are at least two tracks apart. Each group covers the span of the edge
 given below, as fractions of the edge from its west or south end.
 
-Bank pins:
+Bank pins, with each bus's bits split by line RAM column as above:
 
 =====  ===========  ======================================================  ======
 Edge   Span         Ports                                                   Pins
 =====  ===========  ======================================================  ======
-north  0.005-0.165  ``lst_*``, ``rpl_*``, ``ctx_ready``, ``ctx_pop``        145
-north  0.170-0.495  ``rls_*``                                               300
-north  0.505-0.995  ``ctx_*`` context outputs                               587
-south  0.02-0.12    ``evt_*``                                               73
-south  0.13-0.42    ``r_*``, ``b_*``                                        271
-south  0.43-0.57    clocks, resets, ring, scan, ``init_done``               28
-south  0.58-0.66    ``ar_*``, ``aw_*``                                      72
-south  0.67-0.99    ``w_*``                                                 259
+north  0.005-0.144  ``lst_*``, ``rpl_*``, ``ctx_ready``, ``ctx_pop``        145
+north  0.144-0.282  ``rls_data[0:127]``, ``rls_mask[0:15]``                 144
+north  0.282-0.495  ``ctx_data[0:127]``, ``ctx_data[256:383]``              256
+north  0.505-0.580  ``ctx_valid``, ``ctx_desc``, ``ctx_way``, ``ctx_set``,  75
+                    ``ctx_unlocked``, ``ctx_error``
+north  0.580-0.830  ``ctx_data[128:255]``, ``ctx_data[384:511]``            256
+north  0.830-0.995  ``rls_data[128:255]``, ``rls_mask[16:31]``, other       156
+                    ``rls_*``
+south  0.005-0.105  ``evt_*``                                               73
+south  0.105-0.295  ``r_data[0:127]``, other ``r_*``, ``b_*``               139
+south  0.295-0.470  ``w_data[0:127]``                                       128
+south  0.470-0.530  clocks, resets, ring, scan, ``init_done``               28
+south  0.530-0.716  ``w_data[128:255]``, other ``w_*``                      131
+south  0.716-0.898  ``r_data[128:255]``                                     128
+south  0.898-0.995  ``ar_*``, ``aw_*``                                      68
 =====  ===========  ======================================================  ======
 
 Each port's flop, with the inverters and buffers between it and its pin, is
@@ -186,11 +213,9 @@ along, so that the gate opens beside its pin. For example, ``evt_credit`` leaves
 the tag loop at the north end of the bank for a pin on the south edge, and its
 flop, inverter, gate, gate flop and buffers stand within 3 um of that pin.
 
-The context pins take the east half of the north edge. The list channel to the order partition takes the west
-corner, next to the order partition for banks 1 and 2. The W data takes the
-east part of the south edge for the same reason as the contexts: W is merged
-per pair in the south strip. The clock pins sit in the middle of the south
-edge, so a mirrored copy has its clock pin at the same place.
+The list channel to the order partition takes the west corner of the north
+edge, next to the order partition for banks 2 and 3. The clock pins sit in the
+middle of the south edge, below the channel.
 
 Order partition pins: the list channels, context counts, grants and replay
 strobes of banks 0 and 1 take the west part of the north edge (0.02-0.40),

@@ -4,6 +4,7 @@ import argparse
 import fnmatch
 import json
 import os
+import re
 import subprocess
 import sys
 import tempfile
@@ -33,7 +34,8 @@ TARGETS = {
         "pin_sides": [("north", ["ctx_valid", "ctx_desc*", "ctx_data*", "ctx_way", "ctx_set*", "ctx_unlocked",
                                  "ctx_error", "rls_*"]),
                       ("south", ["ar_*", "aw_*", "w_*", "r_*", "b_*", "evt_*"])],
-        "east_half": ["ctx_valid", "ctx_desc*", "ctx_data*", "ctx_way", "ctx_set*", "ctx_unlocked", "ctx_error"],
+        "column_halves": {"ctx_data": 512, "rls_data": 256, "r_data": 256, "w_data": 256},
+        "west_column": ["g_line_ram[0]", "g_line_ram[2]"],
         "macros": {"fakeram_256x128": 4, "fakeregfile_128x64": 1},
         "facing": ["fakeram_256x128"],
         "north_end": ["fakeregfile_128x64"],
@@ -68,6 +70,16 @@ class Report:
 
 def matches(name, patterns):
     return any(fnmatch.fnmatchcase(name, pattern.replace("[", "[[]")) for pattern in patterns)
+
+
+def column_half(bit):
+    """Line RAMs 0 and 2 (bytes 0-15 and 32-47) stand in the west column."""
+    return "west" if (bit // 128) % 2 == 0 else "east"
+
+
+def bus_bit(name, buses):
+    found = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+    return int(found.group(2)) if found and found.group(1) in buses else None
 
 
 def layer_index(name):
@@ -148,9 +160,22 @@ def check_settings(report, level, target, values, plan):
             if matches(port, patterns) or any(fnmatch.fnmatchcase(pattern, port) for pattern in patterns):
                 if side != wanted:
                     wrong.append(f"{port} {side} (wants {wanted})")
-                elif port in target.get("east_half", []) and low < 0.5:
-                    wrong.append(f"{port} from {low} of the edge (wants the east half)")
                 break
+    # bus bits on the half of the edge beside their line RAM column
+    covered = {bus: set() for bus in target.get("column_halves", {})}
+    for side, low, high, port in plan:
+        found = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", port)
+        if found and found.group(1) in covered:
+            bus, first, last = found.group(1), int(found.group(2)), int(found.group(3))
+            halves = {column_half(bit) for bit in range(first, last + 1)}
+            covered[bus].update(range(first, last + 1))
+            if len(halves) != 1:
+                wrong.append(f"{port} spans both columns")
+            elif (halves == {"west"} and high > 0.5) or (halves == {"east"} and low < 0.5):
+                wrong.append(f"{port} over {low}-{high} of the edge (wants the {halves.pop()} half)")
+    for bus, width in target.get("column_halves", {}).items():
+        if len(covered[bus]) != width:
+            wrong.append(f"{bus} has {len(covered[bus])} of {width} bits in ranges by column")
     report.item("settings pin sides", not wrong and bool(plan),
                 "no pin plan" if not plan else ("every planned port on its side" if not wrong else "; ".join(wrong[:6])))
 
@@ -200,10 +225,12 @@ def check_database(report, level, target, facts, unstitched):
                     sides = {pin_side(shape["bbox"], die) for shape in pin["shapes"]} or {"unplaced"}
                     if sides != {wanted}:
                         wrong.append(f"{pin['name']} {'/'.join(sorted(sides))} (wants {wanted})")
-                    elif matches(pin["name"], target.get("east_half", [])):
+                    elif bus_bit(pin["name"], target.get("column_halves", {})) is not None:
                         middle = (die[0] + die[2]) / 2
-                        if any(shape["bbox"][0] < middle for shape in pin["shapes"]):
-                            wrong.append(f"{pin['name']} west of the middle (wants the east half)")
+                        half = column_half(bus_bit(pin["name"], target["column_halves"]))
+                        centres = [(shape["bbox"][0] + shape["bbox"][2]) / 2 for shape in pin["shapes"]]
+                        if any((centre < middle) != (half == "west") for centre in centres):
+                            wrong.append(f"{pin['name']} off the {half} half")
                     break
         report.item("pin sides", not wrong, "every port on its side" if not wrong else
                     f"{len(wrong)} ports: " + "; ".join(wrong[:6]))
@@ -230,8 +257,12 @@ def check_database(report, level, target, facts, unstitched):
                     wrong.append(f"{macro['name']} {macro['orient']} has its pins on the {'east' if pins_east else 'west'}, away from the logic")
             if macro["master"] in target["north_end"] and (y0 + y1) / 2 < core[1] + 0.75 * (core[3] - core[1]):
                 wrong.append(f"{macro['name']} stands below the north quarter of the core")
+            if macro["master"] in target["facing"] and "west_column" in target:
+                west = any(macro["name"].replace("\\", "").startswith(name) for name in target["west_column"])
+                if west != ((x0 + x1) / 2 < centre):
+                    wrong.append(f"{macro['name']} in the {'east' if west else 'west'} column")
         report.item("macro orientation", not wrong,
-                    "every memory's pins face the logic" if not wrong else "; ".join(wrong[:6]))
+                    "every memory's pins face the logic, line RAMs in their columns" if not wrong else "; ".join(wrong[:6]))
 
     # hardened blocks at the top
     if "blocks" in target:

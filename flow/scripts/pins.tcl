@@ -18,6 +18,18 @@ set port_names [lsort -dictionary $port_names]
 foreach {side from to patterns} $pin_plan {
   set names {}
   foreach pattern $patterns {
+    # A bus range, bus[low:high], takes those bits in order
+    if {[regexp {^([A-Za-z0-9_]+)\[([0-9]+):([0-9]+)\]$} $pattern -> bus low high]} {
+      for {set bit $low} {$bit <= $high} {incr bit} {
+        set name "$bus\[$bit\]"
+        if {[$block findBTerm $name] eq "NULL" || [info exists side_of($name)]} {
+          error "pins: $name of $pattern is no port or is placed twice"
+        }
+        lappend names $name
+        set side_of($name) $side
+      }
+      continue
+    }
     foreach name $port_names {
       if {[info exists side_of($name)]} {
         continue
