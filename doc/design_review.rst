@@ -320,3 +320,91 @@ yet.
      - The port register is not a place. The top sends only against a free
        place, and the transfer takes that place over at the next edge.
      - ``test=exhaust`` (a full event buffer in one bank); ``test=credits``.
+
+Bank floorplan by line RAM column
+---------------------------------
+
+The bank's global route overflowed above and below the east column (runs 53
+and 57), so its pins were planned again. The first plan moved RAMs 0 and 2
+into the west column and split every bus by column. It was reviewed by
+reading before it was built, and the cases below were worked through it with
+the pin positions that its settings give and run 53's database. The plan in
+the floorplan document ("Context bank", "Pins") is the one that followed. It
+takes the fixes below and was not reviewed again before run 64.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - B1
+     - The first plan put ``r_data[174:255]``, ``ar_*`` and ``aw_*`` in the
+       south-east corner, so 150 port bits still stood east of the east
+       column's edge (x = 66.96 um), against 169 W bits in run 53, and the
+       east release pins moved in above RAM 3. The pins in run 53's two
+       overflow boxes fell only from 324 to 290 (south) and 493 to 409
+       (north).
+     - medium
+     - The R and W data take the south edge over the channel only
+       (0.089 um a pin), and the columns' feet keep the control pins (84
+       west, 71 east). The floorplan check holds beat data between the
+       columns.
+     - Bank global route, overflow by region (run 64).
+   * - B2
+     - With RAMs 0 and 2 in one column, beat bit k's two line bits (k and
+       k+256) lie a RAM row apart (86.4 um, for example ``wd_in[5]`` at
+       y = 57.94 and 144.34 um), so the fill and release slices add at least
+       512 nets to the cut between the RAM rows, which has about 2,340
+       vertical tracks in the channel.
+     - medium
+     - RAMs 0 and 1 stay in the west column, so each beat bit's slice stays
+       in one RAM row across the channel. The context pins split by column
+       instead. The document derives the cut between the rows (about 760
+       nets against about 2,570 tracks).
+     - Bank global route (run 64).
+   * - B3
+     - The check did not hold the release mask to its halves: with the mask
+       halves swapped the settings check still passed.
+     - low
+     - The release data and mask now belong with R and W over the channel,
+       and the check holds all four buses there, in the settings and on the
+       database.
+     - ``make check-selftest``, bank columns case.
+   * - B4
+     - No committed input showed the new rules failing. The bank's bad case
+       already failed the same items through older rules, and its RAMs are
+       not named ``g_line_ram``.
+     - low
+     - The rules report as items of their own (context pins by column, data
+       pins over the channel, line RAM columns), and a DEF and settings
+       file in which only they fail were added.
+     - ``make check-selftest``, bank columns case (5 expected failures).
+   * - B5
+     - The 12 release control pins followed the east data to the far
+       north-east corner, so ``rls_credit`` was 255.4 um from ``rst_n`` and
+       the release set, way and last bits 67.8 um from the tag regfile's
+       read address, which they reach in one cycle.
+     - low
+     - The release control pins stand beside ``ctx_valid`` over the
+       regfile (0.667 to 0.750 of the north edge).
+     - Bank global route setup on the release paths (run 64); reset
+       assertion session on the routed bank.
+   * - B6
+     - The document put the list channel next to the order partition for
+       banks 2 and 3, but bank 3 is 105 um from it.
+     - low
+     - The text was corrected.
+     - None, text only.
+
+Cases that held: every RTL mapping of line bits to RAMs (fill shift, victim
+stage, W mux, release merge, ``ctx_data`` from ``line_data``), the macro
+order, the pin counts (1,032 north, 695 south, each port once), the pin
+pitch (at least 0.071 um a pin against 0.054 um), the band heights (16.20
+and 22.92 um), the regfile's 2.44 um gap to RAM 3 (unchanged), the top's
+connections by name on its M3 and M5 tracks, the list channel's length from
+bank 0 (about 200 um), the port budgets, the scan chains, the clock pin
+below the channel, the power grid and the ECO 1 patch.

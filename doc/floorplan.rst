@@ -101,27 +101,45 @@ north and south edges for the port flops. The north band takes the context
 queue ahead of its 587 context pins as well as the release and list ports,
 and the south band the fill and W data of the AXI ports and the events. The
 south band holds the port flops of 259 W pins and 267 R and B pins, so it
-takes 45% of the height that the columns leave (about 17 um) and the north
-band 55% (about 23 um).
+takes 45% of the height that the columns leave (16.2 um once the columns
+stand on the 2.16 um grid) and the north band 55% (22.9 um).
 
-Each datapath bit lives beside one column. Line RAM i holds bytes 16i to
-16i+15 of a line, a 256-bit beat on R, W or the release port is bytes 0 to
-31 or 32 to 63, and the fill and release buffers shift or merge a line one
-beat at a time. Bit k of a beat therefore meets line bits k and k+256, which
-lie in RAMs 0 and 2 for k below 128 and in RAMs 1 and 3 above. RAMs 0 and 2
-form the west column and RAMs 1 and 3 the east column. The low half of every
-beat and context bits 0 to 127 and 256 to 383 have their pins on the west
-half of the bank's edges, the rest on the east half, so no data bit crosses
-the channel and the context queue and W and R port flops spread over the
-whole width of their bands.
+Line RAM i holds bytes 16i to 16i+15 of a line, so RAMs 0 and 1 in the west
+column hold the low half of every line and RAMs 2 and 3 in the east column
+the high half. The context bits follow their RAMs. Bits 0 to 255 have their
+pins over the west column's end and bits 256 to 511 over the east column's
+end, and each half of the context queue sits in the band beside the RAM pins
+that feed it. A 256-bit beat on R, W or the release port is bytes 0 to 31 or
+32 to 63 of the line, and the fill and release buffers shift or merge a line
+a beat at a time, so beat bit k meets line bits k and k+256 in one RAM row,
+one in each column. Its logic lies across the channel, and its pins stand
+over the channel. R and W bits alternate in groups of 16, because a fill
+slice takes R bit k and gives W bit k. The columns' feet on the south edge
+keep the control pins (events, R and B control, AR, AW and W control), and
+the release control pins stand beside ``ctx_valid`` in the middle of the
+north edge, near the tag regfile's read address that they reach in one
+cycle.
 
-This arrangement replaced one with RAMs 0 and 1 in the west column and every
-context pin on the east half of the north edge. There, each beat bit met
-both columns, the context queue's 1,168 flops stood in the band's north-east
-quarter, and the W port flops in the south band's east third. Global route
-overflowed by 14,119 (run 53) and then 5,662 (run 57) in those two corners,
-above and below the east column, where wires between the channel and the
-port flops must run over the RAM on M5 and M6 only.
+The wires between the two RAM rows cross the channel at about y = 102 um:
+the 256 context bits of the bottom row going north, R and W of the top row's
+beat bits (256) going south, and the release data of the bottom row's bits
+(144 with the mask) coming from the north, about 760 nets with control. The
+cut has 1,335 M3 and 1,000 M5 tracks in the channel and 696 M5 tracks over
+the RAMs, about 2,570 once 15% is held back, so it is about 30% full before
+the channel's own logic. Putting RAMs 0 and 2 in one column instead would
+keep each beat bit beside one column, but its two line bits would then be a
+RAM row apart (86.4 um), and the fill and release slices would add at least
+512 nets to that cut.
+
+This arrangement replaced one with every context pin on the east half of the
+north edge and the W pins under the east column. The context queue's 1,168
+flops then stood in the band's north-east quarter, the west column's 256
+context bits crossed the channel in the band, and the W port flops filled
+the south band's east third, where their wires to the channel run over the
+RAM on M5 and M6 only. Global route overflowed by 14,119 (run 53) and then
+5,662 (run 57, with the larger south band), nearly all of it above and below
+the east column (14,105 of run 53's overflows lay in the boxes between
+x = 50 and 85 um south of y = 40 um and north of y = 180 um).
 
 The tag regfile stands at the north end of the channel, against the east
 column, upright so that its pins face west into the channel. That puts the
@@ -179,26 +197,24 @@ the north and south edges, M4 on the west edge of the top), so pins on one
 layer are at least two tracks apart. Each group covers the span of the edge
 given below, as fractions of the edge from its west or south end.
 
-Bank pins, with each bus's bits split by line RAM column as above:
+Bank pins:
 
 =====  ===========  ======================================================  ======
 Edge   Span         Ports                                                   Pins
 =====  ===========  ======================================================  ======
-north  0.005-0.144  ``lst_*``, ``rpl_*``, ``ctx_ready``, ``ctx_pop``        145
-north  0.144-0.282  ``rls_data[0:127]``, ``rls_mask[0:15]``                 144
-north  0.282-0.495  ``ctx_data[0:127]``, ``ctx_data[256:383]``              256
-north  0.505-0.580  ``ctx_valid``, ``ctx_desc``, ``ctx_way``, ``ctx_set``,  75
-                    ``ctx_unlocked``, ``ctx_error``
-north  0.580-0.830  ``ctx_data[128:255]``, ``ctx_data[384:511]``            256
-north  0.830-0.995  ``rls_data[128:255]``, ``rls_mask[16:31]``, other       156
-                    ``rls_*``
-south  0.005-0.105  ``evt_*``                                               73
-south  0.105-0.295  ``r_data[0:127]``, other ``r_*``, ``b_*``               139
-south  0.295-0.470  ``w_data[0:127]``                                       128
-south  0.470-0.530  clocks, resets, ring, scan, ``init_done``               28
-south  0.530-0.716  ``w_data[128:255]``, other ``w_*``                      131
-south  0.716-0.898  ``r_data[128:255]``                                     128
-south  0.898-0.995  ``ar_*``, ``aw_*``                                      68
+north  0.005-0.250  ``ctx_data[0:255]``                                     256
+north  0.250-0.390  ``lst_*``, ``rpl_*``, ``ctx_ready``, ``ctx_pop``        145
+north  0.390-0.667  ``rls_data``, ``rls_mask``                              288
+north  0.667-0.750  release control, ``ctx_valid``, ``ctx_desc``,           87
+                    ``ctx_way``, ``ctx_set``, ``ctx_unlocked``,
+                    ``ctx_error``
+north  0.750-0.995  ``ctx_data[256:511]``                                   256
+south  0.005-0.220  ``evt_*``, R and B control                              84
+south  0.220-0.486  ``r_data[0:127]``, ``w_data[0:127]``, 16 bits at a      256
+                    time
+south  0.486-0.514  clocks, resets, ring, scan, ``init_done``               28
+south  0.514-0.780  ``r_data[128:255]``, ``w_data[128:255]``                256
+south  0.780-0.995  W control, ``ar_*``, ``aw_*``                           71
 =====  ===========  ======================================================  ======
 
 Each port's flop, with the inverters and buffers between it and its pin, is
@@ -213,9 +229,8 @@ along, so that the gate opens beside its pin. For example, ``evt_credit`` leaves
 the tag loop at the north end of the bank for a pin on the south edge, and its
 flop, inverter, gate, gate flop and buffers stand within 3 um of that pin.
 
-The list channel to the order partition takes the west corner of the north
-edge, next to the order partition for banks 2 and 3. The clock pins sit in the
-middle of the south edge, below the channel.
+The list channel to the order partition sits west of the middle of the north
+edge. The clock pins sit in the middle of the south edge, below the channel.
 
 Order partition pins: the list channels, context counts, grants and replay
 strobes of banks 0 and 1 take the west part of the north edge (0.02-0.40),

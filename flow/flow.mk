@@ -2,9 +2,9 @@
 # Every stage runs again only when the hash of its inputs changes.
 
 FLOW_BUILD := $(CURDIR)/build/flow
-# Threads are pinned per level, because placement differs with their number:
-# the partitions run side by side with 4 each, the top alone with 8.
-THREADS_acs_bank = 4
+# Threads are pinned per level, because placement differs with their number.
+# The bank, the largest partition and the last to route, takes 8.
+THREADS_acs_bank = 8
 THREADS_acs_order = 4
 THREADS_acs = 8
 FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)

@@ -34,8 +34,10 @@ TARGETS = {
         "pin_sides": [("north", ["ctx_valid", "ctx_desc*", "ctx_data*", "ctx_way", "ctx_set*", "ctx_unlocked",
                                  "ctx_error", "rls_*"]),
                       ("south", ["ar_*", "aw_*", "w_*", "r_*", "b_*", "evt_*"])],
-        "column_halves": {"ctx_data": 512, "rls_data": 256, "r_data": 256, "w_data": 256},
-        "west_column": ["g_line_ram[0]", "g_line_ram[2]"],
+        "column_halves": {"ctx_data": 512},
+        "channel_buses": ["r_data", "w_data", "rls_data", "rls_mask"],
+        "channel_span": (0.22, 0.78),
+        "west_column": ["g_line_ram[0]", "g_line_ram[1]"],
         "macros": {"fakeram_256x128": 4, "fakeregfile_128x64": 1},
         "facing": ["fakeram_256x128"],
         "north_end": ["fakeregfile_128x64"],
@@ -72,9 +74,9 @@ def matches(name, patterns):
     return any(fnmatch.fnmatchcase(name, pattern.replace("[", "[[]")) for pattern in patterns)
 
 
-def column_half(bit):
-    """Line RAMs 0 and 2 (bytes 0-15 and 32-47) stand in the west column."""
-    return "west" if (bit // 128) % 2 == 0 else "east"
+def column_half(bit, width):
+    """Line RAMs 0 and 1, the low half of a line, stand in the west column."""
+    return "west" if bit < width // 2 else "east"
 
 
 def bus_bit(name, buses):
@@ -161,23 +163,37 @@ def check_settings(report, level, target, values, plan):
                 if side != wanted:
                     wrong.append(f"{port} {side} (wants {wanted})")
                 break
-    # bus bits on the half of the edge beside their line RAM column
-    covered = {bus: set() for bus in target.get("column_halves", {})}
-    for side, low, high, port in plan:
-        found = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", port)
-        if found and found.group(1) in covered:
-            bus, first, last = found.group(1), int(found.group(2)), int(found.group(3))
-            halves = {column_half(bit) for bit in range(first, last + 1)}
-            covered[bus].update(range(first, last + 1))
-            if len(halves) != 1:
-                wrong.append(f"{port} spans both columns")
-            elif (halves == {"west"} and high > 0.5) or (halves == {"east"} and low < 0.5):
-                wrong.append(f"{port} over {low}-{high} of the edge (wants the {halves.pop()} half)")
-    for bus, width in target.get("column_halves", {}).items():
-        if len(covered[bus]) != width:
-            wrong.append(f"{bus} has {len(covered[bus])} of {width} bits in ranges by column")
     report.item("settings pin sides", not wrong and bool(plan),
                 "no pin plan" if not plan else ("every planned port on its side" if not wrong else "; ".join(wrong[:6])))
+
+    # context bits on the half of the north edge beside their line RAMs
+    if "column_halves" in target:
+        wrong = []
+        covered = {bus: set() for bus in target["column_halves"]}
+        for side, low, high, port in plan:
+            found = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", port)
+            if found and found.group(1) in covered:
+                bus, first, last = found.group(1), int(found.group(2)), int(found.group(3))
+                halves = {column_half(bit, target["column_halves"][bus]) for bit in range(first, last + 1)}
+                covered[bus].update(range(first, last + 1))
+                if len(halves) != 1:
+                    wrong.append(f"{port} spans both columns")
+                elif (halves == {"west"} and high > 0.5) or (halves == {"east"} and low < 0.5):
+                    wrong.append(f"{port} over {low}-{high} of the edge (wants the {halves.pop()} half)")
+        for bus, width in target["column_halves"].items():
+            if len(covered[bus]) != width:
+                wrong.append(f"{bus} has {len(covered[bus])} of {width} bits in ranges by column")
+        report.item("settings context pins by column", not wrong,
+                    "every context bit on its column's half" if not wrong else "; ".join(wrong[:6]))
+
+    # beat data between the columns
+    if "channel_buses" in target:
+        low_limit, high_limit = target["channel_span"]
+        wrong = [f"{port} over {low}-{high}" for side, low, high, port in plan
+                 if matches(port, [bus + "*" for bus in target["channel_buses"]])
+                 and (low < low_limit or high > high_limit)]
+        report.item("settings data pins over the channel", not wrong,
+                    f"beat data within {low_limit}-{high_limit} of the edge" if not wrong else "; ".join(wrong[:6]))
 
 
 def pin_side(shape, die):
@@ -225,15 +241,36 @@ def check_database(report, level, target, facts, unstitched):
                     sides = {pin_side(shape["bbox"], die) for shape in pin["shapes"]} or {"unplaced"}
                     if sides != {wanted}:
                         wrong.append(f"{pin['name']} {'/'.join(sorted(sides))} (wants {wanted})")
-                    elif bus_bit(pin["name"], target.get("column_halves", {})) is not None:
-                        middle = (die[0] + die[2]) / 2
-                        half = column_half(bus_bit(pin["name"], target["column_halves"]))
-                        centres = [(shape["bbox"][0] + shape["bbox"][2]) / 2 for shape in pin["shapes"]]
-                        if any((centre < middle) != (half == "west") for centre in centres):
-                            wrong.append(f"{pin['name']} off the {half} half")
                     break
         report.item("pin sides", not wrong, "every port on its side" if not wrong else
                     f"{len(wrong)} ports: " + "; ".join(wrong[:6]))
+
+        # context bits by column, beat data between the columns
+        middle = (die[0] + die[2]) / 2
+        columns = [macro["bbox"] for macro in facts["macros"] if macro["master"] in target.get("facing", [])]
+        channel = (max((box[2] for box in columns if box[2] < middle), default=die[0]),
+                   min((box[0] for box in columns if box[0] > middle), default=die[2]))
+        off_half = []
+        off_channel = []
+        for pin in facts["pins"]:
+            found = re.fullmatch(r"(\w+)\[(\d+)\]", pin["name"])
+            centres = [(shape["bbox"][0] + shape["bbox"][2]) / 2 for shape in pin["shapes"]]
+            if not found or not centres:
+                continue
+            bus, bit = found.group(1), int(found.group(2))
+            if bus in target.get("column_halves", {}):
+                half = column_half(bit, target["column_halves"][bus])
+                if any((centre < middle) != (half == "west") for centre in centres):
+                    off_half.append(f"{pin['name']} off the {half} half")
+            if bus in target.get("channel_buses", []):
+                if any(centre < channel[0] or centre > channel[1] for centre in centres):
+                    off_channel.append(f"{pin['name']} outside {channel[0]:.2f}-{channel[1]:.2f} um")
+        if "column_halves" in target:
+            report.item("context pins by column", not off_half, "every context bit on its column's half"
+                        if not off_half else f"{len(off_half)} pins: " + "; ".join(off_half[:6]))
+        if "channel_buses" in target:
+            report.item("data pins over the channel", not off_channel, "beat data between the columns"
+                        if not off_channel else f"{len(off_channel)} pins: " + "; ".join(off_channel[:6]))
     else:
         report.skipped("pin sides", f"the architecture fixes no pin side for {level}")
 
@@ -257,12 +294,18 @@ def check_database(report, level, target, facts, unstitched):
                     wrong.append(f"{macro['name']} {macro['orient']} has its pins on the {'east' if pins_east else 'west'}, away from the logic")
             if macro["master"] in target["north_end"] and (y0 + y1) / 2 < core[1] + 0.75 * (core[3] - core[1]):
                 wrong.append(f"{macro['name']} stands below the north quarter of the core")
-            if macro["master"] in target["facing"] and "west_column" in target:
-                west = any(macro["name"].replace("\\", "").startswith(name) for name in target["west_column"])
-                if west != ((x0 + x1) / 2 < centre):
-                    wrong.append(f"{macro['name']} in the {'east' if west else 'west'} column")
         report.item("macro orientation", not wrong,
-                    "every memory's pins face the logic, line RAMs in their columns" if not wrong else "; ".join(wrong[:6]))
+                    "every memory's pins face the logic" if not wrong else "; ".join(wrong[:6]))
+        if "west_column" in target:
+            misplaced = []
+            for macro in facts["macros"]:
+                if macro["master"] not in target["facing"]:
+                    continue
+                west = any(macro["name"].replace("\\", "").startswith(name) for name in target["west_column"])
+                if west != ((macro["bbox"][0] + macro["bbox"][2]) / 2 < centre):
+                    misplaced.append(f"{macro['name']} in the {'east' if west else 'west'} column")
+            report.item("line RAM columns", not misplaced, ", ".join(target["west_column"]) + " in the west column"
+                        if not misplaced else "; ".join(misplaced))
 
     # hardened blocks at the top
     if "blocks" in target:

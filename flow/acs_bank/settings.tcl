@@ -23,27 +23,22 @@ set south_band_share 0.45
 # The tag regfile sits at the north end of the channel, next to the context pins.
 set north_end_master fakeregfile_128x64
 
-# Line RAM i holds bytes 16i to 16i+15 of a line, and a 256-bit beat takes
-# bytes 0 to 31 or 32 to 63. With RAMs 0 and 2 in the west column, every bit
-# of a beat, of the fill and release buffers and of the context lives beside
-# one column, and its pins stand on that column's half of the edge.
-set column_order {0 2 1 3}
-
-# Pins: side, span along the edge as fractions (west to east, south to north), ports
+# Line RAMs 0 and 1 hold the low half of every line, so the context bits
+# that they read have their pins on the west half of the north edge, beside
+# the west column's pins. A beat's bit k meets line bits k and k+256, one in
+# each column, so the R, W and release data take the edges over the channel,
+# in groups of 16 R and W bits that share their fill slices.
 set pin_plan [list \
-  north 0.005 0.144 {lst_* rpl_* ctx_ready ctx_pop} \
-  north 0.144 0.282 {rls_data[0:127] rls_mask[0:15]} \
-  north 0.282 0.495 {ctx_data[0:127] ctx_data[256:383]} \
-  north 0.505 0.580 {ctx_valid ctx_desc* ctx_way ctx_set* ctx_unlocked ctx_error} \
-  north 0.580 0.830 {ctx_data[128:255] ctx_data[384:511]} \
-  north 0.830 0.995 {rls_data[128:255] rls_mask[16:31] rls_*} \
-  south 0.005 0.105 {evt_*} \
-  south 0.105 0.295 {r_data[0:127] r_valid r_entry* r_resp* r_last b_*} \
-  south 0.295 0.470 {w_data[0:127]} \
-  south 0.470 0.530 {clk rst_n ring_clk ring_rst_n ring_in* ring_out* scan_* init_done} \
-  south 0.530 0.716 {w_data[128:255] w_*} \
-  south 0.716 0.898 {r_data[128:255]} \
-  south 0.898 0.995 {ar_* aw_*}]
+  north 0.005 0.250 {ctx_data[0:255]} \
+  north 0.250 0.390 {lst_* rpl_* ctx_ready ctx_pop} \
+  north 0.390 0.667 {rls_data* rls_mask*} \
+  north 0.667 0.750 {rls_* ctx_valid ctx_desc* ctx_way ctx_set* ctx_unlocked ctx_error} \
+  north 0.750 0.995 {ctx_data[256:511]} \
+  south 0.005 0.220 {evt_* r_valid r_entry* r_resp* r_last b_*} \
+  south 0.220 0.486 {r_data[0:15] w_data[0:15] r_data[16:31] w_data[16:31] r_data[32:47] w_data[32:47] r_data[48:63] w_data[48:63] r_data[64:79] w_data[64:79] r_data[80:95] w_data[80:95] r_data[96:111] w_data[96:111] r_data[112:127] w_data[112:127]} \
+  south 0.486 0.514 {clk rst_n ring_clk ring_rst_n ring_in* ring_out* scan_* init_done} \
+  south 0.514 0.780 {r_data[128:143] w_data[128:143] r_data[144:159] w_data[144:159] r_data[160:175] w_data[160:175] r_data[176:191] w_data[176:191] r_data[192:207] w_data[192:207] r_data[208:223] w_data[208:223] r_data[224:239] w_data[224:239] r_data[240:255] w_data[240:255]} \
+  south 0.780 0.995 {w_valid w_last w_credit ar_* aw_*}]
 
 # Scan chains walk each clock branch in turn (flow/scripts/chains.tcl): at the
 # tree stage that halved the hold misses here.

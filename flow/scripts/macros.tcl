@@ -26,18 +26,6 @@ if {[llength $columns] != 2 * $column_stack} {
   error "macros: expected [expr {2 * $column_stack}] $column_master, found [llength $columns]"
 }
 
-# Column order: west column bottom to top, then the east column
-if {[info exists column_order]} {
-  if {[lsort -integer $column_order] ne [lsort -integer [lsearch -all $columns *]]} {
-    error "macros: column_order $column_order is no order of the [llength $columns] $column_master"
-  }
-  set ordered {}
-  foreach position $column_order {
-    lappend ordered [lindex $columns $position]
-  }
-  set columns $ordered
-}
-
 # Column size
 set column_master_db [[ord::get_db] findMaster $column_master]
 set macro_width [expr {[$column_master_db getWidth] / double($dbu)}]
