@@ -41,3 +41,36 @@ check-scanshift-selftest:
 	else \
 	  echo "SCANSHIFT SELFTEST FAIL: exit $$status, the check did not fail on the swapped links alone"; exit 1; \
 	fi
+
+# Reset assertion at the gated outputs, from a routed level's database
+RESET_FLOW ?= $(CURDIR)/build/flow
+
+.PHONY: check-reset-assertion check-reset-assertion-selftest
+
+check-reset-assertion:
+	$(CHECKS_PYTHON) scripts/reset/reset_assertion.py --level $(LEVEL) --flow $(RESET_FLOW) --build $(CHECKS_BUILD)/reset/$(LEVEL)
+
+# On the routed order partition the check must fail with the shares cut to
+# 500 and 150 ps, on the groups over them alone, and with the preset arcs left off.
+check-reset-assertion-selftest:
+	mkdir -p $(CHECKS_BUILD)/reset_selftest
+	@$(CHECKS_PYTHON) scripts/reset/reset_assertion.py --level acs_order --flow $(RESET_FLOW) --build $(CHECKS_BUILD)/reset_selftest/share \
+	  --case tests/cases/reset_share_small.json > $(CHECKS_BUILD)/reset_selftest/share.log 2>&1; \
+	status=$$?; cat $(CHECKS_BUILD)/reset_selftest/share.log; \
+	counts=$$(awk '/^RESET (PASS|FAIL): .* ps of / { over = ($$5 > $$8); if (over != ($$2 == "FAIL:")) wrong++; else if (over) failed++; else passed++ } \
+	  END { printf "%d %d %d", failed, passed, wrong }' $(CHECKS_BUILD)/reset_selftest/share.log); \
+	read failed passed wrong <<< "$$counts"; \
+	if [ $$status -eq 1 ] && [ $$failed -gt 0 ] && [ $$passed -gt 0 ] && [ $$wrong -eq 0 ]; then \
+	  echo "RESET SELFTEST PASS: the check failed on the $$failed groups over the cut shares and passed the other $$passed"; \
+	else \
+	  echo "RESET SELFTEST FAIL: exit $$status, $$failed groups failed, $$passed passed, $$wrong verdicts against their figures"; exit 1; \
+	fi
+	@$(CHECKS_PYTHON) scripts/reset/reset_assertion.py --level acs_order --flow $(RESET_FLOW) --build $(CHECKS_BUILD)/reset_selftest/arcs \
+	  --case tests/cases/reset_preset_arcs_off.json > $(CHECKS_BUILD)/reset_selftest/arcs.log 2>&1; \
+	status=$$?; cat $(CHECKS_BUILD)/reset_selftest/arcs.log; \
+	unreached=$$(grep -c 'no path through a gate flop' $(CHECKS_BUILD)/reset_selftest/arcs.log); \
+	if [ $$status -eq 1 ] && [ $$unreached -eq 7 ] && grep -q 'arcs are not enabled' $(CHECKS_BUILD)/reset_selftest/arcs.log; then \
+	  echo "RESET SELFTEST PASS: with the preset arcs off the check found none of the 7 groups"; \
+	else \
+	  echo "RESET SELFTEST FAIL: exit $$status, $$unreached of 7 groups unreached"; exit 1; \
+	fi

@@ -78,7 +78,7 @@ model-test:
 # The sign-off command and our own checks then run on each level, all of
 # them even when one fails.
 SIGNOFF_OWN := check-fourstate check-fourstate-selftest check-floorplan check-selftest model-test \
-  check-flat check-flat-selftest check-layout-selftest
+  check-flat check-flat-selftest check-layout-selftest check-reset-assertion-selftest
 .PHONY: signoff signoff-build signoff-levels
 signoff: signoff-build
 	@failed=""; \
@@ -88,6 +88,7 @@ signoff: signoff-build
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory check-scanshift LEVEL=$$level || failed="$$failed scanshift-$$level"; \
 	  $(MAKE) --no-print-directory check-layout LEVEL=$$level LAYOUT_REPORTS=$(SIGNOFF_WORK)/signoff || failed="$$failed layout-$$level"; \
+	  $(MAKE) --no-print-directory check-reset-assertion LEVEL=$$level || failed="$$failed reset-assertion-$$level"; \
 	done; \
 	for check in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
