@@ -376,8 +376,57 @@ must hold the skew between levels to 25 ps at both corners, and flat timing
 judges every path across an edge with the real clocks.
 
 The raw resets have no clock. Each is bounded by a maximum delay of one core
-period from the pin and has no hold check. A reset that reaches a gated port
-valid or ready is also held to that output's budget, so the path from a
-partition's ``rst_n`` pin through its synchroniser to a gated output has the
-same 250 ps as a data port. The synchroniser and its fan-out to the gated
-ports must be placed to fit in that share.
+period from the pin and has no hold check.
+
+The assertion of a reset at the gated outputs has a budget of its own, since
+the gate flops close the ports at once while the logic behind them goes into
+reset on the clock. A partition's ``rst_n`` pin clears the second
+synchronising stage at once, the first plain flop takes that at the next
+``clk`` edge and the second plain flop at the edge after, which puts the logic
+in reset. The first edge can follow the pin by little more than the plain
+flop's setup time, so the logic can be in reset one period after the
+partition's pin. By then every gate that the pin sets must be closed at its
+receiver, with the receiver's setup met. The top's distribution from its west
+pin delays a partition's synchroniser and that partition's gates alike, so it
+counts on both sides and leaves the budget unchanged. The period after the
+partition's pin is split three ways, as for a data port:
+
+======================================  ==========  ============  ==========================================
+Term                                    ``clk``     ``ring_clk``  Covers
+======================================  ==========  ============  ==========================================
+partition, reset pin to gated output    600 ps      3,000 ps      buffer tree, set arc, gate, output buffer
+top, gated output to receiving pin      326 ps      4,000 ps      wire, repeaters, clock mismatch
+receiver, input share                   250 ps      3,000 ps      input buffer, setup, uncertainty
+one period after the partition's pin    1,176 ps    10,000 ps
+======================================  ==========  ============  ==========================================
+
+The receiver keeps the input share of a data port. The longest gated wire
+between levels is the list channel from bank 0 to the order partition, about
+200 um or 150 ps with repeaters, and the top's 326 ps covers it with the
+25 ps of skew between levels and room for a detour. Where the receiving flop
+is the top's own, the receiver's share is the top's too, so the top has
+576 ps from the partition's output pin to that flop, its setup and
+uncertainty included. The partition takes the rest. Its ``rst_n`` pin is in
+the middle of the south edge, and the gates of the north pins are about
+230 um away in the order partition and 250 um in a bank. In the routed order
+partition (run 76) the buffer tree reaches the north gates after about
+355 ps, and the set arc, the AND gate and two buffers add about 190 ps, so
+600 ps leaves it 55 ps. On ``ring_clk`` the ring port shares apply unchanged.
+
+We count the logic as in reset from the second edge, although its registers
+clear only at the third, and leave out the clear arc and setup ahead of the
+first edge. Both are margin.
+
+The top's own gated outputs (``ing_ready``, ``dsp_valid``, ``rel_ready``, the
+AXI4 valids and readies, ``ring_out_valid``) go to the queue manager, the
+cluster and the fabric stop, which take ``rst_n`` together with the
+scheduler. Their share counts from the top's reset pin and is the period less
+the port's output delay: 706 ps for ``ing_ready``, 646 ps for the AXI4
+outputs, 536 ps for ``dsp_valid`` and ``rel_ready``, and 6,000 ps for
+``ring_out_valid``.
+
+Sign-off does not time preset and clear arcs to outputs, so our own check
+(``make check-reset-assertion``) reads each routed level at the slow corner
+with those arcs enabled and holds every gated output to its share. At the top
+it also holds the wire from each partition's gated outputs to the receiving
+pin.
