@@ -221,6 +221,112 @@ pins. The fix is to route again every net whose M1 or M2 shapes cross a new
 cell. The sweep of dead cells also removed 50 cells that the frozen clock
 tree holds, which the ECO must keep.
 
+Reset assertion share (run 76)
+------------------------------
+
+Every gated output has a gate flop beside its pin that the reset pin sets at
+once. The floorplan held the path from a partition's ``rst_n`` pin through
+that set to the output to the 250 ps of a data port, which no placement met:
+about 400 ps in the placed order partition (-150 ps at ``init_done``) and
+135 ps over in the bank. Sign-off never saw it, since the timer follows
+preset and clear arcs only when asked.
+
+We did not move the synchroniser or the gates. The budget is now derived from
+the reset sequence in the floorplan document ("Port budgets"): the logic
+behind a port is in reset one period after the partition's ``rst_n`` pin at
+the earliest, and by then the closed gate must be at the receiver. The top's
+distribution delays the partition's synchroniser and its gates alike, so it
+drops out. The period is shared as follows:
+
+======================================  ==========  ============
+Term                                    ``clk``     ``ring_clk``
+======================================  ==========  ============
+partition, reset pin to gated output    600 ps      3,000 ps
+top, gated output to receiving pin      326 ps      4,000 ps
+receiver, input share                   250 ps      3,000 ps
+======================================  ==========  ============
+
+The top's own gated outputs get the period less their output delays (706 ps
+for ``ing_ready``, 646 ps for the AXI4 valids and readies, 536 ps for
+``dsp_valid`` and ``rel_ready``, 6,000 ps for ``ring_out_valid``).
+
+A new own check, ``make check-reset-assertion LEVEL=...``
+(``scripts/reset/``), reads a level's ``17_final`` database and SPEF at SS
+with the functional SDC, sets ``sta_preset_clear_arcs_enabled``, and times
+the falling edge of each reset to every output. Each gated output must be
+reached through a flop's set or clear pin, and no other output may be
+reached. It fails on a missing file, a final database older than the level's
+synthesis or any of its stage databases, a missing reset port or arc, a line
+that it cannot read, and an error from the tool. On run 56's order partition:
+
+.. code-block:: text
+
+   RESET PASS: lst_credit      rst_n        539.3 ps of   600  at lst_credit[0] through g_bank_gate[0].u_lst_credit_gate.u_gate/SETN
+   RESET PASS: ctx_pop         rst_n        544.7 ps of   600  at ctx_pop[2] through g_bank_gate[2].u_ctx_pop_gate.u_gate/SETN
+   RESET PASS: rpl_want        rst_n        489.7 ps of   600  at rpl_want[2] through g_bank_gate[2].u_rpl_want_gate.u_gate/SETN
+   RESET PASS: rpl_valid       rst_n        540.9 ps of   600  at rpl_valid[1] through g_bank_gate[1].u_rpl_valid_gate.u_gate/SETN
+   RESET PASS: init_done       rst_n        366.7 ps of   600  at init_done through u_init_done_gate.u_gate/SETN
+   RESET PASS: ing_hold        rst_n        267.2 ps of   600  at ing_hold through u_ing_hold_gate.u_gate/SETN
+   RESET PASS: ring_out_valid  ring_rst_n   204.0 ps of  3000  at ring_out_valid through u_registers.u_node.u_ring_out_valid_gate.u_gate/SETN
+   RESET PASS acs_order
+
+The worst path runs most of its length in the reset's buffer tree, from the
+pin in the middle of the south edge to the gates of the north pins:
+
+.. code-block:: text
+
+     2   15.4   95.6   59.8   61.9 v input2070/Y (BUFx2_ASAP7_75t_R)
+     6   47.0   52.4  103.3  165.2 v load_slew177/Y (BUFx12_ASAP7_75t_R)
+     5   12.4   36.6  130.6  295.8 v load_slew176/Y (BUFx6f_ASAP7_75t_R)
+    10   22.1   37.3   59.4  355.2 v load_slew175/Y (BUFx12_ASAP7_75t_R)
+     1    1.2   41.3   80.2  435.4 v g_bank_gate[2].u_ctx_pop_gate.u_gate/QN (DFFASRHQNx1_ASAP7_75t_R)
+     1    0.6   11.5   40.6  476.0 v _37914_/Y (AND2x2_ASAP7_75t_R)
+     1    2.1   15.5   25.7  501.7 v _38814_/Y (BUFx2_ASAP7_75t_L)
+     1    4.4   30.2   42.4  544.2 v output2075/Y (BUFx2_ASAP7_75t_R)
+
+The slack that the report prints under it is the SDC's (-294.7 ps). With the
+arcs on, the one-period maximum delay from ``rst_n`` less the 926 ps output
+delay holds the path to the old 250 ps. We left the SDCs as they are, since
+sign-off does not time these arcs and every flow stage takes the SDC as an
+input. The check compares with the share instead.
+
+=====================================  ====================  ====================
+Order partition, worst gated output    before                run 76 (run 56 routed)
+=====================================  ====================  ====================
+share from ``rst_n``                   250 ps                600 ps
+worst delay                            about 400 ps, placed  544.7 ps (``ctx_pop[2]``)
+margin                                 -150 ps               +55.3 ps
+``ring_rst_n`` to ``ring_out_valid``   not measured          204.0 ps of 3,000 ps
+=====================================  ====================  ====================
+
+``make check-reset-assertion-selftest`` runs the check on the same database
+twice. With the shares cut to 500 and 150 ps (``tests/cases/``) it fails on
+``lst_credit``, ``ctx_pop``, ``rpl_valid`` and ``ring_out_valid`` and passes
+the other three groups. With the preset arcs left off it finds none of the
+seven groups and says that the arcs are not enabled:
+
+.. code-block:: text
+
+   RESET SELFTEST PASS: the check failed on the 4 groups over the cut shares and passed the other 3
+   RESET SELFTEST PASS: with the preset arcs off the check found none of the 7 groups
+
+The bank and the top fail, as they must while their databases are not
+current. The bank was being rebuilt, and the top's routed database is older
+than its synthesis:
+
+.. code-block:: text
+
+   RESET FAIL: acs_bank not routed from its current netlist: 1_synth, 2_floorplan, 3_macros, 4_pins, 5_taps, 6_pdn, 7_scan, 9_chains, 10_spares, 11_repair, 12_detail_place, 14_cts, 15_global_route built after 17_final
+   RESET FAIL: acs not routed from its current netlist: 1_synth built after 17_final
+
+The check's part for the top (its own gated outputs and the wire from the
+partitions' gated outputs, read off the worst clocked path through each pin)
+has not run on any database. A trial session on run 39's top with the
+current partition views stopped with a segmentation fault while reading the
+SDC (``FindRegClkPins``), as the old top's bank pins (``ar_entry[3:2]`` and
+others) are missing from the current bank's view. Only the slow corner is
+timed, since the share is a maximum delay.
+
 Not run or not measured
 -----------------------
 
@@ -228,5 +334,5 @@ ECO 1 (the bank is not routed), the top's ECO revision, the bank's detailed
 route (its global route overflows), a top build from
 the RTL after freeze (it needs a routed bank), the top's whole sign-off run
 alone (about four hours of the machine), and flat timing of the new order
-partition with the other levels. The reset assertion share (own row
-``reset_assertion_ports``) was not worked on.
+partition with the other levels. The reset assertion share was measured
+on the order partition only (run 76).

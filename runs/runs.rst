@@ -26,7 +26,8 @@ before it was stopped, and run 48 (LVS) was stopped by the kernel. Runs 50
 and 55 were stopped by the kernel too, with 64 GB of swap. Run 51's DRC
 column is the router's count after its second pass, when it was stopped for
 the RTL after freeze. Runs 54 and 58 are global routes on ideal clocks, with
-no tree.
+no tree. Run 76 is the reset assertion check on run 56's database, and its
+WNS is the worst gated output against the partition's share.
 
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================
 Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Cell area  Record
@@ -94,4 +95,5 @@ Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps) 
 60   acs_order   24,088      sign-off --release   +8.9      0.00      +2.5                 0        3,586 um2  14_closure
 62   acs_order   ECO 2       sign-off             -14.6               +2.5                 51                  14_closure
 63   acs_order   24,088      sign-off PASS        +8.9      0.00      +2.5                 0        3,586 um2  14_closure
+76   acs_order   24,088      reset assertion      +55.3     0.00                                               14_closure
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================
