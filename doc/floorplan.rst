@@ -419,8 +419,8 @@ first edge. Both are margin.
 
 The top's own gated outputs (``ing_ready``, ``dsp_valid``, ``rel_ready``, the
 AXI4 valids and readies, ``ring_out_valid``) go to the queue manager, the
-cluster and the fabric stop, which take ``rst_n`` together with the
-scheduler. Their share counts from the top's reset pin and is the period less
+cluster, the fabric stop and the chip's ring, whose resets are applied
+together with the scheduler's. Their share counts from the top's reset pin and is the period less
 the port's output delay: 706 ps for ``ing_ready``, 646 ps for the AXI4
 outputs, 536 ps for ``dsp_valid`` and ``rel_ready``, and 6,000 ps for
 ``ring_out_valid``.
