@@ -67,7 +67,7 @@ route-order: flow-order
 	$(call detail_route_and_finish,acs_order)
 
 # Up to the global route only, where a change is judged before detailed routing
-.PHONY: groute-bank groute-order
+.PHONY: groute-bank groute-order groute-top
 groute-bank: flow-bank
 	$(call clock_and_global_route,acs_bank)
 
@@ -99,6 +99,14 @@ route-top:
 	ln -sfn ../acs $(ROUTED_VIEWS)/acs
 	$(call clock_and_global_route,acs,$(ROUTED_VIEW_FILES),FLOW_BUILD=$(ROUTED_VIEWS))
 	$(call detail_route_and_finish,acs,$(ROUTED_VIEW_FILES),$(PARTITION_GDS),FLOW_BUILD=$(ROUTED_VIEWS))
+
+# The top up to its global route, where a change is judged
+groute-top:
+	mkdir -p $(ROUTED_VIEWS)
+	ln -sfn ../acs_bank/handoff $(ROUTED_VIEWS)/acs_bank
+	ln -sfn ../acs_order/handoff $(ROUTED_VIEWS)/acs_order
+	ln -sfn ../acs $(ROUTED_VIEWS)/acs
+	$(call clock_and_global_route,acs,$(ROUTED_VIEW_FILES),FLOW_BUILD=$(ROUTED_VIEWS))
 
 route-all: flow-top
 	$(MAKE) --no-print-directory route-top

@@ -15,6 +15,19 @@ foreach spare $spares {
 }
 set_wire_rc -clock -layer M5
 
+# Channel rows
+# The channels' rows stay free of logic through placement (flow/acs/macros.tcl)
+# and take buffers from here on. The tree's branch points over the partition
+# row land in them: with the rows still blocked, nine of them could not be
+# legalised (DPL-0036, trial run 64).
+set row_box [[$block findInst u_bank0] getBBox]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Partition clock pins off the tree
 # The tree builder takes a partition as a macro sink and balances the top's
 # flops against the insertion delay of its view. In the first try that put
@@ -215,10 +228,10 @@ set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# Partitions' insertion delay, from their views: the middle of the earliest
-# and the latest register at the slow corner
-proc insertion_delay {block port} {
-  set text [read [open $::env(FLOW_BUILD)/$block/${block}_slow.lib]]
+# Partitions' insertion delay, from their views at one corner: the middle of
+# the earliest and the latest register
+proc insertion_delay {block port corner} {
+  set text [read [open $::env(FLOW_BUILD)/$block/${block}_$corner.lib]]
   set start [string first "pin(\"$port\")" $text]
   set values {}
   foreach kind {min_clock_tree_path max_clock_tree_path} {
@@ -229,12 +242,14 @@ proc insertion_delay {block port} {
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
+# The late arrival is the slow corner's and the early one the fast corner's.
 # Pins that the clock does not reach have no arrival and are skipped.
-proc mean_arrival {pins} {
+proc mean_arrival {pins corner} {
+  set kind [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]
   set total 0.0
   set count 0
   foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
+    set arrival [get_property $pin $kind]
     if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
       set total [expr {$total + $arrival}]
       incr count
@@ -247,39 +262,71 @@ proc mean_arrival {pins} {
 }
 
 # Mean arrival plus insertion delay of a list of partition instances
-proc partition_arrival {instances port} {
+proc partition_arrival {instances port corner} {
   set total 0.0
   foreach name $instances {
     set inst [$::block findInst $name]
     set pin [get_pins $name/$port]
-    set total [expr {$total + [mean_arrival $pin] + [insertion_delay [[$inst getMaster] getName] $port]}]
+    set total [expr {$total + [mean_arrival $pin $corner] + [insertion_delay [[$inst getMaster] getName] $port $corner]}]
   }
   return [expr {$total / [llength $instances]}]
 }
 
-# Matching
-# First the partition groups: the earliest group takes a delay buffer ahead
-# of its own buffer until it is within 12 ps of the latest. Then the top's
-# registers and the partitions: whichever side is earlier takes buffers
-# ahead of its root until the two means meet, as far as one buffer allows.
+# Undo a delay buffer that made the match worse
+proc remove_delay {delay} {
+  set input_net [[$delay findITerm A] getNet]
+  set output_net [[$delay findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $delay} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $delay
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbNet_destroy $output_net
+}
+
+# Matching at both corners
+# The partitions' trees and the top's strips scale differently from SS to
+# FF: in run 45, matched at SS alone, the partitions took their clock later
+# than the top's registers at FF and hold missed by 119.4 ps on 541
+# endpoints. Each step adds a delay buffer on the early side and is kept only
+# if it lowers the worse corner's mismatch. First the partition groups, then
+# the top's registers against the partitions.
 foreach port {clk ring_clk} {
   for {set count 0} {$count < 40} {incr count} {
     set arrivals {}
     set index 0
     foreach group $partition_groups {
-      lappend arrivals [list $index [partition_arrival $group $port]]
+      set slow [partition_arrival $group $port slow]
+      set fast [partition_arrival $group $port fast]
+      lappend arrivals [list $index $slow $fast [expr {$slow + $fast}]]
       incr index
     }
-    set arrivals [lsort -real -index 1 $arrivals]
-    lassign [lindex $arrivals 0] early early_arrival
-    set late_arrival [lindex $arrivals end 1]
-    puts [format "cts: %s partition groups %s" $port [join [lmap entry [lsort -integer -index 0 $arrivals] {format "%.1f" [lindex $entry 1]}] " "]]
-    if {$early_arrival >= $late_arrival - 12.0} {
+    puts "cts: $port partition groups at SS and FF [join [lmap entry $arrivals {format "%.1f/%.1f" [lindex $entry 1] [lindex $entry 2]}] " "]"
+    set early [lindex [lsort -real -index 3 $arrivals] 0]
+    set gap_slow [expr {[tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]] - [lindex $early 1]}]
+    set gap_fast [expr {[tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 2}]] - [lindex $early 2]}]
+    if {max($gap_slow, $gap_fast) <= 12.0 || min($gap_slow, $gap_fast) <= 0.0} {
       break
     }
-    delay_ahead [dict get $group_buffer $port $early] ${port}_partition_delay_${early}_$count \
-      {*}[dict get $group_location $port $early]
+    set group [lindex $early 0]
+    set delay [delay_ahead [dict get $group_buffer $port $group] ${port}_partition_delay_${group}_$count \
+      {*}[dict get $group_location $port $group]]
     estimate_parasitics -placement
+    set after_slow [partition_arrival [lindex $partition_groups $group] $port slow]
+    set after_fast [partition_arrival [lindex $partition_groups $group] $port fast]
+    set late_slow [expr {[lindex $early 1] + $gap_slow}]
+    set late_fast [expr {[lindex $early 2] + $gap_fast}]
+    if {max(abs($late_slow - $after_slow), abs($late_fast - $after_fast)) >= max($gap_slow, $gap_fast)} {
+      remove_delay $delay
+      estimate_parasitics -placement
+      break
+    }
   }
 
   set instances {}
@@ -292,16 +339,27 @@ foreach port {clk ring_clk} {
   puts "cts: $port reaches [llength $instances] partition pins and [llength $registers] register clock pins"
 
   set bterm [$block findBTerm $port]
+  set worst ""
+  set last_delay ""
   for {set count 0} {$count < 40} {incr count} {
-    set own [mean_arrival $registers]
-    set partitions [partition_arrival $instances $port]
-    puts [format "cts: %s top registers %.1f ps, partitions %.1f ps, %d delay buffers" $port $own $partitions $count]
-    if {abs($own - $partitions) <= 12.0} {
+    set mismatch_slow [expr {[mean_arrival $registers slow] - [partition_arrival $instances $port slow]}]
+    set mismatch_fast [expr {[mean_arrival $registers fast] - [partition_arrival $instances $port fast]}]
+    set now [expr {max(abs($mismatch_slow), abs($mismatch_fast))}]
+    puts [format "cts: %s top registers less partitions %.1f ps at SS, %.1f ps at FF, %d delay buffers" \
+      $port $mismatch_slow $mismatch_fast $count]
+    if {$worst ne "" && $now >= $worst} {
+      remove_delay $last_delay
+      estimate_parasitics -placement
+      puts "cts: $port last delay buffer removed, it made the worse corner $now ps against $worst"
       break
     }
-    if {$own > $partitions} {
-      delay_ahead $partition_root($port) ${port}_partition_delay_root_$count \
-        {*}[lrange [$partition_root($port) getLocation] 0 1]
+    if {$now <= 12.0} {
+      break
+    }
+    set worst $now
+    if {$mismatch_slow + $mismatch_fast > 0} {
+      set last_delay [delay_ahead $partition_root($port) ${port}_partition_delay_root_$count \
+        {*}[lrange [$partition_root($port) getLocation] 0 1]]
       estimate_parasitics -placement
       continue
     }
@@ -318,6 +376,7 @@ foreach port {clk ring_clk} {
     }
     [$delay findITerm A] connect [$bterm getNet]
     [$delay findITerm Y] connect $delay_net
+    set last_delay $delay
     estimate_parasitics -placement
   }
 }

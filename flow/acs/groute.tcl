@@ -32,14 +32,6 @@ report_checks -corner fast -path_delay min -group_path_count 20 -format full_clo
 # pass after 20 minutes at -131 ps; with a tree for each strip (trial run
 # 44) it met 1,469 endpoints, took 18 minutes on four threads with 2,437
 # buffers, and left -24.5 ps on clk. Setup stays for closure.
-# The channels take repeaters from here on (flow/acs/macros.tcl).
-set row_box [[$block findInst u_bank0] getBBox]
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 20
 global_route -start_incremental

@@ -29,17 +29,16 @@ set keep_out_layers {M1 M2 M3 M4}
 set row_order {u_bank0 u_bank1 u_order u_bank2 u_bank3}
 set mirrored {}
 
-# Pins: dispatch and release centred over the order partition, AXI centred on
-# the south edge, everything else on the west edge. The 892 dispatch and
-# release pins on 93 um of edge (0.104 um apart) left 855 router violations
-# among them (run 46). Spread over 0.03 to 0.88 of the edge, they routed
-# without overflow, but the dispatch valid's gate flop then reached
-# dsp_unlocked, dsp_error and dsp_valid through about 400 ps of buffered wire,
-# and those outputs missed by 343 ps (trial run 54), and still by 293 ps with
-# the flags and valids kept together over the order partition (trial run 58).
-# The pins stay together until that path is understood.
+# Pins: dispatch and release over the north edge west of the keep-out, AXI
+# centred on the south edge, everything else on the west edge. The 892
+# dispatch and release pins on 93 um of edge (0.104 um apart) left 855 router
+# violations among them (run 46). Spread over 0.03 to 0.88 of the edge, they
+# routed without overflow (trial runs 54 and 67). In trials 54 and 58 the
+# dispatch outputs then missed by up to 343 ps, because the EVENTS_OUT count's
+# adder shared the dispatch gate's inverter across the partition row. The
+# count now takes a registered copy of dsp_valid.
 set pin_plan [list \
-  north 0.40 0.60 {dsp_* rel_*} \
+  north 0.03 0.88 {dsp_* rel_*} \
   south 0.25 0.75 {axi_*} \
   west 0.30 0.45 {ing_*} \
   west 0.46 0.54 {clk rst_n ring_clk ring_rst_n scan_*} \
