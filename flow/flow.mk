@@ -78,9 +78,14 @@ endef
 # A level's own script where it has one, else the shared one
 level_script = $(firstword $(wildcard $(CURDIR)/flow/$(1)/$(2).tcl) $(SCRIPTS)/$(2).tcl)
 
+# The top takes its scan outputs back from placement's buffers, and the bank
+# its buffered input chains (flow/scripts/port_chains.tcl).
+detail_first = $(if $(filter acs,$(1)),8_scan_ports,$(if $(filter acs_bank,$(1)),8_port_chains,8_global_place))
+
 define detail_place
 	$(if $(filter acs,$(1)),$(call openroad_stage,$(1),8_global_place,8_scan_ports,$(CURDIR)/flow/acs/scan_ports.tcl))
-	$(call openroad_stage,$(1),$(if $(filter acs,$(1)),8_scan_ports,8_global_place),9_chains,$(SCRIPTS)/chains.tcl)
+	$(if $(filter acs_bank,$(1)),$(call openroad_stage,$(1),8_global_place,8_port_chains,$(SCRIPTS)/port_chains.tcl))
+	$(call openroad_stage,$(1),$(call detail_first,$(1)),9_chains,$(SCRIPTS)/chains.tcl)
 	$(call openroad_stage,$(1),9_chains,10_spares,$(SCRIPTS)/spares.tcl)
 	$(call openroad_stage,$(1),10_spares,11_repair,$(SCRIPTS)/repair.tcl)
 	$(call openroad_stage,$(1),11_repair,12_detail_place,$(SCRIPTS)/detail.tcl)

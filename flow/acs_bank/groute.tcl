@@ -16,6 +16,27 @@ file mkdir $report_dir
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.15
 
+# North band
+# The north band carries a vertical wire for each of its 1,032 pins and for
+# each port flop's data from the logic below, and with 15% of M3 and M5 held
+# back its lower edge overflowed by 3,029 (run 66). The band keeps all of its
+# vertical tracks, and the rest of the core keeps the 15% back. A region's
+# adjustment only adds to the layer's, so the layers are opened and the
+# region below the band is held back.
+set band_bottom 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set band_bottom [expr {max($band_bottom, [[$inst getBBox] yMax])}]
+  }
+}
+set core [$block getCoreArea]
+set below_band [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {$band_bottom / double($dbu)}]]
+foreach layer {M3 M5} {
+  set_global_routing_layer_adjustment $layer 0.0
+  set_global_routing_region_adjustment $below_band -layer $layer -adjustment 0.15
+}
+
 # Route
 # The bank still overflowed after 100 extra passes (80 minutes) with 15%
 # held back, so its route stops after ten and may end congested, and the
