@@ -21,8 +21,8 @@ start = "$base/acs_order/17_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_registers.threshold[*", "u_registers.u_node.held_data[8]*", "u_registers.u_node.held_data[9]*",
           "u_registers.u_node.mirror_value[*", "u_registers.u_node.write_data[8]*", "u_registers.u_node.write_data[9]*",
-          "_389*", "_390*"]
-reason = "new flops where no spare flop stands within 20 um (the replay threshold and the ring node's wider write, held and mirror bits), each on the clock leaf of its nearest flop, and the registers that synthesis numbers itself, which take the new netlist's numbers"
+          "_39196_", "_39197_"]
+reason = "new flops where no spare flop stands within 20 um, each on the clock leaf of its nearest flop: the replay threshold, the ring node's wider write, held and mirror bits, and two ring_clk registers of the ring node that synthesis numbers itself in the new netlist (_39196_, _39197_). Every base register keeps its name"
 
 # At most 2% of the base database's 24,088 placed cells (run 59; fill, taps
 # and memories aside) are added or moved: 481.

@@ -693,10 +693,6 @@ def main():
         handle.write("}\nset eco_sinks {\n")
         for sink, reference in reconnect:
             handle.write(f"  {{{tcl(sink)} {tcl(reference)}}}\n")
-        handle.write("}\nset eco_renames {\n")
-        for name in sorted(match):
-            if match[name] != name:
-                handle.write(f"  {{{{{match[name]}}} {{{name}}}}}\n")
         handle.write("}\n")
 
     reused = sum(1 for reference in nets.values() if reference[0] == "pin" and reference[1] not in base.registers)

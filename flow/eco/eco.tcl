@@ -645,21 +645,6 @@ puts $summary "nets routed again [llength $touched]"
 close $summary
 puts "eco: [llength $added] cells added, [llength $moved] moved, [llength $resized] resized, [llength $swept] removed, [llength $touched] nets to route again"
 
-# Registers that synthesis named itself take their names from the new
-# netlist, in two steps since the old and new numbers overlap. Equivalence
-# pairs registers by name first, and a stale number sends it to the wrong partner.
-set index 0
-foreach pair $eco_renames {
-  [db_inst [lindex $pair 0]] rename "${prefix}_register_$index"
-  incr index
-}
-set index 0
-foreach pair $eco_renames {
-  [$block findInst "${prefix}_register_$index"] rename [string map {[ \\[ ] \\]} [lindex $pair 1]]
-  incr index
-}
-puts "eco: [llength $eco_renames] registers renamed after the new netlist"
-
 # The router takes up every net that has a guide, so the changed nets are
 # routed in a session of their own (route.tcl), with every other net held as
 # special wiring.
