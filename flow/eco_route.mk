@@ -51,36 +51,19 @@ endef
 # argument 4 the blocks' GDS that a top's merges.
 define eco_layout
 	$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 16_eco --after 16_cones \
-	  --inputs $(ECO_BASE)/$(1)/17_final.odb $(ECO_BASE)/$(1)/17_final.spef $(CURDIR)/flow/eco/eco.tcl $(ECO_FLOW)/$(1)/patch.tcl $(COMMON) \
+	  --inputs $(ECO_BASE)/$(1)/17_final.odb $(CURDIR)/flow/eco/eco.tcl $(ECO_FLOW)/$(1)/patch.tcl $(COMMON) \
 	    $(CURDIR)/flow/$(1)/settings.tcl $(call flow_sdc,$(1)) $(2) \
-	  --outputs $(ECO_FLOW)/$(1)/16_eco_placed.odb $(ECO_FLOW)/$(1)/16_eco_placed.def $(ECO_FLOW)/$(1)/eco_nets.txt \
+	  --outputs $(ECO_FLOW)/$(1)/16_eco_placed.odb \
 	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) ODB_IN=$(ECO_BASE)/$(1)/17_final.odb ODB_OUT=$(ECO_FLOW)/$(1)/16_eco_placed.odb \
-	    SPEF_IN=$(ECO_BASE)/$(1)/17_final.spef PATCH=$(ECO_FLOW)/$(1)/patch.tcl ECO_PREFIX=$(ECO_PREFIX_$(1)) \
-	    NETS_OUT=$(ECO_FLOW)/$(1)/eco_nets.txt \
+	    PATCH=$(ECO_FLOW)/$(1)/patch.tcl ECO_PREFIX=$(ECO_PREFIX_$(1)) \
 	    FLOW_BUILD=$(or $(3),$(ECO_FLOW)) \
 	  -- $(OPENROAD_RUN) $(CURDIR)/flow/eco/eco.tcl
-	$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 16_hold --after 16_eco \
-	  --inputs $(CURDIR)/flow/eco/special.py \
-	  --outputs $(ECO_FLOW)/$(1)/eco_held.def \
-	  -- $(FLOW_PYTHON) $(CURDIR)/flow/eco/special.py hold --def $(ECO_FLOW)/$(1)/16_eco_placed.def \
-	    --nets $(ECO_FLOW)/$(1)/eco_nets.txt --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	    --out $(ECO_FLOW)/$(1)/eco_held.def
-	$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 16_route --after 16_hold \
-	  --inputs $(CURDIR)/flow/eco/route.tcl $(CURDIR)/flow/eco/lefs.tcl $(CURDIR)/flow/settings.tcl $(CURDIR)/flow/$(1)/settings.tcl \
-	  --outputs $(ECO_FLOW)/$(1)/eco_routed.def \
-	  --env LEVEL=$(1) DEF_IN=$(ECO_FLOW)/$(1)/eco_held.def DEF_OUT=$(ECO_FLOW)/$(1)/eco_routed.def FLOW_BUILD=$(or $(3),$(ECO_FLOW)) \
-	  -- $(OPENROAD_RUN) $(CURDIR)/flow/eco/route.tcl
-	$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 16_splice --after 16_route \
-	  --inputs $(CURDIR)/flow/eco/special.py \
-	  --outputs $(ECO_FLOW)/$(1)/16_eco.def \
-	  -- $(FLOW_PYTHON) $(CURDIR)/flow/eco/special.py splice --def $(ECO_FLOW)/$(1)/16_eco_placed.def \
-	    --routed $(ECO_FLOW)/$(1)/eco_routed.def --nets $(ECO_FLOW)/$(1)/eco_nets.txt --out $(ECO_FLOW)/$(1)/16_eco.def
-	$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 16_merge --after 16_splice \
-	  --inputs $(CURDIR)/flow/eco/merge.tcl $(CURDIR)/flow/eco/lefs.tcl \
+	$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 16_route --after 16_eco \
+	  --inputs $(CURDIR)/flow/eco/route.tcl $(CURDIR)/flow/settings.tcl $(CURDIR)/flow/$(1)/settings.tcl \
 	  --outputs $(ECO_FLOW)/$(1)/16_eco.odb \
-	  --env LEVEL=$(1) DEF_IN=$(ECO_FLOW)/$(1)/16_eco.def ODB_OUT=$(ECO_FLOW)/$(1)/16_eco.odb FLOW_BUILD=$(or $(3),$(ECO_FLOW)) \
-	  -- $(OPENROAD_RUN) $(CURDIR)/flow/eco/merge.tcl
-	$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 17_final --after 16_merge \
+	  --env LEVEL=$(1) ODB_IN=$(ECO_FLOW)/$(1)/16_eco_placed.odb ODB_OUT=$(ECO_FLOW)/$(1)/16_eco.odb FLOW_BUILD=$(or $(3),$(ECO_FLOW)) \
+	  -- $(OPENROAD_RUN) $(CURDIR)/flow/eco/route.tcl
+	$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 17_final --after 16_route \
 	  --inputs $(SCRIPTS)/finish.tcl $(COMMON) $(CURDIR)/flow/$(1)/settings.tcl $(call flow_sdc,$(1)) $(2) \
 	  --outputs $(ECO_FLOW)/$(1)/17_final.odb \
 	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) ODB_IN=$(ECO_FLOW)/$(1)/16_eco.odb ODB_OUT=$(ECO_FLOW)/$(1)/17_final.odb \

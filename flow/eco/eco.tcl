@@ -15,6 +15,8 @@ set prefix $::env(ECO_PREFIX)
 # How far a spare may stand from where a new cell would go
 set spare_reach_um 20.0
 set eco_hold_margin 5
+set eco_setup_margin 20
+set eco_slew_margin 20
 
 # Database names escape the brackets that the netlist writes bare.
 proc db_inst {name} {
@@ -37,8 +39,11 @@ proc master {name} {
   return $found
 }
 
-# Fillers go, and come back in the final stage.
+# Fillers go, and come back in the final stage. The incremental global route
+# follows every edit from here, with the base flow's layer adjustment.
 remove_fillers
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.15
+global_route -start_incremental -allow_congestion
 
 # What stands before the change
 set standing [dict create]
@@ -78,12 +83,6 @@ proc changed_nets {} {
   return $changed
 }
 
-# Routed parasitics from the base's SPEF. Extraction here would drop the
-# router's patches from every net of the database (43,770 in the order
-# partition). The new nets have none until the final stage, which is
-# optimistic for their setup and pessimistic for their hold.
-read_spef $::env(SPEF_IN)
-
 # Nets of the patch: a new net, a pin or port of the database, a new flop's
 # output or a constant
 set eco_net_of [dict create]
@@ -110,7 +109,15 @@ proc eco_net {reference} {
       }
     }
     port {
+      # an input reaches the logic through its port buffer
       set net [[$block findBTerm $name] getNet]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUFx* [[$inst getMaster] getName]]} {
+          set net [[$inst findITerm Y] getNet]
+          break
+        }
+      }
     }
     const {
       set tie_master [expr {$name ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
@@ -535,10 +542,13 @@ foreach inst $movable {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+# A standing cell that the repair resized may move, or it overlaps its neighbours.
 proc lock_standing {status} {
   global block standing
   foreach inst [$block getInsts] {
-    if {[dict exists $standing [$inst getName]] && [$inst getPlacementStatus] in {PLACED LOCKED}} {
+    set name [$inst getName]
+    if {[dict exists $standing $name] && [$inst getPlacementStatus] in {PLACED LOCKED}
+        && [lindex [dict get $standing $name] 0] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus $status
     }
   }
@@ -550,6 +560,10 @@ global_connect
 
 # Repair on the changed paths only: every other cell and net is dont_touch
 # for the while, since the base's own misses are not this change's to mend.
+# The resizer sees wires only from placement estimates. Run 62 repaired on
+# the base's SPEF, where the new nets had no wires at all (EST-0027), and
+# left slews up to 388 ps on the reset net that the copied gates load.
+estimate_parasitics -placement
 set touched_nets [dict create]
 foreach net [changed_nets] {
   dict set touched_nets [$net getName] 1
@@ -584,9 +598,9 @@ if {[llength $eco_pins]} {
   report_checks -corner slow -path_delay max -through $eco_pins -group_path_count 5 \
     -format full_clock_expanded -digits 1 > $report_dir/eco_setup_before.rpt
 }
-repair_design -slew_margin 15 -cap_margin 10
+repair_design -slew_margin $eco_slew_margin -cap_margin 10
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_passes 20
-repair_timing -setup -setup_margin 10 -skip_last_gasp -max_passes 20
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -max_passes 20
 foreach net $frozen_nets {
   $net setDoNotTouch 0
 }
@@ -628,12 +642,86 @@ foreach name [concat $added $moved $resized] {
   }
 }
 set touched [lsort -unique $touched]
+
+# Nets with M1 or M2 shapes over a new, moved or resized cell are routed
+# again too. Held in place, such wires shorted to the new cells' pins (83
+# shorts on M2 in run 62).
+set bin_um 5.0
+set bin [expr {round($bin_um * $dbu)}]
+set changed_boxes [dict create]
+foreach name [concat $added $moved $resized] {
+  set box [[$block findInst $name] getBBox]
+  for {set column [expr {[$box xMin] / $bin}]} {$column <= [$box xMax] / $bin} {incr column} {
+    for {set row [expr {[$box yMin] / $bin}]} {$row <= [$box yMax] / $bin} {incr row} {
+      dict lappend changed_boxes "$column $row" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+proc over_changed_cell {shape} {
+  global bin changed_boxes
+  set x1 [$shape xMin]
+  set y1 [$shape yMin]
+  set x2 [$shape xMax]
+  set y2 [$shape yMax]
+  for {set column [expr {$x1 / $bin}]} {$column <= $x2 / $bin} {incr column} {
+    for {set row [expr {$y1 / $bin}]} {$row <= $y2 / $bin} {incr row} {
+      if {![dict exists $changed_boxes "$column $row"]} {
+        continue
+      }
+      foreach box [dict get $changed_boxes "$column $row"] {
+        lassign $box box_x1 box_y1 box_x2 box_y2
+        if {$x1 < $box_x2 && $x2 > $box_x1 && $y1 < $box_y2 && $y2 > $box_y1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+# a via counts by its lower metal
+set low_layers {M1 M2}
+set crossing {}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set found 0
+  while {!$found && [$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set layer [$path_shape cget -layer]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getBottomLayer]
+      }
+      if {[$layer getName] in $low_layers && [over_changed_cell $shape]} {
+        set found 1
+        break
+      }
+    }
+  }
+  if {$found} {
+    lappend crossing $net
+  }
+}
+set touched [lsort -unique [concat $touched $crossing]]
 foreach net $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
+
+# New guides for the nets whose pins changed; the others keep their own.
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
 set summary [open $report_dir/eco_cells.txt w]
 puts $summary "added [llength $added]: [join $added { }]"
 puts $summary "moved [llength $moved]: [join $moved { }]"
@@ -641,17 +729,8 @@ puts $summary "resized [llength $resized]: [join $resized { }]"
 puts $summary "removed [llength $swept]: [join $swept { }]"
 puts $summary "spares taken [llength $used_spares]: [join $used_spares { }]"
 puts $summary "new clock sinks [llength $new_sinks]: [join $new_sinks { }]"
-puts $summary "nets routed again [llength $touched]"
+puts $summary "nets routed again [llength $touched], [llength $crossing] of them over changed cells"
 close $summary
 puts "eco: [llength $added] cells added, [llength $moved] moved, [llength $resized] resized, [llength $swept] removed, [llength $touched] nets to route again"
 
-# The router takes up every net that has a guide, so the changed nets are
-# routed in a session of their own (route.tcl), with every other net held as
-# special wiring.
-set routed_again [open $::env(NETS_OUT) w]
-foreach net $touched {
-  puts $routed_again [$net getName]
-}
-close $routed_again
 write_db $::env(ODB_OUT)
-write_def [file rootname $::env(ODB_OUT)].def
