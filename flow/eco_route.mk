@@ -45,8 +45,9 @@ define eco_patch
 	    --out $(ECO_FLOW)/$(1)/patch.tcl --report $(ECO_FLOW)/$(1)/cones.txt
 endef
 
-# The change on a copy of the routed database, then the final stage of the
-# base flow (fill, DEF, parasitics, timing) and the GDS. Argument 2 lists more
+# The change on a copy of the routed database, its route, a threshold swap
+# on the slew that the route leaves, then the final stage of the base flow
+# (fill, DEF, parasitics, timing) and the GDS. Argument 2 lists more
 # inputs, argument 3 the folder where a top finds its blocks' views, and
 # argument 4 the blocks' GDS that a top's merges.
 define eco_layout
@@ -63,10 +64,16 @@ define eco_layout
 	  --outputs $(ECO_FLOW)/$(1)/16_eco.odb \
 	  --env LEVEL=$(1) ODB_IN=$(ECO_FLOW)/$(1)/16_eco_placed.odb ODB_OUT=$(ECO_FLOW)/$(1)/16_eco.odb FLOW_BUILD=$(or $(3),$(ECO_FLOW)) \
 	  -- $(OPENROAD_RUN) $(CURDIR)/flow/eco/route.tcl
-	$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 17_final --after 16_route \
+	$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 16_slew --after 16_route \
+	  --inputs $(CURDIR)/flow/eco/slew.tcl $(COMMON) $(CURDIR)/flow/$(1)/settings.tcl $(call flow_sdc,$(1)) $(2) \
+	  --outputs $(ECO_FLOW)/$(1)/16_slew.odb \
+	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) ODB_IN=$(ECO_FLOW)/$(1)/16_eco.odb ODB_OUT=$(ECO_FLOW)/$(1)/16_slew.odb \
+	    FLOW_BUILD=$(or $(3),$(ECO_FLOW)) \
+	  -- $(OPENROAD_RUN) $(CURDIR)/flow/eco/slew.tcl
+	$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 17_final --after 16_slew \
 	  --inputs $(SCRIPTS)/finish.tcl $(COMMON) $(CURDIR)/flow/$(1)/settings.tcl $(call flow_sdc,$(1)) $(2) \
 	  --outputs $(ECO_FLOW)/$(1)/17_final.odb \
-	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) ODB_IN=$(ECO_FLOW)/$(1)/16_eco.odb ODB_OUT=$(ECO_FLOW)/$(1)/17_final.odb \
+	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) ODB_IN=$(ECO_FLOW)/$(1)/16_slew.odb ODB_OUT=$(ECO_FLOW)/$(1)/17_final.odb \
 	    FLOW_BUILD=$(or $(3),$(ECO_FLOW)) \
 	  -- $(OPENROAD_RUN) $(SCRIPTS)/finish.tcl
 	$(call eco_gds,$(1),$(4))
