@@ -221,6 +221,108 @@ pins. The fix is to route again every net whose M1 or M2 shapes cross a new
 cell. The sweep of dead cells also removed 50 cells that the frozen clock
 tree holds, which the ECO must keep.
 
+ECO 2 routed on the whole database (runs 70 to 74)
+--------------------------------------------------
+
+Run 62's failures had three causes, and one more showed up on the way.
+
+The 50 clock-tree changes were not swept cells. ``eco.tcl`` gave the 24
+base registers that synthesis numbers itself (``_38776_`` to ``_38809_``)
+the new netlist's numbers, so the tree lost 24 sinks by name and gained 24,
+beside the 2 new numbered flops (``_39196_``, ``_39197_``) that the except
+list missed. We put the old names back on run 62's layout, and
+``--only equiv,frozen`` then passed equivalence (6 of 6) and left only those
+two flops. The renaming is gone, and the except list names exactly the 20
+new sinks.
+
+The shorts came from routing the ECO's nets alone. The router could not move
+the old M2 wires held over the new cells, and its own report shows them:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: net:_15313_ net:eco2_n247
+           bbox = (27.8770, 14.1480) - (27.8910, 14.1660) on Layer M2
+
+The ECO session now starts the incremental global route before its edits
+and ends it after them, so only the changed nets get new guides. It destroys
+the wires of the changed nets and of every net with M1 or M2 shapes over a
+new, moved or resized cell (885 nets, 359 of them for the second reason),
+and the detailed router then runs on the whole database. It took up every
+net again at about the base's pace (2,379 violations after the first pass,
+406 after the second), and in the third pass it stopped on a scan enable
+pin far from any change:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_registers.u_node.mirror_values\[248\]$_SDFFCE_PN0P_/SE does not have access point
+
+The route script now destroys the wires of such a net and routes again. The
+second attempt ran its ten passes in 40 minutes and left 379 of the router's
+markers, 329 of them on clock nets beside the rails and other wires on M1
+and M2, where their rule asks for double spacing. The routing check holds
+those nets to the LEF's spacing and finds no violation.
+
+The slew misses came from a repair that saw no wires on the new nets
+(``EST-0027 no estimated parasitics. Using wire load models``), since the
+session read the base's SPEF only. The reset register's output gained a
+copied gate and its inverter (``_23757_``) 11 more, their pins reached 388 ps
+at SS, and the same two nets start the -14.6 ps path into
+``u_arbiter.credits``. The repair now runs on placement estimates
+with 20% slew margin. It inserted 7 buffers on 3 nets and resized 2 cells,
+which must be free to move in the legalisation that follows (locked, they
+overlapped their neighbours and the stage stopped with ``DPL-0033``). A
+copied gate also read ``ring_in_data[0]`` and ``ring_in_data[1]`` straight
+from the ports, which the electrical check's ``port_buffers`` item flags. It
+now takes the port buffers' outputs.
+
+Run 71, the sign-off of run 70's layout, then failed on one pin only:
+
+.. code-block:: text
+
+   fail slew/func/SS: 1 pins over; worst eco2_g188/A1 0.3203 ns (at most 0.32)
+
+Placement had estimated that net under 256 ps. A stage after the route
+(``flow/eco/slew.tcl``) now moves the driver of every pin within 5% of the
+limit one threshold flavour faster, which changes no wire, and writes the
+swap into a fresh copy of the routed database as the base's threshold swap
+does. In run 72 it swapped one cell (``eco2_g189`` to LVT). Run 73
+(``--record``) and run 74, which compares the record, then gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS acs_order_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS acs_order_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+=======================================  ==============  ==============  ==============
+Sign-off figure                          run 62          run 71          runs 73, 74
+=======================================  ==============  ==============  ==============
+cells added, moved (at most 481 each)    294, 0          275, 2          275, 2
+cells removed                            157             133             133
+clock-tree changes beyond the except     50              0               0
+shorts in the routing check              51              0               0
+DRC markers judged                       34              0               0
+LVS shorts                               34              0               0
+setup at SS                              -14.6 ps        +8.9 ps         +8.9 ps
+hold at FF                               +2.5 ps         +2.4 ps         +2.4 ps
+worst slew at SS (limit 320 ps)          388.3 ps        320.3 ps        284.1 ps
+nets routed again                        738             1,287           1,287
+=======================================  ==============  ==============  ==============
+
+Run 70 took 72 minutes in its route stage, 40 of them in the second
+attempt, against 25 for run 62's route of the ECO's nets alone.
+
+The project's own checks pass on the ECO layout: the scan shift through both
+chains (4,485 and 323 flops, the 16 and 4 new flops among them), read
+through a link to the ECO database under ``build/flow/acs_order``, since the
+script takes a stage name only, and the layout targets (SLVT 38 of 24,230
+cells, 54.2% of the core outside the memories).
+
+Not run or not checked: the lock comparison, which finds no locked limits
+beside this checkout (the limits file is unchanged here); DRC beyond the 36
+of 110 windows that the command's seed draws; flat timing with the other
+levels; and the top's ECO revision, which still waits for the bank.
+
 Not run or not measured
 -----------------------
 

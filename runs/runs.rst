@@ -27,6 +27,10 @@ and 55 were stopped by the kernel too, with 64 GB of swap. Run 51's DRC
 column is the router's count after its second pass, when it was stopped for
 the RTL after freeze. Runs 54 and 58 are global routes on ideal clocks, with
 no tree.
+The ECO flow's rows (70, 72) give its final stage's timing, which reads the
+output and hold paths more harshly than sign-off, and in the DRC column the
+router's markers left, 329 of them clock nets under their double-spacing
+rule, which the routing check does not judge.
 
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================
 Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Cell area  Record
@@ -94,4 +98,9 @@ Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps) 
 60   acs_order   24,088      sign-off --release   +8.9      0.00      +2.5                 0        3,586 um2  14_closure
 62   acs_order   ECO 2       sign-off             -14.6               +2.5                 51                  14_closure
 63   acs_order   24,088      sign-off PASS        +8.9      0.00      +2.5                 0        3,586 um2  14_closure
+70   acs_order   ECO 2       routed, GDS          -0.3      0.00      -2.8                 379                 14_closure
+71   acs_order   ECO 2       sign-off             +8.9      0.00      +2.4                 0        3,605 um2  14_closure
+72   acs_order   ECO 2       routed, GDS          -0.3      0.00      -2.8                 379                 14_closure
+73   acs_order   ECO 2       sign-off PASS        +8.9      0.00      +2.4                 0        3,605 um2  14_closure
+74   acs_order   ECO 2       sign-off PASS        +8.9      0.00      +2.4                 0        3,605 um2  14_closure
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================

@@ -54,7 +54,7 @@ derates.
 | Keep-out, north-east | 45 x 45 um, no cells, no M1-M4 | no cell and no M1-M4 shape after the top's clock tree | run 27, layout check |
 | Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner | func SS setup -385.7 ps, hold -196.5 ps; func FF hold -141.2 ps; every port net now joined | `make check-flat`, run 49 |
 | Scan chains | every flop on a chain, shift through every chain | order partition 4,469 and 319 flops shifted on its routed database (run 59); bank 8,336 and 311 (run 32); top 43,812 and 1,916 placed (run 26) | `make check-scanshift` |
-| ECO 2, order partition | equivalent to its patched RTL, at most 2% of cells added or moved, SIGNOFF PASS | equivalence and bench pass, 294 cells added or moved (at most 481); FAIL on routing (83 shorts on M2 beside new cells), setup -14.6 ps, slew 388 ps at 20 copied gates, 50 clock-tree cells swept | 62 |
+| ECO 2, order partition | equivalent to its patched RTL, at most 2% of cells added or moved, SIGNOFF PASS | **SIGNOFF PASS**: equivalent, 275 cells added and 2 moved (at most 481 each), setup +8.9 ps, hold +2.4 ps, routing, DRC and LVS clean, base clock tree unchanged but for its 20 new sinks | 73, 74 |
 | ECO 1, bank | as ECO 2 | not laid out: the bank's base is not routed | |
 
 ## What is closed and what is open
@@ -71,7 +71,8 @@ level, constraints for the functional and shift modes with derived port
 minimum delays, the die outline, the scan chains through the whole
 hierarchy, the ECO patches and their tests, and the order partition, which
 `signoff run` passes whole and with `--release` (runs 59 and 60) and whose
-own checks (scan shift, layout targets) pass.
+own checks (scan shift, layout targets) pass, and ECO 2 on it, which
+`signoff run` passes whole (runs 73 and 74).
 
 Open:
 
@@ -117,8 +118,9 @@ Known weaknesses:
   shift procedure, not a tester's program.
 - The threshold swap reports its own timing off after swaps under SPEF
   parasitics, so it reads the parasitics back after each pass.
-- The ECO's layout flow routes its nets alone with every other net held, and
-  leaves a few router violations of its own for the final route to clear.
+- The ECO's detailed route takes up every net of the partition again, as
+  the base's did (40 minutes a try), and can stop with DRT-1231 on a net far
+  from the change, and then starts again with that net's wires removed.
 
 ## Layout of the repository
 
