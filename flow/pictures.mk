@@ -10,6 +10,8 @@ PICTURE_WIDTH_acs_order = 300
 CONGESTION_WIDTH_acs = 600
 CONGESTION_WIDTH_acs_bank = 300
 CONGESTION_WIDTH_acs_order = 300
+# Layers that a level's global route holds nothing back of above its macros
+CONGESTION_OPEN_acs_bank = M3 M5
 
 # The share of each layer that groute.tcl holds back from the router
 ROUTE_ADJUSTMENT = 0.15
@@ -33,6 +35,7 @@ define congestion_map
 	mkdir -p $(PICTURE_BUILD)/$(1)
 	set -o pipefail; $(PICTURE_PYTHON) $(PICTURE_SCRIPTS)/congestion.py --level $(1) --flow-build $(PICTURE_FLOW) \
 	  --out $(PICTURE_BUILD)/$(1) --width $(CONGESTION_WIDTH_$(1)) --adjustment $(ROUTE_ADJUSTMENT) \
+	  $(if $(CONGESTION_OPEN_$(1)),--open-above-macros $(CONGESTION_OPEN_$(1))) \
 	  $(if $(filter acs,$(1)),--cuts $(2)) 2>&1 | tee $(PICTURE_BUILD)/$(1)/congestion.log
 	cp $(PICTURE_BUILD)/$(1)/congestion.png runs/$(1)_congestion.png
 endef

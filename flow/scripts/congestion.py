@@ -16,6 +16,8 @@ parser.add_argument("--flow-build", required=True)
 parser.add_argument("--out", required=True, help="folder for the map and its tables")
 parser.add_argument("--width", type=int, default=300, help="pixels of one panel")
 parser.add_argument("--adjustment", type=float, default=0.15, help="share of each layer that the router holds back")
+parser.add_argument("--open-above-macros", nargs="*", default=[],
+                    help="layers that the router holds nothing back of above the highest macro")
 parser.add_argument("--cuts", action="store_true", help="count wires across the north and south strips")
 parser.add_argument("--cut-step", type=float, default=10.0)
 parser.add_argument("--keep-out", type=float, default=45.0, help="um west of the keep-out to list")
@@ -258,6 +260,16 @@ for name in layer_names:
 
 # Layer usage summary
 derated = {name: np.floor(capacity[name] * (1 - args.adjustment)).astype(np.int64) for name in layer_names}
+if args.open_above_macros:
+    macro_top = max((inst.getBBox().yMax() for inst in block.getInsts() if inst.getMaster().isBlock()), default=None)
+    if macro_top is None:
+        sys.exit(f"congestion {args.level}: --open-above-macros, but the level has no macro")
+    for name in args.open_above_macros:
+        if name not in derated or horizontal[name]:
+            sys.exit(f"congestion {args.level}: {name} is no vertical routing layer of the level")
+        # vertical: [column, edge row], an edge row between the centres of two gcell rows
+        open_rows = centre_y[:-1] >= macro_top
+        derated[name][:, open_rows] = capacity[name][:, open_rows]
 summary = []
 for name in layer_names:
     over = demand[name] > derated[name]
