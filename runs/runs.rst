@@ -31,7 +31,8 @@ WNS is the worst gated output against the partition's share.
 The ECO flow's rows (70, 72) give its final stage's timing, which reads the
 output and hold paths more harshly than sign-off, and in the DRC column the
 router's markers left, 329 of them clock nets under their double-spacing
-rule, which the routing check does not judge.
+rule, which the routing check does not judge. Rows 65 and 68 give the first
+pass of a global route that was stopped before its repair.
 
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================
 Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Cell area  Record
@@ -99,6 +100,12 @@ Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps) 
 60   acs_order   24,088      sign-off --release   +8.9      0.00      +2.5                 0        3,586 um2  14_closure
 62   acs_order   ECO 2       sign-off             -14.6               +2.5                 51                  14_closure
 63   acs_order   24,088      sign-off PASS        +8.9      0.00      +2.5                 0        3,586 um2  14_closure
+64   acs_bank    39,528      global route         -62.2     -1.76     -5.3       3,990                         15_bank_columns
+65   acs_bank    trial       global route, first  -71.6     -2.46     -16.4      3,772                         15_bank_columns
+66   acs_bank    39,294      global route         -88.0     -3.33     -3.2       3,029                         15_bank_columns
+67   acs_bank    39,184      global route         -98.5     -3.37     -5.9       324                           15_bank_columns
+68   acs_bank    trial       global route, first  -85.9     -3.93     -35.1      132                           15_bank_columns
+69   acs_bank    38,977      global route         -41.9     -0.44     -9.8       266                           15_bank_columns
 70   acs_order   ECO 2       routed, GDS          -0.3      0.00      -2.8                 379                 14_closure
 71   acs_order   ECO 2       sign-off             +8.9      0.00      +2.4                 0        3,605 um2  14_closure
 72   acs_order   ECO 2       routed, GDS          -0.3      0.00      -2.8                 379                 14_closure
