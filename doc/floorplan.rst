@@ -15,7 +15,7 @@ but the router could not reach a mirrored bank's M3 pins (see Top).
 
 ::
 
-    north pins: dispatch and release, centred over the order partition   [keep-out]
+    north pins: dispatch and release, west of the keep-out                [keep-out]
     +-------------------------------------------------------------+-----------+
     | north strip: crossbar level 1 over each pair, level 2, release fan-out  |
     +-----+--------+--------+-------+--------+--------+-----------------------+
@@ -238,8 +238,9 @@ those of banks 2 and 3 the east part (0.60-0.98), and the shared replay
 descriptor and the dispatch credit the middle. Clocks, resets, ring, scan,
 ``init_done`` and ``ing_hold`` are in the middle of the south edge.
 
-Top pins: dispatch and release on the north edge over the order partition
-(0.40-0.60), AXI4 in the middle half of the south edge, and ingress, clocks,
+Top pins: dispatch and release over 0.03 to 0.88 of the north edge, west of
+the keep-out and 0.44 um apart in the crossbar's bit order, AXI4 in the middle
+half of the south edge, and ingress, clocks,
 resets, scan and the ring on the west edge.
 
 Power grid
@@ -274,7 +275,11 @@ middle of the partition's south edge, with equal delay to every pin. Each
 partition builds its own tree from that pin. Because the partitions' trees
 differ in depth, the top's own register branches are built to the partitions'
 insertion delay, and flat timing across the hierarchy is the judge of the
-remaining skew. ``ring_clk`` follows the same route with no balancing beyond
+remaining skew. The partitions' trees and the top's buffers do not scale
+alike from SS to FF: in trial run 67 the order partition's group, matched
+to the banks within 4 ps at SS, came out 43 ps early at FF. The top's delay
+buffers are therefore chosen for the worse of the two corners, and each is
+kept only if it lowers that corner's mismatch. ``ring_clk`` follows the same route with no balancing beyond
 that of its own tree, since the ring runs at 10 ns and every ring crossing is
 synchronised. The memories' clock pins are taken off the tree builder's macro
 branch and joined to the register tree after it is built, because the builder
