@@ -276,8 +276,8 @@ partition builds its own tree from that pin. Because the partitions' trees
 differ in depth, the top's own register branches are built to the partitions'
 insertion delay, and flat timing across the hierarchy is the judge of the
 remaining skew. The partitions' trees and the top's buffers do not scale
-alike from SS to FF: in trial run 67 the order partition's group, matched
-to the banks within 4 ps at SS, came out 43 ps early at FF. The top's delay
+alike from SS to FF: in trial run 77 the order partition's group, matched
+to the banks within 4 ps at SS, came out 57 ps early at FF. The top's delay
 buffers are therefore chosen for the worse of the two corners, and each is
 kept only if it lowers that corner's mismatch. ``ring_clk`` follows the same route with no balancing beyond
 that of its own tree, since the ring runs at 10 ns and every ring crossing is

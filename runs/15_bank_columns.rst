@@ -128,3 +128,40 @@ hold after global route (FF)           -5.3 ps                   -3.2 ps      -5
 Run 68's figures after global route are from before repair, when it was
 stopped. The congestion map (``runs/acs_bank_congestion.png``) is run 69's,
 drawn with the band's M3 and M5 counted in full as the router counts them.
+
+The top on run 64's bank (trial run 77)
+---------------------------------------
+
+The top was placed on run 64's placed bank abstract and run 56's routed
+order partition, with its dispatch and release pins spread over 0.03 to 0.88
+of the north edge again, in a build folder of its own on 4 threads. Placement
+ended at -35.4 ps, on one endpoint. The clock tree stage first stopped in
+legalisation:
+
+.. code-block:: text
+
+   [INFO DPL-0035]  clkbuf_1_1_0_clk
+   [INFO DPL-0035]  clkbuf_0_clk
+   [INFO DPL-0035]  delaybuf_87_clk
+   [ERROR DPL-0036] Detailed placement failed.
+
+The tree's branch points over the partition row had landed in the channels,
+whose rows were still held free for repeaters. The blockages now go before
+the tree. The matching at both corners then gave:
+
+.. code-block:: text
+
+   cts: clk partition groups at SS and FF 760.8/492.8 757.1/436.2 760.6/492.6
+   cts: clk partition groups at SS and FF 760.8/492.8 782.6/449.5 760.6/492.6
+   cts: clk top registers less partitions 55.0 ps at SS, -52.4 ps at FF, 0 delay buffers
+
+The order partition's group cannot meet the banks at both corners with the
+top's buffers, and the top's own registers stand 55 ps late at SS and 52 ps
+early at FF on the tree stage's estimate. The global route had no overflow,
+but on its parasitics a south-strip register took its clock at 949.7 ps at
+FF, through a trunk from the west pin to the tree's root over the partition
+row (``wire14254`` 201 ps, ``clkbuf_0_clk`` 222 ps) and two chains of the
+builder's delay buffers. Hold before repair was -495.0 ps on 4,994
+endpoints, and the run was stopped in its hold repair. Outside ``scan_en``
+no setup path was read. The top's clock needs a trunk of its own along the
+strips before a top is built on the routed bank.

@@ -112,4 +112,5 @@ Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps) 
 73   acs_order   ECO 2       sign-off PASS        +8.9      0.00      +2.4                 0        3,605 um2  14_closure
 74   acs_order   ECO 2       sign-off PASS        +8.9      0.00      +2.4                 0        3,605 um2  14_closure
 76   acs_order   24,088      reset assertion      +55.3     0.00                                               14_closure
+77   acs         trial       global route, first                      -495.0     0                             15_bank_columns
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================

@@ -19,7 +19,7 @@ set_wire_rc -clock -layer M5
 # The channels' rows stay free of logic through placement (flow/acs/macros.tcl)
 # and take buffers from here on. The tree's branch points over the partition
 # row land in them: with the rows still blocked, nine of them could not be
-# legalised (DPL-0036, trial run 64).
+# legalised (DPL-0036, trial run 77).
 set row_box [[$block findInst u_bank0] getBBox]
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]

@@ -33,7 +33,7 @@ set mirrored {}
 # centred on the south edge, everything else on the west edge. The 892
 # dispatch and release pins on 93 um of edge (0.104 um apart) left 855 router
 # violations among them (run 46). Spread over 0.03 to 0.88 of the edge, they
-# routed without overflow (trial runs 54 and 67). In trials 54 and 58 the
+# routed without overflow (trial runs 54 and 77). In trials 54 and 58 the
 # dispatch outputs then missed by up to 343 ps, because the EVENTS_OUT count's
 # adder shared the dispatch gate's inverter across the partition row. The
 # count now takes a registered copy of dsp_valid.
