@@ -17,9 +17,9 @@ set_wire_rc -clock -layer M5
 
 # Channel rows
 # The channels' rows stay free of logic through placement (flow/acs/macros.tcl)
-# and take buffers from here on. The tree's branch points over the partition
-# row land in them: with the rows still blocked, nine of them could not be
-# legalised (DPL-0036, trial run 64).
+# and take repair buffers from here on. With the rows still blocked, nine of
+# the old tree's branch points over the partition row could not be legalised
+# (DPL-0036, trial run 64).
 set row_box [[$block findInst u_bank0] getBBox]
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
@@ -46,83 +46,31 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Strips
-# The top's registers stand in the north and south strips. One tree over
-# both ran its trunk from the west pin into the north strip, east along it,
-# over the row on M7 and back west along the south strip: in run 39 a south
-# register took 701 ps at FF through ten buffers, and the trunk's nets
-# carried 30% more wire at global route than the tree stage had estimated.
-# Each strip now gets a tree of its own under a buffer at the middle of its
-# sinks, and the west strip's few sinks join the nearer strip. The builder
-# balances the two like branches behind clock gates. In trial run 44, hold at
-# FF before repair at global route was -79.5 ps against -173.8 ps, and setup
-# on paths other than scan_en -264.1 ps against -343.8 ps.
+# Trunks
+# Each clock runs on a trunk of our own from its west pin, down the west strip
+# to the south strip and up to the north strip, then along the strip, with a
+# buffer every 45 um. No clock wire crosses the partition row, where the top
+# has only M7. In trial run 67 the tree builder took its trunk from the pin to
+# a root over the row, and at global route a south register got its clock at
+# 949.7 ps at FF, 201 ps of it on one wire buffer's net over the row.
 set row_low 1000000000
 set row_high -1000000000
+set row_west 1000000000
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $hardened_blocks} {
-    set row_low [expr {min($row_low, [[$inst getBBox] yMin])}]
-    set row_high [expr {max($row_high, [[$inst getBBox] yMax])}]
+    set box [$inst getBBox]
+    set row_low [expr {min($row_low, [$box yMin])}]
+    set row_high [expr {max($row_high, [$box yMax])}]
+    set row_west [expr {min($row_west, [$box xMin])}]
   }
 }
-set strip_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-foreach port {clk ring_clk} {
-  set port_net [[$block findBTerm $port] getNet]
-  set members [dict create north {} south {}]
-  foreach iterm [$port_net getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
-    set strip [expr {$y >= ($row_low + $row_high) / 2 ? "north" : "south"}]
-    dict lappend members $strip $iterm
-  }
-  foreach strip {north south} {
-    set loads [dict get $members $strip]
-    puts "cts: $port has [llength $loads] sinks in the $strip strip"
-    if {![llength $loads]} {
-      continue
-    }
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $loads {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set tap [odb::dbInst_create $block $strip_master ${port}_strip_${strip}]
-    $tap setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
-    $tap setPlacementStatus PLACED
-    set tap_net [odb::dbNet_create $block ${port}_strip_${strip}_net]
-    $tap_net setSigType CLOCK
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $tap_net
-    }
-    [$tap findITerm A] connect $port_net
-    [$tap findITerm Y] connect $tap_net
-  }
-}
-
-# Tree
-repair_clock_inverters
-clock_tree_synthesis \
-  -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable \
-  -repair_clock_nets
-
-# Root buffers beside the clock pins, and the partitions' branch
-# In run 35 one buffer at the west pin drove all five partition clock pins
-# along the row's south edge. Repair buffered that net as a chain, and at FF
-# the pins' arrivals spread from 103 ps (u_bank0) to 381 ps (u_bank3) on the
-# routed parasitics, which made most of the top's hold misses between the
-# partitions and the top. The branch is now a tree in the south strip, where
-# each net runs straight: a buffer below the pin at the strip's west end, a
-# root under the middle of the row, and one buffer under each group of
-# partitions. The groups are then matched by delay buffers ahead of their
-# own buffer.
-set partition_groups {{u_bank0 u_bank1} {u_order} {u_bank2 u_bank3}}
-set core [$block getCoreArea]
+set core_area [$block getCoreArea]
+set south_y [expr {([$core_area yMin] + $row_low) / 2}]
+set north_y [expr {($row_high + [$core_area yMax]) / 2}]
+set partition_y [expr {$row_low - 3 * $dbu}]
+set stop_length [expr {45 * $dbu}]
+set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
 proc new_buffer {name master x y} {
   set inst [odb::dbInst_create $::block $master $name]
@@ -137,87 +85,149 @@ proc new_clock_net {name} {
   return $net
 }
 
-# A delay buffer at the location given, between a buffer's input and its net
-proc delay_ahead {inst name x y} {
-  set input [$inst findITerm A]
-  set old_net [$input getNet]
-  set delay [new_buffer $name $::delay_master $x $y]
+proc add_buffer {name master x y input_net} {
+  set inst [new_buffer $name $master $x $y]
   set net [new_clock_net ${name}_net]
-  $input disconnect
-  $input connect $net
-  [$delay findITerm A] connect $old_net
-  [$delay findITerm Y] connect $net
-  return $delay
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  return $net
 }
 
-set row_bottom 1000000000
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $hardened_blocks} {
-    set row_bottom [expr {min($row_bottom, [[$inst getBBox] yMin])}]
+# Buffers along a straight run, one at least, the last at its end
+proc run {name input_net x0 y0 x1 y1} {
+  set length [expr {hypot($x1 - $x0, $y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / $::stop_length)))}]
+  set net $input_net
+  for {set i 1} {$i <= $count} {incr i} {
+    set x [expr {round($x0 + ($x1 - $x0) * $i / double($count))}]
+    set y [expr {round($y0 + ($y1 - $y0) * $i / double($count))}]
+    set net [add_buffer ${name}_$i $::trunk_master $x $y $net]
   }
+  return $net
 }
-set strip_y [expr {$row_bottom - 3 * $dbu}]
 
+proc driver {net} {
+  return [[$net getFirstOutput] getInst]
+}
+
+proc listed {lists key} {
+  if {[dict exists $lists $key]} {
+    return [dict get $lists $key]
+  }
+  return {}
+}
+
+proc centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# Trunks, partition branches and taps
+# The partitions' branch leaves the south trunk at a root under the middle of
+# the row, and a leg along the strip ends in a buffer under each partition's
+# clock pin. The top's sinks of each strip hang under two taps, one for the
+# registers and one for the clock gates, so that the gated and ungated
+# branches can be matched apart.
+set partitions {u_bank0 u_bank1 u_order u_bank2 u_bank3}
+set tree_nets {}
 foreach port {clk ring_clk} {
   set bterm [$block findBTerm $port]
-  set box [$bterm getBBox]
-  set pin_x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 2000), [$core xMax] - 4000)}]
-  set pin_y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2000), [$core yMax] - 2000)}]
-  set location($port) [list $pin_x $pin_y]
-  foreach iterm [[$bterm getNet] getITerms] {
-    [$iterm getInst] setLocation $pin_x $pin_y
+  set port_net [$bterm getNet]
+  set sinks [dict create]
+  foreach iterm [$port_net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set strip [expr {$y >= ($row_low + $row_high) / 2 ? "north" : "south"}]
+    set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gates" : "registers"}]
+    dict lappend sinks $strip,$kind $iterm
+    $iterm disconnect
   }
-  set branch [new_buffer ${port}_partition_buffer $buffer_master $pin_x $pin_y]
-  set branch_net [new_clock_net ${port}_partitions]
-  [$branch findITerm A] connect [$bterm getNet]
-  [$branch findITerm Y] connect $branch_net
 
-  set corner [new_buffer ${port}_partition_corner $buffer_master $pin_x $strip_y]
-  [$corner findITerm A] connect $branch_net
-  set corner_net [new_clock_net ${port}_partition_corner_net]
-  [$corner findITerm Y] connect $corner_net
+  set box [$bterm getBBox]
+  set pin_x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_area xMin] + 2000), [$core_area xMax] - 4000)}]
+  set pin_y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_area yMin] + 2000), [$core_area yMax] - 2000)}]
+  set column_x [expr {([$core_area xMin] + $row_west) / 2 + ($port eq "clk" ? 0 : 4 * $dbu)}]
+  set pin_net [add_buffer ${port}_trunk_pin $trunk_master $pin_x $pin_y $port_net]
+  set corner_net [run ${port}_trunk_west $pin_net $column_x $pin_y $column_x $south_y]
 
-  set all_x {}
+  set pin_x_of [dict create]
   foreach pin [dict get $partition_pins $port] {
     set pin_box [$pin getBBox]
-    lappend all_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    dict set pin_x_of [[$pin getInst] getName] [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    dict set pin_of [[$pin getInst] getName] $pin
   }
-  set root_x [expr {round([tcl::mathop::+ {*}$all_x] / double([llength $all_x]))}]
-  set root [new_buffer ${port}_partition_root $buffer_master $root_x $strip_y]
-  set partition_root($port) $root
-  [$root findITerm A] connect $corner_net
-  set root_net [new_clock_net ${port}_partition_root_net]
-  [$root findITerm Y] connect $root_net
+  set root_x [expr {round([tcl::mathop::+ {*}[dict values $pin_x_of]] / double([dict size $pin_x_of]))}]
+  set root_net [run ${port}_trunk_south $corner_net $column_x $south_y $root_x $south_y]
 
-  set index 0
-  foreach group $partition_groups {
-    set group_pins {}
-    set group_x {}
-    foreach pin [dict get $partition_pins $port] {
-      if {[[$pin getInst] getName] in $group} {
-        lappend group_pins $pin
-        set pin_box [$pin getBBox]
-        lappend group_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  foreach name $partitions {
+    set x [dict get $pin_x_of $name]
+    set leg_net $root_net
+    if {abs($x - $root_x) > $stop_length / 2} {
+      set leg_net [run ${port}_leg_$name $root_net $root_x $south_y $x $south_y]
+    }
+    set partition_net [add_buffer ${port}_partition_$name $buffer_master $x $partition_y $leg_net]
+    [dict get $pin_of $name] connect $partition_net
+    dict set partition_buffer $port $name [driver $partition_net]
+  }
+
+  foreach strip {south north} {
+    set loads [concat [listed $sinks $strip,registers] [listed $sinks $strip,gates]]
+    puts "cts: $port has [llength $loads] sinks in the $strip strip"
+    if {![llength $loads]} {
+      continue
+    }
+    lassign [centre $loads] x y
+    if {$strip eq "south"} {
+      set strip_net [run ${port}_strip_south $root_net $root_x $south_y $x $south_y]
+    } else {
+      set column_net [run ${port}_trunk_north $pin_net $column_x $pin_y $column_x $north_y]
+      set strip_net [run ${port}_strip_north $column_net $column_x $north_y $x $north_y]
+    }
+    dict set strip_buffer $port $strip [driver $strip_net]
+    foreach kind {registers gates} {
+      set kind_loads [listed $sinks $strip,$kind]
+      if {![llength $kind_loads]} {
+        continue
+      }
+      set tap_net [add_buffer ${port}_${kind}_$strip $buffer_master {*}[centre $kind_loads] $strip_net]
+      foreach iterm $kind_loads {
+        $iterm connect $tap_net
+      }
+      lappend tree_nets [$tap_net getName]
+      dict set taps $port $strip $kind [driver $tap_net]
+      if {$kind eq "gates"} {
+        dict set gates $port $strip $kind_loads
+        foreach iterm $kind_loads {
+          lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+        }
       }
     }
-    if {[llength $group_pins] != [llength $group]} {
-      error "cts: $port reaches [llength $group_pins] pins of the group $group"
-    }
-    set x [expr {round([tcl::mathop::+ {*}$group_x] / double([llength $group_x]))}]
-    set buffer [new_buffer ${port}_partition_group_$index $buffer_master $x $strip_y]
-    [$buffer findITerm A] connect $root_net
-    set group_net [new_clock_net ${port}_partition_group_net_$index]
-    [$buffer findITerm Y] connect $group_net
-    foreach pin $group_pins {
-      $pin connect $group_net
-    }
-    dict set group_buffer $port $index $buffer
-    dict set group_location $port $index [list $x $strip_y]
-    incr index
   }
 }
+
+# Tree below the taps and the clock gates
+# Listed nets only, so the builder leaves the trunks alone. It then builds a
+# tree under each gate too, but balances none of them, which the matching
+# below does.
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_max_diameter 50 \
+  -repair_clock_nets \
+  -clk_nets [join $tree_nets]
+
+# The north strip's registers include the spare flops, about 50 um apart
+# along the strip, and the builder hung them on leaf nets over 200 um long
+# (508 ps of slew at SS at global route in trial run 85).
+repair_clock_nets -max_wire_length 60
 global_connect
-repair_clock_nets
 detailed_placement
 
 # Constraints with the tree built
@@ -261,18 +271,81 @@ proc mean_arrival {pins corner} {
   return [expr {$total / $count}]
 }
 
-# Mean arrival plus insertion delay of a list of partition instances
+proc arrival_range {pins corner} {
+  set kind [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [get_property $pin $kind]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend arrivals $arrival
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# Mean arrival plus insertion delay of a list of partition instances. Flat
+# timing derates the partitions' trees as it does the top's, so the insertion
+# delay takes the derate of the arrival that it is added to.
 proc partition_arrival {instances port corner} {
+  set derate [expr {$corner eq "slow" ? 1.05 : 0.95}]
   set total 0.0
   foreach name $instances {
     set inst [$::block findInst $name]
     set pin [get_pins $name/$port]
-    set total [expr {$total + [mean_arrival $pin $corner] + [insertion_delay [[$inst getMaster] getName] $port $corner]}]
+    set total [expr {$total + [mean_arrival $pin $corner] + $derate * [insertion_delay [[$inst getMaster] getName] $port $corner]}]
   }
   return [expr {$total / [llength $instances]}]
 }
 
-# Undo a delay buffer that made the match worse
+set register_pin [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set register_pin [get_full_name $pin] $pin
+}
+
+# Register clock pins below a net, through buffers, and through clock gates
+# when asked
+proc registers_below {net {through_gates 0}} {
+  set found {}
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match HB* $master]} {
+      lappend found {*}[registers_below [[$inst findITerm Y] getNet] $through_gates]
+    } elseif {[string match ICG* $master]} {
+      if {$through_gates} {
+        lappend found {*}[registers_below [[$inst findITerm GCLK] getNet] 1]
+      }
+    } else {
+      set name [string map {\\ {}} [$inst getName]]/CLK
+      if {[dict exists $::register_pin $name]} {
+        lappend found [dict get $::register_pin $name]
+      }
+    }
+  }
+  return $found
+}
+
+# A delay cell between a pin and its net
+set delay_count 0
+proc delay_ahead {iterm prefix master} {
+  set name ${prefix}_delay_[incr ::delay_count]
+  set old_net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  set delay [new_buffer $name $master $x $y]
+  set net [new_clock_net ${name}_net]
+  $iterm disconnect
+  $iterm connect $net
+  [$delay findITerm A] connect $old_net
+  [$delay findITerm Y] connect $net
+  return $delay
+}
+
 proc remove_delay {delay} {
   set input_net [[$delay findITerm A] getNet]
   set output_net [[$delay findITerm Y] getNet]
@@ -290,96 +363,297 @@ proc remove_delay {delay} {
   odb::dbNet_destroy $output_net
 }
 
-# Matching at both corners
-# The partitions' trees and the top's strips scale differently from SS to
-# FF: in run 45, matched at SS alone, the partitions took their clock later
-# than the top's registers at FF and hold missed by 119.4 ps on 541
-# endpoints. Each step adds a delay buffer on the early side and is kept only
-# if it lowers the worse corner's mismatch. First the partition groups, then
-# the top's registers against the partitions.
-foreach port {clk ring_clk} {
-  for {set count 0} {$count < 40} {incr count} {
-    set arrivals {}
-    set index 0
-    foreach group $partition_groups {
-      set slow [partition_arrival $group $port slow]
-      set fast [partition_arrival $group $port fast]
-      lappend arrivals [list $index $slow $fast [expr {$slow + $fast}]]
-      incr index
-    }
-    puts "cts: $port partition groups at SS and FF [join [lmap entry $arrivals {format "%.1f/%.1f" [lindex $entry 1] [lindex $entry 2]}] " "]"
-    set early [lindex [lsort -real -index 3 $arrivals] 0]
-    set gap_slow [expr {[tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]] - [lindex $early 1]}]
-    set gap_fast [expr {[tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 2}]] - [lindex $early 2]}]
-    if {max($gap_slow, $gap_fast) <= 12.0 || min($gap_slow, $gap_fast) <= 0.0} {
-      break
-    }
-    set group [lindex $early 0]
-    set delay [delay_ahead [dict get $group_buffer $port $group] ${port}_partition_delay_${group}_$count \
-      {*}[dict get $group_location $port $group]]
-    estimate_parasitics -placement
-    set after_slow [partition_arrival [lindex $partition_groups $group] $port slow]
-    set after_fast [partition_arrival [lindex $partition_groups $group] $port fast]
-    set late_slow [expr {[lindex $early 1] + $gap_slow}]
-    set late_fast [expr {[lindex $early 2] + $gap_fast}]
-    if {max(abs($late_slow - $after_slow), abs($late_fast - $after_fast)) >= max($gap_slow, $gap_fast)} {
-      remove_delay $delay
-      estimate_parasitics -placement
-      break
-    }
-  }
+# Top against the partitions
+# The partitions' trees scale from SS to FF unlike the top's cells. A bank's
+# insertion delay at FF is 0.69 of its SS value, and a bank's pin must lead
+# the order partition's by 160 ps at SS but 125 ps at FF (0.78). No cell
+# keeps that much of its delay at FF: BUFx16f in SLVT keeps 0.66 and HB1xp67
+# in RVT 0.45. Each strip and each partition therefore takes a chain of both
+# kinds, with counts that bring every point to one arrival at both corners.
+set low_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+set high_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 
-  set instances {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $hardened_blocks} {
-      lappend instances [$inst getName]
-    }
-  }
-  set registers [all_registers -clock $port -clock_pins]
-  puts "cts: $port reaches [llength $instances] partition pins and [llength $registers] register clock pins"
+proc chain_cell {pin prefix kind} {
+  return [delay_ahead $pin $prefix [expr {$kind eq "low" ? $::low_master : $::high_master}]]
+}
 
-  set bterm [$block findBTerm $port]
-  set worst ""
-  set last_delay ""
-  for {set count 0} {$count < 40} {incr count} {
-    set mismatch_slow [expr {[mean_arrival $registers slow] - [partition_arrival $instances $port slow]}]
-    set mismatch_fast [expr {[mean_arrival $registers fast] - [partition_arrival $instances $port fast]}]
-    set now [expr {max(abs($mismatch_slow), abs($mismatch_fast))}]
-    puts [format "cts: %s top registers less partitions %.1f ps at SS, %.1f ps at FF, %d delay buffers" \
-      $port $mismatch_slow $mismatch_fast $count]
-    if {$worst ne "" && $now >= $worst} {
-      remove_delay $last_delay
-      estimate_parasitics -placement
-      puts "cts: $port last delay buffer removed, it made the worse corner $now ps against $worst"
-      break
-    }
-    if {$now <= 12.0} {
-      break
-    }
-    set worst $now
-    if {$mismatch_slow + $mismatch_fast > 0} {
-      set last_delay [delay_ahead $partition_root($port) ${port}_partition_delay_root_$count \
-        {*}[lrange [$partition_root($port) getLocation] 0 1]]
-      estimate_parasitics -placement
-      continue
-    }
-    set delay [new_buffer ${port}_top_delay_$count $delay_master {*}$location($port)]
-    # The net takes a name of its own: a cell and a net of one name cannot
-    # both stand in the Verilog netlist (run 37's gate-level build stopped on
-    # ring_clk_top_delay_0).
-    set delay_net [new_clock_net ${port}_top_delay_net_$count]
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[[$iterm getInst] getName] ne "${port}_partition_buffer"} {
-        $iterm disconnect
-        $iterm connect $delay_net
+proc point_arrivals {port} {
+  set arrivals {}
+  dict for {strip buffer} [dict get $::strip_buffer $port] {
+    set pins [registers_below [[$buffer findITerm Y] getNet] 1]
+    lappend arrivals [list $strip [mean_arrival $pins slow] [mean_arrival $pins fast]]
+  }
+  foreach name $::partitions {
+    lappend arrivals [list $name [partition_arrival $name $port slow] [partition_arrival $name $port fast]]
+  }
+  return $arrivals
+}
+
+proc point_pins {port} {
+  set pins {}
+  dict for {strip buffer} [dict get $::strip_buffer $port] {
+    lappend pins [$buffer findITerm A]
+  }
+  foreach name $::partitions {
+    lappend pins [[dict get $::partition_buffer $port $name] findITerm A]
+  }
+  return $pins
+}
+
+proc show_points {port arrivals} {
+  set text [lmap entry $arrivals {format "%s %.1f/%.1f" [lindex $entry 0] [lindex $entry 1] [lindex $entry 2]}]
+  puts "cts: $port at SS/FF: [join $text {, }]"
+}
+
+# Delay of one cell of each kind in a chain, at SS and FF
+proc cell_step {port kind} {
+  set pin [lindex [point_pins $port] end]
+  set before [lindex [point_arrivals $port] end]
+  set cells {}
+  for {set count 0} {$count < 4} {incr count} {
+    lappend cells [chain_cell $pin ${port}_probe $kind]
+  }
+  estimate_parasitics -placement
+  set after [lindex [point_arrivals $port] end]
+  foreach cell $cells {
+    remove_delay $cell
+  }
+  estimate_parasitics -placement
+  return [list [expr {([lindex $after 1] - [lindex $before 1]) / 4}] [expr {([lindex $after 2] - [lindex $before 2]) / 4}]]
+}
+
+# Counts of low and high cells for each point: the earliest common arrival
+# that every point meets within the tolerance at both corners
+proc plan_chains {arrivals low high window} {
+  lassign $low low_slow low_fast
+  lassign $high high_slow high_fast
+  set late_slow [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
+  set late_fast [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 2}]]
+  foreach tolerance {8 12 16 24 48} {
+    for {set target_slow [expr {$late_slow - 10}]} {$target_slow < $late_slow + $window} {set target_slow [expr {$target_slow + 2}]} {
+      for {set target_fast [expr {$late_fast - 10}]} {$target_fast < $late_fast + $window} {set target_fast [expr {$target_fast + 2}]} {
+        set worst 0
+        set counts {}
+        foreach entry $arrivals {
+          set need_slow [expr {$target_slow - [lindex $entry 1]}]
+          set need_fast [expr {$target_fast - [lindex $entry 2]}]
+          set error 1e9
+          for {set low_count 0} {$low_count * $low_slow <= $need_slow + $tolerance} {incr low_count} {
+            set rest_slow [expr {$need_slow - $low_count * $low_slow}]
+            set high_count [expr {max(0, round($rest_slow / $high_slow))}]
+            set try_error [expr {max(abs($rest_slow - $high_count * $high_slow), \
+              abs($need_fast - $low_count * $low_fast - $high_count * $high_fast))}]
+            if {$try_error < $error} {
+              set error $try_error
+              set pair [list $low_count $high_count]
+            }
+          }
+          set worst [expr {max($worst, $error)}]
+          if {$worst > $tolerance} {
+            break
+          }
+          lappend counts $pair
+        }
+        if {$worst <= $tolerance} {
+          puts [format "cts: chains planned for %.1f/%.1f ps, worst error %.1f ps" $target_slow $target_fast $worst]
+          return $counts
+        }
       }
     }
-    [$delay findITerm A] connect [$bterm getNet]
-    [$delay findITerm Y] connect $delay_net
-    set last_delay $delay
-    estimate_parasitics -placement
+  }
+  error "cts: no common arrival within 48 ps"
+}
+
+# Arrivals with the tree matched
+proc report_arrivals {} {
+  foreach port {clk ring_clk} {
+    set registers {}
+    dict for {strip buffer} [dict get $::strip_buffer $port] {
+      lappend registers {*}[registers_below [[$buffer findITerm Y] getNet] 1]
+    }
+    foreach corner {slow fast} {
+      lassign [arrival_range $registers $corner] early late
+      set line [format "cts: %s at %s, top registers %.1f ps (%.1f to %.1f)" $port $corner [mean_arrival $registers $corner] $early $late]
+      foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] in $::hardened_blocks} {
+          append line [format ", %s %.1f" [$inst getName] [partition_arrival [$inst getName] $port $corner]]
+        }
+      }
+      puts $line
+    }
   }
 }
+
+proc refresh {} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Gated and ungated branches
+# Each clock gate's registers, and each strip's ungated registers, are brought
+# to the latest branch of their clock by delay cells ahead of the gate or the
+# tap, at SS and FF together, with the cells that slow down least at SS.
+proc branch_list {port} {
+  set branches {}
+  dict for {strip kinds} [dict get $::taps $port] {
+    if {[dict exists $kinds registers]} {
+      set tap [dict get $kinds registers]
+      lappend branches [list [$tap findITerm A] [registers_below [[$tap findITerm Y] getNet]]]
+    }
+    if {[dict exists $::gates $port $strip]} {
+      foreach iterm [dict get $::gates $port $strip] {
+        lappend branches [list $iterm [registers_below [[[$iterm getInst] findITerm GCLK] getNet]]]
+      }
+    }
+  }
+  return $branches
+}
+
+# Cells that bring a branch to the latest one at both corners
+proc branch_count {slow fast late_slow late_fast step_slow step_fast} {
+  set best 0
+  set best_error [expr {max($late_slow - $slow, $late_fast - $fast)}]
+  for {set count 1} {$count <= 16} {incr count} {
+    set error [expr {max(abs($late_slow - $slow - $count * $step_slow), abs($late_fast - $fast - $count * $step_fast))}]
+    if {$error < $best_error} {
+      set best $count
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+proc match_branches {port passes} {
+  set branches [branch_list $port]
+  lassign [dict get $::steps $port high] step_slow step_fast
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set arrivals {}
+    foreach branch $branches {
+      set pins [lindex $branch 1]
+      lappend arrivals [list [mean_arrival $pins slow] [mean_arrival $pins fast]]
+    }
+    set late_slow [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 0}]]
+    set late_fast [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
+    set spread_slow [expr {$late_slow - [tcl::mathfunc::min {*}[lmap entry $arrivals {lindex $entry 0}]]}]
+    set spread_fast [expr {$late_fast - [tcl::mathfunc::min {*}[lmap entry $arrivals {lindex $entry 1}]]}]
+    puts [format "cts: %s %d branches, latest %.1f ps at SS and %.1f ps at FF, spread %.1f and %.1f ps" \
+      $port [llength $branches] $late_slow $late_fast $spread_slow $spread_fast]
+    set added 0
+    foreach branch $branches entry $arrivals {
+      set best [branch_count {*}$entry $late_slow $late_fast $step_slow $step_fast]
+      for {set count 0} {$count < $best} {incr count} {
+        chain_cell [lindex $branch 0] ${port}_branch high
+        incr added
+      }
+    }
+    puts "cts: $port $added delay cells ahead of branches"
+    refresh
+    if {!$added} {
+      break
+    }
+  }
+}
+
+proc match_points {port windows} {
+  set arrivals [point_arrivals $port]
+  show_points $port $arrivals
+  foreach window $windows {
+    set counts [plan_chains $arrivals [dict get $::steps $port low] [dict get $::steps $port high] $window]
+    set added 0
+    foreach pin [point_pins $port] pair $counts {
+      lassign $pair low_count high_count
+      for {set count 0} {$count < $high_count} {incr count} {
+        chain_cell $pin ${port}_match high
+      }
+      for {set count 0} {$count < $low_count} {incr count} {
+        chain_cell $pin ${port}_match low
+      }
+      incr added [expr {$low_count + $high_count}]
+    }
+    puts "cts: $port $added delay cells ahead of the strips and partitions"
+    refresh
+    set arrivals [point_arrivals $port]
+    show_points $port $arrivals
+    if {!$added} {
+      break
+    }
+  }
+}
+
+foreach port {clk ring_clk} {
+  foreach kind {low high} {
+    dict set steps $port $kind [cell_step $port $kind]
+  }
+  puts [format "cts: %s delay cells at SS/FF: low %.1f/%.1f, high %.1f/%.1f ps" $port {*}[dict get $steps $port low] {*}[dict get $steps $port high]]
+  match_branches $port 3
+  match_points $port {500 40}
+}
+
+# Correction from the global route
+# The tree stage's estimate of a clock wire is the M5 RC on the placed
+# length. At global route the gated trees in the busy parts of the strips
+# came out up to 119 ps later than that estimate, against 20 ps for the ring
+# clock's tree (trial run 83). A global route is therefore made here, and the
+# branches and points are measured on it once more. Their cells are counted
+# from those arrivals all at once, since a delay cell's net has no route
+# until the next global route. The route itself is not kept.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.15
+pin_access
+global_route
+estimate_parasitics -global_routing
+report_arrivals
+set corrections {}
+foreach port {clk ring_clk} {
+  set branches [branch_list $port]
+  set arrivals [lmap branch $branches {list [mean_arrival [lindex $branch 1] slow] [mean_arrival [lindex $branch 1] fast]}]
+  set late_slow [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 0}]]
+  set late_fast [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
+  lassign [dict get $steps $port high] step_slow step_fast
+  set counts [lmap entry $arrivals {branch_count {*}$entry $late_slow $late_fast $step_slow $step_fast}]
+
+  # Points as they will stand with the branch cells: each strip's mean over its
+  # registers, with each branch's added delay
+  set added_delay [dict create]
+  foreach branch $branches count $counts {
+    foreach pin [lindex $branch 1] {
+      dict set added_delay $pin [list [expr {$count * $step_slow}] [expr {$count * $step_fast}]]
+    }
+  }
+  set points [point_arrivals $port]
+  set index 0
+  dict for {strip buffer} [dict get $strip_buffer $port] {
+    set pins [registers_below [[$buffer findITerm Y] getNet] 1]
+    set slow [expr {[mean_arrival $pins slow] + [tcl::mathop::+ 0.0 {*}[lmap pin $pins {lindex [dict get $added_delay $pin] 0}]] / [llength $pins]}]
+    set fast [expr {[mean_arrival $pins fast] + [tcl::mathop::+ 0.0 {*}[lmap pin $pins {lindex [dict get $added_delay $pin] 1}]] / [llength $pins]}]
+    lset points $index [list $strip $slow $fast]
+    incr index
+  }
+  show_points $port $points
+  set chains [plan_chains $points [dict get $steps $port low] [dict get $steps $port high] 300]
+  lappend corrections [list $port $branches $counts $chains]
+}
+foreach correction $corrections {
+  lassign $correction port branches counts chains
+  foreach branch $branches count $counts {
+    for {set i 0} {$i < $count} {incr i} {
+      chain_cell [lindex $branch 0] ${port}_branch high
+    }
+  }
+  foreach pin [point_pins $port] pair $chains {
+    lassign $pair low_count high_count
+    for {set i 0} {$i < $high_count} {incr i} {
+      chain_cell $pin ${port}_match high
+    }
+    for {set i 0} {$i < $low_count} {incr i} {
+      chain_cell $pin ${port}_match low
+    }
+  }
+  puts "cts: $port [tcl::mathop::+ {*}$counts] branch cells and [tcl::mathop::+ {*}[lmap pair $chains {tcl::mathop::+ {*}$pair}]] point cells from the global route"
+}
+refresh
+report_arrivals
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
