@@ -268,15 +268,23 @@ estimates until the power run of the sign-off flow gives each level's power.
 Clocks
 ------
 
-Both clocks enter at the west edge of the top. A top-level trunk carries
-``clk`` along the south strip to each partition's clock pin, which sits in the
-middle of the partition's south edge, with equal delay to every pin. Each
-partition builds its own tree from that pin. Because the partitions' trees
-differ in depth, the top's own register branches are built to the partitions'
-insertion delay, and flat timing across the hierarchy is the judge of the
-remaining skew. ``ring_clk`` follows the same route with no balancing beyond
-that of its own tree, since the ring runs at 10 ns and every ring crossing is
-synchronised. The memories' clock pins are taken off the tree builder's macro
+Both clocks enter at the west edge of the top. Each runs on a buffered trunk
+of its own down the west strip to the south strip and, for ``clk``, up to the
+north strip, then along the strip. No clock wire crosses the partition row,
+where the top has only M7. From a root under the middle of the row, a leg
+along the south strip ends in a buffer under each partition's clock pin,
+which sits in the middle of the partition's south edge, and each partition
+builds its own tree from that pin. The top's registers and clock gates in
+each strip hang under two taps at the end of the strip's trunk, and the tree
+builder works only below the taps and the gates. The partitions' trees
+differ in depth and scale differently from SS to FF, so delay chains ahead of
+each partition's buffer, each strip and each clock gate bring the top's
+registers and every partition's registers to one mean arrival at SS and at
+FF, within the 25 ps of skew between levels that the port budgets allow.
+``ring_clk`` is matched the same way, because its port flops take the same
+minimum delays, although every ring crossing is synchronised. Flat timing
+across the hierarchy is the judge of the remaining skew.
+The memories' clock pins are taken off the tree builder's macro
 branch and joined to the register tree after it is built, because the builder
 otherwise clocks the memories well before the flops around them.
 

@@ -327,6 +327,160 @@ SDC (``FindRegClkPins``), as the old top's bank pins (``ar_entry[3:2]`` and
 others) are missing from the current bank's view. Only the slow corner is
 timed, since the share is a maximum delay.
 
+Top clock trunk (trial runs 80 to 87)
+-------------------------------------
+
+Trial run 67 (the top alone, four threads) let the
+tree builder run the trunk from the west pin to a root between the two strip
+taps, over the partition row, and balance the taps with chains of delay
+buffers. The estimate at the tree stage put the top's registers within
++55 ps at SS and -52 ps at FF of the partitions:
+
+.. code-block:: text
+
+   cts: clk partition groups at SS and FF 760.8/492.8 782.6/449.5 760.6/492.6
+   cts: clk top registers less partitions 55.0 ps at SS, -52.4 ps at FF, 0 delay buffers
+
+At global route the trunk's net over the row took 201 ps and its root 222 ps
+at FF, and a south register got its clock at 949.7 ps, against about 340 ps
+at the partitions' pins plus their insertion delay. Hold before repair was
+-495.0 ps on 4,994 endpoints:
+
+.. code-block:: text
+
+     1   58.4   28.2  201.0  224.3 ^ wire14254/Y (BUFx6f_ASAP7_75t_L)
+     2    9.7   27.0  222.0  446.3 ^ clkbuf_0_clk/Y (BUFx12_ASAP7_75t_L)
+     1    2.4    7.3   20.0  466.3 ^ delaybuf_87_clk/Y (BUFx12_ASAP7_75t_L)
+     ...
+     2    8.4   12.1   50.6  594.1 ^ clk_strip_south/Y (BUFx12_ASAP7_75t_L)
+     ...
+               196.0   65.6  949.7 ^ u_registers.init_all$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+                            -350.8   slack (VIOLATED)
+
+``flow/acs/cts.tcl`` now builds the trunks itself. Each clock runs from its
+pin down the west strip to the south strip (and ``clk`` up to the north
+strip), then along the strip, on ``BUFx12f`` every 45 um. From a root under
+the middle of the row a leg runs to a buffer under each partition's clock
+pin, one per partition, since a shared buffer for two banks left them 19 ps
+apart at global route (trial 85). Each strip ends in two taps, one for its
+registers and one for its clock gates, and the tree builder works only on the
+tap nets and the gated nets (``-clk_nets``). ``repair_clock_nets`` then
+breaks clock nets over 60 um, since the spare flops about 50 um apart along
+the north strip had been hung on one leaf net over 200 um long.
+
+The matching runs in two steps. First each clock gate's branch and each
+strip's ungated registers are brought to the latest branch by ``BUFx16f``
+(SLVT) cells ahead of the gate or tap. Then each strip and each partition
+gets a chain of ``BUFx16f`` and ``HB1xp67`` (RVT) cells. A bank's pin must
+lead the order partition's by 160 ps at SS but 125 ps at FF, and the two
+cells keep 0.66 and 0.45 of their SS delay at FF, so a mix of both meets
+both corners. The counts are planned for the earliest common arrival that
+every point meets within 8 ps. The partitions' insertion delay now takes the
+same 5% derate as the arrivals that it is added to. Both steps run on the
+placement estimate, and once more on a global route made in the stage,
+whose route is not kept.
+
+=======  =====================================================  =========================================
+Trial    Change                                                 Result
+=======  =====================================================  =========================================
+80       trunks, taps, ``-clk_nets``; matching with             1,431.7 ps at SS at the tree stage;
+         ``BUFx4`` on branches                                  legalising the piled chains moved the
+                                                                banks to 1,545 ps
+81       legalisation before each measurement, derated          planner took the least error, not the
+         insertion                                              earliest arrival: 1,470 ps at SS
+82       high cell made of trunk buffers 20 um to either        matched within 9 ps at the tree stage,
+         side (40 um of wire each)                              but the order partition 246 ps late
+                                                                at SS at global route
+83       compact cells only, earliest arrival within 8 ps       963 ps at SS at the tree stage; at
+                                                                global route the top 16 to 36 ps late,
+                                                                gated trees grew 20 to 119 ps
+84       matching again on an incremental global route          did not settle: three cells moved both
+                                                                strips by 55 ps
+85       one correction from a global route in the stage,       clk within 32.5 ps (SS) and 17.2 ps
+         counted at once                                        (FF) at global route
+86       a buffer and leg per partition,                        see below
+         ``repair_clock_nets`` at 60 um
+87       ``make groute-top`` with the committed script          see below
+=======  =====================================================  =========================================
+
+Mean clock arrival at global route, parasitics from the route, before
+repair. Each partition's figure is its pin's arrival plus its view's
+insertion delay with the 5% derate. Trial 67's top figure is the one
+register above, since its stage kept no mean.
+
+=====================  ===================  ==================  ==================
+Mean arrival, SS / FF  Trial 67             Trial 86            Trial 87
+=====================  ===================  ==================  ==================
+clk, top registers     949.7 at FF (one     1,117.3 / 631.3     1,107.6 / 625.4
+                       south register)
+clk, ``u_bank0``       pin about 340 at FF  1,112.9 / 621.9     1,109.8 / 619.8
+                       plus insertion
+clk, ``u_bank1``                            1,113.9 / 617.8     1,112.3 / 616.8
+clk, ``u_order``                            1,120.4 / 623.5     1,114.5 / 619.3
+clk, ``u_bank2``                            1,136.8 / 634.6     1,133.1 / 633.1
+clk, ``u_bank3``                            1,140.5 / 633.7     1,134.3 / 628.6
+clk, widest gap        not measured         27.6 / 16.8         26.7 / 16.3
+ring_clk, top          not measured         628.3 / 337.5       624.8 / 335.3
+ring_clk, partitions   not measured         629.3-644.2 /       627.1-642.0 /
+                                            337.1-354.2         335.6-352.9
+=====================  ===================  ==================  ==================
+
+Trial 87 is ``make groute-top`` with the committed script. Its tree stage
+printed these lines before and after the correction from the global route:
+
+.. code-block:: text
+
+   cts: clk at SS/FF: south 1002.7/557.8, north 997.2/554.9, u_bank0 997.2/570.0, u_bank1 1000.2/567.7, u_order 1012.6/561.3, u_bank2 998.5/565.9, u_bank3 1004.1/568.1
+   cts: clk at SS/FF: south 1113.6/628.9, north 1113.0/628.7, u_bank0 1021.0/584.5, u_bank1 1018.7/579.2, u_order 1032.9/574.7, u_bank2 1023.8/580.6, u_bank3 1031.5/584.4
+   cts: chains planned for 1105.6/620.9 ps, worst error 8.0 ps
+   cts: clk 167 branch cells and 17 point cells from the global route
+
+The first line is on the placement estimate after matching, the second on
+the stage's own global route. The stage added 610 delay cells on ``clk`` and
+25 on ``ring_clk``, and its hold repair 11,168 buffers for 4,125 endpoints
+(trial 67: 7,272 for 2,993). The arrivals in the table were then measured
+on ``14_cts.odb`` with a global route of its own and the route's parasitics.
+The two east banks stay 20 to 25 ps later than the west ones at SS, so the
+widest gap at SS is just over the 25 ps between levels.
+
+The worst register clock-pin slew at global route is 233.1 ps at SS and
+202.2 ps at FF (trial 87), on the leaves of the crossbar's gated trees in the
+north strip, and the top's own registers spread from 1,019.7 to 1,293.9 ps
+at SS. The latency grew from about 760 ps at SS at the
+partitions' registers to about 1,120 ps, of which the trunk to the root is
+about 330 ps. The gated trees in the busy parts of both strips still grow
+by up to 119 ps from the estimate to the global route, which is why the
+correction from a route in the stage is needed.
+
+Timing at global route before the stage's repair, paths from ``scan_en``
+left out:
+
+=========================  ====================================  ====================================
+Worst path                 Trial 67                              Trial 87
+=========================  ====================================  ====================================
+hold at FF                 -495.0 ps on 4,994 endpoints,         -82.3 ps on 2,450 endpoints,
+                           ``u_order`` into                      ``u_bank2/w_data[216]`` into
+                           ``u_registers.init_all`` -350.8 ps    ``u_axi.g_place[2].place_beat[216]``
+setup at SS                -661.1 ps, ``u_ingress.skid_valid``   -243.3 ps, ``axi_wready`` into
+                           into ``u_bank3``                      ``u_axi.u_w_gate`` (enable);
+                                                                 -220.2 ps ``u_ingress.skid_valid``
+                                                                 into ``u_bank3``
+=========================  ====================================  ====================================
+
+The global route stage's hold repair of trial 87 was stopped after 14
+minutes in its first iteration, so there are no figures after repair.
+
+Not run: the global route stage's repair to its end, detailed route, the
+final stage and sign-off of the new tree, and flat timing across the
+hierarchy. The bank's routed views do not exist yet, so its clock-tree
+stage's views stand in and its insertion delay is an estimate. The
+clock-pin slew at TT was not measured; at SS and FF the crossbar's leaves
+are far over the 60 ps that sign-off allows at TT, so those gated trees
+need smaller leaf clusters. The tree stage's hold repair still works on the
+placement estimate, on which the partitions stand 30 to 55 ps later than the
+top's registers once the correction from the global route is in, so it adds
+more buffers than the global route needs.
+
 Not run or not measured
 -----------------------
 

@@ -27,7 +27,9 @@ and 55 were stopped by the kernel too, with 64 GB of swap. Run 51's DRC
 column is the router's count after its second pass, when it was stopped for
 the RTL after freeze. Runs 54 and 58 are global routes on ideal clocks, with
 no tree. Run 76 is the reset assertion check on run 56's database, and its
-WNS is the worst gated output against the partition's share.
+WNS is the worst gated output against the partition's share. Rows 86 and
+87 are the top's new clock tree at global route before that stage's repair,
+measured outside the make targets on the tree stage's database.
 
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================
 Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Cell area  Record
@@ -96,4 +98,6 @@ Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps) 
 62   acs_order   ECO 2       sign-off             -14.6               +2.5                 51                  14_closure
 63   acs_order   24,088      sign-off PASS        +8.9      0.00      +2.5                 0        3,586 um2  14_closure
 76   acs_order   24,088      reset assertion      +55.3     0.00                                               14_closure
+86   acs         trial       global route         -299.8              -148.1     0                             14_closure
+87   acs         trial       global route         -243.3              -82.3      0                             14_closure
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================
