@@ -74,3 +74,14 @@ check-reset-assertion-selftest:
 	else \
 	  echo "RESET SELFTEST FAIL: exit $$status, $$unreached of 7 groups unreached"; exit 1; \
 	fi
+
+# Sustained workload over seeds 1 to 30, each seed a run of its own. Sign-off
+# runs the bench's configured seed alone, because its bench already has the
+# twelve runs that it allows.
+WORKLOAD_SEEDS ?= 1-30
+WORKLOAD_JOBS ?= 3
+
+.PHONY: check-workload-seeds
+
+check-workload-seeds:
+	$(CHECKS_PYTHON) scripts/workload/workload_seeds.py --seeds $(WORKLOAD_SEEDS) --jobs $(WORKLOAD_JOBS) --build $(CHECKS_BUILD)/workload_seeds
