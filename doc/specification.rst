@@ -451,6 +451,41 @@ the bank's port register at edge 1 and not from its buffer place, which is
 written at edge 2 (see "Partition interfaces"). One more stage on this path
 would use the last cycle of the limit.
 
+Sustained workload
+------------------
+
+One event must be accepted and one dispatched in every cycle while the flows
+are spread over the banks and hit unlocked lines. The testbench measures this
+with the workload below. The flows are placed by set, so every bank receives
+exactly one event in every fourth cycle whatever the seed. A seed changes the
+flows' tags, the hash seed, the context base, the release delays, the byte
+masks and the order in which due releases are sent, but never the spread of
+flows over the banks.
+
+=====================  ==================================================================
+Item                   Setting
+=====================  ==================================================================
+Flows                  128, flow ``i`` in bank ``i mod 4`` and set ``4 * (i div 4) + 1``
+Event order            flows 0 to 127 in turn, one event per cycle offered at ingress
+Warm-up                two rounds over the flows, then drained, so every later event
+                       hits an unlocked, filled line
+Cluster                64 dispatch credits; each context released with one beat, 1 or
+                       2 cycles after its dispatch; among the due releases one is picked
+                       at random; random byte masks, one in five all ones
+Memory                 10 to 40 cycles (fills of the warm-up only)
+Lead-in                2,000 dispatches
+Rate                   dispatches in the 1,200 cycles after the lead-in, per 1,000 cycles
+                       (``dispatch_per_kcycle``)
+Bubbles                cycles without a dispatch from the end of the lead-in until the
+                       offered events run out, about 2,000 cycles (``workload_bubbles``)
+Seeds                  1 to 30
+=====================  ==================================================================
+
+The rate is met when every seed gives 1,000 dispatches per 1,000 cycles with no
+bubble and ingress takes an event in every cycle of the window. The figure of a
+single seed does not show it, because a lost slot depends on how the releases
+of the seed fall on the banks.
+
 Resets
 ------
 
