@@ -34,6 +34,9 @@ def main():
     parser.add_argument("--timeout", type=int, default=120, help="seconds per seed")
     args = parser.parse_args()
 
+    # Each seed's line shows as it finishes, also when the output goes to a log.
+    sys.stdout.reconfigure(line_buffering=True)
+
     root = os.path.abspath(args.root)
     build = os.path.abspath(args.build)
     seeds = seed_list(args.seeds)
