@@ -41,7 +41,7 @@ derates.
 | Port-register skew | per the limits | order partition 30.0 ps; bank 65.9 ps; top 94.0 ps | 59, 36, 45 |
 | Static IR drop | 3% per rail, shared between levels | order partition 0.95%; bank 0.73%; top 0.70% | 59, 36, 46 |
 | Power at the bench's workload | per the limits | order partition 23.1 mW; bank 43.1 mW; top's own cells 10.0 mW | 59, 36, 46 |
-| Sustained dispatch, one-beat releases | >= 1,000 per 1,000 cycles | 1,000, no bubble after the lead-in | bench `test=workload`, 59 |
+| Sustained dispatch, one-beat releases | >= 1,000 per 1,000 cycles on every seed from 1 to 30 | **missed**: 1,000 with no bubble on the bench's own seed (1) and on 24 more; 999 on seeds 9, 15 and 28, and 1,000 with a bubble after the window on seeds 7 and 18 | bench `test=workload`, 59, 90; `make check-workload-seeds`, 91 |
 | Uncontended hit, ingress to dispatch | <= 10 cycles | 9 on every bank | bench, 59 |
 | Two-beat releases | bound of 500 per 1,000 cycles | 500 | bench, 59 |
 | Cells, order partition | <= 40,000 (20,000 planned) | 22,156 synthesised, 24,088 placed | 59 |
@@ -66,7 +66,7 @@ top are not. Every miss that is known is listed in
 Closed: the specification and interface, the design review with its tests
 ([doc/design_review.rst](doc/design_review.rst)), the two Murphi models, the
 Python reference model, the RTL of all three levels with its changes after
-freeze, the bench and its figures, coverage and the mutant bars at every
+freeze, the bench and its figures but the sustained rate over seeds, coverage and the mutant bars at every
 level, constraints for the functional and shift modes with derived port
 minimum delays, the die outline, the scan chains through the whole
 hierarchy, the ECO patches and their tests, and the order partition, which
@@ -100,14 +100,30 @@ Open:
   reset-assertion share (own row `reset_assertion_ports`).
 - ECO 1 on the bank (its base is not routed) and the ECO revision of the
   top; the hand-off views of the ECO revision beyond the order partition.
+- The sustained rate over seeds 1 to 30 (own row `workload_seeds`), a fault
+  of the bank's tag loop described under "Known weaknesses". The RTL stays
+  as it is while the bank is laid out.
 
 Known weaknesses:
 
-- The sustained rate of 1,000 per 1,000 cycles holds for the bench's
-  configured seed after a lead-in of 2,000 dispatches. Over seeds 1 to 30 of
-  the same workload, seeds 7, 8, 9, 18 and 28 lose dispatch slots between
-  cycles 2,400 and 4,900, so the rate is not one per cycle for every spread
-  of flows over the banks.
+- The sustained rate of one dispatch per cycle is not met on every seed of
+  the workload (specification, "Sustained workload"). `make
+  check-workload-seeds` (run 91) gave 1,000 per 1,000 cycles with no bubble
+  on 25 of seeds 1 to 30. Seeds 9, 15 and 28 gave 999 with one bubble, and
+  seeds 7 and 18 kept 1,000 in the window but lost one and two slots after
+  it, 222 to 1,417 cycles after the lead-in. Seeds 31 to 100 lose slots on
+  18 more seeds (run 92). Every seed puts the same 32 flows on each bank, so
+  the spread is not the cause. The bank's tag loop serves a waiting release,
+  and the idle cycle after its merge, ahead of the ingress event. When a
+  bank's contexts leave close together, their releases come back close
+  together, and two or three of them hold that bank's next event for up to
+  six cycles. The bank that carries the backlog has meanwhile both context
+  places taken. No bank then has a context, and the slot is lost for good
+  ([runs/16_sustained_seeds.rst](runs/16_sustained_seeds.rst)). On a
+  scratch copy, letting the event go first unless it was held in its last
+  decision gave no bubble on seeds 1 to 100 and passed the other eleven
+  runs (run 95). Four context places alone still lost slots on three seeds
+  (run 94).
 - The W path that the top pulls from the banks carries about four beats in
   seven cycles, and no run measures eviction bandwidth.
 - Every bank stands upright: a mirrored bank's M3 pins stand half a track
@@ -128,6 +144,7 @@ Known weaknesses:
 |---|---|
 | `rtl/` | SystemVerilog of the three levels and the memory, clock gate and synchroniser wrappers |
 | `sim/macros/` | behavioural models of the three memory macros |
+| `sim/cells/` | behavioural models of the two kit cells in the RTL, for the bench outside sign-off |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | Python reference model and the two Murphi protocol models |
 | `constraints/` | SDC of every level, functional and shift modes |
@@ -155,6 +172,7 @@ built-in slang front end, OpenSTA, Verilator, Icarus Verilog and Python 3.
 | `make handoff REVISION=base` (or `eco`) | the hand-off views of every level (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode) in `build/handoff/` |
 | `make eco-sources`, `make eco-order`, `make eco-bank` | the patched sources of each ECO revision, and each ECO applied to a copy of its partition's routed database |
 | `make check-flat`, `make check-scanshift LEVEL=...`, `make check-layout LEVEL=...` | the project's own checks: flat timing, the scan shift through every chain, the layout targets |
+| `make check-workload-seeds` | the sustained workload on each of seeds 1 to 30 (`WORKLOAD_SEEDS=...` for others), outside sign-off |
 
 `build/` is the build folder. On a development machine it is a link into
 `/var/cache`, and CI creates it empty.
