@@ -33,6 +33,8 @@ output and hold paths more harshly than sign-off, and in the DRC column the
 router's markers left, 329 of them clock nets under their double-spacing
 rule, which the routing check does not judge. Rows 65 and 68 give the first
 pass of a global route that was stopped before its repair.
+Runs 90 to 95 are bench runs on RTL with no layout figures. Runs 93 to 95
+ran on scratch copies of the RTL (trials), which were not kept.
 
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================
 Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Cell area  Record
@@ -113,4 +115,10 @@ Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps) 
 74   acs_order   ECO 2       sign-off PASS        +8.9      0.00      +2.4                 0        3,605 um2  14_closure
 76   acs_order   24,088      reset assertion      +55.3     0.00                                               14_closure
 77   acs         trial       global route, first                      -495.0     0                             15_bank_columns
+90   acs         RTL         bench, sign-off                                                                   16_sustained_seeds
+91   acs         RTL         bench, seeds 1-30                                                                 16_sustained_seeds
+92   acs         RTL         bench, seeds 31-100                                                               16_sustained_seeds
+93   acs         RTL         bench, trace                                                                      16_sustained_seeds
+94   acs         trial       bench, seeds 1-30                                                                 16_sustained_seeds
+95   acs         trial       bench, seeds 1-100                                                                16_sustained_seeds
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================
