@@ -66,7 +66,8 @@ top are not. Every miss that is known is listed in
 Closed: the specification and interface, the design review with its tests
 ([doc/design_review.rst](doc/design_review.rst)), the two Murphi models, the
 Python reference model, the RTL of all three levels with its changes after
-freeze, the bench and its figures but the sustained rate over seeds, coverage and the mutant bars at every
+freeze, the bench and its figures except the sustained rate over seeds,
+coverage and the mutant bars at every
 level, constraints for the functional and shift modes with derived port
 minimum delays, the die outline, the scan chains through the whole
 hierarchy, the ECO patches and their tests, and the order partition, which
