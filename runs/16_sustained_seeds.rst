@@ -44,7 +44,7 @@ and the check's last lines::
     FIGURE dispatch_per_kcycle_min 999
     WORKLOAD SEEDS FAIL: 5 of 30 seeds missed: 7, 9, 15, 18, 28
 
-The list that this README gave before (7, 8, 9, 18 and 28) was not from a
+The list that the README gave before (7, 8, 9, 18 and 28) was not from a
 recorded run. At ``98e2757`` seed 8 passes and seed 15 fails, with the
 simulator's own seed at 1 and at 7 alike.
 
