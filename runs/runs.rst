@@ -35,6 +35,8 @@ rule, which the routing check does not judge. Rows 65 and 68 give the first
 pass of a global route that was stopped before its repair. Rows 86 and
 87 are the top's new clock tree at global route before that stage's repair,
 measured outside the make targets on the tree stage's database.
+Runs 90 to 95 are bench runs on RTL with no layout figures. Runs 93 to 95
+ran on scratch copies of the RTL (trials), which were not kept.
 
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================
 Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Cell area  Record
@@ -117,4 +119,10 @@ Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps) 
 77   acs         trial       global route, first                      -495.0     0                             15_bank_columns
 86   acs         trial       global route         -299.8              -148.1     0                             14_closure
 87   acs         trial       global route         -243.3              -82.3      0                             14_closure
+90   acs         RTL         bench, sign-off                                                                   16_sustained_seeds
+91   acs         RTL         bench, seeds 1-30                                                                 16_sustained_seeds
+92   acs         RTL         bench, seeds 31-100                                                               16_sustained_seeds
+93   acs         RTL         bench, trace                                                                      16_sustained_seeds
+94   acs         trial       bench, seeds 1-30                                                                 16_sustained_seeds
+95   acs         trial       bench, seeds 1-100                                                                16_sustained_seeds
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================
