@@ -24,8 +24,10 @@ The figures below come from the runs named in each row of
 [runs/runs.rst](runs/runs.rst). The order partition's are from `signoff run`
 at commit `01050a9` (run 59, whole run, and run 60 with `--release`); the
 bank's routed figures are from its first full pass (runs 32 and 36, frozen
-RTL) and its global-route figures from run 53 (RTL after freeze); the top's
-are from run 39's layout of the frozen RTL (runs 45 to 49). Routed figures
+RTL and the first floorplan) and its global-route figures from run 69 at
+commit `2bc7948` (RTL after freeze, pins by column); the top's are from run
+39's layout of the frozen RTL (runs 45 to 49); ECO 2's from `signoff run`
+at commit `6d9d64a` (runs 73 and 74). Routed figures
 are from `signoff run` in both modes with extracted parasitics, setup at SS
 (0.63 V, 100 C) and hold at FF, with 35 ps of setup uncertainty and 5%
 derates.
@@ -35,7 +37,7 @@ derates.
 | Sign-off | SIGNOFF PASS at every level | order partition **SIGNOFF PASS** (27 checks, and with `--release`); bank FAIL (not routed since its first pass; its global route still overflows); top: no verdict, its whole run and its LVS were stopped by the kernel for memory even with 64 GB of swap | 59, 60, 36, 50, 55 |
 | Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | order partition +8.9 ps; bank -406.7 ps; top -254.9 ps | 59, 36, 45 |
 | Hold at FF, routed | >= 0 | order partition +2.5 ps; bank -34.7 ps; top -119.4 ps | 59, 36, 45 |
-| Global route | no overflow, setup near met | order partition 0, -20.5 ps; bank 5,662 overflows, -160.0 ps (45% south band) | 56, 57 |
+| Global route | no overflow, setup near met | order partition 0, -20.5 ps; bank 266 overflows, -41.9 ps (pins by column) | 56, 69 |
 | Routing, DRC, LVS | clean | order partition 0 router violations, 0 DRC markers, LVS clean; bank 68,476, 17,551 and 348 shorts; top 855 router violations, 60,089 DRC markers in the 40 of 329 windows checked, LVS not finished (memory) | 59, 36, 46, 47, 55 |
 | Slew | 320 ps data, 60 ps clock pins at TT | order partition met (clock pins 56.6 ps); bank 588 pins up to 566.9 ps; top 345 pins up to 531.4 ps, 12 clock pins up to 255.4 ps | 59, 36, 45 |
 | Port-register skew | per the limits | order partition 30.0 ps; bank 65.9 ps; top 94.0 ps | 59, 36, 45 |
@@ -45,7 +47,7 @@ derates.
 | Uncontended hit, ingress to dispatch | <= 10 cycles | 9 on every bank | bench, 59 |
 | Two-beat releases | bound of 500 per 1,000 cycles | 500 | bench, 59 |
 | Cells, order partition | <= 40,000 (20,000 planned) | 22,156 synthesised, 24,088 placed | 59 |
-| Cells, bank | <= 44,000 (22,000 planned) | 31,558 synthesised, 39,045 after global route (47,809 routed in run 36) | 53 |
+| Cells, bank | <= 44,000 (22,000 planned) | 31,558 synthesised, 38,977 after global route (47,809 routed in run 36) | 69 |
 | Cells, top's own logic | <= 20,000 (10,000 planned) | 18,756 synthesised | flow synthesis |
 | Utilisation at start | bank 46%, order partition 50% | 45.8%, 49.7% | layout check, 32, 59 |
 | Channels between partitions | <= 12 um | 10.152 um, all four | run 27, layout check |
@@ -77,28 +79,31 @@ own checks (scan shift, layout targets) pass, and ECO 2 on it, which
 
 Open:
 
-- The bank's routing. Port registers on its `evt_*` and `rls_*` pins and the
-  derived port minimum delays cut its hold buffers at the tree from 4,566
-  endpoints to about 1,000 and its global-route overflow from 208,924 to
-  14,119 (run 53), and a larger south band to 5,662 (run 57). The overflow is
-  now in the bands at the columns' east ends, where the AXI write data and
-  the context pins meet the line RAMs. The bank needs a floorplan that
-  routes before it is routed again
-  ([runs/14_closure.rst](runs/14_closure.rst)).
+- The bank's routing. Its pins now follow the line RAMs' columns (context
+  bits over their RAMs, beat data over the channel), reviewed by reading
+  before the build, its input chains sit at their pins, and its north band
+  keeps all of its vertical tracks. Global route went from 5,662 overflows
+  at -160.0 ps (run 57) to 266 at -41.9 ps (run 69), still short of none,
+  and its detailed route was started on that route: BANK_ROUTE_STATUS
+  ([runs/15_bank_columns.rst](runs/15_bank_columns.rst)).
 - The top: not rebuilt since run 39, because it is placed on the routed
   partitions' abstracts and the bank is not routed. Its flow now has
-  repeater rows in the channels (trial run 54: slew misses 951 to 71 after
-  repair, no overflow), a tree for each strip and hold repair at global
-  route. Spreading the north pins routed without overflow but put the
-  dispatch outputs 293 to 343 ps over (trial runs 54 and 58), through an
-  adder placed beside the ring node; the count now takes a registered copy
-  of the valid, and the pins stay together until a top is built from it.
+  repeater rows in the channels (trial run 54), the dispatch and release pins
+  spread over the north edge again now that the count takes a registered
+  copy of the valid, and clock trunks of its own along the strips, which in
+  trial run 87 brought the top's registers and every partition within 26.7 ps
+  at SS and 16.3 ps at FF at global route and hold before repair from -495.0
+  to -82.3 ps. The crossbar's clock leaves still reach 233.1 ps of slew, and
+  the hold repair at global route did not finish
+  ([runs/14_closure.rst](runs/14_closure.rst), "Top clock trunk").
 - The top's sign-off: even with 64 GB of swap the kernel stopped its whole
   run (run 50) and its LVS alone (run 55, 113.4 GB of address space). LVS
   stays open as a 'tool:' row; DRC of the top takes about 3.5 hours.
 - Flat timing across the hierarchy fails (run 49, every port net joined
   since); the IR-drop share per level is measured but not split; the
-  reset-assertion share (own row `reset_assertion_ports`).
+  reset-assertion share (own row `reset_assertion_ports`) is derived and
+  met in the order partition (run 76) but not measured in the bank or the
+  top.
 - ECO 1 on the bank (its base is not routed) and the ECO revision of the
   top; the hand-off views of the ECO revision beyond the order partition.
 - The sustained rate over seeds 1 to 30 (own row `workload_seeds`), a fault
