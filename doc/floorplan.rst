@@ -131,6 +131,12 @@ keep each beat bit beside one column, but its two line bits would then be a
 RAM row apart (86.4 um), and the fill and release slices would add at least
 512 nets to that cut.
 
+The north band carries a vertical wire for each of its 1,032 pins and for
+each port flop's data from the logic below, about 12 pins a micron. Its port
+chains fill their rows to 70%, and the global route holds none of the band's
+M3 and M5 tracks back (15% elsewhere), because with 15% held back the band's
+lower edge overflowed by 3,000 to 4,000 (runs 64 and 66).
+
 This arrangement replaced one with every context pin on the east half of the
 north edge and the W pins under the east column. The context queue's 1,168
 flops then stood in the band's north-east quarter, the west column's 256
