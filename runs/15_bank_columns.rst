@@ -165,3 +165,15 @@ builder's delay buffers. Hold before repair was -495.0 ps on 4,994
 endpoints, and the run was stopped in its hold repair. Outside ``scan_en``
 no setup path was read. The top's clock needs a trunk of its own along the
 strips before a top is built on the routed bank.
+
+Port band at half fill (trial run 78)
+-------------------------------------
+
+Run 69's settings with the port chains filling their rows to 50%, in a
+build folder of their own on 4 threads, placed and legalised (run 52 had
+not, with the old pins), but detailed placement filled the band's top rows
+to 90 to 100% again, and the chains reached further down. The first pass of
+the global route ended with 1,588 overflows against 123, most of them
+between y = 186 and 202 um and x = 60 and 80 um, above the east column and
+the tag regfile, and setup at -106.4 ps against -50.6 ps. The run was
+stopped there, and the band stays at 70%.
