@@ -129,6 +129,48 @@ Run 68's figures after global route are from before repair, when it was
 stopped. The congestion map (``runs/acs_bank_congestion.png``) is run 69's,
 drawn with the band's M3 and M5 counted in full as the router counts them.
 
+Detailed route of run 69's global route (run 79)
+------------------------------------------------
+
+The shared detailed route (ten passes at most, 8 threads) was started on run
+69's global route. Its violations after each pass:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 53529.   pass 0, 16 min
+   [INFO DRT-0199]   Number of violations = 36791.   pass 1
+   [INFO DRT-0199]   Number of violations = 37202.   pass 2
+   [INFO DRT-0199]   Number of violations = 32849.   pass 3
+   [INFO DRT-0199]   Number of violations = 32186.   pass 4
+   [INFO DRT-0199]   Number of violations = 31635.   pass 5
+
+The order partition's route went from 11,764 after its first pass to 0
+after its tenth (run 56). The bank's does not converge: each pass takes
+20 to 25 minutes and removes a few percent. The
+router's report after the fifth pass (its count per type stops at 10,000,
+so the table below is a lower bound) puts the markers where the global route
+overflowed:
+
+=====================  ======  =====  =====  =====  =====  =====  =====  =====  =====
+Markers, x in um       0-10    10-20  20-30  30-40  40-50  50-60  60-70  70-80  80-86
+=====================  ======  =====  =====  =====  =====  =====  =====  =====  =====
+y 200 to 212 (band)    227     1,322  3,776  3,495  2,702  1,715  2,940  3,927  539
+y 180 to 200           0       0      28     114    21     0      21     2,096  755
+y 0 to 20 (south)      0       0      0      0      61     1,070  1,575  1,889  143
+=====================  ======  =====  =====  =====  =====  =====  =====  =====  =====
+
+They are shorts and end-of-line spacing on M3 and M4 (10,120 on M3, 6,247 on
+M4), in the top 12 um of the north band, above the east column and the tag
+regfile, and in the south band's east half. The route was stopped after the
+fifth pass. With 1,032 pins on its 85.75 um (12 a micron) and the context
+queue's 1,168 flops, the release and list port flops and their hold buffers
+packed under them, the north band has more vertical wires than its M3 and M5
+can take at the detailed level, even where the global route balanced them.
+The next change must take pins or flops out of the band: for example the
+release port to the south edge (its data is merged into the line RAMs' write
+data, which the R data also reaches from the south), or the context queue's
+second entry below the band. Either needs a review by reading first.
+
 The top on run 64's bank (trial run 77)
 ---------------------------------------
 

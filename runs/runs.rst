@@ -32,7 +32,8 @@ The ECO flow's rows (70, 72) give its final stage's timing, which reads the
 output and hold paths more harshly than sign-off, and in the DRC column the
 router's markers left, 329 of them clock nets under their double-spacing
 rule, which the routing check does not judge. Rows 65, 68 and 78 give the first
-pass of a global route that was stopped before its repair. Rows 86 and
+pass of a global route that was stopped before its repair. Run 79 is the
+detailed route of run 69's global route, stopped after its fifth pass. Rows 86 and
 87 are the top's new clock tree at global route before that stage's repair,
 measured outside the make targets on the tree stage's database.
 Runs 90 to 95 are bench runs on RTL with no layout figures. Runs 93 to 95
@@ -118,6 +119,7 @@ Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps) 
 76   acs_order   24,088      reset assertion      +55.3     0.00                                               14_closure
 77   acs         trial       global route, first                      -495.0     0                             15_bank_columns
 78   acs_bank    trial       global route, first  -106.4    -9.44     -19.9      1,588                         15_bank_columns
+79   acs_bank    38,977      routing, stopped                                              31,635                15_bank_columns
 86   acs         trial       global route         -299.8              -148.1     0                             14_closure
 87   acs         trial       global route         -243.3              -82.3      0                             14_closure
 90   acs         RTL         bench, sign-off                                                                   16_sustained_seeds

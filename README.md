@@ -38,7 +38,7 @@ derates.
 | Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | order partition +8.9 ps; bank -406.7 ps; top -254.9 ps | 59, 36, 45 |
 | Hold at FF, routed | >= 0 | order partition +2.5 ps; bank -34.7 ps; top -119.4 ps | 59, 36, 45 |
 | Global route | no overflow, setup near met | order partition 0, -20.5 ps; bank 266 overflows, -41.9 ps (pins by column) | 56, 69 |
-| Routing, DRC, LVS | clean | order partition 0 router violations, 0 DRC markers, LVS clean; bank 68,476, 17,551 and 348 shorts; top 855 router violations, 60,089 DRC markers in the 40 of 329 windows checked, LVS not finished (memory) | 59, 36, 46, 47, 55 |
+| Routing, DRC, LVS | clean | order partition 0 router violations, 0 DRC markers, LVS clean; bank 68,476, 17,551 and 348 shorts (first floorplan), 31,635 router violations after five passes with the pins by column (run 79, stopped); top 855 router violations, 60,089 DRC markers in the 40 of 329 windows checked, LVS not finished (memory) | 59, 36, 79, 46, 47, 55 |
 | Slew | 320 ps data, 60 ps clock pins at TT | order partition met (clock pins 56.6 ps); bank 588 pins up to 566.9 ps; top 345 pins up to 531.4 ps, 12 clock pins up to 255.4 ps | 59, 36, 45 |
 | Port-register skew | per the limits | order partition 30.0 ps; bank 65.9 ps; top 94.0 ps | 59, 36, 45 |
 | Static IR drop | 3% per rail, shared between levels | order partition 0.95%; bank 0.73%; top 0.70% | 59, 36, 46 |
@@ -84,7 +84,12 @@ Open:
   before the build, its input chains sit at their pins, and its north band
   keeps all of its vertical tracks. Global route went from 5,662 overflows
   at -160.0 ps (run 57) to 266 at -41.9 ps (run 69), still short of none,
-  and its detailed route was started on that route: BANK_ROUTE_STATUS
+  and its detailed route on that route did not converge: 53,529 violations
+  after the first pass, 31,635 after the fifth, shorts and end-of-line
+  spacing on M3 and M4 in the top 12 um of the north band (1,032 pins, 12 a
+  micron, over the packed port and context flops) and in the south band's
+  east half (run 79). The band needs fewer pins or flops, for example the
+  release port on the south edge, with a review first
   ([runs/15_bank_columns.rst](runs/15_bank_columns.rst)).
 - The top: not rebuilt since run 39, because it is placed on the routed
   partitions' abstracts and the bank is not routed. Its flow now has
