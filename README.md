@@ -80,8 +80,8 @@ own checks (scan shift, layout targets) pass, and ECO 2 on it, which
 Open:
 
 - The bank's routing. Its pins now follow the line RAMs' columns (context
-  bits over their RAMs, beat data over the channel), reviewed by reading
-  before the build, its input chains sit at their pins, and its north band
+  bits over their RAMs, beat data over the channel), planned after a review
+  by reading whose fixes it takes, its input chains sit at their pins, and its north band
   keeps all of its vertical tracks. Global route went from 5,662 overflows
   at -160.0 ps (run 57) to 266 at -41.9 ps (run 69), still short of none,
   and its detailed route on that route did not converge: 53,529 violations
@@ -103,7 +103,8 @@ Open:
   ([runs/14_closure.rst](runs/14_closure.rst), "Top clock trunk").
 - The top's sign-off: even with 64 GB of swap the kernel stopped its whole
   run (run 50) and its LVS alone (run 55, 113.4 GB of address space). LVS
-  stays open as a 'tool:' row; DRC of the top takes about 3.5 hours.
+  stays open as a 'tool:' row, not run again with the current `signoff`
+  because the machine was taken by the bank's route; DRC of the top takes about 3.5 hours.
 - Flat timing across the hierarchy fails (run 49, every port net joined
   since); the IR-drop share per level is measured but not split; the
   reset-assertion share (own row `reset_assertion_ports`) is derived and
