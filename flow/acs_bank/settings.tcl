@@ -44,7 +44,7 @@ set pin_plan [list \
 # held about 1,000 port flops at full utilisation, and the global route
 # overflowed along its lower edge on M3 and M5 (3,990 overflows, run 64). At
 # half fill the band could not take the rest of the north logic (run 52).
-set port_band_fill 0.7
+set port_band_fill 0.55
 
 # Scan chains walk each clock branch in turn (flow/scripts/chains.tcl): at the
 # tree stage that halved the hold misses here.
