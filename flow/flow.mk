@@ -79,7 +79,8 @@ endef
 level_script = $(firstword $(wildcard $(CURDIR)/flow/$(1)/$(2).tcl) $(SCRIPTS)/$(2).tcl)
 
 # The top takes its scan outputs back from placement's buffers, and the bank
-# its buffered input chains (flow/scripts/port_chains.tcl).
+# places its port chains again (flow/scripts/port_chains.tcl) and moves its
+# port buffers to them (flow/scripts/port_buffers.tcl).
 detail_first = $(if $(filter acs,$(1)),8_scan_ports,$(if $(filter acs_bank,$(1)),8_port_chains,8_global_place))
 
 define detail_place
@@ -88,7 +89,8 @@ define detail_place
 	$(call openroad_stage,$(1),$(call detail_first,$(1)),9_chains,$(SCRIPTS)/chains.tcl)
 	$(call openroad_stage,$(1),9_chains,10_spares,$(SCRIPTS)/spares.tcl)
 	$(call openroad_stage,$(1),10_spares,11_repair,$(SCRIPTS)/repair.tcl)
-	$(call openroad_stage,$(1),11_repair,12_detail_place,$(SCRIPTS)/detail.tcl)
+	$(if $(filter acs_bank,$(1)),$(call openroad_stage,$(1),11_repair,11_port_buffers,$(SCRIPTS)/port_buffers.tcl))
+	$(call openroad_stage,$(1),$(if $(filter acs_bank,$(1)),11_port_buffers,11_repair),12_detail_place,$(SCRIPTS)/detail.tcl)
 endef
 
 # Abstract and timing views of a placed partition, one corner a session

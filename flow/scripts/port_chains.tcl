@@ -160,51 +160,115 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Each edge's chains go into the rows nearest it in pin order, each at the
-# free place in some row closest to its pin; a row deeper costs two rows'
-# height of distance. Each chain leaves a gap behind it, so that the rows
-# fill to port_band_fill.
+# The port buffers that repair.tcl inserts later (buffer_ports) get a slot
+# at the head of their chain, on the pin's side; port_buffers.tcl moves them
+# there. Placed at their pins instead, 1,031 of them packed the north band's
+# top eight rows to 96% (trial run 98).
+set port_buffer_width [[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] getWidth]
+
+# Each edge's chains share the fewest rows along it that hold them at
+# port_band_fill, dealt out in pin order, one to each row in turn, so that
+# every row fills alike and each chain stands within that many rows of its
+# pin. In a row, each chain goes to its pin or after the row's last chain
+# and the gap behind it; a second pass from the row's far end pulls back
+# what ran past the core's edge. (place.tcl's nearest-row search, used here
+# first, let the rows along the edge fill first and, at the core's east
+# end, laid the last chains over each other; legalisation then packed those
+# rows to 96%.)
 set moved 0
 set held {}
+set band_blockages {}
+set core_width [expr {[$core xMax] - [$core xMin]}]
 foreach edge {north south} {
   if {![info exists chains($edge)]} {
     continue
   }
-  array unset cursor
-  set deepest 0
-  set area 0
+  set total 0
+  set sized {}
   foreach chain [lsort -integer -index 0 $chains($edge)] {
     lassign $chain pin cells
-    set width 0
+    set width $port_buffer_width
     foreach inst $cells {
       incr width [[$inst getMaster] getWidth]
     }
-    set want [expr {$pin - $width / 2}]
-    set best ""
-    for {set depth 0} {$depth < 120} {incr depth} {
-      set start [expr {max($want, [info exists cursor($depth)] ? $cursor($depth) : [$core xMin])}]
-      set start [expr {min($start, [$core xMax] - $width)}]
-      set cost [expr {abs($start - $want) + 2 * $depth * $row}]
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $depth $start]
+    lappend sized [list $pin $width $cells]
+    incr total $width
+  }
+  # One row more than the area asks, for the site grid and the ends.
+  set worst_shift 0
+  set rows [expr {int(ceil($total / ($port_band_fill * $core_width))) + 1}]
+  array unset row_chains
+  array unset row_total
+  for {set depth 0} {$depth < $rows} {incr depth} {
+    set row_total($depth) 0
+  }
+  set index 0
+  foreach chain $sized {
+    # The next row in turn, unless another row holds less width by more
+    # than this chain's own (chains differ in width up to threefold).
+    set depth [expr {$index % $rows}]
+    for {set other 0} {$other < $rows} {incr other} {
+      if {$row_total($other) + [lindex $chain 1] < $row_total($depth)} {
+        set depth $other
       }
     }
-    lassign $best cost depth x
-    set x [expr {[$core xMin] + (($x - [$core xMin] + $site - 1) / $site) * $site}]
-    set y [expr {$edge eq "south" ? [$core yMin] + $depth * $row : [$core yMax] - ($depth + 1) * $row}]
-    foreach inst $cells {
-      $inst setLocation $x $y
-      $inst setPlacementStatus FIRM
-      lappend held $inst
-      incr x [[$inst getMaster] getWidth]
-      incr moved
-    }
-    set cursor($depth) [expr {$x + round($width * (1.0 / $port_band_fill - 1.0))}]
-    set deepest [expr {max($deepest, $depth + 1)}]
-    set area [expr {$area + $width * $row}]
+    lappend row_chains($depth) $chain
+    incr row_total($depth) [lindex $chain 1]
+    incr index
   }
-  puts [format "port_chains: %s edge %d chains, %.1f um2 in %d rows (%.2f um)" $edge \
-    [llength $chains($edge)] [expr {$area / double($dbu) / $dbu}] $deepest [expr {$deepest * $row / double($dbu)}]]
+  for {set depth 0} {$depth < $rows} {incr depth} {
+    if {![info exists row_chains($depth)]} {
+      continue
+    }
+    # A row that holds more than its share closes its gaps a little.
+    set gap_factor [expr {min(1.0 / $port_band_fill - 1.0, 0.98 * ($core_width - $row_total($depth)) / double($row_total($depth)))}]
+    set starts {}
+    set x [$core xMin]
+    foreach chain $row_chains($depth) {
+      lassign $chain pin width cells
+      set start [expr {max($x, $pin - $width / 2)}]
+      set start [expr {[$core xMin] + (($start - [$core xMin] + $site - 1) / $site) * $site}]
+      lappend starts $start
+      set x [expr {$start + $width + round($width * $gap_factor)}]
+    }
+    set last [expr {[llength $starts] - 1}]
+    set limit [$core xMax]
+    for {set i $last} {$i >= 0} {incr i -1} {
+      lassign [lindex $row_chains($depth) $i] pin width cells
+      set gap [expr {$i < $last ? round($width * $gap_factor) : 0}]
+      set start [expr {min([lindex $starts $i], $limit - $gap - $width)}]
+      set start [expr {[$core xMin] + (($start - [$core xMin]) / $site) * $site}]
+      lset starts $i $start
+      set limit $start
+    }
+    if {[lindex $starts 0] < [$core xMin]} {
+      error "port_chains: row $depth along the $edge edge does not hold its chains"
+    }
+    set y [expr {$edge eq "south" ? [$core yMin] + $depth * $row : [$core yMax] - ($depth + 1) * $row}]
+    foreach chain $row_chains($depth) start $starts {
+      lassign $chain pin width cells
+      set shift [expr {abs($start + $width / 2 - $pin)}]
+      set worst_shift [expr {max($worst_shift, $shift)}]
+      set x [expr {$start + $port_buffer_width}]
+      foreach inst $cells {
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        incr x [[$inst getMaster] getWidth]
+        incr moved
+      }
+    }
+  }
+  # Those rows are held free of other cells during the second global
+  # placement.
+  set depth_dbu [expr {$rows * $row}]
+  if {$edge eq "north"} {
+    lappend band_blockages [odb::dbBlockage_create $block [$core xMin] [expr {[$core yMax] - $depth_dbu}] [$core xMax] [$core yMax]]
+  } else {
+    lappend band_blockages [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + $depth_dbu}]]
+  }
+  puts [format "port_chains: %s edge %d chains, %.1f um2 with their port buffers in %d rows (%.2f um), at most %.2f um from their pins along the edge" $edge \
+    [llength $sized] [expr {$total * $row / double($dbu) / $dbu}] $rows [expr {$depth_dbu / double($dbu)}] [expr {$worst_shift / double($dbu)}]]
 }
 puts "port_chains: $moved port cells placed and held"
 
@@ -219,6 +283,9 @@ global_placement {*}$place_modes -density $place_density -pad_left 1 -pad_right 
 
 foreach inst $held {
   $inst setPlacementStatus PLACED
+}
+foreach blockage $band_blockages {
+  odb::dbBlockage_destroy $blockage
 }
 
 estimate_parasitics -placement
