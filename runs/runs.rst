@@ -37,7 +37,10 @@ detailed route of run 69's global route, stopped after its fifth pass. Rows 86 a
 87 are the top's new clock tree at global route before that stage's repair,
 measured outside the make targets on the tree stage's database.
 Runs 90 to 95 are bench runs on RTL with no layout figures. Runs 93 to 95
-ran on scratch copies of the RTL (trials), which were not kept.
+ran on scratch copies of the RTL (trials), which were not kept. Run 96's DRC
+column is its detailed route's count after the first pass, when it was
+stopped; runs 97 to 99 ran outside the make targets on 7 threads. Run 101 is
+``signoff run --only lvs`` of run 39's top with signoff 1.6d.
 
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================
 Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Cell area  Record
@@ -128,4 +131,10 @@ Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps) 
 93   acs         RTL         bench, trace                                                                      16_sustained_seeds
 94   acs         trial       bench, seeds 1-30                                                                 16_sustained_seeds
 95   acs         trial       bench, seeds 1-100                                                                16_sustained_seeds
+96   acs_bank    38,555      global route         -70.9     -0.17     -1.0       0         31,162              17_bank_port_bands
+97   acs_bank    trial       global route         -3.6      -0.01     -2.7       0                             17_bank_port_bands
+98   acs_bank    trial       global route         -23.9     -0.17     -19.8      0                             17_bank_port_bands
+99   acs_bank    trial       global route         +12.3     0.00      -1.9       0                             17_bank_port_bands
+100  acs_bank    39,752      global route         +12.3     0.00      -1.9       0                             17_bank_port_bands
+101  acs         34,621      sign-off, LVS                                                                     17_bank_port_bands
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================
