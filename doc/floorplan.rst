@@ -132,10 +132,21 @@ RAM row apart (86.4 um), and the fill and release slices would add at least
 512 nets to that cut.
 
 The north band carries a vertical wire for each of its 1,032 pins and for
-each port flop's data from the logic below, about 12 pins a micron. Its port
-chains fill their rows to 70%, and the global route holds none of the band's
-M3 and M5 tracks back (15% elsewhere), because with 15% held back the band's
-lower edge overflowed by 3,000 to 4,000 (runs 64 and 66).
+each port flop's data from the logic below, about 12 pins a micron. The
+global route holds none of the band's M3 and M5 tracks back (15% elsewhere),
+because with 15% held back the band's lower edge overflowed by 3,000 to
+4,000 (runs 64 and 66). Each edge's port chains (port buffer, flop, the
+inverter and buffers between them) are dealt out over the fewest rows along
+it that hold them at 55% of each row, one chain to each row in turn in pin
+order: 45 rows (12.2 um) on the north edge and 32 (8.6 um) on the south, each
+chain within 4.8 um (north) and 10.7 um (south) of its pin along the edge.
+Those rows are kept free of other cells while a second global placement
+spreads the rest of the bank, so that the context queue's second entry and
+the head entry's multiplexers stand below them. Packed into the rows along
+the edge instead (up to run 69), the chains and the port buffers filled the
+north band's top 8.6 um to 92% and the south band's bottom 6.5 um to 94%, and
+the detailed route did not converge there (run 79; run records, "Bank port
+bands at an even fill").
 
 This arrangement replaced one with every context pin on the east half of the
 north edge and the W pins under the east column. The context queue's 1,168
