@@ -11,9 +11,10 @@ endef
 # with its DEF and SPEF, then the
 # GDS, which at a top merges the partitions' GDS (argument 3). Argument 4
 # holds settings for the final stage's timing. With argument 5 set, hold is
-# repaired on the routed database by an ECO before the final stage; no level
-# sets it yet, since the ECO's detailed route took up the whole design again
-# in its trial (run 43 in runs/12_clock_branches.rst).
+# repaired on the routed database by an ECO before the threshold swap; the
+# bank sets it. The top does not: its ECO's detailed route took up the whole
+# design again in its trial (run 43 in runs/12_clock_branches.rst), when the
+# parasitics were still extracted in the ECO's own session.
 define detail_route_and_finish
 	$(call openroad_stage,$(1),15_global_route,16_detail_route,$(call level_script,$(1),droute))
 	$(if $(5),$(call openroad_stage,$(1),16_detail_route,16_eco,$(SCRIPTS)/eco_hold.tcl,$(2),$(4)))
@@ -58,9 +59,11 @@ endef
 
 .PHONY: route-bank route-order route-top route-all handoff-bank handoff-order
 
+# The bank repairs hold, clock-leaf slew and a setup margin on its routed
+# database (flow/scripts/eco_hold.tcl) before its threshold swap.
 route-bank: flow-bank
 	$(call clock_and_global_route,acs_bank)
-	$(call detail_route_and_finish,acs_bank)
+	$(call detail_route_and_finish,acs_bank,,,,eco)
 
 route-order: flow-order
 	$(call clock_and_global_route,acs_order)

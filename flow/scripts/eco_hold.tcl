@@ -4,7 +4,7 @@
 # routed again. Every cell that stood before is locked while the new ones
 # are legalised, so no other wire loses its pins.
 #
-# Not in any level's flow yet. Its trial on the top's routed database of run
+# The bank runs it (route-bank, run 103). Its trial on the top's routed database of run
 # 35 (run 43 in runs/12_clock_branches.rst) took hold at FF from -153.9 ps
 # (899 endpoints) to -21.9 ps with 2,064 new cells, but the detailed route
 # that follows took up the whole design again: 1.5 million violations at 30%
@@ -29,14 +29,96 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 remove_fillers
 
 # Routed parasitics
+# Extracted in a session of its own: extraction drops the router's patches
+# from the database in memory (vt_swap.tcl), and the detailed route below
+# then found about 800,000 violations over the whole bank (trial run 103)
+# where it had only the new cells' nets to route.
 set eco_spef [file rootname $::env(ODB_OUT)].spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_spef
+set extract_script [file rootname $::env(ODB_OUT)]_extract.tcl
+set script [open $extract_script w]
+puts $script "read_db $::env(ODB_IN)"
+puts $script "define_process_corner -ext_model_index 0 X"
+puts $script "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
+puts $script "write_spef $eco_spef"
+close $script
+exec openroad -no_init -no_splash -exit -threads [ord::thread_count] $extract_script >@ stdout 2>@ stderr
 read_spef $eco_spef
 report_checks -corner fast -path_delay min -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $report_dir/eco_unrepaired_hold.rpt
 report_worst_slack -min
+
+# Setup margin first: cells on the paths with less than eco_setup_margin of
+# setup slack at SS move one threshold flavour faster, where their output
+# keeps 20 ps of hold and SLVT stays under 30% of the cells, as in
+# vt_swap.tcl. A swap changes no wire. The flow reads the bank's port paths
+# up to about 10 ps more kindly than sign-off (run 102: +2.5 ps after the
+# threshold swap, -7.8 ps at sign-off on rpl_slot[1]).
+set eco_setup_margin 15
+set eco_swap_hold_margin 20
+unset_dont_use [get_lib_cells -quiet */*_ASAP7_75t_SL]
+set standard_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  incr standard_cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_limit [expr {int(0.30 * $standard_cells)}]
+set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+set margin_swaps 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set candidates {}
+  array unset seen
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $eco_setup_margin \
+      -group_path_count 3000 -endpoint_path_count 1 -sort_by_slack] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        continue
+      }
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {![info exists seen($name)]} {
+        set seen($name) 1
+        lappend candidates [list $name [get_full_name $pin]]
+      }
+    }
+  }
+  set pass_swaps 0
+  foreach candidate $candidates {
+    lassign $candidate name pin_name
+    set cell [get_cells [string map {[ \\[ ] \\]} $name]]
+    set master_name [get_property $cell ref_name]
+    set new_name [string map $faster $master_name]
+    set is_slvt [string match *_ASAP7_75t_SL $new_name]
+    if {$new_name eq $master_name || ($is_slvt && $slvt_cells >= $slvt_limit)} {
+      continue
+    }
+    if {[get_property [get_pins [string map {[ \\[ ] \\]} $pin_name]] slack_min] < $eco_swap_hold_margin} {
+      continue
+    }
+    set new_master [[ord::get_db] findMaster $new_name]
+    if {$new_master eq "NULL"} {
+      continue
+    }
+    [sta::sta_to_db_inst $cell] swapMaster $new_master
+    incr pass_swaps
+    if {$is_slvt} {
+      incr slvt_cells
+    }
+  }
+  incr margin_swaps $pass_swaps
+  read_spef $eco_spef
+  if {!$pass_swaps} {
+    break
+  }
+}
+puts "eco: $margin_swaps cells swapped for $eco_setup_margin ps of setup margin, $slvt_cells SLVT of $standard_cells"
+report_worst_slack -max
 
 # What stands before the repair
 set cells_before [dict create]
@@ -49,6 +131,64 @@ foreach inst [$block getInsts] {
 
 # Repair
 global_route -start_incremental -allow_congestion
+
+# Clock leaves whose sinks see more than eco_clock_slew at SS are split: a
+# copy of the leaf's buffer beside the sinks farther from it than the median
+# takes them. Sign-off limits clock-pin slew to 60 ps at TT, about 81 ps at
+# SS here (run 102: 113.2 ps at SS and 83.7 ps at TT at the far end of a
+# leaf of 11 sinks spread over 39 um beside the tag regfile).
+set eco_clock_slew 70
+set splits 0
+set split_nets {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $eco_clock_slew} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set net_name [get_full_name $net]
+  if {[lsearch -exact $split_nets $net_name] < 0} {
+    lappend split_nets $net_name
+  }
+}
+foreach net_name $split_nets {
+  set db_net [$block findNet $net_name]
+  set driver ""
+  set sinks {}
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 2} {
+    continue
+  }
+  lassign [$driver getLocation] dx dy
+  set by_distance {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend by_distance [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+  }
+  set by_distance [lsort -integer -index 0 $by_distance]
+  set far [lrange $by_distance [expr {[llength $by_distance] / 2}] end]
+  set pins {}
+  set sx 0
+  set sy 0
+  foreach entry $far {
+    lassign $entry distance iterm x y
+    lappend pins [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    incr sx $x
+    incr sy $y
+  }
+  set location [list [expr {$sx / [llength $far] / double($dbu)}] [expr {$sy / [llength $far] / double($dbu)}]]
+  insert_buffer -buffer_cell [[$driver getMaster] getName] -net [get_nets [string map {[ \\[ ] \\]} $net_name]] \
+    -load_pins $pins -location $location -buffer_name eco_clock_split_$splits -net_name eco_clock_split_net_$splits
+  incr splits
+}
+puts "eco: $splits clock leaves split for $eco_clock_slew ps of clock-pin slew at SS"
+
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent 20
 detailed_placement
 
