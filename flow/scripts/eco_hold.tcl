@@ -138,21 +138,18 @@ global_route -start_incremental -allow_congestion
 # SS here (run 102: 113.2 ps at SS and 83.7 ps at TT at the far end of a
 # leaf of 11 sinks spread over 39 um beside the tag regfile).
 set eco_clock_slew 70
+# Database names keep their escapes, so they serve as patterns as they stand.
 set splits 0
-set split_nets {}
+set split_nets [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
   set slew [get_property $pin slew_max]
   if {$slew eq "" || $slew <= $eco_clock_slew} {
     continue
   }
-  set net [get_nets -of_objects $pin]
-  set net_name [get_full_name $net]
-  if {[lsearch -exact $split_nets $net_name] < 0} {
-    lappend split_nets $net_name
-  }
+  set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  dict set split_nets [$db_net getName] $db_net
 }
-foreach net_name $split_nets {
-  set db_net [$block findNet $net_name]
+dict for {net_name db_net} $split_nets {
   set driver ""
   set sinks {}
   foreach iterm [$db_net getITerms] {
@@ -178,18 +175,34 @@ foreach net_name $split_nets {
   set sy 0
   foreach entry $far {
     lassign $entry distance iterm x y
-    lappend pins [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      error "eco: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lappend pins $pin
     incr sx $x
     incr sy $y
   }
   set location [list [expr {$sx / [llength $far] / double($dbu)}] [expr {$sy / [llength $far] / double($dbu)}]]
-  insert_buffer -buffer_cell [[$driver getMaster] getName] -net [get_nets [string map {[ \\[ ] \\]} $net_name]] \
+  insert_buffer -buffer_cell [[$driver getMaster] getName] -net [get_nets $net_name] \
     -load_pins $pins -location $location -buffer_name eco_clock_split_$splits -net_name eco_clock_split_net_$splits
   incr splits
 }
 puts "eco: $splits clock leaves split for $eco_clock_slew ps of clock-pin slew at SS"
 
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent 20
+
+# New cells keep a site free on each side, so that their neighbours' pins
+# keep their access points (trial run 104 lost one, DRT-1231 below).
+set new_names {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    lappend new_names [$inst getName]
+  }
+}
+if {[llength $new_names]} {
+  set_placement_padding -instances [get_cells $new_names] -left 1 -right 1
+}
 detailed_placement
 
 # The new cells' nets lose their wires and are routed again.
@@ -220,10 +233,41 @@ dict for {name net} $touched {
 global_route -end_incremental
 global_connect
 
-detailed_route \
-  -droute_end_iter $eco_droute_passes \
-  -output_drc $report_dir/eco_drc.rpt \
-  -verbose 1
+# A pin that the router finds without an access point (DRT-1231) stops it,
+# on a net that no new cell touches. That net loses its wires too, and the
+# route runs again, three times at most.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -droute_end_iter $eco_droute_passes \
+      -output_drc $report_dir/eco_drc.rpt \
+      -verbose 1
+  } message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$attempt >= 3 || ![llength $pins]} {
+    error "eco: detailed route failed: $message"
+  }
+  global_route -start_incremental -allow_congestion
+  foreach {match pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    puts "eco: route again without the wires of [$net getName] (pin $pin had no access point)"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+}
 if {![design_is_routed]} {
   error "eco: unrouted nets remain"
 }
