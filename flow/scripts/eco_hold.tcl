@@ -4,7 +4,7 @@
 # routed again. Every cell that stood before is locked while the new ones
 # are legalised, so no other wire loses its pins.
 #
-# The bank runs it (route-bank, run 103). Its trial on the top's routed database of run
+# Not in any level's flow (runs 103 to 105 on the bank). Its trial on the top's routed database of run
 # 35 (run 43 in runs/12_clock_branches.rst) took hold at FF from -153.9 ps
 # (899 endpoints) to -21.9 ps with 2,064 new cells, but the detailed route
 # that follows took up the whole design again: 1.5 million violations at 30%
