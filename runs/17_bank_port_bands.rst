@@ -116,3 +116,130 @@ The top's GDS merged the order partition of its day, and the order
 partition's GDS has been rebuilt since (run 56), so the command stopped
 before tracing, at about 1 GB. What the trace needs on a top built from the
 current views is not known until such a top exists.
+
+Detailed route and first sign-off (runs 100 and 102)
+----------------------------------------------------
+
+The shared detailed route (ten passes at most, 8 threads) on run 100's
+global route:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 20224.   pass 0
+   [INFO DRT-0199]   Number of violations = 3473.    pass 1
+   [INFO DRT-0199]   Number of violations = 2751.    pass 2
+   ...                                    126         pass 4
+   [INFO DRT-0199]   Number of violations = 1.       passes 5 to 7 (a short to VSS on M3 at (56.5, 132.3) um)
+   [INFO DRT-0199]   Number of violations = 0.       pass 8
+
+It took 52 minutes, against about 20 minutes a pass without convergence in
+run 79. The threshold swap then took setup from -889 ps of TNS on the
+route's parasitics to +2.5 ps with 235 cells (65 SLVT), and the final stage
+read hold at -15.1 ps at FF on 20 endpoints, all of them into the context
+queue's second entry, whose gated clock reaches it about 80 ps after the
+loop's registers (a leaf of 63.6 ps at FF).
+
+``signoff run`` on that database (run 102, both modes, SS, TT and FF):
+
+=======================  ==================================================
+Group                    Result
+=======================  ==================================================
+routing                  0 router violations; passes but for its pending row
+drc                      0 markers in 40 of 198 windows (16,267 in the 15
+                         rules that stock blocks break, not judged); passes
+                         but for its pending row
+lvs, structure           pass but for their pending rows
+electrical               passes but for its pending row
+slack                    setup at SS -7.8 ps (5 endpoints, ``rpl_slot[1]``
+                         into the replay entries), hold at TT -6.8 ps and at
+                         FF -13.6 ps (59 endpoints, the second context entry:
+                         its scan links and the loop's registers into it)
+clocks                   clock-pin slew at TT 83.7 ps against 60 at 8 pins
+                         (``u_slots.outstanding[0..1]`` and a spare flop,
+                         a leaf of 11 sinks over 39 um beside the tag
+                         regfile); port-register skew 31.1 ps, passes
+ir, power                0.54% drop; 41.5 mW at the bench's workload
+every other group        passes
+=======================  ==================================================
+
+The flow reads the port paths about 10 ps more kindly than sign-off (+2.5
+against -7.8 ps on ``rpl_slot[1]``).
+
+Repair on the routed database (runs 103 to 105)
+-----------------------------------------------
+
+``eco_hold.tcl`` had not run in any level's flow; its one trial (run 43, on
+the top) had ended in a detailed route over the whole design. For the bank
+it now takes, on the routed database before the threshold swap: cells on
+paths with less than 15 ps of setup slack one threshold flavour faster
+(20 ps of hold kept at the output, SLVT under 30%); every clock leaf whose
+sinks see more than 70 ps at SS split, with a copy of its buffer beside the
+farther half of its sinks (60 ps at TT is about 81 ps at SS here); hold
+repaired with a 5 ps margin; the new cells legalised with the others locked;
+and only their nets routed again.
+
+Trial run 103, outside the make targets, extracted the parasitics in the
+ECO's own session, as the script then did. The detailed route found 796,849
+violations at 40% of its first pass, at 20 GB; it was stopped. Extraction
+drops the router's patches from the database in memory (the threshold swap
+works round the same loss), so the route took up the whole bank again. The
+extraction now runs in a session of its own and the ECO reads its SPEF.
+
+Trial run 104 then swapped 398 cells for the margin (98 SLVT in all) and
+split 4 leaves, added 364 hold buffers and routed 728 nets: 1,174 violations
+after the first pass, 263 after the second, and the router stopped in its
+third on ``DRT-1231`` (no access point at ``u_context.wanted[5]``'s ``SE``,
+a pin that no new cell's net touches). New cells now keep a site free on
+each side, and a route stopped by ``DRT-1231`` runs again without the wires
+of the nets at the pins that it names. That trial also named the leaves'
+far sinks to the timer with their escapes doubled, so its split buffers may
+have taken fewer loads than meant (it was not checked before the database
+was overwritten). With the names as the database keeps them, the repeated
+trial found 337 endpoints short of hold and added 658 buffers (662 new
+cells, 1,317 nets to route).
+
+The repeated trial's route in the make targets (run 105, the same database
+and thread count) stopped on ``DRT-1231`` at the same pin in its third pass
+(1,822 violations after the first, 396 after the second). Its second try,
+with that pin's net (``scan_enable_0_71``) unrouted, had 13,156 violations
+at 80% of its first pass, and it was stopped. The repair on the routed
+database is therefore out of the bank's flow again, and the bank stays at
+run 100's route with run 102's misses: hold at FF -13.6 ps, setup at SS
+-7.8 ps and 8 clock pins over 60 ps at TT. Two causes are left to look at:
+the hold repair of the flow's reading also buffers the scan enable, which
+sign-off holds constant in both modes, and new cells beside a locked flop
+can take its pin's only access.
+
+ECO 1 on run 100's bank (run 106)
+---------------------------------
+
+``make eco-bank`` on run 100's routed database. The patched RTL's synthesis
+and the cone comparison ran:
+
+.. code-block:: text
+
+   registers: 9052 in the database, 9022 in the new netlist, 9019 matched, 3 new
+   changed sinks: 237
+   eco: 1991 gates and 3 flops copied in, 1307 dead cells swept
+   eco: 68 spares taken
+
+The change asks for about 60 gates and a flop, but the patched tag loop
+resynthesises into different cones for 237 register inputs, so the copy
+brings 1,991 gates, over the 795 cells (2% of the base's 39,752) that the
+ECO may add or move, before any repair. The repair then stopped on
+``ODB-0372`` (a hold fix that disconnects a pin of a net held
+``dont_touch``, ``net6753``). ECO 1 needs a patch that keeps the base's own
+gates where the logic is unchanged, for example a gate-level patch of the
+loop's decision written against the base netlist, before its layout can
+be judged.
+
+The order partition's build folder
+----------------------------------
+
+``pins.tcl`` took bus ranges for the bank's pin plan (run 64), after the
+order partition's signed-off build (run 56), so ``make flow-top`` ran the
+order partition's pin and tap stages again. Its power grid stage, run by
+hand from the new tap database, wrote a database identical byte for byte to
+run 56's, so the order partition's later stamps were written again from
+their inputs without running the stages (the order partition's layout is
+run 56's). A rebuild from a clean checkout runs every stage.

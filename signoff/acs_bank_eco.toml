@@ -21,20 +21,20 @@ start = "$base/acs_bank/17_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "after netlist freeze only the ECO's cells and nets change; floorplan, pins and clock tree stay as routed"
 
-# At most 2% of the base database's 47,809 standard cells (fill, taps and
-# memories aside) are added or moved: 956.
+# At most 2% of the base database's 39,752 standard cells (fill, taps and
+# memories aside; run 100) are added or moved: 795.
 [[goal]]
 figure = "cells_added"
-max = 956
+max = 795
 
 [[goal]]
 figure = "cells_moved"
-max = 956
+max = 795
 
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_moved"
-max = 956
+max = 795
 
 [[mode]]
 name = "func"
