@@ -40,7 +40,12 @@ Runs 90 to 95 are bench runs on RTL with no layout figures. Runs 93 to 95
 ran on scratch copies of the RTL (trials), which were not kept. Run 96's DRC
 column is its detailed route's count after the first pass, when it was
 stopped; runs 97 to 99 ran outside the make targets on 7 threads. Run 101 is
-``signoff run --only lvs`` of run 39's top with signoff 1.6d.
+``signoff run --only lvs`` of run 39's top with signoff 1.6d. Runs 103 to 105
+are the repair on the bank's routed database (103 and 104 outside the make
+targets); their DRC column is the router's count when each stopped. Run 108
+is the bank's own checks (scan shift, layout targets, reset assertion) on
+run 100's layout, and runs 102 and 109 are ``signoff run`` on it, before and
+after its pending rows were brought up to date.
 
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================
 Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Cell area  Record
@@ -137,4 +142,12 @@ Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps) 
 99   acs_bank    trial       global route         +12.3     0.00      -1.9       0                             17_bank_port_bands
 100  acs_bank    39,752      global route         +12.3     0.00      -1.9       0                             17_bank_port_bands
 101  acs         34,621      sign-off, LVS                                                                     17_bank_port_bands
+102  acs_bank    39,752      sign-off             -7.8      -0.02     -13.6                0        6,241 um2  17_bank_port_bands
+103  acs_bank    trial       routed repair                                                  796,849             17_bank_port_bands
+104  acs_bank    trial       routed repair                                                  263                 17_bank_port_bands
+105  acs_bank    39,752      routed repair                                                  13,156              17_bank_port_bands
+106  acs_bank    ECO 1       cone copy, stopped                                                                17_bank_port_bands
+107  acs         trial       global route                                                                      17_bank_port_bands
+108  acs_bank    39,752      own checks                                                                        17_bank_port_bands
+109  acs_bank    39,752      sign-off             -7.8      -0.02     -13.6                0        6,241 um2  17_bank_port_bands
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================

@@ -23,9 +23,9 @@ are patches in `eco/` with a layout flow of their own (`flow/eco/`).
 The figures below come from the runs named in each row of
 [runs/runs.rst](runs/runs.rst). The order partition's are from `signoff run`
 at commit `01050a9` (run 59, whole run, and run 60 with `--release`); the
-bank's routed figures are from its first full pass (runs 32 and 36, frozen
-RTL and the first floorplan) and its global-route figures from run 69 at
-commit `2bc7948` (RTL after freeze, pins by column); the top's are from run
+bank's are from `signoff run` (run 109, at commit `ef812de`) on its layout of
+run 100 (flow at commit `0cd5934`, RTL after freeze, pins by column, port
+chains dealt out over the band rows); the top's are from run
 39's layout of the frozen RTL (runs 45 to 49); ECO 2's from `signoff run`
 at commit `6d9d64a` (runs 73 and 74). Routed figures
 are from `signoff run` in both modes with extracted parasitics, setup at SS
@@ -34,30 +34,30 @@ derates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | order partition **SIGNOFF PASS** (27 checks, and with `--release`); bank FAIL (not routed since its first pass; its global route still overflows); top: no verdict, its whole run and its LVS were stopped by the kernel for memory even with 64 GB of swap | 59, 60, 36, 50, 55 |
-| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | order partition +8.9 ps; bank -406.7 ps; top -254.9 ps | 59, 36, 45 |
-| Hold at FF, routed | >= 0 | order partition +2.5 ps; bank -34.7 ps; top -119.4 ps | 59, 36, 45 |
-| Global route | no overflow, setup near met | order partition 0, -20.5 ps; bank 266 overflows, -41.9 ps (pins by column) | 56, 69 |
-| Routing, DRC, LVS | clean | order partition 0 router violations, 0 DRC markers, LVS clean; bank 68,476, 17,551 and 348 shorts (first floorplan), 31,635 router violations after five passes with the pins by column (run 79, stopped); top 855 router violations, 60,089 DRC markers in the 40 of 329 windows checked, LVS not finished (memory) | 59, 36, 79, 46, 47, 55 |
-| Slew | 320 ps data, 60 ps clock pins at TT | order partition met (clock pins 56.6 ps); bank 588 pins up to 566.9 ps; top 345 pins up to 531.4 ps, 12 clock pins up to 255.4 ps | 59, 36, 45 |
-| Port-register skew | per the limits | order partition 30.0 ps; bank 65.9 ps; top 94.0 ps | 59, 36, 45 |
-| Static IR drop | 3% per rail, shared between levels | order partition 0.95%; bank 0.73%; top 0.70% | 59, 36, 46 |
-| Power at the bench's workload | per the limits | order partition 23.1 mW; bank 43.1 mW; top's own cells 10.0 mW | 59, 36, 46 |
+| Sign-off | SIGNOFF PASS at every level | order partition **SIGNOFF PASS** (27 checks, and with `--release`); bank **SIGNOFF OPEN**: 25 groups pass, slack and clocks open; top: no verdict, its whole run was stopped by the kernel for memory (run 50), and its LVS with the current `signoff` stopped on an order partition older than its view (run 101) | 59, 60, 109, 50, 101 |
+| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | order partition +8.9 ps; bank -7.8 ps (5 endpoints); top -254.9 ps | 59, 109, 45 |
+| Hold at FF, routed | >= 0 | order partition +2.5 ps; bank -13.6 ps (59 endpoints, the context queue's second entry); top -119.4 ps | 59, 109, 45 |
+| Global route | no overflow, setup near met | order partition 0, -20.5 ps; bank 0, +12.3 ps | 56, 100 |
+| Routing, DRC, LVS | clean | order partition and bank: 0 router violations, 0 DRC markers in the windows checked, LVS clean; top 855 router violations, 60,089 DRC markers in the 40 of 329 windows checked (run 39's layout) | 59, 109, 46, 47 |
+| Slew | 320 ps data, 60 ps clock pins at TT | order partition met (clock pins 56.6 ps); bank data met, 8 clock pins up to 83.7 ps; top 345 pins up to 531.4 ps, 12 clock pins up to 255.4 ps | 59, 109, 45 |
+| Port-register skew | per the limits | order partition 30.0 ps; bank 31.1 ps; top 94.0 ps | 59, 109, 45 |
+| Static IR drop | 3% per rail, shared between levels | order partition 0.95%; bank 0.54%; top 0.70% | 59, 109, 46 |
+| Power at the bench's workload | per the limits | order partition 23.1 mW; bank 41.5 mW; top's own cells 10.0 mW | 59, 109, 46 |
 | Sustained dispatch, one-beat releases | >= 1,000 per 1,000 cycles on every seed from 1 to 30 | **missed**: 1,000 with no bubble on the bench's own seed (1) and on 24 more; 999 on seeds 9, 15 and 28, and 1,000 with a bubble after the window on seeds 7 and 18 | bench `test=workload`, 59, 90; `make check-workload-seeds`, 91 |
 | Uncontended hit, ingress to dispatch | <= 10 cycles | 9 on every bank | bench, 59 |
 | Two-beat releases | bound of 500 per 1,000 cycles | 500 | bench, 59 |
 | Cells, order partition | <= 40,000 (20,000 planned) | 22,156 synthesised, 24,088 placed | 59 |
-| Cells, bank | <= 44,000 (22,000 planned) | 31,558 synthesised, 38,977 after global route (47,809 routed in run 36) | 69 |
+| Cells, bank | <= 44,000 (22,000 planned) | 31,553 synthesised, 39,752 routed | 109 |
 | Cells, top's own logic | <= 20,000 (10,000 planned) | 18,756 synthesised | flow synthesis |
 | Utilisation at start | bank 46%, order partition 50% | 45.8%, 49.7% | layout check, 32, 59 |
 | Channels between partitions | <= 12 um | 10.152 um, all four | run 27, layout check |
 | Die | 4:3, long side east-west | 464.40 x 349.92 um | run 26 |
-| SLVT share | <= 35% of cells | order partition 0.2% (38 of 24,088, threshold swap); bank and top 0% | layout check, 59 |
+| SLVT share | <= 35% of cells | order partition 0.2% (38 of 24,088, threshold swap); bank 0.2% (65 of 39,752); top 0% | layout check, 59, 108 |
 | Keep-out, north-east | 45 x 45 um, no cells, no M1-M4 | no cell and no M1-M4 shape after the top's clock tree | run 27, layout check |
 | Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner | func SS setup -385.7 ps, hold -196.5 ps; func FF hold -141.2 ps; every port net now joined | `make check-flat`, run 49 |
-| Scan chains | every flop on a chain, shift through every chain | order partition 4,469 and 319 flops shifted on its routed database (run 59); bank 8,336 and 311 (run 32); top 43,812 and 1,916 placed (run 26) | `make check-scanshift` |
+| Scan chains | every flop on a chain, shift through every chain | order partition 4,469 and 319 flops shifted on its routed database (run 59); bank 8,705 and 311 (run 108); top 43,812 and 1,916 placed (run 26) | `make check-scanshift` |
 | ECO 2, order partition | equivalent to its patched RTL, at most 2% of cells added or moved, SIGNOFF PASS | **SIGNOFF PASS**: equivalent, 275 cells added and 2 moved (at most 481 each), setup +8.9 ps, hold +2.4 ps, routing, DRC and LVS clean, base clock tree unchanged but for its 20 new sinks | 73, 74 |
-| ECO 1, bank | as ECO 2 | not laid out: the bank's base is not routed | |
+| ECO 1, bank | as ECO 2 | not laid out: on run 100's bank the cone copy brings 1,991 gates (cap 795), and its repair stopped on ODB-0372 | 106 |
 
 ## What is closed and what is open
 
@@ -75,24 +75,27 @@ minimum delays, the die outline, the scan chains through the whole
 hierarchy, the ECO patches and their tests, and the order partition, which
 `signoff run` passes whole and with `--release` (runs 59 and 60) and whose
 own checks (scan shift, layout targets) pass, and ECO 2 on it, which
-`signoff run` passes whole (runs 73 and 74).
+`signoff run` passes whole (runs 73 and 74). The bank is routed clean: its
+port chains are dealt out over the rows along each edge at 55% and kept
+apart from the rest of the logic during a second placement, its global
+route has no overflow and its detailed route ended with no violation after
+eight passes (run 100,
+[runs/17_bank_port_bands.rst](runs/17_bank_port_bands.rst)), and
+`signoff run` passes 25 of its groups, routing, DRC, LVS, data slew, IR,
+power and equivalence among them (run 109); its own checks pass (scan
+shift, layout targets, reset assertion, run 108).
 
 Open:
 
-- The bank's routing. Its pins now follow the line RAMs' columns (context
-  bits over their RAMs, beat data over the channel), planned after a review
-  by reading whose fixes it takes, its input chains sit at their pins, and its north band
-  keeps all of its vertical tracks. Global route went from 5,662 overflows
-  at -160.0 ps (run 57) to 266 at -41.9 ps (run 69), still short of none,
-  and its detailed route on that route did not converge: 53,529 violations
-  after the first pass, 31,635 after the fifth, shorts and end-of-line
-  spacing on M3 and M4 in the top 12 um of the north band (1,032 pins, 12 a
-  micron, over the packed port and context flops) and in the south band's
-  east half (run 79). The band needs fewer pins or flops, for example the
-  release port on the south edge, with a review first
-  ([runs/15_bank_columns.rst](runs/15_bank_columns.rst)).
-- The top: not rebuilt since run 39, because it is placed on the routed
-  partitions' abstracts and the bank is not routed. Its flow now has
+- The bank's timing: setup at SS -7.8 ps on 5 input paths of the replay
+  port, hold at FF -13.6 ps on 59 endpoints of the context queue's second
+  entry, and 8 clock pins at 83.7 ps of slew at TT (run 109). A repair on
+  the routed database (hold buffers, a split of the slow clock leaf, a
+  setup margin by threshold swap) fixed them before routing, but its
+  detailed route stopped twice on a pin without access point (`DRT-1231`)
+  and was taken out of the flow again (runs 103 to 105).
+- The top: not routed since run 39. It is being built again on the routed
+  partitions' abstracts (run 107, to its global route). Its flow now has
   repeater rows in the channels (trial run 54), the dispatch and release pins
   spread over the north edge again now that the count takes a registered
   copy of the valid, and clock trunks of its own along the strips, which in
@@ -102,16 +105,22 @@ Open:
   the hold repair at global route did not finish
   ([runs/14_closure.rst](runs/14_closure.rst), "Top clock trunk").
 - The top's sign-off: even with 64 GB of swap the kernel stopped its whole
-  run (run 50) and its LVS alone (run 55, 113.4 GB of address space). LVS
-  stays open as a 'tool:' row, not run again with the current `signoff`
-  because the machine was taken by the bank's route; DRC of the top takes about 3.5 hours.
+  run (run 50) and its LVS alone (run 55, 113.4 GB of address space). With
+  `signoff` 1.6d the LVS of run 39's top stopped after 606 s at 1 GB on an
+  order partition older than its view, before tracing (run 101), so LVS
+  stays open as a 'tool:' row until a top of the current views is run; DRC
+  of the top takes about 3.5 hours.
 - Flat timing across the hierarchy fails (run 49, every port net joined
   since); the IR-drop share per level is measured but not split; the
   reset-assertion share (own row `reset_assertion_ports`) is derived and
-  met in the order partition (run 76) but not measured in the bank or the
-  top.
-- ECO 1 on the bank (its base is not routed) and the ECO revision of the
-  top; the hand-off views of the ECO revision beyond the order partition.
+  met in the order partition (run 76) and the bank (run 108) but not
+  measured at the top.
+- ECO 1 on the bank: on run 100's routed bank the copy of the changed cones
+  brings 1,991 gates for 237 register inputs, over the 795 cells that the
+  ECO may add or move, and the repair stopped on a `dont_touch` net (run
+  106); it needs a patch that keeps the base's unchanged gates. The ECO
+  revision of the top and the hand-off views of the ECO revision beyond the
+  order partition wait for it.
 - The sustained rate over seeds 1 to 30 (own row `workload_seeds`), a fault
   of the bank's tag loop described under "Known weaknesses". The RTL stays
   as it is while the bank is laid out.
