@@ -243,3 +243,29 @@ hand from the new tap database, wrote a database identical byte for byte to
 run 56's, so the order partition's later stamps were written again from
 their inputs without running the stages (the order partition's layout is
 run 56's). A rebuild from a clean checkout runs every stage.
+
+The top on run 100's bank (run 107)
+-----------------------------------
+
+``make flow-top`` and ``make groute-top`` on the routed hand-off views of
+run 100's bank and run 56's order partition, 8 threads. Detailed placement
+ended at +10.3 ps (SS, the flow's free ``scan_en`` aside). The tree of clock
+trunks along the strips (trial runs 80 to 87) gave, from the tree stage's
+log:
+
+.. code-block:: text
+
+   cts: clk at slow, top registers 957.8 ps (890.9 to 1123.5), u_bank0 1022.6, u_bank1 1031.2, u_bank2 1000.8, u_bank3 1016.8, u_order 1019.6
+   cts: clk at fast, top registers 519.2 ps (471.8 to 613.6), u_bank0 552.5, u_bank1 550.8, u_bank2 548.5, u_bank3 548.8, u_order 548.9
+
+The partitions stand 43 to 73 ps after the top's registers' mean at SS and
+30 to 34 ps at FF, against 26.7 and 16.3 ps in trial run 87, which was
+balanced to the bank's placed views. The tree stage added 11,683 hold
+buffers. The global route's first pass had no overflow; before its repair
+the worst functional setup was -233.9 ps on nine paths from the release
+port registers into ``u_registers.releases`` (across the partition row), and
+hold -115.2 ps (``u_crossbar.pair_payload`` scan links, 1,497 endpoints in
+all). ``scan_en``'s paths, free in the flow's reading and held constant by
+sign-off, read -827.1 ps. The repair at global route fixed 1,240 slew
+violations with 1,041 buffers and was still repairing hold when this record
+was written.
