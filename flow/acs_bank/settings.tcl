@@ -40,10 +40,11 @@ set pin_plan [list \
   south 0.514 0.780 {r_data[128:143] w_data[128:143] r_data[144:159] w_data[144:159] r_data[160:175] w_data[160:175] r_data[176:191] w_data[176:191] r_data[192:207] w_data[192:207] r_data[208:223] w_data[208:223] r_data[224:239] w_data[224:239] r_data[240:255] w_data[240:255]} \
   south 0.780 0.995 {w_valid w_last w_credit ar_* aw_*}]
 
-# Port cells fill their band to 70%. Packed full, the north band's top 8 um
-# held about 1,000 port flops at full utilisation, and the global route
-# overflowed along its lower edge on M3 and M5 (3,990 overflows, run 64). At
-# half fill the band could not take the rest of the north logic (run 52).
+# Port chains fill the rows along each edge to 55%, dealt out over as many
+# rows as that takes, and other cells stay out of those rows during the
+# second global placement (flow/scripts/port_chains.tcl). Packed into the
+# rows along the edge, the chains and port buffers filled them to 92 to 97%
+# (run 69), and the detailed route did not converge there (run 79).
 set port_band_fill 0.55
 
 # Scan chains walk each clock branch in turn (flow/scripts/chains.tcl): at the
