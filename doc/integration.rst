@@ -86,8 +86,9 @@ Every crossing between ``clk`` and ``ring_clk`` passes through two-flop
 synchronisers and is bounded by one core period, without a hold check.
 
 The figures below were measured in the hand-off sessions of ``make
-handoff`` on the routed databases of runs 32 (bank), 28 (order partition) and
-39 (top), with extracted parasitics. Each is the clock's arrival at the
+handoff`` on the routed databases of runs 28 (order partition) and 39 (top),
+with extracted parasitics. The bank's are the means that ``signoff run``
+reads on run 100's routed bank (run 109), which gives no spread. Each is the clock's arrival at the
 registers' clock pins, midway between the early and the late arrival, counted
 from the level's own clock pin, as the mean with the least and the most in
 parentheses. The memories' clock pins hang on the register trees and are
@@ -97,8 +98,8 @@ SS and FF are estimates.
 =============  ============  =====================  =====================  =====================
 Level          Clock         SS (ps)                TT (ps)                FF (ps)
 =============  ============  =====================  =====================  =====================
-``acs_bank``   ``clk``       347.5 (281.5-412.0)    266.1 (214.5-324.2)    219.2 (177.0-273.5)
-``acs_bank``   ``ring_clk``  96.6 (93.0-100.8)      72.9 (69.4-76.4)       59.3 (55.6-62.7)
+``acs_bank``   ``clk``       343.7                  259.5                  211.2
+``acs_bank``   ``ring_clk``  106.8                  79.6                   64.0
 ``acs_order``  ``clk``       236.5 (208.1-270.5)    183.6 (160.2-210.9)    152.8 (131.7-176.4)
 ``acs_order``  ``ring_clk``  86.3 (83.2-89.1)       64.7 (62.0-67.3)       52.3 (49.9-54.8)
 ``acs``        ``clk``       599.5 (461.3-759.6)    477.5 (369.1-626.5)    406.4 (316.0-547.8)
