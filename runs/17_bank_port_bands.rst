@@ -267,5 +267,17 @@ port registers into ``u_registers.releases`` (across the partition row), and
 hold -115.2 ps (``u_crossbar.pair_payload`` scan links, 1,497 endpoints in
 all). ``scan_en``'s paths, free in the flow's reading and held constant by
 sign-off, read -827.1 ps. The repair at global route fixed 1,240 slew
-violations with 1,041 buffers and was still repairing hold when this record
-was written.
+violations with 1,041 buffers and added 599 hold buffers; the stage took
+46.6 minutes and ended with no overflow, 40,984 cells, hold at FF -21.7 ps
+(``u_crossbar.pair_payload`` scan links) and functional setup at SS:
+
+.. code-block:: text
+
+   8   -230.1  u_release.port_beat[*] -> u_registers.releases[*]   (across the partition row)
+   1   -196.7  axi_wready -> u_axi.u_w_gate.u_cell
+   7   -184.5  u_ingress.skid_valid -> u_bank3 (event pins)
+
+With setup 200 ps short the top was not routed in detail (the routing rule
+asks for timing nearly met first). The paths across the row want the
+designed repeater sites of the flow's channel rows, and the clock wants the
+partitions matched to the top's registers on the routed views again.

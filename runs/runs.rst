@@ -42,7 +42,8 @@ column is its detailed route's count after the first pass, when it was
 stopped; runs 97 to 99 ran outside the make targets on 7 threads. Run 101 is
 ``signoff run --only lvs`` of run 39's top with signoff 1.6d. Runs 103 to 105
 are the repair on the bank's routed database (103 and 104 outside the make
-targets); their DRC column is the router's count when each stopped. Run 108
+targets); their DRC column is the router's count when each stopped. Run 107's WNS
+leaves out ``scan_en``, as from run 39 on. Run 108
 is the bank's own checks (scan shift, layout targets, reset assertion) on
 run 100's layout, and runs 102 and 109 are ``signoff run`` on it, before and
 after its pending rows were brought up to date.
@@ -147,7 +148,7 @@ Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps) 
 104  acs_bank    trial       routed repair                                                  263                 17_bank_port_bands
 105  acs_bank    39,752      routed repair                                                  13,156              17_bank_port_bands
 106  acs_bank    ECO 1       cone copy, stopped                                                                17_bank_port_bands
-107  acs         trial       global route                                                                      17_bank_port_bands
+107  acs         40,984      global route         -230.1              -21.7      0                             17_bank_port_bands
 108  acs_bank    39,752      own checks                                                                        17_bank_port_bands
 109  acs_bank    39,752      sign-off             -7.8      -0.02     -13.6                0        6,241 um2  17_bank_port_bands
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================

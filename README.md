@@ -94,8 +94,12 @@ Open:
   setup margin by threshold swap) fixed them before routing, but its
   detailed route stopped twice on a pin without access point (`DRT-1231`)
   and was taken out of the flow again (runs 103 to 105).
-- The top: not routed since run 39. It is being built again on the routed
-  partitions' abstracts (run 107, to its global route). Its flow now has
+- The top: not routed since run 39. Built again on the routed partitions'
+  abstracts up to its global route (run 107): no overflow, hold at FF
+  -21.7 ps, but setup at SS -230.1 ps on the release paths across the
+  partition row, -196.7 ps from `axi_wready` and -184.5 ps into bank 3's
+  event pins, and the partitions 43 to 73 ps after the top's registers at
+  SS, so it was not routed in detail. Its flow now has
   repeater rows in the channels (trial run 54), the dispatch and release pins
   spread over the north edge again now that the count takes a registered
   copy of the valid, and clock trunks of its own along the strips, which in
