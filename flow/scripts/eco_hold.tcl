@@ -4,7 +4,7 @@
 # routed again. Every cell that stood before is locked while the new ones
 # are legalised, so no other wire loses its pins.
 #
-# Not in any level's flow (runs 103 to 105 on the bank). Its trial on the top's routed database of run
+# The bank runs it (route-bank, from run 114). Its trial on the top's routed database of run
 # 35 (run 43 in runs/12_clock_branches.rst) took hold at FF from -153.9 ps
 # (899 endpoints) to -21.9 ps with 2,064 new cells, but the detailed route
 # that follows took up the whole design again: 1.5 million violations at 30%
@@ -223,7 +223,18 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "eco: [llength $new_cells] new cells, [dict size $touched] nets to route again"
+# Every other signal and clock net loses its wires too and keeps its guides,
+# so that the router takes up the whole database as in the base's own route.
+# Rerouting only the new cells' nets stopped twice on a pin without access
+# point (DRT-1231, runs 104 and 105); the whole route in trial run 113 went
+# as the base's.
+set new_nets [dict size $touched]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
+    dict set touched [$net getName] $net
+  }
+}
+puts "eco: [llength $new_cells] new cells on $new_nets nets, [dict size $touched] nets to route again"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
