@@ -242,7 +242,10 @@ order partition's pin and tap stages again. Its power grid stage, run by
 hand from the new tap database, wrote a database identical byte for byte to
 run 56's, so the order partition's later stamps were written again from
 their inputs without running the stages (the order partition's layout is
-run 56's). A rebuild from a clean checkout runs every stage.
+run 56's). The bank's settings then took a comment that describes the
+dealt-out band (commit 6eebebd); its floorplan stage, run by hand, wrote a
+database identical to run 100's, and the bank's stamps were written again
+in the same way. A rebuild from a clean checkout runs every stage.
 
 The top on run 100's bank (run 107)
 -----------------------------------
@@ -281,3 +284,12 @@ With setup 200 ps short the top was not routed in detail (the routing rule
 asks for timing nearly met first). The paths across the row want the
 designed repeater sites of the flow's channel rows, and the clock wants the
 partitions matched to the top's registers on the routed views again.
+
+The repair with the whole route taken again (runs 113 and 114)
+--------------------------------------------------------------
+
+Trial run 113 (7 threads, outside the make targets) repeated run 105's
+repair and then took the wires off every signal and clock net, keeping
+their guides, so that the router works over the whole bank as in its own
+route. Its passes went as run 100's (20,187, 3,588, 2,561 violations after
+the first three). ``route-bank`` now does the same (run 114, 8 threads).

@@ -92,8 +92,10 @@ Open:
   entry, and 8 clock pins at 83.7 ps of slew at TT (run 109). A repair on
   the routed database (hold buffers, a split of the slow clock leaf, a
   setup margin by threshold swap) fixed them before routing, but its
-  detailed route stopped twice on a pin without access point (`DRT-1231`)
-  and was taken out of the flow again (runs 103 to 105).
+  detailed route of the new cells' nets stopped twice on a pin without
+  access point (`DRT-1231`, runs 103 to 105). `route-bank` now runs that
+  repair and then routes the whole database again from its guides (run
+  114, under way when this was written; its figures are not in the table).
 - The top: not routed since run 39. Built again on the routed partitions'
   abstracts up to its global route (run 107): no overflow, hold at FF
   -21.7 ps, but setup at SS -230.1 ps on the release paths across the
