@@ -285,11 +285,46 @@ asks for timing nearly met first). The paths across the row want the
 designed repeater sites of the flow's channel rows, and the clock wants the
 partitions matched to the top's registers on the routed views again.
 
-The repair with the whole route taken again (runs 113 and 114)
---------------------------------------------------------------
+The repair with the whole route taken again (runs 113 to 115)
+-------------------------------------------------------------
 
 Trial run 113 (7 threads, outside the make targets) repeated run 105's
 repair and then took the wires off every signal and clock net, keeping
-their guides, so that the router works over the whole bank as in its own
-route. Its passes went as run 100's (20,187, 3,588, 2,561 violations after
-the first three). ``route-bank`` now does the same (run 114, 8 threads).
+their guides, so that the router worked over the whole bank as in its own
+route:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 20187.
+   [INFO DRT-0199]   Number of violations = 3588.
+   [INFO DRT-0199]   Number of violations = 2561.
+   [INFO DRT-0199]   Number of violations = 101.
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The threshold swap and the final stage followed by hand (setup +8.2 ps,
+hold -31.7 ps at FF in the flow's reading), and ``signoff run --only
+slack,clocks,electrical`` on that database (run 115) gave:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 4 pins over; worst _29354_/A1 0.3289 ns (at most 0.32)
+   OPEN  slack        37 of 42 items passed
+           fail setup/func/SS: -0.008009 ns, rpl_slot[1] to u_replays.g_entry[1].data[65]$_DFF_P_/D; 11 endpoints
+           fail hold/func/TT: -0.005853 ns, u_context.g_entry[1].g_last.data[329]$_DFF_P_/QN to spare_17_9/SI; 18 endpoints
+           fail hold/func/FF: -0.02985 ns, u_release.u_beats.g_entry[7].data[126]$_DFF_P_/QN to g_line_ram[2].u_line_ram.u_macro/wd_in[126]; 379 endpoints
+
+The clock-pin slew passed: the split leaves brought every clock pin under
+60 ps at TT. But one split had moved line RAM 2's clock pin behind its new
+buffer (36 fF, 41.7 ps of wire), so the RAM took its clock about 60 ps
+later and its write inputs missed hold; memory pins now stay on the leaf.
+Setup on ``rpl_slot[1]`` did not move (the margin swap has no cell of its
+own on that input's path but the port buffer), and four data pins went 9 ps
+over the slew limit. ``route-bank`` had taken the repair (run 114, the same
+database on 8 threads; 20,187 and 3,588 violations after its first two
+passes) and was stopped on these figures. The repair stays out of the
+bank's flow, and the bank stays at run 100's layout with run 109's
+figures.

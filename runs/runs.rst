@@ -46,7 +46,11 @@ targets); their DRC column is the router's count when each stopped. Run 107's WN
 leaves out ``scan_en``, as from run 39 on. Run 108
 is the bank's own checks (scan shift, layout targets, reset assertion) on
 run 100's layout, and runs 102 and 109 are ``signoff run`` on it, before and
-after its pending rows were brought up to date.
+after its pending rows were brought up to date. Runs 113 and 115 are the
+repair with the whole route taken again, outside the make targets (113's
+figures are the flow's final stage, 115 is ``signoff run --only
+slack,clocks,electrical`` on it); run 114 is the same in ``route-bank``,
+stopped after its second pass.
 
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================
 Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Cell area  Record
@@ -151,4 +155,7 @@ Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps) 
 107  acs         40,984      global route         -230.1              -21.7      0                             17_bank_port_bands
 108  acs_bank    39,752      own checks                                                                        17_bank_port_bands
 109  acs_bank    39,752      sign-off             -7.8      -0.02     -13.6                0        6,241 um2  17_bank_port_bands
+113  acs_bank    trial       routed repair        +8.2                -31.7                0                   17_bank_port_bands
+114  acs_bank    40,414      routed repair, stopped                                         3,588               17_bank_port_bands
+115  acs_bank    trial       sign-off, timing     -8.0      -0.03     -29.9                                   17_bank_port_bands
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================

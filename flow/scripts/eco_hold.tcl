@@ -4,7 +4,8 @@
 # routed again. Every cell that stood before is locked while the new ones
 # are legalised, so no other wire loses its pins.
 #
-# The bank runs it (route-bank, from run 114). Its trial on the top's routed database of run
+# Not in any level's flow (trials on the bank: runs 103 to 105, 113 and 114
+# in runs/17_bank_port_bands.rst). Its trial on the top's routed database of run
 # 35 (run 43 in runs/12_clock_branches.rst) took hold at FF from -153.9 ps
 # (899 endpoints) to -21.9 ps with 2,064 new cells, but the detailed route
 # that follows took up the whole design again: 1.5 million violations at 30%
@@ -152,10 +153,13 @@ foreach pin [get_pins -hierarchical */CLK] {
 dict for {net_name db_net} $split_nets {
   set driver ""
   set sinks {}
+  # A memory's clock pin stays on the leaf: moved behind the split buffer,
+  # line RAM 2 took its clock about 60 ps later and its inputs missed hold
+  # by 29.9 ps at FF (trial run 113).
   foreach iterm [$db_net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
-    } else {
+    } elseif {![[[$iterm getInst] getMaster] isBlock]} {
       lappend sinks $iterm
     }
   }
@@ -226,8 +230,8 @@ foreach inst [$block getInsts] {
 # Every other signal and clock net loses its wires too and keeps its guides,
 # so that the router takes up the whole database as in the base's own route.
 # Rerouting only the new cells' nets stopped twice on a pin without access
-# point (DRT-1231, runs 104 and 105); the whole route in trial run 113 went
-# as the base's.
+# point (DRT-1231, runs 104 and 105); the whole route in trial run 113
+# ended with no violation after seven passes.
 set new_nets [dict size $touched]
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {

@@ -93,9 +93,12 @@ Open:
   the routed database (hold buffers, a split of the slow clock leaf, a
   setup margin by threshold swap) fixed them before routing, but its
   detailed route of the new cells' nets stopped twice on a pin without
-  access point (`DRT-1231`, runs 103 to 105). `route-bank` now runs that
-  repair and then routes the whole database again from its guides (run
-  114, under way when this was written; its figures are not in the table).
+  access point (`DRT-1231`, runs 103 to 105). Routing the whole database
+  again after the repair ends clean (trial run 113), and clears the clock
+  slew, but sign-off still found setup -8.0 ps, hold -29.9 ps at FF (a split
+  leaf had moved a line RAM's clock pin, since fixed in the script) and four
+  data pins 9 ps over the slew limit (run 115), so the repair stays out of
+  the flow.
 - The top: not routed since run 39. Built again on the routed partitions'
   abstracts up to its global route (run 107): no overflow, hold at FF
   -21.7 ps, but setup at SS -230.1 ps on the release paths across the
