@@ -306,7 +306,8 @@ route:
 
 The threshold swap and the final stage followed by hand (setup +8.2 ps,
 hold -31.7 ps at FF in the flow's reading), and ``signoff run --only
-slack,clocks,electrical`` on that database (run 115) gave:
+slack,clocks,electrical`` on that database (run 115, SIGNOFF FAIL on
+electrical) gave:
 
 .. code-block:: text
 
@@ -316,11 +317,14 @@ slack,clocks,electrical`` on that database (run 115) gave:
            fail setup/func/SS: -0.008009 ns, rpl_slot[1] to u_replays.g_entry[1].data[65]$_DFF_P_/D; 11 endpoints
            fail hold/func/TT: -0.005853 ns, u_context.g_entry[1].g_last.data[329]$_DFF_P_/QN to spare_17_9/SI; 18 endpoints
            fail hold/func/FF: -0.02985 ns, u_release.u_beats.g_entry[7].data[126]$_DFF_P_/QN to g_line_ram[2].u_line_ram.u_macro/wd_in[126]; 379 endpoints
+   OPEN  clocks       14 of 16 items passed
+           fail slew/func/TT: 117.92 ps (at most 60), spare_17_9/CLK; 5 of 9031 pins over
 
-The clock-pin slew passed: the split leaves brought every clock pin under
-60 ps at TT. But one split had moved line RAM 2's clock pin behind its new
-buffer (36 fF, 41.7 ps of wire), so the RAM took its clock about 60 ps
-later and its write inputs missed hold; memory pins now stay on the leaf.
+The split leaves did not clear the clock-pin slew: a spare flop's clock pin
+went from 83.7 to 117.9 ps at TT. One split had also moved line RAM 2's
+clock pin behind its new buffer (36 fF, 41.7 ps of wire), so the RAM took
+its clock about 60 ps later and its write inputs missed hold; memory pins
+now stay on the leaf.
 Setup on ``rpl_slot[1]`` did not move (the margin swap has no cell of its
 own on that input's path but the port buffer), and four data pins went 9 ps
 over the slew limit. ``route-bank`` had taken the repair (run 114, the same

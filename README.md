@@ -94,11 +94,11 @@ Open:
   setup margin by threshold swap) fixed them before routing, but its
   detailed route of the new cells' nets stopped twice on a pin without
   access point (`DRT-1231`, runs 103 to 105). Routing the whole database
-  again after the repair ends clean (trial run 113), and clears the clock
-  slew, but sign-off still found setup -8.0 ps, hold -29.9 ps at FF (a split
-  leaf had moved a line RAM's clock pin, since fixed in the script) and four
-  data pins 9 ps over the slew limit (run 115), so the repair stays out of
-  the flow.
+  again after the repair ends clean (trial run 113), but sign-off still
+  found setup -8.0 ps, hold -29.9 ps at FF (a split leaf had moved a line
+  RAM's clock pin, since fixed in the script), a spare flop's clock pin at
+  117.9 ps and four data pins 9 ps over the slew limit (run 115), so the
+  repair stays out of the flow.
 - The top: not routed since run 39. Built again on the routed partitions'
   abstracts up to its global route (run 107): no overflow, hold at FF
   -21.7 ps, but setup at SS -230.1 ps on the release paths across the
