@@ -164,6 +164,12 @@ Known weaknesses:
   shift procedure, not a tester's program.
 - The threshold swap reports its own timing off after swaps under SPEF
   parasitics, so it reads the parasitics back after each pass.
+- `place.tcl`'s nearest-row search for port chains, which the order
+  partition and the top still use, can lay a chain whose pin lies within a
+  chain's width of the core's east edge over the row's last chain, and
+  leaves the port buffers to land at their pins. The bank places its chains
+  with its own stage; the order partition's layout passes sign-off as
+  built.
 - The ECO's detailed route takes up every net of the partition again, as
   the base's did (40 minutes a try), and can stop with DRT-1231 on a net far
   from the change, and then starts again with that net's wires removed.
