@@ -11,9 +11,9 @@ endef
 # with its DEF and SPEF, then the
 # GDS, which at a top merges the partitions' GDS (argument 3). Argument 4
 # holds settings for the final stage's timing. With argument 5 set, hold is
-# repaired on the routed database by an ECO before the threshold swap. No
-# level sets it yet (trials on the bank: runs 103 to 105 and 113 to 115 in
-# runs/17_bank_port_bands.rst).
+# repaired on the routed database by an ECO before the threshold swap
+# (flow/scripts/eco_hold.tcl); the bank sets it (trials: runs 103 to 105
+# and 113 to 115 in runs/17_bank_port_bands.rst).
 define detail_route_and_finish
 	$(call openroad_stage,$(1),15_global_route,16_detail_route,$(call level_script,$(1),droute))
 	$(if $(5),$(call openroad_stage,$(1),16_detail_route,16_eco,$(SCRIPTS)/eco_hold.tcl,$(2),$(4)))
@@ -58,13 +58,13 @@ endef
 
 .PHONY: route-bank route-order route-top route-all handoff-bank handoff-order
 
-# The repair on the routed database (flow/scripts/eco_hold.tcl, argument 5)
-# is not in the bank's flow: with the whole database routed again it routes
-# clean (trial run 113), but sign-off still finds setup, hold and slew misses
-# after it (run 115).
+# The bank repairs hold on its routed database (flow/scripts/eco_hold.tcl,
+# argument 5): the gated leaves of the context queue take their clock over
+# long branch wires, and hold at FF moved from -1.9 ps at global route to
+# -13.6 ps on the detailed route's wires (runs 100 and 109).
 route-bank: flow-bank
 	$(call clock_and_global_route,acs_bank)
-	$(call detail_route_and_finish,acs_bank)
+	$(call detail_route_and_finish,acs_bank,,,,eco)
 
 route-order: flow-order
 	$(call clock_and_global_route,acs_order)

@@ -11,11 +11,22 @@
 # that follows took up the whole design again: 1.5 million violations at 30%
 # of its first pass, 25 GB, and it was stopped.
 set ::clock_tree_built 1
-source $::env(FLOW_DIR)/scripts/open.tcl
 
-# scan_en from the mean clock arrival, as in the clock tree stage
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
+# The SDC is read once the routed parasitics are in, so that its port
+# budgets count from the register nearest the mean clock arrival on the
+# routed wires, as sign-off's do (flow/acs_bank/groute.tcl has the reason).
+set flow_sdc $::env(SDC)
+set ::env(SDC) [file rootname $::env(ODB_OUT)]_clocks.sdc
+set clocks_sdc [open $::env(SDC) w]
+foreach line [split [exec cat $flow_sdc] "\n"] {
+  if {[string match create_clock* $line]} {
+    puts $clocks_sdc $line
+  }
+}
+puts $clocks_sdc {set_propagated_clock [all_clocks]}
+close $clocks_sdc
+source $::env(FLOW_DIR)/scripts/open.tcl
+set ::env(SDC) $flow_sdc
 
 # Margin of the repair, and the router's passes over what the new buffers
 # disturb
@@ -44,6 +55,11 @@ puts $script "write_spef $eco_spef"
 close $script
 exec openroad -no_init -no_splash -exit -threads [ord::thread_count] $extract_script >@ stdout 2>@ stderr
 read_spef $eco_spef
+read_sdc $::env(SDC)
+# scan_en from the mean clock arrival, as in the clock tree stage
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
+puts "eco: port budgets from [get_full_name [lindex [at_mean_arrival clk] 3]] (clk)"
 report_checks -corner fast -path_delay min -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $report_dir/eco_unrepaired_hold.rpt
 report_worst_slack -min
@@ -133,67 +149,6 @@ foreach inst [$block getInsts] {
 # Repair
 global_route -start_incremental -allow_congestion
 
-# Clock leaves whose sinks see more than eco_clock_slew at SS are split: a
-# copy of the leaf's buffer beside the sinks farther from it than the median
-# takes them. Sign-off limits clock-pin slew to 60 ps at TT, about 81 ps at
-# SS here (run 102: 113.2 ps at SS and 83.7 ps at TT at the far end of a
-# leaf of 11 sinks spread over 39 um beside the tag regfile).
-set eco_clock_slew 70
-# Database names keep their escapes, so they serve as patterns as they stand.
-set splits 0
-set split_nets [dict create]
-foreach pin [get_pins -hierarchical */CLK] {
-  set slew [get_property $pin slew_max]
-  if {$slew eq "" || $slew <= $eco_clock_slew} {
-    continue
-  }
-  set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  dict set split_nets [$db_net getName] $db_net
-}
-dict for {net_name db_net} $split_nets {
-  set driver ""
-  set sinks {}
-  # A memory's clock pin stays on the leaf: moved behind the split buffer,
-  # line RAM 2 took its clock about 60 ps later and its inputs missed hold
-  # by 29.9 ps at FF (trial run 113).
-  foreach iterm [$db_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {![[[$iterm getInst] getMaster] isBlock]} {
-      lappend sinks $iterm
-    }
-  }
-  if {$driver eq "" || [llength $sinks] < 2} {
-    continue
-  }
-  lassign [$driver getLocation] dx dy
-  set by_distance {}
-  foreach iterm $sinks {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend by_distance [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
-  }
-  set by_distance [lsort -integer -index 0 $by_distance]
-  set far [lrange $by_distance [expr {[llength $by_distance] / 2}] end]
-  set pins {}
-  set sx 0
-  set sy 0
-  foreach entry $far {
-    lassign $entry distance iterm x y
-    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if {$pin eq ""} {
-      error "eco: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    lappend pins $pin
-    incr sx $x
-    incr sy $y
-  }
-  set location [list [expr {$sx / [llength $far] / double($dbu)}] [expr {$sy / [llength $far] / double($dbu)}]]
-  insert_buffer -buffer_cell [[$driver getMaster] getName] -net [get_nets $net_name] \
-    -load_pins $pins -location $location -buffer_name eco_clock_split_$splits -net_name eco_clock_split_net_$splits
-  incr splits
-}
-puts "eco: $splits clock leaves split for $eco_clock_slew ps of clock-pin slew at SS"
-
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent 20
 
 # New cells keep a site free on each side, so that their neighbours' pins
@@ -227,14 +182,23 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# Every other signal and clock net loses its wires too and keeps its guides,
-# so that the router takes up the whole database as in the base's own route.
+# With no new cell the database keeps its route.
+if {![llength $new_cells]} {
+  puts "eco: no new cells, the route stands"
+  global_route -end_incremental
+  report_design_area
+  write_db $::env(ODB_OUT)
+  exit
+}
+# Every other signal net loses its wires too and keeps its guides, so that
+# the router takes up the whole database as in the base's own route.
 # Rerouting only the new cells' nets stopped twice on a pin without access
 # point (DRT-1231, runs 104 and 105); the whole route in trial run 113
-# ended with no violation after seven passes.
+# ended with no violation after seven passes. The clock nets keep their
+# wires, so that the clock arrivals that the repair read stand.
 set new_nets [dict size $touched]
 foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
+  if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial]} {
     dict set touched [$net getName] $net
   }
 }
