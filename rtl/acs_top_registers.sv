@@ -40,6 +40,7 @@ module acs_top_registers
   logic [RING_REGS-1:0]               write_allowed;
   logic [RING_REGS-1:0][31:0]         read_values;
   logic [31:0]                        events_in;
+  logic                               release_counted;
   logic [31:0]                        releases;
   logic                               return_port_valid;
 
@@ -85,16 +86,19 @@ module acs_top_registers
     end
   end
 
-  // counters
+  // counters. The release pulse comes from across the partition row, so it is
+  // registered here before the add, and RELEASES counts one cycle later.
   always_ff @(posedge clk) begin
     if (reset) begin
       init_all <= 1'b0;
       events_in <= '0;
+      release_counted <= 1'b0;
       releases <= '0;
     end else begin
       init_all <= &init_done;
       events_in <= events_in + 32'(event_taken);
-      releases <= releases + 32'(release_taken);
+      release_counted <= release_taken;
+      releases <= releases + 32'(release_counted);
     end
   end
 
