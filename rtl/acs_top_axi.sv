@@ -95,6 +95,7 @@ module acs_top_axi
   logic                                     beat_last;
   logic                                     beat_send;
   logic                                     w_out_valid;
+  logic                                     w_empty;
   logic                                     w_load;
   logic                                     w_clk;
   logic                                     r_port_valid;
@@ -261,20 +262,23 @@ module acs_top_axi
     end
   end
 
-  // W output register; wready reaches only its enable and the queue state.
-  // The place select is one-hot, so the head is one wide AND-OR.
+  // W output register. The place select is one-hot, so the head is one wide
+  // AND-OR.
   always_comb begin
     beat_head = '0;
     for (int place = 0; place < BEAT_PLACES; place++)
       beat_head = beat_head | ({BEAT_BITS{send_select[place]}} & beats[place]);
   end
 
-  assign w_load = ~w_out_valid | axi_wready;
+  assign w_load = w_empty | axi_wready;
   assign beat_send = w_load & (|(send_select & arrived));
 
+  // The register loads whenever it may, also with no beat at the head, because
+  // axi_wready has the AXI input budget and only one OR gate fits between its
+  // pin and the clock gate's enable. The data is then unused, as wvalid falls.
   acs_clock_gate u_w_gate (
     .clk         (clk),
-    .enable      (beat_send),
+    .enable      (w_load),
     .test_enable (scan_en),
     .gated_clk   (w_clk)
   );
@@ -292,10 +296,13 @@ module acs_top_axi
   end
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       w_out_valid <= 1'b0;
-    else if (w_load)
+      w_empty <= 1'b1;
+    end else if (w_load) begin
       w_out_valid <= beat_send;
+      w_empty <= ~beat_send;
+    end
   end
 
   acs_port_gate u_axi_wvalid_gate (
