@@ -285,7 +285,11 @@ from there like its other registers. Counted at the ring node, the path from
 the dispatch valid to the count crossed the partition row twice within one
 cycle, on nets that no row can buffer. The count adds a registered copy of
 ``dsp_valid``, one edge after the dispatch, so that the adder's placement
-stays off the dispatch outputs' paths.
+stays off the dispatch outputs' paths. ``RELEASES`` is counted at the ring node
+from a copy of the last-beat pulse registered beside the adder, because the
+pulse comes from the release port across the partition row. It therefore counts
+one cycle after the last beat leaves the port register, which no ring read can
+show.
 
 The release fan-out registers the beats at the pins and passes each one on to
 the bank named by the handle's bank bits in the next cycle, so no beat waits at
@@ -311,6 +315,11 @@ their credits out of order, for example when one bank's beat waits behind a
 fill completion on its buffer read port. A bank sends its next write address
 only after both beats of the last one, so at most one write address per bank
 waits for credits, and the eviction's fill read still follows its own beats.
+
+The W output register is loaded whenever it is empty or ``axi_wready`` is
+high, also when no beat waits at the head, and ``axi_wvalid`` is then low with
+unused data. That keeps ``axi_wready`` to one OR gate before the register's
+clock gate within the 530 ps input budget.
 
 The second place of a slot always holds the burst's last beat, so the top
 leaves the bank's ``w_last`` unread. A slot can be claimed again seven cycles
