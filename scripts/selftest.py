@@ -59,6 +59,44 @@ FLAT_SELFTESTS = [
      [r"w_last", r"unannotated and", r"lines not understood"]),
 ]
 
+# The ECO patch on a small lock decision: an ordered read now passes the
+# lock, which one gate at one net of the base must give. The same change
+# with a new port, and with no point allowed, must fail.
+ECO_CASE = [f"{CASES}/eco_cones_base.v", f"{CASES}/eco_cones_eco.v"]
+ECO_SELFTESTS = [
+    ("new logic at one point", ECO_CASE, [], 0,
+     [r"^rectification points: 1$", r"^new gates: 1 \(0 copied"]),
+    ("a port that the database lacks", [ECO_CASE[0], f"{CASES}/eco_cones_new_port.v"], [], 1,
+     [r"no database net for port urgent"]),
+    ("no point allowed", ECO_CASE, ["--points", "0"], 1,
+     [r"FAIL, 0 rectification points leave sinks wrong"]),
+]
+
+
+def eco_selftests(build):
+    library = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
+    liberty = [os.path.join(library, name) for name in (
+        "asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz", "asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz",
+        "asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz", "asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib")]
+    passed = 0
+    failed = 0
+    for number, (label, (base, eco), options, status, expected) in enumerate(ECO_SELFTESTS):
+        folder = os.path.join(build, f"case{number}")
+        os.makedirs(folder, exist_ok=True)
+        command = [sys.executable, "flow/eco/cones.py", "--base", base, "--eco", eco, "--liberty"] + liberty + [
+            "--prefix", "eco", "--out", os.path.join(folder, "patch.tcl"), "--report", os.path.join(folder, "cones.txt")]
+        result = subprocess.run(command + options, cwd=ROOT, capture_output=True, text=True)
+        lines = (result.stdout + result.stderr).splitlines()
+        missed = [pattern for pattern in expected if not any(re.search(pattern, line) for line in lines)]
+        if result.returncode != status or missed:
+            failed += 1
+            print(f"FAIL  cones.py, {label}: exit {result.returncode}, did not report {missed}")
+            print(result.stdout[-3000:] + result.stderr[-2000:])
+        else:
+            passed += 1
+            print(f"PASS  cones.py, {label}: exit {result.returncode} as expected")
+    return passed, failed
+
 
 def flat_selftests(flow, build, names):
     passed = 0
@@ -124,6 +162,9 @@ def main():
         else:
             passed += 1
             print(f"PASS  {label}: accepted its good input")
+    eco_passed, eco_failed = eco_selftests(os.path.join(ROOT, "build/checks/eco_cones"))
+    passed += eco_passed
+    failed += eco_failed
     print(f"selftest: {passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
 
