@@ -600,7 +600,9 @@ if {[llength $eco_pins]} {
 }
 repair_design -slew_margin $eco_slew_margin -cap_margin 10
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_passes 20
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -max_passes 20
+# No pin swaps: the resizer swaps the inputs of a changed gate even where one
+# of them is on a net held dont_touch, and stops on ODB-0372 (run 106).
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_pin_swap -max_passes 20
 foreach net $frozen_nets {
   $net setDoNotTouch 0
 }
