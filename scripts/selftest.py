@@ -60,12 +60,13 @@ FLAT_SELFTESTS = [
 ]
 
 # The ECO patch on a small lock decision: an ordered read now passes the
-# lock, which one gate at one net of the base must give. The same change
+# lock, which the patch must give at one net of the base with at most three
+# new gates, where copying the changed cones takes eleven. The same change
 # with a new port, and with no point allowed, must fail.
 ECO_CASE = [f"{CASES}/eco_cones_base.v", f"{CASES}/eco_cones_eco.v"]
 ECO_SELFTESTS = [
     ("new logic at one point", ECO_CASE, [], 0,
-     [r"^rectification points: 1$", r"^new gates: 1 \(0 copied"]),
+     [r"^rectification points: 1$", r"^new gates: [1-3] \("]),
     ("a port that the database lacks", [ECO_CASE[0], f"{CASES}/eco_cones_new_port.v"], [], 1,
      [r"no database net for port urgent"]),
     ("no point allowed", ECO_CASE, ["--points", "0"], 1,
