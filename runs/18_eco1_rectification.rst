@@ -1,0 +1,133 @@
+ECO 1 patched at a few nets of the bank (runs 116 and 117)
+==========================================================
+
+Run 106 copied the whole fan-in cone of every register input that ECO 1
+changes, 1,991 gates for 237 inputs, because the hit test of the tag loop
+reaches the 160 bits of the outstanding-fill entries, the slot flags and the
+queue counters, and each of them took its own copy of the logic behind it.
+Most of those inputs change only because one decision net changes.
+
+``flow/eco/cones.py`` now rectifies the database instead. It finds the
+changed inputs as before, by simulation and then by proof, and turns each
+counterexample of the proof into simulation patterns (236 of the 237 inputs
+only differ when the tag compare hits, which random values never do). It
+then forces a candidate net to 0 and to 1 on every pattern and keeps the net
+that sets the most wrong inputs right without setting a right one wrong. The
+new logic for that net is an existing net, a cone copied from the new
+netlist down to nets that the database already has, one AND or OR of two
+such nets, or one gate over the net's old value and one of those. Every
+reused net is proved equal to its counterpart, every input of the patched
+netlist is proved equal to the new netlist's, and the written patch is
+applied to the database's netlist and proved once more. A sink that fails a
+proof adds its counterexample to the patterns and the search starts again,
+and one that cannot be proved stops the stage.
+
+Both runs are ``make eco-bank`` on run 100's routed database with 4 threads.
+Run 116 had no AND or OR of two nets. Run 117's cones stage (5.4 min, five
+searches before every input was proved):
+
+.. code-block:: text
+
+   cones: 10741 sinks, 237 changed, 236 of them found by proof, 0 undecided, 1936 patterns from counterexamples
+   cones: point 2 net _16440_: 211 of 224 wrong sinks set right, old value or (net _16368_ and eco net _16513_), about 7 gates
+   cones: attempt 5, 9 points, 26 nets reused, 0 of them not proved equal
+   cones: 10777 sinks compared by proof after the patch, 0 not proved equal
+   cones: the written patch on the database netlist, 10777 sinks compared by proof, 0 not proved equal
+
+The nine points are the nets ``net6777`` (13 inputs), ``_16440_`` (211),
+``_16567_`` (6) and ``_16648_`` (2), and five inputs taken one by one: the
+``ctx_unlocked`` port, ``u_loop.last_write[30]`` and ``[62]``, and the tag
+regfile's ``wdata_in[30]`` and ``[62]``. The ECO stage (1.2 min) then placed
+the patch:
+
+.. code-block:: text
+
+   eco: 35 gates and 3 flops copied in, 2 dead cells swept
+   eco: 13 spares taken (... spare_28_9, spare_31_9, spare_27_9)
+   eco: 31 cells added, 1 moved, 2 resized, 2 removed, 174 nets to route again
+
+=================================  ==============  ==============  ==============
+Figure                             Run 106         Run 116         Run 117
+=================================  ==============  ==============  ==============
+Changed register and macro inputs  237             237             237
+New gates                          1,991           40              35
+New flops                          3               3, on spares    3, on spares
+Spares taken                       68              16              13
+Dead cells swept                   1,307           8               2
+Cells added plus moved (max 795)   not reached     39 + 1          31 + 1
+Levels added on the worst input    not measured    7 (24 to 31)    4 (24 to 28)
+=================================  ==============  ==============  ==============
+
+The levels are unit-delay logic levels from the memories and flops to the
+outstanding-fill entries, counted on the database's netlist with and
+without the written patch.
+
+Two faults showed on the way. The setup repair stopped on ``ODB-0372`` as in
+run 106, now on a pin swap (``_41069_/A`` on the held net ``_16366_``), so
+``eco.tcl`` repairs setup without pin swaps. Run 116's first patch also tied
+the ``ctx_unlocked`` port straight to its new inverter, and the sweep took
+the port's output buffer and one isolation buffer with the old driver. A sink
+taken one by one is now rewired at the input of the buffers that drive it
+alone.
+
+The point ``_16440_`` is the hit test after the tag compare, so its new logic
+lengthens the paths from the tag regfile into the outstanding-fill entries.
+Run 116 read the compare through nine copied gates, run 117 through one AND
+and one OR. At SS with placement parasitics, the rows other than the ECO's
+repair log read in an OpenROAD session of their own with the ECO stage's
+constraints, outside the make targets:
+
+=================================================  =========  ============  =================
+Design                                             WNS        Failing ends  ``[0][4]`` slack
+=================================================  =========  ============  =================
+Run 100's database, no patch                       -18.9 ps   276           +101.6 ps
+Run 116, after the ECO's repair                    -170.9 ps  not counted   not measured
+Run 117, before the ECO's repair                   -123.1 ps  904           -123.1 ps
+Run 117, after the ECO's repair                    -42.4 ps   314           -42.4 ps
+=================================================  =========  ============  =================
+
+The last column is the entry ``u_slots.outstanding[0][4]``, run 117's worst
+endpoint.
+
+We also tried weighting the logic levels that a point's logic adds and
+counting inputs set right on only part of the patterns, so that one point
+per way could be taken. Neither gave fewer levels than the AND and OR of
+two nets, and neither was kept. The per-way terms ``_16278_`` and
+``_16279_`` would set 207 inputs right, but nothing that the search builds
+gives the function that they need.
+
+Run 116's detailed route was stopped in its third pass, after 1,329
+violations at the end of the first and 233 at the end of the second, to
+take run 117's patch. Run 117's route (39 min) ended clean, and the rest of
+``make eco-bank`` ran through the final stage, the GDS and the hand-off
+views:
+
+=====================  ==========  ================
+Route pass (run 117)   Violations  Time
+=====================  ==========  ================
+0                      947         14.1 min
+1                      211         13.7 min
+2                      187         3.1 min
+3                      6           3.1 min
+4                      0           0.4 min
+=====================  ==========  ================
+
+.. code-block:: text
+
+   eco: 4 drivers swapped
+   worst slack max -82.98
+   worst slack min -15.16
+   tns max -4865.63
+
+With extracted parasitics the worst setup path is the patched one, from the
+tag regfile to ``u_slots.outstanding[0][4]`` at -83.0 ps, and the next ones
+end in the other outstanding-fill entries and ``u_fill.victim_index``. Hold
+at -15.2 ps is on the context queue's second entry, the base's own miss
+(-13.6 ps at sign-off, run 102). ECO 1 therefore does not meet setup yet.
+Its patch needs shallower logic at ``_16440_``, or the repair on the routed
+database that the base flow uses.
+
+
+Sign-off was not run on the ECO layout, and the bench was not run on the
+ECO netlist. The hold repair left -45.2 ps on scan inputs, as in the base
+under the same estimates.

@@ -57,7 +57,7 @@ derates.
 | Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner | func SS setup -385.7 ps, hold -196.5 ps; func FF hold -141.2 ps; every port net now joined | `make check-flat`, run 49 |
 | Scan chains | every flop on a chain, shift through every chain | order partition 4,469 and 319 flops shifted on its routed database (run 59); bank 8,705 and 311 (run 108); top 43,812 and 1,916 placed (run 26) | `make check-scanshift` |
 | ECO 2, order partition | equivalent to its patched RTL, at most 2% of cells added or moved, SIGNOFF PASS | **SIGNOFF PASS**: equivalent, 275 cells added and 2 moved (at most 481 each), setup +8.9 ps, hold +2.4 ps, routing, DRC and LVS clean, base clock tree unchanged but for its 20 new sinks | 73, 74 |
-| ECO 1, bank | as ECO 2 | not laid out: on run 100's bank the cone copy brings 1,991 gates (cap 795), and its repair stopped on ODB-0372 | 106 |
+| ECO 1, bank | as ECO 2 | patch proved equal at every register and macro input; 31 cells added and 1 moved (cap 795) on run 100's bank; routed with no router violations; setup -83.0 ps on the patched hit test and hold -15.2 ps in the flow's final stage; not signed off | 117 |
 
 ## What is closed and what is open
 
@@ -124,12 +124,12 @@ Open:
   reset-assertion share (own row `reset_assertion_ports`) is derived and
   met in the order partition (run 76) and the bank (run 108) but not
   measured at the top.
-- ECO 1 on the bank: on run 100's routed bank the copy of the changed cones
-  brings 1,991 gates for 237 register inputs, over the 795 cells that the
-  ECO may add or move, and the repair stopped on a `dont_touch` net (run
-  106); it needs a patch that keeps the base's unchanged gates. The ECO
-  revision of the top and the hand-off views of the ECO revision beyond the
-  order partition wait for it.
+- ECO 1 on the bank: the patch now changes nine nets and inputs of run
+  100's bank (35 gates and 3 spare flops, 31 cells added and 1 moved, run
+  117), and it routes clean, but the hit test's new logic adds four logic
+  levels in the tag loop. The flow's final stage reads setup -83.0 ps on
+  the paths into the outstanding-fill entries. The ECO revision of the top
+  waits for a patch that meets setup, and sign-off was not run on it.
 - The sustained rate over seeds 1 to 30 (own row `workload_seeds`), a fault
   of the bank's tag loop described under "Known weaknesses". The RTL stays
   as it is while the bank is laid out.
