@@ -49,7 +49,10 @@ endef
 # on the slew that the route leaves, then the final stage of the base flow
 # (fill, DEF, parasitics, timing) and the GDS. Argument 2 lists more
 # inputs, argument 3 the folder where a top finds its blocks' views, and
-# argument 4 the blocks' GDS that a top's merges.
+# argument 4 the blocks' GDS that a top's merges. With argument 5 set, the
+# base flow's threshold swap by slack (vt_swap.tcl) follows the slew swap:
+# ECO 1 sits in the bank's one-cycle tag loop, and its route read -83.0 ps
+# of setup on the patched hit test (run 121).
 define eco_layout
 	$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 16_eco --after 16_cones \
 	  --inputs $(ECO_BASE)/$(1)/17_final.odb $(CURDIR)/flow/eco/eco.tcl $(ECO_FLOW)/$(1)/patch.tcl $(COMMON) \
@@ -70,10 +73,16 @@ define eco_layout
 	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) ODB_IN=$(ECO_FLOW)/$(1)/16_eco.odb ODB_OUT=$(ECO_FLOW)/$(1)/16_slew.odb \
 	    FLOW_BUILD=$(or $(3),$(ECO_FLOW)) \
 	  -- $(OPENROAD_RUN) $(CURDIR)/flow/eco/slew.tcl
-	$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 17_final --after 16_slew \
+	$(if $(5),$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 16_vt --after 16_slew \
+	  --inputs $(SCRIPTS)/vt_swap.tcl $(COMMON) $(CURDIR)/flow/$(1)/settings.tcl $(call flow_sdc,$(1)) $(2) \
+	  --outputs $(ECO_FLOW)/$(1)/16_vt.odb \
+	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) ODB_IN=$(ECO_FLOW)/$(1)/16_slew.odb ODB_OUT=$(ECO_FLOW)/$(1)/16_vt.odb \
+	    FLOW_BUILD=$(or $(3),$(ECO_FLOW)) \
+	  -- $(OPENROAD_RUN) $(SCRIPTS)/vt_swap.tcl)
+	$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 17_final --after $(if $(5),16_vt,16_slew) \
 	  --inputs $(SCRIPTS)/finish.tcl $(COMMON) $(CURDIR)/flow/$(1)/settings.tcl $(call flow_sdc,$(1)) $(2) \
 	  --outputs $(ECO_FLOW)/$(1)/17_final.odb \
-	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) ODB_IN=$(ECO_FLOW)/$(1)/16_slew.odb ODB_OUT=$(ECO_FLOW)/$(1)/17_final.odb \
+	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) ODB_IN=$(ECO_FLOW)/$(1)/$(if $(5),16_vt,16_slew).odb ODB_OUT=$(ECO_FLOW)/$(1)/17_final.odb \
 	    FLOW_BUILD=$(or $(3),$(ECO_FLOW)) \
 	  -- $(OPENROAD_RUN) $(SCRIPTS)/finish.tcl
 	$(call eco_gds,$(1),$(4))
@@ -113,7 +122,7 @@ eco-order:
 eco-bank:
 	$(call eco_synth,acs_bank)
 	$(call eco_patch,acs_bank)
-	$(call eco_layout,acs_bank)
+	$(call eco_layout,acs_bank,,,,vt)
 	$(call eco_handoff,acs_bank)
 
 # The top reads its blocks' views as the base flow does (route.mk): the base's

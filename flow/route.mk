@@ -12,12 +12,16 @@ endef
 # GDS, which at a top merges the partitions' GDS (argument 3). Argument 4
 # holds settings for the final stage's timing. With argument 5 set, hold is
 # repaired on the routed database by an ECO before the threshold swap
-# (flow/scripts/eco_hold.tcl); the bank sets it (trials: runs 103 to 105
-# and 113 to 115 in runs/17_bank_port_bands.rst).
+# (flow/scripts/eco_hold.tcl), and the drivers of pins that its route leaves
+# near the slew limit move to a faster threshold, as in the ECO flow
+# (flow/eco/slew.tcl); the bank sets it (trials: runs 103 to 105 and 113 to
+# 115 in runs/17_bank_port_bands.rst, run 116 in
+# runs/18_bank_memory_clocks_and_budgets.rst).
 define detail_route_and_finish
 	$(call openroad_stage,$(1),15_global_route,16_detail_route,$(call level_script,$(1),droute))
 	$(if $(5),$(call openroad_stage,$(1),16_detail_route,16_eco,$(SCRIPTS)/eco_hold.tcl,$(2),$(4)))
-	$(call openroad_stage,$(1),$(if $(5),16_eco,16_detail_route),16_vt,$(SCRIPTS)/vt_swap.tcl,$(2),$(4))
+	$(if $(5),$(call openroad_stage,$(1),16_eco,16_slew,$(CURDIR)/flow/eco/slew.tcl,$(2),$(4)))
+	$(call openroad_stage,$(1),$(if $(5),16_slew,16_detail_route),16_vt,$(SCRIPTS)/vt_swap.tcl,$(2),$(4))
 	$(call openroad_stage,$(1),16_vt,17_final,$(SCRIPTS)/finish.tcl,$(2),$(4))
 	$(STAGE) --dir $(FLOW_BUILD)/$(1) --stage 18_gds --after 17_final \
 	  --inputs $(SCRIPTS)/gds.sh $(SCRIPTS)/merge_gds.py $(CURDIR)/flow/$(1)/settings.tcl $(3) \

@@ -50,10 +50,10 @@ after its pending rows were brought up to date. Runs 113 and 115 are the
 repair with the whole route taken again, outside the make targets (113's
 figures are the flow's final stage, 115 is ``signoff run --only
 slack,clocks,electrical`` on it); run 114 is the same in ``route-bank``,
-stopped after its second pass. Runs 116 and 117 are ECO 1 on run 100's
+stopped after its second pass. Runs 120 and 121 are ECO 1 on run 100's
 bank by rectification. Their WNS and hold are the ECO stage's after its
 repair, with placement parasitics, and their DRC column the router's count
-after the last pass that ended. Run 117's final stage reads -83.0 ps setup
+after the last pass that ended. Run 121's final stage reads -83.0 ps setup
 and -15.2 ps hold on the extracted layout.
 
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================
@@ -162,6 +162,6 @@ Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps) 
 113  acs_bank    trial       routed repair        +8.2                -31.7                0                   17_bank_port_bands
 114  acs_bank    40,414      routed repair, stopped                                         3,588               17_bank_port_bands
 115  acs_bank    trial       sign-off, timing     -8.0      -0.03     -29.9                                   17_bank_port_bands
-116  acs_bank    ECO 1       routed, stopped      -170.9              -45.2                233                 18_eco1_rectification
-117  acs_bank    ECO 1       routed, GDS          -42.4     -2.82     -45.2                0                   18_eco1_rectification
+120  acs_bank    ECO 1       routed, stopped      -170.9              -45.2                233                 20_eco1_rectification
+121  acs_bank    ECO 1       routed, GDS          -42.4     -2.82     -45.2                0                   20_eco1_rectification
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================

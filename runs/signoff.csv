@@ -6,19 +6,19 @@ acs_bank,bench_steady_end_ns,6940.2
 acs_bank,bench_steady_start_ns,5529
 acs_bank,bench_two_beat_dispatch_per_kcycle,500
 acs_bank,bench_workload_bubbles,0
-acs_bank,cell_area_um2,6241.16
+acs_bank,cell_area_um2,6236.62
 acs_bank,core_area_um2,17514.2
 acs_bank,die_area_um2,18152
 acs_bank,excepted_endpoints,1120
 acs_bank,exceptions,14
-acs_bank,hold_slack_ns,-0.013551
+acs_bank,hold_slack_ns,0.003832
 acs_bank,max_delays_ns,1.176
 acs_bank,period_ns,1.176
-acs_bank,power_mw,41.4599
-acs_bank,setup_slack_ns,-0.00784
+acs_bank,power_mw,41.4571
+acs_bank,setup_slack_ns,0.013216
 acs_bank,synth_cells,31553
 acs_bank,timed_endpoints,39356
-acs_bank,wire_length_um,441191
+acs_bank,wire_length_um,437928
 acs_order,bench_cycles,14046
 acs_order,bench_dispatch_per_kcycle,1000
 acs_order,bench_hit_latency_cycles,9

@@ -1,11 +1,9 @@
 # Hold repair on the routed database, as an ECO
 # The routed parasitics are extracted, the resizer adds hold buffers where the
-# fast corner misses, and only the nets that the new buffers split are
-# routed again. Every cell that stood before is locked while the new ones
-# are legalised, so no other wire loses its pins.
-#
-# Not in any level's flow (trials on the bank: runs 103 to 105, 113 and 114
-# in runs/17_bank_port_bands.rst). Its trial on the top's routed database of run
+# fast corner misses, and the signal nets are routed again around the new
+# cells, with every cell that stood before locked. The bank runs it
+# (flow/route.mk); trials on the bank are runs 103 to 105 and 113 to 115 in
+# runs/17_bank_port_bands.rst. Its trial on the top's routed database of run
 # 35 (run 43 in runs/12_clock_branches.rst) took hold at FF from -153.9 ps
 # (899 endpoints) to -21.9 ps with 2,064 new cells, but the detailed route
 # that follows took up the whole design again: 1.5 million violations at 30%
@@ -67,9 +65,8 @@ report_worst_slack -min
 # Setup margin first: cells on the paths with less than eco_setup_margin of
 # setup slack at SS move one threshold flavour faster, where their output
 # keeps 20 ps of hold and SLVT stays under 30% of the cells, as in
-# vt_swap.tcl. A swap changes no wire. The flow reads the bank's port paths
-# up to about 10 ps more kindly than sign-off (run 102: +2.5 ps after the
-# threshold swap, -7.8 ps at sign-off on rpl_slot[1]).
+# vt_swap.tcl. A swap changes no wire. The margin covers the difference
+# between this reading and sign-off's own extraction.
 set eco_setup_margin 15
 set eco_swap_hold_margin 20
 unset_dont_use [get_lib_cells -quiet */*_ASAP7_75t_SL]

@@ -1,4 +1,4 @@
-ECO 1 patched at a few nets of the bank (runs 116 and 117)
+ECO 1 patched at a few nets of the bank (runs 120 and 121)
 ==========================================================
 
 Run 106 copied the whole fan-in cone of every register input that ECO 1
@@ -23,7 +23,7 @@ proof adds its counterexample to the patterns and the search starts again,
 and one that cannot be proved stops the stage.
 
 Both runs are ``make eco-bank`` on run 100's routed database with 4 threads.
-Run 116 had no AND or OR of two nets. Run 117's cones stage (5.4 min, five
+Run 120 had no AND or OR of two nets. Run 121's cones stage (5.4 min, five
 searches before every input was proved):
 
 .. code-block:: text
@@ -47,7 +47,7 @@ the patch:
    eco: 31 cells added, 1 moved, 2 resized, 2 removed, 174 nets to route again
 
 =================================  ==============  ==============  ==============
-Figure                             Run 106         Run 116         Run 117
+Figure                             Run 106         Run 120         Run 121
 =================================  ==============  ==============  ==============
 Changed register and macro inputs  237             237             237
 New gates                          1,991           40              35
@@ -64,7 +64,7 @@ without the written patch.
 
 Two faults showed on the way. The setup repair stopped on ``ODB-0372`` as in
 run 106, now on a pin swap (``_41069_/A`` on the held net ``_16366_``), so
-``eco.tcl`` repairs setup without pin swaps. Run 116's first patch also tied
+``eco.tcl`` repairs setup without pin swaps. Run 120's first patch also tied
 the ``ctx_unlocked`` port straight to its new inverter, and the sweep took
 the port's output buffer and one isolation buffer with the old driver. A sink
 taken one by one is now rewired at the input of the buffers that drive it
@@ -72,7 +72,7 @@ alone.
 
 The point ``_16440_`` is the hit test after the tag compare, so its new logic
 lengthens the paths from the tag regfile into the outstanding-fill entries.
-Run 116 read the compare through nine copied gates, run 117 through one AND
+Run 120 read the compare through nine copied gates, run 121 through one AND
 and one OR. At SS with placement parasitics, the rows other than the ECO's
 repair log read in an OpenROAD session of their own with the ECO stage's
 constraints, outside the make targets:
@@ -81,12 +81,12 @@ constraints, outside the make targets:
 Design                                             WNS        Failing ends  ``[0][4]`` slack
 =================================================  =========  ============  =================
 Run 100's database, no patch                       -18.9 ps   276           +101.6 ps
-Run 116, after the ECO's repair                    -170.9 ps  not counted   not measured
-Run 117, before the ECO's repair                   -123.1 ps  904           -123.1 ps
-Run 117, after the ECO's repair                    -42.4 ps   314           -42.4 ps
+Run 120, after the ECO's repair                    -170.9 ps  not counted   not measured
+Run 121, before the ECO's repair                   -123.1 ps  904           -123.1 ps
+Run 121, after the ECO's repair                    -42.4 ps   314           -42.4 ps
 =================================================  =========  ============  =================
 
-The last column is the entry ``u_slots.outstanding[0][4]``, run 117's worst
+The last column is the entry ``u_slots.outstanding[0][4]``, run 121's worst
 endpoint.
 
 We also tried weighting the logic levels that a point's logic adds and
@@ -96,14 +96,14 @@ two nets, and neither was kept. The per-way terms ``_16278_`` and
 ``_16279_`` would set 207 inputs right, but nothing that the search builds
 gives the function that they need.
 
-Run 116's detailed route was stopped in its third pass, after 1,329
+Run 120's detailed route was stopped in its third pass, after 1,329
 violations at the end of the first and 233 at the end of the second, to
-take run 117's patch. Run 117's route (39 min) ended clean, and the rest of
+take run 121's patch. Run 121's route (39 min) ended clean, and the rest of
 ``make eco-bank`` ran through the final stage, the GDS and the hand-off
 views:
 
 =====================  ==========  ================
-Route pass (run 117)   Violations  Time
+Route pass (run 121)   Violations  Time
 =====================  ==========  ================
 0                      947         14.1 min
 1                      211         13.7 min

@@ -57,7 +57,7 @@ derates.
 | Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner | func SS setup -385.7 ps, hold -196.5 ps; func FF hold -141.2 ps; every port net now joined | `make check-flat`, run 49 |
 | Scan chains | every flop on a chain, shift through every chain | order partition 4,469 and 319 flops shifted on its routed database (run 59); bank 8,705 and 311 (run 108); top 43,812 and 1,916 placed (run 26) | `make check-scanshift` |
 | ECO 2, order partition | equivalent to its patched RTL, at most 2% of cells added or moved, SIGNOFF PASS | **SIGNOFF PASS**: equivalent, 275 cells added and 2 moved (at most 481 each), setup +8.9 ps, hold +2.4 ps, routing, DRC and LVS clean, base clock tree unchanged but for its 20 new sinks | 73, 74 |
-| ECO 1, bank | as ECO 2 | patch proved equal at every register and macro input; 31 cells added and 1 moved (cap 795) on run 100's bank; routed with no router violations; setup -83.0 ps on the patched hit test and hold -15.2 ps in the flow's final stage; not signed off | 117 |
+| ECO 1, bank | as ECO 2 | patch proved equal at every register and macro input; 31 cells added and 1 moved (cap 795) on run 100's bank; routed with no router violations; setup -83.0 ps on the patched hit test and hold -15.2 ps in the flow's final stage; not signed off | 121 |
 
 ## What is closed and what is open
 
@@ -126,7 +126,7 @@ Open:
   measured at the top.
 - ECO 1 on the bank: the patch now changes nine nets and inputs of run
   100's bank (35 gates and 3 spare flops, 31 cells added and 1 moved, run
-  117), and it routes clean, but the hit test's new logic adds four logic
+  121), and it routes clean, but the hit test's new logic adds four logic
   levels in the tag loop. The flow's final stage reads setup -83.0 ps on
   the paths into the outstanding-fill entries. The ECO revision of the top
   waits for a patch that meets setup, and sign-off was not run on it.
