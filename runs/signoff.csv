@@ -14,7 +14,7 @@ acs_bank,exceptions,14
 acs_bank,hold_slack_ns,0.003832
 acs_bank,max_delays_ns,1.176
 acs_bank,period_ns,1.176
-acs_bank,power_mw,41.4571
+acs_bank,power_mw,41.4573
 acs_bank,setup_slack_ns,0.013216
 acs_bank,synth_cells,31553
 acs_bank,timed_endpoints,39356
