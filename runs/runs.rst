@@ -54,7 +54,14 @@ stopped after its second pass. Runs 120 and 121 are ECO 1 on run 100's
 bank by rectification. Their WNS and hold are the ECO stage's after its
 repair, with placement parasitics, and their DRC column the router's count
 after the last pass that ended. Run 121's final stage reads -83.0 ps setup
-and -15.2 ps hold on the extracted layout.
+and -15.2 ps hold on the extracted layout. Run 116 is ``make handoff-bank``
+with the bank's memory clock buffers, port budgets read on the route's wires
+and the hold repair on the routed database; its figures are the final
+stage's, which still reads the port budgets from a register chosen before
+the wires. Run 117 is ``signoff run`` on it, run 122 the same make target
+with the slew swap after the repair, run 123 ``signoff run`` on run 122's
+layout, and run 126 the bank's own checks (scan shift, layout targets, reset
+assertion) on it. Run 118 is the top's function checks on RTL.
 
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================
 Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Cell area  Record
@@ -160,8 +167,14 @@ Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps) 
 108  acs_bank    39,752      own checks                                                                        17_bank_port_bands
 109  acs_bank    39,752      sign-off             -7.8      -0.02     -13.6                0        6,241 um2  17_bank_port_bands
 113  acs_bank    trial       routed repair        +8.2                -31.7                0                   17_bank_port_bands
-114  acs_bank    40,414      routed repair, stopped                                         3,588               17_bank_port_bands
+114  acs_bank    40,414      repair, stopped                                                3,588               17_bank_port_bands
 115  acs_bank    trial       sign-off, timing     -8.0      -0.03     -29.9                                   17_bank_port_bands
+116  acs_bank    39,663      routed, GDS          +0.2      0.00      +1.5       0         0                   18_bank_clocks_budgets
+117  acs_bank    39,663      sign-off             +13.2     0.00      +3.8                 0        6,237 um2  18_bank_clocks_budgets
+118  acs         RTL         bench, sign-off                                                                   19_top_row_paths
 120  acs_bank    ECO 1       routed, stopped      -170.9              -45.2                233                 20_eco1_rectification
 121  acs_bank    ECO 1       routed, GDS          -42.4     -2.82     -45.2                0                   20_eco1_rectification
+122  acs_bank    39,663      routed, GDS          +0.2      0.00      +1.5                 0                   18_bank_clocks_budgets
+123  acs_bank    39,663      sign-off PASS        +13.2     0.00      +3.8                 0        6,237 um2  18_bank_clocks_budgets
+126  acs_bank    39,663      own checks                                                                        18_bank_clocks_budgets
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================

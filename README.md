@@ -23,9 +23,10 @@ are patches in `eco/` with a layout flow of their own (`flow/eco/`).
 The figures below come from the runs named in each row of
 [runs/runs.rst](runs/runs.rst). The order partition's are from `signoff run`
 at commit `01050a9` (run 59, whole run, and run 60 with `--release`); the
-bank's are from `signoff run` (run 109, at commit `ef812de`) on its layout of
-run 100 (flow at commit `0cd5934`, RTL after freeze, pins by column, port
-chains dealt out over the band rows); the top's are from run
+bank's are from `signoff run` (run 123, at commit `ef74988`) on its layout of
+runs 116 and 122 (`make handoff-bank` at that commit: RTL after freeze, pins
+by column, port chains dealt out over the band rows, memory clock buffers,
+hold repaired on the routed database); the top's are from run
 39's layout of the frozen RTL (runs 45 to 49); ECO 2's from `signoff run`
 at commit `6d9d64a` (runs 73 and 74). Routed figures
 are from `signoff run` in both modes with extracted parasitics, setup at SS
@@ -34,36 +35,35 @@ derates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | order partition **SIGNOFF PASS** (27 checks, and with `--release`); bank **SIGNOFF OPEN**: 25 groups pass, slack and clocks open; top: no verdict, its whole run was stopped by the kernel for memory (run 50), and its LVS with the current `signoff` stopped on an order partition older than its view (run 101) | 59, 60, 109, 50, 101 |
-| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | order partition +8.9 ps; bank -7.8 ps (5 endpoints); top -254.9 ps | 59, 109, 45 |
-| Hold at FF, routed | >= 0 | order partition +2.5 ps; bank -13.6 ps (59 endpoints, the context queue's second entry); top -119.4 ps | 59, 109, 45 |
-| Global route | no overflow, setup near met | order partition 0, -20.5 ps; bank 0, +12.3 ps | 56, 100 |
-| Routing, DRC, LVS | clean | order partition and bank: 0 router violations, 0 DRC markers in the windows checked, LVS clean; top 855 router violations, 60,089 DRC markers in the 40 of 329 windows checked (run 39's layout) | 59, 109, 46, 47 |
-| Slew | 320 ps data, 60 ps clock pins at TT | order partition met (clock pins 56.6 ps); bank data met, 8 clock pins up to 83.7 ps; top 345 pins up to 531.4 ps, 12 clock pins up to 255.4 ps | 59, 109, 45 |
-| Port-register skew | per the limits | order partition 30.0 ps; bank 31.1 ps; top 94.0 ps | 59, 109, 45 |
-| Static IR drop | 3% per rail, shared between levels | order partition 0.95%; bank 0.54%; top 0.70% | 59, 109, 46 |
-| Power at the bench's workload | per the limits | order partition 23.1 mW; bank 41.5 mW; top's own cells 10.0 mW | 59, 109, 46 |
+| Sign-off | SIGNOFF PASS at every level | order partition **SIGNOFF PASS** (27 checks, and with `--release`); bank **SIGNOFF PASS** (27 checks); top: no verdict, its whole run was stopped by the kernel for memory (run 50), and its LVS with the current `signoff` stopped on an order partition older than its view (run 101) | 59, 60, 123, 50, 101 |
+| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | order partition +8.9 ps; bank +13.2 ps; top -254.9 ps | 59, 123, 45 |
+| Hold at FF, routed | >= 0 | order partition +2.5 ps; bank +3.8 ps; top -119.4 ps | 59, 123, 45 |
+| Global route | no overflow, setup near met | order partition 0, -20.5 ps; bank 0, -3.1 ps (ports read as sign-off reads them) | 56, 116 |
+| Routing, DRC, LVS | clean | order partition and bank: 0 router violations, 0 DRC markers in the windows checked, LVS clean; top 855 router violations, 60,089 DRC markers in the 40 of 329 windows checked (run 39's layout) | 59, 123, 46, 47 |
+| Slew | 320 ps data, 60 ps clock pins at TT | order partition met (clock pins 56.6 ps); bank met (data 305.9 ps at SS, clock pins 48.1 ps); top 345 pins up to 531.4 ps, 12 clock pins up to 255.4 ps | 59, 123, 45 |
+| Port-register skew | per the limits | order partition 30.0 ps; bank 32.7 ps; top 94.0 ps | 59, 123, 45 |
+| Static IR drop | 3% per rail, shared between levels | order partition 0.95%; bank 0.54%; top 0.70% | 59, 123, 46 |
+| Power at the bench's workload | per the limits | order partition 23.1 mW; bank 41.5 mW; top's own cells 10.0 mW | 59, 123, 46 |
 | Sustained dispatch, one-beat releases | >= 1,000 per 1,000 cycles on every seed from 1 to 30 | **missed**: 1,000 with no bubble on the bench's own seed (1) and on 24 more; 999 on seeds 9, 15 and 28, and 1,000 with a bubble after the window on seeds 7 and 18 | bench `test=workload`, 59, 90; `make check-workload-seeds`, 91 |
 | Uncontended hit, ingress to dispatch | <= 10 cycles | 9 on every bank | bench, 59 |
 | Two-beat releases | bound of 500 per 1,000 cycles | 500 | bench, 59 |
 | Cells, order partition | <= 40,000 (20,000 planned) | 22,156 synthesised, 24,088 placed | 59 |
-| Cells, bank | <= 44,000 (22,000 planned) | 31,553 synthesised, 39,752 routed | 109 |
-| Cells, top's own logic | <= 20,000 (10,000 planned) | 18,756 synthesised | flow synthesis |
+| Cells, bank | <= 44,000 (22,000 planned) | 31,553 synthesised, 39,663 routed | 123, 126 |
+| Cells, top's own logic | <= 20,000 (10,000 planned) | 19,065 synthesised | 119 |
 | Utilisation at start | bank 46%, order partition 50% | 45.8%, 49.7% | layout check, 32, 59 |
 | Channels between partitions | <= 12 um | 10.152 um, all four | run 27, layout check |
 | Die | 4:3, long side east-west | 464.40 x 349.92 um | run 26 |
-| SLVT share | <= 35% of cells | order partition 0.2% (38 of 24,088, threshold swap); bank 0.2% (65 of 39,752); top 0% | layout check, 59, 108 |
+| SLVT share | <= 35% of cells | order partition 0.2% (38 of 24,088, threshold swap); bank 0.3% (116 of 39,663); top 0% | layout check, 59, 126 |
 | Keep-out, north-east | 45 x 45 um, no cells, no M1-M4 | no cell and no M1-M4 shape after the top's clock tree | run 27, layout check |
 | Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner | func SS setup -385.7 ps, hold -196.5 ps; func FF hold -141.2 ps; every port net now joined | `make check-flat`, run 49 |
-| Scan chains | every flop on a chain, shift through every chain | order partition 4,469 and 319 flops shifted on its routed database (run 59); bank 8,705 and 311 (run 108); top 43,812 and 1,916 placed (run 26) | `make check-scanshift` |
+| Scan chains | every flop on a chain, shift through every chain | order partition 4,469 and 319 flops shifted on its routed database (run 59); bank 8,705 and 311 (run 126); top 43,812 and 1,916 placed (run 26) | `make check-scanshift` |
 | ECO 2, order partition | equivalent to its patched RTL, at most 2% of cells added or moved, SIGNOFF PASS | **SIGNOFF PASS**: equivalent, 275 cells added and 2 moved (at most 481 each), setup +8.9 ps, hold +2.4 ps, routing, DRC and LVS clean, base clock tree unchanged but for its 20 new sinks | 73, 74 |
 | ECO 1, bank | as ECO 2 | patch proved equal at every register and macro input; 31 cells added and 1 moved (cap 795) on run 100's bank; routed with no router violations; setup -83.0 ps on the patched hit test and hold -15.2 ps in the flow's final stage; not signed off | 121 |
 
 ## What is closed and what is open
 
-The design is **not signed off**: the order partition is, the bank and the
-top are not. Every miss that is known is listed in
-[signoff/pending](signoff/pending).
+The design is **not signed off**: both partitions are, the top is not.
+Every miss that is known is listed in [signoff/pending](signoff/pending).
 
 Closed: the specification and interface, the design review with its tests
 ([doc/design_review.rst](doc/design_review.rst)), the two Murphi models, the
@@ -75,30 +75,17 @@ minimum delays, the die outline, the scan chains through the whole
 hierarchy, the ECO patches and their tests, and the order partition, which
 `signoff run` passes whole and with `--release` (runs 59 and 60) and whose
 own checks (scan shift, layout targets) pass, and ECO 2 on it, which
-`signoff run` passes whole (runs 73 and 74). The bank is routed clean: its
-port chains are dealt out over the rows along each edge at 55% and kept
-apart from the rest of the logic during a second placement, its global
-route has no overflow and its detailed route ended with no violation after
-eight passes (run 100,
-[runs/17_bank_port_bands.rst](runs/17_bank_port_bands.rst)), and
-`signoff run` passes 25 of its groups, routing, DRC, LVS, data slew, IR,
-power and equivalence among them (run 109); its own checks pass (scan
-shift, layout targets, reset assertion, run 108).
+`signoff run` passes whole (runs 73 and 74). The bank passes `signoff run`
+whole (run 123) and its own checks (scan shift, layout targets, reset
+assertion, run 126). Its port chains are dealt out over the rows along each
+edge at 55% ([runs/17_bank_port_bands.rst](runs/17_bank_port_bands.rst)),
+each memory clock pin has a buffer of its own, its global route reads the
+port budgets on the route's wires, and hold is repaired on the routed
+database before a threshold swap for slew
+([runs/18_bank_clocks_budgets.rst](runs/18_bank_clocks_budgets.rst)).
 
 Open:
 
-- The bank's timing: setup at SS -7.8 ps on 5 input paths of the replay
-  port, hold at FF -13.6 ps on 59 endpoints of the context queue's second
-  entry, and 8 clock pins at 83.7 ps of slew at TT (run 109). A repair on
-  the routed database (hold buffers, a split of the slow clock leaf, a
-  setup margin by threshold swap) fixed them before routing, but its
-  detailed route of the new cells' nets stopped twice on a pin without
-  access point (`DRT-1231`, runs 103 to 105). Routing the whole database
-  again after the repair ends clean (trial run 113), but sign-off still
-  found setup -8.0 ps, hold -29.9 ps at FF (a split leaf had moved a line
-  RAM's clock pin, since fixed in the script), a spare flop's clock pin at
-  117.9 ps and four data pins 9 ps over the slew limit (run 115), so the
-  repair stays out of the flow.
 - The top: not routed since run 39. Built again on the routed partitions'
   abstracts up to its global route (run 107): no overflow, hold at FF
   -21.7 ps, but setup at SS -230.1 ps on the release paths across the
@@ -122,7 +109,7 @@ Open:
 - Flat timing across the hierarchy fails (run 49, every port net joined
   since); the IR-drop share per level is measured but not split; the
   reset-assertion share (own row `reset_assertion_ports`) is derived and
-  met in the order partition (run 76) and the bank (run 108) but not
+  met in the order partition (run 76) and the bank (run 126) but not
   measured at the top.
 - ECO 1 on the bank: the patch now changes nine nets and inputs of run
   100's bank (35 gates and 3 spare flops, 31 cells added and 1 moved, run
