@@ -159,7 +159,7 @@ Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps) 
 100  acs_bank    39,752      global route         +12.3     0.00      -1.9       0                             17_bank_port_bands
 101  acs         34,621      sign-off, LVS                                                                     17_bank_port_bands
 102  acs_bank    39,752      sign-off             -7.8      -0.02     -13.6                0        6,241 um2  17_bank_port_bands
-103  acs_bank    trial       routed repair                                                  796,849             17_bank_port_bands
+103  acs_bank    trial       routed repair                                                 796,849             17_bank_port_bands
 104  acs_bank    trial       routed repair                                                  263                 17_bank_port_bands
 105  acs_bank    39,752      routed repair                                                  13,156              17_bank_port_bands
 106  acs_bank    ECO 1       cone copy, stopped                                                                17_bank_port_bands
@@ -168,7 +168,7 @@ Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps) 
 109  acs_bank    39,752      sign-off             -7.8      -0.02     -13.6                0        6,241 um2  17_bank_port_bands
 113  acs_bank    trial       routed repair        +8.2                -31.7                0                   17_bank_port_bands
 114  acs_bank    40,414      repair, stopped                                                3,588               17_bank_port_bands
-115  acs_bank    trial       sign-off, timing     -8.0      -0.03     -29.9                                   17_bank_port_bands
+115  acs_bank    trial       sign-off, timing     -8.0      -0.03     -29.9                                    17_bank_port_bands
 116  acs_bank    39,663      routed, GDS          +0.2      0.00      +1.5       0         0                   18_bank_clocks_budgets
 117  acs_bank    39,663      sign-off             +13.2     0.00      +3.8                 0        6,237 um2  18_bank_clocks_budgets
 118  acs         RTL         bench, sign-off                                                                   19_top_row_paths
