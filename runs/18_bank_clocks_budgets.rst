@@ -132,3 +132,56 @@ after the hold repair: the driver of every pin within 5% of the limit moves
 one threshold flavour faster, which changes no wire. On that flop alone, LVT
 to SLVT took the ``SI`` pin from 350.4 to 305.9 ps, and its hold from 83.5 to
 74.2 ps, in a session on run 116's database (run 122 then runs the stage).
+
+Sign-off (runs 122, 123 and 126)
+--------------------------------
+
+Run 122 (``make handoff-bank`` at commit ``ef74988``) took only the new
+stage and those after it. The slew swap moved two flops to SLVT, the scan
+link above and its twin in entry 3:
+
+.. code-block:: text
+
+   eco: u_release.u_beats.g_entry[0].data[52]$_DFF_P_/SI over 304 ps, driver u_release.u_beats.g_entry\[7\].data\[218\]$_DFF_P_ becomes SDFHx1_ASAP7_75t_SL
+   eco: u_release.u_beats.g_entry[3].data[52]$_DFF_P_/SI over 304 ps, driver u_release.u_beats.g_entry\[5\].data\[218\]$_DFF_P_ becomes SDFHx1_ASAP7_75t_SL
+
+``signoff run signoff/acs_bank.toml -j 4 --record`` on that layout (run 123):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 513 s
+   PASS  slack        42 of 42 items passed, 515 s
+   PASS  clocks       16 of 16 items passed, 1088 s
+   PASS  drc          3 of 3 items passed, 1144 s
+   SIGNOFF PASS acs_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+=====================================  ==================  ==================
+Figure                                 Run 109 (run 100)   Run 123 (run 122)
+=====================================  ==================  ==================
+Setup at SS                            -7.8 ps             +13.2 ps
+Hold at FF                             -13.6 ps            +3.8 ps
+Clock-pin slew at TT                   83.7 ps             48.1 ps
+Data slew at SS                        within 320 ps       305.9 ps
+Port-register skew at SS               31.1 ps             32.7 ps
+IR drop                                0.54%               0.54%
+Power at the workload                  41.5 mW             41.5 mW
+Cell area                              6,241 um2           6,237 um2
+Verdict                                SIGNOFF OPEN        SIGNOFF PASS
+=====================================  ==================  ==================
+
+The worst setup is now ``rpl_desc[21]`` into the replay entries, and the
+worst hold a scan link in the fill unit's R data port. The DRC deck ran on
+40 of the 198 windows, with 15,597 markers in the 15 rules that stock blocks
+break too, which sign-off does not judge.
+
+The bank's own checks on run 122's layout (run 126): ``make
+check-scanshift`` shifted 8,705 and 311 flops through the two chains,
+``make check-layout`` found 116 SLVT cells of 39,663 (0.3%) and 53.7% final
+utilisation, and ``make check-reset-assertion`` held every gated output to
+its share (``rpl_grant`` 462.2 ps of 600, ``ring_out_valid`` 211.5 ps of
+3,000).
+
+Not done: the final stage and the threshold swap still read the port budgets
+from the register chosen before the wires (shared with the signed-off order
+partition), so their own figures are not sign-off's. The order partition's
+stages were left as they are.
