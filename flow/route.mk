@@ -16,7 +16,7 @@ endef
 # near the slew limit move to a faster threshold, as in the ECO flow
 # (flow/eco/slew.tcl); the bank sets it (trials: runs 103 to 105 and 113 to
 # 115 in runs/17_bank_port_bands.rst, run 116 in
-# runs/18_bank_memory_clocks_and_budgets.rst).
+# runs/18_bank_clocks_budgets.rst).
 define detail_route_and_finish
 	$(call openroad_stage,$(1),15_global_route,16_detail_route,$(call level_script,$(1),droute))
 	$(if $(5),$(call openroad_stage,$(1),16_detail_route,16_eco,$(SCRIPTS)/eco_hold.tcl,$(2),$(4)))
