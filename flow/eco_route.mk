@@ -49,10 +49,12 @@ endef
 # on the slew that the route leaves, then the final stage of the base flow
 # (fill, DEF, parasitics, timing) and the GDS. Argument 2 lists more
 # inputs, argument 3 the folder where a top finds its blocks' views, and
-# argument 4 the blocks' GDS that a top's merges. With argument 5 set, the
-# base flow's threshold swap by slack (vt_swap.tcl) follows the slew swap:
-# ECO 1 sits in the bank's one-cycle tag loop, and its route read -83.0 ps
-# of setup on the patched hit test (run 121).
+# argument 4 the blocks' GDS that a top's merges. With argument 5 set, every
+# signal net is routed again (route_all.tcl), and the base flow's threshold
+# swap by slack (vt_swap.tcl) follows the slew swap: ECO 1 sits in the bank's
+# one-cycle tag loop, its route read -83.0 ps of setup on the patched hit
+# test (run 121), and the route of its own nets stopped at 596 violations
+# on run 122's bank (run 124).
 define eco_layout
 	$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 16_eco --after 16_cones \
 	  --inputs $(ECO_BASE)/$(1)/17_final.odb $(CURDIR)/flow/eco/eco.tcl $(ECO_FLOW)/$(1)/patch.tcl $(COMMON) \
@@ -63,10 +65,10 @@ define eco_layout
 	    FLOW_BUILD=$(or $(3),$(ECO_FLOW)) \
 	  -- $(OPENROAD_RUN) $(CURDIR)/flow/eco/eco.tcl
 	$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 16_route --after 16_eco \
-	  --inputs $(CURDIR)/flow/eco/route.tcl $(CURDIR)/flow/settings.tcl $(CURDIR)/flow/$(1)/settings.tcl \
+	  --inputs $(CURDIR)/flow/eco/$(if $(5),route_all,route).tcl $(CURDIR)/flow/settings.tcl $(CURDIR)/flow/$(1)/settings.tcl \
 	  --outputs $(ECO_FLOW)/$(1)/16_eco.odb \
 	  --env LEVEL=$(1) ODB_IN=$(ECO_FLOW)/$(1)/16_eco_placed.odb ODB_OUT=$(ECO_FLOW)/$(1)/16_eco.odb FLOW_BUILD=$(or $(3),$(ECO_FLOW)) \
-	  -- $(OPENROAD_RUN) $(CURDIR)/flow/eco/route.tcl
+	  -- $(OPENROAD_RUN) $(CURDIR)/flow/eco/$(if $(5),route_all,route).tcl
 	$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 16_slew --after 16_route \
 	  --inputs $(CURDIR)/flow/eco/slew.tcl $(COMMON) $(CURDIR)/flow/$(1)/settings.tcl $(call flow_sdc,$(1)) $(2) \
 	  --outputs $(ECO_FLOW)/$(1)/16_slew.odb \

@@ -67,3 +67,40 @@ on the RTL with both changes:
 The mutants' survivors are the ones that runs/13_bench_after_rtl_changes.rst
 explains, none in a changed file. The top synthesises to 19,065 cells
 (3,081 um2), against 18,756 before.
+
+Global route on the new RTL (run 119)
+-------------------------------------
+
+``make flow-top`` and ``make groute-top`` (8 threads) on that RTL, with run
+116's bank views and run 56's order partition. The bank's views were written
+again by run 122 while the top's tree stage ran; only two flops' threshold
+flavours differ between them. Detailed placement ended at +22.6 ps. The tree
+left the partitions 42 to 70 ps after the top's registers at SS (880.3 ps)
+and 25 to 33 ps at FF (481.6 ps), as in run 107. The global route had no
+overflow (50.0 min), and its repair fixed 1,296 slew violations with 1,076
+buffers but added only 5 hold buffers for 1,692 endpoints. Worst functional
+setup at SS after the repair, and hold at FF:
+
+.. code-block:: text
+
+   -246.6  u_ingress.skid_valid -> u_bank3 (event pins)
+   -177.4  u_ingress.skid_valid -> u_ingress.g_bank[*].u_queue.g_entry[*].u_gate.u_cell
+   -171.5  axi_wready -> u_axi.u_w_gate.u_cell
+    -96.8  axi_wready -> u_axi.claimed[*]
+   hold at FF -57.8 ps
+
+=====================================  ===========  ===========
+Path group, setup at SS                Run 107      Run 119
+=====================================  ===========  ===========
+release port to ``RELEASES``           -230.1 ps    met
+``axi_wready`` to the W clock gate     -196.7 ps    -171.5 ps
+skid flag to bank 3's event pins       -184.5 ps    -246.6 ps
+skid flag to the entry clock gates     -107.2 ps    -177.4 ps
+=====================================  ===========  ===========
+
+The release path is gone. The W gate's enable still sits behind 466 ps of
+buffering and inversion from the south pins, because the gate is clocked
+from the early clock-gate branch, 244 ps before the register that the port
+budget counts from, and the gate's own setup at SS is 69.5 ps. The skid
+flag's paths got worse with the placement. Neither the remaining paths nor
+the hold repair were taken further, and the top was not routed in detail.
