@@ -61,7 +61,7 @@ stage's, which still reads the port budgets from a register chosen before
 the wires. Run 117 is ``signoff run`` on it, run 122 the same make target
 with the slew swap after the repair, run 123 ``signoff run`` on run 122's
 layout, and run 126 the bank's own checks (scan shift, layout targets, reset
-assertion) on it. Run 118 is the top's function checks on RTL.
+assertion) on it. Run 118 is the top's function checks on RTL, and run 119 the top placed and routed globally on it; its WNS leaves out ``scan_en``. Run 124 is ECO 1 on run 122's bank, whose route of the ECO's own nets stopped at 596 violations, and run 125 ``signoff run --release`` of the bank.
 
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================
 Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Cell area  Record
@@ -172,9 +172,12 @@ Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps) 
 116  acs_bank    39,663      routed, GDS          +0.2      0.00      +1.5       0         0                   18_bank_clocks_budgets
 117  acs_bank    39,663      sign-off             +13.2     0.00      +3.8                 0        6,237 um2  18_bank_clocks_budgets
 118  acs         RTL         bench, sign-off                                                                   19_top_row_paths
+119  acs                     global route         -246.6              -57.8      0                             19_top_row_paths
 120  acs_bank    ECO 1       routed, stopped      -170.9              -45.2                233                 20_eco1_rectification
 121  acs_bank    ECO 1       routed, GDS          -42.4     -2.82     -45.2                0                   20_eco1_rectification
 122  acs_bank    39,663      routed, GDS          +0.2      0.00      +1.5                 0                   18_bank_clocks_budgets
 123  acs_bank    39,663      sign-off PASS        +13.2     0.00      +3.8                 0        6,237 um2  18_bank_clocks_budgets
+124  acs_bank    ECO 1       routed, GDS                                                   596                 20_eco1_rectification
+125  acs_bank    39,663      sign-off --release   +13.2     0.00      +3.8                 0        6,237 um2  18_bank_clocks_budgets
 126  acs_bank    39,663      own checks                                                                        18_bank_clocks_budgets
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================

@@ -35,7 +35,7 @@ derates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | order partition **SIGNOFF PASS** (27 checks, and with `--release`); bank **SIGNOFF PASS** (27 checks); top: no verdict, its whole run was stopped by the kernel for memory (run 50), and its LVS with the current `signoff` stopped on an order partition older than its view (run 101) | 59, 60, 123, 50, 101 |
+| Sign-off | SIGNOFF PASS at every level | order partition **SIGNOFF PASS** (27 checks, and with `--release`); bank **SIGNOFF PASS** (27 checks, and with `--release`); top: no verdict, its whole run was stopped by the kernel for memory (run 50), and its LVS with the current `signoff` stopped on an order partition older than its view (run 101) | 59, 60, 123, 125, 50, 101 |
 | Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | order partition +8.9 ps; bank +13.2 ps; top -254.9 ps | 59, 123, 45 |
 | Hold at FF, routed | >= 0 | order partition +2.5 ps; bank +3.8 ps; top -119.4 ps | 59, 123, 45 |
 | Global route | no overflow, setup near met | order partition 0, -20.5 ps; bank 0, -3.1 ps (ports read as sign-off reads them) | 56, 116 |
@@ -87,19 +87,18 @@ database before a threshold swap for slew
 Open:
 
 - The top: not routed since run 39. Built again on the routed partitions'
-  abstracts up to its global route (run 107): no overflow, hold at FF
-  -21.7 ps, but setup at SS -230.1 ps on the release paths across the
-  partition row, -196.7 ps from `axi_wready` and -184.5 ps into bank 3's
-  event pins, and the partitions 43 to 73 ps after the top's registers at
-  SS, so it was not routed in detail. Its flow now has
-  repeater rows in the channels (trial run 54), the dispatch and release pins
-  spread over the north edge again now that the count takes a registered
-  copy of the valid, and clock trunks of its own along the strips, which in
-  trial run 87 brought the top's registers and every partition within 26.7 ps
-  at SS and 16.3 ps at FF at global route and hold before repair from -495.0
-  to -82.3 ps. The crossbar's clock leaves still reach 233.1 ps of slew, and
-  the hold repair at global route did not finish
-  ([runs/14_closure.rst](runs/14_closure.rst), "Top clock trunk").
+  abstracts up to its global route (run 107), its release count now takes
+  a registered copy of the last-beat pulse and the W register's clock gate
+  one OR from `axi_wready` (run 118). On that RTL and the signed-off bank
+  (run 119) the global route has no overflow and the release path is met,
+  but setup at SS is -246.6 ps from the ingress skid flag into bank 3's
+  event pins and -171.5 ps from `axi_wready`, hold at FF -57.8 ps, and the
+  partitions take their clock 42 to 70 ps after the top's registers at SS,
+  so it was not routed in detail
+  ([runs/19_top_row_paths.rst](runs/19_top_row_paths.rst)). A rework that
+  keeps a copy of the ingress register in each bank's lane passes the bench
+  on branch `top-rtl`, but drops the register next to the ingress pins that
+  the floorplan keeps, so it is not taken.
 - The top's sign-off: even with 64 GB of swap the kernel stopped its whole
   run (run 50) and its LVS alone (run 55, 113.4 GB of address space). With
   `signoff` 1.6d the LVS of run 39's top stopped after 606 s at 1 GB on an
