@@ -12,11 +12,13 @@ hardened context banks and one hardened order partition, with 24 SRAMs.
 ![Routed top level, run 39](runs/acs_routed.png)
 
 The RTL was frozen at commit `f9a0f85`. From there on an RTL change needs a
-reason from a report, a review or a failing test. Five have followed, each
+reason from a report, a review or a failing test. Seven have followed, each
 for a finding of a run or a review: a port register on every bank `evt_*` and
 `rls_*` pin bit, the dispatch count kept beside the dispatch port and fed by
-a registered copy of the valid, entry fields sized to `FILL_ENTRIES`, and a
-gate flop of its own on every ring node's `ring_out_valid`. The die outline
+a registered copy of the valid, entry fields sized to `FILL_ENTRIES`, a
+gate flop of its own on every ring node's `ring_out_valid`, the release
+count fed by a registered copy of the last-beat pulse, and the W register's
+clock gate enabled one gate from `axi_wready` (run 107). The die outline
 is fixed at 464.40 x 349.92 um (specification, "Die outline"). The two ECOs
 are patches in `eco/` with a layout flow of their own (`flow/eco/`).
 
