@@ -131,3 +131,45 @@ database that the base flow uses.
 Sign-off was not run on the ECO layout, and the bench was not run on the
 ECO netlist. The hold repair left -45.2 ps on scan inputs, as in the base
 under the same estimates.
+
+On run 122's bank (runs 124, 127 and 128)
+-----------------------------------------
+
+``make eco-bank`` on the signed-off bank (run 122's database, 8 threads)
+found the same 237 changed inputs and the same nine points, and placed the
+patch with 31 cells added and 1 moved. The route of the ECO's own 163 nets
+then stopped improving (run 124):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1355.
+   [INFO DRT-0199]   Number of violations = 717.
+   [INFO DRT-0199]   Number of violations = 704.
+   [INFO DRT-0199]   Number of violations = 597.
+   [INFO DRT-0199]   Number of violations = 596.   (and six passes more at 596)
+
+The markers (226 shorts, 204 end-of-line keep-outs, 118 spacings) lay in
+the tag loop's area at x = 35 to 55 um and y = 135 to 200 um, where the
+base's second route leaves a wire that stays no room to move. The ECO flow
+of the bank now takes every signal net up again from its guides after the
+patch (``flow/eco/route_all.tcl``), with the clock nets' wires kept, and the
+base flow's threshold swap by slack follows the slew swap. Run 124's swap
+had taken setup in the flow's reading from -36.2 to +0.3 ps with 220 cells.
+
+Run 127 (the same target with those stages) routed clean:
+
+.. code-block:: text
+
+   eco: 38216 signal nets to route again
+   [INFO DRT-0199]   Number of violations = 21901, 2165, 1386, 75, 10, 8, 8, 0
+   eco: 0 router violations left
+   eco: 2 drivers swapped
+   vt_swap: pass 1, 198 cells on failing paths, 189 swapped, 222 SLVT
+   worst slack max 1.23
+   worst slack min 1.46
+
+The route took 57.7 min, most of it in its first two passes while CI ran
+beside it. The flow's figures above read the port budgets from the register
+chosen before the wires; run 128 is ``signoff run
+signoff/acs_bank_eco.toml`` on this layout.
+
