@@ -86,16 +86,6 @@ model = ["sim/macros/fakeram_256x64.sv"]
 
 # Ports wider than this revision uses
 [[allow]]
-what = "constant_output"
-names = ["ar_entry[2]", "ar_entry[3]", "aw_entry[2]", "aw_entry[3]"]
-reason = "the entry field has room for 16 fill entries, and with four the upper two bits are zero"
-
-[[allow]]
-what = "unread_input"
-names = ["r_entry[2]", "r_entry[3]", "b_entry[2]", "b_entry[3]"]
-reason = "the entry field has room for 16 fill entries, and with four the upper two bits are never read"
-
-[[allow]]
 what = "unread_input"
 names = ["r_resp[0]", "b_resp[0]"]
 reason = "SLVERR and DECERR both have bit 1 set and are treated alike, so bit 0 is not needed"
