@@ -173,3 +173,27 @@ beside it. The flow's figures above read the port budgets from the register
 chosen before the wires; run 128 is ``signoff run
 signoff/acs_bank_eco.toml`` on this layout.
 
+``signoff run signoff/acs_bank_eco.toml -j 6 --record`` on run 127's layout
+first failed its structure check on two allowances for entry-field bits that
+the base's configuration had already dropped (run 128, stopped), then only
+on its pending row, which no longer matched a miss (run 129). With both gone
+(run 130):
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 110 s
+   PASS  slack        42 of 42 items passed, 152 s
+   PASS  equiv        6 of 6 items passed, 654 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS acs_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+======================================  =================
+Figure (run 130)                        Value
+======================================  =================
+Cells added plus moved (at most 793)    32
+Setup at SS                             +13.9 ps
+Hold at FF                              +3.8 ps
+Cell area                               6,239 um2
+Power at the workload                   41.5 mW
+======================================  =================
+

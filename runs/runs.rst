@@ -61,7 +61,7 @@ stage's, which still reads the port budgets from a register chosen before
 the wires. Run 117 is ``signoff run`` on it, run 122 the same make target
 with the slew swap after the repair, run 123 ``signoff run`` on run 122's
 layout, and run 126 the bank's own checks (scan shift, layout targets, reset
-assertion) on it. Run 118 is the top's function checks on RTL, and run 119 the top placed and routed globally on it; its WNS leaves out ``scan_en``. Run 124 is ECO 1 on run 122's bank, whose route of the ECO's own nets stopped at 596 violations, and run 125 ``signoff run --release`` of the bank.
+assertion) on it. Run 118 is the top's function checks on RTL, and run 119 the top placed and routed globally on it; its WNS leaves out ``scan_en``. Run 124 is ECO 1 on run 122's bank, whose route of the ECO's own nets stopped at 596 violations, and run 125 ``signoff run --release`` of the bank. Run 127 is ECO 1 on run 122's bank with every signal net routed again; run 128 is ``signoff run`` on it, stopped after its structure check failed on two allowances that the base had dropped, run 129 the whole run, which failed only on its stale pending row, and run 130 the whole run after that row went.
 
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================
 Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Cell area  Record
@@ -180,4 +180,8 @@ Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps) 
 124  acs_bank    ECO 1       routed, GDS                                                   596                 20_eco1_rectification
 125  acs_bank    39,663      sign-off --release   +13.2     0.00      +3.8                 0        6,237 um2  18_bank_clocks_budgets
 126  acs_bank    39,663      own checks                                                                        18_bank_clocks_budgets
+127  acs_bank    ECO 1       routed, GDS          +1.2      0.00      +1.5                 0                   20_eco1_rectification
+128  acs_bank    ECO 1       sign-off, stopped                                                                 20_eco1_rectification
+129  acs_bank    ECO 1       sign-off             +13.9     0.00      +3.8                 0        6,239 um2  20_eco1_rectification
+130  acs_bank    ECO 1       sign-off PASS        +13.9     0.00      +3.8                 0        6,239 um2  20_eco1_rectification
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================

@@ -19,6 +19,27 @@ acs_bank,setup_slack_ns,0.013216
 acs_bank,synth_cells,31553
 acs_bank,timed_endpoints,39356
 acs_bank,wire_length_um,437928
+acs_bank_eco,bench_cycles,14046
+acs_bank_eco,bench_dispatch_per_kcycle,1000
+acs_bank_eco,bench_hit_latency_cycles,9
+acs_bank_eco,bench_steady_end_ns,6940.2
+acs_bank_eco,bench_steady_start_ns,5529
+acs_bank_eco,bench_two_beat_dispatch_per_kcycle,500
+acs_bank_eco,bench_workload_bubbles,0
+acs_bank_eco,cell_area_um2,6239.28
+acs_bank_eco,core_area_um2,17514.2
+acs_bank_eco,die_area_um2,18152
+acs_bank_eco,eco_cells_changed,32
+acs_bank_eco,excepted_endpoints,1120
+acs_bank_eco,exceptions,14
+acs_bank_eco,hold_slack_ns,0.003791
+acs_bank_eco,max_delays_ns,1.176
+acs_bank_eco,period_ns,1.176
+acs_bank_eco,power_mw,41.4644
+acs_bank_eco,setup_slack_ns,0.013857
+acs_bank_eco,synth_cells,31740
+acs_bank_eco,timed_endpoints,39362
+acs_bank_eco,wire_length_um,438575
 acs_order,bench_cycles,14046
 acs_order,bench_dispatch_per_kcycle,1000
 acs_order,bench_hit_latency_cycles,9

@@ -30,14 +30,16 @@ runs 116 and 122 (`make handoff-bank` at that commit: RTL after freeze, pins
 by column, port chains dealt out over the band rows, memory clock buffers,
 hold repaired on the routed database); the top's are from run
 39's layout of the frozen RTL (runs 45 to 49); ECO 2's from `signoff run`
-at commit `6d9d64a` (runs 73 and 74). Routed figures
+at commit `6d9d64a` (runs 73 and 74); ECO 1's from `signoff run` (run 130,
+at commit `ae9cefb` with its pending row removed) on the layout of `make
+eco-bank` on the signed-off bank (run 127). Routed figures
 are from `signoff run` in both modes with extracted parasitics, setup at SS
 (0.63 V, 100 C) and hold at FF, with 35 ps of setup uncertainty and 5%
 derates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | order partition **SIGNOFF PASS** (27 checks, and with `--release`); bank **SIGNOFF PASS** (27 checks, and with `--release`); top: no verdict, its whole run was stopped by the kernel for memory (run 50), and its LVS with the current `signoff` stopped on an order partition older than its view (run 101) | 59, 60, 123, 125, 50, 101 |
+| Sign-off | SIGNOFF PASS at every level | order partition **SIGNOFF PASS** (27 checks, and with `--release`); bank **SIGNOFF PASS** (27 checks, and with `--release`), and ECO 1 on it **SIGNOFF PASS** (29 checks); top: no verdict, its whole run was stopped by the kernel for memory (run 50), and its LVS with the current `signoff` stopped on an order partition older than its view (run 101) | 59, 60, 123, 125, 130, 50, 101 |
 | Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | order partition +8.9 ps; bank +13.2 ps; top -254.9 ps | 59, 123, 45 |
 | Hold at FF, routed | >= 0 | order partition +2.5 ps; bank +3.8 ps; top -119.4 ps | 59, 123, 45 |
 | Global route | no overflow, setup near met | order partition 0, -20.5 ps; bank 0, -3.1 ps (ports read as sign-off reads them) | 56, 116 |
@@ -60,7 +62,7 @@ derates.
 | Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner | func SS setup -385.7 ps, hold -196.5 ps; func FF hold -141.2 ps; every port net now joined | `make check-flat`, run 49 |
 | Scan chains | every flop on a chain, shift through every chain | order partition 4,469 and 319 flops shifted on its routed database (run 59); bank 8,705 and 311 (run 126); top 43,812 and 1,916 placed (run 26) | `make check-scanshift` |
 | ECO 2, order partition | equivalent to its patched RTL, at most 2% of cells added or moved, SIGNOFF PASS | **SIGNOFF PASS**: equivalent, 275 cells added and 2 moved (at most 481 each), setup +8.9 ps, hold +2.4 ps, routing, DRC and LVS clean, base clock tree unchanged but for its 20 new sinks | 73, 74 |
-| ECO 1, bank | as ECO 2 | patch proved equal at every register and macro input; 31 cells added and 1 moved (cap 795) on run 100's bank; routed with no router violations; setup -83.0 ps on the patched hit test and hold -15.2 ps in the flow's final stage; not signed off | 121 |
+| ECO 1, bank | as ECO 2 | **SIGNOFF PASS**: equivalent to its patched RTL, 31 cells added and 1 moved (at most 793 together), setup +13.9 ps, hold +3.8 ps, routing, DRC and LVS clean, base clock tree kept | 127, 130 |
 
 ## What is closed and what is open
 
@@ -77,7 +79,8 @@ minimum delays, the die outline, the scan chains through the whole
 hierarchy, the ECO patches and their tests, and the order partition, which
 `signoff run` passes whole and with `--release` (runs 59 and 60) and whose
 own checks (scan shift, layout targets) pass, and ECO 2 on it, which
-`signoff run` passes whole (runs 73 and 74). The bank passes `signoff run`
+`signoff run` passes whole (runs 73 and 74). ECO 1 on the bank passes
+`signoff run` whole too (run 130). The bank passes `signoff run`
 whole (run 123) and its own checks (scan shift, layout targets, reset
 assertion, run 126). Its port chains are dealt out over the rows along each
 edge at 55% ([runs/17_bank_port_bands.rst](runs/17_bank_port_bands.rst)),
@@ -112,12 +115,12 @@ Open:
   reset-assertion share (own row `reset_assertion_ports`) is derived and
   met in the order partition (run 76) and the bank (run 126) but not
   measured at the top.
-- ECO 1 on the bank: the patch now changes nine nets and inputs of run
-  100's bank (35 gates and 3 spare flops, 31 cells added and 1 moved, run
-  121), and it routes clean, but the hit test's new logic adds four logic
-  levels in the tag loop. The flow's final stage reads setup -83.0 ps on
-  the paths into the outstanding-fill entries. The ECO revision of the top
-  waits for a patch that meets setup, and sign-off was not run on it.
+- The ECO revision of the top waits for a routed top. ECO 1 on the bank
+  passes `signoff run` whole (run 130): its patch changes nine nets and
+  inputs of the signed-off bank (35 gates and 3 spare flops), every signal
+  net is routed again around it, and a threshold swap by slack closes the
+  four logic levels that it adds in the tag loop
+  ([runs/20_eco1_rectification.rst](runs/20_eco1_rectification.rst)).
 - The sustained rate over seeds 1 to 30 (own row `workload_seeds`), a fault
   of the bank's tag loop described under "Known weaknesses". The RTL stays
   as it is while the bank is laid out.
@@ -158,9 +161,11 @@ Known weaknesses:
   leaves the port buffers to land at their pins. The bank places its chains
   with its own stage; the order partition's layout passes sign-off as
   built.
-- The ECO's detailed route takes up every net of the partition again, as
-  the base's did (40 minutes a try), and can stop with DRT-1231 on a net far
-  from the change, and then starts again with that net's wires removed.
+- The bank's ECO routes every signal net of the partition again (about an
+  hour on 8 threads), because the route of its own nets stopped at 596
+  violations on the signed-off bank (run 124). The order partition's ECO
+  routes its own nets only, and can stop with DRT-1231 on a net far from
+  the change, and then starts again with that net's wires removed.
 
 ## Layout of the repository
 
