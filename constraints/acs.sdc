@@ -39,6 +39,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     # fails when a clock rises within 9,408 ps after a change of scan_en.
     set_multicycle_path -setup 8 -from [get_ports scan_en]
     set_multicycle_path -hold 7 -from [get_ports scan_en]
+    # The ring flops take the same shift cycle. Without this the crossing's
+    # bound below, one core period, applies to scan_en there too and leaves
+    # 650 ps paths that the repair tries first and cannot fix.
+    set_max_delay 9408 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 set core [at_mean_arrival clk]

@@ -321,6 +321,72 @@ yet.
        place, and the transfer takes that place over at the next edge.
      - ``test=exhaust`` (a full event buffer in one bank); ``test=credits``.
 
+Top ingress and W register
+--------------------------
+
+Three paths of the top missed setup by up to 246.6 ps on its global route
+(run 119): the skid flag through the older-event select and the flow hash to
+bank 3's event pins and to the queues' entry clock gates, and ``axi_wready``
+to the W register's clock gate. The first version of the change moved the
+hash ahead of the port register and took the W register's clock gate away.
+It was worked through by reading the changed specification and RTL and by a
+short simulation that compared the old and new ingress RTL, and the cases
+below came from that. The second ingress version, with the older event kept
+in the port register, followed from T1 and was checked with the bench,
+coverage and mutants only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T1
+     - With the hash ahead of the register the skid flag still chose the
+       older event for all 73 bits of descriptor and index, and run 119's
+       path from the skid flag to ``u_bank3/evt_desc[55]``, with no hash on
+       it, missed by 170.6 ps, about 390 ps of it in the flag's buffer tree.
+     - high
+     - The port register always holds the older event. A new event goes to
+       the skid, and the skid moves to the port register when the older one
+       leaves, so no select remains between the port register and the banks.
+       The ready and the order of events are unchanged.
+     - Bench (run 134); the top's global route (run 135).
+   * - T2
+     - The W register's load enable reaches 257 multiplexers over about
+       86 um of the south edge, and the estimate from run 119's cells left
+       it about 20 ps short at the mean clock arrival.
+     - medium
+     - None in the RTL. The top's global route now repairs setup on its
+       wires, which run 119 did not do.
+     - The top's global route (run 135).
+   * - T3
+     - The global route stage repaired setup after hold, and no later stage
+       of the top repairs hold, so a setup pass that speeds up short paths
+       would leave hold misses for sign-off.
+     - medium
+     - Hold is repaired again after the setup pass.
+     - The top's global route log (run 135).
+   * - T4
+     - The seed register now reaches ``port_index`` through one XOR, a new
+       hold path into a port register that takes its clock about 92 ps after
+       the mean at FF.
+     - low
+     - Hold repair at global route, as for the other port registers.
+     - The top's global route (run 135).
+   * - T5
+     - The stated reason why an event keeps its index held only while
+       ``ing_ready`` is high. With the seed changed while an event waits,
+       the old and new ingress RTL differ.
+     - low
+     - The seed is frozen from the enable write until ``rst_n``, which also
+       empties both registers, and the comment and specification now say so.
+     - None beyond the register block's write rule, read in
+       ``acs_top_registers``.
+
 Bank floorplan by line RAM column
 ---------------------------------
 

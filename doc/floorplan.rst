@@ -351,8 +351,8 @@ On ``clk`` a partition keeps 250 ps at each port. That share includes the
 output buffer, or for the input buffer and setup. The delay outside is
 1,176 - 250 = 926 ps. Between two partitions the top is left with
 1,176 - 2 x 250 = 676 ps for wire, repeaters and clock mismatch. Where the
-top drives a partition from its own flop, as with the flow hash ahead of
-``evt_*``, the top has 926 ps less its own uncertainty, and its logic counts
+top drives a partition from its own flop, as with the ingress registers ahead
+of ``evt_*``, the top has 926 ps less its own uncertainty, and its logic counts
 against that.
 
 The floorplan bounds the wire in the top's share. The longest path between

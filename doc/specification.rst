@@ -266,7 +266,18 @@ hold's own latency of about four cycles (4), 74 in all.
 Top
 ---
 
-The ingress register feeds the flow hash. An event goes straight to its bank's
+The flow hash is taken from the ingress pins, and the port register keeps the
+event with its index. The port register always holds the older of at most two
+waiting events. A new event that arrives while it waits goes to the skid
+register, and the skid's event moves to the port register when the older one
+leaves, so the ready, the order and the cycle of every event at the banks are
+as if the hash followed the register. The path from the port register across
+the die to bank 3 thus holds no select and no hash, only the queue's bypass.
+With the hash after the register and the older event chosen between the two,
+that path missed by 246.6 ps on the global route of run 119. The seed is
+frozen from the enable write until ``rst_n``, which also empties both
+registers, so an event's index does not change by where it is hashed.
+An event goes straight to its bank's
 event buffer when that bank's top queue is empty and the bank has a credit, and
 otherwise waits in the bank's four-entry queue at the top. Ingress stalls when
 the target queue is full, when the order partition holds ingress, before the
@@ -319,7 +330,10 @@ waits for credits, and the eviction's fill read still follows its own beats.
 The W output register is loaded whenever it is empty or ``axi_wready`` is
 high, also when no beat waits at the head, and ``axi_wvalid`` is then low with
 unused data. That keeps ``axi_wready`` to one OR gate before the register's
-clock gate within the 530 ps input budget.
+load enable within the 530 ps input budget. The register takes the enable
+through a multiplexer in front of each flop and has no clock gate. A gate for
+its 257 flops took its clock 244 ps ahead of them and has 69.5 ps of setup at
+SS, so the enable missed by 171.5 ps on the global route of run 119.
 
 The second place of a slot always holds the burst's last beat, so the top
 leaves the bank's ``w_last`` unread. A slot can be claimed again seven cycles

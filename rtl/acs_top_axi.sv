@@ -97,7 +97,6 @@ module acs_top_axi
   logic                                     w_out_valid;
   logic                                     w_empty;
   logic                                     w_load;
-  logic                                     w_clk;
   logic                                     r_port_valid;
   logic [1:0]                               r_port_bank;
   logic                                     b_port_valid;
@@ -273,16 +272,6 @@ module acs_top_axi
   assign w_load = w_empty | axi_wready;
   assign beat_send = w_load & (|(send_select & arrived));
 
-  // The register loads whenever it may, also with no beat at the head, because
-  // axi_wready has the AXI input budget and only one OR gate fits between its
-  // pin and the clock gate's enable. The data is then unused, as wvalid falls.
-  acs_clock_gate u_w_gate (
-    .clk         (clk),
-    .enable      (w_load),
-    .test_enable (scan_en),
-    .gated_clk   (w_clk)
-  );
-
   // The second place of every burst slot holds a last beat.
   always_comb begin
     beat_last = 1'b0;
@@ -290,9 +279,16 @@ module acs_top_axi
       beat_last = beat_last | send_select[place];
   end
 
-  always_ff @(posedge w_clk) begin
-    axi_wlast <= beat_last;
-    axi_wdata <= beat_head;
+  // The W register takes its enable through a multiplexer, not a clock gate.
+  // axi_wready arrives with the AXI input budget, and a gate in front of 257
+  // flops takes its clock some 240 ps ahead of them, which leaves too little of
+  // the cycle for the enable. The register loads whenever it may, also with no
+  // beat at the head, and the data is then unused, as wvalid falls.
+  always_ff @(posedge clk) begin
+    if (w_load) begin
+      axi_wlast <= beat_last;
+      axi_wdata <= beat_head;
+    end
   end
 
   always_ff @(posedge clk) begin

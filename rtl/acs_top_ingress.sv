@@ -1,8 +1,9 @@
 // Ingress port, flow hash and the four bank event queues. The port register
-// takes an event whenever ing_ready is high, and a skid register behind it
-// catches the one event that can arrive while the registered ready falls. The
-// older of the two is hashed and goes to its bank, straight to the bank's event
-// pins while that bank's queue is empty and a credit is left, else into the queue.
+// always holds the older of at most two waiting events, with its hashed index,
+// and a skid register catches the one event that can arrive while the
+// registered ready falls. The port register's event goes to its bank, straight
+// to the bank's event pins while that bank's queue is empty and a credit is
+// left, else into the queue.
 module acs_top_ingress
   import acs_pkg::*;
 (
@@ -31,25 +32,24 @@ module acs_top_ingress
   logic                   ready;
   logic                   port_valid;
   logic [DESC_BITS-1:0]   port_desc;
+  logic [INDEX_BITS-1:0]  port_index;
+  logic                   port_load;
   logic                   port_clk;
   logic                   skid_valid;
   logic [DESC_BITS-1:0]   skid_desc;
+  logic [INDEX_BITS-1:0]  skid_index;
+  logic                   skid_load;
   logic                   skid_clk;
-  logic [DESC_BITS-1:0]   oldest_desc;
-  logic                   oldest_valid;
   logic [TAG_BITS-1:0]    tag;
   logic [INDEX_BITS-1:0]  fold;
-  logic [INDEX_BITS-1:0]  index;
+  logic [INDEX_BITS-1:0]  pin_index;
   logic [1:0]             bank;
   logic [BANKS-1:0]       queue_full;
+  logic                   incoming;
   logic                   consume;
-  logic                   port_consumed;
-  logic                   skid_consumed;
-  logic                   keep_skid;
-  logic                   port_to_skid;
-  logic                   skid_valid_next;
+  logic                   waiting;
 
-  // port register
+  // ready
   acs_port_gate u_ing_ready_gate (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -58,61 +58,67 @@ module acs_top_ingress
     .gated        (ing_ready)
   );
 
-  acs_clock_gate u_port_gate (
-    .clk         (clk),
-    .enable      (ing_ready),
-    .test_enable (scan_en),
-    .gated_clk   (port_clk)
-  );
-
-  always_ff @(posedge port_clk) begin
-    port_desc <= ing_desc;
-  end
-
   always_ff @(posedge clk) begin
     event_taken <= ing_valid & ing_ready;
   end
 
-  // flow hash of the older event
-  assign oldest_valid = skid_valid | port_valid;
-  assign oldest_desc = ({DESC_BITS{skid_valid}} & skid_desc) | ({DESC_BITS{~skid_valid}} & port_desc);
-  assign tag = oldest_desc[FLOW_BITS-1:INDEX_BITS];
+  // flow hash at the pins
+  // The hash uses the ingress input budget, so that the path from the port
+  // register across the die to bank 3 holds no logic but the queue's bypass.
+  // The seed is frozen from the enable write until rst_n, which also empties
+  // both registers, so an event's index is the one it would get after them.
+  assign tag = ing_desc[FLOW_BITS-1:INDEX_BITS];
   assign fold = tag[8:0] ^ tag[17:9] ^ {4'b0000, tag[22:18]};
-  assign index = oldest_desc[INDEX_BITS-1:0] ^ fold ^ seed;
-  assign bank = index[INDEX_BITS-1:SET_BITS];
+  assign pin_index = ing_desc[INDEX_BITS-1:0] ^ fold ^ seed;
 
-  // routing
-  assign consume = oldest_valid & ~queue_full[bank];
-  assign port_consumed = consume & ~skid_valid;
-  assign skid_consumed = consume & skid_valid;
-  assign keep_skid = skid_valid & ~skid_consumed;
-  assign port_to_skid = port_valid & ~port_consumed & ~keep_skid;
-  assign skid_valid_next = keep_skid | port_to_skid;
+  // routing of the older event
+  assign bank = port_index[INDEX_BITS-1:SET_BITS];
+  assign incoming = ing_valid & ing_ready;
+  assign consume = port_valid & ~queue_full[bank];
+  assign waiting = skid_valid | (port_valid & ~consume);
 
-  // A high ready means the skid is empty, so the port's own event has left or
-  // moves into the skid at the edge that loads a new one.
+  // The port register takes the skid's event when its own leaves, else the
+  // pins whenever it is free. A high ready means that no older event waits,
+  // so the skid is empty whenever the pins can deliver.
+  assign port_load = (skid_valid & consume) | (ing_ready & (~port_valid | consume));
+  assign skid_load = ing_ready & port_valid & ~consume;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       port_valid <= 1'b0;
       skid_valid <= 1'b0;
       ready <= 1'b0;
     end else begin
-      port_valid <= ing_ready ? ing_valid : (port_valid & ~port_consumed & ~port_to_skid);
-      skid_valid <= skid_valid_next;
-      ready <= init_all & enable & ~ing_hold & ~skid_valid_next;
+      port_valid <= skid_valid | (port_valid & ~consume) | incoming;
+      skid_valid <= ~consume & (skid_valid | (port_valid & incoming));
+      ready <= init_all & enable & ~ing_hold & ~waiting;
     end
+  end
+
+  // port register
+  acs_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_load),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_desc <= skid_valid ? skid_desc : ing_desc;
+    port_index <= skid_valid ? skid_index : pin_index;
   end
 
   // skid register
   acs_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (port_to_skid),
+    .enable      (skid_load),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_desc <= port_desc;
+    skid_desc <= ing_desc;
+    skid_index <= pin_index;
   end
 
   // bank queues
@@ -122,8 +128,8 @@ module acs_top_ingress
       .reset        (reset),
       .scan_en      (scan_en),
       .arrive_valid (consume & (bank == 2'(bank_index))),
-      .arrive_desc  (oldest_desc),
-      .arrive_set   (index[SET_BITS-1:0]),
+      .arrive_desc  (port_desc),
+      .arrive_set   (port_index[SET_BITS-1:0]),
       .full         (queue_full[bank_index]),
       .evt_valid    (evt_valid[bank_index]),
       .evt_desc     (evt_desc[bank_index*DESC_BITS +: DESC_BITS]),

@@ -1,4 +1,4 @@
-# Top global route, with repair of slew, capacitance and hold
+# Top global route, with repair of slew, capacitance, hold and setup
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scripts/open.tcl
 
@@ -31,8 +31,17 @@ report_checks -corner fast -path_delay min -group_path_count 20 -format full_clo
 # tree over both strips (run 34) hold repair here had not finished its first
 # pass after 20 minutes at -131 ps; with a tree for each strip (trial run
 # 44) it met 1,469 endpoints, took 18 minutes on four threads with 2,437
-# buffers, and left -24.5 ps on clk. Setup stays for closure.
+# buffers, and left -24.5 ps on clk.
 repair_design -slew_margin 15 -cap_margin 10
+repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 20
+
+# Setup on the route's wires. The tree stage repaired setup on placement
+# estimates only, and the paths across the partition row grew by up to 250 ps
+# at global route (run 119).
+repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal -repair_tns 20
+report_worst_slack -min
+
+# Hold once more, because the setup pass also speeds up short paths
 repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
