@@ -100,13 +100,15 @@ ROUTED_VIEWS = $(FLOW_BUILD)/top_views
 ROUTED_VIEW_FILES = $(foreach level,acs_bank acs_order,$(foreach corner,slow fast,$(FLOW_BUILD)/$(level)/handoff/$(level)_$(corner).lib))
 
 # route-all makes the hand-off views first; route-top alone takes them as they stand.
+# The top repairs hold on its routed database as the bank does: the routed
+# top of run 136 kept -29.4 ps at FF on scan links from gated registers.
 route-top:
 	mkdir -p $(ROUTED_VIEWS)
 	ln -sfn ../acs_bank/handoff $(ROUTED_VIEWS)/acs_bank
 	ln -sfn ../acs_order/handoff $(ROUTED_VIEWS)/acs_order
 	ln -sfn ../acs $(ROUTED_VIEWS)/acs
 	$(call clock_and_global_route,acs,$(ROUTED_VIEW_FILES),FLOW_BUILD=$(ROUTED_VIEWS))
-	$(call detail_route_and_finish,acs,$(ROUTED_VIEW_FILES),$(PARTITION_GDS),FLOW_BUILD=$(ROUTED_VIEWS))
+	$(call detail_route_and_finish,acs,$(ROUTED_VIEW_FILES),$(PARTITION_GDS),FLOW_BUILD=$(ROUTED_VIEWS),eco)
 
 # The top up to its global route, where a change is judged
 groute-top:

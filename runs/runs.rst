@@ -61,7 +61,7 @@ stage's, which still reads the port budgets from a register chosen before
 the wires. Run 117 is ``signoff run`` on it, run 122 the same make target
 with the slew swap after the repair, run 123 ``signoff run`` on run 122's
 layout, and run 126 the bank's own checks (scan shift, layout targets, reset
-assertion) on it. Run 118 is the top's function checks on RTL, and run 119 the top placed and routed globally on it; its WNS leaves out ``scan_en``. Run 124 is ECO 1 on run 122's bank, whose route of the ECO's own nets stopped at 596 violations, and run 125 ``signoff run --release`` of the bank. Run 127 is ECO 1 on run 122's bank with every signal net routed again; run 128 is ``signoff run`` on it, stopped after its structure check failed on two allowances that the base had dropped, run 129 the whole run, which failed only on its stale pending row, and run 130 the whole run after that row went.
+assertion) on it. Run 118 is the top's function checks on RTL, and run 119 the top placed and routed globally on it; its WNS leaves out ``scan_en``. Run 124 is ECO 1 on run 122's bank, whose route of the ECO's own nets stopped at 596 violations, and run 125 ``signoff run --release`` of the bank. Run 127 is ECO 1 on run 122's bank with every signal net routed again; run 128 is ``signoff run`` on it, stopped after its structure check failed on two allowances that the base had dropped, run 129 the whole run, which failed only on its stale pending row, and run 130 the whole run after that row went. Run 131 is the top placed on the first ingress change (hash at the pins only), which was not routed, and run 132 its function checks. Run 137 is the global route's hold repair on run 119's database with the changed SDC, outside the make targets on two threads. Runs 138, 139 and 144 are ``signoff run --only`` on a copy of run 136's build, run 139's DRC column counting the markers outside the rules that stock blocks break, and run 140 is ``make check-flat`` on the routed levels (its TNS is the setup TNS). Run 142 is the top's reset assertion check on run 136's layout.
 
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================
 Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Cell area  Record
@@ -184,4 +184,16 @@ Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps) 
 128  acs_bank    ECO 1       sign-off, stopped                                                                 20_eco1_rectification
 129  acs_bank    ECO 1       sign-off             +13.9     0.00      +3.8                 0        6,239 um2  20_eco1_rectification
 130  acs_bank    ECO 1       sign-off PASS        +13.9     0.00      +3.8                 0        6,239 um2  20_eco1_rectification
+131  acs         trial       placed                                                                            21_top_ingress_w
+132  acs         RTL         bench, sign-off                                                                   21_top_ingress_w
+133  acs         18,752      detailed             +8.9      0.00                                               21_top_ingress_w
+134  acs         RTL         bench, sign-off                                                                   21_top_ingress_w
+135  acs                     global route         -8.3      -0.008    -35.8      0                             21_top_ingress_w
+136  acs         40,071      routed, GDS          +11.8     0.00      -29.5                0                   21_top_ingress_w
+137  acs         trial       hold repair trial                        +5.0                                     21_top_ingress_w
+138  acs         40,071      sign-off, groups     +45.2     0.00      -28.4                0        5,607 um2  21_top_ingress_w
+139  acs         40,071      sign-off, DRC                                                 0                   21_top_ingress_w
+140  acs         routed      flat timing          -46.0     -0.11     -28.4                                    21_top_ingress_w
+142  acs         40,071      reset assertion                                                                   21_top_ingress_w
+144  acs         40,071      sign-off, groups                                                                  21_top_ingress_w
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================

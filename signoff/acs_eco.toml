@@ -73,17 +73,20 @@ output_ns = [0.0, 0.47]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# Each partition's report is its own whole run, which the levels check reads.
 [[macro]]
 name = "acs_bank"
 lef = "$views/acs_bank/handoff/acs_bank.lef"
 gds = "$views/acs_bank/acs_bank.gds"
 lib = { slow = "$views/acs_bank/handoff/acs_bank_slow.lib", typical = "$views/acs_bank/handoff/acs_bank_typical.lib", fast = "$views/acs_bank/handoff/acs_bank_fast.lib" }
+report = "build/signoff_work/signoff/acs_bank_eco/report.json"
 
 [[macro]]
 name = "acs_order"
 lef = "$views/acs_order/handoff/acs_order.lef"
 gds = "$views/acs_order/acs_order.gds"
 lib = { slow = "$views/acs_order/handoff/acs_order_slow.lib", typical = "$views/acs_order/handoff/acs_order_typical.lib", fast = "$views/acs_order/handoff/acs_order_fast.lib" }
+report = "build/signoff_work/signoff/acs_order_eco/report.json"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -125,12 +128,6 @@ scheme = "qualified"
 from = ["*held_valid", "*held_index*", "*held_data*", "*mirror_valid", "*mirror_index*", "*mirror_value*"]
 reason = "held by the sender from its toggle until the synchronised acknowledge returns, and read only when the synchronised toggle arrives"
 
-# The bank ties the upper entry bits low, and its timing view gives them no clock.
-[[crossing]]
-scheme = "static"
-from = ["u_bank*.ar_entry[2]", "u_bank*.ar_entry[3]", "u_bank*.aw_entry[2]", "u_bank*.aw_entry[3]"]
-reason = "constant zero with four fill entries per bank"
-
 # Fixed fields of the AXI4 master
 [[allow]]
 what = "constant_output"
@@ -147,6 +144,16 @@ reason = "every fill and eviction is one INCR burst of two 32-byte beats"
 what = "constant_output"
 names = ["axi_wstrb"]
 reason = "an eviction writes the whole line, with every strobe set"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arid[2]", "axi_arid[3]", "axi_awid[2]", "axi_awid[3]"]
+reason = "an ID holds the bank in bits 5:4 and the fill entry in bits 1:0, and with FILL_ENTRIES = 4 the bits between are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rid[2]", "axi_rid[3]", "axi_bid[2]", "axi_bid[3]"]
+reason = "R and B return the IDs that the master sent, whose bits 3:2 are always zero"
 
 [[inserted]]
 hold = { scan_en = 0 }

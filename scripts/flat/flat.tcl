@@ -75,8 +75,9 @@ foreach {path spef} $::env(FLAT_SPEFS) {
   }
 }
 # Driver pins of each group. Outputs that drive nothing, such as the clock
-# tree's dummy loads and the spare gates, have no net in any SPEF and are not
-# counted.
+# tree's dummy loads and the spare gates, and inputs that reach nothing, such
+# as the top's unread ID bits axi_rid[3:2] and axi_bid[3:2], have no net in any
+# SPEF and are not counted.
 proc group_of {name} {
   foreach partition $::partitions {
     if {[string match $partition/* $name]} {
@@ -89,7 +90,13 @@ proc group_of {name} {
 set driver_group {}
 set idle {}
 foreach port [all_inputs] {
-  dict set driver_group [string map {\\ {}} [get_full_name $port]] top
+  set name [string map {\\ {}} [get_full_name $port]]
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq "" || $net eq "NULL" || [llength [get_pins -quiet -of_objects $net]] == 0} {
+    dict set idle $name 1
+  } else {
+    dict set driver_group $name top
+  }
 }
 foreach pin [get_pins -hierarchical -filter "direction == output"] {
   if {[get_property $pin is_hierarchical]} continue

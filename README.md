@@ -12,13 +12,15 @@ hardened context banks and one hardened order partition, with 24 SRAMs.
 ![Routed top level, run 39](runs/acs_routed.png)
 
 The RTL was frozen at commit `f9a0f85`. From there on an RTL change needs a
-reason from a report, a review or a failing test. Seven have followed, each
-for a finding of a run or a review: a port register on every bank `evt_*` and
-`rls_*` pin bit, the dispatch count kept beside the dispatch port and fed by
-a registered copy of the valid, entry fields sized to `FILL_ENTRIES`, a
-gate flop of its own on every ring node's `ring_out_valid`, the release
-count fed by a registered copy of the last-beat pulse, and the W register's
-clock gate enabled one gate from `axi_wready` (run 107). The die outline
+reason from a report, a review or a failing test. Each change since has
+answered a finding of a run or a review: a port register on every bank
+`evt_*` and `rls_*` pin bit, the dispatch count kept beside the dispatch port
+and fed by a registered copy of the valid, entry fields sized to
+`FILL_ENTRIES`, a gate flop of its own on every ring node's
+`ring_out_valid`, the release count fed by a registered copy of the
+last-beat pulse (run 107), and the flow hash taken at the ingress pins with
+the older event kept in the port register, and the W register loaded through
+a multiplexer instead of a clock gate (run 119). The die outline
 is fixed at 464.40 x 349.92 um (specification, "Die outline"). The two ECOs
 are patches in `eco/` with a layout flow of their own (`flow/eco/`).
 
@@ -28,8 +30,9 @@ at commit `01050a9` (run 59, whole run, and run 60 with `--release`); the
 bank's are from `signoff run` (run 123, at commit `ef74988`) on its layout of
 runs 116 and 122 (`make handoff-bank` at that commit: RTL after freeze, pins
 by column, port chains dealt out over the band rows, memory clock buffers,
-hold repaired on the routed database); the top's are from run
-39's layout of the frozen RTL (runs 45 to 49); ECO 2's from `signoff run`
+hold repaired on the routed database); the top's are from `signoff run --only` in groups (runs 138, 139
+and 144) on the layout of `make route-top` at commit `ac8f88c` (run 136),
+and from `make check-flat` on it (run 140); ECO 2's from `signoff run`
 at commit `6d9d64a` (runs 73 and 74); ECO 1's from `signoff run` (run 130,
 at commit `ae9cefb` with its pending row removed) on the layout of `make
 eco-bank` on the signed-off bank (run 127). Routed figures
@@ -39,27 +42,27 @@ derates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | order partition **SIGNOFF PASS** (27 checks, and with `--release`); bank **SIGNOFF PASS** (27 checks, and with `--release`), and ECO 1 on it **SIGNOFF PASS** (29 checks); top: no verdict, its whole run was stopped by the kernel for memory (run 50), and its LVS with the current `signoff` stopped on an order partition older than its view (run 101) | 59, 60, 123, 125, 130, 50, 101 |
-| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | order partition +8.9 ps; bank +13.2 ps; top -254.9 ps | 59, 123, 45 |
-| Hold at FF, routed | >= 0 | order partition +2.5 ps; bank +3.8 ps; top -119.4 ps | 59, 123, 45 |
-| Global route | no overflow, setup near met | order partition 0, -20.5 ps; bank 0, -3.1 ps (ports read as sign-off reads them) | 56, 116 |
-| Routing, DRC, LVS | clean | order partition and bank: 0 router violations, 0 DRC markers in the windows checked, LVS clean; top 855 router violations, 60,089 DRC markers in the 40 of 329 windows checked (run 39's layout) | 59, 123, 46, 47 |
-| Slew | 320 ps data, 60 ps clock pins at TT | order partition met (clock pins 56.6 ps); bank met (data 305.9 ps at SS, clock pins 48.1 ps); top 345 pins up to 531.4 ps, 12 clock pins up to 255.4 ps | 59, 123, 45 |
-| Port-register skew | per the limits | order partition 30.0 ps; bank 32.7 ps; top 94.0 ps | 59, 123, 45 |
-| Static IR drop | 3% per rail, shared between levels | order partition 0.95%; bank 0.54%; top 0.70% | 59, 123, 46 |
-| Power at the bench's workload | per the limits | order partition 23.1 mW; bank 41.5 mW; top's own cells 10.0 mW | 59, 123, 46 |
+| Sign-off | SIGNOFF PASS at every level | order partition **SIGNOFF PASS** (27 checks, and with `--release`); bank **SIGNOFF PASS** (27 checks, and with `--release`), and ECO 1 on it **SIGNOFF PASS** (29 checks); top: no verdict, judged in groups on run 136's layout: hold, slew, clock-tree and die-outline misses open, see below | 59, 60, 123, 125, 130, 138 |
+| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | order partition +8.9 ps; bank +13.2 ps; top met (+45.2 ps) | 59, 123, 138 |
+| Hold at FF, routed | >= 0 | order partition +2.5 ps; bank +3.8 ps; top -28.4 ps (268 endpoints, scan links) | 59, 123, 138 |
+| Global route | no overflow, setup near met | order partition 0, -20.5 ps; bank 0, -3.1 ps (ports read as sign-off reads them); top 0, -8.3 ps | 56, 116, 135 |
+| Routing, DRC, LVS | clean | order partition and bank: 0 router violations, 0 DRC markers in the windows checked, LVS clean; top 0 router violations, routing check and DRC pass (339 of 1,692 windows, every marker in the rules that stock blocks break), LVS not finished | 59, 123, 136, 138, 139 |
+| Slew | 320 ps data, 60 ps clock pins at TT | order partition met (clock pins 56.6 ps); bank met (data 305.9 ps at SS, clock pins 48.1 ps); top 278 pins at SS up to 458.0 ps, 116 clock pins up to 156.3 ps | 59, 123, 138 |
+| Port-register skew | per the limits | order partition 30.0 ps; bank 32.7 ps; top 67.9 ps against 58.8 | 59, 123, 138 |
+| Static IR drop | 3% per rail, shared between levels | order partition 0.95%; bank 0.54%; top passes | 59, 123, 138 |
+| Power at the bench's workload | per the limits | order partition 23.1 mW; bank 41.5 mW; top's own cells 14.4 mW | 59, 123, 138 |
 | Sustained dispatch, one-beat releases | >= 1,000 per 1,000 cycles on every seed from 1 to 30 | **missed**: 1,000 with no bubble on the bench's own seed (1) and on 24 more; 999 on seeds 9, 15 and 28, and 1,000 with a bubble after the window on seeds 7 and 18 | bench `test=workload`, 59, 90; `make check-workload-seeds`, 91 |
 | Uncontended hit, ingress to dispatch | <= 10 cycles | 9 on every bank | bench, 59 |
 | Two-beat releases | bound of 500 per 1,000 cycles | 500 | bench, 59 |
 | Cells, order partition | <= 40,000 (20,000 planned) | 22,156 synthesised, 24,088 placed | 59 |
 | Cells, bank | <= 44,000 (22,000 planned) | 31,553 synthesised, 39,663 routed | 123, 126 |
-| Cells, top's own logic | <= 20,000 (10,000 planned) | 19,065 synthesised | 119 |
+| Cells, top's own logic | <= 20,000 (10,000 planned) | 18,747 synthesised | 138 |
 | Utilisation at start | bank 46%, order partition 50% | 45.8%, 49.7% | layout check, 32, 59 |
 | Channels between partitions | <= 12 um | 10.152 um, all four | run 27, layout check |
-| Die | 4:3, long side east-west | 464.40 x 349.92 um | run 26 |
+| Die | 464.40 x 349.92 um, 4:3, long side east-west | **missed**: 466.56 x 352.08 um, one 2.16 um grid step over in each direction | 138 |
 | SLVT share | <= 35% of cells | order partition 0.2% (38 of 24,088, threshold swap); bank 0.3% (116 of 39,663); top 0% | layout check, 59, 126 |
 | Keep-out, north-east | 45 x 45 um, no cells, no M1-M4 | no cell and no M1-M4 shape after the top's clock tree | run 27, layout check |
-| Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner | func SS setup -385.7 ps, hold -196.5 ps; func FF hold -141.2 ps; every port net now joined | `make check-flat`, run 49 |
+| Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner | func SS setup -46.0 ps (11 endpoints); func FF hold -28.4 ps (81 endpoints); every port net joined | `make check-flat`, run 140 |
 | Scan chains | every flop on a chain, shift through every chain | order partition 4,469 and 319 flops shifted on its routed database (run 59); bank 8,705 and 311 (run 126); top 43,812 and 1,916 placed (run 26) | `make check-scanshift` |
 | ECO 2, order partition | equivalent to its patched RTL, at most 2% of cells added or moved, SIGNOFF PASS | **SIGNOFF PASS**: equivalent, 275 cells added and 2 moved (at most 481 each), setup +8.9 ps, hold +2.4 ps, routing, DRC and LVS clean, base clock tree unchanged but for its 20 new sinks | 73, 74 |
 | ECO 1, bank | as ECO 2 | **SIGNOFF PASS**: equivalent to its patched RTL, 31 cells added and 1 moved (at most 793 together), setup +13.9 ps, hold +3.8 ps, routing, DRC and LVS clean, base clock tree kept | 127, 130 |
@@ -91,31 +94,31 @@ database before a threshold swap for slew
 
 Open:
 
-- The top: not routed since run 39. Built again on the routed partitions'
-  abstracts up to its global route (run 107), its release count now takes
-  a registered copy of the last-beat pulse and the W register's clock gate
-  one OR from `axi_wready` (run 118). On that RTL and the signed-off bank
-  (run 119) the global route has no overflow and the release path is met,
-  but setup at SS is -246.6 ps from the ingress skid flag into bank 3's
-  event pins and -171.5 ps from `axi_wready`, hold at FF -57.8 ps, and the
-  partitions take their clock 42 to 70 ps after the top's registers at SS,
-  so it was not routed in detail
-  ([runs/19_top_row_paths.rst](runs/19_top_row_paths.rst)). A rework that
-  keeps a copy of the ingress register in each bank's lane passes the bench
-  on branch `top-rtl`, but drops the register next to the ingress pins that
-  the floorplan keeps, so it is not taken.
-- The top's sign-off: even with 64 GB of swap the kernel stopped its whole
-  run (run 50) and its LVS alone (run 55, 113.4 GB of address space). With
-  `signoff` 1.6d the LVS of run 39's top stopped after 606 s at 1 GB on an
-  order partition older than its view, before tracing (run 101), so LVS
-  stays open as a 'tool:' row until a top of the current views is run; DRC
-  of the top takes about 3.5 hours.
-- Flat timing across the hierarchy fails (run 49, every port net joined
-  since); the IR-drop share per level is measured but not split; the
-  reset-assertion share (own row `reset_assertion_ports`) is derived and
-  met in the order partition (run 76) and the bank (run 126) but not
-  measured at the top.
-- The ECO revision of the top waits for a routed top. ECO 1 on the bank
+- The top: routed to GDS on the RTL after freeze and the signed-off
+  partitions (run 136), with no router violation. Three of its paths across
+  the die missed at global route (run 119); the flow hash now sits at the
+  ingress pins with the older event kept in the port register, the W
+  register loads through a multiplexer instead of a clock gate, and the
+  global route repairs setup and hold on its wires (run 135,
+  [runs/21_top_ingress_w.rst](runs/21_top_ingress_w.rst)). Judged in
+  groups on run 136's layout (runs 138, 139, 144), setup is met and the
+  routing check, DRC, IR drop, power, equivalence, structure and the
+  constraints pass, but hold at FF is -28.4 ps on scan links from gated
+  registers, 278 pins are over the slew limit at SS, 116 clock pins are
+  over 60 ps at TT and the port-register skew is 67.9 ps, all of them
+  the clock tree's or the north strip's. The die is one 2.16 um grid step
+  larger than the outline in each direction. Hold is repaired on the routed
+  database in the flow now (run 141).
+- The top's sign-off: no whole run has finished. Its LVS on run 136's
+  layout (run 143) is in the pending list as a 'tool:' row until it
+  finishes. The partitions' own whole runs read the top's RTL files, so
+  they must run again before the top's levels check can pass.
+- Flat timing across the hierarchy fails by -46.0 ps setup and -28.4 ps
+  hold (run 140); the IR-drop share per level is measured but not split;
+  the reset-assertion share (own row `reset_assertion_ports`) is met in the
+  order partition (run 76) and the bank (run 126) and missed at the top
+  (run 142).
+- The ECO revision of the top has not been judged. ECO 1 on the bank
   passes `signoff run` whole (run 130): its patch changes nine nets and
   inputs of the signed-off bank (35 gates and 3 spare flops), every signal
   net is routed again around it, and a threshold swap by slack closes the
