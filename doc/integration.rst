@@ -251,9 +251,17 @@ address byte of the new register is ``0x34``.
 Memory for sign-off
 -------------------
 
-The top's sign-off needs more memory than the 47 GB machine it was run on,
-even with 64 GB of swap. The figures below are the command's own process
-when the kernel stopped it.
+With ``signoff`` 1.6d the top's sign-off fits in the 47 GB machine it was
+run on. On run 136's layout the command's LVS of the top took 611 s and its
+process stayed at about 6 GB (run 143), and its DRC took 1,837 s at seven
+cores on the 339 windows that it draws (run 139). The other groups took
+about an hour at six cores, grid, crossings and the routing check being the
+longest (run 138), with the flow's detailed route of the ECO beside them
+(about 25 GB).
+
+The earlier versions of the command needed far more. With signoff 1.6 and
+earlier, on run 39's layout, the kernel stopped the top's whole run and its
+LVS, and the figures below are the command's own process at that moment.
 
 ======  =================================  ==============  ===================
 Run     What ran                           In memory       Address space
@@ -264,8 +272,5 @@ Run     What ran                           In memory       Address space
 55      LVS, -j 4, 64 GB of swap           45.7 GB         113.4 GB
 ======  =================================  ==============  ===================
 
-In runs 50 and 55 other jobs ran beside it (about 15 GB in run 55). The top's LVS
-therefore needs well over 100 GB, and a machine for the top's whole run
-should have at least 128 GB of memory. DRC of the top takes about 3.5 hours
-at six cores. The partitions' sign-off runs fit in 47 GB (the order
-partition's whole run took about eight minutes at eight cores, run 59).
+The partitions' sign-off runs fit in 47 GB (the order partition's whole run
+took about eight minutes at eight cores, run 59).

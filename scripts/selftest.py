@@ -47,16 +47,17 @@ CONTROLS = [
 ]
 
 # Flat timing on the routed databases, one session each: case, the failures
-# that it must report, and failures that would show it failed for another reason
+# that it must report, and failures that would show it failed for another
+# reason, a session that stopped on a script error among them
 FLAT_SELFTESTS = [
     ("flat_order_spef_without_path",
      [r"^FLAT FAIL: func_slow: u_order has [1-9]\d* unannotated"],
-     [r"pins left open"]),
+     [r"pins left open", r"sta stopped early"]),
     ("flat_bank_ctx_valid_open",
      [r"^FLAT FAIL: u_bank0 pins left open at the top: ctx_valid$",
       r"^FLAT FAIL: func_slow: 4 partition port nets not joined .*u_bank3/ctx_valid",
       r"^FLAT FAIL: func_slow: Warning 1655 in 8 lines"],
-     [r"w_last", r"unannotated and", r"lines not understood"]),
+     [r"w_last", r"unannotated and", r"lines not understood", r"sta stopped early"]),
 ]
 
 # The ECO patch on a small lock decision: an ordered read now passes the

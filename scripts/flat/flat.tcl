@@ -91,8 +91,8 @@ set driver_group {}
 set idle {}
 foreach port [all_inputs] {
   set name [string map {\\ {}} [get_full_name $port]]
-  set net [get_nets -quiet -of_objects $port]
-  if {$net eq "" || $net eq "NULL" || [llength [get_pins -quiet -of_objects $net]] == 0} {
+  set net [get_nets -quiet [get_full_name $port]]
+  if {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net]] == 0} {
     dict set idle $name 1
   } else {
     dict set driver_group $name top

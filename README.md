@@ -9,7 +9,7 @@ bank caches 256 of them. The design is in ASAP7 at 850 MHz: a top level with
 the ingress hash, dispatch crossbar, release fan-out and AXI4 master, four
 hardened context banks and one hardened order partition, with 24 SRAMs.
 
-![Routed top level, run 39](runs/acs_routed.png)
+![Routed top level, run 136](runs/acs_routed.png)
 
 The RTL was frozen at commit `f9a0f85`. From there on an RTL change needs a
 reason from a report, a review or a failing test. Each change since has
@@ -30,8 +30,8 @@ at commit `01050a9` (run 59, whole run, and run 60 with `--release`); the
 bank's are from `signoff run` (run 123, at commit `ef74988`) on its layout of
 runs 116 and 122 (`make handoff-bank` at that commit: RTL after freeze, pins
 by column, port chains dealt out over the band rows, memory clock buffers,
-hold repaired on the routed database); the top's are from `signoff run --only` in groups (runs 138, 139
-and 144) on the layout of `make route-top` at commit `ac8f88c` (run 136),
+hold repaired on the routed database); the top's are from `signoff run --only` in groups (runs 138, 139,
+143 and 144) on the layout of `make route-top` at commit `ac8f88c` (run 136),
 and from `make check-flat` on it (run 140); ECO 2's from `signoff run`
 at commit `6d9d64a` (runs 73 and 74); ECO 1's from `signoff run` (run 130,
 at commit `ae9cefb` with its pending row removed) on the layout of `make
@@ -46,7 +46,7 @@ derates.
 | Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | order partition +8.9 ps; bank +13.2 ps; top met (+45.2 ps) | 59, 123, 138 |
 | Hold at FF, routed | >= 0 | order partition +2.5 ps; bank +3.8 ps; top -28.4 ps (268 endpoints, scan links) | 59, 123, 138 |
 | Global route | no overflow, setup near met | order partition 0, -20.5 ps; bank 0, -3.1 ps (ports read as sign-off reads them); top 0, -8.3 ps | 56, 116, 135 |
-| Routing, DRC, LVS | clean | order partition and bank: 0 router violations, 0 DRC markers in the windows checked, LVS clean; top 0 router violations, routing check and DRC pass (339 of 1,692 windows, every marker in the rules that stock blocks break), LVS not finished | 59, 123, 136, 138, 139 |
+| Routing, DRC, LVS | clean | order partition and bank: 0 router violations, 0 DRC markers in the windows checked, LVS clean; top 0 router violations, routing check, DRC (339 of 1,692 windows, every marker in the rules that stock blocks break) and LVS pass | 59, 123, 136, 138, 139, 143 |
 | Slew | 320 ps data, 60 ps clock pins at TT | order partition met (clock pins 56.6 ps); bank met (data 305.9 ps at SS, clock pins 48.1 ps); top 278 pins at SS up to 458.0 ps, 116 clock pins up to 156.3 ps | 59, 123, 138 |
 | Port-register skew | per the limits | order partition 30.0 ps; bank 32.7 ps; top 67.9 ps against 58.8 | 59, 123, 138 |
 | Static IR drop | 3% per rail, shared between levels | order partition 0.95%; bank 0.54%; top passes | 59, 123, 138 |
@@ -109,10 +109,10 @@ Open:
   the clock tree's or the north strip's. The die is one 2.16 um grid step
   larger than the outline in each direction. Hold is repaired on the routed
   database in the flow now (run 141).
-- The top's sign-off: no whole run has finished. Its LVS on run 136's
-  layout (run 143) is in the pending list as a 'tool:' row until it
-  finishes. The partitions' own whole runs read the top's RTL files, so
-  they must run again before the top's levels check can pass.
+- The top's sign-off: no whole run has finished. Its LVS passes on run
+  136's layout in 611 s (run 143), so the 'tool:' row for its memory is
+  gone. The partitions' own whole runs read the top's RTL files, so they
+  must run again before the top's levels check can pass.
 - Flat timing across the hierarchy fails by -46.0 ps setup and -28.4 ps
   hold (run 140); the IR-drop share per level is measured but not split;
   the reset-assertion share (own row `reset_assertion_ports`) is met in the
