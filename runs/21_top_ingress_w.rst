@@ -1,5 +1,5 @@
-The top's ingress, W register and global route repair (runs 131 to 137)
-=======================================================================
+The top's ingress, W register, route and sign-off in groups (runs 131 to 148)
+=============================================================================
 
 Run 119 left the top's global route with three groups of setup misses at SS
 and a hold repair that stopped after five buffers:
@@ -111,19 +111,24 @@ setup at +11.8 ps and hold at -29.5 ps in the flow's reading. The GDS merges
 the partitions' own. The top has 40,071 instances without taps and fillers,
 the five partitions among them.
 
-Sign-off on run 136's layout (runs 138, 139 and 143)
-----------------------------------------------------
+Sign-off on run 136's layout (runs 138, 139, 143 and 144)
+---------------------------------------------------------
 
 ``signoff run signoff/acs.toml --only ...`` on a copy of run 136's build
 (``-D top=...``), every group but the function groups of run 134, DRC and
-LVS (run 138, six jobs), DRC alone (run 139, seven jobs) and LVS alone
-(run 143):
+LVS (run 138, six jobs), DRC alone (run 139, seven jobs), LVS alone (run
+143, 611 s at about 6 GB, where signoff 1.6 and earlier had run out of
+memory) and structure and levels with the configuration brought up to date
+(run 144):
 
 .. code-block:: text
 
    PASS  size, design, equiv, rtl, gatesim, placement, grid, crossings, power,
          parasitics, corners, ir, exceptions, sdc
-   FAIL  structure    4 constant outputs and 4 unread inputs not listed (the ID bits 3:2)
+   FAIL  structure    4 constant outputs and 4 unread inputs not listed (the ID bits 3:2); passes in run 144
+   PASS  lvs          (run 143)
+   OPEN  levels       the partitions' own runs read the top's RTL files, changed since (run 144)
+   FAIL  goals        die 466.56 x 352.08 um against at most 464.41 x 349.93
    FAIL  macros       nothing fails under the pending row acs:macros: remove the row
    FAIL  constrained  nothing fails under the pending row acs:constrained: remove the row
    FAIL  drc          nothing fails under the pending row acs:drc: remove the row
@@ -146,8 +151,8 @@ whose clocks come 60 to 150 ps later at FF. The clock pins over the slew
 limit sit on leaves of the crossbar's pair registers, whose nets run far from
 their buffers. Both are the tree's, and neither was taken further here.
 
-Flat timing and reset assertion (runs 140 and 142)
---------------------------------------------------
+Flat timing and reset assertion (runs 140, 142, 146 and 147)
+------------------------------------------------------------
 
 ``make check-flat`` on the routed levels (run 140): func SS setup -46.0 ps
 (11 endpoints) from bank 3's queue count at the top into the bank's event
@@ -155,8 +160,14 @@ port register, and -8.9 ps from ``axi_wready`` into the W register; func FF
 hold -28.4 ps (81 endpoints), the scan links above. Every port net is joined.
 It also failed because four of the top's input ports had no parasitics. They
 are the unread ID bits, with no load and so no net in the SPEF, and the check
-now leaves inputs with no load out as it did outputs. The partitions take
-their clock 16.5 to 29.5 ps after the top's own registers at SS.
+now leaves inputs with no load out as it did outputs. Run 147 repeats it with
+that change, with the same slack and no parasitics failure. The change's
+first version asked sta for a port's net by the port object, which sta does
+not take, and stopped the session. The self-test's ``ctx_valid`` case still
+passed on the failures reported before the stop, so both cases now also fail
+when the session stops early, and both pass with the fix (run 146). The
+partitions take their clock 16.5 to 29.5 ps after the top's own registers at
+SS.
 
 ``make check-reset-assertion LEVEL=acs`` on run 136's layout (run 142),
 the first top database that matches its synthesis: it fails. ``rst_n``
@@ -166,3 +177,68 @@ readies in 690 to 823 ps against 646, and five of the wires from a bank's
 gated outputs to the top's registers take 434 to 551 ps against 326. It
 also finds ``rst_n`` reaching ``dsp_error`` and ``dsp_unlocked``, which have
 no gate flop. The top's reset tree was not looked at further here.
+
+Hold on the routed top (run 141)
+--------------------------------
+
+``route-top`` now repairs hold on the routed database as ``route-bank``
+does (``flow/scripts/eco_hold.tcl``, then the slew swap of
+``flow/eco/slew.tcl``), and ``make route-top`` ran again from run 136's
+detailed route, 8 threads. The ECO stage swapped 10 cells for 15 ps of setup
+margin, found 475 endpoints under 5 ps of hold at FF and added 492 cells, and
+the router took every signal net again: 27,105 violations after its first
+pass, 24 after its fifth and none after its eighth, in 103.6 minutes. The
+slew swap then moved 423 drivers to a faster flavour, and the threshold swap
+83 more. The final stage reads setup at +29.1 ps and hold at +3.6 ps in the
+flow's reading, with 40,563 instances and 604 SLVT cells.
+
+Partitions on the top's new RTL (runs 148 and 149)
+--------------------------------------------------
+
+Each partition's own whole run reads the top's RTL files (its bench is the
+top's), so the top's levels check found neither run current after the RTL
+change (run 144). ``signoff run`` with ``--record`` on the unchanged
+partition layouts: the bank (run 148) and the order partition (run 149) give
+SIGNOFF PASS, 27 groups each, with the same figures as runs 123 and 59.
+
+Sign-off on run 141's layout (runs 150 and 151)
+-----------------------------------------------
+
+``signoff run signoff/acs.toml --only slack,electrical,clocks,levels -j 10``
+on a copy of run 141's build (run 150):
+
+.. code-block:: text
+
+   OPEN  slack        hold/func/FF and hold/shift/FF: -3.5 ps, ing_desc[16] to u_ingress.port_desc[16],
+                      1 of 15,878 endpoints; every other setup and hold item met
+   OPEN  electrical   slew/func/SS 22 pins over, worst 410.1 ps at wire14375/A; 3 pins at TT and FF
+
+=====================================  ===========  ===========
+Sign-off item                          Run 138      Run 150
+=====================================  ===========  ===========
+hold at FF                             -28.4 ps     -3.5 ps
+endpoints missing hold at FF           268          1
+pins over the slew limit at SS         278          22
+worst slew at SS                       458.0 ps     410.1 ps
+=====================================  ===========  ===========
+
+The hold miss is an ingress port bit that the ECO's own reading, 5 ps of
+margin on its own extraction, had met. The slew misses are the north strip's
+long wires into the crossbar's pair registers that a threshold swap alone
+cannot bring under the limit.
+
+``make check-flat`` on run 141's layout (run 151): func SS setup -29.7 ps on
+2 endpoints, from bank 3's queue count at the top into the bank's event port
+register, and func FF hold -5.7 ps on 24 endpoints, from bank 1's
+``ar_line`` outputs into the AXI unit's read request places. The second is
+inside the bank's timing view, which the top's own sign-off reads instead of
+the bank's netlist, so only flat timing shows it.
+
+What was not run
+----------------
+
+The routing check, DRC and LVS did not run on run 141's layout, nor the top's
+ECO revision, its hand-off views or a whole run of the top. The clock tree's
+misses (clock-pin slew on the crossbar's leaves, port-register skew) and the
+die outline were not worked on. The outline needs a floorplan change and a
+new build of the top from its floorplan.

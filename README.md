@@ -9,7 +9,7 @@ bank caches 256 of them. The design is in ASAP7 at 850 MHz: a top level with
 the ingress hash, dispatch crossbar, release fan-out and AXI4 master, four
 hardened context banks and one hardened order partition, with 24 SRAMs.
 
-![Routed top level, run 136](runs/acs_routed.png)
+![Routed top level, run 141](runs/acs_routed.png)
 
 The RTL was frozen at commit `f9a0f85`. From there on an RTL change needs a
 reason from a report, a review or a failing test. Each change since has
@@ -32,7 +32,9 @@ runs 116 and 122 (`make handoff-bank` at that commit: RTL after freeze, pins
 by column, port chains dealt out over the band rows, memory clock buffers,
 hold repaired on the routed database); the top's are from `signoff run --only` in groups (runs 138, 139,
 143 and 144) on the layout of `make route-top` at commit `ac8f88c` (run 136),
-and from `make check-flat` on it (run 140); ECO 2's from `signoff run`
+and for setup, hold and slew from `signoff run --only` (run 150) on the
+layout of `make route-top` at commit `b634e62`, which repairs hold on the
+routed database (run 141), with `make check-flat` on it (run 151); ECO 2's from `signoff run`
 at commit `6d9d64a` (runs 73 and 74); ECO 1's from `signoff run` (run 130,
 at commit `ae9cefb` with its pending row removed) on the layout of `make
 eco-bank` on the signed-off bank (run 127). Routed figures
@@ -42,12 +44,12 @@ derates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | order partition **SIGNOFF PASS** (27 checks, and with `--release`); bank **SIGNOFF PASS** (27 checks, and with `--release`), and ECO 1 on it **SIGNOFF PASS** (29 checks); top: no verdict, judged in groups on run 136's layout: hold, slew, clock-tree and die-outline misses open, see below | 59, 60, 123, 125, 130, 138 |
-| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | order partition +8.9 ps; bank +13.2 ps; top met (+45.2 ps) | 59, 123, 138 |
-| Hold at FF, routed | >= 0 | order partition +2.5 ps; bank +3.8 ps; top -28.4 ps (268 endpoints, scan links) | 59, 123, 138 |
+| Sign-off | SIGNOFF PASS at every level | order partition **SIGNOFF PASS** (27 checks, and with `--release`); bank **SIGNOFF PASS** (27 checks, and with `--release`), and ECO 1 on it **SIGNOFF PASS** (29 checks); top: no verdict, judged in groups on runs 136 and 141: one hold endpoint, slew, clock-tree and die-outline misses open, see below | 59, 60, 123, 125, 130, 138, 150 |
+| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | order partition +8.9 ps; bank +13.2 ps; top met | 59, 123, 150 |
+| Hold at FF, routed | >= 0 | order partition +2.5 ps; bank +3.8 ps; top -3.5 ps at one endpoint (`ing_desc[16]`) | 59, 123, 150 |
 | Global route | no overflow, setup near met | order partition 0, -20.5 ps; bank 0, -3.1 ps (ports read as sign-off reads them); top 0, -8.3 ps | 56, 116, 135 |
 | Routing, DRC, LVS | clean | order partition and bank: 0 router violations, 0 DRC markers in the windows checked, LVS clean; top 0 router violations, routing check, DRC (339 of 1,692 windows, every marker in the rules that stock blocks break) and LVS pass | 59, 123, 136, 138, 139, 143 |
-| Slew | 320 ps data, 60 ps clock pins at TT | order partition met (clock pins 56.6 ps); bank met (data 305.9 ps at SS, clock pins 48.1 ps); top 278 pins at SS up to 458.0 ps, 116 clock pins up to 156.3 ps | 59, 123, 138 |
+| Slew | 320 ps data, 60 ps clock pins at TT | order partition met (clock pins 56.6 ps); bank met (data 305.9 ps at SS, clock pins 48.1 ps); top 22 pins at SS up to 410.1 ps, 116 clock pins up to 156.3 ps (run 138) | 59, 123, 150, 138 |
 | Port-register skew | per the limits | order partition 30.0 ps; bank 32.7 ps; top 67.9 ps against 58.8 | 59, 123, 138 |
 | Static IR drop | 3% per rail, shared between levels | order partition 0.95%; bank 0.54%; top passes | 59, 123, 138 |
 | Power at the bench's workload | per the limits | order partition 23.1 mW; bank 41.5 mW; top's own cells 14.4 mW | 59, 123, 138 |
@@ -56,13 +58,13 @@ derates.
 | Two-beat releases | bound of 500 per 1,000 cycles | 500 | bench, 59 |
 | Cells, order partition | <= 40,000 (20,000 planned) | 22,156 synthesised, 24,088 placed | 59 |
 | Cells, bank | <= 44,000 (22,000 planned) | 31,553 synthesised, 39,663 routed | 123, 126 |
-| Cells, top's own logic | <= 20,000 (10,000 planned) | 18,747 synthesised | 138 |
+| Cells, top's own logic | <= 20,000 (10,000 planned) | 18,747 synthesised; 40,563 instances routed, the five partitions among them, taps and fillers aside | 138, 141 |
 | Utilisation at start | bank 46%, order partition 50% | 45.8%, 49.7% | layout check, 32, 59 |
 | Channels between partitions | <= 12 um | 10.152 um, all four | run 27, layout check |
 | Die | 464.40 x 349.92 um, 4:3, long side east-west | **missed**: 466.56 x 352.08 um, one 2.16 um grid step over in each direction | 138 |
-| SLVT share | <= 35% of cells | order partition 0.2% (38 of 24,088, threshold swap); bank 0.3% (116 of 39,663); top 0% | layout check, 59, 126 |
+| SLVT share | <= 35% of cells | order partition 0.2% (38 of 24,088, threshold swap); bank 0.3% (116 of 39,663); top 1.5% (604 of 40,445 in the flow's count) | layout check, 59, 126; 141 |
 | Keep-out, north-east | 45 x 45 um, no cells, no M1-M4 | no cell and no M1-M4 shape after the top's clock tree | run 27, layout check |
-| Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner | func SS setup -46.0 ps (11 endpoints); func FF hold -28.4 ps (81 endpoints); every port net joined | `make check-flat`, run 140 |
+| Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner | func SS setup -29.7 ps (2 endpoints); func FF hold -5.7 ps (24 endpoints); every port net joined | `make check-flat`, run 151 |
 | Scan chains | every flop on a chain, shift through every chain | order partition 4,469 and 319 flops shifted on its routed database (run 59); bank 8,705 and 311 (run 126); top 43,812 and 1,916 placed (run 26) | `make check-scanshift` |
 | ECO 2, order partition | equivalent to its patched RTL, at most 2% of cells added or moved, SIGNOFF PASS | **SIGNOFF PASS**: equivalent, 275 cells added and 2 moved (at most 481 each), setup +8.9 ps, hold +2.4 ps, routing, DRC and LVS clean, base clock tree unchanged but for its 20 new sinks | 73, 74 |
 | ECO 1, bank | as ECO 2 | **SIGNOFF PASS**: equivalent to its patched RTL, 31 cells added and 1 moved (at most 793 together), setup +13.9 ps, hold +3.8 ps, routing, DRC and LVS clean, base clock tree kept | 127, 130 |
@@ -107,17 +109,23 @@ Open:
   registers, 278 pins are over the slew limit at SS, 116 clock pins are
   over 60 ps at TT and the port-register skew is 67.9 ps, all of them
   the clock tree's or the north strip's. The die is one 2.16 um grid step
-  larger than the outline in each direction. Hold is repaired on the routed
-  database in the flow now (run 141).
+  larger than the outline in each direction. With hold repaired on the
+  routed database (run 141, 492 cells, every signal net routed again with
+  no violation left), setup is met and one endpoint misses hold at FF by
+  3.5 ps, and 22 pins stay over the slew limit at SS (run 150).
 - The top's sign-off: no whole run has finished. Its LVS passes on run
   136's layout in 611 s (run 143), so the 'tool:' row for its memory is
-  gone. The partitions' own whole runs read the top's RTL files, so they
-  must run again before the top's levels check can pass.
-- Flat timing across the hierarchy fails by -46.0 ps setup and -28.4 ps
-  hold (run 140); the IR-drop share per level is measured but not split;
+  gone. The partitions' own whole runs read the top's RTL files, so both
+  ran again on the top's new RTL and pass (runs 148 and 149).
+- Flat timing across the hierarchy fails by -29.7 ps setup into bank 3
+  and -5.7 ps hold from bank 1 into the AXI unit (run 151); the IR-drop share per level is measured but not split;
   the reset-assertion share (own row `reset_assertion_ports`) is met in the
   order partition (run 76) and the bank (run 126) and missed at the top
   (run 142).
+- ECO 2 has not been judged again since runs 73 and 74. The last sign-off
+  report in this build's ECO 2 folder, from a run that no record names,
+  failed on its clock tree, routing, LVS and setup, and the top's ECO
+  revision reads that report for its levels check.
 - The ECO revision of the top has not been judged. ECO 1 on the bank
   passes `signoff run` whole (run 130): its patch changes nine nets and
   inputs of the signed-off bank (35 gates and 3 spare flops), every signal
