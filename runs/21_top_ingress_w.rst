@@ -212,6 +212,10 @@ on a copy of run 141's build (run 150):
    OPEN  slack        hold/func/FF and hold/shift/FF: -3.5 ps, ing_desc[16] to u_ingress.port_desc[16],
                       1 of 15,878 endpoints; every other setup and hold item met
    OPEN  electrical   slew/func/SS 22 pins over, worst 410.1 ps at wire14375/A; 3 pins at TT and FF
+   OPEN  clocks       port-register skew at SS 67.4 ps against 58.8 (10 of 1,673)
+                      clock-pin slew at TT 157.9 ps at u_crossbar.pair_payload[387] (118 of 6,344)
+   FAIL  levels       both partitions' runs current (148 and 149); the stale acs:levels row, now gone
+   figures: setup_slack_ns=0.046381 hold_slack_ns=-0.003504
 
 =====================================  ===========  ===========
 Sign-off item                          Run 138      Run 150

@@ -45,12 +45,12 @@ derates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS at every level | order partition **SIGNOFF PASS** (27 checks, and with `--release`); bank **SIGNOFF PASS** (27 checks, and with `--release`), and ECO 1 on it **SIGNOFF PASS** (29 checks); top: no verdict, judged in groups on runs 136 and 141: one hold endpoint, slew, clock-tree and die-outline misses open, see below | 59, 60, 123, 125, 130, 138, 150 |
-| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | order partition +8.9 ps; bank +13.2 ps; top met | 59, 123, 150 |
+| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | order partition +8.9 ps; bank +13.2 ps; top +46.4 ps | 59, 123, 150 |
 | Hold at FF, routed | >= 0 | order partition +2.5 ps; bank +3.8 ps; top -3.5 ps at one endpoint (`ing_desc[16]`) | 59, 123, 150 |
 | Global route | no overflow, setup near met | order partition 0, -20.5 ps; bank 0, -3.1 ps (ports read as sign-off reads them); top 0, -8.3 ps | 56, 116, 135 |
 | Routing, DRC, LVS | clean | order partition and bank: 0 router violations, 0 DRC markers in the windows checked, LVS clean; top 0 router violations, routing check, DRC (339 of 1,692 windows, every marker in the rules that stock blocks break) and LVS pass | 59, 123, 136, 138, 139, 143 |
-| Slew | 320 ps data, 60 ps clock pins at TT | order partition met (clock pins 56.6 ps); bank met (data 305.9 ps at SS, clock pins 48.1 ps); top 22 pins at SS up to 410.1 ps, 116 clock pins up to 156.3 ps (run 138) | 59, 123, 150, 138 |
-| Port-register skew | per the limits | order partition 30.0 ps; bank 32.7 ps; top 67.9 ps against 58.8 | 59, 123, 138 |
+| Slew | 320 ps data, 60 ps clock pins at TT | order partition met (clock pins 56.6 ps); bank met (data 305.9 ps at SS, clock pins 48.1 ps); top 22 pins at SS up to 410.1 ps, 118 clock pins up to 157.9 ps | 59, 123, 150 |
+| Port-register skew | per the limits | order partition 30.0 ps; bank 32.7 ps; top 67.4 ps against 58.8 | 59, 123, 150 |
 | Static IR drop | 3% per rail, shared between levels | order partition 0.95%; bank 0.54%; top passes | 59, 123, 138 |
 | Power at the bench's workload | per the limits | order partition 23.1 mW; bank 41.5 mW; top's own cells 14.4 mW | 59, 123, 138 |
 | Sustained dispatch, one-beat releases | >= 1,000 per 1,000 cycles on every seed from 1 to 30 | **missed**: 1,000 with no bubble on the bench's own seed (1) and on 24 more; 999 on seeds 9, 15 and 28, and 1,000 with a bubble after the window on seeds 7 and 18 | bench `test=workload`, 59, 90; `make check-workload-seeds`, 91 |
@@ -116,7 +116,8 @@ Open:
 - The top's sign-off: no whole run has finished. Its LVS passes on run
   136's layout in 611 s (run 143), so the 'tool:' row for its memory is
   gone. The partitions' own whole runs read the top's RTL files, so both
-  ran again on the top's new RTL and pass (runs 148 and 149).
+  ran again on the top's new RTL and pass (runs 148 and 149), and the
+  top's levels check passes with them (run 150).
 - Flat timing across the hierarchy fails by -29.7 ps setup into bank 3
   and -5.7 ps hold from bank 1 into the AXI unit (run 151); the IR-drop share per level is measured but not split;
   the reset-assertion share (own row `reset_assertion_ports`) is met in the
