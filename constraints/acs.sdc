@@ -105,3 +105,30 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Margins of the flow's reading only
+# Sign-off reads this file with SIGNOFF_MODE set and the hand-off views with
+# timing_model_views set, and neither takes these lines, which only make the
+# flow's repair aim further than sign-off's limits. The hand-off copy of this
+# file ends above this block, so it must stay last.
+if {![info exists ::env(SIGNOFF_MODE)] && !([info exists ::timing_model_views] && $::timing_model_views)} {
+    # Hold at the inputs: sign-off found ing_desc[16] 3.5 ps short at FF where
+    # the flow's reading on the same routed wires had kept 5 ps (run 150).
+    set_input_delay {*}$core -min -15 [get_ports {ing_valid ing_desc[*] dsp_credit scan_in[0]}]
+    set_input_delay {*}$core -min -15 $release_inputs
+    set_input_delay {*}$core -min -15 $axi_inputs
+    # Paths from the partitions: flat timing found hold at FF 5.7 ps short
+    # from bank 1's ar_line into the AXI unit (run 151), where the top's
+    # reading of the bank's timing view had met it. An early derate of 0.90 in
+    # place of 0.95 takes about 14 ps off the bank's 270 ps clock-to-output at FF.
+    set_timing_derate -early -cell_delay 0.90 [get_cells {u_bank0 u_bank1 u_bank2 u_bank3 u_order}]
+    # Paths into the partitions: flat timing found setup at SS -29.7 ps from
+    # the top's queue count into bank 3's event port (run 151) where the top's
+    # reading of the bank's view gave +46.4 ps (run 150), 76 ps apart. The
+    # partitions' clock pins take 75 ps more setup uncertainty than the
+    # clock's 35. A pin's uncertainty replaces the clock's, so their hold
+    # uncertainty is set again, or it would be 0.
+    set partition_clocks [get_pins {u_bank0/clk u_bank1/clk u_bank2/clk u_bank3/clk u_order/clk}]
+    set_clock_uncertainty -setup 110 $partition_clocks
+    set_clock_uncertainty -hold 8 $partition_clocks
+}

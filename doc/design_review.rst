@@ -474,3 +474,207 @@ and 22.92 um), the regfile's 2.44 um gap to RAM 3 (unchanged), the top's
 connections by name on its M3 and M5 tracks, the list channel's length from
 bank 0 (about 200 um), the port budgets, the scan chains, the clock pin
 below the channel, the power grid and the ECO 1 patch.
+
+Top outline and flow margins
+----------------------------
+
+The top was 2.16 um wider and taller than its locked outline once the banks
+grew to 85.752 um (runs 148 and 149), so the west strip went from 24.0 to
+21.84 um. The same change added margins that only the flow reads at the end
+of the top's functional SDC, packed the tree's leaves tighter, raised the
+slew margin of the tree and global route repairs, gave the top 12 threads and
+gave the order partition's ECO patch 120 rectification points. It was
+reviewed by reading the scripts, the SDC, the placed layout's logs of the
+top build now running (floorplan, macros and pins), the bank's fast timing
+view, and the previous build's logs and reports. No tool was run for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - O1
+     - The partitions' clock pins get ``set_clock_uncertainty -setup 110``
+       with no hold value. OpenSTA carries a pin's uncertainty in place of
+       the clock's along the clock path, so the hold checks at every
+       partition input would then see no uncertainty instead of 8 ps, and
+       hold repair at the tree and global route stages would stop 8 ps short
+       on exactly the paths that flat timing judges.
+     - medium
+     - Set ``-hold 8`` on the same five pins in the same block, before the
+       tree stage. If the timer does fall back to the clock's value, the
+       line changes nothing.
+     - Hold report of the tree stage, and ``make check-flat`` at FF on the
+       routed levels.
+   * - O2
+     - An instance derate replaces the global early derate of 0.95, it does
+       not multiply it. The bank's fast view gives ``ar_line`` a clock to
+       output of 84 to 114 ps for loads up to 23 fF, so 0.90 takes about 4
+       to 6 ps off, not the 15 ps that the comment states, and the 5.7 ps
+       miss of run 151 may stay.
+     - medium
+     - Give those paths a margin that does not scale with the arc, for
+       example a hold uncertainty of 23 ps (with the setup value of 35 ps
+       set beside it) on the clock pins of the top's registers that the
+       partitions' outputs reach, and drop the derate.
+     - ``make check-flat`` at FF, path from bank 1's ``ar_line`` into the
+       AXI unit.
+   * - O3
+     - The new ``set_max_delay`` bounds end at the gate flops' ``SETN``
+       pins, whose only checks are recovery and removal on the rising edge.
+       The previous build's report shows the path from ``rst_n`` to
+       ``u_rel_ready_gate`` as a rise with a library recovery time. The
+       bounds therefore time the release of ``rst_n``, and the assertion,
+       which is what the budgets are for, is timed only because both edges
+       share the same buffers.
+     - medium
+     - Keep the bounds as a stand-in for the assertion and say so in their
+       comment. The reset assertion check stays the judge.
+     - ``make check-reset-assertion LEVEL=acs`` on the routed top.
+   * - O4
+     - Run 142 also found five wires from a bank's gated outputs taking 434
+       to 551 ps against 326, and ``rst_n`` reaching ``dsp_error`` and
+       ``dsp_unlocked``, which have no gate flop. The change covers neither,
+       so the reset assertion check will still fail. Its 386 ps to the
+       ``rel_ready`` gate flop also means about 530 um from the west pin
+       along the west and north strips, which no run has shown the repair
+       can reach.
+     - medium
+     - Give the five bank output wires a bound of their own, and decide
+       separately how ``dsp_error`` and ``dsp_unlocked`` meet their share.
+       Read the ``rst_n`` endpoints' slack in the tree stage's report before
+       relying on the 386 ps bound.
+     - ``make check-reset-assertion LEVEL=acs``, and the setup report of
+       the tree stage.
+   * - O5
+     - The hand-off rules of the base and ECO revisions copy the top's SDC
+       as it stands, with the margin block. A reader that sets neither
+       ``SIGNOFF_MODE`` nor ``timing_model_views``, such as chip
+       integration, would time the top with the flow's margins and with the
+       -15 ps input minimum, which is not the port budget.
+     - medium
+     - Move the margins to a flow file of their own, read by the stages
+       after the SDC (also where the tree stage reads the SDC again), so
+       that the SDC stays as sign-off and hand-off read it.
+     - None until the next hand-off. The rule was read.
+   * - O6
+     - ``repair_clock_nets`` buffers the wire from a clock's source pin to
+       its first buffer, which here is the 3 um from ``clk`` to
+       ``clk_trunk_pin``. The previous build's tree log has no resizer
+       message at all. Cutting its wire length from 60 to 40 um shortens no
+       leaf, and the comment credits it with that.
+     - low
+     - None needed before the tree. Drop the option change or correct the
+       comment. Only the clustering of 12 sinks over 30 um acts on the
+       leaves.
+     - Tree stage log, and the clock pin slew that sign-off's clock check
+       reports.
+   * - O7
+     - The comment's own figures do not support a 30% slew margin. The link
+       that reached 410.1 ps was under 85% of 320 ps (272 ps) in the
+       estimate, a factor of at least 1.5. At 70% (224 ps) the same factor
+       still gives about 338 ps. The margin also buffers every other net to
+       reach the scan links between the strips.
+     - low
+     - Keep the margin for this build, and read the scan links in the
+       routed top's slew report. If they are still over, buffer the links
+       that cross the partition row where they enter the channels.
+     - Electrical report of the routed top, and sign-off's electrical
+       check.
+   * - O8
+     - The 110 ps setup uncertainty fits the one path measured (bank 3's
+       event port, +46.4 ps in the top's reading against -29.7 ps flat), but
+       it applies to every input of all five partitions. It includes the
+       flop to flop paths between partitions of up to 250 um, and it leaves
+       less room for hold buffers, since the global route's hold repair runs
+       with no setup margin.
+     - low
+     - None before the tree. If the tree stage leaves partition inputs that
+       repair cannot close, set the extra uncertainty on bank 3 only.
+     - Setup report of the tree and global route stages, endpoints at
+       partition pins.
+   * - O9
+     - The outline holds with 0.088 um to spare: 21.84 + 4 x 85.752 + 47.304
+       + 5 x 10 + 2 x 1.08 = 464.312 um, rounded up to 215 steps of 2.16 um
+       (464.40). The comment gives 464.27 um. The formula counts five
+       channels, but the row has four, and the fifth is the 9.07 um gap east
+       of bank 3. One more 0.432 um step in the bank's width makes the die
+       466.56 um again. The floorplan document ("Outlines") still derives
+       the die from a 24 um strip and an 84.89 um bank.
+     - low
+     - Derive the die from the locked outline and fail when the row does not
+       fit, instead of rounding up from the row. Correct the comment and the
+       floorplan document.
+     - Floorplan log of this build (die 464.400 x 349.920 um), and the
+       sign-off die limits.
+   * - O10
+     - The north strip drops from 64.80 to 62.64 um, so the band between the
+       row (top at 276.20 um) and the keep-out (from 304.92 um) drops from
+       30.88 to 28.72 um. Bank 3 is upright, so its context pins at 432.8 to
+       453.8 um lie under the keep-out and leave west through that band on
+       the low layers.
+     - low
+     - None. The previous global route had no overflow.
+     - Congestion map of the top's global route.
+
+Cases that held. The die height is 0.75 x 464.40 = 348.30 um, rounded up to
+349.92 um, and the strips are 62.64 and 53.44 um, above their minima of 45 and
+35 um. The south strip and the row's height are unchanged. The floorplan log
+of this build agrees and gives the strips 6.1% of their area against the limit
+of 50%. The row starts at 23.33 um, so the west strip's rows end at 22.25 um.
+The ``clk`` trunk stands at 12.20 um and the ``ring_clk`` trunk at 16.20 um,
+whose 0.972 um buffers end 5.07 um short of the rows' edge. The west pins keep
+their fractions of the edge, which depend on the die height only. They stand
+0.795 um (ingress), 3.110 um (clocks, resets and scan) and 1.361 um (ring)
+apart, all beside the row. Only the floorplan and macro stages read the
+strip's width, and the tree stage places the trunks from the placed row. In the
+SDC, the -15 ps minimum replaces the earlier one at the same reference pin,
+which the sign-off helper allows. A ``-from`` and ``-to`` maximum delay
+overrides the ``-from`` one on ``rst_n``. Every named instance and pin exists
+in the top's netlist. Sign-off sets ``SIGNOFF_MODE`` in every mode, and so do
+the flat timing and reset assertion scripts. The hand-off Liberty sets
+``timing_model_views``. The bank's and the top's patch command lines, and so
+their stage keys, are unchanged, since an empty ``--points`` leaves only
+blanks that the shell drops. Twelve threads fit the machine's 15 CPUs, because
+the top is built after the partitions. Every stage key of the top changes with
+them, so its results are not comparable with the runs on 8 threads.
+
+Outcome. O1 was confirmed in an OpenSTA session on run 141's database, in
+which the hold check at ``u_bank3/evt_valid`` had no uncertainty line. The
+block now sets ``-hold 8`` on the five pins, and the same check then showed
+8.0 ps. This was done before the tree stage of run 154. For O2, the routed
+hand-off view that the top reads from its tree stage on gives ``ar_line[0]``
+272.8 to 393.3 ps at FF, so the derate takes about 14 ps off, and its comment
+now says so. The derate stays, and flat timing judges it. O3 stands as a
+limit of the stand-in, and the reset assertion check stays the judge. For
+O4, the check now holds ``dsp_unlocked`` and ``dsp_error`` to the share of
+``dsp_valid``, whose gate flop closes them (floorplan, "Port budgets"). The
+five bank output wires have no bound yet. For O5, the hand-off rules write
+the top's SDC without the block instead, since a new file would have changed
+every stage of the running build. O6 was wrong. With 40 um the tree stage put
+a buffer into every 45 um segment of the trunks and legs, the top's registers
+took ``clk`` at 1,162.1 ps at SS against 935.4 ps in run 141, and the outer
+banks 140 ps after the inner ones (run 152, stopped in its tree stage). The
+limit is back at 60 um for run 154. The bounds from ``rst_n`` to the gate flops' set
+pins (O3, O4) pulled the ``dsp_valid`` and ``rel_ready`` gate flops away from
+their pins in placement. The tree stage of run 154 brought ``rst_n`` to the
+``dsp_valid`` gate flop in 489.1 ps (887.3 ps on run 141's routed wires, read
+in the flow's setting) and to the ``rel_ready`` one in 530.4 ps, still 87.9 and
+146.5 ps over the bound, but left ``dsp_unlocked``, ``dsp_error`` and
+``dsp_valid`` 217.7 to 240.6 ps and ``rel_ready`` 88.5 ps short of their
+output budgets, so run 154 was stopped and the bounds were removed for
+run 155. The reset assertion at the top needs a reset distribution as fast as
+the clock trunks, with the gate flops kept at their pins. O7 to O10 stand as written, and the
+comment of O9 is corrected in the floorplan document, not yet in the
+settings file, whose change would have restarted the build.
+
+We did not check the following. How the clustering changes the tree's depth,
+the chains' lengths and hold across the partition boundary, which the tree
+stage will show. Whether the timer derates the partitions' clock tree path
+values. Whether 120 rectification points stay within the ECO's limit of 2% of
+the order partition's cells. The OpenSTA behaviour behind O1 and O2 is taken
+from how we understand the timer, not from a session.

@@ -41,7 +41,7 @@ rectangles. A partition's width then follows from its area:
    W = \frac{A_{macros} + A_{cells} / u}{H - 2m} + 2m
 
 where ``m`` is the 1.08 um margin between die and core edge. The top's width
-is the row: a 24 um west strip, four banks, the order partition and five
+is the row: a west strip, four banks, the order partition and five
 channels of 10 um. The 4:3 outline fixes the die height from that width, and
 the strips take what is left after the row and its two channels. A taller row
 makes the partitions narrower and the die smaller, so we take the tallest row
@@ -56,6 +56,14 @@ row would be 224.64 um and the die about 5% smaller. Because the bank's area
 has moved by up to 20% between netlists, we keep 211.68 um until RTL freeze
 and derive the height once more from the frozen netlists. The figures below
 are from the current synthesis.
+
+After the port bands and line RAM columns the routed bank is 85.752 um wide,
+and with a 24 um west strip the row rounded up to a die of 466.56 x 352.08 um,
+one 2.16 um step over the outline. The west strip is now 21.84 um. The row
+and its margins then take 21.84 + 4 x 85.752 + 47.304 + 5 x 10 + 2 x 1.08 =
+464.312 um, which rounds up to the outline's 464.40 um with 0.088 um to
+spare, so any growth of a bank's width must come out of the west strip again.
+The fifth channel of the sum is the gap east of bank 3.
 
 ===================  ==========  ============  ===========  ===============  ==============
 Level                Cells       Cell area     Macro area   Outline (um)     Utilisation
@@ -464,7 +472,9 @@ cluster, the fabric stop and the chip's ring, whose resets are applied
 together with the scheduler's. Their share counts from the top's reset pin and is the period less
 the port's output delay: 706 ps for ``ing_ready``, 646 ps for the AXI4
 outputs, 536 ps for ``dsp_valid`` and ``rel_ready``, and 6,000 ps for
-``ring_out_valid``.
+``ring_out_valid``. The dispatch flags ``dsp_unlocked`` and ``dsp_error`` are
+the payload's bits ANDed with the gated ``dsp_valid``, so they close with its
+gate flop and take its 536 ps.
 
 Sign-off does not time preset and clear arcs to outputs, so our own check
 (``make check-reset-assertion``) reads each routed level at the slow corner

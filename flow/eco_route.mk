@@ -42,8 +42,13 @@ define eco_patch
 	  --outputs $(ECO_FLOW)/$(1)/patch.tcl \
 	  -- $(FLOW_PYTHON) $(CURDIR)/flow/eco/cones.py --base $(ECO_FLOW)/$(1)/base.v --eco $(ECO_FLOW)/$(1)/1_synth.v \
 	    --liberty $(call eco_liberty) $(2) --prefix $(ECO_PREFIX_$(1)) \
-	    --out $(ECO_FLOW)/$(1)/patch.tcl --report $(ECO_FLOW)/$(1)/cones.txt
+	    --out $(ECO_FLOW)/$(1)/patch.tcl --report $(ECO_FLOW)/$(1)/cones.txt $(if $(ECO_POINTS_$(1)),--points $(ECO_POINTS_$(1)))
 endef
+
+# Most rectification points of a level's patch, where cones.py's 40 are too
+# few: ECO 2's threshold compare changes 84 sinks of the order partition, and
+# most of them take a point of their own (40 points left 44 sinks wrong, run 153).
+ECO_POINTS_acs_order = 120
 
 # The change on a copy of the routed database, its route, a threshold swap
 # on the slew that the route leaves, then the final stage of the base flow
@@ -109,7 +114,7 @@ define eco_handoff
 	    SPEF_IN=$(ECO_FLOW)/$(1)/17_final.spef VIEW=$(view) CORNERS=$(if $(filter lef,$(view)),slow,$(view)) FLOW_BUILD=$(ECO_FLOW) \
 	  -- $(OPENROAD_RUN) $(SCRIPTS)/handoff.tcl$(newline))
 	cp $(ECO_FLOW)/$(1)/17_final.spef $(ECO_FLOW)/$(1)/handoff/$(1).spef
-	cp $(call flow_sdc,$(1)) $(ECO_FLOW)/$(1)/handoff/$(1).sdc
+	sed '/^# Margins of the flow.s reading only/,$$d' $(call flow_sdc,$(1)) > $(ECO_FLOW)/$(1)/handoff/$(1).sdc
 endef
 
 .PHONY: eco-order eco-bank eco-top eco-top-layout eco-top-copy eco-all

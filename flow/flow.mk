@@ -3,10 +3,13 @@
 
 FLOW_BUILD := $(CURDIR)/build/flow
 # Threads are pinned per level, because placement differs with their number.
-# The bank, the largest partition and the last to route, takes 8.
+# The bank, the largest partition and the last to route, takes 8. The top
+# takes 12: it is built alone once the partitions are routed, and on 8 its
+# detailed route and the hold ECO's route again took 98.5 and 104 minutes
+# (runs 136 and 141).
 THREADS_acs_bank = 8
 THREADS_acs_order = 4
-THREADS_acs = 8
+THREADS_acs = 12
 FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
 STAGE = $(FLOW_PYTHON) $(CURDIR)/flow/scripts/stage.py
 

@@ -36,7 +36,8 @@ endef
 # folder of the views, folder of the stamps and logs, and for a top the folder
 # that holds its partitions' views. The Liberty is written from a copy of the
 # functional SDC without set_driving_cell, since the timing model counts a
-# port's driving cell into every arc and the top brings its own drivers.
+# port's driving cell into every arc and the top brings its own drivers. The
+# hand-off SDC leaves out the top's block of margins for the flow's reading.
 HANDOFF_VIEWS = lef slow typical fast
 HANDOFF_THREADS ?= 4
 HANDOFF_RUN = openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
@@ -52,7 +53,8 @@ define handoff_views
 	  --env LEVEL=$(1) SDC=$(4)/$(1)_views.sdc ODB_IN=$(2)/17_final.odb VIEW=$(view) VIEW_DIR=$(3) REPORT_DIR=$(4) \
 	    CORNERS=$(if $(filter lef,$(view)),slow,$(view)) $(if $(5),FLOW_BUILD=$(5)) \
 	  -- $(HANDOFF_RUN) $(SCRIPTS)/handoff.tcl$(newline))
-	cp $(CURDIR)/constraints/$(1).sdc $(CURDIR)/constraints/$(1)_shift.sdc $(3)/
+	sed '/^# Margins of the flow.s reading only/,$$d' $(CURDIR)/constraints/$(1).sdc > $(3)/$(1).sdc
+	cp $(CURDIR)/constraints/$(1)_shift.sdc $(3)/
 endef
 
 define newline

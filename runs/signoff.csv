@@ -67,17 +67,17 @@ acs_order_eco,bench_steady_end_ns,6940.2
 acs_order_eco,bench_steady_start_ns,5529
 acs_order_eco,bench_two_beat_dispatch_per_kcycle,500
 acs_order_eco,bench_workload_bubbles,0
-acs_order_eco,cell_area_um2,3604.54
+acs_order_eco,cell_area_um2,3608.89
 acs_order_eco,core_area_um2,9458.57
 acs_order_eco,die_area_um2,10013.3
-acs_order_eco,eco_cells_changed,277
+acs_order_eco,eco_cells_changed,280
 acs_order_eco,excepted_endpoints,1192
 acs_order_eco,exceptions,14
 acs_order_eco,hold_slack_ns,0.002428
 acs_order_eco,max_delays_ns,1.176
 acs_order_eco,period_ns,1.176
-acs_order_eco,power_mw,23.1211
-acs_order_eco,setup_slack_ns,0.008857
+acs_order_eco,power_mw,23.1216
+acs_order_eco,setup_slack_ns,0.008744
 acs_order_eco,synth_cells,22374
 acs_order_eco,timed_endpoints,19936
-acs_order_eco,wire_length_um,175436
+acs_order_eco,wire_length_um,175631

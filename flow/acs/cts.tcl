@@ -219,13 +219,21 @@ clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -sink_clustering_max_diameter 50 \
+  -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 30 \
   -repair_clock_nets \
   -clk_nets [join $tree_nets]
 
 # The north strip's registers include the spare flops, about 50 um apart
 # along the strip, and the builder hung them on leaf nets over 200 um long
-# (508 ps of slew at SS at global route in trial run 85).
+# (508 ps of slew at SS at global route in trial run 85). With clusters of up
+# to 31 sinks over 50 um and wires cut at 60 um, the crossbar's pair-register
+# leaves still spanned up to 108 um, and 118 of 6,344 clock pins had more
+# than the 60 ps of slew allowed at TT, up to 157.9 ps at
+# u_crossbar.pair_payload[387] (run 150). Clusters of at most 12 sinks over
+# 30 um shorten those leaves. The wire limit stays above the trunks' 45 um
+# buffer pitch: at 40 um it put a buffer into every trunk and leg, and the
+# outer banks' clock came 140 ps after the inner ones (run 152, stopped).
 repair_clock_nets -max_wire_length 60
 global_connect
 detailed_placement
@@ -672,7 +680,10 @@ report_checks -corner fast -path_delay min -group_path_count 5 -format full_cloc
 # scan links between the two miss hold by up to 200 ps. Hold repair ran out
 # of buffers at the default fifth of the cells (RSZ-0060, 7,875 buffers), so
 # it may add up to half.
-repair_design -slew_margin 15 -cap_margin 10
+# Slew margin of 30%: with 15%, scan links between the strips that the
+# repair had held under 85% of the limit in its estimate reached 410.1 ps
+# against 320 on run 141's routed wires (run 150).
+repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 25 -skip_last_gasp
 repair_timing -hold -hold_margin 5 -max_buffer_percent 50
 

@@ -32,7 +32,9 @@ report_checks -corner fast -path_delay min -group_path_count 20 -format full_clo
 # pass after 20 minutes at -131 ps; with a tree for each strip (trial run
 # 44) it met 1,469 endpoints, took 18 minutes on four threads with 2,437
 # buffers, and left -24.5 ps on clk.
-repair_design -slew_margin 15 -cap_margin 10
+# A slew margin of 30%, as in the clock tree stage: with 15%, scan links
+# between the strips reached 410.1 ps against 320 on the routed wires (run 150).
+repair_design -slew_margin 30 -cap_margin 10
 repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 20
 
 # Setup on the route's wires. The tree stage repaired setup on placement

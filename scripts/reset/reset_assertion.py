@@ -14,11 +14,15 @@ SESSION_SECONDS = 3600
 
 # Shares in ps from the Sandalwood-ACS floorplan, "Port budgets": a partition's
 # from its reset pin to a gated output, the top's own outputs against their
-# output delays, and the top's wire from a partition's gated output.
+# output delays, and the top's wire from a partition's gated output. The
+# dispatch flags are ANDed with the gated dsp_valid and close with its gate
+# flop, so they take its share.
 PARTITION_SHARE = {"rst_n": 600, "ring_rst_n": 3000}
 TOP_SHARE = {
     "ing_ready": 706,
     "dsp_valid": 536,
+    "dsp_unlocked": 536,
+    "dsp_error": 536,
     "rel_ready": 536,
     "axi_arvalid": 646,
     "axi_awvalid": 646,

@@ -1,0 +1,116 @@
+The top on its outline, ECO 2 rectified (runs 152 to 160)
+==========================================================
+
+Run 141's top was 466.56 x 352.08 um against the locked outline of
+464.40 x 349.92 um, because the floorplan rounds the die up from the row of
+partitions and the banks had grown to 85.752 um. Its sign-off groups (run
+150) and flat timing (run 151) also left these misses:
+
+.. code-block:: text
+
+   hold/func/FF   -3.5 ps at ing_desc[16] into u_ingress.port_desc[16]
+   slew/func/SS   22 pins over 320 ps, worst 410.1 ps at wire14375/A
+   port_skew      67.4 ps against 58.8 at u_release.u_rel_ready_gate (10 of 1,673)
+   clock slew/TT  157.9 ps against 60 at u_crossbar.pair_payload[387] (118 of 6,344)
+   flat setup     -29.7 ps, u_ingress.g_bank[3].u_queue.count[1] -> u_bank3 event port
+   flat hold      -5.7 ps, u_bank1/ar_line -> u_axi read request places
+
+Changes
+-------
+
+The west strip is 21.84 um instead of 24.0 um, which gives the outline
+(floorplan, "Outlines"). Its review by reading is in the design review,
+"Top outline and flow margins".
+
+The slew miss is a scan link from the ingress queue in the south strip to
+the crossbar's pair registers in the north strip. It runs from a channel
+over bank 0 into the west strip and up, about 180 um on one net driven by
+a BUFx24. Both repairs of the top (tree stage and global route) now keep a
+slew margin of 30% instead of 15%.
+
+The clock pins over the slew limit hang on leaves of the crossbar's pair
+registers, where the tree builder made leaf nets of up to 31 sinks spanning
+up to 108 um. Its clusters are now at most 12 sinks over 30 um.
+
+The top's SDC has a block at its end that only the flow reads. It gives the
+inputs a minimum delay of -15 ps, an early derate of 0.90 on the partitions'
+arcs (the bank's clock to ``ar_line`` is 272.8 to 393.3 ps at FF in its
+hand-off view), and 110 ps of setup uncertainty at the partitions' clock pins,
+75 ps more than the clock's, for the 76 ps between the top's reading of the
+bank's view and flat timing on the path into bank 3. The hand-off copy of the
+SDC leaves the block out.
+
+Stopped runs
+------------
+
+Run 152 cut clock wires at 40 um instead of 60 um. That put a buffer into
+every 45 um segment of the trunks and legs:
+
+.. code-block:: text
+
+   run 141  cts: clk at slow, top registers 935.4 ps (840.8 to 1072.4), u_bank0 982.1, u_bank1 986.0
+   run 152  cts: clk at slow, top registers 1162.1 ps (1075.9 to 1300.3), u_bank0 1196.1, u_bank1 1202.3
+            cts: clk at SS/FF: ... u_bank0 1074.2/564.7, u_bank1 936.2/497.0, u_order 799.9/419.0
+
+It was stopped in its tree stage, and the limit is 60 um again.
+
+Run 154 also bounded ``rst_n`` to the top's gate flops in the flow's reading
+(386 ps to the ``dsp_valid`` and ``rel_ready`` gate flops, 556 ps to
+``ing_ready``'s and 496 ps to the AXI ones), for the reset assertion misses
+of run 142. Placement then pulled the gate flops toward the west pin, away
+from the north pins that they drive:
+
+.. code-block:: text
+
+   rst_n -> u_crossbar.u_dsp_valid_gate.u_gate/SETN   489.1 ps   (887.3 ps on run 141's wires)
+   rst_n -> u_release.u_rel_ready_gate.u_gate/SETN    530.4 ps
+   u_crossbar.u_dsp_valid_gate.u_gate -> dsp_unlocked  -240.6 ps setup
+   u_crossbar.u_dsp_valid_gate.u_gate -> dsp_valid     -217.7 ps setup
+   u_release.u_rel_ready_gate.u_gate -> rel_ready      -88.5 ps setup
+
+It was stopped after its tree stage, and the bounds are gone. The reset
+assertion needs a reset distribution as fast as the clock trunks, with the
+gate flops left at their pins.
+
+ECO 2 by rectification (runs 153 and 156)
+-----------------------------------------
+
+The ECO 2 layout in the build was not of the current ECO flow: since runs 73
+and 74, ``flow/eco/cones.py`` had moved from copying whole cones to
+rectification for ECO 1 (run 121), and ECO 2 had not been built with it.
+``make eco-order`` (run 153) first stopped in its cones stage:
+
+.. code-block:: text
+
+   cones: 5247 sinks, 84 changed, 2 of them found by proof, 0 undecided, 16 patterns from counterexamples
+   cones: point 40 net _05319_: 1 of 44 wrong sinks set right, eco net _05220_, about 1 gates
+   cones: FAIL, 40 rectification points leave sinks wrong in simulation
+
+The threshold compare changes 84 sinks, and most of them take a point of
+their own, so the order partition's patch now has up to 120 points
+(``ECO_POINTS_acs_order``). The bank's command line is unchanged. With it:
+
+.. code-block:: text
+
+   cones: attempt 6, 83 points, 167 nets reused, 0 of them not proved equal
+   cones: the written patch on the database netlist, 5307 sinks compared by proof, 0 not proved equal
+   eco: 277 gates and 26 flops copied in, 88 dead cells swept
+   eco: 279 cells added, 1 moved, 1 resized, 88 removed, 804 nets to route again
+
+The route of the ECO's nets stopped once on ``DRT-1231`` at a scan pin of the
+ring node (``mirror_values[248]``), and the route script destroyed those
+nets' wires and ran again as it is written to. It ended with 396 violations
+after its tenth pass, and the final stage read -2.1 ps setup and -4.7 ps
+hold. ``signoff run --record`` on it (run 156) gave SIGNOFF PASS with 29
+checks:
+
+=================================  ==============  ==============
+Figure                             Run 73          Run 156
+=================================  ==============  ==============
+Cells added plus moved (max 481)   277             280
+Setup at SS                        +8.9 ps         +8.7 ps
+Hold at FF                         +2.4 ps         +2.4 ps
+Router violations (sign-off)       0               0
+DRC markers outside stock rules    0               0
+Cell area                          3,605 um2       3,609 um2
+=================================  ==============  ==============
