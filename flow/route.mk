@@ -16,10 +16,12 @@ endef
 # near the slew limit move to a faster threshold, as in the ECO flow
 # (flow/eco/slew.tcl); the bank sets it (trials: runs 103 to 105 and 113 to
 # 115 in runs/17_bank_port_bands.rst, run 116 in
-# runs/18_bank_clocks_budgets.rst).
+# runs/18_bank_clocks_budgets.rst). Argument 6 names a script that edits the
+# routed database ahead of that ECO, whose route takes its changes up.
 define detail_route_and_finish
 	$(call openroad_stage,$(1),15_global_route,16_detail_route,$(call level_script,$(1),droute))
-	$(if $(5),$(call openroad_stage,$(1),16_detail_route,16_eco,$(SCRIPTS)/eco_hold.tcl,$(2),$(4)))
+	$(if $(6),$(call openroad_stage,$(1),16_detail_route,16_repeaters,$(6),$(2),$(4)))
+	$(if $(5),$(call openroad_stage,$(1),$(if $(6),16_repeaters,16_detail_route),16_eco,$(SCRIPTS)/eco_hold.tcl,$(2),$(4)))
 	$(if $(5),$(call openroad_stage,$(1),16_eco,16_slew,$(CURDIR)/flow/eco/slew.tcl,$(2),$(4)))
 	$(call openroad_stage,$(1),$(if $(5),16_slew,16_detail_route),16_vt,$(SCRIPTS)/vt_swap.tcl,$(2),$(4))
 	$(call openroad_stage,$(1),16_vt,17_final,$(SCRIPTS)/finish.tcl,$(2),$(4))
@@ -110,7 +112,7 @@ route-top:
 	ln -sfn ../acs_order/handoff $(ROUTED_VIEWS)/acs_order
 	ln -sfn ../acs $(ROUTED_VIEWS)/acs
 	$(call clock_and_global_route,acs,$(ROUTED_VIEW_FILES),FLOW_BUILD=$(ROUTED_VIEWS))
-	$(call detail_route_and_finish,acs,$(ROUTED_VIEW_FILES),$(PARTITION_GDS),FLOW_BUILD=$(ROUTED_VIEWS),eco)
+	$(call detail_route_and_finish,acs,$(ROUTED_VIEW_FILES),$(PARTITION_GDS),FLOW_BUILD=$(ROUTED_VIEWS),eco,$(CURDIR)/flow/acs/repeaters.tcl)
 
 # The top up to its global route, where a change is judged
 groute-top:

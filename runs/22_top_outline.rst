@@ -72,6 +72,62 @@ It was stopped after its tree stage, and the bounds are gone. The reset
 assertion needs a reset distribution as fast as the clock trunks, with the
 gate flops left at their pins.
 
+Global route (runs 155 and 159)
+-------------------------------
+
+Run 155 placed the top without the reset bounds (setup +49.0 ps after the
+placement repair) and built its tree. The tree put the top's registers at
+861.9 ps at SS (778.7 to 954.4 ps) and the partitions at 898.2 to 922.4 ps,
+against 935.4 ps and 982.1 to 989.5 ps in run 141, and its repair left
++25.4 ps setup and -2.95 ps hold in the flow's reading. Its global route had
+no overflow. Before repair it read -166.7 ps into bank 3's event port, where
+the last net ran 174.7 ps with 529 ps of slew, and -141.9 ps of hold on the
+crossbar's scan links. The slew repair at 30% inserted 2,753 buffers in
+1,800 nets (983 in 897 nets at 15% in run 141) and took about 28 minutes.
+The hold pass that followed then ran for 30 minutes without a line of
+progress. A stack sample showed why:
+
+.. code-block:: text
+
+   #1  grt::FastRouteCore::getOverflow2Dmaze(int*, int*)
+   #4  grt::GlobalRouter::updateDirtyRoutes(bool)
+   #5  est::EstimateParasitics::updateParasitics()
+   #6  rsz::RepairHold::makeHoldDelay(...)
+
+Every buffer that the hold repair tried routed the dirty nets again. In run
+141 the same passes had stopped early (15 and 36 buffers), so the global
+route now repairs slew and setup only, and hold is repaired in the tree stage
+and on the routed database. Run 159 is that global route:
+
+.. code-block:: text
+
+   Total         13006677       2119038           16.29%             0 /  0 /  0
+   worst slack max 6.09
+   worst slack min -57.96
+
+Setup is read with the flow's margins, so the worst path (bank 3's event
+port) has about 81 ps in sign-off's reading. The worst hold is at the
+``ing_desc`` inputs with their -15 ps minimum. Two pins were still over the
+slew limit (``wire14359/A`` 418.1 ps and ``wire14379/A`` 412.8 ps). Both are
+scan links whose route goes from a buffer just south of bank 0 down into the
+south strip, west along it on M2 and up the west strip on M3, about 220 um:
+
+.. code-block:: text
+
+   net25778  wire25781 (106.2, 61.8) -> wire14359 (21.6, 173.1)
+     guides  M3 (107.2..107.7, 47.9..62.1), M2 (20.5..98.6, 47.3..47.9), M3 (20.5..21.1, 47.3..173.3)
+
+The resizer had put that buffer on the straight line over bank 0 and the
+router took the net round it. A new stage before the hold ECO on the routed
+database (``flow/acs/repeaters.tcl``) extracts the route, finds the two-pin
+nets over 95% of the limit at SS, and puts a buffer at the middle of each
+one whose guides run over 150 um. The hold ECO's route then takes those
+nets up with its own. Its trial on run 141's route found 102 such nets and
+buffered 32, and legalised them within 5.5 um. In the first version of the
+trial the incremental route started after the buffers were in, and the new
+nets had no guides, so it now starts before them (each new net then had 7 to
+10 guides).
+
 ECO 2 by rectification (runs 153 and 156)
 -----------------------------------------
 
@@ -114,3 +170,12 @@ Router violations (sign-off)       0               0
 DRC markers outside stock rules    0               0
 Cell area                          3,605 um2       3,609 um2
 =================================  ==============  ==============
+
+ECO 1 on the top's new RTL (run 158)
+------------------------------------
+
+ECO 1's whole run (run 130) read the top's RTL from before the change of
+commit ``ac8f88c``, as the partitions' own runs did. ``make eco-bank`` found
+every stage of run 127's layout up to date, and ``signoff run`` on it (run
+158, three jobs) gave SIGNOFF PASS with 30 checks and the same figures as
+run 130: setup +13.9 ps, hold +3.8 ps, 31 cells added and 1 moved.

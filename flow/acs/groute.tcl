@@ -27,15 +27,9 @@ report_checks -corner fast -path_delay min -group_path_count 20 -format full_clo
   -fields {slew cap fanout} -digits 1 > $report_dir/groute_unrepaired_hold.rpt
 
 # Repair
-# Slew and capacitance first, then hold on the route's parasitics. With one
-# tree over both strips (run 34) hold repair here had not finished its first
-# pass after 20 minutes at -131 ps; with a tree for each strip (trial run
-# 44) it met 1,469 endpoints, took 18 minutes on four threads with 2,437
-# buffers, and left -24.5 ps on clk.
 # A slew margin of 30%, as in the clock tree stage: with 15%, scan links
 # between the strips reached 410.1 ps against 320 on the routed wires (run 150).
 repair_design -slew_margin 30 -cap_margin 10
-repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 20
 
 # Setup on the route's wires. The tree stage repaired setup on placement
 # estimates only, and the paths across the partition row grew by up to 250 ps
@@ -43,8 +37,11 @@ repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 20
 repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal -repair_tns 20
 report_worst_slack -min
 
-# Hold once more, because the setup pass also speeds up short paths
-repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 20
+# Hold is repaired in the tree stage and on the routed database, not here. On
+# the route's parasitics every buffer that the repair tried routed the dirty
+# nets again, and with the flow's margins the first pass had not ended after
+# 30 minutes at -141.9 ps (run 155, stopped). In run 141 the two passes here
+# had added only 15 and 36 buffers.
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair.rpt -verbose

@@ -34,10 +34,10 @@ hold repaired on the routed database); the top's are from `signoff run --only` i
 143 and 144) on the layout of `make route-top` at commit `ac8f88c` (run 136),
 and for setup, hold and slew from `signoff run --only` (run 150) on the
 layout of `make route-top` at commit `b634e62`, which repairs hold on the
-routed database (run 141), with `make check-flat` on it (run 151); ECO 2's from `signoff run`
-at commit `6d9d64a` (runs 73 and 74); ECO 1's from `signoff run` (run 130,
-at commit `ae9cefb` with its pending row removed) on the layout of `make
-eco-bank` on the signed-off bank (run 127). Routed figures
+routed database (run 141), with `make check-flat` on it (run 151); ECO 2's from `signoff run --record` (run 156) on the layout of `make
+eco-order` at commit `4f1f929` (run 153); ECO 1's from `signoff run` (run
+158, at commit `4f1f929`) on the layout of `make eco-bank` on the
+signed-off bank (run 127). Routed figures
 are from `signoff run` in both modes with extracted parasitics, setup at SS
 (0.63 V, 100 C) and hold at FF, with 35 ps of setup uncertainty and 5%
 derates.
@@ -66,8 +66,8 @@ derates.
 | Keep-out, north-east | 45 x 45 um, no cells, no M1-M4 | no cell and no M1-M4 shape after the top's clock tree | run 27, layout check |
 | Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner | func SS setup -29.7 ps (2 endpoints); func FF hold -5.7 ps (24 endpoints); every port net joined | `make check-flat`, run 151 |
 | Scan chains | every flop on a chain, shift through every chain | order partition 4,469 and 319 flops shifted on its routed database (run 59); bank 8,705 and 311 (run 126); top 43,812 and 1,916 placed (run 26) | `make check-scanshift` |
-| ECO 2, order partition | equivalent to its patched RTL, at most 2% of cells added or moved, SIGNOFF PASS | **SIGNOFF PASS**: equivalent, 275 cells added and 2 moved (at most 481 each), setup +8.9 ps, hold +2.4 ps, routing, DRC and LVS clean, base clock tree unchanged but for its 20 new sinks | 73, 74 |
-| ECO 1, bank | as ECO 2 | **SIGNOFF PASS**: equivalent to its patched RTL, 31 cells added and 1 moved (at most 793 together), setup +13.9 ps, hold +3.8 ps, routing, DRC and LVS clean, base clock tree kept | 127, 130 |
+| ECO 2, order partition | equivalent to its patched RTL, at most 2% of cells added or moved, SIGNOFF PASS | **SIGNOFF PASS**: equivalent, 279 cells added and 1 moved (280 of at most 481), setup +8.7 ps, hold +2.4 ps, routing, DRC and LVS clean, base clock tree unchanged but for its 20 new sinks | 153, 156 |
+| ECO 1, bank | as ECO 2 | **SIGNOFF PASS**: equivalent to its patched RTL, 31 cells added and 1 moved (at most 793 together), setup +13.9 ps, hold +3.8 ps, routing, DRC and LVS clean, base clock tree kept | 127, 158 |
 
 ## What is closed and what is open
 
@@ -84,8 +84,8 @@ minimum delays, the die outline, the scan chains through the whole
 hierarchy, the ECO patches and their tests, and the order partition, which
 `signoff run` passes whole and with `--release` (runs 59 and 60) and whose
 own checks (scan shift, layout targets) pass, and ECO 2 on it, which
-`signoff run` passes whole (runs 73 and 74). ECO 1 on the bank passes
-`signoff run` whole too (run 130). The bank passes `signoff run`
+`signoff run` passes whole (run 156). ECO 1 on the bank passes
+`signoff run` whole too (run 158). The bank passes `signoff run`
 whole (run 123) and its own checks (scan shift, layout targets, reset
 assertion, run 126). Its port chains are dealt out over the rows along each
 edge at 55% ([runs/17_bank_port_bands.rst](runs/17_bank_port_bands.rst)),
@@ -123,16 +123,15 @@ Open:
   the reset-assertion share (own row `reset_assertion_ports`) is met in the
   order partition (run 76) and the bank (run 126) and missed at the top
   (run 142).
-- ECO 2 has not been judged again since runs 73 and 74. The last sign-off
-  report in this build's ECO 2 folder, from a run that no record names,
-  failed on its clock tree, routing, LVS and setup, and the top's ECO
-  revision reads that report for its levels check.
-- The ECO revision of the top has not been judged. ECO 1 on the bank
-  passes `signoff run` whole (run 130): its patch changes nine nets and
-  inputs of the signed-off bank (35 gates and 3 spare flops), every signal
-  net is routed again around it, and a threshold swap by slack closes the
-  four logic levels that it adds in the tag loop
-  ([runs/20_eco1_rectification.rst](runs/20_eco1_rectification.rst)).
+- The ECO revision of the top has not been judged. Both partitions' ECO
+  revisions pass `signoff run` whole on the top's current RTL. ECO 2 was
+  built again with the rectifying patch flow (run 153: 83 points, 279
+  cells added) and passes (run 156). ECO 1 passes again (run 158): its
+  patch changes nine nets and inputs of the signed-off bank (35 gates and
+  3 spare flops), every signal net is routed again around it, and a
+  threshold swap by slack closes the four logic levels that it adds in the
+  tag loop ([runs/20_eco1_rectification.rst](runs/20_eco1_rectification.rst),
+  [runs/22_top_outline.rst](runs/22_top_outline.rst)).
 - The sustained rate over seeds 1 to 30 (own row `workload_seeds`), a fault
   of the bank's tag loop described under "Known weaknesses". The RTL stays
   as it is while the bank is laid out.
