@@ -128,6 +128,16 @@ trial the incremental route started after the buffers were in, and the new
 nets had no guides, so it now starts before them (each new net then had 7 to
 10 guides).
 
+Detailed route (run 160)
+------------------------
+
+``make route-top`` on run 159's global route, 12 threads. The detailed route
+started at 25,089 violations after its first pass (25,914 in run 136) and
+ended with none after 71.4 minutes, at a peak of 26.4 GB. The repeater stage
+then found 33 two-pin nets over 95% of the slew limit at SS and put a buffer
+into 20 of them, legalised within 3.5 um, and the hold ECO on the routed
+database followed.
+
 ECO 2 by rectification (runs 153 and 156)
 -----------------------------------------
 

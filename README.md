@@ -61,7 +61,7 @@ derates.
 | Cells, top's own logic | <= 20,000 (10,000 planned) | 18,747 synthesised; 40,563 instances routed, the five partitions among them, taps and fillers aside | 138, 141 |
 | Utilisation at start | bank 46%, order partition 50% | 45.8%, 49.7% | layout check, 32, 59 |
 | Channels between partitions | <= 12 um | 10.152 um, all four | run 27, layout check |
-| Die | 464.40 x 349.92 um, 4:3, long side east-west | **missed**: 466.56 x 352.08 um, one 2.16 um grid step over in each direction | 138 |
+| Die | 464.40 x 349.92 um, 4:3, long side east-west | **missed** on run 136's layout: 466.56 x 352.08 um, one 2.16 um grid step over in each direction; the rebuild with a 21.84 um west strip has 464.40 x 349.92 um in its floorplan, not yet judged by sign-off | 138, 159 |
 | SLVT share | <= 35% of cells | order partition 0.2% (38 of 24,088, threshold swap); bank 0.3% (116 of 39,663); top 1.5% (604 of 40,445 in the flow's count) | layout check, 59, 126; 141 |
 | Keep-out, north-east | 45 x 45 um, no cells, no M1-M4 | no cell and no M1-M4 shape after the top's clock tree | run 27, layout check |
 | Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner | func SS setup -29.7 ps (2 endpoints); func FF hold -5.7 ps (24 endpoints); every port net joined | `make check-flat`, run 151 |
@@ -113,6 +113,18 @@ Open:
   routed database (run 141, 492 cells, every signal net routed again with
   no violation left), setup is met and one endpoint misses hold at FF by
   3.5 ps, and 22 pins stay over the slew limit at SS (run 150).
+- The top rebuilt on its outline (runs 152 to 160,
+  [runs/22_top_outline.rst](runs/22_top_outline.rst)): a west strip of
+  21.84 um gives the die 464.40 x 349.92 um; the flow's reading of the SDC
+  adds margins at the inputs and the partitions' pins for the hold miss of
+  run 150 and the flat misses of run 151; the tree's leaves take at most 12
+  sinks over 30 um for the clock-pin slew; and a stage on the routed
+  database buffers long two-pin nets at the middle of their route for the
+  slew misses. Its global route has no overflow and +6.1 ps setup in the
+  flow's reading with those margins (run 159), and its detailed route ends
+  with no violation (run 160). The hold ECO, the final stage and the
+  sign-off of this layout had not finished at this commit, so the figures
+  above are still those of runs 136 to 151.
 - The top's sign-off: no whole run has finished. Its LVS passes on run
   136's layout in 611 s (run 143), so the 'tool:' row for its memory is
   gone. The partitions' own whole runs read the top's RTL files, so both
