@@ -135,8 +135,33 @@ Detailed route (run 160)
 started at 25,089 violations after its first pass (25,914 in run 136) and
 ended with none after 71.4 minutes, at a peak of 26.4 GB. The repeater stage
 then found 33 two-pin nets over 95% of the slew limit at SS and put a buffer
-into 20 of them, legalised within 3.5 um, and the hold ECO on the routed
-database followed.
+into 20 of them, legalised within 3.5 um. The hold ECO on the routed
+database swapped 11 cells for setup margin and added 1,850 cells (492 in run
+141, whose global route had repaired some hold and whose SDC had no margins
+yet), and the router took all 43,803 signal nets again: 26,844 violations
+after its first pass and none after its eighth, in 80.7 minutes. The slew swap moved 73
+drivers to a faster flavour and the threshold swap none. The final stage
+reads, with the flow's margins:
+
+.. code-block:: text
+
+   worst slack max 11.98
+   worst slack min -28.23
+   max slew  repeater_10/A  320.00  535.06  -215.06 (VIOLATED)
+             u_crossbar.pair_payload[704]$_DFF_P_/D  320.00  333.70  -13.70 (VIOLATED)
+             _19871_/B1  320.00  321.47  -1.47 (VIOLATED)
+
+The die is 464.40 x 349.92 um, with 40,907 instances (the five partitions
+among them, taps and fillers aside) and 554 SLVT cells of 40,789.
+
+``repeater_10`` is a fault of the repeater stage. Net ``net10937`` runs
+228.6 um from ``place10937`` at x = 208.4 um east along the south strip to
+its load at x = 436.3 um, and the buffer went beside the load. The walk
+along the guides started at the centre of the guide nearest the driver,
+which was the long one, so the first step already covered the whole net.
+The walk now starts at the driver's pin, ends at the load's and is cut at
+half its length. Read on run 160's detailed route, it puts that buffer at
+x = 323.5 um. That version has not been built.
 
 ECO 2 by rectification (runs 153 and 156)
 -----------------------------------------

@@ -115,20 +115,28 @@ proc route_middle {net driver_xy load_xy} {
   for {set i $end} {$i >= 0} {set i [dict get $previous $i]} {
     set path [linsert $path 0 $i]
   }
-  set points [lmap i $path {box_centre [lindex $boxes $i]}]
+  # From the driver's pin through the guides' centres to the load's pin. In
+  # run 160 the walk started at the centre of the driver's guide, which was
+  # the long one, and put the buffer of net10937 at its load.
+  set points [list $driver_xy {*}[lmap i $path {box_centre [lindex $boxes $i]}] $load_xy]
   set length 0
-  set steps {}
   foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
-    set step [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-    lappend steps $step
-    incr length $step
+    incr length [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
   }
-  set walked 0
-  foreach point [lrange $points 1 end] step $steps {
-    incr walked $step
-    if {2 * $walked >= $length} {
-      return [list {*}$point $length]
+  set rest [expr {$length / 2}]
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    lassign $a ax ay
+    lassign $b bx by
+    set dx [expr {$bx - $ax}]
+    set dy [expr {$by - $ay}]
+    if {$rest <= abs($dx) + abs($dy)} {
+      if {$rest <= abs($dx)} {
+        return [list [expr {$ax + ($dx < 0 ? -$rest : $rest)}] $ay $length]
+      }
+      set rest [expr {$rest - abs($dx)}]
+      return [list $bx [expr {$ay + ($dy < 0 ? -$rest : $rest)}] $length]
     }
+    set rest [expr {$rest - abs($dx) - abs($dy)}]
   }
   return {}
 }

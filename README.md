@@ -9,7 +9,7 @@ bank caches 256 of them. The design is in ASAP7 at 850 MHz: a top level with
 the ingress hash, dispatch crossbar, release fan-out and AXI4 master, four
 hardened context banks and one hardened order partition, with 24 SRAMs.
 
-![Routed top level, run 141](runs/acs_routed.png)
+![Routed top level on its outline, run 160](runs/acs_routed.png)
 
 The RTL was frozen at commit `f9a0f85`. From there on an RTL change needs a
 reason from a report, a review or a failing test. Each change since has
@@ -121,10 +121,14 @@ Open:
   sinks over 30 um for the clock-pin slew; and a stage on the routed
   database buffers long two-pin nets at the middle of their route for the
   slew misses. Its global route has no overflow and +6.1 ps setup in the
-  flow's reading with those margins (run 159), and its detailed route ends
-  with no violation (run 160). The hold ECO, the final stage and the
-  sign-off of this layout had not finished at this commit, so the figures
-  above are still those of runs 136 to 151.
+  flow's reading with those margins (run 159). Its detailed route ends with
+  no violation, and the hold repair on the routed database adds 1,850 cells
+  and routes every signal net again to no violation (run 160). The final
+  stage reads +12.0 ps setup and -28.2 ps hold with the flow's margins, and
+  three pins over the slew limit, one of them at a repeater that the stage
+  put beside its load instead of at the middle of its net (the script is
+  corrected, not built). The sign-off of this layout had not finished at
+  this commit, so the figures above are still those of runs 136 to 151.
 - The top's sign-off: no whole run has finished. Its LVS passes on run
   136's layout in 611 s (run 143), so the 'tool:' row for its memory is
   gone. The partitions' own whole runs read the top's RTL files, so both
