@@ -163,6 +163,56 @@ The walk now starts at the driver's pin, ends at the load's and is cut at
 half its length. Read on run 160's detailed route, it puts that buffer at
 x = 323.5 um. That version has not been built.
 
+Sign-off on run 160's layout (run 161)
+--------------------------------------
+
+``signoff run signoff/acs.toml -j 14 --record``, the top's first whole
+run. At the time of writing its routing, levels and goals groups had not
+finished. The groups that had:
+
+.. code-block:: text
+
+   PASS  size, structure, equiv, design, bench, coverage, rtl, gatesim, mutants, placement,
+         crossings, power, grid, drc, ir, parasitics, corners, lvs, macros, constrained,
+         exceptions, sdc
+   OPEN  slack       setup/func/SS -26.0 ps, axi_wready to u_axi.axi_wdata[43], 62 of 15,893 endpoints
+   OPEN  electrical  slew/func/SS 3 pins, worst repeater_10/A 535.1 ps, pair_payload[704]/D 333.7 ps
+   OPEN  clocks      port_skew/func/SS 72.8 ps at u_axi.w_empty (3 of 1,673); clock slew/TT 82.5 ps (27 of 6,344)
+
+Hold is met in both modes at every corner, against -3.5 ps in run 150. The
+setup miss is the price of the flow's -15 ps input minimum: the hold ECO put
+hold buffers on the ``axi_wready`` paths into the W register's load
+multiplexer, which fan out to 256 flops and had little setup to spare. The
+clock-pin slew is down from 118 pins up to 157.9 ps to 27 pins up to
+82.5 ps, and the port-register skew from 10 registers to 3, but neither is
+closed. The next build should leave ``axi_wready`` out of the input margin
+(or give it a setup margin in the hold ECO) and use the corrected repeater
+stage.
+
+Flat timing (run 162)
+---------------------
+
+``make check-flat`` on the routed levels of runs 160, 122 and 56:
+
+.. code-block:: text
+
+   func slow: setup -66.7 ps, TNS -4937.3 ps, hold 8.8 ps, failing endpoints 140, crossing setup 20.4 ps, hold 57.9 ps
+   func fast: setup 243.5 ps, hold 2.1 ps, failing endpoints 0, crossing setup 392.4 ps, hold 7.8 ps
+   shift slow: setup 64.6 ps, hold 8.8 ps, failing endpoints 0
+   shift fast: setup 508.6 ps, hold 2.1 ps, failing endpoints 0
+
+Both misses across the partition edges are closed: setup into bank 3's
+event port went from -29.7 to +20.4 ps and hold from bank 1 into the AXI
+unit from -5.7 to +7.8 ps. Every port net is joined. The check still fails,
+now on 140 paths inside the top from ``axi_wready`` into the W register, the
+worst -66.7 ps. Flat timing takes the input budget from the register nearest
+the mean clock arrival over the whole hierarchy, here
+``u_bank2/u_registers.hits[29]`` at 896.6 ps, later than the top's own
+registers on which the flow's reading is based. The path also carries three
+hold buffers (about 150 ps) that the hold ECO put in for the -15 ps input
+minimum of the flow's reading. The top's own sign-off reads this budget from
+its own registers.
+
 ECO 2 by rectification (runs 153 and 156)
 -----------------------------------------
 

@@ -30,11 +30,11 @@ at commit `01050a9` (run 59, whole run, and run 60 with `--release`); the
 bank's are from `signoff run` (run 123, at commit `ef74988`) on its layout of
 runs 116 and 122 (`make handoff-bank` at that commit: RTL after freeze, pins
 by column, port chains dealt out over the band rows, memory clock buffers,
-hold repaired on the routed database); the top's are from `signoff run --only` in groups (runs 138, 139,
-143 and 144) on the layout of `make route-top` at commit `ac8f88c` (run 136),
-and for setup, hold and slew from `signoff run --only` (run 150) on the
-layout of `make route-top` at commit `b634e62`, which repairs hold on the
-routed database (run 141), with `make check-flat` on it (run 151); ECO 2's from `signoff run --record` (run 156) on the layout of `make
+hold repaired on the routed database); the top's are from the groups that had finished in the whole `signoff run
+--record` (run 161) on the layout of `make groute-top` and `make route-top`
+at commit `2f91164` (runs 159 and 160, on the outline), with `make
+check-flat` on it (run 162), and where a row names them from `signoff run
+--only` on the earlier layouts of runs 136 and 141 (runs 138 and 150); ECO 2's from `signoff run --record` (run 156) on the layout of `make
 eco-order` at commit `4f1f929` (run 153); ECO 1's from `signoff run` (run
 158, at commit `4f1f929`) on the layout of `make eco-bank` on the
 signed-off bank (run 127). Routed figures
@@ -44,14 +44,14 @@ derates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | order partition **SIGNOFF PASS** (27 checks, and with `--release`); bank **SIGNOFF PASS** (27 checks, and with `--release`), and ECO 1 on it **SIGNOFF PASS** (29 checks); top: no verdict, judged in groups on runs 136 and 141: one hold endpoint, slew, clock-tree and die-outline misses open, see below | 59, 60, 123, 125, 130, 138, 150 |
-| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | order partition +8.9 ps; bank +13.2 ps; top +46.4 ps | 59, 123, 150 |
-| Hold at FF, routed | >= 0 | order partition +2.5 ps; bank +3.8 ps; top -3.5 ps at one endpoint (`ing_desc[16]`) | 59, 123, 150 |
-| Global route | no overflow, setup near met | order partition 0, -20.5 ps; bank 0, -3.1 ps (ports read as sign-off reads them); top 0, -8.3 ps | 56, 116, 135 |
-| Routing, DRC, LVS | clean | order partition and bank: 0 router violations, 0 DRC markers in the windows checked, LVS clean; top 0 router violations, routing check, DRC (339 of 1,692 windows, every marker in the rules that stock blocks break) and LVS pass | 59, 123, 136, 138, 139, 143 |
-| Slew | 320 ps data, 60 ps clock pins at TT | order partition met (clock pins 56.6 ps); bank met (data 305.9 ps at SS, clock pins 48.1 ps); top 22 pins at SS up to 410.1 ps, 118 clock pins up to 157.9 ps | 59, 123, 150 |
-| Port-register skew | per the limits | order partition 30.0 ps; bank 32.7 ps; top 67.4 ps against 58.8 | 59, 123, 150 |
-| Static IR drop | 3% per rail, shared between levels | order partition 0.95%; bank 0.54%; top passes | 59, 123, 138 |
+| Sign-off | SIGNOFF PASS at every level | order partition **SIGNOFF PASS** (27 checks, and with `--release`); bank **SIGNOFF PASS** (27 checks, and with `--release`), and ECO 1 on it **SIGNOFF PASS** (29 checks); top: no verdict yet; the whole run of the rebuilt top (run 161) had passed every group it had finished but setup at SS, slew and the clock tree, see below | 59, 60, 123, 125, 130, 161 |
+| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | order partition +8.9 ps; bank +13.2 ps; top **-26.0 ps** on 62 endpoints from `axi_wready` into the W register (+46.4 ps on run 141's layout, run 150) | 59, 123, 161 |
+| Hold at FF, routed | >= 0 | order partition +2.5 ps; bank +3.8 ps; top met in both modes at SS, TT and FF (-3.5 ps at one endpoint on run 141's layout, run 150) | 59, 123, 161 |
+| Global route | no overflow, setup near met | order partition 0, -20.5 ps; bank 0, -3.1 ps (ports read as sign-off reads them); top 0, +6.1 ps with the flow's margins | 56, 116, 159 |
+| Routing, DRC, LVS | clean | order partition and bank: 0 router violations, 0 DRC markers in the windows checked, LVS clean; top 0 router violations (run 160); DRC and LVS pass on run 160's layout (run 161); the routing check passed on run 136's (run 138) | 59, 123, 138, 160, 161 |
+| Slew | 320 ps data, 60 ps clock pins at TT | order partition met (clock pins 56.6 ps); bank met (data 305.9 ps at SS, clock pins 48.1 ps); top 3 pins at SS up to 535.1 ps (a repeater placed beside its load), 27 clock pins up to 82.5 ps | 59, 123, 161 |
+| Port-register skew | per the limits | order partition 30.0 ps; bank 32.7 ps; top 72.8 ps against 58.8 at 3 of 1,673 registers | 59, 123, 161 |
+| Static IR drop | 3% per rail, shared between levels | order partition 0.95%; bank 0.54%; top passes | 59, 123, 161 |
 | Power at the bench's workload | per the limits | order partition 23.1 mW; bank 41.5 mW; top's own cells 14.4 mW | 59, 123, 138 |
 | Sustained dispatch, one-beat releases | >= 1,000 per 1,000 cycles on every seed from 1 to 30 | **missed**: 1,000 with no bubble on the bench's own seed (1) and on 24 more; 999 on seeds 9, 15 and 28, and 1,000 with a bubble after the window on seeds 7 and 18 | bench `test=workload`, 59, 90; `make check-workload-seeds`, 91 |
 | Uncontended hit, ingress to dispatch | <= 10 cycles | 9 on every bank | bench, 59 |
@@ -64,7 +64,7 @@ derates.
 | Die | 464.40 x 349.92 um, 4:3, long side east-west | **missed** on run 136's layout: 466.56 x 352.08 um, one 2.16 um grid step over in each direction; the rebuild with a 21.84 um west strip has 464.40 x 349.92 um in its floorplan, not yet judged by sign-off | 138, 159 |
 | SLVT share | <= 35% of cells | order partition 0.2% (38 of 24,088, threshold swap); bank 0.3% (116 of 39,663); top 1.5% (604 of 40,445 in the flow's count) | layout check, 59, 126; 141 |
 | Keep-out, north-east | 45 x 45 um, no cells, no M1-M4 | no cell and no M1-M4 shape after the top's clock tree | run 27, layout check |
-| Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner | func SS setup -29.7 ps (2 endpoints); func FF hold -5.7 ps (24 endpoints); every port net joined | `make check-flat`, run 151 |
+| Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner | across the edges met (setup +20.4 ps, hold +7.8 ps); func SS setup -66.7 ps (140 endpoints) from `axi_wready` into the W register, against a bank register's clock; every port net joined | `make check-flat`, run 162 |
 | Scan chains | every flop on a chain, shift through every chain | order partition 4,469 and 319 flops shifted on its routed database (run 59); bank 8,705 and 311 (run 126); top 43,812 and 1,916 placed (run 26) | `make check-scanshift` |
 | ECO 2, order partition | equivalent to its patched RTL, at most 2% of cells added or moved, SIGNOFF PASS | **SIGNOFF PASS**: equivalent, 279 cells added and 1 moved (280 of at most 481), setup +8.7 ps, hold +2.4 ps, routing, DRC and LVS clean, base clock tree unchanged but for its 20 new sinks | 153, 156 |
 | ECO 1, bank | as ECO 2 | **SIGNOFF PASS**: equivalent to its patched RTL, 31 cells added and 1 moved (at most 793 together), setup +13.9 ps, hold +3.8 ps, routing, DRC and LVS clean, base clock tree kept | 127, 158 |
@@ -127,8 +127,14 @@ Open:
   stage reads +12.0 ps setup and -28.2 ps hold with the flow's margins, and
   three pins over the slew limit, one of them at a repeater that the stage
   put beside its load instead of at the middle of its net (the script is
-  corrected, not built). The sign-off of this layout had not finished at
-  this commit, so the figures above are still those of runs 136 to 151.
+  corrected, not built). Its whole `signoff run --record` (run 161) had not
+  finished at this commit. Of its groups, function, equivalence, structure,
+  placement, grid, DRC, LVS, IR, power, parasitics, corners, macros,
+  constraints, exceptions and SDC pass; setup at SS misses by 26.0 ps on
+  `axi_wready` paths that the hold repair slowed for the flow's -15 ps input
+  minimum, three pins are over the slew limit, and the clock check finds 3
+  port registers over the skew limit and 27 clock pins over 60 ps at TT.
+  Hold is met. The table's top figures name the run they come from.
 - The top's sign-off: no whole run has finished. Its LVS passes on run
   136's layout in 611 s (run 143), so the 'tool:' row for its memory is
   gone. The partitions' own whole runs read the top's RTL files, so both
