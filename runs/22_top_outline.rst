@@ -167,19 +167,23 @@ Sign-off on run 160's layout (run 161)
 --------------------------------------
 
 ``signoff run signoff/acs.toml -j 14 --record``, the top's first whole
-run. At the time of writing its routing, levels and goals groups had not
-finished. The groups that had:
+run, in about 67 minutes:
 
 .. code-block:: text
 
+   SIGNOFF FAIL acs (not signed off): 25 passed; failed: goals, record; open: slack, clocks, electrical
    PASS  size, structure, equiv, design, bench, coverage, rtl, gatesim, mutants, placement,
-         crossings, power, grid, drc, ir, parasitics, corners, lvs, macros, constrained,
-         exceptions, sdc
+         crossings, power, grid, drc, ir, parasitics, corners, lvs, macros, routing, levels,
+         constrained, exceptions, sdc
+   FAIL  goals       nothing fails under the pending row acs:goals: remove the row
+   FAIL  record      nothing fails under the pending row acs:record: remove the row
    OPEN  slack       setup/func/SS -26.0 ps, axi_wready to u_axi.axi_wdata[43], 62 of 15,893 endpoints
    OPEN  electrical  slew/func/SS 3 pins, worst repeater_10/A 535.1 ps, pair_payload[704]/D 333.7 ps
    OPEN  clocks      port_skew/func/SS 72.8 ps at u_axi.w_empty (3 of 1,673); clock slew/TT 82.5 ps (27 of 6,344)
 
-Hold is met in both modes at every corner, against -3.5 ps in run 150. The
+The die now meets the outline, and the run wrote its figures to
+``runs/signoff.csv``, so both pending rows are gone. Hold is met in both
+modes at every corner, against -3.5 ps in run 150. The
 setup miss is the price of the flow's -15 ps input minimum: the hold ECO put
 hold buffers on the ``axi_wready`` paths into the W register's load
 multiplexer, which fan out to 256 flops and had little setup to spare. The
