@@ -310,6 +310,13 @@ FF, within the 25 ps of skew between levels that the port budgets allow.
 ``ring_clk`` is matched the same way, because its port flops take the same
 minimum delays, although every ring crossing is synchronised. Flat timing
 across the hierarchy is the judge of the remaining skew.
+On the routed top, the leaves are changed once more before the hold repair
+(``flow/acs/repeaters.tcl``): a leaf whose clock pins come near the 60 ps
+limit at TT hands its farther half of sinks to a buffer of its own, and a
+port register that comes late at SS takes its clock from a point above its
+leaf. A scripted ECO (``flow/acs/clock_fix.tcl``) then puts the east AXI
+port registers under one buffer beside them, where the second change had
+hung them on a long leaf (runs 163 and 166).
 The memories' clock pins are taken off the tree builder's macro
 branch and joined to the register tree after it is built, because the builder
 otherwise clocks the memories well before the flops around them.

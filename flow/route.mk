@@ -18,13 +18,20 @@ endef
 # 115 in runs/17_bank_port_bands.rst, run 116 in
 # runs/18_bank_clocks_budgets.rst). Argument 6 names a script that edits the
 # routed database ahead of that ECO, whose route takes its changes up.
+# Argument 7 names a script that closes the routed database in sign-off's
+# readings, one corner per session and without the flow's margins, by
+# threshold swaps that change no wire (the top's flow/acs/close.tcl).
+# Argument 8 names an ECO script on the routed database ahead of that
+# closure, which routes its own changes (the top's flow/acs/clock_fix.tcl).
 define detail_route_and_finish
 	$(call openroad_stage,$(1),15_global_route,16_detail_route,$(call level_script,$(1),droute))
-	$(if $(6),$(call openroad_stage,$(1),16_detail_route,16_repeaters,$(6),$(2),$(4)))
+	$(if $(6),$(call openroad_stage,$(1),16_detail_route,16_repeaters,$(6),$(2) $(if $(7),$(CURDIR)/flow/$(1)/close_read.tcl),$(4)))
 	$(if $(5),$(call openroad_stage,$(1),$(if $(6),16_repeaters,16_detail_route),16_eco,$(SCRIPTS)/eco_hold.tcl,$(2),$(4)))
 	$(if $(5),$(call openroad_stage,$(1),16_eco,16_slew,$(CURDIR)/flow/eco/slew.tcl,$(2),$(4)))
 	$(call openroad_stage,$(1),$(if $(5),16_slew,16_detail_route),16_vt,$(SCRIPTS)/vt_swap.tcl,$(2),$(4))
-	$(call openroad_stage,$(1),16_vt,17_final,$(SCRIPTS)/finish.tcl,$(2),$(4))
+	$(if $(8),$(call openroad_stage,$(1),16_vt,16_fix,$(8),$(2),$(4)))
+	$(if $(7),$(call openroad_stage,$(1),$(if $(8),16_fix,16_vt),16_close,$(7),$(2) $(CURDIR)/flow/$(1)/close_read.tcl $(CURDIR)/constraints/$(1)_shift.sdc,$(4) SIGNOFF_MODE=1 CORNERS=slow))
+	$(call openroad_stage,$(1),$(if $(7),16_close,16_vt),17_final,$(SCRIPTS)/finish.tcl,$(2),$(4))
 	$(STAGE) --dir $(FLOW_BUILD)/$(1) --stage 18_gds --after 17_final \
 	  --inputs $(SCRIPTS)/gds.sh $(SCRIPTS)/merge_gds.py $(CURDIR)/flow/$(1)/settings.tcl $(3) \
 	  --outputs $(FLOW_BUILD)/$(1)/$(1).gds \
@@ -112,7 +119,7 @@ route-top:
 	ln -sfn ../acs_order/handoff $(ROUTED_VIEWS)/acs_order
 	ln -sfn ../acs $(ROUTED_VIEWS)/acs
 	$(call clock_and_global_route,acs,$(ROUTED_VIEW_FILES),FLOW_BUILD=$(ROUTED_VIEWS))
-	$(call detail_route_and_finish,acs,$(ROUTED_VIEW_FILES),$(PARTITION_GDS),FLOW_BUILD=$(ROUTED_VIEWS),eco,$(CURDIR)/flow/acs/repeaters.tcl)
+	$(call detail_route_and_finish,acs,$(ROUTED_VIEW_FILES),$(PARTITION_GDS),FLOW_BUILD=$(ROUTED_VIEWS),eco,$(CURDIR)/flow/acs/repeaters.tcl,$(CURDIR)/flow/acs/close.tcl,$(CURDIR)/flow/acs/clock_fix.tcl)
 
 # The top up to its global route, where a change is judged
 groute-top:

@@ -214,4 +214,8 @@ Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps) 
 160  acs         40,907      routed, hold ECO     +12.0     0.00      -28.2                0                   22_top_outline
 161  acs         40,907      sign-off             -26.0     -0.58     +2.1                 0        5,835 um2  22_top_outline
 162  acs         routed      flat timing          -66.7     -4.94     +2.1                                     22_top_outline
+163  acs         40,801      routed, closure      +19.1     0.00      -13.4                0                   23_top_closure
+164  partitions  base        hand-off views                                                                    23_top_closure
+165  partitions  ECO         hand-off views                                                                    23_top_closure
+166  acs         40,808      ECO stage, closure   +37.0     0.00      -11.3                0                   23_top_closure
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================

@@ -1,4 +1,5 @@
-# Repeaters on the routed top's long two-pin nets
+# Repeaters on the routed top's long two-pin nets, and its clock leaves
+# (the second part, "Clock leaves", below)
 # Some nets of the top run round a partition through the strips, over 200 um
 # on M2 and M3 from one buffer. Scan links from the south strip up the west
 # strip reached 410 to 418 ps of slew against 320 (run 150, and run 159's
@@ -176,15 +177,225 @@ dict for {name load} $targets {
 }
 puts "repeaters: $added buffers"
 
+# Clock leaves
+# The tree's leaves met the clock pins' slew at SS, but 27 clock pins had
+# up to 82.5 ps at TT against 60, and three port registers came up to
+# 72.8 ps after the mean arrival against 58.8 (run 161, on run 160's
+# layout). Both are wire: a faster threshold flavour on the leaf drivers took
+# the worst pin from 82.2 to 80.3 ps only (trial of flow/acs/close.tcl on run
+# 160's layout). So a leaf whose sinks are near the TT limit hands its
+# farther half to a new buffer at their centre, and a late port register
+# takes its clock from the net above its leaf buffer, beside which it
+# stands. The changed clock nets lose their wires, and the hold ECO's
+# route that follows routes them on the guides made here; its hold repair
+# reads them without wires, and the closure stage (flow/acs/close.tcl)
+# reads them routed.
+set clock_share 0.90
+set clock_slew_ps 60
+set port_skew_share 0.85
+set port_move_distance [expr {30 * $dbu}]
+set split_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set port_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set changed_clock_nets [dict create]
+set late_registers [dict create]
+set far_ports [dict create]
+
+proc location {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  return [list $x $y]
+}
+
+# Late port registers at SS, as sign-off measures the port skew: midway
+# between the early and late arrival, against the mean over the registers
+set mean [mean_clock_arrival clk slow]
+set port_limit [expr {$port_skew_share * 0.05 * 1176}]
+set output_starts [dict create]
+foreach cell [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells] {
+  dict set output_starts [get_full_name $cell] 1
+}
+proc from_input {cell} {
+  set data {}
+  foreach pin [get_pins [string map {[ \\[ ] \\]} [get_full_name $cell]]/*] {
+    if {[get_property $pin direction] eq "input" && ![string match */CLK [get_full_name $pin]]} {
+      lappend data $pin
+    }
+  }
+  if {![llength $data]} {
+    return 0
+  }
+  foreach start [get_fanin -to $data -flat -startpoints_only] {
+    if {[get_property $start is_port] && [get_full_name $start] ni {clk ring_clk}} {
+      return 1
+    }
+  }
+  return 0
+}
+set moved 0
+foreach clock_pin [all_registers -clock_pins] {
+  set arrival [get_property $clock_pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    continue
+  }
+  set arrival [expr {$arrival / 1.05}]
+  if {$arrival - $mean <= $port_limit} {
+    continue
+  }
+  set cell [get_cells -of_objects $clock_pin]
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  if {![dict exists $output_starts [get_full_name $cell]] && ![from_input $cell]} {
+    continue
+  }
+  set leaf_net [$iterm getNet]
+  set leaf [[$leaf_net getFirstOutput] getInst]
+  if {![string match BUF* [[$leaf getMaster] getName]]} {
+    puts "repeaters: [get_full_name $clock_pin] at [format %.1f [expr {$arrival - $mean}]] ps after the mean, its leaf is driven by [[$leaf getMaster] getName]"
+    continue
+  }
+  lassign [location $iterm] x y
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set upper_net [[$leaf findITerm A] getNet]
+  dict set late_registers [$iterm getInst] 1
+  dict set changed_clock_nets [$leaf_net getName] $leaf_net
+  dict set changed_clock_nets [$upper_net getName] $upper_net
+  if {abs($x - $leaf_x) + abs($y - $leaf_y) > $port_move_distance} {
+    # Far from its leaf buffer: with the others of its leaf that are, under
+    # a buffer of their own beside them, on the net above the leaf buffer
+    dict lappend far_ports [$leaf getName] $iterm
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $upper_net
+  incr moved
+  puts [format "repeaters: %s at %.1f ps after the mean %.1f ps at SS takes its clock from %s" \
+    [get_full_name $clock_pin] [expr {$arrival - $mean}] $mean [$upper_net getName]]
+}
+puts "repeaters: $moved port registers take their clock one level up"
+set port_buffers 0
+dict for {leaf_name iterms} $far_ports {
+  set leaf [$block findInst $leaf_name]
+  set upper_net [[$leaf findITerm A] getNet]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [location $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $iterms]}]
+  set y [expr {$sum_y / [llength $iterms]}]
+  set buffer [odb::dbInst_create $block $port_master clk_split_port_[incr port_buffers]]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block clk_split_port_${port_buffers}_net]
+  $new_net setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$buffer findITerm A] connect $upper_net
+  [$buffer findITerm Y] connect $new_net
+  dict set changed_clock_nets [$new_net getName] $new_net
+  puts [format "repeaters: %d late port registers of leaf %s take their clock from clk_split_port_%d at %.2f %.2f on %s" \
+    [llength $iterms] $leaf_name $port_buffers [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$upper_net getName]]
+}
+
+# Clock pins near the TT limit, read at TT in a session of its own
+# (flow/acs/close_read.tcl)
+set clocks_sdc [file rootname $::env(ODB_OUT)]_clocks.sdc
+set file [open $clocks_sdc w]
+foreach line [split [exec cat $::env(SDC)] "\n"] {
+  if {[string match create_clock* $line]} {
+    puts $file $line
+  }
+}
+puts $file {set_propagated_clock [all_clocks]}
+close $file
+set typical_out [file rootname $::env(ODB_OUT)]_typical.txt
+set saved_corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : ""}]
+array set ::env [list CORNERS typical CLOSE_CLOCKS_SDC $clocks_sdc CLOSE_SPEF $spef CLOSE_MODE_SDC $::env(SDC) \
+  CLOSE_TASK slew CLOSE_OUT $typical_out CLOSE_SLEW_PS [expr {$clock_share * $clock_slew_ps}]]
+exec openroad -no_init -no_splash -exit -threads [ord::thread_count] $::env(FLOW_DIR)/acs/close_read.tcl >@ stdout 2>@ stderr
+if {$saved_corners eq ""} {
+  unset ::env(CORNERS)
+} else {
+  set ::env(CORNERS) $saved_corners
+}
+set slow_leaves [dict create]
+foreach line [split [exec cat $typical_out] "\n"] {
+  if {[lindex $line 0] eq "slew"} {
+    dict lappend slow_leaves [lindex $line 3] [lindex $line 1]
+  }
+}
+set split 0
+dict for {driver pins} $slow_leaves {
+  set inst [$block findInst $driver]
+  if {$inst eq "NULL"} {
+    error "repeaters: no clock driver $driver"
+  }
+  set net [[$inst findITerm Y] getNet]
+  set sinks {}
+  lassign [$inst getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [dict exists $late_registers [$iterm getInst]]} {
+      continue
+    }
+    lassign [location $iterm] x y
+    lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+  }
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set sinks [lsort -real -decreasing -index 0 $sinks]
+  set far [lrange $sinks 0 [expr {([llength $sinks] + 1) / 2 - 1}]]
+  set sum_x 0
+  set sum_y 0
+  foreach entry $far {
+    incr sum_x [lindex $entry 2]
+    incr sum_y [lindex $entry 3]
+  }
+  set x [expr {$sum_x / [llength $far]}]
+  set y [expr {$sum_y / [llength $far]}]
+  set buffer [odb::dbInst_create $block $split_master clk_split_[incr split]]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block clk_split_${split}_net]
+  $new_net setSigType CLOCK
+  foreach entry $far {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  dict set changed_clock_nets [$net getName] $net
+  dict set changed_clock_nets [$new_net getName] $new_net
+  puts [format "repeaters: leaf %s (%d pins over %.0f ps at TT) hands %d of %d sinks to clk_split_%d at %.2f %.2f" \
+    [$net getName] [llength $pins] [expr {$clock_share * $clock_slew_ps}] [llength $far] [llength $sinks] $split \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+puts "repeaters: $split clock leaves split"
+
 # Legalisation with every other cell held, then guides for the changed nets
 global_connect
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match repeater_* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match repeater_* [$inst getName]] \
+      && ![string match clk_split_* [$inst getName]]} {
     $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
 global_route -end_incremental -allow_congestion
+# The changed clock nets are routed again by the hold ECO's detailed route.
+dict for {name net} $changed_clock_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "repeaters: [dict size $changed_clock_nets] clock nets lose their wires"
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
