@@ -150,3 +150,63 @@ load of ``ctx_data[1672]``, a 141 um net from bank 3's context port that
 the repeater stage had left under 95% of the limit. The ECO stage takes all
 four in its second version: a hold buffer in front of each of the three
 inputs, and a repeater at the middle of that net's guides (run 168).
+
+Sign-off on run 166's layout (run 167)
+--------------------------------------
+
+``signoff run signoff/acs.toml -D top=<copy of run 166's build> -j 6
+--record``, while the next build ran beside it:
+
+.. code-block:: text
+
+   SIGNOFF FAIL acs (not signed off): 26 passed; failed: clocks; open: slack, electrical
+   FAIL  clocks      16 of 17 items passed: nothing fails under the pending row acs:clocks: remove the row
+   OPEN  slack       hold/func/FF and hold/shift/FF -11.349 ps, place_request[10] -> u_axi.u_read.bank_credit[3]/SI,
+                     3 of 15,878 endpoints
+   OPEN  electrical  slew/func/SS and shift/SS 1 pin, _19871_/B1 323 ps
+
+Setup is met in both modes at every corner, and the clock tree passes: the
+port-register skew and the TT clock-pin slew are within their limits. The
+closure stage's readings gave the same hold and slew figures to the tenth
+of a picosecond. The pending rows for the clocks and for slew are removed.
+
+Run 168: the ECO stage's second version
+---------------------------------------
+
+.. code-block:: text
+
+   16_fix    as run 166, with 10 hold buffers and a repeater on ctx_data[1672] at 331.74 298.37,
+             25 nets routed again, router violations by pass 390, 253, ..., 1, 0   36.3 min
+   16_close  before: setup -7.78 ps; hold at FF -12.4 ps at 17 endpoints
+             after 528 swaps (1,032 SLVT of 40,812 cells): setup +21.42 ps, hold -4.8 ps at
+             1 endpoint (u_axi.u_read.stage_valid/D, functional mode), 0 pins over the
+             slew limit, 0 clock pins over 60 ps at TT                             8.8 min
+
+The last hold miss is an input path from the AXI port with four hold
+buffers, whose cells had less than 12 ps of setup to give for a slower
+threshold. A second tier in the closure stage (one cell where it keeps
+12 ps) found none either, and the stage wrote the same database.
+
+Flat timing on run 168's layout (run 172)
+-----------------------------------------
+
+``make check-flat`` on the routed levels of runs 168, 122 and 56:
+
+.. code-block:: text
+
+   func slow: setup -12.8 ps, TNS -18.9 ps, hold 11.4 ps, failing endpoints 2, crossing setup -12.8 ps, hold 40.1 ps
+   func fast: setup 281.0 ps, hold 0.4 ps, failing endpoints 0, crossing setup 390.8 ps, hold 6.7 ps
+   shift slow: setup 68.7 ps, hold 11.4 ps, failing endpoints 0
+   shift fast: setup 510.5 ps, hold 0.4 ps, failing endpoints 0
+   FLAT FAIL
+
+The paths from ``axi_wready`` into the W register, -66.7 ps in run 162,
+now pass. Hold is met in every mode and corner, and every port net is
+joined. The two misses cross into bank 3: from
+``u_ingress.g_bank[3].u_queue.count[1]`` into ``u_bank3/u_events.port_data[53]``,
+-12.8 ps, the crossing that missed by -29.7 ps in run 151. The closure stage
+had left that path alone, because sign-off's reading of the bank's model
+gave it more than its 10 ps margin; the flow's own margin for these paths
+(110 ps of setup uncertainty at the partitions' clock pins) is one that the
+closure stage does not read. The closure stage now takes its larger margin
+(80 ps) on paths that start or end at a partition's pin too, from run 170 on.

@@ -34,10 +34,14 @@ set east_registers {u_axi.r_port_valid$_DFF_P_ u_axi.send_select\\[0\\]$_SDFFE_P
 set removed_buffer clk_split_port_1
 set moved_buffer clk_split_port_3
 # Short hold inputs: the seven scan links of the first closure on run 163's
-# route, and the three endpoints that the closure found short after this
+# route, the three endpoints that the closure found short after this
 # stage's first version (two scan links into the AXI unit's bank credits,
-# which the new buffer's load on the net above moved, and r_port_valid)
+# which the new buffer's load on the net above moved, and r_port_valid,
+# run 166), and the one after its second (an AXI input into the read
+# unit's stage_valid, 4.8 ps short, whose cells had no setup to give for a
+# slower threshold, run 168)
 set short_inputs {
+  u_axi.u_read.stage_valid$_SDFF_PP0_ D
   u_crossbar.pair_payload\\[1009\\]$_DFF_P_ SI
   u_crossbar.pair_payload\\[634\\]$_DFF_P_ SI
   u_crossbar.pair_payload\\[361\\]$_DFF_P_ SI

@@ -17,8 +17,8 @@
 #     move one flavour faster. If hold at FF then misses at an endpoint that
 #     met it before, these swaps are undone.
 #  2. Data cells: the cells of setup paths with less than close_setup_margin
-#     at SS (close_input_setup_margin on paths from an input port, for flat
-#     timing), and the drivers of standard cells' input pins near the slew
+#     at SS (close_input_setup_margin on paths from an input port or from or
+#     to a partition's pin, for flat timing), and the drivers of standard cells' input pins near the slew
 #     limit at SS, move one flavour faster where their output keeps
 #     close_hold_margin of hold at FF in both modes, and two where it keeps
 #     twice that. If hold then misses at an endpoint that met it before, the
@@ -336,13 +336,25 @@ if {[llength $misses]} {
 # Setup at SS. Paths from the input ports take a larger margin: flat timing
 # counts their budget from the register nearest the mean arrival over the
 # whole hierarchy, a bank register at 896.6 ps in run 162 against sign-off's
-# 856.0, and missed by 66.7 ps where sign-off missed by 26.0.
+# 856.0, and missed by 66.7 ps where sign-off missed by 26.0. So do paths
+# that start or end at a partition's pin, which sign-off times on the
+# partition's model: flat timing found -12.8 ps from the ingress queue's
+# count into bank 3's event port on run 168's layout (run 172), a path that
+# sign-off's reading had over 10 ps, and 76 ps apart from it in run 151.
 set data_candidates [dict create]
 set setup_paths 0
+proc on_partition {pin} {
+  if {[get_property $pin is_port]} {
+    return 0
+  }
+  return [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]
+}
 foreach path_end [find_timing_paths -path_delay max -slack_max $close_input_setup_margin \
     -group_path_count 5000 -endpoint_path_count 1] {
-  if {[get_property $path_end slack] >= $close_setup_margin \
-      && ![get_property [get_property $path_end startpoint] is_port]} {
+  set start [get_property $path_end startpoint]
+  set end [get_property $path_end endpoint]
+  if {[get_property $path_end slack] >= $close_setup_margin && ![get_property $start is_port] \
+      && ![on_partition $start] && ![on_partition $end]} {
     continue
   }
   incr setup_paths
@@ -357,7 +369,7 @@ foreach path_end [find_timing_paths -path_delay max -slack_max $close_input_setu
     }
   }
 }
-puts "close: $setup_paths endpoints under $close_setup_margin ps of setup at SS, or $close_input_setup_margin ps from an input"
+puts "close: $setup_paths endpoints under $close_setup_margin ps of setup at SS, or $close_input_setup_margin ps from an input or a partition's pin"
 
 # Signal slew at SS: the driver of each standard cell's input pin near the
 # limit, as in flow/acs/repeaters.tcl
