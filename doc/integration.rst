@@ -7,9 +7,10 @@ holds four context banks (``acs_bank``) and the order partition
 (``acs_order``), each hardened on M1 to M6 and placed as a macro. The ports
 are listed in :doc:`interface`, and the floorplan and pin sides in
 :doc:`floorplan`. The block is delivered in two revisions, the base and the
-ECO revision, with the same outline and pins. It is not signed off, and the
-current views come from routed databases that still miss timing and routing
-targets.
+ECO revision, with the same outline and pins. It is not signed off: the
+partitions are, and the top's whole sign-off run leaves the misses that the
+README lists, so the current views come from routed databases that still
+miss a target.
 
 Hand-off views
 --------------
@@ -85,26 +86,32 @@ scan shift      both          10 ns       both clocks at 100 MHz with ``scan_en`
 Every crossing between ``clk`` and ``ring_clk`` passes through two-flop
 synchronisers and is bounded by one core period, without a hold check.
 
-The figures below were measured in the hand-off sessions of ``make
-handoff`` on the routed databases of runs 28 (order partition) and 39 (top),
-with extracted parasitics. The bank's are the means that ``signoff run``
-reads on run 100's routed bank (run 109), which gives no spread. Each is the clock's arrival at the
-registers' clock pins, midway between the early and the late arrival, counted
-from the level's own clock pin, as the mean with the least and the most in
-parentheses. The memories' clock pins hang on the register trees and are
-timed with their typical view at every corner, so the partitions' figures at
-SS and FF are estimates.
+The partitions' figures below were measured in the hand-off sessions of
+``make handoff REVISION=base`` (run 164) on the routed databases of runs
+122 (bank) and 56 (order partition), and the top's are the means that
+``signoff run`` reads on run 168's routed top (run 169), which gives no
+spread; all come with extracted parasitics. Each
+is the clock's arrival at the registers' clock pins, midway between the
+early and the late arrival, counted from the level's own clock pin, as the
+mean with the least and the most in parentheses. The memories' clock pins
+hang on the register trees and are timed with their typical view at every
+corner, so the partitions' figures at SS and FF are estimates.
 
 =============  ============  =====================  =====================  =====================
 Level          Clock         SS (ps)                TT (ps)                FF (ps)
 =============  ============  =====================  =====================  =====================
-``acs_bank``   ``clk``       343.7                  259.5                  211.2
-``acs_bank``   ``ring_clk``  106.8                  79.6                   64.0
-``acs_order``  ``clk``       236.5 (208.1-270.5)    183.6 (160.2-210.9)    152.8 (131.7-176.4)
-``acs_order``  ``ring_clk``  86.3 (83.2-89.1)       64.7 (62.0-67.3)       52.3 (49.9-54.8)
-``acs``        ``clk``       599.5 (461.3-759.6)    477.5 (369.1-626.5)    406.4 (316.0-547.8)
-``acs``        ``ring_clk``  388.8 (361.8-473.8)    292.6 (273.7-369.9)    236.3 (222.5-308.4)
+``acs_bank``   ``clk``       328.8 (287.3-367.3)    249.9 (217.2-285.8)    204.6 (177.4-238.4)
+``acs_bank``   ``ring_clk``  96.5 (93.0-98.8)       72.7 (70.1-74.7)       59.2 (56.1-61.4)
+``acs_order``  ``clk``       237.7 (211.1-277.9)    184.2 (160.8-215.3)    153.2 (131.5-179.8)
+``acs_order``  ``ring_clk``  86.9 (84.5-89.1)       65.1 (63.1-67.1)       52.6 (50.8-54.5)
+``acs``        ``clk``       800.4                  613.3                  510.9
+``acs``        ``ring_clk``  516.3                  399.2                  332.7
 =============  ============  =====================  =====================  =====================
+
+In the ECO revision (``make handoff REVISION=eco``, run 165) the bank's
+figures are within 2.5 ps of these, and the order partition's ``clk``
+arrives 3.0 to 4.0 ps later at the mean (241.7, 187.6 and 156.2 ps), with
+16 more registers on the clock (4,505).
 
 The top's tree delivers the clocks to the partitions' clock pins as follows.
 These arrivals rest on the partitions' timing models and are estimates. The
@@ -252,7 +259,8 @@ Memory for sign-off
 -------------------
 
 With ``signoff`` 1.6d the top's sign-off fits in the 47 GB machine it was
-run on. On run 136's layout the command's LVS of the top took 611 s and its
+run on. Its whole run took about 67 minutes at 14 jobs (run 161) and 63
+minutes at 6 jobs beside a detailed route of the top (run 167). On run 136's layout the command's LVS of the top took 611 s and its
 process stayed at about 6 GB (run 143), and its DRC took 1,837 s at seven
 cores on the 339 windows that it draws (run 139). The other groups took
 about an hour at six cores, grid, crossings and the routing check being the

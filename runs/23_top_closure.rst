@@ -1,5 +1,5 @@
-The top closed in sign-off's readings (runs 163 to 169)
-======================================================
+The top closed in sign-off's readings (runs 163 to 173)
+=======================================================
 
 Run 161, the top's first whole ``signoff run``, left three groups open on
 run 160's layout:
@@ -210,3 +210,39 @@ gave it more than its 10 ps margin; the flow's own margin for these paths
 (110 ps of setup uncertainty at the partitions' clock pins) is one that the
 closure stage does not read. The closure stage now takes its larger margin
 (80 ps) on paths that start or end at a partition's pin too, from run 170 on.
+
+Sign-off on run 168's layout (run 169)
+--------------------------------------
+
+``signoff run signoff/acs.toml -D top=<copy of run 168's build> -j 8
+--record`` (its database is the build's to the byte: the same MD5 for
+``16_close.odb`` and ``acs.gds``), about 71 minutes beside the next build:
+
+.. code-block:: text
+
+   SIGNOFF FAIL acs (not signed off): 26 passed; failed: clocks, electrical; open: slack
+   FAIL  electrical  13 of 14 items passed: nothing fails under the pending row acs:electrical: remove the row
+   FAIL  clocks      16 of 17 items passed: nothing fails under the pending row acs:clocks: remove the row
+   OPEN  slack       hold/func/FF and hold/shift/FF -4.766 ps, axi_arready to u_axi.u_read.stage_valid/D,
+                     1 of 15,878 endpoints
+
+Setup +21.4 ps at SS, slew at SS 304.7 ps at worst, clock pins 57.4 ps at
+TT, port-register skew 52.6 ps against 58.8, IR drop 0.84%, DRC, LVS and
+the routing check clean. The run read the pending file as it stood when it
+started, before commit ``1b2ecb6`` removed the rows for the clocks and
+slew. The one miss left is the one that the closure stage reported.
+
+Run 170: the ECO stage's third version
+--------------------------------------
+
+``make route-top`` at commit ``3c115de``: the ECO stage also buffers
+``u_axi.u_read.stage_valid/D``, and the closure stage takes its 80 ps
+margin on paths from or to a partition's pin.
+
+.. code-block:: text
+
+   16_fix    as run 168, with 11 hold buffers, 27 nets routed again,             38.7 min
+             router violations by pass 391, 254, 252, ..., 13, 0
+   16_close  before: setup -8.73 ps; hold at FF -12.4 ps at 16 endpoints
+             after 531 swaps (1,028 SLVT of 40,813 cells): setup +21.70 ps, hold +0.4 ps,
+             0 pins over the slew limit, 0 clock pins over 60 ps at TT             11.8 min

@@ -218,4 +218,9 @@ Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps) 
 164  partitions  base        hand-off views                                                                    23_top_closure
 165  partitions  ECO         hand-off views                                                                    23_top_closure
 166  acs         40,808      ECO stage, closure   +37.0     0.00      -11.3                0                   23_top_closure
+167  acs         40,921      sign-off             +37.0     0.00      -11.3                0        5,838 um2  23_top_closure
+168  acs         40,812      ECO stage, closure   +21.4     0.00      -4.8                 0                   23_top_closure
+169  acs         40,925      sign-off             +21.4     0.00      -4.8                 0        5,838 um2  23_top_closure
+170  acs         40,813      ECO stage, closure   +21.7     0.00      +0.4                 0                   23_top_closure
+172  acs         routed      flat timing          -12.8     -0.02     +0.4                                     23_top_closure
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================

@@ -9,7 +9,7 @@ bank caches 256 of them. The design is in ASAP7 at 850 MHz: a top level with
 the ingress hash, dispatch crossbar, release fan-out and AXI4 master, four
 hardened context banks and one hardened order partition, with 24 SRAMs.
 
-![Routed top level on its outline, run 160](runs/acs_routed.png)
+![Routed top level on its outline, run 170](runs/acs_routed.png)
 
 The RTL was frozen at commit `f9a0f85`. From there on an RTL change needs a
 reason from a report, a review or a failing test. Each change since has
@@ -30,10 +30,10 @@ at commit `01050a9` (run 59, whole run, and run 60 with `--release`); the
 bank's are from `signoff run` (run 123, at commit `ef74988`) on its layout of
 runs 116 and 122 (`make handoff-bank` at that commit: RTL after freeze, pins
 by column, port chains dealt out over the band rows, memory clock buffers,
-hold repaired on the routed database); the top's are from the whole `signoff run --record` (run 161) on the layout of `make groute-top` and `make route-top`
-at commit `2f91164` (runs 159 and 160, on the outline), with `make
-check-flat` on it (run 162), and where a row names them from `signoff run
---only` on the earlier layouts of runs 136 and 141 (runs 138 and 150); ECO 2's from `signoff run --record` (run 156) on the layout of `make
+hold repaired on the routed database); the top's are from the whole `signoff run --record` (run 169) on the layout of `make route-top`
+at commit `1b2ecb6` (run 168, on the global route of run 159 at commit
+`2f91164`), with `make check-flat` on it (run 172), and where a row names
+them from the whole runs 161 and 167 on the layouts of runs 160 and 166; ECO 2's from `signoff run --record` (run 156) on the layout of `make
 eco-order` at commit `4f1f929` (run 153); ECO 1's from `signoff run` (run
 158, at commit `4f1f929`) on the layout of `make eco-bank` on the
 signed-off bank (run 127). Routed figures
@@ -43,27 +43,27 @@ derates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | order partition **SIGNOFF PASS** (27 checks, and with `--release`); bank **SIGNOFF PASS** (27 checks, and with `--release`), and ECO 1 on it **SIGNOFF PASS** (29 checks); top: **not signed off**, its first whole run (run 161) passes 25 groups, among them DRC, LVS, routing, levels and the die outline, and leaves setup at SS, slew and the clock tree open, see below | 59, 60, 123, 125, 130, 161 |
-| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | order partition +8.9 ps; bank +13.2 ps; top **-26.0 ps** on 62 endpoints from `axi_wready` into the W register (+46.4 ps on run 141's layout, run 150) | 59, 123, 161 |
-| Hold at FF, routed | >= 0 | order partition +2.5 ps; bank +3.8 ps; top +2.1 ps, met in both modes at SS, TT and FF (-3.5 ps at one endpoint on run 141's layout, run 150) | 59, 123, 161 |
+| Sign-off | SIGNOFF PASS at every level | order partition **SIGNOFF PASS** (27 checks, and with `--release`); bank **SIGNOFF PASS** (27 checks, and with `--release`), and ECO 1 on it **SIGNOFF PASS** (29 checks); top: **not signed off**, its whole run on run 168's layout (run 169) passes every group but one: hold at FF misses by 4.8 ps at one endpoint in both modes, an AXI input into the read unit; the clock tree, slew, setup, DRC, LVS, routing, IR, power, levels and the die outline pass (the clocks and electrical groups failed only on their stale pending rows, which are removed) | 59, 60, 123, 125, 130, 169 |
+| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | order partition +8.9 ps; bank +13.2 ps; top +21.4 ps in both modes (+252.7 ps in shift) (run 161 on run 160's layout: -26.0 ps on 62 endpoints from `axi_wready`) | 59, 123, 169 |
+| Hold at FF, routed | >= 0 | order partition +2.5 ps; bank +3.8 ps; top **-4.8 ps** at one endpoint in both modes, `axi_arready` into `u_axi.u_read.stage_valid` (run 167 on run 166's layout: -11.3 ps at 3 endpoints; run 161: +2.1 ps) | 59, 123, 169 |
 | Global route | no overflow, setup near met | order partition 0, -20.5 ps; bank 0, -3.1 ps (ports read as sign-off reads them); top 0, +6.1 ps with the flow's margins | 56, 116, 159 |
-| Routing, DRC, LVS | clean | order partition and bank: 0 router violations, 0 DRC markers in the windows checked, LVS clean; top 0 router violations (run 160); routing check, DRC and LVS pass on run 160's layout (run 161) | 59, 123, 160, 161 |
-| Slew | 320 ps data, 60 ps clock pins at TT | order partition met (clock pins 56.6 ps); bank met (data 305.9 ps at SS, clock pins 48.1 ps); top 3 pins at SS up to 535.1 ps (a repeater placed beside its load), 27 clock pins up to 82.5 ps | 59, 123, 161 |
-| Port-register skew | per the limits | order partition 30.0 ps; bank 32.7 ps; top 72.8 ps against 58.8 at 3 of 1,673 registers | 59, 123, 161 |
-| Static IR drop | 3% per rail, shared between levels | order partition 0.95%; bank 0.54%; top passes | 59, 123, 161 |
-| Power at the bench's workload | per the limits | order partition 23.1 mW; bank 41.5 mW; top's own cells 14.4 mW | 59, 123, 138 |
+| Routing, DRC, LVS | clean | order partition and bank: 0 router violations, 0 DRC markers in the windows checked, LVS clean; top: 0 router violations after the hold ECO's route and the ECO stage's route (runs 163, 168), routing check, DRC and LVS pass on run 168's layout (run 169) | 59, 123, 168, 169 |
+| Slew | 320 ps data, 60 ps clock pins at TT | order partition met (clock pins 56.6 ps); bank met (data 305.9 ps at SS, clock pins 48.1 ps); top met: data 304.7 ps at SS, clock pins 57.4 ps at TT (run 161: 3 pins up to 535.1 ps, 27 clock pins up to 82.5 ps) | 59, 123, 169 |
+| Port-register skew | per the limits | order partition 30.0 ps; bank 32.7 ps; top 52.6 ps against 58.8 (run 161: 72.8 ps at 3 of 1,673 registers) | 59, 123, 169 |
+| Static IR drop | 3% per rail, shared between levels | order partition 0.95%; bank 0.54%; top 0.84% | 59, 123, 169 |
+| Power at the bench's workload | per the limits | order partition 23.1 mW; bank 41.5 mW; top with its partitions 203.7 mW at TT (top's own cells 14.4 mW in run 138) | 59, 123, 138, 169 |
 | Sustained dispatch, one-beat releases | >= 1,000 per 1,000 cycles on every seed from 1 to 30 | **missed**: 1,000 with no bubble on the bench's own seed (1) and on 24 more; 999 on seeds 9, 15 and 28, and 1,000 with a bubble after the window on seeds 7 and 18 | bench `test=workload`, 59, 90; `make check-workload-seeds`, 91 |
 | Uncontended hit, ingress to dispatch | <= 10 cycles | 9 on every bank | bench, 59 |
 | Two-beat releases | bound of 500 per 1,000 cycles | 500 | bench, 59 |
 | Cells, order partition | <= 40,000 (20,000 planned) | 22,156 synthesised, 24,088 placed | 59 |
 | Cells, bank | <= 44,000 (22,000 planned) | 31,553 synthesised, 39,663 routed | 123, 126 |
-| Cells, top's own logic | <= 20,000 (10,000 planned) | 18,747 synthesised; 40,563 instances routed, the five partitions among them, taps and fillers aside | 138, 141 |
+| Cells, top's own logic | <= 20,000 (10,000 planned) | 18,747 synthesised; 40,925 instances routed, the five partitions among them, taps and fillers aside | 169 |
 | Utilisation at start | bank 46%, order partition 50% | 45.8%, 49.7% | layout check, 32, 59 |
 | Channels between partitions | <= 12 um | 10.152 um, all four | run 27, layout check |
-| Die | 464.40 x 349.92 um, 4:3, long side east-west | 464.40 x 349.92 um with a 21.84 um west strip (466.56 x 352.08 um on run 136's layout, run 138) | 161 |
-| SLVT share | <= 35% of cells | order partition 0.2% (38 of 24,088, threshold swap); bank 0.3% (116 of 39,663); top 1.5% (604 of 40,445 in the flow's count) | layout check, 59, 126; 141 |
+| Die | 464.40 x 349.92 um, 4:3, long side east-west | 464.40 x 349.92 um with a 21.84 um west strip | 161, 169 |
+| SLVT share | <= 35% of cells | order partition 0.2% (38 of 24,088, threshold swap); bank 0.3% (116 of 39,663); top 2.5% (1,032 of 40,812 standard cells after the closure stage's swaps) | layout check, 59, 126; 168 |
 | Keep-out, north-east | 45 x 45 um, no cells, no M1-M4 | no cell and no M1-M4 shape after the top's clock tree | run 27, layout check |
-| Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner | across the edges met (setup +20.4 ps, hold +7.8 ps); func SS setup -66.7 ps (140 endpoints) from `axi_wready` into the W register, against a bank register's clock; every port net joined | `make check-flat`, run 162 |
+| Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner | **missed**: func SS setup -12.8 ps at 2 endpoints, the ingress queue's count into bank 3's event port; hold met in every mode and corner (+0.4 ps at FF); every port net joined (run 162 on run 160's layout: -66.7 ps on 140 endpoints from `axi_wready`, now met) | `make check-flat`, run 172 |
 | Scan chains | every flop on a chain, shift through every chain | order partition 4,469 and 319 flops shifted on its routed database (run 59); bank 8,705 and 311 (run 126); top 43,812 and 1,916 placed (run 26) | `make check-scanshift` |
 | ECO 2, order partition | equivalent to its patched RTL, at most 2% of cells added or moved, SIGNOFF PASS | **SIGNOFF PASS**: equivalent, 279 cells added and 1 moved (280 of at most 481), setup +8.7 ps, hold +2.4 ps, routing, DRC and LVS clean, base clock tree unchanged but for its 20 new sinks | 153, 156 |
 | ECO 1, bank | as ECO 2 | **SIGNOFF PASS**: equivalent to its patched RTL, 31 cells added and 1 moved (at most 793 together), setup +13.9 ps, hold +3.8 ps, routing, DRC and LVS clean, base clock tree kept | 127, 158 |
@@ -95,64 +95,38 @@ database before a threshold swap for slew
 
 Open:
 
-- The top: routed to GDS on the RTL after freeze and the signed-off
-  partitions (run 136), with no router violation. Three of its paths across
-  the die missed at global route (run 119); the flow hash now sits at the
-  ingress pins with the older event kept in the port register, the W
-  register loads through a multiplexer instead of a clock gate, and the
-  global route repairs setup and hold on its wires (run 135,
-  [runs/21_top_ingress_w.rst](runs/21_top_ingress_w.rst)). Judged in
-  groups on run 136's layout (runs 138, 139, 144), setup is met and the
-  routing check, DRC, IR drop, power, equivalence, structure and the
-  constraints pass, but hold at FF is -28.4 ps on scan links from gated
-  registers, 278 pins are over the slew limit at SS, 116 clock pins are
-  over 60 ps at TT and the port-register skew is 67.9 ps, all of them
-  the clock tree's or the north strip's. The die is one 2.16 um grid step
-  larger than the outline in each direction. With hold repaired on the
-  routed database (run 141, 492 cells, every signal net routed again with
-  no violation left), setup is met and one endpoint misses hold at FF by
-  3.5 ps, and 22 pins stay over the slew limit at SS (run 150).
-- The top rebuilt on its outline (runs 152 to 160,
-  [runs/22_top_outline.rst](runs/22_top_outline.rst)): a west strip of
-  21.84 um gives the die 464.40 x 349.92 um; the flow's reading of the SDC
-  adds margins at the inputs and the partitions' pins for the hold miss of
-  run 150 and the flat misses of run 151; the tree's leaves take at most 12
-  sinks over 30 um for the clock-pin slew; and a stage on the routed
-  database buffers long two-pin nets at the middle of their route for the
-  slew misses. Its global route has no overflow and +6.1 ps setup in the
-  flow's reading with those margins (run 159). Its detailed route ends with
-  no violation, and the hold repair on the routed database adds 1,850 cells
-  and routes every signal net again to no violation (run 160). The final
-  stage reads +12.0 ps setup and -28.2 ps hold with the flow's margins, and
-  three pins over the slew limit, one of them at a repeater that the stage
-  put beside its load instead of at the middle of its net (the script is
-  corrected, not built). Its whole `signoff run --record` (run 161) passes 25
-  groups, among them function, equivalence, structure, placement, grid,
-  routing, DRC, LVS, IR, power, levels and the die outline; setup at SS misses by 26.0 ps on
-  `axi_wready` paths that the hold repair slowed for the flow's -15 ps input
-  minimum, three pins are over the slew limit, and the clock check finds 3
-  port registers over the skew limit and 27 clock pins over 60 ps at TT.
-  Hold is met. The table's top figures name the run they come from.
-- The top's sign-off: its first whole run (run 161) ends SIGNOFF FAIL on the
-  pending rows for the die and the record, which it no longer needs and which
-  are now removed, with setup, slew and the clock tree open. The whole run
-  took about 67 minutes on 14 jobs. The partitions' own whole runs read the
-  top's RTL files, so both ran again on the top's new RTL and pass (runs 148
-  and 149), and the top's levels check passes with them (run 161).
-- Flat timing across the hierarchy passes across the edges but fails by
-  -66.7 ps setup from `axi_wready` into the W register (run 162); the IR-drop share per level is measured but not split;
-  the reset-assertion share (own row `reset_assertion_ports`) is met in the
-  order partition (run 76) and the bank (run 126) and missed at the top
-  (run 142).
-- The ECO revision of the top has not been judged. Both partitions' ECO
-  revisions pass `signoff run` whole on the top's current RTL. ECO 2 was
-  built again with the rectifying patch flow (run 153: 83 points, 279
-  cells added) and passes (run 156). ECO 1 passes again (run 158): its
-  patch changes nine nets and inputs of the signed-off bank (35 gates and
-  3 spare flops), every signal net is routed again around it, and a
-  threshold swap by slack closes the four logic levels that it adds in the
-  tag loop ([runs/20_eco1_rectification.rst](runs/20_eco1_rectification.rst),
-  [runs/22_top_outline.rst](runs/22_top_outline.rst)).
+- The top ([runs/22_top_outline.rst](runs/22_top_outline.rst),
+  [runs/23_top_closure.rst](runs/23_top_closure.rst)). It stands on its
+  outline, 464.40 x 349.92 um, with its tree built from the partitions'
+  routed views, and is routed with no violation. Three stages follow the
+  detailed route on the routed database. The repeater stage
+  (`flow/acs/repeaters.tcl`) buffers long two-pin nets at the middle of
+  their route, splits clock leaves whose pins come near 60 ps of slew at TT,
+  and lifts late port registers up their tree, ahead of the hold ECO, whose
+  route takes the changes up. A scripted ECO stage (`flow/acs/clock_fix.tcl`)
+  hangs the east AXI port registers under a buffer beside them, where the
+  lift had left them on a 146 um leaf, puts hold buffers in front of the
+  inputs that the leaf changes left short, and routes its nets with every
+  other wire kept. A closure stage (`flow/acs/close.tcl`) then reads the
+  layout as sign-off does, one corner per session and without the flow's
+  margins, and swaps thresholds for setup, slew and the clock leaves, and
+  back for hold. The flow's own reading had picked another register for the
+  port budgets than sign-off at SS, 56 ps earlier, and that is why run 161
+  missed setup where the flow saw +29.5 ps. On run 168's layout its whole `signoff run --record` (run 169) passes all groups but the slack group, where one endpoint misses hold at FF by 4.8 ps: an AXI input path whose cells had no setup to give for a slower threshold. The ECO stage's next version buffers it (run 170), and that layout's sign-off is named below when it ends.
+- Flat timing across the hierarchy: `make check-flat` on run 168's layout (run 172) misses setup by 12.8 ps at two endpoints on the ingress-to-bank-3 crossing, which sign-off's reading of the bank's model passes; the closure stage now keeps its larger margin on paths at the partitions' pins (run 170); the IR-drop share per
+  level is measured but not split; the reset-assertion share (own row
+  `reset_assertion_ports`) is met in the order partition (run 76) and the
+  bank (run 126) and missed at the top (run 142).
+- The ECO revision of the top has not been built on the current base top
+  and not judged (`acs_eco`). Both partitions' ECO revisions pass
+  `signoff run` whole on the top's current RTL: ECO 2 (run 156, 83
+  rectification points, 279 cells added) and ECO 1 (run 158, 35 gates and 3
+  spare flops in the tag loop, every signal net routed again, a threshold
+  swap by slack)
+  ([runs/20_eco1_rectification.rst](runs/20_eco1_rectification.rst),
+  [runs/22_top_outline.rst](runs/22_top_outline.rst)). The hand-off views of
+  both partitions are built in both revisions (`make handoff`, runs 164 and
+  165); the top's are not.
 - The sustained rate over seeds 1 to 30 (own row `workload_seeds`), a fault
   of the bank's tag loop described under "Known weaknesses". The RTL stays
   as it is while the bank is laid out.
