@@ -246,3 +246,30 @@ margin on paths from or to a partition's pin.
    16_close  before: setup -8.73 ps; hold at FF -12.4 ps at 16 endpoints
              after 531 swaps (1,028 SLVT of 40,813 cells): setup +21.70 ps, hold +0.4 ps,
              0 pins over the slew limit, 0 clock pins over 60 ps at TT             11.8 min
+
+Flat timing on run 170's layout (run 173)
+-----------------------------------------
+
+.. code-block:: text
+
+   func slow: setup -12.9 ps, TNS -18.8 ps, hold 11.4 ps, failing endpoints 2, crossing setup -12.9 ps, hold 40.1 ps
+   func fast: setup 281.0 ps, hold 0.4 ps, failing endpoints 0, crossing setup 390.8 ps, hold 6.8 ps
+   shift slow: setup 68.7 ps, hold 11.4 ps, failing endpoints 0
+   shift fast: setup 510.5 ps, hold 0.4 ps, failing endpoints 0
+   FLAT FAIL
+
+The same two endpoints as in run 172. The closure stage's 80 ps margin on
+paths at a partition's pin did not reach this path, so sign-off's reading
+of the bank's model gives it more than 80 ps where flat timing gives
+-12.9 ps. The flow's own margin for these paths is 110 ps of setup
+uncertainty at the partitions' clock pins, which the closure stage could
+take over as its margin at those pins; that is not built.
+
+Reset assertion on run 170's layout (run 174)
+---------------------------------------------
+
+``make check-reset-assertion LEVEL=acs`` on the build of run 170 fails as on
+run 136's layout (run 142): ``rst_n`` reaches the top's gate flops through
+the placer's buffers, in 777.8 to 1,207.2 ps against shares of 536 to
+706 ps, and five wires from banks' gated outputs take 458.2 to 503.0 ps of
+their 326 ps. Nothing in this record changes the reset's distribution.
