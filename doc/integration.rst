@@ -7,10 +7,10 @@ holds four context banks (``acs_bank``) and the order partition
 (``acs_order``), each hardened on M1 to M6 and placed as a macro. The ports
 are listed in :doc:`interface`, and the floorplan and pin sides in
 :doc:`floorplan`. The block is delivered in two revisions, the base and the
-ECO revision, with the same outline and pins. It is not signed off: the
-partitions are, and the top's whole sign-off run leaves the misses that the
-README lists, so the current views come from routed databases that still
-miss a target.
+ECO revision, with the same outline and pins. In the base revision every
+level gives SIGNOFF PASS (the top in run 171, on run 170's layout). The
+project's own flat timing and the top's reset assertion still miss, and
+the top's ECO revision is not judged; the README lists each miss.
 
 Hand-off views
 --------------

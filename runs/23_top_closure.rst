@@ -247,6 +247,26 @@ margin on paths from or to a partition's pin.
              after 531 swaps (1,028 SLVT of 40,813 cells): setup +21.70 ps, hold +0.4 ps,
              0 pins over the slew limit, 0 clock pins over 60 ps at TT             11.8 min
 
+Sign-off on run 170's layout (run 171)
+--------------------------------------
+
+``signoff run signoff/acs.toml -j 12 --record`` on the build of run 170, with
+the top's pending row for slack removed before it started (commit
+``d8df4df``), in about 63 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS acs: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  slack       36 of 36 items: setup +21.7 ps at SS (+252.7 ps in shift), hold +0.4 ps at FF in both modes
+   PASS  electrical  13 of 13 items: slew 304.7 ps at SS at worst
+   PASS  clocks      16 of 16 items: port-register skew 52.6 ps against 58.8, clock pins 57.4 ps at TT
+   PASS  drc, lvs, routing, ir (0.84%), power (203.7 mW at TT), levels, goals
+
+The top is signed off. Its figures are in ``runs/signoff.csv``. A first
+start of this run at commit ``3c115de`` read the pending row for slack,
+which would have failed the slack group once hold passed, and it was
+stopped after 14 minutes and started again at ``d8df4df``.
+
 Flat timing on run 170's layout (run 173)
 -----------------------------------------
 

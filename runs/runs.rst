@@ -222,6 +222,7 @@ Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps) 
 168  acs         40,812      ECO stage, closure   +21.4     0.00      -4.8                 0                   23_top_closure
 169  acs         40,925      sign-off             +21.4     0.00      -4.8                 0        5,838 um2  23_top_closure
 170  acs         40,813      ECO stage, closure   +21.7     0.00      +0.4                 0                   23_top_closure
+171  acs         40,926      sign-off PASS        +21.7     0.00      +0.4                 0        5,838 um2  23_top_closure
 172  acs         routed      flat timing          -12.8     -0.02     +0.4                                     23_top_closure
 173  acs         routed      flat timing          -12.9     -0.02     +0.4                                     23_top_closure
 174  acs         routed      reset assertion                                                                   23_top_closure

@@ -6,19 +6,19 @@ acs,bench_steady_end_ns,6940.2
 acs,bench_steady_start_ns,5529
 acs,bench_two_beat_dispatch_per_kcycle,500
 acs,bench_workload_bubbles,0
-acs,cell_area_um2,5838.34
+acs,cell_area_um2,5838.42
 acs,core_area_um2,160749
 acs,die_area_um2,162503
 acs,excepted_endpoints,1288
 acs,exceptions,14
-acs,hold_slack_ns,-0.004766
+acs,hold_slack_ns,0.000393
 acs,max_delays_ns,1.176
 acs,period_ns,1.176
 acs,power_mw,203.739
-acs,setup_slack_ns,0.021418
+acs,setup_slack_ns,0.021696
 acs,synth_cells,18747
 acs,timed_endpoints,33694
-acs,wire_length_um,1.21766e+06
+acs,wire_length_um,1.21765e+06
 acs_bank,bench_cycles,14046
 acs_bank,bench_dispatch_per_kcycle,1000
 acs_bank,bench_hit_latency_cycles,9

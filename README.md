@@ -30,10 +30,10 @@ at commit `01050a9` (run 59, whole run, and run 60 with `--release`); the
 bank's are from `signoff run` (run 123, at commit `ef74988`) on its layout of
 runs 116 and 122 (`make handoff-bank` at that commit: RTL after freeze, pins
 by column, port chains dealt out over the band rows, memory clock buffers,
-hold repaired on the routed database); the top's are from the whole `signoff run --record` (run 169) on the layout of `make route-top`
-at commit `1b2ecb6` (run 168, on the global route of run 159 at commit
-`2f91164`), with `make check-flat` on it (run 172), and where a row names
-them from the whole runs 161 and 167 on the layouts of runs 160 and 166; ECO 2's from `signoff run --record` (run 156) on the layout of `make
+hold repaired on the routed database); the top's are from the whole `signoff run --record` (run 171) on the layout of `make route-top`
+at commit `3c115de` (run 170, on the global route of run 159 at commit
+`2f91164`), with `make check-flat` on it (run 173), and where a row names
+them from the whole runs 161, 167 and 169 on the layouts of runs 160, 166 and 168; ECO 2's from `signoff run --record` (run 156) on the layout of `make
 eco-order` at commit `4f1f929` (run 153); ECO 1's from `signoff run` (run
 158, at commit `4f1f929`) on the layout of `make eco-bank` on the
 signed-off bank (run 127). Routed figures
@@ -43,34 +43,38 @@ derates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | order partition **SIGNOFF PASS** (27 checks, and with `--release`); bank **SIGNOFF PASS** (27 checks, and with `--release`), and ECO 1 on it **SIGNOFF PASS** (29 checks); top: **not signed off**, its whole run on run 168's layout (run 169) passes every group but one: hold at FF misses by 4.8 ps at one endpoint in both modes, an AXI input into the read unit; the clock tree, slew, setup, DRC, LVS, routing, IR, power, levels and the die outline pass (the clocks and electrical groups failed only on their stale pending rows, which are removed) | 59, 60, 123, 125, 130, 169 |
-| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | order partition +8.9 ps; bank +13.2 ps; top +21.4 ps in both modes (+252.7 ps in shift) (run 161 on run 160's layout: -26.0 ps on 62 endpoints from `axi_wready`) | 59, 123, 169 |
-| Hold at FF, routed | >= 0 | order partition +2.5 ps; bank +3.8 ps; top **-4.8 ps** at one endpoint in both modes, `axi_arready` into `u_axi.u_read.stage_valid` (run 167 on run 166's layout: -11.3 ps at 3 endpoints; run 161: +2.1 ps) | 59, 123, 169 |
+| Sign-off | SIGNOFF PASS at every level | order partition **SIGNOFF PASS** (27 checks, and with `--release`); bank **SIGNOFF PASS** (27 checks, and with `--release`), and ECO 1 on it **SIGNOFF PASS** (29 checks); top **SIGNOFF PASS** on run 170's layout, its whole run with `--record` (run 171), with the levels check passing; the top's ECO revision is not judged, and the project's own flat-timing and reset-assertion checks fail at the top (rows below) | 59, 60, 123, 125, 130, 171 |
+| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | order partition +8.9 ps; bank +13.2 ps; top +21.7 ps (+252.7 ps in shift; run 161 on run 160's layout: -26.0 ps on 62 endpoints from `axi_wready`) | 59, 123, 171 |
+| Hold at FF, routed | >= 0 | order partition +2.5 ps; bank +3.8 ps; top +0.4 ps in both modes (run 169 on run 168's layout: -4.8 ps at one endpoint; run 167: -11.3 ps at 3) | 59, 123, 171 |
 | Global route | no overflow, setup near met | order partition 0, -20.5 ps; bank 0, -3.1 ps (ports read as sign-off reads them); top 0, +6.1 ps with the flow's margins | 56, 116, 159 |
-| Routing, DRC, LVS | clean | order partition and bank: 0 router violations, 0 DRC markers in the windows checked, LVS clean; top: 0 router violations after the hold ECO's route and the ECO stage's route (runs 163, 168), routing check, DRC and LVS pass on run 168's layout (run 169) | 59, 123, 168, 169 |
-| Slew | 320 ps data, 60 ps clock pins at TT | order partition met (clock pins 56.6 ps); bank met (data 305.9 ps at SS, clock pins 48.1 ps); top met: data 304.7 ps at SS, clock pins 57.4 ps at TT (run 161: 3 pins up to 535.1 ps, 27 clock pins up to 82.5 ps) | 59, 123, 169 |
-| Port-register skew | per the limits | order partition 30.0 ps; bank 32.7 ps; top 52.6 ps against 58.8 (run 161: 72.8 ps at 3 of 1,673 registers) | 59, 123, 169 |
-| Static IR drop | 3% per rail, shared between levels | order partition 0.95%; bank 0.54%; top 0.84% | 59, 123, 169 |
-| Power at the bench's workload | per the limits | order partition 23.1 mW; bank 41.5 mW; top with its partitions 203.7 mW at TT (top's own cells 14.4 mW in run 138) | 59, 123, 138, 169 |
+| Routing, DRC, LVS | clean | order partition and bank: 0 router violations, 0 DRC markers in the windows checked, LVS clean; top: 0 router violations after the hold ECO's route and the ECO stage's route (runs 163, 170), routing check, DRC and LVS pass on run 170's layout (run 171) | 59, 123, 170, 171 |
+| Slew | 320 ps data, 60 ps clock pins at TT | order partition met (clock pins 56.6 ps); bank met (data 305.9 ps at SS, clock pins 48.1 ps); top met: data 304.7 ps at SS, clock pins 57.4 ps at TT (run 161: 3 pins up to 535.1 ps, 27 clock pins up to 82.5 ps) | 59, 123, 171 |
+| Port-register skew | per the limits | order partition 30.0 ps; bank 32.7 ps; top 52.6 ps against 58.8 (run 161: 72.8 ps at 3 of 1,673 registers) | 59, 123, 171 |
+| Static IR drop | 3% per rail, shared between levels | order partition 0.95%; bank 0.54%; top 0.84% | 59, 123, 171 |
+| Power at the bench's workload | per the limits | order partition 23.1 mW; bank 41.5 mW; top with its partitions 203.7 mW at TT (top's own cells 14.4 mW in run 138) | 59, 123, 138, 171 |
 | Sustained dispatch, one-beat releases | >= 1,000 per 1,000 cycles on every seed from 1 to 30 | **missed**: 1,000 with no bubble on the bench's own seed (1) and on 24 more; 999 on seeds 9, 15 and 28, and 1,000 with a bubble after the window on seeds 7 and 18 | bench `test=workload`, 59, 90; `make check-workload-seeds`, 91 |
 | Uncontended hit, ingress to dispatch | <= 10 cycles | 9 on every bank | bench, 59 |
 | Two-beat releases | bound of 500 per 1,000 cycles | 500 | bench, 59 |
 | Cells, order partition | <= 40,000 (20,000 planned) | 22,156 synthesised, 24,088 placed | 59 |
 | Cells, bank | <= 44,000 (22,000 planned) | 31,553 synthesised, 39,663 routed | 123, 126 |
-| Cells, top's own logic | <= 20,000 (10,000 planned) | 18,747 synthesised; 40,925 instances routed, the five partitions among them, taps and fillers aside | 169 |
+| Cells, top's own logic | <= 20,000 (10,000 planned) | 18,747 synthesised; 40,926 instances routed, the five partitions among them, taps and fillers aside | 171 |
 | Utilisation at start | bank 46%, order partition 50% | 45.8%, 49.7% | layout check, 32, 59 |
 | Channels between partitions | <= 12 um | 10.152 um, all four | run 27, layout check |
-| Die | 464.40 x 349.92 um, 4:3, long side east-west | 464.40 x 349.92 um with a 21.84 um west strip | 161, 169 |
-| SLVT share | <= 35% of cells | order partition 0.2% (38 of 24,088, threshold swap); bank 0.3% (116 of 39,663); top 2.5% (1,032 of 40,812 standard cells after the closure stage's swaps) | layout check, 59, 126; 168 |
+| Die | 464.40 x 349.92 um, 4:3, long side east-west | 464.40 x 349.92 um with a 21.84 um west strip | 161, 171 |
+| SLVT share | <= 35% of cells | order partition 0.2% (38 of 24,088, threshold swap); bank 0.3% (116 of 39,663); top 2.5% (1,028 of 40,813 standard cells after the closure stage's swaps) | layout check, 59, 126; 170 |
 | Keep-out, north-east | 45 x 45 um, no cells, no M1-M4 | no cell and no M1-M4 shape after the top's clock tree | run 27, layout check |
-| Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner | **missed**: func SS setup -12.8 ps at 2 endpoints, the ingress queue's count into bank 3's event port; hold met in every mode and corner (+0.4 ps at FF); every port net joined (run 162 on run 160's layout: -66.7 ps on 140 endpoints from `axi_wready`, now met) | `make check-flat`, run 172 |
+| Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner | **missed**: func SS setup -12.9 ps at 2 endpoints, the ingress queue's count into bank 3's event port; hold met in every mode and corner (+0.4 ps at FF); every port net joined (run 162 on run 160's layout: -66.7 ps on 140 endpoints from `axi_wready`, now met) | `make check-flat`, run 173 |
 | Scan chains | every flop on a chain, shift through every chain | order partition 4,469 and 319 flops shifted on its routed database (run 59); bank 8,705 and 311 (run 126); top 43,812 and 1,916 placed (run 26) | `make check-scanshift` |
 | ECO 2, order partition | equivalent to its patched RTL, at most 2% of cells added or moved, SIGNOFF PASS | **SIGNOFF PASS**: equivalent, 279 cells added and 1 moved (280 of at most 481), setup +8.7 ps, hold +2.4 ps, routing, DRC and LVS clean, base clock tree unchanged but for its 20 new sinks | 153, 156 |
 | ECO 1, bank | as ECO 2 | **SIGNOFF PASS**: equivalent to its patched RTL, 31 cells added and 1 moved (at most 793 together), setup +13.9 ps, hold +3.8 ps, routing, DRC and LVS clean, base clock tree kept | 127, 158 |
 
 ## What is closed and what is open
 
-The design is **not signed off**: both partitions are, the top is not.
+Every level gives **SIGNOFF PASS** in a whole `signoff run`: the order
+partition (run 59), the bank (run 123) and the top (run 171, on run 170's
+layout, with the levels check passing). The project's own flat timing and
+the top's reset assertion still fail, and the top's ECO revision is not
+judged, so the delivery is not complete (below).
 Every miss that is known is listed in [signoff/pending](signoff/pending).
 
 Closed: the specification and interface, the design review with its tests
@@ -112,11 +116,11 @@ Open:
   margins, and swaps thresholds for setup, slew and the clock leaves, and
   back for hold. The flow's own reading had picked another register for the
   port budgets than sign-off at SS, 56 ps earlier, and that is why run 161
-  missed setup where the flow saw +29.5 ps. On run 168's layout its whole `signoff run --record` (run 169) passes all groups but the slack group, where one endpoint misses hold at FF by 4.8 ps: an AXI input path whose cells had no setup to give for a slower threshold. The ECO stage's next version buffers it (run 170), and that layout's sign-off is named below when it ends.
-- Flat timing across the hierarchy: `make check-flat` on run 168's layout (run 172) misses setup by 12.8 ps at two endpoints on the ingress-to-bank-3 crossing, which sign-off's reading of the bank's model passes; the closure stage now keeps its larger margin on paths at the partitions' pins (run 170); the IR-drop share per
+  missed setup where the flow saw +29.5 ps. On run 170's layout its whole `signoff run --record` gives SIGNOFF PASS (run 171): setup, hold, slew, the clock tree, DRC, LVS, routing, IR drop, power, the levels and the die outline. On run 168's layout (run 169) one hold endpoint had missed by 4.8 ps, an AXI input path whose cells had no setup to give for a slower threshold, and the ECO stage's third version buffers it. The top is closed in sign-off; it stays in this list for the own checks below and its ECO revision.
+- Flat timing across the hierarchy: `make check-flat` on run 170's layout (run 173) misses setup by 12.9 ps at two endpoints on the ingress-to-bank-3 crossing, which sign-off's reading of the bank's model passes by more than the closure stage's 80 ps margin at the partitions' pins; hold is met in every mode and corner; the IR-drop share per
   level is measured but not split; the reset-assertion share (own row
   `reset_assertion_ports`) is met in the order partition (run 76) and the
-  bank (run 126) and missed at the top (run 142).
+  bank (run 126) and missed at the top (run 174 on run 170's layout, as in run 142).
 - The ECO revision of the top has not been built on the current base top
   and not judged (`acs_eco`). Both partitions' ECO revisions pass
   `signoff run` whole on the top's current RTL: ECO 2 (run 156, 83
