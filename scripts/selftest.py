@@ -58,6 +58,9 @@ FLAT_SELFTESTS = [
       r"^FLAT FAIL: func_slow: 4 partition port nets not joined .*u_bank3/ctx_valid",
       r"^FLAT FAIL: func_slow: Warning 1655 in 8 lines"],
      [r"w_last", r"unannotated and", r"lines not understood", r"sta stopped early"]),
+    ("flat_slew_tight",
+     [r"^FLAT FAIL: func_slow: \d+ pins over the slew limit, worst \S+ [0-9.]+ ps of 100"],
+     [r"lines not understood", r"sta stopped early", r"slew report has", r"no slew check"]),
 ]
 
 # The ECO patch on a small lock decision: an ordered read now passes the

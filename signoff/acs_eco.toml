@@ -25,20 +25,20 @@ start = "$base/acs/17_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "after netlist freeze only the ECO's cells and nets change; floorplan, pins and clock tree stay as routed"
 
-# At most 2% of the base database's 34,621 standard cells (fill, taps and
-# partitions aside) are added or moved: 692.
+# At most 2% of the base database's 40,926 placed cells (fill, taps and
+# partitions aside; run 171) are added or moved: 818.
 [[goal]]
 figure = "cells_added"
-max = 692
+max = 818
 
 [[goal]]
 figure = "cells_moved"
-max = 692
+max = 818
 
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_moved"
-max = 692
+max = 818
 
 [[mode]]
 name = "func"

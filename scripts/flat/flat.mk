@@ -13,6 +13,7 @@ check-flat:
 	  --build $(FLAT_BUILD)$(if $(filter dev,$(FLAT_INPUTS)),/dev)
 
 # Bad cases on the routed databases: the order partition's SPEF read without
-# its instance path, and the banks' ctx_valid pins left open at the top
+# its instance path, the banks' ctx_valid pins left open at the top, and a
+# slew limit of 100 ps on every pin
 check-flat-selftest:
 	$(FLAT_PYTHON) scripts/selftest.py --flat --flat-flow $(FLAT_FLOW) --flat-build $(FLAT_BUILD)/selftest

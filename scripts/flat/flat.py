@@ -191,6 +191,11 @@ def judge(name, text, returncode, groups, with_spef):
                 figures["references"].append((fields[2], fields[3]))
             elif fields[1] == "timing_seconds":
                 figures["timing_seconds"] = int(fields[2])
+            elif fields[1] == "slew":
+                figures["slew"] = {"pins": int(fields[2]), "lines": int(fields[3]), "worst": []}
+            elif fields[1] == "slew_pin":
+                figures.setdefault("slew", {"pins": 0, "lines": 0, "worst": []})["worst"].append(
+                    (float(fields[2]), float(fields[3]), fields[4]))
             else:
                 raise ValueError
         except (ValueError, IndexError):
@@ -224,6 +229,15 @@ def judge(name, text, returncode, groups, with_spef):
             failures.append(f"{name}: {group} has {unannotated} unannotated and {partial} partly annotated drivers "
                             f"of {drivers} (for example {', '.join(examples)})")
 
+    # Slew over the kit cells' limit anywhere in the flat design
+    if "slew" not in figures:
+        failures.append(f"{name}: no slew check reported")
+    elif figures["slew"]["pins"] != figures["slew"]["lines"]:
+        failures.append(f"{name}: slew report has {figures['slew']['lines']} violations, "
+                        f"of which {figures['slew']['pins']} were read")
+    elif figures["slew"]["pins"]:
+        worst = ", ".join(f"{pin} {slew:.1f} ps of {limit:.0f}" for slew, limit, pin in figures["slew"]["worst"][:3])
+        failures.append(f"{name}: {figures['slew']['pins']} pins over the slew limit, worst {worst}")
     for check in ("setup", "hold"):
         if check not in figures:
             failures.append(f"{name}: no {check} slack reported")
@@ -257,6 +271,10 @@ def describe(name, figures, minutes):
         offsets = ", ".join(f"{group} {mean - means['top'][1]:+.1f}" for group, (_, mean) in means.items() if group != "top")
         lines.append(f"  latency {clock}: partitions against the top's own mean: {offsets} ps; "
                      f"mean of every register {overall:.1f} ps, top's own {means['top'][1]:.1f} ps")
+    if "slew" in figures:
+        lines.append(f"slew: {figures['slew']['pins']} pins over the limit")
+        for slew, limit, pin in figures["slew"]["worst"]:
+            lines.append(f"  slew {slew:7.1f} ps of {limit:.0f}  {pin}")
     for clock, pin in figures["references"]:
         lines.append(f"  port reference {clock}: {pin}")
     for group, (drivers, unannotated, partial) in figures["annotation"].items():
@@ -283,7 +301,8 @@ def summary_line(mode, corner, figures, failures, minutes):
     return (f"{mode} {corner}: setup {slack('setup')} ps, TNS {tns} ps, hold {slack('hold')} ps, "
             f"failing endpoints {failing}, crossing setup {crossing('setup')} ps, hold {crossing('hold')} ps, "
             f"clk mean latency spread {spread} ps, least annotated {annotated:.2f}%, "
-            f"unjoined port nets {figures.get('unjoined', 'none')}, {minutes:.1f} min, {verdict}")
+            f"unjoined port nets {figures.get('unjoined', 'none')}, "
+            f"pins over the slew limit {figures['slew']['pins'] if 'slew' in figures else 'none'}, {minutes:.1f} min, {verdict}")
 
 
 def main():

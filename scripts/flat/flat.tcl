@@ -199,6 +199,33 @@ foreach side {max min} check {setup hold} {
 }
 puts "FLAT timing_seconds [expr {[clock seconds] - $started}]"
 
+# Slew at every pin of the flat design, against the kit cells' own limit
+# (their Liberty's default_max_transition). Sign-off times each partition on
+# its Liberty model, whose input pins carry no limit and whose constraints are
+# taken at one input slew, so a slow edge at a partition's pin shows only
+# here, at the partition's first cells.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_text [sta::redirect_string_end]
+set slew_pins {}
+set slew_lines 0
+foreach line [split $slew_text \n] {
+  if {[string match *VIOLATED* $line]} {
+    incr slew_lines
+  }
+  if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+    lappend slew_pins [list $slew $limit [string map {\\ {}} $pin]]
+  }
+}
+set slew_pins [lsort -real -decreasing -index 0 $slew_pins]
+puts [format "FLAT slew %d %d" [llength $slew_pins] $slew_lines]
+foreach one [lrange $slew_pins 0 4] {
+  puts [format "FLAT slew_pin %.1f %.1f %s" {*}$one]
+}
+set file [open $report_dir/slew.rpt w]
+puts $file $slew_text
+close $file
+
 # Clock arrival at the register clock pins of the top and of each partition,
 # midway between the early and the late arrival as the port budgets take it
 dict for {clock pins} [::clock_arrival::latencies {}] {
