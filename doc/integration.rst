@@ -47,6 +47,20 @@ partitions' models of the same corner. The platform has one set of
 extraction rules, so the three SPEF files of a level hold the same RC, and
 only the cell libraries differ between corners.
 
+A timing model gives its setup and hold at each input pin as one figure,
+taken at one input slew, and its input pins carry no slew limit. A slow
+edge at a pin slows the first cell behind it, which the model does not
+see: on run 170's layout 2,077 of the partitions' input pins had more than
+320 ps of slew at SS, up to 1,117.6 ps, and flat timing missed setup by
+12.9 ps behind one of them, where sign-off's reading of the bank's model
+gave +105.6 ps (runs 173 and 178). The top therefore keeps the
+slew at every partition input pin under 250 ps at SS (the stage
+``flow/acs/pin_slew.tcl``), leaving room for the wire inside the partition
+to its first cell, and flat timing reads the slew at those cells against
+the kit's 320 ps. The top's own models are written the same way, so the
+chip should drive each input of ``acs`` with an edge no slower than the
+``BUFx2_ASAP7_75t_R`` of the port budgets below gives at the pin.
+
 The kit's memories have no layout. Their cells in the GDS are empty, and the
 memories have a typical Liberty view only, so they are derated by 10% instead
 of 5% at every corner.

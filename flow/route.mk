@@ -23,6 +23,10 @@ endef
 # threshold swaps that change no wire (the top's flow/acs/close.tcl).
 # Argument 8 names an ECO script on the routed database ahead of that
 # closure, which routes its own changes (the top's flow/acs/clock_fix.tcl).
+# Argument 9 names one more such script after it, and argument 10 a script
+# that clears the router violations that it leaves (the top's repeaters into
+# the partitions' pins, flow/acs/pin_slew.tcl and flow/acs/pin_route.tcl,
+# a trial that the top's signed-off layout does not take: runs 180 and 181).
 define detail_route_and_finish
 	$(call openroad_stage,$(1),15_global_route,16_detail_route,$(call level_script,$(1),droute))
 	$(if $(6),$(call openroad_stage,$(1),16_detail_route,16_repeaters,$(6),$(2) $(if $(7),$(CURDIR)/flow/$(1)/close_read.tcl),$(4)))
@@ -30,7 +34,9 @@ define detail_route_and_finish
 	$(if $(5),$(call openroad_stage,$(1),16_eco,16_slew,$(CURDIR)/flow/eco/slew.tcl,$(2),$(4)))
 	$(call openroad_stage,$(1),$(if $(5),16_slew,16_detail_route),16_vt,$(SCRIPTS)/vt_swap.tcl,$(2),$(4))
 	$(if $(8),$(call openroad_stage,$(1),16_vt,16_fix,$(8),$(2),$(4)))
-	$(if $(7),$(call openroad_stage,$(1),$(if $(8),16_fix,16_vt),16_close,$(7),$(2) $(CURDIR)/flow/$(1)/close_read.tcl $(CURDIR)/constraints/$(1)_shift.sdc,$(4) SIGNOFF_MODE=1 CORNERS=slow))
+	$(if $(9),$(call openroad_stage,$(1),16_fix,16_pins,$(9),$(2),$(4)))
+	$(if $(10),$(call openroad_stage,$(1),16_pins,16_pins_route,$(10),$(FLOW_BUILD)/$(1)/reports/pin_slew_drc.rpt,$(4) DRC_IN=$(FLOW_BUILD)/$(1)/reports/pin_slew_drc.rpt))
+	$(if $(7),$(call openroad_stage,$(1),$(if $(10),16_pins_route,$(if $(9),16_pins,$(if $(8),16_fix,16_vt))),16_close,$(7),$(2) $(CURDIR)/flow/$(1)/close_read.tcl $(CURDIR)/constraints/$(1)_shift.sdc,$(4) SIGNOFF_MODE=1 CORNERS=slow))
 	$(call openroad_stage,$(1),$(if $(7),16_close,16_vt),17_final,$(SCRIPTS)/finish.tcl,$(2),$(4))
 	$(STAGE) --dir $(FLOW_BUILD)/$(1) --stage 18_gds --after 17_final \
 	  --inputs $(SCRIPTS)/gds.sh $(SCRIPTS)/merge_gds.py $(CURDIR)/flow/$(1)/settings.tcl $(3) \
@@ -110,6 +116,11 @@ PARTITION_GDS = $(FLOW_BUILD)/acs_bank/acs_bank.gds $(FLOW_BUILD)/acs_order/acs_
 ROUTED_VIEWS = $(FLOW_BUILD)/top_views
 ROUTED_VIEW_FILES = $(foreach level,acs_bank acs_order,$(foreach corner,slow fast,$(FLOW_BUILD)/$(level)/handoff/$(level)_$(corner).lib))
 
+# The trial of repeaters into the partitions' pins runs with PIN_SLEW=1
+# (runs 180 and 181); the signed-off layout is built without it.
+PIN_SLEW_STAGE = $(if $(filter 1,$(PIN_SLEW)),$(CURDIR)/flow/acs/pin_slew.tcl)
+PIN_ROUTE_STAGE = $(if $(filter 1,$(PIN_SLEW)),$(CURDIR)/flow/acs/pin_route.tcl)
+
 # route-all makes the hand-off views first; route-top alone takes them as they stand.
 # The top repairs hold on its routed database as the bank does: the routed
 # top of run 136 kept -29.4 ps at FF on scan links from gated registers.
@@ -119,7 +130,7 @@ route-top:
 	ln -sfn ../acs_order/handoff $(ROUTED_VIEWS)/acs_order
 	ln -sfn ../acs $(ROUTED_VIEWS)/acs
 	$(call clock_and_global_route,acs,$(ROUTED_VIEW_FILES),FLOW_BUILD=$(ROUTED_VIEWS))
-	$(call detail_route_and_finish,acs,$(ROUTED_VIEW_FILES),$(PARTITION_GDS),FLOW_BUILD=$(ROUTED_VIEWS),eco,$(CURDIR)/flow/acs/repeaters.tcl,$(CURDIR)/flow/acs/close.tcl,$(CURDIR)/flow/acs/clock_fix.tcl)
+	$(call detail_route_and_finish,acs,$(ROUTED_VIEW_FILES),$(PARTITION_GDS),FLOW_BUILD=$(ROUTED_VIEWS),eco,$(CURDIR)/flow/acs/repeaters.tcl,$(CURDIR)/flow/acs/close.tcl,$(CURDIR)/flow/acs/clock_fix.tcl,$(PIN_SLEW_STAGE),$(PIN_ROUTE_STAGE))
 
 # The top up to its global route, where a change is judged
 groute-top:
