@@ -53,13 +53,15 @@ edge at a pin slows the first cell behind it, which the model does not
 see: on run 170's layout 2,077 of the partitions' input pins had more than
 320 ps of slew at SS, up to 1,117.6 ps, and flat timing missed setup by
 12.9 ps behind one of them, where sign-off's reading of the bank's model
-gave +105.6 ps (runs 173 and 178). The top therefore keeps the
-slew at every partition input pin under 250 ps at SS (the stage
-``flow/acs/pin_slew.tcl``), leaving room for the wire inside the partition
-to its first cell, and flat timing reads the slew at those cells against
-the kit's 320 ps. The top's own models are written the same way, so the
-chip should drive each input of ``acs`` with an edge no slower than the
-``BUFx2_ASAP7_75t_R`` of the port budgets below gives at the pin.
+gave +105.6 ps (runs 173 and 178). Flat timing reads the slew at the
+partitions' first cells against the kit's 320 ps and fails on the
+signed-off layout. A stage that keeps every partition input pin under
+250 ps at SS, leaving room for the wire inside the partition, is built as
+a trial (``make route-top PIN_SLEW=1``, ``flow/acs/pin_slew.tcl``) and not
+yet in the delivered layout: its route left 34 violations and hold misses
+of up to 3.8 ps (run 181). The top's own models are written the same way,
+so the chip should drive each input of ``acs`` with an edge no slower than
+the ``BUFx2_ASAP7_75t_R`` of the port budgets below gives at the pin.
 
 The kit's memories have no layout. Their cells in the GDS are empty, and the
 memories have a typical Liberty view only, so they are derated by 10% instead
