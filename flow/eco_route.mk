@@ -117,7 +117,7 @@ define eco_handoff
 	sed '/^# Margins of the flow.s reading only/,$$d' $(call flow_sdc,$(1)) > $(ECO_FLOW)/$(1)/handoff/$(1).sdc
 endef
 
-.PHONY: eco-order eco-bank eco-top eco-top-layout eco-top-copy eco-all
+.PHONY: eco-order eco-bank eco-top eco-top-layout eco-top-copy eco-all check-eco-top-unchanged
 
 eco-order:
 	$(call eco_synth,acs_order)
@@ -163,6 +163,16 @@ eco-top-copy:
 	  --outputs $(ECO_FLOW)/acs/17_final.odb \
 	  -- cp $(foreach file,odb def spef,$(ECO_BASE)/acs/17_final.$(file)) $(ECO_FLOW)/acs/
 	$(call eco_gds,acs,$(ECO_PARTITION_GDS))
+
+# While the top's own logic is unchanged, its ECO database is the base's,
+# copied. Sign-off's frozen check refuses a start that is the final layout
+# itself, so this comparison stands in for it: the ECO top's database and
+# DEF must equal the base top's byte for byte, and it fails where either is
+# missing or differs.
+check-eco-top-unchanged:
+	cmp $(ECO_BASE)/acs/17_final.odb $(ECO_FLOW)/acs/17_final.odb
+	cmp $(ECO_BASE)/acs/17_final.def $(ECO_FLOW)/acs/17_final.def
+	@echo "check-eco-top-unchanged: PASS, the ECO top's database and DEF are the base top's"
 
 # Both partitions first, then the top on their views
 eco-all: eco-sources

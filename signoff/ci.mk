@@ -78,7 +78,7 @@ model-test:
 # The sign-off command and our own checks then run on each level, all of
 # them even when one fails.
 SIGNOFF_OWN := check-fourstate check-fourstate-selftest check-floorplan check-selftest model-test \
-  check-flat check-flat-selftest check-layout-selftest check-reset-assertion-selftest check-workload-seeds
+  check-flat check-flat-eco check-eco-top-unchanged check-flat-selftest check-layout-selftest check-reset-assertion-selftest check-workload-seeds
 .PHONY: signoff signoff-build signoff-levels
 signoff: signoff-build
 	@failed=""; \

@@ -1015,6 +1015,28 @@ module acs_tb;
     u_cluster.hold = 0;
     drain(3000, "a full set");
 
+    // A miss on a full set whose way 0 is free and whose way 1 is locked
+    // claims way 0 at once, in every bank: the holder of way 1 is released
+    // only after it.
+    for (int bank = 0; bank < 4; bank++) begin
+      a = pick_flow(bank, 70);
+      b = pick_flow(bank, 70);
+      c = pick_flow(bank, 70);
+      send(a);
+      drain(2000, "a miss into way 0, released");
+      u_cluster.hold = 1;
+      previous = u_scoreboard.dispatched;
+      send(b);
+      wait_dispatched(previous + 1, 300, "a miss into way 1, held");
+      send(c);
+      wait_dispatched(previous + 2, 400, "a miss on a full set with way 0 free and way 1 locked");
+      if (u_scoreboard.last_handle[b][7] != 1 || u_scoreboard.last_handle[c][7] != 0)
+        fail($sformatf("bank %0d: flows filled way %0d, then way %0d beside the locked way, not ways 1 and 0",
+                       bank, u_scoreboard.last_handle[b][7], u_scoreboard.last_handle[c][7]));
+      u_cluster.hold = 0;
+      drain(3000, "a miss beside a locked way 1");
+    end
+
     // release of a line that is not locked
     u_scoreboard.bogus_expected++;
     u_cluster.bogus_release(u_scoreboard.last_handle[lone]);

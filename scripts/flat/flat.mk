@@ -6,11 +6,15 @@ FLAT_INPUTS ?= final
 # Build folders of the levels, read only. Another checkout's can be named here.
 FLAT_FLOW ?= $(CURDIR)/build/flow
 
-.PHONY: check-flat check-flat-selftest
+.PHONY: check-flat check-flat-eco check-flat-selftest
 
 check-flat:
 	$(FLAT_PYTHON) scripts/flat/flat.py --inputs $(FLAT_INPUTS) --flow $(FLAT_FLOW) \
 	  --build $(FLAT_BUILD)$(if $(filter dev,$(FLAT_INPUTS)),/dev)
+
+# The ECO revision: every level from the ECO flow's routed databases
+check-flat-eco:
+	$(FLAT_PYTHON) scripts/flat/flat.py --inputs final --flow $(CURDIR)/build/eco/flow --build $(FLAT_BUILD)/eco
 
 # Bad cases on the routed databases: the order partition's SPEF read without
 # its instance path, the banks' ctx_valid pins left open at the top, and a
