@@ -9,8 +9,10 @@ are listed in :doc:`interface`, and the floorplan and pin sides in
 :doc:`floorplan`. The block is delivered in two revisions, the base and the
 ECO revision, with the same outline and pins. In the base revision every
 level gives SIGNOFF PASS (the top in run 171, on run 170's layout). The
-project's own flat timing and the top's reset assertion still miss, and
-the top's ECO revision is not judged; the README lists each miss.
+project's own flat timing and the top's reset assertion still miss. The
+ECO revision's partitions give SIGNOFF PASS (runs 156 and 158); its top,
+the base top's database with the ECO partitions' layout merged in, has no
+sign-off result. The README lists each miss.
 
 Hand-off views
 --------------
@@ -102,11 +104,11 @@ scan shift      both          10 ns       both clocks at 100 MHz with ``scan_en`
 Every crossing between ``clk`` and ``ring_clk`` passes through two-flop
 synchronisers and is bounded by one core period, without a hold check.
 
-The partitions' figures below were measured in the hand-off sessions of
-``make handoff REVISION=base`` (run 164) on the routed databases of runs
-122 (bank) and 56 (order partition), and the top's are the means that
-``signoff run`` reads on run 168's routed top (run 169), which gives no
-spread; all come with extracted parasitics. Each
+The figures below were measured in the hand-off sessions of
+``make handoff REVISION=base``: the partitions' in run 164 on the routed
+databases of runs 122 (bank) and 56 (order partition), the top's in run 191
+on run 170's routed top, the one that sign-off passed (run 171), with its
+own registers only; all come with extracted parasitics. Each
 is the clock's arrival at the registers' clock pins, midway between the
 early and the late arrival, counted from the level's own clock pin, as the
 mean with the least and the most in parentheses. The memories' clock pins
@@ -120,8 +122,8 @@ Level          Clock         SS (ps)                TT (ps)                FF (p
 ``acs_bank``   ``ring_clk``  96.5 (93.0-98.8)       72.7 (70.1-74.7)       59.2 (56.1-61.4)
 ``acs_order``  ``clk``       237.7 (211.1-277.9)    184.2 (160.8-215.3)    153.2 (131.5-179.8)
 ``acs_order``  ``ring_clk``  86.9 (84.5-89.1)       65.1 (63.1-67.1)       52.6 (50.8-54.5)
-``acs``        ``clk``       800.4                  613.3                  510.9
-``acs``        ``ring_clk``  516.3                  399.2                  332.7
+``acs``        ``clk``       785.7 (703.7-858.5)    603.5 (533.3-662.5)    504.1 (438.9-555.9)
+``acs``        ``ring_clk``  501.7 (496.3-529.2)    389.4 (385.4-411.3)    325.9 (322.1-344.6)
 =============  ============  =====================  =====================  =====================
 
 In the ECO revision (``make handoff REVISION=eco``, run 165) the bank's
@@ -129,19 +131,20 @@ figures are within 2.5 ps of these, and the order partition's ``clk``
 arrives 3.0 to 4.0 ps later at the mean (241.7, 187.6 and 156.2 ps), with
 16 more registers on the clock (4,505).
 
-The top's tree delivers the clocks to the partitions' clock pins as follows.
-These arrivals rest on the partitions' timing models and are estimates. The
-order partition's ``clk`` pin takes its clock later than the banks', through
-delay buffers, because its own tree is about 110 ps shorter at SS.
+The top's tree delivers the clocks to the partitions' clock pins as follows
+(run 191, the same sessions). These arrivals rest on the partitions' timing
+models and are estimates. The order partition's ``clk`` pin takes its clock
+later than the banks', through delay buffers, because its own tree is
+about 90 ps shorter at SS.
 
 =============  ==============  ==============  ==============  ===================
 Pin            ``clk`` SS      ``clk`` TT      ``clk`` FF      ``ring_clk`` SS/FF
 =============  ==============  ==============  ==============  ===================
-``u_bank0``    429.9 ps        350.6 ps        301.6 ps        394.6 / 279.6 ps
-``u_bank1``    428.6 ps        349.3 ps        300.3 ps        394.3 / 279.2 ps
-``u_order``    489.0 ps        377.4 ps        309.6 ps        355.1 / 228.8 ps
-``u_bank2``    443.5 ps        365.1 ps        316.9 ps        391.7 / 276.7 ps
-``u_bank3``    434.8 ps        356.2 ps        307.9 ps        394.2 / 279.1 ps
+``u_bank0``    491.2 ps        374.3 ps        308.2 ps        410.3 / 271.1 ps
+``u_bank1``    502.9 ps        382.6 ps        315.8 ps        395.6 / 261.2 ps
+``u_order``    577.5 ps        437.7 ps        361.4 ps        413.4 / 263.2 ps
+``u_bank2``    514.4 ps        390.8 ps        322.6 ps        410.4 / 269.9 ps
+``u_bank3``    488.0 ps        372.9 ps        308.3 ps        387.9 / 254.2 ps
 =============  ==============  ==============  ==============  ===================
 
 Flat timing of every level's netlist and SPEF together (run 49) gives the
