@@ -47,7 +47,7 @@ flow's own (spare and port registers of the layout), which the new netlist
 does not name; none of them is a changed sink.
 
 The ECO revision's mutants (runs 187 and 188)
---------------------------------------------
+---------------------------------------------
 
 The whole ``signoff run`` of ``acs_eco`` at the working tree of commit
 ``d265f43`` with the pending row above (run 187) passed lock, size,

@@ -36,8 +36,8 @@ derates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, base revision | SIGNOFF PASS at every level | order partition **SIGNOFF PASS** (27 checks; 28 with `--release`); bank **SIGNOFF PASS** (27 checks; 28 with `--release`); top **SIGNOFF PASS** on run 170's layout, its whole run with `--record` (29 checks), with the levels check passing | 59, 60, 175, 123, 176, 171 |
-| Sign-off, ECO revision | SIGNOFF PASS at every level | order partition (ECO 2) **SIGNOFF PASS** (30 checks with `--release`); bank (ECO 1) **SIGNOFF PASS** (30 checks with `--release`); top: **no result**, its whole run failed the mutants (25 of 30 caught, under the bar of 85%) before the bench gained a test that catches the survivor, and the run after it was cut off by the machine's shutdown (below) | 156, 182, 158, 183, 187, 189 |
+| Sign-off, base revision | SIGNOFF PASS at every level | order partition **SIGNOFF PASS** (27 checks; 28 with `--release`); bank **SIGNOFF PASS** (27 checks; 28 with `--release`); top **SIGNOFF PASS** on run 170's layout, its whole run with `--record` (29 checks), with the levels check passing; both partitions again with `--release` after the rebuild on a new machine | 59, 60, 175, 123, 176, 171, 194, 195 |
+| Sign-off, ECO revision | SIGNOFF PASS at every level | order partition (ECO 2) **SIGNOFF PASS** (30 checks with `--release`); bank (ECO 1) **SIGNOFF PASS** (30 checks with `--release`); top: **no result**, its whole run failed the mutants (25 of 30 caught, under the bar of 85%) before the bench gained a test that catches the survivor, and the run after it was cut off by the machine's shutdown (below); both partitions again with `--release` after the rebuild | 156, 182, 158, 183, 187, 189, 197, 198 |
 | Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | order partition +8.9 ps; bank +13.2 ps; top +21.7 ps (+252.7 ps in shift; run 161 on run 160's layout: -26.0 ps on 62 endpoints from `axi_wready`) | 59, 123, 171 |
 | Hold at FF, routed | >= 0 | order partition +2.5 ps; bank +3.8 ps; top +0.4 ps in both modes (run 169 on run 168's layout: -4.8 ps at one endpoint; run 167: -11.3 ps at 3) | 59, 123, 171 |
 | Global route | no overflow, setup near met | order partition 0, -20.5 ps; bank 0, -3.1 ps (ports read as sign-off reads them); top 0, +6.1 ps with the flow's margins | 56, 116, 159 |
@@ -78,6 +78,17 @@ project's own checks fail; each item is listed under "What is closed and
 what is open" and in [signoff/pending](signoff/pending). The figures stand
 on separate runs of the make targets and of `signoff run`, each named in
 the table; no single run of `make signoff` stands behind them.
+
+The machine that built these layouts was replaced, and with it the build
+folder. On the new machine `make -j2 route-all` from this checkout rebuilt
+both partitions, and `make eco-order` and `make eco-bank` their ECO
+revisions; all four pass `signoff run --release`, whose record check finds
+every figure equal to the one recorded for the signed-off layouts (runs 194,
+195, 197 and 198, [runs/25_rebuild.rst](runs/25_rebuild.rst)). The top's
+rebuild repeated its stages up to the clock tree, but its global route read
++26.7 ps of setup where run 159, under the signed-off layout, read +6.1 ps,
+for a cause not yet found; the rebuilt top was not routed to its end or
+signed off in that session.
 
 ## What is closed and what is open
 
@@ -147,7 +158,11 @@ Open:
   and 181) took every pin under 250 ps and setup to +37.4 ps, but its route
   left 34 violations and its closure missed hold by 3.8 ps at 7 endpoints,
   so it is not in the delivered layout
-  ([runs/24_partition_pins.rst](runs/24_partition_pins.rst)). The IR-drop
+  ([runs/24_partition_pins.rst](runs/24_partition_pins.rst)). The fix at
+  the cause is in the models: a maximum transition of 320 ps on every
+  input pin of the partitions' Liberty views, and setup tables over input
+  slew, so that the top's repair and sign-off see these pins; the top's
+  route and closure then have to be run again. The IR-drop
   share per level is measured but not split.
 - **Reset assertion at the top** (own row `reset_assertion_ports`): met in
   the order partition (run 76) and the bank (run 126), missed at the top
@@ -181,13 +196,21 @@ Known weaknesses:
   and no maximum transition on inputs. Sign-off and the top's flow read the
   partitions through them, so a slow edge at a partition's pin costs
   neither a slew miss nor setup there; only flat timing shows it (above).
-- Four mutants of the sign-off draw survive in both revisions and have no
-  test: the order lists' single-entry read (`acs_order_lists.sv`), the
-  context entry's valid flag for `position + stage_valid`
-  (`acs_bank_context.sv`), the order partition's credit return while its
-  port is in reset (`acs_order.sv`) and bank 3's asynchronous set of its
-  `init_done` gate flop at reset (`acs_port_gate.sv`). The draws pass their
-  bar with them (26 of 30 in run 171).
+- Four mutants of the top's sign-off draw survive in both revisions, and
+  the bench has no test that fails on them: the order lists' `read_next` on
+  a one-entry list (`acs_order_lists.sv`: an extra link read of a list that
+  is empty after the pop, which costs a cycle at most, and no specified
+  latency covers it), the context entry's valid flag (`acs_bank_context.sv`:
+  it drives only the bank's `ctx_valid`, which the top leaves open), the
+  order partition's credit input gate (`acs_order.sv`: credits taken in the
+  two edges before the logic's own reset asserts are cleared by it) and
+  bank 3's `init_done` gate without its asynchronous set
+  (`acs_port_gate.sv`: the gate closes one edge late while the top is in
+  reset too). The reasons are those found when the bench was last extended
+  for mutants ([runs/13_bench_after_rtl_changes.rst](runs/13_bench_after_rtl_changes.rst));
+  the bench may not reach inside the design, so no port-level test was
+  found for them. The draw passes its bar with them, 26 of 30 in run 171,
+  with no room for one more.
 - The W path that the top pulls from the banks carries about four beats in
   seven cycles, and no run measures eviction bandwidth.
 - Every bank stands upright: a mirrored bank's M3 pins stand half a track
@@ -209,6 +232,10 @@ Known weaknesses:
   violations on the signed-off bank (run 124). The order partition's ECO
   routes its own nets only, and can stop with DRT-1231 on a net far from
   the change, and then starts again with that net's wires removed.
+- The top's global route did not repeat on the new machine (run 193
+  against run 159), although its inputs in the checkout and every stage
+  before it repeat, so `make route-all` may not give back run 170's layout
+  to the byte; a rebuilt top needs a whole sign-off of its own.
 - The whole rebuild takes several hours: the bank and the order partition
   side by side, then the top, whose detailed route and hold ECO route take
   about 90 and 100 minutes on 12 threads. A stop of the machine costs the
