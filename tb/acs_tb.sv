@@ -557,11 +557,12 @@ module acs_tb;
   bit watcher_busy = 0;
   int watched_reads = 0;
   logic [7:0] watched [$];
+  longint non_hits [4] = '{default: 0};
 
   function automatic longint counter_bound(input logic [7:0] address);
     for (int bank = 0; bank < 4; bank++)
       if (address == {bank_node(bank), HITS})
-        return u_scoreboard.bank_events[bank];
+        return u_scoreboard.bank_events[bank] - non_hits[bank];
     if (address == {NODE_TOP, EVENTS_OUT})
       return u_scoreboard.dispatched;
     return u_scoreboard.accepted;
@@ -1472,6 +1473,34 @@ module acs_tb;
     u_scoreboard.credits_given = 255 + u_scoreboard.dispatched - u_scoreboard.credits_returned;
     random_traffic(flows, 200);
     drain(20000, "traffic on saturated credits");
+
+    // Each bank alone takes a stream of hits over 32 cached lines while its HITS is read four times a
+    // round. Every read pauses 20 ring cycles after its first data byte, about one round of the node's
+    // copies, so a copy that lands inside a read and carries into the second byte gives a mixed value.
+    u_ring.data_gap = 20;
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [31:0] stream [$];
+      for (int index = 0; index < 32; index++)
+        stream.push_back(pick_flow(bank, 4 * index + 3));
+      foreach (stream[index])
+        send(stream[index]);
+      drain(8000, "misses ahead of a stream into one bank");
+
+      // Events of the bank that did not hit so far are taken off the bound, which then exceeds the true
+      // count by no more than the stream's own deferrals and the events still on their way to the loop.
+      wait_ring_cycles(250);
+      ring_read(bank_node(bank), HITS, value);
+      non_hits[bank] = u_scoreboard.bank_events[bank] - longint'(value);
+
+      watched = '{{bank_node(bank), HITS}, {bank_node(bank), HITS}, {bank_node(bank), HITS}, {bank_node(bank), HITS}};
+      start_watching();
+      for (int index = 0; index < 1200; index++)
+        send(stream[index % 32]);
+      drain(12000, "a stream into one bank");
+      stop_watching();
+    end
+    u_ring.data_gap = 0;
+    $display("%0d counter reads while counting", watched_reads);
     check_registers("after saturated credits");
   endtask
 

@@ -13,6 +13,7 @@ module acs_tb_ring_master
   // settings, changed by the test
   int gap_percent = 0;
   int write_gap = 9;
+  int data_gap = 0;
   bit probe = 0;
   logic [63:0] random_state = 64'h4;
 
@@ -27,6 +28,7 @@ module acs_tb_ring_master
   packet_t sending;
   int byte_index;
   int idle;
+  int pause;
   logic [47:0] arriving;
   int arrived;
   int edges_after_reset;
@@ -87,6 +89,7 @@ module acs_tb_ring_master
     if (!ring_rst_n || edges_after_reset < 3) begin
       byte_index = 0;
       idle = 0;
+      pause = 0;
       arrived = 0;
       ring_in_valid <= #DRIVE_DELAY probe && edges_after_reset < 3;
       ring_in_data <= #DRIVE_DELAY 8'(random_next(random_state));
@@ -97,6 +100,9 @@ module acs_tb_ring_master
         idle--;
         ring_in_valid <= #DRIVE_DELAY 0;
       end else if (byte_index == 0 && outgoing.size() == 0) begin
+        ring_in_valid <= #DRIVE_DELAY 0;
+      end else if (byte_index > 0 && pause > 0) begin
+        pause--;
         ring_in_valid <= #DRIVE_DELAY 0;
       end else if (byte_index > 0 && random_percent(random_state, gap_percent)) begin
         ring_in_valid <= #DRIVE_DELAY 0;
@@ -115,6 +121,8 @@ module acs_tb_ring_master
           if (sending.command[COMMAND_WRITE])
             idle = write_gap;
         end else begin
+          if (byte_index == 2)
+            pause = data_gap;
           byte_index++;
         end
       end
@@ -135,6 +143,7 @@ module acs_tb_ring_master
   initial begin
     byte_index = 0;
     idle = 0;
+    pause = 0;
     arrived = 0;
     edges_after_reset = 0;
     ring_in_valid = 0;
