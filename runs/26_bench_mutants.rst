@@ -9,9 +9,9 @@ a control survivor of the ECO revision, falls to a new part of
 ``test=ring``. The four of the main draw cannot be caught by a test of the
 ports, for the reasons below.
 
-Runs are named by their folder under ``mutants_work``: ``run1`` and
-``eco_run1`` are the draws before the change, ``eco_run2`` the ECO
-revision's draw after it, and ``bench_run3`` the design and bench groups
+Run 200 (``signoff run signoff/acs.toml --only mutants``) and run 201 (the
+same for ``acs_eco``) are the draws before the change, run 202 the ECO
+revision's draw after it, and run 203 the design and bench groups
 after it.
 
 The main draw's survivors
@@ -73,10 +73,10 @@ node's copies), which the ring allows, and the bound of each answer leaves
 out the bank's events that had not hit before the stream. On a copy of the
 draw's mutated netlist the stream caught mutant 98 with seeds 1 to 8, where
 the same stream without the pause caught it with 4 of them, and in
-``eco_run2`` it is caught by ``test=ring``. The ECO revision's bench patches
+run 202 it is caught by ``test=ring``. The ECO revision's bench patches
 still apply without fuzz. The workload's run is left as it was, so
 ``bench_cycles`` (14,046) and the power run keep their recorded figures. The
-twelve runs take 10.8 s together (``bench_run3``).
+twelve runs take 10.8 s together (run 203).
 
 =========  =======  ===========  ===========
 Revision   Draw     Before       After
@@ -89,18 +89,18 @@ ECO        control  17 of 20     18 of 20
 
 .. code-block:: text
 
-   run1      PASS  mutants      2 of 2 items passed, 1086 s
+   run 200   PASS  mutants      2 of 2 items passed, 1086 s
                note: survivor 2 (all): rtl/acs_order_lists.sv:191: '!execute_single' stuck at 1, ...
                note: survivor 4 (all): rtl/acs_bank_context.sv:153: bit 0 of 'position + PLACE_BITS'(stage_valid)' stuck at 0 ...
                note: survivor 16 (all): rtl/acs_order.sv:99: u_order.u_reset.reset_port stuck at 0 in '!reset_port' ...
                note: survivor 25 (all): rtl/acs_port_gate.sv:19: ... stuck at 1 at pin SETN of u_bank3.u_loop.u_init_done_gate.u_gate
-   eco_run1  PASS  mutants      2 of 2 items passed, 1189 s
+   run 201   PASS  mutants      2 of 2 items passed, 1189 s
                note: survivor 98 (control): .../acs_ring_node.sv:226: u_bank1.u_registers.u_ring_node.packet_write
                      inverted in '~packet_write', in the logic of u_bank1.u_registers.u_ring_node.mirror_stall
-   eco_run2  PASS  mutants      2 of 2 items passed, 1076 s
+   run 202   PASS  mutants      2 of 2 items passed, 1076 s
                98,control,caught,test=ring,".../acs_ring_node.sv:226: u_bank1.u_registers.u_ring_node.packet_write
                      inverted in '~packet_write', in the logic of u_bank1.u_registers.u_ring_node.mirror_stall"
-   bench_run3 PASS  design       14 of 14 items passed, 7 s
+   run 203   PASS  design       14 of 14 items passed, 7 s
               PASS  bench        16 of 16 items passed
 
 Not done

@@ -197,20 +197,20 @@ Known weaknesses:
   partitions through them, so a slow edge at a partition's pin costs
   neither a slew miss nor setup there; only flat timing shows it (above).
 - Four mutants of the top's sign-off draw survive in both revisions, and
-  the bench has no test that fails on them: the order lists' `read_next` on
-  a one-entry list (`acs_order_lists.sv`: an extra link read of a list that
-  is empty after the pop, which costs a cycle at most, and no specified
-  latency covers it), the context entry's valid flag (`acs_bank_context.sv`:
-  it drives only the bank's `ctx_valid`, which the top leaves open), the
-  order partition's credit input gate (`acs_order.sv`: credits taken in the
-  two edges before the logic's own reset asserts are cleared by it) and
-  bank 3's `init_done` gate without its asynchronous set
-  (`acs_port_gate.sv`: the gate closes one edge late while the top is in
-  reset too). The reasons are those found when the bench was last extended
-  for mutants ([runs/13_bench_after_rtl_changes.rst](runs/13_bench_after_rtl_changes.rst));
-  the bench may not reach inside the design, so no port-level test was
-  found for them. The draw passes its bar with them, 26 of 30 in run 171,
-  with no room for one more.
+  no test of the ports can fail on them
+  ([runs/26_bench_mutants.rst](runs/26_bench_mutants.rst), runs 200 to
+  203). The context entry's valid comparator (`acs_bank_context.sv`) is an
+  equivalent mutant: the drawn copy compares a two-bit sum with 1, which
+  bit 0 cannot change, but its proof ended undecided. The order partition's
+  credit input gate (`acs_order.sv`) and bank 3's `init_done` gate without
+  its asynchronous set (`acs_port_gate.sv`) change no output in any run;
+  either could show only in a ring copy taken in the edges after `rst_n`
+  falls, which a ring read may return stale anyway. The order lists'
+  `read_next` on a one-entry list (`acs_order_lists.sv`) costs a cycle
+  beside other list traffic, which no latency of the specification covers.
+  The draw passes its bar with them, 26 of 30, with no room for one more.
+  The ECO revision's control draw keeps two survivors that no short test
+  reaches (`HITS` bit 22, and bank 3's ring input gate).
 - The W path that the top pulls from the banks carries about four beats in
   seven cycles, and no run measures eviction bandwidth.
 - Every bank stands upright: a mirrored bank's M3 pins stand half a track
