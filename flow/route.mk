@@ -119,6 +119,12 @@ ROUTED_VIEW_FILES = $(foreach level,acs_bank acs_order,$(foreach corner,slow fas
 # The trial of repeaters into the partitions' pins runs with PIN_SLEW=1
 # (runs 180 and 181); the signed-off layout is built without it.
 PIN_SLEW_STAGE = $(if $(filter 1,$(PIN_SLEW)),$(CURDIR)/flow/acs/pin_slew.tcl)
+
+# The ECO stage on the routed top takes the instance and net names of run
+# 163's route and fails where a route gives others (run 199 on a rebuilt
+# global route). CLOCK_FIX= leaves the stage out, so that the closure stage
+# follows the threshold swap directly.
+CLOCK_FIX ?= $(CURDIR)/flow/acs/clock_fix.tcl
 PIN_ROUTE_STAGE = $(if $(filter 1,$(PIN_SLEW)),$(CURDIR)/flow/acs/pin_route.tcl)
 
 # route-all makes the hand-off views first; route-top alone takes them as they stand.
@@ -130,7 +136,7 @@ route-top:
 	ln -sfn ../acs_order/handoff $(ROUTED_VIEWS)/acs_order
 	ln -sfn ../acs $(ROUTED_VIEWS)/acs
 	$(call clock_and_global_route,acs,$(ROUTED_VIEW_FILES),FLOW_BUILD=$(ROUTED_VIEWS))
-	$(call detail_route_and_finish,acs,$(ROUTED_VIEW_FILES),$(PARTITION_GDS),FLOW_BUILD=$(ROUTED_VIEWS),eco,$(CURDIR)/flow/acs/repeaters.tcl,$(CURDIR)/flow/acs/close.tcl,$(CURDIR)/flow/acs/clock_fix.tcl,$(PIN_SLEW_STAGE),$(PIN_ROUTE_STAGE))
+	$(call detail_route_and_finish,acs,$(ROUTED_VIEW_FILES),$(PARTITION_GDS),FLOW_BUILD=$(ROUTED_VIEWS),eco,$(CURDIR)/flow/acs/repeaters.tcl,$(CURDIR)/flow/acs/close.tcl,$(CLOCK_FIX),$(PIN_SLEW_STAGE),$(PIN_ROUTE_STAGE))
 
 # The top up to its global route, where a change is judged
 groute-top:

@@ -1,5 +1,83 @@
-The rebuilt top routed and signed off, and the partitions on the new bench
-==========================================================================
+The rebuilt top routed, and the partitions on the new bench
+============================================================
+
+The top was routed to its end on the rebuilt global route of run 193, with
+the flow as committed (run 199). The routed database does not take the
+top's scripted ECO stage, whose names belong to another route, and without
+that stage the closure leaves hold and clock-pin slew short (run 208), so
+this layout is not the signed-off one of run 170 and is not signed off.
+
+Route of the rebuilt top (runs 199 and 208)
+-------------------------------------------
+
+``make route-top`` at commit ``5088ecd`` took the global route of run 193 as it stood (its stamp
+was up to date) and went on at 12 threads:
+
+.. code-block:: text
+
+   16_detail_route  25,402 violations after the first pass (as in run 193), 0 after the last   134.8 min
+   16_repeaters     28 two-pin nets over 95% of the slew limit, 18 buffers; 380 port registers
+                    take their clock one level up (run 163: 7), 5 buffers for late registers,
+                    4 leaves split, 75 clock nets lose their wires
+   16_eco           1,162 endpoints short of hold (worst -53.9 ps), 1,884 hold buffers;
+                    8 violations after the tenth pass (7 M2/M3 spacing on clock nets whose
+                    non-default rule the global route dropped, 1 short)                      134.2 min
+   16_slew          82 drivers one flavour faster
+   16_vt            flow's reading: setup +10.70 ps, hold -78.59 ps, nothing to swap
+                    (run 163: +35.83 ps, -55.84 ps)
+   16_fix           failed: "clk_split_port_1 or clk_split_port_3 is not on
+                    clknet_leaf_25_clk_registers_south_net"
+
+The ECO stage (``flow/acs/clock_fix.tcl``) names the nets, buffers and
+short hold inputs of run 163's route and checks each of them before it
+changes anything. On this route the repeater stage put ``clk_split_port_2``
+and ``clk_split_port_4`` on the long leaf, not ports 1 and 3, so the stage
+stopped as written. Its edits answer one route's misses and do not carry
+over to another.
+
+``make route-top CLOCK_FIX=`` leaves that stage out, and the closure stage
+then follows the threshold swap (run 208):
+
+.. code-block:: text
+
+   16_close  sign-off's reading at SS before: setup +23.93 ps
+             hold at FF -42.8 ps at 67 endpoints before any swap
+             194 clock pins over 57 ps at TT; 6 port registers over 50 ps after the mean (787.4 ps)
+             10 clock buffers and 597 data cells swapped, 59 cells one flavour slower for hold
+             after: setup +5.00 ps, hold at FF -33.4 ps at 10 endpoints (1,111 SLVT of 40,781 cells),
+             3 input pins over the slew limit at SS, 151 clock pins over 60 ps at TT
+   17_final, 18_gds  done
+
+Against run 163, the same stages on run 160's route, this route has 54
+times as many late port registers, hold at FF 18.4 ps worse in sign-off's
+reading before the swaps (-42.8 against -24.4 ps) with three times as many
+endpoints short, and 151 slow clock pins after the swaps against 4. Most of the late registers
+sit on the gated branches of the ingress queues and of the AXI read unit's
+place registers (``clknet_0_u_ingress.g_bank[1].u_queue.g_entry[1].entry_clk``,
+up to 76.2 ps after the mean). The closure stage has no wire to change, so
+it cannot take these up. The route differs from run 170's from its global
+route on, for the cause that runs/25_rebuild.rst leaves open, and the stages
+after it were fitted to that one route.
+
+The ECO revision's top (runs 209 and 210)
+-----------------------------------------
+
+``make eco-top`` on this layout found no rectification point again (6,367
+registers matched, 0 new), copied the base top's database and merged the
+ECO partitions' GDS, and ``make check-eco-top-unchanged`` passes (run 210).
+Sign-off's frozen check, tried again with ``--only frozen`` (run 209),
+stops as before:
+
+.. code-block:: text
+
+   OPEN  frozen       0 of 1 items passed, 53 s
+           error run: frozen.start is the final layout itself
+
+The pending row keeps its reason and takes run 209. The whole run of the
+ECO revision was not started on this layout, since its base misses hold.
+
+Partitions on the new bench (runs 204 to 207)
+---------------------------------------------
 
 The bench gained a ring test after the partitions' release runs of the
 rebuild (runs 194 and 195), and every level's bench is the top's, so the
@@ -18,4 +96,4 @@ earlier runs recorded.
    run 207  SIGNOFF PASS acs_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
             PASS  record       23 of 23 items passed
 
-All four ran at ``-j 2`` and the lowest priority beside the top's route.
+All four ran at commit ``3c4fd66``, at ``-j 2`` and the lowest priority beside the top's route.

@@ -36,8 +36,8 @@ derates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, base revision | SIGNOFF PASS at every level | order partition **SIGNOFF PASS** (27 checks; 28 with `--release`); bank **SIGNOFF PASS** (27 checks; 28 with `--release`); top **SIGNOFF PASS** on run 170's layout, its whole run with `--record` (29 checks), with the levels check passing; both partitions again with `--release` after the rebuild on a new machine | 59, 60, 175, 123, 176, 171, 194, 195 |
-| Sign-off, ECO revision | SIGNOFF PASS at every level | order partition (ECO 2) **SIGNOFF PASS** (30 checks with `--release`); bank (ECO 1) **SIGNOFF PASS** (30 checks with `--release`); top: **no result**, its whole run failed the mutants (25 of 30 caught, under the bar of 85%) before the bench gained a test that catches the survivor, and the run after it was cut off by the machine's shutdown (below); both partitions again with `--release` after the rebuild | 156, 182, 158, 183, 187, 189, 197, 198 |
+| Sign-off, base revision | SIGNOFF PASS at every level | order partition **SIGNOFF PASS** (27 checks; 28 with `--release`); bank **SIGNOFF PASS** (27 checks; 28 with `--release`); top **SIGNOFF PASS** on run 170's layout, its whole run with `--record` (29 checks), with the levels check passing; both partitions again with `--release` after the rebuild on a new machine, and again on the bench with the new ring test; the top rebuilt on the new machine is not signed off (below) | 59, 60, 175, 123, 176, 171, 194, 195, 204, 205, 208 |
+| Sign-off, ECO revision | SIGNOFF PASS at every level | order partition (ECO 2) **SIGNOFF PASS** (30 checks with `--release`); bank (ECO 1) **SIGNOFF PASS** (30 checks with `--release`); top: **no result**, its whole run failed the mutants (25 of 30 caught, under the bar of 85%) before the bench gained a test that catches the survivor, and the run after it was cut off by the machine's shutdown (below); both partitions again with `--release` after the rebuild, and on the new bench | 156, 182, 158, 183, 187, 189, 197, 198, 206, 207 |
 | Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | order partition +8.9 ps; bank +13.2 ps; top +21.7 ps (+252.7 ps in shift; run 161 on run 160's layout: -26.0 ps on 62 endpoints from `axi_wready`) | 59, 123, 171 |
 | Hold at FF, routed | >= 0 | order partition +2.5 ps; bank +3.8 ps; top +0.4 ps in both modes (run 169 on run 168's layout: -4.8 ps at one endpoint; run 167: -11.3 ps at 3) | 59, 123, 171 |
 | Global route | no overflow, setup near met | order partition 0, -20.5 ps; bank 0, -3.1 ps (ports read as sign-off reads them); top 0, +6.1 ps with the flow's margins | 56, 116, 159 |
@@ -87,8 +87,18 @@ every figure equal to the one recorded for the signed-off layouts (runs 194,
 195, 197 and 198, [runs/25_rebuild.rst](runs/25_rebuild.rst)). The top's
 rebuild repeated its stages up to the clock tree, but its global route read
 +26.7 ps of setup where run 159, under the signed-off layout, read +6.1 ps,
-for a cause not yet found; the rebuilt top was not routed to its end or
-signed off in that session.
+for a cause not yet found. Routed to its end, the rebuilt top does not
+come out as run 170's layout: the top's scripted ECO stage
+(`flow/acs/clock_fix.tcl`), written for the names of run 163's route, stops
+on this route (run 199), and without it (`make route-top CLOCK_FIX=`, run
+208) the closure stage leaves hold at FF -33.4 ps at 10 endpoints and 151
+clock pins over 60 ps at TT, with 8 router violations left by the hold
+ECO's route ([runs/27_top_rebuilt.rst](runs/27_top_rebuilt.rst)). So
+`make signoff` from this checkout does not rebuild a signed-off top on
+this machine; the top's sign-off stands on run 170's layout, built on the
+machine that was replaced. With the bench's new ring test, all four
+partitions pass `signoff run --release` again, every recorded figure equal
+(runs 204 to 207).
 
 ## What is closed and what is open
 
@@ -138,13 +148,21 @@ Open:
   "frozen.start is the final layout itself" (run 184), so the item is a
   pending row whose reason starts with 'tool:', and
   `make check-eco-top-unchanged` stands in: it compares the two databases
-  and DEF byte for byte (run 186). The whole run of run 187 failed the
+  and DEF byte for byte (run 186). Tried again on the rebuilt top, the
+  frozen check stops the same way (runs 209 and 210). The whole run of run 187 failed the
   mutants, 25 of 30 caught against the bar of 85%: ECO 1's lines in the
   bank's tag loop moved the draw onto the victim test of a miss, which no
   test reached. The bench's directed run now has that miss in every bank
   and fails on the mutant (run 188). Run 189, the whole run with that test,
   had passed the mutants and fifteen other groups when the machine was shut
   down, which ended it with no result.
+- **The top rebuilt from this checkout** is not signed off. Its global
+  route on the new machine differs from run 159's for a cause not found,
+  the ECO stage fitted to run 163's route stops on it, and its closure
+  misses hold at FF by 33.4 ps at 10 endpoints (runs 199 and 208,
+  [runs/27_top_rebuilt.rst](runs/27_top_rebuilt.rst)). The stages after the
+  detailed route have to find their targets on the route at hand, rather
+  than by name, before a rebuild can close.
 - **Flat timing across the hierarchy** (own row `flat_timing`). Setup misses
   by 12.9 ps at two endpoints on the ingress-to-bank-3 crossing, which
   sign-off's reading of the bank's model passes by 105.6 ps, and 2,269 pins
@@ -293,6 +311,7 @@ about 6 GB); the memory each run took is in the integration notes.
 | `make eco-sources`, `make eco-order`, `make eco-bank`, `make eco-top`, `make eco-all` | the patched sources of each ECO revision, each ECO applied to a copy of its partition's routed database, and the top's ECO revision on their views |
 | `make check-flat`, `make check-scanshift LEVEL=...`, `make check-layout LEVEL=...` | the project's own checks: flat timing, the scan shift through every chain, the layout targets |
 | `make check-flat-eco`, `make check-eco-top-unchanged` | flat timing of the ECO revision's levels, and the byte comparison of the ECO top's database with the base top's that stands in for sign-off's frozen check |
+| `make route-top CLOCK_FIX=` | the top's route without the ECO stage that names run 163's nets, for a route that gives other names |
 | `make route-top PIN_SLEW=1` | the top's route with the trial stages that buffer the nets into the partitions' pins (not in the delivered layout) |
 | `make check-workload-seeds` | the sustained workload on each of seeds 1 to 30 (`WORKLOAD_SEEDS=...` for others), outside sign-off |
 
