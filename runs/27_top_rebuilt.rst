@@ -59,6 +59,28 @@ it cannot take these up. The route differs from run 170's from its global
 route on, for the cause that runs/25_rebuild.rst leaves open, and the stages
 after it were fitted to that one route.
 
+Flat timing on the rebuilt top (run 212)
+----------------------------------------
+
+``make check-flat`` on the rebuilt top with the rebuilt partitions reads
+worse than on run 170's layout (run 190):
+
+.. code-block:: text
+
+   func slow:  setup -44.7 ps, TNS -189.9 ps, 18 failing endpoints, crossing setup -22.1 ps
+   func fast:  hold -16.5 ps, 9 failing endpoints
+   shift fast: hold -16.5 ps, 9 failing endpoints
+   slew: 2,255 pins over 320 ps at SS and 1,581 at FF (worst u_bank0/hold10125/A, 1,233.1 ps)
+   unjoined port nets 0, every partition 100.00% annotated
+
+=============================  ==================  ==================
+Flat reading                   Run 190 (run 170)   Run 212 (run 208)
+=============================  ==================  ==================
+Setup at SS, func              -12.9 ps, 2         -44.7 ps, 18
+Hold at FF                     +0.4 ps             -16.5 ps, 9
+Pins over the slew limit, SS   2,269               2,255
+=============================  ==================  ==================
+
 The ECO revision's top (runs 209 and 210)
 -----------------------------------------
 
