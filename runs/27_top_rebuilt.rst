@@ -59,6 +59,38 @@ it cannot take these up. The route differs from run 170's from its global
 route on, for the cause that runs/25_rebuild.rst leaves open, and the stages
 after it were fitted to that one route.
 
+Whole sign-off of the rebuilt top (run 211)
+-------------------------------------------
+
+``signoff run signoff/acs.toml -j 10`` on run 208's layout, at commit
+``393394a``, without ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL acs (not signed off): 21 passed; failed: routing, power, ir, lvs, slack, clocks,
+                electrical, levels, record
+   FAIL  slack        hold/func/FF: -0.033383 ns, axi_rvalid to u_axi.r_port_valid$_DFF_P_/D; 10 of 15878 endpoints miss
+                      hold/func/TT: -0.002545 ns, u_crossbar.pair_payload[994]$_DFF_P_/QN to u_crossbar.pair_payload[1009]$_DFF_P_/SI
+   FAIL  clocks       port_skew/func/SS/clk: 0.093357 ns (at most 0.0588), u_axi.w_empty$_SDFFE_PP1P_/CLK; 4 of 1673 over
+                      slew/func/TT: 99.673 ps (at most 60), u_axi.send_select[0]$_SDFFE_PP1P_/CLK; 151 of 6344 pins over
+   FAIL  electrical   slew/func/SS: 3 pins over; worst _19565_/B1 0.3405 ns (at most 0.32)
+   FAIL  routing      Metal_Spacing/M3: VSS and scan_enable_0_304; Short/M2: _10414_ and
+                      clknet_0_u_axi.u_read.g_bank[2].g_place[0].place_clk
+   FAIL  lvs          1 short: _10414_ to clknet_0_u_axi.u_read.g_bank[2].g_place[0].place_clk
+   ERROR power, ir, levels  macro.report: there is no file build/signoff_work/signoff/acs_bank/report.json
+
+Setup passes at every corner, and so do the function groups (bench,
+mutants 26 of 30, coverage, gate-level runs, equivalence), the grid, DRC
+in its windows and the crossings. The hold, port skew and clock slew
+misses are the ones that the ECO stage answered in run 166: the same
+registers (``u_axi.r_port_valid``, ``u_axi.send_select[0]``,
+``u_axi.w_empty``) on the same long leaf, and two of the same scan links.
+The routing and LVS failures are two of the hold ECO route's eight
+violations, which no later stage routes again. Power, IR drop and the
+levels check read the partitions' whole runs from the folders that
+``make signoff`` gives them; on this machine the partitions only had
+``--release`` runs in other folders, so these three could not run.
+
 Flat timing on the rebuilt top (run 212)
 ----------------------------------------
 

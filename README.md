@@ -160,9 +160,14 @@ Open:
   route on the new machine differs from run 159's for a cause not found,
   the ECO stage fitted to run 163's route stops on it, and its closure
   misses hold at FF by 33.4 ps at 10 endpoints (runs 199 and 208,
-  [runs/27_top_rebuilt.rst](runs/27_top_rebuilt.rst)). The stages after the
-  detailed route have to find their targets on the route at hand, rather
-  than by name, before a rebuild can close.
+  [runs/27_top_rebuilt.rst](runs/27_top_rebuilt.rst)). Its whole sign-off
+  run fails on hold, port skew and clock-pin slew at the registers that the
+  ECO stage serves, three data pins' slew, and one short left by the hold
+  ECO's route (run 211; its power, IR-drop and levels checks found no
+  whole run of the partitions in the folders that `make signoff` fills).
+  Each of these is a pending row of the top. Setup, the function checks,
+  DRC in its windows and the crossings pass. Flat timing reads setup
+  -44.7 ps and hold -16.5 ps on it (run 212).
 - **Flat timing across the hierarchy** (own row `flat_timing`). Setup misses
   by 12.9 ps at two endpoints on the ingress-to-bank-3 crossing, which
   sign-off's reading of the bank's model passes by 105.6 ps, and 2,269 pins
