@@ -91,6 +91,33 @@ levels check read the partitions' whole runs from the folders that
 ``make signoff`` gives them; on this machine the partitions only had
 ``--release`` runs in other folders, so these three could not run.
 
+The ECO stage on the rebuilt route (run 213)
+-------------------------------------------
+
+The misses of run 211 sit at the registers and scan links that the ECO
+stage lists, so the stage now finds the split buffers on the long leaf
+rather than by number: the easternmost goes and gives its registers to the
+new buffer, and the others move to the net above. On run 163's route that
+is ``clk_split_port_1`` and ``clk_split_port_3`` as before (read from run
+163's record; that database is gone, so this was not run there). On a copy
+of run 199's ``16_vt.odb``, outside make, at 12 threads:
+
+.. code-block:: text
+
+   clock_fix: clk_split_port_2 goes, 1 split buffers move up: clk_split_port_4
+   clock_fix: 3 port registers under clk_fix_1 at 263.16 46.98 on clknet_3_3_0_clk_registers_south_net
+   clock_fix: clk_split_port_4 on clknet_3_3_0_clk_registers_south_net
+   clock_fix: 11 hold buffers
+   clock_fix: ctx_data\[1672\], 32.4 um of guides, repeater at 376.20 288.35
+   clock_fix: 27 nets routed again
+   [INFO DRT-0199]   Number of violations = 1262.     (first pass; run 166: 338)
+
+The new buffer lands where run 166 put it. The first try was killed by the
+kernel for memory at 26 GB, while the top's whole sign-off ran beside it on
+the 47 GB machine. The second try's route had not ended when this record
+was written, so the stage's result, the closure after it and a sign-off of
+that layout are not known.
+
 Flat timing on the rebuilt top (run 212)
 ----------------------------------------
 

@@ -10,17 +10,20 @@
 # splits in the crossbar gave seven scan links 0.2 to 13.4 ps short of hold
 # at FF, which the threshold swaps of flow/acs/close.tcl could not take up
 # (their cells were RVT already). This stage, with the names that run 163's
-# route gives, which repeat at a fixed thread count:
-#  - hangs the east port registers of that leaf, and those of
-#    clk_split_port_1, under one new BUFx12f (SLVT) beside them, on the net
-#    above the leaf's clock buffer, and removes clk_split_port_1;
-#  - moves clk_split_port_3 to that net too, beside which it stands;
+# route gives:
+#  - hangs the east port registers of that leaf, and those of the
+#    easternmost split buffer that the repeater stage put on it, under one
+#    new BUFx12f (SLVT) beside them, on the net above the leaf's clock
+#    buffer, and removes that split buffer;
+#  - moves the leaf's other split buffers to that net too;
 #  - puts one hold buffer in front of each short hold input;
 #  - puts a repeater at the middle of one long net from a bank's context
 #    port, 3.0 ps over the slew limit;
 # then routes the changed nets on their guides, the other wires staying,
 # as flow/eco/route.tcl does. Every name is checked first, and the stage
-# fails if one is missing.
+# fails if one is missing. The split buffers are found on the leaf, since
+# their numbers follow the route (clk_split_port_1 and 3 in run 163, 2 and
+# 4 on the rebuilt route of run 199).
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scripts/open.tcl
 
@@ -31,8 +34,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set upper_name clknet_3_3_0_clk_registers_south_net
 set leaf_name clknet_leaf_25_clk_registers_south_net
 set east_registers {u_axi.r_port_valid$_DFF_P_ u_axi.send_select\\[0\\]$_SDFFE_PP1P_}
-set removed_buffer clk_split_port_1
-set moved_buffer clk_split_port_3
 # Short hold inputs: the seven scan links of the first closure on run 163's
 # route, the three endpoints that the closure found short after this
 # stage's first version (two scan links into the AXI unit's bank credits,
@@ -74,7 +75,7 @@ proc must_net {name} {
 }
 set upper [must_net $upper_name]
 set leaf [must_net $leaf_name]
-foreach name [concat $east_registers $removed_buffer $moved_buffer] {
+foreach name $east_registers {
   must_inst $name
 }
 foreach {name pin} $short_inputs {
@@ -83,9 +84,22 @@ foreach {name pin} $short_inputs {
   }
 }
 must_net $long_net
-if {[[[must_inst $removed_buffer] findITerm A] getNet] ne $leaf || [[[must_inst $moved_buffer] findITerm A] getNet] ne $leaf} {
-  error "clock_fix: $removed_buffer or $moved_buffer is not on $leaf_name"
+
+# Split buffers on the leaf, the easternmost first
+set splits {}
+foreach iterm [$leaf getITerms] {
+  set inst [$iterm getInst]
+  if {[string match clk_split_port_* [$inst getName]] && [$iterm getIoType] eq "INPUT"} {
+    lappend splits [list [lindex [$inst getLocation] 0] [$inst getName]]
+  }
 }
+if {[llength $splits] < 1} {
+  error "clock_fix: no split buffer on $leaf_name"
+}
+set splits [lmap entry [lsort -integer -decreasing -index 0 $splits] {lindex $entry 1}]
+set removed_buffer [lindex $splits 0]
+set moved_buffers [lrange $splits 1 end]
+puts "clock_fix: $removed_buffer goes, [llength $moved_buffers] split buffers move up: $moved_buffers"
 
 global_route -start_incremental -allow_congestion
 set changed [dict create [$upper getName] $upper [$leaf getName] $leaf]
@@ -127,11 +141,13 @@ dict set changed [$new_net getName] $new_net
 puts [format "clock_fix: %d port registers under clk_fix_1 at %.2f %.2f on %s" [llength $sinks] \
   [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $upper_name]
 
-# clk_split_port_3 onto the net above
-set iterm [[must_inst $moved_buffer] findITerm A]
-$iterm disconnect
-$iterm connect $upper
-puts "clock_fix: $moved_buffer on $upper_name"
+# Other split buffers onto the net above
+foreach name $moved_buffers {
+  set iterm [[must_inst $name] findITerm A]
+  $iterm disconnect
+  $iterm connect $upper
+  puts "clock_fix: $name on $upper_name"
+}
 
 # Hold buffers in front of the short inputs
 set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
