@@ -120,10 +120,11 @@ ROUTED_VIEW_FILES = $(foreach level,acs_bank acs_order,$(foreach corner,slow fas
 # (runs 180 and 181); the signed-off layout is built without it.
 PIN_SLEW_STAGE = $(if $(filter 1,$(PIN_SLEW)),$(CURDIR)/flow/acs/pin_slew.tcl)
 
-# The ECO stage on the routed top takes the instance and net names of run
-# 163's route and fails where a route gives others (run 199 on a rebuilt
-# global route). CLOCK_FIX= leaves the stage out, so that the closure stage
-# follows the threshold swap directly.
+# The ECO stage on the routed top takes the register and net names of run
+# 163's route and fails where one is missing. Its first version also named
+# that route's split buffers and stopped on the rebuilt route of run 199.
+# CLOCK_FIX= leaves the stage out, so that the closure stage follows the
+# threshold swap directly (run 208).
 CLOCK_FIX ?= $(CURDIR)/flow/acs/clock_fix.tcl
 PIN_ROUTE_STAGE = $(if $(filter 1,$(PIN_SLEW)),$(CURDIR)/flow/acs/pin_route.tcl)
 

@@ -111,12 +111,15 @@ of run 199's ``16_vt.odb``, outside make, at 12 threads:
    clock_fix: ctx_data\[1672\], 32.4 um of guides, repeater at 376.20 288.35
    clock_fix: 27 nets routed again
    [INFO DRT-0199]   Number of violations = 1262.     (first pass; run 166: 338)
+   [INFO DRT-0199]   Number of violations = 1101.     (second pass; run 166: 251)
 
 The new buffer lands where run 166 put it. The first try was killed by the
 kernel for memory at 26 GB, while the top's whole sign-off ran beside it on
-the 47 GB machine. The second try's route had not ended when this record
-was written, so the stage's result, the closure after it and a sign-off of
-that layout are not known.
+the 47 GB machine. The second try's route fell by only 13% in its second
+pass, at about 13 minutes a pass, and was stopped there, since its ten
+passes would not have ended within the session. The router's violations
+on the changed nets were not read, so the stage's result, the closure after
+it and a sign-off of that layout are not known.
 
 Flat timing on the rebuilt top (run 212)
 ----------------------------------------

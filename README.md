@@ -167,7 +167,10 @@ Open:
   whole run of the partitions in the folders that `make signoff` fills).
   Each of these is a pending row of the top. Setup, the function checks,
   DRC in its windows and the crossings pass. Flat timing reads setup
-  -44.7 ps and hold -16.5 ps on it (run 212).
+  -44.7 ps and hold -16.5 ps on it (run 212). The ECO stage now finds the
+  split buffers on the leaf, not by number, and makes its edits on the
+  rebuilt route, but its route there fell only from 1,262 to 1,101
+  violations in two passes and was stopped (run 213).
 - **Flat timing across the hierarchy** (own row `flat_timing`). Setup misses
   by 12.9 ps at two endpoints on the ingress-to-bank-3 crossing, which
   sign-off's reading of the bank's model passes by 105.6 ps, and 2,269 pins
@@ -316,7 +319,7 @@ about 6 GB); the memory each run took is in the integration notes.
 | `make eco-sources`, `make eco-order`, `make eco-bank`, `make eco-top`, `make eco-all` | the patched sources of each ECO revision, each ECO applied to a copy of its partition's routed database, and the top's ECO revision on their views |
 | `make check-flat`, `make check-scanshift LEVEL=...`, `make check-layout LEVEL=...` | the project's own checks: flat timing, the scan shift through every chain, the layout targets |
 | `make check-flat-eco`, `make check-eco-top-unchanged` | flat timing of the ECO revision's levels, and the byte comparison of the ECO top's database with the base top's that stands in for sign-off's frozen check |
-| `make route-top CLOCK_FIX=` | the top's route without the ECO stage that names run 163's nets, for a route that gives other names |
+| `make route-top CLOCK_FIX=` | the top's route without its ECO stage on the routed database (run 208) |
 | `make route-top PIN_SLEW=1` | the top's route with the trial stages that buffer the nets into the partitions' pins (not in the delivered layout) |
 | `make check-workload-seeds` | the sustained workload on each of seeds 1 to 30 (`WORKLOAD_SEEDS=...` for others), outside sign-off |
 
