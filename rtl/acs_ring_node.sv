@@ -62,6 +62,7 @@ module acs_ring_node #(
   logic             mirror_stall;
   logic             mirror_arrived;
   logic [7:0][31:0] mirror_values;
+  logic             core_reset_sync;
   logic [7:0]       allowed_sync;
 
   // clk side
@@ -231,13 +232,21 @@ module acs_ring_node #(
       mirror_seen <= mirror_request_sync;
   end
 
-  // Mirrors keep updating during a ring reset, so a read right after it returns
-  // live values wherever a mirror arrived in time.
+  acs_sync u_core_reset_sync (
+    .clk (ring_clk),
+    .d   (reset),
+    .q   (core_reset_sync)
+  );
+
+  // A ring reset alone keeps the copies and their updates, so a read right
+  // after it returns the core's values. Only a ring reset that meets the core
+  // reset, as at power-up, clears them, which leaves no copy unknown before
+  // its first mirror.
   always_ff @(posedge ring_clk) begin
     for (int index = 0; index < 8; index++) begin
       if (mirror_arrived & mirror_valid & (mirror_index == 3'(index)))
         mirror_values[index] <= mirror_value;
-      else if (ring_reset)
+      else if (ring_reset & core_reset_sync)
         mirror_values[index] <= 32'd0;
     end
   end

@@ -117,6 +117,11 @@ scheme = "synchroniser"
 from = ["*write_request", "*acknowledge", "*mirror_request", "*mirror_seen"]
 reason = "toggled requests and acknowledges of the ring node's write and mirror handshakes, through acs_sync"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.reset_logic"]
+reason = "the core's synchronous reset, passed to each ring node through acs_sync so that a ring reset at the same time clears the register copies"
+
 # The enable write freezes the seed and base writes on the ring side.
 [[crossing]]
 scheme = "synchroniser"

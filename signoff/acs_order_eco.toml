@@ -98,6 +98,11 @@ from = ["*write_request", "*acknowledge", "*mirror_request", "*mirror_seen"]
 reason = "toggled requests and acknowledges of the ring node's write and mirror handshakes, through acs_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.reset_logic"]
+reason = "the core's synchronous reset, passed to each ring node through acs_sync so that a ring reset at the same time clears the register copies"
+
+[[crossing]]
 scheme = "qualified"
 from = ["*held_valid", "*held_index*", "*held_data*", "*mirror_valid", "*mirror_index*"]
 reason = "held by the sender from its toggle until the synchronised acknowledge returns, and read only when the synchronised toggle arrives"
