@@ -24,8 +24,17 @@ if {![info exists ::timing_model_views] || !$::timing_model_views} {
 set_load 4.0 [all_outputs]
 
 # scan enable
-# Shift mode holds scan_en high, so every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# The tester changes scan_en from 1,500 to 5,000 ps after a rising edge of the
+# shift clocks, which run in phase at the pins (integration notes, "Clocks").
+# Each clock times the change from its own edge. A path from one clock's delay
+# into the other clock's registers is the same change timed twice, so it is
+# false.
+set_input_delay -clock clk -min 1500 [get_ports scan_en]
+set_input_delay -clock clk -max 5000 [get_ports scan_en]
+set_input_delay -clock ring_clk -min 1500 -add_delay [get_ports scan_en]
+set_input_delay -clock ring_clk -max 5000 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 set core [at_mean_arrival clk]
 

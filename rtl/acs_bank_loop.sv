@@ -1,6 +1,6 @@
 // Tag loop of a bank: every change of tag state is one read, compare and write
 // of the tag regfile. In the cycle before an operation we pick it (fill
-// completion, release, replay, then ingress event) and present its set to the
+// completion, ingress event, release, then replay) and present its set to the
 // regfile. In the operation's own cycle we take the write of the previous cycle
 // instead of the regfile data when it went to the same set, compare both ways,
 // decide, and write the set back. The next ingress event is presented while the
@@ -134,6 +134,10 @@ module acs_bank_loop
   logic                        merge_next;
   logic                        list_reserved;
   logic                        list_spare;
+  logic                        others_ready;
+  logic [EVENT_COUNT_BITS-1:0] event_run;
+  logic                        head_held;
+  logic                        event_first;
   logic                        select_fill;
   logic                        select_release;
   logic                        select_replay;
@@ -253,11 +257,34 @@ module acs_bank_loop
   assign list_reserved = op_valid & (op_event | op_fill | op_release);
   assign list_spare = list_credits > CREDIT_COUNT_BITS'(list_reserved);
 
+  // Ingress events go ahead of releases and replays, so that a few releases
+  // that come back together never hold the bank's next dispatch. A release or
+  // replay that has waited behind EVENT_PLACES events in a row goes next, and
+  // a held event waits behind both until it goes, so that neither starves.
+  assign others_ready = (release_valid & list_spare) | (replay_count != '0);
+  assign event_first = (event_run != EVENT_COUNT_BITS'(EVENT_PLACES)) & ~head_held;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      event_run <= '0;
+    else if (~others_ready | select_release | select_replay)
+      event_run <= '0;
+    else if (select_event & event_first)
+      event_run <= event_run + EVENT_COUNT_BITS'(1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      head_held <= 1'b0;
+    else if (event_valid)
+      head_held <= event_held;
+  end
+
   // selection by priority
   assign select_fill = init_done_pin & complete_any & ~merge_next & list_spare;
-  assign select_release = init_done_pin & ~select_fill & release_valid & ~merge_next & list_spare;
-  assign select_replay = init_done_pin & ~select_fill & ~select_release & (replay_count != '0) & ~merge_next;
-  assign select_event = init_done_pin & ~select_fill & ~select_release & ~select_replay & event_available & ~merge_next;
+  assign select_event = init_done_pin & ~select_fill & event_available & ~merge_next & (event_first | ~others_ready);
+  assign select_release = init_done_pin & ~select_fill & ~select_event & release_valid & ~merge_next & list_spare;
+  assign select_replay = init_done_pin & ~select_fill & ~select_event & ~select_release & (replay_count != '0) & ~merge_next;
   assign select_any = select_fill | select_release | select_replay | select_event;
 
   always_comb begin

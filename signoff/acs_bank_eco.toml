@@ -44,6 +44,16 @@ sdc = ["constraints/acs_bank.sdc"]
 name = "shift"
 sdc = ["constraints/acs_bank_shift.sdc"]
 
+# The top passes a change of scan_en on within this window after the mean
+# clock arrival, from the tester's window at its own pin (Sandalwood-ACS
+# floorplan, "Port budgets").
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.5, 5.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 # Port budgets from the floorplan document. Every port is a flop beside its pin,
 # and the bank keeps 250 ps of each core cycle and 3 ns of each ring cycle
 # and of each shift cycle.

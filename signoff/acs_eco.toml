@@ -48,6 +48,16 @@ sdc = ["constraints/acs.sdc"]
 name = "shift"
 sdc = ["constraints/acs_shift.sdc"]
 
+# The tester changes scan_en within this window after a rising edge of the
+# shift clocks at the pins (integration notes, "Clocks").
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [1.5, 5.0]
+against = "pin"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 # Scan ports stand at the west edge beside ingress and take its budget.
 [[timing.port]]
 name = "scan_*"

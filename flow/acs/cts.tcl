@@ -241,8 +241,6 @@ detailed_placement
 # Constraints with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 

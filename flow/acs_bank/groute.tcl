@@ -128,9 +128,6 @@ global_route -allow_congestion -congestion_iterations 10 -congestion_report_file
 
 estimate_parasitics -global_routing
 read_sdc $::env(SDC)
-# scan_en from the mean clock arrival, as in the clock tree stage
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
 puts "groute: port budgets from [get_full_name [lindex [at_mean_arrival clk] 3]] (clk)"
 report_worst_slack -max
 report_worst_slack -min

@@ -138,12 +138,6 @@ foreach entry $memory_clocks {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-# The SDC times the free scan_en against the ideal clock, which after the
-# tree leaves every SE pin about 200 ps short of hold, and repair then buffers
-# the whole scan enable tree. We count it from the mean clock arrival instead,
-# like the other core ports.
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 

@@ -54,9 +54,6 @@ close $script
 exec openroad -no_init -no_splash -exit -threads [ord::thread_count] $extract_script >@ stdout 2>@ stderr
 read_spef $eco_spef
 read_sdc $::env(SDC)
-# scan_en from the mean clock arrival, as in the clock tree stage
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
 puts "eco: port budgets from [get_full_name [lindex [at_mean_arrival clk] 3]] (clk)"
 report_checks -corner fast -path_delay min -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $report_dir/eco_unrepaired_hold.rpt

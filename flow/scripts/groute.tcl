@@ -2,10 +2,6 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scripts/open.tcl
 
-# scan_en from the mean clock arrival, as in the clock tree stage
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
-
 set report_dir $::env(FLOW_BUILD)/$level/reports
 file mkdir $report_dir
 

@@ -15,6 +15,7 @@ const
   MERGE_BUBBLES : 2;
   CANCEL_BEHIND_HELD : true;
   CREDIT_RETRIES_HELD : true;
+  EVENTS_FIRST : true;
 
 type
   EventId : 0..EVENTS-1;
@@ -66,6 +67,7 @@ var
   -- loop pipeline: the operation whose address the regfile took at the last edge
   decide : Op;
   held : boolean;
+  eventRun : 0..BUFFER_PLACES;
   bubbles : 0..2;
 
   -- line RAMs
@@ -269,6 +271,7 @@ begin
   undefine decide;
   decide.kind := Idle;
   held := false;
+  eventRun := 0;
   bubbles := 0;
   mergeRead := false;
   mergeWrite := false;
@@ -501,6 +504,7 @@ ruleset arrive : 0..FLOWS; fillBack : boolean; listTaken : boolean; replaySend :
     ramAccesses : 0..3;
     next : Op;
     cand : EventCount;
+    othersReady : boolean;
     e : EventId;
   begin
     -- next operation, chosen from the registers as they stand at the start of the cycle
@@ -518,6 +522,20 @@ ruleset arrive : 0..FLOWS; fillBack : boolean; listTaken : boolean; replaySend :
           next.way := fillWay[f];
         endif;
       endfor;
+      -- An ingress event goes ahead of a release or replay until it is held or
+      -- BUFFER_PLACES events in a row have gone ahead of them.
+      othersReady := (releaseEvent < EVENTS & decide.kind != Release) |
+                     (replayArrived & decide.kind != ReplayIn);
+      if next.kind = Idle & EVENTS_FIRST & !held & eventRun < BUFFER_PLACES then
+        cand := NextToIssue();
+        if cand < EVENTS then
+          next.kind := Ingress;
+          next.event := cand;
+          if othersReady then
+            eventRun := eventRun + 1;
+          endif;
+        endif;
+      endif;
       if next.kind = Idle & releaseEvent < EVENTS & decide.kind != Release then
         next.kind := Release;
         next.event := releaseEvent;
@@ -534,6 +552,9 @@ ruleset arrive : 0..FLOWS; fillBack : boolean; listTaken : boolean; replaySend :
         next.kind := ReplayIn;
         next.event := replayEvent;
         next.slot := replaySlot;
+      endif;
+      if next.kind = Release | next.kind = ReplayIn | !othersReady then
+        eventRun := 0;
       endif;
       if next.kind = Idle & !held then
         cand := NextToIssue();
