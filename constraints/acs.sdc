@@ -38,7 +38,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     # has the rest of a shift cycle to reach the partitions across the die,
     # and 8 core cycles (9,408 ps) stay inside the cycle. Hold keeps its own
     # edge. The scan shift simulation asserts this in scan_enable_check, which
-    # fails when a change falls outside its window after either clock's edge.
+    # fails when a change falls outside the window after either clock's edge,
+    # or when the next edge comes less than 9,408 ps after the one before it.
     set_multicycle_path -setup 8 -from [get_ports scan_en]
     set_multicycle_path -hold 7 -from [get_ports scan_en]
     # The ring flops take the same shift cycle. Without this the crossing's

@@ -1,7 +1,9 @@
-// scan_en window of the top's multicycle exception, for the shift bench
+// scan_en window of the top's shift constraints, for the shift bench
 `timescale 1ps/1ps
 module scan_enable_check #(
-  parameter longint WINDOW_PS = 9408
+  parameter longint EARLIEST_PS = 1500,
+  parameter longint LATEST_PS = 5000,
+  parameter longint CYCLE_PS = 9408
 ) (
   input logic clk,
   input logic ring_clk,
@@ -9,13 +11,26 @@ module scan_enable_check #(
 );
 
   logic   previous = 1'bx;
-  longint changed_ps = -1;
+  longint launch_ps = -1;
   longint clk_rose_ps = -1;
   longint ring_clk_rose_ps = -1;
   int     changes = 0;
   int     judged = 0;
   int     violations = 0;
   bit     waiting = 1'b0;
+
+  // A change counts from the last rising edge of each clock, and the next
+  // edge that takes it must come at least one multicycle after that edge.
+  task automatic changed_after(input string clock, input longint rose_ps);
+    if (rose_ps < 0) begin
+      violations++;
+      $display("SCANEN FAIL window: scan_en changed at %0d ps before %s ever rose", $time, clock);
+    end else if ($time - rose_ps < EARLIEST_PS || $time - rose_ps > LATEST_PS) begin
+      violations++;
+      $display("SCANEN FAIL window: scan_en changed at %0d ps, %0d ps after %s rose, outside %0d to %0d ps",
+               $time, $time - rose_ps, clock, EARLIEST_PS, LATEST_PS);
+    end
+  endtask
 
   // The value that scan_en starts from at time 0 is not a change.
   initial previous = scan_en;
@@ -27,18 +42,14 @@ module scan_enable_check #(
       violations++;
       $display("SCANEN FAIL unknown: scan_en is %b at %0d ps", scan_en, $time);
     end else if (scan_en !== previous) begin
-      if (changes > 0 && $time - changed_ps < WINDOW_PS) begin
+      if (waiting) begin
         violations++;
-        $display("SCANEN FAIL window: scan_en changed at %0d ps, %0d ps after its previous change",
-                 $time, $time - changed_ps);
+        $display("SCANEN FAIL window: scan_en changed at %0d ps, again before any clock rose", $time);
       end
-      if ($time == clk_rose_ps || $time == ring_clk_rose_ps) begin
-        violations++;
-        $display("SCANEN FAIL window: scan_en changed at %0d ps, in the same step as a rising clock",
-                 $time);
-      end
+      changed_after("clk", clk_rose_ps);
+      changed_after("ring_clk", ring_clk_rose_ps);
       changes++;
-      changed_ps = $time;
+      launch_ps = clk_rose_ps < ring_clk_rose_ps ? clk_rose_ps : ring_clk_rose_ps;
       waiting = 1'b1;
     end
     previous = scan_en;
@@ -49,12 +60,12 @@ module scan_enable_check #(
       violations++;
       $display("SCANEN FAIL unknown: scan_en is %b where %s rose at %0d ps", scan_en, clock, $time);
     end
-    if (changes > 0 && $time - changed_ps < WINDOW_PS) begin
-      violations++;
-      $display("SCANEN FAIL window: %s rose at %0d ps, %0d ps after scan_en changed at %0d ps",
-               clock, $time, $time - changed_ps, changed_ps);
-    end
     if (waiting) begin
+      if ($time - launch_ps < CYCLE_PS) begin
+        violations++;
+        $display("SCANEN FAIL window: %s rose at %0d ps, %0d ps after the edge before the change of scan_en",
+                 clock, $time, $time - launch_ps);
+      end
       judged++;
       waiting = 1'b0;
     end

@@ -21,7 +21,7 @@ KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 # capture, high for the shift, low for a second capture and high to unload.
 # Every change of scan_en comes scan_en_delay_ps after a rising edge of both
 # clocks. A selftest case may override any of these.
-PROCEDURE = {"capture_cycles": 1, "unload_cycles": 2, "scan_en_delay_ps": 300}
+PROCEDURE = {"capture_cycles": 1, "unload_cycles": 2, "scan_en_delay_ps": 3000}
 PROCEDURE_ONLY_CYCLES = 16
 
 # Partition instances along every chain of a level, from scan_in onwards.
@@ -394,21 +394,28 @@ def mutate(netlist, rule_path, level):
 # Scan enable window
 
 def scan_enable_window():
-    """Time that the top's functional constraints give a change of scan_en, in ps.
+    """Window that the top's constraints give a change of scan_en, in ps.
 
-    The tester drives scan_en at the top's port, so the top's multicycle sets
-    the window at every level. A partition's own reading is a single cycle,
-    which the window covers.
+    The tester drives scan_en at the top's port, so the top's shift mode sets
+    the window after each rising edge, and the functional reading's multicycle
+    the least time from that edge to the next one that takes the change.
     """
-    path = os.path.join(ROOT, "constraints/acs.sdc")
-    if not os.path.isfile(path):
-        fail(f"{path} is missing, so the scan_en window is unknown")
-    text = open(path).read()
+    shift = os.path.join(ROOT, "constraints/acs_shift.sdc")
+    functional = os.path.join(ROOT, "constraints/acs.sdc")
+    for path in (shift, functional):
+        if not os.path.isfile(path):
+            fail(f"{path} is missing, so the scan_en window is unknown")
+    text = open(shift).read()
+    earliest = re.search(r"set_input_delay\s+-clock\s+clk\s+-min\s+(\d+)\s+\[get_ports\s+scan_en\]", text)
+    latest = re.search(r"set_input_delay\s+-clock\s+clk\s+-max\s+(\d+)\s+\[get_ports\s+scan_en\]", text)
+    if earliest is None or latest is None:
+        fail(f"{shift} gives scan_en no -min and -max input delay on clk, so the scan_en window is unknown")
+    text = open(functional).read()
     period = re.search(r"create_clock\s+-name\s+clk\s+-period\s+([\d.]+)", text)
     multicycle = re.search(r"set_multicycle_path\s+-setup\s+(\d+)\s+-from\s+\[get_ports\s+scan_en\]", text)
     if period is None or multicycle is None:
-        fail(f"{path} has no clk period or no setup multicycle from scan_en, so the scan_en window is unknown")
-    return round(float(period.group(1)) * int(multicycle.group(1)))
+        fail(f"{functional} has no clk period or no setup multicycle from scan_en, so the scan_en window is unknown")
+    return int(earliest.group(1)), int(latest.group(1)), round(float(period.group(1)) * int(multicycle.group(1)))
 
 
 def read_procedure(path):
@@ -463,7 +470,7 @@ module scan_shift_bench;
 
   {design}
 
-  scan_enable_check #(.WINDOW_PS({window})) check (.clk(clk), .ring_clk(ring_clk), .scan_en(scan_en));
+  scan_enable_check #(.EARLIEST_PS({window[0]}), .LATEST_PS({window[1]}), .CYCLE_PS({window[2]})) check (.clk(clk), .ring_clk(ring_clk), .scan_en(scan_en));
 
   // both chains shift at 10 ns, inputs 2 ns after the edge, outputs read 1 ns before the next
   always #5 clk = ~clk;
@@ -548,7 +555,8 @@ def scan_enable_verdict(scan_enable, procedure, window):
         failures.append(f"scan_en check: the procedure makes {expected} changes, the assertion saw "
                         f"{changes} and judged {judged} against a clock edge")
     if not failures:
-        print(f"scan_en: {changes} changes, no clock rose within {window} ps after any of them")
+        print(f"scan_en: {changes} changes, each {window[0]} to {window[1]} ps after both clocks rose, "
+              f"and the next edge at least {window[2]} ps after the edge before it")
     return failures
 
 
