@@ -105,7 +105,9 @@ reads and writes may be outstanding on up to ``FILL_ENTRIES`` IDs per bank.
 With four fill entries the entry is below 4, so bits 3:2 of ``axi_arid`` and
 ``axi_awid`` are always zero, and bits 3:2 of ``axi_rid`` and ``axi_bid`` are
 not read.
-``axi_rready`` and ``axi_bready`` are high outside reset. W beats follow the
+``axi_rready`` and ``axi_bready`` are high outside reset. They rise at the
+fourth ``clk`` edge after ``rst_n`` rises, so they are first sampled high at the
+fifth. W beats follow the
 order of the write addresses. A read of an address is never issued while an
 eviction of that address waits for its B response.
 
@@ -131,14 +133,17 @@ are, in ring order: 0 the top, 1 bank 0, 2 bank 1, 3 the order partition, 4
 bank 2 and 5 bank 3. A packet that reaches ``ring_out`` with the done bit clear
 named no node. Each node delays a byte by three ring cycles when the bytes of
 a packet come back to back, because it holds the command byte until the
-address byte has arrived.
+address byte has arrived. The block's output register adds one cycle, so a
+packet sent back to back leaves ``ring_out`` 19 ring cycles after it entered
+``ring_in``.
 
 A read returns the register in the data bytes. Counters and status are copied
 from the core to the ring side continuously, so a read returns a value at most
 about 2 us old. A write is passed to the core through a request and acknowledge
 handshake. A node accepts one write at a time, and a write that arrives while
-the previous one is still crossing is answered with the error bit; a gap of
-eight ring cycles after a write's last byte is enough. A write to a read-only
+the previous one is still crossing is answered with the error bit. Eight idle
+ring cycles at ``ring_in`` between a write's last byte and the next write's
+command byte are enough. A write to a read-only
 or unused register is answered with the error bit.
 
 Top registers (node 0):
@@ -146,7 +151,9 @@ Top registers (node 0):
 =====  ======================  ====  ====================================================
 Index  Register                Type  Function
 =====  ======================  ====  ====================================================
-0      ``CONTROL``             RW    bit 0 enable; once set it stays set until ``rst_n``
+0      ``CONTROL``             RW    bit 0 enable; once set it stays set until ``rst_n``,
+                                     and a later write is answered without the error
+                                     bit and changes nothing
 1      ``HASH_SEED``           RW    seed, bits 8:0
 2      ``CONTEXT_BASE_LOW``    RW    context base, bits 31:6
 3      ``CONTEXT_BASE_HIGH``   RW    context base, bits 39:32 in 7:0
@@ -188,7 +195,9 @@ Index  Register                Type  Function
 3      ``REPLAYS``             RO    events replayed
 =====  ======================  ====  =========================================================
 
-Counters are 32 bits and wrap. Credits saturate at 255.
+Counters are 32 bits and wrap. Credits saturate at 255. Bits that a table does
+not list, and unused registers, read as zero without the error bit. The data
+bytes of a write's answer repeat the written data.
 
 Where requests meet
 -------------------
@@ -230,8 +239,11 @@ which:
   context is cached and no earlier event of its flow is deferred (waiting for
   the fetch or for the lock), whether or not an earlier event of the flow
   holds the context. The cluster must not release it. Its context is the
-  context that the current holder was dispatched with, or, when no event of
-  the flow holds the context, the context after the last release of the flow.
+  context that the holder was dispatched with until the holder's release
+  takes effect in the bank, and the context after the last release of the
+  flow once it has. Other work of the bank's loop can delay a release, so a
+  passing read may carry the holder's context however long after the
+  release's last beat it was taken.
 - Otherwise it waits like any other event, takes the context when its turn
   comes and is dispatched with ``dsp_unlocked`` low. The cluster must then
   release it exactly once, with an all-zero mask when it wrote nothing.
@@ -252,8 +264,10 @@ Ordered read right after an event of its     the read passes when that event too
 flow                                         itself, and leaves after it with the same context; it waits when
                                              that event waits
 Release of the holder and a passing read     the order is free while the release's last beat is taken between
-of its flow                                  the holder's dispatch and the read's dispatch; the read carries
-                                             the holder's context or the context after the release
+of its flow                                  the holder's dispatch and the read's dispatch. The read carries
+                                             the holder's context until the release takes effect in the bank,
+                                             however long after the last beat the read was taken, and the
+                                             context after the release from then on
 Ordered read behind a waiting event          waits, and is dispatched with ``dsp_unlocked`` low after that
                                              event
 Ordered read after a release that passes     in an otherwise idle block, a read taken up to eight edges after

@@ -494,7 +494,8 @@ Warm-up                two rounds over the flows, then drained, so every later e
                        hits an unlocked, filled line
 Cluster                64 dispatch credits; each context released with one beat, 1 or
                        2 cycles after its dispatch; among the due releases one is picked
-                       at random; random byte masks, one in five all ones
+                       at random; random byte masks, one in five all ones; each credit
+                       returned at the edge after its release's last beat is taken
 Memory                 10 to 40 cycles (fills of the warm-up only)
 Lead-in                2,000 dispatches
 Rate                   dispatches in the 1,200 cycles after the lead-in, per 1,000 cycles
@@ -535,6 +536,8 @@ the reset one edge later, so a master that is not on the reset's clock sends
 its first transfer at the fifth edge.
 That edge is the first at which a port can take a transfer, so a credit pulse
 or ring byte sampled there counts, and one sampled at the third edge does not.
+The gated outputs rise at the fourth edge, so an output ready is first sampled
+high at the fifth.
 Counting from the pin, the two synchronising stages release at the second edge
 and the two plain flops at the fourth. The minimum reset length is four cycles
 of its own clock, which lets the immediate reset reach every port and the
@@ -693,7 +696,11 @@ Ordered read on a free line, then a miss in its set       the read's line RAM ac
 Seen from the ports, the order between a passing ordered read and a release of
 its flow is free while the release's last beat is taken between the lock
 holder's dispatch and the read's dispatch. The read then carries either the
-holder's context or the context after the release. An event of the flow that
+holder's context or the context after the release. The holder's context stands
+until the release takes effect in the bank, which other work of the bank's loop
+can delay (a release waits for a list channel credit, for example). A passing
+read may therefore carry the holder's context however long after the release's
+last beat it was taken. An event of the flow that
 was taken at ingress before the read is always dispatched before it, and one
 taken after it always after it.
 
@@ -719,7 +726,8 @@ Read behind a replay on its way    a release passes the lock to the line's only 
                                    its way back and passing once it has arrived (see :doc:`interface`)
 Sustained workload                 the workload with one event in four an ordered read keeps
                                    ``dispatch_per_kcycle`` at least 1,000 and ``hit_latency_cycles`` at
-                                   most 10
+                                   most 10. ``hit_latency_cycles`` is the longest latency of an
+                                   uncontended hit, measured twice on each bank after the workload
 =================================  ==========================================================================
 
 Replay threshold (ECO 2)
@@ -797,7 +805,7 @@ Queue manager back-pressure        with ``ing_valid`` kept high while ``ing_read
                                    is lost or duplicated, and the events leave in order per flow
 Sustained workload                 with the threshold written to 64, the workload keeps
                                    ``dispatch_per_kcycle`` at least 1,000 and ``hit_latency_cycles`` at most
-                                   10, and the two-beat run its bound of 500
+                                   10 (measured as for ECO 1), and the two-beat run its bound of 500
 =================================  ==========================================================================
 
 The change adds the 10 flops of the register, a 10-bit adder and compare on
