@@ -206,8 +206,10 @@ Where requests meet
 Case                                          Outcome
 ============================================  ===================================================================
 Two events of one flow on consecutive cycles  the second sees the first's lock and is deferred behind it
-Release and new event of one flow together    the release goes first in the bank's loop; the event then hits
-                                              the line free, or is deferred if the release passed the lock on
+Release and new event of one flow together    the order in the bank's loop is free: the event is deferred and
+                                              the release passes the lock on to it, or the release goes first
+                                              and the event hits the line free, or is deferred if the release
+                                              passed the lock to another event
 Release and fill completion in one bank       the fill completion goes first; they cannot name the same line
 Ingress event and replay in one bank          the bank alternates context places between them
 Two banks ready for dispatch                  round-robin grant, one per cycle

@@ -111,8 +111,8 @@ No fill entry, list slot or list credit when needed    hold the event
 When both ways qualify for a claim, an invalid way goes before a clean one, a
 clean one before a dirty one, and way 0 before way 1. A held event stays at the
 head of the bank's event buffer while the loop serves other operations, and is
-presented again in every cycle in which the loop has no operation of higher
-priority. It therefore moves on as soon as a fill entry, slot, credit, context
+presented again in every cycle in which the loop has no fill completion,
+release or replay arrival to start. It therefore moves on as soon as a fill entry, slot, credit, context
 place or B response frees its way, even when that happens in the cycle of its
 own decision (design review R1). Because the regfile
 takes the address a cycle ahead, the next event may already be presented when
@@ -133,8 +133,17 @@ Replay arrival       line read into the context queue; when it was the slot's la
                      because its way may already have been claimed again by a later miss
 ===================  ===================================================================================
 
-The loop takes at most one operation per cycle, with this priority: fill
-completion, release, replay arrival, ingress event. An operation decided in
+The loop takes at most one operation per cycle. A fill completion goes first,
+then an ingress event, then a release, then a replay arrival. Releases and
+replay arrivals keep their order in their own buffers, and nothing at the ports
+waits for them while those buffers have room, so the ingress event goes ahead
+of them and a few releases that come back together do not hold the bank's next
+dispatch. Two rules keep them from waiting without end. Once four events in a
+row (``EVENT_PLACES``) have gone ahead of a waiting release or replay arrival,
+the release or replay goes next. A held event waits behind both until it has
+gone. For example, an event and the release of its flow's holder that reach
+the loop together are taken event first, so the event finds the lock and is
+deferred, and the release then passes the lock to it. An operation decided in
 cycle N puts its line RAM address at edge N+1. A release with a non-zero mask
 reads the line at edge N+1 and writes the merged line at edge N+2, with one
 register stage between the read data and the write data. The loop starts no
