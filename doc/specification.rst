@@ -511,7 +511,7 @@ Rate                   dispatches in the 1,200 cycles after the lead-in, per 1,0
                        (``dispatch_per_kcycle``)
 Bubbles                cycles without a dispatch from the end of the lead-in until the
                        offered events run out, about 2,000 cycles (``workload_bubbles``)
-Seeds                  1 to 30
+Seeds                  1 to 100
 =====================  ==================================================================
 
 The rate is met when every seed gives 1,000 dispatches per 1,000 cycles with no
