@@ -397,13 +397,33 @@ The scan ports follow their chain's clock, so ``scan_in[0]`` and
 ``scan_out[0]`` count as core ports and ``scan_in[1]`` and ``scan_out[1]`` as
 ring ports.
 
-The scan enable has no budget of its own. Functional sign-off holds
-``scan_en`` at 0, and the shift mode runs every clock at 10 ns. The flow reads
-the functional constraints with ``scan_en`` free, so that the shift paths get
-their hold repair, and at the top gives it 8 core cycles (9,408 ps) from the
-port. A change of ``scan_en`` happens only under test, where it has a whole
-10 ns shift cycle to reach the partitions, which are up to 400 um from the west
-edge.
+The scan enable changes only under test, where both clocks run in phase at
+10 ns. Functional sign-off holds ``scan_en`` at 0, and the shift mode times a
+change of it from the tester's window at the pin of ``acs``, 1.5 to 5 ns after
+a rising edge. The window starts late enough that no ``scan_en`` tree needs
+hold buffers. The latest register of the top takes ``clk`` 858.5 ps after the
+pin at SS (integration notes, "Clocks"), and the banks' and the order
+partition's registers take it about 820 ps after the pin, so a change at
+1.5 ns reaches every SE pin well after the edge that ends the shift. A change
+at 5 ns leaves 5 ns to the next edge for the top's tree of about 400 um across
+the die. The flow reads the functional constraints with ``scan_en`` free, so
+that the shift paths get their hold repair there, and gives the change 8 core
+cycles (9,408 ps) from the edge before it.
+
+A partition sees the same change after the top's wire to its pin and counts it
+from its own mean register arrival, about 820 ps after the top's pin at SS and
+515 ps at FF. From 1.5 ns at the pin that is at least 680 ps after the mean, so
+its budget starts at 500 ps. The latest change, 5 ns at the pin, with up to
+1.3 ns of top wire and buffers at SS, ends it at 5.5 ns. The flow's own
+reading of a partition times the change at 500 ps with one core cycle, which is
+tighter than the shift cycle needs:
+
+==========  =========================  =======================
+Level       Counted from               ``scan_en`` change
+==========  =========================  =======================
+``acs``     the ``clk`` pin            1,500 to 5,000 ps
+partition   mean register arrival      500 to 5,500 ps
+==========  =========================  =======================
 
 Every partition input is launched by a port flop at the top or in another
 partition, so its earliest change at the pin is that flop's clock-to-output and

@@ -73,7 +73,8 @@ The SDC files source ``/opt/signoff/sdc.tcl`` of the sign-off installation,
 which provides ``at_mean_arrival``. Set the Tcl variable ``clock_tree_built`` to 1 before
 reading them to get propagated clocks. The functional file holds ``scan_en``
 at 0 when the environment variable ``SIGNOFF_MODE`` is set, and otherwise
-gives it a multicycle path of 8, as the flow reads it.
+gives it the tester's window and a multicycle path of 8, as the flow reads it.
+The shift file times the window into both clocks.
 
 For flat timing, read ``acs.v`` with the partitions' netlists and each
 partition's SPEF with ``read_spef -path`` and the instance name
@@ -87,11 +88,11 @@ Clocks
 ------
 
 ``clk`` runs at 850 MHz and ``ring_clk`` at 100 MHz, and the two are
-asynchronous. In scan shift both run at 100 MHz with ``scan_en`` high. The
-layout gives a change of ``scan_en`` eight core cycles (9,408 ps) to reach
-every flop, so the tester must change it only where no clock rises in the
-following 9,408 ps. At the 10 ns shift period, with both clocks in phase,
-that is within 592 ps after a rising edge.
+asynchronous. In scan shift both run at 100 MHz, in phase, with ``scan_en``
+high. The tester changes ``scan_en`` from 1.5 to 5 ns after a rising edge of
+the shift clocks at the pins. The shift mode of sign-off times setup and hold
+of that change into both clocks at SS and FF. A change closer to the edge can
+reach the SE pins before the registers have taken that edge.
 
 ==============  ============  ==========  =====================================================
 Clock           Port          Period      Relation
