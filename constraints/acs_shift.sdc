@@ -26,13 +26,15 @@ set_load 4.0 [all_outputs]
 # scan enable
 # The tester changes scan_en from 1,500 to 5,000 ps after a rising edge of the
 # shift clocks, which run in phase at the pins (integration notes, "Clocks").
-# Each clock times the change from its own edge. A path from one clock's delay
+# The mean arrival at the registers lies between 0 and 1,000 ps after the pin
+# at every corner, so 500 to 5,000 ps after it covers that window. Each clock
+# times the change from its own mean arrival. A path from one clock's delay
 # into the other clock's registers is the same change timed twice, so it is
 # false.
-set_input_delay -clock clk -min 1500 [get_ports scan_en]
-set_input_delay -clock clk -max 5000 [get_ports scan_en]
-set_input_delay -clock ring_clk -min 1500 -add_delay [get_ports scan_en]
-set_input_delay -clock ring_clk -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 500 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -max 5000 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival ring_clk] -min 500 -add_delay [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival ring_clk] -max 5000 -add_delay [get_ports scan_en]
 set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
 set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 

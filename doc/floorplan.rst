@@ -418,12 +418,17 @@ its budget starts at 500 ps. The latest change, 5 ns at the pin, with up to
 reading of a partition times the change at 500 ps with one core cycle, which is
 tighter than the shift cycle needs:
 
-==========  =========================  =======================
-Level       Counted from               ``scan_en`` change
-==========  =========================  =======================
-``acs``     the ``clk`` pin            1,500 to 5,000 ps
-partition   mean register arrival      500 to 5,500 ps
-==========  =========================  =======================
+The shift mode of ``acs`` counts the change from its own mean register
+arrival, like its other ports. That arrival lies between 0 and 1 ns after the
+pin at every corner, so 500 to 5,000 ps after it covers the tester's window:
+
+=====================  =========================  =======================
+Reading                Counted from               ``scan_en`` change
+=====================  =========================  =======================
+tester, at ``acs``     the ``clk`` pin            1,500 to 5,000 ps
+``acs``, shift mode    mean register arrival      500 to 5,000 ps
+partition, shift mode  mean register arrival      500 to 5,500 ps
+=====================  =========================  =======================
 
 Every partition input is launched by a port flop at the top or in another
 partition, so its earliest change at the pin is that flop's clock-to-output and

@@ -48,13 +48,13 @@ sdc = ["constraints/acs.sdc"]
 name = "shift"
 sdc = ["constraints/acs_shift.sdc"]
 
-# The tester changes scan_en within this window after a rising edge of the
-# shift clocks at the pins (integration notes, "Clocks").
+# The tester changes scan_en from 1.5 to 5 ns after a rising edge of the
+# shift clocks at the pins (integration notes, "Clocks"), which is within this
+# window after the mean arrival at every corner.
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [1.5, 5.0]
-against = "pin"
+input_ns = [0.5, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

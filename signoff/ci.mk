@@ -14,11 +14,11 @@ EARLY_acs ?= build/flow/acs/1_synth.v
 
 # CI steps. The first three are independent and run side by side, each into
 # its own log, and the later ones read what they built.
-CI_PARALLEL := ci-function flow-ci ci-synth
+CI_PARALLEL := ci-function ci-eco-function flow-ci ci-synth
 CI_SERIAL := early check-floorplan check-selftest model-test check-fourstate check-fourstate-selftest
 CI_LOGS := $(SIGNOFF_WORK)/ci
 
-.PHONY: ci ci-function ci-synth early check-floorplan check-selftest model-test
+.PHONY: ci ci-function ci-eco-function ci-synth early check-floorplan check-selftest model-test
 
 ci:
 	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*.log $(CI_LOGS)/*.status; \
@@ -45,6 +45,18 @@ ci-function: $(SIGNOFF_LEVELS:%=function-%)
 
 function-%:
 	signoff run signoff/$*.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_WORK)/function/$*
+
+# The ECO revision: its patches must apply without fuzz to the sources of
+# this landing, and its levels' lock, design and bench checks must pass on
+# the patched copy.
+ECO_CI_CHECKS ?= lock,design,bench
+
+ci-eco-function: eco-sources
+	$(MAKE) --no-print-directory $(SIGNOFF_LEVELS:%=eco-design-%)
+	$(MAKE) -k --no-print-directory $(SIGNOFF_LEVELS:%=eco-function-%)
+
+eco-function-%:
+	signoff run signoff/$*_eco.toml --only $(ECO_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_WORK)/function/$*_eco
 
 # synthesised netlists of the levels that CI doesn't place
 ci-synth:
@@ -80,10 +92,14 @@ model-test:
 SIGNOFF_OWN := check-fourstate check-fourstate-selftest check-floorplan check-selftest model-test \
   check-flat check-flat-eco check-eco-top-unchanged check-flat-selftest check-layout-selftest check-reset-assertion-selftest check-workload-seeds
 .PHONY: signoff signoff-build signoff-levels
+# Only SIGNOFF PASS counts: a run that ends OPEN, with every miss pending,
+# exits 0 but leaves its level not signed off.
 signoff: signoff-build
 	@failed=""; \
 	for level in $(SIGNOFF_LEVELS) $(SIGNOFF_ECO_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_WORK)/signoff/$$level || failed="$$failed $$level"; \
+	  log=$(SIGNOFF_WORK)/signoff/$$level.log; mkdir -p $(SIGNOFF_WORK)/signoff; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_WORK)/signoff/$$level 2>&1 | tee $$log; \
+	  tail -n 1 $$log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
 	done; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory check-scanshift LEVEL=$$level || failed="$$failed scanshift-$$level"; \

@@ -396,25 +396,20 @@ def mutate(netlist, rule_path, level):
 def scan_enable_window():
     """Window that the top's constraints give a change of scan_en, in ps.
 
-    The tester drives scan_en at the top's port, so the top's shift mode sets
-    the window after each rising edge, and the functional reading's multicycle
-    the least time from that edge to the next one that takes the change.
+    The tester drives scan_en at the top's port. The top's functional reading
+    gives the window after each rising edge at the pin, and its multicycle the
+    least time from that edge to the next one that takes the change.
     """
-    shift = os.path.join(ROOT, "constraints/acs_shift.sdc")
-    functional = os.path.join(ROOT, "constraints/acs.sdc")
-    for path in (shift, functional):
-        if not os.path.isfile(path):
-            fail(f"{path} is missing, so the scan_en window is unknown")
-    text = open(shift).read()
+    path = os.path.join(ROOT, "constraints/acs.sdc")
+    if not os.path.isfile(path):
+        fail(f"{path} is missing, so the scan_en window is unknown")
+    text = open(path).read()
     earliest = re.search(r"set_input_delay\s+-clock\s+clk\s+-min\s+(\d+)\s+\[get_ports\s+scan_en\]", text)
     latest = re.search(r"set_input_delay\s+-clock\s+clk\s+-max\s+(\d+)\s+\[get_ports\s+scan_en\]", text)
-    if earliest is None or latest is None:
-        fail(f"{shift} gives scan_en no -min and -max input delay on clk, so the scan_en window is unknown")
-    text = open(functional).read()
     period = re.search(r"create_clock\s+-name\s+clk\s+-period\s+([\d.]+)", text)
     multicycle = re.search(r"set_multicycle_path\s+-setup\s+(\d+)\s+-from\s+\[get_ports\s+scan_en\]", text)
-    if period is None or multicycle is None:
-        fail(f"{functional} has no clk period or no setup multicycle from scan_en, so the scan_en window is unknown")
+    if earliest is None or latest is None or period is None or multicycle is None:
+        fail(f"{path} gives scan_en no window at the pin or no setup multicycle, so the scan_en window is unknown")
     return int(earliest.group(1)), int(latest.group(1)), round(float(period.group(1)) * int(multicycle.group(1)))
 
 
