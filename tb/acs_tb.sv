@@ -637,7 +637,6 @@ module acs_tb;
     #(4.0 * RING_PERIOD_NS);
     ring_rst_n = 1;
     ring_rise_cycle = u_ring.ring_cycle;
-    u_ring.probe = 0;
   endtask
 
   // both pins fall together, or rst_n the given time after ring_rst_n, and each rises after its own minimum
@@ -664,7 +663,6 @@ module acs_tb;
         rst_n = 1;
       end
     join
-    u_ring.probe = 0;
     wait_cycles(6);
     u_queue.probe = 0;
     u_cluster.probe = 0;

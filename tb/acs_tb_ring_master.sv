@@ -85,14 +85,18 @@ module acs_tb_ring_master
       edges_after_reset++;
 
     // Reset drops every packet in flight. Junk bytes are offered up to the third edge after the pin
-    // rises and must be ignored, and the first byte of a posted packet is sampled at the fourth.
+    // rises and must be ignored, and the first byte of a posted packet is sampled at the fourth. The
+    // probe ends by itself with the junk byte at the third edge, because the test posts its first
+    // packet as soon as the pin has risen.
     if (!ring_rst_n || edges_after_reset < 3) begin
       byte_index = 0;
       idle = 0;
       pause = 0;
       arrived = 0;
-      ring_in_valid <= #DRIVE_DELAY probe && edges_after_reset < 3;
+      ring_in_valid <= #DRIVE_DELAY probe;
       ring_in_data <= #DRIVE_DELAY 8'(random_next(random_state));
+      if (ring_rst_n && edges_after_reset == 2)
+        probe = 0;
     end else begin
 
       // sender
