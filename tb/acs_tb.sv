@@ -639,8 +639,9 @@ module acs_tb;
     ring_rise_cycle = u_ring.ring_cycle;
   endtask
 
-  // both pins fall together, or rst_n the given time after ring_rst_n, and each rises after its own minimum
-  task automatic both_reset(input real core_delay_ns, input bit credit_at_fourth);
+  // Both pins fall together, or rst_n the given time after ring_rst_n. ring_rst_n rises after its minimum
+  // and rst_n after the given length.
+  task automatic both_reset(input real core_delay_ns, input real core_length_ns, input bit credit_at_fourth);
     u_queue.probe = 1;
     u_cluster.probe = 1;
     u_cluster.credit_at_third = !credit_at_fourth;
@@ -659,7 +660,7 @@ module acs_tb;
       begin
         #(core_delay_ns);
         rst_n = 0;
-        #(4.0 * period_ns);
+        #(core_length_ns);
         rst_n = 1;
       end
     join
@@ -670,18 +671,21 @@ module acs_tb;
   endtask
 
   // Ring read whose first byte is sampled at the fourth edge after ring_rst_n rises, right behind a junk
-  // byte at the third. Either byte taken wrongly shifts the packet, and the answer comes back wrong or never.
+  // byte at the third, or the ring master's idle_after_reset edges later. Either byte taken wrongly shifts
+  // the packet, and the answer comes back wrong or never.
   task automatic first_ring_access(input logic [3:0] node, input logic [3:0] register, output logic [31:0] value);
     logic [7:0] command;
     logic [7:0] address;
     bit timed_out;
+    longint first_edge = 4 + u_ring.idle_after_reset;
     u_ring.post(8'h00, {node, register}, 0);
     u_ring.collect(command, address, value, 400, timed_out);
-    if (u_ring.first_byte_cycle + 1 != ring_rise_cycle + 4)
-      fail($sformatf("the bench's first byte was sampled at ring edge %0d after the reset pin rose, not the fourth",
-                     u_ring.first_byte_cycle + 1 - ring_rise_cycle));
+    if (u_ring.first_byte_cycle + 1 - ring_rise_cycle != first_edge)
+      fail($sformatf("the bench's first byte was sampled at ring edge %0d after the reset pin rose, not %0d",
+                     u_ring.first_byte_cycle + 1 - ring_rise_cycle, first_edge));
     if (timed_out)
-      fail($sformatf("no answer to a ring read whose first byte came at the fourth edge after ring_rst_n (R9)"));
+      fail($sformatf("no answer to a ring read whose first byte came at edge %0d after ring_rst_n rose (R9)",
+                     first_edge));
     else
       check_answer(command, address, {node, register}, 0);
   endtask
@@ -1785,14 +1789,14 @@ module acs_tb;
     random_flows(flows, 4, 3);
     random_traffic(flows, 2000);
     wait_cycles(random_range(random_state, 300, 900));
-    both_reset(0.0, 0);
+    both_reset(0.0, 4.0 * period_ns, 0);
     first_ring_access(NODE_TOP, TOP_STATUS, value);
     check_reset_credits(0, "both resets together");
     configure(9'(random_next(random_state)), random_base(), 12);
     random_flows(flows, 4, 3);
     random_traffic(flows, 2000);
     wait_cycles(random_range(random_state, 300, 900));
-    both_reset(1.5 * RING_PERIOD_NS, 1);
+    both_reset(1.5 * RING_PERIOD_NS, 4.0 * period_ns, 1);
     first_ring_access(NODE_TOP, TOP_STATUS, value);
     check_reset_credits(1, "rst_n inside a ring reset");
 
@@ -1897,6 +1901,91 @@ module acs_tb;
     random_traffic(flows, 300);
     drain(20000, "traffic after the ring resets");
     check_registers("after ring_rst_n");
+    reads_after_ring_reset();
+  endtask
+
+  // counters that only grow while the core is out of reset
+  function automatic bit is_counter(input logic [7:0] address);
+    if (address[7:4] == NODE_TOP)
+      return address[3:0] inside {EVENTS_IN, EVENTS_OUT, RELEASES};
+    if (address[7:4] == NODE_ORDER)
+      return address[3:0] inside {APPENDS, REPLAYS};
+    return address[3:0] inside {HITS, MISSES, FILL_ERRORS, EVICT_ERRORS, RELEASE_ERRORS};
+  endfunction
+
+  // the scoreboard's count now, the highest value that a read of the counter may return
+  function automatic longint count_now(input logic [7:0] address);
+    for (int bank = 0; bank < 4; bank++)
+      if (address[7:4] == bank_node(bank))
+        case (address[3:0])
+          HITS: return u_scoreboard.bank_events[bank] - u_scoreboard.ar_count[bank];
+          MISSES: return u_scoreboard.ar_count[bank];
+          FILL_ERRORS: return u_scoreboard.fill_errors[bank];
+          EVICT_ERRORS: return u_scoreboard.evict_errors[bank];
+          default: return u_scoreboard.release_errors[bank];
+        endcase
+    case (address)
+      {NODE_TOP, EVENTS_IN}: return u_scoreboard.accepted;
+      {NODE_TOP, EVENTS_OUT}: return u_scoreboard.dispatched;
+      {NODE_TOP, RELEASES}: return u_scoreboard.releases;
+      default: return u_scoreboard.accepted;
+    endcase
+  endfunction
+
+  // Each register is read as the first access after a ring reset of its own, with the first byte 0 to 20
+  // ring cycles after the fourth edge. The ring side keeps its copies through ring_rst_n, so a read returns
+  // what the core holds: the value read before the resets for configuration and status, and for a counter
+  // no less than that and no more than the scoreboard's count.
+  task automatic reads_after_ring_reset();
+    logic [31:0] flows [$];
+    logic [7:0] addresses [$];
+    logic [31:0] reference [logic [7:0]];
+    logic [31:0] value;
+    int offsets [6] = '{0, 1, 3, 6, 10, 20};
+    int reads = 0;
+
+    // both resets together at their minimum length, as at power-up
+    u_ring.gap_percent = 0;
+    u_ring.data_gap = 0;
+    both_reset(0.0, 4.0 * RING_PERIOD_NS, 0);
+    check_reset_credits(0, "both resets at their minimum length");
+
+    // bring-up, fifty events, then an idle core
+    configure(9'h112, random_base(), 77);
+    random_flows(flows, 4, 3);
+    random_traffic(flows, 50);
+    drain(20000, "fifty events ahead of the reads after ring_rst_n");
+    wait_cycles(3000);
+    check_registers("ahead of the reads after ring_rst_n");
+    for (int index = 0; index < batch_size; index++)
+      reference[batch_address[index]] = batch_value[index];
+
+    // every top and order register and every register of one bank, at each offset
+    foreach (offsets[step]) begin
+      addresses.delete();
+      for (int register = 0; register < 8; register++)
+        addresses.push_back({NODE_TOP, 4'(register)});
+      for (int register = 0; register < 7; register++)
+        addresses.push_back({bank_node(step % 4), 4'(register)});
+      for (int register = 0; register < 4; register++)
+        addresses.push_back({NODE_ORDER, 4'(register)});
+      u_ring.idle_after_reset = offsets[step];
+      foreach (addresses[index]) begin
+        logic [7:0] address = addresses[index];
+        longint highest = is_counter(address) ? count_now(address) : longint'(reference[address]);
+        ring_reset();
+        first_ring_access(address[7:4], address[3:0], value);
+        reads++;
+        if (value < reference[address] || longint'(value) > highest)
+          fail($sformatf("node %0d register %0d reads %h as the first access %0d ring cycles after the fourth edge of ring_rst_n alone, expected %s",
+                         address[7:4], address[3:0], value, offsets[step],
+                         is_counter(address) ? $sformatf("%0d to %0d", reference[address], highest)
+                                             : $sformatf("%h", reference[address])));
+      end
+    end
+    u_ring.idle_after_reset = 0;
+    $display("%0d reads after ring_rst_n alone, first bytes 0 to 20 ring cycles after the fourth edge", reads);
+    check_registers("after the reads after ring_rst_n");
   endtask
 
   // power-on reset, then the test

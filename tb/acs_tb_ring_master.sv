@@ -14,6 +14,7 @@ module acs_tb_ring_master
   int gap_percent = 0;
   int write_gap = 9;
   int data_gap = 0;
+  int idle_after_reset = 0;
   bit probe = 0;
   logic [63:0] random_state = 64'h4;
 
@@ -85,12 +86,12 @@ module acs_tb_ring_master
       edges_after_reset++;
 
     // Reset drops every packet in flight. Junk bytes are offered up to the third edge after the pin
-    // rises and must be ignored, and the first byte of a posted packet is sampled at the fourth. The
-    // probe ends by itself with the junk byte at the third edge, because the test posts its first
-    // packet as soon as the pin has risen.
+    // rises and must be ignored, and the first byte of a posted packet is sampled at the fourth, or
+    // idle_after_reset edges later. The probe ends by itself with the junk byte at the third edge,
+    // because the test posts its first packet as soon as the pin has risen.
     if (!ring_rst_n || edges_after_reset < 3) begin
       byte_index = 0;
-      idle = 0;
+      idle = idle_after_reset;
       pause = 0;
       arrived = 0;
       ring_in_valid <= #DRIVE_DELAY probe;
