@@ -147,7 +147,7 @@ index af3266a..5ffcd7b 100644
 +    assert acs.dispatched[-1].desc == probe
 +
 diff --git a/tb/acs_tb.sv b/tb/acs_tb.sv
-index 626b4b5..b6c69ff 100644
+index 145ebf6..51f04b6 100644
 --- a/tb/acs_tb.sv
 +++ b/tb/acs_tb.sv
 @@ -260,6 +260,16 @@ module acs_tb;
@@ -202,7 +202,7 @@ index 626b4b5..b6c69ff 100644
        batch_address[batch_size++] = {NODE_ORDER, 4'(register)};
      forever begin
        read_batch();
-@@ -1453,6 +1468,429 @@ module acs_tb;
+@@ -1506,6 +1521,430 @@ module acs_tb;
      check_registers("after saturated credits");
    endtask
  
@@ -333,10 +333,9 @@ index 626b4b5..b6c69ff 100644
 +    if (ring_reset_held) begin
 +      ring_reset();
 +      first_ring_access(NODE_ORDER, REPLAY_THRESHOLD, value);
-+      if (value != 32'(threshold) && value != 0)
++      if (value != 32'(threshold))
 +        fail($sformatf("REPLAY_THRESHOLD reads %0d as the first access after ring_rst_n, expected %0d", value,
 +                       threshold));
-+      poll(NODE_ORDER, REPLAY_THRESHOLD, '1, 32'(threshold), 250, "threshold after ring_rst_n alone");
 +      expect_refused(300, {what, " after ring_rst_n alone"});
 +    end
 +
@@ -512,7 +511,9 @@ index 626b4b5..b6c69ff 100644
 +    wait_cycles(random_range(random_state, 200, 600));
 +    ring_reset();
 +    first_ring_access(NODE_ORDER, REPLAY_THRESHOLD, value);
-+    poll(NODE_ORDER, REPLAY_THRESHOLD, '1, 32'd8, 250, "threshold after ring_rst_n alone in mid-traffic");
++    if (value != 32'd8)
++      fail($sformatf("REPLAY_THRESHOLD reads %0d as the first access after ring_rst_n alone in mid-traffic, expected 8",
++                     value));
 +    drain(20000, "traffic across ring_rst_n with the threshold in force");
 +
 +    // ring reset while the threshold holds ingress
@@ -632,7 +633,24 @@ index 626b4b5..b6c69ff 100644
    // random traffic over a few sets, so that ways are contended and victims evicted
    function automatic void random_flows(ref logic [31:0] flows [$], input int sets, input int per_set);
      flows.delete();
-@@ -1882,6 +2320,9 @@ module acs_tb;
+@@ -1952,6 +2391,7 @@ module acs_tb;
+ 
+     // bring-up, fifty events, then an idle core
+     configure(9'h112, random_base(), 77);
++    set_threshold(32'd555);
+     random_flows(flows, 4, 3);
+     random_traffic(flows, 50);
+     drain(20000, "fifty events ahead of the reads after ring_rst_n");
+@@ -1967,7 +2407,7 @@ module acs_tb;
+         addresses.push_back({NODE_TOP, 4'(register)});
+       for (int register = 0; register < 7; register++)
+         addresses.push_back({bank_node(step % 4), 4'(register)});
+-      for (int register = 0; register < 4; register++)
++      for (int register = 0; register < 5; register++)
+         addresses.push_back({NODE_ORDER, 4'(register)});
+       u_ring.idle_after_reset = offsets[step];
+       foreach (addresses[index]) begin
+@@ -2020,6 +2460,9 @@ module acs_tb;
        "random": test_random();
        "reset_core": test_reset_core();
        "reset_ring": test_reset_ring();

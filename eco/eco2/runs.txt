@@ -1,5 +1,6 @@
 Bench runs that the ECO 2 bench patch adds, one plusargs entry each, beside the base runs, every one of which
-now also reads REPLAY_THRESHOLD back in its register check.
+now also reads REPLAY_THRESHOLD back in its register check. In +test=reset_ring the threshold is written to 555 at
+the second bring-up and read with the other registers after each ring reset alone, which makes 120 reads.
 
 +test=workload +threshold=64
 +test=two_beat +threshold=64
@@ -13,7 +14,8 @@ now also reads REPLAY_THRESHOLD back in its register check.
                           event, and that event dispatched at the eighteenth; a write below the occupancy, with
                           ing_ready low when its answer is back; both holds at once
 +test=threshold_reset     ring_rst_n alone in mid-traffic, while the threshold holds ingress and in each cycle of a
-                          threshold write; rst_n alone in mid-traffic, then the threshold at 1023 again
+                          threshold write, the first read after each of the first two returning the threshold
+                          exactly; rst_n alone in mid-traffic, then the threshold at 1023 again
 +test=threshold_hot       32 hot flows with the threshold at 1023 and then at 24, the occupancy read over the ring;
                           FIGURE threshold_hot_off_dispatch_per_kcycle, threshold_hot_dispatch_per_kcycle,
                           threshold_hot_refused_per_kcycle and the peak occupancies
