@@ -75,10 +75,10 @@ check-reset-assertion-selftest:
 	  echo "RESET SELFTEST FAIL: exit $$status, $$unreached of 7 groups unreached"; exit 1; \
 	fi
 
-# Sustained workload over seeds 1 to 30, each seed a run of its own. Sign-off
+# Sustained workload over seeds 1 to 100, each seed a run of its own. Sign-off
 # runs the bench's configured seed alone, because its bench already has the
 # twelve runs that it allows.
-WORKLOAD_SEEDS ?= 1-30
+WORKLOAD_SEEDS ?= 1-100
 WORKLOAD_JOBS ?= 3
 
 .PHONY: check-workload-seeds

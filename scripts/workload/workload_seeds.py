@@ -29,7 +29,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", default=".")
     parser.add_argument("--build", default="build/checks/workload_seeds")
-    parser.add_argument("--seeds", default="1-30", help="for example 1-30 or 7,9,15")
+    parser.add_argument("--seeds", default="1-100", help="for example 1-100 or 7,9,15")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=120, help="seconds per seed")
     args = parser.parse_args()

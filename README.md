@@ -321,7 +321,7 @@ about 6 GB); the memory each run took is in the integration notes.
 | `make check-flat-eco`, `make check-eco-top-unchanged` | flat timing of the ECO revision's levels, and the byte comparison of the ECO top's database with the base top's that stands in for sign-off's frozen check |
 | `make route-top CLOCK_FIX=` | the top's route without its ECO stage on the routed database (run 208) |
 | `make route-top PIN_SLEW=1` | the top's route with the trial stages that buffer the nets into the partitions' pins (not in the delivered layout) |
-| `make check-workload-seeds` | the sustained workload on each of seeds 1 to 30 (`WORKLOAD_SEEDS=...` for others), outside sign-off |
+| `make check-workload-seeds` | the sustained workload on each of seeds 1 to 100 (`WORKLOAD_SEEDS=...` for others), outside sign-off |
 
 `build/` is the build folder. On a development machine it is a link into
 `/var/cache`, and CI creates it empty.
