@@ -34,10 +34,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en]
 } else {
     # The flow times a change of scan_en from the earliest instant that the
-    # shift mode allows, 500 ps after the mean clock arrival, and within one
+    # shift mode allows, 300 ps after the mean clock arrival, and within one
     # core cycle, which is tighter than the shift cycle.
-    set_input_delay {*}[at_mean_arrival clk] -min 500 [get_ports scan_en]
-    set_input_delay {*}[at_mean_arrival clk] -max 500 [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival clk] -min 300 [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival clk] -max 300 [get_ports scan_en]
 }
 
 # core ports, 250 ps inside the bank

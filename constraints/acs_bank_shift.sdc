@@ -28,15 +28,15 @@ if {![info exists ::timing_model_views] || !$::timing_model_views} {
 set_load 4.0 [all_outputs]
 
 # scan enable
-# The top passes a change of scan_en on from 500 to 5,500 ps after the mean
+# The top passes a change of scan_en on from 300 to 5,800 ps after the mean
 # clock arrival at this level's registers (Sandalwood-ACS floorplan, "Port
-# budgets"). Each clock times the change from its own edge. A path from one
-# clock's delay into the other clock's registers is the same change timed
-# twice, so it is false.
-set_input_delay {*}[at_mean_arrival clk] -min 500 [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] -max 5500 [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival ring_clk] -min 500 -add_delay [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival ring_clk] -max 5500 -add_delay [get_ports scan_en]
+# budgets"). Each clock times the change from its own mean arrival. A path
+# from one clock's delay into the other clock's registers is the same change
+# timed twice, so it is false.
+set_input_delay {*}[at_mean_arrival clk] -min 300 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -max 5800 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival ring_clk] -min 300 -add_delay [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival ring_clk] -max 5800 -add_delay [get_ports scan_en]
 set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
 set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 

@@ -398,9 +398,9 @@ The scan ports follow their chain's clock, so ``scan_in[0]`` and
 ring ports.
 
 The scan enable changes only under test, where both clocks run in phase at
-10 ns. Functional sign-off holds ``scan_en`` at 0, and the shift mode times a
-change of it from the tester's window at the pin of ``acs``, 1.5 to 5 ns after
-a rising edge. The window starts late enough that no ``scan_en`` tree needs
+10 ns. Functional sign-off holds ``scan_en`` at 0, and the tester may change
+it from 1.5 to 5 ns after a rising edge at the pins of ``acs``, which the shift
+mode times. The window starts late enough that no ``scan_en`` tree needs
 hold buffers. The latest register of the top takes ``clk`` 858.5 ps after the
 pin at SS (integration notes, "Clocks"), and the banks' and the order
 partition's registers take it about 820 ps after the pin, so a change at
@@ -410,24 +410,30 @@ the die. The flow reads the functional constraints with ``scan_en`` free, so
 that the shift paths get their hold repair there, and gives the change 8 core
 cycles (9,408 ps) from the edge before it.
 
-A partition sees the same change after the top's wire to its pin and counts it
-from its own mean register arrival, about 820 ps after the top's pin at SS and
-515 ps at FF. From 1.5 ns at the pin that is at least 680 ps after the mean, so
-its budget starts at 500 ps. The latest change, 5 ns at the pin, with up to
-1.3 ns of top wire and buffers at SS, ends it at 5.5 ns. The flow's own
-reading of a partition times the change at 500 ps with one core cycle, which is
-tighter than the shift cycle needs:
-
 The shift mode of ``acs`` counts the change from its own mean register
-arrival, like its other ports. That arrival lies between 0 and 1 ns after the
-pin at every corner, so 500 to 5,000 ps after it covers the tester's window:
+arrival, like its other ports, because sign-off's port budgets count from
+there. The top's mean arrival at SS and FF (785.7 and 504.1 ps, integration
+notes, "Clocks") lies between 0 and 1 ns after the pin, so 500 to 5,000 ps
+after the mean covers the tester's window at both corners (714 to 4,214 ps at
+SS, 996 to 4,496 ps at FF).
+
+A partition sees the change after the top's wire and buffers to its pin (d)
+and counts it from its own mean register arrival, about 820 to 843 ps after the
+top's pin at SS and 513 to 531 ps at FF. The earliest change then comes
+443 ps + d after a bank's mean at SS and 473 ps + d at FF, so the budget starts
+at 300 ps. The latest comes 4,971 ps + d after the order partition's mean at SS
+and 4,991 ps + d at FF, so with the budget ending at 5,800 ps the top's scan_en
+distribution may take up to about 800 ps to any partition pin. Flat timing
+checks that. Each clock's change counts from that clock's own mean arrival, and
+the flow's own reading of a partition times the change at 300 ps with one core
+cycle, which is tighter than the shift cycle needs:
 
 =====================  =========================  =======================
 Reading                Counted from               ``scan_en`` change
 =====================  =========================  =======================
 tester, at ``acs``     the ``clk`` pin            1,500 to 5,000 ps
 ``acs``, shift mode    mean register arrival      500 to 5,000 ps
-partition, shift mode  mean register arrival      500 to 5,500 ps
+partition, shift mode  mean register arrival      300 to 5,800 ps
 =====================  =========================  =======================
 
 Every partition input is launched by a port flop at the top or in another

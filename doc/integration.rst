@@ -211,7 +211,8 @@ behind it is in reset.
 ``rst_n`` alone clears every core register, including the configuration kept
 on ``clk``, and a ring write that is crossing into the core at that moment is
 lost. ``ring_rst_n`` alone clears the ring side of every node and drops the
-packets in flight, and the configuration stays. After either reset the ring
+packets in flight, but keeps the nodes' copies of their registers, and the
+configuration stays. After either reset the ring
 master waits eight ring cycles before it writes configuration.
 
 Bring-up

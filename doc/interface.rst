@@ -137,9 +137,12 @@ address byte has arrived. The block's output register adds one cycle, so a
 packet sent back to back leaves ``ring_out`` 19 ring cycles after it entered
 ``ring_in``.
 
-A read returns the register in the data bytes. Counters and status are copied
-from the core to the ring side continuously, so a read returns a value at most
-about 2 us old. A write is passed to the core through a request and acknowledge
+A read returns the register in the data bytes. Each node keeps a copy of its
+registers on the ring side, which the core refreshes one register at a time,
+all eight in about 24 ring cycles, so a read returns a value at most about 2 us
+old. ``ring_rst_n`` alone keeps the copies, so a read right after it returns
+the core's values. While the ring side sees the core in reset, the copies hold
+the registers' reset values. A write is passed to the core through a request and acknowledge
 handshake. A node accepts one write at a time, and a write that arrives while
 the previous one is still crossing is answered with the error bit. Eight idle
 ring cycles at ``ring_in`` between a write's last byte and the next write's

@@ -73,9 +73,13 @@ The model has one set with one way and two flows, three or four events, one
 fill entry, two slots, a list channel of two places (one in a second run), an
 event buffer of two places and a context queue of two places. In each clock
 edge the loop decides the operation whose address the regfile took at the last
-edge, chooses the next operation by the priority of the specification (fill
-completion, release, replay arrival, ingress event) from the registers as they
-stood at the start of the cycle, and writes the regfile. The regfile returns
+edge, chooses the next operation by the order of the specification (fill
+completion, ingress event, then a release or a replay arrival in turns, with
+the release or replay next once two events in a row, the event buffer's
+places, have gone ahead of it, and a held event behind both) from the
+registers as they stood at the start of the cycle, and writes the regfile.
+The switch ``EVENTS_FIRST`` set to false gives the earlier order, releases
+and replays ahead of ingress events. The regfile returns
 the old word when it is read and written at the same edge, and the loop takes
 the write in flight instead.
 
@@ -130,12 +134,13 @@ messages_list_no_credits           3       204         0 s     list channel over
 messages_read_before_b             3       4,773       0 s     context differs from memory, as expected
 messages_want_level                3       11,313      0 s     places left reserved, or deadlock, as expected
 messages_failed_way_claimed        3       537         0 s     waiter of another slot cleared, as expected
-bank_loop                          4       33,239      6 s     pass
-bank_loop_list_place               3       5,155       1 s     pass
+bank_loop                          4       37,521      9 s     pass
+bank_loop_list_place               3       5,619       1 s     pass
 bank_loop_no_bypass                3       19          0 s     stale tag word, as expected
-bank_loop_one_merge_bubble         3       1,874       0 s     context differs from the line, as expected
-bank_loop_no_cancel                3       2,059       0 s     order error, as expected
-bank_loop_credit_no_retry          3       1,563       0 s     deadlock, as expected
+bank_loop_one_merge_bubble         3       1,649       0 s     context differs from the line, as expected
+bank_loop_no_cancel                3       1,772       0 s     order error, as expected
+bank_loop_credit_no_retry          3       1,269       0 s     deadlock, as expected
+bank_loop_release_first            3       7,737       2 s     pass, with the earlier order
 =================================  ======  ==========  ======  ==============================================
 
 The state counts of the runs that stop at an error vary from run to run,

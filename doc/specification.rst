@@ -112,10 +112,10 @@ When both ways qualify for a claim, an invalid way goes before a clean one, a
 clean one before a dirty one, and way 0 before way 1. A held event stays at the
 head of the bank's event buffer while the loop serves other operations, and is
 presented again in every cycle in which the loop has no fill completion,
-release or replay arrival to start. It therefore moves on as soon as a fill entry, slot, credit, context
-place or B response frees its way, even when that happens in the cycle of its
-own decision (design review R1). Because the regfile
-takes the address a cycle ahead, the next event may already be presented when
+release or replay arrival to start. It therefore moves on in the first such
+cycle after a fill entry, slot, credit, context place or B response frees its
+way, even when that happens in the cycle of its own decision (design review
+R1). Because the regfile takes the address a cycle ahead, the next event may already be presented when
 the one before it is held. That event is cancelled and presented again after
 the held one, so events of a bank enter the loop in arrival order.
 
@@ -134,7 +134,8 @@ Replay arrival       line read into the context queue; when it was the slot's la
 ===================  ===================================================================================
 
 The loop takes at most one operation per cycle. A fill completion goes first,
-then an ingress event, then a release, then a replay arrival. Releases and
+then an ingress event, then a release or a replay arrival, which take turns
+when both wait. Releases and
 replay arrivals keep their order in their own buffers, and nothing at the ports
 waits for them while those buffers have room, so the ingress event goes ahead
 of them and a few releases that come back together do not hold the bank's next
@@ -567,7 +568,15 @@ the enable write.
 
 ``ring_rst_n`` alone clears the ring side of every node and drops packets in
 flight. The core keeps running, with its enable, seed, context base and
-credits unchanged.
+credits unchanged. The ring side keeps its copies of the registers, so a read
+right after the ring reset returns the core's values. Each node passes the
+core's synchronous reset to ``ring_clk`` through a two-flop synchroniser, and
+while that copy is high the register copies hold their reset values (zero,
+but ``FREE_ENTRIES`` 512 and, in the ECO revision, ``REPLAY_THRESHOLD``
+1023). At power-up the rule above keeps ``rst_n`` low long enough for that.
+A ``rst_n`` alone that is shorter than a ring cycle can pass unseen, and the
+copies then show the values from before the reset until the core has
+refreshed each register, about 24 ring cycles after the reset ends.
 
 Neither reset alone can make a ring write that nobody sent. The core side of
 each node follows the ring side's synchronised request toggle while the core is
@@ -692,9 +701,11 @@ Case                                                      Outcome
 Ordered read in the cycle after an event of its flow      the bypass shows it the lock and no waiter, so it passes and
 that sets the lock                                        leaves after that event with the same context
 Event in the cycle after an ordered read that passed      the event finds the lock as the ordered read left it
-Ordered read and the release of its line in one cycle     the release goes first in the loop. When it passes the lock on,
-                                                          the waiter bit is set and the read is appended, else the read
-                                                          passes with the merged line
+Ordered read and the release of its line in one cycle     the order in the loop is free. Taken first, as it is unless four
+                                                          events have just gone ahead of the release, the read passes
+                                                          with the holder's context. Taken after the release, it is
+                                                          appended when the release passes the lock on, and passes with
+                                                          the merged line otherwise
 Ordered read decided two cycles after a merging release   the loop starts nothing in the cycle between, so the read gets the
                                                           merged line
 Ordered read while the line's popped event is on its way  appended, and leaves after that event

@@ -137,6 +137,7 @@ module acs_bank_loop
   logic                        others_ready;
   logic [EVENT_COUNT_BITS-1:0] event_run;
   logic                        head_held;
+  logic                        replay_turn;
   logic                        event_first;
   logic                        select_fill;
   logic                        select_release;
@@ -261,6 +262,7 @@ module acs_bank_loop
   // that come back together never hold the bank's next dispatch. A release or
   // replay that has waited behind EVENT_PLACES events in a row goes next, and
   // a held event waits behind both until it goes, so that neither starves.
+  // Releases and replays take turns when both wait.
   assign others_ready = (release_valid & list_spare) | (replay_count != '0);
   assign event_first = (event_run != EVENT_COUNT_BITS'(EVENT_PLACES)) & ~head_held;
 
@@ -280,10 +282,17 @@ module acs_bank_loop
       head_held <= event_held;
   end
 
+  always_ff @(posedge clk) begin
+    if (reset)
+      replay_turn <= 1'b0;
+    else if (select_release | select_replay)
+      replay_turn <= select_release;
+  end
+
   // selection by priority
   assign select_fill = init_done_pin & complete_any & ~merge_next & list_spare;
   assign select_event = init_done_pin & ~select_fill & event_available & ~merge_next & (event_first | ~others_ready);
-  assign select_release = init_done_pin & ~select_fill & ~select_event & release_valid & ~merge_next & list_spare;
+  assign select_release = init_done_pin & ~select_fill & ~select_event & release_valid & ~merge_next & list_spare & ~(replay_turn & (replay_count != '0));
   assign select_replay = init_done_pin & ~select_fill & ~select_event & ~select_release & (replay_count != '0) & ~merge_next;
   assign select_any = select_fill | select_release | select_replay | select_event;
 

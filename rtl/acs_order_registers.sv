@@ -59,8 +59,13 @@ module acs_order_registers
   logic [SELECT_BITS-1:0]    write_index;
   logic [REGISTER_BITS-1:0] write_data;
 
+  // The free list counts every entry from reset on, so its copy does too.
+  localparam logic [RING_REGS*REGISTER_BITS-1:0] RESET_VALUES =
+    (RING_REGS*REGISTER_BITS)'(LIST_ENTRIES) << (FREE_ENTRIES*REGISTER_BITS);
+
   acs_ring_node #(
-    .WRITABLE (8'h01)
+    .WRITABLE     (8'h01),
+    .RESET_VALUES (RESET_VALUES)
   ) u_node (
     .ring_clk          (ring_clk),
     .ring_rst_n        (ring_rst_n),

@@ -6,7 +6,8 @@
 // mirrored from clk to ring_clk one at a time with the same kind of handshake.
 // The write permissions cross bit by bit through their own synchronisers.
 module acs_ring_node #(
-  parameter bit [7:0] WRITABLE = 8'h00
+  parameter bit [7:0] WRITABLE = 8'h00,
+  parameter logic [255:0] RESET_VALUES = '0
 ) (
   input  logic         ring_clk,
   input  logic         ring_rst_n,
@@ -239,15 +240,16 @@ module acs_ring_node #(
   );
 
   // A ring reset alone keeps the copies and their updates, so a read right
-  // after it returns the core's values. Only a ring reset that meets the core
-  // reset, as at power-up, clears them, which leaves no copy unknown before
-  // its first mirror.
+  // after it returns the core's values. While this side sees the core in
+  // reset, the copies hold the registers' reset values instead, which also
+  // leaves none unknown after power-up. A mirror sent before the core reset
+  // and arriving during it is dropped.
   always_ff @(posedge ring_clk) begin
     for (int index = 0; index < 8; index++) begin
-      if (mirror_arrived & mirror_valid & (mirror_index == 3'(index)))
+      if (core_reset_sync)
+        mirror_values[index] <= RESET_VALUES[32*index +: 32];
+      else if (mirror_arrived & mirror_valid & (mirror_index == 3'(index)))
         mirror_values[index] <= mirror_value;
-      else if (ring_reset & core_reset_sync)
-        mirror_values[index] <= 32'd0;
     end
   end
 

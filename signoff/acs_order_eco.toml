@@ -53,7 +53,7 @@ sdc = ["constraints/acs_order_shift.sdc"]
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.5, 5.5]
+input_ns = [0.3, 5.8]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -65,16 +65,25 @@
    end
  
    // ring node
-@@ -60,7 +63,7 @@
+@@ -59,12 +62,14 @@
+   logic [SELECT_BITS-1:0]    write_index;
    logic [REGISTER_BITS-1:0] write_data;
  
+-  // The free list counts every entry from reset on, so its copy does too.
++  // The free list counts every entry from reset on, and the threshold resets
++  // to its largest value, so their copies do too.
+   localparam logic [RING_REGS*REGISTER_BITS-1:0] RESET_VALUES =
+-    (RING_REGS*REGISTER_BITS)'(LIST_ENTRIES) << (FREE_ENTRIES*REGISTER_BITS);
++    ((RING_REGS*REGISTER_BITS)'(LIST_ENTRIES) << (FREE_ENTRIES*REGISTER_BITS)) |
++    ((RING_REGS*REGISTER_BITS)'(1023) << (REPLAY_THRESHOLD*REGISTER_BITS));
+ 
    acs_ring_node #(
--    .WRITABLE (8'h01)
-+    .WRITABLE (8'h11)
+-    .WRITABLE     (8'h01),
++    .WRITABLE     (8'h11),
+     .RESET_VALUES (RESET_VALUES)
    ) u_node (
      .ring_clk          (ring_clk),
-     .ring_rst_n        (ring_rst_n),
-@@ -76,11 +79,19 @@
+@@ -81,11 +86,19 @@
      .write_valid       (write_valid),
      .write_index       (write_index),
      .write_data        (write_data),

@@ -68,6 +68,7 @@ var
   decide : Op;
   held : boolean;
   eventRun : 0..BUFFER_PLACES;
+  replayNext : boolean;
   bubbles : 0..2;
 
   -- line RAMs
@@ -272,6 +273,7 @@ begin
   decide.kind := Idle;
   held := false;
   eventRun := 0;
+  replayNext := false;
   bubbles := 0;
   mergeRead := false;
   mergeWrite := false;
@@ -536,7 +538,9 @@ ruleset arrive : 0..FLOWS; fillBack : boolean; listTaken : boolean; replaySend :
           endif;
         endif;
       endif;
-      if next.kind = Idle & releaseEvent < EVENTS & decide.kind != Release then
+      -- Releases and replays take turns when both wait.
+      if next.kind = Idle & releaseEvent < EVENTS & decide.kind != Release &
+         !(EVENTS_FIRST & replayNext & replayArrived & decide.kind != ReplayIn) then
         next.kind := Release;
         next.event := releaseEvent;
         for w : Way do
@@ -555,6 +559,9 @@ ruleset arrive : 0..FLOWS; fillBack : boolean; listTaken : boolean; replaySend :
       endif;
       if next.kind = Release | next.kind = ReplayIn | !othersReady then
         eventRun := 0;
+      endif;
+      if next.kind = Release | next.kind = ReplayIn then
+        replayNext := next.kind = Release;
       endif;
       if next.kind = Idle & !held then
         cand := NextToIssue();
