@@ -678,3 +678,118 @@ stage will show. Whether the timer derates the partitions' clock tree path
 values. Whether 120 rectification points stay within the ECO's limit of 2% of
 the order partition's cells. The OpenSTA behaviour behind O1 and O2 is taken
 from how we understand the timer, not from a session.
+
+Tag loop order, register copies and scan enable window
+------------------------------------------------------
+
+Three changes after the partitions were laid out: the bank's tag loop takes
+ingress events ahead of releases and replays, which had held the next dispatch
+of a bank on some seeds of the sustained workload; a ring reset alone keeps the
+nodes' register copies, which it had cleared; and the tester's window for a
+change of ``scan_en`` is given and timed from the pins. The changed
+specification, interface, floorplan and integration notes were read by a
+reviewer who had no part in the changes and got only the requirements and
+those documents. The cases below are the reviewer's, with what followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - The documents still said that ``ring_rst_n`` alone clears the ring
+       side of every node, with nothing about the register copies, so a
+       testbench written from them could not tell what the first read after
+       a ring reset returns.
+     - high
+     - The specification ("Resets"), the interface ("Register ring") and the
+       integration notes ("Resets") say that a ring reset alone keeps the
+       copies and that the copies hold the reset values while the ring side
+       sees the core in reset.
+     - ``test=reset_ring``: 114 reads after ring resets alone, first bytes 0
+       to 20 ring cycles after the fourth edge (run 222)
+   * - L2
+     - After ``rst_n`` alone, or at power-up once the copies were cleared to
+       zero, a read could return a value that the core does not hold:
+       ``REPLAY_THRESHOLD`` 64 after a reset to 1023, or ``FREE_ENTRIES`` 0
+       where the core counts 512.
+     - medium
+     - The copies hold each register's reset value while the synchronised
+       core reset is high (``RESET_VALUES`` of the ring node). A ``rst_n``
+       shorter than a ring cycle can pass unseen, and the specification says
+       so.
+     - four-state check after power-up (run 223); ``test=reset_core`` and the
+       ECO revision's ``test=threshold_reset``
+   * - L3
+     - The ECO 1 row "ordered read and the release of its line in one cycle"
+       still gave the release first.
+     - medium
+     - The row gives both orders and their outcomes.
+     - ECO bench, ``test=credits`` and ``test=directed`` (run 223)
+   * - L4
+     - By the interface's own edges, a read taken nine edges after a release
+       that passes the lock would now meet the replay in the loop and wait,
+       which would move the table's boundary from the ninth to the tenth edge.
+     - medium
+     - None. The ECO bench measures the edge of every read from 0 to 15
+       cycles after the release and expects a pass from the ninth on, and it
+       passes on the new loop, so the replay reaches the loop a cycle earlier
+       than the reviewer's count from the interface's figures.
+     - ECO bench, the ordered reads beside the pop of a writer (run 223)
+   * - L5
+     - The protocol models document still gave the old order, so order and
+       deadlock were unchecked under the new one.
+     - medium
+     - The bank loop model takes the new order, the turns and the held-event
+       rule. Its six runs give their verdicts again, and a seventh keeps the
+       earlier order.
+     - ``make model`` (run 223)
+   * - L6
+     - With a stream of events into one bank and a release buffer that is
+       never empty, a waiting replay would go only once an event is held,
+       because every turn after four events went to a release.
+     - low
+     - Releases and replays take turns when both wait.
+     - bank loop model; bench (run 223)
+   * - L7
+     - The release buffer's eight places were sized on the two-beat workload
+       under the old order, with no margin, and a release that meets an event
+       now waits a cycle.
+     - medium
+     - None yet. The two-beat workload still gives 500 per 1,000 cycles, its
+       bound, but the places in use were not measured again.
+     - ``test=two_beat`` (run 223); not measured
+   * - L8
+     - The first partition window (0.5 to 5.5 ns) was derived from the
+       tester's window at the pin, while the top's shift mode counts from its
+       own mean arrival, which left the top between 58 and 530 ps of wire to a
+       partition pin at SS.
+     - low
+     - The partitions' window is 0.3 to 5.8 ns after their mean, which leaves
+       the top up to about 800 ps (floorplan, "Port budgets").
+     - partition sign-off, shift mode (runs 224 and later); flat timing not
+       yet run
+   * - L9
+     - The integration notes gave the mean ``clk`` arrival at the top's
+       registers as about 600 ps after the pin at SS, from run 49, while the
+       hand-off sessions of run 191 give 785.7 ps.
+     - medium
+     - The sentence takes run 191's figures.
+     - run 191
+
+The reviewer also worked through these cases and found them sound: a fill
+completion and a release cannot name one line; an event that meets its
+holder's release is deferred and the release passes the lock to it, and its
+replay reads the merged line; a held event with no credits, a full context
+queue and lock-passing releases does not deadlock; list-channel credits,
+failed fills and the ECO 2 hold keep order and make progress; one event per
+cycle over four banks fits with one-beat releases (event, release, gap in
+four cycles); the ``scan_en`` window clears the latest register clock by at
+least 618 ps and leaves 5 ns to the next edge. Not checked: a copy torn by a
+ring reset in the middle of a mirror transfer, the synchroniser's own crossing
+check (sign-off's crossings check covers it on the layouts), and area, power
+and sign-off results.

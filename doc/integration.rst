@@ -154,8 +154,8 @@ at the top's own registers, 807.0 to 827.2 and 534.8 to 555.0 ps at the
 banks' and 744.0 and 471.0 ps at the order partition's, the partitions'
 figures being estimates for the reason above. The timing models
 carry these insertion delays in their arcs. The port budgets below count from
-the mean arrival at the registers, which is about 600 ps after the ``clk``
-pin at SS, so a chip that times ``acs`` without its models must add that
+the mean arrival at the registers, which is 785.7 ps after the ``clk`` pin at
+SS and 504.1 ps at FF (run 191), so a chip that times ``acs`` without its models must add that
 delay to the clock of the logic on the other side.
 
 Port budgets
