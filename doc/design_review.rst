@@ -737,8 +737,8 @@ those documents. The cases below are the reviewer's, with what followed.
      - medium
      - None. The ECO bench measures the edge of every read from 0 to 15
        cycles after the release and expects a pass from the ninth on, and it
-       passes on the new loop, so the replay reaches the loop a cycle earlier
-       than the reviewer's count from the interface's figures.
+       passes on the new loop. Where the count from the interface's figures
+       goes wrong was not traced in a simulation.
      - ECO bench, the ordered reads beside the pop of a writer (run 223)
    * - L5
      - The protocol models document still gave the old order, so order and
