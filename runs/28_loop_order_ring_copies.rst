@@ -1,0 +1,104 @@
+Tag loop order, ring copies and the scan_en window (runs 214 to 224)
+====================================================================
+
+Three faults of the laid-out levels were mended together, and every
+partition was laid out again on the result. The bank's tag loop took
+releases ahead of the ingress event and lost dispatch slots in the sustained
+workload. The ring nodes cleared their register copies at a ring reset, so
+reads right after ``ring_rst_n`` alone returned zero. And the flow timed
+the change of ``scan_en`` from the mean clock arrival, an instant that no
+document gives the tester.
+
+Sustained workload (runs 214 to 218)
+------------------------------------
+
+``make check-workload-seeds WORKLOAD_SEEDS=1-100`` on the RTL as it was
+(run 214, commit ``3ea9da2``):
+
+.. code-block:: text
+
+   FIGURE dispatch_per_kcycle_min 999
+   WORKLOAD SEEDS FAIL: 23 of 100 seeds missed: 7, 9, 15, 18, 28, 31, 37, 41, 50, 55, 59, 61,
+   72, 73, 74, 76, 80, 90, 91, 92, 96, 99, 100
+
+The loop's selection put fill completion, release and replay arrival ahead
+of the ingress event, and a merging release costs two loop cycles. Two or
+three releases that come back close together therefore held a bank's next
+event for up to six cycles while the other banks had no context waiting.
+We moved the ingress event to second place, behind fill completion, and
+bounded the wait of a release or replay to four events in a row
+(``EVENT_PLACES``), so that neither starves behind a stream of events.
+
+That first version also let a held event keep its place ahead of the
+releases. The two-beat run then fell to 465 dispatches per 1,000 cycles
+against its bound of 500 (run 215): with dispatch limited by credits, every
+bank's head event waits for a context place, and the releases that would
+free the credits got only every fifth loop cycle. The held event now waits
+behind releases and replays until it has gone, as it did before. With that,
+the twelve bench runs pass (run 217) and every seed from 1 to 100 gives
+1,000 per 1,000 cycles with no bubble (run 218). The design review's case L6
+then added turns between a release and a replay that wait together
+(run 223).
+
+================================  ============  ============  ============
+Seeds 1 to 100                    run 214       run 216       run 223
+================================  ============  ============  ============
+loop                              before        first order   as built
+seeds with a lost slot            23            0             0
+least dispatches per 1,000        999           1,000         1,000
+two-beat figure (bound 500)       500           465           500
+================================  ============  ============  ============
+
+The bank loop's Murphi model takes the same order, the four-event bound, the
+held event's place and the turns. Its six runs give the verdicts that they
+gave before (``bank_loop`` passes with 37,521 states against 33,239), and a
+seventh run keeps the earlier order (runs 219 and 223).
+
+Reads after a ring reset (runs 222 and 223)
+-------------------------------------------
+
+``test=reset_ring`` now reads every top register, every order partition
+register and every register of one bank (banks 0 to 3 in turn) after a ring
+reset alone, each with its bytes back to back and its first byte 0, 1, 3, 6,
+10 or 20 ring cycles after the fourth edge, 114 reads in all. On the ring
+node as it was, 37 of them returned zero (run 222):
+
+.. code-block:: text
+
+   node 0 register 0 reads 00000000 as the first access 0 ring cycles after the fourth edge of
+   ring_rst_n alone, expected 00000001
+
+The node cleared its eight copies at a ring reset, and the core refreshes
+them one at a time, all eight in about 24 ring cycles. The ring reset now
+leaves them alone, and a synchroniser of the core's reset on ``ring_clk``
+loads each copy with its register's reset value while the core is in reset
+(``FREE_ENTRIES`` 512, and ``REPLAY_THRESHOLD`` 1023 through ECO 2's patch),
+so that no read after power-up returns an unknown or a value the core never
+held. All 114 reads pass, and 120 in the ECO revision with
+``REPLAY_THRESHOLD``. The four-state check passes after power-up (2,211 core
+and 260 ring cycles, no unknown output, run 223).
+
+The first try of the ECO revisions' bench in CI (run 221) failed
+``test=reset_ring`` in ``acs_bank_eco`` and ``acs_eco``: the credit count
+read right after a drain was 10, and every read after the ring reset
+returned 12. The first read took a copy that the core had not yet
+refreshed, within the 2 us that the interface allows, so the bench's
+baseline was stale. The same runs passed on the bench with the new reads
+(run 223), whose longer test moves the drain, but the baseline read is still
+taken right after the drain. This is listed as a weakness of the bench.
+
+The scan_en window
+------------------
+
+The flow had timed a change of ``scan_en`` from the mean clock arrival at
+the registers, while the integration notes let the tester change it from
+0 to 592 ps after the edge, which leaves the SE pins of the latest registers
+short of hold. The tester's window is now 1.5 to 5 ns after a rising edge of
+the shift clocks at the pins. The shift mode of every level times it into
+both clocks, from each clock's own mean arrival (500 to 5,000 ps at the top,
+300 to 5,800 ps at a partition, derived in the floorplan document), and the
+flow's readings take the same earliest instant. A budget counted from the
+pin, which would have been exact, moves the locked budgets, and sign-off's
+lock check refused it (run 221). The scan shift procedure changes
+``scan_en`` 3 ns after the edge, and its assertion now fails on a change at
+1.4 ns or 5.1 ns.
