@@ -30,15 +30,13 @@ set_load 4.0 [all_outputs]
 # scan enable
 # The top passes a change of scan_en on from 300 to 5,800 ps after the mean
 # clock arrival at this level's registers (Sandalwood-ACS floorplan, "Port
-# budgets"). Each clock times the change from its own mean arrival. A path
-# from one clock's delay into the other clock's registers is the same change
-# timed twice, so it is false.
+# budgets"). Each clock times the change from its own mean arrival. Counted
+# from the other clock, the same change is a crossing, which the shift cycle
+# bounds without a hold check (crossings below).
 set_input_delay {*}[at_mean_arrival clk] -min 300 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -max 5800 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival ring_clk] -min 300 -add_delay [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival ring_clk] -max 5800 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # core ports, 3000 ps inside the bank
 set core [at_mean_arrival clk]
@@ -92,7 +90,9 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # The ring node passes writes and status between the clocks by request and
 # acknowledge through two-flop synchronisers, with the data held meanwhile.
 # Each path is bounded by one core period, and hold does not apply.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# The bound starts at the registers, so that scan_en, which each clock times
+# from its own edge, keeps the shift cycle into the other clock's registers.
+set_max_delay 1176 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ring_clk]
+set_max_delay 1176 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -28,15 +28,13 @@ set_load 4.0 [all_outputs]
 # shift clocks, which run in phase at the pins (integration notes, "Clocks").
 # The mean arrival at the registers lies between 0 and 1,000 ps after the pin
 # at every corner, so 500 to 5,000 ps after it covers that window. Each clock
-# times the change from its own mean arrival. A path from one clock's delay
-# into the other clock's registers is the same change timed twice, so it is
-# false.
+# times the change from its own mean arrival. Counted from the other clock,
+# the same change is a crossing, which the shift cycle bounds without a hold
+# check (crossings below).
 set_input_delay {*}[at_mean_arrival clk] -min 500 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -max 5000 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival ring_clk] -min 500 -add_delay [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival ring_clk] -max 5000 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 set core [at_mean_arrival clk]
 
@@ -94,7 +92,9 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # The ring nodes pass writes and status between the clocks by request and
 # acknowledge through two-flop synchronisers, with the data held meanwhile.
 # Each path is bounded by one core period, and hold does not apply.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# The bound starts at the registers, so that scan_en, which each clock times
+# from its own edge, keeps the shift cycle into the other clock's registers.
+set_max_delay 1176 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ring_clk]
+set_max_delay 1176 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
