@@ -14,7 +14,7 @@ module acs_tb;
   logic rst_n = 1;
   logic ring_rst_n = 1;
   longint cycle = 0;
-  longint watchdog_cycles = 120000;
+  longint watchdog_cycles = 200000;
   longint ring_rise_cycle = 0;
 
   // ports of dut
@@ -392,6 +392,15 @@ module acs_tb;
     ring_access(node, register, 0, 0, value, error);
     if (error)
       fail($sformatf("ring read of node %0d register %0d answered with the error bit", node, register));
+  endtask
+
+  // A ring copy can be about 2 us old, so a read right after traffic or a write may still show the
+  // value from before it. A value that later checks start from is read only after that long.
+  localparam int COPY_AGE_RING_CYCLES = 220;
+
+  task automatic settled_read(input logic [3:0] node, input logic [3:0] register, output logic [31:0] value);
+    wait_ring_cycles(COPY_AGE_RING_CYCLES);
+    ring_read(node, register, value);
   endtask
 
   // reads back to back, answered in order
@@ -1490,8 +1499,7 @@ module acs_tb;
 
       // Events of the bank that did not hit so far are taken off the bound, which then exceeds the true
       // count by no more than the stream's own deferrals and the events still on their way to the loop.
-      wait_ring_cycles(250);
-      ring_read(bank_node(bank), HITS, value);
+      settled_read(bank_node(bank), HITS, value);
       non_hits[bank] = u_scoreboard.bank_events[bank] - longint'(value);
 
       watched = '{{bank_node(bank), HITS}, {bank_node(bank), HITS}, {bank_node(bank), HITS}, {bank_node(bank), HITS}};
@@ -1816,6 +1824,7 @@ module acs_tb;
     logic [31:0] old_seed;
     logic [31:0] new_seed;
     logic [31:0] credits;
+    logic [31:0] seen;
     longint sent;
     int limit;
 
@@ -1844,13 +1853,18 @@ module acs_tb;
       if (value != old_seed && value != new_seed)
         fail($sformatf("ring reset %0d cycles after a seed write left seed %h, neither the old %h nor the new %h",
                        offset, value, old_seed, new_seed));
+
+      // The reads above can show the old seed after the write has landed, so the seed for the next
+      // offset is read again once the copy has caught up.
+      seen = value;
+      settled_read(NODE_TOP, HASH_SEED, value);
+      value = value & 32'h1FF;
+      if ((value != old_seed && value != new_seed) || (seen == new_seed && value != new_seed))
+        fail($sformatf("ring reset %0d cycles after a seed write: seed %h settled after a read of %h, old %h, new %h",
+                       offset, value, seen, old_seed, new_seed));
       old_seed = value;
     end
-
-    // settle, then read the seed that the core holds
-    wait_ring_cycles(220);
-    ring_read(NODE_TOP, HASH_SEED, value);
-    current_seed = value[8:0];
+    current_seed = old_seed[8:0];
     current_base = random_base();
     u_scoreboard.seed = current_seed;
     u_scoreboard.base = current_base;
@@ -1876,7 +1890,7 @@ module acs_tb;
     drain(20000, "traffic across ring_rst_n");
 
     // ring reset in every cycle of a CREDIT_ADD write, on a quiet core
-    ring_read(NODE_ORDER, CREDIT_ADD, credits);
+    settled_read(NODE_ORDER, CREDIT_ADD, credits);
     for (int offset = 0; offset < 12; offset++) begin
       u_ring.post(8'h01, {NODE_ORDER, CREDIT_ADD}, 32'd3);
       sent = u_ring.ring_cycle;
@@ -1893,10 +1907,13 @@ module acs_tb;
       if (value != credits && value != credits + 3)
         fail($sformatf("ring reset %0d cycles after a CREDIT_ADD write left %0d credits, neither %0d nor %0d",
                        offset, value, credits, credits + 3));
+      seen = value;
+      settled_read(NODE_ORDER, CREDIT_ADD, value);
+      if ((value != credits && value != credits + 3) || (seen == credits + 3 && value != seen))
+        fail($sformatf("ring reset %0d cycles after a CREDIT_ADD write: %0d credits settled after a read of %0d, before the write %0d",
+                       offset, value, seen, credits));
       credits = value;
     end
-    wait_ring_cycles(220);
-    ring_read(NODE_ORDER, CREDIT_ADD, credits);
     u_scoreboard.credits_given = longint'(credits) + u_scoreboard.dispatched - u_scoreboard.credits_returned;
     random_traffic(flows, 300);
     drain(20000, "traffic after the ring resets");

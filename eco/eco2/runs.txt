@@ -15,7 +15,8 @@ the second bring-up and read with the other registers after each ring reset alon
                           ing_ready low when its answer is back; both holds at once
 +test=threshold_reset     ring_rst_n alone in mid-traffic, while the threshold holds ingress and in each cycle of a
                           threshold write, the first read after each of the first two returning the threshold
-                          exactly; rst_n alone in mid-traffic, then the threshold at 1023 again
+                          exactly, and after each write the threshold read again 220 ring cycles later; rst_n alone
+                          in mid-traffic, then the threshold at 1023 again
 +test=threshold_hot       32 hot flows with the threshold at 1023 and then at 24, the occupancy read over the ring;
                           FIGURE threshold_hot_off_dispatch_per_kcycle, threshold_hot_dispatch_per_kcycle,
                           threshold_hot_refused_per_kcycle and the peak occupancies
