@@ -421,6 +421,32 @@ module acs_tb;
     end
   endtask
 
+  // Writes posted together, so the ring master sends each one write_gap idle cycles after the last.
+  // Every one must be accepted and answered with its own data.
+  task automatic write_stream(input logic [3:0] node, input logic [3:0] register, ref logic [31:0] data [$]);
+    logic [7:0] command;
+    logic [7:0] address;
+    logic [31:0] value;
+    bit timed_out;
+    int close = u_ring.writes_at_gap;
+    foreach (data[index])
+      u_ring.post(8'h01, {node, register}, data[index]);
+    foreach (data[index]) begin
+      u_ring.collect(command, address, value, 400, timed_out);
+      if (timed_out) begin
+        fail($sformatf("no answer to write %0d of a stream to node %0d register %0d", index, node, register));
+        return;
+      end
+      check_answer(command, address, {node, register}, 1);
+      if (command[COMMAND_ERROR] || value != data[index])
+        fail($sformatf("write %0d of a stream to node %0d register %0d answered with error bit %0d and data %h, sent %h",
+                       index, node, register, command[COMMAND_ERROR], value, data[index]));
+    end
+    if (u_ring.writes_at_gap - close != data.size() - 1)
+      fail($sformatf("%0d of the %0d writes behind the first of a stream to node %0d came %0d idle cycles after the last",
+                     u_ring.writes_at_gap - close, data.size() - 1, node, u_ring.write_gap));
+  endtask
+
   // status read until it shows the value under the mask, since the ring copy may lag the core
   task automatic poll(input logic [3:0] node, input logic [3:0] register, input logic [31:0] mask,
                       input logic [31:0] expected, input int ring_cycles, input string what);
@@ -1414,7 +1440,7 @@ module acs_tb;
     logic [7:0] command;
     logic [7:0] address;
     bit timed_out;
-    bit refused;
+    int gap;
     longint credits;
     configure(9'(random_next(random_state)), random_base(), 16);
     random_flows(flows, 6, 3);
@@ -1435,9 +1461,10 @@ module acs_tb;
     ring_write(NODE_TOP, HASH_SEED, 32'(current_seed ^ 9'h155), 1);
     ring_write(NODE_TOP, CONTEXT_BASE_LOW, current_base[31:0] ^ 32'h00F0_0040, 1);
     ring_write(NODE_TOP, CONTEXT_BASE_HIGH, 32'(current_base[39:32] ^ 8'h01), 1);
-    ring_access(NODE_TOP, CONTROL, 1, 32'h0, value, refused);
+    ring_write(NODE_TOP, CONTROL, 32'h0);
 
     // two writes to one node without the gap: a refused one must have no effect
+    gap = u_ring.write_gap;
     u_ring.write_gap = 0;
     for (int index = 0; index < 4; index++) begin
       logic [7:0] first_command;
@@ -1454,7 +1481,7 @@ module acs_tb;
         u_scoreboard.credits_given += 3;
       wait_ring_cycles(10);
     end
-    u_ring.write_gap = 9;
+    u_ring.write_gap = gap;
 
     // byte gaps inside packets
     u_ring.gap_percent = 40;
@@ -1473,6 +1500,24 @@ module acs_tb;
       ring_write(4'(node), unused, random_next(random_state), 1);
       ring_access(4'(node), unused, 0, 0, value, error);
     end
+
+    // Sixteen writes into each node, eight idle cycles apart. CONTROL stays set, EVICT_ERROR_LINE is
+    // cleared and CREDIT_ADD adds up every write.
+    for (int node = 0; node < 6; node++) begin
+      logic [31:0] data [$];
+      logic [3:0] register = node == NODE_TOP ? CONTROL : node == NODE_ORDER ? CREDIT_ADD : EVICT_ERROR_LINE;
+      for (int index = 0; index < 16; index++)
+        data.push_back(node == NODE_ORDER ? 32'(1 + index % 3) : random_next(random_state));
+      write_stream(4'(node), register, data);
+      if (node == NODE_ORDER) begin
+        foreach (data[index])
+          u_scoreboard.credits_given += longint'(data[index]);
+        poll(NODE_ORDER, CREDIT_ADD, '1, 32'(credits_left()), 250, "a stream of CREDIT_ADD writes");
+      end
+    end
+    for (int bank = 0; bank < 4; bank++)
+      u_scoreboard.evict_error_line[bank] = 0;
+    check_registers("after streams of writes");
 
     // CREDIT_ADD takes bits 7:0 only, and the credits saturate at 255
     credits = credits_left();

@@ -12,7 +12,7 @@ module acs_tb_ring_master
 
   // settings, changed by the test
   int gap_percent = 0;
-  int write_gap = 9;
+  int write_gap = 8;
   int data_gap = 0;
   int idle_after_reset = 0;
   bit probe = 0;
@@ -38,6 +38,10 @@ module acs_tb_ring_master
   // ring edges at which the first and last bytes of the last packet were driven
   longint first_byte_cycle = 0;
   longint last_byte_cycle = 0;
+
+  // writes sent exactly write_gap idle cycles after the write ahead of them
+  bit write_ahead = 0;
+  int writes_at_gap = 0;
 
   function automatic void fail(input string message);
     $display("BENCH FAIL ring master: %s at ring cycle %0d", message, ring_cycle);
@@ -94,6 +98,7 @@ module acs_tb_ring_master
       idle = idle_after_reset;
       pause = 0;
       arrived = 0;
+      write_ahead = 0;
       ring_in_valid <= #DRIVE_DELAY probe;
       ring_in_data <= #DRIVE_DELAY 8'(random_next(random_state));
       if (ring_rst_n && edges_after_reset == 2)
@@ -115,6 +120,8 @@ module acs_tb_ring_master
         logic [47:0] bytes;
         if (byte_index == 0) begin
           sending = outgoing.pop_front();
+          if (write_ahead && sending.command[COMMAND_WRITE] && ring_cycle - last_byte_cycle - 1 == longint'(write_gap))
+            writes_at_gap++;
           first_byte_cycle = ring_cycle;
         end
         bytes = {sending.data, sending.address, sending.command};
@@ -123,6 +130,7 @@ module acs_tb_ring_master
         if (byte_index == 5) begin
           byte_index = 0;
           last_byte_cycle = ring_cycle;
+          write_ahead = sending.command[COMMAND_WRITE];
           if (sending.command[COMMAND_WRITE])
             idle = write_gap;
         end else begin
