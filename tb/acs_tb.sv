@@ -14,7 +14,7 @@ module acs_tb;
   logic rst_n = 1;
   logic ring_rst_n = 1;
   longint cycle = 0;
-  longint watchdog_cycles = 120000;
+  longint watchdog_cycles = 200000;
   longint ring_rise_cycle = 0;
 
   // ports of dut
@@ -394,6 +394,15 @@ module acs_tb;
       fail($sformatf("ring read of node %0d register %0d answered with the error bit", node, register));
   endtask
 
+  // A ring copy can be about 2 us old, so a read right after traffic or a write may still show the
+  // value from before it. A value that later checks start from is read only after that long.
+  localparam int COPY_AGE_RING_CYCLES = 220;
+
+  task automatic settled_read(input logic [3:0] node, input logic [3:0] register, output logic [31:0] value);
+    wait_ring_cycles(COPY_AGE_RING_CYCLES);
+    ring_read(node, register, value);
+  endtask
+
   // reads back to back, answered in order
   task automatic read_batch();
     logic [7:0] command;
@@ -410,6 +419,32 @@ module acs_tb;
       check_answer(command, address, batch_address[index], 0);
       batch_error[index] = command[COMMAND_ERROR];
     end
+  endtask
+
+  // Writes posted together, so the ring master sends each one write_gap idle cycles after the last.
+  // Every one must be accepted and answered with its own data.
+  task automatic write_stream(input logic [3:0] node, input logic [3:0] register, ref logic [31:0] data [$]);
+    logic [7:0] command;
+    logic [7:0] address;
+    logic [31:0] value;
+    bit timed_out;
+    int close = u_ring.writes_at_gap;
+    foreach (data[index])
+      u_ring.post(8'h01, {node, register}, data[index]);
+    foreach (data[index]) begin
+      u_ring.collect(command, address, value, 400, timed_out);
+      if (timed_out) begin
+        fail($sformatf("no answer to write %0d of a stream to node %0d register %0d", index, node, register));
+        return;
+      end
+      check_answer(command, address, {node, register}, 1);
+      if (command[COMMAND_ERROR] || value != data[index])
+        fail($sformatf("write %0d of a stream to node %0d register %0d answered with error bit %0d and data %h, sent %h",
+                       index, node, register, command[COMMAND_ERROR], value, data[index]));
+    end
+    if (u_ring.writes_at_gap - close != data.size() - 1)
+      fail($sformatf("%0d of the %0d writes behind the first of a stream to node %0d came %0d idle cycles after the last",
+                     u_ring.writes_at_gap - close, data.size() - 1, node, u_ring.write_gap));
   endtask
 
   // status read until it shows the value under the mask, since the ring copy may lag the core
@@ -1405,7 +1440,7 @@ module acs_tb;
     logic [7:0] command;
     logic [7:0] address;
     bit timed_out;
-    bit refused;
+    int gap;
     longint credits;
     configure(9'(random_next(random_state)), random_base(), 16);
     random_flows(flows, 6, 3);
@@ -1426,9 +1461,10 @@ module acs_tb;
     ring_write(NODE_TOP, HASH_SEED, 32'(current_seed ^ 9'h155), 1);
     ring_write(NODE_TOP, CONTEXT_BASE_LOW, current_base[31:0] ^ 32'h00F0_0040, 1);
     ring_write(NODE_TOP, CONTEXT_BASE_HIGH, 32'(current_base[39:32] ^ 8'h01), 1);
-    ring_access(NODE_TOP, CONTROL, 1, 32'h0, value, refused);
+    ring_write(NODE_TOP, CONTROL, 32'h0);
 
     // two writes to one node without the gap: a refused one must have no effect
+    gap = u_ring.write_gap;
     u_ring.write_gap = 0;
     for (int index = 0; index < 4; index++) begin
       logic [7:0] first_command;
@@ -1445,7 +1481,7 @@ module acs_tb;
         u_scoreboard.credits_given += 3;
       wait_ring_cycles(10);
     end
-    u_ring.write_gap = 9;
+    u_ring.write_gap = gap;
 
     // byte gaps inside packets
     u_ring.gap_percent = 40;
@@ -1464,6 +1500,24 @@ module acs_tb;
       ring_write(4'(node), unused, random_next(random_state), 1);
       ring_access(4'(node), unused, 0, 0, value, error);
     end
+
+    // Sixteen writes into each node, eight idle cycles apart. CONTROL stays set, EVICT_ERROR_LINE is
+    // cleared and CREDIT_ADD adds up every write.
+    for (int node = 0; node < 6; node++) begin
+      logic [31:0] data [$];
+      logic [3:0] register = node == NODE_TOP ? CONTROL : node == NODE_ORDER ? CREDIT_ADD : EVICT_ERROR_LINE;
+      for (int index = 0; index < 16; index++)
+        data.push_back(node == NODE_ORDER ? 32'(1 + index % 3) : random_next(random_state));
+      write_stream(4'(node), register, data);
+      if (node == NODE_ORDER) begin
+        foreach (data[index])
+          u_scoreboard.credits_given += longint'(data[index]);
+        poll(NODE_ORDER, CREDIT_ADD, '1, 32'(credits_left()), 250, "a stream of CREDIT_ADD writes");
+      end
+    end
+    for (int bank = 0; bank < 4; bank++)
+      u_scoreboard.evict_error_line[bank] = 0;
+    check_registers("after streams of writes");
 
     // CREDIT_ADD takes bits 7:0 only, and the credits saturate at 255
     credits = credits_left();
@@ -1490,8 +1544,7 @@ module acs_tb;
 
       // Events of the bank that did not hit so far are taken off the bound, which then exceeds the true
       // count by no more than the stream's own deferrals and the events still on their way to the loop.
-      wait_ring_cycles(250);
-      ring_read(bank_node(bank), HITS, value);
+      settled_read(bank_node(bank), HITS, value);
       non_hits[bank] = u_scoreboard.bank_events[bank] - longint'(value);
 
       watched = '{{bank_node(bank), HITS}, {bank_node(bank), HITS}, {bank_node(bank), HITS}, {bank_node(bank), HITS}};
@@ -1816,6 +1869,7 @@ module acs_tb;
     logic [31:0] old_seed;
     logic [31:0] new_seed;
     logic [31:0] credits;
+    logic [31:0] seen;
     longint sent;
     int limit;
 
@@ -1844,13 +1898,18 @@ module acs_tb;
       if (value != old_seed && value != new_seed)
         fail($sformatf("ring reset %0d cycles after a seed write left seed %h, neither the old %h nor the new %h",
                        offset, value, old_seed, new_seed));
+
+      // The reads above can show the old seed after the write has landed, so the seed for the next
+      // offset is read again once the copy has caught up.
+      seen = value;
+      settled_read(NODE_TOP, HASH_SEED, value);
+      value = value & 32'h1FF;
+      if ((value != old_seed && value != new_seed) || (seen == new_seed && value != new_seed))
+        fail($sformatf("ring reset %0d cycles after a seed write: seed %h settled after a read of %h, old %h, new %h",
+                       offset, value, seen, old_seed, new_seed));
       old_seed = value;
     end
-
-    // settle, then read the seed that the core holds
-    wait_ring_cycles(220);
-    ring_read(NODE_TOP, HASH_SEED, value);
-    current_seed = value[8:0];
+    current_seed = old_seed[8:0];
     current_base = random_base();
     u_scoreboard.seed = current_seed;
     u_scoreboard.base = current_base;
@@ -1876,7 +1935,7 @@ module acs_tb;
     drain(20000, "traffic across ring_rst_n");
 
     // ring reset in every cycle of a CREDIT_ADD write, on a quiet core
-    ring_read(NODE_ORDER, CREDIT_ADD, credits);
+    settled_read(NODE_ORDER, CREDIT_ADD, credits);
     for (int offset = 0; offset < 12; offset++) begin
       u_ring.post(8'h01, {NODE_ORDER, CREDIT_ADD}, 32'd3);
       sent = u_ring.ring_cycle;
@@ -1893,10 +1952,13 @@ module acs_tb;
       if (value != credits && value != credits + 3)
         fail($sformatf("ring reset %0d cycles after a CREDIT_ADD write left %0d credits, neither %0d nor %0d",
                        offset, value, credits, credits + 3));
+      seen = value;
+      settled_read(NODE_ORDER, CREDIT_ADD, value);
+      if ((value != credits && value != credits + 3) || (seen == credits + 3 && value != seen))
+        fail($sformatf("ring reset %0d cycles after a CREDIT_ADD write: %0d credits settled after a read of %0d, before the write %0d",
+                       offset, value, seen, credits));
       credits = value;
     end
-    wait_ring_cycles(220);
-    ring_read(NODE_ORDER, CREDIT_ADD, credits);
     u_scoreboard.credits_given = longint'(credits) + u_scoreboard.dispatched - u_scoreboard.credits_returned;
     random_traffic(flows, 300);
     drain(20000, "traffic after the ring resets");
