@@ -732,14 +732,16 @@ those documents. The cases below are the reviewer's, with what followed.
      - ECO bench, ``test=credits`` and ``test=directed`` (run 223)
    * - L4
      - By the interface's own edges, a read taken nine edges after a release
-       that passes the lock would now meet the replay in the loop and wait,
-       which would move the table's boundary from the ninth to the tenth edge.
+       that passes the lock now meets the replay in the loop and goes first,
+       so it waits, which moves the table's boundary from the ninth to the
+       tenth edge.
      - medium
-     - None. The ECO bench measures the edge of every read from 0 to 15
-       cycles after the release and expects a pass from the ninth on, and it
-       passes on the new loop. Where the count from the interface's figures
-       goes wrong was not traced in a simulation.
-     - ECO bench, the ordered reads beside the pop of a writer (run 223)
+     - The interface's row now gives the tenth edge, and the ECO bench
+       expects it. The ECO bench had failed at the ninth edge, in a run that
+       the ECO revision's sign-off does not start, since its bench list is
+       the base's.
+     - ``test=ordered`` of the ECO 1 bench (run 236 before, later runs
+       after)
    * - L5
      - The protocol models document still gave the old order, so order and
        deadlock were unchecked under the new one.

@@ -275,10 +275,12 @@ of its flow                                  the holder's dispatch and the read'
                                              context after the release from then on
 Ordered read behind a waiting event          waits, and is dispatched with ``dsp_unlocked`` low after that
                                              event
-Ordered read after a release that passes     in an otherwise idle block, a read taken up to eight edges after
+Ordered read after a release that passes     in an otherwise idle block, a read taken up to nine edges after
 the lock to the flow's only waiting event    the release's last beat waits and leaves after that event with
-                                             ``dsp_unlocked`` low; from the ninth edge on, that event is back
-                                             in its bank and the read passes, still leaving after it
+                                             ``dsp_unlocked`` low (taken at the ninth, it meets that event's
+                                             replay in the bank's loop and goes first); from the tenth edge on,
+                                             that event is back in its bank and the read passes, still
+                                             leaving after it
 Ordered read of a line not cached or still   waits for the fill, and is dispatched with ``dsp_unlocked`` low
 being fetched
 ===========================================  ===================================================================
