@@ -265,6 +265,17 @@ Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps) 
 211  acs         40,781      sign-off FAIL        +5.8      0.00      -33.4                2        5,829 um2  27_top_rebuilt
 212  acs         routed      flat timing, slew    -44.7     -0.19     -16.5                                    27_top_rebuilt
 213  acs         trial       ECO stage, stopped                                            1,101               27_top_rebuilt
+214  acs         RTL         seeds, 23 missed                                                                  28_loop_order_ring_copies
+215  acs         RTL         bench, two-beat 465                                                               28_loop_order_ring_copies
+216  acs         RTL         seeds, all met                                                                    28_loop_order_ring_copies
+217  acs         RTL         design, bench                                                                     28_loop_order_ring_copies
+218  acs         RTL         seeds, all met                                                                    28_loop_order_ring_copies
+219  acs_bank    RTL         loop model                                                                        28_loop_order_ring_copies
+220  both        stopped     global route         -31.1     -0.33     -12.1      0                             28_loop_order_ring_copies
+221  all ECO     RTL         lock, design, bench                                                               28_loop_order_ring_copies
+222  acs         RTL         bench, ring reads                                                                 28_loop_order_ring_copies
+223  acs         RTL         bench, seeds, model                                                               28_loop_order_ring_copies
+224  acs_order   synthesis   early, shift SDC                                                                  28_loop_order_ring_copies
 225  acs         RTL         design, bench                                                                     29_ring_copy_write_gap
 226  all ECO     RTL         lock, design, bench                                                               29_ring_copy_write_gap
 227  acs         RTL         bench, probe                                                                      29_ring_copy_write_gap
