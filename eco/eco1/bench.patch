@@ -92,7 +92,7 @@ index af3266a..359c021 100644
      acs = model(credits=0)
      flows = [acs.flow_in(bank, 4, 1) for bank in range(4)]
 diff --git a/tb/acs_tb.sv b/tb/acs_tb.sv
-index 626b4b5..07af9b1 100644
+index a1cf64f..ec8400f 100644
 --- a/tb/acs_tb.sv
 +++ b/tb/acs_tb.sv
 @@ -354,6 +354,30 @@ module acs_tb;
@@ -126,7 +126,7 @@ index 626b4b5..07af9b1 100644
    // ring access
    function automatic void check_answer(input logic [7:0] command, input logic [7:0] address, input logic [7:0] sent,
                                         input bit write);
-@@ -698,6 +722,288 @@ module acs_tb;
+@@ -736,6 +760,289 @@ module acs_tb;
                       what, value, credit_at_fourth ? "fourth" : "third", credit_at_fourth));
    endtask
  
@@ -147,7 +147,7 @@ index 626b4b5..07af9b1 100644
 +    logic [31:0] spare [$];
 +    logic [9:0] holder;
 +    int lengths [3] = '{2, 3, 6};
-+    logic [9:0] covered;
++    logic [11:0] covered;
 +    longint previous;
 +    int latency;
 +    configure(9'(random_next(random_state)), random_base(), 8);
@@ -323,9 +323,10 @@ index 626b4b5..07af9b1 100644
 +    drain(3000, "an ordered read behind a writer on the ready list");
 +    check_registers("after the ordered reads");
 +
-+    // A read taken up to eight edges after the release that pops the only waiting writer finds it on
-+    // its way back and is appended. From the ninth edge on the writer is back, and the read passes
-+    // behind it. The read is pushed at a range of delays, and each one's edge is measured.
++    // A read taken up to nine edges after the release that pops the only waiting writer waits behind
++    // it. At the ninth edge the read meets the writer's replay in the bank's loop and is decided ahead
++    // of it, so it still finds the writer waiting. From the tenth edge on the writer is back, and the
++    // read passes behind it. The read is pushed at a range of delays, and each one's edge is measured.
 +    covered = 0;
 +    for (int delay = 0; delay < 16; delay++) begin
 +      logic [63:0] desc;
@@ -347,9 +348,9 @@ index 626b4b5..07af9b1 100644
 +      offset = ingress_edge[desc] - release_edge;
 +      $display("ordered read taken %0d edges after the release that popped a writer, pushed %0d cycles after it was asked for",
 +               offset, delay);
-+      if (offset >= 0 && offset <= 9)
++      if (offset >= 0 && offset <= 11)
 +        covered[offset] = 1;
-+      if (offset >= 9) begin
++      if (offset >= 10) begin
 +        u_scoreboard.expect_unlocked[desc] = 1;
 +        wait_dispatched(previous + 3, 200, "the popped writer and an ordered read behind it");
 +      end else begin
@@ -415,7 +416,7 @@ index 626b4b5..07af9b1 100644
    // sustained workload over 128 flows in distinct sets, four banks in turn
    task automatic test_workload(input bit two_beat);
      logic [31:0] flows [128];
-@@ -709,6 +1015,7 @@ module acs_tb;
+@@ -747,6 +1054,7 @@ module acs_tb;
      longint taken_start;
      longint window_taken;
      longint previous;
@@ -423,7 +424,7 @@ index 626b4b5..07af9b1 100644
      realtime window_start;
      realtime window_end;
      int stretch;
-@@ -736,6 +1043,7 @@ module acs_tb;
+@@ -774,6 +1082,7 @@ module acs_tb;
      // That happens about four times before the stream settles, the last of them as late as 1,823
      // cycles in over the first thirty seeds, so the one-beat lead-in is 2,000 dispatches.
      start_count = u_scoreboard.dispatched;
@@ -431,7 +432,7 @@ index 626b4b5..07af9b1 100644
      for (int index = 0; index < lead + window + tail; index++)
        send(flows[index % 128]);
      watched = '{{NODE_TOP, EVENTS_IN}, {NODE_TOP, EVENTS_OUT}, {bank_node(0), HITS}, {bank_node(1), HITS},
-@@ -798,6 +1106,14 @@ module acs_tb;
+@@ -836,6 +1145,14 @@ module acs_tb;
      $display("%0d counter reads while counting", watched_reads);
      drain(8000, "workload");
  
@@ -446,7 +447,7 @@ index 626b4b5..07af9b1 100644
      // uncontended hits, twice on each bank
      for (int index = 0; index < 8; index++) begin
        measure_hit(flows[index], latency);
-@@ -1854,6 +2170,7 @@ module acs_tb;
+@@ -2054,6 +2371,7 @@ module acs_tb;
    initial begin
      void'($value$plusargs("test=%s", test));
      void'($value$plusargs("seed=%d", run_seed));
@@ -454,7 +455,7 @@ index 626b4b5..07af9b1 100644
      random_state = mix(64'(run_seed) ^ 64'h5A17_0000);
      u_memory.random_state = mix(random_state ^ 1);
      u_queue.random_state = mix(random_state ^ 2);
-@@ -1879,6 +2196,8 @@ module acs_tb;
+@@ -2079,6 +2397,8 @@ module acs_tb;
        "contention": test_contention();
        "ring": test_ring();
        "errors": test_errors();

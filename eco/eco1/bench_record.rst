@@ -56,6 +56,14 @@ writer's release with ``dsp_unlocked`` low, and reads taken 9 to 15 edges
 after it leave right behind the writer with ``dsp_unlocked`` high. The run
 passes on both revisions.
 
+On the RTL of later landings the read taken at the ninth edge is appended
+again (run 235), since its decision now comes ahead of the replay that
+arrives in the same cycle. The interface now gives the tenth edge as the
+first pass, and the check expects it: reads taken 0 to 9 edges after
+the release wait, reads taken 10 to 15 pass, and every edge from 0 to 11 must
+be measured. The run passes on both revisions, and ``make check-eco-runs``
+now runs it with the other ECO runs in CI.
+
 Not run
 -------
 

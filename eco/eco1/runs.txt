@@ -9,8 +9,8 @@ Bench runs that the ECO 1 bench patch adds, one plusargs entry each, beside the 
                           miss and on a line being filled, every mix of two, three and six events of one flow back
                           to back, a read 0 to 11 cycles around the holder's release, a read behind a writer held on
                           the ready list, and last a read taken 0 to 15 edges after the release that pops the only
-                          waiting writer (appended with dsp_unlocked low up to the eighth edge, passing behind the
-                          writer from the ninth)
+                          waiting writer (appended with dsp_unlocked low up to the ninth edge, passing behind the
+                          writer from the tenth, with every edge from 0 to 11 seen)
 +test=ordered_hot         64 flows with locks held 8 to 16 cycles, writers alone and then three reads in four;
                           FIGURE ordered_hot_writers_dispatch_per_kcycle, ordered_hot_dispatch_per_kcycle and
                           ordered_hot_passes (reads dispatched while their flow's holder was not yet released)
