@@ -11,6 +11,12 @@ CASES = os.path.join("tests", "cases")
 
 SCAN_BUILD = os.path.join("build", "checks", "scanshift_procedure")
 
+# The ECO runs check reuses the eco1 bench that it built for CI and keeps the
+# self-test's logs apart.
+ECO_RUNS = ["scripts/eco/eco_runs.py", "--revision", "eco1", "--source", "build/eco/eco1/src"]
+ECO_RUNS_BUILD = os.path.join("build", "checks", "eco_runs", "eco1")
+ECO_RUNS_LOGS = os.path.join("build", "checks", "eco_runs_selftest")
+
 # command, the prefix of its failure lines, and the failures that it must report
 SELFTESTS = [
     (["scripts/check_floorplan.py", "--level", "acs_bank",
@@ -40,14 +46,20 @@ SELFTESTS = [
       "--build", f"{SCAN_BUILD}/constant"],
      "SCANSHIFT FAIL: ",
      ["scan_en unchanged"]),
+    (ECO_RUNS + ["--runs", f"{CASES}/eco_runs_failing.txt", "--build", ECO_RUNS_BUILD,
+                 "--logs", f"{ECO_RUNS_LOGS}/failing"],
+     "ECO RUN FAIL: ",
+     ["eco1 +test=exhaust +ordered_percent=50", "eco1 +test=ordered_cold"]),
 ]
 
 # The same check on a good input must pass, so that the failures above come
-# from the bad inputs alone. The last case changes scan_en at the end of its window.
+# from the bad inputs alone. The second case changes scan_en at the end of its
+# window, and the third is the ECO 1 runs list.
 CONTROLS = [
     ["scripts/scanshift/scanshift.py", "--procedure-only", "--build", f"{SCAN_BUILD}/default"],
     ["scripts/scanshift/scanshift.py", "--procedure-only", "--procedure", f"{CASES}/scanshift_scan_en_last.json",
      "--build", f"{SCAN_BUILD}/last"],
+    ECO_RUNS + ["--runs", "eco/eco1/runs.txt", "--build", ECO_RUNS_BUILD, "--logs", f"{ECO_RUNS_LOGS}/listed"],
 ]
 
 # Flat timing on the routed databases, one session each: case, the failures

@@ -53,10 +53,23 @@ ECO_CI_CHECKS ?= lock,design,bench
 
 ci-eco-function: eco-sources
 	$(MAKE) --no-print-directory $(SIGNOFF_LEVELS:%=eco-design-%)
-	$(MAKE) -k --no-print-directory $(SIGNOFF_LEVELS:%=eco-function-%)
+	$(MAKE) -k --no-print-directory $(SIGNOFF_LEVELS:%=eco-function-%) check-eco-runs
 
 eco-function-%:
 	signoff run signoff/$*_eco.toml --only $(ECO_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_WORK)/function/$*_eco
+
+# The ECO levels' sign-off lists hold the twelve base runs alone, so the runs
+# that the ECO bench patches add are run here, each revision with the runs of
+# its own ECOs.
+ECO_RUNS_JOBS ?= 3
+
+.PHONY: check-eco-runs
+
+check-eco-runs: check-eco-runs-eco1 check-eco-runs-eco2 check-eco-runs-eco
+
+check-eco-runs-%: eco-sources
+	$(PYTHON) scripts/eco/eco_runs.py --revision $* --source $(ECO_BUILD)/$*/src \
+	  --runs $(ECO_CHANGES_$*:%=eco/%/runs.txt) --jobs $(ECO_RUNS_JOBS) --build build/checks/eco_runs/$*
 
 # synthesised netlists of the levels that CI doesn't place
 ci-synth:
@@ -78,7 +91,7 @@ check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --level acs
 
 # each project check must fail on its bad input
-check-selftest:
+check-selftest: eco-sources
 	$(PYTHON) scripts/selftest.py
 
 # event-level reference model
@@ -90,7 +103,7 @@ model-test:
 # The sign-off command and our own checks then run on each level, all of
 # them even when one fails.
 SIGNOFF_OWN := check-fourstate check-fourstate-selftest check-floorplan check-selftest model-test \
-  check-flat check-flat-eco check-eco-top-unchanged check-flat-selftest check-layout-selftest check-reset-assertion-selftest check-workload-seeds
+  check-flat check-flat-eco check-eco-top-unchanged check-flat-selftest check-layout-selftest check-reset-assertion-selftest check-workload-seeds check-eco-runs
 .PHONY: signoff signoff-build signoff-levels
 # Only SIGNOFF PASS counts: a run that ends OPEN, with every miss pending,
 # exits 0 but leaves its level not signed off.

@@ -322,6 +322,7 @@ about 6 GB); the memory each run took is in the integration notes.
 | `make route-top CLOCK_FIX=` | the top's route without its ECO stage on the routed database (run 208) |
 | `make route-top PIN_SLEW=1` | the top's route with the trial stages that buffer the nets into the partitions' pins (not in the delivered layout) |
 | `make check-workload-seeds` | the sustained workload on each of seeds 1 to 100 (`WORKLOAD_SEEDS=...` for others), outside sign-off |
+| `make check-eco-runs` | the runs that the ECO bench patches add, on the bench of each ECO revision (part of `make ci`, about 2 minutes on three jobs) |
 
 `build/` is the build folder. On a development machine it is a link into
 `/var/cache`, and CI creates it empty.
