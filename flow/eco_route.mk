@@ -49,6 +49,9 @@ endef
 # few: ECO 2's threshold compare changes 84 sinks of the order partition, and
 # most of them take a point of their own (40 points left 44 sinks wrong, run 153).
 ECO_POINTS_acs_order = 120
+# ECO 1 on the bank with the loop's new order changes 238 sinks, and each
+# point set one of them right (40 points left 198 wrong, run 246).
+ECO_POINTS_acs_bank = 280
 
 # The change on a copy of the routed database, its route, a threshold swap
 # on the slew that the route leaves, then the final stage of the base flow
