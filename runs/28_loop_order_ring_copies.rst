@@ -102,3 +102,76 @@ pin, which would have been exact, moves the locked budgets, and sign-off's
 lock check refused it (run 221). The scan shift procedure changes
 ``scan_en`` 3 ns after the edge, and its assertion now fails on a change at
 1.4 ns or 5.1 ns.
+
+A partition's shift mode first gave the cross-clock reading of ``scan_en``
+a false path, which sign-off's crossing check refused on the order
+partition's early run (a crossing needs a bound) together with an exception
+that matched nothing before scan (run 224). The crossings' bounds now start
+at the registers, so the change of ``scan_en`` keeps the shift cycle into
+the other clock's registers, and the early runs of the order partition and
+the top pass.
+
+Layouts on the mended RTL (runs 241 to 249)
+-------------------------------------------
+
+``make -j2 handoff-bank handoff-order`` at commit ``813700d`` (run 241 for
+the order partition, run 244 for the bank). The first start, at commit
+``c398d0a`` (run 220), was stopped in its detailed route for the second set
+of RTL changes. The global routes read:
+
+==================  ==========  ===========  ===========  =========
+Level               overflow    setup (ps)   hold (ps)    run
+==================  ==========  ===========  ===========  =========
+order partition     0           -9.7         +3.3         241
+bank                0           +8.9         +5.0         244
+==================  ==========  ===========  ===========  =========
+
+The bank's detailed route cleared in 50.5 minutes, its hold ECO on the
+routed database routed every signal net again to 0 violations (21,969,
+2,246, 1,471, 71, 5, 0 by pass), and its final stage read +5.4 ps of setup
+and +4.4 ps of hold in the flow's reading. Its whole ``signoff run
+--record`` (run 245):
+
+.. code-block:: text
+
+   SIGNOFF PASS acs_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   setup_slack_ns 0.014783 (func SS)   hold_slack_ns 0.004478 (FF, both modes)
+   setup_slack_shift_SS_ns 0.478105    port_skew_ns 0.0394   clock_slew_ps 34.3
+   ir_drop_pct 0.538   power_mw 41.40   cell_area_um2 6221.0   placed_cells 39417
+
+Its own checks pass on the same layout (run 249): the scan shift through
+8,710 and 313 flops, the layout targets (start utilisation 45.8%, SLVT 55
+of 39,417 cells) and the reset assertion at every gated output.
+
+The order partition's detailed route ended its ten passes with 128
+violations, all in one corner of about 15 by 12 um by bank 3's list channel
+pins at the north edge (run 241):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 128.
+   Viol/Layer          M2     V2     M3     V3     M4     M5
+   Short                5      3     16      0      4      1
+   eolKeepOut           3      0     18      0     27      3
+
+Ten more passes on the routed database changed nothing (398 markers in
+each of three passes, run 242), since the router does not rip up the wires
+that it reads in. Ripping up the 1,574 nets of the cells in the markers' box,
+widened by 3 um, and routing them again fell from 2,949 to 137 violations in
+seven passes and was stopped (run 243). Both trial scripts ran outside the
+committed flow and were not kept. The first route's count had fallen by a
+quarter or more a pass, so the order partition's own detailed route now
+takes twenty passes (``flow/acs_order/droute.tcl``, run 247).
+
+ECO 1 on the new bank (``make eco-bank``) stopped in its rectification
+(run 246): the patched netlist changes 238 sinks of the base, and each of
+the 40 points that ``cones.py`` allows set only one of them right:
+
+.. code-block:: text
+
+   cones: 10748 sinks, 238 changed, 237 of them found by proof, 0 undecided
+   cones: FAIL, 40 rectification points leave sinks wrong in simulation
+
+The ECO's change to the hit test reaches every user of the event's outcome,
+and on this netlist no single net carries it. The bank's ECO may now take
+280 points, as ECO 2 takes 120 (run 248).
