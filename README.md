@@ -9,263 +9,159 @@ bank caches 256 of them. The design is in ASAP7 at 850 MHz: a top level with
 the ingress hash, dispatch crossbar, release fan-out and AXI4 master, four
 hardened context banks and one hardened order partition, with 24 SRAMs.
 
-<img src="runs/acs_routed.png" width="400" alt="Routed top level on its outline, run 170">
+<img src="runs/acs_routed.png" width="400" alt="Routed top level on its outline, run 170, on the RTL before the changes of runs 214 to 224">
 
 ## Targets and results
 
-The figures come from the runs named in each row of
-[runs/runs.rst](runs/runs.rst), whose records give each run's commit. The
-order partition's are from `signoff run` at commit `01050a9` (run 59, whole
-run) and `--release` runs at `01050a9` (run 60) and `a6212bb` (run 175). The
-bank's are from `signoff run` (run 123, at commit `ef74988`) on its layout
-of run 122 (`make handoff-bank` at that commit), with `--release` at
-`a6212bb` (run 176). The top's are from the whole `signoff run --record`
-(run 171, commit `d8df4df`) on the layout of `make route-top` at commit
-`3c115de` (run 170, on the global route of run 159 at commit `2f91164`),
-and where a row names them from the whole runs 161, 167 and 169 on the
-layouts of runs 160, 166 and 168. Flat timing is `make check-flat` (run
-190) and `make check-flat-eco` (run 185) at commit `6f5fb87` on those
-layouts. ECO 2's figures are from `signoff run --record` (run 156) on the
-layout of `make eco-order` at commit `4f1f929` (run 153), and ECO 1's from
-`signoff run` (run 158, at commit `4f1f929`) on the layout of
-`make eco-bank` on the signed-off bank (run 127); both passed with
-`--release` at `a6212bb` (runs 182 and 183). Routed figures are from
-`signoff run` in both modes with extracted parasitics, setup at SS
-(0.63 V, 100 C) and hold at FF, with 35 ps of setup uncertainty and 5%
-derates.
+This checkout's RTL differs from the RTL of the top's signed-off layout in
+three places (the bank's tag loop order, the ring nodes' register copies and
+the timing of `scan_en`, [runs/28_loop_order_ring_copies.rst](runs/28_loop_order_ring_copies.rst)).
+The partitions were laid out again on it at commit `813700d` (runs 241 and 244 to 249),
+and their figures below come from those layouts and their whole `signoff run`
+(run 245 for the bank). The top has not been laid out on this RTL. Its figures come
+from the whole `signoff run --record` (run 171, commit `d8df4df`) on the
+layout of `make route-top` at commit `3c115de` (run 170), built on the
+earlier RTL on a machine that has since been replaced, and are marked so.
+Function figures come from the bench on this checkout's RTL (runs 223 and
+later), and the sustained rate over seeds from `make check-workload-seeds`.
+Routed figures are from `signoff run` in both modes with extracted
+parasitics, setup at SS (0.63 V, 100 C) and hold at FF, with 35 ps of setup
+uncertainty and 5% derates. Every run is in [runs/runs.rst](runs/runs.rst),
+whose records give each run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, base revision | SIGNOFF PASS at every level | order partition **SIGNOFF PASS** (27 checks; 28 with `--release`); bank **SIGNOFF PASS** (27 checks; 28 with `--release`); top **SIGNOFF PASS** on run 170's layout, its whole run with `--record` (29 checks), with the levels check passing; both partitions again with `--release` after the rebuild on a new machine, and again on the bench with the new ring test; the top rebuilt on the new machine is not signed off (below) | 59, 60, 175, 123, 176, 171, 194, 195, 204, 205, 208 |
-| Sign-off, ECO revision | SIGNOFF PASS at every level | order partition (ECO 2) **SIGNOFF PASS** (30 checks with `--release`); bank (ECO 1) **SIGNOFF PASS** (30 checks with `--release`); top: **no result**, its whole run failed the mutants (25 of 30 caught, under the bar of 85%) before the bench gained a test that catches the survivor, and the run after it was cut off by the machine's shutdown (below); both partitions again with `--release` after the rebuild, and on the new bench | 156, 182, 158, 183, 187, 189, 197, 198, 206, 207 |
-| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | order partition +8.9 ps; bank +13.2 ps; top +21.7 ps (+252.7 ps in shift; run 161 on run 160's layout: -26.0 ps on 62 endpoints from `axi_wready`) | 59, 123, 171 |
-| Hold at FF, routed | >= 0 | order partition +2.5 ps; bank +3.8 ps; top +0.4 ps in both modes (run 169 on run 168's layout: -4.8 ps at one endpoint; run 167: -11.3 ps at 3) | 59, 123, 171 |
-| Global route | no overflow, setup near met | order partition 0, -20.5 ps; bank 0, -3.1 ps (ports read as sign-off reads them); top 0, +6.1 ps with the flow's margins | 56, 116, 159 |
-| Routing, DRC, LVS | clean | order partition and bank: 0 router violations, 0 DRC markers in the windows checked, LVS clean; top: 0 router violations after the hold ECO's route and the ECO stage's route (runs 163, 170), routing check, DRC and LVS pass on run 170's layout (run 171) | 59, 123, 170, 171 |
-| Slew, as sign-off reads it | 320 ps data, 60 ps clock pins at TT | order partition met (clock pins 56.6 ps); bank met (data 305.9 ps at SS, clock pins 48.1 ps); top met: data 304.7 ps at SS, clock pins 57.4 ps at TT (run 161: 3 pins up to 535.1 ps, 27 clock pins up to 82.5 ps) | 59, 123, 171 |
-| Slew at the partitions' first cells, flat | 320 ps | **missed**: 2,269 pins over the limit at SS and 1,592 at FF, worst `u_bank0/hold10123/A` at 1,141.8 ps; sign-off reads the partitions through models that have no input slew limit, and does not see them | `make check-flat`, 178, 190 |
-| Port-register skew | per the limits | order partition 30.0 ps; bank 32.7 ps; top 52.6 ps against 58.8 (run 161: 72.8 ps at 3 of 1,673 registers) | 59, 123, 171 |
-| Static IR drop | 3% per rail, shared between levels | order partition 0.95%; bank 0.54%; top 0.84% | 59, 123, 171 |
-| Power at the bench's workload | per the limits | order partition 23.1 mW; bank 41.5 mW; top with its partitions 203.7 mW at TT (top's own cells 14.4 mW in run 138) | 59, 123, 138, 171 |
-| Sustained dispatch, one-beat releases | >= 1,000 per 1,000 cycles on every seed from 1 to 30 | **missed**: 1,000 with no bubble on the bench's own seed (1) and on 24 more; 999 on seeds 9, 15 and 28, and 1,000 with a bubble after the window on seeds 7 and 18 | bench `test=workload`, 59, 90; `make check-workload-seeds`, 91 |
-| Uncontended hit, ingress to dispatch | <= 10 cycles | 9 on every bank | bench, 59 |
-| Two-beat releases | bound of 500 per 1,000 cycles | 500 | bench, 59 |
-| Cells, order partition | <= 40,000 (20,000 planned) | 22,156 synthesised, 24,088 placed | 59 |
-| Cells, bank | <= 44,000 (22,000 planned) | 31,553 synthesised, 39,663 routed | 123, 126 |
-| Cells, top's own logic | <= 20,000 (10,000 planned) | 18,747 synthesised; 40,926 instances routed, the five partitions among them, taps and fillers aside | 171 |
-| Utilisation at start | bank 46%, order partition 50% | 45.8%, 49.7% | layout check, 32, 59 |
+| Sign-off, base revision | SIGNOFF PASS at every level | bank **SIGNOFF PASS** (27 checks, whole run with `--record`); order partition **no result yet**: its route of ten passes left 128 violations (run 241), and the route of twenty passes (run 247) had not ended at this landing; top **not laid out on this RTL** (run 171 gave SIGNOFF PASS on run 170's layout of the earlier RTL; the rebuilt top of run 208 failed, run 211) | 245, 241, 247, 171, 211 |
+| Sign-off, ECO revision | SIGNOFF PASS at every level | bank (ECO 1) **no result yet**: its rectification needed more than 40 points on the new bank (run 246), and the run with 280 (run 248) had not ended at this landing; order partition (ECO 2) **not run** on this RTL, since it starts from the order partition's routed database; top: no result | 246, 248 |
+| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | bank +14.8 ps; order partition no routed result yet; top of the earlier RTL +21.7 ps | 245, 241, 171 |
+| Hold at FF, routed | >= 0 | bank +4.5 ps in both modes; order partition no routed result yet; top of the earlier RTL +0.4 ps | 245, 241, 171 |
+| Scan shift at 100 MHz with the tester's `scan_en` window | setup and hold in shift mode at SS and FF | bank: shift setup +478.1 ps at SS, hold +4.5 ps at FF, with `scan_en` timed into both clocks from 0.3 to 5.8 ns after the mean arrival; order partition no routed result yet; top: not timed on a layout | 245 |
+| Global route | no overflow, setup near met | bank 0, +8.9 ps; order partition 0, -9.7 ps (flow's readings, with their margins) | 244, 241 |
+| Routing, DRC, LVS | clean | bank: 0 router violations, 0 DRC markers in the windows checked, LVS clean; order partition 128 violations after ten passes (run 241); top of the earlier RTL clean (run 171) | 245, 241, 171 |
+| Slew, as sign-off reads it | 320 ps data, 60 ps clock pins at TT | bank met (clock pins 34.3 ps); order partition no routed result yet; top of the earlier RTL met (run 171) | 245, 171 |
+| Slew at the partitions' first cells, flat | 320 ps | **missed** on the earlier RTL's layouts: 2,269 pins over the limit at SS, worst 1,141.8 ps; sign-off reads the partitions through models that have no input slew limit | `make check-flat`, 190 |
+| Port-register skew | per the limits | bank 39.4 ps; order partition no routed result yet; top of the earlier RTL 52.6 ps against 58.8 | 245, 171 |
+| Static IR drop | 3% per rail, shared between levels | bank 0.54%; order partition no routed result yet; top of the earlier RTL 0.84% | 245, 171 |
+| Power at the bench's workload | per the limits | bank 41.4 mW at TT; order partition no routed result yet; top with the earlier partitions 203.7 mW | 245, 171 |
+| Sustained dispatch, one-beat releases | 1,000 per 1,000 cycles with no bubble on every seed from 1 to 100 | **met**: 1,000 with no bubble on every seed (23 of 100 lost slots before the tag loop's change) | `make check-workload-seeds`, 214, 223 |
+| Uncontended hit, ingress to dispatch | <= 10 cycles | 9 on every bank | bench, 245 |
+| Two-beat releases | bound of 500 per 1,000 cycles | 499, within the bench's tolerance of 17 events in its window | bench, 245 |
+| Reads right after `ring_rst_n` alone | the core's values | 114 reads at 0 to 20 ring cycles after the fourth edge return the core's values (37 returned zero before), 120 in the ECO revision | bench `test=reset_ring`, 222 |
+| Cells, order partition | <= 40,000 (20,000 planned) | 24,368 placed (run 241) | 241 |
+| Cells, bank | <= 44,000 (22,000 planned) | 31,726 synthesised, 39,417 placed and routed | 245 |
+| Cells, top's own logic | <= 20,000 (10,000 planned) | 18,747 synthesised on the earlier RTL | 171 |
+| Utilisation at start | bank 46%, order partition 50% | bank 45.8%; order partition no layout check yet | layout check, 249 |
 | Channels between partitions | <= 12 um | 10.152 um, all four | run 27, layout check |
-| Die | 464.40 x 349.92 um, 4:3, long side east-west | 464.40 x 349.92 um with a 21.84 um west strip | 161, 171 |
-| SLVT share | <= 35% of cells | order partition 0.2% (38 of 24,088, threshold swap); bank 0.3% (116 of 39,663); top 2.5% (1,028 of 40,813 standard cells after the closure stage's swaps) | layout check, 59, 126; 170 |
-| Keep-out, north-east | 45 x 45 um, no cells, no M1-M4 | no cell and no M1-M4 shape after the top's clock tree | run 27, layout check |
-| Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner, slew within the limit | **missed**: func SS setup -12.9 ps at 2 endpoints, the ingress queue's count into bank 3's event port, and the slew row above; hold met in every mode and corner (+0.4 ps at FF); every port net joined. ECO revision: -13.2 ps, hold +0.4 ps, 2,266 and 1,590 pins over the slew limit | `make check-flat`, 190; `make check-flat-eco`, 185 |
-| Scan chains | every flop on a chain, shift through every chain | order partition 4,469 and 319 flops shifted on its routed database (run 59); bank 8,705 and 311 (run 126); top 43,812 and 1,916 placed (run 26) | `make check-scanshift` |
-| ECO 2, order partition | equivalent to its patched RTL, at most 2% of cells added or moved, SIGNOFF PASS | **SIGNOFF PASS**: equivalent, 279 cells added and 1 moved (280 of at most 481), setup +8.7 ps, hold +2.4 ps, routing, DRC and LVS clean, base clock tree unchanged but for its 20 new sinks; and with `--release` | 153, 156, 182 |
-| ECO 1, bank | as ECO 2 | **SIGNOFF PASS**: equivalent to its patched RTL, 31 cells added and 1 moved (at most 793 together), setup +13.9 ps, hold +3.8 ps, routing, DRC and LVS clean, base clock tree kept; and with `--release` | 127, 158, 183 |
-| ECO revision, top | at most 2% of cells added or moved | 0 rectification points: neither ECO changes the top's own logic, so its database is the base top's, byte for byte, with a GDS that merges the ECO partitions | `make eco-top`, 177; `make check-eco-top-unchanged`, 186 |
+| Die | 464.40 x 349.92 um, 4:3, long side east-west | 464.40 x 349.92 um | 171 |
+| SLVT share | <= 35% of cells | bank 0.1% (55 of 39,417); order partition no layout check yet; top of the earlier RTL 2.5% | layout check, 249; 170 |
+| Keep-out, north-east | 45 x 45 um, no cells, no M1-M4 | no cell and no M1-M4 shape (earlier RTL's top) | run 27, layout check |
+| Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner, slew within the limit | **missed** on the earlier RTL's layouts: func SS setup -12.9 ps at 2 endpoints, and the slew row above; not run on this RTL | `make check-flat`, 190 |
+| Scan chains | every flop on a chain, shift through every chain | bank 8,710 and 313 flops shifted on its routed database; order partition no routed result yet | `make check-scanshift`, 249 |
+| ECO 1, bank | equivalent to its patched RTL, at most 2% of cells added or moved, SIGNOFF PASS | no result yet (run 248 running) | 246, 248 |
+| ECO 2, order partition | as ECO 1 | not run on this RTL |  |
 
 ## Release 1.0
 
-Release 1.0 is the tag `release-1.0`. It delivers both revisions, the base
-and the ECO revision with ECO 1 in the banks and ECO 2 in the order
-partition, with the same outline and pins, and their hand-off views
-(`make handoff REVISION=base` and `REVISION=eco`, runs 164, 165, 191 and
-192; [doc/integration.rst](doc/integration.rst)). Every level of the base
-revision and both partitions of the ECO revision give **SIGNOFF PASS** in a
-whole `signoff run`, and the four partitions' runs pass with `--release`
-too. The top's ECO revision has no sign-off result, and three of the
-project's own checks fail; each item is listed under "What is closed and
-what is open" and in [signoff/pending](signoff/pending). The figures stand
-on separate runs of the make targets and of `signoff run`, each named in
-the table; no single run of `make signoff` stands behind them.
-
-The machine that built these layouts was replaced, and with it the build
-folder. On the new machine `make -j2 route-all` from this checkout rebuilt
-both partitions, and `make eco-order` and `make eco-bank` their ECO
-revisions; all four pass `signoff run --release`, whose record check finds
-every figure equal to the one recorded for the signed-off layouts (runs 194,
-195, 197 and 198, [runs/25_rebuild.rst](runs/25_rebuild.rst)). The top's
-rebuild repeated its stages up to the clock tree, but its global route read
-+26.7 ps of setup where run 159, under the signed-off layout, read +6.1 ps,
-for a cause not yet found. Routed to its end, the rebuilt top does not
-come out as run 170's layout: the top's scripted ECO stage
-(`flow/acs/clock_fix.tcl`), written for the names of run 163's route, stops
-on this route (run 199), and without it (`make route-top CLOCK_FIX=`, run
-208) the closure stage leaves hold at FF -33.4 ps at 10 endpoints and 151
-clock pins over 60 ps at TT, with 8 router violations left by the hold
-ECO's route ([runs/27_top_rebuilt.rst](runs/27_top_rebuilt.rst)). So
-`make signoff` from this checkout does not rebuild a signed-off top on
-this machine; the top's sign-off stands on run 170's layout, built on the
-machine that was replaced. With the bench's new ring test, all four
-partitions pass `signoff run --release` again, every recorded figure equal
-(runs 204 to 207).
+Release 1.0 is the tag `release-1.0` (commit `5088ecd`). It delivers both
+revisions of the earlier RTL with their hand-off views (`make handoff
+REVISION=base` and `REVISION=eco`, runs 164, 165, 191 and 192;
+[doc/integration.rst](doc/integration.rst)). Every level of its base
+revision and both partitions of its ECO revision gave **SIGNOFF PASS** in a
+whole `signoff run` (runs 59, 123, 171, 156 and 158), the top on run 170's
+layout, and its four partition layouts passed `signoff run --release` again
+after a rebuild on another machine (runs 194 to 198 and 204 to 207). Its
+top's ECO revision had no sign-off result. The release does not have this
+checkout's tag loop, ring copies and `scan_en` window, which mend faults
+found after it: slots lost in the sustained workload on 23 of seeds 1 to
+100, reads of zero right after `ring_rst_n`, and a `scan_en` change timed
+from an instant that the tester was not given.
 
 ## What is closed and what is open
-
-Every level of the base revision gives **SIGNOFF PASS** in a whole
-`signoff run`: the order partition (run 59), the bank (run 123) and the top
-(run 171, on run 170's layout, with the levels check passing). Both
-partitions of the ECO revision do too (runs 156 and 158), and all four
-partition runs pass with `--release` (runs 175, 176, 182 and 183). The top's
-ECO revision has no sign-off result, and the project's own flat timing, the
-top's reset assertion and the sustained rate over seeds fail, so the
-delivery is not complete. Every miss that is known is listed in
-[signoff/pending](signoff/pending).
 
 Closed: the specification and interface, the design review with its tests
 ([doc/design_review.rst](doc/design_review.rst)), the two Murphi models, the
 Python reference model, the RTL of all three levels with its changes after
-freeze, the bench and its figures except the sustained rate over seeds,
-coverage and the mutant bars at every level of the base revision,
-constraints for the functional and shift modes with derived port minimum
-delays, the die outline, the scan chains through the whole hierarchy, the
-ECO patches and their tests, and the layout of every level: the order
-partition and the bank with their own checks (scan shift, layout targets,
-reset assertion; runs 59 and 126), and the top
-([runs/22_top_outline.rst](runs/22_top_outline.rst),
-[runs/23_top_closure.rst](runs/23_top_closure.rst)). The bank's port chains
-are dealt out over the rows along each edge at 55%
-([runs/17_bank_port_bands.rst](runs/17_bank_port_bands.rst)), each memory
-clock pin has a buffer of its own, its global route reads the port budgets
-on the route's wires, and hold is repaired on the routed database before a
-threshold swap for slew
-([runs/18_bank_clocks_budgets.rst](runs/18_bank_clocks_budgets.rst)). The
-top stands on its outline with its tree built from the partitions' routed
-views. Three stages follow its detailed route on the routed database: the
-repeater stage (`flow/acs/repeaters.tcl`) buffers long two-pin nets and
-splits slow clock leaves ahead of the hold ECO; a scripted ECO stage
-(`flow/acs/clock_fix.tcl`) hangs the east AXI port registers under a buffer
-beside them and buffers the short hold inputs; and a closure stage
-(`flow/acs/close.tcl`) reads the layout as sign-off does, one corner per
-session, and swaps thresholds for setup, slew and the clock leaves, and
-back for hold.
+freeze, the bench and its figures, the sustained rate on every seed from 1
+to 100 (run 223), coverage and the mutant bars, constraints for the
+functional and shift modes with derived port delays and the tester's
+`scan_en` window, the die outline, the scan chains through the whole
+hierarchy, the ECO patches and their tests, which CI now runs on every
+landing (`make ci-eco-function`, `make check-eco-runs`), and the bank's layout on this RTL, which gives **SIGNOFF PASS** in a whole run (run 245) and passes its own checks (run 249).
 
 Open:
 
-- **The top's ECO revision** (`acs_eco`,
-  [runs/24_partition_pins.rst](runs/24_partition_pins.rst)). Its database is
-  the base top's, copied (run 177). Sign-off's frozen check stops on it with
-  "frozen.start is the final layout itself" (run 184), so the item is a
-  pending row whose reason starts with 'tool:', and
-  `make check-eco-top-unchanged` stands in: it compares the two databases
-  and DEF byte for byte (run 186). Tried again on the rebuilt top, the
-  frozen check stops the same way (runs 209 and 210). The whole run of run 187 failed the
-  mutants, 25 of 30 caught against the bar of 85%: ECO 1's lines in the
-  bank's tag loop moved the draw onto the victim test of a miss, which no
-  test reached. The bench's directed run now has that miss in every bank
-  and fails on the mutant (run 188). Run 189, the whole run with that test,
-  had passed the mutants and fifteen other groups when the machine was shut
-  down, which ended it with no result.
-- **The top rebuilt from this checkout** is not signed off. Its global
-  route on the new machine differs from run 159's for a cause not found,
-  the ECO stage fitted to run 163's route stops on it, and its closure
-  misses hold at FF by 33.4 ps at 10 endpoints (runs 199 and 208,
-  [runs/27_top_rebuilt.rst](runs/27_top_rebuilt.rst)). Its whole sign-off
-  run fails on hold, port skew and clock-pin slew at the registers that the
-  ECO stage serves, three data pins' slew, and one short left by the hold
-  ECO's route (run 211; its power, IR-drop and levels checks found no
-  whole run of the partitions in the folders that `make signoff` fills).
-  Each of these is a pending row of the top. Setup, the function checks,
-  DRC in its windows and the crossings pass. Flat timing reads setup
-  -44.7 ps and hold -16.5 ps on it (run 212). The ECO stage now finds the
-  split buffers on the leaf, not by number, and makes its edits on the
-  rebuilt route, but its route there fell only from 1,262 to 1,101
-  violations in two passes and was stopped (run 213).
-- **Flat timing across the hierarchy** (own row `flat_timing`). Setup misses
-  by 12.9 ps at two endpoints on the ingress-to-bank-3 crossing, which
-  sign-off's reading of the bank's model passes by 105.6 ps, and 2,269 pins
-  of the partitions' first cells are over the slew limit at SS (run 190).
-  The cause is the partitions' timing models: their input arcs carry a
-  setup taken at one input slew and no maximum transition, so neither the
-  top's flow nor sign-off sees the slow edges that the top's long nets give
-  those pins; 2,077 partition input pins are over 320 ps at SS, on 663
-  nets, the broadcast of `r_data` to the four banks among them. A trial
-  stage that buffers every such net (`make route-top PIN_SLEW=1`, runs 180
-  and 181) took every pin under 250 ps and setup to +37.4 ps, but its route
-  left 34 violations and its closure missed hold by 3.8 ps at 7 endpoints,
-  so it is not in the delivered layout
-  ([runs/24_partition_pins.rst](runs/24_partition_pins.rst)). The fix at
-  the cause is in the models: a maximum transition of 320 ps on every
-  input pin of the partitions' Liberty views, and setup tables over input
-  slew, so that the top's repair and sign-off see these pins; the top's
-  route and closure then have to be run again. The IR-drop
-  share per level is measured but not split.
+- **The top on this checkout's RTL.** It has not been laid out. A rebuild
+  from an empty build folder takes longer than one working session on this
+  machine: the partitions take about two and a half hours side by side, and
+  the top's detailed route and its hold ECO route about 135 minutes each on
+  12 threads (runs 199 and 208), after its placement, tree and global
+  route. This session's rebuild reached the bank's sign-off and the order partition's detailed route. The top's last whole run on a rebuilt layout (run
+  211, on run 208's layout of the earlier RTL) failed on the items that
+  [signoff/pending](signoff/pending) lists one by one (hold at FF and TT,
+  port skew and clock-pin slew at the AXI port registers, three data pins'
+  slew, one spacing and one short), and the signed-off top of run 171 is of
+  the earlier RTL. The scan_en window of the shift mode has therefore not
+  been timed at the top on a layout.
+- **The top's ECO revision** (`acs_eco`). With no top database on this RTL
+  there is no ECO top to judge. On the earlier RTL its database was the base
+  top's, copied, since neither ECO changes the top's own logic (run 177), and
+  sign-off's frozen check stops on such a copy with "frozen.start is the
+  final layout itself" (runs 184 and 209). That stays a pending row whose
+  reason starts with 'tool:', and `make check-eco-top-unchanged`, a byte
+  comparison of the two databases, stands in (runs 186 and 210).
+- **Flat timing across the hierarchy** (own row `flat_timing`), on the
+  earlier RTL's layouts: setup -12.9 ps at two endpoints and 2,269 partition
+  input pins over the slew limit (run 190). The partitions' timing models
+  carry one setup value for each input arc and no maximum transition on
+  inputs, so neither the top's flow nor sign-off sees the slow edges at
+  those pins. The fix at the cause, a 320 ps maximum transition on every
+  partition input pin and setup tables over input slew, is not built.
 - **Reset assertion at the top** (own row `reset_assertion_ports`): met in
-  the order partition (run 76) and the bank (run 126), missed at the top
-  (run 174 on run 170's layout, as in run 142).
-- **The sustained rate over seeds 1 to 30** (own row `workload_seeds`), a
-  fault of the bank's tag loop described under "Known weaknesses". The RTL
-  stays as it is, since a change would lay out the banks and the top again.
+  the order partition and the bank, missed at the top (run 174 on run 170's
+  layout).
 
 Known weaknesses:
 
-- The sustained rate of one dispatch per cycle is not met on every seed of
-  the workload (specification, "Sustained workload"). `make
-  check-workload-seeds` (run 91) gave 1,000 per 1,000 cycles with no bubble
-  on 25 of seeds 1 to 30. Seeds 9, 15 and 28 gave 999 with one bubble, and
-  seeds 7 and 18 kept 1,000 in the window but lost one and two slots after
-  it, 222 to 1,417 cycles after the lead-in. Seeds 31 to 100 lose slots on
-  18 more seeds (run 92). Every seed puts the same 32 flows on each bank, so
-  the spread is not the cause. The bank's tag loop serves a waiting release,
-  and the idle cycle after its merge, ahead of the ingress event. When a
-  bank's contexts leave close together, their releases come back close
-  together, and two or three of them hold that bank's next event for up to
-  six cycles. The bank that carries the backlog has meanwhile both context
-  places taken. No bank then has a context, and the slot is lost for good
-  ([runs/16_sustained_seeds.rst](runs/16_sustained_seeds.rst)). On a
-  scratch copy, letting the event go first unless it was held in its last
-  decision gave no bubble on seeds 1 to 100 and passed the other eleven
-  runs (run 95). Four context places alone still lost slots on three seeds
-  (run 94).
-- The partitions' timing models (`write_timing_model` on the routed
-  partitions) carry one setup value for each input arc, at one input slew,
-  and no maximum transition on inputs. Sign-off and the top's flow read the
-  partitions through them, so a slow edge at a partition's pin costs
-  neither a slew miss nor setup there; only flat timing shows it (above).
-- Four mutants of the top's sign-off draw survive in both revisions, and
-  no test of the ports can fail on them
-  ([runs/26_bench_mutants.rst](runs/26_bench_mutants.rst), runs 200 to
-  203). The context entry's valid comparator (`acs_bank_context.sv`) is an
-  equivalent mutant: the drawn copy compares a two-bit sum with 1, which
-  bit 0 cannot change, but its proof ended undecided. The order partition's
-  credit input gate (`acs_order.sv`) and bank 3's `init_done` gate without
-  its asynchronous set (`acs_port_gate.sv`) change no output in any run;
-  either could show only in a ring copy taken in the edges after `rst_n`
-  falls, which a ring read may return stale anyway. The order lists'
-  `read_next` on a one-entry list (`acs_order_lists.sv`) costs a cycle
-  beside other list traffic, which no latency of the specification covers.
-  The draw passes its bar with them, 26 of 30, with no room for one more.
-  The ECO revision's control draw keeps two survivors that no short test
-  reaches (`HITS` bit 22, and bank 3's ring input gate).
+- The release buffer's eight places were sized on the two-beat workload
+  under the tag loop's earlier order. The two-beat figure still meets its
+  bound of 500 per 1,000 cycles on this RTL, but the places in use were not
+  measured again (design review, case L7).
+- A `rst_n` alone that is shorter than a ring cycle can pass the ring
+  nodes' synchroniser of the core reset unseen, and the register copies
+  then show the values from before the reset for about 24 ring cycles,
+  within the 2 us that the interface allows.
+- The ECO-added bench runs (`ordered`, `threshold` and the rest) are not in
+  the ECO revision's sign-off, whose bench list is the base's twelve runs,
+  which is the most that sign-off allows. `make check-eco-runs` runs them in
+  CI instead (run record 30).
+- The partitions' timing models carry one setup value for each input arc,
+  at one input slew, and no maximum transition on inputs, so only flat
+  timing sees a slow edge at a partition pin (above).
+- Four mutants of the top's draw survive, and no test of the ports can fail
+  on them ([runs/26_bench_mutants.rst](runs/26_bench_mutants.rst)): an
+  equivalent comparator whose proof ends undecided, two port gates that
+  change no output in any run, and a list read that costs a cycle that no
+  figure of the specification covers. The draw passes its bar with them.
 - The W path that the top pulls from the banks carries about four beats in
   seven cycles, and no run measures eviction bandwidth.
 - Every bank stands upright: a mirrored bank's M3 pins stand half a track
-  off the top's grid and the router could not reach them, so the context
-  paths of banks 0 and 1 (2 and 3) meet in the north strip.
-- The scan_en multicycle of the top's flow rests on an assertion in the scan
-  shift simulation (`scan_enable_check`), which checks the project's own
+  off the top's grid, so the context paths of banks 0 and 1 (2 and 3) meet
+  in the north strip.
+- The scan_en window rests on the shift mode's constraints and on an
+  assertion in the scan shift simulation, which checks the project's own
   shift procedure, not a tester's program.
-- The threshold swap reports its own timing off after swaps under SPEF
-  parasitics, so it reads the parasitics back after each pass.
-- `place.tcl`'s nearest-row search for port chains, which the order
-  partition and the top still use, can lay a chain whose pin lies within a
-  chain's width of the core's east edge over the row's last chain, and
-  leaves the port buffers to land at their pins. The bank places its chains
-  with its own stage; the order partition's layout passes sign-off as
-  built.
-- The bank's ECO routes every signal net of the partition again (about an
-  hour on 8 threads), because the route of its own nets stopped at 596
-  violations on the signed-off bank (run 124). The order partition's ECO
-  routes its own nets only, and can stop with DRT-1231 on a net far from
-  the change, and then starts again with that net's wires removed.
-- The top's global route did not repeat on the new machine (run 193
-  against run 159), although its inputs in the checkout and every stage
-  before it repeat, so `make route-all` may not give back run 170's layout
-  to the byte; a rebuilt top needs a whole sign-off of its own.
-- The whole rebuild takes several hours: the bank and the order partition
-  side by side, then the top, whose detailed route and hold ECO route take
-  about 90 and 100 minutes on 12 threads. A stop of the machine costs the
-  stage that was running and the build folder if the machine goes with it.
+- The order partition's detailed route needs more than ten passes on this
+  RTL, and a second stage of ten passes on the routed database follows it
+  (`flow/scripts/droute_repair.tcl`, runs 241 to 243 and 247). The hold ECO route
+  of the bank and the top ends after its passes even with violations left,
+  and nothing routes them again, so a short can reach the GDS (run 211).
+- The top's scripted ECO stage (`flow/acs/clock_fix.tcl`) was fitted to one
+  route's misses. It finds its targets on the route at hand, but on the
+  rebuilt route of run 199 its own route fell only from 1,262 to 1,101
+  violations in two passes (run 213).
+- The top's global route did not repeat on the machine that replaced the
+  first one (run 193 against run 159), although every input in the
+  checkout and every stage before it repeat.
 
 ## Changes after RTL freeze
 
@@ -278,7 +174,11 @@ and fed by a registered copy of the valid, entry fields sized to
 `ring_out_valid`, the release count fed by a registered copy of the
 last-beat pulse (run 107), and the flow hash taken at the ingress pins with
 the older event kept in the port register, and the W register loaded through
-a multiplexer instead of a clock gate (run 119). The die outline
+a multiplexer instead of a clock gate (run 119). After the first layouts, the
+bank's tag loop takes ingress events ahead of releases and replays (runs 214
+to 218), and the ring nodes keep their register copies through a ring reset
+and hold the reset values while the core is in reset (runs 222 and 223),
+which laid the partitions out again. The die outline
 is fixed at 464.40 x 349.92 um (specification, "Die outline"). The two ECOs
 are patches in `eco/` with a layout flow of their own (`flow/eco/`).
 
