@@ -105,7 +105,8 @@ scan shift      both          10 ns       both clocks at 100 MHz with ``scan_en`
 Every crossing between ``clk`` and ``ring_clk`` passes through two-flop
 synchronisers and is bounded by one core period, without a hold check.
 
-The figures below were measured in the hand-off sessions of
+The figures below were measured on the layouts of the earlier RTL, before
+the tag loop's order and the ring copies changed, in the hand-off sessions of
 ``make handoff REVISION=base``: the partitions' in run 164 on the routed
 databases of runs 122 (bank) and 56 (order partition), the top's in run 191
 on run 170's routed top, the one that sign-off passed (run 171), with its
