@@ -27,7 +27,9 @@ set north_end_master fakeregfile_128x64
 # that they read have their pins on the west half of the north edge, beside
 # the west column's pins. A beat's bit k meets line bits k and k+256, one in
 # each column, so the R, W and release data take the edges over the channel,
-# in groups of 16 R and W bits that share their fill slices.
+# in groups of 16 R and W bits that share their fill slices. The east range
+# ends at 0.776, since the east column starts at 66.96 um, 0.777 of the width,
+# and pins placed up to 0.780 stood over the RAM's edge (run 244).
 set pin_plan [list \
   north 0.005 0.250 {ctx_data[0:255]} \
   north 0.250 0.390 {lst_* rpl_* ctx_ready ctx_pop} \
@@ -37,8 +39,8 @@ set pin_plan [list \
   south 0.005 0.220 {evt_* r_valid r_entry* r_resp* r_last b_*} \
   south 0.220 0.486 {r_data[0:15] w_data[0:15] r_data[16:31] w_data[16:31] r_data[32:47] w_data[32:47] r_data[48:63] w_data[48:63] r_data[64:79] w_data[64:79] r_data[80:95] w_data[80:95] r_data[96:111] w_data[96:111] r_data[112:127] w_data[112:127]} \
   south 0.486 0.514 {clk rst_n ring_clk ring_rst_n ring_in* ring_out* scan_* init_done} \
-  south 0.514 0.780 {r_data[128:143] w_data[128:143] r_data[144:159] w_data[144:159] r_data[160:175] w_data[160:175] r_data[176:191] w_data[176:191] r_data[192:207] w_data[192:207] r_data[208:223] w_data[208:223] r_data[224:239] w_data[224:239] r_data[240:255] w_data[240:255]} \
-  south 0.780 0.995 {w_valid w_last w_credit ar_* aw_*}]
+  south 0.514 0.776 {r_data[128:143] w_data[128:143] r_data[144:159] w_data[144:159] r_data[160:175] w_data[160:175] r_data[176:191] w_data[176:191] r_data[192:207] w_data[192:207] r_data[208:223] w_data[208:223] r_data[224:239] w_data[224:239] r_data[240:255] w_data[240:255]} \
+  south 0.776 0.995 {w_valid w_last w_credit ar_* aw_*}]
 
 # Port chains fill the rows along each edge to 55%, dealt out over as many
 # rows as that takes, and other cells stay out of those rows during the
