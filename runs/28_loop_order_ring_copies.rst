@@ -175,3 +175,29 @@ the 40 points that ``cones.py`` allows set only one of them right:
 The ECO's change to the hit test reaches every user of the event's outcome,
 and on this netlist no single net carries it. The bank's ECO may now take
 280 points, as ECO 2 takes 120 (run 248).
+
+CI on this landing and the bank's pins (runs 250 and 251)
+---------------------------------------------------------
+
+``env HOME= ./.ci/run`` in a fresh clone of commit ``1345f07`` (run 250)
+failed two steps. The order partition's mutant draw caught 25 of 30, under
+the bar of 85%: the new ring node and the bench's changes moved the draw
+onto five expressions of the order lists and list channels that no run
+reached (``acs_order_channel.sv`` line 53, ``acs_order_lists.sv`` lines 143,
+220 and 293). And the floorplan check failed on the bank placed by CI:
+
+.. code-block:: text
+
+   FAIL  data pins over the channel: 3 pins: w_data[253] outside 18.88-66.96 um; w_data[254]
+         outside 18.88-66.96 um; w_data[255] outside 18.88-66.96 um
+
+The bank's settings give the east group of R and W data pins 0.514 to 0.780
+of the south edge, which ends 0.26 um past the east column at 66.96 um
+(0.777 of the width). The pin placer spreads the group by the netlist's
+connections, and on the mended netlist the last three W pins landed at
+67.02 to 67.16 um. The signed-off bank of run 244 has the same pins, as
+the check on its database shows. The range now ends at 0.776, the check
+passes on the new placement, and the bank is laid out again (run 251).
+ECO 1's rectification on the first bank, which had set every changed sink
+right with 101 points and was checking the nets that it reuses, was stopped
+for it (run 248).
