@@ -1421,15 +1421,21 @@ module acs_tb;
     foreach (flows[index])
       send(flows[index]);
     drain(4000, "warm-up");
-    u_cluster.hold = 1;
     u_cluster.delay_min = 0;
     u_cluster.delay_max = 1;
     u_cluster.zero_mask_percent = 10;
-    for (int index = 0; index < 2500; index++)
-      send(flows[random_range(random_state, 0, 63)]);
-    wait_cycles(400);
-    u_cluster.hold = 0;
-    drain(20000, "64 busy flows");
+
+    // The first round's releases push entries back onto the free stack while appends hold the
+    // link RAMs. The second round then takes most of the free list again, so an entry pushed
+    // without its link word comes back in use twice.
+    for (int round = 0; round < 2; round++) begin
+      u_cluster.hold = 1;
+      for (int index = 0; index < 2500; index++)
+        send(flows[random_range(random_state, 0, 63)]);
+      wait_cycles(400);
+      u_cluster.hold = 0;
+      drain(20000, "64 busy flows");
+    end
     check_registers("after the contention tests");
   endtask
 
