@@ -16,9 +16,12 @@ hardened context banks and one hardened order partition, with 24 SRAMs.
 This checkout's RTL differs from the RTL of the top's signed-off layout in
 three places (the bank's tag loop order, the ring nodes' register copies and
 the timing of `scan_en`, [runs/28_loop_order_ring_copies.rst](runs/28_loop_order_ring_copies.rst)).
-The partitions were laid out again on it at commit `813700d` (runs 241 and 244 to 249),
-and their figures below come from those layouts and their whole `signoff run`
-(run 245 for the bank). The top has not been laid out on this RTL. Its figures come
+The partitions were laid out again on it at commit `813700d` (runs 241 and
+244 to 249), and the bank's figures below come from its layout of run 244
+and the whole `signoff run` on it (run 245). That layout's east group of R
+and W data pins ran 0.2 um past the channel, which the floorplan check failed
+in CI (run 250); the settings now end that group inside the channel, and the
+bank's layout with them (run 251) had not ended at this landing. The top has not been laid out on this RTL. Its figures come
 from the whole `signoff run --record` (run 171, commit `d8df4df`) on the
 layout of `make route-top` at commit `3c115de` (run 170), built on the
 earlier RTL on a machine that has since been replaced, and are marked so.
@@ -31,13 +34,13 @@ whose records give each run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, base revision | SIGNOFF PASS at every level | bank **SIGNOFF PASS** (27 checks, whole run with `--record`); order partition **no result yet**: its route of ten passes left 128 violations (run 241), and the route of twenty passes (run 247) had not ended at this landing; top **not laid out on this RTL** (run 171 gave SIGNOFF PASS on run 170's layout of the earlier RTL; the rebuilt top of run 208 failed, run 211) | 245, 241, 247, 171, 211 |
-| Sign-off, ECO revision | SIGNOFF PASS at every level | bank (ECO 1) **no result yet**: its rectification needed more than 40 points on the new bank (run 246), and the run with 280 (run 248) had not ended at this landing; order partition (ECO 2) **not run** on this RTL, since it starts from the order partition's routed database; top: no result | 246, 248 |
+| Sign-off, base revision | SIGNOFF PASS at every level | bank **SIGNOFF PASS** on run 244's layout (27 checks, whole run with `--record`), not yet on the layout that the corrected pin range gives (run 251); order partition **no result yet**: its route of ten passes left 128 violations (run 241), and the route of twenty passes (run 247) had not ended at this landing; top **not laid out on this RTL** (run 171 gave SIGNOFF PASS on run 170's layout of the earlier RTL; the rebuilt top of run 208 failed, run 211) | 245, 241, 247, 171, 211 |
+| Sign-off, ECO revision | SIGNOFF PASS at every level | bank (ECO 1) **no result**: its rectification needed more than 40 points on the new bank (run 246), and the run with 280 points set every changed sink right but was stopped when the bank was laid out again (run 248); order partition (ECO 2) **not run** on this RTL, since it starts from the order partition's routed database; top: no result | 246, 248 |
 | Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | bank +14.8 ps; order partition no routed result yet; top of the earlier RTL +21.7 ps | 245, 241, 171 |
 | Hold at FF, routed | >= 0 | bank +4.5 ps in both modes; order partition no routed result yet; top of the earlier RTL +0.4 ps | 245, 241, 171 |
 | Scan shift at 100 MHz with the tester's `scan_en` window | setup and hold in shift mode at SS and FF | bank: shift setup +478.1 ps at SS, hold +4.5 ps at FF, with `scan_en` timed into both clocks from 0.3 to 5.8 ns after the mean arrival; order partition no routed result yet; top: not timed on a layout | 245 |
-| Global route | no overflow, setup near met | bank 0, +8.9 ps; order partition 0, -9.7 ps (flow's readings, with their margins) | 244, 241 |
-| Routing, DRC, LVS | clean | bank: 0 router violations, 0 DRC markers in the windows checked, LVS clean; order partition 128 violations after ten passes (run 241); top of the earlier RTL clean (run 171) | 245, 241, 171 |
+| Global route | no overflow, setup near met | bank 0, +8.9 ps (run 244) and 0, -0.3 ps with the corrected pin range (run 251); order partition 0, -9.7 ps (flow's readings, with their margins) | 244, 251, 241 |
+| Routing, DRC, LVS | clean | bank (run 244's layout): 0 router violations, 0 DRC markers in the windows checked, LVS clean; order partition 128 violations after ten passes (run 241); top of the earlier RTL clean (run 171) | 245, 241, 171 |
 | Slew, as sign-off reads it | 320 ps data, 60 ps clock pins at TT | bank met (clock pins 34.3 ps); order partition no routed result yet; top of the earlier RTL met (run 171) | 245, 171 |
 | Slew at the partitions' first cells, flat | 320 ps | **missed** on the earlier RTL's layouts: 2,269 pins over the limit at SS, worst 1,141.8 ps; sign-off reads the partitions through models that have no input slew limit | `make check-flat`, 190 |
 | Port-register skew | per the limits | bank 39.4 ps; order partition no routed result yet; top of the earlier RTL 52.6 ps against 58.8 | 245, 171 |
@@ -57,7 +60,7 @@ whose records give each run's commit.
 | Keep-out, north-east | 45 x 45 um, no cells, no M1-M4 | no cell and no M1-M4 shape (earlier RTL's top) | run 27, layout check |
 | Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner, slew within the limit | **missed** on the earlier RTL's layouts: func SS setup -12.9 ps at 2 endpoints, and the slew row above; not run on this RTL | `make check-flat`, 190 |
 | Scan chains | every flop on a chain, shift through every chain | bank 8,710 and 313 flops shifted on its routed database; order partition no routed result yet | `make check-scanshift`, 249 |
-| ECO 1, bank | equivalent to its patched RTL, at most 2% of cells added or moved, SIGNOFF PASS | no result yet (run 248 running) | 246, 248 |
+| ECO 1, bank | equivalent to its patched RTL, at most 2% of cells added or moved, SIGNOFF PASS | no result on this RTL: 101 rectification points set its 238 changed sinks right on run 244's bank, and the run was stopped for the bank's new layout | 246, 248 |
 | ECO 2, order partition | as ECO 1 | not run on this RTL |  |
 
 ## Release 1.0
@@ -142,6 +145,16 @@ Known weaknesses:
   equivalent comparator whose proof ends undecided, two port gates that
   change no output in any run, and a list read that costs a cycle that no
   figure of the specification covers. The draw passes its bar with them.
+- Four mutants of the order partition's draw survive on this RTL, which
+  passes its bar with them (26 of 30): bit 3 of a list channel's fill count,
+  which only a ninth operation in its eight places could use; a constant in
+  the link RAM's write enable for a replay beside a return to the free
+  stack, which the replay's own condition excludes; and two forms of the
+  head-load compare in the lists, which only a second pop of a list within
+  the cycles of its head's read could show, while a pop waits for the last
+  event's replay, dispatch and release. A second round of the contention
+  run's busy flows caught a fifth, a free-stack push that lost its link
+  write (run 252).
 - The W path that the top pulls from the banks carries about four beats in
   seven cycles, and no run measures eviction bandwidth.
 - Every bank stands upright: a mirrored bank's M3 pins stand half a track
