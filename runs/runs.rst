@@ -299,9 +299,9 @@ Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps) 
 245  acs_bank    39,417      sign-off PASS        +14.8     0.00      +4.5                 0        6,221 um2  28_loop_order_ring_copies
 246  acs_bank    ECO 1       rectification                                                                     28_loop_order_ring_copies
 247  acs_order   24,368      detailed route                                                                    28_loop_order_ring_copies
-248  acs_bank    ECO 1       rectification, stopped                                                            28_loop_order_ring_copies
+248  acs_bank    ECO 1       rectification stop                                                                28_loop_order_ring_copies
 249  acs_bank    39,417      own checks                                                                        28_loop_order_ring_copies
 250  all         CI          CI FAIL                                                                           28_loop_order_ring_copies
 251  acs_bank    placed      global route         -0.3      0.00      +5.0       0                             28_loop_order_ring_copies
-252  acs_order   RTL         design, bench, mutants                                                            28_loop_order_ring_copies
+252  acs_order   RTL         bench, mutants                                                                    28_loop_order_ring_copies
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================
