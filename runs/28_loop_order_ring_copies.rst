@@ -201,3 +201,18 @@ passes on the new placement, and the bank is laid out again (run 251).
 ECO 1's rectification on the first bank, which had set every changed sink
 right with 101 points and was checking the nets that it reuses, was stopped
 for it (run 248).
+
+With the corrected pin range and the contention run's second round of busy
+flows, which catches a fifth mutant of the order partition (26 of 30, run
+252), CI in a fresh clone of commit ``aa59e7f`` passes every step (run 253):
+
+.. code-block:: text
+
+   ci: 10 passed, 0 failed
+   CI PASS
+
+Not ended at this landing: the order partition's route of twenty passes
+(run 247, 325 violations after its eighth pass), the bank's layout with the
+corrected pin range (run 251, in its detailed route), and from them the
+partitions' whole sign-off, both ECO layouts and the top. The top was not
+started on this RTL.
