@@ -28,14 +28,17 @@ endef
 # the partitions' pins, flow/acs/pin_slew.tcl and flow/acs/pin_route.tcl,
 # a trial that the top's signed-off layout does not take: runs 180 and 181).
 # With argument 11 set, the nets around the detailed route's last markers are
-# routed again (flow/scripts/droute_repair.tcl, the order partition).
+# routed again (flow/scripts/droute_repair.tcl), and with argument 12 the
+# drivers of pins near the slew limit move to a faster threshold as after the
+# hold ECO (flow/eco/slew.tcl); the order partition sets both.
 define detail_route_and_finish
 	$(call openroad_stage,$(1),15_global_route,16_detail_route,$(call level_script,$(1),droute))
 	$(if $(11),$(call openroad_stage,$(1),16_detail_route,16_droute_repair,$(SCRIPTS)/droute_repair.tcl))
 	$(if $(6),$(call openroad_stage,$(1),16_detail_route,16_repeaters,$(6),$(2) $(if $(7),$(CURDIR)/flow/$(1)/close_read.tcl),$(4)))
 	$(if $(5),$(call openroad_stage,$(1),$(if $(6),16_repeaters,16_detail_route),16_eco,$(SCRIPTS)/eco_hold.tcl,$(2),$(4)))
 	$(if $(5),$(call openroad_stage,$(1),16_eco,16_slew,$(CURDIR)/flow/eco/slew.tcl,$(2),$(4)))
-	$(call openroad_stage,$(1),$(if $(5),16_slew,$(if $(11),16_droute_repair,16_detail_route)),16_vt,$(SCRIPTS)/vt_swap.tcl,$(2),$(4))
+	$(if $(12),$(call openroad_stage,$(1),$(if $(11),16_droute_repair,16_detail_route),16_slew,$(CURDIR)/flow/eco/slew.tcl,$(2),$(4)))
+	$(call openroad_stage,$(1),$(if $(or $(5),$(12)),16_slew,$(if $(11),16_droute_repair,16_detail_route)),16_vt,$(SCRIPTS)/vt_swap.tcl,$(2),$(4))
 	$(if $(8),$(call openroad_stage,$(1),16_vt,16_fix,$(8),$(2),$(4)))
 	$(if $(9),$(call openroad_stage,$(1),16_fix,16_pins,$(9),$(2),$(4)))
 	$(if $(10),$(call openroad_stage,$(1),16_pins,16_pins_route,$(10),$(FLOW_BUILD)/$(1)/reports/pin_slew_drc.rpt,$(4) DRC_IN=$(FLOW_BUILD)/$(1)/reports/pin_slew_drc.rpt))
@@ -92,7 +95,7 @@ route-bank: flow-bank
 
 route-order: flow-order
 	$(call clock_and_global_route,acs_order)
-	$(call detail_route_and_finish,acs_order,,,,,,,,,,repair)
+	$(call detail_route_and_finish,acs_order,,,,,,,,,,repair,slew)
 
 # Up to the global route only, where a change is judged before detailed routing
 .PHONY: groute-bank groute-order groute-top
