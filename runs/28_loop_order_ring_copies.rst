@@ -216,3 +216,40 @@ Not ended at this landing: the order partition's route of twenty passes
 corrected pin range (run 251, in its detailed route), and from them the
 partitions' whole sign-off, both ECO layouts and the top. The top was not
 started on this RTL.
+
+The order partition signed off (runs 247 and 254 to 257)
+--------------------------------------------------------
+
+With twenty passes the order partition's route fell to two violations after
+its nineteenth and twentieth passes, and the router's final report came out
+empty, so the stage that routes again around left markers
+(``flow/scripts/droute_repair.tcl``) had nothing to do (run 247). Its whole
+``signoff run --record`` failed on slew alone (run 254):
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 6 pins over; worst u_replay.desc_q[50]$_DFF_P_/D 0.3442 ns (at most 0.32)
+   SIGNOFF FAIL acs_order (not signed off): 26 passed; failed: electrical
+
+The bank's slew stage after its hold ECO (``flow/eco/slew.tcl``) now follows
+the order partition's route too. It took eight drivers of the replay unit's
+descriptor and slot registers from RVT to LVT (run 255), and the whole run
+then passes (run 256), as do the partition's own checks (run 257):
+
+.. code-block:: text
+
+   SIGNOFF PASS acs_order: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   setup_slack_ns 0.003919   hold_slack_ns 0.000696 (FF, both modes)   setup_slack_shift_SS_ns 0.494536
+   port_skew_ns 0.0335   clock_slew_ps 52.6   ir_drop_pct 0.432   power_mw 23.06   mutants 26 of 30
+
+===================  ===========  ===========  ============  ===========
+Order partition      setup (ps)   hold (ps)    slew misses   verdict
+===================  ===========  ===========  ============  ===========
+run 254              +3.9         +0.7         6 pins        FAIL
+run 256              +3.9         +0.7         0             PASS
+===================  ===========  ===========  ============  ===========
+
+ECO 2 on the order partition was started on run 247's database and stopped
+in its rectification when the base took the slew stage. Neither ECO has a
+layout on this RTL, and the top was not started.

@@ -60,26 +60,26 @@ acs_bank_eco,setup_slack_ns,0.013857
 acs_bank_eco,synth_cells,31740
 acs_bank_eco,timed_endpoints,39362
 acs_bank_eco,wire_length_um,438575
-acs_order,bench_cycles,14046
+acs_order,bench_cycles,14395
 acs_order,bench_dispatch_per_kcycle,1000
 acs_order,bench_hit_latency_cycles,9
-acs_order,bench_steady_end_ns,6940.2
-acs_order,bench_steady_start_ns,5529
-acs_order,bench_two_beat_dispatch_per_kcycle,500
+acs_order,bench_steady_end_ns,6908.4
+acs_order,bench_steady_start_ns,5497.2
+acs_order,bench_two_beat_dispatch_per_kcycle,499
 acs_order,bench_workload_bubbles,0
-acs_order,cell_area_um2,3585.97
-acs_order,core_area_um2,9458.57
-acs_order,die_area_um2,10013.3
-acs_order,excepted_endpoints,1184
-acs_order,exceptions,14
-acs_order,hold_slack_ns,0.002486
+acs_order,cell_area_um2,3614.27
+acs_order,core_area_um2,9549.08
+acs_order,die_area_um2,10104.8
+acs_order,excepted_endpoints,6011
+acs_order,exceptions,13
+acs_order,hold_slack_ns,0.000696
 acs_order,max_delays_ns,1.176
 acs_order,period_ns,1.176
-acs_order,power_mw,23.0929
-acs_order,setup_slack_ns,0.008909
-acs_order,synth_cells,22156
-acs_order,timed_endpoints,19844
-acs_order,wire_length_um,170111
+acs_order,power_mw,23.063
+acs_order,setup_slack_ns,0.003919
+acs_order,synth_cells,22501
+acs_order,timed_endpoints,24675
+acs_order,wire_length_um,174535
 acs_order_eco,bench_cycles,14097
 acs_order_eco,bench_dispatch_per_kcycle,1000
 acs_order_eco,bench_hit_latency_cycles,9

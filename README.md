@@ -18,7 +18,8 @@ three places (the bank's tag loop order, the ring nodes' register copies and
 the timing of `scan_en`, [runs/28_loop_order_ring_copies.rst](runs/28_loop_order_ring_copies.rst)).
 The partitions were laid out again on it at commit `813700d` (runs 241 and
 244 to 249), and the bank's figures below come from its layout of run 244
-and the whole `signoff run` on it (run 245). That layout's east group of R
+and the whole `signoff run` on it (run 245), the order partition's from its
+layout of run 255 at commit `44bc0a8` and its whole run (run 256). That layout's east group of R
 and W data pins ran 0.2 um past the channel, which the floorplan check failed
 in CI (run 250); the settings now end that group inside the channel, and the
 bank's layout with them (run 251) had not ended at this landing. The top has not been laid out on this RTL. Its figures come
@@ -34,34 +35,34 @@ whose records give each run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, base revision | SIGNOFF PASS at every level | bank **SIGNOFF PASS** on run 244's layout (27 checks, whole run with `--record`), not yet on the layout that the corrected pin range gives (run 251); order partition **no result yet**: its route of ten passes left 128 violations (run 241), and the route of twenty passes (run 247) had not ended at this landing; top **not laid out on this RTL** (run 171 gave SIGNOFF PASS on run 170's layout of the earlier RTL; the rebuilt top of run 208 failed, run 211) | 245, 241, 247, 171, 211 |
-| Sign-off, ECO revision | SIGNOFF PASS at every level | bank (ECO 1) **no result**: its rectification needed more than 40 points on the new bank (run 246), and the run with 280 points set every changed sink right but was stopped when the bank was laid out again (run 248); order partition (ECO 2) **not run** on this RTL, since it starts from the order partition's routed database; top: no result | 246, 248 |
-| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | bank +14.8 ps; order partition no routed result yet; top of the earlier RTL +21.7 ps | 245, 241, 171 |
-| Hold at FF, routed | >= 0 | bank +4.5 ps in both modes; order partition no routed result yet; top of the earlier RTL +0.4 ps | 245, 241, 171 |
-| Scan shift at 100 MHz with the tester's `scan_en` window | setup and hold in shift mode at SS and FF | bank: shift setup +478.1 ps at SS, hold +4.5 ps at FF, with `scan_en` timed into both clocks from 0.3 to 5.8 ns after the mean arrival; order partition no routed result yet; top: not timed on a layout | 245 |
+| Sign-off, base revision | SIGNOFF PASS at every level | bank **SIGNOFF PASS** on run 244's layout (27 checks, whole run with `--record`), not yet on the layout that the corrected pin range gives (run 251); order partition **SIGNOFF PASS** (27 checks, whole run with `--record`), after a route of twenty passes and a slew stage that took eight drivers one flavour faster (its run before that stage failed only on six pins at 344.2 ps, run 254); top **not laid out on this RTL** (run 171 gave SIGNOFF PASS on run 170's layout of the earlier RTL; the rebuilt top of run 208 failed, run 211) | 245, 254, 256, 171, 211 |
+| Sign-off, ECO revision | SIGNOFF PASS at every level | bank (ECO 1) **no result**: its rectification needed more than 40 points on the new bank (run 246), and the run with 280 points set every changed sink right but was stopped when the bank was laid out again (run 248); order partition (ECO 2) **not run** to its end on this RTL: it was stopped in its rectification when the base took its slew stage; top: no result | 246, 248 |
+| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | bank +14.8 ps; order partition +3.9 ps; top of the earlier RTL +21.7 ps | 245, 256, 171 |
+| Hold at FF, routed | >= 0 | bank +4.5 ps in both modes; order partition +0.7 ps in both modes; top of the earlier RTL +0.4 ps | 245, 256, 171 |
+| Scan shift at 100 MHz with the tester's `scan_en` window | setup and hold in shift mode at SS and FF | bank: shift setup +478.1 ps at SS, hold +4.5 ps at FF, with `scan_en` timed into both clocks from 0.3 to 5.8 ns after the mean arrival; order partition: shift setup +494.5 ps, hold +0.7 ps, the same window; top: not timed on a layout | 245, 256 |
 | Global route | no overflow, setup near met | bank 0, +8.9 ps (run 244) and 0, -0.3 ps with the corrected pin range (run 251); order partition 0, -9.7 ps (flow's readings, with their margins) | 244, 251, 241 |
-| Routing, DRC, LVS | clean | bank (run 244's layout): 0 router violations, 0 DRC markers in the windows checked, LVS clean; order partition 128 violations after ten passes (run 241); top of the earlier RTL clean (run 171) | 245, 241, 171 |
-| Slew, as sign-off reads it | 320 ps data, 60 ps clock pins at TT | bank met (clock pins 34.3 ps); order partition no routed result yet; top of the earlier RTL met (run 171) | 245, 171 |
+| Routing, DRC, LVS | clean | bank (run 244's layout): 0 router violations, 0 DRC markers in the windows checked, LVS clean; order partition: 0 router violations after twenty passes, 0 DRC markers in the windows checked, LVS clean (ten passes had left 128, run 241); top of the earlier RTL clean (run 171) | 245, 256, 171 |
+| Slew, as sign-off reads it | 320 ps data, 60 ps clock pins at TT | bank met (clock pins 34.3 ps); order partition met (clock pins 52.6 ps); top of the earlier RTL met (run 171) | 245, 256, 171 |
 | Slew at the partitions' first cells, flat | 320 ps | **missed** on the earlier RTL's layouts: 2,269 pins over the limit at SS, worst 1,141.8 ps; sign-off reads the partitions through models that have no input slew limit | `make check-flat`, 190 |
-| Port-register skew | per the limits | bank 39.4 ps; order partition no routed result yet; top of the earlier RTL 52.6 ps against 58.8 | 245, 171 |
-| Static IR drop | 3% per rail, shared between levels | bank 0.54%; order partition no routed result yet; top of the earlier RTL 0.84% | 245, 171 |
-| Power at the bench's workload | per the limits | bank 41.4 mW at TT; order partition no routed result yet; top with the earlier partitions 203.7 mW | 245, 171 |
+| Port-register skew | per the limits | bank 39.4 ps; order partition 33.5 ps; top of the earlier RTL 52.6 ps against 58.8 | 245, 256, 171 |
+| Static IR drop | 3% per rail, shared between levels | bank 0.54%; order partition 0.43%; top of the earlier RTL 0.84% | 245, 256, 171 |
+| Power at the bench's workload | per the limits | bank 41.4 mW at TT; order partition 23.1 mW; top with the earlier partitions 203.7 mW | 245, 256, 171 |
 | Sustained dispatch, one-beat releases | 1,000 per 1,000 cycles with no bubble on every seed from 1 to 100 | **met**: 1,000 with no bubble on every seed (23 of 100 lost slots before the tag loop's change) | `make check-workload-seeds`, 214, 223 |
 | Uncontended hit, ingress to dispatch | <= 10 cycles | 9 on every bank | bench, 245 |
 | Two-beat releases | bound of 500 per 1,000 cycles | 499, within the bench's tolerance of 17 events in its window | bench, 245 |
 | Reads right after `ring_rst_n` alone | the core's values | 114 reads at 0 to 20 ring cycles after the fourth edge return the core's values (37 returned zero before), 120 in the ECO revision | bench `test=reset_ring`, 222 |
-| Cells, order partition | <= 40,000 (20,000 planned) | 24,368 placed (run 241) | 241 |
+| Cells, order partition | <= 40,000 (20,000 planned) | 22,501 synthesised, 24,368 placed and routed | 256 |
 | Cells, bank | <= 44,000 (22,000 planned) | 31,726 synthesised, 39,417 placed and routed | 245 |
 | Cells, top's own logic | <= 20,000 (10,000 planned) | 18,747 synthesised on the earlier RTL | 171 |
-| Utilisation at start | bank 46%, order partition 50% | bank 45.8%; order partition no layout check yet | layout check, 249 |
+| Utilisation at start | bank 46%, order partition 50% | bank 45.8%; order partition 49.4% | layout check, 249, 257 |
 | Channels between partitions | <= 12 um | 10.152 um, all four | run 27, layout check |
 | Die | 464.40 x 349.92 um, 4:3, long side east-west | 464.40 x 349.92 um | 171 |
-| SLVT share | <= 35% of cells | bank 0.1% (55 of 39,417); order partition no layout check yet; top of the earlier RTL 2.5% | layout check, 249; 170 |
+| SLVT share | <= 35% of cells | bank 0.1% (55 of 39,417); order partition 0.1% (29 of 24,368); top of the earlier RTL 2.5% | layout check, 249, 257; 170 |
 | Keep-out, north-east | 45 x 45 um, no cells, no M1-M4 | no cell and no M1-M4 shape (earlier RTL's top) | run 27, layout check |
 | Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner, slew within the limit | **missed** on the earlier RTL's layouts: func SS setup -12.9 ps at 2 endpoints, and the slew row above; not run on this RTL | `make check-flat`, 190 |
-| Scan chains | every flop on a chain, shift through every chain | bank 8,710 and 313 flops shifted on its routed database; order partition no routed result yet | `make check-scanshift`, 249 |
+| Scan chains | every flop on a chain, shift through every chain | bank 8,710 and 313 flops shifted on its routed database; order partition 4,469 and 321 | `make check-scanshift`, 249, 257 |
 | ECO 1, bank | equivalent to its patched RTL, at most 2% of cells added or moved, SIGNOFF PASS | no result on this RTL: 101 rectification points set its 238 changed sinks right on run 244's bank, and the run was stopped for the bank's new layout | 246, 248 |
-| ECO 2, order partition | as ECO 1 | not run on this RTL |  |
+| ECO 2, order partition | as ECO 1 | no result on this RTL: stopped in its rectification when the base took its slew stage | 256 |
 
 ## Release 1.0
 
@@ -89,16 +90,24 @@ to 100 (run 223), coverage and the mutant bars, constraints for the
 functional and shift modes with derived port delays and the tester's
 `scan_en` window, the die outline, the scan chains through the whole
 hierarchy, the ECO patches and their tests, which CI now runs on every
-landing (`make ci-eco-function`, `make check-eco-runs`), and the bank's layout on this RTL, which gives **SIGNOFF PASS** in a whole run (run 245) and passes its own checks (run 249).
+landing (`make ci-eco-function`, `make check-eco-runs`), and both partitions'
+layouts on this RTL, which give **SIGNOFF PASS** in a whole run and pass
+their own checks (bank runs 245 and 249, order partition runs 256 and 257),
+the bank's with the pin range that it was built with (below).
 
 Open:
 
+- **The bank's layout with the corrected pin range** (run 251) had not
+  ended at this landing, so the bank that sign-off passed (run 245) is the
+  layout of run 244, whose east R and W data pins stand up to 0.2 um past
+  the channel, and `make` now builds another one.
 - **The top on this checkout's RTL.** It has not been laid out. A rebuild
   from an empty build folder takes longer than one working session on this
   machine: the partitions take about two and a half hours side by side, and
   the top's detailed route and its hold ECO route about 135 minutes each on
   12 threads (runs 199 and 208), after its placement, tree and global
-  route. This session's rebuild reached the bank's sign-off and the order partition's detailed route. The top's last whole run on a rebuilt layout (run
+  route. This session's rebuild reached both partitions' sign-off, with the bank
+laid out again for its pin range. The top's last whole run on a rebuilt layout (run
   211, on run 208's layout of the earlier RTL) failed on the items that
   [signoff/pending](signoff/pending) lists one by one (hold at FF and TT,
   port skew and clock-pin slew at the AXI port registers, three data pins'
@@ -163,11 +172,15 @@ Known weaknesses:
 - The scan_en window rests on the shift mode's constraints and on an
   assertion in the scan shift simulation, which checks the project's own
   shift procedure, not a tester's program.
-- The order partition's detailed route needs more than ten passes on this
-  RTL, and a second stage of ten passes on the routed database follows it
-  (`flow/scripts/droute_repair.tcl`, runs 241 to 243 and 247). The hold ECO route
-  of the bank and the top ends after its passes even with violations left,
-  and nothing routes them again, so a short can reach the GDS (run 211).
+- The order partition's detailed route needed more than ten passes on this
+  RTL (128 violations left after ten, run 241; none after twenty, run 247).
+  The stage that routes the nets around any markers again
+  (`flow/scripts/droute_repair.tcl`) had none to act on, so its rounds have
+  not run on a real layout. The hold ECO route of the bank and the top ends
+  after its passes even with violations left, and nothing routes them
+  again, so a short can reach the GDS (run 211).
+- The order partition's hold margin is thin: +0.7 ps at FF in both modes
+  (run 256).
 - The top's scripted ECO stage (`flow/acs/clock_fix.tcl`) was fitted to one
   route's misses. It finds its targets on the route at hand, but on the
   rebuilt route of run 199 its own route fell only from 1,262 to 1,101
