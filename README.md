@@ -16,13 +16,14 @@ hardened context banks and one hardened order partition, with 24 SRAMs.
 This checkout's RTL differs from the RTL of the top's signed-off layout in
 three places (the bank's tag loop order, the ring nodes' register copies and
 the timing of `scan_en`, [runs/28_loop_order_ring_copies.rst](runs/28_loop_order_ring_copies.rst)).
-The partitions were laid out again on it at commit `813700d` (runs 241 and
-244 to 249), and the bank's figures below come from its layout of run 244
-and the whole `signoff run` on it (run 245), the order partition's from its
-layout of run 255 at commit `44bc0a8` and its whole run (run 256). That layout's east group of R
-and W data pins ran 0.2 um past the channel, which the floorplan check failed
-in CI (run 250); the settings now end that group inside the channel, and the
-bank's layout with them (run 251) had not ended at this landing. The top has not been laid out on this RTL. Its figures come
+The partitions were laid out again on it. The bank's figures below come from
+its layout at commit `813700d` (run 244) and the whole `signoff run` on it
+(run 245). That layout's east group of R and W data pins runs 0.2 um past
+the channel, which the floorplan check failed in CI (run 250). The settings
+now end that group inside the channel, and the bank's layout with them (run
+251) had not ended at this landing. The order partition's figures come from
+its layout at commit `44bc0a8` (run 255) and the whole run on it (run 256).
+The top has not been laid out on this RTL. Its figures come
 from the whole `signoff run --record` (run 171, commit `d8df4df`) on the
 layout of `make route-top` at commit `3c115de` (run 170), built on the
 earlier RTL on a machine that has since been replaced, and are marked so.
@@ -106,8 +107,8 @@ Open:
   machine: the partitions take about two and a half hours side by side, and
   the top's detailed route and its hold ECO route about 135 minutes each on
   12 threads (runs 199 and 208), after its placement, tree and global
-  route. This session's rebuild reached both partitions' sign-off, with the bank
-laid out again for its pin range. The top's last whole run on a rebuilt layout (run
+  route. This session's rebuild reached both partitions' sign-off, with the
+  bank laid out again for its pin range. The top's last whole run on a rebuilt layout (run
   211, on run 208's layout of the earlier RTL) failed on the items that
   [signoff/pending](signoff/pending) lists one by one (hold at FF and TT,
   port skew and clock-pin slew at the AXI port registers, three data pins'
