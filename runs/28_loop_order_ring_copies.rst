@@ -253,3 +253,6 @@ run 256              +3.9         +0.7         0             PASS
 ECO 2 on the order partition was started on run 247's database and stopped
 in its rectification when the base took the slew stage. Neither ECO has a
 layout on this RTL, and the top was not started.
+
+CI in a fresh clone of commit ``b83d9ba``, with the order partition's new
+route stages, passes every step again (run 258, ``ci: 10 passed, 0 failed``).

@@ -61,7 +61,7 @@ stage's, which still reads the port budgets from a register chosen before
 the wires. Run 117 is ``signoff run`` on it, run 122 the same make target
 with the slew swap after the repair, run 123 ``signoff run`` on run 122's
 layout, and run 126 the bank's own checks (scan shift, layout targets, reset
-assertion) on it. Run 118 is the top's function checks on RTL, and run 119 the top placed and routed globally on it; its WNS leaves out ``scan_en``. Run 124 is ECO 1 on run 122's bank, whose route of the ECO's own nets stopped at 596 violations, and run 125 ``signoff run --release`` of the bank. Run 127 is ECO 1 on run 122's bank with every signal net routed again; run 128 is ``signoff run`` on it, stopped after its structure check failed on two allowances that the base had dropped, run 129 the whole run, which failed only on its stale pending row, and run 130 the whole run after that row went. Run 131 is the top placed on the first ingress change (hash at the pins only), which was not routed, and run 132 its function checks. Run 137 is the global route's hold repair on run 119's database with the changed SDC, outside the make targets on two threads. Runs 138, 139 and 144 are ``signoff run --only`` on a copy of run 136's build, run 139's DRC column counting the markers outside the rules that stock blocks break, and run 140 is ``make check-flat`` on the routed levels (its TNS is the setup TNS). Run 142 is the top's reset assertion check on run 136's layout, and run 143 ``signoff run --only lvs`` on it. Run 146 is ``make check-flat-selftest`` and run 147 ``make check-flat`` on the same levels after the fix for unread inputs. Run 141 is ``make route-top`` again with the hold repair on the routed database (its figures are the final stage's), run 150 ``signoff run --only slack,electrical,clocks,levels`` on a copy of its build, and run 151 ``make check-flat`` on it. Runs 148 and 149 are the partitions' whole runs again, on the top's new RTL. Runs 152 and 154 are ``make flow-top`` and ``make groute-top`` on the top's outline, stopped in or after the tree stage (run 154's WNS is the tree stage's, with the flow's margins). Run 153 is ``make eco-order`` on the order partition of run 56, whose figures are the ECO flow's final stage and, in the DRC column, the router's count after its last pass, and run 156 ``signoff run --record`` on it. Run 155 is ``make flow-top`` and ``make groute-top`` again, stopped in the global route's first hold pass (its figures are that stage's before repair), and run 159 the global route again with no hold pass, whose figures are the flow's reading with its margins. Run 160 is ``make route-top`` on run 159's global route, with the repeater stage and the hold repair on the routed database; its figures are the final stage's, in the flow's reading with its margins. Run 161 is the whole ``signoff run --record`` of the top on run 160's layout. Run 162 is ``make check-flat`` on run 160's layout. Run 158 is ``signoff run`` of ECO 1 (run 127's layout, which ``make eco-bank`` found up to date) on the top's new RTL. Runs 175, 176, 182 and 183 are ``signoff run --release``. Run 178 is flat timing in the functional mode at SS only, whose hold is not at FF, and run 179 the flat self-test case of a 100 ps slew limit. Run 180 is a trial of ``flow/acs/pin_slew.tcl`` outside make, stopped after its global route, and run 181 the chain with that stage, whose layout was not kept for sign-off; its cell count is the closure stage's standard cells. Run 184 is the whole ``signoff run`` of the top's ECO revision, stopped at its frozen check, run 186 ``make check-eco-top-unchanged``, run 187 the whole run again, stopped after its mutants failed, and run 188 the bench's directed run on the ECO sources with and without the surviving mutant. Run 189, the whole run again after the bench's new test, was cut off when its machine was shut down, with no result recorded. Run 185 is ``make check-flat-eco`` and run 190 ``make check-flat``, both with the slew check. Run 193 is ``make -j2 route-all`` from the checkout on a new machine, whose figures are the top's global route in the flow's reading, its cell count the top's synthesis with the five partitions; it was stopped in the top's detailed route. Run 196 is ``make eco-order`` and ``make eco-bank`` on the rebuilt partitions, and runs 194, 195, 197 and 198 ``signoff run --release`` on the rebuilt layouts. Runs 200 to 202 are ``signoff run --only mutants`` of the top in both revisions, before and after the bench's new ring test, and run 203 ``--only design,bench`` after it. Runs 204 to 207 are ``signoff run --release`` of the rebuilt partitions, base and ECO revision, with that bench. Run 199 is ``make route-top`` on run 193's global route, which stopped at the ECO stage; its figures are the threshold swap's, in the flow's reading, and its DRC column the hold ECO route's violations. Run 208 is ``make route-top CLOCK_FIX=`` after it, whose figures are the closure stage's in sign-off's reading. Run 209 is ``signoff run --only frozen`` of the ECO revision's top, and run 210 ``make eco-top`` with ``make check-eco-top-unchanged``. Run 211 is the whole ``signoff run`` of the top on run 208's layout, whose DRC column counts its routing check's violations, and run 212 ``make check-flat`` on that layout. Run 213 is ``flow/acs/clock_fix.tcl`` on a copy of run 199's threshold-swap database outside make, stopped after its route's second pass, whose count is in the DRC column. Runs 225 to 233 are bench runs on RTL, the ECO rows covering the ``lock``, ``design`` and ``bench`` groups of all three ECO levels, and runs 232 to 234 ran on a scratch copy of the bench whose ring master left two, no and one idle cycle behind a write. Run 235 is the runs that the ECO bench patches add, started by hand on run 231's builds, and run 236 ``test=ordered`` on the ``eco1`` build of commit ``0754d3c``. Run 237 is ``test=ordered`` again on this landing's ``eco1`` build before the bench change, runs 238 and 239 ``make check-eco-runs`` with the bench compiled at ``-O1`` and then at ``-O0``, and run 240 ``make check-selftest``. Runs 214 to 224 are on RTL: ``make check-workload-seeds`` over seeds 1 to 100 before the tag loop's change (214) and after each version of it (216, 218, and 223 with the other checks of the last version), the bench on the first two versions (215, 217), the bank loop model (219), the ECO levels' function checks (221), the bench's reads after ring resets on the old and new ring node (222), and the order partition's early run on the new shift constraints (224). Run 220 is ``make -j2 handoff-bank handoff-order`` at ``c398d0a``, stopped in the detailed routes for the next RTL change; its figures are the order partition's global route. Run 241 is the same target at ``813700d`` for the order partition, whose figures are its global route's and whose DRC column is its detailed route's count after the tenth pass, and run 244 the bank in the same target, whose figures are its final stage's. Runs 242 and 243 are further routes of run 241's database outside the committed flow, stopped, with the router's last count. Run 245 is the bank's whole ``signoff run --record``, run 246 ``make eco-bank`` stopped in its rectification, and run 249 the bank's own checks (scan shift, layout targets, reset assertion). Run 247 is ``make handoff-order`` with twenty passes in the order partition's detailed route, run 248 ``make eco-bank`` with 280 rectification points, stopped when the bank was laid out again, run 250 CI in a fresh clone of ``1345f07``, run 251 ``make handoff-bank`` with the corrected pin range, whose figures are its global route's, and run 252 the order partition's ``design``, ``bench`` and ``mutants`` groups on the bench with the second round of busy flows. Run 253 is CI in a fresh clone of ``aa59e7f``. Run 254 is the order partition's whole ``signoff run --record`` on run 247's layout, which failed on slew alone, run 255 ``make handoff-order`` with the slew stage after the route, whose figures are its final stage's, run 256 the whole ``signoff run --record`` on it, and run 257 its own checks (scan shift, layout targets, reset assertion).
+assertion) on it. Run 118 is the top's function checks on RTL, and run 119 the top placed and routed globally on it; its WNS leaves out ``scan_en``. Run 124 is ECO 1 on run 122's bank, whose route of the ECO's own nets stopped at 596 violations, and run 125 ``signoff run --release`` of the bank. Run 127 is ECO 1 on run 122's bank with every signal net routed again; run 128 is ``signoff run`` on it, stopped after its structure check failed on two allowances that the base had dropped, run 129 the whole run, which failed only on its stale pending row, and run 130 the whole run after that row went. Run 131 is the top placed on the first ingress change (hash at the pins only), which was not routed, and run 132 its function checks. Run 137 is the global route's hold repair on run 119's database with the changed SDC, outside the make targets on two threads. Runs 138, 139 and 144 are ``signoff run --only`` on a copy of run 136's build, run 139's DRC column counting the markers outside the rules that stock blocks break, and run 140 is ``make check-flat`` on the routed levels (its TNS is the setup TNS). Run 142 is the top's reset assertion check on run 136's layout, and run 143 ``signoff run --only lvs`` on it. Run 146 is ``make check-flat-selftest`` and run 147 ``make check-flat`` on the same levels after the fix for unread inputs. Run 141 is ``make route-top`` again with the hold repair on the routed database (its figures are the final stage's), run 150 ``signoff run --only slack,electrical,clocks,levels`` on a copy of its build, and run 151 ``make check-flat`` on it. Runs 148 and 149 are the partitions' whole runs again, on the top's new RTL. Runs 152 and 154 are ``make flow-top`` and ``make groute-top`` on the top's outline, stopped in or after the tree stage (run 154's WNS is the tree stage's, with the flow's margins). Run 153 is ``make eco-order`` on the order partition of run 56, whose figures are the ECO flow's final stage and, in the DRC column, the router's count after its last pass, and run 156 ``signoff run --record`` on it. Run 155 is ``make flow-top`` and ``make groute-top`` again, stopped in the global route's first hold pass (its figures are that stage's before repair), and run 159 the global route again with no hold pass, whose figures are the flow's reading with its margins. Run 160 is ``make route-top`` on run 159's global route, with the repeater stage and the hold repair on the routed database; its figures are the final stage's, in the flow's reading with its margins. Run 161 is the whole ``signoff run --record`` of the top on run 160's layout. Run 162 is ``make check-flat`` on run 160's layout. Run 158 is ``signoff run`` of ECO 1 (run 127's layout, which ``make eco-bank`` found up to date) on the top's new RTL. Runs 175, 176, 182 and 183 are ``signoff run --release``. Run 178 is flat timing in the functional mode at SS only, whose hold is not at FF, and run 179 the flat self-test case of a 100 ps slew limit. Run 180 is a trial of ``flow/acs/pin_slew.tcl`` outside make, stopped after its global route, and run 181 the chain with that stage, whose layout was not kept for sign-off; its cell count is the closure stage's standard cells. Run 184 is the whole ``signoff run`` of the top's ECO revision, stopped at its frozen check, run 186 ``make check-eco-top-unchanged``, run 187 the whole run again, stopped after its mutants failed, and run 188 the bench's directed run on the ECO sources with and without the surviving mutant. Run 189, the whole run again after the bench's new test, was cut off when its machine was shut down, with no result recorded. Run 185 is ``make check-flat-eco`` and run 190 ``make check-flat``, both with the slew check. Run 193 is ``make -j2 route-all`` from the checkout on a new machine, whose figures are the top's global route in the flow's reading, its cell count the top's synthesis with the five partitions; it was stopped in the top's detailed route. Run 196 is ``make eco-order`` and ``make eco-bank`` on the rebuilt partitions, and runs 194, 195, 197 and 198 ``signoff run --release`` on the rebuilt layouts. Runs 200 to 202 are ``signoff run --only mutants`` of the top in both revisions, before and after the bench's new ring test, and run 203 ``--only design,bench`` after it. Runs 204 to 207 are ``signoff run --release`` of the rebuilt partitions, base and ECO revision, with that bench. Run 199 is ``make route-top`` on run 193's global route, which stopped at the ECO stage; its figures are the threshold swap's, in the flow's reading, and its DRC column the hold ECO route's violations. Run 208 is ``make route-top CLOCK_FIX=`` after it, whose figures are the closure stage's in sign-off's reading. Run 209 is ``signoff run --only frozen`` of the ECO revision's top, and run 210 ``make eco-top`` with ``make check-eco-top-unchanged``. Run 211 is the whole ``signoff run`` of the top on run 208's layout, whose DRC column counts its routing check's violations, and run 212 ``make check-flat`` on that layout. Run 213 is ``flow/acs/clock_fix.tcl`` on a copy of run 199's threshold-swap database outside make, stopped after its route's second pass, whose count is in the DRC column. Runs 225 to 233 are bench runs on RTL, the ECO rows covering the ``lock``, ``design`` and ``bench`` groups of all three ECO levels, and runs 232 to 234 ran on a scratch copy of the bench whose ring master left two, no and one idle cycle behind a write. Run 235 is the runs that the ECO bench patches add, started by hand on run 231's builds, and run 236 ``test=ordered`` on the ``eco1`` build of commit ``0754d3c``. Run 237 is ``test=ordered`` again on this landing's ``eco1`` build before the bench change, runs 238 and 239 ``make check-eco-runs`` with the bench compiled at ``-O1`` and then at ``-O0``, and run 240 ``make check-selftest``. Runs 214 to 224 are on RTL: ``make check-workload-seeds`` over seeds 1 to 100 before the tag loop's change (214) and after each version of it (216, 218, and 223 with the other checks of the last version), the bench on the first two versions (215, 217), the bank loop model (219), the ECO levels' function checks (221), the bench's reads after ring resets on the old and new ring node (222), and the order partition's early run on the new shift constraints (224). Run 220 is ``make -j2 handoff-bank handoff-order`` at ``c398d0a``, stopped in the detailed routes for the next RTL change; its figures are the order partition's global route. Run 241 is the same target at ``813700d`` for the order partition, whose figures are its global route's and whose DRC column is its detailed route's count after the tenth pass, and run 244 the bank in the same target, whose figures are its final stage's. Runs 242 and 243 are further routes of run 241's database outside the committed flow, stopped, with the router's last count. Run 245 is the bank's whole ``signoff run --record``, run 246 ``make eco-bank`` stopped in its rectification, and run 249 the bank's own checks (scan shift, layout targets, reset assertion). Run 247 is ``make handoff-order`` with twenty passes in the order partition's detailed route, run 248 ``make eco-bank`` with 280 rectification points, stopped when the bank was laid out again, run 250 CI in a fresh clone of ``1345f07``, run 251 ``make handoff-bank`` with the corrected pin range, whose figures are its global route's, and run 252 the order partition's ``design``, ``bench`` and ``mutants`` groups on the bench with the second round of busy flows. Run 253 is CI in a fresh clone of ``aa59e7f``. Run 254 is the order partition's whole ``signoff run --record`` on run 247's layout, which failed on slew alone, run 255 ``make handoff-order`` with the slew stage after the route, whose figures are its final stage's, run 256 the whole ``signoff run --record`` on it, and run 257 its own checks (scan shift, layout targets, reset assertion). Run 258 is CI in a fresh clone of ``b83d9ba``.
 
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================
 Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Cell area  Record
@@ -309,4 +309,5 @@ Run  Level       Cells       Stage reached        WNS (ps)  TNS (ns)  Hold (ps) 
 255  acs_order   24,368      hand-off views       +0.4      0.00      +0.4       0         0                   28_loop_order_ring_copies
 256  acs_order   24,368      sign-off PASS        +3.9      0.00      +0.7                 0        3,614 um2  28_loop_order_ring_copies
 257  acs_order   24,368      own checks                                                                        28_loop_order_ring_copies
+258  all         CI          CI PASS                                                                           28_loop_order_ring_copies
 ===  ==========  ==========  ===================  ========  ========  =========  ========  =======  =========  =============================
