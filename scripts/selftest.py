@@ -91,6 +91,12 @@ ECO_SELFTESTS = [
      [r"no database net for port urgent"]),
     ("no point allowed", ECO_CASE, ["--points", "0"], 1,
      [r"FAIL, 0 rectification points leave sinks wrong"]),
+    # One logic under the names of two synthesis runs: numbered registers that
+    # swap their numbers, an array named by element and bit against its flat
+    # bit, and a digit that differs in the cell suffix. Nothing changed, so
+    # no point is needed.
+    ("names of another synthesis run", [f"{CASES}/eco_cones_names_base.v", f"{CASES}/eco_cones_names_eco.v"],
+     ["--points", "0"], 0, [r"^changed sinks: 0$", r"^rectification points: 0$", r"^registers: 7 .* 7 matched, 0 new$"]),
 ]
 
 

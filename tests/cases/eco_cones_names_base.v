@@ -1,0 +1,32 @@
+// Register names of one logic as one synthesis run gives them: numbered names, an array by element and bit, a cell suffix with a digit
+module toy_names (clk, x, y, e, oa, ob, oc, orr);
+  input clk;
+  input x;
+  input y;
+  input e;
+  output oa;
+  output ob;
+  output [3:0] oc;
+  output orr;
+  wire da, db, qa, qb, dr, qr;
+  wire [3:0] dc;
+  wire [3:0] qc;
+  AND2x2_ASAP7_75t_R u_da (.A(x), .B(y), .Y(da));
+  OR2x2_ASAP7_75t_R u_db (.A(x), .B(y), .Y(db));
+  XOR2xp5_ASAP7_75t_R u_dc0 (.A(x), .B(qc[1]), .Y(dc[0]));
+  XOR2xp5_ASAP7_75t_R u_dc1 (.A(y), .B(qc[2]), .Y(dc[1]));
+  AND2x2_ASAP7_75t_R u_dc2 (.A(x), .B(qc[3]), .Y(dc[2]));
+  OR2x2_ASAP7_75t_R u_dc3 (.A(y), .B(qc[0]), .Y(dc[3]));
+  NAND2xp5_ASAP7_75t_R u_dr (.A(x), .B(e), .Y(dr));
+  DFFHQNx1_ASAP7_75t_R _7_ (.CLK(clk), .D(da), .QN(qa));
+  DFFHQNx1_ASAP7_75t_R _8_ (.CLK(clk), .D(db), .QN(qb));
+  DFFHQNx1_ASAP7_75t_R \grants[0][0]$_SDFF_PP0_  (.CLK(clk), .D(dc[0]), .QN(qc[0]));
+  DFFHQNx1_ASAP7_75t_R \grants[0][1]$_SDFF_PP0_  (.CLK(clk), .D(dc[1]), .QN(qc[1]));
+  DFFHQNx1_ASAP7_75t_R \grants[1][0]$_SDFF_PP0_  (.CLK(clk), .D(dc[2]), .QN(qc[2]));
+  DFFHQNx1_ASAP7_75t_R \grants[1][1]$_SDFF_PP0_  (.CLK(clk), .D(dc[3]), .QN(qc[3]));
+  DFFHQNx1_ASAP7_75t_R \mirror[3]$_SDFFE_PP0P_  (.CLK(clk), .D(dr), .QN(qr));
+  assign oa = qa;
+  assign ob = qb;
+  assign oc = qc;
+  assign orr = qr;
+endmodule
