@@ -31,6 +31,9 @@ endef
 # routed again (flow/scripts/droute_repair.tcl), and with argument 12 the
 # drivers of pins near the slew limit move to a faster threshold as after the
 # hold ECO (flow/eco/slew.tcl); the order partition sets both.
+# With argument 13 set, the drivers of clock pins near the 60 ps clock slew
+# at TT move to a faster threshold after the threshold swap
+# (flow/scripts/clock_slew.tcl); the bank sets it.
 define detail_route_and_finish
 	$(call openroad_stage,$(1),15_global_route,16_detail_route,$(call level_script,$(1),droute))
 	$(if $(11),$(call openroad_stage,$(1),16_detail_route,16_droute_repair,$(SCRIPTS)/droute_repair.tcl))
@@ -39,11 +42,12 @@ define detail_route_and_finish
 	$(if $(5),$(call openroad_stage,$(1),16_eco,16_slew,$(CURDIR)/flow/eco/slew.tcl,$(2),$(4)))
 	$(if $(12),$(call openroad_stage,$(1),$(if $(11),16_droute_repair,16_detail_route),16_slew,$(CURDIR)/flow/eco/slew.tcl,$(2),$(4)))
 	$(call openroad_stage,$(1),$(if $(or $(5),$(12)),16_slew,$(if $(11),16_droute_repair,16_detail_route)),16_vt,$(SCRIPTS)/vt_swap.tcl,$(2),$(4))
+	$(if $(13),$(call openroad_stage,$(1),16_vt,16_clock_slew,$(SCRIPTS)/clock_slew.tcl,$(2),$(4) CORNERS=typical))
 	$(if $(8),$(call openroad_stage,$(1),16_vt,16_fix,$(8),$(2),$(4)))
 	$(if $(9),$(call openroad_stage,$(1),16_fix,16_pins,$(9),$(2),$(4)))
 	$(if $(10),$(call openroad_stage,$(1),16_pins,16_pins_route,$(10),$(FLOW_BUILD)/$(1)/reports/pin_slew_drc.rpt,$(4) DRC_IN=$(FLOW_BUILD)/$(1)/reports/pin_slew_drc.rpt))
 	$(if $(7),$(call openroad_stage,$(1),$(if $(10),16_pins_route,$(if $(9),16_pins,$(if $(8),16_fix,16_vt))),16_close,$(7),$(2) $(CURDIR)/flow/$(1)/close_read.tcl $(CURDIR)/constraints/$(1)_shift.sdc,$(4) SIGNOFF_MODE=1 CORNERS=slow))
-	$(call openroad_stage,$(1),$(if $(7),16_close,16_vt),17_final,$(SCRIPTS)/finish.tcl,$(2),$(4))
+	$(call openroad_stage,$(1),$(if $(7),16_close,$(if $(13),16_clock_slew,16_vt)),17_final,$(SCRIPTS)/finish.tcl,$(2),$(4))
 	$(STAGE) --dir $(FLOW_BUILD)/$(1) --stage 18_gds --after 17_final \
 	  --inputs $(SCRIPTS)/gds.sh $(SCRIPTS)/merge_gds.py $(CURDIR)/flow/$(1)/settings.tcl $(3) \
 	  --outputs $(FLOW_BUILD)/$(1)/$(1).gds \
@@ -91,7 +95,7 @@ endef
 # -13.6 ps on the detailed route's wires (runs 100 and 109).
 route-bank: flow-bank
 	$(call clock_and_global_route,acs_bank)
-	$(call detail_route_and_finish,acs_bank,,,,eco)
+	$(call detail_route_and_finish,acs_bank,,,,eco,,,,,,,,clock)
 
 route-order: flow-order
 	$(call clock_and_global_route,acs_order)
