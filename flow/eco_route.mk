@@ -54,7 +54,9 @@ ECO_POINTS_acs_order = 120
 ECO_POINTS_acs_bank = 280
 
 # The change on a copy of the routed database, its route, a threshold swap
-# on the slew that the route leaves, then the final stage of the base flow
+# on the slew that the route leaves, a threshold swap one flavour slower on
+# the drivers of endpoints that it leaves short of hold at FF (hold.tcl),
+# then the final stage of the base flow
 # (fill, DEF, parasitics, timing) and the GDS. Argument 2 lists more
 # inputs, argument 3 the folder where a top finds its blocks' views, and
 # argument 4 the blocks' GDS that a top's merges. With argument 5 set, every
@@ -89,10 +91,16 @@ define eco_layout
 	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) ODB_IN=$(ECO_FLOW)/$(1)/16_slew.odb ODB_OUT=$(ECO_FLOW)/$(1)/16_vt.odb \
 	    FLOW_BUILD=$(or $(3),$(ECO_FLOW)) \
 	  -- $(OPENROAD_RUN) $(SCRIPTS)/vt_swap.tcl)
-	$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 17_final --after $(if $(5),16_vt,16_slew) \
+	$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 16_hold --after $(if $(5),16_vt,16_slew) \
+	  --inputs $(CURDIR)/flow/eco/hold.tcl $(COMMON) $(CURDIR)/flow/$(1)/settings.tcl $(call flow_sdc,$(1)) $(2) \
+	  --outputs $(ECO_FLOW)/$(1)/16_hold.odb \
+	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) ODB_IN=$(ECO_FLOW)/$(1)/$(if $(5),16_vt,16_slew).odb ODB_OUT=$(ECO_FLOW)/$(1)/16_hold.odb \
+	    FLOW_BUILD=$(or $(3),$(ECO_FLOW)) \
+	  -- $(OPENROAD_RUN) $(CURDIR)/flow/eco/hold.tcl
+	$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 17_final --after 16_hold \
 	  --inputs $(SCRIPTS)/finish.tcl $(COMMON) $(CURDIR)/flow/$(1)/settings.tcl $(call flow_sdc,$(1)) $(2) \
 	  --outputs $(ECO_FLOW)/$(1)/17_final.odb \
-	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) ODB_IN=$(ECO_FLOW)/$(1)/$(if $(5),16_vt,16_slew).odb ODB_OUT=$(ECO_FLOW)/$(1)/17_final.odb \
+	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) ODB_IN=$(ECO_FLOW)/$(1)/16_hold.odb ODB_OUT=$(ECO_FLOW)/$(1)/17_final.odb \
 	    FLOW_BUILD=$(or $(3),$(ECO_FLOW)) \
 	  -- $(OPENROAD_RUN) $(SCRIPTS)/finish.tcl
 	$(call eco_gds,$(1),$(4))

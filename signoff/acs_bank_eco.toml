@@ -21,20 +21,20 @@ start = "$base/acs_bank/17_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "after netlist freeze only the ECO's cells and nets change; floorplan, pins and clock tree stay as routed"
 
-# At most 2% of the base database's 39,663 placed cells (fill, taps and
-# memories aside; run 123) are added or moved: 793.
+# At most 2% of the base database's 38,692 placed cells (fill, taps and
+# memories aside; run 270) are added or moved: 773.
 [[goal]]
 figure = "cells_added"
-max = 793
+max = 773
 
 [[goal]]
 figure = "cells_moved"
-max = 793
+max = 773
 
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_moved"
-max = 793
+max = 773
 
 [[mode]]
 name = "func"
