@@ -63,6 +63,7 @@ module acs_ring_node #(
   logic             mirror_stall;
   logic             mirror_arrived;
   logic [7:0][31:0] mirror_values;
+  logic [7:0]       mirror_read;
   logic             core_reset_sync;
   logic [7:0]       allowed_sync;
 
@@ -242,11 +243,17 @@ module acs_ring_node #(
   // A ring reset alone keeps the copies and their updates, so a read right
   // after it returns the core's values. While this side sees the core in
   // reset, the copies hold the registers' reset values instead, which also
-  // leaves none unknown after power-up. A mirror sent before the core reset
-  // and arriving during it is dropped.
+  // leaves none unknown after power-up. The copy that a read is sending waits
+  // for the read's end like a mirror does, so the read returns the value from
+  // before the reset whole. A mirror sent before the core reset and arriving
+  // during it is dropped.
+  for (genvar index = 0; index < 8; index++) begin : g_mirror_read
+    assign mirror_read[index] = packet_targeted & ~packet_write & (packet_index == 4'(index));
+  end
+
   always_ff @(posedge ring_clk) begin
     for (int index = 0; index < 8; index++) begin
-      if (core_reset_sync)
+      if (core_reset_sync & ~mirror_read[index])
         mirror_values[index] <= RESET_VALUES[32*index +: 32];
       else if (mirror_arrived & mirror_valid & (mirror_index == 3'(index)))
         mirror_values[index] <= mirror_value;
