@@ -110,6 +110,7 @@ module acs_bank
   logic                    release_way;
   logic [SET_BITS-1:0]     release_set;
   logic                    release_merge;
+  logic                    release_pair;
   logic                    release_issue;
   logic                    release_done;
   logic                    merging;
@@ -260,6 +261,7 @@ module acs_bank
     .candidate_way   (release_way),
     .candidate_set   (release_set),
     .candidate_merge (release_merge),
+    .candidate_pair  (release_pair),
     .issue           (release_issue),
     .done            (release_done),
     .merging         (merging),
@@ -290,6 +292,7 @@ module acs_bank
     .release_way         (release_way),
     .release_set         (release_set),
     .release_merge       (release_merge),
+    .release_pair        (release_pair),
     .release_issue       (release_issue),
     .release_done        (release_done),
     .merging             (merging),

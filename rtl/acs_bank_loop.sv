@@ -41,6 +41,7 @@ module acs_bank_loop
   input  logic                                  release_way,
   input  logic [SET_BITS-1:0]                   release_set,
   input  logic                                  release_merge,
+  input  logic                                  release_pair,
   output logic                                  release_issue,
   output logic                                  release_done,
   output logic                                  merging,
@@ -139,6 +140,7 @@ module acs_bank_loop
   logic                        head_held;
   logic                        replay_turn;
   logic                        event_first;
+  logic                        release_first;
   logic                        select_fill;
   logic                        select_release;
   logic                        select_replay;
@@ -263,8 +265,15 @@ module acs_bank_loop
   // replay that has waited behind EVENT_PLACES events in a row goes next, and
   // a held event waits behind both until it goes, so that neither starves.
   // Releases and replays take turns when both wait.
+  //
+  // A release of two beats goes ahead of the event and of a waiting replay. It
+  // holds two release places, and the top lowers rel_ready while any bank has
+  // fewer than two free, so making it wait costs the release port beats. Such
+  // releases reach a bank at most every other cycle, so they never hold the
+  // next event the way a burst of one-beat releases would.
   assign others_ready = (release_valid & list_spare) | (replay_count != '0);
-  assign event_first = (event_run != EVENT_COUNT_BITS'(EVENT_PLACES)) & ~head_held;
+  assign release_first = release_valid & list_spare & release_pair;
+  assign event_first = (event_run != EVENT_COUNT_BITS'(EVENT_PLACES)) & ~head_held & ~release_first;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -292,7 +301,7 @@ module acs_bank_loop
   // selection by priority
   assign select_fill = init_done_pin & complete_any & ~merge_next & list_spare;
   assign select_event = init_done_pin & ~select_fill & event_available & ~merge_next & (event_first | ~others_ready);
-  assign select_release = init_done_pin & ~select_fill & ~select_event & release_valid & ~merge_next & list_spare & ~(replay_turn & (replay_count != '0));
+  assign select_release = init_done_pin & ~select_fill & ~select_event & release_valid & ~merge_next & list_spare & ~(replay_turn & (replay_count != '0) & ~release_first);
   assign select_replay = init_done_pin & ~select_fill & ~select_event & ~select_release & (replay_count != '0) & ~merge_next;
   assign select_any = select_fill | select_release | select_replay | select_event;
 

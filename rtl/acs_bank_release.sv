@@ -28,6 +28,7 @@ module acs_bank_release
   output logic                    candidate_way,
   output logic [SET_BITS-1:0]     candidate_set,
   output logic                    candidate_merge,
+  output logic                    candidate_pair,
   input  logic                    issue,
   input  logic                    done,
 
@@ -140,6 +141,7 @@ module acs_bank_release
   assign candidate_way = first_way;
   assign candidate_set = first_set;
   assign candidate_merge = first_written | (~first_last & second_written);
+  assign candidate_pair = candidate_valid & ~first_last;
 
   // Only one release is ever issued and not yet freed, and a new one is issued
   // at the earliest at the edge that frees the previous one.
