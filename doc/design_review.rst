@@ -762,9 +762,12 @@ those documents. The cases below are the reviewer's, with what followed.
        under the old order, with no margin, and a release that meets an event
        now waits a cycle.
      - medium
-     - None yet. The two-beat workload still gives 500 per 1,000 cycles, its
-       bound, but the places in use were not measured again.
-     - ``test=two_beat`` (run 223); not measured
+     - A release of two beats goes ahead of the ingress event, because under
+       the new order the specification's two-beat workload gave 596 to 600
+       dispatches in its window instead of 600. With that rule the places in
+       use were measured again on a copy with 16 (specification, "Releases"),
+       and eight still hold ``rel_ready`` steady.
+     - ``test=two_beat`` on seeds 1 to 100 (run 283), places (run 285)
    * - L8
      - The first partition window (0.5 to 5.5 ns) was derived from the
        tester's window at the pin, while the top's shift mode counts from its

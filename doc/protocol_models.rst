@@ -78,6 +78,9 @@ completion, ingress event, then a release or a replay arrival in turns, with
 the release or replay next once two events in a row, the event buffer's
 places, have gone ahead of it, and a held event behind both) from the
 registers as they stood at the start of the cycle, and writes the regfile.
+The model has no beats, so in each cycle a waiting release may or may not
+count as one of two beats, which goes ahead of the event and the replay. The
+switch ``PAIRS_FIRST`` set to false leaves that rule out.
 The switch ``EVENTS_FIRST`` set to false gives the earlier order, releases
 and replays ahead of ingress events. The regfile returns
 the old word when it is read and written at the same edge, and the loop takes
@@ -134,16 +137,19 @@ messages_list_no_credits           3       204         0 s     list channel over
 messages_read_before_b             3       4,773       0 s     context differs from memory, as expected
 messages_want_level                3       11,313      0 s     places left reserved, or deadlock, as expected
 messages_failed_way_claimed        3       537         0 s     waiter of another slot cleared, as expected
-bank_loop                          4       37,521      9 s     pass
-bank_loop_list_place               3       5,619       1 s     pass
+bank_loop                          4       37,649      17 s    pass
+bank_loop_list_place               3       5,635       2 s     pass
 bank_loop_no_bypass                3       19          0 s     stale tag word, as expected
-bank_loop_one_merge_bubble         3       1,649       0 s     context differs from the line, as expected
-bank_loop_no_cancel                3       1,772       0 s     order error, as expected
-bank_loop_credit_no_retry          3       1,269       0 s     deadlock, as expected
+bank_loop_one_merge_bubble         3       2,216       1 s     context differs from the line, as expected
+bank_loop_no_cancel                3       1,795       0 s     order error, as expected
+bank_loop_credit_no_retry          3       617         0 s     deadlock, as expected
 bank_loop_release_first            3       7,737       2 s     pass, with the earlier order
 =================================  ======  ==========  ======  ==============================================
 
-The state counts of the runs that stop at an error vary from run to run,
+The bank loop rows are from run 286, on the two-beat rule while layout runs
+shared the machine. The message model has no such rule and was not run again
+for it. The state counts of
+the runs that stop at an error vary from run to run,
 because the four threads reach the error in a different order. Generating and
 compiling the verifiers takes about two minutes more for the whole target.
 

@@ -142,7 +142,12 @@ of them and a few releases that come back together do not hold the bank's next
 dispatch. Two rules keep them from waiting without end. Once four events in a
 row (``EVENT_PLACES``) have gone ahead of a waiting release or replay arrival,
 the release or replay goes next. A held event waits behind both until it has
-gone. For example, an event and the release of its flow's holder that reach
+gone. A release of two beats is the exception and goes ahead of the ingress
+event and of a waiting replay arrival. It holds two of the bank's release
+places, and ``rel_ready`` falls while a bank has fewer than two free (see
+"Releases"), so each cycle that it waits can cost the release port a beat.
+Two-beat releases reach a bank at most every other cycle, so they cannot hold
+its next event the way a burst of one-beat releases can. For example, an event and the release of its flow's holder that reach
 the loop together are taken event first, so the event finds the lock and is
 deferred, and the release then passes the lock to it. An operation decided in
 cycle N puts its line RAM address at edge N+1. A release with a non-zero mask
@@ -209,24 +214,29 @@ to one event every two cycles.
 
 Each bank has ``RELEASE_PLACES`` (eight) release beat places. The number comes
 from the places in use that the top counts for a bank, which are the beats
-passed on whose ``rls_credit`` has not come back. The testbench's two workloads
-were run on a copy of the RTL with 16 places, so that the count never held
-``rel_ready`` low, and the most places in use in any bank were:
+passed on whose ``rls_credit`` has not come back. The sustained workload (see
+"Sustained workload") with one-beat and with two-beat releases was run on a
+copy of the RTL with 16 places, so that the count never held ``rel_ready``
+low, and the most places in use in any bank from the lead-in to the end of
+the measured stretch were:
 
-==================================  ======  ==============  ===================
-Workload                            In use  With the beat   Places for a steady
-                                            passed on in    ``rel_ready``
-                                            that cycle
-==================================  ======  ==============  ===================
-one-beat releases, seeds 1 and 2    3       4               6
-two-beat releases, seeds 1 to 3     5       6               8
-==================================  ======  ==============  ===================
+====================================  ======  ==============  ===================
+Workload                              In use  With the beat   Places for a steady
+                                              passed on in    ``rel_ready``
+                                              that cycle
+====================================  ======  ==============  ===================
+one-beat releases, seeds 1 to 20      3       3               5
+two-beat releases, seeds 1 to 20      5       6               8
+====================================  ======  ==============  ===================
 
 ``rel_ready`` is high only while every bank keeps two free places after the beat
 passed on in the current cycle (see "Top"), so the places needed are two more
-than the third column, and the two-beat workload sets eight. With seven places,
-on the same copy, the two-beat workload gave 490 and 491 events per 1,000
-cycles instead of 500, while the one-beat workload kept 1,000. The tests that
+than the third column, and the two-beat workload sets eight. The two-beat
+workload needs eight only because its releases go ahead of ingress events in
+the tag loop. While they waited behind events like one-beat releases, eight
+places gave 596 to 600 dispatches in the 1,200-cycle window instead of 600,
+and with seven places under the earlier order (releases always first) the
+two-beat workload gave 490 and 491 events per 1,000 cycles. The tests that
 stall one bank on purpose fill more of its places (up to 13 of 16 in
 ``test=contention`` and 15 in ``test=credits``). There ``rel_ready`` falls and
 the cluster waits, as the release handshake allows.
@@ -519,6 +529,11 @@ The rate is met when every seed gives 1,000 dispatches per 1,000 cycles with no
 bubble and ingress takes an event in every cycle of the window. The figure of a
 single seed does not show it, because a lost slot depends on how the releases
 of the seed fall on the banks.
+
+The same workload with every release of two beats is bound by the release
+port to one event every two cycles. It must give exactly 600 dispatches in the
+window (500 per 1,000 cycles, ``two_beat_dispatch_per_kcycle``) on every seed
+from 1 to 100, because a beat that the port refuses is never made up later.
 
 Resets
 ------

@@ -16,6 +16,7 @@ const
   CANCEL_BEHIND_HELD : true;
   CREDIT_RETRIES_HELD : true;
   EVENTS_FIRST : true;
+  PAIRS_FIRST : true;
 
 type
   EventId : 0..EVENTS-1;
@@ -486,9 +487,10 @@ end;
 
 -- One clock edge. The parameters are what the rest of the chip does in this
 -- cycle: a new event, a fill return, a list operation taken, a replay sent, a
--- dispatch grant and a release.
+-- dispatch grant and a release. The model has no beats, so whether the
+-- waiting release has two (pair) is free in every cycle.
 ruleset arrive : 0..FLOWS; fillBack : boolean; listTaken : boolean; replaySend : boolean;
-        grant : boolean; release : 0..EVENTS; mask : boolean do
+        grant : boolean; release : 0..EVENTS; mask : boolean; pair : boolean do
   rule "clock"
     (arrive < FLOWS -> (nextEvent < EVENTS & BufferedCount() < BUFFER_PLACES)) &
     (fillBack -> exists f : Entry do fillBusy[f] & !fillReturned[f] endexists) &
@@ -507,6 +509,7 @@ ruleset arrive : 0..FLOWS; fillBack : boolean; listTaken : boolean; replaySend :
     next : Op;
     cand : EventCount;
     othersReady : boolean;
+    pairFirst : boolean;
     e : EventId;
   begin
     -- next operation, chosen from the registers as they stand at the start of the cycle
@@ -525,10 +528,12 @@ ruleset arrive : 0..FLOWS; fillBack : boolean; listTaken : boolean; replaySend :
         endif;
       endfor;
       -- An ingress event goes ahead of a release or replay until it is held or
-      -- BUFFER_PLACES events in a row have gone ahead of them.
+      -- BUFFER_PLACES events in a row have gone ahead of them. A release of two
+      -- beats goes ahead of both.
       othersReady := (releaseEvent < EVENTS & decide.kind != Release) |
                      (replayArrived & decide.kind != ReplayIn);
-      if next.kind = Idle & EVENTS_FIRST & !held & eventRun < BUFFER_PLACES then
+      pairFirst := PAIRS_FIRST & pair & releaseEvent < EVENTS & decide.kind != Release;
+      if next.kind = Idle & EVENTS_FIRST & !held & eventRun < BUFFER_PLACES & !pairFirst then
         cand := NextToIssue();
         if cand < EVENTS then
           next.kind := Ingress;
@@ -540,7 +545,7 @@ ruleset arrive : 0..FLOWS; fillBack : boolean; listTaken : boolean; replaySend :
       endif;
       -- Releases and replays take turns when both wait.
       if next.kind = Idle & releaseEvent < EVENTS & decide.kind != Release &
-         !(EVENTS_FIRST & replayNext & replayArrived & decide.kind != ReplayIn) then
+         !(EVENTS_FIRST & replayNext & replayArrived & decide.kind != ReplayIn & !pairFirst) then
         next.kind := Release;
         next.event := releaseEvent;
         for w : Way do
