@@ -19,7 +19,8 @@ gds = "$eco/acs_bank/acs_bank.gds"
 [frozen]
 start = "$base/acs_bank/17_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "after netlist freeze only the ECO's cells and nets change; floorplan, pins and clock tree stay as routed"
+except = ["u_context.stage_passed*"]
+reason = "after netlist freeze only the ECO's cells and nets change; floorplan, pins and clock tree stay as routed, except for one new flop with no spare of its kind (the spares are flops with a reset and an enable), the pass stage of the context queue, which sits on the clock leaf of its nearest flop"
 
 # At most 2% of the base database's 38,692 placed cells (fill, taps and
 # memories aside; run 270) are added or moved: 773.

@@ -1,6 +1,6 @@
 --- a/rtl/acs_bank.sv
 +++ b/rtl/acs_bank.sv
-@@ -168,6 +168,7 @@
+@@ -169,6 +169,7 @@
    logic                 enter_way;
    logic [SET_BITS-1:0]  enter_set;
    logic                 enter_failed;
@@ -8,7 +8,7 @@
    logic                 event_decided;
    logic                 hit_take;
    logic                 hit_blocked;
-@@ -338,6 +339,7 @@
+@@ -341,6 +342,7 @@
      .enter_way           (enter_way),
      .enter_set           (enter_set),
      .enter_failed        (enter_failed),
@@ -16,7 +16,7 @@
      .event_decided       (event_decided),
      .hit_take            (hit_take),
      .hit_blocked         (hit_blocked),
-@@ -448,6 +450,7 @@
+@@ -451,6 +453,7 @@
      .enter_way     (enter_way),
      .enter_set     (enter_set),
      .enter_failed  (enter_failed),
@@ -98,7 +98,7 @@
    // the ready list, and a place is reserved only against that count. rpl_want
 --- a/rtl/acs_bank_loop.sv
 +++ b/rtl/acs_bank_loop.sv
-@@ -92,6 +92,7 @@
+@@ -93,6 +93,7 @@
    output logic                                  enter_way,
    output logic [SET_BITS-1:0]                   enter_set,
    output logic                                  enter_failed,
@@ -106,7 +106,7 @@
    output logic                                  event_decided,
    output logic                                  hit_take,
    output logic                                  hit_blocked,
-@@ -177,6 +178,8 @@
+@@ -184,6 +185,8 @@
    logic [WAYS-1:0]              match_last;
    logic [WAYS-1:0]              match;
    logic [WAYS-1:0]              free;
@@ -115,7 +115,7 @@
    logic [TAG_BITS-1:0]          op_tag;
    logic                         ordered_read;
    logic                         event_valid;
-@@ -339,17 +342,20 @@
+@@ -384,17 +387,20 @@
      assign tag[index] = way_word[index][WAY_TAG_LSB +: TAG_BITS];
      assign slot[index] = way_word[index][WAY_SLOT_LSB +: SLOT_BITS];
      assign match[index] = bypass ? match_last[index] : match_read[index];
@@ -139,7 +139,7 @@
    assign hit_waiter = |(match & waiter);
    assign hit_slot = match[1] ? slot[1] : slot[0];
  
-@@ -393,8 +399,8 @@
+@@ -438,8 +444,8 @@
        if (op_event) begin
          if (event_miss & (victim_way == 1'(index)))
            updated = claim_word;
@@ -150,7 +150,7 @@
          else if (match[index])
            updated = {way_word[index][WAY_BITS-1:SLOT_BITS] | WAITER[WAY_BITS-1:SLOT_BITS], waiter[index] ? slot[index] : slot_free};
        end else if (op_way == 1'(index)) begin
-@@ -428,6 +434,7 @@
+@@ -473,6 +479,7 @@
    assign enter_way = op_event ? hit_way : op_way;
    assign enter_set = op_set;
    assign enter_failed = op_replay & check_failed;
