@@ -75,13 +75,14 @@ check-reset-assertion-selftest:
 	  echo "RESET SELFTEST FAIL: exit $$status, $$unreached of 7 groups unreached"; exit 1; \
 	fi
 
-# Sustained workload over seeds 1 to 100, each seed a run of its own. Sign-off
-# runs the bench's configured seed alone, because its bench already has the
-# twelve runs that it allows.
+# Sustained workloads, one-beat and two-beat releases, over seeds 1 to 100,
+# each seed a run of its own. Sign-off runs the bench's configured seed alone,
+# because its bench already has the twelve runs that it allows.
 WORKLOAD_SEEDS ?= 1-100
+WORKLOAD_TESTS ?= workload,two_beat
 WORKLOAD_JOBS ?= 3
 
 .PHONY: check-workload-seeds
 
 check-workload-seeds:
-	$(CHECKS_PYTHON) scripts/workload/workload_seeds.py --seeds $(WORKLOAD_SEEDS) --jobs $(WORKLOAD_JOBS) --build $(CHECKS_BUILD)/workload_seeds
+	$(CHECKS_PYTHON) scripts/workload/workload_seeds.py --seeds $(WORKLOAD_SEEDS) --tests $(WORKLOAD_TESTS) --jobs $(WORKLOAD_JOBS) --build $(CHECKS_BUILD)/workload_seeds

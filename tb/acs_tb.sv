@@ -739,9 +739,9 @@ module acs_tb;
   // sustained workload over 128 flows in distinct sets, four banks in turn
   task automatic test_workload(input bit two_beat);
     logic [31:0] flows [128];
-    int window = two_beat ? 2000 : 1200;
-    int lead = two_beat ? 400 : 2000;
-    int tail = two_beat ? 400 : 800;
+    int window = 1200;
+    int lead = 2000;
+    int tail = 800;
     longint start_count;
     longint window_count;
     longint taken_start;
@@ -754,7 +754,7 @@ module acs_tb;
     int rate;
     int latency;
     int worst = 0;
-    configure(9'(random_next(random_state)), random_base(), two_beat ? 16 : 64);
+    configure(9'(random_next(random_state)), random_base(), 64);
     u_memory.latency_min = 10;
     u_memory.latency_max = 40;
     u_cluster.delay_min = 1;
@@ -781,6 +781,8 @@ module acs_tb;
     start_watching();
     wait_dispatched(start_count + lead, 4 * lead, "lead-in of the workload");
 
+    // Every release takes two cycles at the release port, so the window holds exactly half as many
+    // dispatches as cycles. One more or one fewer is a miss.
     if (two_beat) begin
       start_count = u_scoreboard.dispatched;
       window_start = $realtime;
@@ -789,9 +791,11 @@ module acs_tb;
       if (u_queue.waiting() == 0)
         fail("the queue manager ran dry inside the measuring window");
       rate = int'(window_count * 1000 / window);
+      $display("two-beat window: %0d dispatches in %0d cycles", window_count, window);
       $display("FIGURE two_beat_dispatch_per_kcycle %0d", rate);
-      if (rate < 500 - 1000 * 17 / window || rate > 500 + 1000 * 17 / window)
-        missed = {missed, $sformatf(" two-beat releases gave %0d dispatches per kcycle against the bound of 500;", rate)};
+      if (window_count != window / 2)
+        missed = {missed, $sformatf(" two-beat releases gave %0d dispatches in the %0d cycles after the lead-in, not %0d;",
+                                    window_count, window, window / 2)};
     end else begin
 
       // window, then the rest of the stretch while the queue manager still offers events
@@ -1866,6 +1870,81 @@ module acs_tb;
     random_traffic(flows, 600);
     drain(20000, "traffic after rst_n");
     check_registers("after the resets");
+    reads_across_core_reset();
+  endtask
+
+  // Reads of CONTEXT_BASE_LOW whose data bytes leave node 0 while rst_n alone is low. The ring copy
+  // may show the value from before the reset or the reset value, and an answer with bytes of both is
+  // a failure. Each read starts from a power-up, so that no enable write is made.
+  //
+  // The pins move half a core cycle after a core edge. At the 1.176 ns period that instant never
+  // meets an edge of either clock, so no model samples a pin in the step in which it changes.
+  task automatic reads_across_core_reset();
+    logic [31:0] written = 32'h99A7_7340;
+    logic [31:0] value;
+    longint sent;
+    realtime taken;
+    real delay_ns;
+    real fall_ns;
+    int length;
+    int kept = 0;
+    int cleared = 0;
+    int torn = 0;
+
+    // The reads take about 190,000 cycles, most of them waiting for the ring copy, so the watchdog moves on.
+    watchdog_cycles = cycle + 400000;
+    u_ring.gap_percent = 0;
+    u_ring.data_gap = 0;
+    for (int read = 0; read < 60; read++) begin
+
+      // both resets at their minimum length, then the base written and left to reach the ring copy
+      @(posedge clk);
+      #(period_ns / 2.0);
+      rst_n = 0;
+      ring_rst_n = 0;
+      #(4.0 * RING_PERIOD_NS);
+      rst_n = 1;
+      ring_rst_n = 1;
+      wait_ring_cycles(8);
+      ring_write(NODE_TOP, CONTEXT_BASE_LOW, written);
+      wait_ring_cycles(300);
+      ring_read(NODE_TOP, CONTEXT_BASE_LOW, value);
+      if (value != written)
+        fail($sformatf("CONTEXT_BASE_LOW reads %h 300 ring cycles after a write of %h", value, written));
+
+      // rst_n falls 1 to 6 ring cycles after the command byte is taken and stays low 4 to 27 cycles
+      delay_ns = RING_PERIOD_NS * (1.0 + 5.0 * real'(read) / 60.0);
+      length = 4 + (7 * read) % 24;
+      sent = u_ring.ring_cycle;
+      fork
+        ring_read(NODE_TOP, CONTEXT_BASE_LOW, value);
+        begin
+          while (u_ring.first_byte_cycle <= sent)
+            @(posedge ring_clk);
+          @(posedge ring_clk);
+          taken = $realtime;
+          #(delay_ns);
+          @(posedge clk);
+          #(period_ns / 2.0);
+          fall_ns = $realtime - taken;
+          rst_n = 0;
+          #(real'(length) * period_ns);
+          rst_n = 1;
+        end
+      join
+
+      if (value == written) begin
+        kept++;
+      end else if (value == 0) begin
+        cleared++;
+      end else begin
+        torn++;
+        fail($sformatf("read of CONTEXT_BASE_LOW with rst_n low from %0.2f ns after its command byte for %0d cycles gave %h, neither %h nor the reset value",
+                       fall_ns, length, value, written));
+      end
+    end
+    $display("%0d reads of CONTEXT_BASE_LOW across rst_n alone: %0d before the reset, %0d reset values, %0d torn",
+             kept + cleared + torn, kept, cleared, torn);
   endtask
 
   // ring_rst_n alone: the core keeps running, and a write crossing into the core lands whole or not at all

@@ -92,7 +92,7 @@ index af3266a..359c021 100644
      acs = model(credits=0)
      flows = [acs.flow_in(bank, 4, 1) for bank in range(4)]
 diff --git a/tb/acs_tb.sv b/tb/acs_tb.sv
-index a1cf64f..ec8400f 100644
+index 5fc03dd..2637e5a 100644
 --- a/tb/acs_tb.sv
 +++ b/tb/acs_tb.sv
 @@ -354,6 +354,30 @@ module acs_tb;
@@ -432,7 +432,7 @@ index a1cf64f..ec8400f 100644
      for (int index = 0; index < lead + window + tail; index++)
        send(flows[index % 128]);
      watched = '{{NODE_TOP, EVENTS_IN}, {NODE_TOP, EVENTS_OUT}, {bank_node(0), HITS}, {bank_node(1), HITS},
-@@ -836,6 +1145,14 @@ module acs_tb;
+@@ -840,6 +1149,14 @@ module acs_tb;
      $display("%0d counter reads while counting", watched_reads);
      drain(8000, "workload");
  
@@ -447,7 +447,7 @@ index a1cf64f..ec8400f 100644
      // uncontended hits, twice on each bank
      for (int index = 0; index < 8; index++) begin
        measure_hit(flows[index], latency);
-@@ -2054,6 +2371,7 @@ module acs_tb;
+@@ -2139,6 +2456,7 @@ module acs_tb;
    initial begin
      void'($value$plusargs("test=%s", test));
      void'($value$plusargs("seed=%d", run_seed));
@@ -455,7 +455,7 @@ index a1cf64f..ec8400f 100644
      random_state = mix(64'(run_seed) ^ 64'h5A17_0000);
      u_memory.random_state = mix(random_state ^ 1);
      u_queue.random_state = mix(random_state ^ 2);
-@@ -2079,6 +2397,8 @@ module acs_tb;
+@@ -2164,6 +2482,8 @@ module acs_tb;
        "contention": test_contention();
        "ring": test_ring();
        "errors": test_errors();

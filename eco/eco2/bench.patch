@@ -147,7 +147,7 @@ index af3266a..5ffcd7b 100644
 +    assert acs.dispatched[-1].desc == probe
 +
 diff --git a/tb/acs_tb.sv b/tb/acs_tb.sv
-index f7a221b..2347fd3 100644
+index 5fc03dd..cad17bc 100644
 --- a/tb/acs_tb.sv
 +++ b/tb/acs_tb.sv
 @@ -260,6 +260,16 @@ module acs_tb;
@@ -167,7 +167,7 @@ index f7a221b..2347fd3 100644
    // ring batch
    logic [7:0] batch_address [64];
    logic [31:0] batch_value [64];
-@@ -441,6 +451,7 @@ module acs_tb;
+@@ -467,6 +477,7 @@ module acs_tb;
    endtask
  
    task automatic configure(input logic [8:0] seed, input logic [39:0] base, input int credits);
@@ -175,7 +175,7 @@ index f7a221b..2347fd3 100644
      poll(NODE_TOP, TOP_STATUS, 32'h3, 32'h2, 1000, "initialisation after reset");
      current_seed = seed;
      current_base = base;
-@@ -453,6 +464,8 @@ module acs_tb;
+@@ -479,6 +490,8 @@ module acs_tb;
      u_scoreboard.enable_sent = 1;
      ring_write(NODE_TOP, CONTROL, 32'h1);
      poll(NODE_TOP, TOP_STATUS, 32'h3, 32'h3, 300, "enable");
@@ -184,7 +184,7 @@ index f7a221b..2347fd3 100644
    endtask
  
    function automatic logic [39:0] random_base();
-@@ -528,6 +541,8 @@ module acs_tb;
+@@ -554,6 +567,8 @@ module acs_tb;
      replays = batch_value[39];
      if (appends != replays)
        problems = {problems, $sformatf(" APPENDS %0d but REPLAYS %0d;", appends, replays)};
@@ -193,7 +193,7 @@ index f7a221b..2347fd3 100644
      if (32'(hits_total) + appends != 32'(u_scoreboard.accepted))
        problems = {problems, $sformatf(" HITS %0d and APPENDS %0d do not add up to the %0d events taken;", hits_total,
                                        appends, u_scoreboard.accepted)};
-@@ -544,7 +559,7 @@ module acs_tb;
+@@ -570,7 +585,7 @@ module acs_tb;
      for (int bank = 0; bank < 4; bank++)
        for (int register = 0; register < 7; register++)
          batch_address[batch_size++] = {bank_node(bank), 4'(register)};
@@ -202,7 +202,7 @@ index f7a221b..2347fd3 100644
        batch_address[batch_size++] = {NODE_ORDER, 4'(register)};
      forever begin
        read_batch();
-@@ -1514,6 +1529,435 @@ module acs_tb;
+@@ -1569,6 +1584,435 @@ module acs_tb;
      check_registers("after saturated credits");
    endtask
  
@@ -638,7 +638,7 @@ index f7a221b..2347fd3 100644
    // random traffic over a few sets, so that ways are contended and victims evicted
    function automatic void random_flows(ref logic [31:0] flows [$], input int sets, input int per_set);
      flows.delete();
-@@ -1969,6 +2413,7 @@ module acs_tb;
+@@ -2099,6 +2543,7 @@ module acs_tb;
  
      // bring-up, fifty events, then an idle core
      configure(9'h112, random_base(), 77);
@@ -646,7 +646,7 @@ index f7a221b..2347fd3 100644
      random_flows(flows, 4, 3);
      random_traffic(flows, 50);
      drain(20000, "fifty events ahead of the reads after ring_rst_n");
-@@ -1984,7 +2429,7 @@ module acs_tb;
+@@ -2114,7 +2559,7 @@ module acs_tb;
          addresses.push_back({NODE_TOP, 4'(register)});
        for (int register = 0; register < 7; register++)
          addresses.push_back({bank_node(step % 4), 4'(register)});
@@ -655,7 +655,7 @@ index f7a221b..2347fd3 100644
          addresses.push_back({NODE_ORDER, 4'(register)});
        u_ring.idle_after_reset = offsets[step];
        foreach (addresses[index]) begin
-@@ -2037,6 +2482,9 @@ module acs_tb;
+@@ -2167,6 +2612,9 @@ module acs_tb;
        "random": test_random();
        "reset_core": test_reset_core();
        "reset_ring": test_reset_ring();
