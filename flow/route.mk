@@ -33,7 +33,9 @@ endef
 # hold ECO (flow/eco/slew.tcl); the order partition sets both.
 # With argument 13 set, the drivers of clock pins near the 60 ps clock slew
 # at TT move to a faster threshold after the threshold swap
-# (flow/scripts/clock_slew.tcl); the bank sets it.
+# (flow/scripts/clock_slew.tcl); the bank sets it. With argument 14 set, the
+# drivers of endpoints short of hold at FF move one flavour slower as in the
+# ECO flow (flow/eco/hold.tcl); the order partition sets it.
 define detail_route_and_finish
 	$(call openroad_stage,$(1),15_global_route,16_detail_route,$(call level_script,$(1),droute))
 	$(if $(11),$(call openroad_stage,$(1),16_detail_route,16_droute_repair,$(SCRIPTS)/droute_repair.tcl))
@@ -47,7 +49,8 @@ define detail_route_and_finish
 	$(if $(9),$(call openroad_stage,$(1),16_fix,16_pins,$(9),$(2),$(4)))
 	$(if $(10),$(call openroad_stage,$(1),16_pins,16_pins_route,$(10),$(FLOW_BUILD)/$(1)/reports/pin_slew_drc.rpt,$(4) DRC_IN=$(FLOW_BUILD)/$(1)/reports/pin_slew_drc.rpt))
 	$(if $(7),$(call openroad_stage,$(1),$(if $(10),16_pins_route,$(if $(9),16_pins,$(if $(8),16_fix,16_vt))),16_close,$(7),$(2) $(CURDIR)/flow/$(1)/close_read.tcl $(CURDIR)/constraints/$(1)_shift.sdc,$(4) SIGNOFF_MODE=1 CORNERS=slow))
-	$(call openroad_stage,$(1),$(if $(7),16_close,$(if $(13),16_clock_slew,16_vt)),17_final,$(SCRIPTS)/finish.tcl,$(2),$(4))
+	$(if $(14),$(call openroad_stage,$(1),$(if $(13),16_clock_slew,16_vt),16_hold,$(CURDIR)/flow/eco/hold.tcl,$(2),$(4)))
+	$(call openroad_stage,$(1),$(if $(7),16_close,$(if $(14),16_hold,$(if $(13),16_clock_slew,16_vt))),17_final,$(SCRIPTS)/finish.tcl,$(2),$(4))
 	$(STAGE) --dir $(FLOW_BUILD)/$(1) --stage 18_gds --after 17_final \
 	  --inputs $(SCRIPTS)/gds.sh $(SCRIPTS)/merge_gds.py $(CURDIR)/flow/$(1)/settings.tcl $(3) \
 	  --outputs $(FLOW_BUILD)/$(1)/$(1).gds \
@@ -97,9 +100,14 @@ route-bank: flow-bank
 	$(call clock_and_global_route,acs_bank)
 	$(call detail_route_and_finish,acs_bank,,,,eco,,,,,,,,clock)
 
+# The order partition's port budgets at SS count from a register whose clock
+# comes 14.5 ps earlier in sign-off's reading than in the flow's, and run 291
+# missed by 12.0 ps at three rpl_desc outputs with +2.5 ps in the flow's
+# reading, so its threshold swap keeps 25 ps of setup. The same run left four
+# scan links short of hold at FF by up to 3.1 ps, which the hold stage takes.
 route-order: flow-order
 	$(call clock_and_global_route,acs_order)
-	$(call detail_route_and_finish,acs_order,,,,,,,,,,repair,slew)
+	$(call detail_route_and_finish,acs_order,,,VT_SWAP_TARGET_PS=25,,,,,,,repair,slew,,hold)
 
 # Up to the global route only, where a change is judged before detailed routing
 .PHONY: groute-bank groute-order groute-top

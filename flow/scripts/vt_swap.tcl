@@ -42,6 +42,13 @@ set vt_swap_slvt_share 0.30
 set vt_swap_hold_margin 20
 set vt_swap_passes 6
 set vt_swap_paths 3000
+
+# A level whose port budgets sign-off counts from another register than the
+# flow's reading does asks for setup slack to spare (VT_SWAP_TARGET_PS).
+set vt_swap_target 0
+if {[info exists ::env(VT_SWAP_TARGET_PS)]} {
+  set vt_swap_target $::env(VT_SWAP_TARGET_PS)
+}
 unset_dont_use [get_lib_cells -quiet */*_ASAP7_75t_SL]
 set slvt_limit [expr {int($vt_swap_slvt_share * $standard_cells)}]
 puts "vt_swap: $standard_cells standard cells, $slvt_cells SLVT, at most $slvt_limit"
@@ -51,7 +58,7 @@ set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
 set swaps 0
 set swapped {}
 for {set pass 1} {$pass <= $vt_swap_passes} {incr pass} {
-  set path_ends [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+  set path_ends [find_timing_paths -path_delay max -corner slow -slack_max $vt_swap_target \
     -group_path_count $vt_swap_paths -endpoint_path_count 1 -sort_by_slack]
   if {![llength $path_ends]} {
     break
