@@ -97,6 +97,10 @@ ECO_SELFTESTS = [
     # no point is needed.
     ("names of another synthesis run", [f"{CASES}/eco_cones_names_base.v", f"{CASES}/eco_cones_names_eco.v"],
      ["--points", "0"], 0, [r"^changed sinks: 0$", r"^rectification points: 0$", r"^registers: 7 .* 7 matched, 0 new$"]),
+    # Two registers on one input, of which each run keeps another by name
+    # (list[1] against bank[0]). They pair off, so again nothing changed.
+    ("twin registers under other names", [f"{CASES}/eco_cones_twins_base.v", f"{CASES}/eco_cones_twins_eco.v"],
+     ["--points", "0"], 0, [r"^changed sinks: 0$", r"^registers: 3 .* 3 matched, 0 new$"]),
 ]
 
 
