@@ -1,6 +1,6 @@
-# Hold that the ECO's route leaves short at FF. The cell that drives each
-# short endpoint moves one threshold flavour slower (SLVT to LVT, LVT to RVT)
-# where the setup slack at SS through its output keeps eco_hold_setup_keep:
+# Hold that the ECO's route leaves short at FF. The cell nearest each short
+# endpoint on its path moves one threshold flavour slower (SLVT to LVT, LVT to
+# RVT) where the setup slack at SS through its output keeps eco_hold_setup_keep:
 # the flavours share footprint and pins, so no wire changes. ECO 2 on the
 # order partition of run 255 left one scan link at -0.2 ps at FF in sign-off
 # (run 273), where the base had +0.7 ps.
@@ -29,41 +29,55 @@ proc hold_ends {target} {
     -group_path_count $::eco_hold_paths -endpoint_path_count 1 -sort_by_slack]
 }
 
-# Endpoints first: a swap retimes the design and frees the path ends found.
+# Endpoints first, each with the cell outputs along its path, nearest first:
+# a swap retimes the design and frees the path ends found.
 set before {}
 foreach path_end [hold_ends $eco_hold_target] {
-  lappend before [list [$path_end pin] [expr {[$path_end slack] * 1e12}]]
+  set outputs {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+      set outputs [linsert $outputs 0 [get_full_name $pin]]
+    }
+  }
+  lappend before [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}] $outputs]
 }
 puts "eco_hold: [llength $before] endpoints under $eco_hold_target ps of hold at FF"
+
+# The nearest cell on the path that has a slower flavour and keeps its setup
+# moves. An RVT driver (a hold buffer, say) has none, so the cell ahead of it
+# takes the delay instead.
 set swapped {}
 foreach entry $before {
-  lassign $entry pin slack
-  set endpoint [get_full_name $pin]
-  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  if {[llength $driver] != 1} {
-    puts "eco_hold: $endpoint at [format %.2f $slack] ps has no single driver"
-    continue
+  lassign $entry endpoint slack outputs
+  set done 0
+  foreach pin_name $outputs {
+    set driver [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+    set cell [get_cells -of_objects $driver]
+    set name [[sta::sta_to_db_inst $cell] getName]
+    if {$name in [lmap done_entry $swapped {lindex $done_entry 0}]} {
+      set done 1
+      break
+    }
+    set master_name [get_property $cell ref_name]
+    set new_name [string map $slower $master_name]
+    if {$new_name eq $master_name || [$db findMaster $new_name] eq "NULL"} {
+      continue
+    }
+    # get_property gives the SDC's unit (ps), a path end's slack seconds
+    set setup [get_property $driver slack_max]
+    if {$setup < $eco_hold_setup_keep} {
+      continue
+    }
+    replace_cell $cell $new_name
+    lappend swapped [list $name $new_name]
+    puts "eco_hold: $endpoint at [format %.2f $slack] ps, $name becomes $new_name (setup [format %.1f $setup] ps before)"
+    set done 1
+    break
   }
-  set cell [get_cells -of_objects $driver]
-  set name [[sta::sta_to_db_inst $cell] getName]
-  if {$name in [lmap done $swapped {lindex $done 0}]} {
-    continue
+  if {!$done} {
+    puts "eco_hold: $endpoint at [format %.2f $slack] ps, no cell on its path can move slower"
   }
-  # get_property gives the SDC's unit (ps), a path end's slack seconds
-  set setup [get_property $driver slack_max]
-  set master_name [get_property $cell ref_name]
-  set new_name [string map $slower $master_name]
-  if {$new_name eq $master_name || [$db findMaster $new_name] eq "NULL"} {
-    puts "eco_hold: $endpoint at [format %.2f $slack] ps, driver $name ($master_name) has no slower flavour"
-    continue
-  }
-  if {$setup < $eco_hold_setup_keep} {
-    puts "eco_hold: $endpoint at [format %.2f $slack] ps, driver $name keeps only [format %.1f $setup] ps of setup"
-    continue
-  }
-  replace_cell $cell $new_name
-  lappend swapped [list $name $new_name]
-  puts "eco_hold: $endpoint at [format %.2f $slack] ps, driver $name becomes $new_name (setup [format %.1f $setup] ps before)"
 }
 
 set after [hold_ends 0.0]
