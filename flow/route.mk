@@ -1,10 +1,13 @@
 # Clock tree, routing, GDS and hand-off views of a level, after its detailed placement
 
 # Clock tree and global route, where overflow and setup are judged.
-# Argument 2 lists the partitions' views that a top's timing reads.
+# Argument 2 lists the partitions' views that a top's timing reads. With
+# argument 4 set, registers that the tree left on branch nets move to the
+# nearest leaf net (flow/scripts/clock_sinks.tcl); the bank sets it.
 define clock_and_global_route
 	$(call openroad_stage,$(1),12_detail_place,14_cts,$(call level_script,$(1),cts),$(2),$(3))
-	$(call openroad_stage,$(1),14_cts,15_global_route,$(call level_script,$(1),groute),$(2),$(3))
+	$(if $(4),$(call openroad_stage,$(1),14_cts,14_sinks,$(SCRIPTS)/clock_sinks.tcl,$(2),$(3)))
+	$(call openroad_stage,$(1),$(if $(4),14_sinks,14_cts),15_global_route,$(call level_script,$(1),groute),$(2),$(3))
 endef
 
 # Detailed route, the threshold swap by slack, fill and the final database
@@ -97,7 +100,7 @@ endef
 # long branch wires, and hold at FF moved from -1.9 ps at global route to
 # -13.6 ps on the detailed route's wires (runs 100 and 109).
 route-bank: flow-bank
-	$(call clock_and_global_route,acs_bank)
+	$(call clock_and_global_route,acs_bank,,,sinks)
 	$(call detail_route_and_finish,acs_bank,,,,eco,,,,,,,,clock)
 
 # The order partition's port budgets at SS count from a register whose clock
@@ -112,7 +115,7 @@ route-order: flow-order
 # Up to the global route only, where a change is judged before detailed routing
 .PHONY: groute-bank groute-order groute-top
 groute-bank: flow-bank
-	$(call clock_and_global_route,acs_bank)
+	$(call clock_and_global_route,acs_bank,,,sinks)
 
 groute-order: flow-order
 	$(call clock_and_global_route,acs_order)
