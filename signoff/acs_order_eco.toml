@@ -21,8 +21,8 @@ start = "$base/acs_order/17_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_registers.threshold[*", "u_registers.u_node.held_data[8]*", "u_registers.u_node.held_data[9]*",
           "u_registers.u_node.mirror_value[*", "u_registers.u_node.write_data[8]*", "u_registers.u_node.write_data[9]*",
-          "eco2_39474_", "eco2_39475_"]
-reason = "new flops where no spare flop stands within 20 um, each on the clock leaf of its nearest flop: the replay threshold, the ring node's wider write, held and mirror bits, and two ring_clk registers of the ring node that synthesis numbers itself in the new netlist, which the patch names eco2_39474_ and eco2_39475_. Every base register keeps its name"
+          "eco2_*"]
+reason = "new flops where no spare flop stands within 20 um, each on the clock leaf of its nearest flop: the replay threshold, the ring node's wider write, held and mirror bits, and two ring_clk registers of the ring node that synthesis numbers itself in the new netlist, which the patch names with the prefix eco2_ and a number that each synthesis run gives afresh. Every base register keeps its name"
 
 # At most 2% of the base database's 24,368 placed cells (run 255; fill, taps
 # and memories aside) are added or moved: 487.

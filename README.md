@@ -14,21 +14,21 @@ hardened context banks and one hardened order partition, with 24 SRAMs.
 ## Targets and results
 
 This checkout's RTL differs from the RTL of the top's signed-off layout in
-three places (the bank's tag loop order, the ring nodes' register copies and
-the timing of `scan_en`, [runs/28_loop_order_ring_copies.rst](runs/28_loop_order_ring_copies.rst)).
-The partitions were laid out again on it. The bank's figures below come from
-its layout at commit `813700d` (run 244) and the whole `signoff run` on it
-(run 245). That layout's east group of R and W data pins runs 0.2 um past
-the channel, which the floorplan check failed in CI (run 250). The settings
-now end that group inside the channel, and the bank's layout with them (run
-251) had not ended at this landing. The order partition's figures come from
-its layout at commit `44bc0a8` (run 255) and the whole run on it (run 256).
-The top has not been laid out on this RTL. Its figures come
-from the whole `signoff run --record` (run 171, commit `d8df4df`) on the
-layout of `make route-top` at commit `3c115de` (run 170), built on the
-earlier RTL on a machine that has since been replaced, and are marked so.
-Function figures come from the bench on this checkout's RTL (runs 223 and
-later), and the sustained rate over seeds from `make check-workload-seeds`.
+the bank's tag loop order, the ring nodes' register copies and the timing of
+`scan_en` ([runs/28_loop_order_ring_copies.rst](runs/28_loop_order_ring_copies.rst)),
+and in the two mends of [runs/32_torn_read_two_beat.rst](runs/32_torn_read_two_beat.rst)
+(two-beat releases ahead of ingress events, and a read that keeps its copy
+through `rst_n`). Both partitions were laid out again on it at commit
+`bbe8e88`: the bank in run 284 with its whole `signoff run --record`
+in run 298, and the order partition in run 295 with its whole run in run
+297. The order partition's ECO revision is run 296, with its whole run in run
+304. The bank's ECO revision has no layout on this RTL (run 299 was
+stopped in its patch generation when the bank's base was laid out again).
+The top has not been laid out on this RTL. Its figures come from the whole `signoff run --record` (run 171, commit
+`d8df4df`) on the layout of `make route-top` at commit `3c115de` (run 170),
+built on the earlier RTL on a machine that has since been replaced, and are
+marked so. Function figures come from the bench on this checkout's RTL, and
+the sustained rates over seeds from `make check-workload-seeds` (run 287).
 Routed figures are from `signoff run` in both modes with extracted
 parasitics, setup at SS (0.63 V, 100 C) and hold at FF, with 35 ps of setup
 uncertainty and 5% derates. Every run is in [runs/runs.rst](runs/runs.rst),
@@ -36,34 +36,35 @@ whose records give each run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, base revision | SIGNOFF PASS at every level | bank **SIGNOFF PASS** on run 244's layout (27 checks, whole run with `--record`), not yet on the layout that the corrected pin range gives (run 251); order partition **SIGNOFF PASS** (27 checks, whole run with `--record`), after a route of twenty passes and a slew stage that took eight drivers one flavour faster (its run before that stage failed only on six pins at 344.2 ps, run 254); top **not laid out on this RTL** (run 171 gave SIGNOFF PASS on run 170's layout of the earlier RTL; the rebuilt top of run 208 failed, run 211) | 245, 254, 256, 171, 211 |
-| Sign-off, ECO revision | SIGNOFF PASS at every level | bank (ECO 1) **no result**: its rectification needed more than 40 points on the new bank (run 246), and the run with 280 points set every changed sink right but was stopped when the bank was laid out again (run 248); order partition (ECO 2) **not run** to its end on this RTL: it was stopped in its rectification when the base took its slew stage; top: no result | 246, 248 |
-| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | bank +14.8 ps; order partition +3.9 ps; top of the earlier RTL +21.7 ps | 245, 256, 171 |
-| Hold at FF, routed | >= 0 | bank +4.5 ps in both modes; order partition +0.7 ps in both modes; top of the earlier RTL +0.4 ps | 245, 256, 171 |
-| Scan shift at 100 MHz with the tester's `scan_en` window | setup and hold in shift mode at SS and FF | bank: shift setup +478.1 ps at SS, hold +4.5 ps at FF, with `scan_en` timed into both clocks from 0.3 to 5.8 ns after the mean arrival; order partition: shift setup +494.5 ps, hold +0.7 ps, the same window; top: not timed on a layout | 245, 256 |
-| Global route | no overflow, setup near met | bank 0, +8.9 ps (run 244) and 0, -0.3 ps with the corrected pin range (run 251); order partition 0, -9.7 ps (flow's readings, with their margins) | 244, 251, 241 |
-| Routing, DRC, LVS | clean | bank (run 244's layout): 0 router violations, 0 DRC markers in the windows checked, LVS clean; order partition: 0 router violations after twenty passes, 0 DRC markers in the windows checked, LVS clean (ten passes had left 128, run 241); top of the earlier RTL clean (run 171) | 245, 256, 171 |
-| Slew, as sign-off reads it | 320 ps data, 60 ps clock pins at TT | bank met (clock pins 34.3 ps); order partition met (clock pins 52.6 ps); top of the earlier RTL met (run 171) | 245, 256, 171 |
+| Sign-off, base revision | SIGNOFF PASS at every level | bank **SIGNOFF FAIL** on one clock pin alone (26 of 27 checks passed): a register that the clock tree left on a branch net takes 84.5 ps at TT against 60, and the stage that moves such registers to a leaf net (`flow/scripts/clock_sinks.tcl`) is in the flow at this commit, with the bank laid out again on it (run 302) after this landing's figures; order partition **SIGNOFF PASS** (27 checks, whole run with `--record`), after a threshold swap that keeps 25 ps of setup and a hold stage on its routed database (its run before them failed on three port budgets and four hold endpoints, run 291); top **not laid out on this RTL** (run 171 gave SIGNOFF PASS on run 170's layout of the earlier RTL; the rebuilt top of run 208 failed, run 211) | 298, 297, 171, 211 |
+| Sign-off, ECO revision | SIGNOFF PASS at every level | bank (ECO 1) **no result** on this RTL (run 299 stopped); order partition (ECO 2) **SIGNOFF PASS** (29 checks, whole run with `--record`); top: no result | 299, 304 |
+| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | bank +14.4 ps; order partition +12.1 ps; top of the earlier RTL +21.7 ps | 298, 297, 171 |
+| Hold at FF, routed | >= 0 | bank +4.6 ps in both modes; order partition +3.4 ps in both modes; top of the earlier RTL +0.4 ps | 298, 297, 171 |
+| Scan shift at 100 MHz with the tester's `scan_en` window | setup and hold in shift mode at SS and FF | bank: shift setup +488.6 ps at SS, hold +4.6 ps at FF, with `scan_en` timed into both clocks from 0.3 to 5.8 ns after the mean arrival; order partition: shift setup +514.1 ps, hold +3.4 ps at FF, the same window; top: not timed on a layout | 298, 297 |
+| Global route | no overflow, setup near met | bank 0, +2.8 ps; order partition 0, -15.7 ps (flow's readings, with their margins, before the route's repairs) | 284, 282 |
+| Routing, DRC, LVS | clean | bank: 0 router violations, 0 DRC markers in the windows checked, LVS clean; order partition: the same; top of the earlier RTL clean (run 171) | 298, 297, 171 |
+| Slew, as sign-off reads it | 320 ps data, 60 ps clock pins at TT | bank missed at one clock pin (**84.5 ps**, the rest under 60); order partition met (clock pins 57.6 ps); top of the earlier RTL met (run 171) | 298, 297, 171 |
 | Slew at the partitions' first cells, flat | 320 ps | **missed** on the earlier RTL's layouts: 2,269 pins over the limit at SS, worst 1,141.8 ps; sign-off reads the partitions through models that have no input slew limit | `make check-flat`, 190 |
-| Port-register skew | per the limits | bank 39.4 ps; order partition 33.5 ps; top of the earlier RTL 52.6 ps against 58.8 | 245, 256, 171 |
-| Static IR drop | 3% per rail, shared between levels | bank 0.54%; order partition 0.43%; top of the earlier RTL 0.84% | 245, 256, 171 |
-| Power at the bench's workload | per the limits | bank 41.4 mW at TT; order partition 23.1 mW; top with the earlier partitions 203.7 mW | 245, 256, 171 |
-| Sustained dispatch, one-beat releases | 1,000 per 1,000 cycles with no bubble on every seed from 1 to 100 | **met**: 1,000 with no bubble on every seed (23 of 100 lost slots before the tag loop's change) | `make check-workload-seeds`, 214, 223 |
-| Uncontended hit, ingress to dispatch | <= 10 cycles | 9 on every bank | bench, 245 |
-| Two-beat releases | bound of 500 per 1,000 cycles | 499, within the bench's tolerance of 17 events in its window | bench, 245 |
-| Reads right after `ring_rst_n` alone | the core's values | 114 reads at 0 to 20 ring cycles after the fourth edge return the core's values (37 returned zero before), 120 in the ECO revision | bench `test=reset_ring`, 222 |
-| Cells, order partition | <= 40,000 (20,000 planned) | 22,501 synthesised, 24,368 placed and routed | 256 |
-| Cells, bank | <= 44,000 (22,000 planned) | 31,726 synthesised, 39,417 placed and routed | 245 |
+| Port-register skew | per the limits | bank 26.2 ps; order partition 16.5 ps; top of the earlier RTL 52.6 ps against 58.8 | 298, 297, 171 |
+| Static IR drop | 3% per rail, shared between levels | bank 1.09%; order partition 0.37%; top of the earlier RTL 0.84% | 298, 297, 171 |
+| Power at the bench's workload | per the limits | bank 41.4 mW at TT; order partition 23.1 mW; top with the earlier partitions 203.7 mW | 298, 297, 171 |
+| Sustained dispatch, one-beat releases | 1,000 per 1,000 cycles with no bubble on every seed from 1 to 100 | **met**: 1,000 with no bubble on every seed | `make check-workload-seeds`, 287 |
+| Sustained dispatch, two-beat releases | 500 per 1,000 cycles (600 in the window) on every seed from 1 to 100 | **met**: 600 on every seed (22 of 100 before the tag loop's two-beat rule) | `make check-workload-seeds`, 287, 289 |
+| Uncontended hit, ingress to dispatch | <= 10 cycles | 9 on every bank | bench, 298 |
+| Reads right after `ring_rst_n` alone | the core's values | 114 reads at 0 to 20 ring cycles after the fourth edge return the core's values, 120 in the ECO revision | bench `test=reset_ring`, 222, 298 |
+| Reads that meet `rst_n` alone | the value before the reset or the reset value | 60 of 60 reads whole (31 torn before the ring node's mend) | bench `test=reset_core`, 288 |
+| Cells, order partition | <= 40,000 (20,000 planned) | 22,571 synthesised, 24,539 placed and routed | 297 |
+| Cells, bank | <= 44,000 (22,000 planned) | 31,504 synthesised, 39,059 placed and routed | 298 |
 | Cells, top's own logic | <= 20,000 (10,000 planned) | 18,747 synthesised on the earlier RTL | 171 |
-| Utilisation at start | bank 46%, order partition 50% | bank 45.8%; order partition 49.4% | layout check, 249, 257 |
+| Utilisation at start | bank 46%, order partition 50% | bank 45.8%; order partition 49.6% | layout check, 301, 300 |
 | Channels between partitions | <= 12 um | 10.152 um, all four | run 27, layout check |
 | Die | 464.40 x 349.92 um, 4:3, long side east-west | 464.40 x 349.92 um | 171 |
-| SLVT share | <= 35% of cells | bank 0.1% (55 of 39,417); order partition 0.1% (29 of 24,368); top of the earlier RTL 2.5% | layout check, 249, 257; 170 |
+| SLVT share | <= 35% of cells | bank 0.4% (154 of 39,059); order partition 0.2% (60 of 24,539); top of the earlier RTL 2.5% | layout check, 301, 300; 170 |
 | Keep-out, north-east | 45 x 45 um, no cells, no M1-M4 | no cell and no M1-M4 shape (earlier RTL's top) | run 27, layout check |
 | Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner, slew within the limit | **missed** on the earlier RTL's layouts: func SS setup -12.9 ps at 2 endpoints, and the slew row above; not run on this RTL | `make check-flat`, 190 |
-| Scan chains | every flop on a chain, shift through every chain | bank 8,710 and 313 flops shifted on its routed database; order partition 4,469 and 321 | `make check-scanshift`, 249, 257 |
-| ECO 1, bank | equivalent to its patched RTL, at most 2% of cells added or moved, SIGNOFF PASS | no result on this RTL: 101 rectification points set its 238 changed sinks right on run 244's bank, and the run was stopped for the bank's new layout | 246, 248 |
-| ECO 2, order partition | as ECO 1 | no result on this RTL: stopped in its rectification when the base took its slew stage | 256 |
+| Scan chains | every flop on a chain, shift through every chain | bank 8,710 and 313 flops shifted on its routed database; order partition 4,469 and 321 | `make check-scanshift`, 301, 300 |
+| ECO 1, bank | equivalent to its patched RTL, at most 2% of cells added or moved, SIGNOFF PASS | no result on this RTL: the patch generator read 238 changed sinks on run 284's bank, as before, and was stopped in its fourth attempt (2 sinks not proved) when the bank was laid out again for its clock pin | 299 |
+| ECO 2, order partition | as ECO 1 | **met**: its patch proved equal on all 5,309 sinks (84 changed, 73 points), 288 cells added and none moved against 487 allowed, SIGNOFF PASS with setup +13.4 ps and hold +3.8 ps | 296, 304 |
 
 ## Release 1.0
 
@@ -78,50 +79,52 @@ after a rebuild on another machine (runs 194 to 198 and 204 to 207). Its
 top's ECO revision had no sign-off result. The release does not have this
 checkout's tag loop, ring copies and `scan_en` window, which mend faults
 found after it: slots lost in the sustained workload on 23 of seeds 1 to
-100, reads of zero right after `ring_rst_n`, and a `scan_en` change timed
-from an instant that the tester was not given.
+100, reads of zero right after `ring_rst_n`, reads torn by `rst_n`, and a
+`scan_en` change timed from an instant that the tester was not given.
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the design review with its tests
 ([doc/design_review.rst](doc/design_review.rst)), the two Murphi models, the
 Python reference model, the RTL of all three levels with its changes after
-freeze, the bench and its figures, the sustained rate on every seed from 1
-to 100 (run 223), coverage and the mutant bars, constraints for the
+freeze, the bench and its figures, both sustained rates on every seed from 1
+to 100 (run 287), coverage and the mutant bars, constraints for the
 functional and shift modes with derived port delays and the tester's
 `scan_en` window, the die outline, the scan chains through the whole
-hierarchy, the ECO patches and their tests, which CI now runs on every
-landing (`make ci-eco-function`, `make check-eco-runs`), and both partitions'
-layouts on this RTL, which give **SIGNOFF PASS** in a whole run and pass
-their own checks (bank runs 245 and 249, order partition runs 256 and 257),
-the bank's with the pin range that it was built with (below).
+hierarchy, the ECO patches and their tests, which CI runs on every landing
+(`make ci-eco-function`, `make check-eco-runs`), and the order partition in both revisions
+on this RTL, which gives **SIGNOFF PASS** in a whole run and passes its own
+checks (runs 297, 300 and 304).
 
 Open:
 
-- **The bank's layout with the corrected pin range** (run 251) had not
-  ended at this landing, so the bank that sign-off passed (run 245) is the
-  layout of run 244, whose east R and W data pins stand up to 0.2 um past
-  the channel, and `make` now builds another one.
+- **The bank on this checkout's RTL.** Its layout of run 284 failed sign-off
+  on one clock pin alone, 84.5 ps at TT against 60 (run 298), on a register
+  that the clock tree left on a branch net. The bank is being laid out again
+  with the stage that moves such registers to a leaf net (run 302), whose
+  sign-off had not run at this landing, and its ECO revision has no layout
+  on this RTL (run 299 was stopped for it).
 - **The top on this checkout's RTL.** It has not been laid out. A rebuild
   from an empty build folder takes longer than one working session on this
-  machine: the partitions take about two and a half hours side by side, and
-  the top's detailed route and its hold ECO route about 135 minutes each on
-  12 threads (runs 199 and 208), after its placement, tree and global
-  route. This session's rebuild reached both partitions' sign-off, with the
-  bank laid out again for its pin range. The top's last whole run on a rebuilt layout (run
-  211, on run 208's layout of the earlier RTL) failed on the items that
-  [signoff/pending](signoff/pending) lists one by one (hold at FF and TT,
-  port skew and clock-pin slew at the AXI port registers, three data pins'
-  slew, one spacing and one short), and the signed-off top of run 171 is of
-  the earlier RTL. The scan_en window of the shift mode has therefore not
-  been timed at the top on a layout.
+  machine: the partitions take about two hours side by side, and the top's
+  detailed route and its hold ECO route about 135 minutes each on 12
+  threads (runs 199 and 208), after its placement, tree and global route.
+  Its last global route, on the RTL before the mends of run record 32, had
+  no overflow and +6.3 ps of setup in the flow's reading (run 272). The
+  top's last whole run on a rebuilt layout (run 211, on run 208's layout of
+  the earlier RTL) failed on the items that [signoff/pending](signoff/pending)
+  lists one by one (hold at FF and TT, port skew and clock-pin slew at the
+  AXI port registers, three data pins' slew, one spacing and one short), and
+  the signed-off top of run 171 is of the earlier RTL. The scan_en window of
+  the shift mode has therefore not been timed at the top on a layout.
 - **The top's ECO revision** (`acs_eco`). With no top database on this RTL
-  there is no ECO top to judge. On the earlier RTL its database was the base
-  top's, copied, since neither ECO changes the top's own logic (run 177), and
-  sign-off's frozen check stops on such a copy with "frozen.start is the
-  final layout itself" (runs 184 and 209). That stays a pending row whose
-  reason starts with 'tool:', and `make check-eco-top-unchanged`, a byte
-  comparison of the two databases, stands in (runs 186 and 210).
+  there is no ECO top to judge, so its 'tool:' row could not be tried again.
+  On the earlier RTL its database was the base top's, copied, since neither
+  ECO changes the top's own logic (run 177), and sign-off's frozen check
+  stops on such a copy with "frozen.start is the final layout itself" (runs
+  184 and 209). That stays a pending row whose reason starts with 'tool:',
+  and `make check-eco-top-unchanged`, a byte comparison of the two
+  databases, stands in (runs 186 and 210).
 - **Flat timing across the hierarchy** (own row `flat_timing`), on the
   earlier RTL's layouts: setup -12.9 ps at two endpoints and 2,269 partition
   input pins over the slew limit (run 190). The partitions' timing models
@@ -135,10 +138,15 @@ Open:
 
 Known weaknesses:
 
-- The release buffer's eight places were sized on the two-beat workload
-  under the tag loop's earlier order. The two-beat figure still meets its
-  bound of 500 per 1,000 cycles on this RTL, but the places in use were not
-  measured again (design review, case L7).
+- The two-beat workload needs all eight release places: with its releases
+  ahead of ingress events, at most six are in use with the beat passed on,
+  and `rel_ready` needs two more (specification, "Releases", run 285). A
+  workload that sends two-beat releases to one bank faster than the
+  sustained one lowers `rel_ready`, as the handshake allows.
+- The bench's resets start at a random instant that can meet a `clk` edge,
+  and the scoreboard then counts that edge one off and reports a port active
+  in reset. The reads across `rst_n` start half a cycle after an edge to
+  avoid it, and the older reset tasks keep the random start.
 - A `rst_n` alone that is shorter than a ring cycle can pass the ring
   nodes' synchroniser of the core reset unseen, and the register copies
   then show the values from before the reset for about 24 ring cycles,
@@ -180,8 +188,18 @@ Known weaknesses:
   not run on a real layout. The hold ECO route of the bank and the top ends
   after its passes even with violations left, and nothing routes them
   again, so a short can reach the GDS (run 211).
-- The order partition's hold margin is thin: +0.7 ps at FF in both modes
-  (run 256).
+- The order partition's port budgets at SS count from a register whose
+  clock comes 14.5 ps earlier in sign-off's reading than in the flow's, so
+  its threshold swap keeps 25 ps of setup to spare (run 291), a margin
+  fitted to that one difference. The hold stages swap only cell flavours,
+  and a short endpoint whose path holds no cell with a slower flavour and
+  setup to spare is left as it is.
+- The bank's worst clock pin is 0.3 ps under the 60 ps clock slew limit
+  at TT (run 270), which a threshold swap of its leaf buffer reached and a
+  larger buffer or a shorter wire would widen.
+- The ECO patch generator's self-test covers twin registers and names of
+  another synthesis run, but not the prefix of numbered names or the copy of
+  a whole eco cone, which only the partitions' runs show.
 - The top's scripted ECO stage (`flow/acs/clock_fix.tcl`) was fitted to one
   route's misses. It finds its targets on the route at hand, but on the
   rebuilt route of run 199 its own route fell only from 1,262 to 1,101
@@ -205,7 +223,10 @@ a multiplexer instead of a clock gate (run 119). After the first layouts, the
 bank's tag loop takes ingress events ahead of releases and replays (runs 214
 to 218), and the ring nodes keep their register copies through a ring reset
 and hold the reset values while the core is in reset (runs 222 and 223),
-which laid the partitions out again. The die outline
+which laid the partitions out again. Then a release of two beats goes ahead
+of the ingress event, and the copy that a read is sending waits for the
+read's end before it takes a core reset (runs 283 to 289), and both
+partitions were laid out once more. The die outline
 is fixed at 464.40 x 349.92 um (specification, "Die outline"). The two ECOs
 are patches in `eco/` with a layout flow of their own (`flow/eco/`).
 
@@ -248,7 +269,7 @@ about 6 GB); the memory each run took is in the integration notes.
 | `make check-flat-eco`, `make check-eco-top-unchanged` | flat timing of the ECO revision's levels, and the byte comparison of the ECO top's database with the base top's that stands in for sign-off's frozen check |
 | `make route-top CLOCK_FIX=` | the top's route without its ECO stage on the routed database (run 208) |
 | `make route-top PIN_SLEW=1` | the top's route with the trial stages that buffer the nets into the partitions' pins (not in the delivered layout) |
-| `make check-workload-seeds` | the sustained workload on each of seeds 1 to 100 (`WORKLOAD_SEEDS=...` for others), outside sign-off |
+| `make check-workload-seeds` | the sustained workload with one-beat and with two-beat releases on each of seeds 1 to 100 (`WORKLOAD_SEEDS=...`, `WORKLOAD_TESTS=...` for others), outside sign-off |
 | `make check-eco-runs` | the runs that the ECO bench patches add, on the bench of each ECO revision (part of `make ci`, about 2 minutes on three jobs) |
 
 `build/` is the build folder. On a development machine it is a link into
