@@ -1,4 +1,4 @@
-Reads torn by rst_n and the two-beat rate (runs 282 to 304)
+Reads torn by rst_n and the two-beat rate (runs 282 to 305)
 ===========================================================
 
 Two faults came from the mends of run record 28. A register read that met
@@ -69,7 +69,8 @@ hold ``rel_ready`` steady. The bank loop model lets a waiting release count
 as one of two beats in any cycle, and its seven runs give their verdicts
 again (run 286). ``make check-workload-seeds`` now runs both workloads on
 seeds 1 to 100, and every seed of both passes (run 287). CI passed in a
-fresh clone of ``7eac2fc`` (run 290). ECO 1's patch of the tag loop applies
+fresh clone of ``7eac2fc`` (run 290), and again in one of ``385f57c``
+with the flow changes below (run 305). ECO 1's patch of the tag loop applies
 to the mended loop unchanged, with new line numbers.
 
 Layouts on the mended RTL
