@@ -1,11 +1,12 @@
-Reads torn by rst_n and the two-beat rate (runs 282 to 305)
+Reads torn by rst_n and the two-beat rate (runs 282 to 308)
 ===========================================================
 
 Two faults came from the mends of run record 28. A register read that met
 ``rst_n`` alone could return bytes of two values, and the two-beat workload
 fell below its bound of 500 dispatches per 1,000 cycles. Both are mended in
 the RTL, the bench now fails on each before its mend, and the bank and the
-order partition were laid out again with both mends in both revisions.
+order partition were laid out again with both mends, the order partition in
+both revisions.
 
 Reads that meet rst_n
 ---------------------
@@ -127,8 +128,23 @@ took its driver to SLVT, which gained only 1.2 ps. A stage after the tree
 (``flow/scripts/clock_sinks.tcl``) now moves every register pin on such a
 net to the nearest leaf net of the branch, six pins on run 284's tree (run
 303, outside make), and the bank was laid out again with it (run 302): global route with no overflow,
-+5.0 ps setup and +5.0 ps hold in the flow's reading. Its detailed route
-was running at this landing.
++5.0 ps setup and +5.0 ps hold in the flow's reading. Its worst clock pin
+fell to 27.0 ps, and the whole run gave **SIGNOFF PASS**, 27 checks (run 307):
+
+==========================  ==============  ==============
+Bank                        Run 298         Run 307
+==========================  ==============  ==============
+setup at SS                 +14.4 ps        +11.4 ps
+hold at FF                  +4.6 ps         +3.9 ps
+shift setup at SS           +488.6 ps       +485.3 ps
+worst clock pin at TT       84.5 ps         27.0 ps
+port skew                   26.2 ps         26.2 ps
+IR drop                     1.09%           1.08%
+verdict                     FAIL            PASS
+==========================  ==============  ==============
+
+Its own checks passed (run 308): 8,710 and 313 flops shifted, start
+utilisation 45.8%, 84 SLVT cells of 39,104, reset assertion met.
 
 ECO revisions
 -------------
@@ -150,7 +166,10 @@ hold +3.8 ps (run 304).
 
 ECO 1 on run 284's bank read 238 changed sinks, as before, but took four
 attempts of 43 to 113 points with sinks left unproved, and was stopped
-after 55 minutes when the bank was laid out again (run 299). Run 280's
+after 55 minutes when the bank was laid out again (run 299). The generator
+before its twin change gave the same first attempt on those netlists, 71
+points with 30 not proved (run 306), so the new bank netlist, not that
+change, asks for the extra points. Run 280's
 frozen failure on its new pass-stage flop is answered by an exception in
 the ECO configuration, which no run has yet used.
 
@@ -159,6 +178,7 @@ What was not run
 
 The top was not laid out on this RTL: the partitions' layouts and
 sign-off took the session, and the top's detailed route and hold route take
-about 135 minutes each on 12 threads. ECO 1 has no layout on the new bank.
+about 135 minutes each on 12 threads. ECO 1 has no layout on the bank of run
+302.
 The message model was not run again, because the two-beat rule is inside the
 bank loop.

@@ -26,19 +26,19 @@ acs_bank,bench_steady_end_ns,6908.4
 acs_bank,bench_steady_start_ns,5497.2
 acs_bank,bench_two_beat_dispatch_per_kcycle,500
 acs_bank,bench_workload_bubbles,0
-acs_bank,cell_area_um2,6214.11
+acs_bank,cell_area_um2,6217.74
 acs_bank,core_area_um2,17604.7
 acs_bank,die_area_um2,18243.4
 acs_bank,excepted_endpoints,10168
 acs_bank,exceptions,13
-acs_bank,hold_slack_ns,0.00459
+acs_bank,hold_slack_ns,0.003903
 acs_bank,max_delays_ns,1.176
 acs_bank,period_ns,1.176
-acs_bank,power_mw,41.3532
-acs_bank,setup_slack_ns,0.014399
+acs_bank,power_mw,41.3546
+acs_bank,setup_slack_ns,0.011443
 acs_bank,synth_cells,31504
 acs_bank,timed_endpoints,48428
-acs_bank,wire_length_um,443536
+acs_bank,wire_length_um,443781
 acs_bank_eco,bench_cycles,14395
 acs_bank_eco,bench_dispatch_per_kcycle,1000
 acs_bank_eco,bench_hit_latency_cycles,9

@@ -18,12 +18,13 @@ the bank's tag loop order, the ring nodes' register copies and the timing of
 `scan_en` ([runs/28_loop_order_ring_copies.rst](runs/28_loop_order_ring_copies.rst)),
 and in the two mends of [runs/32_torn_read_two_beat.rst](runs/32_torn_read_two_beat.rst)
 (two-beat releases ahead of ingress events, and a read that keeps its copy
-through `rst_n`). Both partitions were laid out again on it at commit
-`bbe8e88`: the bank in run 284 with its whole `signoff run --record`
-in run 298, and the order partition in run 295 with its whole run in run
-297. The order partition's ECO revision is run 296, with its whole run in run
-304. The bank's ECO revision has no layout on this RTL (run 299 was
-stopped in its patch generation when the bank's base was laid out again).
+through `rst_n`). Both partitions were laid out again on it, the bank at commit
+`1e3dd6a`: the bank in run 302 with its whole `signoff run --record`
+in run 307, and the order partition at commit `bbe8e88` in run 295 with
+its whole run in run 297. The order partition's ECO revision is run 296, with its whole run in run
+304. The bank's ECO revision has no layout on this RTL (run 299, on the
+bank of run 284, was stopped in its patch generation when the bank was laid
+out again).
 The top has not been laid out on this RTL. Its figures come from the whole `signoff run --record` (run 171, commit
 `d8df4df`) on the layout of `make route-top` at commit `3c115de` (run 170),
 built on the earlier RTL on a machine that has since been replaced, and are
@@ -36,33 +37,33 @@ whose records give each run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, base revision | SIGNOFF PASS at every level | bank **SIGNOFF FAIL** on one clock pin alone (26 of 27 checks passed): a register that the clock tree left on a branch net takes 84.5 ps at TT against 60, and the stage that moves such registers to a leaf net (`flow/scripts/clock_sinks.tcl`) is in the flow at this commit, with the bank laid out again on it (run 302) after this landing's figures; order partition **SIGNOFF PASS** (27 checks, whole run with `--record`), after a threshold swap that keeps 25 ps of setup and a hold stage on its routed database (its run before them failed on three port budgets and four hold endpoints, run 291); top **not laid out on this RTL** (run 171 gave SIGNOFF PASS on run 170's layout of the earlier RTL; the rebuilt top of run 208 failed, run 211) | 298, 297, 171, 211 |
+| Sign-off, base revision | SIGNOFF PASS at every level | bank **SIGNOFF PASS** (27 checks, whole run with `--record`), after a stage that moves registers that the clock tree left on branch nets to a leaf net (its run before that stage failed on one such clock pin alone, 84.5 ps at TT against 60, run 298); order partition **SIGNOFF PASS** (27 checks, whole run with `--record`), after a threshold swap that keeps 25 ps of setup and a hold stage on its routed database (its run before them failed on three port budgets and four hold endpoints, run 291); top **not laid out on this RTL** (run 171 gave SIGNOFF PASS on run 170's layout of the earlier RTL; the rebuilt top of run 208 failed, run 211) | 298, 307, 291, 297, 171, 211 |
 | Sign-off, ECO revision | SIGNOFF PASS at every level | bank (ECO 1) **no result** on this RTL (run 299 stopped); order partition (ECO 2) **SIGNOFF PASS** (29 checks, whole run with `--record`); top: no result | 299, 304 |
-| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | bank +14.4 ps; order partition +12.1 ps; top of the earlier RTL +21.7 ps | 298, 297, 171 |
-| Hold at FF, routed | >= 0 | bank +4.6 ps in both modes; order partition +3.4 ps in both modes; top of the earlier RTL +0.4 ps | 298, 297, 171 |
-| Scan shift at 100 MHz with the tester's `scan_en` window | setup and hold in shift mode at SS and FF | bank: shift setup +488.6 ps at SS, hold +4.6 ps at FF, with `scan_en` timed into both clocks from 0.3 to 5.8 ns after the mean arrival; order partition: shift setup +514.1 ps, hold +3.4 ps at FF, the same window; top: not timed on a layout | 298, 297 |
-| Global route | no overflow, setup near met | bank 0, +2.8 ps; order partition 0, -15.7 ps (flow's readings, with their margins, before the route's repairs) | 284, 282 |
-| Routing, DRC, LVS | clean | bank: 0 router violations, 0 DRC markers in the windows checked, LVS clean; order partition: the same; top of the earlier RTL clean (run 171) | 298, 297, 171 |
-| Slew, as sign-off reads it | 320 ps data, 60 ps clock pins at TT | bank missed at one clock pin (**84.5 ps**, the rest under 60); order partition met (clock pins 57.6 ps); top of the earlier RTL met (run 171) | 298, 297, 171 |
+| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | bank +11.4 ps; order partition +12.1 ps; top of the earlier RTL +21.7 ps | 307, 297, 171 |
+| Hold at FF, routed | >= 0 | bank +3.9 ps in both modes; order partition +3.4 ps in both modes; top of the earlier RTL +0.4 ps | 307, 297, 171 |
+| Scan shift at 100 MHz with the tester's `scan_en` window | setup and hold in shift mode at SS and FF | bank: shift setup +485.3 ps at SS, hold +3.9 ps at FF, with `scan_en` timed into both clocks from 0.3 to 5.8 ns after the mean arrival; order partition: shift setup +514.1 ps, hold +3.4 ps at FF, the same window; top: not timed on a layout | 307, 297 |
+| Global route | no overflow, setup near met | bank 0, +5.0 ps; order partition 0, -15.7 ps (flow's readings, with their margins, before the route's repairs) | 302, 282 |
+| Routing, DRC, LVS | clean | bank: 0 router violations, 0 DRC markers in the windows checked, LVS clean; order partition: the same; top of the earlier RTL clean (run 171) | 307, 297, 171 |
+| Slew, as sign-off reads it | 320 ps data, 60 ps clock pins at TT | bank met (clock pins 27.0 ps); order partition met (clock pins 57.6 ps); top of the earlier RTL met (run 171) | 307, 297, 171 |
 | Slew at the partitions' first cells, flat | 320 ps | **missed** on the earlier RTL's layouts: 2,269 pins over the limit at SS, worst 1,141.8 ps; sign-off reads the partitions through models that have no input slew limit | `make check-flat`, 190 |
-| Port-register skew | per the limits | bank 26.2 ps; order partition 16.5 ps; top of the earlier RTL 52.6 ps against 58.8 | 298, 297, 171 |
-| Static IR drop | 3% per rail, shared between levels | bank 1.09%; order partition 0.37%; top of the earlier RTL 0.84% | 298, 297, 171 |
-| Power at the bench's workload | per the limits | bank 41.4 mW at TT; order partition 23.1 mW; top with the earlier partitions 203.7 mW | 298, 297, 171 |
+| Port-register skew | per the limits | bank 26.2 ps; order partition 16.5 ps; top of the earlier RTL 52.6 ps against 58.8 | 307, 297, 171 |
+| Static IR drop | 3% per rail, shared between levels | bank 1.08%; order partition 0.37%; top of the earlier RTL 0.84% | 307, 297, 171 |
+| Power at the bench's workload | per the limits | bank 41.4 mW at TT; order partition 23.1 mW; top with the earlier partitions 203.7 mW | 307, 297, 171 |
 | Sustained dispatch, one-beat releases | 1,000 per 1,000 cycles with no bubble on every seed from 1 to 100 | **met**: 1,000 with no bubble on every seed | `make check-workload-seeds`, 287 |
 | Sustained dispatch, two-beat releases | 500 per 1,000 cycles (600 in the window) on every seed from 1 to 100 | **met**: 600 on every seed (22 of 100 before the tag loop's two-beat rule) | `make check-workload-seeds`, 287, 289 |
-| Uncontended hit, ingress to dispatch | <= 10 cycles | 9 on every bank | bench, 298 |
-| Reads right after `ring_rst_n` alone | the core's values | 114 reads at 0 to 20 ring cycles after the fourth edge return the core's values, 120 in the ECO revision | bench `test=reset_ring`, 222, 298 |
+| Uncontended hit, ingress to dispatch | <= 10 cycles | 9 on every bank | bench, 307 |
+| Reads right after `ring_rst_n` alone | the core's values | 114 reads at 0 to 20 ring cycles after the fourth edge return the core's values, 120 in the ECO revision | bench `test=reset_ring`, 222, 307 |
 | Reads that meet `rst_n` alone | the value before the reset or the reset value | 60 of 60 reads whole (31 torn before the ring node's mend) | bench `test=reset_core`, 288 |
 | Cells, order partition | <= 40,000 (20,000 planned) | 22,571 synthesised, 24,539 placed and routed | 297 |
-| Cells, bank | <= 44,000 (22,000 planned) | 31,504 synthesised, 39,059 placed and routed | 298 |
+| Cells, bank | <= 44,000 (22,000 planned) | 31,504 synthesised, 39,104 placed and routed | 307 |
 | Cells, top's own logic | <= 20,000 (10,000 planned) | 18,747 synthesised on the earlier RTL | 171 |
-| Utilisation at start | bank 46%, order partition 50% | bank 45.8%; order partition 49.6% | layout check, 301, 300 |
+| Utilisation at start | bank 46%, order partition 50% | bank 45.8%; order partition 49.6% | layout check, 308, 300 |
 | Channels between partitions | <= 12 um | 10.152 um, all four | run 27, layout check |
 | Die | 464.40 x 349.92 um, 4:3, long side east-west | 464.40 x 349.92 um | 171 |
-| SLVT share | <= 35% of cells | bank 0.4% (154 of 39,059); order partition 0.2% (60 of 24,539); top of the earlier RTL 2.5% | layout check, 301, 300; 170 |
+| SLVT share | <= 35% of cells | bank 0.2% (84 of 39,104); order partition 0.2% (60 of 24,539); top of the earlier RTL 2.5% | layout check, 308, 300; 170 |
 | Keep-out, north-east | 45 x 45 um, no cells, no M1-M4 | no cell and no M1-M4 shape (earlier RTL's top) | run 27, layout check |
 | Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner, slew within the limit | **missed** on the earlier RTL's layouts: func SS setup -12.9 ps at 2 endpoints, and the slew row above; not run on this RTL | `make check-flat`, 190 |
-| Scan chains | every flop on a chain, shift through every chain | bank 8,710 and 313 flops shifted on its routed database; order partition 4,469 and 321 | `make check-scanshift`, 301, 300 |
+| Scan chains | every flop on a chain, shift through every chain | bank 8,710 and 313 flops shifted on its routed database; order partition 4,469 and 321 | `make check-scanshift`, 308, 300 |
 | ECO 1, bank | equivalent to its patched RTL, at most 2% of cells added or moved, SIGNOFF PASS | no result on this RTL: the patch generator read 238 changed sinks on run 284's bank, as before, and was stopped in its fourth attempt (2 sinks not proved) when the bank was laid out again for its clock pin | 299 |
 | ECO 2, order partition | as ECO 1 | **met**: its patch proved equal on all 5,309 sinks (84 changed, 73 points), 288 cells added and none moved against 487 allowed, SIGNOFF PASS with setup +13.4 ps and hold +3.8 ps | 296, 304 |
 
@@ -92,18 +93,19 @@ to 100 (run 287), coverage and the mutant bars, constraints for the
 functional and shift modes with derived port delays and the tester's
 `scan_en` window, the die outline, the scan chains through the whole
 hierarchy, the ECO patches and their tests, which CI runs on every landing
-(`make ci-eco-function`, `make check-eco-runs`), and the order partition in both revisions
-on this RTL, which gives **SIGNOFF PASS** in a whole run and passes its own
-checks (runs 297, 300 and 304).
+(`make ci-eco-function`, `make check-eco-runs`), the order partition in
+both revisions on this RTL, which gives **SIGNOFF PASS** in a whole run and
+passes its own checks (runs 297, 300 and 304), and the bank's base revision
+on this RTL, which gives **SIGNOFF PASS** and passes its own checks (runs 307
+and 308).
 
 Open:
 
-- **The bank on this checkout's RTL.** Its layout of run 284 failed sign-off
-  on one clock pin alone, 84.5 ps at TT against 60 (run 298), on a register
-  that the clock tree left on a branch net. The bank is being laid out again
-  with the stage that moves such registers to a leaf net (run 302), whose
-  sign-off had not run at this landing, and its ECO revision has no layout
-  on this RTL (run 299 was stopped for it).
+- **The bank's ECO revision on this RTL** (ECO 1). It has no layout on the
+  bank of run 302. Its run on the bank of run 284 was stopped in its patch
+  generation (run 299), which took four attempts of 43 to 113 points where
+  the previous bank took 12 to 14; the generator before its twin change gave
+  the same first attempt on those netlists (run 306).
 - **The top on this checkout's RTL.** It has not been laid out. A rebuild
   from an empty build folder takes longer than one working session on this
   machine: the partitions take about two hours side by side, and the top's
@@ -194,9 +196,8 @@ Known weaknesses:
   fitted to that one difference. The hold stages swap only cell flavours,
   and a short endpoint whose path holds no cell with a slower flavour and
   setup to spare is left as it is.
-- The bank's worst clock pin is 0.3 ps under the 60 ps clock slew limit
-  at TT (run 270), which a threshold swap of its leaf buffer reached and a
-  larger buffer or a shorter wire would widen.
+- The order partition's worst clock pin is 2.4 ps under the 60 ps clock
+  slew limit at TT (57.6 ps, run 297).
 - The ECO patch generator's self-test covers twin registers and names of
   another synthesis run, but not the prefix of numbered names or the copy of
   a whole eco cone, which only the partitions' runs show.
