@@ -144,9 +144,10 @@ PIN_SLEW_STAGE = $(if $(filter 1,$(PIN_SLEW)),$(CURDIR)/flow/acs/pin_slew.tcl)
 # The ECO stage on the routed top takes the register and net names of run
 # 163's route and fails where one is missing. Its first version also named
 # that route's split buffers and stopped on the rebuilt route of run 199.
-# CLOCK_FIX= leaves the stage out, so that the closure stage follows the
-# threshold swap directly (run 208).
-CLOCK_FIX ?= $(CURDIR)/flow/acs/clock_fix.tcl
+# The route of run 208 and every later one leave it out, so that the closure
+# stage follows the threshold swap directly; CLOCK_FIX=flow/acs/clock_fix.tcl
+# puts it back for the route whose names it holds.
+CLOCK_FIX ?=
 PIN_ROUTE_STAGE = $(if $(filter 1,$(PIN_SLEW)),$(CURDIR)/flow/acs/pin_route.tcl)
 
 # route-all makes the hand-off views first; route-top alone takes them as they stand.

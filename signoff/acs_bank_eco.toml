@@ -22,20 +22,20 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_context.stage_passed*"]
 reason = "after netlist freeze only the ECO's cells and nets change; floorplan, pins and clock tree stay as routed, except for one new flop with no spare of its kind (the spares are flops with a reset and an enable), the pass stage of the context queue, which sits on the clock leaf of its nearest flop"
 
-# At most 2% of the base database's 38,692 placed cells (fill, taps and
-# memories aside; run 270) are added or moved: 773.
+# At most 2% of the base database's 39,104 placed cells (fill, taps and
+# memories aside; run 302) are added or moved: 782.
 [[goal]]
 figure = "cells_added"
-max = 773
+max = 782
 
 [[goal]]
 figure = "cells_moved"
-max = 773
+max = 782
 
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_moved"
-max = 773
+max = 782
 
 [[mode]]
 name = "func"
