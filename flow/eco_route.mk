@@ -64,7 +64,9 @@ ECO_POINTS_acs_bank = 280
 # swap by slack (vt_swap.tcl) follows the slew swap: ECO 1 sits in the bank's
 # one-cycle tag loop, its route read -83.0 ps of setup on the patched hit
 # test (run 121), and the route of its own nets stopped at 596 violations
-# on run 122's bank (run 124).
+# on run 122's bank (run 124). With argument 6 set, the database goes
+# through DEF into a fresh one ahead of the final stage (flow/eco/fresh.tcl):
+# the final stage's fill never returned on ECO 1's database of run 311.
 define eco_layout
 	$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 16_eco --after 16_cones \
 	  --inputs $(ECO_BASE)/$(1)/17_final.odb $(CURDIR)/flow/eco/eco.tcl $(ECO_FLOW)/$(1)/patch.tcl $(COMMON) \
@@ -97,10 +99,15 @@ define eco_layout
 	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) ODB_IN=$(ECO_FLOW)/$(1)/$(if $(5),16_vt,16_slew).odb ODB_OUT=$(ECO_FLOW)/$(1)/16_hold.odb \
 	    FLOW_BUILD=$(or $(3),$(ECO_FLOW)) \
 	  -- $(OPENROAD_RUN) $(CURDIR)/flow/eco/hold.tcl
-	$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 17_final --after 16_hold \
+	$(if $(6),$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 16_fresh --after 16_hold \
+	  --inputs $(CURDIR)/flow/eco/fresh.tcl $(CURDIR)/flow/settings.tcl $(CURDIR)/flow/$(1)/settings.tcl \
+	  --outputs $(ECO_FLOW)/$(1)/16_fresh.odb \
+	  --env LEVEL=$(1) ODB_IN=$(ECO_FLOW)/$(1)/16_hold.odb ODB_OUT=$(ECO_FLOW)/$(1)/16_fresh.odb FLOW_BUILD=$(or $(3),$(ECO_FLOW)) \
+	  -- $(OPENROAD_RUN) $(CURDIR)/flow/eco/fresh.tcl)
+	$(STAGE) --dir $(ECO_FLOW)/$(1) --stage 17_final --after $(if $(6),16_fresh,16_hold) \
 	  --inputs $(SCRIPTS)/finish.tcl $(COMMON) $(CURDIR)/flow/$(1)/settings.tcl $(call flow_sdc,$(1)) $(2) \
 	  --outputs $(ECO_FLOW)/$(1)/17_final.odb \
-	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) ODB_IN=$(ECO_FLOW)/$(1)/16_hold.odb ODB_OUT=$(ECO_FLOW)/$(1)/17_final.odb \
+	  --env LEVEL=$(1) SDC=$(call flow_sdc,$(1)) ODB_IN=$(ECO_FLOW)/$(1)/$(if $(6),16_fresh,16_hold).odb ODB_OUT=$(ECO_FLOW)/$(1)/17_final.odb \
 	    FLOW_BUILD=$(or $(3),$(ECO_FLOW)) \
 	  -- $(OPENROAD_RUN) $(SCRIPTS)/finish.tcl
 	$(call eco_gds,$(1),$(4))
@@ -140,7 +147,7 @@ eco-order:
 eco-bank:
 	$(call eco_synth,acs_bank)
 	$(call eco_patch,acs_bank)
-	$(call eco_layout,acs_bank,,,,vt)
+	$(call eco_layout,acs_bank,,,,vt,fresh)
 	$(call eco_handoff,acs_bank)
 
 # The top reads its blocks' views as the base flow does (route.mk): the base's
