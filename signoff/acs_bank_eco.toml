@@ -19,8 +19,7 @@ gds = "$eco/acs_bank/acs_bank.gds"
 [frozen]
 start = "$base/acs_bank/17_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_context.stage_passed*"]
-reason = "after netlist freeze only the ECO's cells and nets change; floorplan, pins and clock tree stay as routed, except for one new flop with no spare of its kind (the spares are flops with a reset and an enable), the pass stage of the context queue, which sits on the clock leaf of its nearest flop"
+reason = "after netlist freeze only the ECO's cells and nets change; floorplan, pins and clock tree stay as routed, and the ECO's three new flops take spare flops that the tree already clocks"
 
 # At most 2% of the base database's 39,104 placed cells (fill, taps and
 # memories aside; run 302) are added or moved: 782.
