@@ -44,22 +44,22 @@ acs_bank_eco,bench_dispatch_per_kcycle,1000
 acs_bank_eco,bench_hit_latency_cycles,9
 acs_bank_eco,bench_steady_end_ns,6908.4
 acs_bank_eco,bench_steady_start_ns,5497.2
-acs_bank_eco,bench_two_beat_dispatch_per_kcycle,499
+acs_bank_eco,bench_two_beat_dispatch_per_kcycle,500
 acs_bank_eco,bench_workload_bubbles,0
-acs_bank_eco,cell_area_um2,6188.54
+acs_bank_eco,cell_area_um2,6236.29
 acs_bank_eco,core_area_um2,17604.7
 acs_bank_eco,die_area_um2,18243.4
-acs_bank_eco,eco_cells_changed,79
-acs_bank_eco,excepted_endpoints,10169
+acs_bank_eco,eco_cells_changed,221
+acs_bank_eco,excepted_endpoints,10168
 acs_bank_eco,exceptions,13
-acs_bank_eco,hold_slack_ns,0.003971
+acs_bank_eco,hold_slack_ns,0.003809
 acs_bank_eco,max_delays_ns,1.176
 acs_bank_eco,period_ns,1.176
-acs_bank_eco,power_mw,41.3764
-acs_bank_eco,setup_slack_ns,0.00365
-acs_bank_eco,synth_cells,31706
-acs_bank_eco,timed_endpoints,48437
-acs_bank_eco,wire_length_um,439102
+acs_bank_eco,power_mw,41.3874
+acs_bank_eco,setup_slack_ns,0.006224
+acs_bank_eco,synth_cells,31764
+acs_bank_eco,timed_endpoints,48434
+acs_bank_eco,wire_length_um,445956
 acs_order,bench_cycles,14395
 acs_order,bench_dispatch_per_kcycle,1000
 acs_order,bench_hit_latency_cycles,9

@@ -22,10 +22,12 @@ through `rst_n`). Both partitions were laid out again on it, the bank at commit
 `1e3dd6a`: the bank in run 302 with its whole `signoff run --record`
 in run 307, and the order partition at commit `bbe8e88` in run 295 with
 its whole run in run 297. The order partition's ECO revision is run 296, with its whole run in run
-304. The bank's ECO revision has no layout on this RTL (run 299, on the
-bank of run 284, was stopped in its patch generation when the bank was laid
-out again).
-The top has not been laid out on this RTL. Its figures come from the whole `signoff run --record` (run 171, commit
+304. The bank's ECO revision is run 313, `make eco-bank` at commit
+`c0806b0` on run 302's bank, with its whole run in run 317 at commit
+`179dd1a`.
+The top's layout on this RTL, `make route-all` (run 309, its placement at
+commit `9da267c` and its route at `d07c7fb`), had reached its hold ECO route and had not finished when these
+figures were taken; its global route is in the table. The top's sign-off figures come from the whole `signoff run --record` (run 171, commit
 `d8df4df`) on the layout of `make route-top` at commit `3c115de` (run 170),
 built on the earlier RTL on a machine that has since been replaced, and are
 marked so. Function figures come from the bench on this checkout's RTL, and
@@ -37,12 +39,12 @@ whose records give each run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, base revision | SIGNOFF PASS at every level | bank **SIGNOFF PASS** (27 checks, whole run with `--record`), after a stage that moves registers that the clock tree left on branch nets to a leaf net (its run before that stage failed on one such clock pin alone, 84.5 ps at TT against 60, run 298); order partition **SIGNOFF PASS** (27 checks, whole run with `--record`), after a threshold swap that keeps 25 ps of setup and a hold stage on its routed database (its run before them failed on three port budgets and four hold endpoints, run 291); top **not laid out on this RTL** (run 171 gave SIGNOFF PASS on run 170's layout of the earlier RTL; the rebuilt top of run 208 failed, run 211) | 298, 307, 291, 297, 171, 211 |
-| Sign-off, ECO revision | SIGNOFF PASS at every level | bank (ECO 1) **no result** on this RTL (run 299 stopped); order partition (ECO 2) **SIGNOFF PASS** (29 checks, whole run with `--record`); top: no result | 299, 304 |
+| Sign-off, base revision | SIGNOFF PASS at every level | bank **SIGNOFF PASS** (27 checks, whole run with `--record`), after a stage that moves registers that the clock tree left on branch nets to a leaf net (its run before that stage failed on one such clock pin alone, 84.5 ps at TT against 60, run 298); order partition **SIGNOFF PASS** (27 checks, whole run with `--record`), after a threshold swap that keeps 25 ps of setup and a hold stage on its routed database (its run before them failed on three port budgets and four hold endpoints, run 291); top **no result on this RTL**: its layout had not finished (run 309; run 171 gave SIGNOFF PASS on run 170's layout of the earlier RTL; the rebuilt top of run 208 failed, run 211) | 298, 307, 291, 297, 309, 171, 211 |
+| Sign-off, ECO revision | SIGNOFF PASS at every level | bank (ECO 1) **SIGNOFF PASS** (29 checks, whole run with `--record`); order partition (ECO 2) **SIGNOFF PASS** (29 checks, whole run with `--record`); top: no result | 317, 304 |
 | Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | bank +11.4 ps; order partition +12.1 ps; top of the earlier RTL +21.7 ps | 307, 297, 171 |
 | Hold at FF, routed | >= 0 | bank +3.9 ps in both modes; order partition +3.4 ps in both modes; top of the earlier RTL +0.4 ps | 307, 297, 171 |
 | Scan shift at 100 MHz with the tester's `scan_en` window | setup and hold in shift mode at SS and FF | bank: shift setup +485.3 ps at SS, hold +3.9 ps at FF, with `scan_en` timed into both clocks from 0.3 to 5.8 ns after the mean arrival; order partition: shift setup +514.1 ps, hold +3.4 ps at FF, the same window; top: not timed on a layout | 307, 297 |
-| Global route | no overflow, setup near met | bank 0, +5.0 ps; order partition 0, -15.7 ps (flow's readings, with their margins, before the route's repairs) | 302, 282 |
+| Global route | no overflow, setup near met | bank 0, +5.0 ps; order partition 0, -15.7 ps (flow's readings, with their margins, before the route's repairs); top 0, +10.4 ps and hold -53.5 ps before its hold ECO (flow's reading) | 302, 282, 309 |
 | Routing, DRC, LVS | clean | bank: 0 router violations, 0 DRC markers in the windows checked, LVS clean; order partition: the same; top of the earlier RTL clean (run 171) | 307, 297, 171 |
 | Slew, as sign-off reads it | 320 ps data, 60 ps clock pins at TT | bank met (clock pins 27.0 ps); order partition met (clock pins 57.6 ps); top of the earlier RTL met (run 171) | 307, 297, 171 |
 | Slew at the partitions' first cells, flat | 320 ps | **missed** on the earlier RTL's layouts: 2,269 pins over the limit at SS, worst 1,141.8 ps; sign-off reads the partitions through models that have no input slew limit | `make check-flat`, 190 |
@@ -56,7 +58,7 @@ whose records give each run's commit.
 | Reads that meet `rst_n` alone | the value before the reset or the reset value | 60 of 60 reads whole (31 torn before the ring node's mend) | bench `test=reset_core`, 288 |
 | Cells, order partition | <= 40,000 (20,000 planned) | 22,571 synthesised, 24,539 placed and routed | 297 |
 | Cells, bank | <= 44,000 (22,000 planned) | 31,504 synthesised, 39,104 placed and routed | 307 |
-| Cells, top's own logic | <= 20,000 (10,000 planned) | 18,747 synthesised on the earlier RTL | 171 |
+| Cells, top's own logic | <= 20,000 (10,000 planned) | 18,983 synthesised | 309 |
 | Utilisation at start | bank 46%, order partition 50% | bank 45.8%; order partition 49.6% | layout check, 308, 300 |
 | Channels between partitions | <= 12 um | 10.152 um, all four | run 27, layout check |
 | Die | 464.40 x 349.92 um, 4:3, long side east-west | 464.40 x 349.92 um | 171 |
@@ -64,7 +66,7 @@ whose records give each run's commit.
 | Keep-out, north-east | 45 x 45 um, no cells, no M1-M4 | no cell and no M1-M4 shape (earlier RTL's top) | run 27, layout check |
 | Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner, slew within the limit | **missed** on the earlier RTL's layouts: func SS setup -12.9 ps at 2 endpoints, and the slew row above; not run on this RTL | `make check-flat`, 190 |
 | Scan chains | every flop on a chain, shift through every chain | bank 8,710 and 313 flops shifted on its routed database; order partition 4,469 and 321 | `make check-scanshift`, 308, 300 |
-| ECO 1, bank | equivalent to its patched RTL, at most 2% of cells added or moved, SIGNOFF PASS | no result on this RTL: the patch generator read 238 changed sinks on run 284's bank, as before, and was stopped in its fourth attempt (2 sinks not proved) when the bank was laid out again for its clock pin | 299 |
+| ECO 1, bank | equivalent to its patched RTL, at most 2% of cells added or moved, SIGNOFF PASS | **met**: its patch proved equal on all 10,784 sinks (238 changed, 24 points in the generator's tenth attempt), 217 cells added and 4 moved against 782 allowed, SIGNOFF PASS with setup +12.0 ps and hold +3.8 ps | 311, 313, 317 |
 | ECO 2, order partition | as ECO 1 | **met**: its patch proved equal on all 5,309 sinks (84 changed, 73 points), 288 cells added and none moved against 487 allowed, SIGNOFF PASS with setup +13.4 ps and hold +3.8 ps | 296, 304 |
 
 ## Release 1.0
@@ -95,32 +97,28 @@ functional and shift modes with derived port delays and the tester's
 hierarchy, the ECO patches and their tests, which CI runs on every landing
 (`make ci-eco-function`, `make check-eco-runs`), the order partition in
 both revisions on this RTL, which gives **SIGNOFF PASS** in a whole run and
-passes its own checks (runs 297, 300 and 304), and the bank's base revision
-on this RTL, which gives **SIGNOFF PASS** and passes its own checks (runs 307
-and 308).
+passes its own checks (runs 297, 300 and 304), and the bank in both
+revisions on this RTL, which gives **SIGNOFF PASS** in a whole run and
+passes its own checks (runs 307, 308 and 317).
 
 Open:
 
-- **The bank's ECO revision on this RTL** (ECO 1). It has no layout on the
-  bank of run 302. Its run on the bank of run 284 was stopped in its patch
-  generation (run 299), which took four attempts of 43 to 113 points where
-  the previous bank took 12 to 14; the generator before its twin change gave
-  the same first attempt on those netlists (run 306).
-- **The top on this checkout's RTL.** It has not been laid out. A rebuild
-  from an empty build folder takes longer than one working session on this
-  machine: the partitions take about two hours side by side, and the top's
-  detailed route and its hold ECO route about 135 minutes each on 12
-  threads (runs 199 and 208), after its placement, tree and global route.
-  Its last global route, on the RTL before the mends of run record 32, had
-  no overflow and +6.3 ps of setup in the flow's reading (run 272). The
-  top's last whole run on a rebuilt layout (run 211, on run 208's layout of
+- **The top on this checkout's RTL.** Its layout (run 309) was started on
+  the signed-off partitions and had reached its hold ECO route, which
+  routes 45,084 nets again around 2,429 hold cells, when these figures
+  were taken: global route with no overflow, +10.4 ps of setup and -53.5 ps
+  of hold in the flow's reading, detailed route with no violation after
+  93 minutes ([runs/33_eco1_new_bank.rst](runs/33_eco1_new_bank.rst)). It
+  has no sign-off result. A rebuild from an empty build folder takes longer
+  than one working session on this machine. The top's last whole run on a rebuilt layout (run 211, on run 208's layout of
   the earlier RTL) failed on the items that [signoff/pending](signoff/pending)
   lists one by one (hold at FF and TT, port skew and clock-pin slew at the
   AXI port registers, three data pins' slew, one spacing and one short), and
   the signed-off top of run 171 is of the earlier RTL. The scan_en window of
   the shift mode has therefore not been timed at the top on a layout.
-- **The top's ECO revision** (`acs_eco`). With no top database on this RTL
-  there is no ECO top to judge, so its 'tool:' row could not be tried again.
+- **The top's ECO revision** (`acs_eco`). With no routed top database on
+  this RTL there is no ECO top to judge, so its 'tool:' row could not be
+  tried again.
   On the earlier RTL its database was the base top's, copied, since neither
   ECO changes the top's own logic (run 177), and sign-off's frozen check
   stops on such a copy with "frozen.start is the final layout itself" (runs
@@ -202,9 +200,22 @@ Known weaknesses:
   another synthesis run, but not the prefix of numbered names or the copy of
   a whole eco cone, which only the partitions' runs show.
 - The top's scripted ECO stage (`flow/acs/clock_fix.tcl`) was fitted to one
-  route's misses. It finds its targets on the route at hand, but on the
-  rebuilt route of run 199 its own route fell only from 1,262 to 1,101
-  violations in two passes (run 213).
+  route's misses: it names run 163's nets and short inputs and ran in the
+  top's route at commit `3c115de` (run 170). `make route-top` leaves it out
+  (runs 208 and 309), and `CLOCK_FIX=flow/acs/clock_fix.tcl` puts it back.
+  On the rebuilt route of run 199 its own route fell only from 1,262 to
+  1,101 violations in two passes (run 213), so the hold, port skew and clock
+  slew misses that it answered on run 163's route have no stage on a new
+  route but the threshold swaps of the closure stage.
+- The final stage's fill did not return on ECO 1's routed database, while it
+  took under a second on the base bank's and on a fresh database read from
+  the same database's DEF (run 311). The bank's ECO flow therefore goes
+  through DEF (`flow/eco/fresh.tcl`), which keeps the counts of instances,
+  nets and pins and every route; the cause inside the database was not
+  found.
+- ECO 1's patch on run 302's bank took ten attempts of the generator, an
+  hour on one core (run 311), where ECO 1 on the bank before the mends of
+  run record 32 took 12 to 14 points.
 - The top's global route did not repeat on the machine that replaced the
   first one (run 193 against run 159), although every input in the
   checkout and every stage before it repeat.
@@ -268,7 +279,7 @@ about 6 GB); the memory each run took is in the integration notes.
 | `make eco-sources`, `make eco-order`, `make eco-bank`, `make eco-top`, `make eco-all` | the patched sources of each ECO revision, each ECO applied to a copy of its partition's routed database, and the top's ECO revision on their views |
 | `make check-flat`, `make check-scanshift LEVEL=...`, `make check-layout LEVEL=...` | the project's own checks: flat timing, the scan shift through every chain, the layout targets |
 | `make check-flat-eco`, `make check-eco-top-unchanged` | flat timing of the ECO revision's levels, and the byte comparison of the ECO top's database with the base top's that stands in for sign-off's frozen check |
-| `make route-top CLOCK_FIX=` | the top's route without its ECO stage on the routed database (run 208) |
+| `make route-top CLOCK_FIX=flow/acs/clock_fix.tcl` | the top's route with its ECO stage for the names of run 163's route (in the route at commit `3c115de`, run 170; left out by default) |
 | `make route-top PIN_SLEW=1` | the top's route with the trial stages that buffer the nets into the partitions' pins (not in the delivered layout) |
 | `make check-workload-seeds` | the sustained workload with one-beat and with two-beat releases on each of seeds 1 to 100 (`WORKLOAD_SEEDS=...`, `WORKLOAD_TESTS=...` for others), outside sign-off |
 | `make check-eco-runs` | the runs that the ECO bench patches add, on the bench of each ECO revision (part of `make ci`, about 2 minutes on three jobs) |
