@@ -1,11 +1,12 @@
-ECO 1 on the mended bank, and the top's route on the mended RTL (runs 309 to 316)
+ECO 1 on the mended bank, and the top's route on the mended RTL (runs 309 to 319)
 ==================================================================================
 
 ECO 1 was laid out on the bank of run 302, the bank that run 307 signed
 off. Its patch generator needed more attempts than it allowed, and the final
 stage's fill did not return on its database; both are mended in the flow.
-The top was started on the mended RTL and had not finished when these
-records were written.
+The top was started on the mended RTL; its hold ECO stage was killed by
+the kernel for memory, and it was started again and had not finished when
+these records were written.
 
 ECO 1's patch (runs 310 and 311)
 --------------------------------
@@ -119,9 +120,9 @@ The top on the mended RTL (run 309)
 and hand-off views up to date (runs 302 and 295) and laid out the top at
 12 threads; its route stages started after commit ``d07c7fb``. Its stage for ECO edits named by run 163's route
 (``flow/acs/clock_fix.tcl``) is now left out by default, as run 208 left
-it out (commit ``d07c7fb``); it still runs with
-``CLOCK_FIX=flow/acs/clock_fix.tcl`` at commit ``5088ecd``, on the route
-whose names it holds.
+it out (commit ``d07c7fb``); ``CLOCK_FIX=flow/acs/clock_fix.tcl`` puts it
+back, and it ran in the top's route at commit ``3c115de`` (run 170), on
+the route whose names it holds.
 
 .. code-block:: text
 
@@ -133,22 +134,26 @@ whose names it holds.
    16_repeaters      24 two-pin nets over 95% of the slew limit, 16 buffers;
                      570 port registers take their clock one level up (run 208: 380),
                      5 clock leaves split, 126 clock nets lose their wires            2.3 min
-   16_eco            2,429 new hold cells on 4,589 nets, 45,084 nets routed again
+   16_eco            2,429 new hold cells on 4,589 nets, 45,084 nets routed again;
+                     killed by the kernel for memory after 18.1 min, at 80% of the
+                     router's first pass (21,386 violations, 25.3 GB)
 
-From 00:35 to 02:15 the top ran on 7 of the 15 cores (later 10), so that
-ECO 1's route on the other 8 was not slowed; its thread count stayed at 12.
-When these records were written (02:45) the hold ECO stage's detailed
-route was still in its first pass, two hours and ten minutes after it
-began; run 208's took 134 minutes on 12 cores. Its figures after the
-global route are in the table of runs; the detailed route's setup and hold
-were not read.
+From 00:35 the top ran on 7 of the 15 cores, so that ECO 1's route on the
+other 8 was not slowed; its thread count stayed at 12. The hold ECO
+stage's route took 25.3 GB while ECO 1's route and CI's compiler (run 312)
+ran beside it on the 47 GB machine, and the kernel ended it at 00:53. Its
+log showed no sign of that; the stage's exit (-9) was seen two hours later.
+Run 319 is ``make route-top`` again, alone on the machine, from that stage
+on; it was running when these records were written. The figures of run
+309 after the global route are in the table of runs; the detailed route's
+setup and hold were not read.
 
 What was not run
 ----------------
 
 The top's hold ECO route, threshold swaps, closure stage, GDS and sign-off
-on this RTL were not run to their end within the session, so neither
-revision of the top has a result on it, and the top's own checks (flat
+on this RTL were not run to their end within the session (run 319 was
+left running), so neither revision of the top has a result on it, and the top's own checks (flat
 timing, reset assertion) stand as they were on the earlier RTL's layouts.
 The ECO revision's top (``make eco-top``) and its 'tool:' row need the
 routed top. The partitions' own checks were not run again on ECO 1's

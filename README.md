@@ -26,8 +26,9 @@ its whole run in run 297. The order partition's ECO revision is run 296, with it
 `c0806b0` on run 302's bank, with its whole run in run 317 at commit
 `179dd1a`.
 The top's layout on this RTL, `make route-all` (run 309, its placement at
-commit `9da267c` and its route at `d07c7fb`), had reached its hold ECO route and had not finished when these
-figures were taken; its global route is in the table. The top's sign-off figures come from the whole `signoff run --record` (run 171, commit
+commit `9da267c` and its route at `d07c7fb`), was stopped in its hold ECO route by the kernel for memory
+and was running again from that stage (run 319) when these figures were
+taken; its global route is in the table. The top's sign-off figures come from the whole `signoff run --record` (run 171, commit
 `d8df4df`) on the layout of `make route-top` at commit `3c115de` (run 170),
 built on the earlier RTL on a machine that has since been replaced, and are
 marked so. Function figures come from the bench on this checkout's RTL, and
@@ -39,7 +40,7 @@ whose records give each run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, base revision | SIGNOFF PASS at every level | bank **SIGNOFF PASS** (27 checks, whole run with `--record`), after a stage that moves registers that the clock tree left on branch nets to a leaf net (its run before that stage failed on one such clock pin alone, 84.5 ps at TT against 60, run 298); order partition **SIGNOFF PASS** (27 checks, whole run with `--record`), after a threshold swap that keeps 25 ps of setup and a hold stage on its routed database (its run before them failed on three port budgets and four hold endpoints, run 291); top **no result on this RTL**: its layout had not finished (run 309; run 171 gave SIGNOFF PASS on run 170's layout of the earlier RTL; the rebuilt top of run 208 failed, run 211) | 298, 307, 291, 297, 309, 171, 211 |
+| Sign-off, base revision | SIGNOFF PASS at every level | bank **SIGNOFF PASS** (27 checks, whole run with `--record`), after a stage that moves registers that the clock tree left on branch nets to a leaf net (its run before that stage failed on one such clock pin alone, 84.5 ps at TT against 60, run 298); order partition **SIGNOFF PASS** (27 checks, whole run with `--record`), after a threshold swap that keeps 25 ps of setup and a hold stage on its routed database (its run before them failed on three port budgets and four hold endpoints, run 291); top **no result on this RTL**: its layout had not finished (runs 309 and 319; run 171 gave SIGNOFF PASS on run 170's layout of the earlier RTL; the rebuilt top of run 208 failed, run 211) | 298, 307, 291, 297, 309, 171, 211 |
 | Sign-off, ECO revision | SIGNOFF PASS at every level | bank (ECO 1) **SIGNOFF PASS** (29 checks, whole run with `--record`); order partition (ECO 2) **SIGNOFF PASS** (29 checks, whole run with `--record`); top: no result | 317, 304 |
 | Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | bank +11.4 ps; order partition +12.1 ps; top of the earlier RTL +21.7 ps | 307, 297, 171 |
 | Hold at FF, routed | >= 0 | bank +3.9 ps in both modes; order partition +3.4 ps in both modes; top of the earlier RTL +0.4 ps | 307, 297, 171 |
@@ -104,9 +105,10 @@ passes its own checks (runs 307, 308 and 317).
 Open:
 
 - **The top on this checkout's RTL.** Its layout (run 309) was started on
-  the signed-off partitions and had reached its hold ECO route, which
-  routes 45,084 nets again around 2,429 hold cells, when these figures
-  were taken: global route with no overflow, +10.4 ps of setup and -53.5 ps
+  the signed-off partitions and reached its hold ECO route, which routes
+  45,084 nets again around 2,429 hold cells; that route took 25.3 GB beside
+  two other runs and was killed for memory, and it was running again
+  (run 319) when these figures were taken: global route with no overflow, +10.4 ps of setup and -53.5 ps
   of hold in the flow's reading, detailed route with no violation after
   93 minutes ([runs/33_eco1_new_bank.rst](runs/33_eco1_new_bank.rst)). It
   has no sign-off result. A rebuild from an empty build folder takes longer
