@@ -142,8 +142,11 @@ registers on the ring side, which the core refreshes one register at a time,
 all eight in about 24 ring cycles, so a read returns a value at most about 2 us
 old. ``ring_rst_n`` alone keeps the copies, so a read right after it returns
 the core's values. While the ring side sees the core in reset, the copies hold
-the registers' reset values. A write is passed to the core through a request and acknowledge
-handshake. A node accepts one write at a time, and a write that arrives while
+the registers' reset values, except the copy that a read is sending, which
+keeps its value until the read ends. A ``rst_n`` alone that is shorter than a
+ring cycle, or that ends while a read is sending a copy, can leave values from
+before the reset in the copies for about 24 ring cycles after it ends. A write
+is passed to the core through a request and acknowledge handshake. A node accepts one write at a time, and a write that arrives while
 the previous one is still crossing is answered with the error bit. Eight idle
 ring cycles at ``ring_in`` between a write's last byte and the next write's
 command byte are enough. A write to a read-only

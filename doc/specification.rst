@@ -588,10 +588,13 @@ right after the ring reset returns the core's values. Each node passes the
 core's synchronous reset to ``ring_clk`` through a two-flop synchroniser, and
 while that copy is high the register copies hold their reset values (zero,
 but ``FREE_ENTRIES`` 512 and, in the ECO revision, ``REPLAY_THRESHOLD``
-1023). At power-up the rule above keeps ``rst_n`` low long enough for that.
-A ``rst_n`` alone that is shorter than a ring cycle can pass unseen, and the
-copies then show the values from before the reset until the core has
-refreshed each register, about 24 ring cycles after the reset ends.
+1023), except the copy that a read is sending, which keeps its value until
+the read ends, so that the read returns one value whole. At power-up the rule
+above keeps ``rst_n`` low long enough for that. A ``rst_n`` alone that is
+shorter than a ring cycle can pass unseen. After such a reset, or after one
+that ends while a read is sending a copy, the copies show values from before
+the reset until the core has refreshed each register, about 24 ring cycles
+after the reset ends.
 
 Neither reset alone can make a ring write that nobody sent. The core side of
 each node follows the ring side's synchronised request toggle while the core is

@@ -150,9 +150,11 @@ Known weaknesses:
   in reset. The reads across `rst_n` start half a cycle after an edge to
   avoid it, and the older reset tasks keep the random start.
 - A `rst_n` alone that is shorter than a ring cycle can pass the ring
-  nodes' synchroniser of the core reset unseen, and the register copies
-  then show the values from before the reset for about 24 ring cycles,
-  within the 2 us that the interface allows.
+  nodes' synchroniser of the core reset unseen, and one that ends while a
+  read is sending a register copy leaves that copy out of the reset load.
+  In either case the register copies show values from before the reset for
+  about 24 ring cycles after it ends, within the 2 us that the interface
+  allows.
 - The ECO-added bench runs (`ordered`, `threshold` and the rest) are not in
   the ECO revision's sign-off, whose bench list is the base's twelve runs,
   which is the most that sign-off allows. `make check-eco-runs` runs them in
