@@ -43,7 +43,7 @@ define detail_route_and_finish
 	$(call openroad_stage,$(1),15_global_route,16_detail_route,$(call level_script,$(1),droute))
 	$(if $(11),$(call openroad_stage,$(1),16_detail_route,16_droute_repair,$(SCRIPTS)/droute_repair.tcl))
 	$(if $(6),$(call openroad_stage,$(1),16_detail_route,16_repeaters,$(6),$(2) $(if $(7),$(CURDIR)/flow/$(1)/close_read.tcl),$(4)))
-	$(if $(5),$(call openroad_stage,$(1),$(if $(6),16_repeaters,16_detail_route),16_eco,$(SCRIPTS)/eco_hold.tcl,$(2),$(4)))
+	$(if $(5),$(call openroad_stage,$(1),$(if $(6),16_repeaters,16_detail_route),16_eco,$(SCRIPTS)/eco_hold.tcl,$(2),$(4) $(if $(ECO_DROUTE_PASSES_$(1)),ECO_DROUTE_PASSES=$(ECO_DROUTE_PASSES_$(1)))))
 	$(if $(5),$(call openroad_stage,$(1),16_eco,16_slew,$(CURDIR)/flow/eco/slew.tcl,$(2),$(4)))
 	$(if $(12),$(call openroad_stage,$(1),$(if $(11),16_droute_repair,16_detail_route),16_slew,$(CURDIR)/flow/eco/slew.tcl,$(2),$(4)))
 	$(call openroad_stage,$(1),$(if $(or $(5),$(12)),16_slew,$(if $(11),16_droute_repair,16_detail_route)),16_vt,$(SCRIPTS)/vt_swap.tcl,$(2),$(4))
@@ -148,6 +148,11 @@ PIN_SLEW_STAGE = $(if $(filter 1,$(PIN_SLEW)),$(CURDIR)/flow/acs/pin_slew.tcl)
 # stage follows the threshold swap directly; CLOCK_FIX=flow/acs/clock_fix.tcl
 # puts it back for the route whose names it holds.
 CLOCK_FIX ?=
+# The hold ECO's route on the top (run 199) ended its ten passes with 8
+# violations, two of which failed sign-off's routing and LVS checks (run
+# 211), and no later stage routes again; the top's takes up to 30 passes,
+# which stop as soon as no violation is left.
+ECO_DROUTE_PASSES_acs = 30
 PIN_ROUTE_STAGE = $(if $(filter 1,$(PIN_SLEW)),$(CURDIR)/flow/acs/pin_route.tcl)
 
 # route-all makes the hand-off views first; route-top alone takes them as they stand.

@@ -27,9 +27,13 @@ source $::env(FLOW_DIR)/scripts/open.tcl
 set ::env(SDC) $flow_sdc
 
 # Margin of the repair, and the router's passes over what the new buffers
-# disturb
+# disturb: 10, or ECO_DROUTE_PASSES where a level's flow sets it (the top,
+# flow/route.mk)
 set eco_hold_margin 5
 set eco_droute_passes 10
+if {[info exists ::env(ECO_DROUTE_PASSES)]} {
+  set eco_droute_passes $::env(ECO_DROUTE_PASSES)
+}
 
 set report_dir $::env(FLOW_BUILD)/$level/reports
 file mkdir $report_dir
