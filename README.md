@@ -13,26 +13,27 @@ hardened context banks and one hardened order partition, with 24 SRAMs.
 
 ## Targets and results
 
-This checkout's RTL differs from the RTL of the top's signed-off layout in
-the bank's tag loop order, the ring nodes' register copies and the timing of
-`scan_en` ([runs/28_loop_order_ring_copies.rst](runs/28_loop_order_ring_copies.rst)),
-and in the two mends of [runs/32_torn_read_two_beat.rst](runs/32_torn_read_two_beat.rst)
-(two-beat releases ahead of ingress events, and a read that keeps its copy
-through `rst_n`). Both partitions were laid out again on it, the bank at commit
-`1e3dd6a`: the bank in run 302 with its whole `signoff run --record`
-in run 307, and the order partition at commit `bbe8e88` in run 295 with
-its whole run in run 297. The order partition's ECO revision is run 296, with its whole run in run
-304. The bank's ECO revision is run 313, `make eco-bank` at commit
-`c0806b0` on run 302's bank, with its whole run in run 317 at commit
-`179dd1a`.
-The top's layout on this RTL, `make route-all` (run 309, its placement at
-commit `9da267c` and its route at `d07c7fb`), was stopped in its hold ECO route by the kernel for memory
-and was running again from that stage (run 319) when these figures were
-taken; its global route is in the table. The top's sign-off figures come from the whole `signoff run --record` (run 171, commit
-`d8df4df`) on the layout of `make route-top` at commit `3c115de` (run 170),
-built on the earlier RTL on a machine that has since been replaced, and are
-marked so. Function figures come from the bench on this checkout's RTL, and
-the sustained rates over seeds from `make check-workload-seeds` (run 287).
+Both partitions' signed-off layouts are of this checkout's RTL: the bank of
+run 302 (commit `1e3dd6a`, whole `signoff run --record` in run 307) with its
+ECO revision (run 313, `make eco-bank` at `c0806b0`, whole run 317 at
+`179dd1a`), and the order partition of run 295 (commit `bbe8e88`, whole run
+297) with its ECO revision (run 296, whole run 304). Built again from an
+empty build folder at commit `569e539` (run 327), both gave those layouts'
+figures at global route, detailed route and final stage. The top has no
+finished layout on this RTL: its `make route-all` at `569e539` (run 328)
+was in its hold ECO stage's route when these figures were taken, and its
+figures up to there are in the table. The top's
+sign-off figures come from the last finished top layout, `make route-top`
+at commit `3c115de` (run 170), with its whole `signoff run --record` (run
+171, commit `d8df4df`). That layout is of the RTL from before the changes of
+[runs/28_loop_order_ring_copies.rst](runs/28_loop_order_ring_copies.rst)
+and [runs/32_torn_read_two_beat.rst](runs/32_torn_read_two_beat.rst), so
+its ring node 0, which holds the copies of the top's own registers, still
+returns zero for reads soon after `ring_rst_n` alone and can return bytes of
+two values for a read that meets `rst_n` alone; its figures are marked "top
+of the earlier RTL". Function figures come from the bench on this
+checkout's RTL, and the sustained rates over seeds from `make
+check-workload-seeds` (run 287).
 Routed figures are from `signoff run` in both modes with extracted
 parasitics, setup at SS (0.63 V, 100 C) and hold at FF, with 35 ps of setup
 uncertainty and 5% derates. Every run is in [runs/runs.rst](runs/runs.rst),
@@ -40,12 +41,12 @@ whose records give each run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, base revision | SIGNOFF PASS at every level | bank **SIGNOFF PASS** (27 checks, whole run with `--record`), after a stage that moves registers that the clock tree left on branch nets to a leaf net (its run before that stage failed on one such clock pin alone, 84.5 ps at TT against 60, run 298); order partition **SIGNOFF PASS** (27 checks, whole run with `--record`), after a threshold swap that keeps 25 ps of setup and a hold stage on its routed database (its run before them failed on three port budgets and four hold endpoints, run 291); top **no result on this RTL**: its layout had not finished (runs 309 and 319; run 171 gave SIGNOFF PASS on run 170's layout of the earlier RTL; the rebuilt top of run 208 failed, run 211) | 298, 307, 291, 297, 309, 171, 211 |
+| Sign-off, base revision | SIGNOFF PASS at every level | bank **SIGNOFF PASS** (27 checks, whole run with `--record`), after a stage that moves registers that the clock tree left on branch nets to a leaf net (its run before that stage failed on one such clock pin alone, 84.5 ps at TT against 60, run 298); order partition **SIGNOFF PASS** (27 checks, whole run with `--record`), after a threshold swap that keeps 25 ps of setup and a hold stage on its routed database (its run before them failed on three port budgets and four hold endpoints, run 291); top **no result on this RTL**: its layout had not finished (runs 309, 324 and 328); run 171 gave SIGNOFF PASS on run 170's layout of the earlier RTL, and the rebuilt top of run 208 failed (run 211) | 298, 307, 291, 297, 328, 171, 211 |
 | Sign-off, ECO revision | SIGNOFF PASS at every level | bank (ECO 1) **SIGNOFF PASS** (29 checks, whole run with `--record`); order partition (ECO 2) **SIGNOFF PASS** (29 checks, whole run with `--record`); top: no result | 317, 304 |
 | Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | bank +11.4 ps; order partition +12.1 ps; top of the earlier RTL +21.7 ps | 307, 297, 171 |
 | Hold at FF, routed | >= 0 | bank +3.9 ps in both modes; order partition +3.4 ps in both modes; top of the earlier RTL +0.4 ps | 307, 297, 171 |
 | Scan shift at 100 MHz with the tester's `scan_en` window | setup and hold in shift mode at SS and FF | bank: shift setup +485.3 ps at SS, hold +3.9 ps at FF, with `scan_en` timed into both clocks from 0.3 to 5.8 ns after the mean arrival; order partition: shift setup +514.1 ps, hold +3.4 ps at FF, the same window; top: not timed on a layout | 307, 297 |
-| Global route | no overflow, setup near met | bank 0, +5.0 ps; order partition 0, -15.7 ps (flow's readings, with their margins, before the route's repairs); top 0, +10.4 ps and hold -53.5 ps before its hold ECO (flow's reading) | 302, 282, 309 |
+| Global route | no overflow, setup near met | bank 0, +5.0 ps; order partition 0, -15.7 ps (flow's readings, with their margins, before the route's repairs); top 0, +6.1 ps and hold -53.5 ps before its hold ECO (flow's reading; run 309 read +10.4 ps from a tree stage with the same reading) | 302, 282, 328 |
 | Routing, DRC, LVS | clean | bank: 0 router violations, 0 DRC markers in the windows checked, LVS clean; order partition: the same; top of the earlier RTL clean (run 171) | 307, 297, 171 |
 | Slew, as sign-off reads it | 320 ps data, 60 ps clock pins at TT | bank met (clock pins 27.0 ps); order partition met (clock pins 57.6 ps); top of the earlier RTL met (run 171) | 307, 297, 171 |
 | Slew at the partitions' first cells, flat | 320 ps | **missed** on the earlier RTL's layouts: 2,269 pins over the limit at SS, worst 1,141.8 ps; sign-off reads the partitions through models that have no input slew limit | `make check-flat`, 190 |
@@ -104,20 +105,25 @@ passes its own checks (runs 307, 308 and 317).
 
 Open:
 
-- **The top on this checkout's RTL.** Its layout (run 309) was started on
-  the signed-off partitions and reached its hold ECO route, which routes
-  45,084 nets again around 2,429 hold cells; that route took 25.3 GB beside
-  two other runs and was killed for memory, and it was running again
-  (run 319) when these figures were taken: global route with no overflow, +10.4 ps of setup and -53.5 ps
-  of hold in the flow's reading, detailed route with no violation after
-  93 minutes ([runs/33_eco1_new_bank.rst](runs/33_eco1_new_bank.rst)). It
-  has no sign-off result. A rebuild from an empty build folder takes longer
-  than one working session on this machine. The top's last whole run on a rebuilt layout (run 211, on run 208's layout of
-  the earlier RTL) failed on the items that [signoff/pending](signoff/pending)
-  lists one by one (hold at FF and TT, port skew and clock-pin slew at the
-  AXI port registers, three data pins' slew, one spacing and one short), and
-  the signed-off top of run 171 is of the earlier RTL. The scan_en window of
-  the shift mode has therefore not been timed at the top on a layout.
+- **The top on this checkout's RTL.** Its layout, `make route-all` at
+  commit `569e539` (run 328), on partitions built in the same session (run
+  327), routed globally with no overflow (+6.1 ps of setup, -53.5 ps of
+  hold in the flow's reading) and in detail with no violation after ten
+  passes; its hold ECO stage, which routes 45,085 nets again around 2,499
+  hold cells, was in its third pass when these figures were taken, and the
+  stages after it (threshold swaps, closure, GDS) had not run
+  ([runs/34_rebuild_top_hold_eco.rst](runs/34_rebuild_top_hold_eco.rst)).
+  It has no sign-off result. The last finished top layout is run 170's at
+  commit `3c115de`, which lacks the ring nodes' mends (reads of zero after
+  `ring_rst_n` alone, reads torn by `rst_n` alone), so the delivered top has
+  both faults until a layout on this RTL is signed off. A rebuild from an
+  empty build folder takes longer than one working session on this
+  machine. The top's last whole run on a rebuilt layout of the earlier RTL
+  (run 211, on run 208's layout) failed on hold at FF and TT, port skew and
+  clock-pin slew at the AXI port registers, three data pins' slew, one
+  spacing and one short ([runs/27_top_rebuilt.rst](runs/27_top_rebuilt.rst)).
+  The scan_en window of the shift mode has not been timed at the top on a
+  layout.
 - **The top's ECO revision** (`acs_eco`). With no routed top database on
   this RTL there is no ECO top to judge, so its 'tool:' row could not be
   tried again.
@@ -220,9 +226,12 @@ Known weaknesses:
 - ECO 1's patch on run 302's bank took ten attempts of the generator, an
   hour on one core (run 311), where ECO 1 on the bank before the mends of
   run record 32 took 12 to 14 points.
-- The top's global route did not repeat on the machine that replaced the
-  first one (run 193 against run 159), although every input in the
-  checkout and every stage before it repeat.
+- The top's global route does not repeat: run 193 read otherwise than run
+  159 on the machine that replaced the first one, and run 328 read +6.1 ps
+  of setup where run 309 read +10.4, from tree stages with the same reading
+  (+25.7 ps, -6.1 ps of hold). The partitions' global routes, detailed
+  routes and final stages repeat to the last digit (runs 320 and 327
+  against runs 302 and 295).
 
 ## Changes after RTL freeze
 
