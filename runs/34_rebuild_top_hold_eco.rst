@@ -1,5 +1,5 @@
-The partitions rebuilt twice, and the top's hold ECO route (runs 320 to 331)
-============================================================================
+The partitions rebuilt twice, and the top laid out on the mended RTL (runs 320 to 334)
+======================================================================================
 
 The machine was replaced twice, each time with an empty build folder.
 Both times the partitions were laid out again from the checkout with
@@ -85,23 +85,76 @@ priority named above:
                      5 clock leaves split, 88 clock nets lose their wires            2.0 min
    16_eco            7 cells swapped for 15 ps of setup margin;
                      2,499 new hold cells on 4,710 nets, 45,085 nets routed again;
-                     violations after the first two passes: 29,820, 4,849;
-                     in its third pass when this record was written
+                     violations after each pass: 29,820, 4,849, 3,192, 892, 377, 230,
+                     87, 49, 21, 20, 10, 10, 1, 1, 0                              122.7 min
+   16_slew           70 drivers swapped                                             1.1 min
+   16_vt             before: setup -45.23 ps, hold -26.56 ps (flow's reading);
+                     102 cells swapped, 605 SLVT of 42,136; setup +8.82 ps           1.1 min
+   16_close          in sign-off's reading: hold at FF -26.6 ps at 70 endpoints
+                     before any swap; 13 clock buffers and 678 data cells swapped,
+                     then 83 cells one flavour slower in three rounds;
+                     after: hold at FF -16.1 ps at 17 endpoints, 1,278 SLVT of 42,136,
+                     5 input pins over the slew limit at SS (_20026_/B1, _20023_/B1,
+                     _20032_/B1 and place_request[28] of two AXI read places),
+                     127 clock pins over 60 ps at TT                                 8.9 min
+   17_final          flow's reading: setup +34.40 ps, hold -16.38 ps                 1.4 min
+   18_gds                                                                            0.7 min
 
+The run ended at 13:11 after 294 minutes, with the top's GDS on this RTL.
 The top's global route read +6.14 ps of setup where run 309's read +10.4
 from a tree stage with the same reading, so that stage does not repeat.
-Run 328's hold ECO stage took 26.3 GB in its second pass; the kernel would
-have ended the runs beside it first, which ran with the highest out-of-memory
-score. Its detailed route ended its tenth and last pass with no violation
+The hold ECO stage took 26.3 GB in its second pass, with the runs beside
+it at the highest out-of-memory score, and its route needed 15 of its 30
+passes. Its detailed route ended its tenth and last pass with no violation
 left, as run 309's did.
+
+The closure stage left the top short of hold at FF, of the data slew limit
+at five pins and of the clock slew limit at 127 clock pins, the same kinds
+of miss as run 211 on run 208's layout, where the named ECO stage
+(``flow/acs/clock_fix.tcl``) had mended them on run 163's route.
+
+The ECO revision's top (runs 333 and 334)
+-----------------------------------------
+
+``make eco-top`` on run 328's top and run 329's partitions (run 333)
+found 6,392 registers in the base database and 6,369 in the ECO netlist,
+all matched, with 0 changed sinks and 0 rectification points, so the ECO
+top is the base top's database copied with a GDS that merges the ECO
+partitions. ``make check-eco-top-unchanged`` passed (the two databases and
+DEF equal byte for byte). ``signoff run signoff/acs_eco.toml --only
+frozen`` (run 334, after ``make eco-design-acs``; a first start without it
+stopped on the missing design file) stopped again with "frozen.start is
+the final layout itself", so the 'tool:' row stands.
+
+The top's sign-off (run 332)
+----------------------------
+
+``signoff run signoff/acs.toml --record -j 14`` at commit ``a15af22``
+started on run 328's layout at 13:11. When these records were written
+(13:55) it had not ended; the groups that it had finished read:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, equiv, design, bench (16 items), rtl, coverage,
+         placement, gatesim (24 items), mutants, grid, crossings, lvs, macros,
+         drc (1,182 s), power, parasitics, corners
+   FAIL  electrical  11 of 13 items: slew/func/SS and slew/shift/SS, 5 pins over,
+                     worst _20026_/B1 346.7 ps and _20023_/B1 337.5 ps (at most 320)
+   FAIL  slack       34 of 36 items: hold/func/FF and hold/shift/FF -16.1 ps,
+                     u_crossbar.pair_payload[405] to u_release.credits[6]/SI,
+                     17 endpoints, 73.6 ps in all
+
+Setup passed in both modes; the worst path in its reports reads +6.5 ps
+(shift mode at SS, from u_bank3 to u_crossbar.pair_payload[657]) and
++64.1 ps in the functional mode. The hold and slew misses are those that
+the closure stage reported. The routing, clocks, constraint and record
+checks had not ended, so the clock slew limit is not yet read by sign-off
+on this layout, and nothing was written to ``runs/signoff.csv``.
 
 What was not run
 ----------------
 
-The top's hold ECO route had not ended when these records were written,
-so its threshold swaps, closure stage, GDS and sign-off on this RTL have
-no result yet, and neither has the ECO revision's top (``make eco-top``)
-or its 'tool:' row. The top's own checks (flat timing, reset assertion)
-stand as they were on the earlier RTL's layouts. CI was not run on this
-landing by hand; the code is that of ``569e539``, whose CI passed (run
-322), and this landing changes documents only.
+The top's own checks (flat timing, reset assertion) were not run on run
+328's layout and stand as they were on the earlier RTL's layouts. CI was
+not run on these landings by hand; the code is that of ``569e539``, whose
+CI passed (run 322), and they change documents only.

@@ -9,7 +9,7 @@ bank caches 256 of them. The design is in ASAP7 at 850 MHz: a top level with
 the ingress hash, dispatch crossbar, release fan-out and AXI4 master, four
 hardened context banks and one hardened order partition, with 24 SRAMs.
 
-<img src="runs/acs_routed.png" width="400" alt="Routed top level on its outline, run 170, on the RTL before the changes of runs 214 to 224">
+<img src="runs/acs_routed.png" width="400" alt="Routed top level on its outline, run 328, on this checkout's RTL, not signed off">
 
 ## Targets and results
 
@@ -19,13 +19,14 @@ ECO revision (run 313, `make eco-bank` at `c0806b0`, whole run 317 at
 `179dd1a`), and the order partition of run 295 (commit `bbe8e88`, whole run
 297) with its ECO revision (run 296, whole run 304). Built again from an
 empty build folder at commit `569e539` (run 327), both gave those layouts'
-figures at global route, detailed route and final stage. The top has no
-finished layout on this RTL: its `make route-all` at `569e539` (run 328)
-was in its hold ECO stage's route when these figures were taken, and its
-figures up to there are in the table. The top's
-sign-off figures come from the last finished top layout, `make route-top`
-at commit `3c115de` (run 170), with its whole `signoff run --record` (run
-171, commit `d8df4df`). That layout is of the RTL from before the changes of
+figures at global route, detailed route and final stage. The top's layout
+on this RTL is `make route-all` at `569e539` (run 328), which reached its
+GDS; its whole `signoff run --record` (run 332, commit `a15af22`) had not
+ended when these figures were taken, and the checks that it had finished
+are in the table as "top of this RTL". The top's other sign-off figures
+come from the last signed-off top layout, `make route-top` at commit
+`3c115de` (run 170), with its whole `signoff run --record` (run 171, commit
+`d8df4df`). That layout is of the RTL from before the changes of
 [runs/28_loop_order_ring_copies.rst](runs/28_loop_order_ring_copies.rst)
 and [runs/32_torn_read_two_beat.rst](runs/32_torn_read_two_beat.rst), so
 its ring node 0, which holds the copies of the top's own registers, still
@@ -41,14 +42,14 @@ whose records give each run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, base revision | SIGNOFF PASS at every level | bank **SIGNOFF PASS** (27 checks, whole run with `--record`), after a stage that moves registers that the clock tree left on branch nets to a leaf net (its run before that stage failed on one such clock pin alone, 84.5 ps at TT against 60, run 298); order partition **SIGNOFF PASS** (27 checks, whole run with `--record`), after a threshold swap that keeps 25 ps of setup and a hold stage on its routed database (its run before them failed on three port budgets and four hold endpoints, run 291); top **no result on this RTL**: its layout had not finished (runs 309, 324 and 328); run 171 gave SIGNOFF PASS on run 170's layout of the earlier RTL, and the rebuilt top of run 208 failed (run 211) | 298, 307, 291, 297, 328, 171, 211 |
+| Sign-off, base revision | SIGNOFF PASS at every level | bank **SIGNOFF PASS** (27 checks, whole run with `--record`), after a stage that moves registers that the clock tree left on branch nets to a leaf net (its run before that stage failed on one such clock pin alone, 84.5 ps at TT against 60, run 298); order partition **SIGNOFF PASS** (27 checks, whole run with `--record`), after a threshold swap that keeps 25 ps of setup and a hold stage on its routed database (its run before them failed on three port budgets and four hold endpoints, run 291); top **not signed off on this RTL**: the whole run on run 328's layout had not ended, and had failed on hold and data slew (run 332); run 171 gave SIGNOFF PASS on run 170's layout of the earlier RTL, and the rebuilt top of run 208 failed (run 211) | 298, 307, 291, 297, 332, 171, 211 |
 | Sign-off, ECO revision | SIGNOFF PASS at every level | bank (ECO 1) **SIGNOFF PASS** (29 checks, whole run with `--record`); order partition (ECO 2) **SIGNOFF PASS** (29 checks, whole run with `--record`); top: no result | 317, 304 |
-| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | bank +11.4 ps; order partition +12.1 ps; top of the earlier RTL +21.7 ps | 307, 297, 171 |
-| Hold at FF, routed | >= 0 | bank +3.9 ps in both modes; order partition +3.4 ps in both modes; top of the earlier RTL +0.4 ps | 307, 297, 171 |
+| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | bank +11.4 ps; order partition +12.1 ps; top of this RTL met in both modes (worst path in its reports +6.5 ps, shift mode); top of the earlier RTL +21.7 ps | 307, 297, 332, 171 |
+| Hold at FF, routed | >= 0 | bank +3.9 ps in both modes; order partition +3.4 ps in both modes; top of this RTL **-16.1 ps** at 17 endpoints in both modes (scan links into `u_release.credits`, `u_axi.r_port_valid`, the AXI write stage and ring node 0's copies); top of the earlier RTL +0.4 ps | 307, 297, 332, 171 |
 | Scan shift at 100 MHz with the tester's `scan_en` window | setup and hold in shift mode at SS and FF | bank: shift setup +485.3 ps at SS, hold +3.9 ps at FF, with `scan_en` timed into both clocks from 0.3 to 5.8 ns after the mean arrival; order partition: shift setup +514.1 ps, hold +3.4 ps at FF, the same window; top: not timed on a layout | 307, 297 |
 | Global route | no overflow, setup near met | bank 0, +5.0 ps; order partition 0, -15.7 ps (flow's readings, with their margins, before the route's repairs); top 0, +6.1 ps and hold -53.5 ps before its hold ECO (flow's reading; run 309 read +10.4 ps from a tree stage with the same reading) | 302, 282, 328 |
-| Routing, DRC, LVS | clean | bank: 0 router violations, 0 DRC markers in the windows checked, LVS clean; order partition: the same; top of the earlier RTL clean (run 171) | 307, 297, 171 |
-| Slew, as sign-off reads it | 320 ps data, 60 ps clock pins at TT | bank met (clock pins 27.0 ps); order partition met (clock pins 57.6 ps); top of the earlier RTL met (run 171) | 307, 297, 171 |
+| Routing, DRC, LVS | clean | bank: 0 router violations, 0 DRC markers in the windows checked, LVS clean; order partition: the same; top of this RTL: DRC and LVS pass, routing check not ended; top of the earlier RTL clean (run 171) | 307, 297, 332, 171 |
+| Slew, as sign-off reads it | 320 ps data, 60 ps clock pins at TT | bank met (clock pins 27.0 ps); order partition met (clock pins 57.6 ps); top of this RTL **missed** at 5 data pins, worst 346.7 ps, clock pins not read yet (the flow's closure stage counts 127 over 60 ps); top of the earlier RTL met (run 171) | 307, 297, 332, 171 |
 | Slew at the partitions' first cells, flat | 320 ps | **missed** on the earlier RTL's layouts: 2,269 pins over the limit at SS, worst 1,141.8 ps; sign-off reads the partitions through models that have no input slew limit | `make check-flat`, 190 |
 | Port-register skew | per the limits | bank 26.2 ps; order partition 16.5 ps; top of the earlier RTL 52.6 ps against 58.8 | 307, 297, 171 |
 | Static IR drop | 3% per rail, shared between levels | bank 1.08%; order partition 0.37%; top of the earlier RTL 0.84% | 307, 297, 171 |
@@ -107,32 +108,33 @@ Open:
 
 - **The top on this checkout's RTL.** Its layout, `make route-all` at
   commit `569e539` (run 328), on partitions built in the same session (run
-  327), routed globally with no overflow (+6.1 ps of setup, -53.5 ps of
-  hold in the flow's reading) and in detail with no violation after ten
-  passes; its hold ECO stage, which routes 45,085 nets again around 2,499
-  hold cells, was in its third pass when these figures were taken, and the
-  stages after it (threshold swaps, closure, GDS) had not run
+  327), routed globally with no overflow and in detail with no violation,
+  took 2,499 hold cells in its hold ECO stage, whose route ended its 15th
+  pass with no violation, and reached its GDS
   ([runs/34_rebuild_top_hold_eco.rst](runs/34_rebuild_top_hold_eco.rst)).
-  It has no sign-off result. The last finished top layout is run 170's at
-  commit `3c115de`, which lacks the ring nodes' mends (reads of zero after
-  `ring_rst_n` alone, reads torn by `rst_n` alone), so the delivered top has
-  both faults until a layout on this RTL is signed off. A rebuild from an
-  empty build folder takes longer than one working session on this
-  machine. The top's last whole run on a rebuilt layout of the earlier RTL
-  (run 211, on run 208's layout) failed on hold at FF and TT, port skew and
-  clock-pin slew at the AXI port registers, three data pins' slew, one
-  spacing and one short ([runs/27_top_rebuilt.rst](runs/27_top_rebuilt.rst)).
-  The scan_en window of the shift mode has not been timed at the top on a
-  layout.
-- **The top's ECO revision** (`acs_eco`). With no routed top database on
-  this RTL there is no ECO top to judge, so its 'tool:' row could not be
-  tried again.
-  On the earlier RTL its database was the base top's, copied, since neither
-  ECO changes the top's own logic (run 177), and sign-off's frozen check
-  stops on such a copy with "frozen.start is the final layout itself" (runs
-  184 and 209). That stays a pending row whose reason starts with 'tool:',
-  and `make check-eco-top-unchanged`, a byte comparison of the two
-  databases, stands in (runs 186 and 210).
+  Its closure stage left, in sign-off's reading as the flow takes it, hold
+  at FF -16.1 ps at 17 endpoints, 5 input pins over the data slew limit at
+  SS and 127 clock pins over 60 ps at TT: the same kinds of miss as run
+  211's on run 208's layout of the earlier RTL, which only the ECO stage
+  fitted to run 163's route (`flow/acs/clock_fix.tcl`) had mended. Its
+  whole sign-off (run 332) read the same hold and data slew misses, and
+  had passed its bench, gate-level simulation, mutants, equivalence, LVS,
+  DRC and power checks, among others, when these figures were taken; it
+  had not ended, and the top on this RTL is not signed off. The
+  last signed-off top layout is run 170's at commit `3c115de`, which lacks
+  the ring nodes' mends (reads of zero after `ring_rst_n` alone, reads torn
+  by `rst_n` alone). A rebuild from an empty build folder takes about seven
+  hours on this machine (runs 327 and 328), longer than one working
+  session with its sign-off. The scan_en window of the shift mode has not
+  been read at the top on a layout.
+- **The top's ECO revision** (`acs_eco`). Neither ECO changes the top's
+  own logic (0 rectification points on this RTL, run 333, as on the earlier
+  RTL, run 177), so its database is the base top's, copied, and sign-off's
+  frozen check stops on such a copy with "frozen.start is the final layout
+  itself" (runs 184, 209 and 334). That stays a pending row whose reason
+  starts with 'tool:', and `make check-eco-top-unchanged`, a byte
+  comparison of the two databases, stands in (runs 186, 210 and 333). The
+  ECO revision's top has no whole sign-off run on this RTL.
 - **Flat timing across the hierarchy** (own row `flat_timing`), on the
   earlier RTL's layouts: setup -12.9 ps at two endpoints and 2,269 partition
   input pins over the slew limit (run 190). The partitions' timing models
