@@ -131,7 +131,7 @@ The top's sign-off (run 332)
 
 ``signoff run signoff/acs.toml --record -j 14`` at commit ``a15af22``
 started on run 328's layout at 13:11. When these records were written
-(13:55) it had not ended; the groups that it had finished read:
+(13:58) it had not ended; the groups that it had finished read:
 
 .. code-block:: text
 
@@ -143,13 +143,16 @@ started on run 328's layout at 13:11. When these records were written
    FAIL  slack       34 of 36 items: hold/func/FF and hold/shift/FF -16.1 ps,
                      u_crossbar.pair_payload[405] to u_release.credits[6]/SI,
                      17 endpoints, 73.6 ps in all
+   FAIL  clocks      11 of 16 items: port skew 102.8 ps at SS (79.6 at TT, 68.0 at FF)
+                     against 58.8 at u_axi.claimed[0]; clock-pin slew at TT in both modes,
+                     127 of 6,346 pins over 60 ps, worst 86.8 ps at u_crossbar.pair_valid[1]
+   PASS  constrained, exceptions, sdc
 
 Setup passed in both modes; the worst path in its reports reads +6.5 ps
 (shift mode at SS, from u_bank3 to u_crossbar.pair_payload[657]) and
 +64.1 ps in the functional mode. The hold and slew misses are those that
-the closure stage reported. The routing, clocks, constraint and record
-checks had not ended, so the clock slew limit is not yet read by sign-off
-on this layout, and nothing was written to ``runs/signoff.csv``.
+the closure stage reported. The routing, IR, levels and record checks
+had not ended, and nothing was written to ``runs/signoff.csv``.
 
 What was not run
 ----------------

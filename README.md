@@ -42,16 +42,16 @@ whose records give each run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, base revision | SIGNOFF PASS at every level | bank **SIGNOFF PASS** (27 checks, whole run with `--record`), after a stage that moves registers that the clock tree left on branch nets to a leaf net (its run before that stage failed on one such clock pin alone, 84.5 ps at TT against 60, run 298); order partition **SIGNOFF PASS** (27 checks, whole run with `--record`), after a threshold swap that keeps 25 ps of setup and a hold stage on its routed database (its run before them failed on three port budgets and four hold endpoints, run 291); top **not signed off on this RTL**: the whole run on run 328's layout had not ended, and had failed on hold and data slew (run 332); run 171 gave SIGNOFF PASS on run 170's layout of the earlier RTL, and the rebuilt top of run 208 failed (run 211) | 298, 307, 291, 297, 332, 171, 211 |
+| Sign-off, base revision | SIGNOFF PASS at every level | bank **SIGNOFF PASS** (27 checks, whole run with `--record`), after a stage that moves registers that the clock tree left on branch nets to a leaf net (its run before that stage failed on one such clock pin alone, 84.5 ps at TT against 60, run 298); order partition **SIGNOFF PASS** (27 checks, whole run with `--record`), after a threshold swap that keeps 25 ps of setup and a hold stage on its routed database (its run before them failed on three port budgets and four hold endpoints, run 291); top **not signed off on this RTL**: the whole run on run 328's layout had not ended, and had failed on hold, data slew, clock-pin slew and port skew (run 332); run 171 gave SIGNOFF PASS on run 170's layout of the earlier RTL, and the rebuilt top of run 208 failed (run 211) | 298, 307, 291, 297, 332, 171, 211 |
 | Sign-off, ECO revision | SIGNOFF PASS at every level | bank (ECO 1) **SIGNOFF PASS** (29 checks, whole run with `--record`); order partition (ECO 2) **SIGNOFF PASS** (29 checks, whole run with `--record`); top: no result | 317, 304 |
 | Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | bank +11.4 ps; order partition +12.1 ps; top of this RTL met in both modes (worst path in its reports +6.5 ps, shift mode); top of the earlier RTL +21.7 ps | 307, 297, 332, 171 |
 | Hold at FF, routed | >= 0 | bank +3.9 ps in both modes; order partition +3.4 ps in both modes; top of this RTL **-16.1 ps** at 17 endpoints in both modes (scan links into `u_release.credits`, `u_axi.r_port_valid`, the AXI write stage and ring node 0's copies); top of the earlier RTL +0.4 ps | 307, 297, 332, 171 |
 | Scan shift at 100 MHz with the tester's `scan_en` window | setup and hold in shift mode at SS and FF | bank: shift setup +485.3 ps at SS, hold +3.9 ps at FF, with `scan_en` timed into both clocks from 0.3 to 5.8 ns after the mean arrival; order partition: shift setup +514.1 ps, hold +3.4 ps at FF, the same window; top: not timed on a layout | 307, 297 |
 | Global route | no overflow, setup near met | bank 0, +5.0 ps; order partition 0, -15.7 ps (flow's readings, with their margins, before the route's repairs); top 0, +6.1 ps and hold -53.5 ps before its hold ECO (flow's reading; run 309 read +10.4 ps from a tree stage with the same reading) | 302, 282, 328 |
 | Routing, DRC, LVS | clean | bank: 0 router violations, 0 DRC markers in the windows checked, LVS clean; order partition: the same; top of this RTL: DRC and LVS pass, routing check not ended; top of the earlier RTL clean (run 171) | 307, 297, 332, 171 |
-| Slew, as sign-off reads it | 320 ps data, 60 ps clock pins at TT | bank met (clock pins 27.0 ps); order partition met (clock pins 57.6 ps); top of this RTL **missed** at 5 data pins, worst 346.7 ps, clock pins not read yet (the flow's closure stage counts 127 over 60 ps); top of the earlier RTL met (run 171) | 307, 297, 332, 171 |
+| Slew, as sign-off reads it | 320 ps data, 60 ps clock pins at TT | bank met (clock pins 27.0 ps); order partition met (clock pins 57.6 ps); top of this RTL **missed** at 5 data pins, worst 346.7 ps, **missed** at 127 of 6,346 clock pins at TT, worst 86.8 ps; top of the earlier RTL met (run 171) | 307, 297, 332, 171 |
 | Slew at the partitions' first cells, flat | 320 ps | **missed** on the earlier RTL's layouts: 2,269 pins over the limit at SS, worst 1,141.8 ps; sign-off reads the partitions through models that have no input slew limit | `make check-flat`, 190 |
-| Port-register skew | per the limits | bank 26.2 ps; order partition 16.5 ps; top of the earlier RTL 52.6 ps against 58.8 | 307, 297, 171 |
+| Port-register skew | per the limits | bank 26.2 ps; order partition 16.5 ps; top of this RTL **missed**: 102.8 ps against 58.8 at SS at `u_axi.claimed[0]`, 2 of 1,673 port registers; top of the earlier RTL 52.6 ps against 58.8 | 307, 297, 332, 171 |
 | Static IR drop | 3% per rail, shared between levels | bank 1.08%; order partition 0.37%; top of the earlier RTL 0.84% | 307, 297, 171 |
 | Power at the bench's workload | per the limits | bank 41.4 mW at TT; order partition 23.1 mW; top with the earlier partitions 203.7 mW | 307, 297, 171 |
 | Sustained dispatch, one-beat releases | 1,000 per 1,000 cycles with no bubble on every seed from 1 to 100 | **met**: 1,000 with no bubble on every seed | `make check-workload-seeds`, 287 |
@@ -117,8 +117,8 @@ Open:
   SS and 127 clock pins over 60 ps at TT: the same kinds of miss as run
   211's on run 208's layout of the earlier RTL, which only the ECO stage
   fitted to run 163's route (`flow/acs/clock_fix.tcl`) had mended. Its
-  whole sign-off (run 332) read the same hold and data slew misses, and
-  had passed its bench, gate-level simulation, mutants, equivalence, LVS,
+  whole sign-off (run 332) read the same hold and slew misses and port
+  skew over its limit at two AXI port registers, and had passed its bench, gate-level simulation, mutants, equivalence, LVS,
   DRC and power checks, among others, when these figures were taken; it
   had not ended, and the top on this RTL is not signed off. The
   last signed-off top layout is run 170's at commit `3c115de`, which lacks
