@@ -130,8 +130,8 @@ The top's sign-off (run 332)
 ----------------------------
 
 ``signoff run signoff/acs.toml --record -j 14`` at commit ``a15af22``
-started on run 328's layout at 13:11. When these records were written
-(13:58) it had not ended; the groups that it had finished read:
+started on run 328's layout at 13:11;
+it ended at 14:05 after 54 minutes:
 
 .. code-block:: text
 
@@ -146,13 +146,18 @@ started on run 328's layout at 13:11. When these records were written
    FAIL  clocks      11 of 16 items: port skew 102.8 ps at SS (79.6 at TT, 68.0 at FF)
                      against 58.8 at u_axi.claimed[0]; clock-pin slew at TT in both modes,
                      127 of 6,346 pins over 60 ps, worst 86.8 ps at u_crossbar.pair_valid[1]
-   PASS  constrained, exceptions, sdc
+   PASS  constrained, exceptions, sdc, ir, routing (3,265 s), levels
+   FAIL  goals       die_width_um 466.56 (at most 464.41), die_height_um 352.08
+                     (at most 349.93), die_area_um2 1.6427e+05 (at most 1.625e+05)
+   SIGNOFF FAIL acs: 25 passed; failed: slack, clocks, electrical, goals (14:05)
 
 Setup passed in both modes; the worst path in its reports reads +6.5 ps
 (shift mode at SS, from u_bank3 to u_crossbar.pair_payload[657]) and
 +64.1 ps in the functional mode. The hold and slew misses are those that
-the closure stage reported. The routing, IR, levels and record checks
-had not ended, and nothing was written to ``runs/signoff.csv``.
+the closure stage reported. The die size that the goals read is 2.16 um
+larger in each direction than the floorplan's outline; its cause was not
+looked into. Synthesised cells 18,978, power 203.6 mW; the run wrote its
+figures to ``runs/signoff.csv``.
 
 What was not run
 ----------------

@@ -1,24 +1,24 @@
 name,figure,value
-acs,bench_cycles,14046
+acs,bench_cycles,14395
 acs,bench_dispatch_per_kcycle,1000
 acs,bench_hit_latency_cycles,9
-acs,bench_steady_end_ns,6940.2
-acs,bench_steady_start_ns,5529
+acs,bench_steady_end_ns,6908.4
+acs,bench_steady_start_ns,5497.2
 acs,bench_two_beat_dispatch_per_kcycle,500
 acs,bench_workload_bubbles,0
-acs,cell_area_um2,5838.42
-acs,core_area_um2,160749
-acs,die_area_um2,162503
-acs,excepted_endpoints,1288
-acs,exceptions,14
-acs,hold_slack_ns,0.000393
+acs,cell_area_um2,5955.73
+acs,core_area_um2,162503
+acs,die_area_um2,164266
+acs,excepted_endpoints,11101
+acs,exceptions,13
+acs,hold_slack_ns,-0.016127
 acs,max_delays_ns,1.176
 acs,period_ns,1.176
-acs,power_mw,203.739
-acs,setup_slack_ns,0.021696
-acs,synth_cells,18747
-acs,timed_endpoints,33694
-acs,wire_length_um,1.21765e+06
+acs,power_mw,203.63
+acs,setup_slack_ns,0.00651
+acs,synth_cells,18978
+acs,timed_endpoints,40085
+acs,wire_length_um,1.22904e+06
 acs_bank,bench_cycles,14395
 acs_bank,bench_dispatch_per_kcycle,1000
 acs_bank,bench_hit_latency_cycles,9

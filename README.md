@@ -21,9 +21,8 @@ ECO revision (run 313, `make eco-bank` at `c0806b0`, whole run 317 at
 empty build folder at commit `569e539` (run 327), both gave those layouts'
 figures at global route, detailed route and final stage. The top's layout
 on this RTL is `make route-all` at `569e539` (run 328), which reached its
-GDS; its whole `signoff run --record` (run 332, commit `a15af22`) had not
-ended when these figures were taken, and the checks that it had finished
-are in the table as "top of this RTL". The top's other sign-off figures
+GDS; its whole `signoff run --record` (run 332, commit `a15af22`) gave
+SIGNOFF FAIL, and its figures are in the table as "top of this RTL". The top's other sign-off figures
 come from the last signed-off top layout, `make route-top` at commit
 `3c115de` (run 170), with its whole `signoff run --record` (run 171, commit
 `d8df4df`). That layout is of the RTL from before the changes of
@@ -42,7 +41,7 @@ whose records give each run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, base revision | SIGNOFF PASS at every level | bank **SIGNOFF PASS** (27 checks, whole run with `--record`), after a stage that moves registers that the clock tree left on branch nets to a leaf net (its run before that stage failed on one such clock pin alone, 84.5 ps at TT against 60, run 298); order partition **SIGNOFF PASS** (27 checks, whole run with `--record`), after a threshold swap that keeps 25 ps of setup and a hold stage on its routed database (its run before them failed on three port budgets and four hold endpoints, run 291); top **not signed off on this RTL**: the whole run on run 328's layout had not ended, and had failed on hold, data slew, clock-pin slew and port skew (run 332); run 171 gave SIGNOFF PASS on run 170's layout of the earlier RTL, and the rebuilt top of run 208 failed (run 211) | 298, 307, 291, 297, 332, 171, 211 |
+| Sign-off, base revision | SIGNOFF PASS at every level | bank **SIGNOFF PASS** (27 checks, whole run with `--record`), after a stage that moves registers that the clock tree left on branch nets to a leaf net (its run before that stage failed on one such clock pin alone, 84.5 ps at TT against 60, run 298); order partition **SIGNOFF PASS** (27 checks, whole run with `--record`), after a threshold swap that keeps 25 ps of setup and a hold stage on its routed database (its run before them failed on three port budgets and four hold endpoints, run 291); top **not signed off on this RTL**: the whole run on run 328's layout failed on hold, data slew, clock-pin slew, port skew and the die size that its goals read (SIGNOFF FAIL, run 332); run 171 gave SIGNOFF PASS on run 170's layout of the earlier RTL, and the rebuilt top of run 208 failed (run 211) | 298, 307, 291, 297, 332, 171, 211 |
 | Sign-off, ECO revision | SIGNOFF PASS at every level | bank (ECO 1) **SIGNOFF PASS** (29 checks, whole run with `--record`); order partition (ECO 2) **SIGNOFF PASS** (29 checks, whole run with `--record`); top: no result | 317, 304 |
 | Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | bank +11.4 ps; order partition +12.1 ps; top of this RTL met in both modes (worst path in its reports +6.5 ps, shift mode); top of the earlier RTL +21.7 ps | 307, 297, 332, 171 |
 | Hold at FF, routed | >= 0 | bank +3.9 ps in both modes; order partition +3.4 ps in both modes; top of this RTL **-16.1 ps** at 17 endpoints in both modes (scan links into `u_release.credits`, `u_axi.r_port_valid`, the AXI write stage and ring node 0's copies); top of the earlier RTL +0.4 ps | 307, 297, 332, 171 |
@@ -64,7 +63,7 @@ whose records give each run's commit.
 | Cells, top's own logic | <= 20,000 (10,000 planned) | 18,983 synthesised | 309 |
 | Utilisation at start | bank 46%, order partition 50% | bank 45.8%; order partition 49.6% | layout check, 308, 300 |
 | Channels between partitions | <= 12 um | 10.152 um, all four | run 27, layout check |
-| Die | 464.40 x 349.92 um, 4:3, long side east-west | 464.40 x 349.92 um | 171 |
+| Die | 464.40 x 349.92 um, 4:3, long side east-west | earlier RTL's top 464.40 x 349.92 um; this RTL's top **read as 466.56 x 352.08 um** by sign-off's goals, cause not looked into | 171, 332 |
 | SLVT share | <= 35% of cells | bank 0.2% (84 of 39,104); order partition 0.2% (60 of 24,539); top of the earlier RTL 2.5% | layout check, 308, 300; 170 |
 | Keep-out, north-east | 45 x 45 um, no cells, no M1-M4 | no cell and no M1-M4 shape (earlier RTL's top) | run 27, layout check |
 | Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner, slew within the limit | **missed** on the earlier RTL's layouts: func SS setup -12.9 ps at 2 endpoints, and the slew row above; not run on this RTL | `make check-flat`, 190 |
@@ -118,9 +117,10 @@ Open:
   211's on run 208's layout of the earlier RTL, which only the ECO stage
   fitted to run 163's route (`flow/acs/clock_fix.tcl`) had mended. Its
   whole sign-off (run 332) read the same hold and slew misses and port
-  skew over its limit at two AXI port registers, and had passed its bench, gate-level simulation, mutants, equivalence, LVS,
-  DRC and power checks, among others, when these figures were taken; it
-  had not ended, and the top on this RTL is not signed off. The
+  skew over its limit at two AXI port registers, and passed its bench, gate-level simulation, mutants, equivalence, LVS,
+  DRC, routing, IR, power and levels checks, and read the die as 466.56 x
+  352.08 um against the 464.40 x 349.92 um outline, whose cause was not
+  looked into: SIGNOFF FAIL, so the top on this RTL is not signed off. The
   last signed-off top layout is run 170's at commit `3c115de`, which lacks
   the ring nodes' mends (reads of zero after `ring_rst_n` alone, reads torn
   by `rst_n` alone). A rebuild from an empty build folder takes about seven
