@@ -42,6 +42,45 @@ check-scanshift-selftest:
 	  echo "SCANSHIFT SELFTEST FAIL: exit $$status, the check did not fail on the swapped links alone"; exit 1; \
 	fi
 
+# Every bench run on RTL from all ones and from random starts, which the
+# four-state check cannot stand in for: Icarus takes the else branch of an
+# if on an unknown reset, so a register that misses its reset is loaded at
+# the first edge and looks reset.
+STARTS ?= ones,1,2,3
+STARTS_JOBS ?= 4
+
+.PHONY: check-starts check-starts-selftest
+
+check-starts:
+	$(CHECKS_PYTHON) scripts/starts/bench_starts.py --root $(CURDIR) --starts $(STARTS) --jobs $(STARTS_JOBS) --build $(CHECKS_BUILD)/starts
+
+# The check must fail from all ones on a copy of the RTL with a lost reset
+# that no run from zeros sees: a bank's miss pulse register, and the ring
+# return register at the top's pins.
+STARTS_CASES := starts_bank_miss_seen_no_reset starts_top_return_valid_no_reset
+
+check-starts-selftest:
+	@rm -rf $(CHECKS_BUILD)/starts_selftest; \
+	for case in $(STARTS_CASES); do \
+	  root=$(CHECKS_BUILD)/starts_selftest/$$case/root; mkdir -p $$root; \
+	  cp -r design.json rtl sim tb $$root/; \
+	  patch -s -d $$root -p1 < tests/cases/$$case.patch || exit 1; \
+	  ( $(CHECKS_PYTHON) scripts/starts/bench_starts.py --root $$root --starts ones --runs '+test=directed' --jobs 2 \
+	      --build $(CHECKS_BUILD)/starts_selftest/$$case/build > $(CHECKS_BUILD)/starts_selftest/$$case.log 2>&1; \
+	    echo $$? > $(CHECKS_BUILD)/starts_selftest/$$case.status ) & \
+	done; wait; \
+	failed=0; \
+	for case in $(STARTS_CASES); do \
+	  cat $(CHECKS_BUILD)/starts_selftest/$$case.log; \
+	  if [ "$$(cat $(CHECKS_BUILD)/starts_selftest/$$case.status)" = 1 ] && \
+	     grep -q '^STARTS RUN FAIL: all ones, +test=directed: BENCH FAIL' $(CHECKS_BUILD)/starts_selftest/$$case.log; then \
+	    echo "STARTS SELFTEST PASS: the check failed on $$case"; \
+	  else \
+	    echo "STARTS SELFTEST FAIL: exit $$(cat $(CHECKS_BUILD)/starts_selftest/$$case.status), $$case not caught by a bench failure"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
 # Reset assertion at the gated outputs, from a routed level's database
 RESET_FLOW ?= $(CURDIR)/build/flow
 

@@ -15,7 +15,7 @@ EARLY_acs ?= build/flow/acs/1_synth.v
 # CI steps. The first three are independent and run side by side, each into
 # its own log, and the later ones read what they built.
 CI_PARALLEL := ci-function ci-eco-function flow-ci ci-synth
-CI_SERIAL := early check-floorplan check-selftest model-test check-fourstate check-fourstate-selftest
+CI_SERIAL := early check-floorplan check-selftest model-test check-fourstate check-fourstate-selftest check-starts check-starts-selftest
 CI_LOGS := $(SIGNOFF_WORK)/ci
 
 .PHONY: ci ci-function ci-eco-function ci-synth early check-floorplan check-selftest model-test
@@ -102,7 +102,7 @@ model-test:
 # partitions first with their hand-off views, then the top on those views.
 # The sign-off command and our own checks then run on each level, all of
 # them even when one fails.
-SIGNOFF_OWN := check-fourstate check-fourstate-selftest check-floorplan check-selftest model-test \
+SIGNOFF_OWN := check-fourstate check-fourstate-selftest check-starts check-starts-selftest check-floorplan check-selftest model-test \
   check-flat check-flat-eco check-eco-top-unchanged check-flat-selftest check-layout-selftest check-reset-assertion-selftest check-workload-seeds check-eco-runs
 .PHONY: signoff signoff-build signoff-levels
 # Only SIGNOFF PASS counts: a run that ends OPEN, with every miss pending,
