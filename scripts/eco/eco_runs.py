@@ -2,20 +2,16 @@
 """Bench runs that the ECO bench patches add, on one ECO revision's patched sources."""
 
 import argparse
-import hashlib
 import json
 import os
 import re
 import shutil
-import subprocess
 import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
 
-CELL_MODELS = "sim/cells/asap7_cells.sv"
-
-# Verilator's own lines after $finish, which follow the bench's last line
-VERILATOR_REPORT = re.compile(r"^- (\S+: Verilog \$finish|S i m u l a t i o n|Verilator: )")
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+import bench_build
 
 
 def fail(message):
@@ -34,45 +30,13 @@ def read_runs(path):
     return entries
 
 
-def source_digest(root, command):
-    digest = hashlib.sha256(" ".join(command).encode())
-    for folder in ("rtl", "tb", "sim"):
-        for directory, _, names in sorted(os.walk(os.path.join(root, folder))):
-            for name in sorted(names):
-                path = os.path.join(directory, name)
-                digest.update(os.path.relpath(path, root).encode())
-                with open(path, "rb") as handle:
-                    digest.update(handle.read())
-    with open(os.path.join(root, "design.json"), "rb") as handle:
-        digest.update(handle.read())
-    return digest.hexdigest()
-
-
 def run_one(binary, root, logs, number, entry, period_ns, timeout):
     log_name = os.path.join(logs, f"run{number}.log")
     command = [binary, "+verilator+seed+1"] + entry.split() + [f"+period_ns={period_ns}"]
-    try:
-        result = subprocess.run(command, cwd=root, capture_output=True, text=True, timeout=timeout)
-    except subprocess.TimeoutExpired as expired:
-        partial = expired.stdout or b""
-        with open(log_name, "w") as log:
-            log.write(partial.decode(errors="replace") if isinstance(partial, bytes) else partial)
-        return f"timed out after {timeout} s", log_name
-    output = result.stdout + result.stderr
-    with open(log_name, "w") as log:
-        log.write(output)
-    failures = [line for line in output.splitlines() if "BENCH FAIL" in line]
-    lines = [line for line in result.stdout.splitlines() if line.strip() and not VERILATOR_REPORT.match(line)]
-    if any(re.search(r"BENCH FAIL .*no test named", line) for line in failures):
+    problem, output = bench_build.run(command, root, log_name, timeout)
+    if re.search(r"BENCH FAIL .*no test named", output):
         return "missing from the bench", log_name
-    if failures:
-        return failures[0].strip(), log_name
-    if not lines or lines[-1].strip() != "BENCH PASS":
-        last = lines[-1].strip() if lines else "no output"
-        return f"exit {result.returncode}, last line not BENCH PASS: {last}", log_name
-    if result.returncode != 0:
-        return f"BENCH PASS but exit {result.returncode}", log_name
-    return None, log_name
+    return problem, log_name
 
 
 def main():
@@ -106,41 +70,18 @@ def main():
             fail(f"runs list {path} names no run")
         entries.extend(listed)
 
-    # Sources as workload_seeds.py builds them
     with open(os.path.join(root, "design.json")) as handle:
         design = json.load(handle)
-    bench = design["bench"]
     period_ns = design["clocks"][0]["period_ns"]
-    timeout = args.timeout or bench["seconds"]
-    macros = sorted(os.path.join("sim/macros", name) for name in os.listdir(os.path.join(root, "sim/macros")))
-    sources = [CELL_MODELS] + macros + design["files"] + bench["files"]
+    timeout = args.timeout or design["bench"]["seconds"]
 
     # Compiled at -O0, because -O1 takes about seven times the compile time
-    # and these runs take a few seconds each even so.
-    command = ["verilator", "--binary", "--timing", "--timescale", bench.get("timescale", "1ns/1ps"),
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique", "--x-assign", "unique",
-               "--top-module", bench["top"], "--Mdir", os.path.join(build, "obj"), "-o", "bench",
-               "-Irtl", "-Itb", "-CFLAGS", "-O0"] + sources
-
-    # The build is kept while its sources and command stay the same, so the
-    # self-test can reuse the check's bench.
-    binary = os.path.join(build, "obj", "bench")
-    stamp = os.path.join(build, "sources.sha256")
-    digest = source_digest(root, command)
-    current = os.path.isfile(binary) and os.path.isfile(stamp) and open(stamp).read().strip() == digest
-    if current:
-        print(f"{args.revision}: bench build is current")
-    else:
-        shutil.rmtree(build, ignore_errors=True)
-        os.makedirs(build)
-        start = time.monotonic()
-        with open(os.path.join(build, "build.log"), "w") as log:
-            result = subprocess.run(command + ["-j", str(args.jobs)], cwd=root, stdout=log, stderr=subprocess.STDOUT)
-        if result.returncode != 0 or not os.path.isfile(binary):
-            fail(f"the {args.revision} bench did not build, see {build}/build.log")
-        with open(stamp, "w") as handle:
-            handle.write(digest + "\n")
-        print(f"{args.revision}: bench built in {time.monotonic() - start:.0f} s")
+    # and these runs take a few seconds each even so. The build is kept for
+    # the self-test.
+    command = bench_build.command(design, build, "-O0") + bench_build.sources(root, design)
+    binary = bench_build.build(root, build, command, args.jobs, args.revision)
+    if binary is None:
+        fail(f"the {args.revision} bench did not build, see {build}/build.log")
 
     # Runs side by side
     shutil.rmtree(logs, ignore_errors=True)

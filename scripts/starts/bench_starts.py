@@ -2,20 +2,15 @@
 """Bench runs of acs on RTL from all-ones and random start states."""
 
 import argparse
-import hashlib
 import json
 import os
-import re
 import shutil
-import subprocess
 import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
 
-CELL_MODELS = "sim/cells/asap7_cells.sv"
-
-# Verilator's own lines after $finish, which follow the bench's last line
-VERILATOR_REPORT = re.compile(r"^- (\S+: Verilog \$finish|S i m u l a t i o n|Verilator: )")
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+import bench_build
 
 
 def fail(message):
@@ -42,45 +37,12 @@ def start_name(start):
     return f"random seed {start}"
 
 
-def source_digest(root, command):
-    digest = hashlib.sha256(" ".join(command).encode())
-    for folder in ("rtl", "tb", "sim"):
-        for directory, _, names in sorted(os.walk(os.path.join(root, folder))):
-            for name in sorted(names):
-                path = os.path.join(directory, name)
-                digest.update(os.path.relpath(path, root).encode())
-                with open(path, "rb") as handle:
-                    digest.update(handle.read())
-    with open(os.path.join(root, "design.json"), "rb") as handle:
-        digest.update(handle.read())
-    return digest.hexdigest()
-
-
 def run_one(binary, root, logs, number, start, entry, period_ns, timeout):
     log_name = os.path.join(logs, f"run{number}.log")
     command = [binary] + start_plusargs(start) + entry.split() + [f"+period_ns={period_ns}"]
     began = time.monotonic()
-    try:
-        result = subprocess.run(command, cwd=root, capture_output=True, text=True, timeout=timeout)
-    except subprocess.TimeoutExpired as expired:
-        partial = expired.stdout or b""
-        with open(log_name, "w") as log:
-            log.write(partial.decode(errors="replace") if isinstance(partial, bytes) else partial)
-        return f"timed out after {timeout} s", log_name, timeout
-    seconds = time.monotonic() - began
-    output = result.stdout + result.stderr
-    with open(log_name, "w") as log:
-        log.write(" ".join(command) + "\n" + output)
-    failures = [line for line in output.splitlines() if "BENCH FAIL" in line]
-    lines = [line for line in result.stdout.splitlines() if line.strip() and not VERILATOR_REPORT.match(line)]
-    if failures:
-        return failures[0].strip(), log_name, seconds
-    if not lines or lines[-1].strip() != "BENCH PASS":
-        last = lines[-1].strip() if lines else "no output"
-        return f"exit {result.returncode}, last line not BENCH PASS: {last}", log_name, seconds
-    if result.returncode != 0:
-        return f"BENCH PASS but exit {result.returncode}", log_name, seconds
-    return None, log_name, seconds
+    problem, _ = bench_build.run(command, root, log_name, timeout)
+    return problem, log_name, time.monotonic() - began
 
 
 def main():
@@ -113,33 +75,15 @@ def main():
     for start in starts:
         start_plusargs(start)
 
-    # Sources as workload_seeds.py builds them, at -O0 as eco_runs.py does
-    macros = sorted(os.path.join("sim/macros", name) for name in os.listdir(os.path.join(root, "sim/macros")))
-    sources = [CELL_MODELS] + macros + design["files"] + bench["files"]
+    # At -O0, as the ECO runs are built
+    sources = bench_build.sources(root, design)
     for source in sources:
         if not os.path.isfile(os.path.join(root, source)):
             fail(f"missing source {source}")
-    command = ["verilator", "--binary", "--timing", "--timescale", bench.get("timescale", "1ns/1ps"),
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique", "--x-assign", "unique",
-               "--top-module", bench["top"], "--Mdir", os.path.join(build, "obj"), "-o", "bench",
-               "-Irtl", "-Itb", "-CFLAGS", "-O0"] + sources
-
-    binary = os.path.join(build, "obj", "bench")
-    stamp = os.path.join(build, "sources.sha256")
-    digest = source_digest(root, command)
-    if os.path.isfile(binary) and os.path.isfile(stamp) and open(stamp).read().strip() == digest:
-        print("bench build is current")
-    else:
-        shutil.rmtree(build, ignore_errors=True)
-        os.makedirs(build)
-        began = time.monotonic()
-        with open(os.path.join(build, "build.log"), "w") as log:
-            result = subprocess.run(command + ["-j", str(args.jobs)], cwd=root, stdout=log, stderr=subprocess.STDOUT)
-        if result.returncode != 0 or not os.path.isfile(binary):
-            fail(f"the bench did not build, see {build}/build.log")
-        with open(stamp, "w") as handle:
-            handle.write(digest + "\n")
-        print(f"bench built in {time.monotonic() - began:.0f} s")
+    command = bench_build.command(design, build, "-O0") + sources
+    binary = bench_build.build(root, build, command, args.jobs, "starts")
+    if binary is None:
+        fail(f"the bench did not build, see {build}/build.log")
 
     # Every run from every start, side by side
     logs = os.path.join(build, "logs")

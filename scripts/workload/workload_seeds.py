@@ -10,7 +10,8 @@ import shutil
 import subprocess
 import sys
 
-CELL_MODELS = "sim/cells/asap7_cells.sv"
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+import bench_build
 
 # figure of each bench run and what every seed must give
 WORKLOADS = {
@@ -114,26 +115,15 @@ def main():
     if shutil.which("verilator") is None:
         fail("verilator is not installed")
 
-    # Sources as sign-off builds them, with our own models of the kit cells
     with open(os.path.join(root, "design.json")) as handle:
         design = json.load(handle)
-    bench = design["bench"]
     period_ns = design["clocks"][0]["period_ns"]
-    macros = sorted(os.path.join("sim/macros", name) for name in os.listdir(os.path.join(root, "sim/macros")))
-    sources = [CELL_MODELS] + macros + design["files"] + bench["files"]
 
     # Build
-    shutil.rmtree(build, ignore_errors=True)
-    os.makedirs(build)
-    command = ["verilator", "--binary", "--timing", "--timescale", bench.get("timescale", "1ns/1ps"),
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique", "--x-assign", "unique",
-               "--top-module", bench["top"], "--Mdir", os.path.join(build, "obj"), "-o", "bench",
-               "-Irtl", "-Itb", "-j", str(args.jobs), "-CFLAGS", "-O1"] + sources
-    with open(os.path.join(build, "build.log"), "w") as log:
-        result = subprocess.run(command, cwd=root, stdout=log, stderr=subprocess.STDOUT)
-    if result.returncode != 0:
+    command = bench_build.command(design, build, "-O1") + bench_build.sources(root, design)
+    binary = bench_build.build(root, build, command, args.jobs, "workload")
+    if binary is None:
         fail(f"the bench did not build, see {build}/build.log")
-    binary = os.path.join(build, "obj", "bench")
 
     # One run a seed and test. A run that times out, fails or prints no figure misses.
     verdicts = []
