@@ -1870,7 +1870,65 @@ module acs_tb;
     random_traffic(flows, 600);
     drain(20000, "traffic after rst_n");
     check_registers("after the resets");
+    resets_behind_held_misses();
     reads_across_core_reset();
+  endtask
+
+  // rst_n alone while bank 0 holds misses for its fill entries. Of six misses the fifth waits for an entry
+  // and is claimed as the first fill ends, so pins falling 0 to 7 cycles after that fill's last R beat meet
+  // claims in both edges before the synchronous reset rises. The counters must then read zero.
+  task automatic resets_behind_held_misses();
+    logic [7:0] counters [$];
+    string problems;
+    int waited;
+
+    counters = '{{bank_node(0), HITS}, {bank_node(0), MISSES}, {bank_node(0), FILL_ERRORS}, {bank_node(0), EVICT_ERRORS},
+                 {bank_node(0), RELEASE_ERRORS}, {NODE_TOP, EVENTS_IN}, {NODE_TOP, EVENTS_OUT}, {NODE_TOP, RELEASES},
+                 {NODE_ORDER, APPENDS}, {NODE_ORDER, REPLAYS}};
+
+    @(posedge clk);
+    #(period_ns / 2.0);
+    rst_n = 0;
+    #(4.0 * period_ns);
+    rst_n = 1;
+    wait_cycles(6);
+    for (int offset = 0; offset < 8; offset++) begin
+      configure(9'(random_next(random_state)), random_base(), 12);
+      u_memory.latency_min = 40;
+      u_memory.latency_max = 40;
+      for (int index = 0; index < FILL_ENTRIES + 2; index++)
+        send(pick_flow(0, 16 * index + offset));
+
+      // pin falls half a cycle after an edge
+      waited = 0;
+      while (!(axi_rvalid && axi_rready && axi_rlast) && waited < 500) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited == 500)
+        fail("no fill ended within 500 cycles of six misses to bank 0");
+      repeat (offset) @(posedge clk);
+      #(period_ns / 2.0);
+      rst_n = 0;
+      #(4.0 * period_ns);
+      rst_n = 1;
+      wait_cycles(6);
+
+      wait_ring_cycles(COPY_AGE_RING_CYCLES);
+      batch_size = 0;
+      foreach (counters[index])
+        batch_address[batch_size++] = counters[index];
+      read_batch();
+      problems = "";
+      for (int index = 0; index < batch_size; index++)
+        if (batch_value[index] != 0)
+          problems = {problems, $sformatf(" address %h reads %0d;", batch_address[index], batch_value[index])};
+      if (problems != "")
+        fail($sformatf("counters after rst_n %0d cycles behind a fill with a miss held in bank 0:%s", offset,
+                       problems));
+    end
+    u_memory.latency_min = 4;
+    u_memory.latency_max = 24;
   endtask
 
   // Reads of CONTEXT_BASE_LOW whose data bytes leave node 0 while rst_n alone is low. The ring copy

@@ -58,7 +58,7 @@ whose records give each run's commit.
 | Uncontended hit, ingress to dispatch | <= 10 cycles | 9 on every bank | bench, 307 |
 | Reads right after `ring_rst_n` alone | the core's values | 114 reads at 0 to 20 ring cycles after the fourth edge return the core's values, 120 in the ECO revision | bench `test=reset_ring`, 222, 307 |
 | Reads that meet `rst_n` alone | the value before the reset or the reset value | 60 of 60 reads whole (31 torn before the ring node's mend) | bench `test=reset_core`, 288 |
-| Resets from a random start state | every bench run passes | **met**: the twelve runs pass on the RTL from all ones and from random seeds 1 to 3, 48 of 48 | `make check-starts`, 336 |
+| Resets from a random start state | every bench run passes | **met**: the twelve runs pass on the RTL from all ones and from random seeds 1 to 3, 48 of 48 | `make check-starts`, 342 |
 | Cells, order partition | <= 40,000 (20,000 planned) | 22,571 synthesised, 24,539 placed and routed | 297 |
 | Cells, bank | <= 44,000 (22,000 planned) | 31,504 synthesised, 39,104 placed and routed | 307 |
 | Cells, top's own logic | <= 20,000 (10,000 planned) | 18,983 synthesised | 309 |
@@ -94,7 +94,7 @@ Closed: the specification and interface, the design review with its tests
 ([doc/design_review.rst](doc/design_review.rst)), the two Murphi models, the
 Python reference model, the RTL of all three levels with its changes after
 freeze, the bench and its figures, its runs from all ones and random
-starts (run 336), both sustained rates on every seed from 1
+starts (run 342), both sustained rates on every seed from 1
 to 100 (run 287), coverage and the mutant bars, constraints for the
 functional and shift modes with derived port delays and the tester's
 `scan_en` window, the die outline, the scan chains through the whole
@@ -166,14 +166,17 @@ Known weaknesses:
   the ring. `make check-starts` runs the bench from all ones and from random
   starts for such registers
   ([runs/35_bench_random_starts.rst](runs/35_bench_random_starts.rst)).
-- From zeros, the start of the bench in sign-off, two lost resets pass
-  every run. The top's ring return register at the pins
-  (`return_port_valid`) cannot be left set by a reset of a running block,
-  because the last bank's ring output is gated when `ring_rst_n` falls and
-  the register loads that 0 before its synchronised reset rises. A bank's
-  miss pulse register (`miss_seen`) shows only after a `rst_n` that falls
-  while a missing event waits in the bank's event buffer, and no run times
-  a reset to that. Both fail `make check-starts` from all ones (run 338).
+- From zeros, the start of the bench in sign-off, a lost reset of the
+  top's ring return register at the pins (`return_port_valid`) passes every
+  run. No reset of a running block can leave that register set, because the
+  last bank's ring output is gated when `ring_rst_n` falls and the register
+  loads that 0 before its synchronised reset rises. `make check-starts`
+  catches it from all ones and from random seed 1 (run 344).
+- The resets behind held misses in `test=reset_core` send only misses, to
+  bank 0 alone. A lost reset of the banks' other pulse registers (hits,
+  fill and eviction errors, release errors) or of the top's release pulse
+  rests on `make check-starts` and on the random instants of the other
+  resets in mid-traffic, and no such fault was run.
 - A `rst_n` alone that is shorter than a ring cycle can pass the ring
   nodes' synchroniser of the core reset unseen, and one that ends while a
   read is sending a register copy leaves that copy out of the reset load.
@@ -313,7 +316,7 @@ about 6 GB); the memory each run took is in the integration notes.
 | `make check-flat-eco`, `make check-eco-top-unchanged` | flat timing of the ECO revision's levels, and the byte comparison of the ECO top's database with the base top's that stands in for sign-off's frozen check |
 | `make route-top CLOCK_FIX=flow/acs/clock_fix.tcl` | the top's route with its ECO stage for the names of run 163's route (in the route at commit `3c115de`, run 170; left out by default) |
 | `make route-top PIN_SLEW=1` | the top's route with the trial stages that buffer the nets into the partitions' pins (not in the delivered layout) |
-| `make check-starts` | every bench run on the RTL from all ones and from random seeds 1 to 3 (`STARTS=...` for others; part of `make ci`, about 3 minutes on four jobs, run 336) |
+| `make check-starts` | every bench run on the RTL from all ones and from random seeds 1 to 3 (`STARTS=...` for others; part of `make ci`, about 4 minutes on four jobs, run 342) |
 | `make check-workload-seeds` | the sustained workload with one-beat and with two-beat releases on each of seeds 1 to 100 (`WORKLOAD_SEEDS=...`, `WORKLOAD_TESTS=...` for others), outside sign-off |
 | `make check-eco-runs` | the runs that the ECO bench patches add, on the bench of each ECO revision (part of `make ci`, about 2 minutes on three jobs) |
 
