@@ -306,7 +306,7 @@ about 6 GB); the memory each run took is in the integration notes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks of every landing (the test command, run by `.ci/run`; about 20 minutes on 15 cores beside two layout runs, run 253) |
+| `make ci` | the checks of every landing (the test command, run by `.ci/run`; about 29 minutes on 15 cores with nothing beside it, run 345) |
 | `make model` | the Murphi protocol models, outside CI |
 | `make signoff` | rebuilds every level from a clean checkout and runs the sign-off |
 | `make route-all` | every level to its GDS, the partitions first with their hand-off views |
