@@ -80,21 +80,19 @@ Results
 Runs that fail out of the twelve, by start, with the bench before and
 after the new part of ``test=reset_core``:
 
-========================================  ======  ==========  =========  ========  ========  ========
-RTL                                       Bench   All zeros   All ones   Seed 1    Seed 2    Seed 3
-========================================  ======  ==========  =========  ========  ========  ========
-This checkout (run 336)                   before  not run     0          0         0         0
-This checkout (run 342)                   after   not run     0          0         0         0
-``miss_seen`` without reset (run 338)     before  0           11         0         0         11
-``miss_seen`` without reset (run 344)     after   1           12         1         1         12
-``return_port_valid`` without reset       before  0           12         12        0         0
-(run 338)
-``return_port_valid`` without reset       after   0           12         12        0         0
-(run 344)
-========================================  ======  ==========  =========  ========  ========  ========
+=============================================  ======  =========  ========  ======  ======  ======
+RTL                                            Bench   All zeros  All ones  Seed 1  Seed 2  Seed 3
+=============================================  ======  =========  ========  ======  ======  ======
+This checkout (run 336)                        before  not run    0         0       0       0
+This checkout (run 342)                        after   not run    0         0       0       0
+``miss_seen`` without reset (run 338)          before  0          11        0       0       11
+``miss_seen`` without reset (run 344)          after   1          12        1       1       12
+``return_port_valid`` without reset (run 338)  before  0          12        12      0       0
+``return_port_valid`` without reset (run 344)  after   0          12        12      0       0
+=============================================  ======  =========  ========  ======  ======  ======
 
 The all-zeros column is the start of the bench in sign-off and in CI.
-Before the change both faults passed there, as reported. The top's fault
+Before the change both faults passed there. The top's fault
 still passes every run from zeros, for the reason above, and is caught
 from all ones and from seed 1. ``make check-starts-selftest`` failed on
 both faults (runs 337 and 343). Run 336 took 128 s for its 48 runs on four
@@ -106,9 +104,9 @@ Not done
 --------
 
 The RTL is unchanged. The new part of ``test=reset_core`` sends only
-misses, to bank 0 alone, so a lost reset of the banks' other pulse
-registers or of the top's release pulse rests on the starts of
+misses, to bank 0 alone. A lost reset of the banks' other pulse
+registers or of the top's release pulse therefore rests on the starts of
 ``make check-starts`` and on the random instants of the other resets in
-mid-traffic; no such fault was run. The ECO revisions' benches carry the
+mid-traffic, and no such fault was run. The ECO revisions' benches carry the
 new part through their patches, which still apply without fuzz, but are
 not run from these starts.
