@@ -57,13 +57,15 @@ has moved by up to 20% between netlists, we keep 211.68 um until RTL freeze
 and derive the height once more from the frozen netlists. The figures below
 are from the current synthesis.
 
-After the port bands and line RAM columns the routed bank is 85.752 um wide,
-and with a 24 um west strip the row rounded up to a die of 466.56 x 352.08 um,
-one 2.16 um step over the outline. The west strip is now 21.84 um. The row
-and its margins then take 21.84 + 4 x 85.752 + 47.304 + 5 x 10 + 2 x 1.08 =
-464.312 um, which rounds up to the outline's 464.40 um with 0.088 um to
-spare, so any growth of a bank's width must come out of the west strip again.
-The fifth channel of the sum is the gap east of bank 3.
+The die is the outline fixed at RTL freeze, 464.40 x 349.92 um, and the top's
+flow takes it as given. The west strip takes what the row leaves of the
+width: with the partitions of this netlist, a bank 86.184 um wide and the
+order partition 47.736 um, that is 464.40 - 2 x 1.08 - 4 x 86.184 -
+47.736 - 5 x 10 = 19.768 um. Every partition's origin then goes on the 0.432 um
+grid, so bank 0 starts 20.088 um east of the core edge and the gap east of
+bank 3, the fifth channel of the sum, is 9.072 um to the core edge. Growth
+of a partition's width comes out of the west strip, and the floorplan stops
+if less than 18 um would be left.
 
 ===================  ==========  ============  ===========  ===============  ==============
 Level                Cells       Cell area     Macro area   Outline (um)     Utilisation

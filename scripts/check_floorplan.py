@@ -8,10 +8,14 @@ import re
 import subprocess
 import sys
 import tempfile
+import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-# Targets from the requirements and the architecture
+# Targets from the requirements and the architecture. The top's die outline
+# is the one that the specification's limits give as goals.
+OUTLINE_LIMITS = os.path.join(ROOT, "signoff", "acs.limits.toml")
+OUTLINE_FIGURES = ("die_width_um", "die_height_um", "die_area_um2")
 KEEPOUT_UM = 45.0
 UTILISATION_TOLERANCE = 0.02
 EDGE_TOLERANCE_UM = 0.5
@@ -25,6 +29,7 @@ TARGETS = {
                       ("south", ["axi_*"]),
                       ("west", ["ing_*", "ring_*", "clk", "rst_n", "scan_*"])],
         "keepout": True,
+        "outline": OUTLINE_LIMITS,
         "blocks": ["u_bank0", "u_bank1", "u_order", "u_bank2", "u_bank3"],
         "mirrored": [],
     },
@@ -91,7 +96,7 @@ def layer_index(name):
 def read_settings(files):
     """Sources the flow's Tcl settings and returns the variables that the targets cover."""
     script = "".join(f"source {{{path}}}\n" for path in files) + r"""
-foreach name {utilisation max_routing_layer min_routing_layer keep_out keep_out_layers row_order mirrored} {
+foreach name {die_width die_height utilisation max_routing_layer min_routing_layer keep_out keep_out_layers row_order mirrored} {
     if {[info exists $name]} { puts "value\t$name\t[set $name]" }
 }
 if {[info exists pin_plan]} {
@@ -141,6 +146,13 @@ def check_settings(report, level, target, values, plan):
                 lowest is not None and layer_index(lowest) is not None
                 and 1 <= layer_index(lowest) <= layer_index(target["max_layer"]),
                 f"{lowest}, within M1 to {target['max_layer']}")
+    if target.get("outline"):
+        width, height = values.get("die_width"), values.get("die_height")
+        try:
+            width, height = (float(width), float(height)) if width is not None and height is not None else (None, None)
+        except ValueError:
+            width, height = None, None
+        check_outline(report, "settings die outline", target["outline"], width, height)
     if target.get("keepout"):
         size = values.get("keep_out")
         layers = values.get("keep_out_layers", "").split()
@@ -196,6 +208,38 @@ def check_settings(report, level, target, values, plan):
                     f"beat data within {low_limit}-{high_limit} of the edge" if not wrong else "; ".join(wrong[:6]))
 
 
+def outline_goals(path):
+    """The die goals of a limits file: figure -> (min, max), None where a bound is not given."""
+    with open(path, "rb") as handle:
+        limits = tomllib.load(handle)
+    goals = {goal["figure"]: (goal.get("min"), goal.get("max"))
+             for goal in limits.get("goal", []) if goal.get("figure") in OUTLINE_FIGURES}
+    missing = [figure for figure in OUTLINE_FIGURES if figure not in goals]
+    if missing:
+        raise ValueError(f"{path} gives no goal for {', '.join(missing)}")
+    return goals
+
+
+def check_outline(report, name, path, width, height):
+    """Holds a die of width x height um to the outline goals."""
+    try:
+        goals = outline_goals(path)
+    except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
+        report.item(name, False, f"outline goals could not be read: {error}")
+        return
+    if width is None or height is None:
+        report.item(name, False, "no die size given")
+        return
+    figures = {"die_width_um": width, "die_height_um": height, "die_area_um2": width * height}
+    wrong = []
+    for figure, value in figures.items():
+        low, high = goals[figure]
+        if (low is not None and value < low) or (high is not None and value > high):
+            wrong.append(f"{figure} {value:.2f} outside {low if low is not None else '-'} to {high if high is not None else '-'}")
+    report.item(name, not wrong, f"{width:.2f} x {height:.2f} um" + (": " + "; ".join(wrong) if wrong else
+                                                                     ", within the outline goals"))
+
+
 def pin_side(shape, die):
     x0, y0, x1, y1 = shape
     if abs(y1 - die[3]) <= EDGE_TOLERANCE_UM:
@@ -213,6 +257,8 @@ def check_database(report, level, target, facts, unstitched):
     die = facts["die"]
     core = facts["core"]
     report.item("placed", facts["unplaced"] == 0, f"{facts['unplaced']} instances unplaced")
+    if target.get("outline"):
+        check_outline(report, "die outline", target["outline"], die[2] - die[0], die[3] - die[1])
 
     # utilisation outside the macros
     if "utilisation" in target:

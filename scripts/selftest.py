@@ -33,7 +33,7 @@ SELFTESTS = [
     (["scripts/check_floorplan.py", "--level", "acs",
       "--database", f"{CASES}/floorplan_top_bad.def", "--settings", f"{CASES}/floorplan_top_bad_settings.tcl"],
      "FAIL  ",
-     ["settings top routing layer", "settings keep-out", "settings partition order", "settings mirrored partitions", "pin sides", "keep-out cells", "keep-out placement blockage", "keep-out routing"]),
+     ["settings top routing layer", "settings die outline", "settings keep-out", "settings partition order", "settings mirrored partitions", "die outline", "pin sides", "keep-out cells", "keep-out placement blockage", "keep-out routing"]),
     (["scripts/scanshift/scanshift.py", "--procedure-only", "--procedure", f"{CASES}/scanshift_scan_en_late.json",
       "--build", f"{SCAN_BUILD}/late"],
      "SCANSHIFT FAIL: ",

@@ -90,6 +90,13 @@ check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --level acs_order
 	$(PYTHON) scripts/check_floorplan.py --level acs
 
+# A built level's floorplan database against the same targets, the top's die
+# against its outline among them: make check-floorplan-layout LEVEL=acs
+FLOORPLAN_DATABASE ?= build/flow/$(LEVEL)/12_detail_place.odb
+.PHONY: check-floorplan-layout
+check-floorplan-layout:
+	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --database $(FLOORPLAN_DATABASE)
+
 # each project check must fail on its bad input
 check-selftest: eco-sources
 	$(PYTHON) scripts/selftest.py
@@ -114,6 +121,7 @@ signoff: signoff-build
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_WORK)/signoff/$$level 2>&1 | tee $$log; \
 	  tail -n 1 $$log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
 	done; \
+	$(MAKE) --no-print-directory check-floorplan-layout LEVEL=acs || failed="$$failed floorplan-acs"; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory check-scanshift LEVEL=$$level || failed="$$failed scanshift-$$level"; \
 	  $(MAKE) --no-print-directory check-layout LEVEL=$$level LAYOUT_REPORTS=$(SIGNOFF_WORK)/signoff || failed="$$failed layout-$$level"; \

@@ -24,11 +24,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Width from the row, height from the outline, strips from the rest
+# Die from the outline, the west strip from what the row leaves of its width,
+# strips from what the row leaves of its height
 set grid 2.16
-set row_width [expr {$west_strip + 4 * $bank_width + $order_width + 5 * $channel_width}]
-set die_width [expr {ceil(($row_width + 2 * $core_margin) / $grid) * $grid}]
-set die_height [expr {ceil($aspect * $die_width / $grid) * $grid}]
+if {abs($die_height - ceil($aspect * $die_width / $grid) * $grid) > 1e-6} {
+  error "floorplan: a die of $die_width x $die_height um is not the 4:3 outline on the $grid um grid"
+}
+set west_strip [expr {$die_width - 2 * $core_margin - 4 * $bank_width - $order_width - 5 * $channel_width}]
+if {$west_strip < $west_strip_min} {
+  error [format "floorplan: the partitions leave a west strip of %.3f um inside the outline, under %.2f um" \
+    $west_strip $west_strip_min]
+}
 set strips [expr {$die_height - 2 * $core_margin - $row_height - 2 * $channel_width}]
 set north_strip [expr {floor($north_share * $strips / $grid) * $grid}]
 set south_strip [expr {$strips - $north_strip}]
@@ -36,8 +42,8 @@ set strip_area [expr {($die_width - 2 * $core_margin) * ($north_strip + $south_s
 
 puts [format "floorplan: cell area %.0f um2 with scan, partitions %.3f and %.3f wide, %.3f high" \
   $cell_area $bank_width $order_width $row_height]
-puts [format "floorplan: die %.3f x %.3f um, north strip %.2f, south strip %.2f, strips %.1f%% full" \
-  $die_width $die_height $north_strip $south_strip [expr {100.0 * $cell_area / $strip_area}]]
+puts [format "floorplan: die %.3f x %.3f um, west strip %.3f, north strip %.2f, south strip %.2f, strips %.1f%% full" \
+  $die_width $die_height $west_strip $north_strip $south_strip [expr {100.0 * $cell_area / $strip_area}]]
 if {$north_strip < $north_strip_min || $south_strip < $south_strip_min} {
   error "floorplan: strips below their minimum, so the partitions must grow taller"
 }
@@ -54,6 +60,7 @@ source $platform/openRoad/make_tracks.tcl
 # The macro stage puts the row of partitions here.
 set row_y [expr {round(($die_height - $core_margin - $north_strip - $channel_width - $row_height) * $dbu)}]
 odb::dbIntProperty_create $block partition_row_y $row_y
+odb::dbIntProperty_create $block partition_row_x [expr {round(($core_margin + $west_strip) * $dbu)}]
 
 # Keep-out: no cells, and no wires on M1 to M4
 set x0 [expr {round(($die_width - $keep_out) * $dbu)}]

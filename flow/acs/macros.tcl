@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/scripts/open.tcl
 set core [$block getCoreArea]
 set grid 0.432
 set y [expr {[[odb::dbIntProperty_find $block partition_row_y] getValue] / double($dbu)}]
-set x [expr {ceil(([$core xMin] / double($dbu) + $west_strip) / $grid) * $grid}]
+set x [expr {ceil([[odb::dbIntProperty_find $block partition_row_x] getValue] / double($dbu) / $grid) * $grid}]
 
 foreach name $row_order {
   set inst [$block findInst $name]

@@ -4,14 +4,15 @@ set max_routing_layer M7
 set hardened_blocks {acs_bank acs_order}
 set macro_views {}
 
-# Die and strips. The row of partitions sets the width, the 4:3 outline the
-# height, and the strips take what is left, shared as below. The west strip
-# was 24.0 um; with the partitions' widths of runs 148 and 149 (bank
-# 85.752 um, order partition 47.304 um) that gave a die of 466.56 x 352.08 um
-# against the outline's 464.40 x 349.92 (run 138). At 21.84 um the row and
-# its margins take 464.27 um, which rounds to the outline's width.
+# Die and strips. The die is the outline fixed at RTL freeze, 4:3 with the
+# long side east-west (floorplan document, "Outlines"). The row of partitions
+# and its five channels take their width from it, the west strip what is left
+# (the floorplan stops below west_strip_min), and the north and south strips
+# share what the row and its two channels leave of the height.
+set die_width 464.40
+set die_height 349.92
 set aspect 0.75
-set west_strip 21.84
+set west_strip_min 18.0
 set north_share 0.55
 set north_strip_min 45.0
 set south_strip_min 35.0
