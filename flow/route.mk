@@ -3,12 +3,18 @@
 # Clock tree and global route, where overflow and setup are judged.
 # Argument 2 lists the partitions' views that a top's timing reads. With
 # argument 4 set, registers that the tree left on branch nets move to the
-# nearest leaf net (flow/scripts/clock_sinks.tcl); the bank sets it.
+# nearest leaf net (flow/scripts/clock_sinks.tcl); the bank sets it. A level
+# with a script in GROUTE_HOLD_<level> repairs hold on the global route's
+# parasitics in a stage of its own, which the detailed route then follows
+# (the top, flow/acs/hold.tcl).
 define clock_and_global_route
 	$(call openroad_stage,$(1),12_detail_place,14_cts,$(call level_script,$(1),cts),$(2),$(3))
 	$(if $(4),$(call openroad_stage,$(1),14_cts,14_sinks,$(SCRIPTS)/clock_sinks.tcl,$(2),$(3)))
 	$(call openroad_stage,$(1),$(if $(4),14_sinks,14_cts),15_global_route,$(call level_script,$(1),groute),$(2),$(3))
+	$(if $(GROUTE_HOLD_$(1)),$(call openroad_stage,$(1),15_global_route,15_hold,$(GROUTE_HOLD_$(1)),$(2),$(3)))
 endef
+GROUTE_HOLD_acs = $(CURDIR)/flow/acs/hold.tcl
+routed_from = $(if $(GROUTE_HOLD_$(1)),15_hold,15_global_route)
 
 # Detailed route, the threshold swap by slack, fill and the final database
 # with its DEF and SPEF, then the
@@ -34,16 +40,18 @@ endef
 # routed again (flow/scripts/droute_repair.tcl), and with argument 12 the
 # drivers of pins near the slew limit move to a faster threshold as after the
 # hold ECO (flow/eco/slew.tcl); the order partition sets both.
+# Argument 15 gives the settings of one more hold ECO after the closure stage
+# (flow/scripts/eco_hold.tcl), which also repairs slew (the top).
 # With argument 13 set, the drivers of clock pins near the 60 ps clock slew
 # at TT move to a faster threshold after the threshold swap
 # (flow/scripts/clock_slew.tcl); the bank sets it. With argument 14 set, the
 # drivers of endpoints short of hold at FF move one flavour slower as in the
 # ECO flow (flow/eco/hold.tcl); the order partition sets it.
 define detail_route_and_finish
-	$(call openroad_stage,$(1),15_global_route,16_detail_route,$(call level_script,$(1),droute))
+	$(call openroad_stage,$(1),$(call routed_from,$(1)),16_detail_route,$(call level_script,$(1),droute))
 	$(if $(11),$(call openroad_stage,$(1),16_detail_route,16_droute_repair,$(SCRIPTS)/droute_repair.tcl))
 	$(if $(6),$(call openroad_stage,$(1),16_detail_route,16_repeaters,$(6),$(2) $(if $(7),$(CURDIR)/flow/$(1)/close_read.tcl),$(4)))
-	$(if $(5),$(call openroad_stage,$(1),$(if $(6),16_repeaters,16_detail_route),16_eco,$(SCRIPTS)/eco_hold.tcl,$(2),$(4) $(if $(ECO_DROUTE_PASSES_$(1)),ECO_DROUTE_PASSES=$(ECO_DROUTE_PASSES_$(1)))))
+	$(if $(5),$(call openroad_stage,$(1),$(if $(6),16_repeaters,16_detail_route),16_eco,$(SCRIPTS)/eco_hold.tcl,$(2),$(4) $(if $(ECO_DROUTE_PASSES_$(1)),ECO_DROUTE_PASSES=$(ECO_DROUTE_PASSES_$(1))) $(if $(ECO_ROUTE_SCOPE_$(1)),ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE_$(1)))))
 	$(if $(5),$(call openroad_stage,$(1),16_eco,16_slew,$(CURDIR)/flow/eco/slew.tcl,$(2),$(4)))
 	$(if $(12),$(call openroad_stage,$(1),$(if $(11),16_droute_repair,16_detail_route),16_slew,$(CURDIR)/flow/eco/slew.tcl,$(2),$(4)))
 	$(call openroad_stage,$(1),$(if $(or $(5),$(12)),16_slew,$(if $(11),16_droute_repair,16_detail_route)),16_vt,$(SCRIPTS)/vt_swap.tcl,$(2),$(4))
@@ -53,7 +61,8 @@ define detail_route_and_finish
 	$(if $(10),$(call openroad_stage,$(1),16_pins,16_pins_route,$(10),$(FLOW_BUILD)/$(1)/reports/pin_slew_drc.rpt,$(4) DRC_IN=$(FLOW_BUILD)/$(1)/reports/pin_slew_drc.rpt))
 	$(if $(7),$(call openroad_stage,$(1),$(if $(10),16_pins_route,$(if $(9),16_pins,$(if $(8),16_fix,16_vt))),16_close,$(7),$(2) $(CURDIR)/flow/$(1)/close_read.tcl $(CURDIR)/constraints/$(1)_shift.sdc,$(4) SIGNOFF_MODE=1 CORNERS=slow))
 	$(if $(14),$(call openroad_stage,$(1),$(if $(13),16_clock_slew,16_vt),16_hold,$(CURDIR)/flow/eco/hold.tcl,$(2),$(4)))
-	$(call openroad_stage,$(1),$(if $(7),16_close,$(if $(14),16_hold,$(if $(13),16_clock_slew,16_vt))),17_final,$(SCRIPTS)/finish.tcl,$(2),$(4))
+	$(if $(15),$(call openroad_stage,$(1),16_close,16_eco_final,$(SCRIPTS)/eco_hold.tcl,$(2),$(4) $(15)))
+	$(call openroad_stage,$(1),$(if $(15),16_eco_final,$(if $(7),16_close,$(if $(14),16_hold,$(if $(13),16_clock_slew,16_vt)))),17_final,$(SCRIPTS)/finish.tcl,$(2),$(4))
 	$(STAGE) --dir $(FLOW_BUILD)/$(1) --stage 18_gds --after 17_final \
 	  --inputs $(SCRIPTS)/gds.sh $(SCRIPTS)/merge_gds.py $(CURDIR)/flow/$(1)/settings.tcl $(3) \
 	  --outputs $(FLOW_BUILD)/$(1)/$(1).gds \
@@ -153,6 +162,16 @@ CLOCK_FIX ?=
 # 211), and no later stage routes again; the top's takes up to 30 passes,
 # which stop as soon as no violation is left.
 ECO_DROUTE_PASSES_acs = 30
+# The top's hold cells are placed ahead of its detailed route (flow/acs/hold.tcl
+# after the global route), so its hold ECO routes only the nets of the few
+# cells that it adds, where routing every signal net again took 122.7 minutes
+# (run 328).
+ECO_ROUTE_SCOPE_acs = touched
+# The closure stage's threshold swaps left hold at FF -16.1 ps at 17 endpoints
+# and five data pins over the slew limit (run 328). One more hold ECO on the
+# closed database takes those up with cells, and repairs the nets over 97% of
+# the slew limit first; it routes only the nets that it changes.
+FINAL_ECO_acs = ECO_ROUTE_SCOPE=touched ECO_SLEW_SHARE=0.97 ECO_DROUTE_PASSES=30
 PIN_ROUTE_STAGE = $(if $(filter 1,$(PIN_SLEW)),$(CURDIR)/flow/acs/pin_route.tcl)
 
 # route-all makes the hand-off views first; route-top alone takes them as they stand.
@@ -164,7 +183,7 @@ route-top:
 	ln -sfn ../acs_order/handoff $(ROUTED_VIEWS)/acs_order
 	ln -sfn ../acs $(ROUTED_VIEWS)/acs
 	$(call clock_and_global_route,acs,$(ROUTED_VIEW_FILES),FLOW_BUILD=$(ROUTED_VIEWS))
-	$(call detail_route_and_finish,acs,$(ROUTED_VIEW_FILES),$(PARTITION_GDS),FLOW_BUILD=$(ROUTED_VIEWS),eco,$(CURDIR)/flow/acs/repeaters.tcl,$(CURDIR)/flow/acs/close.tcl,$(CLOCK_FIX),$(PIN_SLEW_STAGE),$(PIN_ROUTE_STAGE))
+	$(call detail_route_and_finish,acs,$(ROUTED_VIEW_FILES),$(PARTITION_GDS),FLOW_BUILD=$(ROUTED_VIEWS),eco,$(CURDIR)/flow/acs/repeaters.tcl,$(CURDIR)/flow/acs/close.tcl,$(CLOCK_FIX),$(PIN_SLEW_STAGE),$(PIN_ROUTE_STAGE),,,,,$(FINAL_ECO_acs))
 
 # The top up to its global route, where a change is judged
 groute-top:

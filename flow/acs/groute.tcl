@@ -33,11 +33,10 @@ repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal -repair_tns 20
 report_worst_slack -min
 
-# Hold is repaired in the tree stage and on the routed database, not here. On
-# the route's parasitics every buffer that the repair tried routed the dirty
-# nets again, and with the flow's margins the first pass had not ended after
-# 30 minutes at -141.9 ps (run 155, stopped). In run 141 the two passes here
-# had added only 15 and 36 buffers.
+# Hold is repaired in the tree stage and on this route's parasitics in a
+# stage of its own (flow/acs/hold.tcl), not here: with the incremental route
+# recomputing each touched net, the repair's first pass had not ended after
+# 30 minutes (run 155).
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair.rpt -verbose

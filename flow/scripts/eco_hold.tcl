@@ -26,13 +26,25 @@ close $clocks_sdc
 source $::env(FLOW_DIR)/scripts/open.tcl
 set ::env(SDC) $flow_sdc
 
-# Margin of the repair, and the router's passes over what the new buffers
-# disturb: 10, or ECO_DROUTE_PASSES where a level's flow sets it (the top,
-# flow/route.mk)
+# Margin of the repair, 5 ps or ECO_HOLD_MARGIN, and the router's passes over
+# what the new buffers disturb: 10, or ECO_DROUTE_PASSES where a level's flow
+# sets it (the top, flow/route.mk)
 set eco_hold_margin 5
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set eco_hold_margin $::env(ECO_HOLD_MARGIN)
+}
 set eco_droute_passes 10
 if {[info exists ::env(ECO_DROUTE_PASSES)]} {
   set eco_droute_passes $::env(ECO_DROUTE_PASSES)
+}
+# Nets that lose their wires: every signal net, or with ECO_ROUTE_SCOPE set to
+# "touched" the new cells' nets alone (the top, flow/route.mk)
+set eco_route_scope all
+if {[info exists ::env(ECO_ROUTE_SCOPE)]} {
+  set eco_route_scope $::env(ECO_ROUTE_SCOPE)
+}
+if {$eco_route_scope ni {all touched}} {
+  error "eco: ECO_ROUTE_SCOPE is all or touched, not $eco_route_scope"
 }
 
 set report_dir $::env(FLOW_BUILD)/$level/reports
@@ -138,7 +150,7 @@ report_worst_slack -max
 # What stands before the repair
 set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] 1
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
@@ -146,6 +158,26 @@ foreach inst [$block getInsts] {
 
 # Repair
 global_route -start_incremental -allow_congestion
+
+# With ECO_SLEW_SHARE set (the top's last ECO, flow/route.mk), the nets whose
+# pins are over that share of the SDC's 320 ps slew limit at SS are repaired
+# first on the routed parasitics, with buffers and larger drivers. A cell
+# that changes size leaves its place to the legaliser, and its nets are
+# routed again with the new cells' nets.
+set resized {}
+if {[info exists ::env(ECO_SLEW_SHARE)]} {
+  set_max_transition [expr {$::env(ECO_SLEW_SHARE) * 320}] [current_design]
+  report_check_types -max_slew -violators -corner slow > $report_dir/eco_slew_before.rpt
+  repair_design -slew_margin 0 -cap_margin 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
+      lappend resized $inst
+      $inst setPlacementStatus PLACED
+    }
+  }
+  puts "eco: slew over [expr {int($::env(ECO_SLEW_SHARE) * 100)}]% of the limit, [llength $resized] cells resized"
+}
 
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent 20
 
@@ -180,6 +212,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach inst $resized {
+  lappend new_cells $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 # With no new cell the database keeps its route.
 if {![llength $new_cells]} {
   puts "eco: no new cells, the route stands"
@@ -195,9 +236,11 @@ if {![llength $new_cells]} {
 # ended with no violation after seven passes. The clock nets keep their
 # wires, so that the clock arrivals that the repair read stand.
 set new_nets [dict size $touched]
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial]} {
-    dict set touched [$net getName] $net
+if {$eco_route_scope eq "all"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
   }
 }
 puts "eco: [llength $new_cells] new cells on $new_nets nets, [dict size $touched] nets to route again"
@@ -212,7 +255,9 @@ global_connect
 
 # A pin that the router finds without an access point (DRT-1231) stops it,
 # on a net that no new cell touches. That net loses its wires too, and the
-# route runs again, three times at most.
+# route runs again, three times at most, or eight where only the new cells'
+# nets are routed again.
+set eco_route_attempts [expr {$eco_route_scope eq "all" ? 3 : 8}]
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
@@ -226,7 +271,7 @@ for {set attempt 1} {1} {incr attempt} {
     break
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {$attempt >= 3 || ![llength $pins]} {
+  if {$attempt >= $eco_route_attempts || ![llength $pins]} {
     error "eco: detailed route failed: $message"
   }
   global_route -start_incremental -allow_congestion
