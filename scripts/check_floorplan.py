@@ -420,7 +420,9 @@ def check_database(report, level, target, facts, unstitched):
         for name in chain["flops"]:
             on_chain.setdefault(name, []).append(port)
         report.item(f"scan chain {port}", not problems,
-                    f"{len(chain['flops'])} flops on {expected}" if not problems else "; ".join(problems))
+                    f"{len(chain['flops'])} flops on {expected}" +
+                    (f", through {', '.join(chain['blocks'])}" if chain.get("blocks") else "")
+                    if not problems else "; ".join(problems))
     scan = [name for name, flop in flops.items() if flop["scan"]]
     off = [name for name in scan if name not in on_chain]
     twice = [name for name, ports in on_chain.items() if len(ports) > 1]

@@ -1,6 +1,7 @@
 # Facts of a placed database for check_floorplan.py, run by openroad -python
 import json
 import os
+import re
 import sys
 
 import odb
@@ -85,6 +86,7 @@ def trace_chain(block, port_name):
         return {"stitched": False, "flops": [], "end": None, "error": f"{port_name} is not connected"}
     net = bterm.getNet()
     flops = []
+    blocks = []
     visited = set()
     while True:
         targets = []
@@ -103,6 +105,12 @@ def trace_chain(block, port_name):
                     continue
                 inst = sink.getInst()
                 master = inst.getMaster().getName()
+                # A hardened partition passes the chain from its scan_in[k] to its scan_out[k].
+                if inst.getMaster().isBlock():
+                    found = re.fullmatch(r"scan_in\[(\d+)\]", sink.getMTerm().getName())
+                    if found:
+                        targets.append(("block", (inst, found.group(1))))
+                    continue
                 if sink.getMTerm().getName() == "SI":
                     targets.append(("flop", inst))
                 elif through_pin(master) == sink.getMTerm().getName() and not master.startswith("ICG"):
@@ -110,15 +118,30 @@ def trace_chain(block, port_name):
                     if output is not None and output.getNet() is not None:
                         pending.append(output.getNet())
         if not targets:
-            if not flops:
+            if not flops and not blocks:
                 return {"stitched": False, "flops": [], "end": None, "error": f"{port_name} reaches no scan input"}
-            return {"stitched": True, "flops": flops, "end": None, "error": f"chain ends at {flops[-1]} without a scan output"}
+            last = flops[-1] if flops else blocks[-1]
+            return {"stitched": True, "flops": flops, "end": None, "error": f"chain ends at {last} without a scan output"}
         if len(targets) > 1:
-            names = [t[1] if t[0] == "port" else t[1].getName() for t in targets]
+            names = [t[1] if t[0] == "port" else (t[1][0].getName() if t[0] == "block" else t[1].getName())
+                     for t in targets]
             return {"stitched": True, "flops": flops, "end": None, "error": "chain forks to " + ", ".join(names[:4])}
         kind, target = targets[0]
         if kind == "port":
-            return {"stitched": True, "flops": flops, "end": target, "error": None}
+            return {"stitched": True, "flops": flops, "end": target, "error": None, "blocks": blocks}
+        if kind == "block":
+            inst, index = target
+            key = f"{inst.getName()}/scan_in[{index}]"
+            if key in visited:
+                return {"stitched": True, "flops": flops, "end": None, "error": f"chain loops at {key}"}
+            visited.add(key)
+            blocks.append(inst.getName())
+            output = inst.findITerm(f"scan_out[{index}]")
+            if output is None or output.getNet() is None:
+                return {"stitched": True, "flops": flops, "end": None,
+                        "error": f"{inst.getName()}/scan_out[{index}] drives nothing"}
+            net = output.getNet()
+            continue
         name = target.getName()
         if name in visited:
             return {"stitched": True, "flops": flops, "end": None, "error": f"chain loops at {name}"}
