@@ -255,11 +255,9 @@ foreach entry [lines_of $typical slew] {
 }
 puts "close: [llength [lines_of $typical slew]] clock pins over [expr {$close_slew_share * $close_clock_slew_ps}] ps at TT, [dict size $clock_candidates] drivers"
 
-# Port registers whose clock comes late at SS: the buffers up their clock
-# path. A port register launches to an output or captures from an input
-# other than a clock.
-set mean [mean_clock_arrival clk]
-set port_limit [expr {$close_port_skew_share * 0.05 * 1176}]
+# Port registers whose clock comes late at SS against the mean of their own
+# clock: the buffers up their clock path. A port register launches to an
+# output or captures from an input other than a clock.
 set output_starts [dict create]
 foreach cell [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells] {
   dict set output_starts [get_full_name $cell] 1
@@ -282,40 +280,44 @@ proc from_input {cell} {
   return 0
 }
 set late_ports 0
-foreach clock_pin [all_registers -clock_pins] {
-  set arrival [get_property $clock_pin arrival_max_rise]
-  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-    continue
-  }
-  # arrival_max_rise carries the late derate; sign-off's latency is midway
-  # between the early and late derates
-  set arrival [expr {$arrival * 1.0 / 1.05}]
-  if {$arrival - $mean <= $port_limit} {
-    continue
-  }
-  set cell [get_cells -of_objects $clock_pin]
-  if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
-    continue
-  }
-  if {![dict exists $output_starts [get_full_name $cell]] && ![from_input $cell]} {
-    continue
-  }
-  incr late_ports
-  set iterm [sta::sta_to_db_pin $clock_pin]
-  for {set level 0} {$level < $close_clock_levels} {incr level} {
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
+foreach clock {clk ring_clk} {
+  set mean [mean_clock_arrival $clock]
+  set port_limit [expr {$close_port_skew_share * 0.05 * [get_property [get_clocks $clock] period]}]
+  foreach clock_pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      continue
     }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      break
+    # arrival_max_rise carries the late derate; sign-off's latency is midway
+    # between the early and late derates
+    set arrival [expr {$arrival * 1.0 / 1.05}]
+    if {$arrival - $mean <= $port_limit} {
+      continue
     }
-    dict set clock_candidates [$inst getName] "port_skew [get_full_name $cell] [format %.1f [expr {$arrival - $mean}]]"
-    set iterm [$inst findITerm A]
+    set cell [get_cells -of_objects $clock_pin]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      continue
+    }
+    if {![dict exists $output_starts [get_full_name $cell]] && ![from_input $cell]} {
+      continue
+    }
+    incr late_ports
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    for {set level 0} {$level < $close_clock_levels} {incr level} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        break
+      }
+      dict set clock_candidates [$inst getName] "port_skew [get_full_name $cell] [format %.1f [expr {$arrival - $mean}]]"
+      set iterm [$inst findITerm A]
+    }
   }
 }
-puts [format "close: %d port registers over %.1f ps after the mean arrival %.1f ps at SS" $late_ports $port_limit $mean]
+puts "close: $late_ports port registers over [expr {$close_port_skew_share * 100}]% of their clock's port skew limit after its mean at SS"
 
 dict for {inst reason} $clock_candidates {
   swap $inst clock $reason
