@@ -17,52 +17,43 @@ GROUTE_HOLD_acs = $(CURDIR)/flow/acs/hold.tcl
 routed_from = $(if $(GROUTE_HOLD_$(1)),15_hold,15_global_route)
 
 # Detailed route, the threshold swap by slack, fill and the final database
-# with its DEF and SPEF, then the
-# GDS, which at a top merges the partitions' GDS (argument 3). Argument 4
-# holds settings for the final stage's timing. With argument 5 set, hold is
-# repaired on the routed database by an ECO before the threshold swap
-# (flow/scripts/eco_hold.tcl), and the drivers of pins that its route leaves
-# near the slew limit move to a faster threshold, as in the ECO flow
-# (flow/eco/slew.tcl); the bank sets it (trials: runs 103 to 105 and 113 to
-# 115 in runs/17_bank_port_bands.rst, run 116 in
+# with its DEF and SPEF, then the GDS, which at a top merges the partitions'
+# GDS (argument 3). Argument 4 holds settings for the final stage's timing.
+# With argument 5 set, hold is repaired on the routed database by an ECO
+# before the threshold swap (flow/scripts/eco_hold.tcl), and the drivers of
+# pins that its route leaves near the slew limit move to a faster threshold,
+# as in the ECO flow (flow/eco/slew.tcl); the bank sets it (trials: runs 103
+# to 105 and 113 to 115 in runs/17_bank_port_bands.rst, run 116 in
 # runs/18_bank_clocks_budgets.rst). Argument 6 names a script that edits the
-# routed database ahead of that ECO, whose route takes its changes up.
-# Argument 7 names a script that closes the routed database in sign-off's
-# readings, one corner per session and without the flow's margins, by
-# threshold swaps that change no wire (the top's flow/acs/close.tcl).
-# Argument 8 names an ECO script on the routed database ahead of that
-# closure, which routes its own changes (the top's flow/acs/clock_fix.tcl).
-# Argument 9 names one more such script after it, and argument 10 a script
-# that clears the router violations that it leaves (the top's repeaters into
-# the partitions' pins, flow/acs/pin_slew.tcl and flow/acs/pin_route.tcl,
-# a trial that the top's signed-off layout does not take: runs 180 and 181).
-# With argument 11 set, the nets around the detailed route's last markers are
-# routed again (flow/scripts/droute_repair.tcl), and with argument 12 the
+# routed database ahead of that ECO, whose route takes its changes up (the
+# top's repeaters and clock leaves, flow/acs/repeaters.tcl). Argument 7 names
+# a script that closes the routed database in sign-off's readings, one corner
+# per session and without the flow's margins, by threshold swaps that change
+# no wire (the top's flow/acs/close.tcl).
+# With argument 8 set, the nets around the detailed route's last markers are
+# routed again (flow/scripts/droute_repair.tcl), and with argument 9 the
 # drivers of pins near the slew limit move to a faster threshold as after the
 # hold ECO (flow/eco/slew.tcl); the order partition sets both.
-# Argument 15 gives the settings of one more hold ECO after the closure stage
-# (flow/scripts/eco_hold.tcl), which also repairs slew (the top).
-# With argument 13 set, the drivers of clock pins near the 60 ps clock slew
+# With argument 10 set, the drivers of clock pins near the 60 ps clock slew
 # at TT move to a faster threshold after the threshold swap
-# (flow/scripts/clock_slew.tcl); the bank sets it. With argument 14 set, the
+# (flow/scripts/clock_slew.tcl); the bank sets it. With argument 11 set, the
 # drivers of endpoints short of hold at FF move one flavour slower as in the
 # ECO flow (flow/eco/hold.tcl); the order partition sets it.
+# Argument 12 gives the settings of one more hold ECO after the closure stage
+# (flow/scripts/eco_hold.tcl), which also repairs slew (the top).
 define detail_route_and_finish
 	$(call openroad_stage,$(1),$(call routed_from,$(1)),16_detail_route,$(call level_script,$(1),droute))
-	$(if $(11),$(call openroad_stage,$(1),16_detail_route,16_droute_repair,$(SCRIPTS)/droute_repair.tcl))
+	$(if $(8),$(call openroad_stage,$(1),16_detail_route,16_droute_repair,$(SCRIPTS)/droute_repair.tcl))
 	$(if $(6),$(call openroad_stage,$(1),16_detail_route,16_repeaters,$(6),$(2) $(if $(7),$(CURDIR)/flow/$(1)/close_read.tcl),$(4)))
 	$(if $(5),$(call openroad_stage,$(1),$(if $(6),16_repeaters,16_detail_route),16_eco,$(SCRIPTS)/eco_hold.tcl,$(2),$(4) $(if $(ECO_DROUTE_PASSES_$(1)),ECO_DROUTE_PASSES=$(ECO_DROUTE_PASSES_$(1))) $(if $(ECO_ROUTE_SCOPE_$(1)),ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE_$(1)))))
 	$(if $(5),$(call openroad_stage,$(1),16_eco,16_slew,$(CURDIR)/flow/eco/slew.tcl,$(2),$(4)))
-	$(if $(12),$(call openroad_stage,$(1),$(if $(11),16_droute_repair,16_detail_route),16_slew,$(CURDIR)/flow/eco/slew.tcl,$(2),$(4)))
-	$(call openroad_stage,$(1),$(if $(or $(5),$(12)),16_slew,$(if $(11),16_droute_repair,16_detail_route)),16_vt,$(SCRIPTS)/vt_swap.tcl,$(2),$(4))
-	$(if $(13),$(call openroad_stage,$(1),16_vt,16_clock_slew,$(SCRIPTS)/clock_slew.tcl,$(2),$(4) CORNERS=typical))
-	$(if $(8),$(call openroad_stage,$(1),16_vt,16_fix,$(8),$(2),$(4)))
-	$(if $(9),$(call openroad_stage,$(1),16_fix,16_pins,$(9),$(2),$(4)))
-	$(if $(10),$(call openroad_stage,$(1),16_pins,16_pins_route,$(10),$(FLOW_BUILD)/$(1)/reports/pin_slew_drc.rpt,$(4) DRC_IN=$(FLOW_BUILD)/$(1)/reports/pin_slew_drc.rpt))
-	$(if $(7),$(call openroad_stage,$(1),$(if $(10),16_pins_route,$(if $(9),16_pins,$(if $(8),16_fix,16_vt))),16_close,$(7),$(2) $(CURDIR)/flow/$(1)/close_read.tcl $(CURDIR)/constraints/$(1)_shift.sdc,$(4) SIGNOFF_MODE=1 CORNERS=slow))
-	$(if $(14),$(call openroad_stage,$(1),$(if $(13),16_clock_slew,16_vt),16_hold,$(CURDIR)/flow/eco/hold.tcl,$(2),$(4)))
-	$(if $(15),$(call openroad_stage,$(1),16_close,16_eco_final,$(SCRIPTS)/eco_hold.tcl,$(2),$(4) $(15)))
-	$(call openroad_stage,$(1),$(if $(15),16_eco_final,$(if $(7),16_close,$(if $(14),16_hold,$(if $(13),16_clock_slew,16_vt)))),17_final,$(SCRIPTS)/finish.tcl,$(2),$(4))
+	$(if $(9),$(call openroad_stage,$(1),$(if $(8),16_droute_repair,16_detail_route),16_slew,$(CURDIR)/flow/eco/slew.tcl,$(2),$(4)))
+	$(call openroad_stage,$(1),$(if $(or $(5),$(9)),16_slew,$(if $(8),16_droute_repair,16_detail_route)),16_vt,$(SCRIPTS)/vt_swap.tcl,$(2),$(4))
+	$(if $(10),$(call openroad_stage,$(1),16_vt,16_clock_slew,$(SCRIPTS)/clock_slew.tcl,$(2),$(4) CORNERS=typical))
+	$(if $(7),$(call openroad_stage,$(1),16_vt,16_close,$(7),$(2) $(CURDIR)/flow/$(1)/close_read.tcl $(CURDIR)/constraints/$(1)_shift.sdc,$(4) SIGNOFF_MODE=1 CORNERS=slow))
+	$(if $(11),$(call openroad_stage,$(1),$(if $(10),16_clock_slew,16_vt),16_hold,$(CURDIR)/flow/eco/hold.tcl,$(2),$(4)))
+	$(if $(12),$(call openroad_stage,$(1),16_close,16_eco_final,$(SCRIPTS)/eco_hold.tcl,$(2),$(4) $(12)))
+	$(call openroad_stage,$(1),$(if $(12),16_eco_final,$(if $(7),16_close,$(if $(11),16_hold,$(if $(10),16_clock_slew,16_vt)))),17_final,$(SCRIPTS)/finish.tcl,$(2),$(4))
 	$(STAGE) --dir $(FLOW_BUILD)/$(1) --stage 18_gds --after 17_final \
 	  --inputs $(SCRIPTS)/gds.sh $(SCRIPTS)/merge_gds.py $(CURDIR)/flow/$(1)/settings.tcl $(3) \
 	  --outputs $(FLOW_BUILD)/$(1)/$(1).gds \
@@ -110,7 +101,7 @@ endef
 # -13.6 ps on the detailed route's wires (runs 100 and 109).
 route-bank: flow-bank
 	$(call clock_and_global_route,acs_bank,,,sinks)
-	$(call detail_route_and_finish,acs_bank,,,,eco,,,,,,,,clock)
+	$(call detail_route_and_finish,acs_bank,,,,eco,,,,,clock)
 
 # The order partition's port budgets at SS count from a register whose clock
 # comes 14.5 ps earlier in sign-off's reading than in the flow's, and run 291
@@ -119,7 +110,7 @@ route-bank: flow-bank
 # scan links short of hold at FF by up to 3.1 ps, which the hold stage takes.
 route-order: flow-order
 	$(call clock_and_global_route,acs_order)
-	$(call detail_route_and_finish,acs_order,,,VT_SWAP_TARGET_PS=25,,,,,,,repair,slew,,hold)
+	$(call detail_route_and_finish,acs_order,,,VT_SWAP_TARGET_PS=25,,,,repair,slew,,hold)
 
 # Up to the global route only, where a change is judged before detailed routing
 .PHONY: groute-bank groute-order groute-top
@@ -146,17 +137,10 @@ PARTITION_GDS = $(FLOW_BUILD)/acs_bank/acs_bank.gds $(FLOW_BUILD)/acs_order/acs_
 ROUTED_VIEWS = $(FLOW_BUILD)/top_views
 ROUTED_VIEW_FILES = $(foreach level,acs_bank acs_order,$(foreach corner,slow fast,$(FLOW_BUILD)/$(level)/handoff/$(level)_$(corner).lib))
 
-# The trial of repeaters into the partitions' pins runs with PIN_SLEW=1
-# (runs 180 and 181); the signed-off layout is built without it.
-PIN_SLEW_STAGE = $(if $(filter 1,$(PIN_SLEW)),$(CURDIR)/flow/acs/pin_slew.tcl)
-
-# The ECO stage on the routed top takes the register and net names of run
-# 163's route and fails where one is missing. Its first version also named
-# that route's split buffers and stopped on the rebuilt route of run 199.
-# The route of run 208 and every later one leave it out, so that the closure
-# stage follows the threshold swap directly; CLOCK_FIX=flow/acs/clock_fix.tcl
-# puts it back for the route whose names it holds.
-CLOCK_FIX ?=
+# flow/acs/clock_fix.tcl (an ECO that names the nets of run 163's route),
+# flow/acs/pin_slew.tcl and flow/acs/pin_route.tcl (repeaters into the
+# partitions' pins, a trial) are outside the build; the README names the
+# commits at which they run.
 # The hold ECO's route on the top (run 199) ended its ten passes with 8
 # violations, two of which failed sign-off's routing and LVS checks (run
 # 211), and no later stage routes again; the top's takes up to 30 passes,
@@ -172,7 +156,6 @@ ECO_ROUTE_SCOPE_acs = touched
 # closed database takes those up with cells, and repairs the nets over 97% of
 # the slew limit first; it routes only the nets that it changes.
 FINAL_ECO_acs = ECO_ROUTE_SCOPE=touched ECO_SLEW_SHARE=0.97 ECO_DROUTE_PASSES=30
-PIN_ROUTE_STAGE = $(if $(filter 1,$(PIN_SLEW)),$(CURDIR)/flow/acs/pin_route.tcl)
 
 # route-all makes the hand-off views first; route-top alone takes them as they stand.
 # The top repairs hold on its routed database as the bank does: the routed
@@ -183,7 +166,7 @@ route-top:
 	ln -sfn ../acs_order/handoff $(ROUTED_VIEWS)/acs_order
 	ln -sfn ../acs $(ROUTED_VIEWS)/acs
 	$(call clock_and_global_route,acs,$(ROUTED_VIEW_FILES),FLOW_BUILD=$(ROUTED_VIEWS))
-	$(call detail_route_and_finish,acs,$(ROUTED_VIEW_FILES),$(PARTITION_GDS),FLOW_BUILD=$(ROUTED_VIEWS),eco,$(CURDIR)/flow/acs/repeaters.tcl,$(CURDIR)/flow/acs/close.tcl,$(CLOCK_FIX),$(PIN_SLEW_STAGE),$(PIN_ROUTE_STAGE),,,,,$(FINAL_ECO_acs))
+	$(call detail_route_and_finish,acs,$(ROUTED_VIEW_FILES),$(PARTITION_GDS),FLOW_BUILD=$(ROUTED_VIEWS),eco,$(CURDIR)/flow/acs/repeaters.tcl,$(CURDIR)/flow/acs/close.tcl,,,,,$(FINAL_ECO_acs))
 
 # The top up to its global route, where a change is judged
 groute-top:

@@ -1,6 +1,9 @@
 # ECO on the routed top: the clock leaves that the repeater stage lengthened,
 # and hold buffers on the scan links that its leaf splits left short
 #
+# Outside the build: this stage names the nets of run 163's route and runs in
+# `make route-top` at commit 3c115de (run 170).
+#
 # flow/acs/repeaters.tcl moved late port registers to the net above their
 # leaf buffer. Where that buffer was one of the tree builder's wire buffers
 # (wire14624, wire14625), the net above it is the same long leaf, and in

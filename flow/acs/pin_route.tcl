@@ -1,4 +1,7 @@
 # Router violations that the repeater stage into the partitions' pins left
+# Outside the build, a trial: it runs in `make route-top PIN_SLEW=1` at commit
+# c8dddd8, after flow/acs/pin_slew.tcl.
+#
 #
 # flow/acs/pin_slew.tcl routes 3,286 changed nets with every other wire kept.
 # On run 170's layout its detailed route ended after eleven passes with 34

@@ -1,4 +1,7 @@
 # Repeaters on the routed top's nets into the partitions' input pins
+# Outside the build, a trial: it runs in `make route-top PIN_SLEW=1` at commit
+# c8dddd8 (run 181).
+#
 #
 # Sign-off times each partition on its Liberty model. The model's input pins
 # carry no slew limit, and its setup and hold at a pin are taken at one input
