@@ -33,7 +33,9 @@ report_worst_slack -min
 report_checks -corner fast -path_delay min -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $report_dir/hold_unrepaired.rpt
 
-# The resizer estimates the nets that it changes from placement from here on.
+# The resizer estimates the nets that it changes from placement from here on;
+# the others keep the route's parasitics (the repair's first reading on the
+# order partition's global route equals the route's own, -3.889 ps, run 350).
 est::set_parasitics_src placement
 report_worst_slack -min
 
@@ -42,8 +44,15 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] 1
 }
 global_route -start_incremental -allow_congestion
-repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $hold_setup_margin_ps \
-  -max_buffer_percent $hold_buffer_percent
+# The resizer stops with an error (RSZ-0060) when it reaches its share of
+# buffers; what it added stands, and the stage goes on.
+if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $hold_setup_margin_ps \
+    -max_buffer_percent $hold_buffer_percent} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "hold: the repair reached its share of buffers ($hold_buffer_percent%)"
+}
 set new_names {}
 foreach inst [$block getInsts] {
   if {![dict exists $cells_before [$inst getName]]} {

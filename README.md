@@ -232,13 +232,11 @@ Known weaknesses:
   another synthesis run, but not the prefix of numbered names or the copy of
   a whole eco cone, which only the partitions' runs show.
 - The top's scripted ECO stage (`flow/acs/clock_fix.tcl`) was fitted to one
-  route's misses: it names run 163's nets and short inputs and ran in the
-  top's route at commit `3c115de` (run 170). `make route-top` leaves it out
-  (runs 208 and 309), and `CLOCK_FIX=flow/acs/clock_fix.tcl` puts it back.
-  On the rebuilt route of run 199 its own route fell only from 1,262 to
-  1,101 violations in two passes (run 213), so the hold, port skew and clock
-  slew misses that it answered on run 163's route have no stage on a new
-  route but the threshold swaps of the closure stage.
+  route's misses: it names run 163's nets and short inputs, and it is
+  outside the build; it runs in `make route-top` at commit `3c115de` (run
+  170). The repeaters into the partitions' pins (`flow/acs/pin_slew.tcl`,
+  `flow/acs/pin_route.tcl`) are outside the build too; they run in `make
+  route-top PIN_SLEW=1` at commit `c8dddd8` (run 181).
 - The final stage's fill did not return on ECO 1's routed database, while it
   took under a second on the base bank's and on a fresh database read from
   the same database's DEF (run 311). The bank's ECO flow therefore goes
@@ -312,10 +310,8 @@ about 6 GB); the memory each run took is in the integration notes.
 | `make route-all` | every level to its GDS, the partitions first with their hand-off views |
 | `make handoff REVISION=base` (or `eco`) | the hand-off views of every level (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode) in `build/handoff/` |
 | `make eco-sources`, `make eco-order`, `make eco-bank`, `make eco-top`, `make eco-all` | the patched sources of each ECO revision, each ECO applied to a copy of its partition's routed database, and the top's ECO revision on their views |
-| `make check-flat`, `make check-scanshift LEVEL=...`, `make check-layout LEVEL=...` | the project's own checks: flat timing, the scan shift through every chain, the layout targets |
+| `make check-flat`, `make check-scanshift LEVEL=...`, `make check-layout LEVEL=...`, `make check-floorplan-layout LEVEL=...` | the project's own checks: flat timing, the scan shift through every chain, the layout targets, the placed floorplan against its targets (the top's die against the outline among them) |
 | `make check-flat-eco`, `make check-eco-top-unchanged` | flat timing of the ECO revision's levels, and the byte comparison of the ECO top's database with the base top's that stands in for sign-off's frozen check |
-| `make route-top CLOCK_FIX=flow/acs/clock_fix.tcl` | the top's route with its ECO stage for the names of run 163's route (in the route at commit `3c115de`, run 170; left out by default) |
-| `make route-top PIN_SLEW=1` | the top's route with the trial stages that buffer the nets into the partitions' pins (not in the delivered layout) |
 | `make check-starts` | every bench run on the RTL from all ones and from random seeds 1 to 3 (`STARTS=...` for others; part of `make ci`, about 4 minutes on four jobs, run 342) |
 | `make check-workload-seeds` | the sustained workload with one-beat and with two-beat releases on each of seeds 1 to 100 (`WORKLOAD_SEEDS=...`, `WORKLOAD_TESTS=...` for others), outside sign-off |
 | `make check-eco-runs` | the runs that the ECO bench patches add, on the bench of each ECO revision (part of `make ci`, about 2 minutes on three jobs) |
