@@ -11,10 +11,12 @@ define clock_and_global_route
 	$(call openroad_stage,$(1),12_detail_place,14_cts,$(call level_script,$(1),cts),$(2),$(3))
 	$(if $(4),$(call openroad_stage,$(1),14_cts,14_sinks,$(SCRIPTS)/clock_sinks.tcl,$(2),$(3)))
 	$(call openroad_stage,$(1),$(if $(4),14_sinks,14_cts),15_global_route,$(call level_script,$(1),groute),$(2),$(3))
-	$(if $(GROUTE_HOLD_$(1)),$(call openroad_stage,$(1),15_global_route,15_hold,$(GROUTE_HOLD_$(1)),$(2),$(3)))
+	$(if $(GROUTE_HOLD_$(1)),$(call openroad_stage,$(1),15_global_route,15_hold,$(GROUTE_HOLD_$(1)),$(2) $(call level_shared,$(1)),$(3)))
 endef
 GROUTE_HOLD_acs = $(CURDIR)/flow/acs/hold.tcl
 routed_from = $(if $(GROUTE_HOLD_$(1)),15_hold,15_global_route)
+# Procedures that a level's stages source (the top's late port registers)
+level_shared = $(wildcard $(CURDIR)/flow/$(1)/late_ports.tcl)
 
 # Detailed route, the threshold swap by slack, fill and the final database
 # with its DEF and SPEF, then the GDS, which at a top merges the partitions'
@@ -44,7 +46,7 @@ routed_from = $(if $(GROUTE_HOLD_$(1)),15_hold,15_global_route)
 define detail_route_and_finish
 	$(call openroad_stage,$(1),$(call routed_from,$(1)),16_detail_route,$(call level_script,$(1),droute))
 	$(if $(8),$(call openroad_stage,$(1),16_detail_route,16_droute_repair,$(SCRIPTS)/droute_repair.tcl))
-	$(if $(6),$(call openroad_stage,$(1),16_detail_route,16_repeaters,$(6),$(2) $(if $(7),$(CURDIR)/flow/$(1)/close_read.tcl),$(4)))
+	$(if $(6),$(call openroad_stage,$(1),16_detail_route,16_repeaters,$(6),$(2) $(if $(7),$(CURDIR)/flow/$(1)/close_read.tcl) $(call level_shared,$(1)),$(4)))
 	$(if $(5),$(call openroad_stage,$(1),$(if $(6),16_repeaters,16_detail_route),16_eco,$(SCRIPTS)/eco_hold.tcl,$(2),$(4) $(if $(ECO_DROUTE_PASSES_$(1)),ECO_DROUTE_PASSES=$(ECO_DROUTE_PASSES_$(1))) $(if $(ECO_ROUTE_SCOPE_$(1)),ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE_$(1)))))
 	$(if $(5),$(call openroad_stage,$(1),16_eco,16_slew,$(CURDIR)/flow/eco/slew.tcl,$(2),$(4)))
 	$(if $(9),$(call openroad_stage,$(1),$(if $(8),16_droute_repair,16_detail_route),16_slew,$(CURDIR)/flow/eco/slew.tcl,$(2),$(4)))

@@ -257,7 +257,7 @@ puts "close: [llength [lines_of $typical slew]] clock pins over [expr {$close_sl
 
 # Port registers whose clock comes late at SS against the mean of their own
 # clock: the buffers up their clock path. A port register launches to an
-# output or captures from an input other than a clock.
+# output or captures from an input other than a clock or a scan port.
 set output_starts [dict create]
 foreach cell [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells] {
   dict set output_starts [get_full_name $cell] 1
@@ -273,7 +273,8 @@ proc from_input {cell} {
     return 0
   }
   foreach start [get_fanin -to $data -flat -startpoints_only] {
-    if {[get_property $start is_port] && [get_full_name $start] ni {clk ring_clk}} {
+    set name [get_full_name $start]
+    if {[get_property $start is_port] && $name ni {clk ring_clk} && ![string match scan_* $name]} {
       return 1
     }
   }

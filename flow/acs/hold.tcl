@@ -7,8 +7,9 @@
 # had not ended its first pass after 30 minutes (run 155). Here the route is
 # made again as in the global route stage, its parasitics are estimated once,
 # and the resizer then estimates only the nets that it changes, from
-# placement, so that the other nets keep the route's parasitics. The
-# incremental route takes the new cells' nets up at the end.
+# placement, so that the other nets keep the route's parasitics. Late port
+# registers take new clock buffers first. The incremental route takes the
+# new cells' nets up at the end.
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scripts/open.tcl
 
@@ -44,6 +45,12 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] 1
 }
 global_route -start_incremental -allow_congestion
+
+# Late port registers under buffers of their own (flow/acs/late_ports.tcl),
+# ahead of the hold repair, which then reads their new clock
+source $::env(FLOW_DIR)/acs/late_ports.tcl
+set late_port_nets [late_port_groups clk_port]
+puts "hold: [dict size $late_port_nets] clock nets changed for late port registers"
 # The resizer stops with an error (RSZ-0060) when it reaches its share of
 # buffers; what it added stands, and the stage goes on.
 if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $hold_setup_margin_ps \

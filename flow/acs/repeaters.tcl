@@ -179,145 +179,23 @@ puts "repeaters: $added buffers"
 
 # Clock leaves
 # A leaf whose sinks are near the TT limit of 60 ps hands its farther half to
-# a new buffer at their centre, and the late port registers of a leaf take
-# their clock from new buffers beside them on the net above the leaf buffer.
-# The changed clock nets lose their wires, and the hold ECO's route that
-# follows routes them on the guides made here; its hold repair reads them
-# without wires, and the closure stage (flow/acs/close.tcl) reads them
-# routed.
-#
-# Late port registers. Sign-off holds each port register of a clock within 5%
-# of that clock's period of the mean arrival over the clock's registers. A
-# late register that takes its clock straight from the net above its leaf
-# buffer loads that net with its own wire, which left clock pins over 60 ps
-# at TT (runs 163, 208 and 328). The late registers of a leaf go instead in
-# groups of at most 30 um across, each under a new BUFx12f (SLVT) at its
-# centre, which loads the net above with one input pin.
+# a new buffer at their centre, and late port registers take new buffers of
+# their own on the net above their leaf (flow/acs/late_ports.tcl, which the
+# hold stage after the global route has run once already). The changed clock
+# nets lose their wires, and the hold ECO's route that follows routes them on
+# the guides made here; its hold repair reads them without wires, and the
+# closure stage (flow/acs/close.tcl) reads them routed.
 set clock_share 0.90
 set clock_slew_ps 60
-set port_skew_share 0.85
-set port_group_span [expr {30 * $dbu}]
 set split_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set port_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-set changed_clock_nets [dict create]
-set late_registers [dict create]
-set late_by_leaf [dict create]
 
 proc location {iterm} {
   lassign [[$iterm getInst] getLocation] x y
   return [list $x $y]
 }
 
-# Late port registers at SS, as sign-off measures the port skew: midway
-# between the early and late arrival, against the mean over the clock's
-# registers. A port register launches to an output or captures from an input
-# other than a clock.
-set output_starts [dict create]
-foreach cell [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells] {
-  dict set output_starts [get_full_name $cell] 1
-}
-proc from_input {cell} {
-  set data {}
-  foreach pin [get_pins [string map {[ \\[ ] \\]} [get_full_name $cell]]/*] {
-    if {[get_property $pin direction] eq "input" && ![string match */CLK [get_full_name $pin]]} {
-      lappend data $pin
-    }
-  }
-  if {![llength $data]} {
-    return 0
-  }
-  foreach start [get_fanin -to $data -flat -startpoints_only] {
-    if {[get_property $start is_port] && [get_full_name $start] ni {clk ring_clk}} {
-      return 1
-    }
-  }
-  return 0
-}
-foreach clock {clk ring_clk} {
-  set mean [mean_clock_arrival $clock slow]
-  set port_limit [expr {$port_skew_share * 0.05 * [get_property [get_clocks $clock] period]}]
-  set late 0
-  foreach clock_pin [all_registers -clock $clock -clock_pins] {
-    set arrival [get_property $clock_pin arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-      continue
-    }
-    set arrival [expr {$arrival / 1.05}]
-    if {$arrival - $mean <= $port_limit} {
-      continue
-    }
-    set cell [get_cells -of_objects $clock_pin]
-    set iterm [sta::sta_to_db_pin $clock_pin]
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      continue
-    }
-    if {![dict exists $output_starts [get_full_name $cell]] && ![from_input $cell]} {
-      continue
-    }
-    set leaf_net [$iterm getNet]
-    set leaf [[$leaf_net getFirstOutput] getInst]
-    if {![string match BUF* [[$leaf getMaster] getName]]} {
-      puts "repeaters: [get_full_name $clock_pin] at [format %.1f [expr {$arrival - $mean}]] ps after the mean, its leaf is driven by [[$leaf getMaster] getName]"
-      continue
-    }
-    dict set late_registers [$iterm getInst] 1
-    dict lappend late_by_leaf [$leaf getName] $iterm
-    incr late
-    puts [format "repeaters: %s at %.1f ps after the mean %.1f ps at SS" \
-      [get_full_name $clock_pin] [expr {$arrival - $mean}] $mean]
-  }
-  puts [format "repeaters: %s has %d port registers over %.1f ps after its mean at SS" $clock $late $port_limit]
-}
-
-# Groups of at most port_group_span across, from west to east along each leaf
-set port_buffers 0
-dict for {leaf_name iterms} $late_by_leaf {
-  set leaf [$block findInst $leaf_name]
-  set upper_net [[$leaf findITerm A] getNet]
-  set leaf_net [[$leaf findITerm Y] getNet]
-  dict set changed_clock_nets [$leaf_net getName] $leaf_net
-  dict set changed_clock_nets [$upper_net getName] $upper_net
-  set placed {}
-  foreach iterm $iterms {
-    lappend placed [list {*}[location $iterm] $iterm]
-  }
-  set groups {}
-  set group {}
-  foreach entry [lsort -integer -index 0 $placed] {
-    lassign $entry x y iterm
-    if {[llength $group]} {
-      set xs [lmap member $group {lindex $member 0}]
-      set ys [lmap member $group {lindex $member 1}]
-      if {max($x, [tcl::mathfunc::max {*}$xs]) - min($x, [tcl::mathfunc::min {*}$xs]) +
-          max($y, [tcl::mathfunc::max {*}$ys]) - min($y, [tcl::mathfunc::min {*}$ys]) > $port_group_span} {
-        lappend groups $group
-        set group {}
-      }
-    }
-    lappend group $entry
-  }
-  lappend groups $group
-  foreach group $groups {
-    set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 0}]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
-    set buffer [odb::dbInst_create $block $port_master clk_split_port_[incr port_buffers]]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set new_net [odb::dbNet_create $block clk_split_port_${port_buffers}_net]
-    $new_net setSigType CLOCK
-    foreach member $group {
-      set iterm [lindex $member 2]
-      $iterm disconnect
-      $iterm connect $new_net
-    }
-    [$buffer findITerm A] connect $upper_net
-    [$buffer findITerm Y] connect $new_net
-    dict set changed_clock_nets [$new_net getName] $new_net
-    puts [format "repeaters: %d late port registers of leaf %s take their clock from clk_split_port_%d at %.2f %.2f on %s" \
-      [llength $group] $leaf_name $port_buffers [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$upper_net getName]]
-  }
-}
-puts "repeaters: $port_buffers buffers for late port registers"
+source $::env(FLOW_DIR)/acs/late_ports.tcl
+set changed_clock_nets [late_port_groups clk_split_port]
 
 # Clock pins near the TT limit, read at TT in a session of its own
 # (flow/acs/close_read.tcl)
@@ -356,7 +234,7 @@ dict for {driver pins} $slow_leaves {
   set sinks {}
   lassign [$inst getLocation] driver_x driver_y
   foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT" || [dict exists $late_registers [$iterm getInst]]} {
+    if {[$iterm getIoType] ne "INPUT"} {
       continue
     }
     lassign [location $iterm] x y
