@@ -34,6 +34,20 @@ report_worst_slack -min
 report_checks -corner fast -path_delay min -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $report_dir/hold_unrepaired.rpt
 
+# Late port registers under buffers of their own (flow/acs/late_ports.tcl),
+# ahead of the hold repair, which then reads their new clock. The route
+# takes their nets up, and the parasitics are estimated again, since the
+# estimator refuses a repair on a netlist changed under the route's
+# parasitics (EST-0104, run 353).
+source $::env(FLOW_DIR)/acs/late_ports.tcl
+global_route -start_incremental -allow_congestion
+set late_port_nets [late_port_groups clk_port]
+puts "hold: [dict size $late_port_nets] clock nets changed for late port registers"
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
 # The resizer estimates the nets that it changes from placement from here on;
 # the others keep the route's parasitics (the repair's first reading on the
 # order partition's global route equals the route's own, -3.889 ps, run 350).
@@ -45,12 +59,6 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] 1
 }
 global_route -start_incremental -allow_congestion
-
-# Late port registers under buffers of their own (flow/acs/late_ports.tcl),
-# ahead of the hold repair, which then reads their new clock
-source $::env(FLOW_DIR)/acs/late_ports.tcl
-set late_port_nets [late_port_groups clk_port]
-puts "hold: [dict size $late_port_nets] clock nets changed for late port registers"
 # The resizer stops with an error (RSZ-0060) when it reaches its share of
 # buffers; what it added stands, and the stage goes on.
 if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $hold_setup_margin_ps \
