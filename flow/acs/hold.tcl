@@ -28,25 +28,36 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.15
 pin_access
 global_route -congestion_report_file $report_dir/hold_congestion_before.rpt
 estimate_parasitics -global_routing
-puts "hold: on the global route's parasitics"
+
+# First session: late port registers under buffers of their own
+# (flow/acs/late_ports.tcl), on the route's parasitics. The repair follows
+# in a session of its own on the changed database, since the estimator
+# refused a repair after netlist changes in the same session, even with the
+# parasitics estimated again (EST-0104, runs 353 and 356).
+if {![info exists ::env(HOLD_REPAIR)]} {
+  puts "hold: on the global route's parasitics"
+  report_worst_slack -max
+  report_worst_slack -min
+  source $::env(FLOW_DIR)/acs/late_ports.tcl
+  set late_port_nets [late_port_groups clk_port]
+  puts "hold: [dict size $late_port_nets] clock nets changed for late port registers"
+  detailed_placement -max_displacement {2000 400}
+  check_placement -verbose
+  global_connect
+  set ports_db [file rootname $::env(ODB_OUT)]_ports.odb
+  write_db $ports_db
+  set ::env(HOLD_REPAIR) 1
+  set ::env(ODB_IN) $ports_db
+  exec openroad -no_init -no_splash -exit -threads [ord::thread_count] $::env(FLOW_DIR)/acs/hold.tcl >@ stdout 2>@ stderr
+  exit
+}
+
+# Second session: the repair
+puts "hold: repair on the global route's parasitics"
 report_worst_slack -max
 report_worst_slack -min
 report_checks -corner fast -path_delay min -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $report_dir/hold_unrepaired.rpt
-
-# Late port registers under buffers of their own (flow/acs/late_ports.tcl),
-# ahead of the hold repair, which then reads their new clock. The route
-# takes their nets up, and the parasitics are estimated again, since the
-# estimator refuses a repair on a netlist changed under the route's
-# parasitics (EST-0104, run 353).
-source $::env(FLOW_DIR)/acs/late_ports.tcl
-global_route -start_incremental -allow_congestion
-set late_port_nets [late_port_groups clk_port]
-puts "hold: [dict size $late_port_nets] clock nets changed for late port registers"
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
 
 # The resizer estimates the nets that it changes from placement from here on;
 # the others keep the route's parasitics (the repair's first reading on the
