@@ -52,7 +52,7 @@ define detail_route_and_finish
 	$(if $(9),$(call openroad_stage,$(1),$(if $(8),16_droute_repair,16_detail_route),16_slew,$(CURDIR)/flow/eco/slew.tcl,$(2),$(4)))
 	$(call openroad_stage,$(1),$(if $(or $(5),$(9)),16_slew,$(if $(8),16_droute_repair,16_detail_route)),16_vt,$(SCRIPTS)/vt_swap.tcl,$(2),$(4))
 	$(if $(10),$(call openroad_stage,$(1),16_vt,16_clock_slew,$(SCRIPTS)/clock_slew.tcl,$(2),$(4) CORNERS=typical))
-	$(if $(7),$(call openroad_stage,$(1),16_vt,16_close,$(7),$(2) $(CURDIR)/flow/$(1)/close_read.tcl $(CURDIR)/constraints/$(1)_shift.sdc,$(4) SIGNOFF_MODE=1 CORNERS=slow))
+	$(if $(7),$(call openroad_stage,$(1),16_vt,16_close,$(7),$(2) $(CURDIR)/flow/$(1)/close_read.tcl $(CURDIR)/constraints/$(1)_shift.sdc $(call level_shared,$(1)),$(4) SIGNOFF_MODE=1 CORNERS=slow))
 	$(if $(11),$(call openroad_stage,$(1),$(if $(10),16_clock_slew,16_vt),16_hold,$(CURDIR)/flow/eco/hold.tcl,$(2),$(4)))
 	$(if $(12),$(call openroad_stage,$(1),16_close,16_eco_final,$(SCRIPTS)/eco_hold.tcl,$(2),$(4) $(12)))
 	$(call openroad_stage,$(1),$(if $(12),16_eco_final,$(if $(7),16_close,$(if $(11),16_hold,$(if $(10),16_clock_slew,16_vt)))),17_final,$(SCRIPTS)/finish.tcl,$(2),$(4))

@@ -256,30 +256,10 @@ foreach entry [lines_of $typical slew] {
 puts "close: [llength [lines_of $typical slew]] clock pins over [expr {$close_slew_share * $close_clock_slew_ps}] ps at TT, [dict size $clock_candidates] drivers"
 
 # Port registers whose clock comes late at SS against the mean of their own
-# clock: the buffers up their clock path. A port register launches to an
-# output or captures from an input other than a clock or a scan port.
-set output_starts [dict create]
-foreach cell [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells] {
-  dict set output_starts [get_full_name $cell] 1
-}
-proc from_input {cell} {
-  set data {}
-  foreach pin [get_pins [escaped [get_full_name $cell]]/*] {
-    if {[get_property $pin direction] eq "input" && ![string match */CLK [get_full_name $pin]]} {
-      lappend data $pin
-    }
-  }
-  if {![llength $data]} {
-    return 0
-  }
-  foreach start [get_fanin -to $data -flat -startpoints_only] {
-    set name [get_full_name $start]
-    if {[get_property $start is_port] && $name ni {clk ring_clk} && ![string match scan_* $name]} {
-      return 1
-    }
-  }
-  return 0
-}
+# clock: the buffers up their clock path. Port registers are as in
+# flow/acs/late_ports.tcl.
+source $::env(FLOW_DIR)/acs/late_ports.tcl
+set output_starts [late_port_output_starts]
 set late_ports 0
 foreach clock {clk ring_clk} {
   set mean [mean_clock_arrival $clock]
@@ -299,7 +279,7 @@ foreach clock {clk ring_clk} {
     if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
       continue
     }
-    if {![dict exists $output_starts [get_full_name $cell]] && ![from_input $cell]} {
+    if {![dict exists $output_starts [get_full_name $cell]] && ![late_port_from_input $cell]} {
       continue
     }
     incr late_ports
