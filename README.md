@@ -9,7 +9,7 @@ bank caches 256 of them. The design is in ASAP7 at 850 MHz: a top level with
 the ingress hash, dispatch crossbar, release fan-out and AXI4 master, four
 hardened context banks and one hardened order partition, with 24 SRAMs.
 
-<img src="runs/acs_routed.png" width="400" alt="Routed top level on its outline, run 328, on this checkout's RTL, not signed off">
+<img src="runs/acs_placed.png" width="400" alt="Placed top level inside its 464.40 x 349.92 um outline, run 351, on this checkout's RTL; not yet routed or signed off">
 
 ## Targets and results
 
@@ -18,20 +18,25 @@ run 302 (commit `1e3dd6a`, whole `signoff run --record` in run 307) with its
 ECO revision (run 313, `make eco-bank` at `c0806b0`, whole run 317 at
 `179dd1a`), and the order partition of run 295 (commit `bbe8e88`, whole run
 297) with its ECO revision (run 296, whole run 304). Built again from an
-empty build folder at commit `569e539` (run 327), both gave those layouts'
-figures at global route, detailed route and final stage. The top's layout
-on this RTL is `make route-all` at `569e539` (run 328), which reached its
-GDS; its whole `signoff run --record` (run 332, commit `a15af22`) gave
-SIGNOFF FAIL, and its figures are in the table as "top of this RTL". The top's other sign-off figures
-come from the last signed-off top layout, `make route-top` at commit
-`3c115de` (run 170), with its whole `signoff run --record` (run 171, commit
-`d8df4df`). That layout is of the RTL from before the changes of
+empty build folder at commit `569e539` (run 327) and again at `9ee6a19`
+(run 346), both gave those layouts' figures at global route, detailed
+route and final stage. **The top is not signed off on this RTL.** Its
+layout of run 328 grew to 466.56 x 352.08 um, past the frozen outline, and
+its whole `signoff run --record` (run 332, commit `a15af22`) gave SIGNOFF
+FAIL; its figures are in the table as "run 328's top". The flow now holds
+the outline, and the top's new layout (run 358, `make route-top` at commit
+`e5db65c` on run 357's hold stage) was in its detailed route when these figures
+were written (see Open). The top's other sign-off figures come from the
+last signed-off top layout, `make route-top` at commit `3c115de` (run 170),
+with its whole `signoff run --record` (run 171, commit `d8df4df`). That
+layout is of the RTL from before the changes of
 [runs/28_loop_order_ring_copies.rst](runs/28_loop_order_ring_copies.rst)
 and [runs/32_torn_read_two_beat.rst](runs/32_torn_read_two_beat.rst), so
 its ring node 0, which holds the copies of the top's own registers, still
 returns zero for reads soon after `ring_rst_n` alone and can return bytes of
-two values for a read that meets `rst_n` alone; its figures are marked "top
-of the earlier RTL". Function figures come from the bench on this
+two values for a read that meets `rst_n` alone; these two faults stay open
+in the delivered top, and its figures are marked "top of the earlier RTL".
+Function figures come from the bench on this
 checkout's RTL, and the sustained rates over seeds from `make
 check-workload-seeds` (run 287).
 Routed figures are from `signoff run` in both modes with extracted
@@ -41,16 +46,16 @@ whose records give each run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, base revision | SIGNOFF PASS at every level | bank **SIGNOFF PASS** (27 checks, whole run with `--record`), after a stage that moves registers that the clock tree left on branch nets to a leaf net (its run before that stage failed on one such clock pin alone, 84.5 ps at TT against 60, run 298); order partition **SIGNOFF PASS** (27 checks, whole run with `--record`), after a threshold swap that keeps 25 ps of setup and a hold stage on its routed database (its run before them failed on three port budgets and four hold endpoints, run 291); top **not signed off on this RTL**: the whole run on run 328's layout failed on hold, data slew, clock-pin slew, port skew and the die size that its goals read (SIGNOFF FAIL, run 332); run 171 gave SIGNOFF PASS on run 170's layout of the earlier RTL, and the rebuilt top of run 208 failed (run 211) | 298, 307, 291, 297, 332, 171, 211 |
+| Sign-off, base revision | SIGNOFF PASS at every level | bank **SIGNOFF PASS** (27 checks, whole run with `--record`), after a stage that moves registers that the clock tree left on branch nets to a leaf net (its run before that stage failed on one such clock pin alone, 84.5 ps at TT against 60, run 298); order partition **SIGNOFF PASS** (27 checks, whole run with `--record`), after a threshold swap that keeps 25 ps of setup and a hold stage on its routed database (its run before them failed on three port budgets and four hold endpoints, run 291); top **not signed off on this RTL**: the whole run on run 328's layout failed on hold, data slew, clock-pin slew, port skew and the die size that its goals read (SIGNOFF FAIL, run 332), and the new layout inside the outline (run 358) was not finished; run 171 gave SIGNOFF PASS on run 170's layout of the earlier RTL, and the rebuilt top of run 208 failed (run 211) | 298, 307, 291, 297, 332, 171, 211 |
 | Sign-off, ECO revision | SIGNOFF PASS at every level | bank (ECO 1) **SIGNOFF PASS** (29 checks, whole run with `--record`); order partition (ECO 2) **SIGNOFF PASS** (29 checks, whole run with `--record`); top: no result | 317, 304 |
-| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | bank +11.4 ps; order partition +12.1 ps; top of this RTL met in both modes (worst path in its reports +6.5 ps, shift mode); top of the earlier RTL +21.7 ps | 307, 297, 332, 171 |
-| Hold at FF, routed | >= 0 | bank +3.9 ps in both modes; order partition +3.4 ps in both modes; top of this RTL **-16.1 ps** at 17 endpoints in both modes (scan links into `u_release.credits`, `u_axi.r_port_valid`, the AXI write stage and ring node 0's copies); top of the earlier RTL +0.4 ps | 307, 297, 332, 171 |
+| Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | bank +11.4 ps; order partition +12.1 ps; run 328's top met in both modes (worst path in its reports +6.5 ps, shift mode); top of the earlier RTL +21.7 ps | 307, 297, 332, 171 |
+| Hold at FF, routed | >= 0 | bank +3.9 ps in both modes; order partition +3.4 ps in both modes; run 328's top **-16.1 ps** at 17 endpoints in both modes (scan links into `u_release.credits`, `u_axi.r_port_valid`, the AXI write stage and ring node 0's copies); top of the earlier RTL +0.4 ps | 307, 297, 332, 171 |
 | Scan shift at 100 MHz with the tester's `scan_en` window | setup and hold in shift mode at SS and FF | bank: shift setup +485.3 ps at SS, hold +3.9 ps at FF, with `scan_en` timed into both clocks from 0.3 to 5.8 ns after the mean arrival; order partition: shift setup +514.1 ps, hold +3.4 ps at FF, the same window; top: not timed on a layout | 307, 297 |
-| Global route | no overflow, setup near met | bank 0, +5.0 ps; order partition 0, -15.7 ps (flow's readings, with their margins, before the route's repairs); top 0, +6.1 ps and hold -53.5 ps before its hold ECO (flow's reading; run 309 read +10.4 ps from a tree stage with the same reading) | 302, 282, 328 |
-| Routing, DRC, LVS | clean | bank: 0 router violations, 0 DRC markers in the windows checked, LVS clean; order partition: the same; top of this RTL: DRC and LVS pass, routing check not ended; top of the earlier RTL clean (run 171) | 307, 297, 332, 171 |
-| Slew, as sign-off reads it | 320 ps data, 60 ps clock pins at TT | bank met (clock pins 27.0 ps); order partition met (clock pins 57.6 ps); top of this RTL **missed** at 5 data pins, worst 346.7 ps, **missed** at 127 of 6,346 clock pins at TT, worst 86.8 ps; top of the earlier RTL met (run 171) | 307, 297, 332, 171 |
+| Global route | no overflow, setup near met | bank 0, +5.0 ps; order partition 0, -15.7 ps (flow's readings, with their margins, before the route's repairs); top inside the outline 0, setup -15.5 ps and hold -87.4 ps after the route's setup repair (flow's reading, run 353's global route stage), and after the hold stage on the route's parasitics 0 overflow, hold +5.5 ps and setup -35.3 ps (TNS -0.70 ns) with 7,043 hold cells and 12 clock buffers for 94 late port registers (run 357), which the detailed route follows | 302, 282, 353, 357 |
+| Routing, DRC, LVS | clean | bank: 0 router violations, 0 DRC markers in the windows checked, LVS clean; order partition: the same; run 328's top: DRC and LVS pass, routing check not ended; top of the earlier RTL clean (run 171) | 307, 297, 332, 171 |
+| Slew, as sign-off reads it | 320 ps data, 60 ps clock pins at TT | bank met (clock pins 27.0 ps); order partition met (clock pins 57.6 ps); run 328's top **missed** at 5 data pins, worst 346.7 ps, **missed** at 127 of 6,346 clock pins at TT, worst 86.8 ps; top of the earlier RTL met (run 171) | 307, 297, 332, 171 |
 | Slew at the partitions' first cells, flat | 320 ps | **missed** on the earlier RTL's layouts: 2,269 pins over the limit at SS, worst 1,141.8 ps; sign-off reads the partitions through models that have no input slew limit | `make check-flat`, 190 |
-| Port-register skew | per the limits | bank 26.2 ps; order partition 16.5 ps; top of this RTL **missed**: 102.8 ps against 58.8 at SS at `u_axi.claimed[0]`, 2 of 1,673 port registers; top of the earlier RTL 52.6 ps against 58.8 | 307, 297, 332, 171 |
+| Port-register skew | per the limits | bank 26.2 ps; order partition 16.5 ps; run 328's top **missed**: 102.8 ps against 58.8 at SS at `u_axi.claimed[0]`, 2 of 1,673 port registers; top of the earlier RTL 52.6 ps against 58.8 | 307, 297, 332, 171 |
 | Static IR drop | 3% per rail, shared between levels | bank 1.08%; order partition 0.37%; top of the earlier RTL 0.84% | 307, 297, 171 |
 | Power at the bench's workload | per the limits | bank 41.4 mW at TT; order partition 23.1 mW; top with the earlier partitions 203.7 mW | 307, 297, 171 |
 | Sustained dispatch, one-beat releases | 1,000 per 1,000 cycles with no bubble on every seed from 1 to 100 | **met**: 1,000 with no bubble on every seed | `make check-workload-seeds`, 287 |
@@ -64,7 +69,7 @@ whose records give each run's commit.
 | Cells, top's own logic | <= 20,000 (10,000 planned) | 18,983 synthesised | 309 |
 | Utilisation at start | bank 46%, order partition 50% | bank 45.8%; order partition 49.6% | layout check, 308, 300 |
 | Channels between partitions | <= 12 um | 10.152 um, all four | run 27, layout check |
-| Die | 464.40 x 349.92 um, 4:3, long side east-west | earlier RTL's top 464.40 x 349.92 um; this RTL's top **read as 466.56 x 352.08 um** by sign-off's goals, cause not looked into | 171, 332 |
+| Die | 464.40 x 349.92 um, 4:3, long side east-west | earlier RTL's top 464.40 x 349.92 um (signed off); run 328's top **466.56 x 352.08 um** in sign-off's goals (the flow then widened the die with the partitions' growth); the new top's placed floorplan 464.40 x 349.92 um with a 19.768 um west strip, not yet routed or signed off | 171, 332, 352 |
 | SLVT share | <= 35% of cells | bank 0.2% (84 of 39,104); order partition 0.2% (60 of 24,539); top of the earlier RTL 2.5% | layout check, 308, 300; 170 |
 | Keep-out, north-east | 45 x 45 um, no cells, no M1-M4 | no cell and no M1-M4 shape (earlier RTL's top) | run 27, layout check |
 | Flat timing across the hierarchy | setup and hold >= 0 in every mode and corner, slew within the limit | **missed** on the earlier RTL's layouts: func SS setup -12.9 ps at 2 endpoints, and the slew row above; not run on this RTL | `make check-flat`, 190 |
@@ -97,7 +102,7 @@ freeze, the bench and its figures, its runs from all ones and random
 starts (run 342), both sustained rates on every seed from 1
 to 100 (run 287), coverage and the mutant bars, constraints for the
 functional and shift modes with derived port delays and the tester's
-`scan_en` window, the die outline, the scan chains through the whole
+`scan_en` window, the scan chains through the whole
 hierarchy, the ECO patches and their tests, which CI runs on every landing
 (`make ci-eco-function`, `make check-eco-runs`), the order partition in
 both revisions on this RTL, which gives **SIGNOFF PASS** in a whole run and
@@ -107,28 +112,28 @@ passes its own checks (runs 307, 308 and 317).
 
 Open:
 
-- **The top on this checkout's RTL.** Its layout, `make route-all` at
-  commit `569e539` (run 328), on partitions built in the same session (run
-  327), routed globally with no overflow and in detail with no violation,
-  took 2,499 hold cells in its hold ECO stage, whose route ended its 15th
-  pass with no violation, and reached its GDS
+- **The top on this checkout's RTL.** Its layout of run 328 (`make
+  route-all` at `569e539`) reached its GDS, but its whole sign-off (run
+  332) failed on hold at FF (-16.1 ps at 17 endpoints), five data pins over
+  the slew limit, 127 clock pins over 60 ps at TT, port skew at two AXI
+  registers and the die goals, since the flow had derived the die from the
+  row of partitions with a fixed west strip and the mended partitions grew
+  it to 466.56 x 352.08 um
   ([runs/34_rebuild_top_hold_eco.rst](runs/34_rebuild_top_hold_eco.rst)).
-  Its closure stage left, in sign-off's reading as the flow takes it, hold
-  at FF -16.1 ps at 17 endpoints, 5 input pins over the data slew limit at
-  SS and 127 clock pins over 60 ps at TT: the same kinds of miss as run
-  211's on run 208's layout of the earlier RTL, which only the ECO stage
-  fitted to run 163's route (`flow/acs/clock_fix.tcl`) had mended. Its
-  whole sign-off (run 332) read the same hold and slew misses and port
-  skew over its limit at two AXI port registers, and passed its bench, gate-level simulation, mutants, equivalence, LVS,
-  DRC, routing, IR, power and levels checks, and read the die as 466.56 x
-  352.08 um against the 464.40 x 349.92 um outline, whose cause was not
-  looked into: SIGNOFF FAIL, so the top on this RTL is not signed off. The
-  last signed-off top layout is run 170's at commit `3c115de`, which lacks
-  the ring nodes' mends (reads of zero after `ring_rst_n` alone, reads torn
-  by `rst_n` alone). A rebuild from an empty build folder takes about seven
-  hours on this machine (runs 327 and 328), longer than one working
-  session with its sign-off. The scan_en window of the shift mode has not
-  been read at the top on a layout.
+  The flow now takes the 464.40 x 349.92 um outline and shrinks the west
+  strip, the floorplan check fails a die outside the outline (run 348) and
+  passes the new placed top (run 352), hold is repaired on the global
+  route's parasitics before the detailed route, late port registers take
+  clock buffers of their own there, the hold ECOs route only what they
+  change, and a last hold and slew ECO follows the closure
+  ([runs/36_top_outline_hold_stages.rst](runs/36_top_outline_hold_stages.rst)).
+  None of that has been judged on a routed top: the new layout (run 358)
+  was in its detailed route when this was written, and it has no sign-off.
+  So the last signed-off top layout is still run 170's at commit
+  `3c115de`, which lacks the ring nodes' mends: reads of zero after
+  `ring_rst_n` alone and reads torn by `rst_n` alone stay open in the
+  delivered top. The scan_en window of the shift mode has not been read at
+  the top on a layout.
 - **The top's ECO revision** (`acs_eco`). Neither ECO changes the top's
   own logic (0 rectification points on this RTL, run 333, as on the earlier
   RTL, run 177), so its database is the base top's, copied, and sign-off's
@@ -250,8 +255,20 @@ Known weaknesses:
   159 on the machine that replaced the first one, and run 328 read +6.1 ps
   of setup where run 309 read +10.4, from tree stages with the same reading
   (+25.7 ps, -6.1 ps of hold). The partitions' global routes, detailed
-  routes and final stages repeat to the last digit (runs 320 and 327
+  routes and final stages repeat to the last digit (runs 320, 327 and 346
   against runs 302 and 295).
+- The top's hold stage routes the whole top again from its tree, since a
+  new session cannot estimate parasitics from the stored guides, and that
+  route read worse setup than the global route stage's own (-39.5 against
+  -15.5 ps in run 353, flow's reading); the detailed route follows the hold
+  stage's route.
+- The late port registers' buffers were judged only in the tree stage's
+  reading, with their new nets unwired (run 355), and the touched-only hold
+  ECO route and the last hold and slew ECO after the closure have not run
+  on a top.
+- The floorplan stops when the west strip would be under 18 um. That bound
+  was chosen, not derived: the strip has been routed at 24.0 and 21.84 um,
+  and 19.768 um is what the outline leaves on these partitions.
 
 ## Changes after RTL freeze
 
