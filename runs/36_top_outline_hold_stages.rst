@@ -1,4 +1,4 @@
-The top inside its frozen outline, with hold and late port registers taken before its detailed route (runs 346 to 358)
+The top inside its frozen outline, with hold and late port registers taken before its detailed route (runs 346 to 360)
 ======================================================================================================================
 
 The top's layout on the mended RTL (run 328) grew past the outline fixed at
@@ -99,7 +99,7 @@ Each change answers a miss of run 328 or 332:
 - ``flow/acs/clock_fix.tcl``, ``pin_slew.tcl`` and ``pin_route.tcl`` left the
   build.
 
-The top (runs 347 and 351 to 358)
+The top (runs 347 and 351 to 360)
 ---------------------------------
 
 Run 347 placed the top on the partitions' placed views in a scratch build
@@ -151,8 +151,14 @@ second on the written database, as run 350 did:
 Its detailed route started at 12:04 on the hold stage's guides and was
 stopped a minute later, so that the closure stage could take the port
 register test from the shared procedures as an input. Run 358 is ``make
-route-top`` at ``e5db65c`` from the detailed route on; it was in that route
-when this record was written.
+route-top`` at ``e5db65c`` from the detailed route on. Its router stopped
+at once with DRT-0222 on eight clock buffers' outputs (``wire14720``,
+``wire14744``, ``clkbuf_leaf_42`` to ``47`` of ``u_crossbar.port_clk``):
+where every register of a leaf was late, the group buffer took them all and
+left the leaf buffer driving nothing. The procedures now remove such a leaf
+buffer; on run 351's ``14_cts.odb`` in the tree stage's reading that is 28
+of them beside 42 new buffers. Run 360 is ``make route-top`` from the hold
+stage on with that change, and was running when this record was written.
 
 The tree's reading of run 355 had 403 late port registers on placement
 estimates, the global route's 94: the estimate of the long gated leaves

@@ -190,6 +190,32 @@ proc late_port_groups {prefix} {
       }
     }
   }
-  puts "late_ports: $count buffers"
+  # A leaf buffer left without a sink goes, since the router stops on a pin
+  # that no guide reaches (DRT-0222, run 358).
+  set removed 0
+  dict for {name net} $changed {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr sinks
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$sinks || $driver eq "NULL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    dict unset changed $name
+    incr removed
+  }
+  puts "late_ports: $count buffers, $removed leaf buffers left without a sink removed"
   return $changed
 }

@@ -24,9 +24,11 @@ route and final stage. **The top is not signed off on this RTL.** Its
 layout of run 328 grew to 466.56 x 352.08 um, past the frozen outline, and
 its whole `signoff run --record` (run 332, commit `a15af22`) gave SIGNOFF
 FAIL; its figures are in the table as "run 328's top". The flow now holds
-the outline, and the top's new layout (run 358, `make route-top` at commit
-`e5db65c` on run 357's hold stage) was in its detailed route when these figures
-were written (see Open). The top's other sign-off figures come from the
+the outline, and the top's new layout was not routed when these figures
+were written: run 358 stopped at the start of its detailed route on clock
+leaf buffers that the late port registers had left without a sink, and run
+360 (`make route-top` at the commit that removes them) was running from
+the hold stage on (see Open). The top's other sign-off figures come from the
 last signed-off top layout, `make route-top` at commit `3c115de` (run 170),
 with its whole `signoff run --record` (run 171, commit `d8df4df`). That
 layout is of the RTL from before the changes of
@@ -46,7 +48,7 @@ whose records give each run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, base revision | SIGNOFF PASS at every level | bank **SIGNOFF PASS** (27 checks, whole run with `--record`), after a stage that moves registers that the clock tree left on branch nets to a leaf net (its run before that stage failed on one such clock pin alone, 84.5 ps at TT against 60, run 298); order partition **SIGNOFF PASS** (27 checks, whole run with `--record`), after a threshold swap that keeps 25 ps of setup and a hold stage on its routed database (its run before them failed on three port budgets and four hold endpoints, run 291); top **not signed off on this RTL**: the whole run on run 328's layout failed on hold, data slew, clock-pin slew, port skew and the die size that its goals read (SIGNOFF FAIL, run 332), and the new layout inside the outline (run 358) was not finished; run 171 gave SIGNOFF PASS on run 170's layout of the earlier RTL, and the rebuilt top of run 208 failed (run 211) | 298, 307, 291, 297, 332, 171, 211 |
+| Sign-off, base revision | SIGNOFF PASS at every level | bank **SIGNOFF PASS** (27 checks, whole run with `--record`), after a stage that moves registers that the clock tree left on branch nets to a leaf net (its run before that stage failed on one such clock pin alone, 84.5 ps at TT against 60, run 298); order partition **SIGNOFF PASS** (27 checks, whole run with `--record`), after a threshold swap that keeps 25 ps of setup and a hold stage on its routed database (its run before them failed on three port budgets and four hold endpoints, run 291); top **not signed off on this RTL**: the whole run on run 328's layout failed on hold, data slew, clock-pin slew, port skew and the die size that its goals read (SIGNOFF FAIL, run 332), and the new layout inside the outline (run 360) was not finished; run 171 gave SIGNOFF PASS on run 170's layout of the earlier RTL, and the rebuilt top of run 208 failed (run 211) | 298, 307, 291, 297, 332, 171, 211 |
 | Sign-off, ECO revision | SIGNOFF PASS at every level | bank (ECO 1) **SIGNOFF PASS** (29 checks, whole run with `--record`); order partition (ECO 2) **SIGNOFF PASS** (29 checks, whole run with `--record`); top: no result | 317, 304 |
 | Core clock, setup at SS, routed | 1.176 ns, WNS >= 0 | bank +11.4 ps; order partition +12.1 ps; run 328's top met in both modes (worst path in its reports +6.5 ps, shift mode); top of the earlier RTL +21.7 ps | 307, 297, 332, 171 |
 | Hold at FF, routed | >= 0 | bank +3.9 ps in both modes; order partition +3.4 ps in both modes; run 328's top **-16.1 ps** at 17 endpoints in both modes (scan links into `u_release.credits`, `u_axi.r_port_valid`, the AXI write stage and ring node 0's copies); top of the earlier RTL +0.4 ps | 307, 297, 332, 171 |
@@ -127,8 +129,8 @@ Open:
   clock buffers of their own there, the hold ECOs route only what they
   change, and a last hold and slew ECO follows the closure
   ([runs/36_top_outline_hold_stages.rst](runs/36_top_outline_hold_stages.rst)).
-  None of that has been judged on a routed top: the new layout (run 358)
-  was in its detailed route when this was written, and it has no sign-off.
+  None of that has been judged on a routed top: the new layout (run 360)
+  was in its hold stage when this was written, and it has no sign-off.
   So the last signed-off top layout is still run 170's at commit
   `3c115de`, which lacks the ring nodes' mends: reads of zero after
   `ring_rst_n` alone and reads torn by `rst_n` alone stay open in the
